@@ -49,7 +49,10 @@ Number formats
 All values are two's complement. Qm.n has m integer bits including the sign
 and n fraction bits. Every result below is saturated to its format; rounding
 is "add half an LSB, then shift right arithmetically" (round half up) unless
-truncation is stated.
+truncation is stated. Truncation is an arithmetic shift right, which rounds
+towards minus infinity. Products and sums of products are exact until the one
+rounding that the text names, so the order in which a unit adds its products
+never changes a result.
 
 .. list-table::
    :header-rows: 1
@@ -62,34 +65,104 @@ truncation is stated.
      - Q8.24
    * - measurement row h
      - Q4.28
-   * - residual r
+   * - residual r, innovation nu
      - Q12.20 m
-   * - variance R, innovation variance S, P h, P h times h
+   * - variance R, innovation variance S, P h
      - Q8.24
    * - gain K
      - Q8.24
    * - reciprocal mantissa y
-     - unsigned Q2.30, in (0.5, 1]
+     - unsigned Q2.30, at most 1.0
    * - line of sight e (x, y, z)
+     - Q2.30
+   * - sine and cosine
      - Q2.30
    * - baseline b, rotated baseline r
      - Q12.20 m
    * - range, predicted phase, replica phase
      - Q12.20 m, modulo 4096 m (wraps)
-   * - range rate, code and carrier rate
+   * - range rate, code and carrier rate, geometric rate
      - Q12.20 m per epoch
    * - range acceleration
      - signed, 2^-40 m per epoch squared
    * - time step dt
-     - unsigned Q8.24 s
+     - unsigned Q8.24 s, at most 0x7FFF_FFFF
+   * - ``EPOCH_SECONDS`` (T)
+     - unsigned Q0.32 s
    * - accumulated sum
      - 24-bit signed, saturating
    * - carrier angle (CORDIC)
      - signed, 2^-32 cycle
 
+Phases wrap: a sum that gives a range or a phase, and the difference of two
+phases, is taken modulo 2^32 LSB and is never saturated. Rates, states and
+covariance elements saturate.
+
 Constants: carrier wavelength ``LAMBDA`` = round(0.190293673 x 2^20) = 199,537
 in Q12.20 m; half chip ``HALF_CHIP`` = round(146.5261 x 2^20) = 153,643,752 in
 Q12.20 m (one chip is 293.0522 m).
+
+Both CORDIC units use one arctangent table, a_i = round(atan(2^-i) / (2 pi) x
+2^32) in 2^-32 cycle. The discriminator uses entries 0 to 15, the predictor 0
+to 23:
+
+.. list-table::
+   :header-rows: 1
+
+   * - i
+     - a_i
+     - i
+     - a_i
+     - i
+     - a_i
+   * - 0
+     - 536,870,912
+     - 8
+     - 2,670,163
+     - 16
+     - 10,430
+   * - 1
+     - 316,933,406
+     - 9
+     - 1,335,087
+     - 17
+     - 5,215
+   * - 2
+     - 167,458,907
+     - 10
+     - 667,544
+     - 18
+     - 2,608
+   * - 3
+     - 85,004,756
+     - 11
+     - 333,772
+     - 19
+     - 1,304
+   * - 4
+     - 42,667,331
+     - 12
+     - 166,886
+     - 20
+     - 652
+   * - 5
+     - 21,354,465
+     - 13
+     - 83,443
+     - 21
+     - 326
+   * - 6
+     - 10,679,838
+     - 14
+     - 41,722
+     - 22
+     - 163
+   * - 7
+     - 5,340,245
+     - 15
+     - 20,861
+     - 23
+     - 81
 
 Epoch schedule
 --------------
@@ -148,26 +221,40 @@ Discriminator
 -------------
 
 The discriminator takes one pending sum at a time, in order of antenna, then
-channel, starting after the last one served.
+channel, starting after the last one served. Its residuals are signal minus
+replica in metres of range. We assume the correlator's convention for this: a
+positive prompt angle means that the signal's carrier phase, in metres, is
+ahead of the replica's, and the early and late taps sit half a chip before and
+after the prompt.
 
 Carrier: the prompt vector is folded into the right half-plane (if I < 0, both
 I and Q are negated), extended to 28 bits, and rotated by 16 CORDIC vectoring
-iterations, i = 0 to 15: if y >= 0 then x += y >>> i, y -= x >>> i, z += a_i,
-else x -= y >>> i, y += x >>> i, z -= a_i, with both updates taken from the old
-x and y and a_i = round(atan(2^-i) / (2 pi) x 2^32). The carrier residual is
-r = (z x LAMBDA) >>> 32 (truncated).
+iterations, i = 0 to 15, from z = 0: if y >= 0 then x += y >>> i,
+y -= x >>> i, z += a_i, else x -= y >>> i, y += x >>> i, z -= a_i, with both
+updates taken from the old x and y. The 28 bits never overflow (at most
+2^23 sqrt(2) times the gain of 1.647). The carrier residual is
+r = (z x ``LAMBDA``) >>> 32, truncated. The fold makes the measurement blind to
+the data bit, so r lies within a quarter wavelength.
 
 Code: Pe = Ie^2 + Qe^2 and Pl = Il^2 + Ql^2 (unsigned, 49 bits). Both are
-shifted right by s = max(0, bitlength(Pe + Pl) - 31). With n = Pe' - Pl' and
-d = Pe' + Pl', D = trunc((|n| << 20) / d) with the sign of n (D = 0 when d = 0).
-The code residual is r = (D x HALF_CHIP) >>> 20 (truncated).
+shifted right by s = max(0, bitlength(Pe + Pl) - 31). With n = Pl' - Pe' and
+d = Pl' + Pe', the restoring divider gives the 21-bit quotient
+D = trunc((abs(n) << 20) / d), which takes the sign of n (D = 0 when d = 0). The
+code residual is r = (D x ``HALF_CHIP``) >>> 21, truncated. Near lock the power
+ratio is about four times the code error in chips, so the shift by 21 rather
+than 20 gives a gain of one (0.96 at a tenth of a chip). A signal later than
+the replica gives Pl > Pe and a positive residual.
 
 Variance: Pp = (Ip^2 + Qp^2) >> 16, saturated to 32 bits unsigned. The scale
 k is 0 if Pp >= ``POWER_REF``, else the smallest k >= 1 with
-(Pp << k) >= ``POWER_REF``, at most 7. R = ``VAR_CODE`` << k for the code slot and
-``VAR_CARRIER`` << k for the carrier slot, saturated to 0x7FFF_FFFF.
+(Pp << k) >= ``POWER_REF``, at most 7 (so 7 when Pp = 0). R = ``VAR_CODE`` << k
+for the code slot and ``VAR_CARRIER`` << k for the carrier slot, both registers
+taken as unsigned, saturated to 0x7FFF_FFFF.
 
-The residual word is ``{R[31:0], r[31:0]}``.
+The residual word is ``{R[31:0], r[31:0]}``. For example, a prompt sum of
+(I, Q) = (-1,000,000, -176,327) folds to (1,000,000, 176,327), an angle of
+10 degrees (119,304,647 in 2^-32 cycle), and gives z = 119,319,716 and
+r = 5,543 (5.29 mm).
 
 Geometry pages
 --------------
@@ -198,80 +285,249 @@ Firmware writes the inactive page, then marks it ready. The pages switch at
 step 6 of the next work, so residuals are always filtered with rows from the
 page they were measured under. A channel whose satellite number differs between
 the old and the new page is reassigned: its sums in progress are dropped, its
-flags in the open buffer are cleared, and its dumps are dropped until its NCO
-words from the new page have been sent.
+flags in the open buffer are cleared, its results still in the discriminator
+are discarded, and its dumps are dropped until its NCO words from the new page
+have been sent. While tracking is stopped and no work runs, a mark switches the
+pages at once and no channel is reassigned, which is how firmware loads the
+first page before it enables tracking.
 
 Predictor
 ---------
 
 The attitude (roll, pitch, heading) gives the rotation R = Rz(heading)
 Ry(pitch) Rx(roll). The rotated baseline of antenna a is r_a = R b_a, with
-r_0 = 0. Sine and cosine come from CORDIC rotation; the exact sequence and
-rounding are those of the reference model (``model/``), which the RTL must
-match bit for bit.
+r_0 = 0, and b_1 to b_3 from ``BASELINE``.
 
-For channel c at epoch E + 1, with d = E + 1 - reference epoch (signed):
+Sine and cosine of a state angle (rad Q12.20) come from one CORDIC unit in
+rotation mode:
 
-- range = range_ref + rr x d + (acc x d^2) >>> 41
-- rate_range = rr + (acc x d) >>> 20
-- predicted phase p(a, c) = range - e . (pos + r_a) + bias
-- geometric rate v(a, c) = rate_range - ((e . vel) - drift) x T, where T is
-  ``EPOCH_SECONDS``
+1. The angle becomes a binary angle t = round((angle x ``INV_TWO_PI``) >> 20)
+   in 2^-32 cycle, modulo 2^32, with ``INV_TWO_PI`` = round(2^32 / (2 pi)) =
+   683,565,276.
+2. If t lies outside [-2^30, 2^30), that is beyond a quarter cycle, t += 2^31
+   (modulo 2^32) and both outputs are negated at the end.
+3. From x = ``ROTATE_START`` = round(2^30 / G) = 652,032,874, y = 0 and z = t,
+   24 iterations i = 0 to 23: if z >= 0 then x -= y >>> i, y += x >>> i,
+   z -= a_i, else x += y >>> i, y -= x >>> i, z += a_i, both updates from the
+   old x and y. G = 1.6467602 is the gain of the 24 iterations, so no
+   multiplier is needed afterwards.
+4. cos = x and sin = y, in Q2.30 (32-bit registers throughout). The error is
+   below 1.3e-7.
 
-The prediction RAM holds ``{v, p}`` at word 4 c + a... (model defines the
-rounding of each product).
+Each rotation is a planar rotation of two components (u, w) by an angle,
+u' = round((c u - s w) >>> 30) and w' = round((s u + c w) >>> 30), each from an
+exact sum of two products, saturated to Q12.20. The three rotations are
+applied in this order to b = (x, y, z):
 
-The row of slot (a, c, type) is h_att = e x r_a (Q4.28), h_pos = -e, h_bias = 1,
-and zero elsewhere. Rows of antenna 0 have only four non-zero entries, others
-seven. Rows use the rotated baselines of the last prediction and the line of
-sight of the active page.
+1. roll on (u, w) = (y, z)
+2. pitch on (u, w) = (z, x)
+3. heading on (u, w) = (x, y)
+
+A dot product e . v of a line of sight with a Q12.20 vector is the exact sum of
+its three products, rounded once (>>> 30) to Q12.20 and saturated.
+
+For channel c at epoch E + 1, d = E + 1 - reference epoch, computed modulo 2^32
+and saturated to 16 bits signed. With range_ref, rr and acc from the active
+page:
+
+- range = range_ref + rr x d + ((acc x d) x d) >>> 21, modulo 2^32
+- rate_range = rr + (acc x d) >>> 20, saturated
+
+The products are exact and the shifts truncate. Note that acc has its LSB at
+2^-40 m, so the shift by 21 gives acc d^2 / 2 in Q12.20.
+
+Then for each antenna a:
+
+- predicted phase p(a, c) = range - round((e . (pos + r_a)) >>> 30) + bias,
+  where e . (pos + r_a) is the exact sum of six products, and the result wraps
+- geometric rate v(a, c) = rate_range - round((u x T) >>> 32), saturated, with
+  u = (e . vel) - drift saturated to Q12.20 m/s and T = ``EPOCH_SECONDS``
+
+The rate is the same for the four antennas of a channel. The prediction RAM
+holds ``{v, p}`` (v in bits 63:32) at word 4 c + a.
+
+The row of slot (a, c, type) is h = {e x r_a, -e, 1.0} in the order (att0,
+att1, att2, pos0, pos1, pos2, bias), all Q4.28:
+
+- h_att = e x r_a, each component the exact difference of two products
+  rounded once (>>> 22) and saturated
+- h_pos = round((-e) >>> 2) for each component
+- h_bias = 1.0 = 0x1000_0000
+
+Other states have a zero entry. Rows of antenna 0 have only four non-zero
+entries, others seven. Rows use the rotated baselines of the last prediction
+(zero before the first one after reset) and the line of sight of the active
+page. The row treats the three attitude states as small rotations about the
+local level axes x, y and z. This is exact for heading and holds for roll and
+pitch while the heading is small.
 
 Filter
 ------
 
-Time update over m epochs with dt = (m x ``EPOCH_SECONDS``) >> 8:
+Time update over m epochs, with dt = min((m x ``EPOCH_SECONDS``) >> 8,
+0x7FFF_FFFF) (truncated) and dt2 = round((dt x dt) >>> 24):
 
-- x_i += x_g(i) x dt for each level state i
-- P'_ij = P_ij + dt P_g(i)j + dt P_ig(j) + dt^2 P_g(i)g(j), terms present where g
-  is defined, each product rounded to Q8.24; old values are used throughout
-- P'_ii += m x ``PROCESS_NOISE[i]``
+- x_i += round((x_g(i) x dt) >>> 24) for each level state i, saturated
+- P'_ij = P_ij + round((dt P_g(i)j) >>> 24) + round((dt P_ig(j)) >>> 24) +
+  round((dt2 P_g(i)g(j)) >>> 24), terms present where g is defined
+- P'_ii also adds m x ``PROCESS_NOISE[i]`` (register unsigned, product exact)
 
-The correction dx is cleared after the time update. Then, for each flagged
-slot in order:
+Each element is one sum of its rounded terms, saturated once. Old values are
+used throughout, so the order of elements does not matter.
 
-1. nu = r - h . dx
-2. PHt_i = sum over j of P_ij h_j
-3. S = h . PHt + R; a slot with S <= 0 is skipped
-4. y = 1 / S by a seeded Newton iteration (mantissa and exponent)
-5. K_i = PHt_i / S
-6. dx_i += K_i nu
-7. P_ij -= K_i PHt_j for i <= j
+The correction dx is cleared after the time update. Then, for each flagged slot
+in slot order, with the slot's residual r and variance R:
 
-After the last slot x += dx. The exact rounding, the reciprocal seed table and
-the cycle schedule are those of the reference model.
+1. nu = r - round((h . dx) >>> 28), saturated (Q12.20). The term h . dx
+   removes what the updates of this epoch have already corrected.
+2. PHt_i = round((sum over j of P_ij h_j) >>> 28) for every i, saturated
+   (Q8.24). The sum of up to seven products is exact (at least 67 bits), so
+   the way the products are split between lanes does not change PHt.
+3. S = round((sum over i of h_i PHt_i) >>> 28) + R, saturated. A slot with
+   S <= 0 is skipped and not counted.
+4. Reciprocal, see below.
+5. K_i = round((PHt_i x y) >>> (L + 5)), saturated (Q8.24), for every i.
+6. dx_i += round((K_i x nu) >>> 24), saturated, for every i.
+7. P_ij -= round((K_i x PHt_j) >>> 24), saturated, for every i <= j.
+
+After the last slot x_i += dx_i, saturated. The state beats send this x.
+
+The reciprocal of S > 0 is formed as a mantissa and an exponent. With
+L = bitlength(S) (1 to 31), the mantissa M = S << (31 - L) lies in
+[2^30, 2^31), that is [1, 2) in Q2.30, and 1/S = (y / 2^30) 2^(25 - L) in
+real units, which step 5 uses. The seed is taken from M[29:26]:
+``SEED[k]`` = round(2^35 / (33 + 2 k)), the reciprocal of the middle of the
+interval, for k = 0 to 15:
+
+.. list-table::
+   :header-rows: 1
+
+   * - k
+     - SEED[k]
+     - k
+     - SEED[k]
+   * - 0
+     - 1,041,204,193
+     - 8
+     - 701,219,150
+   * - 1
+     - 981,706,811
+     - 9
+     - 673,720,360
+   * - 2
+     - 928,641,578
+     - 10
+     - 648,296,950
+   * - 3
+     - 881,018,933
+     - 11
+     - 624,722,516
+   * - 4
+     - 838,042,399
+     - 12
+     - 602,802,428
+   * - 5
+     - 799,063,683
+     - 13
+     - 582,368,447
+   * - 6
+     - 763,549,742
+     - 14
+     - 563,274,399
+   * - 7
+     - 731,058,263
+     - 15
+     - 545,392,673
+
+Two Newton steps on the lane multipliers follow, each with two truncated
+products: t = (M x y) >> 30, then y = (y x (2^31 - t)) >> 30. The seed error is
+at most 1/32, so the result is within 1e-6 of 1/M. For example, S = 1.0
+(0x0100_0000) gives L = 25, M = 2^30 and y = 1,073,740,918, so K = PHt x
+(1 - 8.4e-7).
+
+A worked case shows why step 1 matters. Take 32 measurements of the clock bias
+alone (h_bias = 1.0, other entries zero), each with r = 10 m and R = 1 m^2, and
+a prior variance of 1 m^2. The gains are 1/2, 1/3 and so on to 1/33, and the
+innovations fall as the correction grows, so dx ends at 10 x 32/33 = 9.70 m.
+Applying the stored 10 m each time would give 30.9 m.
 
 Covariance banks
 ----------------
 
-P is symmetric and stored once, for i <= j. Each level state i and its
-derivative g(i) form a pair. The elements of two pairs (up to four) form a
-group, so that a time update reads only elements of its own group. The 28 groups
-are dealt to the lanes' RAMs so that each lane holds 52 or 53 elements. The
-element order within a bank is the reference model's.
+P is symmetric and stored once, for i <= j. Each level state and its
+derivative form a pair, numbered 0 to 6: (0, 3), (1, 4), (2, 5), (6, 9),
+(7, 10), (8, 11) and (12, 13). Group G(p, q), p <= q, holds the elements
+between pairs p and q, so that a time update reads only elements of its own
+group. For p = q these are (l, l), (l, g), (g, g), and for p < q (l_p, l_q),
+(l_p, g_q), (g_p, l_q), (g_p, g_q), each with its indices in ascending order.
+The 28 groups are numbered in the order G(0, 0), G(0, 1) ... G(0, 6),
+G(1, 1) ... G(6, 6), so the seven groups of one pair (3 elements each) are
+numbers 0, 7, 13, 18, 22, 25 and 27, and the other 21 hold 4 elements.
+
+Each lane's bank holds its groups in the order listed, and each group's
+elements in the order above, from address 0 upwards:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lanes
+     - Lane
+     - Groups
+     - Elements
+   * - 1
+     - 0
+     - 0 to 27
+     - 105
+   * - 2
+     - 0
+     - 0, 2, 4, 6, 8, 10, 12, 15, 17, 19, 21, 23, 25, 27
+     - 53
+   * - 2
+     - 1
+     - 1, 3, 5, 7, 9, 11, 13, 14, 16, 18, 20, 22, 24, 26
+     - 52
+   * - 3
+     - 0
+     - 0, 3, 6, 7, 10, 13, 14, 17, 18, 22
+     - 35
+   * - 3
+     - 1
+     - 1, 4, 8, 11, 15, 19, 21, 24, 25
+     - 35
+   * - 3
+     - 2
+     - 2, 5, 9, 12, 16, 20, 23, 26, 27
+     - 35
+
+For example, with two lanes, lane 0 starts with G(0, 0) = (0, 0), (0, 3),
+(3, 3) at addresses 0 to 2 and G(0, 2) = (0, 2), (0, 5), (2, 3), (3, 5) at
+addresses 3 to 6. With two lanes, the products of P h are 50 in lane 0 and 48
+in lane 1. Firmware loads P through the RAM window at these addresses.
 
 NCO stage
 ---------
 
-For each enabled channel c and antenna a, with replica phases q_code and q_carr
-read from the NCO RAM (word 2 (4 c + a) holds the rates, word 2 (4 c + a) + 1
-the replica phases):
+For each enabled channel c and antenna a, in order of channel, then antenna,
+the stage reads {v, p} from the prediction RAM and the NCO RAM words: word
+2 (4 c + a) holds the rates sent last {code rate, carrier rate}, and word
+2 (4 c + a) + 1 the replica phases {q_code, q_carr}, code in bits 63:32 in both.
+For each of the code and the carrier replica:
 
-- code rate = v + (p - q_code)
-- carrier rate = v + (p - q_carr)
-- q_code += code rate, q_carr += carrier rate
+1. q = q + (m - 1) x old rate, modulo 2^32. After an overrun the correlator
+   kept its previous rates through the missed epochs, so the replica is
+   advanced by them first. With m = 1 nothing changes.
+2. rate = v + (p - q), the difference wrapped to 32 bits, the sum saturated.
+3. q = q + rate, modulo 2^32.
 
-Phases wrap modulo 4096 m. Firmware loads the replica phases that match the
-correlator's NCOs before it enables tracking.
+The rates go into the NCO word and word 2 (4 c + a), and the phases into word
+2 (4 c + a) + 1. After step 3 the replica phase equals p + v unless the rate
+saturated, so a position or bias correction moves the replica once and is not
+applied again in the next epoch.
+
+Phases wrap modulo 4096 m. Firmware loads both words of every channel that it
+enables, with the replica phases and rates of the correlator's NCOs, before it
+enables tracking. The correlator applies an epoch's NCO words from the first
+strobe after the word marked last.
 
 MBIST
 -----
