@@ -1,0 +1,410 @@
+// Core side of the register port: commits a synchronized request, performs it on the register map,
+// the RAM window or the geometry port, and returns the acknowledge level. The request fields are
+// copied once at commit, and read data is loaded before the acknowledge rises. Window and geometry
+// accesses first hold the owners' clock request for a few cycles so that their gates are open.
+module register_core
+  import attitude_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        rst_n,
+
+  input  logic                        host_in_reset,
+  input  logic                        req_synced,
+  input  logic                        hold_write,
+  input  logic [11:2]                 hold_addr,
+  input  logic [31:0]                 hold_wdata,
+  output logic                        ack_level,
+  output logic [31:0]                 rdata,
+
+  output logic                        track_enable,
+  output logic [31:0]                 epoch_seconds,
+  output logic [31:0]                 power_ref,
+  output logic [31:0]                 var_code,
+  output logic [31:0]                 var_carrier,
+  output logic [8:0][31:0]            baselines,
+  output logic [13:0][31:0]           process_noise,
+  output logic [31:0]                 channel_enable,
+  output logic [31:0][4:0]            channel_length,
+  output logic                        status_clear_overrun,
+  output logic                        page_mark_ready,
+  output logic                        state_wr_en,
+  output logic [3:0]                  state_wr_index,
+  output logic [31:0]                 state_wr_data,
+  input  logic [13:0][31:0]           state,
+
+  input  logic                        tracking,
+  input  logic                        busy,
+  input  logic                        overrun_sticky,
+  input  logic [15:0]                 overrun_count,
+  input  logic [31:0]                 epoch_count,
+  input  logic                        page_pending,
+  input  logic                        active_page,
+
+  output logic                        mbist_start,
+  input  logic                        mbist_busy,
+  input  logic                        mbist_done,
+  input  logic                        mbist_fail,
+  input  logic [NUM_MACROS-1:0]       mbist_fail_flags,
+  input  logic [NUM_MACROS-1:0][7:0]  mbist_fail_addr,
+  input  logic [NUM_MACROS-1:0]       mbist_fail_port_b,
+
+  output logic                        win_valid,
+  output logic                        win_write,
+  output logic [3:0]                  win_macro,
+  output logic [7:0]                  win_addr,
+  output logic [63:0]                 win_wdata,
+  input  logic [63:0]                 win_rdata,
+  input  logic                        win_done,
+
+  output logic                        geo_valid,
+  output logic                        geo_write,
+  output logic [6:0]                  geo_addr,
+  output logic [63:0]                 geo_wdata,
+  input  logic [63:0]                 geo_rdata,
+  input  logic                        geo_done,
+
+  output logic                        access_clock_request
+);
+
+  // Word indices of the register map
+  localparam logic [9:0] WORD_ID = 10'h000;
+  localparam logic [9:0] WORD_CONTROL = 10'h001;
+  localparam logic [9:0] WORD_STATUS = 10'h002;
+  localparam logic [9:0] WORD_STATUS_CLEAR = 10'h003;
+  localparam logic [9:0] WORD_OVERRUN_COUNT = 10'h004;
+  localparam logic [9:0] WORD_EPOCH_COUNT = 10'h005;
+  localparam logic [9:0] WORD_PAGE_CONTROL = 10'h006;
+  localparam logic [9:0] WORD_EPOCH_SECONDS = 10'h007;
+  localparam logic [9:0] WORD_POWER_REF = 10'h008;
+  localparam logic [9:0] WORD_VAR_CODE = 10'h009;
+  localparam logic [9:0] WORD_VAR_CARRIER = 10'h00A;
+  localparam logic [9:0] WORD_BASELINE = 10'h00C;
+  localparam logic [9:0] WORD_PROCESS_NOISE = 10'h018;
+  localparam logic [9:0] WORD_STATE = 10'h028;
+  localparam logic [9:0] WORD_CHANNEL = 10'h040;
+  localparam logic [9:0] WORD_MBIST_CONTROL = 10'h060;
+  localparam logic [9:0] WORD_MBIST_STATUS = 10'h061;
+  localparam logic [9:0] WORD_MBIST_FAIL = 10'h062;
+  localparam logic [9:0] WORD_WINDOW_SELECT = 10'h070;
+  localparam logic [9:0] WORD_WINDOW_DATA_LO = 10'h071;
+  localparam logic [9:0] WORD_WINDOW_DATA_HI = 10'h072;
+  localparam logic [9:0] WORD_WINDOW_COMMAND = 10'h073;
+
+  // Cycles of clock request before a window or geometry command, so that the owner's gate is open
+  localparam int CLOCK_LEAD = 4;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    EXECUTE,
+    LEAD,
+    WAIT_DONE,
+    DONE
+  } step_t;
+
+  step_t       step;
+  logic        cmd_write;
+  logic [11:2] cmd_word;
+  logic [31:0] cmd_wdata;
+  logic        cmd_geometry;
+  logic [2:0]  lead_count;
+  logic        window_error;
+
+  logic [3:0]  window_macro;
+  logic [7:0]  window_addr;
+  logic [31:0] window_data_lo;
+  logic [31:0] window_data_hi;
+  logic [31:0] geo_stage;
+  logic [31:0] channel_word [32];
+
+  // Request fields, copied once at commit and never reset
+  always_ff @(posedge clk) begin
+    if (step == IDLE && req_synced) begin
+      cmd_write <= hold_write;
+      cmd_word <= hold_addr;
+      cmd_wdata <= hold_wdata;
+    end
+  end
+
+  // Decode
+  logic in_geometry;
+  logic tracking_active;
+  logic mbist_running;
+  logic is_window_command;
+  logic window_refused;
+  logic geometry_refused;
+  logic geometry_stage_only;
+  logic word_in_baseline;
+  logic word_in_noise;
+  logic word_in_state;
+  logic word_in_channel;
+  logic word_in_fail;
+  logic [9:0] baseline_index;
+  logic [9:0] noise_index;
+  logic [9:0] state_index;
+  logic [9:0] channel_index;
+  logic [9:0] fail_index;
+
+  assign in_geometry = cmd_word[11:10] == 2'b10;
+  assign tracking_active = track_enable || tracking || busy;
+  assign is_window_command = cmd_write && cmd_word == WORD_WINDOW_COMMAND && (cmd_wdata[1:0] == 2'd1 || cmd_wdata[1:0] == 2'd2);
+  assign mbist_running = mbist_busy || mbist_start;
+  assign window_refused = tracking_active || mbist_running || window_macro >= 4'(NUM_MACROS);
+  assign geometry_refused = mbist_running || (cmd_write && page_pending);
+  assign geometry_stage_only = cmd_write && !cmd_word[2];
+
+  assign baseline_index = cmd_word - WORD_BASELINE;
+  assign noise_index = cmd_word - WORD_PROCESS_NOISE;
+  assign state_index = cmd_word - WORD_STATE;
+  assign channel_index = cmd_word - WORD_CHANNEL;
+  assign fail_index = cmd_word - WORD_MBIST_FAIL;
+  assign word_in_baseline = cmd_word >= WORD_BASELINE && baseline_index < 10'd9;
+  assign word_in_noise = cmd_word >= WORD_PROCESS_NOISE && noise_index < 10'd14;
+  assign word_in_state = cmd_word >= WORD_STATE && state_index < 10'd14;
+  assign word_in_channel = cmd_word >= WORD_CHANNEL && channel_index < 10'd32;
+  assign word_in_fail = cmd_word >= WORD_MBIST_FAIL && fail_index < 10'(NUM_MACROS);
+
+  // Read data
+  logic [31:0] read_word;
+
+  always_comb begin
+    read_word = 32'd0;
+    if (word_in_baseline) begin
+      read_word = baselines[baseline_index[3:0]];
+    end else if (word_in_noise) begin
+      read_word = process_noise[noise_index[3:0]];
+    end else if (word_in_state) begin
+      read_word = state[state_index[3:0]];
+    end else if (word_in_channel) begin
+      read_word = channel_word[channel_index[4:0]];
+    end else if (word_in_fail) begin
+      read_word = {22'd0, mbist_fail_port_b[fail_index[3:0]], mbist_fail_flags[fail_index[3:0]], mbist_fail_addr[fail_index[3:0]]};
+    end else begin
+      case (cmd_word)
+        WORD_ID: read_word = ID_VALUE;
+        WORD_CONTROL: read_word = {31'd0, track_enable};
+        WORD_STATUS: read_word = {23'd0, active_page, page_pending, mbist_fail, mbist_done, mbist_busy, window_error, overrun_sticky, busy, tracking};
+        WORD_OVERRUN_COUNT: read_word = {16'd0, overrun_count};
+        WORD_EPOCH_COUNT: read_word = epoch_count;
+        WORD_PAGE_CONTROL: read_word = {30'd0, active_page, page_pending};
+        WORD_EPOCH_SECONDS: read_word = epoch_seconds;
+        WORD_POWER_REF: read_word = power_ref;
+        WORD_VAR_CODE: read_word = var_code;
+        WORD_VAR_CARRIER: read_word = var_carrier;
+        WORD_MBIST_STATUS: read_word = (32'(mbist_fail_flags) << 16) | {29'd0, mbist_fail, mbist_done, mbist_busy};
+        WORD_WINDOW_SELECT: read_word = {16'd0, window_addr, 4'd0, window_macro};
+        WORD_WINDOW_DATA_LO: read_word = window_data_lo;
+        WORD_WINDOW_DATA_HI: read_word = window_data_hi;
+        default: read_word = 32'd0;
+      endcase
+    end
+  end
+
+  // Access sequence
+  logic register_write;
+  assign register_write = step == EXECUTE && cmd_write && !in_geometry;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step <= IDLE;
+      cmd_geometry <= 1'b0;
+      lead_count <= 3'd0;
+      ack_level <= 1'b0;
+      win_valid <= 1'b0;
+      geo_valid <= 1'b0;
+      access_clock_request <= 1'b0;
+    end else begin
+      win_valid <= 1'b0;
+      geo_valid <= 1'b0;
+      case (step)
+        IDLE: begin
+          if (req_synced) begin
+            step <= EXECUTE;
+          end
+        end
+        EXECUTE: begin
+          cmd_geometry <= in_geometry;
+          lead_count <= 3'(CLOCK_LEAD);
+          if (in_geometry && !geometry_refused && !geometry_stage_only) begin
+            step <= LEAD;
+            access_clock_request <= 1'b1;
+          end else if (is_window_command && !window_refused) begin
+            step <= LEAD;
+            access_clock_request <= 1'b1;
+          end else begin
+            step <= DONE;
+            ack_level <= 1'b1;
+          end
+        end
+        LEAD: begin
+          lead_count <= lead_count - 3'd1;
+          if (lead_count == 3'd1) begin
+            step <= WAIT_DONE;
+            win_valid <= !cmd_geometry;
+            geo_valid <= cmd_geometry;
+          end
+        end
+        WAIT_DONE: begin
+          if ((cmd_geometry && geo_done) || (!cmd_geometry && win_done)) begin
+            step <= DONE;
+            ack_level <= 1'b1;
+            access_clock_request <= 1'b0;
+          end
+        end
+        DONE: begin
+          if (!req_synced) begin
+            step <= IDLE;
+            ack_level <= 1'b0;
+          end
+        end
+        default: step <= IDLE;
+      endcase
+
+      // A host reset drops the acknowledge, so hold it high until the committed access ends
+      if (host_in_reset && step != IDLE && step != DONE) begin
+        ack_level <= 1'b1;
+      end
+    end
+  end
+
+  // Read data holding register, loaded before the acknowledge rises and never reset
+  always_ff @(posedge clk) begin
+    if (step == EXECUTE) begin
+      rdata <= in_geometry ? 32'd0 : read_word;
+    end else if (step == WAIT_DONE && cmd_geometry && geo_done && !cmd_write) begin
+      rdata <= cmd_word[2] ? geo_rdata[63:32] : geo_rdata[31:0];
+    end
+  end
+
+  // Configuration registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      track_enable <= 1'b0;
+      epoch_seconds <= EPOCH_SECONDS_RESET;
+      power_ref <= POWER_REF_RESET;
+      var_code <= VAR_CODE_RESET;
+      var_carrier <= VAR_CARRIER_RESET;
+      baselines <= '0;
+      process_noise <= '0;
+      for (int c = 0; c < 32; c++) begin
+        channel_word[c] <= 32'd0;
+      end
+    end else if (register_write) begin
+      if (cmd_word == WORD_CONTROL && !(cmd_wdata[0] && mbist_running)) begin
+        track_enable <= cmd_wdata[0];
+      end
+      if (cmd_word == WORD_EPOCH_SECONDS) begin
+        epoch_seconds <= cmd_wdata;
+      end
+      if (cmd_word == WORD_POWER_REF) begin
+        power_ref <= cmd_wdata;
+      end
+      if (cmd_word == WORD_VAR_CODE) begin
+        var_code <= cmd_wdata;
+      end
+      if (cmd_word == WORD_VAR_CARRIER) begin
+        var_carrier <= cmd_wdata;
+      end
+      if (word_in_baseline) begin
+        baselines[baseline_index[3:0]] <= cmd_wdata;
+      end
+      if (word_in_noise) begin
+        process_noise[noise_index[3:0]] <= cmd_wdata;
+      end
+      if (word_in_channel) begin
+        channel_word[channel_index[4:0]] <= {23'd0, cmd_wdata[8], 3'd0, cmd_wdata[4:0]};
+      end
+    end
+  end
+
+  // Channel length as used: 0 acts as 1, above 20 acts as 20
+  always_comb begin
+    for (int c = 0; c < 32; c++) begin
+      channel_enable[c] = channel_word[c][8];
+      if (channel_word[c][4:0] == 5'd0) begin
+        channel_length[c] = 5'd1;
+      end else if (channel_word[c][4:0] > 5'd20) begin
+        channel_length[c] = 5'd20;
+      end else begin
+        channel_length[c] = channel_word[c][4:0];
+      end
+    end
+  end
+
+  // Window select and data
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_macro <= 4'd0;
+      window_addr <= 8'd0;
+      window_data_lo <= 32'd0;
+      window_data_hi <= 32'd0;
+    end else if (register_write && cmd_word == WORD_WINDOW_SELECT) begin
+      window_macro <= cmd_wdata[3:0];
+      window_addr <= cmd_wdata[15:8];
+    end else if (register_write && cmd_word == WORD_WINDOW_DATA_LO) begin
+      window_data_lo <= cmd_wdata;
+    end else if (register_write && cmd_word == WORD_WINDOW_DATA_HI) begin
+      window_data_hi <= cmd_wdata;
+    end else if (step == WAIT_DONE && !cmd_geometry && win_done && !cmd_write) begin
+      window_data_lo <= win_rdata[31:0];
+      window_data_hi <= win_rdata[63:32];
+    end
+  end
+
+  // Geometry staging of the lower half
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      geo_stage <= 32'd0;
+    end else if (step == EXECUTE && in_geometry && geometry_stage_only && !geometry_refused) begin
+      geo_stage <= cmd_wdata;
+    end
+  end
+
+  // Window error, sticky until cleared
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_error <= 1'b0;
+    end else if (step == EXECUTE && in_geometry && geometry_refused) begin
+      window_error <= 1'b1;
+    end else if (step == EXECUTE && is_window_command && window_refused) begin
+      window_error <= 1'b1;
+    end else if (register_write && cmd_word == WORD_STATUS_CLEAR && cmd_wdata[3]) begin
+      window_error <= 1'b0;
+    end
+  end
+
+  // Command pulses
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_clear_overrun <= 1'b0;
+      page_mark_ready <= 1'b0;
+      mbist_start <= 1'b0;
+      state_wr_en <= 1'b0;
+      state_wr_index <= 4'd0;
+      state_wr_data <= 32'd0;
+    end else begin
+      status_clear_overrun <= register_write && cmd_word == WORD_STATUS_CLEAR && cmd_wdata[2];
+      page_mark_ready <= register_write && cmd_word == WORD_PAGE_CONTROL && cmd_wdata[0];
+      // Start is held until MBIST reports busy, because its clock gate opens only on request
+      if (register_write && cmd_word == WORD_MBIST_CONTROL && cmd_wdata[0] && !tracking_active && !mbist_running) begin
+        mbist_start <= 1'b1;
+      end else if (mbist_busy) begin
+        mbist_start <= 1'b0;
+      end
+      state_wr_en <= register_write && word_in_state && !tracking_active;
+      if (register_write && word_in_state) begin
+        state_wr_index <= state_index[3:0];
+        state_wr_data <= cmd_wdata;
+      end
+    end
+  end
+
+  // Window and geometry command fields
+  assign win_write = cmd_write;
+  assign win_macro = window_macro;
+  assign win_addr = window_addr;
+  assign win_wdata = {window_data_hi, window_data_lo};
+  assign geo_write = cmd_write;
+  assign geo_addr = cmd_word[9:3];
+  assign geo_wdata = {cmd_wdata, geo_stage};
+
+endmodule
