@@ -1,0 +1,45 @@
+# Port buffers, design repair (the scan enable tree among it), legal placement and placed timing
+
+source flow/settings.tcl
+load_stage 6_scan_stitch
+
+set_routing_layers -signal $signal_layers
+set_dont_use {sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dfrbp_*}
+estimate_parasitics -placement
+
+buffer_ports -inputs
+# scan_en and test_mode are held by case analysis in this mode, and their trees are built anyway
+repair_design -case_ports
+repair_timing -setup -skip_pin_swap -max_passes 5
+
+detailed_placement
+check_placement -verbose
+
+# Placed timing at the slow corner
+estimate_parasitics -placement
+set reports $out/reports
+file mkdir $reports
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $reports/placed_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 3 > $reports/placed_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/placed_electrical.rpt
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+set tns [total_negative_slack -max]
+set area 0.0
+set cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / 1.0e6}]
+    incr cells
+}
+set summary [open $reports/placed_summary.txt w]
+puts $summary [format "setup_wns_ns %.3f" $setup]
+puts $summary [format "setup_tns_ns %.3f" $tns]
+puts $summary [format "hold_wns_ns %.3f" $hold]
+puts $summary [format "std_cells %d" $cells]
+puts $summary [format "std_cell_area_um2 %.1f" $area]
+close $summary
+puts [format "Placed: WNS %.3f ns, TNS %.3f ns, hold %.3f ns, %d cells, %.0f um2" $setup $tns $hold $cells $area]
+
+save_stage 7_detail_place

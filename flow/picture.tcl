@@ -1,0 +1,14 @@
+# Placement picture from a stage's DEF (openroad with an offscreen display)
+# Environment: PICTURE_DEF, PICTURE_PNG
+
+source flow/settings.tcl
+read_lef $tech_lef
+read_lef $cell_lef
+foreach macro $macro_masters {
+    read_lef $kit/sg13g2_sram/lef/$macro.lef
+}
+read_def $::env(PICTURE_DEF)
+
+set hidden {Nets/* Layers/TopMetal1 Layers/TopMetal2 Layers/TopVia1 Layers/TopVia2 Layers/Metal5}
+set options [concat {*}[lmap control $hidden { list -display_option [list $control false] }]]
+save_image -width 1600 {*}$options $::env(PICTURE_PNG)

@@ -1,0 +1,16 @@
+# Global placement, timing-driven, with the scan enable left out of the net weights
+
+source flow/settings.tcl
+load_stage 4_grid
+
+set_routing_layers -signal $signal_layers
+set_global_routing_layer_adjustment $signal_layers 0.3
+set_dont_use {sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dfrbp_*}
+
+global_placement -timing_driven -density 0.62 -pad_left 1 -pad_right 1
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_tns -digits 3
+
+save_stage 5_place
