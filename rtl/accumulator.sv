@@ -1,0 +1,448 @@
+// Coherent sums of one antenna: 32 channels, three taps, two halves, in one
+// single-port RAM. A dump that continues a sum is a read-modify-write of the
+// three taps (three reads, then three writes, six RAM cycles); a dump that
+// starts a sum writes the taps directly. A closed sum stays pending in its
+// half until the discriminator has read it through the same port. Between
+// operations the discriminator's read is served before the next dump, so a
+// pending sum waits at most one dump.
+module accumulator
+  import attitude_pkg::*;
+#(
+  parameter int ANTENNA = 0
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+
+  input  logic              track_enable,
+  input  logic              mbist_busy,
+  input  logic [31:0]       channel_enable,
+  input  logic [31:0][4:0]  channel_length,
+  input  logic [31:0]       channel_held,
+
+  input  logic              dump_valid,
+  input  logic [104:0]      dump_word,
+  output logic              dump_ready,
+
+  output logic [31:0]       pending,
+  output logic [31:0]       pending_tag,
+  input  logic              sum_request,
+  input  logic [4:0]        sum_channel,
+  output logic              sum_accept,
+  output logic              sum_valid,
+  output logic [47:0]       sum_data,
+
+  output logic [1:0]        work_tags,
+  output logic              acc_active,
+
+  input  logic              win_valid,
+  input  logic              win_write,
+  input  logic [3:0]        win_macro,
+  input  logic [7:0]        win_addr,
+  input  logic [63:0]       win_wdata,
+  output logic [63:0]       win_rdata,
+  output logic              win_done,
+
+  input  logic              bist_en,
+  input  logic              bist_men,
+  input  logic              bist_wen,
+  input  logic              bist_ren,
+  input  logic [7:0]        bist_addr,
+  input  logic              bist_wdata_bit,
+  input  logic              bist_checker,
+  input  logic              bist_port_b,
+  input  logic              bist_compare,
+  input  logic              bist_clear,
+  output logic              bist_fail,
+  output logic [7:0]        bist_fail_addr,
+  output logic              bist_fail_port_b
+);
+
+  typedef enum logic [2:0] {
+    OP_IDLE,
+    OP_READ_SUM,
+    OP_WRITE_NEW,
+    OP_UPDATE,
+    OP_DROP
+  } operation_t;
+
+  // Channel state
+  logic [31:0][4:0] count;
+  logic [31:0]      open_half;
+  logic [31:0]      pending_q;
+  logic [31:0]      pending_tag_q;
+
+  assign pending = pending_q;
+  assign pending_tag = pending_tag_q;
+
+  // Clock request
+  // The flop follows our own clock request, so it is high only in a cycle
+  // whose closing edge is known to reach us. Handshakes are taken only then.
+  logic clock_on_q;
+
+  // Input register
+  logic         dump_q_valid;
+  logic [104:0] dump_q;
+  logic         consume;
+
+  assign dump_ready = clock_on_q && !mbist_busy && (!dump_q_valid || consume);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dump_q_valid <= 1'b0;
+    end else if (dump_ready) begin
+      dump_q_valid <= dump_valid;
+    end else if (consume) begin
+      dump_q_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (dump_ready && dump_valid) begin
+      dump_q <= dump_word;
+    end
+  end
+
+  // Dump fields
+  logic       dump_tag;
+  logic       dump_bit_edge;
+  logic [4:0] dump_channel;
+
+  assign dump_tag = dump_q[104];
+  assign dump_bit_edge = dump_q[103];
+  assign dump_channel = dump_q[100:96];
+
+  // Decision for the dump in the input register
+  logic [4:0] current_count;
+  logic [4:0] raw_length;
+  logic [4:0] length;
+  logic       drop;
+  logic       early_close;
+  logic       closes;
+  logic       conflict;
+
+  assign current_count = count[dump_channel];
+  assign raw_length = channel_length[dump_channel];
+  assign length = (raw_length == 5'd0) ? 5'd1 : (raw_length > 5'd20) ? 5'd20 : raw_length;
+  assign drop = !track_enable || !channel_enable[dump_channel] || channel_held[dump_channel];
+  assign early_close = dump_bit_edge && current_count != 5'd0;
+  assign closes = (current_count + 5'd1) >= length;
+  assign conflict = pending_q[dump_channel] && (early_close || closes);
+
+  // Operation sequencer
+  operation_t operation;
+  logic [2:0] step;
+  logic [4:0] op_channel;
+  logic       op_half;
+  logic       idle;
+  logic       take_sum;
+  logic       take_dump;
+
+  assign idle = operation == OP_IDLE;
+  assign take_sum = idle && clock_on_q && track_enable && !mbist_busy && sum_request;
+  assign take_dump = idle && !take_sum && dump_q_valid && !mbist_busy && (drop || !conflict);
+  assign sum_accept = take_sum;
+
+  assign consume = (operation == OP_UPDATE && step == 3'd5)
+                || (operation == OP_WRITE_NEW && step == 3'd2)
+                || (operation == OP_DROP);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operation <= OP_IDLE;
+      step <= '0;
+      op_channel <= '0;
+      op_half <= 1'b0;
+    end else begin
+      if (take_sum) begin
+        operation <= OP_READ_SUM;
+        step <= 3'd1;
+        op_channel <= sum_channel;
+        op_half <= !open_half[sum_channel];
+      end else if (take_dump) begin
+        if (drop) begin
+          operation <= OP_DROP;
+        end else if (early_close) begin
+          operation <= OP_IDLE;
+        end else if (current_count == 5'd0) begin
+          operation <= OP_WRITE_NEW;
+        end else begin
+          operation <= OP_UPDATE;
+        end
+        step <= 3'd1;
+        op_channel <= dump_channel;
+        op_half <= open_half[dump_channel];
+      end else if (!idle) begin
+        step <= step + 3'd1;
+        if ((operation == OP_READ_SUM && step == 3'd2) || consume) begin
+          operation <= OP_IDLE;
+        end
+      end
+    end
+  end
+
+  // Channel state update
+  // A hold or a stop clears the channel at once and wins over a dump
+  // decided in the same cycle. An early close only ends the old sum, and the
+  // same dump is taken again in the next cycle as the start of a new one.
+  logic dump_decided;
+
+  assign dump_decided = take_dump && !drop;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count <= '0;
+      open_half <= '0;
+      pending_q <= '0;
+      pending_tag_q <= '0;
+    end else begin
+      for (int c = 0; c < 32; c++) begin
+        if (!track_enable) begin
+          count[c] <= '0;
+          open_half[c] <= 1'b0;
+          pending_q[c] <= 1'b0;
+        end else if (channel_held[c]) begin
+          count[c] <= '0;
+          pending_q[c] <= 1'b0;
+        end else if (dump_decided && dump_channel == 5'(c)) begin
+          if (early_close || closes) begin
+            count[c] <= '0;
+            open_half[c] <= !open_half[c];
+            pending_q[c] <= 1'b1;
+            pending_tag_q[c] <= dump_tag;
+          end else begin
+            count[c] <= current_count + 5'd1;
+          end
+        end else if (take_sum && sum_channel == 5'(c)) begin
+          pending_q[c] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // RAM port registers
+  logic        ram_men_q;
+  logic        ram_wen_q;
+  logic        ram_ren_q;
+  logic [7:0]  ram_addr_q;
+  logic [47:0] ram_din_q;
+  logic [47:0] ram_dout;
+  logic [47:0] rdata_q;
+
+  // Tap of the command loaded at this edge
+  logic        issue_read;
+  logic        issue_write;
+  logic [1:0]  issue_tap;
+  logic [4:0]  issue_channel;
+  logic        issue_half;
+
+  always_comb begin
+    issue_read = 1'b0;
+    issue_write = 1'b0;
+    issue_tap = 2'd0;
+    issue_channel = op_channel;
+    issue_half = op_half;
+    if (take_sum) begin
+      issue_read = 1'b1;
+      issue_channel = sum_channel;
+      issue_half = !open_half[sum_channel];
+    end else if (dump_decided && !early_close) begin
+      issue_read = current_count != 5'd0;
+      issue_write = current_count == 5'd0;
+      issue_channel = dump_channel;
+      issue_half = open_half[dump_channel];
+    end else begin
+      case (operation)
+        OP_READ_SUM: begin
+          issue_read = 1'b1;
+          issue_tap = step[1:0];
+        end
+        OP_WRITE_NEW: begin
+          issue_write = 1'b1;
+          issue_tap = step[1:0];
+        end
+        OP_UPDATE: begin
+          issue_read = step < 3'd3;
+          issue_write = step >= 3'd3;
+          issue_tap = (step < 3'd3) ? step[1:0] : 2'(step - 3'd3);
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  // Write data: the dump's tap, alone or added to the stored sum
+  function automatic logic [23:0] add_saturate(logic [23:0] a, logic [23:0] b);
+    logic [24:0] total;
+    total = {a[23], a} + {b[23], b};
+    if (total[24] != total[23]) begin
+      return total[24] ? 24'h80_0000 : 24'h7F_FFFF;
+    end
+    return total[23:0];
+  endfunction
+
+  logic [15:0] tap_i;
+  logic [15:0] tap_q;
+  logic [23:0] extended_i;
+  logic [23:0] extended_q;
+  logic [23:0] sum_i;
+  logic [23:0] sum_q;
+  logic        new_sum;
+
+  always_comb begin
+    case (issue_tap)
+      2'd0: begin
+        tap_i = dump_q[95:80];
+        tap_q = dump_q[79:64];
+      end
+      2'd1: begin
+        tap_i = dump_q[63:48];
+        tap_q = dump_q[47:32];
+      end
+      default: begin
+        tap_i = dump_q[31:16];
+        tap_q = dump_q[15:0];
+      end
+    endcase
+  end
+
+  assign extended_i = {{8{tap_i[15]}}, tap_i};
+  assign extended_q = {{8{tap_q[15]}}, tap_q};
+  assign new_sum = operation != OP_UPDATE;
+
+  assign sum_i = add_saturate(rdata_q[23:0], extended_i);
+  assign sum_q = add_saturate(rdata_q[47:24], extended_q);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ram_men_q <= 1'b0;
+      ram_wen_q <= 1'b0;
+      ram_ren_q <= 1'b0;
+    end else begin
+      ram_men_q <= issue_read || issue_write;
+      ram_wen_q <= issue_write;
+      ram_ren_q <= issue_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_read || issue_write) begin
+      ram_addr_q <= {issue_half, issue_tap, issue_channel};
+    end
+    if (issue_write) begin
+      ram_din_q <= new_sum ? {extended_q, extended_i} : {sum_q, sum_i};
+    end
+  end
+
+  // Window
+  logic win_sel;
+  logic win_read_d1;
+  logic win_done_d1;
+  logic win_done_d2;
+
+  assign win_sel = win_valid && win_macro == 4'(MACRO_ACC0 + ANTENNA);
+
+  // Read data and its use
+  logic ram_for_sum_q;
+  logic read_d1;
+  logic sum_read_d1;
+  logic sum_read_d2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ram_for_sum_q <= 1'b0;
+      read_d1 <= 1'b0;
+      sum_read_d1 <= 1'b0;
+      sum_read_d2 <= 1'b0;
+      win_read_d1 <= 1'b0;
+      win_done_d1 <= 1'b0;
+      win_done_d2 <= 1'b0;
+    end else begin
+      ram_for_sum_q <= issue_read && (take_sum || operation == OP_READ_SUM);
+      read_d1 <= ram_men_q && ram_ren_q && !mbist_busy;
+      sum_read_d1 <= ram_men_q && ram_for_sum_q && !mbist_busy;
+      sum_read_d2 <= sum_read_d1;
+      win_read_d1 <= win_sel && !win_write;
+      win_done_d1 <= win_sel;
+      win_done_d2 <= win_done_d1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_d1 || win_read_d1) begin
+      rdata_q <= ram_dout;
+    end
+  end
+
+  assign sum_valid = sum_read_d2;
+  assign sum_data = rdata_q;
+  assign win_rdata = {16'd0, rdata_q};
+  assign win_done = win_done_d2;
+
+  // Clock request
+  logic state_dirty;
+  logic held_dirty;
+
+  always_comb begin
+    state_dirty = 1'b0;
+    held_dirty = 1'b0;
+    for (int c = 0; c < 32; c++) begin
+      state_dirty = state_dirty || count[c] != 5'd0 || open_half[c] || pending_q[c];
+      held_dirty = held_dirty || (channel_held[c] && (count[c] != 5'd0 || pending_q[c]));
+    end
+  end
+
+  assign acc_active = dump_valid || dump_q_valid || !idle || sum_request
+                   || ram_men_q || read_d1 || sum_read_d1 || sum_read_d2
+                   || win_sel || win_done_d1 || win_done_d2
+                   || (!track_enable && state_dirty) || held_dirty;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clock_on_q <= 1'b0;
+    end else begin
+      clock_on_q <= acc_active;
+    end
+  end
+
+  // Work tags: a dump in the input register, and the pending sums
+  always_comb begin
+    work_tags = '0;
+    if (dump_q_valid) begin
+      work_tags[dump_tag] = 1'b1;
+    end
+    work_tags[1] = work_tags[1] || |(pending_q & pending_tag_q);
+    work_tags[0] = work_tags[0] || |(pending_q & ~pending_tag_q);
+  end
+
+  // RAM
+  sram_1p_256x48 u_acc_ram (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .men            (ram_men_q && !mbist_busy),
+    .wen            (ram_wen_q),
+    .ren            (ram_ren_q),
+    .addr           (ram_addr_q),
+    .din            (ram_din_q),
+    .bm             ('1),
+    .dout           (ram_dout),
+    .win_sel        (win_sel),
+    .win_wen        (win_write),
+    .win_ren        (!win_write),
+    .win_addr       (win_addr),
+    .win_wdata      (win_wdata),
+    .bist_en        (bist_en),
+    .bist_men       (bist_men),
+    .bist_wen       (bist_wen),
+    .bist_ren       (bist_ren),
+    .bist_addr      (bist_addr),
+    .bist_wdata_bit (bist_wdata_bit),
+    .bist_checker   (bist_checker),
+    .bist_port_b    (bist_port_b),
+    .bist_compare   (bist_compare),
+    .bist_clear     (bist_clear),
+    .fail           (bist_fail),
+    .fail_addr      (bist_fail_addr),
+    .fail_port_b    (bist_fail_port_b)
+  );
+
+endmodule

@@ -1,0 +1,169 @@
+// Dump link input: the pin registers, a four-word queue and the routing of
+// each dump to the accumulator of its antenna. Every word that was transferred
+// is kept, because ready is lowered early enough for the words already on the
+// way. Each word carries the index of the residual buffer that was open when
+// it was accepted. The unit also keeps the hold flags of reassigned channels.
+module dump_input (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  input  logic         dump_valid,
+  input  logic [103:0] dump_data,
+  output logic         dump_ready,
+
+  input  logic         track_enable,
+  input  logic         mbist_busy,
+  input  logic         open_buffer,
+
+  input  logic [31:0]  channel_hold_set,
+  input  logic         channel_hold_set_valid,
+  input  logic [31:0]  channel_hold_clear,
+  output logic [31:0]  channel_held,
+
+  output logic [3:0]   acc_dump_valid,
+  output logic [104:0] acc_dump_word,
+  input  logic [3:0]   acc_dump_ready,
+
+  output logic [1:0]   input_work_tags
+);
+
+  localparam int DEPTH = 4;
+
+  // Pin registers
+  logic         dump_valid_q;
+  logic         ready_seen_q;
+  logic [103:0] dump_data_q;
+  logic         dump_tag_q;
+  logic         dump_ready_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dump_valid_q <= 1'b0;
+      ready_seen_q <= 1'b0;
+    end else begin
+      dump_valid_q <= dump_valid;
+      ready_seen_q <= dump_ready_q;
+    end
+  end
+
+  // The data register loads only while ready is high, so it is never
+  // overwritten between a transfer and its move into the queue.
+  always_ff @(posedge clk) begin
+    if (dump_ready_q) begin
+      dump_data_q <= dump_data;
+      dump_tag_q <= open_buffer;
+    end
+  end
+
+  logic accepted;
+  assign accepted = dump_valid_q && ready_seen_q;
+
+  // Queue
+  logic [DEPTH-1:0]        entry_valid;
+  logic [104:0]            entry [DEPTH];
+  logic [1:0]              write_pointer;
+  logic [1:0]              read_pointer;
+  logic [104:0]            head;
+  logic                    head_valid;
+  logic [1:0]              head_antenna;
+  logic                    pop;
+
+  assign head = entry[read_pointer];
+  assign head_valid = entry_valid[read_pointer];
+  assign head_antenna = head[102:101];
+
+  always_comb begin
+    acc_dump_valid = '0;
+    acc_dump_valid[head_antenna] = head_valid;
+  end
+
+  assign acc_dump_word = head;
+  assign pop = head_valid && acc_dump_ready[head_antenna];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_valid <= '0;
+      write_pointer <= '0;
+      read_pointer <= '0;
+    end else begin
+      if (accepted) begin
+        write_pointer <= write_pointer + 2'd1;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer + 2'd1;
+      end
+      for (int i = 0; i < DEPTH; i++) begin
+        if (accepted && write_pointer == 2'(i)) begin
+          entry_valid[i] <= 1'b1;
+        end else if (pop && read_pointer == 2'(i)) begin
+          entry_valid[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (accepted && write_pointer == 2'(i)) begin
+        entry[i] <= {dump_tag_q, dump_data_q};
+      end
+    end
+  end
+
+  // Ready
+  // Up to two more words can arrive after ready falls: the one in the pin
+  // register and the one transferred at the edge that lowers ready.
+  logic [2:0] queue_count;
+  logic [3:0] worst_count;
+
+  always_comb begin
+    queue_count = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      queue_count = queue_count + 3'(entry_valid[i]);
+    end
+  end
+
+  assign worst_count = 4'(queue_count) + 4'(accepted) + 4'(dump_ready_q) + 4'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dump_ready_q <= 1'b0;
+    end else begin
+      dump_ready_q <= track_enable && !mbist_busy && worst_count <= 4'(DEPTH);
+    end
+  end
+
+  assign dump_ready = dump_ready_q;
+
+  // Work tags of words not yet in an accumulator
+  always_comb begin
+    input_work_tags = '0;
+    if (accepted) begin
+      input_work_tags[dump_tag_q] = 1'b1;
+    end
+    for (int i = 0; i < DEPTH; i++) begin
+      if (entry_valid[i]) begin
+        input_work_tags[entry[i][104]] = 1'b1;
+      end
+    end
+  end
+
+  // Channel hold
+  logic [31:0] held_q;
+  logic [31:0] held_next;
+
+  assign held_next = track_enable ? ((held_q & ~channel_hold_clear)
+                                     | (channel_hold_set_valid ? channel_hold_set : '0))
+                                  : '0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_q <= '0;
+    end else if (held_next != held_q) begin
+      held_q <= held_next;
+    end
+  end
+
+  assign channel_held = held_q;
+
+endmodule

@@ -1,0 +1,192 @@
+// Ping-pong residual buffers: two 256x64 RAMs and a written flag per slot.
+// The filter reads the closed buffer and the discriminator writes the buffer
+// of each result's tag. Both come straight from the requesters' registers to
+// the RAM pins, so a read returns registered data two cycles after the
+// request. A filter read wins over a write to the same RAM, which then waits.
+module residual_buffer
+  import attitude_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+
+  input  logic                 track_enable,
+  input  logic                 mbist_busy,
+  input  logic                 open_buffer,
+  input  logic                 buffer_swap,
+  input  logic [31:0]          channel_held,
+
+  input  logic                 write_valid,
+  input  logic                 write_buffer,
+  input  logic [7:0]           write_slot,
+  input  logic [63:0]          write_data,
+  output logic                 write_ready,
+
+  input  logic                 resid_rd_en,
+  input  logic                 resid_rd_buffer,
+  input  logic [7:0]           resid_rd_slot,
+  output logic [63:0]          resid_rd_data,
+
+  input  logic                 flag_buffer,
+  output logic [255:0]         flags,
+
+  input  logic                 win_valid,
+  input  logic                 win_write,
+  input  logic [3:0]           win_macro,
+  input  logic [7:0]           win_addr,
+  input  logic [63:0]          win_wdata,
+  output logic [63:0]          win_rdata,
+  output logic                 win_done,
+
+  input  logic                 bist_en,
+  input  logic                 bist_men,
+  input  logic                 bist_wen,
+  input  logic                 bist_ren,
+  input  logic [7:0]           bist_addr,
+  input  logic                 bist_wdata_bit,
+  input  logic                 bist_checker,
+  input  logic                 bist_port_b,
+  input  logic                 bist_compare,
+  input  logic                 bist_clear,
+  output logic [1:0]           bist_fail,
+  output logic [1:0][7:0]      bist_fail_addr,
+  output logic [1:0]           bist_fail_port_b
+);
+
+  // Port selection
+  logic [1:0] window_select;
+  logic [1:0] read_select;
+  logic [1:0] write_select;
+
+  assign window_select[0] = win_valid && win_macro == 4'(MACRO_RESID0);
+  assign window_select[1] = win_valid && win_macro == 4'(MACRO_RESID1);
+
+  assign write_ready = !mbist_busy
+                    && !(resid_rd_en && resid_rd_buffer == write_buffer)
+                    && !window_select[write_buffer];
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      read_select[b] = resid_rd_en && resid_rd_buffer == 1'(b) && !mbist_busy;
+      write_select[b] = write_valid && write_ready && write_buffer == 1'(b);
+    end
+  end
+
+  // Read data registers, one at each RAM
+  logic [1:0][63:0] ram_dout;
+  logic [1:0][63:0] data_q;
+  logic [1:0]       read_d1;
+  logic             read_buffer_d1;
+  logic             read_buffer_d2;
+  logic [1:0]       window_read_d1;
+  logic [1:0]       window_d1;
+  logic [1:0]       window_d2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_d1 <= '0;
+      read_buffer_d1 <= 1'b0;
+      read_buffer_d2 <= 1'b0;
+      window_read_d1 <= '0;
+      window_d1 <= '0;
+      window_d2 <= '0;
+    end else begin
+      read_d1 <= read_select;
+      read_buffer_d1 <= resid_rd_buffer;
+      read_buffer_d2 <= read_buffer_d1;
+      window_read_d1 <= window_select & {2{!win_write}};
+      window_d1 <= window_select;
+      window_d2 <= window_d1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      if (read_d1[b] || window_read_d1[b]) begin
+        data_q[b] <= ram_dout[b];
+      end
+    end
+  end
+
+  assign resid_rd_data = data_q[read_buffer_d2];
+  assign win_rdata = data_q[window_d2[1]];
+  assign win_done = |window_d2;
+
+  // Written flags
+  // Clearing wins over a write in the same cycle: a stop, the swap that
+  // opens a buffer, and a held channel in the open buffer.
+  logic [1:0][255:0] flag_q;
+  logic [1:0][255:0] flag_next;
+  logic [255:0]      held_slots;
+
+  always_comb begin
+    for (int s = 0; s < 256; s++) begin
+      held_slots[s] = channel_held[s[5:1]];
+    end
+  end
+
+  always_comb begin
+    flag_next = flag_q;
+    for (int b = 0; b < 2; b++) begin
+      if (write_select[b]) begin
+        flag_next[b][write_slot] = 1'b1;
+      end
+      if (open_buffer == 1'(b)) begin
+        flag_next[b] = flag_next[b] & ~held_slots;
+      end
+      if (buffer_swap && open_buffer != 1'(b)) begin
+        flag_next[b] = '0;
+      end
+      if (!track_enable) begin
+        flag_next[b] = '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flag_q <= '0;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        if (flag_next[b] != flag_q[b]) begin
+          flag_q[b] <= flag_next[b];
+        end
+      end
+    end
+  end
+
+  assign flags = flag_q[flag_buffer];
+
+  // RAMs
+  for (genvar b = 0; b < 2; b++) begin : g_ram
+    sram_1p_256x64 u_resid_ram (
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .men            (read_select[b] || write_select[b]),
+      .wen            (write_select[b] && !read_select[b]),
+      .ren            (read_select[b]),
+      .addr           (read_select[b] ? resid_rd_slot : write_slot),
+      .din            (write_data),
+      .bm             ('1),
+      .dout           (ram_dout[b]),
+      .win_sel        (window_select[b]),
+      .win_wen        (win_write),
+      .win_ren        (!win_write),
+      .win_addr       (win_addr),
+      .win_wdata      (win_wdata),
+      .bist_en        (bist_en),
+      .bist_men       (bist_men),
+      .bist_wen       (bist_wen),
+      .bist_ren       (bist_ren),
+      .bist_addr      (bist_addr),
+      .bist_wdata_bit (bist_wdata_bit),
+      .bist_checker   (bist_checker),
+      .bist_port_b    (bist_port_b),
+      .bist_compare   (bist_compare),
+      .bist_clear     (bist_clear),
+      .fail           (bist_fail[b]),
+      .fail_addr      (bist_fail_addr[b]),
+      .fail_port_b    (bist_fail_port_b[b])
+    );
+  end
+
+endmodule

@@ -1,0 +1,56 @@
+# Front-end unit tests: dump input, accumulators, discriminator and residual buffers
+#   make -C tests/unit/front            runs every seed
+#   make -C tests/unit/front selftest   shows that a wrong expected word fails the bench
+
+ROOT := $(abspath ../../..)
+BUILD := $(ROOT)/build/unit/front
+PDK_ROOT ?= /opt/pdk
+SEEDS ?= 1 2 3 4
+
+include $(ROOT)/tools/sim.mk
+
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM := $(KIT)/sg13g2_sram/verilog
+CELLS := $(KIT)/sg13g2_stdcell/verilog
+
+UNITS := attitude_pkg clock_gate mbist_collar sram_1p_256x48 sram_1p_256x64 dump_input \
+	accumulator discriminator_multiplier cordic_vectoring restoring_divider discriminator \
+	residual_buffer
+RTL := $(UNITS:%=$(ROOT)/rtl/%.sv)
+MODELS := $(SRAM)/RM_IHPSG13_1P_256x48_c2_bm_bist.v $(SRAM)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+	$(SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+BENCH := $(CURDIR)/tb_front.sv
+
+.PHONY: all selftest clean
+.SECONDARY:
+all: $(SEEDS:%=$(BUILD)/seed%.pass)
+
+$(BUILD)/files.f: Makefile
+	mkdir -p $(BUILD)
+	printf '%s\n' +define+FUNCTIONAL $(RTL) $(MODELS) \
+		-v $(CELLS)/sg13g2_stdcell.v -v $(CELLS)/sg13g2_udp.v $(BENCH) > $@
+
+$(BUILD)/seed%.txt: gen_vectors.py $(ROOT)/model/arith.py
+	mkdir -p $(BUILD)
+	python3 gen_vectors.py --seed $* --out $@
+
+$(BUILD)/seed%.pass: $(BUILD)/seed%.txt $(BUILD)/files.f $(BENCH) $(RTL)
+	rm -f $@
+	$(call simulate,$(BUILD)/files.f,tb_front,+vectors=$<) > $(BUILD)/seed$*.log 2>&1 \
+		|| (tail -20 $(BUILD)/seed$*.log; exit 1)
+	grep -q '^PASS' $(BUILD)/seed$*.log || (tail -20 $(BUILD)/seed$*.log; exit 1)
+	grep '^front:' $(BUILD)/seed$*.log
+	touch $@
+
+# One expected word is changed by one bit, and the bench must report it
+selftest: $(BUILD)/seed1.txt $(BUILD)/files.f
+	python3 corrupt_vector.py $(BUILD)/seed1.txt $(BUILD)/corrupt.txt
+	if $(call simulate,$(BUILD)/files.f,tb_front,+vectors=$(BUILD)/corrupt.txt) \
+		> $(BUILD)/corrupt.log 2>&1; then \
+		echo "bench passed a wrong expected word"; exit 1; fi
+	grep -q 'expected' $(BUILD)/corrupt.log
+	grep 'ERROR' $(BUILD)/corrupt.log | head -1
+	@echo "selftest: the bench failed on the wrong expected word, as it must"
+
+clean:
+	rm -rf $(BUILD)

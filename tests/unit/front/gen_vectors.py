@@ -1,0 +1,198 @@
+#!/usr/bin/env python3
+"""Stimulus and expected residual words for the front-end testbench.
+
+Writes one command per line for tb_front.sv. The expected words come from the
+reference model's arithmetic (model/arith.py), so the bench compares bit for
+bit. A result goes to the buffer that was open when the dump that closed its
+sum was accepted; the bench swaps only after every dump of an epoch has been
+accepted, so that buffer is known here.
+"""
+
+import argparse
+import os
+import random
+import sys
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", ".."))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+import arith  # noqa: E402
+
+
+def signed16(rng):
+    pick = rng.random()
+    if pick < 0.05:
+        return rng.choice((-32768, 32767))
+    if pick < 0.15:
+        return rng.randint(-64, 64)
+    return rng.randint(-32768, 32767)
+
+
+def dump_word(bit_edge, antenna, channel, taps):
+    word = (bit_edge << 103) | (antenna << 101) | (channel << 96)
+    for index, value in enumerate(taps):
+        word |= (value & 0xFFFF) << (80 - 16 * index)
+    return word
+
+
+class Front:
+    """Sums, flags and buffer contents as the bench should see them."""
+
+    def __init__(self, config):
+        self.config = config
+        self.tracking = False
+        self.open = 0
+        self.held = 0
+        self.sums = {}
+        self.count = {}
+        self.words = [dict(), dict()]
+        self.flags = [set(), set()]
+        self.clear_channels()
+
+    def clear_channels(self):
+        for antenna in range(4):
+            for channel in range(32):
+                self.sums[(antenna, channel)] = [0] * 6
+                self.count[(antenna, channel)] = 0
+
+    def set_tracking(self, on):
+        if not on:
+            self.clear_channels()
+            self.flags = [set(), set()]
+            self.held = 0
+        self.tracking = on
+
+    def dump(self, bit_edge, antenna, channel, taps):
+        enabled = (self.config["enable"] >> channel) & 1
+        held = (self.held >> channel) & 1
+        if not self.tracking or not enabled or held:
+            return
+        key = (antenna, channel)
+        length = arith.channel_length(self.config["length"][channel])
+        sums, count, closed = arith.accumulate(self.sums[key], self.count[key], taps, bit_edge, length)
+        self.sums[key] = sums
+        self.count[key] = count
+        for total in closed:
+            code, carrier = arith.discriminate(total, self.config["power_ref"],
+                                               self.config["var_code"], self.config["var_carrier"])
+            for kind, word in ((0, code), (1, carrier)):
+                slot = arith.slot_number(antenna, channel, kind)
+                self.words[self.open][slot] = word
+                self.flags[self.open].add(slot)
+
+    def swap(self):
+        self.open ^= 1
+        self.flags[self.open] = set()
+
+    def hold(self, mask):
+        self.held |= mask
+        for channel in range(32):
+            if (mask >> channel) & 1:
+                for antenna in range(4):
+                    self.count[(antenna, channel)] = 0
+                    for kind in range(2):
+                        self.flags[self.open].discard(arith.slot_number(antenna, channel, kind))
+
+    def release(self, mask):
+        self.held &= ~mask
+
+
+def write_check(out, front, buffer):
+    mask = 0
+    for slot in front.flags[buffer]:
+        mask |= 1 << slot
+    out.append(f"flags {buffer} {mask:064x}")
+    for slot in sorted(front.flags[buffer]):
+        out.append(f"slot {slot} {front.words[buffer][slot]:016x}")
+    out.append("end_check")
+
+
+def epoch_dumps(rng, front, extra):
+    dumps = []
+    for channel in range(32):
+        for antenna in range(4):
+            if not (front.config["enable"] >> channel) & 1 and rng.random() > 0.1:
+                continue
+            repeats = 2 if rng.random() < extra else 1
+            for _ in range(repeats):
+                taps = [signed16(rng) for _ in range(6)]
+                bit_edge = int(rng.random() < 0.12)
+                dumps.append((bit_edge, antenna, channel, taps))
+    rng.shuffle(dumps)
+    return dumps
+
+
+def generate(seed, epochs):
+    rng = random.Random(seed)
+    enable = rng.getrandbits(32) | 0x0000_00FF
+    lengths = [rng.choice((0, 1, 1, 2, 3, 5, 20, 21, 31, rng.randint(1, 20))) for _ in range(32)]
+    config = {
+        "enable": enable & ~(1 << 9),
+        "length": lengths,
+        "power_ref": rng.choice((0x1000, rng.getrandbits(32), 0x7FFF_0000, 0)),
+        "var_code": rng.choice((0x0100_0000, rng.getrandbits(32))),
+        "var_carrier": rng.choice((0x0000_01A3, rng.getrandbits(31))),
+    }
+    front = Front(config)
+    out = [f"config {config['enable']:08x} {config['power_ref']:08x} "
+           f"{config['var_code']:08x} {config['var_carrier']:08x}"]
+    for channel, raw in enumerate(lengths):
+        out.append(f"length {channel} {raw}")
+
+    out.append("track 1")
+    front.set_tracking(True)
+
+    for epoch in range(epochs):
+        dumps = epoch_dumps(rng, front, extra=0.05 if epoch % 3 else 0.3)
+        for bit_edge, antenna, channel, taps in dumps:
+            gap = rng.choice((0, 0, 0, 1, 2, 5))
+            out.append(f"dump {gap} {dump_word(bit_edge, antenna, channel, taps):026x}")
+            front.dump(bit_edge, antenna, channel, taps)
+
+        if epoch == epochs // 2:
+            out.append("quiesce")
+            mask = (1 << 3) | (1 << 17) | (1 << 30)
+            out.append(f"hold {mask:08x}")
+            front.hold(mask)
+            for bit_edge, antenna, channel, taps in epoch_dumps(rng, front, extra=0.0)[:40]:
+                out.append(f"dump 0 {dump_word(bit_edge, antenna, channel, taps):026x}")
+                front.dump(bit_edge, antenna, channel, taps)
+            out.append(f"release {mask:08x}")
+            front.release(mask)
+
+        if epoch == epochs - 2:
+            out.append("track 0")
+            front.set_tracking(False)
+            out.append("track 1")
+            front.set_tracking(True)
+            continue
+
+        # An overrun leaves the buffers as they are
+        if epoch % 4 == 2:
+            continue
+
+        out.append("swap")
+        front.swap()
+        write_check(out, front, front.open ^ 1)
+
+    out.append("swap")
+    front.swap()
+    write_check(out, front, front.open ^ 1)
+    out.append("done")
+    return out
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--epochs", type=int, default=8)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+    lines = generate(args.seed, args.epochs)
+    os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
+    with open(args.out, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+if __name__ == "__main__":
+    main()
