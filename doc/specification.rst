@@ -196,6 +196,108 @@ collecting, each slot holding its newest measurement.
 The epoch count E advances by m at each work start. It starts at 0 when tracking
 is enabled. Predictions made at the end of the work refer to epoch E + 1.
 
+Filter cycles
+~~~~~~~~~~~~~
+
+Each lane multiplier takes one operation per cycle. In every cycle the filter
+control plans one operation per lane, taking the first class in the order
+below whose next operation is ready, and the model (``model/schedule.py``)
+replays the same rules, so that the cycle counts of the RTL and the model agree
+exactly. An operation planned in cycle t has its RAM address registered in
+t + 2, its read data and operands in the lane's input registers in t + 4 and its
+product in t + 6, and the product reaches the filter control in t + 7. A
+covariance element is written back in t + 7, five cycles after its read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Operation
+     - Ready when
+   * - Newton (last lane)
+     - M x y, then y x (2^31 - t), twice
+     - 10 cycles after the last S product, then every 5 cycles
+   * - K
+     - PHt_i x y
+     - y known and all P h products summed
+   * - P
+     - K_i x PHt_j, element read and written back
+     - K_i known (6 cycles after its product)
+   * - S
+     - h_j x PHt_j
+     - P h products of the row states summed (7 cycles after the last)
+   * - P h, row states
+     - P_ij x h_j for i with h_i non-zero
+     - update start
+   * - dx of the previous update
+     - K_i x nu
+     - update start
+   * - nu
+     - dx_j x (-h_j)
+     - 6 cycles after the last dx product
+   * - P h, other states
+     - P_ij x h_j for the other i
+     - update start
+
+The next update starts when every operation of the current one is planned and
+the row of its slot is loaded. The row of the next slot is requested as soon as
+the last operation that reads h has selected its operands, which leaves more
+than the predictor's row latency. The elements that hold two level states are
+written back first, because they are the only ones that the next update reads
+in its first cycles. The state correction of the last update and x += dx follow
+the last update.
+
+With two lanes an update takes the cycles below (offsets from its first cycle,
+rows of antenna 0 in brackets):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operations
+     - Cycles
+   * - P h, row states
+     - 0 to 24 (0 to 7)
+   * - S
+     - 31 to 34 (14 to 15)
+   * - Newton steps
+     - 44 to 59 (25 to 40)
+   * - K
+     - 71 to 77 (49 to 55)
+   * - P
+     - 78 to 130 (56 to 108)
+   * - next update
+     - 131 (109)
+
+At full load (256 updates, 64 of them with antenna 0 rows) the model gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lanes
+     - Time update
+     - Update (antenna 0, others)
+     - Strobe to first state beat
+     - Budget
+   * - 1
+     - 251
+     - 193 to 207, 255
+     - 62,491
+     - 66,000
+   * - 2
+     - 132
+     - 106 to 109, 131
+     - 32,296
+     - 36,640
+   * - 3
+     - 101
+     - 86, 97
+     - 24,266
+     - 26,000
+
+These totals include 6 cycles from the strobe to the filter start and 4 from
+the filter's done to the first state beat. The two-lane total leaves 4,344
+cycles (12%) of the plan's 36,640 and 7,704 of the 40,000-cycle limit.
+
 Accumulators
 ------------
 
