@@ -49,6 +49,8 @@ module mbist
   logic [2:0] element;
   logic       second_op;
   logic [7:0] addr;
+  logic       checkerboard;
+  logic       port_b_pass;
 
   // March C-: up(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) up(r0)
   logic is_read;
@@ -72,6 +74,8 @@ module mbist
       element <= 3'd0;
       second_op <= 1'b0;
       addr <= 8'd0;
+      checkerboard <= 1'b0;
+      port_b_pass <= 1'b0;
       busy <= 1'b0;
       done <= 1'b0;
       fail <= 1'b0;
@@ -100,8 +104,8 @@ module mbist
             done <= 1'b0;
             fail <= 1'b0;
             bist_clear <= 1'b1;
-            bist_checker <= 1'b0;
-            bist_port_b <= 1'b0;
+            checkerboard <= 1'b0;
+            port_b_pass <= 1'b0;
           end
         end
         ENTER: begin
@@ -125,6 +129,8 @@ module mbist
           bist_addr <= addr;
           bist_wdata_bit <= value;
           bist_compare <= is_read;
+          bist_checker <= checkerboard;
+          bist_port_b <= port_b_pass;
           if (!last_op) begin
             second_op <= 1'b1;
           end else begin
@@ -137,11 +143,11 @@ module mbist
             end else begin
               element <= 3'd0;
               addr <= 8'd0;
-              if (!bist_checker) begin
-                bist_checker <= 1'b1;
-              end else if (!bist_port_b) begin
-                bist_checker <= 1'b0;
-                bist_port_b <= 1'b1;
+              if (!checkerboard) begin
+                checkerboard <= 1'b1;
+              end else if (!port_b_pass) begin
+                checkerboard <= 1'b0;
+                port_b_pass <= 1'b1;
               end else begin
                 phase <= LEAVE;
                 wait_count <= 3'd2;

@@ -106,6 +106,7 @@ module register_core
   logic [11:2] cmd_word;
   logic [31:0] cmd_wdata;
   logic        cmd_geometry;
+  logic        access_write;
   logic [2:0]  lead_count;
   logic        window_error;
 
@@ -146,7 +147,7 @@ module register_core
 
   assign in_geometry = cmd_word[11:10] == 2'b10;
   assign tracking_active = track_enable || tracking || busy;
-  assign is_window_command = cmd_write && cmd_word == WORD_WINDOW_COMMAND && (cmd_wdata[1:0] == 2'd1 || cmd_wdata[1:0] == 2'd2);
+  assign is_window_command = cmd_write && cmd_word == WORD_WINDOW_COMMAND && (cmd_wdata == 32'd1 || cmd_wdata == 32'd2);
   assign mbist_running = mbist_busy || mbist_start;
   assign window_refused = tracking_active || mbist_running || window_macro >= 4'(NUM_MACROS);
   assign geometry_refused = mbist_running || (cmd_write && page_pending);
@@ -207,6 +208,7 @@ module register_core
     if (!rst_n) begin
       step <= IDLE;
       cmd_geometry <= 1'b0;
+      access_write <= 1'b0;
       lead_count <= 3'd0;
       ack_level <= 1'b0;
       win_valid <= 1'b0;
@@ -223,6 +225,7 @@ module register_core
         end
         EXECUTE: begin
           cmd_geometry <= in_geometry;
+          access_write <= in_geometry ? cmd_write : cmd_wdata == 32'd1;
           lead_count <= 3'(CLOCK_LEAD);
           if (in_geometry && !geometry_refused && !geometry_stage_only) begin
             step <= LEAD;
@@ -270,7 +273,7 @@ module register_core
   always_ff @(posedge clk) begin
     if (step == EXECUTE) begin
       rdata <= in_geometry ? 32'd0 : read_word;
-    end else if (step == WAIT_DONE && cmd_geometry && geo_done && !cmd_write) begin
+    end else if (step == WAIT_DONE && cmd_geometry && geo_done && !access_write) begin
       rdata <= cmd_word[2] ? geo_rdata[63:32] : geo_rdata[31:0];
     end
   end
@@ -344,7 +347,7 @@ module register_core
       window_data_lo <= cmd_wdata;
     end else if (register_write && cmd_word == WORD_WINDOW_DATA_HI) begin
       window_data_hi <= cmd_wdata;
-    end else if (step == WAIT_DONE && !cmd_geometry && win_done && !cmd_write) begin
+    end else if (step == WAIT_DONE && !cmd_geometry && win_done && !access_write) begin
       window_data_lo <= win_rdata[31:0];
       window_data_hi <= win_rdata[63:32];
     end
@@ -399,11 +402,11 @@ module register_core
   end
 
   // Window and geometry command fields
-  assign win_write = cmd_write;
+  assign win_write = access_write;
   assign win_macro = window_macro;
   assign win_addr = window_addr;
   assign win_wdata = {window_data_hi, window_data_lo};
-  assign geo_write = cmd_write;
+  assign geo_write = access_write;
   assign geo_addr = cmd_word[9:3];
   assign geo_wdata = {cmd_wdata, geo_stage};
 

@@ -1,0 +1,84 @@
+# Unit tests of the register port, MBIST and RAM wrappers; logs in build/unit/infra
+ROOT := $(abspath ../../..)
+OUT := $(ROOT)/build/unit/infra
+SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+
+include $(ROOT)/tools/simulate.mk
+
+REGISTER_FILES := rtl/attitude_pkg.sv rtl/synchronizer.sv rtl/reset_sync.sv \
+	rtl/register_host.sv rtl/register_core.sv rtl/register_port.sv \
+	tests/unit/infra/register_port_tb.sv
+
+MBIST_FILES := rtl/attitude_pkg.sv rtl/mbist_collar.sv rtl/sram_1p_256x48.sv \
+	rtl/sram_1p_256x64.sv rtl/sram_2p_256x32.sv rtl/mbist.sv \
+	$(SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	tests/unit/infra/faulty_macros.sv tests/unit/infra/mbist_tb.sv
+
+# Register port at six random clock ratios
+REGISTER_RUNS := $(foreach s,1 2 3 4 5 6,register_seed$(s))
+
+# MBIST: clean, then one fault of each kind located by macro, address and port
+MBIST_RUNS := mbist_clean mbist_stuck0 mbist_stuck1 mbist_coupling_down mbist_coupling_up mbist_port_b mbist_owner_in_time
+mbist_clean_ARGS :=
+mbist_stuck0_ARGS := +fault_path=g_macro[2]. +fault_kind=stuck +fault_addr=77 +fault_bit=5 +fault_value=0 +expect=fail +expect_macro=2 +expect_addr=77
+mbist_stuck1_ARGS := +fault_path=g_macro[4]. +fault_kind=stuck +fault_addr=0 +fault_bit=31 +fault_value=1 +expect=fail +expect_macro=4 +expect_addr=0
+mbist_coupling_down_ARGS := +fault_path=g_macro[8]. +fault_kind=coupling +fault_aggressor=200 +fault_addr=30 +fault_bit=40 +expect=fail +expect_macro=8 +expect_addr=30
+mbist_coupling_up_ARGS := +fault_path=g_macro[9]. +fault_kind=coupling +fault_aggressor=10 +fault_addr=130 +fault_bit=63 +expect=fail +expect_macro=9 +expect_addr=130
+mbist_port_b_ARGS := +fault_path=g_macro[5]. +fault_kind=port_b_read +fault_addr=100 +fault_bit=3 +fault_value=1 +expect=fail +expect_macro=5 +expect_addr=100 +expect_port_b=1
+mbist_owner_in_time_ARGS := +owner_delay=4
+
+# Bad inputs: each check must fail on one
+BAD_RUNS := bad_register_read_data bad_register_hold_reset bad_register_ack_in_reset \
+	bad_mbist_fault_unseen bad_mbist_wrong_address bad_mbist_missing_fault bad_mbist_owner_late
+bad_register_read_data_ARGS := +seed=1 +fault=read_data
+bad_register_hold_reset_ARGS := +seed=3 +fault=hold_reset
+bad_register_ack_in_reset_ARGS := +seed=1 +fault=ack_in_reset
+bad_mbist_fault_unseen_ARGS := +fault_path=g_macro[2]. +fault_kind=stuck +fault_addr=77 +fault_bit=5 +fault_value=0 +expect=clean
+bad_mbist_wrong_address_ARGS := +fault_path=g_macro[2]. +fault_kind=stuck +fault_addr=77 +fault_bit=5 +fault_value=0 +expect=fail +expect_macro=2 +expect_addr=78
+bad_mbist_missing_fault_ARGS := +expect=fail +expect_macro=3 +expect_addr=1
+bad_mbist_owner_late_ARGS := +owner_delay=7
+
+.PHONY: all clean
+all: $(addprefix $(OUT)/,$(addsuffix .pass,$(REGISTER_RUNS) $(MBIST_RUNS) $(BAD_RUNS)))
+	@echo "infra unit tests: $(words $(REGISTER_RUNS) $(MBIST_RUNS)) runs passed, $(words $(BAD_RUNS)) bad inputs caught"
+
+$(OUT)/register.f: $(addprefix $(ROOT)/,$(REGISTER_FILES)) | $(OUT)
+	@printf '%s\n' $(addprefix $(ROOT)/,$(REGISTER_FILES)) > $@
+
+$(OUT)/mbist.f: $(addprefix $(ROOT)/,$(filter-out $(SRAM)/%,$(MBIST_FILES))) | $(OUT)
+	@printf '%s\n' $(patsubst rtl/%,$(ROOT)/rtl/%,$(patsubst tests/%,$(ROOT)/tests/%,$(MBIST_FILES))) > $@
+
+# A run passes only when it exits 0 and its last verdict is UNIT PASS
+define expect_pass
+	@cd $(ROOT) && $(call simulate,$(1),$(2),1,$(3)) > $(4).log 2>&1; \
+	status=$$?; verdict=$$(grep -E '^UNIT (PASS|FAIL)' $(4).log | tail -1); \
+	if [ $$status -eq 0 ] && echo "$$verdict" | grep -q '^UNIT PASS'; then touch $(4).pass; echo "pass $(notdir $(4))"; \
+	else echo "FAIL $(notdir $(4)) (exit $$status): see $(4).log"; exit 1; fi
+endef
+
+# A bad input passes only when the run ends in its own UNIT FAIL, not in a crash or a build error
+define expect_fail
+	@cd $(ROOT) && $(call simulate,$(1),$(2),1,$(3)) > $(4).log 2>&1; \
+	status=$$?; \
+	if [ $$status -ne 0 ] && grep -q 'UNIT FAIL' $(4).log && ! grep -q '^UNIT PASS' $(4).log; then touch $(4).pass; echo "caught $(notdir $(4))"; \
+	else echo "NOT CAUGHT $(notdir $(4)) (exit $$status): see $(4).log"; exit 1; fi
+endef
+
+$(OUT)/register_seed%.pass: $(OUT)/register.f
+	$(call expect_pass,$<,register_port_tb,+seed=$*,$(OUT)/register_seed$*)
+
+$(OUT)/mbist_%.pass: $(OUT)/mbist.f
+	$(call expect_pass,$<,mbist_tb,$(mbist_$*_ARGS),$(OUT)/mbist_$*)
+
+$(OUT)/bad_register_%.pass: $(OUT)/register.f
+	$(call expect_fail,$<,register_port_tb,$(bad_register_$*_ARGS),$(OUT)/bad_register_$*)
+
+$(OUT)/bad_mbist_%.pass: $(OUT)/mbist.f
+	$(call expect_fail,$<,mbist_tb,$(bad_mbist_$*_ARGS),$(OUT)/bad_mbist_$*)
+
+$(OUT):
+	mkdir -p $@
+
+clean:
+	rm -rf $(OUT)

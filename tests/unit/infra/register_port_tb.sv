@@ -1,0 +1,719 @@
+// Register port crossing: register map, window and geometry commands, and each reset alone
+`timescale 1ns/1ps
+module register_port_tb;
+  import attitude_pkg::*;
+
+  // Clocks at random periods, clk always the faster
+  real clk_half;
+  real host_half;
+  logic clk = 1'b0;
+  logic host_clk = 1'b0;
+  logic rst_pin_n = 1'b0;
+  logic host_rst_pin_n = 1'b0;
+  logic test_mode = 1'b0;
+  string fault;
+  int errors = 0;
+  int seed;
+
+  initial begin
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("fault=%s", fault)) fault = "none";
+    void'($urandom(seed));
+    clk_half = 2.5 + ($urandom % 250) / 100.0;
+    host_half = 2.0 * clk_half + ($urandom % 1400) / 100.0;
+    $display("clk period %0.2f ns, host_clk period %0.2f ns, fault %s", 2 * clk_half, 2 * host_half, fault);
+  end
+
+  initial begin
+    #0.37;
+    forever #(clk_half) clk = !clk;
+  end
+
+  initial begin
+    #1.91;
+    forever #(host_half) host_clk = !host_clk;
+  end
+
+  // Design under test with the top's reset synchronizers
+  logic core_rst_n;
+  logic host_rst_n;
+
+  reset_sync u_core_reset (.clk(clk), .rst_pin_n(rst_pin_n), .test_mode(test_mode), .rst_n(core_rst_n));
+  reset_sync u_host_reset (.clk(host_clk), .rst_pin_n(host_rst_pin_n), .test_mode(test_mode), .rst_n(host_rst_n));
+
+  logic        reg_req = 1'b0;
+  logic        reg_write = 1'b0;
+  logic [11:0] reg_addr = 12'd0;
+  logic [31:0] reg_wdata = 32'd0;
+  logic        reg_ack;
+  logic [31:0] reg_rdata;
+
+  logic                       track_enable;
+  logic [31:0]                epoch_seconds;
+  logic [31:0]                power_ref;
+  logic [31:0]                var_code;
+  logic [31:0]                var_carrier;
+  logic [8:0][31:0]           baselines;
+  logic [13:0][31:0]          process_noise;
+  logic [31:0]                channel_enable;
+  logic [31:0][4:0]           channel_length;
+  logic                       status_clear_overrun;
+  logic                       page_mark_ready;
+  logic                       state_wr_en;
+  logic [3:0]                 state_wr_index;
+  logic [31:0]                state_wr_data;
+  logic [13:0][31:0]          state;
+  logic                       tracking = 1'b0;
+  logic                       busy = 1'b0;
+  logic                       overrun_sticky = 1'b0;
+  logic [15:0]                overrun_count = 16'h1234;
+  logic [31:0]                epoch_count = 32'h0BAD_CAFE;
+  logic                       page_pending = 1'b0;
+  logic                       active_page = 1'b1;
+  logic                       mbist_start;
+  logic                       mbist_busy = 1'b0;
+  logic                       mbist_done = 1'b0;
+  logic                       mbist_fail = 1'b0;
+  logic [NUM_MACROS-1:0]      mbist_fail_flags;
+  logic [NUM_MACROS-1:0][7:0] mbist_fail_addr;
+  logic [NUM_MACROS-1:0]      mbist_fail_port_b;
+  logic                       win_valid;
+  logic                       win_write;
+  logic [3:0]                 win_macro;
+  logic [7:0]                 win_addr;
+  logic [63:0]                win_wdata;
+  logic [63:0]                win_rdata;
+  logic                       win_done;
+  logic                       geo_valid;
+  logic                       geo_write;
+  logic [6:0]                 geo_addr;
+  logic [63:0]                geo_wdata;
+  logic [63:0]                geo_rdata;
+  logic                       geo_done;
+  logic                       access_clock_request;
+
+  register_port dut (
+    .clk                  (clk),
+    .rst_n                (core_rst_n),
+    .host_clk             (host_clk),
+    .host_rst_n           (host_rst_n),
+    .core_rst_pin_n       (rst_pin_n),
+    .host_rst_pin_n       (host_rst_pin_n),
+    .test_mode            (test_mode),
+    .reg_req              (reg_req),
+    .reg_write            (reg_write),
+    .reg_addr             (reg_addr),
+    .reg_wdata            (reg_wdata),
+    .reg_ack              (reg_ack),
+    .reg_rdata            (reg_rdata),
+    .track_enable         (track_enable),
+    .epoch_seconds        (epoch_seconds),
+    .power_ref            (power_ref),
+    .var_code             (var_code),
+    .var_carrier          (var_carrier),
+    .baselines            (baselines),
+    .process_noise        (process_noise),
+    .channel_enable       (channel_enable),
+    .channel_length       (channel_length),
+    .status_clear_overrun (status_clear_overrun),
+    .page_mark_ready      (page_mark_ready),
+    .state_wr_en          (state_wr_en),
+    .state_wr_index       (state_wr_index),
+    .state_wr_data        (state_wr_data),
+    .state                (state),
+    .tracking             (tracking),
+    .busy                 (busy),
+    .overrun_sticky       (overrun_sticky),
+    .overrun_count        (overrun_count),
+    .epoch_count          (epoch_count),
+    .page_pending         (page_pending),
+    .active_page          (active_page),
+    .mbist_start          (mbist_start),
+    .mbist_busy           (mbist_busy),
+    .mbist_done           (mbist_done),
+    .mbist_fail           (mbist_fail),
+    .mbist_fail_flags     (mbist_fail_flags),
+    .mbist_fail_addr      (mbist_fail_addr),
+    .mbist_fail_port_b    (mbist_fail_port_b),
+    .win_valid            (win_valid),
+    .win_write            (win_write),
+    .win_macro            (win_macro),
+    .win_addr             (win_addr),
+    .win_wdata            (win_wdata),
+    .win_rdata            (win_rdata),
+    .win_done             (win_done),
+    .geo_valid            (geo_valid),
+    .geo_write            (geo_write),
+    .geo_addr             (geo_addr),
+    .geo_wdata            (geo_wdata),
+    .geo_rdata            (geo_rdata),
+    .geo_done             (geo_done),
+    .access_clock_request (access_clock_request)
+  );
+
+  // Core-side models
+  int state_writes = 0;
+  int page_marks = 0;
+  int overrun_clears = 0;
+  int mbist_starts = 0;
+  logic [63:0] window_ram [16][256];
+  logic [63:0] geometry_ram [128];
+
+  always_ff @(posedge clk) begin
+    if (state_wr_en) begin
+      state[state_wr_index] <= state_wr_data;
+      state_writes <= state_writes + 1;
+    end
+    if (page_mark_ready) page_marks <= page_marks + 1;
+    if (status_clear_overrun) overrun_clears <= overrun_clears + 1;
+  end
+
+  always @(posedge clk) begin
+    if (mbist_start && !mbist_busy) begin
+      mbist_starts <= mbist_starts + 1;
+      repeat (3) @(posedge clk);
+      mbist_busy <= 1'b1;
+      repeat (400) @(posedge clk);
+      mbist_busy <= 1'b0;
+      mbist_done <= 1'b1;
+    end
+  end
+
+  for (genvar m = 0; m < NUM_MACROS; m++) begin : g_fail
+    assign mbist_fail_flags[m] = m % 3 == 1;
+    assign mbist_fail_addr[m] = 8'(m * 17 + 3);
+    assign mbist_fail_port_b[m] = m >= 4 && m < 4 + LANES;
+  end
+
+  // Window and geometry owners answer after a random delay, and need their clock requested
+  always @(posedge clk) begin
+    win_done <= 1'b0;
+    if (win_valid) begin
+      if (!access_clock_request) begin
+        $error("window command without its clock request");
+        errors++;
+      end
+      repeat ($urandom % 5) @(posedge clk);
+      if (win_write) window_ram[win_macro][win_addr] <= win_wdata;
+      win_rdata <= window_ram[win_macro][win_addr];
+      win_done <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    geo_done <= 1'b0;
+    if (geo_valid) begin
+      if (!access_clock_request) begin
+        $error("geometry command without its clock request");
+        errors++;
+      end
+      repeat ($urandom % 7) @(posedge clk);
+      if (geo_write) geometry_ram[geo_addr] <= geo_wdata;
+      geo_rdata <= geometry_ram[geo_addr];
+      geo_done <= 1'b1;
+    end
+  end
+
+  // No acknowledge rises while the core is in reset
+  logic reg_ack_q = 1'b0;
+  logic rst_pin_q = 1'b0;
+  always @(posedge host_clk) begin
+    reg_ack_q <= reg_ack;
+    rst_pin_q <= rst_pin_n;
+    if (reg_ack && !reg_ack_q && !rst_pin_q) begin
+      $error("acknowledge rose while the core was in reset");
+      errors++;
+    end
+  end
+
+  // Host bus functional model
+  bit host_abort = 1'b0;
+
+  always @(posedge reg_ack) ack_time = $time;
+  bit ack_seen;
+  time ack_time;
+
+  task automatic host_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata, output logic [31:0] rdata);
+    int wait_cycles;
+    ack_seen = 1'b0;
+    reg_req <= 1'b1;
+    reg_write <= write;
+    reg_addr <= addr;
+    reg_wdata <= wdata;
+    wait_cycles = 0;
+    do begin
+      @(posedge host_clk);
+      wait_cycles++;
+      if (wait_cycles > 400) begin
+        $error("no acknowledge for address %03x", addr);
+        errors++;
+        break;
+      end
+    end while (!reg_ack && !host_abort);
+    rdata = reg_rdata;
+    if (reg_ack) begin
+      ack_seen = 1'b1;
+    end
+    reg_req <= 1'b0;
+    reg_write <= $urandom;
+    reg_addr <= $urandom;
+    reg_wdata <= $urandom;
+    if (host_abort) return;
+    wait_cycles = 0;
+    do begin
+      @(posedge host_clk);
+      wait_cycles++;
+      if (wait_cycles > 400) begin
+        $error("acknowledge stuck high after address %03x", addr);
+        errors++;
+        break;
+      end
+    end while (reg_ack && !host_abort);
+  endtask
+
+  task automatic write_reg(input logic [11:0] addr, input logic [31:0] data);
+    logic [31:0] unused;
+    host_access(1'b1, addr, data, unused);
+  endtask
+
+  task automatic read_reg(input logic [11:0] addr, output logic [31:0] data);
+    host_access(1'b0, addr, 32'd0, data);
+  endtask
+
+  task automatic expect_reg(input logic [11:0] addr, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    read_reg(addr, data);
+    if (data !== expected) begin
+      $error("%s: address %03x read %08x, expected %08x", what, addr, data, expected);
+      errors++;
+    end
+  endtask
+
+  // Model of the register file's read-write words
+  logic [31:0] shadow [logic [11:0]];
+
+  function automatic logic [31:0] rw_mask(input logic [11:0] addr);
+    if (addr == 12'h004) return 32'h0000_0001;
+    if (addr >= 12'h100 && addr <= 12'h17C) return 32'h0000_011F;
+    if (addr == 12'h1C0) return 32'h0000_FF0F;
+    return 32'hFFFF_FFFF;
+  endfunction
+
+  function automatic logic [11:0] random_rw_address();
+    int pick;
+    pick = $urandom % 6;
+    case (pick)
+      0: return 12'h01C + 12'(4 * ($urandom % 4));
+      1: return 12'h030 + 12'(4 * ($urandom % 9));
+      2: return 12'h060 + 12'(4 * ($urandom % 14));
+      3: return 12'h100 + 12'(4 * ($urandom % 32));
+      4: return 12'h1C4 + 12'(4 * ($urandom % 2));
+      default: return 12'h1C0;
+    endcase
+  endfunction
+
+  task automatic shadow_reset();
+    shadow.delete();
+    shadow[12'h01C] = EPOCH_SECONDS_RESET;
+    shadow[12'h020] = POWER_REF_RESET;
+    shadow[12'h024] = VAR_CODE_RESET;
+    shadow[12'h028] = VAR_CARRIER_RESET;
+    for (int i = 0; i < 9; i++) shadow[12'h030 + 12'(4 * i)] = 32'd0;
+    for (int i = 0; i < 14; i++) shadow[12'h060 + 12'(4 * i)] = 32'd0;
+    for (int i = 0; i < 32; i++) shadow[12'h100 + 12'(4 * i)] = 32'd0;
+    shadow[12'h1C0] = 32'd0;
+    shadow[12'h1C4] = 32'd0;
+    shadow[12'h1C8] = 32'd0;
+  endtask
+
+  task automatic check_all_shadow(input string what);
+    foreach (shadow[a]) expect_reg(a, shadow[a], what);
+  endtask
+
+  task automatic check_outputs();
+    if (epoch_seconds !== shadow[12'h01C] || power_ref !== shadow[12'h020] || var_code !== shadow[12'h024] || var_carrier !== shadow[12'h028]) begin
+      $error("scalar configuration outputs differ from the registers");
+      errors++;
+    end
+    for (int i = 0; i < 9; i++) begin
+      if (baselines[i] !== shadow[12'h030 + 12'(4 * i)]) begin
+        $error("baseline %0d output differs", i);
+        errors++;
+      end
+    end
+    for (int i = 0; i < 14; i++) begin
+      if (process_noise[i] !== shadow[12'h060 + 12'(4 * i)]) begin
+        $error("process noise %0d output differs", i);
+        errors++;
+      end
+    end
+    for (int c = 0; c < 32; c++) begin
+      logic [31:0] word;
+      logic [4:0] length;
+      word = shadow[12'h100 + 12'(4 * c)];
+      length = word[4:0] == 5'd0 ? 5'd1 : (word[4:0] > 5'd20 ? 5'd20 : word[4:0]);
+      if (channel_enable[c] !== word[8] || channel_length[c] !== length) begin
+        $error("channel %0d outputs %b %0d, register %08x", c, channel_enable[c], channel_length[c], word);
+        errors++;
+      end
+    end
+  endtask
+
+  // Register map
+  task automatic test_register_map();
+    logic [31:0] data;
+    logic [11:0] addr;
+    $display("register map");
+    expect_reg(12'h000, ID_VALUE, "ID");
+    check_all_shadow("reset value");
+    expect_reg(12'h008, 32'h0000_0100, "STATUS after reset");
+    expect_reg(12'h010, 32'h0000_1234, "OVERRUN_COUNT");
+    expect_reg(12'h014, 32'h0BAD_CAFE, "EPOCH_COUNT");
+    expect_reg(12'h018, 32'h0000_0002, "PAGE_CONTROL");
+
+    for (int i = 0; i < 60; i++) begin
+      addr = random_rw_address();
+      data = $urandom;
+      write_reg(addr, data);
+      shadow[addr] = data & rw_mask(addr);
+    end
+    check_all_shadow("read back");
+    check_outputs();
+
+    // Read-only and unmapped words
+    write_reg(12'h000, 32'hFFFF_FFFF);
+    expect_reg(12'h000, ID_VALUE, "ID after write");
+    write_reg(12'h010, 32'hFFFF_FFFF);
+    expect_reg(12'h010, 32'h0000_1234, "OVERRUN_COUNT after write");
+    foreach (shadow[a]) begin
+      data = $urandom;
+    end
+    for (int i = 0; i < 12; i++) begin
+      logic [11:0] hole;
+      case ($urandom % 6)
+        0: hole = 12'h02C;
+        1: hole = 12'h054 + 12'(4 * ($urandom % 3));
+        2: hole = 12'h0D8 + 12'(4 * ($urandom % 10));
+        3: hole = 12'h1D0 + 12'(4 * ($urandom % 300));
+        4: hole = 12'hC00 + 12'(4 * ($urandom % 256));
+        default: hole = 12'h1B4 + 12'(4 * ($urandom % 3));
+      endcase
+      write_reg(hole, $urandom);
+      expect_reg(hole, 32'd0, "unmapped word");
+    end
+    expect_reg(12'h00C, 32'd0, "STATUS_CLEAR reads zero");
+    expect_reg(12'h180, 32'd0, "MBIST_CONTROL reads zero");
+    check_all_shadow("after read-only writes");
+
+    // CONTROL
+    write_reg(12'h004, 32'hFFFF_FFFF);
+    expect_reg(12'h004, 32'd1, "CONTROL");
+    if (!track_enable) begin
+      $error("track_enable output low after CONTROL write");
+      errors++;
+    end
+    write_reg(12'h004, 32'd0);
+    expect_reg(12'h004, 32'd0, "CONTROL cleared");
+
+    // STATUS from its sources
+    tracking = 1'b1;
+    overrun_sticky = 1'b1;
+    page_pending = 1'b1;
+    active_page = 1'b0;
+    expect_reg(12'h008, 32'h0000_0085, "STATUS with sources set");
+    expect_reg(12'h018, 32'h0000_0001, "PAGE_CONTROL pending");
+    tracking = 1'b0;
+    overrun_sticky = 1'b0;
+    page_pending = 1'b0;
+    active_page = 1'b1;
+
+    // Pulses
+    write_reg(12'h00C, 32'h0000_0004);
+    write_reg(12'h00C, 32'h0000_0008);
+    write_reg(12'h018, 32'h0000_0001);
+    write_reg(12'h018, 32'h0000_0000);
+    if (overrun_clears != 1 || page_marks != 1) begin
+      $error("pulses: %0d overrun clears, %0d page marks, expected one each", overrun_clears, page_marks);
+      errors++;
+    end
+
+    // MBIST status and results
+    expect_reg(12'h184, 32'h0000_0000 | (32'(mbist_fail_flags) << 16), "MBIST_STATUS");
+    for (int m = 0; m < NUM_MACROS; m++) begin
+      expect_reg(12'h188 + 12'(4 * m), {22'd0, mbist_fail_port_b[m], mbist_fail_flags[m], mbist_fail_addr[m]}, "MBIST_FAIL");
+    end
+  endtask
+
+  // State writes only while tracking is stopped
+  task automatic test_state();
+    logic [31:0] value;
+    $display("state");
+    for (int i = 0; i < 14; i++) begin
+      value = $urandom;
+      write_reg(12'h0A0 + 12'(4 * i), value);
+      expect_reg(12'h0A0 + 12'(4 * i), value, "STATE");
+    end
+    tracking = 1'b1;
+    value = state[5];
+    write_reg(12'h0B4, ~value);
+    expect_reg(12'h0B4, value, "STATE write while tracking");
+    tracking = 1'b0;
+    busy = 1'b1;
+    write_reg(12'h0B4, ~value);
+    expect_reg(12'h0B4, value, "STATE write while busy");
+    busy = 1'b0;
+    if (state_writes != 14) begin
+      $error("%0d state writes, expected 14", state_writes);
+      errors++;
+    end
+  endtask
+
+  // RAM window
+  task automatic test_window();
+    logic [63:0] word;
+    logic [3:0] macro;
+    logic [7:0] addr;
+    $display("window");
+    for (int i = 0; i < 8; i++) begin
+      macro = 4'($urandom % NUM_MACROS);
+      addr = $urandom;
+      word = {$urandom, $urandom};
+      write_reg(12'h1C0, {16'd0, addr, 4'd0, macro});
+      write_reg(12'h1C4, word[31:0]);
+      write_reg(12'h1C8, word[63:32]);
+      write_reg(12'h1CC, 32'd1);
+      shadow[12'h1C0] = {16'd0, addr, 4'd0, macro};
+      if (window_ram[macro][addr] !== word) begin
+        $error("window write to macro %0d word %0d stored %016x", macro, addr, window_ram[macro][addr]);
+        errors++;
+      end
+      window_ram[macro][addr] = ~word;
+      write_reg(12'h1CC, 32'd2);
+      expect_reg(12'h1C4, ~word[31:0], "window read low");
+      expect_reg(12'h1C8, ~word[63:32], "window read high");
+      shadow[12'h1C4] = ~word[31:0];
+      shadow[12'h1C8] = ~word[63:32];
+    end
+    expect_reg(12'h008, 32'h0000_0100, "no window error");
+
+    // Refused while tracking, with MBIST busy, and for a macro that does not exist
+    word = window_ram[2][7];
+    write_reg(12'h1C0, 32'h0000_0702);
+    write_reg(12'h004, 32'd1);
+    write_reg(12'h1CC, 32'd1);
+    write_reg(12'h004, 32'd0);
+    if (window_ram[2][7] !== word) begin
+      $error("window write performed while tracking");
+      errors++;
+    end
+    expect_reg(12'h008, 32'h0000_0108, "window error after refused command");
+    write_reg(12'h00C, 32'h0000_0008);
+    expect_reg(12'h008, 32'h0000_0100, "window error cleared");
+    write_reg(12'h1C0, 32'h0000_070F);
+    write_reg(12'h1CC, 32'd2);
+    expect_reg(12'h008, 32'h0000_0108, "window error for a missing macro");
+    write_reg(12'h00C, 32'h0000_0008);
+    write_reg(12'h1C0, shadow[12'h1C0]);
+  endtask
+
+  // Geometry page
+  task automatic test_geometry();
+    logic [63:0] word;
+    logic [6:0] index;
+    logic [63:0] previous;
+    $display("geometry");
+    for (int i = 0; i < 10; i++) begin
+      index = $urandom;
+      word = {$urandom, $urandom};
+      write_reg(12'h800 + 12'(8 * index), word[31:0]);
+      write_reg(12'h804 + 12'(8 * index), word[63:32]);
+      if (geometry_ram[index] !== word) begin
+        $error("geometry word %0d stored %016x, expected %016x", index, geometry_ram[index], word);
+        errors++;
+      end
+      expect_reg(12'h800 + 12'(8 * index), word[31:0], "geometry low half");
+      expect_reg(12'h804 + 12'(8 * index), word[63:32], "geometry high half");
+    end
+    page_pending = 1'b1;
+    previous = geometry_ram[3];
+    write_reg(12'h818, 32'h1111_1111);
+    write_reg(12'h81C, 32'h2222_2222);
+    page_pending = 1'b0;
+    if (geometry_ram[3] !== previous) begin
+      $error("geometry written while the page was pending");
+      errors++;
+    end
+    expect_reg(12'h008, 32'h0000_0108, "window error after pending write");
+    write_reg(12'h00C, 32'h0000_0008);
+  endtask
+
+  // MBIST start and the track enable interlock
+  task automatic test_mbist_control();
+    $display("mbist control");
+    write_reg(12'h004, 32'd1);
+    write_reg(12'h180, 32'd1);
+    write_reg(12'h004, 32'd0);
+    repeat (10) @(posedge clk);
+    if (mbist_starts != 0) begin
+      $error("MBIST started while tracking");
+      errors++;
+    end
+    write_reg(12'h180, 32'd1);
+    write_reg(12'h004, 32'd1);
+    expect_reg(12'h004, 32'd0, "track enable refused while MBIST runs");
+    wait (mbist_done);
+    if (mbist_starts != 1) begin
+      $error("%0d MBIST starts, expected one", mbist_starts);
+      errors++;
+    end
+    expect_reg(12'h184, 32'h0000_0002 | (32'(mbist_fail_flags) << 16), "MBIST_STATUS done");
+  endtask
+
+  // Host reset alone at a random point of a write
+  task automatic test_host_reset(input int rounds);
+    logic [11:0] addr;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] data;
+    int marks_before;
+    $display("host reset");
+    for (int r = 0; r < rounds; r++) begin
+      addr = random_rw_address();
+      old_value = shadow[addr];
+      new_value = $urandom & rw_mask(addr);
+      marks_before = page_marks;
+      fork
+        begin
+          write_reg(addr, new_value);
+        end
+        begin
+          #($urandom % int'(12 * host_half));
+          host_rst_pin_n = 1'b0;
+          host_abort = 1'b1;
+          #(1 + $urandom % int'(4 * host_half));
+          host_rst_pin_n = 1'b1;
+        end
+      join
+      host_abort = 1'b0;
+
+      // The first access after the reset ends, then the outcome: the original write or none
+      @(posedge host_clk);
+      read_reg(addr, data);
+      if (data !== old_value && data !== new_value) begin
+        $error("host reset: %03x reads %08x, neither old %08x nor new %08x", addr, data, old_value, new_value);
+        errors++;
+      end
+      shadow[addr] = data;
+      if (r % 8 == 7) check_all_shadow("after host reset");
+    end
+    check_outputs();
+  endtask
+
+  // Core reset alone at a random point of a write
+  task automatic test_core_reset(input int rounds);
+    logic [11:0] addr;
+    logic [31:0] new_value;
+    logic [31:0] data;
+    time reset_time;
+    int marks_before;
+    bit mark;
+    $display("core reset");
+    for (int r = 0; r < rounds; r++) begin
+      mark = r % 2 == 1;
+      addr = mark ? 12'h018 : random_rw_address();
+      new_value = mark ? 32'd1 : $urandom & rw_mask(addr);
+      marks_before = page_marks;
+      reset_time = 0;
+      fork
+        begin
+          write_reg(addr, new_value);
+        end
+        begin
+          #($urandom % int'(12 * host_half));
+          rst_pin_n = 1'b0;
+          reset_time = $time;
+          marks_before = page_marks;
+          #(1 + $urandom % int'(6 * clk_half));
+          rst_pin_n = 1'b1;
+        end
+      join
+      shadow_reset();
+      if (mark) begin
+        // A mark acknowledged after the reset was performed exactly once after it
+        repeat (4) @(posedge clk);
+        if (ack_time > reset_time && page_marks != marks_before + 1) begin
+          $error("core reset: page mark performed %0d times after the reset", page_marks - marks_before);
+          errors++;
+        end
+      end else begin
+        if (ack_time > reset_time) shadow[addr] = new_value;
+        read_reg(addr, data);
+        if (data !== shadow[addr] && !(ack_time <= reset_time && data === new_value)) begin
+          $error("core reset: %03x reads %08x, expected %08x", addr, data, shadow[addr]);
+          errors++;
+        end
+        shadow[addr] = data;
+      end
+
+      // An access in the first cycle after the core reset ends
+      fork
+        begin
+          rst_pin_n = 1'b0;
+          #(2 * clk_half + 0.1);
+          rst_pin_n = 1'b1;
+        end
+      join
+      shadow_reset();
+      addr = random_rw_address();
+      new_value = $urandom & rw_mask(addr);
+      write_reg(addr, new_value);
+      shadow[addr] = new_value;
+      expect_reg(addr, new_value, "first access after core reset");
+    end
+    check_all_shadow("after core resets");
+  endtask
+
+  // Bad inputs that the checks must catch
+  initial begin
+    if (fault == "hold_reset") begin
+      // Holding registers cleared by the host reset, as in an unsafe crossing
+      forever begin
+        @(negedge host_rst_pin_n);
+        force dut.u_host.hold_wdata = 32'd0;
+        @(posedge host_rst_pin_n);
+        release dut.u_host.hold_wdata;
+      end
+    end
+    if (fault == "ack_in_reset") begin
+      // Acknowledge synchronizer left running through a core reset
+      force dut.ack_rst_n = host_rst_n;
+    end
+    if (fault == "read_data") begin
+      force dut.u_host.reg_rdata[9] = 1'b1;
+    end
+  end
+
+  initial begin
+    shadow_reset();
+    #(50 * host_half);
+    host_rst_pin_n = 1'b1;
+    rst_pin_n = 1'b1;
+    @(posedge host_clk);
+    test_register_map();
+    test_state();
+    test_window();
+    test_geometry();
+    test_mbist_control();
+    test_host_reset(40);
+    test_core_reset(30);
+    if (errors == 0) $display("UNIT PASS register_port");
+    else $fatal(1, "UNIT FAIL register_port: %0d errors", errors);
+    $finish;
+  end
+
+  initial begin
+    #5ms;
+    $fatal(1, "UNIT FAIL register_port: watchdog");
+  end
+
+endmodule
