@@ -43,3 +43,4 @@ close $summary
 puts [format "Placed: WNS %.3f ns, TNS %.3f ns, hold %.3f ns, %d cells, %.0f um2" $setup $tns $hold $cells $area]
 
 save_stage 7_detail_place
+write_verilog $out/7_detail_place.v

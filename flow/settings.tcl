@@ -5,15 +5,18 @@ set out $::env(FLOW_OUT)
 set threads $::env(FLOW_THREADS)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 
-set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+# Sign-off reads the flow platform's copies of the technology and cell LEF, whose generated via
+# rules are named differently from the kit's, so the layout uses the same ones
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
 set slow_lib $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set macro_masters {
     RM_IHPSG13_1P_256x48_c2_bm_bist
     RM_IHPSG13_2P_256x32_c2_bm_bist
     RM_IHPSG13_1P_256x64_c2_bm_bist
 }
-set rc_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set rc_file $platform/setRC.tcl
 set func_sdc constraints/func.sdc
 
 # Floorplan targets
