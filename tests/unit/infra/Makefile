@@ -3,7 +3,8 @@ ROOT := $(abspath ../../..)
 OUT := $(ROOT)/build/unit/infra
 SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
-include $(ROOT)/tools/simulate.mk
+SIM_THREADS := 1
+include $(ROOT)/tools/sim.mk
 
 REGISTER_FILES := rtl/attitude_pkg.sv rtl/synchronizer.sv rtl/reset_sync.sv \
 	rtl/register_host.sv rtl/register_core.sv rtl/register_port.sv \
@@ -51,7 +52,7 @@ $(OUT)/mbist.f: $(addprefix $(ROOT)/,$(filter-out $(SRAM)/%,$(MBIST_FILES))) | $
 
 # A run passes only when it exits 0 and its last verdict is UNIT PASS
 define expect_pass
-	@cd $(ROOT) && $(call simulate,$(1),$(2),1,$(3)) > $(4).log 2>&1; \
+	@cd $(ROOT) && $(call simulate,$(1),$(2),--seed 1 $(3)) > $(4).log 2>&1; \
 	status=$$?; verdict=$$(grep -E '^UNIT (PASS|FAIL)' $(4).log | tail -1); \
 	if [ $$status -eq 0 ] && echo "$$verdict" | grep -q '^UNIT PASS'; then touch $(4).pass; echo "pass $(notdir $(4))"; \
 	else echo "FAIL $(notdir $(4)) (exit $$status): see $(4).log"; exit 1; fi
@@ -59,7 +60,7 @@ endef
 
 # A bad input passes only when the run ends in its own UNIT FAIL, not in a crash or a build error
 define expect_fail
-	@cd $(ROOT) && $(call simulate,$(1),$(2),1,$(3)) > $(4).log 2>&1; \
+	@cd $(ROOT) && $(call simulate,$(1),$(2),--seed 1 $(3)) > $(4).log 2>&1; \
 	status=$$?; \
 	if [ $$status -ne 0 ] && grep -q 'UNIT FAIL' $(4).log && ! grep -q '^UNIT PASS' $(4).log; then touch $(4).pass; echo "caught $(notdir $(4))"; \
 	else echo "NOT CAUGHT $(notdir $(4)) (exit $$status): see $(4).log"; exit 1; fi
