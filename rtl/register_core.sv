@@ -106,6 +106,7 @@ module register_core
   logic [11:2] cmd_word;
   logic [31:0] cmd_wdata;
   logic        cmd_geometry;
+  logic        cmd_state;
   logic        access_write;
   logic [2:0]  lead_count;
   logic        window_error;
@@ -204,19 +205,26 @@ module register_core
   logic register_write;
   assign register_write = step == EXECUTE && cmd_write && !in_geometry;
 
+  // The filter's state registers may sit behind a closed gate, so a state write also leads with a clock request
+  logic state_write;
+  assign state_write = cmd_write && word_in_state && !tracking_active;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step <= IDLE;
       cmd_geometry <= 1'b0;
+      cmd_state <= 1'b0;
       access_write <= 1'b0;
       lead_count <= 3'd0;
       ack_level <= 1'b0;
       win_valid <= 1'b0;
       geo_valid <= 1'b0;
+      state_wr_en <= 1'b0;
       access_clock_request <= 1'b0;
     end else begin
       win_valid <= 1'b0;
       geo_valid <= 1'b0;
+      state_wr_en <= 1'b0;
       case (step)
         IDLE: begin
           if (req_synced) begin
@@ -225,12 +233,13 @@ module register_core
         end
         EXECUTE: begin
           cmd_geometry <= in_geometry;
+          cmd_state <= state_write;
           access_write <= in_geometry ? cmd_write : cmd_wdata == 32'd1;
           lead_count <= 3'(CLOCK_LEAD);
           if (in_geometry && !geometry_refused && !geometry_stage_only) begin
             step <= LEAD;
             access_clock_request <= 1'b1;
-          end else if (is_window_command && !window_refused) begin
+          end else if ((is_window_command && !window_refused) || state_write) begin
             step <= LEAD;
             access_clock_request <= 1'b1;
           end else begin
@@ -240,7 +249,12 @@ module register_core
         end
         LEAD: begin
           lead_count <= lead_count - 3'd1;
-          if (lead_count == 3'd1) begin
+          if (lead_count == 3'd1 && cmd_state) begin
+            step <= DONE;
+            ack_level <= 1'b1;
+            access_clock_request <= 1'b0;
+            state_wr_en <= 1'b1;
+          end else if (lead_count == 3'd1) begin
             step <= WAIT_DONE;
             win_valid <= !cmd_geometry;
             geo_valid <= cmd_geometry;
@@ -381,7 +395,6 @@ module register_core
       status_clear_overrun <= 1'b0;
       page_mark_ready <= 1'b0;
       mbist_start <= 1'b0;
-      state_wr_en <= 1'b0;
       state_wr_index <= 4'd0;
       state_wr_data <= 32'd0;
     end else begin
@@ -393,7 +406,6 @@ module register_core
       end else if (mbist_busy) begin
         mbist_start <= 1'b0;
       end
-      state_wr_en <= register_write && word_in_state && !tracking_active;
       if (register_write && word_in_state) begin
         state_wr_index <= state_index[3:0];
         state_wr_data <= cmd_wdata;

@@ -163,6 +163,10 @@ module register_port_tb;
     if (state_wr_en) begin
       state[state_wr_index] <= state_wr_data;
       state_writes <= state_writes + 1;
+      if (!access_clock_request) begin
+        $error("state write without its clock request");
+        errors++;
+      end
     end
     if (page_mark_ready) page_marks <= page_marks + 1;
     if (status_clear_overrun) overrun_clears <= overrun_clears + 1;
