@@ -113,7 +113,6 @@ module accumulator
 
   // Decision for the dump in the input register
   logic [4:0] current_count;
-  logic [4:0] raw_length;
   logic [4:0] length;
   logic       drop;
   logic       early_close;
@@ -121,8 +120,7 @@ module accumulator
   logic       conflict;
 
   assign current_count = count[dump_channel];
-  assign raw_length = channel_length[dump_channel];
-  assign length = (raw_length == 5'd0) ? 5'd1 : (raw_length > 5'd20) ? 5'd20 : raw_length;
+  assign length = channel_length[dump_channel];
   assign drop = !track_enable || !channel_enable[dump_channel] || channel_held[dump_channel];
   assign early_close = dump_bit_edge && current_count != 5'd0;
   assign closes = (current_count + 5'd1) >= length;

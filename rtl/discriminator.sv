@@ -11,9 +11,9 @@ module discriminator (
 
   input  logic              track_enable,
   input  logic              open_buffer,
-  input  logic [31:0]       power_ref,
-  input  logic [31:0]       var_code,
-  input  logic [31:0]       var_carrier,
+  input  logic [1:0][31:0]  buffer_power_ref,
+  input  logic [1:0][31:0]  buffer_var_code,
+  input  logic [1:0][31:0]  buffer_var_carrier,
   input  logic [31:0]       channel_held,
 
   input  logic [3:0][31:0]  acc_pending,
@@ -335,10 +335,16 @@ module discriminator (
   end
 
   // Variance scale from the prompt power
+  logic [31:0] power_ref;
+  logic [31:0] var_code;
+  logic [31:0] var_carrier;
   logic [31:0] prompt_power;
   logic [2:0]  scale;
   logic [2:0]  scale_q;
 
+  assign power_ref = buffer_power_ref[tag];
+  assign var_code = buffer_var_code[tag];
+  assign var_carrier = buffer_var_carrier[tag];
   assign prompt_power = power_prompt[47:16];
 
   always_comb begin

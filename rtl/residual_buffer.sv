@@ -14,6 +14,12 @@ module residual_buffer
   input  logic                 open_buffer,
   input  logic                 buffer_swap,
   input  logic [31:0]          channel_held,
+  input  logic [31:0]          power_ref,
+  input  logic [31:0]          var_code,
+  input  logic [31:0]          var_carrier,
+  output logic [1:0][31:0]     buffer_power_ref,
+  output logic [1:0][31:0]     buffer_var_code,
+  output logic [1:0][31:0]     buffer_var_carrier,
 
   input  logic                 write_valid,
   input  logic                 write_buffer,
@@ -155,6 +161,25 @@ module residual_buffer
   end
 
   assign flags = flag_q[flag_buffer];
+
+  // Configuration of each buffer
+  // A result uses the values taken when its buffer was opened, which is the
+  // start of the work before the dump that closed its sum was accepted.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      buffer_power_ref <= {2{POWER_REF_RESET}};
+      buffer_var_code <= {2{VAR_CODE_RESET}};
+      buffer_var_carrier <= {2{VAR_CARRIER_RESET}};
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        if (!track_enable || (buffer_swap && open_buffer != 1'(b))) begin
+          buffer_power_ref[b] <= power_ref;
+          buffer_var_code[b] <= var_code;
+          buffer_var_carrier[b] <= var_carrier;
+        end
+      end
+    end
+  end
 
   // RAMs
   for (genvar b = 0; b < 2; b++) begin : g_ram

@@ -40,6 +40,7 @@ class Front:
 
     def __init__(self, config):
         self.config = config
+        self.captured = dict(config)
         self.tracking = False
         self.open = 0
         self.held = 0
@@ -60,6 +61,8 @@ class Front:
             self.clear_channels()
             self.flags = [set(), set()]
             self.held = 0
+        else:
+            self.captured = dict(self.config)
         self.tracking = on
 
     def dump(self, bit_edge, antenna, channel, taps):
@@ -73,16 +76,18 @@ class Front:
         self.sums[key] = sums
         self.count[key] = count
         for total in closed:
-            code, carrier = arith.discriminate(total, self.config["power_ref"],
-                                               self.config["var_code"], self.config["var_carrier"])
+            code, carrier = arith.discriminate(total, self.captured["power_ref"],
+                                               self.captured["var_code"], self.captured["var_carrier"])
             for kind, word in ((0, code), (1, carrier)):
                 slot = arith.slot_number(antenna, channel, kind)
                 self.words[self.open][slot] = word
                 self.flags[self.open].add(slot)
 
     def swap(self):
+        """The swap starts a work, which takes the configuration for the opened buffer."""
         self.open ^= 1
         self.flags[self.open] = set()
+        self.captured = dict(self.config)
 
     def hold(self, mask):
         self.held |= mask
@@ -122,6 +127,11 @@ def epoch_dumps(rng, front, extra):
     return dumps
 
 
+def config_line(config):
+    return (f"config {config['enable']:08x} {config['power_ref']:08x} "
+            f"{config['var_code']:08x} {config['var_carrier']:08x}")
+
+
 def generate(seed, epochs):
     rng = random.Random(seed)
     enable = rng.getrandbits(32) | 0x0000_00FF
@@ -134,17 +144,23 @@ def generate(seed, epochs):
         "var_carrier": rng.choice((0x0000_01A3, rng.getrandbits(31))),
     }
     front = Front(config)
-    out = [f"config {config['enable']:08x} {config['power_ref']:08x} "
-           f"{config['var_code']:08x} {config['var_carrier']:08x}"]
+    out = [config_line(config)]
     for channel, raw in enumerate(lengths):
-        out.append(f"length {channel} {raw}")
+        out.append(f"length {channel} {arith.channel_length(raw)}")
 
     out.append("track 1")
     front.set_tracking(True)
 
     for epoch in range(epochs):
         dumps = epoch_dumps(rng, front, extra=0.05 if epoch % 3 else 0.3)
-        for bit_edge, antenna, channel, taps in dumps:
+        # A register write in mid-epoch applies from the next work on
+        change_at = rng.randrange(len(dumps)) if epoch % 2 else -1
+        for index, (bit_edge, antenna, channel, taps) in enumerate(dumps):
+            if index == change_at:
+                config["power_ref"] = rng.getrandbits(24)
+                config["var_code"] = rng.getrandbits(32)
+                config["var_carrier"] = rng.getrandbits(28)
+                out.append(config_line(config))
             gap = rng.choice((0, 0, 0, 1, 2, 5))
             out.append(f"dump {gap} {dump_word(bit_edge, antenna, channel, taps):026x}")
             front.dump(bit_edge, antenna, channel, taps)

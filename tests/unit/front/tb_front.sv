@@ -69,6 +69,9 @@ module tb_front;
   logic [7:0]        write_slot;
   logic [63:0]       write_data;
   logic              write_ready;
+  logic [1:0][31:0]  buffer_power_ref;
+  logic [1:0][31:0]  buffer_var_code;
+  logic [1:0][31:0]  buffer_var_carrier;
   logic [3:0][63:0]  acc_win_rdata;
   logic [3:0]        acc_win_done;
   logic [63:0]       resid_win_rdata;
@@ -178,9 +181,9 @@ module tb_front;
     .rst_n           (rst_n),
     .track_enable    (track_enable),
     .open_buffer     (open_buffer),
-    .power_ref       (power_ref),
-    .var_code        (var_code),
-    .var_carrier     (var_carrier),
+    .buffer_power_ref   (buffer_power_ref),
+    .buffer_var_code    (buffer_var_code),
+    .buffer_var_carrier (buffer_var_carrier),
     .channel_held    (channel_held),
     .acc_pending     (acc_pending),
     .acc_pending_tag (acc_pending_tag),
@@ -208,6 +211,12 @@ module tb_front;
     .open_buffer      (open_buffer),
     .buffer_swap      (buffer_swap),
     .channel_held     (channel_held),
+    .power_ref        (power_ref),
+    .var_code         (var_code),
+    .var_carrier      (var_carrier),
+    .buffer_power_ref   (buffer_power_ref),
+    .buffer_var_code    (buffer_var_code),
+    .buffer_var_carrier (buffer_var_carrier),
     .write_valid      (write_valid),
     .write_buffer     (write_buffer),
     .write_slot       (write_slot),
