@@ -252,7 +252,6 @@ module register_core
           if (lead_count == 3'd1 && cmd_state) begin
             step <= DONE;
             ack_level <= 1'b1;
-            access_clock_request <= 1'b0;
             state_wr_en <= 1'b1;
           end else if (lead_count == 3'd1) begin
             step <= WAIT_DONE;
@@ -264,10 +263,10 @@ module register_core
           if ((cmd_geometry && geo_done) || (!cmd_geometry && win_done)) begin
             step <= DONE;
             ack_level <= 1'b1;
-            access_clock_request <= 1'b0;
           end
         end
         DONE: begin
+          access_clock_request <= 1'b0;
           if (!req_synced) begin
             step <= IDLE;
             ack_level <= 1'b0;
