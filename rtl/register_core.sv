@@ -63,7 +63,9 @@ module register_core
   input  logic [63:0]                 geo_rdata,
   input  logic                        geo_done,
 
-  output logic                        access_clock_request
+  output logic                        window_clock_request,
+  output logic                        geometry_clock_request,
+  output logic                        state_clock_request
 );
 
   // Word indices of the register map
@@ -220,7 +222,9 @@ module register_core
       win_valid <= 1'b0;
       geo_valid <= 1'b0;
       state_wr_en <= 1'b0;
-      access_clock_request <= 1'b0;
+      window_clock_request <= 1'b0;
+      geometry_clock_request <= 1'b0;
+      state_clock_request <= 1'b0;
     end else begin
       win_valid <= 1'b0;
       geo_valid <= 1'b0;
@@ -238,10 +242,13 @@ module register_core
           lead_count <= 3'(CLOCK_LEAD);
           if (in_geometry && !geometry_refused && !geometry_stage_only) begin
             step <= LEAD;
-            access_clock_request <= 1'b1;
-          end else if ((is_window_command && !window_refused) || state_write) begin
+            geometry_clock_request <= 1'b1;
+          end else if (is_window_command && !window_refused) begin
             step <= LEAD;
-            access_clock_request <= 1'b1;
+            window_clock_request <= 1'b1;
+          end else if (state_write) begin
+            step <= LEAD;
+            state_clock_request <= 1'b1;
           end else begin
             step <= DONE;
             ack_level <= 1'b1;
@@ -266,7 +273,9 @@ module register_core
           end
         end
         DONE: begin
-          access_clock_request <= 1'b0;
+          window_clock_request <= 1'b0;
+          geometry_clock_request <= 1'b0;
+          state_clock_request <= 1'b0;
           if (!req_synced) begin
             step <= IDLE;
             ack_level <= 1'b0;

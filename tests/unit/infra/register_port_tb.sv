@@ -90,7 +90,9 @@ module register_port_tb;
   logic [63:0]                geo_wdata;
   logic [63:0]                geo_rdata;
   logic                       geo_done;
-  logic                       access_clock_request;
+  logic                       window_clock_request;
+  logic                       geometry_clock_request;
+  logic                       state_clock_request;
 
   register_port dut (
     .clk                  (clk),
@@ -148,7 +150,9 @@ module register_port_tb;
     .geo_wdata            (geo_wdata),
     .geo_rdata            (geo_rdata),
     .geo_done             (geo_done),
-    .access_clock_request (access_clock_request)
+    .window_clock_request   (window_clock_request),
+    .geometry_clock_request (geometry_clock_request),
+    .state_clock_request    (state_clock_request)
   );
 
   // Core-side models
@@ -163,7 +167,7 @@ module register_port_tb;
     if (state_wr_en) begin
       state[state_wr_index] <= state_wr_data;
       state_writes <= state_writes + 1;
-      if (!access_clock_request) begin
+      if (!state_clock_request) begin
         $error("state write without its clock request");
         errors++;
       end
@@ -193,7 +197,7 @@ module register_port_tb;
   always @(posedge clk) begin
     win_done <= 1'b0;
     if (win_valid) begin
-      if (!access_clock_request) begin
+      if (!window_clock_request) begin
         $error("window command without its clock request");
         errors++;
       end
@@ -207,7 +211,7 @@ module register_port_tb;
   always @(posedge clk) begin
     geo_done <= 1'b0;
     if (geo_valid) begin
-      if (!access_clock_request) begin
+      if (!geometry_clock_request) begin
         $error("geometry command without its clock request");
         errors++;
       end
