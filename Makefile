@@ -28,7 +28,7 @@ include tools/tools.mk
 STAGES := 2_floorplan 3_scan_swap 4_grid 5_place 6_scan_stitch 7_detail_place
 FLOW_SETTINGS := flow/settings.tcl
 
-.PHONY: synth floorplan scan_swap grid place scan_stitch detail_place flow checks picture clean_flow
+.PHONY: synth floorplan scan_swap grid place scan_stitch detail_place flow checks picture equiv floorplan_check early clean_flow
 synth: $(NETLIST)
 floorplan: $(FLOW_OUT)/2_floorplan.odb
 scan_swap: $(FLOW_OUT)/3_scan_swap.odb
@@ -76,6 +76,18 @@ picture: $(FLOW_OUT)/placed.png
 $(FLOW_OUT)/placed.png: $(FLOW_OUT)/7_detail_place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_OUT)/7_detail_place.def PICTURE_PNG=$@ \
 	  openroad -no_init -exit flow/picture.tcl > $(FLOW_OUT)/picture.log 2>&1 || (tail -20 $(FLOW_OUT)/picture.log; exit 1)
+
+# Placed netlist against the RTL
+equiv: $(FLOW_OUT)/7_detail_place.odb
+	$(call equiv,$(FLOW_OUT)/equiv,$(FLOW_OUT)/7_detail_place.v,$(SYNTH_DIR)/hints,$(RTL_FILES))
+
+# Outline, macros, keep-outs, pins, scan chains and layers of the placed design
+floorplan_check: $(FLOW_OUT)/7_detail_place.odb
+	python3 scripts/check_floorplan.py $(FLOW_OUT)/7_detail_place.def $(FLOW_OUT)
+
+# Constraints and taps of the placed design in every mode and corner
+early: $(FLOW_OUT)/7_detail_place.odb
+	signoff run signoff/$(TOP).toml --early $(FLOW_OUT)/7_detail_place.def
 
 clean_flow:
 	rm -rf $(FLOW_OUT)

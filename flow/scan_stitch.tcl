@@ -168,7 +168,7 @@ foreach group $chains {
     drive_scan_out [$block findBTerm "scan_out\[$index\]"] $previous
 
     set clock [expr {$index == $scan_chains - 1 ? "host_clk" : "clk"}]
-    puts $record "chain $index $clock [llength $order] [lmap inst $order { $inst getName }]"
+    puts $record "chain $index $clock [llength $order] [join [lmap inst $order { $inst getName }] " "]"
     puts [format "chain %2d %-8s %5d flops, ends on %s" $index $clock [llength $order] [[lindex $order end] getName]]
     incr index
 }
