@@ -225,8 +225,9 @@ loses a word that was transferred.
      - late Q
 
 The correlator values are signed 16-bit numbers. A dump for a channel that is
-not enabled, or whose satellite has changed at a page switch and whose new NCO
-words have not been sent yet, is accepted and dropped.
+not enabled, or whose satellite has changed at a page switch, is accepted and
+dropped. After a page switch that changes its satellite, a channel drops dumps
+until the second strobe after its new NCO words have been sent.
 
 Output links
 ------------

@@ -316,8 +316,11 @@ A dump for an enabled channel is handled as follows:
    sum is closed.
 
 Closing a sum marks it pending for the discriminator with the half that holds
-it and the tag of the residual buffer that was open when its last dump was
-accepted. The count returns to zero and the other half opens.
+it and the tag of the residual buffer that was open when the dump that closed
+it was accepted. For a sum closed by the count this is its last dump, and for
+one closed early by ``bit_edge`` it is the bit-edge dump, so that a result is
+never tagged with a buffer that the filter has already read. The count returns
+to zero and the other half opens.
 
 Discriminator
 -------------
@@ -388,10 +391,13 @@ step 6 of the next work, so residuals are always filtered with rows from the
 page they were measured under. A channel whose satellite number differs between
 the old and the new page is reassigned: its sums in progress are dropped, its
 flags in the open buffer are cleared, its results still in the discriminator
-are discarded, and its dumps are dropped until its NCO words from the new page
-have been sent. While tracking is stopped and no work runs, a mark switches the
-pages at once and no channel is reassigned, which is how firmware loads the
-first page before it enables tracking.
+are discarded, and its dumps are dropped until the second strobe after its NCO
+words from the new page have been sent. The correlator runs those words from
+the first strobe after them, and in that epoch the new rate slews the replica
+from the old satellite's phase to the new one, so those dumps are of no use
+either. Every strobe while tracking counts, an overrun strobe included. Before
+it enables tracking, firmware loads the first page directly into the active
+page through the RAM window, so no switch is needed.
 
 Predictor
 ---------
@@ -428,7 +434,8 @@ applied in this order to b = (x, y, z):
 A dot product e . v of a line of sight with a Q12.20 vector is the exact sum of
 its three products, rounded once (>>> 30) to Q12.20 and saturated.
 
-For channel c at epoch E + 1, d = E + 1 - reference epoch, computed modulo 2^32
+The predictor serves the channels enabled at the start of the work. For
+channel c at epoch E + 1, d = E + 1 - reference epoch, computed modulo 2^32
 and saturated to 16 bits signed. With range_ref, rr and acc from the active
 page:
 
@@ -609,7 +616,8 @@ in lane 1. Firmware loads P through the RAM window at these addresses.
 NCO stage
 ---------
 
-For each enabled channel c and antenna a, in order of channel, then antenna,
+For each channel c enabled at the start of the work and each antenna a, in
+order of channel, then antenna,
 the stage reads {v, p} from the prediction RAM and the NCO RAM words: word
 2 (4 c + a) holds the rates sent last {code rate, carrier rate}, and word
 2 (4 c + a) + 1 the replica phases {q_code, q_carr}, code in bits 63:32 in both.
@@ -626,10 +634,12 @@ The rates go into the NCO word and word 2 (4 c + a), and the phases into word
 saturated, so a position or bias correction moves the replica once and is not
 applied again in the next epoch.
 
-Phases wrap modulo 4096 m. Firmware loads both words of every channel that it
-enables, with the replica phases and rates of the correlator's NCOs, before it
-enables tracking. The correlator applies an epoch's NCO words from the first
-strobe after the word marked last.
+Phases wrap modulo 4096 m. The correlator applies an epoch's NCO words from the
+first strobe after the word marked last, and the replica phase in the NCO RAM is
+the phase that the correlator's NCO will have at that strobe. Before it enables
+tracking, firmware loads both words of every channel that it enables: the rates
+that the correlator's NCOs run at, and the phases that they will reach at the
+second strobe, where the words of the first work apply.
 
 MBIST
 -----

@@ -1,0 +1,237 @@
+#!/usr/bin/env python3
+"""Self-test of the reference model, and a check that tests/cases is current."""
+
+import argparse
+import filecmp
+import math
+import os
+import random
+import sys
+import tempfile
+
+import arith
+import engine
+import gen_cases
+
+failures = []
+
+
+def check(condition, message):
+    if not condition:
+        failures.append(message)
+        print(f'FAIL {message}')
+
+
+def bias_only_row():
+    row = [0] * arith.NUM_STATES
+    row[arith.STATE_BIAS] = arith.ONE_Q28
+    return row
+
+
+def check_sequential_innovation():
+    # 32 direct measurements of one state, 10 m each, prior variance = noise variance
+    cov = {element: 0 for element in arith.covariance_elements()}
+    cov[(arith.STATE_BIAS, arith.STATE_BIAS)] = arith.ONE_Q24
+    correction = [0] * arith.NUM_STATES
+    row = bias_only_row()
+    for _ in range(32):
+        arith.scalar_update(correction, cov, row, 10 << 20, arith.ONE_Q24)
+    metres = correction[arith.STATE_BIAS] / 2.0 ** 20
+    check(abs(metres - 10 * 32 / 33) < 1e-3, f'sequential update gave {metres:.4f} m, not 9.697 m')
+
+    stale = 10 * sum(1.0 / k for k in range(2, 34))
+    check(abs(stale - 30.9) < 0.05 and metres < 10, 'stale residuals would not be told apart')
+
+    variance = cov[(arith.STATE_BIAS, arith.STATE_BIAS)] / 2.0 ** 24
+    check(abs(variance - 1 / 33) < 1e-4, f'posterior variance {variance:.5f}, not 1/33')
+
+
+def random_covariance(rng):
+    """A positive definite P in Q8.24 with a few correlations."""
+    size = arith.NUM_STATES
+    factor = [[rng.gauss(0, 0.05) if j <= i else 0.0 for j in range(size)] for i in range(size)]
+    for i in range(size):
+        factor[i][i] = 0.05 + abs(factor[i][i])
+    matrix = [[sum(factor[i][k] * factor[j][k] for k in range(size)) for j in range(size)]
+              for i in range(size)]
+    return {(i, j): round(matrix[i][j] * 2 ** 24) for i, j in arith.covariance_elements()}, matrix
+
+
+def solve(matrix, vector):
+    size = len(vector)
+    work = [list(matrix[i]) + [vector[i]] for i in range(size)]
+    for col in range(size):
+        pivot = max(range(col, size), key=lambda r: abs(work[r][col]))
+        work[col], work[pivot] = work[pivot], work[col]
+        for r in range(size):
+            if r != col:
+                f = work[r][col] / work[col][col]
+                work[r] = [a - f * b for a, b in zip(work[r], work[col])]
+    return [work[i][size] / work[i][i] for i in range(size)]
+
+
+def check_sequential_equals_batch():
+    rng = random.Random(5)
+    cov, matrix = random_covariance(rng)
+    rotated = arith.rotated_baselines([arith.wrap(int(0.3 * 2 ** 20))] * 3,
+                                      [1 << 20, 0, 0, 0, 1 << 20, 0, 1 << 20, 1 << 20, 0])
+    rows, residuals, variances = [], [], []
+    for index in range(6):
+        azimuth, elevation = rng.uniform(0, 6.28), rng.uniform(0.3, 1.4)
+        los = [round(v * 2 ** 30) for v in (math.cos(elevation) * math.sin(azimuth),
+                                             math.cos(elevation) * math.cos(azimuth),
+                                             math.sin(elevation))]
+        rows.append(arith.row_vector(arith.measurement_row(los, rotated[index % 4])))
+        residuals.append(round(rng.uniform(-0.05, 0.05) * 2 ** 20))
+        variances.append(round(0.01 * 2 ** 24))
+
+    correction = [0] * arith.NUM_STATES
+    for row, residual, variance in zip(rows, residuals, variances):
+        check(arith.scalar_update(correction, cov, row, residual, variance), 'update skipped')
+
+    # Batch solution in floating point: dx = P H' (H P H' + R)^-1 r
+    h = [[v / 2 ** 28 for v in row] for row in rows]
+    size = arith.NUM_STATES
+    pht = [[sum(matrix[i][j] * h[m][j] for j in range(size)) for m in range(len(h))]
+           for i in range(size)]
+    s = [[sum(h[a][i] * pht[i][b] for i in range(size)) + (variances[a] / 2 ** 24 if a == b else 0)
+          for b in range(len(h))] for a in range(len(h))]
+    weights = solve(s, [r / 2 ** 20 for r in residuals])
+    batch = [sum(pht[i][m] * weights[m] for m in range(len(h))) for i in range(size)]
+    worst = max(abs(c / 2 ** 20 - b) for c, b in zip(correction, batch))
+    check(worst < 2e-5, f'sequential and batch corrections differ by {worst:.2e}')
+
+
+def check_lane_split():
+    rng = random.Random(9)
+    cov = {e: rng.randrange(-2 ** 31, 2 ** 31) for e in arith.covariance_elements()}
+    row = [rng.randrange(-2 ** 31, 2 ** 31) if s in arith.ROW_STATES else 0
+           for s in range(arith.NUM_STATES)]
+    expected = arith.p_times_row(cov, row)
+    for lanes in (1, 2, 3):
+        partial = [[0] * arith.NUM_STATES for _ in range(lanes)]
+        for lane, bank in enumerate(arith.bank_assignment(lanes)):
+            for i, j in bank:
+                partial[lane][i] += cov[(i, j)] * row[j]
+                if i != j:
+                    partial[lane][j] += cov[(i, j)] * row[i]
+        split = [arith.saturate(arith.round_shift(sum(p[i] for p in partial), 28))
+                 for i in range(arith.NUM_STATES)]
+        check(split == expected, f'P h differs when split over {lanes} lanes')
+
+
+def check_banks():
+    expected_sizes = {1: [105], 2: [53, 52], 3: [35, 35, 35]}
+    for lanes, sizes in expected_sizes.items():
+        banks = arith.bank_assignment(lanes)
+        check([len(b) for b in banks] == sizes, f'bank sizes for {lanes} lanes')
+        elements = [e for b in banks for e in b]
+        check(sorted(elements) == arith.covariance_elements(), f'banks of {lanes} lanes miss elements')
+        location = arith.bank_location(lanes)
+        for i, j in elements:
+            lane = location[(i, j)][0]
+            for gi, gj in ((arith.DERIVATIVE.get(i), j), (i, arith.DERIVATIVE.get(j))):
+                if gi is not None and gj is not None:
+                    check(location[arith.covariance_key(gi, gj)][0] == lane,
+                          f'time update of {(i, j)} leaves lane {lane}')
+
+
+def check_units():
+    rng = random.Random(3)
+    worst = 0.0
+    for _ in range(2000):
+        angle = rng.uniform(-7.0, 7.0)
+        sine, cosine = arith.sin_cos(round(angle * 2 ** 20))
+        exact = round(angle * 2 ** 20) / 2 ** 20
+        worst = max(worst, abs(sine / 2 ** 30 - math.sin(exact)), abs(cosine / 2 ** 30 - math.cos(exact)))
+    check(worst < 2e-7, f'sine and cosine error {worst:.2e}')
+
+    worst = 0.0
+    for _ in range(2000):
+        value = rng.randrange(1, 2 ** 31)
+        y, length = arith.reciprocal(value)
+        check(y <= 1 << 30, 'reciprocal mantissa above 1.0')
+        worst = max(worst, abs(y / 2 ** 30 * 2.0 ** (25 - length) * value / 2 ** 24 - 1))
+    check(worst < 1e-6, f'reciprocal error {worst:.2e}')
+
+    angle = arith.cordic_vector(-1000000, -176327)
+    check(angle == 119319716, f'carrier example gives z = {angle}')
+    check(arith.carrier_residual(-1000000, -176327) == 5543, 'carrier example residual')
+
+    amplitude = 20000
+    for tau in (-0.1, 0.1):
+        early = round(amplitude * (1 - abs(tau + 0.5)))
+        late = round(amplitude * (1 - abs(tau - 0.5)))
+        metres = arith.code_residual(early, 0, late, 0) / 2 ** 20
+        check(abs(metres / (tau * 293.0522) - 0.96) < 0.01, f'code gain at {tau} chip')
+
+    distance, rate = arith.extrapolate_range(0, 1 << 20, 1 << 40 >> 20, 1000)
+    check(rate == (1 << 20) + 1000, 'range rate extrapolation')
+
+    try:
+        arith.reciprocal(0)
+    except AssertionError:
+        pass
+    else:
+        check(False, 'reciprocal of zero accepted')
+
+
+def check_engine_rules():
+    # Overrun: no swap, m counts the missed epochs, the header says so
+    model = engine.Engine(2)
+    model.write(engine.REG_CHANNEL, engine.CHANNEL_ENABLE | 1)
+    model.write(engine.REG_CONTROL, 1)
+    model.strobe()
+    model.strobe(busy=True)
+    model.strobe()
+    header = model.state_out[-8]
+    check((header >> 16) & 0xFFFF == 2 and (header >> 9) & 1, 'overrun header')
+    check(header >> 32 == 3, 'epoch count after an overrun')
+    check(model.nco_out[-1] >> 71 == 1, 'last flag on the final NCO word')
+
+    # State writes are ignored while tracking
+    before = model.state[0]
+    model.write(engine.REG_STATE, before + 123)
+    check(model.state[0] == before, 'state write taken while tracking')
+
+
+def check_cases(directory):
+    with tempfile.TemporaryDirectory() as scratch:
+        sys.argv = ['gen_cases.py', '--out', scratch]
+        gen_cases.main()
+        names = sorted(os.listdir(scratch))
+        for name in names:
+            fresh = os.path.join(scratch, name)
+            kept = os.path.join(directory, name)
+            if not os.path.isdir(kept):
+                check(False, f'case {name} missing from {directory}')
+                continue
+            for file_name in sorted(os.listdir(fresh)):
+                kept_file = os.path.join(kept, file_name)
+                same = os.path.exists(kept_file) and filecmp.cmp(
+                    os.path.join(fresh, file_name), kept_file, shallow=False)
+                check(same, f'{name}/{file_name} differs from the generator')
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument('--cases', default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
+                                                        '..', 'tests', 'cases'))
+    args = parser.parse_args()
+
+    check_sequential_innovation()
+    check_sequential_equals_batch()
+    check_lane_split()
+    check_banks()
+    check_units()
+    check_engine_rules()
+    check_cases(args.cases)
+
+    if failures:
+        print(f'{len(failures)} model checks failed')
+        sys.exit(1)
+    print('model checks passed')
+
+
+if __name__ == '__main__':
+    main()

@@ -1,0 +1,373 @@
+#!/usr/bin/env python3
+"""Write the bench's vector cases to tests/cases/<case>/."""
+
+import argparse
+import math
+import os
+import shutil
+import sys
+
+import arith
+import engine
+import scenario
+
+LANES = 2
+SPACING = 45000
+CYCLES_PER_SETUP_WRITE = 25
+DUMP_WINDOW = 30000
+
+EPOCH_SECONDS = 0x0041_8937
+POWER_REF = 0x0000_0100
+VAR_CODE = 0x2000_0000
+VAR_CARRIER = 0x0000_01A3
+
+# Body-frame baselines of antennas 1 to 3, metres
+BASELINES = [1.5, 0.0, 0.0, 0.0, 1.0, 0.02, 1.5, 1.0, -0.01]
+
+# Initial estimate errors and prior standard deviations by state
+ESTIMATE_ERRORS = [0.002, -0.0015, 0.0025, 0.003, -0.002, 0.001,
+                   0.01, -0.008, 0.006, 0.02, -0.01, 0.01, 0.007, 0.02]
+PRIOR_SIGMA = [0.003, 0.003, 0.003, 0.01, 0.01, 0.01,
+               0.015, 0.015, 0.015, 0.05, 0.05, 0.05, 0.01, 0.05]
+PROCESS_NOISE = [0, 0, 0, 2, 2, 2, 0, 0, 0, 17, 17, 17, 0, 17]
+
+# Page reference epoch of the set-up, so that the range acceleration matters
+SETUP_REFERENCE = -900
+NOISE = 100.0
+
+
+class Case:
+    def __init__(self, name, channels, epochs, seed, lengths=None, gaps=None,
+                 busy=(), late_dumps=(), page_switch=None, disable_at=None,
+                 accelerating=(0,), bit_phases=None):
+        self.name = name
+        self.channels = list(channels)
+        self.epochs = epochs
+        self.seed = seed
+        self.lengths = lengths or {}
+        self.gaps = gaps or [SPACING] * (epochs - 1)
+        self.busy = set(busy)
+        self.late_dumps = dict(late_dumps)
+        self.page_switch = page_switch
+        self.disable_at = disable_at
+        self.accelerating = accelerating
+        self.bit_phases = bit_phases or {}
+
+    def strobes(self):
+        cycles = [0]
+        for gap in self.gaps:
+            cycles.append(cycles[-1] + gap)
+        return cycles
+
+
+CASES = [
+    Case('full_load', range(32), 5, seed=101),
+    Case('partial_load', range(12), 5, seed=102),
+    Case('integration', range(32), 6, seed=103,
+         lengths={c: [1, 2, 3, 4, 5, 0, 7, 10, 13, 16, 19, 20, 25, 1, 2, 20][c % 16]
+                  for c in range(32)},
+         bit_phases={c: [3, 4, 5, 2, 6][c % 5] for c in range(32)},
+         disable_at=4),
+    Case('page_switch', range(12), 6, seed=104,
+         page_switch={'epoch': 1, 'channel': 7, 'reference_shift': 1000},
+         accelerating=(3, 12)),
+    Case('overrun', range(32), 6, seed=105,
+         gaps=[SPACING, 10000, 60000, SPACING, SPACING], busy=[2],
+         late_dumps={0: 9, 3: 5}),
+]
+
+
+def setup_config_writes(satellite_count_unused=None):
+    writes = [(engine.REG_EPOCH_SECONDS, EPOCH_SECONDS),
+              (engine.REG_POWER_REF, POWER_REF),
+              (engine.REG_VAR_CODE, VAR_CODE),
+              (engine.REG_VAR_CARRIER, VAR_CARRIER)]
+    for index, value in enumerate(BASELINES):
+        writes.append((engine.REG_BASELINE + 4 * index, arith.to_unsigned(scenario.q20(value))))
+    for index, value in enumerate(PROCESS_NOISE):
+        writes.append((engine.REG_PROCESS_NOISE + 4 * index, value))
+    return writes
+
+
+def window_writes(macro, address, word, wide=True):
+    writes = [(engine.REG_WINDOW_SELECT, (address << 8) | macro),
+              (engine.REG_WINDOW_DATA_LO, word & 0xFFFF_FFFF)]
+    if wide:
+        writes.append((engine.REG_WINDOW_DATA_HI, word >> 32))
+    writes.append((engine.REG_WINDOW_COMMAND, 1))
+    return writes
+
+
+def geometry_page_writes(page_words):
+    """Writes of a whole page through the GEOMETRY range (inactive page)."""
+    writes = []
+    for word_index, word in enumerate(page_words):
+        address = engine.REG_GEOMETRY + 8 * word_index
+        writes.append((address, word & 0xFFFF_FFFF))
+        writes.append((address + 4, word >> 32))
+    return writes
+
+
+def page(assignment, reference):
+    words = [0] * 128
+    for channel, satellite in assignment.items():
+        words[4 * channel:4 * channel + 4] = satellite.page_words(reference)
+    return words
+
+
+def dump_plan(case, epoch, gap):
+    """(offset, channel, antenna) for every dump of an epoch, in send order.
+
+    A reassigned channel sends first in the epoch of its page switch, so that
+    its dumps meet the switch while the filter still runs.
+    """
+    late_channel = case.late_dumps.get(epoch)
+    early_channel = None
+    if case.page_switch and epoch == case.page_switch['epoch'] + 1:
+        early_channel = case.page_switch['channel']
+
+    early, normal, late = [], [], []
+    for channel in range(arith.NUM_CHANNELS):
+        for antenna in range(arith.NUM_ANTENNAS):
+            if channel not in case.channels:
+                continue
+            if channel == early_channel:
+                early.append((channel, antenna))
+            elif channel == late_channel:
+                late.append((channel, antenna))
+            else:
+                normal.append((channel, antenna))
+
+    plan = []
+    for index, (channel, antenna) in enumerate(early):
+        plan.append((100 + 50 * index, channel, antenna))
+
+    window = min(DUMP_WINDOW, gap - 1000)
+    start = 400 if early else 200
+    step = min(200, (window - start) // max(1, len(normal)))
+    for index, (channel, antenna) in enumerate(normal):
+        plan.append((start + step * index, channel, antenna))
+
+    for index, (channel, antenna) in enumerate(late):
+        plan.append((gap - 10 - 4 * (len(late) - 1 - index), channel, antenna))
+    return plan
+
+
+def build_case(case):
+    rng_seed = case.seed
+    satellites = scenario.make_satellites(33, rng_seed, EPOCH_SECONDS, case.accelerating)
+    baselines = [scenario.q20(b) for b in BASELINES]
+    truth = scenario.Receiver(EPOCH_SECONDS, baselines)
+    estimate = scenario.Receiver(EPOCH_SECONDS, baselines, ESTIMATE_ERRORS)
+
+    assignment = {channel: satellites[channel] for channel in range(arith.NUM_CHANNELS)}
+    spare = satellites[32]
+
+    # Set-up writes
+    setup = setup_config_writes()
+    for index, value in enumerate(estimate.state_registers(0)):
+        setup.append((engine.REG_STATE + 4 * index, arith.to_unsigned(value)))
+    for channel in range(arith.NUM_CHANNELS):
+        value = 0
+        if channel in case.channels:
+            value = engine.CHANNEL_ENABLE | case.lengths.get(channel, 1)
+        setup.append((engine.REG_CHANNEL + 4 * channel, value))
+
+    macros = engine.macro_numbers(LANES)
+    for lane, bank in enumerate(arith.bank_assignment(LANES)):
+        for address, (i, j) in enumerate(bank):
+            value = scenario.q24(PRIOR_SIGMA[i] ** 2) if i == j else 0
+            setup += window_writes(macros['cov'][lane], address, value, wide=False)
+
+    first_page = page(assignment, SETUP_REFERENCE)
+    for address, word in enumerate(first_page):
+        if case.page_switch or (address >> 2) in case.channels:
+            setup += window_writes(macros['geom'], address, word)
+
+    correlator = scenario.Correlator(truth, assignment, NOISE, rng_seed + 7)
+    for channel in range(arith.NUM_CHANNELS):
+        code_error = ((channel * 37) % 9 - 4) * (1 << 19)
+        correlator.start(channel, assignment[channel], estimate, code_error, 0)
+    for channel in case.channels:
+        for address, word in sorted(correlator.nco_words_for_firmware(channel).items()):
+            setup += window_writes(macros['nco'], address, word)
+    setup.append((engine.REG_CONTROL, 1))
+
+    # Writes during tracking
+    writes = {}
+    if case.page_switch:
+        switch_epoch = case.page_switch['epoch']
+        new_assignment = dict(assignment)
+        new_assignment[case.page_switch['channel']] = spare
+        reference = switch_epoch + 1 + case.page_switch['reference_shift']
+        writes[switch_epoch] = geometry_page_writes(page(new_assignment, reference))
+        writes[switch_epoch].append((engine.REG_PAGE_CONTROL, 1))
+    if case.disable_at is not None:
+        writes[case.disable_at] = [(engine.REG_CHANNEL + 4 * c, case.lengths.get(c, 1))
+                                   for c in case.channels]
+
+    for channel, phase in case.bit_phases.items():
+        satellites[channel].bit_phase = phase
+
+    # Closed-loop run
+    model = engine.Engine(LANES)
+    for address, data in setup:
+        model.write(address, data)
+
+    strobes = case.strobes()
+    dumps = []
+    replica_checks = 0
+    replica_misses = 0
+    expected_replica = {}
+    carrier_errors = {}
+    for epoch in range(case.epochs):
+        busy = epoch in case.busy
+        words_before = len(model.nco_out)
+        model.strobe(busy)
+        if not busy:
+            words = model.nco_out[words_before:]
+            apply_at = epoch + 2 if (epoch + 1) in case.busy else epoch + 1
+            correlator.schedule(words, apply_at)
+            for word in words:
+                antenna, channel = (word >> 69) & 3, (word >> 64) & 31
+                phases = model.nco_ram[2 * (4 * channel + antenna) + 1]
+                expected_replica[(apply_at + 1, antenna, channel)] = (
+                    arith.wrap(phases >> 32), arith.wrap(phases), model.works[-1]['elapsed'])
+            if case.page_switch and epoch == case.page_switch['epoch'] + 1:
+                assert case.page_switch['channel'] in model.works[-1]['reassigned']
+                correlator.reassign_at(case.page_switch['channel'], spare, apply_at)
+
+        for address, data in writes.get(epoch, []):
+            model.write(address, data)
+
+        # Replica phases one epoch after new rates apply
+        for (at, antenna, channel), (code, carrier, elapsed) in list(expected_replica.items()):
+            if at != epoch:
+                continue
+            key = (antenna, channel)
+            replica_checks += 1
+            if (code, carrier) != (correlator.code[key], correlator.carrier[key]):
+                replica_misses += 1
+                if not case.busy:
+                    raise AssertionError(f'{case.name}: replica of {key} differs at strobe {epoch}')
+            del expected_replica[(at, antenna, channel)]
+
+        correlator.begin_interval(epoch)
+        gap = case.gaps[epoch] if epoch < len(case.gaps) else SPACING
+        for offset, channel, antenna in dump_plan(case, epoch, gap):
+            word, error = correlator.dump(channel, antenna, epoch)
+            if model.dump(word):
+                carrier_errors.setdefault(epoch, []).append(error)
+            dumps.append((epoch, offset, word))
+        correlator.end_interval()
+
+    regs = [(-1, address, data) for address, data in setup]
+    for epoch in sorted(writes):
+        regs += [(epoch, address, data) for address, data in writes[epoch]]
+
+    first_strobe = 1000 * math.ceil((2000 + CYCLES_PER_SETUP_WRITE * len(setup)) / 1000)
+    return {
+        'regs': regs,
+        'dumps': dumps,
+        'nco': list(model.nco_out),
+        'state': list(model.state_out),
+        'first_strobe': first_strobe,
+        'strobes': strobes,
+        'works': model.works,
+        'carrier_errors': carrier_errors,
+        'replica': (replica_checks, replica_misses),
+        'setup_writes': len(setup),
+    }
+
+
+def backpressure_from(full_load_case, overrun_strobe):
+    """Expected outputs of the full-load stimulus when one strobe overruns."""
+    model = engine.Engine(LANES)
+    for epoch, address, data in full_load_case['regs']:
+        if epoch == -1:
+            model.write(address, data)
+    for epoch in range(len(full_load_case['strobes'])):
+        model.strobe(busy=epoch == overrun_strobe)
+        for dump_epoch, offset, word in full_load_case['dumps']:
+            if dump_epoch == epoch:
+                model.dump(word)
+    result = dict(full_load_case)
+    result['nco'] = list(model.nco_out)
+    result['state'] = list(model.state_out)
+    result['works'] = model.works
+    return result
+
+
+def write_case(directory, name, result, strobe_file=False):
+    path = os.path.join(directory, name)
+    os.makedirs(path, exist_ok=True)
+    with open(os.path.join(path, 'meta.txt'), 'w') as out:
+        out.write(f'epochs {len(result["strobes"])}\n')
+        out.write(f'spacing {SPACING}\n')
+        out.write(f'first_strobe {result["first_strobe"]}\n')
+        out.write(f'lanes {LANES}\n')
+    with open(os.path.join(path, 'regs.txt'), 'w') as out:
+        for epoch, address, data in result['regs']:
+            out.write(f'{epoch} {address:03x} {data:08x}\n')
+    with open(os.path.join(path, 'dumps.txt'), 'w') as out:
+        for epoch, offset, word in result['dumps']:
+            out.write(f'{epoch} {offset} {word:026x}\n')
+    with open(os.path.join(path, 'nco.txt'), 'w') as out:
+        for word in result['nco']:
+            out.write(f'{word:018x}\n')
+    with open(os.path.join(path, 'state.txt'), 'w') as out:
+        for beat in result['state']:
+            out.write(f'{beat:016x}\n')
+    strobes_path = os.path.join(path, 'strobes.txt')
+    if strobe_file:
+        with open(strobes_path, 'w') as out:
+            for cycle in result['strobes']:
+                out.write(f'{cycle}\n')
+    elif os.path.exists(strobes_path):
+        os.remove(strobes_path)
+
+
+def summary(name, result):
+    lines = [f'{name}: {result["setup_writes"]} set-up writes, first strobe {result["first_strobe"]}, '
+             f'{len(result["dumps"])} dumps, {len(result["nco"])} NCO words, '
+             f'{len(result["state"]) // 8} state frames, '
+             f'last strobe at {result["first_strobe"] + result["strobes"][-1]}']
+    for work in result['works']:
+        lines.append(f'  E {work["epoch_count"]}: m {work["elapsed"]}, updates {work["updates"]} '
+                     f'of {work["flagged"]}, NCO words {work["nco_words"]}, '
+                     f'reassigned {work["reassigned"]}')
+    for epoch, errors in sorted(result['carrier_errors'].items()):
+        worst = max(abs(e) for e in errors)
+        rms = math.sqrt(sum(e * e for e in errors) / len(errors))
+        lines.append(f'  interval {epoch}: carrier error rms {rms * 1000:.2f} mm, worst {worst * 1000:.2f} mm')
+    checks, misses = result['replica']
+    lines.append(f'  replica phases checked {checks}, differing {misses}')
+    return '\n'.join(lines)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument('--out', default=os.path.join(os.path.dirname(__file__), '..', 'tests', 'cases'))
+    parser.add_argument('--verbose', action='store_true')
+    args = parser.parse_args()
+
+    results = {}
+    for case in CASES:
+        result = build_case(case)
+        quarter = scenario.WAVELENGTH_METRES / 4
+        for epoch, errors in result['carrier_errors'].items():
+            if max(abs(e) for e in errors) >= quarter:
+                sys.exit(f'{case.name}: carrier error beyond a quarter wavelength in interval {epoch}')
+        results[case.name] = result
+        write_case(args.out, case.name, result, strobe_file=bool(case.busy))
+
+    results['backpressure'] = backpressure_from(results['full_load'], overrun_strobe=3)
+    write_case(args.out, 'backpressure', results['backpressure'])
+
+    for name, result in results.items():
+        if args.verbose:
+            print(summary(name, result))
+
+
+if __name__ == '__main__':
+    main()
