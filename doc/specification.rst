@@ -474,7 +474,7 @@ Filter
 ------
 
 Time update over m epochs, with dt = min((m x ``EPOCH_SECONDS``) >> 8,
-0x7FFF_FFFF) (truncated) and dt2 = round((dt x dt) >>> 24):
+0x7FFF_FFFF) (truncated) and dt2 = round((dt x dt) >>> 24), saturated:
 
 - x_i += round((x_g(i) x dt) >>> 24) for each level state i, saturated
 - P'_ij = P_ij + round((dt P_g(i)j) >>> 24) + round((dt P_ig(j)) >>> 24) +
