@@ -45,6 +45,13 @@ def check_sequential_innovation():
     variance = cov[(arith.STATE_BIAS, arith.STATE_BIAS)] / 2.0 ** 24
     check(abs(variance - 1 / 33) < 1e-4, f'posterior variance {variance:.5f}, not 1/33')
 
+    # S <= 0 skips the slot and changes nothing
+    empty = {element: 0 for element in arith.covariance_elements()}
+    before = dict(empty)
+    correction = [0] * arith.NUM_STATES
+    check(not arith.scalar_update(correction, empty, row, 10 << 20, 0), 'slot with S = 0 applied')
+    check(empty == before and not any(correction), 'skipped slot changed P or dx')
+
 
 def random_covariance(rng):
     """A positive definite P in Q8.24 with a few correlations."""
