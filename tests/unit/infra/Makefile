@@ -31,7 +31,8 @@ mbist_owner_in_time_ARGS := +owner_delay=4
 
 # Bad inputs: each check must fail on one
 BAD_RUNS := bad_register_read_data bad_register_hold_reset bad_register_ack_in_reset \
-	bad_mbist_fault_unseen bad_mbist_wrong_address bad_mbist_missing_fault bad_mbist_owner_late
+	bad_mbist_fault_unseen bad_mbist_wrong_address bad_mbist_missing_fault bad_mbist_owner_late \
+	bad_mbist_window_drop
 bad_register_read_data_ARGS := +seed=1 +fault=read_data
 bad_register_hold_reset_ARGS := +seed=3 +fault=hold_reset
 bad_register_ack_in_reset_ARGS := +seed=1 +fault=ack_in_reset
@@ -39,6 +40,7 @@ bad_mbist_fault_unseen_ARGS := +fault_path=g_macro[2]. +fault_kind=stuck +fault_
 bad_mbist_wrong_address_ARGS := +fault_path=g_macro[2]. +fault_kind=stuck +fault_addr=77 +fault_bit=5 +fault_value=0 +expect=fail +expect_macro=2 +expect_addr=78
 bad_mbist_missing_fault_ARGS := +expect=fail +expect_macro=3 +expect_addr=1
 bad_mbist_owner_late_ARGS := +owner_delay=7
+bad_mbist_window_drop_ARGS := +window_drop
 
 .PHONY: all clean
 all: $(addprefix $(OUT)/,$(addsuffix .pass,$(REGISTER_RUNS) $(MBIST_RUNS) $(BAD_RUNS)))

@@ -1,4 +1,4 @@
-// MBIST on every wrapper: a clean pass, injected faults located by macro, address and port,
+// Window access and MBIST on every wrapper: a clean pass, injected faults located by macro, address and port,
 // and the BIST_EN rule at each macro's pins while owners stop their functional traffic
 `timescale 1ns/1ps
 module mbist_tb;
@@ -8,6 +8,7 @@ module mbist_tb;
   logic rst_n = 1'b0;
   int errors = 0;
   int owner_delay;
+  bit window_drop;
   string expect_result;
   int expect_macro;
   int expect_addr;
@@ -19,6 +20,7 @@ module mbist_tb;
     if (!$value$plusargs("expect_addr=%d", expect_addr)) expect_addr = -1;
     if (!$value$plusargs("expect_port_b=%d", expect_port_b)) expect_port_b = 0;
     if (!$value$plusargs("owner_delay=%d", owner_delay)) owner_delay = 2;
+    window_drop = $test$plusargs("window_drop");
   end
 
   always #3.65 clk = !clk;
@@ -73,7 +75,16 @@ module mbist_tb;
   assign owner_stop = busy || (owner_delay > 0 && |busy_history);
 
   logic owner_halt;
-  assign owner_halt = owner_delay == 0 ? busy : busy_history[owner_delay - 1];
+  logic window_phase = 1'b0;
+  assign owner_halt = window_phase || (owner_delay == 0 ? busy : busy_history[owner_delay - 1]);
+
+  // Register window, driven straight into the wrappers
+  logic [NUM_MACROS-1:0] win_sel = '0;
+  logic                  win_wen = 1'b0;
+  logic                  win_ren = 1'b0;
+  logic [7:0]            win_addr = 8'd0;
+  logic [63:0]           win_wdata = 64'd0;
+  logic [NUM_MACROS-1:0][63:0] win_dout;
 
   for (genvar m = 0; m < NUM_MACROS; m++) begin : g_macro
     logic        men;
@@ -92,10 +103,11 @@ module mbist_tb;
 
     if (m < 4) begin : g_acc
       logic [47:0] dout;
+      assign win_dout[m] = {16'd0, dout};
       sram_1p_256x48 u_ram (
         .clk (clk), .rst_n (rst_n),
         .men (men), .wen (wen), .ren (ren), .addr (addr), .din (data[47:0]), .bm ('1), .dout (dout),
-        .win_sel (1'b0), .win_wen (1'b0), .win_ren (1'b0), .win_addr (8'd0), .win_wdata (64'd0),
+        .win_sel (win_sel[m]), .win_wen (win_wen), .win_ren (win_ren), .win_addr (win_addr), .win_wdata (win_wdata),
         .bist_en (bist_en), .bist_men (bist_men), .bist_wen (bist_wen), .bist_ren (bist_ren),
         .bist_addr (bist_addr), .bist_wdata_bit (bist_wdata_bit), .bist_checker (bist_checker),
         .bist_port_b (bist_port_b), .bist_compare (bist_compare), .bist_clear (bist_clear),
@@ -104,11 +116,12 @@ module mbist_tb;
       bist_enable_rule u_rule_a (.clk (clk), .name ("A"), .index (m), .bist_en (u_ram.u_macro.A_BIST_EN), .men (u_ram.u_macro.A_MEN), .bist_men (u_ram.u_macro.A_BIST_MEN));
     end else if (m < 4 + LANES) begin : g_cov
       logic [31:0] dout;
+      assign win_dout[m] = {32'd0, dout};
       sram_2p_256x32 u_ram (
         .clk (clk), .rst_n (rst_n),
         .a_men (men && ren), .a_ren (ren), .a_addr (addr), .a_dout (dout),
         .b_men (men && wen), .b_wen (wen), .b_addr (~addr), .b_din (data[31:0]), .b_bm ('1),
-        .win_sel (1'b0), .win_wen (1'b0), .win_ren (1'b0), .win_addr (8'd0), .win_wdata (64'd0),
+        .win_sel (win_sel[m]), .win_wen (win_wen), .win_ren (win_ren), .win_addr (win_addr), .win_wdata (win_wdata),
         .bist_en (bist_en), .bist_men (bist_men), .bist_wen (bist_wen), .bist_ren (bist_ren),
         .bist_addr (bist_addr), .bist_wdata_bit (bist_wdata_bit), .bist_checker (bist_checker),
         .bist_port_b (bist_port_b), .bist_compare (bist_compare), .bist_clear (bist_clear),
@@ -118,10 +131,11 @@ module mbist_tb;
       bist_enable_rule u_rule_b (.clk (clk), .name ("B"), .index (m), .bist_en (u_ram.u_macro.B_BIST_EN), .men (u_ram.u_macro.B_MEN), .bist_men (u_ram.u_macro.B_BIST_MEN));
     end else begin : g_wide
       logic [63:0] dout;
+      assign win_dout[m] = dout;
       sram_1p_256x64 u_ram (
         .clk (clk), .rst_n (rst_n),
         .men (men), .wen (wen), .ren (ren), .addr (addr), .din (data), .bm ('1), .dout (dout),
-        .win_sel (1'b0), .win_wen (1'b0), .win_ren (1'b0), .win_addr (8'd0), .win_wdata (64'd0),
+        .win_sel (win_sel[m]), .win_wen (win_wen), .win_ren (win_ren), .win_addr (win_addr), .win_wdata (win_wdata),
         .bist_en (bist_en), .bist_men (bist_men), .bist_wen (bist_wen), .bist_ren (bist_ren),
         .bist_addr (bist_addr), .bist_wdata_bit (bist_wdata_bit), .bist_checker (bist_checker),
         .bist_port_b (bist_port_b), .bist_compare (bist_compare), .bist_clear (bist_clear),
@@ -141,6 +155,47 @@ module mbist_tb;
     if (bist_men && bist_wen) writes++;
     if (busy) busy_cycles++;
   end
+
+  // Window writes then reads every macro, taking precedence over the owner's port
+  task automatic check_window();
+    logic [63:0] words [NUM_MACROS][4];
+    logic [63:0] mask;
+    window_phase = 1'b1;
+    repeat (3) @(posedge clk);
+    for (int m = 0; m < NUM_MACROS; m++) begin
+      for (int i = 0; i < 4; i++) begin
+        words[m][i] = {$urandom, $urandom};
+        @(negedge clk);
+        win_sel = '0;
+        win_sel[m] = 1'b1;
+        win_wen = !(window_drop && m == 3 && i == 0);
+        win_ren = 1'b0;
+        win_addr = 8'(i * 67 + m);
+        win_wdata = words[m][i];
+      end
+    end
+    for (int m = 0; m < NUM_MACROS; m++) begin
+      mask = m < 4 ? 64'h0000_FFFF_FFFF_FFFF : (m < 4 + LANES ? 64'h0000_0000_FFFF_FFFF : '1);
+      for (int i = 0; i < 4; i++) begin
+        @(negedge clk);
+        win_sel = '0;
+        win_sel[m] = 1'b1;
+        win_wen = 1'b0;
+        win_ren = 1'b1;
+        win_addr = 8'(i * 67 + m);
+        @(negedge clk);
+        win_sel = '0;
+        win_ren = 1'b0;
+        if (win_dout[m] !== (words[m][i] & mask)) begin
+          $error("window read of macro %0d word %0d gave %016x, wrote %016x", m, win_addr, win_dout[m], words[m][i] & mask);
+          errors++;
+        end
+      end
+    end
+    @(negedge clk);
+    win_sel = '0;
+    window_phase = 1'b0;
+  endtask
 
   task automatic run_mbist(input string what);
     @(posedge clk);
@@ -164,6 +219,7 @@ module mbist_tb;
     repeat (5) @(posedge clk);
     rst_n <= 1'b1;
     repeat (50) @(posedge clk);
+    check_window();
 
     run_mbist("run");
     $display("MBIST busy for %0d cycles, %0d reads, %0d writes, fail %b, flags %b", busy_cycles, reads, writes, fail, collar_fail);
