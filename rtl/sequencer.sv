@@ -1,0 +1,290 @@
+// Epoch sequencer. A strobe with tracking on and no work running starts the epoch's work:
+// swap the residual buffers, wait for the discriminator to drain into the closed buffer, run
+// the filter, then send the state beats while the predictor (after any page switch) and the
+// NCO stage prepare the next epoch. A strobe during the work is an overrun and is only counted.
+module sequencer (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        epoch_strobe,
+  input  logic        track_enable,
+  input  logic        mbist_busy,
+  input  logic        status_clear_overrun,
+  input  logic        page_mark_ready,
+
+  output logic        buffer_swap,
+  output logic        open_buffer,
+  input  logic        closed_pending,
+
+  output logic        config_capture,
+  output logic        filter_start,
+  output logic [15:0] elapsed_epochs,
+  output logic        closed_buffer,
+  input  logic        filter_done,
+
+  output logic        state_start,
+  input  logic        state_done,
+
+  output logic        predict_start,
+  output logic        page_switch,
+  input  logic        predict_done,
+
+  output logic        nco_start,
+  input  logic        nco_done,
+
+  output logic        tracking,
+  output logic        busy,
+  output logic        overrun_sticky,
+  output logic [15:0] overrun_count,
+  output logic [31:0] epoch_count,
+  output logic        page_pending,
+  output logic        active_page,
+
+  output logic        acc_request,
+  output logic        disc_request,
+  output logic        filter_request,
+  output logic        pred_request,
+  output logic        nco_request,
+  output logic        state_request
+);
+
+  typedef enum logic [3:0] {
+    S_IDLE,
+    S_SETTLE,
+    S_WAIT_RESULTS,
+    S_FILTER,
+    S_OUTPUT_WAKE,
+    S_PREDICT,
+    S_PREDICT_WAIT,
+    S_NCO_WAKE,
+    S_NCO_WAIT,
+    S_FINISH
+  } step_t;
+
+  step_t step;
+
+  // Pin register
+  logic strobe_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      strobe_q <= 1'b0;
+    end else begin
+      strobe_q <= epoch_strobe;
+    end
+  end
+
+  // Strobe qualification
+  logic track_enable_q;
+  logic enable_rise;
+  logic strobe_live;
+  logic work_start;
+  logic overrun;
+
+  assign enable_rise = track_enable && !track_enable_q;
+  assign strobe_live = strobe_q && track_enable && !mbist_busy;
+  assign work_start = strobe_live && !busy;
+  assign overrun = strobe_live && busy;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      track_enable_q <= 1'b0;
+    end else begin
+      track_enable_q <= track_enable;
+    end
+  end
+
+  // Overrun status and elapsed epochs
+  logic [15:0] missed_epochs;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      overrun_sticky <= 1'b0;
+      overrun_count <= 16'd0;
+    end else if (status_clear_overrun) begin
+      overrun_sticky <= overrun;
+      overrun_count <= {15'd0, overrun};
+    end else if (overrun) begin
+      overrun_sticky <= 1'b1;
+      if (overrun_count != 16'hFFFF) begin
+        overrun_count <= overrun_count + 16'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      missed_epochs <= 16'd0;
+    end else if (enable_rise || work_start) begin
+      missed_epochs <= 16'd0;
+    end else if (overrun && missed_epochs != 16'hFFFE) begin
+      missed_epochs <= missed_epochs + 16'd1;
+    end
+  end
+
+  // Epoch count and buffers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      epoch_count <= 32'd0;
+      elapsed_epochs <= 16'd1;
+    end else if (enable_rise) begin
+      epoch_count <= 32'd0;
+    end else if (work_start) begin
+      epoch_count <= epoch_count + {16'd0, missed_epochs} + 32'd1;
+      elapsed_epochs <= missed_epochs + 16'd1;
+    end
+  end
+
+  // Enabling tracking also swaps, so that flags left from before a stop are cleared.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      buffer_swap <= 1'b0;
+      open_buffer <= 1'b0;
+    end else begin
+      buffer_swap <= enable_rise || work_start;
+      if (enable_rise || work_start) begin
+        open_buffer <= !open_buffer;
+      end
+    end
+  end
+
+  assign closed_buffer = !open_buffer;
+
+  // Work steps
+  logic state_sending;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step <= S_IDLE;
+      busy <= 1'b0;
+    end else begin
+      case (step)
+        S_IDLE: begin
+          if (work_start) begin
+            step <= S_SETTLE;
+            busy <= 1'b1;
+          end
+        end
+        S_SETTLE: begin
+          step <= S_WAIT_RESULTS;
+        end
+        S_WAIT_RESULTS: begin
+          if (!closed_pending) begin
+            step <= S_FILTER;
+          end
+        end
+        S_FILTER: begin
+          if (filter_done) begin
+            step <= S_OUTPUT_WAKE;
+          end
+        end
+        S_OUTPUT_WAKE: begin
+          step <= S_PREDICT;
+        end
+        S_PREDICT: begin
+          step <= S_PREDICT_WAIT;
+        end
+        S_PREDICT_WAIT: begin
+          if (predict_done) begin
+            step <= S_NCO_WAKE;
+          end
+        end
+        S_NCO_WAKE: begin
+          step <= S_NCO_WAIT;
+        end
+        S_NCO_WAIT: begin
+          if (nco_done) begin
+            step <= S_FINISH;
+          end
+        end
+        S_FINISH: begin
+          if (!state_sending) begin
+            step <= S_IDLE;
+            busy <= 1'b0;
+          end
+        end
+        default: begin
+          step <= S_IDLE;
+          busy <= 1'b0;
+        end
+      endcase
+    end
+  end
+
+  // Start pulses
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      config_capture <= 1'b0;
+      filter_start <= 1'b0;
+      state_start <= 1'b0;
+      predict_start <= 1'b0;
+      nco_start <= 1'b0;
+    end else begin
+      config_capture <= step == S_SETTLE;
+      filter_start <= step == S_WAIT_RESULTS && !closed_pending;
+      state_start <= step == S_OUTPUT_WAKE;
+      predict_start <= step == S_PREDICT;
+      nco_start <= step == S_NCO_WAKE;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state_sending <= 1'b0;
+    end else if (state_start) begin
+      state_sending <= 1'b1;
+    end else if (state_done) begin
+      state_sending <= 1'b0;
+    end
+  end
+
+  // Geometry page switch, between the filter's end and the predictor's start. It comes
+  // a cycle after the state start, so that the header still shows the page the rows used.
+  // With tracking stopped a mark switches at once, which is how the first page is loaded.
+  logic switch_now;
+
+  assign switch_now = step == S_PREDICT && page_pending;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      page_pending <= 1'b0;
+      active_page <= 1'b0;
+      page_switch <= 1'b0;
+    end else begin
+      if (switch_now) begin
+        page_pending <= 1'b0;
+        active_page <= !active_page;
+      end else if (page_mark_ready && !tracking) begin
+        active_page <= !active_page;
+      end else if (page_mark_ready) begin
+        page_pending <= 1'b1;
+      end
+      if (step == S_PREDICT) begin
+        page_switch <= page_pending;
+      end
+    end
+  end
+
+  assign tracking = track_enable || busy;
+
+  // A request in cycle t opens the gate from the edge at the end of cycle t + 1, so each
+  // request rises at least one cycle ahead of its start pulse and falls after the done.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_request <= 1'b0;
+      disc_request <= 1'b0;
+      filter_request <= 1'b0;
+      pred_request <= 1'b0;
+      nco_request <= 1'b0;
+      state_request <= 1'b0;
+    end else begin
+      acc_request <= track_enable || busy;
+      disc_request <= track_enable || busy;
+      filter_request <= work_start || step == S_SETTLE || step == S_WAIT_RESULTS || (step == S_FILTER && !filter_done);
+      pred_request <= work_start || (busy && step != S_FINISH && !(step == S_NCO_WAIT && nco_done));
+      nco_request <= (step == S_PREDICT_WAIT && predict_done) || step == S_NCO_WAKE || (step == S_NCO_WAIT && !nco_done);
+      state_request <= (step == S_FILTER && filter_done) || step == S_OUTPUT_WAKE || state_start || (state_sending && !state_done);
+    end
+  end
+
+endmodule
