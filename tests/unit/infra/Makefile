@@ -6,6 +6,8 @@ SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 SIM_THREADS := 1
 include $(ROOT)/tools/sim.mk
 
+abs = $(foreach f,$(1),$(if $(filter /%,$(f)),$(f),$(ROOT)/$(f)))
+
 REGISTER_FILES := rtl/attitude_pkg.sv rtl/synchronizer.sv rtl/reset_sync.sv \
 	rtl/register_host.sv rtl/register_core.sv rtl/register_port.sv \
 	tests/unit/infra/register_port_tb.sv
@@ -15,6 +17,12 @@ MBIST_FILES := rtl/attitude_pkg.sv rtl/mbist_collar.sv rtl/sram_1p_256x48.sv \
 	$(SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
 	tests/unit/infra/faulty_macros.sv tests/unit/infra/mbist_tb.sv
+
+STDCELL := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+TOP_FILES = $(shell cd $(ROOT) && python3 scripts/rtl_files.py) \
+	$(SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	tests/unit/infra/faulty_macros.sv $(STDCELL)/sg13g2_udp.v tests/unit/infra/top_tb.sv
 
 # Register port at six random clock ratios
 REGISTER_RUNS := $(foreach s,1 2 3 4 5 6,register_seed$(s))
@@ -29,10 +37,16 @@ mbist_coupling_up_ARGS := +fault_path=g_macro[9]. +fault_kind=coupling +fault_ag
 mbist_port_b_ARGS := +fault_path=g_macro[5]. +fault_kind=port_b_read +fault_addr=100 +fault_bit=3 +fault_value=1 +expect=fail +expect_macro=5 +expect_addr=100 +expect_port_b=1
 mbist_owner_in_time_ARGS := +owner_delay=4
 
+# Whole engine: window and MBIST through the register port, clean and with a faulty RAM
+TOP_RUNS := top_clean top_stuck top_coupling
+top_clean_ARGS :=
+top_stuck_ARGS := +fault_path=g_acc[2]. +fault_kind=stuck +fault_addr=77 +fault_bit=5 +fault_value=0 +expect_macro=2 +expect_addr=77
+top_coupling_ARGS := +fault_path=u_nco_stage +fault_kind=coupling +fault_aggressor=3 +fault_addr=9 +fault_bit=60 +expect_macro=7 +expect_addr=9
+
 # Bad inputs: each check must fail on one
 BAD_RUNS := bad_register_read_data bad_register_hold_reset bad_register_ack_in_reset \
 	bad_mbist_fault_unseen bad_mbist_wrong_address bad_mbist_missing_fault bad_mbist_owner_late \
-	bad_mbist_window_drop
+	bad_mbist_window_drop bad_top_fault_unseen
 bad_register_read_data_ARGS := +seed=1 +fault=read_data
 bad_register_hold_reset_ARGS := +seed=3 +fault=hold_reset
 bad_register_ack_in_reset_ARGS := +seed=1 +fault=ack_in_reset
@@ -41,16 +55,21 @@ bad_mbist_wrong_address_ARGS := +fault_path=g_macro[2]. +fault_kind=stuck +fault
 bad_mbist_missing_fault_ARGS := +expect=fail +expect_macro=3 +expect_addr=1
 bad_mbist_owner_late_ARGS := +owner_delay=7
 bad_mbist_window_drop_ARGS := +window_drop
+bad_top_fault_unseen_ARGS := +fault_path=g_acc[2]. +fault_kind=stuck +fault_addr=77 +fault_bit=5 +fault_value=0
 
-.PHONY: all clean
-all: $(addprefix $(OUT)/,$(addsuffix .pass,$(REGISTER_RUNS) $(MBIST_RUNS) $(BAD_RUNS)))
-	@echo "infra unit tests: $(words $(REGISTER_RUNS) $(MBIST_RUNS)) runs passed, $(words $(BAD_RUNS)) bad inputs caught"
+.PHONY: all clean FORCE
+all: $(addprefix $(OUT)/,$(addsuffix .pass,$(REGISTER_RUNS) $(MBIST_RUNS) $(TOP_RUNS) $(BAD_RUNS)))
+	@echo "infra unit tests: $(words $(REGISTER_RUNS) $(MBIST_RUNS) $(TOP_RUNS)) runs passed, $(words $(BAD_RUNS)) bad inputs caught"
 
-$(OUT)/register.f: $(addprefix $(ROOT)/,$(REGISTER_FILES)) | $(OUT)
-	@printf '%s\n' $(addprefix $(ROOT)/,$(REGISTER_FILES)) > $@
+$(OUT)/register.f: $(call abs,$(REGISTER_FILES)) | $(OUT)
+	@printf '%s\n' $(call abs,$(REGISTER_FILES)) > $@
 
-$(OUT)/mbist.f: $(addprefix $(ROOT)/,$(filter-out $(SRAM)/%,$(MBIST_FILES))) | $(OUT)
-	@printf '%s\n' $(patsubst rtl/%,$(ROOT)/rtl/%,$(patsubst tests/%,$(ROOT)/tests/%,$(MBIST_FILES))) > $@
+$(OUT)/mbist.f: $(call abs,$(MBIST_FILES)) | $(OUT)
+	@printf '%s\n' $(call abs,$(MBIST_FILES)) > $@
+
+$(OUT)/top.f: FORCE | $(OUT)
+	@printf '%s\n' $(call abs,$(TOP_FILES)) '-v $(STDCELL)/sg13g2_stdcell.v' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # A run passes only when it exits 0 and its last verdict is UNIT PASS
 define expect_pass
@@ -73,6 +92,12 @@ $(OUT)/register_seed%.pass: $(OUT)/register.f
 
 $(OUT)/mbist_%.pass: $(OUT)/mbist.f
 	$(call expect_pass,$<,mbist_tb,$(mbist_$*_ARGS),$(OUT)/mbist_$*)
+
+$(OUT)/top_%.pass: $(OUT)/top.f $(call abs,$(TOP_FILES))
+	$(call expect_pass,$<,top_tb,-nospecify $(top_$*_ARGS),$(OUT)/top_$*)
+
+$(OUT)/bad_top_%.pass: $(OUT)/top.f
+	$(call expect_fail,$<,top_tb,-nospecify $(bad_top_$*_ARGS),$(OUT)/bad_top_$*)
 
 $(OUT)/bad_register_%.pass: $(OUT)/register.f
 	$(call expect_fail,$<,register_port_tb,$(bad_register_$*_ARGS),$(OUT)/bad_register_$*)
