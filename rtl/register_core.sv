@@ -118,7 +118,8 @@ module register_core
   logic [31:0] window_data_lo;
   logic [31:0] window_data_hi;
   logic [31:0] geo_stage;
-  logic [31:0] channel_word [32];
+  logic [31:0] channel_on;
+  logic [4:0]  channel_written [32];
 
   // Request fields, copied once at commit and never reset
   always_ff @(posedge clk) begin
@@ -179,7 +180,7 @@ module register_core
     end else if (word_in_state) begin
       read_word = state[state_index[3:0]];
     end else if (word_in_channel) begin
-      read_word = channel_word[channel_index[4:0]];
+      read_word = {23'd0, channel_on[channel_index[4:0]], 3'd0, channel_written[channel_index[4:0]]};
     end else if (word_in_fail) begin
       read_word = {22'd0, mbist_fail_port_b[fail_index[3:0]], mbist_fail_flags[fail_index[3:0]], mbist_fail_addr[fail_index[3:0]]};
     end else begin
@@ -310,8 +311,9 @@ module register_core
       var_carrier <= VAR_CARRIER_RESET;
       baselines <= '0;
       process_noise <= '0;
+      channel_on <= 32'd0;
       for (int c = 0; c < 32; c++) begin
-        channel_word[c] <= 32'd0;
+        channel_written[c] <= 5'd0;
       end
     end else if (register_write) begin
       if (cmd_word == WORD_CONTROL && !(cmd_wdata[0] && mbist_running)) begin
@@ -336,21 +338,22 @@ module register_core
         process_noise[noise_index[3:0]] <= cmd_wdata;
       end
       if (word_in_channel) begin
-        channel_word[channel_index[4:0]] <= {23'd0, cmd_wdata[8], 3'd0, cmd_wdata[4:0]};
+        channel_on[channel_index[4:0]] <= cmd_wdata[8];
+        channel_written[channel_index[4:0]] <= cmd_wdata[4:0];
       end
     end
   end
 
   // Channel length as used: 0 acts as 1, above 20 acts as 20
   always_comb begin
+    channel_enable = channel_on;
     for (int c = 0; c < 32; c++) begin
-      channel_enable[c] = channel_word[c][8];
-      if (channel_word[c][4:0] == 5'd0) begin
+      if (channel_written[c] == 5'd0) begin
         channel_length[c] = 5'd1;
-      end else if (channel_word[c][4:0] > 5'd20) begin
+      end else if (channel_written[c] > 5'd20) begin
         channel_length[c] = 5'd20;
       end else begin
-        channel_length[c] = channel_word[c][4:0];
+        channel_length[c] = channel_written[c];
       end
     end
   end
