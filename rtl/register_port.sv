@@ -68,7 +68,6 @@ module register_port
   logic host_alive_n;
   logic core_alive_n;
   logic host_in_reset;
-  logic ack_rst_n;
 
   reset_sync u_host_reset_seen (
     .clk       (clk),
@@ -85,9 +84,6 @@ module register_port
   );
 
   assign host_in_reset = !host_alive_n;
-
-  // No acknowledge reaches the host while the core is in reset
-  assign ack_rst_n = host_rst_n && core_alive_n;
 
   // Handshake crossing
   logic        req_level;
@@ -106,9 +102,11 @@ module register_port
     .q     (req_synced)
   );
 
+  // The core reset clears the acknowledge so that none reaches the host while the core is in
+  // reset. A host reset leaves it sampling, and the host side waits two cycles for it to settle.
   synchronizer u_ack_sync (
     .clk   (host_clk),
-    .rst_n (ack_rst_n),
+    .rst_n (core_alive_n),
     .d     (ack_level),
     .q     (ack_synced)
   );

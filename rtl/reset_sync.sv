@@ -15,7 +15,13 @@ module reset_sync (
     .q     (release_n)
   );
 
-  // The pin drives the reset directly in test mode, so scan can control it
-  assign rst_n = test_mode ? rst_pin_n : release_n;
+  // The pin drives the reset directly in test mode, so scan can control it. A kit multiplexer
+  // keeps this select as one cell in front of every clear, where gates could glitch.
+  sg13g2_mux2_1 u_bypass (
+    .A0 (release_n),
+    .A1 (rst_pin_n),
+    .S  (test_mode),
+    .X  (rst_n)
+  );
 
 endmodule

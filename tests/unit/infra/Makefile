@@ -2,6 +2,7 @@
 ROOT := $(abspath ../../..)
 OUT := $(ROOT)/build/unit/infra
 SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+STDCELL := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
 SIM_THREADS := 1
 include $(ROOT)/tools/sim.mk
@@ -10,7 +11,7 @@ abs = $(foreach f,$(1),$(if $(filter /%,$(f)),$(f),$(ROOT)/$(f)))
 
 REGISTER_FILES := rtl/attitude_pkg.sv rtl/synchronizer.sv rtl/reset_sync.sv \
 	rtl/register_host.sv rtl/register_core.sv rtl/register_port.sv \
-	tests/unit/infra/register_port_tb.sv
+	tests/unit/infra/register_port_tb.sv $(STDCELL)/sg13g2_udp.v
 
 MBIST_FILES := rtl/attitude_pkg.sv rtl/mbist_collar.sv rtl/sram_1p_256x48.sv \
 	rtl/sram_1p_256x64.sv rtl/sram_2p_256x32.sv rtl/mbist.sv \
@@ -18,7 +19,6 @@ MBIST_FILES := rtl/attitude_pkg.sv rtl/mbist_collar.sv rtl/sram_1p_256x48.sv \
 	$(SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
 	tests/unit/infra/faulty_macros.sv tests/unit/infra/mbist_tb.sv
 
-STDCELL := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 TOP_FILES = $(shell cd $(ROOT) && python3 scripts/rtl_files.py) \
 	$(SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
@@ -62,7 +62,7 @@ all: $(addprefix $(OUT)/,$(addsuffix .pass,$(REGISTER_RUNS) $(MBIST_RUNS) $(TOP_
 	@echo "infra unit tests: $(words $(REGISTER_RUNS) $(MBIST_RUNS) $(TOP_RUNS)) runs passed, $(words $(BAD_RUNS)) bad inputs caught"
 
 $(OUT)/register.f: $(call abs,$(REGISTER_FILES)) | $(OUT)
-	@printf '%s\n' $(call abs,$(REGISTER_FILES)) > $@
+	@printf '%s\n' $(call abs,$(REGISTER_FILES)) '-v $(STDCELL)/sg13g2_stdcell.v' > $@
 
 $(OUT)/mbist.f: $(call abs,$(MBIST_FILES)) | $(OUT)
 	@printf '%s\n' $(call abs,$(MBIST_FILES)) > $@
@@ -88,7 +88,7 @@ define expect_fail
 endef
 
 $(OUT)/register_seed%.pass: $(OUT)/register.f
-	$(call expect_pass,$<,register_port_tb,+seed=$*,$(OUT)/register_seed$*)
+	$(call expect_pass,$<,register_port_tb,-nospecify +seed=$*,$(OUT)/register_seed$*)
 
 $(OUT)/mbist_%.pass: $(OUT)/mbist.f
 	$(call expect_pass,$<,mbist_tb,$(mbist_$*_ARGS),$(OUT)/mbist_$*)
@@ -100,7 +100,7 @@ $(OUT)/bad_top_%.pass: $(OUT)/top.f
 	$(call expect_fail,$<,top_tb,-nospecify $(bad_top_$*_ARGS),$(OUT)/bad_top_$*)
 
 $(OUT)/bad_register_%.pass: $(OUT)/register.f
-	$(call expect_fail,$<,register_port_tb,$(bad_register_$*_ARGS),$(OUT)/bad_register_$*)
+	$(call expect_fail,$<,register_port_tb,-nospecify $(bad_register_$*_ARGS),$(OUT)/bad_register_$*)
 
 $(OUT)/bad_mbist_%.pass: $(OUT)/mbist.f
 	$(call expect_fail,$<,mbist_tb,$(bad_mbist_$*_ARGS),$(OUT)/bad_mbist_$*)

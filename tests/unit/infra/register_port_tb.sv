@@ -694,7 +694,7 @@ module register_port_tb;
     end
     if (fault == "ack_in_reset") begin
       // Acknowledge synchronizer left running through a core reset
-      force dut.ack_rst_n = host_rst_n;
+      force dut.u_ack_sync.rst_n = 1'b1;
     end
     if (fault == "read_data") begin
       force dut.u_host.reg_rdata[9] = 1'b1;
