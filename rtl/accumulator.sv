@@ -1,9 +1,9 @@
 // Coherent sums of one antenna: 32 channels, three taps, two halves, in one
-// single-port RAM. A dump that continues a sum is a read-modify-write of the
-// three taps (three reads, then three writes, six RAM cycles); a dump that
-// starts a sum writes the taps directly. A closed sum stays pending in its
-// half until the discriminator has read it through the same port. Between
-// operations the discriminator's read is served before the next dump, so a
+// single-port RAM. A dump is a read-modify-write of its channel: the count and
+// the three taps are read, then the taps are written back as the new sum and
+// the count follows, seven or eight RAM cycles in all. A closed sum stays
+// pending in its half until the discriminator has read it through the same
+// port. Between operations the discriminator's read is served first, so a
 // pending sum waits at most one dump.
 module accumulator
   import attitude_pkg::*;
@@ -57,19 +57,22 @@ module accumulator
   output logic              bist_fail_port_b
 );
 
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     OP_IDLE,
     OP_READ_SUM,
-    OP_WRITE_NEW,
     OP_UPDATE,
     OP_DROP
   } operation_t;
 
   // Channel state
-  logic [31:0][4:0] count;
-  logic [31:0]      open_half;
-  logic [31:0]      pending_q;
-  logic [31:0]      pending_tag_q;
+  // The integration count lives in the unused tap 3 word of each channel, and
+  // a count of zero is kept as a cleared valid flag, so a stop or a hold clears
+  // every count at once without touching the RAM.
+  logic [31:0] open_half;
+  logic [31:0] count_valid;
+  logic [31:0] pending_q;
+  logic [31:0] pending_tag_q;
+  logic [47:0] rdata_q;
 
   assign pending = pending_q;
   assign pending_tag = pending_tag_q;
@@ -111,38 +114,47 @@ module accumulator
   assign dump_bit_edge = dump_q[103];
   assign dump_channel = dump_q[100:96];
 
-  // Decision for the dump in the input register
-  logic [4:0] current_count;
-  logic [4:0] length;
-  logic       drop;
-  logic       early_close;
-  logic       closes;
-  logic       conflict;
-
-  assign current_count = count[dump_channel];
-  assign length = channel_length[dump_channel];
-  assign drop = !track_enable || !channel_enable[dump_channel] || channel_held[dump_channel];
-  assign early_close = dump_bit_edge && current_count != 5'd0;
-  assign closes = (current_count + 5'd1) >= length;
-  assign conflict = pending_q[dump_channel] && (early_close || closes);
-
   // Operation sequencer
+  // A dump reads its channel's count and the three taps, then writes the taps
+  // and, unless the sum closed, the count. A dump waits while its channel has
+  // a pending sum, so a close never meets a pending sum.
+  localparam logic [1:0] STATE_TAP = 2'd3;
+
   operation_t operation;
   logic [2:0] step;
   logic [4:0] op_channel;
   logic       op_half;
+  logic       op_new_sum;
+  logic       op_write_count;
+  logic [4:0] op_count;
   logic       idle;
+  logic       drop;
   logic       take_sum;
   logic       take_dump;
 
   assign idle = operation == OP_IDLE;
+  assign drop = !track_enable || !channel_enable[dump_channel] || channel_held[dump_channel];
   assign take_sum = idle && clock_on_q && track_enable && !mbist_busy && sum_request;
-  assign take_dump = idle && !take_sum && dump_q_valid && !mbist_busy && (drop || !conflict);
+  assign take_dump = idle && !take_sum && dump_q_valid && !mbist_busy
+                  && (drop || !pending_q[dump_channel]);
   assign sum_accept = take_sum;
 
-  assign consume = (operation == OP_UPDATE && step == 3'd5)
-                || (operation == OP_WRITE_NEW && step == 3'd2)
-                || (operation == OP_DROP);
+  // Decision, once the count has been read
+  logic [4:0] current_count;
+  logic [4:0] length;
+  logic       decide;
+  logic       early_close;
+  logic       closes;
+
+  assign decide = operation == OP_UPDATE && step == 3'd3;
+  assign current_count = count_valid[op_channel] ? rdata_q[4:0] : 5'd0;
+  assign length = channel_length[op_channel];
+  assign early_close = dump_bit_edge && current_count != 5'd0;
+  assign closes = (current_count + 5'd1) >= length;
+
+  assign consume = (operation == OP_DROP)
+                || (operation == OP_UPDATE && step == 3'd6 && !op_write_count)
+                || (operation == OP_UPDATE && step == 3'd7);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -150,6 +162,9 @@ module accumulator
       step <= '0;
       op_channel <= '0;
       op_half <= 1'b0;
+      op_new_sum <= 1'b0;
+      op_write_count <= 1'b0;
+      op_count <= '0;
     end else begin
       if (take_sum) begin
         operation <= OP_READ_SUM;
@@ -157,58 +172,51 @@ module accumulator
         op_channel <= sum_channel;
         op_half <= !open_half[sum_channel];
       end else if (take_dump) begin
-        if (drop) begin
-          operation <= OP_DROP;
-        end else if (early_close) begin
-          operation <= OP_IDLE;
-        end else if (current_count == 5'd0) begin
-          operation <= OP_WRITE_NEW;
-        end else begin
-          operation <= OP_UPDATE;
-        end
+        operation <= drop ? OP_DROP : OP_UPDATE;
         step <= 3'd1;
         op_channel <= dump_channel;
         op_half <= open_half[dump_channel];
       end else if (!idle) begin
         step <= step + 3'd1;
-        if ((operation == OP_READ_SUM && step == 3'd2) || consume) begin
+        if ((operation == OP_READ_SUM && step == 3'd2) || (decide && early_close) || consume) begin
           operation <= OP_IDLE;
         end
+      end
+      if (decide) begin
+        op_new_sum <= current_count == 5'd0;
+        op_write_count <= !closes;
+        op_count <= current_count + 5'd1;
       end
     end
   end
 
   // Channel state update
-  // A hold or a stop clears the channel at once and wins over a dump
-  // decided in the same cycle. An early close only ends the old sum, and the
-  // same dump is taken again in the next cycle as the start of a new one.
-  logic dump_decided;
-
-  assign dump_decided = take_dump && !drop;
-
+  // A stop or a hold clears the channel and wins over a decision in the same
+  // cycle. An early close only ends the old sum: the dump stays in the input
+  // register and starts the new sum when it is taken again.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      count <= '0;
       open_half <= '0;
+      count_valid <= '0;
       pending_q <= '0;
       pending_tag_q <= '0;
     end else begin
       for (int c = 0; c < 32; c++) begin
         if (!track_enable) begin
-          count[c] <= '0;
           open_half[c] <= 1'b0;
+          count_valid[c] <= 1'b0;
           pending_q[c] <= 1'b0;
         end else if (channel_held[c]) begin
-          count[c] <= '0;
+          count_valid[c] <= 1'b0;
           pending_q[c] <= 1'b0;
-        end else if (dump_decided && dump_channel == 5'(c)) begin
+        end else if (decide && op_channel == 5'(c)) begin
           if (early_close || closes) begin
-            count[c] <= '0;
             open_half[c] <= !open_half[c];
+            count_valid[c] <= 1'b0;
             pending_q[c] <= 1'b1;
             pending_tag_q[c] <= dump_tag;
           end else begin
-            count[c] <= current_count + 5'd1;
+            count_valid[c] <= 1'b1;
           end
         end else if (take_sum && sum_channel == 5'(c)) begin
           pending_q[c] <= 1'b0;
@@ -224,9 +232,8 @@ module accumulator
   logic [7:0]  ram_addr_q;
   logic [47:0] ram_din_q;
   logic [47:0] ram_dout;
-  logic [47:0] rdata_q;
 
-  // Tap of the command loaded at this edge
+  // Command loaded at this edge
   logic        issue_read;
   logic        issue_write;
   logic [1:0]  issue_tap;
@@ -243,32 +250,38 @@ module accumulator
       issue_read = 1'b1;
       issue_channel = sum_channel;
       issue_half = !open_half[sum_channel];
-    end else if (dump_decided && !early_close) begin
-      issue_read = current_count != 5'd0;
-      issue_write = current_count == 5'd0;
+    end else if (take_dump && !drop) begin
+      issue_read = 1'b1;
+      issue_tap = STATE_TAP;
       issue_channel = dump_channel;
-      issue_half = open_half[dump_channel];
-    end else begin
-      case (operation)
-        OP_READ_SUM: begin
+      issue_half = 1'b0;
+    end else if (operation == OP_READ_SUM) begin
+      issue_read = 1'b1;
+      issue_tap = step[1:0];
+    end else if (operation == OP_UPDATE) begin
+      case (step)
+        3'd1, 3'd2: begin
           issue_read = 1'b1;
-          issue_tap = step[1:0];
+          issue_tap = step[1:0] - 2'd1;
         end
-        OP_WRITE_NEW: begin
+        3'd3: begin
+          issue_read = !early_close;
+          issue_tap = 2'd2;
+        end
+        3'd4, 3'd5, 3'd6: begin
           issue_write = 1'b1;
-          issue_tap = step[1:0];
+          issue_tap = 2'(step - 3'd4);
         end
-        OP_UPDATE: begin
-          issue_read = step < 3'd3;
-          issue_write = step >= 3'd3;
-          issue_tap = (step < 3'd3) ? step[1:0] : 2'(step - 3'd3);
+        default: begin
+          issue_write = 1'b1;
+          issue_tap = STATE_TAP;
+          issue_half = 1'b0;
         end
-        default: ;
       endcase
     end
   end
 
-  // Write data: the dump's tap, alone or added to the stored sum
+  // Write data: the dump's tap, alone or added to the stored sum, or the count
   function automatic logic [23:0] add_saturate(logic [23:0] a, logic [23:0] b);
     logic [24:0] total;
     total = {a[23], a} + {b[23], b};
@@ -282,9 +295,7 @@ module accumulator
   logic [15:0] tap_q;
   logic [23:0] extended_i;
   logic [23:0] extended_q;
-  logic [23:0] sum_i;
-  logic [23:0] sum_q;
-  logic        new_sum;
+  logic [47:0] write_word;
 
   always_comb begin
     case (issue_tap)
@@ -305,10 +316,16 @@ module accumulator
 
   assign extended_i = {{8{tap_i[15]}}, tap_i};
   assign extended_q = {{8{tap_q[15]}}, tap_q};
-  assign new_sum = operation != OP_UPDATE;
 
-  assign sum_i = add_saturate(rdata_q[23:0], extended_i);
-  assign sum_q = add_saturate(rdata_q[47:24], extended_q);
+  always_comb begin
+    if (issue_tap == STATE_TAP) begin
+      write_word = {43'd0, op_count};
+    end else if (op_new_sum) begin
+      write_word = {extended_q, extended_i};
+    end else begin
+      write_word = {add_saturate(rdata_q[47:24], extended_q), add_saturate(rdata_q[23:0], extended_i)};
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -327,7 +344,7 @@ module accumulator
       ram_addr_q <= {issue_half, issue_tap, issue_channel};
     end
     if (issue_write) begin
-      ram_din_q <= new_sum ? {extended_q, extended_i} : {sum_q, sum_i};
+      ram_din_q <= write_word;
     end
   end
 
@@ -380,14 +397,8 @@ module accumulator
   logic state_dirty;
   logic held_dirty;
 
-  always_comb begin
-    state_dirty = 1'b0;
-    held_dirty = 1'b0;
-    for (int c = 0; c < 32; c++) begin
-      state_dirty = state_dirty || count[c] != 5'd0 || open_half[c] || pending_q[c];
-      held_dirty = held_dirty || (channel_held[c] && (count[c] != 5'd0 || pending_q[c]));
-    end
-  end
+  assign state_dirty = |{open_half, count_valid, pending_q};
+  assign held_dirty = |(channel_held & (count_valid | pending_q));
 
   assign acc_active = dump_valid || dump_q_valid || !idle || sum_request
                    || ram_men_q || read_d1 || sum_read_d1 || sum_read_d2

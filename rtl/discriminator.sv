@@ -37,8 +37,6 @@ module discriminator (
   output logic              disc_active
 );
 
-  import attitude_pkg::LAMBDA;
-  import attitude_pkg::HALF_CHIP;
 
   typedef enum logic [2:0] {
     SCAN,
@@ -49,16 +47,22 @@ module discriminator (
     WRITE_CARRIER
   } state_t;
 
-  // Schedule of the compute phase, in cycles from its start
-  localparam int STEP_TOTAL = 7;
-  localparam int STEP_SHIFT = 8;
-  localparam int STEP_DIVIDE = 9;
-  localparam int STEP_VARIANCE = 10;
+  typedef enum logic [1:0] {
+    PHASE_SQUARES,
+    PHASE_NORMALISE,
+    PHASE_DIVIDE,
+    PHASE_PRODUCT
+  } phase_t;
+
+  // Fixed points of the compute schedule, in cycles from its start: the
+  // squares leave the multiplier from cycle 3 to 8, and the CORDIC started at
+  // cycle 0 is done at cycle 17.
+  localparam int STEP_NORMALISE = 8;
+  localparam int STEP_SCALE = 9;
   localparam int STEP_CARRIER = 17;
-  localparam int STEP_CODE = STEP_DIVIDE + 22;
-  localparam int STEP_END = STEP_CODE + 4;
 
   state_t     state;
+  phase_t     phase;
   logic [5:0] step;
   logic [6:0] pointer;
   logic [1:0] antenna;
@@ -83,11 +87,15 @@ module discriminator (
   assign beat_valid = sum_valid[antenna];
   assign beat_data = sum_data[antenna];
 
-  logic compute_done;
-  logic code_done;
-  logic carrier_done;
+  logic       normalised;
+  logic [4:0] divide_count;
+  logic       code_start;
+  logic       constant_busy;
+  logic       compute_done;
+  logic       code_done;
+  logic       carrier_done;
 
-  assign compute_done = state == COMPUTE && step == 6'(STEP_END);
+  assign compute_done = state == COMPUTE && phase == PHASE_PRODUCT && !constant_busy;
   assign code_done = state == WRITE_CODE && (drop || write_ready);
   assign carrier_done = state == WRITE_CARRIER && (drop || write_ready);
 
@@ -95,7 +103,9 @@ module discriminator (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= SCAN;
+      phase <= PHASE_SQUARES;
       step <= '0;
+      divide_count <= '0;
       pointer <= '0;
       antenna <= '0;
       channel <= '0;
@@ -130,15 +140,39 @@ module discriminator (
             beat <= beat + 2'd1;
             if (beat == 2'd2) begin
               state <= COMPUTE;
+              phase <= PHASE_SQUARES;
               step <= '0;
             end
           end
         end
         COMPUTE: begin
-          step <= step + 6'd1;
-          if (compute_done) begin
-            state <= WRITE_CODE;
+          if (step != '1) begin
+            step <= step + 6'd1;
           end
+          case (phase)
+            PHASE_SQUARES: begin
+              if (step == 6'(STEP_NORMALISE)) begin
+                phase <= PHASE_NORMALISE;
+              end
+            end
+            PHASE_NORMALISE: begin
+              if (normalised) begin
+                phase <= PHASE_DIVIDE;
+                divide_count <= '0;
+              end
+            end
+            PHASE_DIVIDE: begin
+              divide_count <= divide_count + 5'd1;
+              if (code_start) begin
+                phase <= PHASE_PRODUCT;
+              end
+            end
+            default: begin
+              if (compute_done) begin
+                state <= WRITE_CODE;
+              end
+            end
+          endcase
         end
         WRITE_CODE: begin
           if (code_done) begin
@@ -181,18 +215,14 @@ module discriminator (
 
   assign sum_channel = channel;
 
-  // Shared multiplier
+  // Shared multiplier: the six squares
+  logic        square;
+  logic [23:0] square_root;
+  logic [47:0] product;
+
   function automatic logic [23:0] magnitude(logic signed [23:0] value);
     return value[23] ? 24'(-value) : 24'(value);
   endfunction
-
-  logic               multiply;
-  logic signed [31:0] multiply_a;
-  logic        [27:0] multiply_b;
-  logic signed [59:0] product;
-  logic        [23:0] square_root;
-  logic signed [21:0] ratio;
-  logic signed [31:0] angle;
 
   always_comb begin
     case (step)
@@ -205,96 +235,68 @@ module discriminator (
     endcase
   end
 
-  always_comb begin
-    multiply = 1'b0;
-    multiply_a = 32'(square_root);
-    multiply_b = 28'(square_root);
-    if (state == COMPUTE) begin
-      if (step < 6'd6) begin
-        multiply = 1'b1;
-      end else if (step == 6'(STEP_CARRIER)) begin
-        multiply = 1'b1;
-        multiply_a = angle;
-        multiply_b = 28'(LAMBDA);
-      end else if (step == 6'(STEP_CODE)) begin
-        multiply = 1'b1;
-        multiply_a = 32'(ratio);
-        multiply_b = 28'(HALF_CHIP);
-      end
-    end
-  end
+  assign square = state == COMPUTE && step < 6'd6;
 
   discriminator_multiplier u_multiplier (
     .clk     (clk),
     .rst_n   (rst_n),
-    .issue   (multiply),
-    .a       (multiply_a),
-    .b       (multiply_b),
+    .issue   (square),
+    .a       (square_root),
+    .b       (square_root),
     .product (product)
   );
 
-  // Powers of the early, late and prompt taps
+  // Powers, and the normalising shift: early and late move right together
+  // until their unshifted sum would fit in 31 bits.
   logic [47:0] power_early;
   logic [47:0] power_late;
   logic [47:0] power_prompt;
+  logic [48:0] power_total;
+
+  assign normalised = power_total[48:31] == '0;
 
   always_ff @(posedge clk) begin
     if (state == COMPUTE) begin
       case (step)
-        6'd3: power_early <= 48'(product);
-        6'd4: power_early <= power_early + 48'(product);
-        6'd5: power_late <= 48'(product);
-        6'd6: power_late <= power_late + 48'(product);
-        6'd7: power_prompt <= 48'(product);
-        6'd8: power_prompt <= power_prompt + 48'(product);
+        6'd3: power_early <= product;
+        6'd4: power_early <= power_early + product;
+        6'd5: power_late <= product;
+        6'd6: power_late <= power_late + product;
+        6'd7: begin
+          power_prompt <= product;
+          power_total <= {1'b0, power_early} + {1'b0, power_late};
+        end
+        6'd8: power_prompt <= power_prompt + product;
         default: ;
       endcase
-    end
-  end
-
-  // Normalising shift: the sum of both powers must fit in 31 bits
-  logic [48:0] power_total;
-  logic [4:0]  shift;
-  logic [4:0]  shift_q;
-
-  assign power_total = {1'b0, power_early} + {1'b0, power_late};
-
-  always_comb begin
-    shift = '0;
-    for (int i = 31; i <= 48; i++) begin
-      if (power_total[i]) begin
-        shift = 5'(i - 30);
+      if (phase == PHASE_NORMALISE && !normalised) begin
+        power_early <= power_early >> 1;
+        power_late <= power_late >> 1;
+        power_total <= power_total >> 1;
       end
-    end
-  end
-
-  logic [30:0] early_scaled;
-  logic [30:0] late_scaled;
-
-  always_ff @(posedge clk) begin
-    if (state == COMPUTE && step == 6'(STEP_TOTAL)) begin
-      shift_q <= shift;
-    end
-    if (state == COMPUTE && step == 6'(STEP_SHIFT)) begin
-      early_scaled <= 31'(power_early >> shift_q);
-      late_scaled <= 31'(power_late >> shift_q);
     end
   end
 
   // Code ratio (Pl - Pe) / (Pl + Pe) in Q.20
   logic [31:0] numerator;
+  logic [31:0] numerator_negated;
   logic [30:0] numerator_magnitude;
   logic [31:0] denominator;
+  logic        divide_start;
   logic        ratio_negative;
   logic        ratio_zero;
   logic [20:0] quotient;
+  logic signed [21:0] ratio;
 
-  assign numerator = {1'b0, late_scaled} - {1'b0, early_scaled};
-  assign denominator = {1'b0, late_scaled} + {1'b0, early_scaled};
-  assign numerator_magnitude = numerator[31] ? 31'(-numerator) : numerator[30:0];
+  // Both differences are formed side by side, so the magnitude costs one add
+  assign numerator = {1'b0, power_late[30:0]} - {1'b0, power_early[30:0]};
+  assign numerator_negated = {1'b0, power_early[30:0]} - {1'b0, power_late[30:0]};
+  assign denominator = {1'b0, power_late[30:0]} + {1'b0, power_early[30:0]};
+  assign numerator_magnitude = numerator[31] ? numerator_negated[30:0] : numerator[30:0];
+  assign divide_start = state == COMPUTE && phase == PHASE_NORMALISE && normalised;
 
   always_ff @(posedge clk) begin
-    if (state == COMPUTE && step == 6'(STEP_DIVIDE)) begin
+    if (divide_start) begin
       ratio_negative <= numerator[31];
       ratio_zero <= denominator == '0;
     end
@@ -303,7 +305,7 @@ module discriminator (
   restoring_divider u_divider (
     .clk         (clk),
     .rst_n       (rst_n),
-    .start       (state == COMPUTE && step == 6'(STEP_DIVIDE)),
+    .start       (divide_start),
     .numerator   (numerator_magnitude),
     .denominator (denominator[30:0]),
     .quotient    (quotient)
@@ -312,6 +314,8 @@ module discriminator (
   assign ratio = ratio_zero ? '0 : ratio_negative ? -22'(quotient) : 22'(quotient);
 
   // Carrier angle
+  logic signed [31:0] angle;
+
   cordic_vectoring u_cordic (
     .clk   (clk),
     .rst_n (rst_n),
@@ -321,62 +325,71 @@ module discriminator (
     .angle (angle)
   );
 
-  // Residuals
+  // Products with the constants: the carrier angle once the CORDIC is done,
+  // then the code ratio once the divider is done
+  logic               carrier_start;
+  logic signed [49:0] constant_product;
+
+  assign carrier_start = state == COMPUTE && step == 6'(STEP_CARRIER);
+  assign code_start = state == COMPUTE && phase == PHASE_DIVIDE && divide_count == 5'd21;
+
+  constant_multiplier u_constant (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .start        (carrier_start || code_start),
+    .half_chip    (code_start),
+    .multiplicand (code_start ? 32'(ratio) : angle),
+    .busy         (constant_busy),
+    .product      (constant_product)
+  );
+
   logic [31:0] code_residual;
   logic [31:0] carrier_residual;
 
   always_ff @(posedge clk) begin
-    if (state == COMPUTE && step == 6'(STEP_CARRIER + 3)) begin
-      carrier_residual <= 32'(product >>> 32);
-    end
-    if (state == COMPUTE && step == 6'(STEP_CODE + 3)) begin
-      code_residual <= 32'(product >>> 21);
+    if (state == COMPUTE && step == 6'(STEP_CARRIER + 7)) begin
+      carrier_residual <= 32'(constant_product >>> 32);
     end
   end
 
-  // Variance scale from the prompt power
+  assign code_residual = 32'(constant_product >>> 18);
+
+  // Variance scale: the prompt power doubles until it reaches POWER_REF, at
+  // most seven times, and both variances double with it, saturating.
+  localparam logic [31:0] VARIANCE_LIMIT = 32'h7FFF_FFFF;
+
   logic [31:0] power_ref;
-  logic [31:0] var_code;
-  logic [31:0] var_carrier;
-  logic [31:0] prompt_power;
+  logic [32:0] power_scaled;
   logic [2:0]  scale;
-  logic [2:0]  scale_q;
-
-  assign power_ref = buffer_power_ref[tag];
-  assign var_code = buffer_var_code[tag];
-  assign var_carrier = buffer_var_carrier[tag];
-  assign prompt_power = power_prompt[47:16];
-
-  always_comb begin
-    scale = 3'd7;
-    for (int k = 7; k >= 1; k--) begin
-      if ((39'(prompt_power) << k) >= 39'(power_ref)) begin
-        scale = 3'(k);
-      end
-    end
-    if (prompt_power >= power_ref) begin
-      scale = 3'd0;
-    end
-  end
-
-  function automatic logic [31:0] scaled_variance(logic [31:0] variance, logic [2:0] k);
-    logic [38:0] wide;
-    wide = 39'(variance) << k;
-    return (wide > 39'h7FFF_FFFF) ? 32'h7FFF_FFFF : wide[31:0];
-  endfunction
-
+  logic        scaling;
   logic [31:0] code_variance;
   logic [31:0] carrier_variance;
 
+  assign power_ref = buffer_power_ref[tag];
+
+  function automatic logic [31:0] limit(logic [31:0] variance);
+    return (variance > VARIANCE_LIMIT) ? VARIANCE_LIMIT : variance;
+  endfunction
+
+  function automatic logic [31:0] double(logic [31:0] variance);
+    return variance[30] ? VARIANCE_LIMIT : {variance[30:0], 1'b0};
+  endfunction
+
   always_ff @(posedge clk) begin
-    if (state == COMPUTE && step == 6'(STEP_DIVIDE)) begin
-      scale_q <= scale;
-    end
-    if (state == COMPUTE && step == 6'(STEP_VARIANCE)) begin
-      code_variance <= scaled_variance(var_code, scale_q);
-      carrier_variance <= scaled_variance(var_carrier, scale_q);
+    if (state == COMPUTE && step == 6'(STEP_SCALE)) begin
+      power_scaled <= {1'b0, power_prompt[47:16]};
+      scale <= '0;
+      code_variance <= limit(buffer_var_code[tag]);
+      carrier_variance <= limit(buffer_var_carrier[tag]);
+    end else if (scaling && power_scaled < 33'(power_ref) && scale != 3'd7) begin
+      power_scaled <= power_scaled << 1;
+      scale <= scale + 3'd1;
+      code_variance <= double(code_variance);
+      carrier_variance <= double(carrier_variance);
     end
   end
+
+  assign scaling = state == COMPUTE && step > 6'(STEP_SCALE);
 
   // Residual buffer writes
   assign write_valid = !drop && (state == WRITE_CODE || state == WRITE_CARRIER);

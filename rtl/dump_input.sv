@@ -1,4 +1,4 @@
-// Dump link input: the pin registers, a four-word queue and the routing of
+// Dump link input: the pin registers, a two-word queue and the routing of
 // each dump to the accumulator of its antenna. Every word that was transferred
 // is kept, because ready is lowered early enough for the words already on the
 // way. Each word carries the index of the residual buffer that was open when
@@ -27,7 +27,7 @@ module dump_input (
   output logic [1:0]   input_work_tags
 );
 
-  localparam int DEPTH = 4;
+  localparam int DEPTH = 2;
 
   // Pin registers
   logic         dump_valid_q;
@@ -61,8 +61,8 @@ module dump_input (
   // Queue
   logic [DEPTH-1:0]        entry_valid;
   logic [104:0]            entry [DEPTH];
-  logic [1:0]              write_pointer;
-  logic [1:0]              read_pointer;
+  logic                    write_pointer;
+  logic                    read_pointer;
   logic [104:0]            head;
   logic                    head_valid;
   logic [1:0]              head_antenna;
@@ -87,15 +87,15 @@ module dump_input (
       read_pointer <= '0;
     end else begin
       if (accepted) begin
-        write_pointer <= write_pointer + 2'd1;
+        write_pointer <= !write_pointer;
       end
       if (pop) begin
-        read_pointer <= read_pointer + 2'd1;
+        read_pointer <= !read_pointer;
       end
       for (int i = 0; i < DEPTH; i++) begin
-        if (accepted && write_pointer == 2'(i)) begin
+        if (accepted && write_pointer == 1'(i)) begin
           entry_valid[i] <= 1'b1;
-        end else if (pop && read_pointer == 2'(i)) begin
+        end else if (pop && read_pointer == 1'(i)) begin
           entry_valid[i] <= 1'b0;
         end
       end
@@ -104,7 +104,7 @@ module dump_input (
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
-      if (accepted && write_pointer == 2'(i)) begin
+      if (accepted && write_pointer == 1'(i)) begin
         entry[i] <= {dump_tag_q, dump_data_q};
       end
     end
@@ -113,23 +113,16 @@ module dump_input (
   // Ready
   // Up to two more words can arrive after ready falls: the one in the pin
   // register and the one transferred at the edge that lowers ready.
-  logic [2:0] queue_count;
-  logic [3:0] worst_count;
+  logic [2:0] worst_count;
 
-  always_comb begin
-    queue_count = '0;
-    for (int i = 0; i < DEPTH; i++) begin
-      queue_count = queue_count + 3'(entry_valid[i]);
-    end
-  end
-
-  assign worst_count = 4'(queue_count) + 4'(accepted) + 4'(dump_ready_q) + 4'd1;
+  assign worst_count = 3'(entry_valid[0]) + 3'(entry_valid[1]) - 3'(pop)
+                     + 3'(accepted) + 3'(dump_ready_q) + 3'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dump_ready_q <= 1'b0;
     end else begin
-      dump_ready_q <= track_enable && !mbist_busy && worst_count <= 4'(DEPTH);
+      dump_ready_q <= track_enable && !mbist_busy && worst_count <= 3'(DEPTH);
     end
   end
 
@@ -152,14 +145,17 @@ module dump_input (
   logic [31:0] held_q;
   logic [31:0] held_next;
 
+  logic        held_change;
+
   assign held_next = track_enable ? ((held_q & ~channel_hold_clear)
                                      | (channel_hold_set_valid ? channel_hold_set : '0))
                                   : '0;
+  assign held_change = channel_hold_set_valid || |channel_hold_clear || (!track_enable && |held_q);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       held_q <= '0;
-    end else if (held_next != held_q) begin
+    end else if (held_change) begin
       held_q <= held_next;
     end
   end

@@ -148,12 +148,23 @@ module residual_buffer
     end
   end
 
+  logic [1:0] flag_change;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      flag_change[b] = write_select[b]
+                    || (open_buffer == 1'(b) && |channel_held)
+                    || (buffer_swap && open_buffer != 1'(b))
+                    || (!track_enable && |flag_q[b]);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       flag_q <= '0;
     end else begin
       for (int b = 0; b < 2; b++) begin
-        if (flag_next[b] != flag_q[b]) begin
+        if (flag_change[b]) begin
           flag_q[b] <= flag_next[b];
         end
       end

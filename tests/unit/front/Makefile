@@ -14,7 +14,7 @@ SRAM := $(KIT)/sg13g2_sram/verilog
 CELLS := $(KIT)/sg13g2_stdcell/verilog
 
 UNITS := attitude_pkg clock_gate mbist_collar sram_1p_256x48 sram_1p_256x64 dump_input \
-	accumulator discriminator_multiplier cordic_vectoring restoring_divider discriminator \
+	accumulator discriminator_multiplier constant_multiplier cordic_vectoring restoring_divider discriminator \
 	residual_buffer
 RTL := $(UNITS:%=$(ROOT)/rtl/%.sv)
 MODELS := $(SRAM)/RM_IHPSG13_1P_256x48_c2_bm_bist.v $(SRAM)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \

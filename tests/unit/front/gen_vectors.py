@@ -121,6 +121,12 @@ def epoch_dumps(rng, front, extra):
             repeats = 2 if rng.random() < extra else 1
             for _ in range(repeats):
                 taps = [signed16(rng) for _ in range(6)]
+                # Zero early and late powers give a zero code ratio, a zero
+                # prompt gives the largest variance scale
+                if rng.random() < 0.04:
+                    taps[0] = taps[1] = taps[4] = taps[5] = 0
+                if rng.random() < 0.04:
+                    taps[2] = taps[3] = 0
                 bit_edge = int(rng.random() < 0.12)
                 dumps.append((bit_edge, antenna, channel, taps))
     rng.shuffle(dumps)

@@ -309,12 +309,12 @@ module tb_front;
 
   for (genvar a = 0; a < 4; a++) begin : g_cover
     always @(posedge acc_clk[a]) begin
+      if (g_acc[a].u_accumulator.decide && g_acc[a].u_accumulator.early_close) begin
+        early_closes++;
+      end
       if (g_acc[a].u_accumulator.idle && g_acc[a].u_accumulator.dump_q_valid && track_enable) begin
-        if (g_acc[a].u_accumulator.take_dump && g_acc[a].u_accumulator.early_close
-            && !g_acc[a].u_accumulator.drop) begin
-          early_closes++;
-        end
-        if (g_acc[a].u_accumulator.conflict && !g_acc[a].u_accumulator.drop) begin
+        if (!g_acc[a].u_accumulator.drop
+            && g_acc[a].u_accumulator.pending_q[g_acc[a].u_accumulator.dump_channel]) begin
           pending_conflicts++;
         end
         if (g_acc[a].u_accumulator.take_dump && g_acc[a].u_accumulator.drop && |channel_held) begin
