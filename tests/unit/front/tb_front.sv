@@ -298,7 +298,16 @@ module tb_front;
   int blocked_writes = 0;
   int held_drops = 0;
 
+  int disc_busy_cycles = 0;
+  int sums_written = 0;
+
   always @(posedge clk) begin
+    if (u_discriminator.state != u_discriminator.SCAN) begin
+      disc_busy_cycles++;
+    end
+    if (write_valid && write_ready && write_slot[0]) begin
+      sums_written++;
+    end
     if (dump_valid && !dump_ready && track_enable) begin
       stalled_cycles++;
     end
@@ -599,6 +608,8 @@ module tb_front;
              dumps_sent, checked_words, errors, cycle);
     $display("front: %0d stalled link cycles, %0d early closes, %0d pending conflicts, %0d blocked writes, %0d held drops",
              stalled_cycles, early_closes, pending_conflicts, blocked_writes, held_drops);
+    $display("front: %0d sums written, %0d discriminator cycles per sum",
+             sums_written, disc_busy_cycles / (sums_written + 1));
     if (stalled_cycles == 0 || early_closes == 0 || pending_conflicts == 0 || blocked_writes == 0 || held_drops == 0) begin
       $error("a case of the run was not reached");
       errors++;
