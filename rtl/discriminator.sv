@@ -215,7 +215,7 @@ module discriminator (
 
   assign sum_channel = channel;
 
-  // Shared multiplier: the six squares
+  // The six squares
   logic        square;
   logic [23:0] square_root;
   logic [47:0] product;
@@ -238,12 +238,11 @@ module discriminator (
   assign square = state == COMPUTE && step < 6'd6;
 
   discriminator_multiplier u_multiplier (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .issue   (square),
-    .a       (square_root),
-    .b       (square_root),
-    .product (product)
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .issue  (square),
+    .value  (square_root),
+    .square (product)
   );
 
   // Powers, and the normalising shift: early and late move right together

@@ -1,5 +1,5 @@
 # Front-end unit tests: dump input, accumulators, discriminator and residual buffers
-#   make -C tests/unit/front            runs every seed
+#   make -C tests/unit/front            runs the arithmetic check and every seed
 #   make -C tests/unit/front selftest   shows that a wrong expected word fails the bench
 
 ROOT := $(abspath ../../..)
@@ -21,9 +21,28 @@ MODELS := $(SRAM)/RM_IHPSG13_1P_256x48_c2_bm_bist.v $(SRAM)/RM_IHPSG13_1P_256x64
 	$(SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 BENCH := $(CURDIR)/tb_front.sv
 
+ARITH := discriminator_multiplier cordic_vectoring restoring_divider constant_multiplier
+
 .PHONY: all selftest clean
 .SECONDARY:
-all: $(SEEDS:%=$(BUILD)/seed%.pass)
+all: $(BUILD)/arith.pass $(SEEDS:%=$(BUILD)/seed%.pass)
+
+# Full-range check of the discriminator's arithmetic units
+$(BUILD)/arith.f: Makefile
+	mkdir -p $(BUILD)
+	printf '%s\n' $(ARITH:%=$(ROOT)/rtl/%.sv) $(CURDIR)/tb_arith.sv > $@
+
+$(BUILD)/arith.txt: gen_arith.py $(ROOT)/model/arith.py
+	mkdir -p $(BUILD)
+	python3 gen_arith.py --out $@
+
+$(BUILD)/arith.pass: $(BUILD)/arith.txt $(BUILD)/arith.f tb_arith.sv $(ARITH:%=$(ROOT)/rtl/%.sv)
+	rm -f $@
+	$(call simulate,$(BUILD)/arith.f,tb_arith,+vectors=$<) > $(BUILD)/arith.log 2>&1 \
+		|| (tail -20 $(BUILD)/arith.log; exit 1)
+	grep -q '^PASS' $(BUILD)/arith.log || (tail -20 $(BUILD)/arith.log; exit 1)
+	grep '^arith:' $(BUILD)/arith.log
+	touch $@
 
 $(BUILD)/files.f: Makefile
 	mkdir -p $(BUILD)
