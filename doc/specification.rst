@@ -303,8 +303,10 @@ Accumulators
 
 Each accumulator serves one antenna. Its RAM word at address
 ``{half, tap[1:0], channel[4:0]}`` holds ``{Q[23:0], I[23:0]}`` of one tap
-(0 early, 1 prompt, 2 late; tap 3 is unused). Per channel it keeps an integration
-count, the open half and a pending flag.
+(0 early, 1 prompt, 2 late). Per channel it keeps an integration count, the
+open half and a pending flag. The count is held in bits 4:0 of the channel's
+tap 3 word in half 0, beside a valid flag in a register, so that a stop or a
+hold clears every count at once. Tap 3 of half 1 is unused.
 
 A dump for an enabled channel is handled as follows:
 
@@ -321,6 +323,14 @@ it was accepted. For a sum closed by the count this is its last dump, and for
 one closed early by ``bit_edge`` it is the bit-edge dump, so that a result is
 never tagged with a buffer that the filter has already read. The count returns
 to zero and the other half opens.
+
+A dump takes eight RAM cycles: the count and the three taps are read, then the
+taps and, unless the sum closed, the count are written. Between dumps the
+discriminator's read of a pending sum is served first. A dump for a channel
+whose last sum is still pending waits in its accumulator, which holds back the
+shared dump queue and so the dump link. With one dump per channel and epoch
+this does not happen in normal operation, because the discriminator serves
+every pending sum long before the channel's next dump.
 
 Discriminator
 -------------
@@ -355,6 +365,10 @@ k is 0 if Pp >= ``POWER_REF``, else the smallest k >= 1 with
 (Pp << k) >= ``POWER_REF``, at most 7 (so 7 when Pp = 0). R = ``VAR_CODE`` << k
 for the code slot and ``VAR_CARRIER`` << k for the carrier slot, both registers
 taken as unsigned, saturated to 0x7FFF_FFFF.
+
+A sum takes about 51 cycles in the discriminator, most of them in the
+21-step divider, so 128 sums that close together just before a strobe delay the
+filter's first update by about 6,500 cycles.
 
 The residual word is ``{R[31:0], r[31:0]}``. For example, a prompt sum of
 (I, Q) = (-1,000,000, -176,327) folds to (1,000,000, 176,327), an angle of
