@@ -103,6 +103,14 @@ module geometry_predictor
     end
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      predicted_channels <= 32'd0;
+    end else if (config_capture) begin
+      predicted_channels <= channel_enable;
+    end
+  end
+
   // ---------------------------------------------------------------------------------------
   // Multiplier and accumulator
 
@@ -142,10 +150,13 @@ module geometry_predictor
 
   assign multiplier_idle = products_pending == 2'd0;
 
+  // One adder serves every mode. A load starts from the rounding bias, and the saved sum
+  // already holds its bias, so no mode adds three terms.
   logic signed [67:0] accumulator;
-  logic signed [63:0] saved_sum;
-  logic signed [67:0] product_wide;
-  logic signed [67:0] product_bias;
+  logic signed [67:0] saved_sum;
+  logic signed [67:0] accumulate_base;
+  logic signed [67:0] accumulate_operand;
+  logic               accumulate;
   logic               restore;
 
   function automatic logic signed [67:0] bias_value(input logic [2:0] code);
@@ -158,35 +169,34 @@ module geometry_predictor
     endcase
   endfunction
 
-  assign product_wide = 68'(product);
-  assign product_bias = bias_value(product_tag[4:2]);
+  assign accumulate = restore || (product_valid && !product_tag[5]);
 
-  always_ff @(posedge clk) begin
-    if (restore) begin
-      accumulator <= 68'(saved_sum) + bias_value(BIAS_30);
-    end else if (product_valid && !product_tag[5]) begin
-      case (product_tag[1:0])
-        MODE_LOAD: accumulator <= product_wide + product_bias;
-        MODE_ADD: accumulator <= accumulator + product_wide;
-        MODE_SUB: accumulator <= accumulator - product_wide;
-        default: accumulator <= 68'(saved_sum) + product_wide + product_bias;
-      endcase
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      nco_mul_done <= 1'b0;
+  always_comb begin
+    if (restore || product_tag[1:0] == MODE_LOAD_SAVED) begin
+      accumulate_base = saved_sum;
+    end else if (product_tag[1:0] == MODE_LOAD) begin
+      accumulate_base = bias_value(product_tag[4:2]);
     end else begin
-      nco_mul_done <= product_valid && product_tag[5];
+      accumulate_base = accumulator;
+    end
+    if (restore) begin
+      accumulate_operand = 68'sd0;
+    end else if (product_tag[1:0] == MODE_SUB) begin
+      accumulate_operand = ~68'(product);
+    end else begin
+      accumulate_operand = 68'(product);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (product_valid && product_tag[5]) begin
-      nco_mul_product <= product[31:0];
+    if (accumulate) begin
+      accumulator <= accumulate_base + accumulate_operand + 68'(!restore && product_tag[1:0] == MODE_SUB);
     end
   end
+
+  // The product register holds a catch-up product for the cycle the NCO stage takes it
+  assign nco_mul_done = product_valid && product_tag[5];
+  assign nco_mul_product = product[31:0];
 
   // Views of the accumulator after a shift, saturated to 32 bits
   function automatic logic [31:0] saturate_shift(input logic signed [67:0] value, input int shift);
@@ -205,7 +215,7 @@ module geometry_predictor
   logic        geom_wen;
   logic        geom_ren;
   logic [7:0]  geom_addr;
-  logic [63:0] geom_din;
+  logic [63:0] write_data;
   logic [63:0] geom_dout;
 
   logic        geom_read;
@@ -224,7 +234,6 @@ module geometry_predictor
   logic        geo_pending;
   logic        geo_write_q;
   logic [7:0]  geo_addr_q;
-  logic [63:0] geo_wdata_q;
   logic        geo_issue;
 
   assign geo_issue = geo_pending && !geom_read && !mbist_busy;
@@ -244,7 +253,6 @@ module geometry_predictor
     if (geo_valid) begin
       geo_write_q <= geo_write;
       geo_addr_q <= {!active_page, geo_addr};
-      geo_wdata_q <= geo_wdata;
     end
   end
 
@@ -266,9 +274,13 @@ module geometry_predictor
     end
   end
 
+  // The register port holds its write data until done, and a window command never meets a
+  // geometry port access, so one register drives the data pins of both macros.
   always_ff @(posedge clk) begin
     if (geo_issue && geo_write_q) begin
-      geom_din <= geo_wdata_q;
+      write_data <= geo_wdata;
+    end else if (win_valid) begin
+      write_data <= win_wdata;
     end
   end
 
@@ -306,6 +318,54 @@ module geometry_predictor
   end
 
   assign geom_reads_idle = geom_reads_pending == 2'd0 && !geom_read;
+
+  // Register window into both macros, only while tracking is stopped
+
+  logic        pred_win_sel;
+  logic        geom_win_sel;
+  logic        win_wen_q;
+  logic        win_ren_q;
+  logic [7:0]  win_addr_q;
+  logic        win_read_macro;
+  logic        win_read_data;
+  logic        win_read_geom;
+  logic        win_write_done;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pred_win_sel <= 1'b0;
+      geom_win_sel <= 1'b0;
+      win_wen_q <= 1'b0;
+      win_ren_q <= 1'b0;
+      win_read_macro <= 1'b0;
+      win_read_data <= 1'b0;
+      win_read_geom <= 1'b0;
+      win_write_done <= 1'b0;
+      win_done <= 1'b0;
+    end else begin
+      pred_win_sel <= win_valid && win_macro == 4'(MACRO_PRED) && !mbist_busy;
+      geom_win_sel <= win_valid && win_macro == 4'(MACRO_GEOM) && !mbist_busy;
+      win_wen_q <= win_valid && win_write;
+      win_ren_q <= win_valid && !win_write;
+      win_read_macro <= (pred_win_sel || geom_win_sel) && win_ren_q;
+      win_read_geom <= geom_win_sel;
+      win_read_data <= win_read_macro;
+      win_write_done <= (pred_win_sel || geom_win_sel) && win_wen_q;
+      win_done <= win_read_data || win_write_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (win_valid) begin
+      win_addr_q <= win_addr;
+    end
+  end
+
+  // Geometry port and window reads share one data register
+  logic [63:0] read_data;
+
+  assign geo_rdata = read_data;
+  assign win_rdata = read_data;
 
   // Channel geometry
   logic [31:0] los_x;
@@ -350,7 +410,9 @@ module geometry_predictor
       old_satellite <= geom_dout[39:32];
     end
     if (geom_read_data && geom_tag_data == TAG_PORT) begin
-      geo_rdata <= geom_dout;
+      read_data <= geom_dout;
+    end else if (win_read_macro) begin
+      read_data <= win_read_geom ? geom_dout : pred_dout;
     end
   end
 
@@ -376,9 +438,6 @@ module geometry_predictor
   logic [3:0]  row_step;
   logic [1:0]  row_antenna;
   logic [4:0]  row_channel;
-  logic [31:0] row_rx;
-  logic [31:0] row_ry;
-  logic [31:0] row_rz;
   logic [2:0][31:0] row_att;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -401,18 +460,6 @@ module geometry_predictor
           row_busy <= 1'b0;
         end
       end
-    end
-  end
-
-  always_comb begin
-    if (row_antenna == 2'd0) begin
-      row_rx = 32'd0;
-      row_ry = 32'd0;
-      row_rz = 32'd0;
-    end else begin
-      row_rx = rotated[row_antenna - 2'd1][0];
-      row_ry = rotated[row_antenna - 2'd1][1];
-      row_rz = rotated[row_antenna - 2'd1][2];
     end
   end
 
@@ -493,11 +540,8 @@ module geometry_predictor
   logic [1:0]  antenna;
   logic [1:0]  angle;
   logic [1:0]  baseline;
-  logic [31:0] mask;
   logic [31:0] epoch_next;
-  logic [31:0] sine;
-  logic [31:0] cosine;
-  logic [31:0] offset;
+  logic [15:0] offset;
   logic [31:0] scratch;
   logic [31:0] distance;
   logic [31:0] rate;
@@ -505,10 +549,12 @@ module geometry_predictor
   logic [31:0] phase;
   logic [31:0] hold_mask;
 
+  assign channel_hold_set = hold_mask;
+
   logic        cordic_start;
   logic        cordic_done;
-  logic [31:0] cordic_sine;
-  logic [31:0] cordic_cosine;
+  logic [31:0] sine;
+  logic [31:0] cosine;
 
   cordic_rotation u_cordic (
     .clk    (clk),
@@ -516,8 +562,8 @@ module geometry_predictor
     .start  (cordic_start),
     .turns  (accumulator[51:20]),
     .done   (cordic_done),
-    .sine   (cordic_sine),
-    .cosine (cordic_cosine)
+    .sine   (sine),
+    .cosine (cosine)
   );
 
   // The satellite compare result belongs to the channel read two cycles earlier
@@ -532,25 +578,34 @@ module geometry_predictor
 
   assign channel_of_compare = compare_channel_data;
 
-  // Pair (u, w) of each rotation: roll on (y, z), pitch on (z, x), heading on (x, y)
-  logic [1:0]  u_index;
-  logic [1:0]  w_index;
+  // The rotations work on baseline 0 in fixed places: u is component 1 and w component 2.
+  // Each result is stored turned by one component and the baselines move down one place,
+  // so the next baseline comes to place 0, and after three angles every baseline is back in
+  // its own place as (x, y, z).
   logic [31:0] rotate_u;
   logic [31:0] rotate_w;
 
-  assign u_index = (angle == 2'd0) ? 2'd1 : (angle == 2'd1) ? 2'd2 : 2'd0;
-  assign w_index = (angle == 2'd0) ? 2'd2 : (angle == 2'd1) ? 2'd0 : 2'd1;
-  assign rotate_u = rotated[baseline][u_index];
-  assign rotate_w = rotated[baseline][w_index];
+  assign rotate_u = rotated[0][1];
+  assign rotate_w = rotated[0][2];
 
-  // Rotated baseline of the antenna in the antenna loop
+  // Rotated baseline of the antenna of a row or of the antenna loop, zero for antenna 0
+  logic [1:0]  select_antenna;
   logic [31:0] antenna_x;
   logic [31:0] antenna_y;
   logic [31:0] antenna_z;
 
-  assign antenna_x = rotated[antenna - 2'd1][0];
-  assign antenna_y = rotated[antenna - 2'd1][1];
-  assign antenna_z = rotated[antenna - 2'd1][2];
+  assign select_antenna = row_busy ? row_antenna : antenna;
+
+  always_comb begin
+    antenna_x = 32'd0;
+    antenna_y = 32'd0;
+    antenna_z = 32'd0;
+    if (select_antenna != 2'd0) begin
+      antenna_x = rotated[select_antenna - 2'd1][0];
+      antenna_y = rotated[select_antenna - 2'd1][1];
+      antenna_z = rotated[select_antenna - 2'd1][2];
+    end
+  end
 
   // Steps that read the accumulator or the channel words wait for them to settle
   logic ready;
@@ -577,7 +632,7 @@ module geometry_predictor
   logic        more_channels;
   logic [31:0] remaining;
 
-  assign remaining = mask & (32'hFFFF_FFFF << channel);
+  assign remaining = predicted_channels & (32'hFFFF_FFFF << channel);
   assign more_channels = remaining != 32'd0;
 
   // Multiplier operands of each step
@@ -599,32 +654,32 @@ module geometry_predictor
         4'd3: begin
           mul_bias = BIAS_22;
           mul_a = {los_y[31], los_y};
-          mul_b = {row_rz[31], row_rz};
+          mul_b = {antenna_z[31], antenna_z};
         end
         4'd4: begin
           mul_mode = MODE_SUB;
           mul_a = {los_z[31], los_z};
-          mul_b = {row_ry[31], row_ry};
+          mul_b = {antenna_y[31], antenna_y};
         end
         4'd5: begin
           mul_bias = BIAS_22;
           mul_a = {los_z[31], los_z};
-          mul_b = {row_rx[31], row_rx};
+          mul_b = {antenna_x[31], antenna_x};
         end
         4'd6: begin
           mul_mode = MODE_SUB;
           mul_a = {los_x[31], los_x};
-          mul_b = {row_rz[31], row_rz};
+          mul_b = {antenna_z[31], antenna_z};
         end
         4'd7: begin
           mul_bias = BIAS_22;
           mul_a = {los_x[31], los_x};
-          mul_b = {row_ry[31], row_ry};
+          mul_b = {antenna_y[31], antenna_y};
         end
         4'd8: begin
           mul_mode = MODE_SUB;
           mul_a = {los_y[31], los_y};
-          mul_b = {row_rx[31], row_rx};
+          mul_b = {antenna_x[31], antenna_x};
         end
         default: begin
         end
@@ -664,12 +719,12 @@ module geometry_predictor
         P_ACCEL_D: begin
           mul_valid = 1'b1;
           mul_a = {range_accel[31], range_accel};
-          mul_b = {offset[31], offset};
+          mul_b = 33'(signed'(offset));
         end
         P_D_SQUARED: begin
           mul_valid = 1'b1;
-          mul_a = {offset[31], offset};
-          mul_b = {offset[31], offset};
+          mul_a = 33'(signed'(offset));
+          mul_b = 33'(signed'(offset));
         end
         P_ACCEL_D_SQUARED: begin
           mul_valid = 1'b1;
@@ -679,7 +734,7 @@ module geometry_predictor
         P_RATE_D: begin
           mul_valid = 1'b1;
           mul_a = {range_rate[31], range_rate};
-          mul_b = {offset[31], offset};
+          mul_b = 33'(signed'(offset));
         end
         P_VEL_X: begin
           mul_valid = 1'b1;
@@ -707,6 +762,7 @@ module geometry_predictor
         end
         P_POS_X: begin
           mul_valid = 1'b1;
+          mul_bias = BIAS_30;
           mul_a = {los_x[31], los_x};
           mul_b = {state[STATE_POS0][31], state[STATE_POS0]};
         end
@@ -725,7 +781,6 @@ module geometry_predictor
         P_ANTENNA_X: begin
           mul_valid = antenna != 2'd0;
           mul_mode = MODE_LOAD_SAVED;
-          mul_bias = BIAS_30;
           mul_a = {los_x[31], los_x};
           mul_b = {antenna_x[31], antenna_x};
         end
@@ -764,7 +819,7 @@ module geometry_predictor
           geom_read_tag = antenna[0] ? TAG_NEW_SATELLITE : TAG_OLD_SATELLITE;
         end
         P_CHANNEL: begin
-          geom_read = more_channels && mask[channel];
+          geom_read = more_channels && predicted_channels[channel];
           geom_read_addr = {active_page, channel, 2'd0};
           geom_read_tag = TAG_WORD0;
         end
@@ -794,10 +849,10 @@ module geometry_predictor
 
   // d = E + 1 - reference epoch, modulo 2^32, saturated to 16 bits
   logic [31:0] offset_full;
-  logic [31:0] offset_saturated;
+  logic [15:0] offset_saturated;
 
   assign offset_full = epoch_next - reference_epoch;
-  assign offset_saturated = (offset_full[31:15] == {17{offset_full[31]}}) ? offset_full : offset_full[31] ? 32'hFFFF_8000 : 32'h0000_7FFF;
+  assign offset_saturated = (offset_full[31:15] == {17{offset_full[31]}}) ? offset_full[15:0] : offset_full[31] ? 16'h8000 : 16'h7FFF;
 
   // Saturating 32-bit sums
   function automatic logic [31:0] add_saturate(input logic [31:0] a, input logic [31:0] b);
@@ -830,17 +885,12 @@ module geometry_predictor
       antenna <= 2'd0;
       angle <= 2'd0;
       baseline <= 2'd0;
-      mask <= 32'd0;
       hold_mask <= 32'd0;
-      predicted_channels <= 32'd0;
       predict_done <= 1'b0;
-      channel_hold_set <= 32'd0;
       channel_hold_set_valid <= 1'b0;
       rotated <= '0;
       epoch_next <= 32'd0;
-      sine <= 32'd0;
-      cosine <= 32'd0;
-      offset <= 32'd0;
+      offset <= 16'd0;
       scratch <= 32'd0;
       distance <= 32'd0;
       rate <= 32'd0;
@@ -856,8 +906,6 @@ module geometry_predictor
         case (program_step)
           P_IDLE: begin
             if (predict_start) begin
-              mask <= channel_enable;
-              predicted_channels <= channel_enable;
               epoch_next <= epoch_count + 32'd1;
               hold_mask <= 32'd0;
               channel <= 5'd0;
@@ -880,7 +928,6 @@ module geometry_predictor
             end
           end
           P_COMPARE_DRAIN: begin
-            channel_hold_set <= hold_mask;
             channel_hold_set_valid <= 1'b1;
             program_step <= P_ANGLE;
           end
@@ -893,8 +940,6 @@ module geometry_predictor
             program_step <= P_ANGLE_CORDIC;
           end
           P_ANGLE_CORDIC: begin
-            sine <= cordic_sine;
-            cosine <= cordic_cosine;
             baseline <= 2'd0;
             if (angle == 2'd0) begin
               rotated <= baseline_q;
@@ -920,8 +965,9 @@ module geometry_predictor
             program_step <= P_ROTATE_W;
           end
           P_ROTATE_W: begin
-            rotated[baseline][u_index] <= scratch;
-            rotated[baseline][w_index] <= saturate_shift(accumulator, 30);
+            rotated[0] <= rotated[1];
+            rotated[1] <= rotated[2];
+            rotated[2] <= {rotated[0][0], saturate_shift(accumulator, 30), scratch};
             baseline <= baseline + 2'd1;
             program_step <= P_ROTATE_CU;
             if (baseline == 2'd2) begin
@@ -934,7 +980,7 @@ module geometry_predictor
           P_CHANNEL: begin
             if (!more_channels) begin
               program_step <= P_FINISH;
-            end else if (!mask[channel]) begin
+            end else if (!predicted_channels[channel]) begin
               channel <= channel + 5'd1;
             end else begin
               program_step <= P_READ1;
@@ -1073,7 +1119,7 @@ module geometry_predictor
 
   always_ff @(posedge clk) begin
     if (program_step == P_SAVE && multiplier_idle) begin
-      saved_sum <= accumulator[63:0];
+      saved_sum <= accumulator;
     end
   end
 
@@ -1084,7 +1130,6 @@ module geometry_predictor
   logic        pred_wen;
   logic        pred_ren;
   logic [7:0]  pred_addr;
-  logic [63:0] pred_din;
   logic [63:0] pred_dout;
   logic        pred_read_macro;
   logic        pred_read_data;
@@ -1112,59 +1157,8 @@ module geometry_predictor
   end
 
   always_ff @(posedge clk) begin
-    if (pred_write) begin
-      pred_din <= {geometric, phase};
-    end
     if (pred_read_data) begin
       pred_rd_data <= pred_dout;
-    end
-  end
-
-  // ---------------------------------------------------------------------------------------
-  // Register window into both macros, only while tracking is stopped
-
-  logic        pred_win_sel;
-  logic        geom_win_sel;
-  logic        win_wen_q;
-  logic        win_ren_q;
-  logic [7:0]  win_addr_q;
-  logic [63:0] win_wdata_q;
-  logic        win_read_macro;
-  logic        win_read_data;
-  logic        win_read_geom;
-  logic        win_write_done;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pred_win_sel <= 1'b0;
-      geom_win_sel <= 1'b0;
-      win_wen_q <= 1'b0;
-      win_ren_q <= 1'b0;
-      win_read_macro <= 1'b0;
-      win_read_data <= 1'b0;
-      win_read_geom <= 1'b0;
-      win_write_done <= 1'b0;
-      win_done <= 1'b0;
-    end else begin
-      pred_win_sel <= win_valid && win_macro == 4'(MACRO_PRED) && !mbist_busy;
-      geom_win_sel <= win_valid && win_macro == 4'(MACRO_GEOM) && !mbist_busy;
-      win_wen_q <= win_valid && win_write;
-      win_ren_q <= win_valid && !win_write;
-      win_read_macro <= (pred_win_sel || geom_win_sel) && win_ren_q;
-      win_read_geom <= geom_win_sel;
-      win_read_data <= win_read_macro;
-      win_write_done <= (pred_win_sel || geom_win_sel) && win_wen_q;
-      win_done <= win_read_data || win_write_done;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (win_valid) begin
-      win_addr_q <= win_addr;
-      win_wdata_q <= win_wdata;
-    end
-    if (win_read_macro) begin
-      win_rdata <= win_read_geom ? geom_dout : pred_dout;
     end
   end
 
@@ -1178,14 +1172,14 @@ module geometry_predictor
     .wen            (geom_wen),
     .ren            (geom_ren),
     .addr           (geom_addr),
-    .din            (geom_din),
+    .din            (write_data),
     .bm             ('1),
     .dout           (geom_dout),
     .win_sel        (geom_win_sel),
     .win_wen        (win_wen_q),
     .win_ren        (win_ren_q),
     .win_addr       (win_addr_q),
-    .win_wdata      (win_wdata_q),
+    .win_wdata      (write_data),
     .bist_en        (bist_en),
     .bist_men       (bist_men),
     .bist_wen       (bist_wen),
@@ -1201,6 +1195,8 @@ module geometry_predictor
     .fail_port_b    (geom_bist_fail_port_b)
   );
 
+  // The data pins take the result registers, which hold for at least three cycles after
+  // the write is issued.
   sram_1p_256x64 u_pred_ram (
     .clk            (clk),
     .rst_n          (rst_n),
@@ -1208,14 +1204,14 @@ module geometry_predictor
     .wen            (pred_wen),
     .ren            (pred_ren),
     .addr           (pred_addr),
-    .din            (pred_din),
+    .din            ({geometric, phase}),
     .bm             ('1),
     .dout           (pred_dout),
     .win_sel        (pred_win_sel),
     .win_wen        (win_wen_q),
     .win_ren        (win_ren_q),
     .win_addr       (win_addr_q),
-    .win_wdata      (win_wdata_q),
+    .win_wdata      (write_data),
     .bist_en        (bist_en),
     .bist_men       (bist_men),
     .bist_wen       (bist_wen),

@@ -215,6 +215,41 @@ module nco_stage
     end
   end
 
+  // Register window, only while tracking is stopped
+  logic        win_sel;
+  logic        win_wen;
+  logic        win_ren;
+  logic [7:0]  win_addr_q;
+  logic        win_read_macro;
+  logic        win_read_data;
+  logic        win_write_done;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      win_sel <= 1'b0;
+      win_wen <= 1'b0;
+      win_ren <= 1'b0;
+      win_read_macro <= 1'b0;
+      win_read_data <= 1'b0;
+      win_write_done <= 1'b0;
+      win_done <= 1'b0;
+    end else begin
+      win_sel <= win_valid && win_macro == 4'(MACRO_NCO) && !mbist_busy;
+      win_wen <= win_valid && win_write;
+      win_ren <= win_valid && !win_write;
+      win_read_macro <= win_sel && win_ren;
+      win_read_data <= win_read_macro;
+      win_write_done <= win_sel && win_wen;
+      win_done <= win_read_data || win_write_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (win_valid) begin
+      win_addr_q <= win_addr;
+    end
+  end
+
   // NCO RAM port
   logic        ram_men;
   logic        ram_wen;
@@ -225,7 +260,6 @@ module nco_stage
 
   // Replica phases {code, carrier} and predicted {rate, phase}
   logic [63:0] replica_q;
-  logic [63:0] old_rate_q;
   logic [31:0] predicted_phase;
   logic [31:0] predicted_rate;
 
@@ -233,22 +267,16 @@ module nco_stage
   assign predicted_rate = pred_rd_data[63:32];
 
   always_ff @(posedge clk) begin
-    if (tag_read.valid || (pass == N_CATCH_UP && catch_step == 4'd2)) begin
+    if (tag_read.valid || (pass == N_CATCH_UP && catch_step == 4'd2) || win_read_macro) begin
       replica_q <= ram_dout;
     end else if (pass == N_CATCH_UP && catch_step == 4'd7 && nco_mul_done) begin
       replica_q[63:32] <= replica_q[63:32] + nco_mul_product;
     end else if (pass == N_CATCH_UP && catch_step == 4'd8 && nco_mul_done) begin
       replica_q[31:0] <= replica_q[31:0] + nco_mul_product;
     end
-    if (pass == N_CATCH_UP && catch_step == 4'd3) begin
-      old_rate_q <= ram_dout;
-    end
   end
 
-  // Catch-up products: old code rate, then old carrier rate, times m - 1
-  assign nco_mul_valid = pass == N_CATCH_UP && (catch_step == 4'd4 || catch_step == 4'd5);
-  assign nco_mul_rate = (catch_step == 4'd4) ? old_rate_q[63:32] : old_rate_q[31:0];
-  assign nco_mul_count = missed_q;
+  assign win_rdata = replica_q;
 
   // Phase error, steered rate, replica advance
   logic [31:0] code_error_q;
@@ -269,6 +297,12 @@ module nco_stage
     return sum[31:0];
   endfunction
 
+  // Catch-up products: old code rate, then old carrier rate, times m - 1; the error
+  // registers hold the old rates in this pass
+  assign nco_mul_valid = pass == N_CATCH_UP && (catch_step == 4'd4 || catch_step == 4'd5);
+  assign nco_mul_rate = (catch_step == 4'd4) ? code_error_q : carrier_error_q;
+  assign nco_mul_count = missed_q;
+
   assign code_rate_next = add_saturate(predicted_rate, code_error_q);
   assign carrier_rate_next = add_saturate(predicted_rate, carrier_error_q);
 
@@ -277,6 +311,9 @@ module nco_stage
     if (tag_data.valid) begin
       code_error_q <= predicted_phase - replica_q[63:32];
       carrier_error_q <= predicted_phase - replica_q[31:0];
+    end else if (pass == N_CATCH_UP && catch_step == 4'd3) begin
+      code_error_q <= ram_dout[63:32];
+      carrier_error_q <= ram_dout[31:0];
     end
     if (tag_difference.valid) begin
       code_rate_q <= code_rate_next;
@@ -318,8 +355,11 @@ module nco_stage
     end
   end
 
+  // Window commands come only while the stage is idle, so the window shares the data register
   always_ff @(posedge clk) begin
-    if (catch_write) begin
+    if (win_valid) begin
+      ram_din <= win_wdata;
+    end else if (catch_write) begin
       ram_din <= replica_q;
     end else if (write_rates) begin
       ram_din <= {code_rate_q, carrier_rate_q};
@@ -412,46 +452,6 @@ module nco_stage
     end
   end
 
-  // Register window, only while tracking is stopped
-  logic        win_sel;
-  logic        win_wen;
-  logic        win_ren;
-  logic [7:0]  win_addr_q;
-  logic [63:0] win_wdata_q;
-  logic        win_read_macro;
-  logic        win_read_data;
-  logic        win_write_done;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      win_sel <= 1'b0;
-      win_wen <= 1'b0;
-      win_ren <= 1'b0;
-      win_read_macro <= 1'b0;
-      win_read_data <= 1'b0;
-      win_write_done <= 1'b0;
-      win_done <= 1'b0;
-    end else begin
-      win_sel <= win_valid && win_macro == 4'(MACRO_NCO) && !mbist_busy;
-      win_wen <= win_valid && win_write;
-      win_ren <= win_valid && !win_write;
-      win_read_macro <= win_sel && win_ren;
-      win_read_data <= win_read_macro;
-      win_write_done <= win_sel && win_wen;
-      win_done <= win_read_data || win_write_done;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (win_valid) begin
-      win_addr_q <= win_addr;
-      win_wdata_q <= win_wdata;
-    end
-    if (win_read_macro) begin
-      win_rdata <= ram_dout;
-    end
-  end
-
   sram_1p_256x64 u_nco_ram (
     .clk            (clk),
     .rst_n          (rst_n),
@@ -466,7 +466,7 @@ module nco_stage
     .win_wen        (win_wen),
     .win_ren        (win_ren),
     .win_addr       (win_addr_q),
-    .win_wdata      (win_wdata_q),
+    .win_wdata      (ram_din),
     .bist_en        (bist_en),
     .bist_men       (bist_men),
     .bist_wen       (bist_wen),

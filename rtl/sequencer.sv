@@ -94,8 +94,9 @@ module sequencer (
     end
   end
 
-  // Overrun status and elapsed epochs
-  logic [15:0] missed_epochs;
+  // Overrun status and elapsed epochs. The count of elapsed epochs is kept as m itself, so
+  // that the epoch count takes a two-input add.
+  logic [15:0] elapsed_next;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -114,11 +115,11 @@ module sequencer (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      missed_epochs <= 16'd0;
+      elapsed_next <= 16'd1;
     end else if (enable_rise || work_start) begin
-      missed_epochs <= 16'd0;
-    end else if (overrun && missed_epochs != 16'hFFFE) begin
-      missed_epochs <= missed_epochs + 16'd1;
+      elapsed_next <= 16'd1;
+    end else if (overrun && elapsed_next != 16'hFFFF) begin
+      elapsed_next <= elapsed_next + 16'd1;
     end
   end
 
@@ -130,8 +131,8 @@ module sequencer (
     end else if (enable_rise) begin
       epoch_count <= 32'd0;
     end else if (work_start) begin
-      epoch_count <= epoch_count + {16'd0, missed_epochs} + 32'd1;
-      elapsed_epochs <= missed_epochs + 16'd1;
+      epoch_count <= epoch_count + {16'd0, elapsed_next};
+      elapsed_epochs <= elapsed_next;
     end
   end
 
@@ -238,29 +239,33 @@ module sequencer (
     end
   end
 
-  // Geometry page switch, between the filter's end and the predictor's start. It comes
-  // a cycle after the state start, so that the header still shows the page the rows used.
-  // With tracking stopped a mark switches at once, which is how the first page is loaded.
+  // Geometry page switch, between the filter's end and the predictor's start of the first
+  // work that starts after the mark. It comes a cycle after the state start, so that the
+  // header still shows the page the rows used.
+  logic page_armed;
   logic switch_now;
 
-  assign switch_now = step == S_PREDICT && page_pending;
+  assign switch_now = step == S_PREDICT && page_armed;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       page_pending <= 1'b0;
+      page_armed <= 1'b0;
       active_page <= 1'b0;
       page_switch <= 1'b0;
     end else begin
       if (switch_now) begin
-        page_pending <= 1'b0;
-        active_page <= !active_page;
-      end else if (page_mark_ready && !tracking) begin
+        page_pending <= page_mark_ready;
+        page_armed <= 1'b0;
         active_page <= !active_page;
       end else if (page_mark_ready) begin
         page_pending <= 1'b1;
       end
+      if (work_start) begin
+        page_armed <= page_pending || page_mark_ready;
+      end
       if (step == S_PREDICT) begin
-        page_switch <= page_pending;
+        page_switch <= page_armed;
       end
     end
   end

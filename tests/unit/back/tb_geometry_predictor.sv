@@ -240,6 +240,7 @@ module tb_geometry_predictor;
 
       // Work start: the configuration is captured, later register writes must not matter
       epoch_count = control[base];
+      channel_enable = control[base + 1];
       epoch_seconds = control[base + 2];
       for (int i = 0; i < 9; i++) begin
         baselines[i] = control[base + 19 + i];
@@ -249,6 +250,7 @@ module tb_geometry_predictor;
       @(posedge clk);
       config_capture <= 1'b0;
       epoch_seconds <= $urandom();
+      channel_enable <= $urandom();
       baselines <= {$urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom()};
 
       // Filter time: rows of the previous prediction meet geometry port writes
@@ -273,7 +275,6 @@ module tb_geometry_predictor;
       write_index += write_count;
 
       // Page switch as the sequencer does it, then the prediction
-      channel_enable = control[base + 1];
       for (int i = 0; i < 14; i++) begin
         state[i] = control[base + 5 + i];
       end
@@ -288,7 +289,6 @@ module tb_geometry_predictor;
       @(posedge clk);
       predict_start <= 1'b0;
       page_switch <= 1'b0;
-      channel_enable <= $urandom();
 
       // A geometry read of the inactive page while the predictor runs
       fork

@@ -65,7 +65,7 @@ module tb_nco_stage;
     end
   end
 
-  // Catch-up products through the predictor's multiplier
+  // Catch-up products through the predictor's multiplier, taken from its product register
   logic               product_valid;
   logic [0:0]         product_tag;
   logic signed [65:0] product;
@@ -82,12 +82,8 @@ module tb_nco_stage;
     .product   (product)
   );
 
-  always @(posedge clk) begin
-    nco_mul_done <= product_valid;
-    if (product_valid) begin
-      nco_mul_product <= product[31:0];
-    end
-  end
+  assign nco_mul_done = product_valid;
+  assign nco_mul_product = product[31:0];
 
   // Vectors
   string       vectors;

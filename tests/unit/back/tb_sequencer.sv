@@ -167,6 +167,7 @@ module tb_sequencer;
   logic        expected_open;
   logic        expected_page;
   logic        expected_pending;
+  logic        expected_armed;
   int          works_started;
   int          overruns_seen;
   int          switches_seen;
@@ -188,6 +189,7 @@ module tb_sequencer;
       expected_open <= 1'b0;
       expected_page <= 1'b0;
       expected_pending <= 1'b0;
+      expected_armed <= 1'b0;
       phase <= 0;
     end else begin
       strobe_seen <= epoch_strobe;
@@ -207,6 +209,7 @@ module tb_sequencer;
           expected_epoch <= expected_epoch + 32'd1 + expected_missed;
           expected_missed <= 16'd0;
           expected_open <= !expected_open;
+          expected_armed <= expected_pending || page_mark_ready;
           works_started++;
           phase <= 1;
         end
@@ -220,9 +223,7 @@ module tb_sequencer;
         expected_overruns <= {15'd0, strobe_seen && track_enable && !mbist_busy && busy};
       end
 
-      if (page_mark_ready && !tracking) begin
-        expected_page <= !expected_page;
-      end else if (page_mark_ready) begin
+      if (page_mark_ready) begin
         expected_pending <= 1'b1;
       end
 
@@ -263,15 +264,16 @@ module tb_sequencer;
             errors++;
           end
           if (predict_start) begin
-            if (page_switch !== expected_pending || active_page !== (expected_page ^ expected_pending)) begin
-              $error("page switch %0d with page %0d, expected %0d from page %0d", page_switch, active_page, expected_pending, expected_page);
+            if (page_switch !== expected_armed || active_page !== (expected_page ^ expected_armed)) begin
+              $error("page switch %0d with page %0d, expected %0d from page %0d", page_switch, active_page, expected_armed, expected_page);
               errors++;
             end
-            if (expected_pending) begin
+            if (expected_armed) begin
               switches_seen++;
+              expected_pending <= 1'b0;
             end
-            expected_page <= expected_page ^ expected_pending;
-            expected_pending <= page_mark_ready;
+            expected_page <= expected_page ^ expected_armed;
+            expected_armed <= 1'b0;
             phase <= 4;
           end
         end
@@ -361,7 +363,7 @@ module tb_sequencer;
     rst_n <= 1'b1;
     repeat (3) @(posedge clk);
 
-    // Strobes while stopped and while MBIST runs are ignored; a mark while stopped switches
+    // Strobes while stopped and while MBIST runs are ignored; a mark while stopped waits for the first work
     strobe();
     repeat (10) @(negedge clk);
     page_mark_ready = 1'b1;
@@ -385,7 +387,7 @@ module tb_sequencer;
       strobe();
       for (int cycle = 0; cycle < spacing; cycle++) begin
         @(negedge clk);
-        page_mark_ready = phase != 3 && ($urandom_range(999) < 2);
+        page_mark_ready = phase != 3 && ($urandom_range(1999) < 1);
         status_clear_overrun = ($urandom_range(999) < 1);
       end
       page_mark_ready = 1'b0;
