@@ -139,7 +139,7 @@ module residual_buffer
       if (open_buffer == 1'(b)) begin
         flag_next[b] = flag_next[b] & ~held_slots;
       end
-      if (buffer_swap && open_buffer != 1'(b)) begin
+      if (buffer_swap && open_buffer == 1'(b)) begin
         flag_next[b] = '0;
       end
       if (!track_enable) begin
@@ -154,7 +154,7 @@ module residual_buffer
     for (int b = 0; b < 2; b++) begin
       flag_change[b] = write_select[b]
                     || (open_buffer == 1'(b) && |channel_held)
-                    || (buffer_swap && open_buffer != 1'(b))
+                    || (buffer_swap && open_buffer == 1'(b))
                     || (!track_enable && |flag_q[b]);
     end
   end
@@ -183,7 +183,7 @@ module residual_buffer
       buffer_var_carrier <= {2{VAR_CARRIER_RESET}};
     end else begin
       for (int b = 0; b < 2; b++) begin
-        if (!track_enable || (buffer_swap && open_buffer != 1'(b))) begin
+        if (!track_enable || (buffer_swap && open_buffer == 1'(b))) begin
           buffer_power_ref[b] <= power_ref;
           buffer_var_code[b] <= var_code;
           buffer_var_carrier[b] <= var_carrier;

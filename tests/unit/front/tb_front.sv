@@ -565,13 +565,14 @@ module tb_front;
           channel_hold_clear = '0;
         end
         "swap": begin
+          // As the sequencer does it: the open buffer toggles at the edge
+          // where the one-cycle swap pulse rises.
           wait_check();
-          @(negedge clk);
-          buffer_swap = 1'b1;
           @(posedge clk);
           open_buffer <= !open_buffer;
-          @(negedge clk);
-          buffer_swap = 1'b0;
+          buffer_swap <= 1'b1;
+          @(posedge clk);
+          buffer_swap <= 1'b0;
         end
         "flags": begin
           code = $fscanf(file, "%d %h", number, expected_flags);
