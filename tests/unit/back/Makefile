@@ -14,9 +14,11 @@ STATE_FILES := rtl/attitude_pkg.sv rtl/state_output.sv tests/unit/back/tb_state_
 NCO_FILES := $(RAM_FILES) rtl/shared_multiplier.sv rtl/nco_stage.sv tests/unit/back/tb_nco_stage.sv
 PREDICTOR_FILES := $(RAM_FILES) rtl/shared_multiplier.sv rtl/cordic_rotation.sv \
 	rtl/geometry_predictor.sv tests/unit/back/tb_geometry_predictor.sv
+BACK_FILES := $(RAM_FILES) rtl/shared_multiplier.sv rtl/cordic_rotation.sv rtl/geometry_predictor.sv \
+	rtl/nco_stage.sv rtl/sequencer.sv rtl/state_output.sv tests/unit/back/tb_back.sv
 
-RUNS := sequencer_seed1 sequencer_seed2 state_seed1 state_seed2 nco predictor
-BAD_RUNS := bad_nco bad_predictor bad_sequencer
+RUNS := sequencer_seed1 sequencer_seed2 state_seed1 state_seed2 nco predictor back
+BAD_RUNS := bad_nco bad_predictor bad_sequencer bad_back
 
 .PHONY: all clean
 all: $(addprefix $(OUT)/,$(addsuffix .pass,$(RUNS) $(BAD_RUNS)))
@@ -45,6 +47,9 @@ $(OUT)/nco.f: $(addprefix $(ROOT)/,$(NCO_FILES)) | $(OUT)
 $(OUT)/predictor.f: $(addprefix $(ROOT)/,$(PREDICTOR_FILES)) | $(OUT)
 	$(call file_list,$(MACRO_FILES) $(PREDICTOR_FILES),$@)
 
+$(OUT)/back.f: $(addprefix $(ROOT)/,$(BACK_FILES)) | $(OUT)
+	$(call file_list,$(MACRO_FILES) $(BACK_FILES),$@)
+
 # A run passes only when it exits 0 and its last verdict is UNIT PASS
 define expect_pass
 	@cd $(ROOT) && $(call simulate,$(1),$(2),-DFUNCTIONAL --seed 1 $(3)) > $(4).log 2>&1; \
@@ -72,6 +77,12 @@ $(OUT)/nco.pass: $(OUT)/nco.f $(OUT)/vectors/nco_meta.txt
 
 $(OUT)/predictor.pass: $(OUT)/predictor.f $(OUT)/vectors/nco_meta.txt
 	$(call expect_pass,$<,tb_geometry_predictor,+vectors=$(OUT)/vectors,$(OUT)/predictor)
+
+$(OUT)/back.pass: $(OUT)/back.f $(OUT)/vectors/nco_meta.txt
+	$(call expect_pass,$<,tb_back,+vectors=$(OUT)/vectors,$(OUT)/back)
+
+$(OUT)/bad_back.pass: $(OUT)/back.f $(OUT)/bad/nco_meta.txt
+	$(call expect_fail,$<,tb_back,+vectors=$(OUT)/bad,$(OUT)/bad_back)
 
 $(OUT)/bad_nco.pass: $(OUT)/nco.f $(OUT)/bad/nco_meta.txt
 	$(call expect_fail,$<,tb_nco_stage,+vectors=$(OUT)/bad,$(OUT)/bad_nco)

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Stimulus and expected values for the predictor and NCO stage testbenches.
+"""Stimulus and expected values for the back-end testbenches.
 
 All expected values come from the reference model's arithmetic (model/arith.py),
 so the benches compare bit for bit. Files are plain hex, one value per line, for
@@ -295,6 +295,102 @@ def nco_vectors(rng, out, corrupt):
         handle.write(f"{len(plans)} {len(words)}\n")
 
 
+# Sequencer, predictor, NCO stage and state output together
+
+def back_vectors(rng, out, corrupt):
+    """Six works of the back end with a filter stand-in; work 3 follows an overrun."""
+    pages = [realistic_page(rng, 20), realistic_page(rng, 20)]
+    geometry = pages[0] + pages[1]
+    nco = [0] * 256
+    for k in range(128):
+        nco[2 * k] = pack(q(rng.uniform(-1, 1), 20), q(rng.uniform(-1, 1), 20))
+        nco[2 * k + 1] = pack(rng.getrandbits(32), rng.getrandbits(32))
+    initial_nco = list(nco)
+
+    rotated = [[0, 0, 0] for _ in range(4)]
+    active = 0
+    pending = False
+    epoch = 0
+    works = 6
+    overrun_before = {3}
+    mark_in = {1, 4}
+
+    controls = []
+    writes = []
+    rows = []
+    beats = []
+    words = []
+    for work in range(works):
+        elapsed = 2 if work in overrun_before else 1
+        epoch = u32(epoch + elapsed)
+        state = realistic_state(rng)
+        baselines = [q(rng.uniform(-2, 2), 20) for _ in range(9)]
+        epoch_seconds = 0x0041_8937
+        mask = rng.choice((0xFFFF_FFFF, 0x0F0F_F00F, 0x8000_0001))
+        updates = rng.randint(0, 256)
+
+        # Rows of this work's filter: last prediction, page before any switch
+        slots = [rng.randrange(256) for _ in range(3)]
+        work_rows = [(slot, row(pages[active], rotated, slot)) for slot in slots]
+
+        # Header and state beats
+        status = updates | (int(elapsed > 1) << 9) | (active << 10) | (elapsed << 16)
+        beats.append(pack(epoch, status))
+        for k in range(7):
+            beats.append(pack(state[2 * k + 1], state[2 * k]))
+
+        # Page switch marked during the previous work
+        switch = pending
+        if switch:
+            active = 1 - active
+            pending = False
+
+        # Geometry written during this work, then marked
+        work_writes = []
+        if work in mark_in:
+            inactive = 1 - active
+            fresh = realistic_page(rng, epoch)
+            for channel in rng.sample(range(32), 5):
+                for word in range(4):
+                    index = 4 * channel + word
+                    pages[inactive][index] = fresh[index]
+                    work_writes.append((index, fresh[index]))
+            pending = True
+
+        rotated = arith.rotated_baselines(state[0:3], baselines)
+        pred = [0] * 128
+        predict(pages[active], state, rotated, epoch, mask, epoch_seconds, pred)
+        enabled = [c for c in range(32) if (mask >> c) & 1]
+        for channel in enabled:
+            for antenna in range(4):
+                k = 4 * channel + antenna
+                v, p = arith.wrap(pred[k] >> 32), arith.wrap(pred[k])
+                code_rate, code_phase = arith.nco_update(p, v, arith.wrap(nco[2 * k + 1] >> 32), arith.wrap(nco[2 * k] >> 32), elapsed)
+                carrier_rate, carrier_phase = arith.nco_update(p, v, arith.wrap(nco[2 * k + 1]), arith.wrap(nco[2 * k]), elapsed)
+                nco[2 * k] = pack(code_rate, carrier_rate)
+                nco[2 * k + 1] = pack(code_phase, carrier_phase)
+                last = channel == enabled[-1] and antenna == 3
+                words.append((int(last) << 71) | (antenna << 69) | (channel << 64) | pack(code_rate, carrier_rate))
+
+        controls.append([int(work in overrun_before), len(work_writes), int(work in mark_in), mask,
+                         epoch_seconds, updates] + [u32(v) for v in state] + [u32(v) for v in baselines])
+        writes += work_writes
+        rows += work_rows
+
+    if corrupt:
+        beats[9] ^= 1 << 3
+
+    write_hex(os.path.join(out, "back_geometry.hex"), geometry, 16)
+    write_hex(os.path.join(out, "back_nco_init.hex"), initial_nco, 16)
+    write_hex(os.path.join(out, "back_control.hex"), [v for c in controls for v in c], 8)
+    write_hex(os.path.join(out, "back_writes.hex"), [(i << 64) | w for i, w in writes], 18)
+    write_hex(os.path.join(out, "back_rows.hex"), [(slot << 224) | sum(v << (32 * k) for k, v in enumerate(h)) for slot, h in rows], 58)
+    write_hex(os.path.join(out, "back_beats.hex"), beats, 16)
+    write_hex(os.path.join(out, "back_words.hex"), words, 18)
+    with open(os.path.join(out, "back_meta.txt"), "w") as handle:
+        handle.write(f"{works} {len(words)}\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("out")
@@ -304,6 +400,7 @@ def main():
     os.makedirs(args.out, exist_ok=True)
     predictor_vectors(random.Random(args.seed), args.out, args.corrupt)
     nco_vectors(random.Random(args.seed + 100), args.out, args.corrupt)
+    back_vectors(random.Random(args.seed + 200), args.out, args.corrupt)
 
 
 if __name__ == "__main__":
