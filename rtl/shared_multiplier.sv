@@ -1,4 +1,4 @@
-// Signed 33x33 multiplier in three stages (inputs, partial products, final add), with a tag
+// Signed 33x33 multiplier in three stages (inputs, two partial products, final add), with a tag
 module shared_multiplier #(
   parameter int TAG_WIDTH = 2
 ) (
@@ -36,17 +36,11 @@ module shared_multiplier #(
     end
   end
 
-  // Partial products of the low 16 bits and the signed high 17 bits
+  // Products of a with the low 16 bits of b (unsigned) and the high 17 bits (signed)
   logic                 valid_partial_q;
   logic [TAG_WIDTH-1:0] tag_partial_q;
-  logic        [31:0]   low_low_q;
-  logic signed [34:0]   cross_q;
-  logic signed [33:0]   high_high_q;
-  logic signed [33:0]   low_high;
-  logic signed [33:0]   high_low;
-
-  assign low_high = $signed({1'b0, a_q[15:0]}) * $signed(b_q[32:16]);
-  assign high_low = $signed(a_q[32:16]) * $signed({1'b0, b_q[15:0]});
+  logic signed [49:0]   low_q;
+  logic signed [49:0]   high_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -60,9 +54,8 @@ module shared_multiplier #(
 
   always_ff @(posedge clk) begin
     if (valid_in_q) begin
-      low_low_q <= a_q[15:0] * b_q[15:0];
-      cross_q <= 35'(low_high) + 35'(high_low);
-      high_high_q <= $signed(a_q[32:16]) * $signed(b_q[32:16]);
+      low_q <= a_q * $signed({1'b0, b_q[15:0]});
+      high_q <= a_q * $signed(b_q[32:16]);
     end
   end
 
@@ -79,7 +72,7 @@ module shared_multiplier #(
 
   always_ff @(posedge clk) begin
     if (valid_partial_q) begin
-      product <= {high_high_q, 32'd0} + {{15{cross_q[34]}}, cross_q, 16'd0} + {34'd0, low_low_q};
+      product <= {{16{low_q[49]}}, low_q} + {high_q, 16'd0};
     end
   end
 
