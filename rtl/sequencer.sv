@@ -37,6 +37,7 @@ module sequencer (
   output logic        overrun_sticky,
   output logic [15:0] overrun_count,
   output logic [31:0] epoch_count,
+  output logic [31:0] header_epoch_count,
   output logic        page_pending,
   output logic        active_page,
 
@@ -123,7 +124,7 @@ module sequencer (
     end
   end
 
-  // Epoch count and buffers
+  // Epoch count of the running work, and of the last state header for the register port
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       epoch_count <= 32'd0;
@@ -133,6 +134,16 @@ module sequencer (
     end else if (work_start) begin
       epoch_count <= epoch_count + {16'd0, elapsed_next};
       elapsed_epochs <= elapsed_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      header_epoch_count <= 32'd0;
+    end else if (enable_rise) begin
+      header_epoch_count <= 32'd0;
+    end else if (state_start) begin
+      header_epoch_count <= epoch_count;
     end
   end
 

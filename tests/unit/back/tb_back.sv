@@ -104,6 +104,7 @@ module tb_back;
     .overrun_sticky       (overrun_sticky),
     .overrun_count        (overrun_count),
     .epoch_count          (epoch_count),
+    .header_epoch_count   (),
     .page_pending         (page_pending),
     .active_page          (active_page),
     .acc_request          (acc_request),

@@ -32,6 +32,7 @@ module tb_sequencer;
   logic        overrun_sticky;
   logic [15:0] overrun_count;
   logic [31:0] epoch_count;
+  logic [31:0] header_epoch_count;
   logic        page_pending;
   logic        active_page;
   logic        acc_request;
@@ -174,6 +175,7 @@ module tb_sequencer;
   int          phase;
   logic [15:0] expected_missed_at_start;
   logic        tracking_before;
+  logic [31:0] expected_header;
 
   // Order of one work: 0 idle, 1 waiting for the filter, 2 filter, 3 outputs, 4 NCO
   always @(posedge clk or negedge rst_n) begin
@@ -182,6 +184,7 @@ module tb_sequencer;
       enable_seen <= 1'b0;
       tracking_before <= 1'b0;
       expected_missed_at_start <= 16'd1;
+      expected_header <= 32'd0;
       expected_missed <= 16'd0;
       expected_overruns <= 16'd0;
       expected_sticky <= 1'b0;
@@ -196,6 +199,11 @@ module tb_sequencer;
       enable_seen <= track_enable;
 
       tracking_before <= tracking;
+      if (state_start) begin
+        expected_header <= epoch_count;
+      end else if (track_enable && !enable_seen) begin
+        expected_header <= 32'd0;
+      end
       if (strobe_seen && track_enable && !mbist_busy && !busy) begin
         expected_missed_at_start <= expected_missed + 16'd1;
       end
@@ -302,6 +310,10 @@ module tb_sequencer;
       end
       if (phase != 3 && (active_page !== expected_page || page_pending !== expected_pending)) begin
         $error("page %0d/%0d pending %0d/%0d", active_page, expected_page, page_pending, expected_pending);
+        errors++;
+      end
+      if (header_epoch_count !== expected_header) begin
+        $error("header epoch count %0d, expected %0d", header_epoch_count, expected_header);
         errors++;
       end
       if (tracking !== (track_enable || busy)) begin
