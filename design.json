@@ -1,0 +1,72 @@
+{
+  "top": "attitude_engine",
+  "files": [
+    "rtl/attitude_pkg.sv",
+    "rtl/filter_pkg.sv",
+    "rtl/synchronizer.sv",
+    "rtl/reset_sync.sv",
+    "rtl/clock_gate.sv",
+    "rtl/clock_control.sv",
+    "rtl/mbist_collar.sv",
+    "rtl/sram_1p_256x48.sv",
+    "rtl/sram_1p_256x64.sv",
+    "rtl/sram_2p_256x32.sv",
+    "rtl/mbist.sv",
+    "rtl/register_host.sv",
+    "rtl/register_core.sv",
+    "rtl/register_port.sv",
+    "rtl/dump_input.sv",
+    "rtl/accumulator.sv",
+    "rtl/cordic_vectoring.sv",
+    "rtl/discriminator_multiplier.sv",
+    "rtl/restoring_divider.sv",
+    "rtl/discriminator.sv",
+    "rtl/residual_buffer.sv",
+    "rtl/constant_multiplier.sv",
+    "rtl/shared_multiplier.sv",
+    "rtl/cordic_rotation.sv",
+    "rtl/geometry_predictor.sv",
+    "rtl/nco_stage.sv",
+    "rtl/state_output.sv",
+    "rtl/sequencer.sv",
+    "rtl/attitude_engine.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 7.3, "target_ns": 7.3},
+    {"port": "host_clk", "period_ns": 20.0, "target_ns": 20.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "host_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "attitude_engine_tb",
+    "files": ["tb/attitude_engine_tb.sv"],
+    "inc": ["tb"],
+    "data": ["tests/cases"],
+    "timescale": "1ns/1ps",
+    "seconds": 40,
+    "plusargs": [
+      "+test=full_load",
+      "+test=partial_load",
+      "+test=idle",
+      "+test=regmap",
+      "+test=core_reset",
+      "+test=host_reset",
+      "+test=mbist",
+      "+test=overrun",
+      "+test=integration",
+      "+test=page_switch"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/engine.py",
+  "macros": [
+    "RM_IHPSG13_1P_256x48_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "filter_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
