@@ -15,6 +15,7 @@ module dump_input (
   input  logic         mbist_busy,
   input  logic         open_buffer,
 
+  input  logic         tracking_strobe,
   input  logic [31:0]  channel_hold_set,
   input  logic         channel_hold_set_valid,
   input  logic [31:0]  channel_hold_clear,
@@ -142,24 +143,46 @@ module dump_input (
   end
 
   // Channel hold
-  logic [31:0] held_q;
-  logic [31:0] held_next;
+  // A reassigned channel is held from the page switch until the second strobe
+  // after its new NCO words were sent, because the correlator applies them
+  // from the first strobe and slews the replica in that epoch. The count is
+  // 3 while the words are awaited, then 2 and 1 down to 0 by strobes.
+  logic [31:0][1:0] hold_count;
+  logic [31:0]      hold_change;
 
-  logic        held_change;
-
-  assign held_next = track_enable ? ((held_q & ~channel_hold_clear)
-                                     | (channel_hold_set_valid ? channel_hold_set : '0))
-                                  : '0;
-  assign held_change = channel_hold_set_valid || |channel_hold_clear || (!track_enable && |held_q);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      held_q <= '0;
-    end else if (held_change) begin
-      held_q <= held_next;
+  always_comb begin
+    for (int c = 0; c < 32; c++) begin
+      hold_change[c] = (!track_enable && hold_count[c] != 2'd0)
+                    || (channel_hold_set_valid && channel_hold_set[c])
+                    || (channel_hold_clear[c] && hold_count[c] == 2'd3)
+                    || (tracking_strobe && (hold_count[c] == 2'd2 || hold_count[c] == 2'd1));
     end
   end
 
-  assign channel_held = held_q;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_count <= '0;
+    end else begin
+      for (int c = 0; c < 32; c++) begin
+        if (hold_change[c]) begin
+          if (!track_enable) begin
+            hold_count[c] <= 2'd0;
+          end else if (channel_hold_set_valid && channel_hold_set[c]) begin
+            hold_count[c] <= 2'd3;
+          end else if (hold_count[c] == 2'd3) begin
+            hold_count[c] <= 2'd2;
+          end else begin
+            hold_count[c] <= hold_count[c] - 2'd1;
+          end
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < 32; c++) begin
+      channel_held[c] = hold_count[c] != 2'd0;
+    end
+  end
 
 endmodule

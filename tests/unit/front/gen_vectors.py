@@ -43,7 +43,7 @@ class Front:
         self.captured = dict(config)
         self.tracking = False
         self.open = 0
-        self.held = 0
+        self.hold = {}
         self.sums = {}
         self.count = {}
         self.words = [dict(), dict()]
@@ -60,15 +60,14 @@ class Front:
         if not on:
             self.clear_channels()
             self.flags = [set(), set()]
-            self.held = 0
+            self.hold = {}
         else:
             self.captured = dict(self.config)
         self.tracking = on
 
     def dump(self, bit_edge, antenna, channel, taps):
         enabled = (self.config["enable"] >> channel) & 1
-        held = (self.held >> channel) & 1
-        if not self.tracking or not enabled or held:
+        if not self.tracking or not enabled or channel in self.hold:
             return
         key = (antenna, channel)
         length = arith.channel_length(self.config["length"][channel])
@@ -83,23 +82,34 @@ class Front:
                 self.words[self.open][slot] = word
                 self.flags[self.open].add(slot)
 
+    def strobe(self):
+        """Every strobe while tracking counts down the holds whose words were sent."""
+        for channel in list(self.hold):
+            if self.hold[channel] is not None:
+                self.hold[channel] -= 1
+                if self.hold[channel] == 0:
+                    del self.hold[channel]
+
     def swap(self):
         """The swap starts a work, which takes the configuration for the opened buffer."""
+        self.strobe()
         self.open ^= 1
         self.flags[self.open] = set()
         self.captured = dict(self.config)
 
-    def hold(self, mask):
-        self.held |= mask
+    def hold_set(self, mask):
         for channel in range(32):
             if (mask >> channel) & 1:
+                self.hold[channel] = None
                 for antenna in range(4):
                     self.count[(antenna, channel)] = 0
                     for kind in range(2):
                         self.flags[self.open].discard(arith.slot_number(antenna, channel, kind))
 
-    def release(self, mask):
-        self.held &= ~mask
+    def words_sent(self, mask):
+        for channel in range(32):
+            if (mask >> channel) & 1 and self.hold.get(channel, 0) is None:
+                self.hold[channel] = 2
 
 
 def write_check(out, front, buffer):
@@ -175,12 +185,12 @@ def generate(seed, epochs):
             out.append("quiesce")
             mask = (1 << 3) | (1 << 17) | (1 << 30)
             out.append(f"hold {mask:08x}")
-            front.hold(mask)
+            front.hold_set(mask)
             for bit_edge, antenna, channel, taps in epoch_dumps(rng, front, extra=0.0)[:40]:
                 out.append(f"dump 0 {dump_word(bit_edge, antenna, channel, taps):026x}")
                 front.dump(bit_edge, antenna, channel, taps)
             out.append(f"release {mask:08x}")
-            front.release(mask)
+            front.words_sent(mask)
 
         if epoch == epochs - 2:
             out.append("track 0")
@@ -189,8 +199,10 @@ def generate(seed, epochs):
             front.set_tracking(True)
             continue
 
-        # An overrun leaves the buffers as they are
+        # An overrun leaves the buffers as they are, but its strobe counts
         if epoch % 4 == 2:
+            out.append("strobe")
+            front.strobe()
             continue
 
         out.append("swap")

@@ -26,6 +26,7 @@ module tb_front;
   logic [31:0]       channel_hold_set = '0;
   logic              channel_hold_set_valid = 1'b0;
   logic [31:0]       channel_hold_clear = '0;
+  logic              tracking_strobe = 1'b0;
 
   // Dump link
   logic              dump_valid = 1'b0;
@@ -122,6 +123,7 @@ module tb_front;
     .track_enable           (track_enable),
     .mbist_busy             (1'b0),
     .open_buffer            (open_buffer),
+    .tracking_strobe        (tracking_strobe),
     .channel_hold_set       (channel_hold_set),
     .channel_hold_set_valid (channel_hold_set_valid),
     .channel_hold_clear     (channel_hold_clear),
@@ -300,6 +302,7 @@ module tb_front;
 
   int disc_busy_cycles = 0;
   int sums_written = 0;
+  int words_accepted = 0;
 
   always @(posedge clk) begin
     if (u_discriminator.state != u_discriminator.SCAN) begin
@@ -307,6 +310,9 @@ module tb_front;
     end
     if (write_valid && write_ready && write_slot[0]) begin
       sums_written++;
+    end
+    if (u_dump_input.accepted) begin
+      words_accepted++;
     end
     if (dump_valid && !dump_ready && track_enable) begin
       stalled_cycles++;
@@ -569,10 +575,22 @@ module tb_front;
           // where the one-cycle swap pulse rises.
           wait_check();
           @(posedge clk);
+          tracking_strobe <= 1'b1;
+          @(posedge clk);
+          tracking_strobe <= 1'b0;
           open_buffer <= !open_buffer;
           buffer_swap <= 1'b1;
           @(posedge clk);
           buffer_swap <= 1'b0;
+          @(negedge clk);
+        end
+        "strobe": begin
+          wait_check();
+          @(posedge clk);
+          tracking_strobe <= 1'b1;
+          @(posedge clk);
+          tracking_strobe <= 1'b0;
+          @(negedge clk);
         end
         "flags": begin
           code = $fscanf(file, "%d %h", number, expected_flags);
@@ -609,6 +627,10 @@ module tb_front;
              dumps_sent, checked_words, errors, cycle);
     $display("front: %0d stalled link cycles, %0d early closes, %0d pending conflicts, %0d blocked writes, %0d held drops",
              stalled_cycles, early_closes, pending_conflicts, blocked_writes, held_drops);
+    if (words_accepted != dumps_sent) begin
+      $error("%0d words taken at the pins for %0d dumps sent", words_accepted, dumps_sent);
+      errors++;
+    end
     $display("front: %0d sums written, %0d discriminator cycles per sum",
              sums_written, disc_busy_cycles / (sums_written + 1));
     if (stalled_cycles == 0 || early_closes == 0 || pending_conflicts == 0 || blocked_writes == 0 || held_drops == 0) begin
