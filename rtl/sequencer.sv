@@ -78,6 +78,7 @@ module sequencer (
   // Strobe qualification
   logic track_enable_q;
   logic enable_rise;
+  logic enable_swap;
   logic strobe_live;
   logic work_start;
   logic overrun;
@@ -87,11 +88,14 @@ module sequencer (
   assign work_start = strobe_live && !busy;
   assign overrun = strobe_live && busy;
 
+  // The swap that follows an enable waits a cycle, until the front end's clock is open
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       track_enable_q <= 1'b0;
+      enable_swap <= 1'b0;
     end else begin
       track_enable_q <= track_enable;
+      enable_swap <= enable_rise;
     end
   end
 
@@ -153,8 +157,8 @@ module sequencer (
       buffer_swap <= 1'b0;
       open_buffer <= 1'b0;
     end else begin
-      buffer_swap <= enable_rise || work_start;
-      if (enable_rise || work_start) begin
+      buffer_swap <= enable_swap || work_start;
+      if (enable_swap || work_start) begin
         open_buffer <= !open_buffer;
       end
     end

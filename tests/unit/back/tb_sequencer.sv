@@ -54,6 +54,7 @@ module tb_sequencer;
   logic [1:0] pred_enable;
   logic [1:0] nco_enable;
   logic [1:0] state_enable;
+  logic [1:0] front_enable;
   logic       filter_clock;
   logic       pred_clock;
   logic       nco_clock;
@@ -65,6 +66,7 @@ module tb_sequencer;
     pred_enable <= {pred_enable[0], pred_request};
     nco_enable <= {nco_enable[0], nco_request};
     state_enable <= {state_enable[0], state_request};
+    front_enable <= {front_enable[0], acc_request && disc_request};
   end
 
   assign filter_clock = late ? filter_enable[1] : filter_enable[0];
@@ -138,6 +140,10 @@ module tb_sequencer;
         $error("NCO start with the NCO stage clock off");
         errors++;
       end
+      if (buffer_swap && !(late ? front_enable[1] : front_enable[0])) begin
+        $error("buffer swap with the front-end clock off");
+        errors++;
+      end
       if (config_capture && !pred_clock) begin
         $error("configuration capture with the predictor clock off");
         errors++;
@@ -176,6 +182,7 @@ module tb_sequencer;
   logic [15:0] expected_missed_at_start;
   logic        tracking_before;
   logic [31:0] expected_header;
+  logic        enable_swap_due;
 
   // Order of one work: 0 idle, 1 waiting for the filter, 2 filter, 3 outputs, 4 NCO
   always @(posedge clk or negedge rst_n) begin
@@ -185,6 +192,7 @@ module tb_sequencer;
       tracking_before <= 1'b0;
       expected_missed_at_start <= 16'd1;
       expected_header <= 32'd0;
+      enable_swap_due <= 1'b0;
       expected_missed <= 16'd0;
       expected_overruns <= 16'd0;
       expected_sticky <= 1'b0;
@@ -203,6 +211,7 @@ module tb_sequencer;
         expected_header <= epoch_count;
       end else if (track_enable && !enable_seen) begin
         expected_header <= 32'd0;
+      enable_swap_due <= 1'b0;
       end
       if (strobe_seen && track_enable && !mbist_busy && !busy) begin
         expected_missed_at_start <= expected_missed + 16'd1;
@@ -224,6 +233,9 @@ module tb_sequencer;
       end else if (track_enable && !enable_seen) begin
         expected_epoch <= 32'd0;
         expected_missed <= 16'd0;
+      end
+      enable_swap_due <= track_enable && !enable_seen;
+      if (enable_swap_due && !(strobe_seen && track_enable && !mbist_busy && !busy)) begin
         expected_open <= !expected_open;
       end
       if (status_clear_overrun) begin
