@@ -31,6 +31,12 @@ gatesyn ref --top $top --lib "$stdcell" $macro_libs --remove-port scan_out \
     --findings "$work/in/findings.txt" -o "$work/in/ref.v" "$@" > "$work/ref.log" 2>&1 \
     || { tail -20 "$work/ref.log"; exit 1; }
 
+# An x of the RTL (a read past an array's end, say) lets any value pass only under dont_care
+golden_x=free
+if grep -Eq '^(x|undriven|full_case|parallel_case) ' "$work/in/findings.txt"; then
+    golden_x=dont_care
+fi
+
 python3 "$root/scripts/drop_port.py" scan_out < "$netlist" > "$work/in/net.v"
 cp -r "$(realpath "$hints")" "$work/in/hints"
 
@@ -42,7 +48,7 @@ verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: [$lib_list]
 mode: replace
-golden_x: free
+golden_x: $golden_x
 coarse_cells: true
 clock: ['clk', 'host_clk']
 control_rule: off
