@@ -58,7 +58,7 @@ proc read_timing_views {} {
 proc read_constraints {sdc} {
     with_output_to_variable messages [list read_sdc $sdc]
     puts -nonewline $messages
-    set faults [regexp -all -inline -line {^.*(not found|does nothing|STA-0471).*$} $messages]
+    set faults [regexp -all -inline -line {^.*(?:not found|does nothing|STA-0471).*$} $messages]
     if {[llength $faults]} {
         die "$sdc: [llength $faults] constraints match nothing\n[join $faults \n]"
     }
