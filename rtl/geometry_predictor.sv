@@ -1,10 +1,9 @@
-// Geometry predictor. After the filter it rotates the three baselines by the attitude, then
-// for every enabled channel extrapolates range and range rate from the active page and writes
-// the predicted phase and geometric rate of each antenna into the prediction RAM. All products
-// go through one pipelined multiplier and a wide accumulator, stepped by a small program that
-// waits for the multiplier to drain before it reads the accumulator. During the filter the
-// same multiplier forms measurement rows on a fixed schedule, and during the NCO stage it
-// serves the replica catch-up products.
+// Geometry predictor. After the filter it rotates the baselines by the attitude and writes,
+// for every enabled channel and antenna, the predicted phase and geometric rate into the
+// prediction RAM. All products go through one pipelined multiplier and a wide accumulator,
+// stepped by a small program that waits for the multiplier to drain before it reads the
+// accumulator. The same multiplier forms measurement rows on a fixed schedule during the
+// filter, and the replica catch-up products during the NCO stage.
 module geometry_predictor
   import attitude_pkg::*;
 (
