@@ -324,8 +324,9 @@ one closed early by ``bit_edge`` it is the bit-edge dump, so that a result is
 never tagged with a buffer that the filter has already read. The count returns
 to zero and the other half opens.
 
-A dump takes eight RAM cycles: the count and the three taps are read, then the
-taps and, unless the sum closed, the count are written. Between dumps the
+A dump takes eight RAM cycles, or seven when it closes the sum: the count and
+the three taps are read, then the taps and, unless the sum closed, the count are
+written. Between dumps the
 discriminator's read of a pending sum is served first. A dump for a channel
 whose last sum is still pending waits in its accumulator, which holds back the
 shared dump queue and so the dump link. With one dump per channel and epoch
