@@ -308,6 +308,8 @@ module attitude_engine
   );
 
   // Epoch sequencer
+  logic tracking_strobe;
+
   sequencer u_sequencer (
     .clk                  (clk),
     .rst_n                (core_rst_n),
@@ -316,6 +318,8 @@ module attitude_engine
     .mbist_busy           (mbist_busy),
     .status_clear_overrun (status_clear_overrun),
     .page_mark_ready      (page_mark_ready),
+
+    .tracking_strobe      (tracking_strobe),
     .buffer_swap          (buffer_swap),
     .open_buffer          (open_buffer),
     .closed_pending       (closed_pending),
@@ -367,6 +371,8 @@ module attitude_engine
   dump_input u_dump_input (
     .clk                    (clk),
     .rst_n                  (core_rst_n),
+
+    .tracking_strobe        (tracking_strobe),
     .dump_valid             (dump_valid),
     .dump_data              (dump_data),
     .dump_ready             (dump_ready),

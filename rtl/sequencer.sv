@@ -13,6 +13,7 @@ module sequencer (
   input  logic        page_mark_ready,
 
   output logic        buffer_swap,
+  output logic        tracking_strobe,
   output logic        open_buffer,
   input  logic        closed_pending,
 
@@ -85,6 +86,7 @@ module sequencer (
 
   assign enable_rise = track_enable && !track_enable_q;
   assign strobe_live = strobe_q && track_enable && !mbist_busy;
+  assign tracking_strobe = strobe_live;
   assign work_start = strobe_live && !busy;
   assign overrun = strobe_live && busy;
 
