@@ -239,8 +239,9 @@ covariance element is written back in t + 7, five cycles after its read.
      - P_ij x h_j for the other i
      - update start
 
-The next update starts when every operation of the current one is planned and
-the row of its slot is loaded. The row of the next slot is requested as soon as
+The next update starts in the cycle after every operation of the current one is
+planned and its sums have taken their last products, once the row of its slot is
+loaded. The row of the next slot is requested as soon as
 the last operation that reads h has selected its operands, which leaves more
 than the predictor's row latency. The elements that hold two level states are
 written back first, because they are the only ones that the next update reads
@@ -266,7 +267,7 @@ rows of antenna 0 in brackets):
    * - P
      - 78 to 130 (56 to 108)
    * - next update
-     - 131 (109)
+     - 132 (110)
 
 At full load (256 updates, 64 of them with antenna 0 rows) the model gives:
 
@@ -280,23 +281,25 @@ At full load (256 updates, 64 of them with antenna 0 rows) the model gives:
      - Budget
    * - 1
      - 251
-     - 193 to 207, 255
-     - 62,491
+     - 194 to 208, 256
+     - 62,748
      - 66,000
    * - 2
      - 132
-     - 106 to 109, 131
-     - 32,296
+     - 107 to 110, 132
+     - 32,553
      - 36,640
    * - 3
      - 101
-     - 86, 97
-     - 24,266
+     - 87, 98
+     - 24,523
      - 26,000
 
 These totals include 6 cycles from the strobe to the filter start and 4 from
-the filter's done to the first state beat. The two-lane total leaves 4,344
-cycles (12%) of the plan's 36,640 and 7,704 of the 40,000-cycle limit.
+the filter's done to the first state beat. The two-lane total leaves 4,087
+cycles (11%) of the plan's 36,640 and 7,447 of the 40,000-cycle limit. The
+filter RTL takes exactly the model's cycles, which its unit test checks for one
+to three lanes.
 
 Accumulators
 ------------

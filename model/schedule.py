@@ -34,12 +34,17 @@ AFTER_TIME_STEP = 6
 NU_CAPTURE = 8         # nu leaves its accumulator for its own register in t + 9
 SKIP_DECISION = 11     # S <= 0 is seen in t + 10
 
-# Predictor row latency from row_req to the row in the register, and the fixed
-# cycles around the filter: strobe to start, and done to the first state beat.
+# Cycles from the row request to the first cycle an update can start with
+# that row: the predictor's latency (up to 15 cycles after it sees row_req)
+# plus three, and at least five for the residual read. Fixed cycles around the
+# filter: strobe to the filter's start, and done to the first state beat.
 ROW_LATENCY = 18
-RESIDUAL_LATENCY = 4
+RESIDUAL_LATENCY = 5
 STROBE_TO_START = 6
 DONE_TO_BEAT = 4
+
+# x += dx reads dx eight cycles after the last dx product is planned
+ADD_AFTER_DX = 8
 
 NEWTON_STEPS = 4
 
@@ -136,8 +141,9 @@ def time_update_terms(group, base):
 class Epoch:
     """Replays the planning rules for one epoch of work."""
 
-    def __init__(self, lanes, slots, skipped=()):
+    def __init__(self, lanes, slots, skipped=(), row_latency=ROW_LATENCY):
         self.lists = Lists(lanes)
+        self.row_latency = row_latency
         self.lanes = lanes
         self.slots = list(slots)
         self.skipped = set(skipped)
@@ -157,7 +163,8 @@ class Epoch:
         lists = self.lists
 
         # Time step and its square on lane 0, then the time update terms and
-        # the level states, one operation per lane per cycle
+        # the level states, one operation per lane per cycle. Cycle 0 is the
+        # cycle in which the filter sees its start.
         dt_plan = 1
         dt2_plan = dt_plan + AFTER_TIME_STEP
         ready = dt2_plan + AFTER_TIME_STEP
@@ -173,36 +180,43 @@ class Epoch:
             end = max(end, t)
         self.time_update_cycles = end
 
-        # Scalar updates. The slot scan looks at one slot per cycle, and the
-        # row and residual of the next slot are requested once the row
-        # register is free.
-        start = end
-        request = 0
+        # Scalar updates. The slot scan looks at one slot per cycle from
+        # cycle 1 and holds a flagged slot until its row is requested, which
+        # waits until the row register is free. An update starts in the cycle
+        # after the one that ends the previous phase.
+        request = 1
         row_free = 0
         position = -1
+        found = None
         previous = None
         self.update_cycles = []
         for slot in self.slots:
             found = request + slot - position
             request = max(found, row_free)
             position = slot
-            start = max(start, request + ROW_LATENCY - OPERAND_MUX)
+            start = max(end + 1, request + max(self.row_latency, RESIDUAL_LATENCY))
             end, row_free, applied = self.update(slot, start, previous)
-            self.update_cycles.append(end - start)
+            self.update_cycles.append(end + 1 - start)
             previous = (slot, applied)
-            start = end
 
-        # Last correction, then x += dx one state per cycle, then done
-        t = start
+        if position < 0:
+            scan_done = 1 + arith.NUM_SLOTS
+        elif position < arith.NUM_SLOTS - 1:
+            scan_done = request + arith.NUM_SLOTS - 1 - position
+        else:
+            scan_done = found
+
+        # Correction of the last update, then x += dx one state per cycle
+        final = max(end, scan_done) + 1
+        add = final
         if previous is not None and previous[1]:
-            t += -(-arith.NUM_STATES // lanes) - 1 + AFTER_VECTOR + 2
-        t += arith.NUM_STATES + 1
-        self.filter_cycles = t
-        self.total = STROBE_TO_START + t + DONE_TO_BEAT
+            add = final + -(-arith.NUM_STATES // lanes) - 1 + ADD_AFTER_DX
+        self.filter_cycles = add + arith.NUM_STATES + 1
+        self.total = STROBE_TO_START + self.filter_cycles + DONE_TO_BEAT
         return self.total
 
     def update(self, slot, start, previous):
-        """Plans one scalar update from cycle start; returns (next start, row free, applied)."""
+        """Plans one scalar update from cycle start; returns (last cycle, row free, applied)."""
         lanes = self.lanes
         lists = self.lists
         antenna_zero = (slot >> 6) == 0
@@ -320,8 +334,8 @@ def full_load_slots():
     return list(range(arith.NUM_SLOTS))
 
 
-def epoch_cycles(lanes, slots, skipped=()):
-    epoch = Epoch(lanes, slots, skipped)
+def epoch_cycles(lanes, slots, skipped=(), row_latency=ROW_LATENCY):
+    epoch = Epoch(lanes, slots, skipped, row_latency)
     epoch.run()
     return epoch
 

@@ -1,0 +1,458 @@
+// Vector registers of the filter (state x, correction dx, gain K, row h, nu, time
+// step) and the sixteen exact sums (P h by row, S, nu). Two cycles after the filter
+// control plans an operation, its operands are selected here and sent to the lane;
+// seven cycles after, its product is summed, rounded or stored here. Products that
+// reach the same sum in the same cycle are added together by the lowest lane.
+module vector_registers
+  import filter_pkg::*;
+#(
+  parameter int LANES = 2
+) (
+  input  logic                       clk,
+  input  logic                       rst_n,
+
+  // Planned operations
+  input  filter_plan_t               plan [LANES],
+
+  // Operands and commands to the lanes
+  output logic [LANES-1:0]           operand_valid,
+  output logic signed [32:0]         operand_a [LANES],
+  output logic signed [32:0]         operand_b [LANES],
+  output logic [LANES-1:0]           a_from_ram,
+  output logic [LANES-1:0]           round_enable,
+  output logic [5:0]                 round_bit [LANES],
+  output logic [LANES-1:0]           subtract,
+  output logic [LANES-1:0]           term,
+  output logic [LANES-1:0]           term_first,
+  output logic [LANES-1:0]           term_last,
+  output logic [LANES-1:0]           term_shift,
+
+  // Products from the lanes
+  input  logic signed [65:0]         lane_product [LANES],
+
+  // Control
+  input  logic                       epoch_start,
+  input  logic                       sum_clear,
+  input  logic                       nu_capture,
+  input  logic                       reciprocal_hold,
+  input  logic                       add_enable,
+  input  logic [3:0]                 add_index,
+  output logic signed [31:0]         variance,
+
+  // Row, residual and configuration
+  input  logic                       row_valid,
+  input  logic [6:0][31:0]           row_h,
+  input  logic                       residual_valid,
+  input  logic [63:0]                residual,
+  input  logic [15:0]                elapsed_epochs,
+  input  logic [31:0]                epoch_seconds,
+  input  logic [13:0][31:0]          process_noise,
+
+  // State
+  input  logic                       state_wr_en,
+  input  logic [3:0]                 state_wr_index,
+  input  logic [31:0]                state_wr_data,
+  output logic [13:0][31:0]          state
+);
+
+  // Saturation helpers
+  function automatic logic [31:0] saturate_wide(logic signed [43:0] value);
+    if (value > 44'sh0_7FFF_FFFF) begin
+      return 32'h7FFF_FFFF;
+    end else if (value < -44'sh0_8000_0000) begin
+      return 32'h8000_0000;
+    end
+    return value[31:0];
+  endfunction
+
+  function automatic logic [31:0] saturate_66(logic signed [65:0] value);
+    if (value > 66'sh0_7FFF_FFFF) begin
+      return 32'h7FFF_FFFF;
+    end else if (value < -66'sh0_8000_0000) begin
+      return 32'h8000_0000;
+    end
+    return value[31:0];
+  endfunction
+
+  // Registers
+  logic [13:0][31:0] x_q;
+  logic [13:0][31:0] dx_q;
+  logic [13:0][31:0] gain_q;
+  logic [6:0][31:0]  h_q;
+  logic [31:0]       nu_q;
+  logic [31:0]       dt_q;
+  logic [31:0]       dt2_q;
+  logic [15:0]       elapsed_q;
+  logic [31:0]       variance_in_q;
+  logic [31:0]       residual_in_q;
+  logic [31:0]       sum_low_q [16];
+  logic [33:0]       sum_high_q [16];
+
+  assign state = x_q;
+
+  function automatic logic signed [65:0] sum_value(int index);
+    return signed'({sum_high_q[index], sum_low_q[index]});
+  endfunction
+
+  // Row and residual registers at the input
+  always_ff @(posedge clk) begin
+    if (row_valid) begin
+      h_q <= row_h;
+    end
+    if (residual_valid) begin
+      variance_in_q <= residual[63:32];
+      residual_in_q <= residual[31:0];
+    end
+    if (epoch_start) begin
+      elapsed_q <= elapsed_epochs;
+    end
+  end
+
+  // Plan pipeline: operands are selected in the second cycle, results taken in the seventh
+  filter_plan_t plan_q [LANES][2];
+  filter_op_t   op_q [LANES][2];
+  filter_op_t   post_op_q [LANES][5];
+  logic [3:0]   post_row_q [LANES][5];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int l = 0; l < LANES; l++) begin
+        op_q[l][0] <= OP_NONE;
+        op_q[l][1] <= OP_NONE;
+        for (int k = 0; k < 5; k++) begin
+          post_op_q[l][k] <= OP_NONE;
+        end
+      end
+    end else begin
+      for (int l = 0; l < LANES; l++) begin
+        op_q[l][0] <= plan[l].op;
+        op_q[l][1] <= op_q[l][0];
+        post_op_q[l][0] <= op_q[l][1];
+        for (int k = 1; k < 5; k++) begin
+          post_op_q[l][k] <= post_op_q[l][k - 1];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      plan_q[l][0] <= plan[l];
+      plan_q[l][1] <= plan_q[l][0];
+      post_row_q[l][0] <= plan_q[l][1].row;
+      for (int k = 1; k < 5; k++) begin
+        post_row_q[l][k] <= post_row_q[l][k - 1];
+      end
+    end
+  end
+
+  // Products, registered at this end
+  logic signed [65:0] product_q [LANES];
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      product_q[l] <= lane_product[l];
+    end
+  end
+
+  // Reciprocal on the last lane's products
+  logic signed [32:0] newton_a;
+  logic signed [32:0] newton_b;
+  logic [4:0]         length;
+  logic [31:0]        y;
+
+  reciprocal u_reciprocal (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .variance_sum (sum_value(ACC_S)),
+    .hold         (reciprocal_hold),
+    .select       (op_q[LANES - 1][1] == OP_NEWTON),
+    .select_step  (plan_q[LANES - 1][1].step),
+    .newton_a     (newton_a),
+    .newton_b     (newton_b),
+    .result       (post_op_q[LANES - 1][4] == OP_NEWTON && post_row_q[LANES - 1][4] == 4'd3),
+    .product      (product_q[LANES - 1]),
+    .variance     (variance),
+    .length       (length),
+    .y            (y)
+  );
+
+  // Operand selection
+  logic signed [32:0] a_next [LANES];
+  logic signed [32:0] b_next [LANES];
+  logic               ram_next [LANES];
+  logic               round_next [LANES];
+  logic [5:0]         round_bit_next [LANES];
+  logic               subtract_next [LANES];
+  logic               term_next [LANES];
+  logic               first_next [LANES];
+  logic               shift_next [LANES];
+  logic               valid_next [LANES];
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      filter_plan_t p;
+      logic [3:0]   sum_index;
+      logic [31:0]  sum_select;
+      logic [2:0]   h_index;
+      p = plan_q[l][1];
+      p.op = op_q[l][1];
+      h_index = p.column[2:0];
+
+      // P h of one row, saturated
+      case (p.op)
+        OP_S: sum_index = 4'(row_state(int'(h_index)));
+        OP_P: sum_index = p.column;
+        default: sum_index = p.row;
+      endcase
+      sum_select = saturate_66(sum_value(int'(sum_index)) >>> 28);
+
+      a_next[l] = '0;
+      b_next[l] = '0;
+      ram_next[l] = 1'b0;
+      round_next[l] = 1'b0;
+      round_bit_next[l] = 6'd23;
+      subtract_next[l] = 1'b0;
+      term_next[l] = 1'b0;
+      first_next[l] = 1'b0;
+      shift_next[l] = 1'b1;
+      valid_next[l] = p.op != OP_NONE;
+
+      case (p.op)
+        OP_PHT: begin
+          ram_next[l] = 1'b1;
+          b_next[l] = 33'(signed'(h_q[h_index]));
+        end
+        OP_S: begin
+          a_next[l] = 33'(signed'(h_q[h_index]));
+          b_next[l] = 33'(signed'(sum_select));
+        end
+        OP_NU: begin
+          a_next[l] = 33'(signed'(dx_q[row_state(int'(h_index))]));
+          b_next[l] = -33'(signed'(h_q[h_index]));
+        end
+        OP_DX: begin
+          a_next[l] = 33'(signed'(gain_q[p.row]));
+          b_next[l] = 33'(signed'(nu_q));
+          round_next[l] = 1'b1;
+        end
+        OP_K: begin
+          a_next[l] = 33'(signed'(sum_select));
+          b_next[l] = signed'({1'b0, y});
+          round_next[l] = 1'b1;
+          round_bit_next[l] = 6'(length) + 6'd4;
+        end
+        OP_P: begin
+          a_next[l] = 33'(signed'(gain_q[p.row]));
+          b_next[l] = 33'(signed'(sum_select));
+          round_next[l] = 1'b1;
+          subtract_next[l] = 1'b1;
+        end
+        OP_NEWTON: begin
+          a_next[l] = newton_a;
+          b_next[l] = newton_b;
+        end
+        OP_DT: begin
+          a_next[l] = signed'({17'd0, elapsed_q});
+          b_next[l] = signed'({1'b0, epoch_seconds});
+        end
+        OP_DT2: begin
+          a_next[l] = signed'({1'b0, dt_q});
+          b_next[l] = signed'({1'b0, dt_q});
+          round_next[l] = 1'b1;
+        end
+        OP_X: begin
+          a_next[l] = 33'(signed'(x_q[p.row == 4'd12 ? 4'd13 : p.row + 4'd3]));
+          b_next[l] = signed'({1'b0, dt_q});
+          round_next[l] = 1'b1;
+        end
+        OP_TU_ONE, OP_TU_DT, OP_TU_DT2: begin
+          ram_next[l] = 1'b1;
+          round_next[l] = 1'b1;
+          term_next[l] = 1'b1;
+          first_next[l] = p.op == OP_TU_ONE;
+          if (p.op == OP_TU_ONE) begin
+            b_next[l] = 33'sh0_0100_0000;
+          end else if (p.op == OP_TU_DT) begin
+            b_next[l] = signed'({1'b0, dt_q});
+          end else begin
+            b_next[l] = signed'({1'b0, dt2_q});
+          end
+        end
+        OP_TU_NOISE: begin
+          a_next[l] = signed'({17'd0, elapsed_q});
+          b_next[l] = signed'({1'b0, process_noise[p.row]});
+          term_next[l] = 1'b1;
+          shift_next[l] = 1'b0;
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // Operand registers at this end
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_valid <= '0;
+    end else begin
+      for (int l = 0; l < LANES; l++) begin
+        operand_valid[l] <= valid_next[l];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      if (valid_next[l]) begin
+        operand_a[l] <= a_next[l];
+        operand_b[l] <= b_next[l];
+        a_from_ram[l] <= ram_next[l];
+        round_enable[l] <= round_next[l];
+        round_bit[l] <= round_bit_next[l];
+      end
+      subtract[l] <= subtract_next[l];
+      term[l] <= term_next[l];
+      term_first[l] <= first_next[l];
+      term_last[l] <= plan_q[l][1].last;
+      term_shift[l] <= shift_next[l];
+    end
+  end
+
+  // Exact sums. The low 32 bits are added in the cycle the product arrives and the
+  // high 34 bits, with the carry, in the next.
+  logic               sum_valid [LANES];
+  logic [3:0]         sum_target [LANES];
+  logic               sum_leader [LANES];
+  logic [34:0]        low_next [LANES];
+  logic signed [35:0] high_next [LANES];
+  logic               high_valid_q [LANES];
+  logic [3:0]         high_target_q [LANES];
+  logic signed [35:0] high_q [LANES];
+  logic [2:0]         carry_q [LANES];
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      sum_valid[l] = post_op_q[l][4] inside {OP_PHT, OP_S, OP_NU};
+      case (post_op_q[l][4])
+        OP_S: sum_target[l] = 4'(ACC_S);
+        OP_NU: sum_target[l] = 4'(ACC_NU);
+        default: sum_target[l] = post_row_q[l][4];
+      endcase
+    end
+    for (int l = 0; l < LANES; l++) begin
+      sum_leader[l] = sum_valid[l];
+      for (int m = 0; m < l; m++) begin
+        if (sum_valid[m] && sum_target[m] == sum_target[l]) begin
+          sum_leader[l] = 1'b0;
+        end
+      end
+      low_next[l] = 35'(sum_low_q[sum_target[l]]);
+      high_next[l] = '0;
+      for (int m = l; m < LANES; m++) begin
+        if (sum_valid[m] && sum_target[m] == sum_target[l]) begin
+          low_next[l] = low_next[l] + 35'(product_q[m][31:0]);
+          high_next[l] = high_next[l] + 36'(signed'(product_q[m][65:32]));
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int l = 0; l < LANES; l++) begin
+        high_valid_q[l] <= 1'b0;
+      end
+    end else begin
+      for (int l = 0; l < LANES; l++) begin
+        high_valid_q[l] <= sum_leader[l] && !sum_clear;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      high_target_q[l] <= sum_target[l];
+      high_q[l] <= high_next[l];
+      carry_q[l] <= low_next[l][34:32];
+    end
+  end
+
+  // Sums start from their rounding constants, S from R and nu from r
+  logic signed [65:0] variance_start;
+  logic signed [65:0] residual_start;
+
+  assign variance_start = (66'(signed'(variance_in_q)) <<< 28) + 66'sd134217728;
+  assign residual_start = (66'(signed'(residual_in_q)) <<< 28) + 66'sd134217727;
+
+  always_ff @(posedge clk) begin
+    if (sum_clear) begin
+      for (int k = 0; k < 14; k++) begin
+        sum_low_q[k] <= 32'h0800_0000;
+        sum_high_q[k] <= '0;
+      end
+      sum_low_q[ACC_S] <= variance_start[31:0];
+      sum_high_q[ACC_S] <= variance_start[65:32];
+      sum_low_q[ACC_NU] <= residual_start[31:0];
+      sum_high_q[ACC_NU] <= residual_start[65:32];
+    end else begin
+      for (int l = 0; l < LANES; l++) begin
+        if (sum_leader[l]) begin
+          sum_low_q[sum_target[l]] <= low_next[l][31:0];
+        end
+        if (high_valid_q[l]) begin
+          sum_high_q[high_target_q[l]] <= sum_high_q[high_target_q[l]] + 34'(high_q[l]) + 34'(carry_q[l]);
+        end
+      end
+    end
+  end
+
+  // nu leaves its sum before the sums are cleared for the next update
+  always_ff @(posedge clk) begin
+    if (nu_capture) begin
+      nu_q <= saturate_66(sum_value(ACC_NU) >>> 28);
+    end
+  end
+
+  // Time step, its square and the gains
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      if (post_op_q[l][4] == OP_DT) begin
+        dt_q <= (product_q[l] >>> 8) > 66'sh0_7FFF_FFFF ? 32'h7FFF_FFFF : 32'(product_q[l] >>> 8);
+      end
+      if (post_op_q[l][4] == OP_DT2) begin
+        dt2_q <= saturate_66(product_q[l] >>> 24);
+      end
+      if (post_op_q[l][4] == OP_K) begin
+        gain_q[post_row_q[l][4]] <= saturate_66(product_q[l] >>> (7'(length) + 7'd5));
+      end
+    end
+  end
+
+  // Correction and state
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dx_q <= '0;
+      x_q <= '0;
+    end else begin
+      if (epoch_start) begin
+        dx_q <= '0;
+      end
+      for (int l = 0; l < LANES; l++) begin
+        if (post_op_q[l][4] == OP_DX) begin
+          dx_q[post_row_q[l][4]] <= saturate_wide(44'(signed'(dx_q[post_row_q[l][4]])) + 44'(product_q[l] >>> 24));
+        end
+        if (post_op_q[l][4] == OP_X) begin
+          x_q[post_row_q[l][4]] <= saturate_wide(44'(signed'(x_q[post_row_q[l][4]])) + 44'(product_q[l] >>> 24));
+        end
+      end
+      if (add_enable) begin
+        x_q[add_index] <= saturate_wide(44'(signed'(x_q[add_index])) + 44'(signed'(dx_q[add_index])));
+      end
+      if (state_wr_en) begin
+        x_q[state_wr_index] <= state_wr_data;
+      end
+    end
+  end
+
+endmodule
