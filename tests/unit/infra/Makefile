@@ -19,7 +19,8 @@ MBIST_FILES := rtl/attitude_pkg.sv rtl/mbist_collar.sv rtl/sram_1p_256x48.sv \
 	$(SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
 	tests/unit/infra/faulty_macros.sv tests/unit/infra/mbist_tb.sv
 
-TOP_FILES = $(shell cd $(ROOT) && python3 scripts/rtl_files.py) \
+RTL_ALL = $(sort $(wildcard $(ROOT)/rtl/*.sv))
+TOP_FILES = $(filter %_pkg.sv,$(RTL_ALL)) $(filter-out %_pkg.sv,$(RTL_ALL)) \
 	$(SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
 	tests/unit/infra/faulty_macros.sv $(STDCELL)/sg13g2_udp.v tests/unit/infra/top_tb.sv
