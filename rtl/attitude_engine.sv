@@ -76,6 +76,7 @@ module attitude_engine
   logic                       overrun_sticky;
   logic [15:0]                overrun_count;
   logic [31:0]                epoch_count;
+  logic [31:0]                header_epoch_count;
   logic                       page_pending;
   logic                       active_page;
 
@@ -194,7 +195,7 @@ module attitude_engine
     .busy                   (busy),
     .overrun_sticky         (overrun_sticky),
     .overrun_count          (overrun_count),
-    .epoch_count            (epoch_count),
+    .epoch_count            (header_epoch_count),
     .page_pending           (page_pending),
     .active_page            (active_page),
     .mbist_start            (mbist_start),
@@ -340,6 +341,7 @@ module attitude_engine
     .overrun_sticky       (overrun_sticky),
     .overrun_count        (overrun_count),
     .epoch_count          (epoch_count),
+    .header_epoch_count   (header_epoch_count),
     .page_pending         (page_pending),
     .active_page          (active_page),
     .acc_request          (seq_acc_request),
