@@ -245,8 +245,9 @@ loaded. The row of the next slot is requested as soon as
 the last operation that reads h has selected its operands, which leaves more
 than the predictor's row latency. The elements that hold two level states are
 written back first, because they are the only ones that the next update reads
-in its first cycles. The state correction of the last update and x += dx follow
-the last update.
+in its first cycles. After the last update every lane forms its share of that
+update's dx, and lane 0 then adds dx to x through its multiplier (dx_i x 2^24,
+rounded back), one state per cycle.
 
 With two lanes an update takes the cycles below (offsets from its first cycle,
 rows of antenna 0 in brackets):
@@ -282,22 +283,22 @@ At full load (256 updates, 64 of them with antenna 0 rows) the model gives:
    * - 1
      - 251
      - 194 to 208, 256
-     - 62,748
+     - 62,751
      - 66,000
    * - 2
-     - 132
+     - 135
      - 107 to 110, 132
-     - 32,553
+     - 32,559
      - 36,640
    * - 3
-     - 101
+     - 105
      - 87, 98
-     - 24,523
+     - 24,530
      - 26,000
 
-These totals include 6 cycles from the strobe to the filter start and 4 from
-the filter's done to the first state beat. The two-lane total leaves 4,087
-cycles (11%) of the plan's 36,640 and 7,447 of the 40,000-cycle limit. The
+These totals include 5 cycles from the strobe to the filter start and 4 from
+the filter's done to the first state beat. The two-lane total leaves 4,081
+cycles (11%) of the plan's 36,640 and 7,441 of the 40,000-cycle limit. The
 filter RTL takes exactly the model's cycles, which its unit test checks for one
 to three lanes.
 

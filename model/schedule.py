@@ -40,11 +40,11 @@ SKIP_DECISION = 11     # S <= 0 is seen in t + 10
 # filter: strobe to the filter's start, and done to the first state beat.
 ROW_LATENCY = 18
 RESIDUAL_LATENCY = 5
-STROBE_TO_START = 6
+STROBE_TO_START = 5
 DONE_TO_BEAT = 4
 
-# x += dx reads dx eight cycles after the last dx product is planned
-ADD_AFTER_DX = 8
+# done pulses when the last x += dx has written x
+DONE_AFTER_X = 8
 
 NEWTON_STEPS = 4
 
@@ -106,7 +106,7 @@ class Lists:
                 items += time_update_terms(group, base)
                 base += len(group)
             self.tu_items.append(items)
-        self.x_items = [list(arith.LEVEL_STATES[lane::lanes]) for lane in range(lanes)]
+        self.x_items = [list(arith.LEVEL_STATES) if lane == 0 else [] for lane in range(lanes)]
 
     def dealt(self, antenna_zero, lane):
         """S and nu products of a lane: the pattern's row entries dealt over the lanes."""
@@ -206,12 +206,14 @@ class Epoch:
         else:
             scan_done = found
 
-        # Correction of the last update, then x += dx one state per cycle
+        # Correction of the last update on every lane, then x += dx on lane 0
+        # through its multiplier, one state per cycle; done follows the last
+        # write of x
         final = max(end, scan_done) + 1
-        add = final
+        correct = final
         if previous is not None and previous[1]:
-            add = final + -(-arith.NUM_STATES // lanes) - 1 + ADD_AFTER_DX
-        self.filter_cycles = add + arith.NUM_STATES + 1
+            correct = final + -(-arith.NUM_STATES // lanes) - 1 + AFTER_VECTOR
+        self.filter_cycles = correct + arith.NUM_STATES - 1 + DONE_AFTER_X
         self.total = STROBE_TO_START + self.filter_cycles + DONE_TO_BEAT
         return self.total
 

@@ -4,7 +4,8 @@
 // class in the order Newton, K, P, S, P h of the row states, dx, nu, other P h whose
 // next operation is ready. The next update starts when every operation of the current
 // one is planned and its results have landed, and the row of the next slot is fetched
-// while the current update runs. After the last update x += dx, and done pulses.
+// while the current update runs. After the last update x += dx on lane 0, and done
+// pulses once x is written.
 module filter_engine
   import attitude_pkg::*;
   import filter_pkg::*;
@@ -69,8 +70,7 @@ module filter_engine
     PHASE_IDLE,
     PHASE_TIME,
     PHASE_UPDATE,
-    PHASE_FINAL,
-    PHASE_ADD
+    PHASE_FINAL
   } phase_t;
 
   typedef enum logic [3:0] {
@@ -85,7 +85,8 @@ module filter_engine
     CLASS_REST,
     CLASS_DT,
     CLASS_DT2,
-    CLASS_TIME
+    CLASS_TIME,
+    CLASS_CORRECT
   } class_t;
 
   localparam int NEWTON_LANE = LANES - 1;
@@ -112,7 +113,7 @@ module filter_engine
   logic        dt_planned_q;
   logic        dt2_planned_q;
   logic [13:0] gain_ready_q;
-  logic [3:0]  add_index_q;
+  logic [3:0]  correct_ptr_q;
   logic        begin_q;
   logic        clear_q;
   logic        hold_q;
@@ -127,6 +128,7 @@ module filter_engine
   logic [3:0] since_newton_q;
   logic [3:0] since_dt_q;
   logic [3:0] since_dt2_q;
+  logic [3:0] since_correct_q;
 
   // Lane queues
   logic [6:0] head_ptr_q [LANES];
@@ -161,7 +163,8 @@ module filter_engine
   logic apply_empty;
   logic update_finished;
   logic time_finished;
-  logic dx_finished;
+  logic correct_ready;
+  logic final_finished;
   logic signed [31:0] variance;
 
   assign variance_positive = variance > 32'sd0;
@@ -177,7 +180,8 @@ module filter_engine
   assign update_finished = update_active_q && fill_empty && decided_q && (skip_q || apply_empty)
                         && since_sum_q >= 4'd7 && since_nu_q >= 4'd8;
   assign time_finished = phase_q == PHASE_TIME && &time_empty;
-  assign dx_finished = phase_q == PHASE_FINAL && &dx_empty && since_dx_q >= 4'd8;
+  assign correct_ready = phase_q == PHASE_FINAL && &dx_empty && since_dx_q >= 4'd6 && correct_ptr_q != 4'd14;
+  assign final_finished = phase_q == PHASE_FINAL && correct_ptr_q == 4'd14 && since_correct_q >= 4'd7;
 
   // Slot scan, one slot per cycle, holding the next flagged slot until its row is requested
   logic [8:0] scan_q;
@@ -273,7 +277,7 @@ module filter_engine
       decided_q <= 1'b0;
       skip_q <= 1'b0;
       hold_q <= 1'b0;
-      add_index_q <= '0;
+      correct_ptr_q <= '0;
       update_count <= '0;
       done <= 1'b0;
       begin_q <= 1'b0;
@@ -300,15 +304,12 @@ module filter_engine
         update_active_q <= 1'b0;
         applied_before_q <= update_active_q && decided_q && !skip_q;
         hold_q <= 1'b0;
-      end else if (dx_finished) begin
-        phase_q <= PHASE_ADD;
-        add_index_q <= '0;
-      end else if (phase_q == PHASE_ADD) begin
-        add_index_q <= add_index_q + 4'd1;
-        if (add_index_q == 4'd13) begin
-          phase_q <= PHASE_IDLE;
-          done <= 1'b1;
-        end
+        correct_ptr_q <= '0;
+      end else if (final_finished) begin
+        phase_q <= PHASE_IDLE;
+        done <= 1'b1;
+      end else if (choice[0] == CLASS_CORRECT) begin
+        correct_ptr_q <= correct_ptr_q + 4'd1;
       end
 
       if (decide) begin
@@ -363,6 +364,7 @@ module filter_engine
       since_newton_q <= 4'd15;
       since_dt_q <= 4'd15;
       since_dt2_q <= 4'd15;
+      since_correct_q <= 4'd15;
       newton_step_q <= '0;
       dt_planned_q <= 1'b0;
       dt2_planned_q <= 1'b0;
@@ -391,6 +393,7 @@ module filter_engine
       since_newton_q <= age(since_newton_q, choice[NEWTON_LANE] == CLASS_NEWTON);
       since_dt_q <= age(since_dt_q, choice[0] == CLASS_DT);
       since_dt2_q <= age(since_dt2_q, choice[0] == CLASS_DT2);
+      since_correct_q <= age(since_correct_q, choice[0] == CLASS_CORRECT);
       if (choice[NEWTON_LANE] == CLASS_NEWTON) begin
         newton_step_q <= newton_step_q + 3'd1;
       end
@@ -432,7 +435,7 @@ module filter_engine
     localparam int REST_7 = pht_count(LANES, l, 1'b0, 1'b0);
     localparam int REST_4 = pht_count(LANES, l, 1'b1, 1'b0);
     localparam int BANK = bank_size(LANES, l);
-    localparam int X_ITEMS = dealt_count(7, LANES, l);
+    localparam int X_ITEMS = l == 0 ? 7 : 0;
     localparam int TIME_ITEMS = X_ITEMS + term_count(LANES, l);
     localparam int S_7 = dealt_count(7, LANES, l);
     localparam int S_4 = dealt_count(4, LANES, l);
@@ -502,6 +505,8 @@ module filter_engine
       end else if (phase_q == PHASE_FINAL) begin
         if (!dx_empty[l]) begin
           choice[l] = CLASS_DX;
+        end else if (l == 0 && correct_ready) begin
+          choice[l] = CLASS_CORRECT;
         end
       end else if (phase_q == PHASE_UPDATE && update_active_q) begin
         if (l == NEWTON_LANE && newton_ready) begin
@@ -568,6 +573,10 @@ module filter_engine
           plan[l].column = 4'(rest_item[6:4]);
           plan[l].row = rest_item[3:0];
         end
+        CLASS_CORRECT: begin
+          plan[l].op = OP_CORRECT;
+          plan[l].row = correct_ptr_q;
+        end
         CLASS_DT: begin
           plan[l].op = OP_DT;
         end
@@ -575,9 +584,9 @@ module filter_engine
           plan[l].op = OP_DT2;
         end
         CLASS_TIME: begin
-          if (time_ptr_q[l] < 9'(X_ITEMS)) begin
+          if (l == 0 && time_ptr_q[l] < 9'd7) begin
             plan[l].op = OP_X;
-            plan[l].row = 4'(pair_level(l + int'(time_ptr_q[l]) * LANES));
+            plan[l].row = 4'(pair_level(int'(time_ptr_q[l])));
           end else begin
             case (term_head[13:12])
               2'd0: plan[l].op = OP_TU_ONE;
@@ -690,8 +699,6 @@ module filter_engine
     .sum_clear       (clear_q),
     .nu_capture      (begin_q),
     .reciprocal_hold (hold_q),
-    .add_enable      (phase_q == PHASE_ADD),
-    .add_index       (add_index_q),
     .variance        (variance),
     .row_valid       (row_valid && row_pending_q),
     .row_h           (row_h),

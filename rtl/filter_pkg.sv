@@ -14,6 +14,7 @@ package filter_pkg;
     OP_DT,
     OP_DT2,
     OP_X,
+    OP_CORRECT,
     OP_TU_ONE,
     OP_TU_DT,
     OP_TU_DT2,
@@ -342,6 +343,16 @@ package filter_pkg;
       first += group_terms(group);
     end
     return '0;
+  endfunction
+
+  // A lane adds process noise only to the diagonal elements of its own bank
+  function automatic bit diagonal_in_bank(int lanes, int lane, int state);
+    for (int address = 0; address < bank_size(lanes, lane); address++) begin
+      if (bank_element(lanes, lane, address) == state * 17) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
   endfunction
 
   // Items dealt over the lanes: item k of a lane is entry lane + k * lanes

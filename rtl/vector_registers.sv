@@ -2,7 +2,8 @@
 // step) and the sixteen exact sums (P h by row, S, nu). Two cycles after the filter
 // control plans an operation, its operands are selected here and sent to the lane;
 // seven cycles after, its product is summed, rounded or stored here. Products that
-// reach the same sum in the same cycle are added together by the lowest lane.
+// reach the same sum in the same cycle are added together by the lowest lane. Only
+// lane 0 takes the time step and writes x, and only the last lane runs the Newton steps.
 module vector_registers
   import filter_pkg::*;
 #(
@@ -35,8 +36,6 @@ module vector_registers
   input  logic                       sum_clear,
   input  logic                       nu_capture,
   input  logic                       reciprocal_hold,
-  input  logic                       add_enable,
-  input  logic [3:0]                 add_index,
   output logic signed [31:0]         variance,
 
   // Row, residual and configuration
@@ -249,22 +248,37 @@ module vector_registers
           subtract_next[l] = 1'b1;
         end
         OP_NEWTON: begin
-          a_next[l] = newton_a;
-          b_next[l] = newton_b;
+          if (l == LANES - 1) begin
+            a_next[l] = newton_a;
+            b_next[l] = newton_b;
+          end
         end
         OP_DT: begin
-          a_next[l] = signed'({17'd0, elapsed_q});
-          b_next[l] = signed'({1'b0, epoch_seconds});
+          if (l == 0) begin
+            a_next[l] = signed'({17'd0, elapsed_q});
+            b_next[l] = signed'({1'b0, epoch_seconds});
+          end
         end
         OP_DT2: begin
-          a_next[l] = signed'({1'b0, dt_q});
-          b_next[l] = signed'({1'b0, dt_q});
-          round_next[l] = 1'b1;
+          if (l == 0) begin
+            a_next[l] = signed'({1'b0, dt_q});
+            b_next[l] = signed'({1'b0, dt_q});
+            round_next[l] = 1'b1;
+          end
         end
         OP_X: begin
-          a_next[l] = 33'(signed'(x_q[p.row == 4'd12 ? 4'd13 : p.row + 4'd3]));
-          b_next[l] = signed'({1'b0, dt_q});
-          round_next[l] = 1'b1;
+          if (l == 0) begin
+            a_next[l] = 33'(signed'(x_q[p.row == 4'd12 ? 4'd13 : p.row + 4'd3]));
+            b_next[l] = signed'({1'b0, dt_q});
+            round_next[l] = 1'b1;
+          end
+        end
+        OP_CORRECT: begin
+          if (l == 0) begin
+            a_next[l] = 33'(signed'(dx_q[p.row]));
+            b_next[l] = 33'sh0_0100_0000;
+            round_next[l] = 1'b1;
+          end
         end
         OP_TU_ONE, OP_TU_DT, OP_TU_DT2: begin
           ram_next[l] = 1'b1;
@@ -281,7 +295,11 @@ module vector_registers
         end
         OP_TU_NOISE: begin
           a_next[l] = signed'({17'd0, elapsed_q});
-          b_next[l] = signed'({1'b0, process_noise[p.row]});
+          for (int i = 0; i < 14; i++) begin
+            if (diagonal_in_bank(LANES, l, i) && p.row == 4'(i)) begin
+              b_next[l] = signed'({1'b0, process_noise[i]});
+            end
+          end
           term_next[l] = 1'b1;
           shift_next[l] = 1'b0;
         end
@@ -414,22 +432,40 @@ module vector_registers
     end
   end
 
-  // Time step, its square and the gains
+  // Time step and its square, from lane 0
+  always_ff @(posedge clk) begin
+    if (post_op_q[0][4] == OP_DT) begin
+      dt_q <= (product_q[0] >>> 8) > 66'sh0_7FFF_FFFF ? 32'h7FFF_FFFF : 32'(product_q[0] >>> 8);
+    end
+    if (post_op_q[0][4] == OP_DT2) begin
+      dt2_q <= saturate_66(product_q[0] >>> 24);
+    end
+  end
+
+  // Gains
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
-      if (post_op_q[l][4] == OP_DT) begin
-        dt_q <= (product_q[l] >>> 8) > 66'sh0_7FFF_FFFF ? 32'h7FFF_FFFF : 32'(product_q[l] >>> 8);
-      end
-      if (post_op_q[l][4] == OP_DT2) begin
-        dt2_q <= saturate_66(product_q[l] >>> 24);
-      end
       if (post_op_q[l][4] == OP_K) begin
         gain_q[post_row_q[l][4]] <= saturate_66(product_q[l] >>> (7'(length) + 7'd5));
       end
     end
   end
 
-  // Correction and state
+  // dx from every lane, x from lane 0: the old value plus the rounded product, saturated
+  logic [31:0] vector_sum [LANES];
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      logic [31:0] old_value;
+      if (l == 0 && post_op_q[l][4] inside {OP_X, OP_CORRECT}) begin
+        old_value = x_q[post_row_q[l][4]];
+      end else begin
+        old_value = dx_q[post_row_q[l][4]];
+      end
+      vector_sum[l] = saturate_wide(44'(signed'(old_value)) + 44'(product_q[l] >>> 24));
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dx_q <= '0;
@@ -440,14 +476,11 @@ module vector_registers
       end
       for (int l = 0; l < LANES; l++) begin
         if (post_op_q[l][4] == OP_DX) begin
-          dx_q[post_row_q[l][4]] <= saturate_wide(44'(signed'(dx_q[post_row_q[l][4]])) + 44'(product_q[l] >>> 24));
-        end
-        if (post_op_q[l][4] == OP_X) begin
-          x_q[post_row_q[l][4]] <= saturate_wide(44'(signed'(x_q[post_row_q[l][4]])) + 44'(product_q[l] >>> 24));
+          dx_q[post_row_q[l][4]] <= vector_sum[l];
         end
       end
-      if (add_enable) begin
-        x_q[add_index] <= saturate_wide(44'(signed'(x_q[add_index])) + 44'(signed'(dx_q[add_index])));
+      if (post_op_q[0][4] inside {OP_X, OP_CORRECT}) begin
+        x_q[post_row_q[0][4]] <= vector_sum[0];
       end
       if (state_wr_en) begin
         x_q[state_wr_index] <= state_wr_data;
