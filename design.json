@@ -29,20 +29,49 @@
     "rtl/nco_stage.sv",
     "rtl/state_output.sv",
     "rtl/sequencer.sv",
+    "rtl/lane_multiplier.sv",
+    "rtl/reciprocal.sv",
+    "rtl/vector_registers.sv",
+    "rtl/filter_lane.sv",
+    "rtl/filter_engine.sv",
     "rtl/attitude_engine.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.3, "target_ns": 7.3},
-    {"port": "host_clk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 7.3,
+      "target_ns": 7.3
+    },
+    {
+      "port": "host_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "host_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "host_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "attitude_engine_tb",
-    "files": ["tb/attitude_engine_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/attitude_engine_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "timescale": "1ns/1ps",
     "seconds": 40,
     "plusargs": [
@@ -66,7 +95,18 @@
     "RM_IHPSG13_2P_256x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "filter_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "filter_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -66,7 +66,7 @@ module attitude_engine_tb;
 
   // Verdict
   int error_count = 0;
-  localparam int MAX_ERRORS = 25;
+  int max_errors = 25;
 
   function automatic void finish_run();
     if (error_count == 0)
@@ -79,7 +79,7 @@ module attitude_engine_tb;
   function automatic void fail(input string message);
     error_count++;
     $display("BENCH FAIL at %0.1f ns: %s", $realtime, message);
-    if (error_count >= MAX_ERRORS) begin
+    if (error_count >= max_errors) begin
       $display("BENCH FAIL: stopping after %0d errors", error_count);
       finish_run();
     end
@@ -118,6 +118,7 @@ module attitude_engine_tb;
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "full_load";
+    void'($value$plusargs("max_errors=%d", max_errors));
     note($sformatf("test %s, clk period %0.3f ns", test_name, clk_period_ns));
 
     case (test_name)

@@ -511,6 +511,12 @@ task automatic test_core_reset();
   state_expected.delete();
   state_expected_mask.delete();
   case_abort = 1'b1;
+
+  // A dump stays offered through the reset and after it, when tracking is off
+  clk_steps(2);
+  dump_ready_forbidden = 1'b1;
+  dump_valid = 1'b1;
+  dump_data = dump_words[0];
   for (int i = 0; i < 40; i++) begin
     clk_step();
     if (reg_ack === 1'b1)
