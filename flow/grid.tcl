@@ -31,22 +31,8 @@ add_pdn_stripe -grid ram -layer Metal5 -width 2.2 -pitch 11.2 -offset 3.0
 add_pdn_connect -grid ram -layers {Metal4 Metal5}
 add_pdn_connect -grid ram -layers {Metal5 TopMetal1}
 
-pdngen
-
-# Every supply pin on its net, each net in one piece
-foreach net {VDD VSS} {
-    if {[catch {check_power_grid -net $net -error_file $out/grid_$net.rpt} message]} {
-        die "supply $net: $message"
-    }
-}
-foreach inst [[ord::get_db_block] getInsts] {
-    foreach iterm [$inst getITerms] {
-        set type [[$iterm getMTerm] getSigType]
-        if {$type in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-            die "supply pin [$inst getName]/[[$iterm getMTerm] getName] is on no net"
-        }
-    }
-}
+# Supply pins are made at the feed points below, not at every strap end
+pdngen -dont_add_pins
 
 # Supply feeds on the outermost TopMetal2 straps: three of VDD on the north edge and two on the
 # south, VSS the other way round, each net's points between the other's
@@ -64,6 +50,22 @@ proc top_straps {net} {
     }
     lsort -integer -index 0 $straps
 }
+proc add_feed {net x y} {
+    global block dbu
+    set bterm [$block findBTerm $net]
+    if {$bterm eq "NULL"} {
+        set bterm [odb::dbBTerm_create [$block findNet $net] $net]
+        $bterm setIoType INOUT
+        $bterm setSigType [[$block findNet $net] getSigType]
+    }
+    set pin [odb::dbBPin_create $bterm]
+    set layer [[[ord::get_db] getTech] findLayer TopMetal2]
+    set half [expr {round(3.0 * $dbu)}]
+    set cx [expr {round($x * $dbu)}]
+    set cy [expr {round($y * $dbu)}]
+    odb::dbBox_create $pin $layer [expr {$cx - $half}] [expr {$cy - $half}] [expr {$cx + $half}] [expr {$cy + $half}]
+    $pin setPlacementStatus FIRM
+}
 set feeds {VDD {north {1 3 5} south {2 4}} VSS {north {2 4} south {1 3 5}}}
 set record [open $out/power_sources.txt w]
 dict for {net sides} $feeds {
@@ -75,9 +77,26 @@ dict for {net sides} $feeds {
             set x [expr {$die_width * $sixth / 6.0}]
             set y [expr {double([lindex $strap 0]) / $dbu}]
             puts $record [format "%s %s TopMetal2 %.2f %.2f" $net $side $x $y]
+            add_feed $net $x $y
         }
     }
 }
 close $record
+
+# Every supply pin on its net, each net in one piece
+foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net -error_file $out/grid_$net.rpt} message]} {
+        die "supply $net: $message"
+    }
+}
+foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            die "supply pin [$inst getName]/[[$iterm getMTerm] getName] is on no net"
+        }
+    }
+}
+
 
 save_stage 4_grid

@@ -27,3 +27,23 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.u_host.req_level", "u_register_port.u_core.ack_level"]
+reason = "four-phase request and acknowledge levels of the register port, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "host_rst_n"]
+reason = "reset pins assert asynchronously and are released through two-stage reset synchronizers in each domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.u_host.hold_write", "u_register_port.u_host.hold_addr", "u_register_port.u_host.hold_wdata"]
+reason = "held on the host side until the acknowledge returns; the core loads them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.u_core.rdata"]
+reason = "held on the core side while the acknowledge is high; the host loads it on the synchronized acknowledge"
