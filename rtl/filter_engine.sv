@@ -191,7 +191,7 @@ module filter_engine
   logic       row_loaded_q;
   logic       residual_loaded_q;
   logic       loaded_zero_q;
-  logic [2:0] residual_wait_q;
+  logic [1:0] residual_wait_q;
   logic       request;
   logic       h_free;
   logic       scan_done;
@@ -242,7 +242,7 @@ module filter_engine
     end else begin
       row_req <= request;
       resid_rd_en <= request;
-      residual_wait_q <= {residual_wait_q[1:0], resid_rd_en};
+      residual_wait_q <= {residual_wait_q[0], resid_rd_en};
       if (request) begin
         row_slot <= next_slot_q;
         resid_rd_slot <= next_slot_q;
@@ -475,10 +475,13 @@ module filter_engine
     logic [13:0] term_head;
     logic [2:0]  row_base;
 
-    assign head_item = antenna_zero_q ? head_4[head_ptr_q[l]] : head_7[head_ptr_q[l]];
-    assign rest_item = antenna_zero_q ? rest_4[rest_ptr_q[l]] : rest_7[rest_ptr_q[l]];
-    assign cov_head = cov[p_ptr_q[l]];
-    assign term_head = terms[time_ptr_q[l] - 9'(X_ITEMS)];
+    logic [8:0] term_index;
+    assign term_index = time_ptr_q[l] - 9'(X_ITEMS);
+
+    assign head_item = antenna_zero_q ? head_4[$clog2(HEAD_4)'(head_ptr_q[l])] : head_7[$clog2(HEAD_7)'(head_ptr_q[l])];
+    assign rest_item = antenna_zero_q ? rest_4[$clog2(REST_4)'(rest_ptr_q[l])] : rest_7[$clog2(REST_7)'(rest_ptr_q[l])];
+    assign cov_head = cov[$clog2(BANK)'(p_ptr_q[l])];
+    assign term_head = terms[$clog2(TIME_ITEMS - X_ITEMS)'(term_index)];
     assign row_base = antenna_zero_q ? 3'd3 : 3'd0;
 
     assign head_empty[l] = !update_active_q || head_ptr_q[l] == 7'(antenna_zero_q ? HEAD_4 : HEAD_7);

@@ -24,12 +24,7 @@ module lane_multiplier (
   // Final add
   logic signed [65:0] rounding;
 
-  always_comb begin
-    rounding = '0;
-    if (round_enable_q) begin
-      rounding[round_bit_q] = 1'b1;
-    end
-  end
+  assign rounding = 66'(round_enable_q) << round_bit_q;
 
   always_ff @(posedge clk) begin
     product <= (66'(high_q) <<< 16) + 66'(low_q) + rounding;
