@@ -262,9 +262,14 @@ module filter_engine
     end
   end
 
-  always_ff @(posedge clk) begin
-    resid_rd_buffer <= closed_buffer;
-    flag_buffer <= closed_buffer;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      resid_rd_buffer <= 1'b0;
+      flag_buffer <= 1'b0;
+    end else begin
+      resid_rd_buffer <= closed_buffer;
+      flag_buffer <= closed_buffer;
+    end
   end
 
   // Phases and the decision on each update
