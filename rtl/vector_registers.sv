@@ -442,11 +442,24 @@ module vector_registers
     end
   end
 
-  // Gains
+  // Gains. PHt y stays below 2^62 and the shift L + 5 lies in 6 to 36, so the
+  // product is shifted by 6, then by L - 1 in 57 bits.
+  function automatic logic [31:0] saturate_57(logic signed [56:0] value);
+    if (value > 57'sh0_7FFF_FFFF) begin
+      return 32'h7FFF_FFFF;
+    end else if (value < -57'sh0_8000_0000) begin
+      return 32'h8000_0000;
+    end
+    return value[31:0];
+  endfunction
+
+  logic [4:0] gain_shift;
+  assign gain_shift = length - 5'd1;
+
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
       if (post_op_q[l][4] == OP_K) begin
-        gain_q[post_row_q[l][4]] <= saturate_66(product_q[l] >>> (7'(length) + 7'd5));
+        gain_q[post_row_q[l][4]] <= saturate_57(signed'(product_q[l][62:6]) >>> gain_shift);
       end
     end
   end
@@ -462,7 +475,7 @@ module vector_registers
       end else begin
         old_value = dx_q[post_row_q[l][4]];
       end
-      vector_sum[l] = saturate_wide(44'(signed'(old_value)) + 44'(product_q[l] >>> 24));
+      vector_sum[l] = saturate_wide(44'(signed'(old_value)) + 44'(signed'(product_q[l][62:24])));
     end
   end
 
