@@ -20,6 +20,7 @@ estimate_parasitics -placement
 set reports $out/reports
 file mkdir $reports
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $reports/placed_setup.rpt
+report_checks -path_delay max -group_path_count 200 -sort_by_slack -format end -slack_max 0 > $reports/placed_failing.rpt
 report_checks -path_delay min -group_path_count 5 -digits 3 > $reports/placed_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/placed_electrical.rpt
 set setup [worst_slack -max]

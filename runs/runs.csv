@@ -1,0 +1,2 @@
+run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,logic_cells,flops,std_cell_area_um2,core_um,record
+first_placement,5792558,detailed placement,-0.193,-5.545,-0.646,0.0995,not routed,121491,103113,13973,1834525,2792.16 x 1859.76,first_placement.rst
