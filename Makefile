@@ -26,7 +26,7 @@ SDC := constraints/func.sdc constraints/shift.sdc
 include tools/tools.mk
 
 STAGES := 2_floorplan 3_scan_swap 4_grid 5_place 6_scan_stitch 7_detail_place
-FLOW_SETTINGS := flow/settings.tcl
+STAGE_INPUTS := flow/settings.tcl constraints/func.sdc
 
 .PHONY: synth floorplan scan_swap grid place scan_stitch detail_place flow checks picture equiv floorplan_check early clean_flow
 synth: $(NETLIST)
@@ -38,33 +38,33 @@ scan_stitch: $(FLOW_OUT)/6_scan_stitch.odb
 detail_place: $(FLOW_OUT)/7_detail_place.odb
 flow: detail_place
 
-$(NETLIST): $(RTL_FILES) constraints/func.sdc tools/synth.tcl
+$(NETLIST): $(RTL_FILES) design.json constraints/func.sdc tools/synth.tcl
 	mkdir -p $(SYNTH_DIR)
 	$(call synth,$(SYNTH_DIR),constraints/func.sdc,$(THREADS),$(RTL_FILES)) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	python3 flow/count_cells.py $(SYNTH_DIR)/cells.rpt > $(SYNTH_DIR)/counts.txt
 	cat $(SYNTH_DIR)/counts.txt
 
-$(FLOW_OUT)/2_floorplan.odb: flow/floorplan.tcl $(NETLIST) constraints/func.sdc $(FLOW_SETTINGS)
+$(FLOW_OUT)/2_floorplan.odb: flow/floorplan.tcl $(NETLIST) $(STAGE_INPUTS)
 	mkdir -p $(FLOW_OUT)
 	$(call layout,flow/floorplan.tcl,$(FLOW_OUT)/2_floorplan.log) || (tail -20 $(FLOW_OUT)/2_floorplan.log; exit 1)
 
-$(FLOW_OUT)/3_scan_swap.odb: flow/scan_swap.tcl $(FLOW_OUT)/2_floorplan.odb
+$(FLOW_OUT)/3_scan_swap.odb: flow/scan_swap.tcl $(FLOW_OUT)/2_floorplan.odb $(STAGE_INPUTS)
 	$(call layout,flow/scan_swap.tcl,$(FLOW_OUT)/3_scan_swap.log) || (tail -20 $(FLOW_OUT)/3_scan_swap.log; exit 1)
 
-$(FLOW_OUT)/4_grid.odb: flow/grid.tcl $(FLOW_OUT)/3_scan_swap.odb
+$(FLOW_OUT)/4_grid.odb: flow/grid.tcl $(FLOW_OUT)/3_scan_swap.odb $(STAGE_INPUTS)
 	$(call layout,flow/grid.tcl,$(FLOW_OUT)/4_grid.log) || (tail -20 $(FLOW_OUT)/4_grid.log; exit 1)
 
-$(FLOW_OUT)/5_place.odb: flow/place.tcl $(FLOW_OUT)/4_grid.odb
+$(FLOW_OUT)/5_place.odb: flow/place.tcl $(FLOW_OUT)/4_grid.odb $(STAGE_INPUTS)
 	$(call layout,flow/place.tcl,$(FLOW_OUT)/5_place.log) || (tail -20 $(FLOW_OUT)/5_place.log; exit 1)
 
-$(FLOW_OUT)/6_scan_stitch.odb: flow/scan_stitch.tcl $(FLOW_OUT)/5_place.odb
+$(FLOW_OUT)/6_scan_stitch.odb: flow/scan_stitch.tcl $(FLOW_OUT)/5_place.odb $(STAGE_INPUTS)
 	$(call layout,flow/scan_stitch.tcl,$(FLOW_OUT)/6_scan_stitch.log) || (tail -20 $(FLOW_OUT)/6_scan_stitch.log; exit 1)
 
-$(FLOW_OUT)/7_detail_place.odb: flow/detail_place.tcl $(FLOW_OUT)/6_scan_stitch.odb
+$(FLOW_OUT)/7_detail_place.odb: flow/detail_place.tcl $(FLOW_OUT)/6_scan_stitch.odb $(STAGE_INPUTS)
 	$(call layout,flow/detail_place.tcl,$(FLOW_OUT)/7_detail_place.log) || (tail -20 $(FLOW_OUT)/7_detail_place.log; exit 1)
 
 # Constraints in both modes, macros and supplies, after global placement and after legalization
-checks: $(FLOW_OUT)/5_place.odb $(FLOW_OUT)/7_detail_place.odb
+checks: $(FLOW_OUT)/5_place.odb $(FLOW_OUT)/7_detail_place.odb flow/check_design.tcl constraints/shift.sdc
 	for mode in func shift; do \
 	  CHECK_STAGE=5_place CHECK_SDC=constraints/$$mode.sdc $(call layout,flow/check_design.tcl,$(FLOW_OUT)/check_5_place_$$mode.log) || \
 	    { tail -20 $(FLOW_OUT)/check_5_place_$$mode.log; exit 1; }; \
