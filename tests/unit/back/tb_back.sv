@@ -85,6 +85,7 @@ module tb_back;
     .status_clear_overrun (1'b0),
     .page_mark_ready      (page_mark_ready),
     .buffer_swap          (buffer_swap),
+    .tracking_strobe      (),
     .open_buffer          (open_buffer),
     .closed_pending       (1'b0),
     .config_capture       (config_capture),

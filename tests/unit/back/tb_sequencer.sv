@@ -13,6 +13,7 @@ module tb_sequencer;
   logic        status_clear_overrun;
   logic        page_mark_ready;
   logic        buffer_swap;
+  logic        tracking_strobe;
   logic        open_buffer;
   logic        closed_pending;
   logic        config_capture;
