@@ -7,7 +7,20 @@ set_routing_layers -signal $signal_layers
 set_dont_use {sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dfrbp_*}
 estimate_parasitics -placement
 
-buffer_ports -inputs
+# Sign-off wants a buffer at each port that switches, so the port buffers are kept from the
+# buffer removal of timing repair
+buffer_ports
+set port_buffers {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} { lappend port_buffers [$inst getName] }
+    }
+}
+set_dont_touch [get_cells $port_buffers]
+
 # scan_en and test_mode are held by case analysis in this mode, and their trees are built anyway
 repair_design -case_ports
 repair_timing -setup -skip_pin_swap -max_passes 5

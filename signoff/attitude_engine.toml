@@ -47,3 +47,8 @@ reason = "held on the host side until the acknowledge returns; the core loads th
 scheme = "qualified"
 from = ["u_register_port.u_core.rdata"]
 reason = "held on the core side while the acknowledge is high; the host loads it on the synchronized acknowledge"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "the register port takes word addresses; bits 1:0 of the byte address are ignored"
