@@ -306,11 +306,13 @@ Accumulators
 ------------
 
 Each accumulator serves one antenna. Its RAM word at address
-``{half, tap[1:0], channel[4:0]}`` holds ``{Q[23:0], I[23:0]}`` of one tap
-(0 early, 1 prompt, 2 late). Per channel it keeps an integration count, the
-open half and a pending flag. The count is held in bits 4:0 of the channel's
-tap 3 word in half 0, beside a valid flag in a register, so that a stop or a
-hold clears every count at once. Tap 3 of half 1 is unused.
+``{tap[1:0], channel[4:0]}`` holds ``{Q[23:0], I[23:0]}`` of one tap
+(0 early, 1 prompt, 2 late). Per channel it keeps an integration count and a
+pending flag. The count is held in bits 4:0 of the channel's tap 3 word, beside
+a valid flag in a register, so that a stop or a hold clears every count at
+once. A channel's next dump waits until its closed sum has been read, so one
+sum per channel is enough and the upper half of the RAM (addresses 128 to 255)
+is unused.
 
 A dump for an enabled channel is handled as follows:
 
@@ -321,19 +323,19 @@ A dump for an enabled channel is handled as follows:
 3. The count increments. When it reaches the channel's integration length, the
    sum is closed.
 
-Closing a sum marks it pending for the discriminator with the half that holds
-it and the tag of the residual buffer that was open when the dump that closed
-it was accepted. For a sum closed by the count this is its last dump, and for
-one closed early by ``bit_edge`` it is the bit-edge dump, so that a result is
-never tagged with a buffer that the filter has already read. The count returns
-to zero and the other half opens.
+Closing a sum marks it pending for the discriminator with the tag of the
+residual buffer that was open when the dump that closed it was accepted. For a
+sum closed by the count this is its last dump, and for one closed early by
+``bit_edge`` it is the bit-edge dump, so that a result is never tagged with a
+buffer that the filter has already read. The count returns to zero.
 
-A dump takes eight RAM cycles, or seven when it closes the sum: the count and
-the three taps are read, then the taps and, unless the sum closed, the count are
-written. Between dumps the
-discriminator's read of a pending sum is served first. A dump for a channel
-whose last sum is still pending waits in its accumulator, which holds back the
-shared dump queue and so the dump link. With one dump per channel and epoch
+The accumulator works on the dump at the head of the shared dump queue and
+releases it in its last cycle, so the dump word is not copied. A dump takes
+eight RAM cycles, or seven when it closes the sum: the count and the three taps
+are read, then the taps and, unless the sum closed, the count are written.
+Between dumps the discriminator's read of a pending sum is served first. A dump
+for a channel whose last sum is still pending waits at the head of the queue,
+which holds back the dump link. With one dump per channel and epoch
 this does not happen in normal operation, because the discriminator serves
 every pending sum long before the channel's next dump.
 

@@ -1,10 +1,10 @@
-// Coherent sums of one antenna: 32 channels, three taps, two halves, in one
-// single-port RAM. A dump is a read-modify-write of its channel: the count and
-// the three taps are read, then the taps are written back as the new sum and
-// the count follows, seven or eight RAM cycles in all. A closed sum stays
-// pending in its half until the discriminator has read it through the same
-// port. Between operations the discriminator's read is served first, so a
-// pending sum waits at most one dump.
+// Coherent sums of one antenna: 32 channels and three taps in one single-port
+// RAM. A dump is a read-modify-write of its channel, taken straight from the
+// head of the shared dump queue: the count and the three taps are read, then
+// the taps are written back as the new sum and the count follows, seven or
+// eight RAM cycles in all. A closed sum stays pending until the discriminator
+// has read it through the same port, and between operations that read is
+// served first.
 module accumulator
   import attitude_pkg::*;
 #(
@@ -65,10 +65,11 @@ module accumulator
   } operation_t;
 
   // Channel state
-  // The integration count lives in the unused tap 3 word of each channel, and
-  // a count of zero is kept as a cleared valid flag, so a stop or a hold clears
-  // every count at once without touching the RAM.
-  logic [31:0] open_half;
+  // The integration count lives in the tap 3 word of each channel, and a
+  // count of zero is kept as a cleared valid flag, so a stop or a hold clears
+  // every count at once without touching the RAM. A channel's next dump waits
+  // until its closed sum has been read, so one half of the RAM holds every
+  // sum and the upper half is unused.
   logic [31:0] count_valid;
   logic [31:0] pending_q;
   logic [31:0] pending_tag_q;
@@ -82,37 +83,16 @@ module accumulator
   // whose closing edge is known to reach us. Handshakes are taken only then.
   logic clock_on_q;
 
-  // Input register
-  logic         dump_q_valid;
-  logic [104:0] dump_q;
-  logic         consume;
-
-  assign dump_ready = clock_on_q && !mbist_busy && (!dump_q_valid || consume);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      dump_q_valid <= 1'b0;
-    end else if (dump_ready) begin
-      dump_q_valid <= dump_valid;
-    end else if (consume) begin
-      dump_q_valid <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (dump_ready && dump_valid) begin
-      dump_q <= dump_word;
-    end
-  end
-
-  // Dump fields
+  // Dump at the head of the shared queue
+  // The queue holds the word until we raise dump_ready in our last cycle for
+  // it, so the taps are taken from the bus while the dump is worked on.
   logic       dump_tag;
   logic       dump_bit_edge;
   logic [4:0] dump_channel;
 
-  assign dump_tag = dump_q[104];
-  assign dump_bit_edge = dump_q[103];
-  assign dump_channel = dump_q[100:96];
+  assign dump_tag = dump_word[104];
+  assign dump_bit_edge = dump_word[103];
+  assign dump_channel = dump_word[100:96];
 
   // Operation sequencer
   // A dump reads its channel's count and the three taps, then writes the taps
@@ -123,7 +103,6 @@ module accumulator
   operation_t operation;
   logic [2:0] step;
   logic [4:0] op_channel;
-  logic       op_half;
   logic       op_new_sum;
   logic       op_write_count;
   logic [4:0] op_count;
@@ -131,13 +110,15 @@ module accumulator
   logic       drop;
   logic       take_sum;
   logic       take_dump;
+  logic       consume;
 
   assign idle = operation == OP_IDLE;
   assign drop = !track_enable || !channel_enable[dump_channel] || channel_held[dump_channel];
   assign take_sum = idle && clock_on_q && track_enable && !mbist_busy && sum_request;
-  assign take_dump = idle && !take_sum && dump_q_valid && !mbist_busy
+  assign take_dump = idle && !take_sum && clock_on_q && dump_valid && !mbist_busy
                   && (drop || !pending_q[dump_channel]);
   assign sum_accept = take_sum;
+  assign dump_ready = consume;
 
   // Decision, once the count has been read
   logic [4:0] current_count;
@@ -161,7 +142,6 @@ module accumulator
       operation <= OP_IDLE;
       step <= '0;
       op_channel <= '0;
-      op_half <= 1'b0;
       op_new_sum <= 1'b0;
       op_write_count <= 1'b0;
       op_count <= '0;
@@ -170,12 +150,10 @@ module accumulator
         operation <= OP_READ_SUM;
         step <= 3'd1;
         op_channel <= sum_channel;
-        op_half <= !open_half[sum_channel];
       end else if (take_dump) begin
         operation <= drop ? OP_DROP : OP_UPDATE;
         step <= 3'd1;
         op_channel <= dump_channel;
-        op_half <= open_half[dump_channel];
       end else if (!idle) begin
         step <= step + 3'd1;
         if ((operation == OP_READ_SUM && step == 3'd2) || (decide && early_close) || consume) begin
@@ -192,18 +170,16 @@ module accumulator
 
   // Channel state update
   // A stop or a hold clears the channel and wins over a decision in the same
-  // cycle. An early close only ends the old sum: the dump stays in the input
-  // register and starts the new sum when it is taken again.
+  // cycle. An early close only ends the old sum: the dump stays at the head
+  // of the queue and starts the new sum once the old one has been read.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      open_half <= '0;
       count_valid <= '0;
       pending_q <= '0;
       pending_tag_q <= '0;
     end else begin
       for (int c = 0; c < 32; c++) begin
         if (!track_enable) begin
-          open_half[c] <= 1'b0;
           count_valid[c] <= 1'b0;
           pending_q[c] <= 1'b0;
         end else if (channel_held[c]) begin
@@ -211,7 +187,6 @@ module accumulator
           pending_q[c] <= 1'b0;
         end else if (decide && op_channel == 5'(c)) begin
           if (early_close || closes) begin
-            open_half[c] <= !open_half[c];
             count_valid[c] <= 1'b0;
             pending_q[c] <= 1'b1;
             pending_tag_q[c] <= dump_tag;
@@ -238,23 +213,19 @@ module accumulator
   logic        issue_write;
   logic [1:0]  issue_tap;
   logic [4:0]  issue_channel;
-  logic        issue_half;
 
   always_comb begin
     issue_read = 1'b0;
     issue_write = 1'b0;
     issue_tap = 2'd0;
     issue_channel = op_channel;
-    issue_half = op_half;
     if (take_sum) begin
       issue_read = 1'b1;
       issue_channel = sum_channel;
-      issue_half = !open_half[sum_channel];
     end else if (take_dump && !drop) begin
       issue_read = 1'b1;
       issue_tap = STATE_TAP;
       issue_channel = dump_channel;
-      issue_half = 1'b0;
     end else if (operation == OP_READ_SUM) begin
       issue_read = 1'b1;
       issue_tap = step[1:0];
@@ -275,7 +246,6 @@ module accumulator
         default: begin
           issue_write = 1'b1;
           issue_tap = STATE_TAP;
-          issue_half = 1'b0;
         end
       endcase
     end
@@ -300,16 +270,16 @@ module accumulator
   always_comb begin
     case (issue_tap)
       2'd0: begin
-        tap_i = dump_q[95:80];
-        tap_q = dump_q[79:64];
+        tap_i = dump_word[95:80];
+        tap_q = dump_word[79:64];
       end
       2'd1: begin
-        tap_i = dump_q[63:48];
-        tap_q = dump_q[47:32];
+        tap_i = dump_word[63:48];
+        tap_q = dump_word[47:32];
       end
       default: begin
-        tap_i = dump_q[31:16];
-        tap_q = dump_q[15:0];
+        tap_i = dump_word[31:16];
+        tap_q = dump_word[15:0];
       end
     endcase
   end
@@ -341,7 +311,7 @@ module accumulator
 
   always_ff @(posedge clk) begin
     if (issue_read || issue_write) begin
-      ram_addr_q <= {issue_half, issue_tap, issue_channel};
+      ram_addr_q <= {1'b0, issue_tap, issue_channel};
     end
     if (issue_write) begin
       ram_din_q <= write_word;
@@ -397,10 +367,10 @@ module accumulator
   logic state_dirty;
   logic held_dirty;
 
-  assign state_dirty = |{open_half, count_valid, pending_q};
+  assign state_dirty = |{count_valid, pending_q};
   assign held_dirty = |(channel_held & (count_valid | pending_q));
 
-  assign acc_active = dump_valid || dump_q_valid || !idle || sum_request
+  assign acc_active = dump_valid || !idle || sum_request
                    || ram_men_q || read_d1 || sum_read_d1 || sum_read_d2
                    || win_sel || win_done_d1 || win_done_d2
                    || (!track_enable && state_dirty) || held_dirty;
@@ -413,15 +383,9 @@ module accumulator
     end
   end
 
-  // Work tags: a dump in the input register, and the pending sums
-  always_comb begin
-    work_tags = '0;
-    if (dump_q_valid) begin
-      work_tags[dump_tag] = 1'b1;
-    end
-    work_tags[1] = work_tags[1] || |(pending_q & pending_tag_q);
-    work_tags[0] = work_tags[0] || |(pending_q & ~pending_tag_q);
-  end
+  // Work tags of the pending sums
+  assign work_tags[1] = |(pending_q & pending_tag_q);
+  assign work_tags[0] = |(pending_q & ~pending_tag_q);
 
   // RAM
   sram_1p_256x48 u_acc_ram (

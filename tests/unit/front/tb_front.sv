@@ -327,7 +327,7 @@ module tb_front;
       if (g_acc[a].u_accumulator.decide && g_acc[a].u_accumulator.early_close) begin
         early_closes++;
       end
-      if (g_acc[a].u_accumulator.idle && g_acc[a].u_accumulator.dump_q_valid && track_enable) begin
+      if (g_acc[a].u_accumulator.idle && acc_dump_valid[a] && track_enable) begin
         if (!g_acc[a].u_accumulator.drop
             && g_acc[a].u_accumulator.pending_q[g_acc[a].u_accumulator.dump_channel]) begin
           pending_conflicts++;
