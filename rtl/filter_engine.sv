@@ -675,17 +675,15 @@ module filter_engine
 
   // Vector registers
   logic [LANES-1:0]   operand_valid;
-  logic signed [32:0] operand_a [LANES];
+  logic signed [31:0] operand_a [LANES];
   logic signed [32:0] operand_b [LANES];
   logic [LANES-1:0]   a_from_ram;
-  logic [LANES-1:0]   round_enable;
-  logic [5:0]         round_bit [LANES];
   logic [LANES-1:0]   subtract;
   logic [LANES-1:0]   term;
   logic [LANES-1:0]   term_first;
   logic [LANES-1:0]   term_last;
   logic [LANES-1:0]   term_shift;
-  logic signed [65:0] lane_product [LANES];
+  logic signed [63:0] lane_product [LANES];
 
   vector_registers #(.LANES(LANES)) u_vector_registers (
     .clk             (clk),
@@ -695,8 +693,6 @@ module filter_engine
     .operand_a       (operand_a),
     .operand_b       (operand_b),
     .a_from_ram      (a_from_ram),
-    .round_enable    (round_enable),
-    .round_bit       (round_bit),
     .subtract        (subtract),
     .term            (term),
     .term_first      (term_first),
@@ -785,8 +781,6 @@ module filter_engine
       .a_in             (operand_a[l]),
       .b_in             (operand_b[l]),
       .a_from_ram_in    (a_from_ram[l]),
-      .round_enable_in  (round_enable[l]),
-      .round_bit_in     (round_bit[l]),
       .subtract_in      (subtract[l]),
       .term_in          (term[l]),
       .term_first_in    (term_first[l]),

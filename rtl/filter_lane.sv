@@ -14,18 +14,16 @@ module filter_lane (
 
   // Operands and command
   input  logic               operand_valid_in,
-  input  logic signed [32:0] a_in,
+  input  logic signed [31:0] a_in,
   input  logic signed [32:0] b_in,
   input  logic               a_from_ram_in,
-  input  logic               round_enable_in,
-  input  logic [5:0]         round_bit_in,
   input  logic               subtract_in,
   input  logic               term_in,
   input  logic               term_first_in,
   input  logic               term_last_in,
   input  logic               term_shift_in,
 
-  output logic signed [65:0] product,
+  output logic signed [63:0] product,
 
   // Register window
   input  logic               win_valid_in,
@@ -133,11 +131,9 @@ module filter_lane (
   end
 
   // Operand registers: the first multiplier stage
-  logic signed [32:0] a_q;
+  logic signed [31:0] a_q;
   logic signed [32:0] b_q;
   logic               a_from_ram_q;
-  logic               round_enable_q;
-  logic [5:0]         round_bit_q;
   logic [2:0]         subtract_q;
   logic [2:0]         term_q;
   logic [2:0]         term_first_q;
@@ -159,33 +155,34 @@ module filter_lane (
       a_q <= a_in;
       b_q <= b_in;
       a_from_ram_q <= a_from_ram_in;
-      round_enable_q <= round_enable_in;
-      round_bit_q <= round_bit_in;
     end
     term_first_q <= {term_first_q[1:0], term_first_in};
     term_last_q <= {term_last_q[1:0], term_last_in};
     term_shift_q <= {term_shift_q[1:0], term_shift_in};
   end
 
-  logic signed [32:0] multiplicand;
-  assign multiplicand = a_from_ram_q ? 33'(signed'(data_q)) : a_q;
+  logic signed [31:0] multiplicand;
+  assign multiplicand = a_from_ram_q ? signed'(data_q) : a_q;
 
   lane_multiplier u_multiplier (
-    .clk          (clk),
-    .a            (multiplicand),
-    .b            (b_q),
-    .round_enable (round_enable_q),
-    .round_bit    (round_bit_q),
-    .product      (product)
+    .clk     (clk),
+    .a       (multiplicand),
+    .b       (b_q),
+    .product (product)
   );
 
+  // Products in Q8.24 are rounded by the bit below the cut, which comes in as a carry
+  logic signed [39:0] truncated;
+  logic               round_up;
+
+  assign truncated = 40'(product >>> 24);
+  assign round_up = product[23];
+
   // Covariance pass: element minus the rounded product, saturated
-  logic signed [41:0] rounded;
   logic signed [42:0] difference;
   logic [31:0]        difference_saturated;
 
-  assign rounded = 42'(product >>> 24);
-  assign difference = 43'(signed'(held_q[1])) - 43'(rounded);
+  assign difference = 43'(signed'(held_q[1])) - 43'(truncated) - 43'(round_up);
   assign difference_saturated = saturate_43(difference);
 
   function automatic logic [31:0] saturate_43(logic signed [42:0] value);
@@ -204,8 +201,8 @@ module filter_lane (
   logic [6:0]                   term_address_q;
   logic [31:0]                  term_saturated;
 
-  assign term = term_shift_q[2] ? TERM_WIDTH'(product >>> 24) : TERM_WIDTH'(product);
-  assign term_total = term_first_q[2] ? term : term_sum_q + term;
+  assign term = term_shift_q[2] ? TERM_WIDTH'(truncated) : TERM_WIDTH'(product);
+  assign term_total = (term_first_q[2] ? '0 : term_sum_q) + term + TERM_WIDTH'(term_shift_q[2] && round_up);
   assign term_saturated = saturate_term(term_total);
 
   function automatic logic [31:0] saturate_term(logic signed [TERM_WIDTH-1:0] value);

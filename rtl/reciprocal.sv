@@ -13,12 +13,12 @@ module reciprocal (
   // Newton operand select (step of the product whose operands are chosen now)
   input  logic               select,
   input  logic [1:0]         select_step,
-  output logic signed [32:0] newton_a,
+  output logic signed [31:0] newton_a,
   output logic signed [32:0] newton_b,
 
   // Newton product return
   input  logic               result,
-  input  logic signed [65:0] product,
+  input  logic signed [63:0] product,
 
   output logic signed [31:0] variance,
   output logic [4:0]         length,
@@ -102,19 +102,19 @@ module reciprocal (
   always_comb begin
     case (select_step)
       2'd0: begin
-        newton_a = signed'({1'b0, mantissa_q});
+        newton_a = signed'(mantissa_q);
         newton_b = signed'({1'b0, seed});
       end
       2'd1: begin
-        newton_a = signed'({1'b0, y});
+        newton_a = signed'(y);
         newton_b = two_minus;
       end
       2'd2: begin
-        newton_a = signed'({1'b0, mantissa_q});
+        newton_a = signed'(mantissa_q);
         newton_b = signed'(shifted);
       end
       default: begin
-        newton_a = signed'({1'b0, y});
+        newton_a = signed'(y);
         newton_b = two_minus;
       end
     endcase

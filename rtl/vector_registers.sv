@@ -17,11 +17,9 @@ module vector_registers
 
   // Operands and commands to the lanes
   output logic [LANES-1:0]           operand_valid,
-  output logic signed [32:0]         operand_a [LANES],
+  output logic signed [31:0]         operand_a [LANES],
   output logic signed [32:0]         operand_b [LANES],
   output logic [LANES-1:0]           a_from_ram,
-  output logic [LANES-1:0]           round_enable,
-  output logic [5:0]                 round_bit [LANES],
   output logic [LANES-1:0]           subtract,
   output logic [LANES-1:0]           term,
   output logic [LANES-1:0]           term_first,
@@ -29,7 +27,7 @@ module vector_registers
   output logic [LANES-1:0]           term_shift,
 
   // Products from the lanes
-  input  logic signed [65:0]         lane_product [LANES],
+  input  logic signed [63:0]         lane_product [LANES],
 
   // Control
   input  logic                       epoch_start,
@@ -146,7 +144,7 @@ module vector_registers
   end
 
   // Products, registered at this end
-  logic signed [65:0] product_q [LANES];
+  logic signed [63:0] product_q [LANES];
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
@@ -155,7 +153,7 @@ module vector_registers
   end
 
   // Reciprocal on the last lane's products
-  logic signed [32:0] newton_a;
+  logic signed [31:0] newton_a;
   logic signed [32:0] newton_b;
   logic [4:0]         length;
   logic [31:0]        y;
@@ -177,11 +175,9 @@ module vector_registers
   );
 
   // Operand selection
-  logic signed [32:0] a_next [LANES];
+  logic signed [31:0] a_next [LANES];
   logic signed [32:0] b_next [LANES];
   logic               ram_next [LANES];
-  logic               round_next [LANES];
-  logic [5:0]         round_bit_next [LANES];
   logic               subtract_next [LANES];
   logic               term_next [LANES];
   logic               first_next [LANES];
@@ -209,8 +205,6 @@ module vector_registers
       a_next[l] = '0;
       b_next[l] = '0;
       ram_next[l] = 1'b0;
-      round_next[l] = 1'b0;
-      round_bit_next[l] = 6'd23;
       subtract_next[l] = 1'b0;
       term_next[l] = 1'b0;
       first_next[l] = 1'b0;
@@ -223,28 +217,24 @@ module vector_registers
           b_next[l] = 33'(signed'(h_q[h_index]));
         end
         OP_S: begin
-          a_next[l] = 33'(signed'(h_q[h_index]));
+          a_next[l] = 32'(signed'(h_q[h_index]));
           b_next[l] = 33'(signed'(sum_select));
         end
         OP_NU: begin
-          a_next[l] = 33'(signed'(dx_q[row_state(int'(h_index))]));
+          a_next[l] = 32'(signed'(dx_q[row_state(int'(h_index))]));
           b_next[l] = -33'(signed'(h_q[h_index]));
         end
         OP_DX: begin
-          a_next[l] = 33'(signed'(gain_q[p.row]));
+          a_next[l] = 32'(signed'(gain_q[p.row]));
           b_next[l] = 33'(signed'(nu_q));
-          round_next[l] = 1'b1;
         end
         OP_K: begin
-          a_next[l] = 33'(signed'(sum_select));
+          a_next[l] = 32'(signed'(sum_select));
           b_next[l] = signed'({1'b0, y});
-          round_next[l] = 1'b1;
-          round_bit_next[l] = 6'(length) + 6'd4;
         end
         OP_P: begin
-          a_next[l] = 33'(signed'(gain_q[p.row]));
+          a_next[l] = 32'(signed'(gain_q[p.row]));
           b_next[l] = 33'(signed'(sum_select));
-          round_next[l] = 1'b1;
           subtract_next[l] = 1'b1;
         end
         OP_NEWTON: begin
@@ -255,34 +245,30 @@ module vector_registers
         end
         OP_DT: begin
           if (l == 0) begin
-            a_next[l] = signed'({17'd0, elapsed_q});
+            a_next[l] = signed'({16'd0, elapsed_q});
             b_next[l] = signed'({1'b0, epoch_seconds});
           end
         end
         OP_DT2: begin
           if (l == 0) begin
-            a_next[l] = signed'({1'b0, dt_q});
+            a_next[l] = signed'(dt_q);
             b_next[l] = signed'({1'b0, dt_q});
-            round_next[l] = 1'b1;
-          end
+            end
         end
         OP_X: begin
           if (l == 0) begin
-            a_next[l] = 33'(signed'(x_q[p.row == 4'd12 ? 4'd13 : p.row + 4'd3]));
+            a_next[l] = 32'(signed'(x_q[p.row == 4'd12 ? 4'd13 : p.row + 4'd3]));
             b_next[l] = signed'({1'b0, dt_q});
-            round_next[l] = 1'b1;
-          end
+            end
         end
         OP_CORRECT: begin
           if (l == 0) begin
-            a_next[l] = 33'(signed'(dx_q[p.row]));
+            a_next[l] = 32'(signed'(dx_q[p.row]));
             b_next[l] = 33'sh0_0100_0000;
-            round_next[l] = 1'b1;
-          end
+            end
         end
         OP_TU_ONE, OP_TU_DT, OP_TU_DT2: begin
           ram_next[l] = 1'b1;
-          round_next[l] = 1'b1;
           term_next[l] = 1'b1;
           first_next[l] = p.op == OP_TU_ONE;
           if (p.op == OP_TU_ONE) begin
@@ -294,7 +280,7 @@ module vector_registers
           end
         end
         OP_TU_NOISE: begin
-          a_next[l] = signed'({17'd0, elapsed_q});
+          a_next[l] = signed'({16'd0, elapsed_q});
           for (int i = 0; i < 14; i++) begin
             if (diagonal_in_bank(LANES, l, i) && p.row == 4'(i)) begin
               b_next[l] = signed'({1'b0, process_noise[i]});
@@ -326,8 +312,6 @@ module vector_registers
         operand_a[l] <= a_next[l];
         operand_b[l] <= b_next[l];
         a_from_ram[l] <= ram_next[l];
-        round_enable[l] <= round_next[l];
-        round_bit[l] <= round_bit_next[l];
       end
       subtract[l] <= subtract_next[l];
       term[l] <= term_next[l];
@@ -370,7 +354,7 @@ module vector_registers
       for (int m = l; m < LANES; m++) begin
         if (sum_valid[m] && sum_target[m] == sum_target[l]) begin
           low_next[l] = low_next[l] + 35'(product_q[m][31:0]);
-          high_next[l] = high_next[l] + 36'(signed'(product_q[m][65:32]));
+          high_next[l] = high_next[l] + 36'(signed'(product_q[m][63:32]));
         end
       end
     end
@@ -438,12 +422,12 @@ module vector_registers
       dt_q <= (product_q[0] >>> 8) > 66'sh0_7FFF_FFFF ? 32'h7FFF_FFFF : 32'(product_q[0] >>> 8);
     end
     if (post_op_q[0][4] == OP_DT2) begin
-      dt2_q <= saturate_66(product_q[0] >>> 24);
+      dt2_q <= saturate_66(66'(product_q[0] >>> 24) + 66'(product_q[0][23]));
     end
   end
 
   // Gains. PHt y stays below 2^62 and the shift L + 5 lies in 6 to 36, so the
-  // product is shifted by 6, then by L - 1 in 57 bits.
+  // product is cut by L + 4 in 58 bits, and the last bit rounds.
   function automatic logic [31:0] saturate_57(logic signed [56:0] value);
     if (value > 57'sh0_7FFF_FFFF) begin
       return 32'h7FFF_FFFF;
@@ -453,13 +437,21 @@ module vector_registers
     return value[31:0];
   endfunction
 
-  logic [4:0] gain_shift;
+  logic [4:0]         gain_shift;
+  logic signed [57:0] gain_cut [LANES];
+
   assign gain_shift = length - 5'd1;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      gain_cut[l] = (signed'(product_q[l][62:5]) >>> gain_shift) + 58'sd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
       if (post_op_q[l][4] == OP_K) begin
-        gain_q[post_row_q[l][4]] <= saturate_57(signed'(product_q[l][62:6]) >>> gain_shift);
+        gain_q[post_row_q[l][4]] <= saturate_57(gain_cut[l][57:1]);
       end
     end
   end
@@ -475,7 +467,7 @@ module vector_registers
       end else begin
         old_value = dx_q[post_row_q[l][4]];
       end
-      vector_sum[l] = saturate_wide(44'(signed'(old_value)) + 44'(signed'(product_q[l][62:24])));
+      vector_sum[l] = saturate_wide(44'(signed'(old_value)) + 44'(signed'(product_q[l][62:24])) + 44'(product_q[l][23]));
     end
   end
 
