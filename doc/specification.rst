@@ -672,9 +672,13 @@ up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0), over the
 twice, with a solid background (0) and with a checkerboard background (data
 bit k of word a is (k + a) mod 2 for "0"), the second value being its
 complement. Both ports of each two-port macro are tested, port A first. The
-controller broadcasts element, operation, address and background. Each collar
-expands the data for its width, compares its read data one cycle after the read
-data register, and keeps a fail flag, the first failing address and its port.
+controller's registers drive the BIST pins of every macro directly with the
+element, operation, address and background. Each collar expands the data for
+its width, compares the macro output in the cycle after the read, and keeps a
+fail flag, the first failing address and its port. The last element leaves an
+idle cycle after each read, so a mismatch is always known before the next read
+and the collar needs no address pipeline. A run keeps MBIST busy for 11,279
+``clk`` cycles.
 ``BIST_EN`` changes only while ``MEN`` and ``BIST_MEN`` have been low for a
 cycle, and stay low for a cycle after.
 

@@ -1,8 +1,8 @@
 // March C- controller for every RAM at once, through the collars' broadcast bus.
 // The run covers a solid and a checkerboard background on port A, then both again on port B,
-// which only the two-port macros take part in. BIST_EN is raised and dropped only with every
-// memory enable low for two cycles on each side, and the result is taken after the collars'
-// compare pipeline has drained.
+// which only the two-port macros take part in. The bus registers here drive the macros' BIST
+// pins directly. BIST_EN is raised and dropped only with every memory enable low for two cycles
+// on each side, and the result is taken once the collars' last compare has settled.
 module mbist
   import attitude_pkg::*;
 (
@@ -28,10 +28,10 @@ module mbist
 );
 
   // Cycles with busy high before BIST_EN, so that the owners drop MEN and their gates open
-  localparam logic [2:0] ENTER_CYCLES = 3'd6;
+  localparam logic [2:0] ENTER_CYCLES = 3'd7;
 
-  // Cycles after the last operation: two with MEN low around BIST_EN, then the collar pipeline
-  localparam logic [2:0] DRAIN_CYCLES = 3'd6;
+  // Cycles from BIST_EN falling to busy falling
+  localparam logic [2:0] DRAIN_CYCLES = 3'd5;
 
   localparam logic [2:0] LAST_ELEMENT = 3'd5;
 
@@ -54,15 +54,20 @@ module mbist
 
   // March C-: up(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) up(r0)
   logic is_read;
+  logic is_gap;
   logic value;
   logic two_ops;
   logic descending;
   logic last_addr;
   logic last_op;
 
-  assign two_ops = element >= 3'd1 && element <= 3'd4;
+  // The last element leaves an idle cycle after each read, so that no read ever follows a read.
+  // A collar then finds a mismatch before its next read and keeps the failing address without
+  // a pipeline of its own.
+  assign two_ops = element != 3'd0;
   assign descending = element == 3'd3 || element == 3'd4;
   assign is_read = element != 3'd0 && !second_op;
+  assign is_gap = element == LAST_ELEMENT && second_op;
   assign value = is_read ? (element == 3'd2 || element == 3'd4) : (element == 3'd1 || element == 3'd3);
   assign last_addr = descending ? addr == 8'd0 : addr == 8'd255;
   assign last_op = !two_ops || second_op;
@@ -123,8 +128,8 @@ module mbist
           addr <= 8'd0;
         end
         RUN: begin
-          bist_men <= 1'b1;
-          bist_wen <= !is_read;
+          bist_men <= !is_gap;
+          bist_wen <= !is_read && !is_gap;
           bist_ren <= is_read;
           bist_addr <= addr;
           bist_wdata_bit <= value;

@@ -1,8 +1,9 @@
-// MBIST collar of one macro: local copy of the broadcast, data expansion, compare and result.
-// The broadcast is registered here and drives the macro's BIST pins. Read data is captured
-// in a register on the next edge after the macro read, and compared one cycle later against
-// the expected word, which follows the read down its own pipeline. The first failing address
-// and its port are kept until the controller clears them.
+// MBIST collar of one macro: data expansion, compare and result.
+// The controller's registers drive the macro's BIST pins directly, so the collar only expands
+// the data bit into the background and remembers what the last read should return. The macro
+// output is compared in the cycle after the read. The failing address and port are loaded with
+// every read and frozen by the fail flag, which the controller's order of operations sets
+// before the next read. They are valid only with the fail flag.
 module mbist_collar #(
   parameter int WIDTH = 64,
   parameter bit TWO_PORT = 1'b0
@@ -10,9 +11,7 @@ module mbist_collar #(
   input  logic             clk,
   input  logic             rst_n,
 
-  input  logic             bist_en,
   input  logic             bist_men,
-  input  logic             bist_wen,
   input  logic             bist_ren,
   input  logic [7:0]       bist_addr,
   input  logic             bist_wdata_bit,
@@ -21,12 +20,8 @@ module mbist_collar #(
   input  logic             bist_compare,
   input  logic             bist_clear,
 
-  output logic             macro_bist_en,
   output logic             macro_men_a,
   output logic             macro_men_b,
-  output logic             macro_wen,
-  output logic             macro_ren,
-  output logic [7:0]       macro_addr,
   output logic [WIDTH-1:0] macro_din,
   input  logic [WIDTH-1:0] dout_a,
   input  logic [WIDTH-1:0] dout_b,
@@ -36,145 +31,106 @@ module mbist_collar #(
   output logic             fail_port_b
 );
 
-  // Broadcast copy at the macro
-  logic       en_q;
-  logic       men_a_q;
-  logic       men_b_q;
-  logic       wen_q;
-  logic       ren_q;
-  logic [7:0] addr_q;
-  logic       even_q;
-  logic       odd_q;
-  logic       check_q;
-  logic       port_b_q;
-  logic       clear_q;
-
-  // A one-port macro takes no part in the port B pass
-  logic port_ok;
-  assign port_ok = TWO_PORT || !bist_port_b;
+  // A one-port macro sits out the port B pass
+  assign macro_men_a = bist_men && !bist_port_b;
+  assign macro_men_b = bist_men && bist_port_b && TWO_PORT;
 
   // Checkerboard: bit k of word a is the value inverted where k + a is odd
-  logic flip_even;
-  logic flip_odd;
-  assign flip_even = bist_checker && bist_addr[0];
-  assign flip_odd = bist_checker && !bist_addr[0];
+  logic even_bit;
+  logic odd_bit;
+
+  assign even_bit = bist_wdata_bit ^ (bist_checker && bist_addr[0]);
+  assign odd_bit = bist_wdata_bit ^ (bist_checker && !bist_addr[0]);
+
+  always_comb begin
+    for (int k = 0; k < WIDTH; k++) begin
+      macro_din[k] = k[0] ? odd_bit : even_bit;
+    end
+  end
+
+  // Expected word of the read in flight
+  logic read_now;
+  logic check_q;
+  logic even_q;
+  logic odd_q;
+  logic port_b_q;
+
+  assign read_now = bist_compare && bist_ren && (TWO_PORT ? bist_men : macro_men_a);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      en_q <= 1'b0;
-      men_a_q <= 1'b0;
-      men_b_q <= 1'b0;
-      wen_q <= 1'b0;
-      ren_q <= 1'b0;
-      addr_q <= 8'd0;
+      check_q <= 1'b0;
       even_q <= 1'b0;
       odd_q <= 1'b0;
-      check_q <= 1'b0;
-      port_b_q <= 1'b0;
-      clear_q <= 1'b0;
     end else begin
-      en_q <= bist_en;
-      men_a_q <= bist_men && !bist_port_b;
-      men_b_q <= bist_men && bist_port_b && TWO_PORT;
-      wen_q <= bist_wen;
-      ren_q <= bist_ren;
-      addr_q <= bist_addr;
-      even_q <= bist_wdata_bit ^ flip_even;
-      odd_q <= bist_wdata_bit ^ flip_odd;
-      check_q <= bist_compare && bist_men && bist_ren && port_ok;
-      port_b_q <= bist_port_b;
-      clear_q <= bist_clear;
+      check_q <= read_now;
+      even_q <= even_bit;
+      odd_q <= odd_bit;
     end
   end
 
-  assign macro_bist_en = en_q;
-  assign macro_men_a = men_a_q;
-  assign macro_men_b = men_b_q;
-  assign macro_wen = wen_q;
-  assign macro_ren = ren_q;
-  assign macro_addr = addr_q;
+  if (TWO_PORT) begin : g_port_b
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        port_b_q <= 1'b0;
+      end else begin
+        port_b_q <= bist_port_b;
+      end
+    end
+  end else begin : g_port_a
+    assign port_b_q = 1'b0;
+  end
+
+  // Compare: every even bit must equal even_q and every odd bit odd_q
+  logic [WIDTH-1:0]   read_data;
+  logic [WIDTH/2-1:0] even_bits;
+  logic [WIDTH/2-1:0] odd_bits;
+  logic               even_wrong;
+  logic               odd_wrong;
+  logic               mismatch;
+
+  assign read_data = port_b_q ? dout_b : dout_a;
 
   always_comb begin
-    for (int k = 0; k < WIDTH; k++) begin
-      macro_din[k] = (k % 2 == 0) ? even_q : odd_q;
+    for (int k = 0; k < WIDTH / 2; k++) begin
+      even_bits[k] = read_data[2 * k];
+      odd_bits[k] = read_data[2 * k + 1];
     end
   end
 
-  // Expected word follows the read: macro edge, then read data register
-  logic       check_macro_q;
-  logic       even_macro_q;
-  logic       odd_macro_q;
-  logic [7:0] addr_macro_q;
-  logic       port_b_macro_q;
-  logic       check_read_q;
-  logic       even_read_q;
-  logic       odd_read_q;
-  logic [7:0] addr_read_q;
-  logic       port_b_read_q;
+  assign even_wrong = even_q ? !(&even_bits) : |even_bits;
+  assign odd_wrong = odd_q ? !(&odd_bits) : |odd_bits;
+  assign mismatch = check_q && (even_wrong || odd_wrong);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      check_macro_q <= 1'b0;
-      even_macro_q <= 1'b0;
-      odd_macro_q <= 1'b0;
-      addr_macro_q <= 8'd0;
-      port_b_macro_q <= 1'b0;
-      check_read_q <= 1'b0;
-      even_read_q <= 1'b0;
-      odd_read_q <= 1'b0;
-      addr_read_q <= 8'd0;
-      port_b_read_q <= 1'b0;
-    end else begin
-      check_macro_q <= check_q;
-      even_macro_q <= even_q;
-      odd_macro_q <= odd_q;
-      addr_macro_q <= addr_q;
-      port_b_macro_q <= port_b_q;
-      check_read_q <= check_macro_q;
-      even_read_q <= even_macro_q;
-      odd_read_q <= odd_macro_q;
-      addr_read_q <= addr_macro_q;
-      port_b_read_q <= port_b_macro_q;
-    end
-  end
-
-  // Read data register
-  logic [WIDTH-1:0] read_q;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_q <= '0;
-    end else if (check_macro_q) begin
-      read_q <= (TWO_PORT && port_b_macro_q) ? dout_b : dout_a;
-    end
-  end
-
-  // Compare
-  logic [WIDTH-1:0] expected;
-  logic mismatch;
-
-  always_comb begin
-    for (int k = 0; k < WIDTH; k++) begin
-      expected[k] = (k % 2 == 0) ? even_read_q : odd_read_q;
-    end
-  end
-
-  assign mismatch = check_read_q && (read_q != expected);
-
+  // Result
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fail <= 1'b0;
-      fail_addr <= 8'd0;
-      fail_port_b <= 1'b0;
-    end else if (clear_q) begin
+    end else if (bist_clear) begin
       fail <= 1'b0;
-      fail_addr <= 8'd0;
-      fail_port_b <= 1'b0;
-    end else if (mismatch && !fail) begin
+    end else if (mismatch) begin
       fail <= 1'b1;
-      fail_addr <= addr_read_q;
-      fail_port_b <= port_b_read_q;
     end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fail_addr <= 8'd0;
+    end else if (read_now && !fail) begin
+      fail_addr <= bist_addr;
+    end
+  end
+
+  if (TWO_PORT) begin : g_fail_port
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        fail_port_b <= 1'b0;
+      end else if (read_now && !fail) begin
+        fail_port_b <= bist_port_b;
+      end
+    end
+  end else begin : g_fail_port_a
+    assign fail_port_b = 1'b0;
   end
 
 endmodule

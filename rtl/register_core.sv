@@ -182,7 +182,10 @@ module register_core
     end else if (word_in_channel) begin
       read_word = {23'd0, channel_on[channel_index[4:0]], 3'd0, channel_written[channel_index[4:0]]};
     end else if (word_in_fail) begin
-      read_word = {22'd0, mbist_fail_port_b[fail_index[3:0]], mbist_fail_flags[fail_index[3:0]], mbist_fail_addr[fail_index[3:0]]};
+      // The collars hold the address and port of their last read until a failure freezes them
+      if (mbist_fail_flags[fail_index[3:0]]) begin
+        read_word = {22'd0, mbist_fail_port_b[fail_index[3:0]], 1'b1, mbist_fail_addr[fail_index[3:0]]};
+      end
     end else begin
       case (cmd_word)
         WORD_ID: read_word = ID_VALUE;

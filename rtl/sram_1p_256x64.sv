@@ -48,19 +48,13 @@ module sram_1p_256x64 (
   assign macro_bm = win_sel ? '1 : bm;
 
   // MBIST collar
-  logic        bist_macro_en;
   logic        bist_macro_men;
-  logic        bist_macro_wen;
-  logic        bist_macro_ren;
-  logic [7:0]  bist_macro_addr;
   logic [63:0] bist_macro_din;
 
   mbist_collar #(.WIDTH(64), .TWO_PORT(1'b0)) u_collar (
     .clk            (clk),
     .rst_n          (rst_n),
-    .bist_en        (bist_en),
     .bist_men       (bist_men),
-    .bist_wen       (bist_wen),
     .bist_ren       (bist_ren),
     .bist_addr      (bist_addr),
     .bist_wdata_bit (bist_wdata_bit),
@@ -68,12 +62,8 @@ module sram_1p_256x64 (
     .bist_port_b    (bist_port_b),
     .bist_compare   (bist_compare),
     .bist_clear     (bist_clear),
-    .macro_bist_en  (bist_macro_en),
     .macro_men_a    (bist_macro_men),
     .macro_men_b    (),
-    .macro_wen      (bist_macro_wen),
-    .macro_ren      (bist_macro_ren),
-    .macro_addr     (bist_macro_addr),
     .macro_din      (bist_macro_din),
     .dout_a         (dout),
     .dout_b         ('0),
@@ -94,11 +84,11 @@ module sram_1p_256x64 (
     .A_DOUT      (dout),
     .A_BM        (macro_bm),
     .A_BIST_CLK  (clk),
-    .A_BIST_EN   (bist_macro_en),
+    .A_BIST_EN   (bist_en),
     .A_BIST_MEN  (bist_macro_men),
-    .A_BIST_WEN  (bist_macro_wen),
-    .A_BIST_REN  (bist_macro_ren),
-    .A_BIST_ADDR (bist_macro_addr),
+    .A_BIST_WEN  (bist_wen),
+    .A_BIST_REN  (bist_ren),
+    .A_BIST_ADDR (bist_addr),
     .A_BIST_DIN  (bist_macro_din),
     .A_BIST_BM   ('1)
   );

@@ -55,21 +55,15 @@ module sram_2p_256x32 (
   assign b_macro_bm = win_sel ? '1 : b_bm;
 
   // MBIST collar, both ports
-  logic        bist_macro_en;
   logic        bist_macro_men_a;
   logic        bist_macro_men_b;
-  logic        bist_macro_wen;
-  logic        bist_macro_ren;
-  logic [7:0]  bist_macro_addr;
   logic [31:0] bist_macro_din;
   logic [31:0] b_dout;
 
   mbist_collar #(.WIDTH(32), .TWO_PORT(1'b1)) u_collar (
     .clk            (clk),
     .rst_n          (rst_n),
-    .bist_en        (bist_en),
     .bist_men       (bist_men),
-    .bist_wen       (bist_wen),
     .bist_ren       (bist_ren),
     .bist_addr      (bist_addr),
     .bist_wdata_bit (bist_wdata_bit),
@@ -77,12 +71,8 @@ module sram_2p_256x32 (
     .bist_port_b    (bist_port_b),
     .bist_compare   (bist_compare),
     .bist_clear     (bist_clear),
-    .macro_bist_en  (bist_macro_en),
     .macro_men_a    (bist_macro_men_a),
     .macro_men_b    (bist_macro_men_b),
-    .macro_wen      (bist_macro_wen),
-    .macro_ren      (bist_macro_ren),
-    .macro_addr     (bist_macro_addr),
     .macro_din      (bist_macro_din),
     .dout_a         (a_dout),
     .dout_b         (b_dout),
@@ -103,11 +93,11 @@ module sram_2p_256x32 (
     .A_DOUT      (a_dout),
     .A_BM        ('0),
     .A_BIST_CLK  (clk),
-    .A_BIST_EN   (bist_macro_en),
+    .A_BIST_EN   (bist_en),
     .A_BIST_MEN  (bist_macro_men_a),
-    .A_BIST_WEN  (bist_macro_wen),
-    .A_BIST_REN  (bist_macro_ren),
-    .A_BIST_ADDR (bist_macro_addr),
+    .A_BIST_WEN  (bist_wen),
+    .A_BIST_REN  (bist_ren),
+    .A_BIST_ADDR (bist_addr),
     .A_BIST_DIN  (bist_macro_din),
     .A_BIST_BM   ('1),
     .B_CLK       (clk),
@@ -120,11 +110,11 @@ module sram_2p_256x32 (
     .B_DOUT      (b_dout),
     .B_BM        (b_macro_bm),
     .B_BIST_CLK  (clk),
-    .B_BIST_EN   (bist_macro_en),
+    .B_BIST_EN   (bist_en),
     .B_BIST_MEN  (bist_macro_men_b),
-    .B_BIST_WEN  (bist_macro_wen),
-    .B_BIST_REN  (bist_macro_ren),
-    .B_BIST_ADDR (bist_macro_addr),
+    .B_BIST_WEN  (bist_wen),
+    .B_BIST_REN  (bist_ren),
+    .B_BIST_ADDR (bist_addr),
     .B_BIST_DIN  (bist_macro_din),
     .B_BIST_BM   ('1)
   );

@@ -29,12 +29,15 @@ TOP_FILES = $(filter %_pkg.sv,$(RTL_ALL)) $(filter-out %_pkg.sv,$(RTL_ALL)) \
 REGISTER_RUNS := $(foreach s,1 2 3 4 5 6,register_seed$(s))
 
 # MBIST: clean, then one fault of each kind located by macro, address and port
-MBIST_RUNS := mbist_clean mbist_stuck0 mbist_stuck1 mbist_coupling_down mbist_coupling_up mbist_port_b mbist_owner_in_time
+MBIST_RUNS := mbist_clean mbist_stuck0 mbist_stuck1 mbist_coupling_down mbist_coupling_up mbist_idempotent mbist_port_b \
+	mbist_owner_in_time
 mbist_clean_ARGS :=
 mbist_stuck0_ARGS := +fault_path=g_macro[2]. +fault_kind=stuck +fault_addr=77 +fault_bit=5 +fault_value=0 +expect=fail +expect_macro=2 +expect_addr=77
 mbist_stuck1_ARGS := +fault_path=g_macro[4]. +fault_kind=stuck +fault_addr=0 +fault_bit=31 +fault_value=1 +expect=fail +expect_macro=4 +expect_addr=0
 mbist_coupling_down_ARGS := +fault_path=g_macro[8]. +fault_kind=coupling +fault_aggressor=200 +fault_addr=30 +fault_bit=40 +expect=fail +expect_macro=8 +expect_addr=30
 mbist_coupling_up_ARGS := +fault_path=g_macro[9]. +fault_kind=coupling +fault_aggressor=10 +fault_addr=130 +fault_bit=63 +expect=fail +expect_macro=9 +expect_addr=130
+# Seen first by the last element, whose reads come at every other cycle
+mbist_idempotent_ARGS := +fault_path=g_macro[6]. +fault_kind=idempotent +fault_aggressor=3 +fault_addr=200 +fault_bit=9 +fault_value=1 +expect=fail +expect_macro=6 +expect_addr=200
 mbist_port_b_ARGS := +fault_path=g_macro[5]. +fault_kind=port_b_read +fault_addr=100 +fault_bit=3 +fault_value=1 +expect=fail +expect_macro=5 +expect_addr=100 +expect_port_b=1
 mbist_owner_in_time_ARGS := +owner_delay=4
 

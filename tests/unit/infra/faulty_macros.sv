@@ -1,7 +1,9 @@
 // Test-only stand-ins for the kit's RAM macros: the kit's behavioural core plus an injected fault.
 // The instance whose path holds +fault_path=TEXT gets the fault given by +fault_kind
-// (stuck, coupling or port_b_read), +fault_addr, +fault_bit, +fault_value and, for coupling,
-// +fault_aggressor (the aggressor cell is the same bit of that address, rising).
+// (stuck, coupling, idempotent or port_b_read), +fault_addr, +fault_bit, +fault_value and, for the
+// two coupling kinds, +fault_aggressor (the aggressor cell is the same bit of that address). A
+// coupling fault inverts the victim when the aggressor rises, an idempotent one forces the victim
+// to fault_value when the aggressor falls.
 `timescale 1ns/1ps
 
 package fault_setup;
@@ -55,6 +57,9 @@ endpackage
     if (kind == "stuck") u_core.ARRAY[fault_addr][fault_bit] = fault_value[0]; \
     if (kind == "coupling" && aggressor_before === 1'b0 && aggressor_after === 1'b1) begin \
       u_core.ARRAY[fault_addr][fault_bit] = !u_core.ARRAY[fault_addr][fault_bit]; \
+    end \
+    if (kind == "idempotent" && aggressor_before === 1'b1 && aggressor_after === 1'b0) begin \
+      u_core.ARRAY[fault_addr][fault_bit] = fault_value[0]; \
     end \
   end
 

@@ -447,8 +447,9 @@ module register_port_tb;
 
     // MBIST status and results
     expect_reg(12'h184, 32'h0000_0000 | (32'(mbist_fail_flags) << 16), "MBIST_STATUS");
+    // Address and port read as zero without the fail flag
     for (int m = 0; m < NUM_MACROS; m++) begin
-      expect_reg(12'h188 + 12'(4 * m), {22'd0, mbist_fail_port_b[m], mbist_fail_flags[m], mbist_fail_addr[m]}, "MBIST_FAIL");
+      expect_reg(12'h188 + 12'(4 * m), mbist_fail_flags[m] ? {22'd0, mbist_fail_port_b[m], 1'b1, mbist_fail_addr[m]} : 32'd0, "MBIST_FAIL");
     end
   endtask
 
