@@ -111,7 +111,7 @@ but it is meant for the RAM input hold.
 The hold figure is with ideal clocks and no hold repair. It comes from the RAM input pins,
 whose hold requirement the RAM clock advance and hold repair after the clock tree address.
 
-.. image:: placed_5792558.png
+The placement picture is in the record of the next run (Port buffers through timing repair).
 
 Not checked
 -----------
