@@ -12,7 +12,8 @@ unread ``reg_addr[1:0]`` need none.
 A first try used ``repair_timing -skip_buffer_removal`` instead, which kept the port buffers
 but also every other buffer, and left a worst slack of -0.492 ns. Keeping only the port
 buffers gave the result below, at commit ef7c25a (the RTL had moved on a little since the
-first run: 102,650 logic cells).
+first run: 102,650 logic cells). The output count in the first column was taken with the
+earlier script on the RTL of ef7c25a, the slacks and sizes at 5792558.
 
 .. list-table::
    :header-rows: 1
