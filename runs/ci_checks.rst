@@ -32,8 +32,8 @@ same runs.
      - exit 1: "macro PRED ... MX (plan R0)"
    * - Equivalence with the RTL (``tools/equiv.sh``)
      - the placed netlist with one ``sg13g2_nand2_1`` changed to ``sg13g2_nor2_1``
-     - exit 1: the proof ended with "INCONCLUSIVE (exit 2)", as the changed gate made
-       paired registers differ, and only exit 0 passes
+     - exit 1: the proof ended without an answer (exit 2) once the changed gate made paired
+       registers differ, and only exit 0 passes
 
 The broken databases were made by a short odb script on ``build/flow/5_place.odb`` (an
 instance unfixed and moved with ``setLocation``, a supply pin disconnected) and saved under
