@@ -1,4 +1,4 @@
-# Port buffers, design repair (the scan enable tree among it), legal placement and placed timing
+# Detailed placement and placed timing
 
 source flow/settings.tcl
 load_stage 6_scan_stitch

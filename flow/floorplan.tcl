@@ -1,4 +1,4 @@
-# Floorplan: outline from the 52% rule, macro columns, rows, tracks and pins
+# Floorplan
 
 source flow/settings.tcl
 set_thread_count $threads

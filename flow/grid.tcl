@@ -1,5 +1,4 @@
-# Power grid: Metal1 rails, Metal5 over the logic and across the RAMs' Metal4 supply pins,
-# TopMetal1 vertical and TopMetal2 horizontal straps
+# Power grid and supply feeds
 
 source flow/settings.tcl
 load_stage 3_scan_swap

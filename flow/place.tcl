@@ -1,4 +1,4 @@
-# Global placement, timing-driven, with the scan enable left out of the net weights
+# Global placement
 
 source flow/settings.tcl
 load_stage 4_grid

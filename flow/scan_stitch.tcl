@@ -1,4 +1,4 @@
-# Scan stitching by placement: fifteen balanced chains of clk flops and one of host_clk flops
+# Scan stitching by placement
 
 source flow/settings.tcl
 load_stage 5_place

@@ -1,5 +1,4 @@
-# Scan flop swap: every flop becomes its scan twin, with the enable on scan_en and the scan
-# input on its own output until the chains are stitched
+# Scan flop swap
 
 source flow/settings.tcl
 load_stage 2_floorplan
@@ -13,6 +12,7 @@ if {$scan_enable eq "NULL"} {
     [$block findBTerm scan_en] connect $scan_enable
 }
 
+# Each scan input waits on the flop's own output until the chains are stitched
 set swapped 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]

@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Holds a placed attitude_engine DEF to the floorplan and scan targets.
-
-Usage: check_floorplan.py PLACED.def FLOW_OUT_DIR
-Reads flow/settings.tcl for the targets, FLOW_OUT_DIR/floorplan.txt for the outline record and
-prints one line per check. Exits 1 if any check fails or any input is missing.
-"""
+"""Holds a placed DEF to the floorplan and scan targets: check_floorplan.py PLACED.def FLOW_OUT_DIR"""
 import math
 import pathlib
 import re
