@@ -233,7 +233,7 @@ covariance element is written back in t + 7, five cycles after its read.
      - K_i x nu
      - update start
    * - nu
-     - dx_j x (-h_j)
+     - dx_j x h_j, subtracted from r
      - 6 cycles after the last dx product
    * - P h, other states
      - P_ij x h_j for the other i
@@ -246,8 +246,15 @@ the last operation that reads h has selected its operands, which leaves more
 than the predictor's row latency. The elements that hold two level states are
 written back first, because they are the only ones that the next update reads
 in its first cycles. After the last update every lane forms its share of that
-update's dx, and lane 0 then adds dx to x through its multiplier (dx_i x 2^24,
-rounded back), one state per cycle.
+update's dx, and x_i += dx_i is then formed one state per cycle on the lane that
+holds dx_i (dx_i x 2^24 through its multiplier, rounded back).
+
+The correction dx is kept in spare words of the covariance RAMs, dx_i at address
+112 + i of one lane, and that lane forms every product that reads or updates it.
+With two lanes, lane 0 holds dx for states 0, 2, 3, 5, 6, 9 and 12 and lane 1 for
+the others, so that both row patterns give each lane its share of the nu products.
+With one or three lanes, dx_i is held by lane i mod LANES. A word that has not been
+written since the filter started reads as zero, which clears dx at each start.
 
 With two lanes an update takes the cycles below (offsets from its first cycle,
 rows of antenna 0 in brackets):

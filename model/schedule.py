@@ -48,6 +48,18 @@ DONE_AFTER_X = 8
 
 NEWTON_STEPS = 4
 
+# dx_i is kept in the covariance RAM of one lane, at DX_BASE + i, and that lane
+# runs every operation that reads or writes it: the dx update, the nu product and
+# the final x += dx. With two lanes the owners split both row patterns evenly.
+DX_BASE = 112
+DX_LANES_TWO = (0, 1, 0, 0, 1, 0, 0, 1, 1, 0, 1, 1, 0, 1)
+
+
+def dx_lane(lanes, state):
+    if lanes == 2:
+        return DX_LANES_TWO[state]
+    return state % lanes
+
 
 def pattern_rows(antenna):
     """Row states with a non-zero entry (h index, state)."""
@@ -90,7 +102,8 @@ class Lists:
         gain_order = list(arith.LEVEL_STATES) + [arith.DERIVATIVE[level] for level in arith.LEVEL_STATES]
         rank = {state: position for position, state in enumerate(gain_order)}
         self.k_items = [gain_order[lane::lanes] for lane in range(lanes)]
-        self.dx_items = [list(range(lane, arith.NUM_STATES, lanes)) for lane in range(lanes)]
+        self.dx_items = [[state for state in range(arith.NUM_STATES) if dx_lane(lanes, state) == lane]
+                         for lane in range(lanes)]
         self.p_items = []
         for lane in range(lanes):
             items = [(address, i, j) for address, (i, j) in enumerate(self.banks[lane])]
@@ -109,9 +122,14 @@ class Lists:
         self.x_items = [list(arith.LEVEL_STATES) if lane == 0 else [] for lane in range(lanes)]
 
     def dealt(self, antenna_zero, lane):
-        """S and nu products of a lane: the pattern's row entries dealt over the lanes."""
+        """S products of a lane: the pattern's row entries dealt over the lanes."""
         rows = pattern_rows(0 if antenna_zero else 1)
         return [index for index, _ in rows[lane::self.lanes]]
+
+    def nu_items(self, antenna_zero, lane):
+        """nu products of a lane: the row entries whose dx it holds, as (h index, state)."""
+        rows = pattern_rows(0 if antenna_zero else 1)
+        return [(index, state) for index, state in rows if dx_lane(self.lanes, state) == lane]
 
 
 def element_class(i, j):
@@ -206,13 +224,13 @@ class Epoch:
         else:
             scan_done = found
 
-        # Correction of the last update on every lane, then x += dx on lane 0
-        # through its multiplier, one state per cycle; done follows the last
-        # write of x
+        # Correction of the last update on every lane, then x += dx through the
+        # multiplier of the lane that holds dx, one state per cycle; done follows
+        # the last write of x
         final = max(end, scan_done) + 1
         correct = final
         if previous is not None and previous[1]:
-            correct = final + -(-arith.NUM_STATES // lanes) - 1 + AFTER_VECTOR
+            correct = final + max(len(items) for items in lists.dx_items) - 1 + AFTER_VECTOR
         self.filter_cycles = correct + arith.NUM_STATES - 1 + DONE_AFTER_X
         self.total = STROBE_TO_START + self.filter_cycles + DONE_TO_BEAT
         return self.total
@@ -230,7 +248,7 @@ class Epoch:
                 "ph": list(lists.ph[(antenna_zero, lane)]),
                 "s": list(lists.dealt(antenna_zero, lane)),
                 "dx": list(lists.dx_items[lane]) if previous is not None and previous[1] else [],
-                "nu": list(lists.dealt(antenna_zero, lane)),
+                "nu": list(lists.nu_items(antenna_zero, lane)),
                 "pr": list(lists.pr[(antenna_zero, lane)]),
                 "k": [] if skip else list(lists.k_items[lane]),
                 "p": [] if skip else list(lists.p_items[lane]),
@@ -292,9 +310,12 @@ class Epoch:
                     last_h = max(last_h, t)
                     s_left -= 1
                 elif choice == "nu":
+                    self.check_read(lane, DX_BASE + item[1], t)
                     last_nu = t
                     last_h = max(last_h, t)
                 elif choice == "dx":
+                    self.check_read(lane, DX_BASE + item, t)
+                    self.note_write(lane, DX_BASE + item, t)
                     last_dx = t
                     dx_left -= 1
                 elif choice == "k":

@@ -117,6 +117,7 @@ module filter_engine
   logic        begin_q;
   logic        clear_q;
   logic        hold_q;
+  logic        any_correct;
 
   // Cycles since the last operation of each kind, saturating at 15
   logic [3:0] since_head_q;
@@ -313,7 +314,7 @@ module filter_engine
       end else if (final_finished) begin
         phase_q <= PHASE_IDLE;
         done <= 1'b1;
-      end else if (choice[0] == CLASS_CORRECT) begin
+      end else if (any_correct) begin
         correct_ptr_q <= correct_ptr_q + 4'd1;
       end
 
@@ -349,12 +350,14 @@ module filter_engine
     any_s = 1'b0;
     any_dx = 1'b0;
     any_nu = 1'b0;
+    any_correct = 1'b0;
     for (int l = 0; l < LANES; l++) begin
       any_head |= choice[l] == CLASS_HEAD;
       any_rest |= choice[l] == CLASS_REST;
       any_s |= choice[l] == CLASS_S;
       any_dx |= choice[l] == CLASS_DX;
       any_nu |= choice[l] == CLASS_NU;
+      any_correct |= choice[l] == CLASS_CORRECT;
     end
   end
 
@@ -398,7 +401,7 @@ module filter_engine
       since_newton_q <= age(since_newton_q, choice[NEWTON_LANE] == CLASS_NEWTON);
       since_dt_q <= age(since_dt_q, choice[0] == CLASS_DT);
       since_dt2_q <= age(since_dt2_q, choice[0] == CLASS_DT2);
-      since_correct_q <= age(since_correct_q, choice[0] == CLASS_CORRECT);
+      since_correct_q <= age(since_correct_q, any_correct);
       if (choice[NEWTON_LANE] == CLASS_NEWTON) begin
         newton_step_q <= newton_step_q + 3'd1;
       end
@@ -407,6 +410,26 @@ module filter_engine
       end
       if (choice[0] == CLASS_DT2) begin
         dt2_planned_q <= 1'b1;
+      end
+    end
+  end
+
+  // Final x += dx, one state per cycle on the lane that holds its dx
+  logic [3:0] correct_items [14];
+  logic [3:0] correct_item;
+  int         correct_lane;
+
+  for (genvar k = 0; k < 14; k++) begin : g_correct
+    assign correct_items[k] = 4'(correct_state(LANES, k));
+  end
+
+  assign correct_item = correct_items[correct_ptr_q];
+
+  always_comb begin
+    correct_lane = 0;
+    for (int k = 0; k < 14; k++) begin
+      if (correct_ptr_q == 4'(k)) begin
+        correct_lane = dx_lane(LANES, correct_state(LANES, k));
       end
     end
   end
@@ -444,7 +467,9 @@ module filter_engine
     localparam int TIME_ITEMS = X_ITEMS + term_count(LANES, l);
     localparam int S_7 = dealt_count(7, LANES, l);
     localparam int S_4 = dealt_count(4, LANES, l);
-    localparam int DX_ITEMS = dealt_count(14, LANES, l);
+    localparam int NU_7 = nu_count(LANES, l, 1'b0);
+    localparam int NU_4 = nu_count(LANES, l, 1'b1);
+    localparam int DX_ITEMS = dx_count(LANES, l);
 
     // Operation lists
     logic [13:0] head_7 [HEAD_7];
@@ -473,6 +498,26 @@ module filter_engine
       assign terms[k] = term_item(LANES, l, k);
     end
 
+    // dx and nu operations of this lane
+    logic [3:0] dx_items [DX_ITEMS];
+    logic [2:0] nu_7 [NU_7];
+    logic [2:0] nu_4 [NU_4 > 0 ? NU_4 : 1];
+    logic [3:0] dx_item;
+    logic [2:0] nu_item;
+
+    for (genvar k = 0; k < DX_ITEMS; k++) begin : g_dx
+      assign dx_items[k] = 4'(dx_state(LANES, l, k));
+    end
+    for (genvar k = 0; k < NU_7; k++) begin : g_nu_7
+      assign nu_7[k] = 3'(nu_index(LANES, l, 1'b0, k));
+    end
+    for (genvar k = 0; k < (NU_4 > 0 ? NU_4 : 1); k++) begin : g_nu_4
+      assign nu_4[k] = 3'(nu_index(LANES, l, 1'b1, k));
+    end
+
+    assign dx_item = dx_items[$clog2(DX_ITEMS)'(dx_ptr_q[l])];
+    assign nu_item = antenna_zero_q ? nu_4[$clog2(NU_4 > 1 ? NU_4 : 2)'(nu_ptr_q[l])] : nu_7[$clog2(NU_7)'(nu_ptr_q[l])];
+
     // Queue heads
     logic [13:0] head_item;
     logic [13:0] rest_item;
@@ -492,7 +537,7 @@ module filter_engine
     assign head_empty[l] = !update_active_q || head_ptr_q[l] == 7'(antenna_zero_q ? HEAD_4 : HEAD_7);
     assign rest_empty[l] = !update_active_q || rest_ptr_q[l] == 7'(antenna_zero_q ? REST_4 : REST_7);
     assign s_empty[l] = !update_active_q || s_ptr_q[l] == 3'(antenna_zero_q ? S_4 : S_7);
-    assign nu_empty[l] = !update_active_q || nu_ptr_q[l] == 3'(antenna_zero_q ? S_4 : S_7);
+    assign nu_empty[l] = !update_active_q || nu_ptr_q[l] == 3'(antenna_zero_q ? NU_4 : NU_7);
     assign dx_empty[l] = !applied_before_q || dx_ptr_q[l] == 4'(DX_ITEMS)
                       || !(phase_q == PHASE_FINAL || update_active_q);
     assign k_empty[l] = !update_active_q || skip_q || k_ptr_q[l] == 4'(DX_ITEMS);
@@ -513,7 +558,7 @@ module filter_engine
       end else if (phase_q == PHASE_FINAL) begin
         if (!dx_empty[l]) begin
           choice[l] = CLASS_DX;
-        end else if (l == 0 && correct_ready) begin
+        end else if (correct_ready && correct_lane == l) begin
           choice[l] = CLASS_CORRECT;
         end
       end else if (phase_q == PHASE_UPDATE && update_active_q) begin
@@ -569,11 +614,14 @@ module filter_engine
         end
         CLASS_DX: begin
           plan[l].op = OP_DX;
-          plan[l].row = 4'(l) + 4'(dx_ptr_q[l] * 4'(LANES));
+          plan[l].row = dx_item;
+          plan[l].address = DX_BASE + 7'(dx_item);
         end
         CLASS_NU: begin
           plan[l].op = OP_NU;
-          plan[l].column = 4'(row_base + 3'(l) + 3'(nu_ptr_q[l] * 3'(LANES)));
+          plan[l].column = 4'(nu_item);
+          plan[l].row = 4'(row_state(int'(nu_item)));
+          plan[l].address = DX_BASE + 7'(row_state(int'(nu_item)));
         end
         CLASS_REST: begin
           plan[l].op = OP_PHT;
@@ -583,7 +631,8 @@ module filter_engine
         end
         CLASS_CORRECT: begin
           plan[l].op = OP_CORRECT;
-          plan[l].row = correct_ptr_q;
+          plan[l].row = correct_item;
+          plan[l].address = DX_BASE + 7'(correct_item);
         end
         CLASS_DT: begin
           plan[l].op = OP_DT;
@@ -678,7 +727,9 @@ module filter_engine
   logic signed [31:0] operand_a [LANES];
   logic signed [32:0] operand_b [LANES];
   logic [LANES-1:0]   a_from_ram;
-  logic [LANES-1:0]   subtract;
+  logic [LANES-1:0]   ram_zero;
+  logic [LANES-1:0]   write_back;
+  logic [LANES-1:0]   write_add;
   logic [LANES-1:0]   term;
   logic [LANES-1:0]   term_first;
   logic [LANES-1:0]   term_last;
@@ -693,7 +744,9 @@ module filter_engine
     .operand_a       (operand_a),
     .operand_b       (operand_b),
     .a_from_ram      (a_from_ram),
-    .subtract        (subtract),
+    .ram_zero        (ram_zero),
+    .write_back      (write_back),
+    .write_add       (write_add),
     .term            (term),
     .term_first      (term_first),
     .term_last       (term_last),
@@ -726,7 +779,7 @@ module filter_engine
       read_q <= '0;
     end else begin
       for (int l = 0; l < LANES; l++) begin
-        read_q[l] <= plan[l].op inside {OP_PHT, OP_P, OP_TU_ONE, OP_TU_DT, OP_TU_DT2};
+        read_q[l] <= plan[l].op inside {OP_PHT, OP_P, OP_DX, OP_NU, OP_CORRECT, OP_TU_ONE, OP_TU_DT, OP_TU_DT2};
       end
     end
   end
@@ -781,7 +834,9 @@ module filter_engine
       .a_in             (operand_a[l]),
       .b_in             (operand_b[l]),
       .a_from_ram_in    (a_from_ram[l]),
-      .subtract_in      (subtract[l]),
+      .ram_zero_in      (ram_zero[l]),
+      .write_back_in    (write_back[l]),
+      .write_add_in     (write_add[l]),
       .term_in          (term[l]),
       .term_first_in    (term_first[l]),
       .term_last_in     (term_last[l]),

@@ -2,8 +2,9 @@
 // Every input from the filter control arrives in a register here and the product
 // leaves from the multiplier's output register. A covariance element read for the
 // covariance pass is held beside the multiplier and written back with the rounded
-// product subtracted, five cycles after its read. Time update terms are summed in
-// a wide register and the element is written once, saturated, after its last term.
+// product subtracted, five cycles after its read; a dx word is written back the same
+// way with the product added. Time update terms are summed in a wide register and
+// the element is written once, saturated, after its last term.
 module filter_lane (
   input  logic               clk,
   input  logic               rst_n,
@@ -17,7 +18,9 @@ module filter_lane (
   input  logic signed [31:0] a_in,
   input  logic signed [32:0] b_in,
   input  logic               a_from_ram_in,
-  input  logic               subtract_in,
+  input  logic               ram_zero_in,
+  input  logic               write_back_in,
+  input  logic               write_add_in,
   input  logic               term_in,
   input  logic               term_first_in,
   input  logic               term_last_in,
@@ -112,8 +115,6 @@ module filter_lane (
     if (data_capture_q) begin
       data_q <= a_dout;
     end
-    held_q[0] <= data_q;
-    held_q[1] <= held_q[0];
     address_q[0] <= read_address_q;
     address_q[1] <= address_q[0];
     address_q[2] <= address_q[1];
@@ -134,7 +135,9 @@ module filter_lane (
   logic signed [31:0] a_q;
   logic signed [32:0] b_q;
   logic               a_from_ram_q;
-  logic [2:0]         subtract_q;
+  logic               ram_zero_q;
+  logic [2:0]         write_back_q;
+  logic [2:0]         write_add_q;
   logic [2:0]         term_q;
   logic [2:0]         term_first_q;
   logic [2:0]         term_last_q;
@@ -142,10 +145,10 @@ module filter_lane (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      subtract_q <= '0;
+      write_back_q <= '0;
       term_q <= '0;
     end else begin
-      subtract_q <= {subtract_q[1:0], operand_valid_in && subtract_in};
+      write_back_q <= {write_back_q[1:0], operand_valid_in && write_back_in};
       term_q <= {term_q[1:0], operand_valid_in && term_in};
     end
   end
@@ -155,14 +158,25 @@ module filter_lane (
       a_q <= a_in;
       b_q <= b_in;
       a_from_ram_q <= a_from_ram_in;
+      ram_zero_q <= ram_zero_in;
     end
+    write_add_q <= {write_add_q[1:0], write_add_in};
     term_first_q <= {term_first_q[1:0], term_first_in};
     term_last_q <= {term_last_q[1:0], term_last_in};
     term_shift_q <= {term_shift_q[1:0], term_shift_in};
   end
 
+  // A dx word not yet written in this epoch reads as zero
+  logic signed [31:0] ram_value;
   logic signed [31:0] multiplicand;
-  assign multiplicand = a_from_ram_q ? signed'(data_q) : a_q;
+
+  assign ram_value = ram_zero_q ? '0 : signed'(data_q);
+  assign multiplicand = a_from_ram_q ? ram_value : a_q;
+
+  always_ff @(posedge clk) begin
+    held_q[0] <= ram_value;
+    held_q[1] <= held_q[0];
+  end
 
   lane_multiplier u_multiplier (
     .clk     (clk),
@@ -178,11 +192,12 @@ module filter_lane (
   assign truncated = 40'(product >>> 24);
   assign round_up = product[23];
 
-  // Covariance pass: element minus the rounded product, saturated
+  // Covariance pass: element minus the rounded product; dx plus it; saturated
   logic signed [42:0] difference;
   logic [31:0]        difference_saturated;
 
-  assign difference = 43'(signed'(held_q[1])) - 43'(truncated) - 43'(round_up);
+  assign difference = write_add_q[2] ? 43'(signed'(held_q[1])) + 43'(truncated) + 43'(round_up)
+                                     : 43'(signed'(held_q[1])) - 43'(truncated) - 43'(round_up);
   assign difference_saturated = saturate_43(difference);
 
   function automatic logic [31:0] saturate_43(logic signed [42:0] value);
@@ -232,12 +247,12 @@ module filter_lane (
     if (!rst_n) begin
       write_q <= 1'b0;
     end else begin
-      write_q <= subtract_q[2] || (term_q[2] && term_last_q[2]);
+      write_q <= write_back_q[2] || (term_q[2] && term_last_q[2]);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (subtract_q[2]) begin
+    if (write_back_q[2]) begin
       write_address_q <= address_q[3];
       write_data_q <= difference_saturated;
     end else if (term_q[2] && term_last_q[2]) begin

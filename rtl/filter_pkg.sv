@@ -360,4 +360,83 @@ package filter_pkg;
     return (total - lane + lanes - 1) / lanes;
   endfunction
 
+  // dx_i is kept at DX_BASE + i in the covariance RAM of one lane, which runs every
+  // operation that reads or writes it. With two lanes the owners split both row
+  // patterns evenly, so each lane forms as many nu products as before.
+  parameter logic [6:0] DX_BASE = 7'd112;
+
+  function automatic int dx_lane(int lanes, int state);
+    if (lanes == 2) begin
+      return state inside {0, 2, 3, 5, 6, 9, 12} ? 0 : 1;
+    end
+    return state % lanes;
+  endfunction
+
+  function automatic int dx_count(int lanes, int lane);
+    int count;
+    count = 0;
+    for (int state = 0; state < 14; state++) begin
+      count += int'(dx_lane(lanes, state) == lane);
+    end
+    return count;
+  endfunction
+
+  // State of the k-th dx operation of a lane
+  function automatic int dx_state(int lanes, int lane, int k);
+    int count;
+    count = 0;
+    for (int state = 0; state < 14; state++) begin
+      if (dx_lane(lanes, state) == lane) begin
+        if (count == k) begin
+          return state;
+        end
+        count++;
+      end
+    end
+    return 0;
+  endfunction
+
+  // nu products of a lane: the h indices of the row entries whose dx it holds
+  function automatic int nu_count(int lanes, int lane, bit antenna_zero);
+    int count;
+    count = 0;
+    for (int index = 0; index < 7; index++) begin
+      if (row_present(index, antenna_zero) && dx_lane(lanes, row_state(index)) == lane) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic int nu_index(int lanes, int lane, bit antenna_zero, int k);
+    int count;
+    count = 0;
+    for (int index = 0; index < 7; index++) begin
+      if (row_present(index, antenna_zero) && dx_lane(lanes, row_state(index)) == lane) begin
+        if (count == k) begin
+          return index;
+        end
+        count++;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Order of the final x += dx, one state per cycle, grouped by lane
+  function automatic int correct_state(int lanes, int k);
+    int count;
+    count = 0;
+    for (int lane = 0; lane < lanes; lane++) begin
+      for (int state = 0; state < 14; state++) begin
+        if (dx_lane(lanes, state) == lane) begin
+          if (count == k) begin
+            return state;
+          end
+          count++;
+        end
+      end
+    end
+    return 0;
+  endfunction
+
 endpackage

@@ -1,9 +1,10 @@
-// Vector registers of the filter (state x, correction dx, gain K, row h, nu, time
-// step) and the sixteen exact sums (P h by row, S, nu). Two cycles after the filter
-// control plans an operation, its operands are selected here and sent to the lane;
-// seven cycles after, its product is summed, rounded or stored here. Products that
-// reach the same sum in the same cycle are added together by the lowest lane. Only
-// lane 0 takes the time step and writes x, and only the last lane runs the Newton steps.
+// Vector registers of the filter (state x, gain K, row h, nu, time step) and the
+// sixteen exact sums (P h by row, S, nu). Two cycles after the filter control plans
+// an operation, its operands are selected here and sent to the lane; seven cycles
+// after, its product is summed or stored here. Products that reach the same sum in
+// the same cycle are added together by the lowest lane. The correction dx lives in
+// the covariance RAMs, so only its valid bits are kept here. Only the last lane runs
+// the Newton steps, and x is written by one lane at a time.
 module vector_registers
   import filter_pkg::*;
 #(
@@ -20,7 +21,9 @@ module vector_registers
   output logic signed [31:0]         operand_a [LANES],
   output logic signed [32:0]         operand_b [LANES],
   output logic [LANES-1:0]           a_from_ram,
-  output logic [LANES-1:0]           subtract,
+  output logic [LANES-1:0]           ram_zero,
+  output logic [LANES-1:0]           write_back,
+  output logic [LANES-1:0]           write_add,
   output logic [LANES-1:0]           term,
   output logic [LANES-1:0]           term_first,
   output logic [LANES-1:0]           term_last,
@@ -52,8 +55,7 @@ module vector_registers
   output logic [13:0][31:0]          state
 );
 
-  // Saturation helpers
-  function automatic logic [31:0] saturate_wide(logic signed [43:0] value);
+  function automatic logic [31:0] saturate_44(logic signed [43:0] value);
     if (value > 44'sh0_7FFF_FFFF) begin
       return 32'h7FFF_FFFF;
     end else if (value < -44'sh0_8000_0000) begin
@@ -62,34 +64,28 @@ module vector_registers
     return value[31:0];
   endfunction
 
-  function automatic logic [31:0] saturate_66(logic signed [65:0] value);
-    if (value > 66'sh0_7FFF_FFFF) begin
-      return 32'h7FFF_FFFF;
-    end else if (value < -66'sh0_8000_0000) begin
-      return 32'h8000_0000;
+  // Sum >>> 28, saturated, from its bits 65:28
+  function automatic logic [31:0] sum_word(logic [37:0] high);
+    if (high[37:31] != {7{high[31]}}) begin
+      return high[37] ? 32'h8000_0000 : 32'h7FFF_FFFF;
     end
-    return value[31:0];
+    return high[31:0];
   endfunction
 
   // Registers
   logic [13:0][31:0] x_q;
-  logic [13:0][31:0] dx_q;
   logic [13:0][31:0] gain_q;
   logic [6:0][31:0]  h_q;
+  logic [13:0]       dx_valid_q;
   logic [31:0]       nu_q;
   logic [31:0]       dt_q;
   logic [31:0]       dt2_q;
   logic [15:0]       elapsed_q;
   logic [31:0]       variance_in_q;
   logic [31:0]       residual_in_q;
-  logic [31:0]       sum_low_q [16];
-  logic [33:0]       sum_high_q [16];
+  logic [65:0]       sum_q [16];
 
   assign state = x_q;
-
-  function automatic logic signed [65:0] sum_value(int index);
-    return signed'({sum_high_q[index], sum_low_q[index]});
-  endfunction
 
   // Row and residual registers at the input
   always_ff @(posedge clk) begin
@@ -161,7 +157,7 @@ module vector_registers
   reciprocal u_reciprocal (
     .clk          (clk),
     .rst_n        (rst_n),
-    .variance_sum (sum_value(ACC_S)),
+    .variance_sum (signed'(sum_q[ACC_S])),
     .hold         (reciprocal_hold),
     .select       (op_q[LANES - 1][1] == OP_NEWTON),
     .select_step  (plan_q[LANES - 1][1].step),
@@ -174,11 +170,13 @@ module vector_registers
     .y            (y)
   );
 
-  // Operand selection
+  // Operand selection. P h products, S, K and P take PHt in a; h and K go in b.
   logic signed [31:0] a_next [LANES];
   logic signed [32:0] b_next [LANES];
   logic               ram_next [LANES];
-  logic               subtract_next [LANES];
+  logic               zero_next [LANES];
+  logic               write_next [LANES];
+  logic               add_next [LANES];
   logic               term_next [LANES];
   logic               first_next [LANES];
   logic               shift_next [LANES];
@@ -186,56 +184,66 @@ module vector_registers
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      filter_plan_t p;
-      logic [3:0]   sum_index;
-      logic [31:0]  sum_select;
-      logic [2:0]   h_index;
-      p = plan_q[l][1];
-      p.op = op_q[l][1];
-      h_index = p.column[2:0];
+      filter_op_t  op;
+      logic [3:0]  row;
+      logic [3:0]  column;
+      logic [3:0]  sum_index;
+      logic [31:0] pht;
+      logic [31:0] h;
+      logic [31:0] k;
+      op = op_q[l][1];
+      row = plan_q[l][1].row;
+      column = plan_q[l][1].column;
 
-      // P h of one row, saturated
-      case (p.op)
-        OP_S: sum_index = 4'(row_state(int'(h_index)));
-        OP_P: sum_index = p.column;
-        default: sum_index = p.row;
+      case (op)
+        OP_S: sum_index = 4'(row_state(int'(column[2:0])));
+        OP_P: sum_index = column;
+        default: sum_index = row;
       endcase
-      sum_select = saturate_66(sum_value(int'(sum_index)) >>> 28);
+      pht = sum_word(sum_q[sum_index][65:28]);
+      h = h_q[column[2:0]];
+      k = gain_q[row];
 
       a_next[l] = '0;
       b_next[l] = '0;
       ram_next[l] = 1'b0;
-      subtract_next[l] = 1'b0;
+      zero_next[l] = 1'b0;
+      write_next[l] = 1'b0;
+      add_next[l] = 1'b0;
       term_next[l] = 1'b0;
       first_next[l] = 1'b0;
       shift_next[l] = 1'b1;
-      valid_next[l] = p.op != OP_NONE;
+      valid_next[l] = op != OP_NONE;
 
-      case (p.op)
+      case (op)
         OP_PHT: begin
           ram_next[l] = 1'b1;
-          b_next[l] = 33'(signed'(h_q[h_index]));
+          b_next[l] = 33'(signed'(h));
         end
         OP_S: begin
-          a_next[l] = 32'(signed'(h_q[h_index]));
-          b_next[l] = 33'(signed'(sum_select));
+          a_next[l] = signed'(pht);
+          b_next[l] = 33'(signed'(h));
         end
         OP_NU: begin
-          a_next[l] = 32'(signed'(dx_q[row_state(int'(h_index))]));
-          b_next[l] = -33'(signed'(h_q[h_index]));
+          ram_next[l] = 1'b1;
+          zero_next[l] = !dx_valid_q[row];
+          b_next[l] = 33'(signed'(h));
         end
         OP_DX: begin
-          a_next[l] = 32'(signed'(gain_q[p.row]));
-          b_next[l] = 33'(signed'(nu_q));
+          a_next[l] = signed'(nu_q);
+          b_next[l] = 33'(signed'(k));
+          zero_next[l] = !dx_valid_q[row];
+          write_next[l] = 1'b1;
+          add_next[l] = 1'b1;
         end
         OP_K: begin
-          a_next[l] = 32'(signed'(sum_select));
+          a_next[l] = signed'(pht);
           b_next[l] = signed'({1'b0, y});
         end
         OP_P: begin
-          a_next[l] = 32'(signed'(gain_q[p.row]));
-          b_next[l] = 33'(signed'(sum_select));
-          subtract_next[l] = 1'b1;
+          a_next[l] = signed'(pht);
+          b_next[l] = 33'(signed'(k));
+          write_next[l] = 1'b1;
         end
         OP_NEWTON: begin
           if (l == LANES - 1) begin
@@ -253,27 +261,26 @@ module vector_registers
           if (l == 0) begin
             a_next[l] = signed'(dt_q);
             b_next[l] = signed'({1'b0, dt_q});
-            end
+          end
         end
         OP_X: begin
           if (l == 0) begin
-            a_next[l] = 32'(signed'(x_q[p.row == 4'd12 ? 4'd13 : p.row + 4'd3]));
+            a_next[l] = signed'(x_q[row == 4'd12 ? 4'd13 : row + 4'd3]);
             b_next[l] = signed'({1'b0, dt_q});
-            end
+          end
         end
         OP_CORRECT: begin
-          if (l == 0) begin
-            a_next[l] = 32'(signed'(dx_q[p.row]));
-            b_next[l] = 33'sh0_0100_0000;
-            end
+          ram_next[l] = 1'b1;
+          zero_next[l] = !dx_valid_q[row];
+          b_next[l] = 33'sh0_0100_0000;
         end
         OP_TU_ONE, OP_TU_DT, OP_TU_DT2: begin
           ram_next[l] = 1'b1;
           term_next[l] = 1'b1;
-          first_next[l] = p.op == OP_TU_ONE;
-          if (p.op == OP_TU_ONE) begin
+          first_next[l] = op == OP_TU_ONE;
+          if (op == OP_TU_ONE) begin
             b_next[l] = 33'sh0_0100_0000;
-          end else if (p.op == OP_TU_DT) begin
+          end else if (op == OP_TU_DT) begin
             b_next[l] = signed'({1'b0, dt_q});
           end else begin
             b_next[l] = signed'({1'b0, dt2_q});
@@ -282,7 +289,7 @@ module vector_registers
         OP_TU_NOISE: begin
           a_next[l] = signed'({16'd0, elapsed_q});
           for (int i = 0; i < 14; i++) begin
-            if (diagonal_in_bank(LANES, l, i) && p.row == 4'(i)) begin
+            if (diagonal_in_bank(LANES, l, i) && row == 4'(i)) begin
               b_next[l] = signed'({1'b0, process_noise[i]});
             end
           end
@@ -312,8 +319,10 @@ module vector_registers
         operand_a[l] <= a_next[l];
         operand_b[l] <= b_next[l];
         a_from_ram[l] <= ram_next[l];
+        ram_zero[l] <= zero_next[l];
+        write_add[l] <= add_next[l];
       end
-      subtract[l] <= subtract_next[l];
+      write_back[l] <= write_next[l];
       term[l] <= term_next[l];
       term_first[l] <= first_next[l];
       term_last[l] <= plan_q[l][1].last;
@@ -321,17 +330,27 @@ module vector_registers
     end
   end
 
-  // Exact sums. The low 32 bits are added in the cycle the product arrives and the
-  // high 34 bits, with the carry, in the next.
-  logic               sum_valid [LANES];
-  logic [3:0]         sum_target [LANES];
-  logic               sum_leader [LANES];
-  logic [34:0]        low_next [LANES];
-  logic signed [35:0] high_next [LANES];
-  logic               high_valid_q [LANES];
-  logic [3:0]         high_target_q [LANES];
-  logic signed [35:0] high_q [LANES];
-  logic [2:0]         carry_q [LANES];
+  // A dx word is valid once its first product of the epoch is planned
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dx_valid_q <= '0;
+    end else if (epoch_start) begin
+      dx_valid_q <= '0;
+    end else begin
+      for (int l = 0; l < LANES; l++) begin
+        if (op_q[l][1] == OP_DX) begin
+          dx_valid_q[plan_q[l][1].row] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Exact sums, one add per cycle. nu is kept as its complement, so that its
+  // products add like the others.
+  logic        sum_valid [LANES];
+  logic [3:0]  sum_target [LANES];
+  logic        sum_leader [LANES];
+  logic [65:0] sum_next [LANES];
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
@@ -349,61 +368,34 @@ module vector_registers
           sum_leader[l] = 1'b0;
         end
       end
-      low_next[l] = 35'(sum_low_q[sum_target[l]]);
-      high_next[l] = '0;
+      sum_next[l] = sum_q[sum_target[l]];
       for (int m = l; m < LANES; m++) begin
         if (sum_valid[m] && sum_target[m] == sum_target[l]) begin
-          low_next[l] = low_next[l] + 35'(product_q[m][31:0]);
-          high_next[l] = high_next[l] + 36'(signed'(product_q[m][63:32]));
+          sum_next[l] = sum_next[l] + 66'(product_q[m]);
         end
       end
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int l = 0; l < LANES; l++) begin
-        high_valid_q[l] <= 1'b0;
-      end
-    end else begin
-      for (int l = 0; l < LANES; l++) begin
-        high_valid_q[l] <= sum_leader[l] && !sum_clear;
-      end
-    end
-  end
+  // Sums start from their rounding constants, S from R x 2^28 and nu from
+  // -(r x 2^28) - 2^27, whose complement is r x 2^28 + 2^27 - 1
+  logic [65:0] variance_start;
+  logic [65:0] residual_start;
 
-  always_ff @(posedge clk) begin
-    for (int l = 0; l < LANES; l++) begin
-      high_target_q[l] <= sum_target[l];
-      high_q[l] <= high_next[l];
-      carry_q[l] <= low_next[l][34:32];
-    end
-  end
-
-  // Sums start from their rounding constants, S from R and nu from r
-  logic signed [65:0] variance_start;
-  logic signed [65:0] residual_start;
-
-  assign variance_start = (66'(signed'(variance_in_q)) <<< 28) + 66'sd134217728;
-  assign residual_start = (66'(signed'(residual_in_q)) <<< 28) + 66'sd134217727;
+  assign variance_start = (66'(signed'(variance_in_q)) << 28) + 66'd134217728;
+  assign residual_start = -(66'(signed'(residual_in_q)) << 28) - 66'd134217728;
 
   always_ff @(posedge clk) begin
     if (sum_clear) begin
       for (int k = 0; k < 14; k++) begin
-        sum_low_q[k] <= 32'h0800_0000;
-        sum_high_q[k] <= '0;
+        sum_q[k] <= 66'h0800_0000;
       end
-      sum_low_q[ACC_S] <= variance_start[31:0];
-      sum_high_q[ACC_S] <= variance_start[65:32];
-      sum_low_q[ACC_NU] <= residual_start[31:0];
-      sum_high_q[ACC_NU] <= residual_start[65:32];
+      sum_q[ACC_S] <= variance_start;
+      sum_q[ACC_NU] <= residual_start;
     end else begin
       for (int l = 0; l < LANES; l++) begin
         if (sum_leader[l]) begin
-          sum_low_q[sum_target[l]] <= low_next[l][31:0];
-        end
-        if (high_valid_q[l]) begin
-          sum_high_q[high_target_q[l]] <= sum_high_q[high_target_q[l]] + 34'(high_q[l]) + 34'(carry_q[l]);
+          sum_q[sum_target[l]] <= sum_next[l];
         end
       end
     end
@@ -412,17 +404,17 @@ module vector_registers
   // nu leaves its sum before the sums are cleared for the next update
   always_ff @(posedge clk) begin
     if (nu_capture) begin
-      nu_q <= saturate_66(sum_value(ACC_NU) >>> 28);
+      nu_q <= sum_word(~sum_q[ACC_NU][65:28]);
     end
   end
 
   // Time step and its square, from lane 0
   always_ff @(posedge clk) begin
     if (post_op_q[0][4] == OP_DT) begin
-      dt_q <= (product_q[0] >>> 8) > 66'sh0_7FFF_FFFF ? 32'h7FFF_FFFF : 32'(product_q[0] >>> 8);
+      dt_q <= product_q[0][63:39] != '0 ? 32'h7FFF_FFFF : product_q[0][39:8];
     end
     if (post_op_q[0][4] == OP_DT2) begin
-      dt2_q <= saturate_66(66'(product_q[0] >>> 24) + 66'(product_q[0][23]));
+      dt2_q <= saturate_44(44'(signed'(product_q[0][63:24])) + 44'(product_q[0][23]));
     end
   end
 
@@ -456,36 +448,34 @@ module vector_registers
     end
   end
 
-  // dx from every lane, x from lane 0: the old value plus the rounded product, saturated
-  logic [31:0] vector_sum [LANES];
+  // x: the old value plus the rounded product, saturated. The time update runs
+  // on lane 0 and each final correction on the lane that holds its dx, one at a time.
+  logic               x_write;
+  logic [3:0]         x_row;
+  logic signed [63:0] x_product;
+  logic [31:0]        x_sum;
 
   always_comb begin
+    x_write = 1'b0;
+    x_row = post_row_q[0][4];
+    x_product = product_q[0];
     for (int l = 0; l < LANES; l++) begin
-      logic [31:0] old_value;
-      if (l == 0 && post_op_q[l][4] inside {OP_X, OP_CORRECT}) begin
-        old_value = x_q[post_row_q[l][4]];
-      end else begin
-        old_value = dx_q[post_row_q[l][4]];
+      if (post_op_q[l][4] inside {OP_X, OP_CORRECT}) begin
+        x_write = 1'b1;
+        x_row = post_row_q[l][4];
+        x_product = product_q[l];
       end
-      vector_sum[l] = saturate_wide(44'(signed'(old_value)) + 44'(signed'(product_q[l][62:24])) + 44'(product_q[l][23]));
     end
   end
 
+  assign x_sum = saturate_44(44'(signed'(x_q[x_row])) + 44'(signed'(x_product[62:24])) + 44'(x_product[23]));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      dx_q <= '0;
       x_q <= '0;
     end else begin
-      if (epoch_start) begin
-        dx_q <= '0;
-      end
-      for (int l = 0; l < LANES; l++) begin
-        if (post_op_q[l][4] == OP_DX) begin
-          dx_q[post_row_q[l][4]] <= vector_sum[l];
-        end
-      end
-      if (post_op_q[0][4] inside {OP_X, OP_CORRECT}) begin
-        x_q[post_row_q[0][4]] <= vector_sum[0];
+      if (x_write) begin
+        x_q[x_row] <= x_sum;
       end
       if (state_wr_en) begin
         x_q[state_wr_index] <= state_wr_data;
