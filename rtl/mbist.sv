@@ -1,8 +1,8 @@
 // March C- controller for every RAM at once, through the collars' broadcast bus.
 // The run covers a solid and a checkerboard background on port A, then both again on port B,
-// which only the two-port macros take part in. The bus registers here drive the macros' BIST
-// pins directly. BIST_EN is raised and dropped only with every memory enable low for two cycles
-// on each side, and the result is taken once the collars' last compare has settled.
+// which only the two-port macros take part in. The state registers describe the operation on
+// the bus, which drives the macros' BIST pins directly. BIST_EN is raised and dropped only with
+// every memory enable low for two cycles on each side.
 module mbist
   import attitude_pkg::*;
 (
@@ -30,6 +30,9 @@ module mbist
   // Cycles with busy high before BIST_EN, so that the owners drop MEN and their gates open
   localparam logic [2:0] ENTER_CYCLES = 3'd7;
 
+  // Quiet cycles between BIST_EN rising and the first operation
+  localparam logic [2:0] SETUP_CYCLES = 3'd2;
+
   // Cycles from BIST_EN falling to busy falling
   localparam logic [2:0] DRAIN_CYCLES = 3'd5;
 
@@ -51,26 +54,40 @@ module mbist
   logic [7:0] addr;
   logic       checkerboard;
   logic       port_b_pass;
+  logic       compare_q;
 
   // March C-: up(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) up(r0)
   logic is_read;
   logic is_gap;
-  logic value;
+  logic expected;
   logic two_ops;
   logic descending;
   logic last_addr;
   logic last_op;
 
-  // The last element leaves an idle cycle after each read, so that no read ever follows a read.
-  // A collar then finds a mismatch before its next read and keeps the failing address without
-  // a pipeline of its own.
+  // Every read is followed by a write of the complement to the same word, and the last
+  // element puts an idle cycle of the same form after each read. In the cycle after a read
+  // the bus therefore carries that read's address, port and background with the data bit
+  // inverted, which is what the collars compare against.
   assign two_ops = element != 3'd0;
   assign descending = element == 3'd3 || element == 3'd4;
   assign is_read = element != 3'd0 && !second_op;
   assign is_gap = element == LAST_ELEMENT && second_op;
-  assign value = is_read ? (element == 3'd2 || element == 3'd4) : (element == 3'd1 || element == 3'd3);
+  assign expected = element == 3'd2 || element == 3'd4;
   assign last_addr = descending ? addr == 8'd0 : addr == 8'd255;
   assign last_op = !two_ops || second_op;
+
+  // Bus
+  assign busy = phase != IDLE;
+  assign bist_men = phase == RUN && !is_gap;
+  assign bist_wen = phase == RUN && !is_read && !is_gap;
+  assign bist_ren = phase == RUN && is_read;
+  assign bist_addr = addr;
+  assign bist_wdata_bit = element != 3'd0 && (is_read ? expected : !expected);
+  assign bist_checker = checkerboard;
+  assign bist_port_b = port_b_pass;
+  assign bist_compare = compare_q;
+  assign bist_clear = phase == SETUP;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -81,61 +98,41 @@ module mbist
       addr <= 8'd0;
       checkerboard <= 1'b0;
       port_b_pass <= 1'b0;
-      busy <= 1'b0;
+      compare_q <= 1'b0;
       done <= 1'b0;
       fail <= 1'b0;
       bist_en <= 1'b0;
-      bist_men <= 1'b0;
-      bist_wen <= 1'b0;
-      bist_ren <= 1'b0;
-      bist_addr <= 8'd0;
-      bist_wdata_bit <= 1'b0;
-      bist_checker <= 1'b0;
-      bist_port_b <= 1'b0;
-      bist_compare <= 1'b0;
-      bist_clear <= 1'b0;
     end else begin
-      bist_men <= 1'b0;
-      bist_wen <= 1'b0;
-      bist_ren <= 1'b0;
-      bist_compare <= 1'b0;
-      bist_clear <= 1'b0;
+      compare_q <= bist_ren;
       case (phase)
         IDLE: begin
           if (start) begin
             phase <= ENTER;
             wait_count <= ENTER_CYCLES;
-            busy <= 1'b1;
             done <= 1'b0;
             fail <= 1'b0;
-            bist_clear <= 1'b1;
-            checkerboard <= 1'b0;
-            port_b_pass <= 1'b0;
           end
         end
         ENTER: begin
           wait_count <= wait_count - 3'd1;
           if (wait_count == 3'd1) begin
             phase <= SETUP;
+            wait_count <= SETUP_CYCLES;
             bist_en <= 1'b1;
+            element <= 3'd0;
+            second_op <= 1'b0;
+            addr <= 8'd0;
+            checkerboard <= 1'b0;
+            port_b_pass <= 1'b0;
           end
         end
         SETUP: begin
-          // One more quiet cycle after BIST_EN rises
-          phase <= RUN;
-          element <= 3'd0;
-          second_op <= 1'b0;
-          addr <= 8'd0;
+          wait_count <= wait_count - 3'd1;
+          if (wait_count == 3'd1) begin
+            phase <= RUN;
+          end
         end
         RUN: begin
-          bist_men <= !is_gap;
-          bist_wen <= !is_read && !is_gap;
-          bist_ren <= is_read;
-          bist_addr <= addr;
-          bist_wdata_bit <= value;
-          bist_compare <= is_read;
-          bist_checker <= checkerboard;
-          bist_port_b <= port_b_pass;
           if (!last_op) begin
             second_op <= 1'b1;
           end else begin
@@ -155,7 +152,7 @@ module mbist
                 port_b_pass <= 1'b1;
               end else begin
                 phase <= LEAVE;
-                wait_count <= 3'd2;
+                wait_count <= 3'd1;
               end
             end
           end
@@ -172,7 +169,6 @@ module mbist
           wait_count <= wait_count - 3'd1;
           if (wait_count == 3'd1) begin
             phase <= IDLE;
-            busy <= 1'b0;
             done <= 1'b1;
             fail <= |collar_fail;
           end

@@ -1,9 +1,10 @@
 // MBIST collar of one macro: data expansion, compare and result.
-// The controller's registers drive the macro's BIST pins directly, so the collar only expands
-// the data bit into the background and remembers what the last read should return. The macro
-// output is compared in the cycle after the read. The failing address and port are loaded with
-// every read and frozen by the fail flag, which the controller's order of operations sets
-// before the next read. They are valid only with the fail flag.
+// The controller's bus drives the macro's BIST pins directly, and the collar only expands the
+// data bit into the background. In the cycle after a read the bus still carries that read's
+// address and port with the data bit inverted, so the raw macro output is compared against the
+// complement of the background on the bus, and the collar needs no pipeline of its own. The
+// failing address and port are loaded at every compare and frozen by the fail flag, so they
+// are valid only with it.
 module mbist_collar #(
   parameter int WIDTH = 64,
   parameter bit TWO_PORT = 1'b0
@@ -12,7 +13,6 @@ module mbist_collar #(
   input  logic             rst_n,
 
   input  logic             bist_men,
-  input  logic             bist_ren,
   input  logic [7:0]       bist_addr,
   input  logic             bist_wdata_bit,
   input  logic             bist_checker,
@@ -48,48 +48,16 @@ module mbist_collar #(
     end
   end
 
-  // Expected word of the read in flight
-  logic read_now;
-  logic check_q;
-  logic even_q;
-  logic odd_q;
-  logic port_b_q;
-
-  assign read_now = bist_compare && bist_ren && (TWO_PORT ? bist_men : macro_men_a);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      check_q <= 1'b0;
-      even_q <= 1'b0;
-      odd_q <= 1'b0;
-    end else begin
-      check_q <= read_now;
-      even_q <= even_bit;
-      odd_q <= odd_bit;
-    end
-  end
-
-  if (TWO_PORT) begin : g_port_b
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        port_b_q <= 1'b0;
-      end else begin
-        port_b_q <= bist_port_b;
-      end
-    end
-  end else begin : g_port_a
-    assign port_b_q = 1'b0;
-  end
-
-  // Compare: every even bit must equal even_q and every odd bit odd_q
+  // Compare: every even bit must read !even_bit and every odd bit !odd_bit
+  logic               check;
   logic [WIDTH-1:0]   read_data;
   logic [WIDTH/2-1:0] even_bits;
   logic [WIDTH/2-1:0] odd_bits;
   logic               even_wrong;
   logic               odd_wrong;
-  logic               mismatch;
 
-  assign read_data = port_b_q ? dout_b : dout_a;
+  assign check = bist_compare && (TWO_PORT || !bist_port_b);
+  assign read_data = (TWO_PORT && bist_port_b) ? dout_b : dout_a;
 
   always_comb begin
     for (int k = 0; k < WIDTH / 2; k++) begin
@@ -98,9 +66,8 @@ module mbist_collar #(
     end
   end
 
-  assign even_wrong = even_q ? !(&even_bits) : |even_bits;
-  assign odd_wrong = odd_q ? !(&odd_bits) : |odd_bits;
-  assign mismatch = check_q && (even_wrong || odd_wrong);
+  assign even_wrong = even_bit ? |even_bits : !(&even_bits);
+  assign odd_wrong = odd_bit ? |odd_bits : !(&odd_bits);
 
   // Result
   always_ff @(posedge clk or negedge rst_n) begin
@@ -108,7 +75,7 @@ module mbist_collar #(
       fail <= 1'b0;
     end else if (bist_clear) begin
       fail <= 1'b0;
-    end else if (mismatch) begin
+    end else if (check && (even_wrong || odd_wrong)) begin
       fail <= 1'b1;
     end
   end
@@ -116,7 +83,7 @@ module mbist_collar #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fail_addr <= 8'd0;
-    end else if (read_now && !fail) begin
+    end else if (check && !fail) begin
       fail_addr <= bist_addr;
     end
   end
@@ -125,7 +92,7 @@ module mbist_collar #(
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         fail_port_b <= 1'b0;
-      end else if (read_now && !fail) begin
+      end else if (check && !fail) begin
         fail_port_b <= bist_port_b;
       end
     end

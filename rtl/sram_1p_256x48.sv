@@ -55,7 +55,6 @@ module sram_1p_256x48 (
     .clk            (clk),
     .rst_n          (rst_n),
     .bist_men       (bist_men),
-    .bist_ren       (bist_ren),
     .bist_addr      (bist_addr),
     .bist_wdata_bit (bist_wdata_bit),
     .bist_checker   (bist_checker),

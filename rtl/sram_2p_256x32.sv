@@ -64,7 +64,6 @@ module sram_2p_256x32 (
     .clk            (clk),
     .rst_n          (rst_n),
     .bist_men       (bist_men),
-    .bist_ren       (bist_ren),
     .bist_addr      (bist_addr),
     .bist_wdata_bit (bist_wdata_bit),
     .bist_checker   (bist_checker),

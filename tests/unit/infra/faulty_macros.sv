@@ -8,6 +8,9 @@
 
 package fault_setup;
 
+  // A bench may switch every fault off, for a run on repaired RAMs
+  bit faults_on = 1'b1;
+
   function automatic bit contains(input string text, input string part);
     if (part.len() == 0) return 1'b0;
     for (int i = 0; i + part.len() <= text.len(); i++) begin
@@ -54,6 +57,7 @@ endpackage
     aggressor_before = u_core.ARRAY[aggressor][fault_bit]; \
     #0.01; \
     aggressor_after = u_core.ARRAY[aggressor][fault_bit]; \
+    if (!fault_setup::faults_on) kind = "none"; \
     if (kind == "stuck") u_core.ARRAY[fault_addr][fault_bit] = fault_value[0]; \
     if (kind == "coupling" && aggressor_before === 1'b0 && aggressor_after === 1'b1) begin \
       u_core.ARRAY[fault_addr][fault_bit] = !u_core.ARRAY[fault_addr][fault_bit]; \

@@ -170,6 +170,21 @@ module top_tb;
     end
     expect_reg(12'h008, 32'h0000_0070, expect_macro < 0 ? 32'h0000_0020 : 32'h0000_0060, "STATUS after MBIST");
 
+    // A second run on repaired RAMs clears every result, although the collars' clocks were shut
+    if (expect_macro >= 0) begin
+      logic [31:0] status;
+      int polls = 0;
+      fault_setup::faults_on = 1'b0;
+      repeat (50) @(posedge clk);
+      write_reg(12'h180, 32'd1);
+      do begin
+        access(1'b0, 12'h184, 32'd0, status);
+        if (++polls > 400) $fatal(1, "UNIT FAIL top: second MBIST did not finish");
+      end while (status[0]);
+      expect_reg(12'h184, '1, 32'h0000_0002, "second MBIST clean");
+      expect_reg(12'h188 + 12'(4 * expect_macro), 32'h0000_03FF, 32'h0000_0000, "MBIST_FAIL entry cleared");
+    end
+
     if (errors == 0) $display("UNIT PASS top");
     else $fatal(1, "UNIT FAIL top: %0d errors", errors);
     $finish;
