@@ -142,12 +142,10 @@ module register_core
   logic word_in_noise;
   logic word_in_state;
   logic word_in_channel;
-  logic word_in_fail;
   logic [9:0] baseline_index;
   logic [9:0] noise_index;
   logic [9:0] state_index;
   logic [9:0] channel_index;
-  logic [9:0] fail_index;
 
   assign in_geometry = cmd_word[11:10] == 2'b10;
   assign tracking_active = track_enable || tracking || busy;
@@ -161,50 +159,47 @@ module register_core
   assign noise_index = cmd_word - WORD_PROCESS_NOISE;
   assign state_index = cmd_word - WORD_STATE;
   assign channel_index = cmd_word - WORD_CHANNEL;
-  assign fail_index = cmd_word - WORD_MBIST_FAIL;
   assign word_in_baseline = cmd_word >= WORD_BASELINE && baseline_index < 10'd9;
   assign word_in_noise = cmd_word >= WORD_PROCESS_NOISE && noise_index < 10'd14;
   assign word_in_state = cmd_word >= WORD_STATE && state_index < 10'd14;
   assign word_in_channel = cmd_word >= WORD_CHANNEL && channel_index < 10'd32;
-  assign word_in_fail = cmd_word >= WORD_MBIST_FAIL && fail_index < 10'(NUM_MACROS);
 
-  // Read data
+  // Read data: every word ORs its value in when it is addressed, which maps to one flat AND-OR
+  // level instead of a priority chain of group multiplexers
   logic [31:0] read_word;
 
   always_comb begin
     read_word = 32'd0;
-    if (word_in_baseline) begin
-      read_word = baselines[baseline_index[3:0]];
-    end else if (word_in_noise) begin
-      read_word = process_noise[noise_index[3:0]];
-    end else if (word_in_state) begin
-      read_word = state[state_index[3:0]];
-    end else if (word_in_channel) begin
-      read_word = {23'd0, channel_on[channel_index[4:0]], 3'd0, channel_written[channel_index[4:0]]};
-    end else if (word_in_fail) begin
-      // The collars hold the address and port of their last read until a failure freezes them
-      if (mbist_fail_flags[fail_index[3:0]]) begin
-        read_word = {22'd0, mbist_fail_port_b[fail_index[3:0]], 1'b1, mbist_fail_addr[fail_index[3:0]]};
-      end
-    end else begin
-      case (cmd_word)
-        WORD_ID: read_word = ID_VALUE;
-        WORD_CONTROL: read_word = {31'd0, track_enable};
-        WORD_STATUS: read_word = {23'd0, active_page, page_pending, mbist_fail, mbist_done, mbist_busy, window_error, overrun_sticky, busy, tracking};
-        WORD_OVERRUN_COUNT: read_word = {16'd0, overrun_count};
-        WORD_EPOCH_COUNT: read_word = epoch_count;
-        WORD_PAGE_CONTROL: read_word = {30'd0, active_page, page_pending};
-        WORD_EPOCH_SECONDS: read_word = epoch_seconds;
-        WORD_POWER_REF: read_word = power_ref;
-        WORD_VAR_CODE: read_word = var_code;
-        WORD_VAR_CARRIER: read_word = var_carrier;
-        WORD_MBIST_STATUS: read_word = (32'(mbist_fail_flags) << 16) | {29'd0, mbist_fail, mbist_done, mbist_busy};
-        WORD_WINDOW_SELECT: read_word = {16'd0, window_addr, 4'd0, window_macro};
-        WORD_WINDOW_DATA_LO: read_word = window_data_lo;
-        WORD_WINDOW_DATA_HI: read_word = window_data_hi;
-        default: read_word = 32'd0;
-      endcase
+    for (int i = 0; i < 9; i++) begin
+      if (cmd_word == WORD_BASELINE + 10'(i)) read_word |= baselines[i];
     end
+    for (int i = 0; i < 14; i++) begin
+      if (cmd_word == WORD_PROCESS_NOISE + 10'(i)) read_word |= process_noise[i];
+      if (cmd_word == WORD_STATE + 10'(i)) read_word |= state[i];
+    end
+    for (int c = 0; c < 32; c++) begin
+      if (cmd_word == WORD_CHANNEL + 10'(c)) read_word |= {23'd0, channel_on[c], 3'd0, channel_written[c]};
+    end
+
+    // The collars hold the address and port of their last compare until a failure freezes them
+    for (int m = 0; m < NUM_MACROS; m++) begin
+      if (cmd_word == WORD_MBIST_FAIL + 10'(m) && mbist_fail_flags[m]) read_word |= {22'd0, mbist_fail_port_b[m], 1'b1, mbist_fail_addr[m]};
+    end
+
+    if (cmd_word == WORD_ID) read_word |= ID_VALUE;
+    if (cmd_word == WORD_CONTROL) read_word |= {31'd0, track_enable};
+    if (cmd_word == WORD_STATUS) read_word |= {23'd0, active_page, page_pending, mbist_fail, mbist_done, mbist_busy, window_error, overrun_sticky, busy, tracking};
+    if (cmd_word == WORD_OVERRUN_COUNT) read_word |= {16'd0, overrun_count};
+    if (cmd_word == WORD_EPOCH_COUNT) read_word |= epoch_count;
+    if (cmd_word == WORD_PAGE_CONTROL) read_word |= {30'd0, active_page, page_pending};
+    if (cmd_word == WORD_EPOCH_SECONDS) read_word |= epoch_seconds;
+    if (cmd_word == WORD_POWER_REF) read_word |= power_ref;
+    if (cmd_word == WORD_VAR_CODE) read_word |= var_code;
+    if (cmd_word == WORD_VAR_CARRIER) read_word |= var_carrier;
+    if (cmd_word == WORD_MBIST_STATUS) read_word |= (32'(mbist_fail_flags) << 16) | {29'd0, mbist_fail, mbist_done, mbist_busy};
+    if (cmd_word == WORD_WINDOW_SELECT) read_word |= {16'd0, window_addr, 4'd0, window_macro};
+    if (cmd_word == WORD_WINDOW_DATA_LO) read_word |= window_data_lo;
+    if (cmd_word == WORD_WINDOW_DATA_HI) read_word |= window_data_hi;
   end
 
   // Access sequence
@@ -409,8 +404,6 @@ module register_core
       status_clear_overrun <= 1'b0;
       page_mark_ready <= 1'b0;
       mbist_start <= 1'b0;
-      state_wr_index <= 4'd0;
-      state_wr_data <= 32'd0;
     end else begin
       status_clear_overrun <= register_write && cmd_word == WORD_STATUS_CLEAR && cmd_wdata[2];
       page_mark_ready <= register_write && cmd_word == WORD_PAGE_CONTROL && cmd_wdata[0];
@@ -420,12 +413,12 @@ module register_core
       end else if (mbist_busy) begin
         mbist_start <= 1'b0;
       end
-      if (register_write && word_in_state) begin
-        state_wr_index <= state_index[3:0];
-        state_wr_data <= cmd_wdata;
-      end
     end
   end
+
+  // The command registers hold a state write until its pulse
+  assign state_wr_index = state_index[3:0];
+  assign state_wr_data = cmd_wdata;
 
   // Window and geometry command fields
   assign win_write = access_write;
