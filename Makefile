@@ -91,3 +91,8 @@ early: $(FLOW_OUT)/7_detail_place.odb
 
 clean_flow:
 	rm -rf $(FLOW_OUT)
+
+# Everything CI runs: model, unit benches, sign-off bench and mutants, reset check, flow checks
+.PHONY: test
+test:
+	sh scripts/run_tests.sh

@@ -1,0 +1,44 @@
+#!/bin/sh
+# Project test suite: every step runs, and the summary line counts them
+cd "$(dirname "$0")/.."
+threads=${THREADS:-4}
+log_dir=build/test
+mkdir -p "$log_dir"
+passed=0
+failed=0
+failures=""
+
+step() {
+    name=$1
+    shift
+    start=$(date +%s)
+    if "$@" > "$log_dir/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS  $name ($(( $(date +%s) - start )) s)"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "FAIL  $name ($(( $(date +%s) - start )) s), last lines of $log_dir/$name.log:"
+        tail -15 "$log_dir/$name.log" | sed 's/^/      /'
+    fi
+}
+
+# Reference model and its vectors
+step model make -C model check
+
+# Unit benches
+for unit in front back infra filter; do
+    step "unit_$unit" make -C tests/unit/$unit
+done
+
+# Top-level bench, mutants and coverage through sign-off
+step signoff_function signoff run signoff/attitude_engine.toml -j "$threads" --only lock,design,bench,mutants --out build/signoff_ci
+
+# Four-state reset simulation
+step reset_x make -C tb reset-x
+
+# Flow through placement with its design checks, equivalence, floorplan and early sign-off
+step flow env THREADS="$threads" sh .ci/flow.sh
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
