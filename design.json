@@ -18,11 +18,8 @@
     "rtl/dump_input.sv",
     "rtl/accumulator.sv",
     "rtl/cordic_vectoring.sv",
-    "rtl/discriminator_multiplier.sv",
-    "rtl/restoring_divider.sv",
     "rtl/discriminator.sv",
     "rtl/residual_buffer.sv",
-    "rtl/constant_multiplier.sv",
     "rtl/shared_multiplier.sv",
     "rtl/cordic_rotation.sv",
     "rtl/geometry_predictor.sv",

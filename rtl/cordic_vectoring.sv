@@ -1,91 +1,133 @@
-// Angle of an I/Q vector by 16 CORDIC vectoring iterations, in 2^-32 cycle
+// Direction bits of 16 CORDIC vectoring iterations on an I/Q vector. The angle
+// is the sum of the arctangents with these signs, which the discriminator forms
+// already multiplied by LAMBDA. Each iteration takes four cycles: one shifter
+// forms x >>> i and then y >>> i into registers, with the sign of the step
+// applied, and the adds follow from registers alone, low half first.
 module cordic_vectoring (
   input  logic               clk,
   input  logic               rst_n,
-  input  logic               start,
+  input  logic               load,
   input  logic signed [23:0] in_i,
   input  logic signed [23:0] in_q,
-  output logic signed [31:0] angle
+  input  logic               start,
+  output logic signed [23:0] vector_i,
+  output logic signed [23:0] vector_q,
+  output logic [15:0]        directions
 );
 
-  logic signed [27:0] x;
-  logic signed [27:0] y;
-  logic signed [31:0] z;
-  logic        [3:0]  iteration;
-  logic               running;
+  // The vector grows by the CORDIC gain of 1.647 at most, so 26 bits hold
+  // 2^23 sqrt(2) times that with room to spare.
+  localparam int WIDTH = 26;
+  localparam int LOW = 13;
 
-  // Arctangent of 2^-i
-  logic signed [31:0] step_angle;
+  logic signed [WIDTH-1:0] x;
+  logic signed [WIDTH-1:0] y;
+  logic signed [WIDTH-1:0] x_term;
+  logic signed [WIDTH-1:0] y_term;
+  logic [3:0]              iteration;
+  logic [1:0]              phase;
+  logic                    running;
+  logic                    y_negative;
 
-  always_comb begin
-    case (iteration)
-      4'd0:    step_angle = 32'sd536870912;
-      4'd1:    step_angle = 32'sd316933406;
-      4'd2:    step_angle = 32'sd167458907;
-      4'd3:    step_angle = 32'sd85004756;
-      4'd4:    step_angle = 32'sd42667331;
-      4'd5:    step_angle = 32'sd21354465;
-      4'd6:    step_angle = 32'sd10679838;
-      4'd7:    step_angle = 32'sd5340245;
-      4'd8:    step_angle = 32'sd2670163;
-      4'd9:    step_angle = 32'sd1335087;
-      4'd10:   step_angle = 32'sd667544;
-      4'd11:   step_angle = 32'sd333772;
-      4'd12:   step_angle = 32'sd166886;
-      4'd13:   step_angle = 32'sd83443;
-      4'd14:   step_angle = 32'sd41722;
-      default: step_angle = 32'sd20861;
-    endcase
-  end
+  assign y_negative = y[WIDTH-1];
 
-  // Fold into the right half-plane
-  logic signed [27:0] start_x;
-  logic signed [27:0] start_y;
-
-  assign start_x = in_i[23] ? -28'(in_i) : 28'(in_i);
-  assign start_y = in_i[23] ? -28'(in_q) : 28'(in_q);
-
-  logic signed [27:0] shifted_x;
-  logic signed [27:0] shifted_y;
-
-  assign shifted_x = x >>> iteration;
-  assign shifted_y = y >>> iteration;
-
+  // Iteration control: shift x, shift y, add the low halves, add the high halves
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
       iteration <= '0;
-    end else begin
-      if (start) begin
-        running <= 1'b1;
-        iteration <= '0;
-      end else if (running) begin
+      phase <= '0;
+    end else if (start) begin
+      running <= 1'b1;
+      iteration <= '0;
+      phase <= '0;
+    end else if (load) begin
+      running <= 1'b0;
+    end else if (running) begin
+      phase <= phase + 2'd1;
+      if (phase == 2'd3) begin
         iteration <= iteration + 4'd1;
-        if (iteration == 4'd15) begin
-          running <= 1'b0;
-        end
+        running <= iteration != 4'd15;
       end
     end
   end
+
+  // Shifter
+  // x moves towards y's sign and y away from it: x - (y >>> i) and
+  // y + (x >>> i) when y < 0, else the other way round.
+  logic signed [WIDTH-1:0] shift_result;
+
+  assign shift_result = ((phase == 2'd0) ? x : y) >>> iteration;
 
   always_ff @(posedge clk) begin
-    if (start) begin
-      x <= start_x;
-      y <= start_y;
-      z <= '0;
-    end else if (running) begin
-      if (!y[27]) begin
-        x <= x + shifted_y;
-        y <= y - shifted_x;
-        z <= z + step_angle;
-      end else begin
-        x <= x - shifted_y;
-        y <= y + shifted_x;
-        z <= z - step_angle;
-      end
+    if (running && phase == 2'd0) begin
+      x_term <= shift_result ^ {WIDTH{!y_negative}};
+    end
+    if (running && phase == 2'd1) begin
+      y_term <= shift_result ^ {WIDTH{y_negative}};
     end
   end
 
-  assign angle = z;
+  // Adds in two halves, so that a carry runs through 13 bits per cycle. The
+  // sign of y stays that of the step until the high half is written.
+
+  logic [LOW:0]         x_low_sum;
+  logic [LOW:0]         y_low_sum;
+  logic [WIDTH-LOW-1:0] x_high_sum;
+  logic [WIDTH-LOW-1:0] y_high_sum;
+  logic                 x_carry;
+  logic                 y_carry;
+
+  assign x_low_sum = x[LOW-1:0] + y_term[LOW-1:0] + LOW'(y_negative);
+  assign y_low_sum = y[LOW-1:0] + x_term[LOW-1:0] + LOW'(!y_negative);
+  assign x_high_sum = x[WIDTH-1:LOW] + y_term[WIDTH-1:LOW] + (WIDTH-LOW)'(x_carry);
+  assign y_high_sum = y[WIDTH-1:LOW] + x_term[WIDTH-1:LOW] + (WIDTH-LOW)'(y_carry);
+
+  always_ff @(posedge clk) begin
+    if (running && phase == 2'd2) begin
+      x_carry <= x_low_sum[LOW];
+      y_carry <= y_low_sum[LOW];
+    end
+  end
+
+  // Negation in two halves, the carry into the high half being a zero test
+  // of the low half, so that no increment runs through all 26 bits
+  function automatic logic [WIDTH-1:0] negate(logic [WIDTH-1:0] value);
+    logic [LOW-1:0]       low;
+    logic [WIDTH-LOW-1:0] high;
+    low = ~value[LOW-1:0] + LOW'(1);
+    high = ~value[WIDTH-1:LOW] + (WIDTH-LOW)'(value[LOW-1:0] == '0);
+    return {high, low};
+  endfunction
+
+  // Load, fold into the right half-plane at the start, then rotate towards y = 0
+  always_ff @(posedge clk) begin
+    if (load) begin
+      x <= WIDTH'(in_i);
+      y <= WIDTH'(in_q);
+    end else if (start) begin
+      if (x[WIDTH-1]) begin
+        x <= negate(x);
+        y <= negate(y);
+      end
+    end else if (running && phase == 2'd2) begin
+      x[LOW-1:0] <= x_low_sum[LOW-1:0];
+      y[LOW-1:0] <= y_low_sum[LOW-1:0];
+    end else if (running && phase == 2'd3) begin
+      x[WIDTH-1:LOW] <= x_high_sum;
+      y[WIDTH-1:LOW] <= y_high_sum;
+    end
+  end
+
+  // A set bit means the step was taken with y < 0, so its arctangent counts negative
+  always_ff @(posedge clk) begin
+    if (running && phase == 2'd3) begin
+      directions <= {y_negative, directions[15:1]};
+    end
+  end
+
+  // The vector as loaded, for its squares before the rotation starts
+  assign vector_i = x[23:0];
+  assign vector_q = y[23:0];
 
 endmodule

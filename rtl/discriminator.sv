@@ -1,10 +1,11 @@
 // Code and carrier measurements of closed sums, one sum at a time. We scan
-// the pending flags of the four accumulators round robin, read the three taps
-// of a sum, and run a fixed schedule: six squares on the shared multiplier,
-// the normalising shift, the 21-step divider for the code ratio, the CORDIC
-// arctangent of the prompt vector, and the variance scale. The two residual
-// words go to the buffer named by the sum's tag. The unit also reports
-// whether any front-end work is still tagged with the closed buffer.
+// the pending flags of the four accumulators round robin and read the three
+// taps of a sum. One 50-bit adder with a radix-4 Booth digit per cycle then
+// forms the prompt, early and late powers, the variance scale, the normalised
+// code ratio by restoring division, and both constant products, while the
+// CORDIC finds the prompt angle beside it. The two residual words go to the
+// buffer named by the sum's tag. The unit also reports whether any front-end
+// work is still tagged with the closed buffer.
 module discriminator (
   input  logic              clk,
   input  logic              rst_n,
@@ -37,7 +38,6 @@ module discriminator (
   output logic              disc_active
 );
 
-
   typedef enum logic [2:0] {
     SCAN,
     REQUEST,
@@ -47,37 +47,34 @@ module discriminator (
     WRITE_CARRIER
   } state_t;
 
-  typedef enum logic [1:0] {
-    PHASE_SQUARES,
+  typedef enum logic [3:0] {
+    PHASE_PROMPT,
+    PHASE_SCALE,
+    PHASE_EARLY,
+    PHASE_LATE,
+    PHASE_TOTAL,
     PHASE_NORMALISE,
+    PHASE_ORDER,
+    PHASE_SWAP,
+    PHASE_SUM,
+    PHASE_DIFFERENCE,
     PHASE_DIVIDE,
-    PHASE_PRODUCT
+    PHASE_CODE,
+    PHASE_CARRIER
   } phase_t;
 
-  // Fixed points of the compute schedule, in cycles from its start: the
-  // squares leave the multiplier from cycle 3 to 8, and the CORDIC started at
-  // cycle 0 is done at cycle 17.
-  localparam int STEP_NORMALISE = 8;
-  localparam int STEP_SCALE = 9;
-  localparam int STEP_CARRIER = 17;
+  // Booth digits of HALF_CHIP / 8 = 19,205,469, most significant first. A
+  // digit is {negative, two, one}.
+  localparam logic [15:0][2:0] HALF_CHIP_DIGITS = {9'd0, 39'b001_001_110_001_001_000_001_101_001_001_010_101_001};
 
   state_t     state;
   phase_t     phase;
-  logic [5:0] step;
   logic [6:0] pointer;
   logic [1:0] antenna;
   logic [4:0] channel;
   logic       tag;
   logic       drop;
   logic [1:0] beat;
-
-  // Taps of the sum
-  logic signed [23:0] early_i;
-  logic signed [23:0] early_q;
-  logic signed [23:0] prompt_i;
-  logic signed [23:0] prompt_q;
-  logic signed [23:0] late_i;
-  logic signed [23:0] late_q;
 
   logic        found;
   logic        beat_valid;
@@ -87,25 +84,351 @@ module discriminator (
   assign beat_valid = sum_valid[antenna];
   assign beat_data = sum_data[antenna];
 
-  logic       normalised;
-  logic [4:0] divide_count;
-  logic       code_start;
-  logic       constant_busy;
-  logic       compute_done;
+  // Early and late taps; the prompt goes straight into the CORDIC
+  logic signed [23:0] early_i;
+  logic signed [23:0] early_q;
+  logic signed [23:0] late_i;
+  logic signed [23:0] late_q;
+
+  always_ff @(posedge clk) begin
+    if (state == COLLECT && beat_valid && beat == 2'd0) begin
+      early_i <= beat_data[23:0];
+      early_q <= beat_data[47:24];
+    end
+    if (state == COLLECT && beat_valid && beat == 2'd2) begin
+      late_i <= beat_data[23:0];
+      late_q <= beat_data[47:24];
+    end
+  end
+
+  // Datapath registers
+  // acc carries the powers, the remainder and the products, hold keeps the
+  // early power and then the divisor. The quotient register first holds
+  // bits 48:31 of Pe + Pl, which say how far both powers move right.
+  logic signed [49:0] acc;
+  logic [48:0]        hold;
+  logic [20:0]        quotient;
+  logic [4:0]         count;
+  logic [3:0]         index;
+  logic               second;
+  logic [2:0]         scale;
+  logic               ratio_negative;
+  logic               ratio_zero;
+
+  // Sequence of the compute phases
+  logic       compute;
+  logic       last_digit;
+  logic       scale_done;
+  logic       fits;
   logic       code_done;
   logic       carrier_done;
 
-  assign compute_done = state == COMPUTE && phase == PHASE_PRODUCT && !constant_busy;
+  assign compute = state == COMPUTE;
+  assign last_digit = index == 4'd0 && (second || phase == PHASE_CODE || phase == PHASE_CARRIER);
   assign code_done = state == WRITE_CODE && (drop || write_ready);
   assign carrier_done = state == WRITE_CARRIER && (drop || write_ready);
 
-  // Sequencer
+  phase_t     next_phase;
+  logic [3:0] next_index;
+  logic       next_second;
+
+  always_comb begin
+    next_phase = phase;
+    next_index = index;
+    next_second = second;
+    if (state == COLLECT) begin
+      next_phase = PHASE_PROMPT;
+      next_index = 4'd11;
+      next_second = 1'b0;
+    end else if (code_done) begin
+      next_phase = PHASE_CARRIER;
+      next_index = 4'd15;
+      next_second = 1'b0;
+    end else if (compute) begin
+      case (phase)
+        PHASE_PROMPT, PHASE_EARLY, PHASE_LATE, PHASE_CODE, PHASE_CARRIER: begin
+          if (phase == PHASE_PROMPT || phase == PHASE_EARLY || phase == PHASE_LATE) begin
+            next_second = !second;
+            if (second) begin
+              next_index = index - 4'd1;
+            end
+          end else begin
+            next_index = index - 4'd1;
+          end
+          if (last_digit) begin
+            next_index = 4'd11;
+            next_second = 1'b0;
+            case (phase)
+              PHASE_PROMPT: next_phase = PHASE_SCALE;
+              PHASE_EARLY:  next_phase = PHASE_LATE;
+              PHASE_LATE:   next_phase = PHASE_TOTAL;
+              default:      next_phase = phase;
+            endcase
+          end
+        end
+        PHASE_SCALE: begin
+          if (scale_done) begin
+            next_phase = PHASE_EARLY;
+          end
+        end
+        PHASE_TOTAL: begin
+          next_phase = PHASE_NORMALISE;
+        end
+        PHASE_NORMALISE: begin
+          if (quotient[17:1] == '0) begin
+            next_phase = PHASE_ORDER;
+          end
+        end
+        PHASE_ORDER: begin
+          next_phase = fits ? PHASE_SUM : PHASE_SWAP;
+        end
+        PHASE_SWAP: begin
+          next_phase = PHASE_SUM;
+        end
+        PHASE_SUM: begin
+          next_phase = PHASE_DIFFERENCE;
+        end
+        PHASE_DIFFERENCE: begin
+          next_phase = PHASE_DIVIDE;
+        end
+        PHASE_DIVIDE: begin
+          if (count == 5'd20) begin
+            next_phase = PHASE_CODE;
+            next_index = 4'd12;
+          end
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  // Booth digit of the next cycle, registered so that the window select
+  // stays off the adder path. Its operand and position follow from this
+  // cycle's registers: the other operand of a square pair, the next position
+  // after the second, or the first digit of the phase that follows.
+  logic signed [23:0] prompt_i;
+  logic signed [23:0] prompt_q;
+  logic [2:0]         window_operand;
+  logic [3:0]         window_index;
+  logic               window_code;
+  logic signed [23:0] next_square;
+  logic [32:0]        booth_source;
+  logic [2:0]         next_window;
+  logic [2:0]         next_digit;
+  logic [2:0]         digit;
+
+  always_comb begin
+    window_code = 1'b0;
+    window_index = second ? index - 4'd1 : index;
+    case (phase)
+      PHASE_PROMPT: window_operand = second ? 3'd0 : 3'd1;
+      PHASE_EARLY:  window_operand = second ? 3'd2 : 3'd3;
+      default:      window_operand = second ? 3'd4 : 3'd5;
+    endcase
+    if (state == COLLECT) begin
+      window_operand = 3'd0;
+      window_index = 4'd11;
+    end else if (phase == PHASE_SCALE || (phase == PHASE_EARLY && last_digit)) begin
+      window_operand = (phase == PHASE_SCALE) ? 3'd2 : 3'd4;
+      window_index = 4'd11;
+    end else if (phase == PHASE_DIVIDE || phase == PHASE_CODE) begin
+      window_code = 1'b1;
+      window_index = (phase == PHASE_DIVIDE) ? 4'd12 : index - 4'd1;
+    end
+  end
+
+  always_comb begin
+    case (window_operand)
+      3'd0:    next_square = prompt_i;
+      3'd1:    next_square = prompt_q;
+      3'd2:    next_square = early_i;
+      3'd3:    next_square = early_q;
+      3'd4:    next_square = late_i;
+      default: next_square = late_q;
+    endcase
+  end
+
+  assign booth_source = {{8{next_square[23]}}, next_square, 1'b0};
+  assign next_window = booth_source[2 * window_index +: 3];
+
+  always_comb begin
+    case (window_code)
+      1'b1: begin
+        next_digit = ratio_zero ? 3'd0 : HALF_CHIP_DIGITS[window_index];
+        if (ratio_negative && next_digit[1:0] != 2'd0) begin
+          next_digit[2] = !next_digit[2];
+        end
+      end
+      default: begin
+        case (next_window)
+          3'b001, 3'b010: next_digit = 3'b001;
+          3'b011:         next_digit = 3'b010;
+          3'b100:         next_digit = 3'b110;
+          3'b101, 3'b110: next_digit = 3'b101;
+          default:        next_digit = 3'b000;
+        endcase
+      end
+    endcase
+  end
+
+  // Multiplicand of this cycle
+  logic signed [24:0] multiplicand;
+
+  always_comb begin
+    case (phase)
+      PHASE_PROMPT: multiplicand = 25'(second ? prompt_q : prompt_i);
+      PHASE_EARLY:  multiplicand = 25'(second ? early_q : early_i);
+      PHASE_LATE:   multiplicand = 25'(second ? late_q : late_i);
+      default:      multiplicand = {4'd0, quotient};
+    endcase
+  end
+
+  // Arctangent of 2^-i times LAMBDA. The carrier product z x LAMBDA is the
+  // sum of these with the CORDIC's signs, exact, so z itself is never formed.
+  logic [15:0] directions;
+  logic [47:0] angle_product;
+
+  always_comb begin
+    case (index)
+      4'd0:   angle_product = 48'd107125611167744;
+      4'd1:   angle_product = 48'd63239941033022;
+      4'd2:   angle_product = 48'd33414247926059;
+      4'd3:   angle_product = 48'd16961593997972;
+      4'd4:   angle_product = 48'd8513711225747;
+      4'd5:   angle_product = 48'd4261005882705;
+      4'd6:   angle_product = 48'd2131022835006;
+      4'd7:   angle_product = 48'd1065576466565;
+      4'd8:   angle_product = 48'd532796314531;
+      4'd9:   angle_product = 48'd266399254719;
+      4'd10:  angle_product = 48'd133199727128;
+      4'd11:  angle_product = 48'd66599863564;
+      4'd12:  angle_product = 48'd33299931782;
+      4'd13:  angle_product = 48'd16649965891;
+      4'd14:  angle_product = 48'd8325082714;
+      default: angle_product = 48'd4162541357;
+    endcase
+  end
+
+  // Adder
+  // sum = x + (y ^ invert) + invert, where x is acc, acc << 1, acc << 2 or
+  // zero, and y a partial product, an angle product, hold or POWER_REF << 16.
+  logic signed [49:0] partial;
+  logic signed [49:0] x_operand;
+  logic signed [49:0] y_operand;
+  logic               invert;
+  logic signed [49:0] sum;
+  logic [31:0]        power_ref;
+
+  assign power_ref = buffer_power_ref[tag];
+
+  always_comb begin
+    case (digit[1:0])
+      2'b10:   partial = 50'(multiplicand) <<< 1;
+      2'b01:   partial = 50'(multiplicand);
+      default: partial = '0;
+    endcase
+  end
+
+  always_comb begin
+    x_operand = acc;
+    y_operand = 50'(hold);
+    invert = 1'b1;
+    case (phase)
+      PHASE_PROMPT, PHASE_EARLY, PHASE_LATE, PHASE_CODE: begin
+        x_operand = second ? acc : acc <<< 2;
+        y_operand = partial;
+        invert = digit[2];
+      end
+      PHASE_CARRIER: begin
+        y_operand = 50'(angle_product);
+        invert = directions[index];
+      end
+      PHASE_SCALE: y_operand = {2'b00, power_ref, 16'd0};
+      PHASE_SWAP: begin
+        x_operand = '0;
+        invert = 1'b0;
+      end
+      PHASE_TOTAL, PHASE_SUM: invert = 1'b0;
+      PHASE_DIFFERENCE: x_operand = acc <<< 1;
+      default: ;
+    endcase
+  end
+
+  assign sum = x_operand + (y_operand ^ {50{invert}}) + 50'(invert);
+  assign fits = !sum[49];
+  assign scale_done = fits || scale == 3'd7;
+
+  // Datapath update
+  always_ff @(posedge clk) begin
+    phase <= next_phase;
+    index <= next_index;
+    second <= next_second;
+    digit <= next_digit;
+    if (state == COLLECT) begin
+      scale <= '0;
+    end
+    if (state == COLLECT || code_done) begin
+      acc <= '0;
+    end else if (compute) begin
+      case (phase)
+        PHASE_PROMPT, PHASE_EARLY, PHASE_LATE, PHASE_CODE, PHASE_CARRIER: begin
+          acc <= sum;
+          if (phase == PHASE_EARLY && last_digit) begin
+            hold <= 49'(sum);
+            acc <= '0;
+          end
+          if (phase == PHASE_PROMPT && last_digit) begin
+            acc <= {sum[49:16], 16'd0};
+          end
+        end
+        PHASE_SCALE: begin
+          if (scale_done) begin
+            acc <= '0;
+          end else begin
+            acc <= acc <<< 1;
+            scale <= scale + 3'd1;
+          end
+        end
+        PHASE_TOTAL: quotient <= {3'd0, sum[48:31]};
+        PHASE_NORMALISE: begin
+          if (quotient != '0) begin
+            acc <= acc >>> 1;
+            hold <= hold >> 1;
+            quotient <= quotient >> 1;
+          end
+        end
+        PHASE_ORDER: ratio_negative <= !fits;
+        PHASE_SWAP: begin
+          acc <= sum;
+          hold <= 49'(acc);
+        end
+        PHASE_SUM: hold <= 49'(sum);
+        PHASE_DIFFERENCE: begin
+          acc <= sum;
+          ratio_zero <= hold[30:0] == '0;
+          count <= '0;
+        end
+        PHASE_DIVIDE: begin
+          acc <= (fits ? sum : acc) <<< 1;
+          quotient <= {quotient[19:0], fits};
+          count <= count + 5'd1;
+          if (count == 5'd20) begin
+            acc <= '0;
+          end
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  // Sum selection and reading
+  logic compute_done;
+
+  assign compute_done = compute && phase == PHASE_CODE && last_digit;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= SCAN;
-      phase <= PHASE_SQUARES;
-      step <= '0;
-      divide_count <= '0;
       pointer <= '0;
       antenna <= '0;
       channel <= '0;
@@ -140,43 +463,19 @@ module discriminator (
             beat <= beat + 2'd1;
             if (beat == 2'd2) begin
               state <= COMPUTE;
-              phase <= PHASE_SQUARES;
-              step <= '0;
             end
           end
         end
         COMPUTE: begin
-          if (step != '1) begin
-            step <= step + 6'd1;
+          if (compute_done) begin
+            state <= WRITE_CODE;
+          end else if (phase == PHASE_CARRIER && last_digit) begin
+            state <= WRITE_CARRIER;
           end
-          case (phase)
-            PHASE_SQUARES: begin
-              if (step == 6'(STEP_NORMALISE)) begin
-                phase <= PHASE_NORMALISE;
-              end
-            end
-            PHASE_NORMALISE: begin
-              if (normalised) begin
-                phase <= PHASE_DIVIDE;
-                divide_count <= '0;
-              end
-            end
-            PHASE_DIVIDE: begin
-              divide_count <= divide_count + 5'd1;
-              if (code_start) begin
-                phase <= PHASE_PRODUCT;
-              end
-            end
-            default: begin
-              if (compute_done) begin
-                state <= WRITE_CODE;
-              end
-            end
-          endcase
         end
         WRITE_CODE: begin
           if (code_done) begin
-            state <= WRITE_CARRIER;
+            state <= COMPUTE;
           end
         end
         default: begin
@@ -189,25 +488,6 @@ module discriminator (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state == COLLECT && beat_valid) begin
-      case (beat)
-        2'd0: begin
-          early_i <= beat_data[23:0];
-          early_q <= beat_data[47:24];
-        end
-        2'd1: begin
-          prompt_i <= beat_data[23:0];
-          prompt_q <= beat_data[47:24];
-        end
-        default: begin
-          late_i <= beat_data[23:0];
-          late_q <= beat_data[47:24];
-        end
-      endcase
-    end
-  end
-
   always_comb begin
     sum_request = '0;
     sum_request[antenna] = state == REQUEST;
@@ -215,187 +495,37 @@ module discriminator (
 
   assign sum_channel = channel;
 
-  // The six squares
-  logic        square;
-  logic [23:0] square_root;
-  logic [47:0] product;
-
-  function automatic logic [23:0] magnitude(logic signed [23:0] value);
-    return value[23] ? 24'(-value) : 24'(value);
-  endfunction
-
-  always_comb begin
-    case (step)
-      6'd0:    square_root = magnitude(early_i);
-      6'd1:    square_root = magnitude(early_q);
-      6'd2:    square_root = magnitude(late_i);
-      6'd3:    square_root = magnitude(late_q);
-      6'd4:    square_root = magnitude(prompt_i);
-      default: square_root = magnitude(prompt_q);
-    endcase
-  end
-
-  assign square = state == COMPUTE && step < 6'd6;
-
-  discriminator_multiplier u_multiplier (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .issue  (square),
-    .value  (square_root),
-    .square (product)
-  );
-
-  // Powers, and the normalising shift: early and late move right together
-  // until their unshifted sum would fit in 31 bits.
-  logic [47:0] power_early;
-  logic [47:0] power_late;
-  logic [47:0] power_prompt;
-  logic [48:0] power_total;
-
-  assign normalised = power_total[48:31] == '0;
-
-  always_ff @(posedge clk) begin
-    if (state == COMPUTE) begin
-      case (step)
-        6'd3: power_early <= product;
-        6'd4: power_early <= power_early + product;
-        6'd5: power_late <= product;
-        6'd6: power_late <= power_late + product;
-        6'd7: begin
-          power_prompt <= product;
-          power_total <= {1'b0, power_early} + {1'b0, power_late};
-        end
-        6'd8: power_prompt <= power_prompt + product;
-        default: ;
-      endcase
-      if (phase == PHASE_NORMALISE && !normalised) begin
-        power_early <= power_early >> 1;
-        power_late <= power_late >> 1;
-        power_total <= power_total >> 1;
-      end
-    end
-  end
-
-  // Code ratio (Pl - Pe) / (Pl + Pe) in Q.20
-  logic [31:0] numerator;
-  logic [31:0] numerator_negated;
-  logic [30:0] numerator_magnitude;
-  logic [31:0] denominator;
-  logic        divide_start;
-  logic        ratio_negative;
-  logic        ratio_zero;
-  logic [20:0] quotient;
-  logic signed [21:0] ratio;
-
-  // Both differences are formed side by side, so the magnitude costs one add
-  assign numerator = {1'b0, power_late[30:0]} - {1'b0, power_early[30:0]};
-  assign numerator_negated = {1'b0, power_early[30:0]} - {1'b0, power_late[30:0]};
-  assign denominator = {1'b0, power_late[30:0]} + {1'b0, power_early[30:0]};
-  assign numerator_magnitude = numerator[31] ? numerator_negated[30:0] : numerator[30:0];
-  assign divide_start = state == COMPUTE && phase == PHASE_NORMALISE && normalised;
-
-  always_ff @(posedge clk) begin
-    if (divide_start) begin
-      ratio_negative <= numerator[31];
-      ratio_zero <= denominator == '0;
-    end
-  end
-
-  restoring_divider u_divider (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .start       (divide_start),
-    .numerator   (numerator_magnitude),
-    .denominator (denominator[30:0]),
-    .quotient    (quotient)
-  );
-
-  assign ratio = ratio_zero ? '0 : ratio_negative ? -22'(quotient) : 22'(quotient);
-
-  // Carrier angle
-  logic signed [31:0] angle;
-
+  // Carrier angle; the CORDIC starts once the prompt power is formed
   cordic_vectoring u_cordic (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .start (state == COMPUTE && step == 6'd0),
-    .in_i  (prompt_i),
-    .in_q  (prompt_q),
-    .angle (angle)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .load       (state == COLLECT && beat_valid && beat == 2'd1),
+    .in_i       (beat_data[23:0]),
+    .in_q       (beat_data[47:24]),
+    .start      (compute && phase == PHASE_PROMPT && last_digit),
+    .vector_i   (prompt_i),
+    .vector_q   (prompt_q),
+    .directions (directions)
   );
 
-  // Products with the constants: the carrier angle once the CORDIC is done,
-  // then the code ratio once the divider is done
-  logic               carrier_start;
-  logic signed [49:0] constant_product;
-
-  assign carrier_start = state == COMPUTE && step == 6'(STEP_CARRIER);
-  assign code_start = state == COMPUTE && phase == PHASE_DIVIDE && divide_count == 5'd21;
-
-  constant_multiplier u_constant (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .start        (carrier_start || code_start),
-    .half_chip    (code_start),
-    .multiplicand (code_start ? 32'(ratio) : angle),
-    .busy         (constant_busy),
-    .product      (constant_product)
-  );
-
-  logic [31:0] code_residual;
-  logic [31:0] carrier_residual;
-
-  always_ff @(posedge clk) begin
-    if (state == COMPUTE && step == 6'(STEP_CARRIER + 7)) begin
-      carrier_residual <= 32'(constant_product >>> 32);
-    end
-  end
-
-  assign code_residual = 32'(constant_product >>> 18);
-
-  // Variance scale: the prompt power doubles until it reaches POWER_REF, at
-  // most seven times, and both variances double with it, saturating.
+  // Variance: the register of the result's buffer times 2^scale, saturated
   localparam logic [31:0] VARIANCE_LIMIT = 32'h7FFF_FFFF;
 
-  logic [31:0] power_ref;
-  logic [32:0] power_scaled;
-  logic [2:0]  scale;
-  logic        scaling;
-  logic [31:0] code_variance;
-  logic [31:0] carrier_variance;
+  logic [31:0] variance;
+  logic [38:0] variance_scaled;
+  logic [31:0] variance_limited;
 
-  assign power_ref = buffer_power_ref[tag];
+  assign variance = (state == WRITE_CARRIER) ? buffer_var_carrier[tag] : buffer_var_code[tag];
+  assign variance_scaled = 39'(variance) << scale;
+  assign variance_limited = (variance_scaled[38:31] != '0) ? VARIANCE_LIMIT : {1'b0, variance_scaled[30:0]};
 
-  function automatic logic [31:0] limit(logic [31:0] variance);
-    return (variance > VARIANCE_LIMIT) ? VARIANCE_LIMIT : variance;
-  endfunction
-
-  function automatic logic [31:0] double(logic [31:0] variance);
-    return variance[30] ? VARIANCE_LIMIT : {variance[30:0], 1'b0};
-  endfunction
-
-  always_ff @(posedge clk) begin
-    if (state == COMPUTE && step == 6'(STEP_SCALE)) begin
-      power_scaled <= {1'b0, power_prompt[47:16]};
-      scale <= '0;
-      code_variance <= limit(buffer_var_code[tag]);
-      carrier_variance <= limit(buffer_var_carrier[tag]);
-    end else if (scaling && power_scaled < 33'(power_ref) && scale != 3'd7) begin
-      power_scaled <= power_scaled << 1;
-      scale <= scale + 3'd1;
-      code_variance <= double(code_variance);
-      carrier_variance <= double(carrier_variance);
-    end
-  end
-
-  assign scaling = state == COMPUTE && step > 6'(STEP_SCALE);
-
-  // Residual buffer writes
+  // Residual buffer writes: the code word ends at bit 18 of the product with
+  // HALF_CHIP / 8, the carrier word at bit 32 of z x LAMBDA
   assign write_valid = !drop && (state == WRITE_CODE || state == WRITE_CARRIER);
   assign write_buffer = tag;
   assign write_slot = {antenna, channel, state == WRITE_CARRIER};
-  assign write_data = (state == WRITE_CARRIER) ? {carrier_variance, carrier_residual}
-                                               : {code_variance, code_residual};
+  assign write_data = (state == WRITE_CARRIER) ? {variance_limited, {14{acc[49]}}, acc[49:32]}
+                                               : {variance_limited, acc[49:18]};
 
   // Closed-buffer work
   logic [1:0] work_tags;

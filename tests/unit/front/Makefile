@@ -14,20 +14,19 @@ SRAM := $(KIT)/sg13g2_sram/verilog
 CELLS := $(KIT)/sg13g2_stdcell/verilog
 
 UNITS := attitude_pkg clock_gate mbist_collar sram_1p_256x48 sram_1p_256x64 dump_input \
-	accumulator discriminator_multiplier constant_multiplier cordic_vectoring restoring_divider discriminator \
-	residual_buffer
+	accumulator cordic_vectoring discriminator residual_buffer
 RTL := $(UNITS:%=$(ROOT)/rtl/%.sv)
 MODELS := $(SRAM)/RM_IHPSG13_1P_256x48_c2_bm_bist.v $(SRAM)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
 	$(SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 BENCH := $(CURDIR)/tb_front.sv
 
-ARITH := discriminator_multiplier cordic_vectoring restoring_divider constant_multiplier
+ARITH := cordic_vectoring discriminator
 
 .PHONY: all selftest clean
 .SECONDARY:
 all: $(BUILD)/arith.pass $(SEEDS:%=$(BUILD)/seed%.pass)
 
-# Full-range check of the discriminator's arithmetic units
+# Full-range check of the discriminator alone
 $(BUILD)/arith.f: Makefile
 	mkdir -p $(BUILD)
 	printf '%s\n' $(ARITH:%=$(ROOT)/rtl/%.sv) $(CURDIR)/tb_arith.sv > $@
