@@ -486,7 +486,11 @@ Then for each antenna a:
   u = (e . vel) - drift saturated to Q12.20 m/s and T = ``EPOCH_SECONDS``
 
 The rate is the same for the four antennas of a channel. The prediction RAM
-holds ``{v, p}`` (v in bits 63:32) at word 4 c + a.
+holds ``{v, p}`` (v in bits 63:32) at word 4 c + a. The rotated baselines are
+kept in spare words of the same RAM: component k (x, y, z) of r_a is in bits
+31:0 of word 128 + 4 a + k, for a = 1 to 3. The predictor first copies the
+captured baselines there and then rotates each pair of components in place, one
+angle at a time, and rows read them from there.
 
 The row of slot (a, c, type) is h = {e x r_a, -e, 1.0} in the order (att0,
 att1, att2, pos0, pos1, pos2, bias), all Q4.28:
@@ -498,10 +502,11 @@ att1, att2, pos0, pos1, pos2, bias), all Q4.28:
 
 Other states have a zero entry. Rows of antenna 0 have only four non-zero
 entries, others seven. Rows use the rotated baselines of the last prediction
-(zero before the first one after reset) and the line of sight of the active
-page. The row treats the three attitude states as small rotations about the
-local level axes x, y and z. This is exact for heading and holds for roll and
-pitch while the heading is small.
+(zero before the first one after reset or after MBIST, which overwrites them)
+and the line of sight of the active page. A window write to the words of the
+rotated baselines changes the rows that follow. The row treats the three
+attitude states as small rotations about the local level axes x, y and z. This
+is exact for heading and holds for roll and pitch while the heading is small.
 
 Filter
 ------

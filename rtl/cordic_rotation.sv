@@ -1,16 +1,19 @@
-// Sine and cosine of a binary angle (2^-32 cycle) by 24 rotation iterations, one per cycle
+// Angle path of the rotation CORDIC: the residual angle, the iteration index and its shift
+// factor. The x and y updates run on the predictor's multiplier, as products with 2^31 and
+// 2^(31 - i), so no shifter is needed.
 module cordic_rotation (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        start,
+  input  logic        load,
   input  logic [31:0] turns,
-  output logic        done,
-  output logic [31:0] sine,
-  output logic [31:0] cosine
+  input  logic        advance,
+  output logic        positive,
+  output logic        negate,
+  output logic        last,
+  output logic [32:0] factor
 );
 
   localparam int ITERATIONS = 24;
-  localparam logic signed [32:0] ROTATE_START = 33'sd652032874;
 
   function automatic logic [31:0] arctangent(input logic [4:0] index);
     case (index)
@@ -43,66 +46,31 @@ module cordic_rotation (
   endfunction
 
   // Beyond a quarter cycle the angle is turned by half a cycle and the result negated
-  logic        beyond_quarter;
-  logic [31:0] reduced;
-
-  assign beyond_quarter = turns[31] != turns[30];
-  assign reduced = beyond_quarter ? turns + 32'h8000_0000 : turns;
-
-  logic               running;
-  logic               negate;
-  logic [4:0]         index;
-  logic signed [32:0] x;
-  logic signed [32:0] y;
-  logic signed [32:0] z;
-  logic signed [32:0] x_shifted;
-  logic signed [32:0] y_shifted;
-  logic signed [32:0] step_angle;
-
-  assign x_shifted = x >>> index;
-  assign y_shifted = y >>> index;
-  assign step_angle = {1'b0, arctangent(index)};
+  logic [4:0]  index;
+  logic [31:0] angle;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      running <= 1'b0;
-      done <= 1'b0;
       negate <= 1'b0;
       index <= 5'd0;
-    end else begin
-      done <= running && index == 5'(ITERATIONS - 1);
-      if (start) begin
-        running <= 1'b1;
-        negate <= beyond_quarter;
-        index <= 5'd0;
-      end else if (running) begin
-        index <= index + 5'd1;
-        if (index == 5'(ITERATIONS - 1)) begin
-          running <= 1'b0;
-        end
-      end
+    end else if (load) begin
+      negate <= turns[31] != turns[30];
+      index <= 5'd0;
+    end else if (advance) begin
+      index <= index + 5'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (start) begin
-      x <= ROTATE_START;
-      y <= 33'sd0;
-      z <= {reduced[31], reduced};
-    end else if (running) begin
-      if (!z[32]) begin
-        x <= x - y_shifted;
-        y <= y + x_shifted;
-        z <= z - step_angle;
-      end else begin
-        x <= x + y_shifted;
-        y <= y - x_shifted;
-        z <= z + step_angle;
-      end
+    if (load) begin
+      angle <= {turns[30], turns[30:0]};
+    end else if (advance) begin
+      angle <= positive ? angle - arctangent(index) : angle + arctangent(index);
     end
   end
 
-  assign sine = negate ? 32'(-y) : y[31:0];
-  assign cosine = negate ? 32'(-x) : x[31:0];
+  assign positive = !angle[31];
+  assign last = index == 5'(ITERATIONS - 1);
+  assign factor = 33'd1 << (5'd31 - index);
 
 endmodule

@@ -1,9 +1,10 @@
 // Geometry predictor. After the filter it rotates the baselines by the attitude and writes,
 // for every enabled channel and antenna, the predicted phase and geometric rate into the
-// prediction RAM. All products go through one pipelined multiplier and a wide accumulator,
-// stepped by a small program that waits for the multiplier to drain before it reads the
-// accumulator. The same multiplier forms measurement rows on a fixed schedule during the
-// filter, and the replica catch-up products during the NCO stage.
+// prediction RAM. Every product and every sum goes through one multiply-accumulate: an
+// addend enters as a product with a power of two, and a rounded or floored result is read
+// from the accumulator through a shifted view. A small program steps through the work and
+// waits for the accumulator where it reads it. The same multiplier forms measurement rows on
+// a fixed schedule during the filter and the replica catch-up products of the NCO stage.
 module geometry_predictor
   import attitude_pkg::*;
 (
@@ -74,31 +75,34 @@ module geometry_predictor
   output logic              geom_bist_fail_port_b
 );
 
-  localparam logic signed [32:0] INV_TWO_PI = 33'sd683565276;
+  localparam logic [31:0] INV_TWO_PI = 32'd683565276;
+  localparam logic [31:0] ROTATE_START = 32'd652032874;
   localparam logic [31:0] ONE_Q28 = 32'h1000_0000;
 
-  // Accumulator modes carried with each product
-  localparam logic [1:0] MODE_LOAD = 2'd0;
-  localparam logic [1:0] MODE_ADD = 2'd1;
-  localparam logic [1:0] MODE_SUB = 2'd2;
-  localparam logic [1:0] MODE_LOAD_SAVED = 2'd3;
+  // Start values of a multiplier load (see shared_multiplier)
+  localparam logic [2:0] BIAS_ZERO = 3'd0;
+  localparam logic [2:0] BIAS_ONE = 3'd1;
+  localparam logic [2:0] BIAS_HALF_20 = 3'd2;
+  localparam logic [2:0] BIAS_HALF_22 = 3'd3;
+  localparam logic [2:0] BIAS_HALF_30 = 3'd4;
+  localparam logic [2:0] BIAS_CEILING_30 = 3'd5;
+  localparam logic [2:0] BIAS_CEILING_31 = 3'd6;
 
-  // A chain that ends in a rounded shift starts with half an LSB of that shift in the
-  // accumulator, so the rounded result is plain wiring and no adder follows the sum.
-  localparam logic [2:0] BIAS_NONE = 3'd0;
-  localparam logic [2:0] BIAS_20 = 3'd1;
-  localparam logic [2:0] BIAS_22 = 3'd2;
-  localparam logic [2:0] BIAS_30 = 3'd3;
-  localparam logic [2:0] BIAS_32 = 3'd4;
+  // Rotated baselines live in spare prediction RAM words 128 + 4 a + component
+  localparam logic [3:0] ROTATED_WORDS = 4'b1000;
 
-  // Configuration captured at work start
+  // Configuration captured at work start. The baselines leave as a shift register while
+  // they are copied into the prediction RAM.
   logic [8:0][31:0] baseline_q;
   logic [31:0]      epoch_seconds_q;
+  logic             baseline_shift;
 
   always_ff @(posedge clk) begin
     if (config_capture) begin
       baseline_q <= baselines;
       epoch_seconds_q <= epoch_seconds;
+    end else if (baseline_shift) begin
+      baseline_q <= {baseline_q[8], baseline_q[8:1]};
     end
   end
 
@@ -111,93 +115,130 @@ module geometry_predictor
   end
 
   // ---------------------------------------------------------------------------------------
-  // Multiplier and accumulator
+  // Multiply-accumulate, shared by rows, the prediction program and the NCO catch-up
+
+  typedef enum logic [3:0] {
+    A_ZERO,
+    A_LOS_X,
+    A_LOS_Y,
+    A_LOS_Z,
+    A_SCRATCH,
+    A_RANGE,
+    A_RATE,
+    A_COSINE,
+    A_SINE,
+    A_NCO_RATE,
+    A_ONE,
+    A_INV_TWO_PI,
+    A_ONE_Q30
+  } a_select_t;
+
+  typedef enum logic [3:0] {
+    B_ZERO,
+    B_PRED,
+    B_STATE,
+    B_OFFSET,
+    B_SCRATCH,
+    B_SECONDS,
+    B_EPOCH,
+    B_NCO_COUNT,
+    B_ONE,
+    B_ONE_Q20,
+    B_ONE_Q30,
+    B_ONE_Q31,
+    B_CORDIC
+  } b_select_t;
 
   logic               mul_valid;
-  logic [1:0]         mul_mode;
+  logic               mul_load;
+  logic               mul_subtract;
   logic [2:0]         mul_bias;
-  logic               mul_for_nco;
-  logic signed [32:0] mul_a;
+  a_select_t          a_select;
+  b_select_t          b_select;
+  logic [3:0]         state_index;
+  logic signed [31:0] mul_a;
   logic signed [32:0] mul_b;
-  logic               product_valid;
-  logic [5:0]         product_tag;
-  logic signed [65:0] product;
-
-  shared_multiplier #(.TAG_WIDTH(6)) u_multiplier (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .in_valid  (mul_valid),
-    .in_tag    ({mul_for_nco, mul_bias, mul_mode}),
-    .a         (mul_a),
-    .b         (mul_b),
-    .out_valid (product_valid),
-    .out_tag   (product_tag),
-    .product   (product)
-  );
-
-  // Three products in flight at most; the program waits until all have landed
-  logic [1:0] products_pending;
-  logic       multiplier_idle;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      products_pending <= 2'd0;
-    end else begin
-      products_pending <= products_pending + 2'(mul_valid && !mul_for_nco) - 2'(product_valid && !product_tag[5]);
-    end
-  end
-
-  assign multiplier_idle = products_pending == 2'd0;
-
-  // One adder serves every mode. A load starts from the rounding bias, and the saved sum
-  // already holds its bias, so no mode adds three terms.
+  logic               mul_busy;
   logic signed [67:0] accumulator;
-  logic signed [67:0] saved_sum;
-  logic signed [67:0] accumulate_base;
-  logic signed [67:0] accumulate_operand;
-  logic               accumulate;
-  logic               restore;
 
-  function automatic logic signed [67:0] bias_value(input logic [2:0] code);
-    case (code)
-      BIAS_20: return 68'sd1 <<< 19;
-      BIAS_22: return 68'sd1 <<< 21;
-      BIAS_30: return 68'sd1 <<< 29;
-      BIAS_32: return 68'sd1 <<< 31;
-      default: return 68'sd0;
-    endcase
-  endfunction
-
-  assign accumulate = restore || (product_valid && !product_tag[5]);
+  // Working registers: line of sight (also the geometry and window read word as {y, x}),
+  // and the results of the program, which also hold the attitude entries of a row
+  logic [31:0] los_x;
+  logic [31:0] los_y;
+  logic [31:0] los_z;
+  logic [31:0] scratch;
+  logic [31:0] range;
+  logic [31:0] rate;
+  logic [15:0] offset;
+  logic [31:0] cosine;
+  logic [31:0] sine;
+  logic [63:0] pred_dout;
+  logic [32:0] cordic_factor;
 
   always_comb begin
-    if (restore || product_tag[1:0] == MODE_LOAD_SAVED) begin
-      accumulate_base = saved_sum;
-    end else if (product_tag[1:0] == MODE_LOAD) begin
-      accumulate_base = bias_value(product_tag[4:2]);
-    end else begin
-      accumulate_base = accumulator;
-    end
-    if (restore) begin
-      accumulate_operand = 68'sd0;
-    end else if (product_tag[1:0] == MODE_SUB) begin
-      accumulate_operand = ~68'(product);
-    end else begin
-      accumulate_operand = 68'(product);
-    end
+    case (a_select)
+      A_LOS_X: mul_a = los_x;
+      A_LOS_Y: mul_a = los_y;
+      A_LOS_Z: mul_a = los_z;
+      A_SCRATCH: mul_a = scratch;
+      A_RANGE: mul_a = range;
+      A_RATE: mul_a = rate;
+      A_COSINE: mul_a = cosine;
+      A_SINE: mul_a = sine;
+      A_NCO_RATE: mul_a = nco_mul_rate;
+      A_ONE: mul_a = 32'sd1;
+      A_INV_TWO_PI: mul_a = INV_TWO_PI;
+      A_ONE_Q30: mul_a = 32'sh4000_0000;
+      default: mul_a = 32'sd0;
+    endcase
+    case (b_select)
+      B_PRED: mul_b = {pred_dout[31], pred_dout[31:0]};
+      B_STATE: mul_b = {state[state_index][31], state[state_index]};
+      B_OFFSET: mul_b = 33'(signed'(offset));
+      B_SCRATCH: mul_b = {scratch[31], scratch};
+      B_SECONDS: mul_b = {1'b0, epoch_seconds_q};
+      B_EPOCH: mul_b = {1'b0, epoch_count};
+      B_NCO_COUNT: mul_b = {17'd0, nco_mul_count};
+      B_ONE: mul_b = 33'sd1;
+      B_ONE_Q20: mul_b = 33'sh0_0010_0000;
+      B_ONE_Q30: mul_b = 33'sh0_4000_0000;
+      B_ONE_Q31: mul_b = 33'sh0_8000_0000;
+      B_CORDIC: mul_b = cordic_factor;
+      default: mul_b = 33'sd0;
+    endcase
   end
 
-  always_ff @(posedge clk) begin
-    if (accumulate) begin
-      accumulator <= accumulate_base + accumulate_operand + 68'(!restore && product_tag[1:0] == MODE_SUB);
-    end
-  end
+  shared_multiplier u_multiplier (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .in_valid    (mul_valid),
+    .in_load     (mul_load),
+    .in_subtract (mul_subtract),
+    .in_bias     (mul_bias),
+    .in_tag      (nco_mul_valid),
+    .a           (mul_a),
+    .b           (mul_b),
+    .busy        (mul_busy),
+    .tag_done    (nco_mul_done),
+    .accumulator (accumulator)
+  );
 
-  // The product register holds a catch-up product for the cycle the NCO stage takes it
-  assign nco_mul_done = product_valid && product_tag[5];
-  assign nco_mul_product = product[31:0];
+  assign nco_mul_product = accumulator[31:0];
 
-  // Views of the accumulator after a shift, saturated to 32 bits
+  // Views of the accumulator after a shift, wrapped or saturated to 32 bits
+  typedef enum logic [3:0] {
+    V_WRAP_0,
+    V_SATURATE_0,
+    V_OFFSET,
+    V_SATURATE_20,
+    V_WRAP_21,
+    V_SATURATE_22,
+    V_SATURATE_30,
+    V_WRAP_30,
+    V_WRAP_31,
+    V_SATURATE_32
+  } view_t;
+
   function automatic logic [31:0] saturate_shift(input logic signed [67:0] value, input int shift);
     logic signed [67:0] shifted;
     shifted = value >>> shift;
@@ -207,6 +248,30 @@ module geometry_predictor
     return shifted[31:0];
   endfunction
 
+  view_t       view_select;
+  logic [31:0] view;
+
+  always_comb begin
+    case (view_select)
+      V_SATURATE_0: view = saturate_shift(accumulator, 0);
+      V_OFFSET: begin
+        if (accumulator[31:15] != {17{accumulator[31]}}) begin
+          view = accumulator[31] ? 32'hFFFF_8000 : 32'h0000_7FFF;
+        end else begin
+          view = 32'(signed'(accumulator[15:0]));
+        end
+      end
+      V_SATURATE_20: view = saturate_shift(accumulator, 20);
+      V_WRAP_21: view = accumulator[52:21];
+      V_SATURATE_22: view = saturate_shift(accumulator, 22);
+      V_SATURATE_30: view = saturate_shift(accumulator, 30);
+      V_WRAP_30: view = accumulator[61:30];
+      V_WRAP_31: view = accumulator[62:31];
+      V_SATURATE_32: view = saturate_shift(accumulator, 32);
+      default: view = accumulator[31:0];
+    endcase
+  end
+
   // ---------------------------------------------------------------------------------------
   // Geometry RAM port: program and row reads first, geometry port accesses in free cycles
 
@@ -214,28 +279,36 @@ module geometry_predictor
   logic        geom_wen;
   logic        geom_ren;
   logic [7:0]  geom_addr;
-  logic [63:0] write_data;
   logic [63:0] geom_dout;
 
-  logic        geom_read;
-  logic [7:0]  geom_read_addr;
-  logic [2:0]  geom_read_tag;
+  // Read tags: load the word register {los_y, los_x}, the line of sight z, both, the new
+  // satellite number into los_x beside the old one in los_y, or a geometry port read
+  typedef enum logic [2:0] {
+    G_NONE,
+    G_WORD,
+    G_Z,
+    G_WORD_Z,
+    G_COMPARE,
+    G_PORT
+  } geom_tag_t;
 
-  // Read tags: words 0 to 3 of a channel, the two satellite numbers, a geometry port read
-  localparam logic [2:0] TAG_WORD0 = 3'd0;
-  localparam logic [2:0] TAG_WORD1 = 3'd1;
-  localparam logic [2:0] TAG_WORD2 = 3'd2;
-  localparam logic [2:0] TAG_WORD3 = 3'd3;
-  localparam logic [2:0] TAG_OLD_SATELLITE = 3'd4;
-  localparam logic [2:0] TAG_NEW_SATELLITE = 3'd5;
-  localparam logic [2:0] TAG_PORT = 3'd6;
+  logic      geom_read;
+  logic [7:0] geom_read_addr;
+  geom_tag_t geom_read_tag;
+  geom_tag_t geom_tag_macro;
+  geom_tag_t geom_tag_data;
+  logic      geom_reads_idle;
+  logic      word_free;
+  logic      row_busy;
 
-  logic        geo_pending;
-  logic        geo_write_q;
-  logic [7:0]  geo_addr_q;
-  logic        geo_issue;
+  logic       geo_pending;
+  logic       geo_write_q;
+  logic [7:0] geo_addr_q;
+  logic       geo_issue;
 
-  assign geo_issue = geo_pending && !geom_read && !mbist_busy;
+  // A port read lands in the word register, so it waits until no row or channel step needs
+  // that register
+  assign geo_issue = geo_pending && !geom_read && !mbist_busy && (geo_write_q || (word_free && !row_busy));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -261,6 +334,9 @@ module geometry_predictor
       geom_wen <= 1'b0;
       geom_ren <= 1'b0;
       geom_addr <= 8'd0;
+      geom_tag_macro <= G_NONE;
+      geom_tag_data <= G_NONE;
+      geo_done <= 1'b0;
     end else begin
       geom_men <= (geom_read || geo_issue) && !mbist_busy;
       geom_wen <= !geom_read && geo_issue && geo_write_q;
@@ -270,65 +346,30 @@ module geometry_predictor
       end else if (geo_issue) begin
         geom_addr <= geo_addr_q;
       end
-    end
-  end
-
-  // The register port holds its write data until done, and a window command never meets a
-  // geometry port access, so one register drives the data pins of both macros.
-  always_ff @(posedge clk) begin
-    if (geo_issue && geo_write_q) begin
-      write_data <= geo_wdata;
-    end else if (win_valid) begin
-      write_data <= win_wdata;
-    end
-  end
-
-  // Read data is captured two cycles after the address register is loaded
-  logic       geom_read_macro;
-  logic       geom_read_data;
-  logic [2:0] geom_tag_macro;
-  logic [2:0] geom_tag_data;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      geom_read_macro <= 1'b0;
-      geom_read_data <= 1'b0;
-      geom_tag_macro <= 3'd0;
-      geom_tag_data <= 3'd0;
-      geo_done <= 1'b0;
-    end else begin
-      geom_read_macro <= geom_read || (geo_issue && !geo_write_q);
-      geom_tag_macro <= geom_read ? geom_read_tag : TAG_PORT;
-      geom_read_data <= geom_read_macro;
+      if (geom_read) begin
+        geom_tag_macro <= geom_read_tag;
+      end else if (geo_issue && !geo_write_q) begin
+        geom_tag_macro <= G_PORT;
+      end else begin
+        geom_tag_macro <= G_NONE;
+      end
       geom_tag_data <= geom_tag_macro;
-      geo_done <= (geo_issue && geo_write_q) || (geom_read_data && geom_tag_data == TAG_PORT);
+      geo_done <= (geo_issue && geo_write_q) || geom_tag_data == G_PORT;
     end
   end
 
-  logic [1:0] geom_reads_pending;
-  logic       geom_reads_idle;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      geom_reads_pending <= 2'd0;
-    end else begin
-      geom_reads_pending <= geom_reads_pending + 2'(geom_read) - 2'(geom_read_data && geom_tag_data != TAG_PORT);
-    end
-  end
-
-  assign geom_reads_idle = geom_reads_pending == 2'd0 && !geom_read;
+  assign geom_reads_idle = (geom_tag_macro == G_NONE || geom_tag_macro == G_PORT) && (geom_tag_data == G_NONE || geom_tag_data == G_PORT);
 
   // Register window into both macros, only while tracking is stopped
-
-  logic        pred_win_sel;
-  logic        geom_win_sel;
-  logic        win_wen_q;
-  logic        win_ren_q;
-  logic [7:0]  win_addr_q;
-  logic        win_read_macro;
-  logic        win_read_data;
-  logic        win_read_geom;
-  logic        win_write_done;
+  logic       pred_win_sel;
+  logic       geom_win_sel;
+  logic       win_wen_q;
+  logic       win_ren_q;
+  logic [7:0] win_addr_q;
+  logic       win_read_macro;
+  logic       win_read_data;
+  logic       win_read_geom;
+  logic       win_write_done;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -360,84 +401,49 @@ module geometry_predictor
     end
   end
 
-  // Geometry port and window reads share one data register
-  logic [63:0] read_data;
+  // Line of sight and word register. A row turns the line of sight into -e / 4 in place
+  // once its products have taken it.
+  logic los_to_row;
 
-  assign geo_rdata = read_data;
-  assign win_rdata = read_data;
-
-  // Channel geometry
-  logic [31:0] los_x;
-  logic [31:0] los_y;
-  logic [31:0] los_z;
-  logic [31:0] range_rate;
-  logic [31:0] range_ref;
-  logic [31:0] range_accel;
-  logic [31:0] reference_epoch;
-  logic [7:0]  old_satellite;
-  logic        satellite_changed;
-  logic        los_to_row;
-
-  logic capture_word0;
-  logic capture_word1;
-
-  assign capture_word0 = geom_read_data && geom_tag_data == TAG_WORD0;
-  assign capture_word1 = geom_read_data && geom_tag_data == TAG_WORD1;
-
-  always_ff @(posedge clk) begin
-    if (capture_word0) begin
-      los_x <= geom_dout[31:0];
-      los_y <= geom_dout[63:32];
-    end else if (los_to_row) begin
-      los_x <= negate_quarter(los_x);
-      los_y <= negate_quarter(los_y);
-    end
-    if (capture_word1) begin
-      los_z <= geom_dout[31:0];
-      range_rate <= geom_dout[63:32];
-    end else if (los_to_row) begin
-      los_z <= negate_quarter(los_z);
-    end
-    if (geom_read_data && geom_tag_data == TAG_WORD2) begin
-      range_ref <= geom_dout[31:0];
-      range_accel <= geom_dout[63:32];
-    end
-    if (geom_read_data && geom_tag_data == TAG_WORD3) begin
-      reference_epoch <= geom_dout[31:0];
-    end
-    if (geom_read_data && geom_tag_data == TAG_OLD_SATELLITE) begin
-      old_satellite <= geom_dout[39:32];
-    end
-    if (geom_read_data && geom_tag_data == TAG_PORT) begin
-      read_data <= geom_dout;
-    end else if (win_read_macro) begin
-      read_data <= win_read_geom ? geom_dout : pred_dout;
-    end
-  end
-
-  assign satellite_changed = geom_read_data && geom_tag_data == TAG_NEW_SATELLITE && geom_dout[39:32] != old_satellite;
-
-  // -e in Q4.28: round((-e) >>> 2)
   function automatic logic [31:0] negate_quarter(input logic [31:0] value);
     logic signed [33:0] negated;
     negated = -$signed({{2{value[31]}}, value}) + 34'sd2;
     return negated[33:2];
   endfunction
 
+  always_ff @(posedge clk) begin
+    if (geom_tag_data == G_WORD || geom_tag_data == G_WORD_Z || geom_tag_data == G_PORT) begin
+      los_x <= geom_dout[31:0];
+      los_y <= geom_dout[63:32];
+    end else if (geom_tag_data == G_COMPARE) begin
+      los_x[7:0] <= geom_dout[39:32];
+    end else if (win_read_macro) begin
+      los_x <= win_read_geom ? geom_dout[31:0] : pred_dout[31:0];
+      los_y <= win_read_geom ? geom_dout[63:32] : pred_dout[63:32];
+    end else if (los_to_row) begin
+      los_x <= negate_quarter(los_x);
+      los_y <= negate_quarter(los_y);
+    end
+    if (geom_tag_data == G_Z || geom_tag_data == G_WORD_Z) begin
+      los_z <= geom_dout[31:0];
+    end else if (los_to_row) begin
+      los_z <= negate_quarter(los_z);
+    end
+  end
+
+  assign geo_rdata = {los_y, los_x};
+  assign win_rdata = {los_y, los_x};
+
   // ---------------------------------------------------------------------------------------
-  // Rotated baselines, antenna 1 to 3, {x, y, z} each; zero until the first prediction
+  // Measurement rows on a fixed schedule: geometry reads at steps 0 and 1, baseline reads at
+  // steps 1 to 6, products at steps 3 to 8, attitude entries at steps 6, 8 and 10, the row
+  // at step 13
 
-  logic [2:0][2:0][31:0] rotated;
-
-  // ---------------------------------------------------------------------------------------
-  // Measurement rows on a fixed schedule: reads at steps 0 and 1, products at steps 3 to 8,
-  // the three attitude entries at steps 8, 10 and 12, the row at step 13
-
-  logic        row_busy;
-  logic [3:0]  row_step;
-  logic [1:0]  row_antenna;
-  logic [4:0]  row_channel;
-  logic [2:0][31:0] row_att;
+  logic [3:0] row_step;
+  logic [1:0] row_antenna;
+  logic [4:0] row_channel;
+  logic       rotated_valid;
+  logic       row_rotated;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -462,23 +468,12 @@ module geometry_predictor
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (row_busy && row_step == 4'd8) begin
-      row_att[0] <= saturate_shift(accumulator, 22);
-    end
-    if (row_busy && row_step == 4'd10) begin
-      row_att[1] <= saturate_shift(accumulator, 22);
-    end
-    if (row_busy && row_step == 4'd12) begin
-      row_att[2] <= saturate_shift(accumulator, 22);
-    end
-  end
+  assign row_rotated = rotated_valid && row_antenna != 2'd0;
+  assign los_to_row = row_busy && row_step == 4'd9;
 
-  assign los_to_row = row_busy && row_step == 4'd8;
-
-  assign row_h[0] = row_att[0];
-  assign row_h[1] = row_att[1];
-  assign row_h[2] = row_att[2];
+  assign row_h[0] = range;
+  assign row_h[1] = rate;
+  assign row_h[2] = scratch;
   assign row_h[3] = los_x;
   assign row_h[4] = los_y;
   assign row_h[5] = los_z;
@@ -489,137 +484,137 @@ module geometry_predictor
 
   typedef enum logic [5:0] {
     P_IDLE,
-    P_COMPARE,
-    P_COMPARE_DRAIN,
-    P_ANGLE,
-    P_ANGLE_TURNS,
-    P_ANGLE_CORDIC,
+    P_COMPARE_OLD,
+    P_COMPARE_NEW,
+    P_COMPARE_WAIT,
+    P_COMPARE_DONE,
+    P_COPY_LOAD,
+    P_COPY_WRITE,
+    P_TURNS,
+    P_TURNS_WAIT,
+    P_CORDIC_X_LOAD,
+    P_CORDIC_X_SHIFT,
+    P_CORDIC_Y_LOAD,
+    P_CORDIC_Y_SHIFT,
+    P_CORDIC_WAIT,
+    P_CORDIC_NEXT,
+    P_ROTATE_READ_U,
+    P_ROTATE_READ_W,
     P_ROTATE_CU,
     P_ROTATE_SW,
-    P_ROTATE_U,
     P_ROTATE_SU,
     P_ROTATE_CW,
-    P_ROTATE_W,
+    P_ROTATE_WRITE_U,
+    P_ROTATE_KEEP_W,
+    P_ROTATE_WRITE_W,
     P_CHANNEL,
-    P_READ1,
-    P_READ2,
-    P_READ3,
+    P_READ_REFERENCE,
+    P_EPOCH,
+    P_REFERENCE,
     P_OFFSET,
+    P_RATE_REFERENCE,
     P_ACCEL_D,
     P_RATE,
     P_D_SQUARED,
     P_KEEP_D_SQUARED,
     P_ACCEL_D_SQUARED,
-    P_KEEP_CURVE,
+    P_CURVE,
+    P_RANGE_CURVE,
+    P_RANGE_REFERENCE,
     P_RATE_D,
-    P_DISTANCE,
-    P_DISTANCE_CURVE,
+    P_RANGE,
     P_VEL_X,
     P_VEL_Y,
     P_VEL_Z,
     P_LINE_SPEED,
-    P_LINE_SPEED_DRIFT,
+    P_SPEED_LOAD,
+    P_DRIFT,
+    P_SPEED,
+    P_RATE_HIGH,
+    P_RATE_LOW,
     P_PER_EPOCH,
-    P_GEOMETRIC_RATE,
+    P_GEOMETRIC,
+    P_PHASE_RANGE,
+    P_PHASE_BIAS,
     P_POS_X,
     P_POS_Y,
     P_POS_Z,
-    P_SAVE,
     P_ANTENNA_X,
     P_ANTENNA_Y,
     P_ANTENNA_Z,
-    P_PROJECTION,
     P_PHASE,
     P_WRITE,
     P_FINISH
   } program_t;
 
-  program_t    program_step;
-  logic [4:0]  channel;
-  logic [1:0]  antenna;
-  logic [1:0]  angle;
-  logic [1:0]  baseline;
-  logic [31:0] epoch_next;
-  logic [15:0] offset;
-  logic [31:0] scratch;
-  logic [31:0] distance;
-  logic [31:0] rate;
-  logic [31:0] geometric;
-  logic [31:0] phase;
+  program_t   program_step;
+  logic [4:0] channel;
+  logic [1:0] antenna;
+  logic [1:0] angle;
+  logic [1:0] component;
   logic [31:0] hold_mask;
+
+  always_comb begin
+    case (program_step)
+      P_IDLE, P_COPY_LOAD, P_COPY_WRITE, P_TURNS, P_TURNS_WAIT, P_CORDIC_X_LOAD, P_CORDIC_X_SHIFT,
+      P_CORDIC_Y_LOAD, P_CORDIC_Y_SHIFT, P_CORDIC_WAIT, P_CORDIC_NEXT, P_ROTATE_READ_U,
+      P_ROTATE_READ_W, P_ROTATE_CU, P_ROTATE_SW, P_ROTATE_SU, P_ROTATE_CW, P_ROTATE_WRITE_U,
+      P_ROTATE_KEEP_W, P_ROTATE_WRITE_W, P_CHANNEL, P_FINISH: begin
+        word_free = 1'b1;
+      end
+      default: begin
+        word_free = 1'b0;
+      end
+    endcase
+  end
 
   assign channel_hold_set = hold_mask;
 
-  logic        cordic_start;
-  logic        cordic_done;
-  logic [31:0] sine;
-  logic [31:0] cosine;
+  // CORDIC angle path; cosine and sine are its x and y
+  logic cordic_load;
+  logic cordic_advance;
+  logic cordic_positive;
+  logic cordic_negate;
+  logic cordic_last;
 
   cordic_rotation u_cordic (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .start  (cordic_start),
-    .turns  (accumulator[51:20]),
-    .done   (cordic_done),
-    .sine   (sine),
-    .cosine (cosine)
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .load     (cordic_load),
+    .turns    (accumulator[51:20]),
+    .advance  (cordic_advance),
+    .positive (cordic_positive),
+    .negate   (cordic_negate),
+    .last     (cordic_last),
+    .factor   (cordic_factor)
   );
 
-  // The satellite compare result belongs to the channel read two cycles earlier
-  logic [4:0] compare_channel_macro;
-  logic [4:0] compare_channel_data;
-  logic [4:0] channel_of_compare;
+  assign cordic_load = program_step == P_TURNS_WAIT && !mul_busy;
+  assign cordic_advance = program_step == P_CORDIC_NEXT;
 
-  always_ff @(posedge clk) begin
-    compare_channel_macro <= channel;
-    compare_channel_data <= compare_channel_macro;
-  end
+  // Rotation pairs (u, w): roll (y, z), pitch (z, x), heading (x, y)
+  logic [1:0] pair_u;
+  logic [1:0] pair_w;
 
-  assign channel_of_compare = compare_channel_data;
+  assign pair_u = (angle == 2'd0) ? 2'd1 : (angle == 2'd1) ? 2'd2 : 2'd0;
+  assign pair_w = (angle == 2'd0) ? 2'd2 : (angle == 2'd1) ? 2'd0 : 2'd1;
 
-  // The rotations work on baseline 0 in fixed places: u is component 1 and w component 2.
-  // Each result is stored turned by one component and the baselines move down one place,
-  // so the next baseline comes to place 0, and after three angles every baseline is back in
-  // its own place as (x, y, z).
-  logic [31:0] rotate_u;
-  logic [31:0] rotate_w;
+  // Next enabled channel at or after the current one
+  logic more_channels;
 
-  assign rotate_u = rotated[0][1];
-  assign rotate_w = rotated[0][2];
+  assign more_channels = (predicted_channels & (32'hFFFF_FFFF << channel)) != 32'd0;
 
-  // Rotated baseline of the antenna of a row or of the antenna loop, zero for antenna 0
-  logic [1:0]  select_antenna;
-  logic [31:0] antenna_x;
-  logic [31:0] antenna_y;
-  logic [31:0] antenna_z;
-
-  assign select_antenna = row_busy ? row_antenna : antenna;
-
-  always_comb begin
-    antenna_x = 32'd0;
-    antenna_y = 32'd0;
-    antenna_z = 32'd0;
-    if (select_antenna != 2'd0) begin
-      antenna_x = rotated[select_antenna - 2'd1][0];
-      antenna_y = rotated[select_antenna - 2'd1][1];
-      antenna_z = rotated[select_antenna - 2'd1][2];
-    end
-  end
-
-  // Steps that read the accumulator or the channel words wait for them to settle
+  // Steps that read the accumulator or a word in flight wait for it
   logic ready;
 
   always_comb begin
     case (program_step)
-      P_ANGLE_TURNS, P_ROTATE_U, P_ROTATE_W, P_RATE, P_KEEP_D_SQUARED, P_KEEP_CURVE,
-      P_DISTANCE, P_LINE_SPEED, P_GEOMETRIC_RATE, P_SAVE, P_PROJECTION: begin
-        ready = multiplier_idle;
+      P_TURNS_WAIT, P_OFFSET, P_RATE, P_KEEP_D_SQUARED, P_CURVE, P_RANGE, P_LINE_SPEED,
+      P_SPEED, P_GEOMETRIC, P_PHASE: begin
+        ready = !mul_busy;
       end
-      P_OFFSET, P_COMPARE_DRAIN: begin
+      P_COMPARE_WAIT, P_REFERENCE, P_RATE_REFERENCE, P_ACCEL_D, P_RATE_D, P_VEL_X: begin
         ready = geom_reads_idle;
-      end
-      P_ANGLE_CORDIC: begin
-        ready = cordic_done;
       end
       default: begin
         ready = 1'b1;
@@ -627,173 +622,386 @@ module geometry_predictor
     endcase
   end
 
-  // Next enabled channel at or after the current one
-  logic        more_channels;
-  logic [31:0] remaining;
+  // Multiplier operands, RAM reads and views of each step. The NCO stage and rows never
+  // meet the program.
+  logic       pred_read;
+  logic       pred_write;
+  logic [7:0] pred_program_addr;
 
-  assign remaining = predicted_channels & (32'hFFFF_FFFF << channel);
-  assign more_channels = remaining != 32'd0;
-
-  // Multiplier operands of each step
   always_comb begin
     mul_valid = 1'b0;
-    mul_mode = MODE_LOAD;
-    mul_bias = BIAS_NONE;
-    mul_for_nco = 1'b0;
-    mul_a = 33'sd0;
-    mul_b = 33'sd0;
+    mul_load = 1'b0;
+    mul_subtract = 1'b0;
+    mul_bias = BIAS_ZERO;
+    a_select = A_ZERO;
+    b_select = B_ZERO;
+    state_index = 4'd0;
+    view_select = V_WRAP_0;
+    geom_read = 1'b0;
+    geom_read_addr = {active_page, channel, 2'd0};
+    geom_read_tag = G_WORD;
+    pred_read = 1'b0;
+    pred_write = 1'b0;
+    pred_program_addr = {ROTATED_WORDS, antenna, component};
+
     if (nco_mul_valid) begin
       mul_valid = 1'b1;
-      mul_for_nco = 1'b1;
-      mul_a = {nco_mul_rate[31], nco_mul_rate};
-      mul_b = {17'd0, nco_mul_count};
+      mul_load = 1'b1;
+      a_select = A_NCO_RATE;
+      b_select = B_NCO_COUNT;
+    end else if (row_req && !row_busy) begin
+      geom_read = 1'b1;
+      geom_read_addr = {active_page, row_slot[5:1], 2'd0};
     end else if (row_busy) begin
-      mul_valid = row_step >= 4'd3 && row_step <= 4'd8;
+      view_select = V_SATURATE_22;
+      if (row_step == 4'd1) begin
+        geom_read = 1'b1;
+        geom_read_addr = {active_page, row_channel, 2'd1};
+        geom_read_tag = G_Z;
+      end
+      // Baseline components z, y, x, z, y, x for the products two steps later
+      pred_read = row_rotated && row_step >= 4'd1 && row_step <= 4'd6;
       case (row_step)
-        4'd3: begin
-          mul_bias = BIAS_22;
-          mul_a = {los_y[31], los_y};
-          mul_b = {antenna_z[31], antenna_z};
-        end
-        4'd4: begin
-          mul_mode = MODE_SUB;
-          mul_a = {los_z[31], los_z};
-          mul_b = {antenna_y[31], antenna_y};
-        end
-        4'd5: begin
-          mul_bias = BIAS_22;
-          mul_a = {los_z[31], los_z};
-          mul_b = {antenna_x[31], antenna_x};
-        end
-        4'd6: begin
-          mul_mode = MODE_SUB;
-          mul_a = {los_x[31], los_x};
-          mul_b = {antenna_z[31], antenna_z};
-        end
-        4'd7: begin
-          mul_bias = BIAS_22;
-          mul_a = {los_x[31], los_x};
-          mul_b = {antenna_y[31], antenna_y};
-        end
-        4'd8: begin
-          mul_mode = MODE_SUB;
-          mul_a = {los_y[31], los_y};
-          mul_b = {antenna_x[31], antenna_x};
-        end
-        default: begin
-        end
+        4'd1, 4'd4: pred_program_addr = {ROTATED_WORDS, row_antenna, 2'd2};
+        4'd2, 4'd5: pred_program_addr = {ROTATED_WORDS, row_antenna, 2'd1};
+        default: pred_program_addr = {ROTATED_WORDS, row_antenna, 2'd0};
+      endcase
+      // e_y r_z - e_z r_y, e_z r_x - e_x r_z, e_x r_y - e_y r_x, rounded by >>> 22
+      mul_valid = row_step >= 4'd3 && row_step <= 4'd8;
+      mul_load = row_step == 4'd3 || row_step == 4'd5 || row_step == 4'd7;
+      mul_subtract = row_step == 4'd4 || row_step == 4'd6 || row_step == 4'd8;
+      mul_bias = BIAS_HALF_22;
+      b_select = row_rotated ? B_PRED : B_ZERO;
+      case (row_step)
+        4'd3, 4'd8: a_select = row_rotated ? A_LOS_Y : A_ZERO;
+        4'd4, 4'd5: a_select = row_rotated ? A_LOS_Z : A_ZERO;
+        default: a_select = row_rotated ? A_LOS_X : A_ZERO;
       endcase
     end else begin
       case (program_step)
-        P_ANGLE: begin
+        // Satellite numbers of the old and the new page
+        P_COMPARE_OLD: begin
+          geom_read = 1'b1;
+          geom_read_addr = {!active_page, channel, 2'd3};
+        end
+        P_COMPARE_NEW: begin
+          geom_read = 1'b1;
+          geom_read_addr = {active_page, channel, 2'd3};
+          geom_read_tag = G_COMPARE;
+        end
+
+        // Baselines into the RAM, then each pair rotated in place
+        P_COPY_WRITE: begin
+          pred_write = 1'b1;
+        end
+        P_TURNS: begin
           mul_valid = 1'b1;
-          mul_bias = BIAS_20;
-          mul_a = {state[angle][31], state[angle]};
-          mul_b = INV_TWO_PI;
+          mul_load = 1'b1;
+          mul_bias = BIAS_HALF_20;
+          a_select = A_INV_TWO_PI;
+          b_select = B_STATE;
+          state_index = 4'(angle);
+        end
+
+        // x -= y >>> i as ceil((x 2^31 - y 2^(31-i)) / 2^31), y += x >>> i as a floor, or
+        // the other way round for a negative angle
+        P_CORDIC_X_LOAD: begin
+          mul_valid = 1'b1;
+          mul_load = 1'b1;
+          mul_bias = cordic_positive ? BIAS_CEILING_31 : BIAS_ZERO;
+          a_select = A_COSINE;
+          b_select = B_ONE_Q31;
+        end
+        P_CORDIC_X_SHIFT: begin
+          mul_valid = 1'b1;
+          mul_subtract = cordic_positive;
+          a_select = A_SINE;
+          b_select = B_CORDIC;
+        end
+        P_CORDIC_Y_LOAD: begin
+          mul_valid = 1'b1;
+          mul_load = 1'b1;
+          mul_bias = cordic_positive ? BIAS_ZERO : BIAS_CEILING_31;
+          a_select = A_SINE;
+          b_select = B_ONE_Q31;
+        end
+        P_CORDIC_Y_SHIFT: begin
+          mul_valid = 1'b1;
+          mul_subtract = !cordic_positive;
+          a_select = A_COSINE;
+          b_select = B_CORDIC;
+          view_select = V_WRAP_31;
+        end
+        P_CORDIC_NEXT: begin
+          view_select = V_WRAP_31;
+        end
+
+        // u' = c u - s w and w' = s u + c w, rounded by >>> 30; a negated angle flips every
+        // product
+        P_ROTATE_READ_U: begin
+          pred_read = 1'b1;
+          pred_program_addr = {ROTATED_WORDS, antenna, pair_u};
+        end
+        P_ROTATE_READ_W: begin
+          pred_read = 1'b1;
+          pred_program_addr = {ROTATED_WORDS, antenna, pair_w};
         end
         P_ROTATE_CU: begin
+          pred_read = 1'b1;
+          pred_program_addr = {ROTATED_WORDS, antenna, pair_u};
           mul_valid = 1'b1;
-          mul_bias = BIAS_30;
-          mul_a = {cosine[31], cosine};
-          mul_b = {rotate_u[31], rotate_u};
+          mul_load = 1'b1;
+          mul_subtract = cordic_negate;
+          mul_bias = BIAS_HALF_30;
+          a_select = A_COSINE;
+          b_select = B_PRED;
         end
         P_ROTATE_SW: begin
+          pred_read = 1'b1;
+          pred_program_addr = {ROTATED_WORDS, antenna, pair_w};
           mul_valid = 1'b1;
-          mul_mode = MODE_SUB;
-          mul_a = {sine[31], sine};
-          mul_b = {rotate_w[31], rotate_w};
+          mul_subtract = !cordic_negate;
+          a_select = A_SINE;
+          b_select = B_PRED;
         end
         P_ROTATE_SU: begin
           mul_valid = 1'b1;
-          mul_bias = BIAS_30;
-          mul_a = {sine[31], sine};
-          mul_b = {rotate_u[31], rotate_u};
+          mul_load = 1'b1;
+          mul_subtract = cordic_negate;
+          mul_bias = BIAS_HALF_30;
+          a_select = A_SINE;
+          b_select = B_PRED;
         end
         P_ROTATE_CW: begin
           mul_valid = 1'b1;
-          mul_mode = MODE_ADD;
-          mul_a = {cosine[31], cosine};
-          mul_b = {rotate_w[31], rotate_w};
+          mul_subtract = cordic_negate;
+          a_select = A_COSINE;
+          b_select = B_PRED;
+          view_select = V_SATURATE_30;
+        end
+        P_ROTATE_WRITE_U: begin
+          pred_write = 1'b1;
+          pred_program_addr = {ROTATED_WORDS, antenna, pair_u};
+        end
+        P_ROTATE_KEEP_W: begin
+          view_select = V_SATURATE_30;
+        end
+        P_ROTATE_WRITE_W: begin
+          pred_write = 1'b1;
+          pred_program_addr = {ROTATED_WORDS, antenna, pair_w};
+        end
+
+        // Offset d = E + 1 - reference epoch, wrapped and held to 16 bits
+        P_READ_REFERENCE: begin
+          geom_read = 1'b1;
+          geom_read_addr = {active_page, channel, 2'd3};
+        end
+        P_EPOCH: begin
+          mul_valid = 1'b1;
+          mul_load = 1'b1;
+          mul_bias = BIAS_ONE;
+          a_select = A_ONE;
+          b_select = B_EPOCH;
+        end
+        P_REFERENCE: begin
+          geom_read = ready;
+          geom_read_addr = {active_page, channel, 2'd1};
+          geom_read_tag = G_WORD_Z;
+          mul_valid = ready;
+          mul_subtract = 1'b1;
+          a_select = A_LOS_X;
+          b_select = B_ONE;
+        end
+        P_OFFSET: begin
+          view_select = V_OFFSET;
+        end
+
+        // Rate: (rr 2^20 + acc d) >>> 20, saturated
+        P_RATE_REFERENCE: begin
+          geom_read = ready;
+          geom_read_addr = {active_page, channel, 2'd2};
+          mul_valid = ready;
+          mul_load = 1'b1;
+          a_select = A_LOS_Y;
+          b_select = B_ONE_Q20;
         end
         P_ACCEL_D: begin
-          mul_valid = 1'b1;
-          mul_a = {range_accel[31], range_accel};
-          mul_b = 33'(signed'(offset));
+          mul_valid = ready;
+          a_select = A_LOS_Y;
+          b_select = B_OFFSET;
         end
+        P_RATE: begin
+          view_select = V_SATURATE_20;
+        end
+
+        // Range: range_ref + rr d + (acc d^2) >>> 21, wrapped
         P_D_SQUARED: begin
           mul_valid = 1'b1;
-          mul_a = 33'(signed'(offset));
-          mul_b = 33'(signed'(offset));
+          mul_load = 1'b1;
+          a_select = A_SCRATCH;
+          b_select = B_OFFSET;
         end
         P_ACCEL_D_SQUARED: begin
           mul_valid = 1'b1;
-          mul_a = {range_accel[31], range_accel};
-          mul_b = {scratch[31], scratch};
+          mul_load = 1'b1;
+          a_select = A_LOS_Y;
+          b_select = B_SCRATCH;
+        end
+        P_CURVE: begin
+          view_select = V_WRAP_21;
+        end
+        P_RANGE_CURVE: begin
+          mul_valid = 1'b1;
+          mul_load = 1'b1;
+          a_select = A_SCRATCH;
+          b_select = B_ONE;
+        end
+        P_RANGE_REFERENCE: begin
+          geom_read = 1'b1;
+          geom_read_addr = {active_page, channel, 2'd1};
+          mul_valid = 1'b1;
+          a_select = A_LOS_X;
+          b_select = B_ONE;
         end
         P_RATE_D: begin
-          mul_valid = 1'b1;
-          mul_a = {range_rate[31], range_rate};
-          mul_b = 33'(signed'(offset));
+          mul_valid = ready;
+          a_select = A_LOS_Y;
+          b_select = B_OFFSET;
         end
+        P_RANGE: begin
+          geom_read = ready;
+          geom_read_addr = {active_page, channel, 2'd0};
+        end
+
+        // Geometric rate: rate - round(u T >>> 32), u = sat(round(e . vel >>> 30)) - drift,
+        // formed as ceil((2 rate 2^31 - u T - 2^31) / 2^32)
         P_VEL_X: begin
-          mul_valid = 1'b1;
-          mul_bias = BIAS_30;
-          mul_a = {los_x[31], los_x};
-          mul_b = {state[STATE_VEL0][31], state[STATE_VEL0]};
+          mul_valid = ready;
+          mul_load = 1'b1;
+          mul_bias = BIAS_HALF_30;
+          a_select = A_LOS_X;
+          b_select = B_STATE;
+          state_index = 4'(STATE_VEL0);
         end
         P_VEL_Y: begin
           mul_valid = 1'b1;
-          mul_mode = MODE_ADD;
-          mul_a = {los_y[31], los_y};
-          mul_b = {state[STATE_VEL0 + 1][31], state[STATE_VEL0 + 1]};
+          a_select = A_LOS_Y;
+          b_select = B_STATE;
+          state_index = 4'(STATE_VEL0 + 1);
         end
         P_VEL_Z: begin
           mul_valid = 1'b1;
-          mul_mode = MODE_ADD;
-          mul_a = {los_z[31], los_z};
-          mul_b = {state[STATE_VEL0 + 2][31], state[STATE_VEL0 + 2]};
+          a_select = A_LOS_Z;
+          b_select = B_STATE;
+          state_index = 4'(STATE_VEL0 + 2);
+        end
+        P_LINE_SPEED: begin
+          view_select = V_SATURATE_30;
+        end
+        P_SPEED_LOAD: begin
+          mul_valid = 1'b1;
+          mul_load = 1'b1;
+          a_select = A_SCRATCH;
+          b_select = B_ONE;
+        end
+        P_DRIFT: begin
+          mul_valid = 1'b1;
+          mul_subtract = 1'b1;
+          a_select = A_ONE;
+          b_select = B_STATE;
+          state_index = 4'(STATE_DRIFT);
+        end
+        P_SPEED: begin
+          view_select = V_SATURATE_0;
+        end
+        P_RATE_HIGH: begin
+          mul_valid = 1'b1;
+          mul_load = 1'b1;
+          mul_bias = BIAS_CEILING_31;
+          a_select = A_RATE;
+          b_select = B_ONE_Q31;
+        end
+        P_RATE_LOW: begin
+          mul_valid = 1'b1;
+          a_select = A_RATE;
+          b_select = B_ONE_Q31;
         end
         P_PER_EPOCH: begin
           mul_valid = 1'b1;
-          mul_bias = BIAS_32;
-          mul_a = {scratch[31], scratch};
-          mul_b = {1'b0, epoch_seconds_q};
+          mul_subtract = 1'b1;
+          a_select = A_SCRATCH;
+          b_select = B_SECONDS;
+        end
+        P_GEOMETRIC: begin
+          view_select = V_SATURATE_32;
+        end
+
+        // Phase of each antenna: ceil(((range + bias) 2^30 - e . (pos + r_a) - 2^29) / 2^30),
+        // wrapped
+        P_PHASE_RANGE: begin
+          mul_valid = 1'b1;
+          mul_load = 1'b1;
+          mul_bias = BIAS_CEILING_30;
+          a_select = A_RANGE;
+          b_select = B_ONE_Q30;
+        end
+        P_PHASE_BIAS: begin
+          mul_valid = 1'b1;
+          a_select = A_ONE_Q30;
+          b_select = B_STATE;
+          state_index = 4'(STATE_BIAS);
         end
         P_POS_X: begin
           mul_valid = 1'b1;
-          mul_bias = BIAS_30;
-          mul_a = {los_x[31], los_x};
-          mul_b = {state[STATE_POS0][31], state[STATE_POS0]};
+          mul_subtract = 1'b1;
+          a_select = A_LOS_X;
+          b_select = B_STATE;
+          state_index = 4'(STATE_POS0);
         end
         P_POS_Y: begin
+          pred_read = antenna != 2'd0;
+          pred_program_addr = {ROTATED_WORDS, antenna, 2'd0};
           mul_valid = 1'b1;
-          mul_mode = MODE_ADD;
-          mul_a = {los_y[31], los_y};
-          mul_b = {state[STATE_POS0 + 1][31], state[STATE_POS0 + 1]};
+          mul_subtract = 1'b1;
+          a_select = A_LOS_Y;
+          b_select = B_STATE;
+          state_index = 4'(STATE_POS0 + 1);
         end
         P_POS_Z: begin
+          pred_read = antenna != 2'd0;
+          pred_program_addr = {ROTATED_WORDS, antenna, 2'd1};
           mul_valid = 1'b1;
-          mul_mode = MODE_ADD;
-          mul_a = {los_z[31], los_z};
-          mul_b = {state[STATE_POS0 + 2][31], state[STATE_POS0 + 2]};
+          mul_subtract = 1'b1;
+          a_select = A_LOS_Z;
+          b_select = B_STATE;
+          state_index = 4'(STATE_POS0 + 2);
         end
         P_ANTENNA_X: begin
+          pred_read = antenna != 2'd0;
+          pred_program_addr = {ROTATED_WORDS, antenna, 2'd2};
           mul_valid = antenna != 2'd0;
-          mul_mode = MODE_LOAD_SAVED;
-          mul_a = {los_x[31], los_x};
-          mul_b = {antenna_x[31], antenna_x};
+          mul_subtract = 1'b1;
+          a_select = A_LOS_X;
+          b_select = B_PRED;
         end
         P_ANTENNA_Y: begin
           mul_valid = antenna != 2'd0;
-          mul_mode = MODE_ADD;
-          mul_a = {los_y[31], los_y};
-          mul_b = {antenna_y[31], antenna_y};
+          mul_subtract = 1'b1;
+          a_select = A_LOS_Y;
+          b_select = B_PRED;
         end
         P_ANTENNA_Z: begin
           mul_valid = antenna != 2'd0;
-          mul_mode = MODE_ADD;
-          mul_a = {los_z[31], los_z};
-          mul_b = {antenna_z[31], antenna_z};
+          mul_subtract = 1'b1;
+          a_select = A_LOS_Z;
+          b_select = B_PRED;
+        end
+        P_PHASE: begin
+          view_select = V_WRAP_30;
+        end
+        P_WRITE: begin
+          pred_write = 1'b1;
+          pred_program_addr = {1'b0, channel, antenna};
         end
         default: begin
         end
@@ -801,241 +1009,190 @@ module geometry_predictor
     end
   end
 
-  // Geometry reads of the program
-  always_comb begin
-    geom_read = 1'b0;
-    geom_read_addr = {active_page, channel, 2'd0};
-    geom_read_tag = TAG_WORD0;
-    if (row_busy || (row_req && !row_busy)) begin
-      geom_read = (row_req && !row_busy) || row_step == 4'd1;
-      geom_read_addr = (row_req && !row_busy) ? {active_page, row_slot[5:1], 2'd0} : {active_page, row_channel, 2'd1};
-      geom_read_tag = (row_req && !row_busy) ? TAG_WORD0 : TAG_WORD1;
-    end else begin
-      case (program_step)
-        P_COMPARE: begin
-          geom_read = 1'b1;
-          geom_read_addr = {antenna[0] ? active_page : !active_page, channel, 2'd3};
-          geom_read_tag = antenna[0] ? TAG_NEW_SATELLITE : TAG_OLD_SATELLITE;
-        end
-        P_CHANNEL: begin
-          geom_read = more_channels && predicted_channels[channel];
-          geom_read_addr = {active_page, channel, 2'd0};
-          geom_read_tag = TAG_WORD0;
-        end
-        P_READ1: begin
-          geom_read = 1'b1;
-          geom_read_addr = {active_page, channel, 2'd1};
-          geom_read_tag = TAG_WORD1;
-        end
-        P_READ2: begin
-          geom_read = 1'b1;
-          geom_read_addr = {active_page, channel, 2'd2};
-          geom_read_tag = TAG_WORD2;
-        end
-        P_READ3: begin
-          geom_read = 1'b1;
-          geom_read_addr = {active_page, channel, 2'd3};
-          geom_read_tag = TAG_WORD3;
-        end
-        default: begin
-        end
-      endcase
-    end
-  end
-
-  assign restore = program_step == P_ANTENNA_X && antenna == 2'd0;
-  assign cordic_start = program_step == P_ANGLE_TURNS && multiplier_idle;
-
-  // d = E + 1 - reference epoch, modulo 2^32, saturated to 16 bits
-  logic [31:0] offset_full;
-  logic [15:0] offset_saturated;
-
-  assign offset_full = epoch_next - reference_epoch;
-  assign offset_saturated = (offset_full[31:15] == {17{offset_full[31]}}) ? offset_full[15:0] : offset_full[31] ? 16'h8000 : 16'h7FFF;
-
-  // Saturating 32-bit sums
-  function automatic logic [31:0] add_saturate(input logic [31:0] a, input logic [31:0] b);
-    logic [32:0] sum;
-    sum = {a[31], a} + {b[31], b};
-    if (sum[32] != sum[31]) begin
-      return sum[32] ? 32'h8000_0000 : 32'h7FFF_FFFF;
-    end
-    return sum[31:0];
-  endfunction
-
-  function automatic logic [31:0] subtract_saturate(input logic [31:0] a, input logic [31:0] b);
-    logic [32:0] difference;
-    difference = {a[31], a} - {b[31], b};
-    if (difference[32] != difference[31]) begin
-      return difference[32] ? 32'h8000_0000 : 32'h7FFF_FFFF;
-    end
-    return difference[31:0];
-  endfunction
-
-  // Prediction RAM writes
-  logic pred_write;
-
-  assign pred_write = program_step == P_WRITE;
-
+  // Program steps
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       program_step <= P_IDLE;
       channel <= 5'd0;
       antenna <= 2'd0;
       angle <= 2'd0;
-      baseline <= 2'd0;
+      component <= 2'd0;
       hold_mask <= 32'd0;
       predict_done <= 1'b0;
       channel_hold_set_valid <= 1'b0;
-      rotated <= '0;
-      epoch_next <= 32'd0;
-      offset <= 16'd0;
-      scratch <= 32'd0;
-      distance <= 32'd0;
-      rate <= 32'd0;
-      geometric <= 32'd0;
-      phase <= 32'd0;
+      rotated_valid <= 1'b0;
     end else begin
       predict_done <= 1'b0;
       channel_hold_set_valid <= 1'b0;
-      if (satellite_changed) begin
-        hold_mask[channel_of_compare] <= 1'b1;
+      if (ready && program_step == P_COMPARE_WAIT && los_x[7:0] != los_y[7:0]) begin
+        hold_mask[channel] <= 1'b1;
+      end
+      if (mbist_busy) begin
+        rotated_valid <= 1'b0;
       end
       if (ready) begin
         case (program_step)
           P_IDLE: begin
             if (predict_start) begin
-              epoch_next <= epoch_count + 32'd1;
               hold_mask <= 32'd0;
               channel <= 5'd0;
-              antenna <= 2'd0;
+              antenna <= 2'd1;
               angle <= 2'd0;
-              baseline <= 2'd0;
-              program_step <= page_switch ? P_COMPARE : P_ANGLE;
+              component <= 2'd0;
+              program_step <= page_switch ? P_COMPARE_OLD : P_COPY_LOAD;
             end
           end
 
-          // Satellite numbers of both pages, old then new, channel by channel
-          P_COMPARE: begin
-            antenna <= antenna + 2'd1;
-            if (antenna[0]) begin
-              antenna <= 2'd0;
-              channel <= channel + 5'd1;
-              if (channel == 5'd31) begin
-                program_step <= P_COMPARE_DRAIN;
+          P_COMPARE_OLD: begin
+            program_step <= P_COMPARE_NEW;
+          end
+          P_COMPARE_NEW: begin
+            program_step <= P_COMPARE_WAIT;
+          end
+          P_COMPARE_WAIT: begin
+            channel <= channel + 5'd1;
+            program_step <= (channel == 5'd31) ? P_COMPARE_DONE : P_COMPARE_OLD;
+          end
+          P_COMPARE_DONE: begin
+            channel_hold_set_valid <= 1'b1;
+            program_step <= P_COPY_LOAD;
+          end
+
+          P_COPY_LOAD: begin
+            program_step <= P_COPY_WRITE;
+          end
+          P_COPY_WRITE: begin
+            component <= component + 2'd1;
+            program_step <= P_COPY_LOAD;
+            if (component == 2'd2) begin
+              component <= 2'd0;
+              antenna <= antenna + 2'd1;
+              if (antenna == 2'd3) begin
+                antenna <= 2'd1;
+                program_step <= P_TURNS;
               end
             end
           end
-          P_COMPARE_DRAIN: begin
-            channel_hold_set_valid <= 1'b1;
-            program_step <= P_ANGLE;
+
+          P_TURNS: begin
+            program_step <= P_TURNS_WAIT;
+          end
+          P_TURNS_WAIT: begin
+            program_step <= P_CORDIC_X_LOAD;
+          end
+          P_CORDIC_X_LOAD: begin
+            program_step <= P_CORDIC_X_SHIFT;
+          end
+          P_CORDIC_X_SHIFT: begin
+            program_step <= P_CORDIC_Y_LOAD;
+          end
+          P_CORDIC_Y_LOAD: begin
+            program_step <= P_CORDIC_Y_SHIFT;
+          end
+          P_CORDIC_Y_SHIFT: begin
+            program_step <= P_CORDIC_WAIT;
+          end
+          P_CORDIC_WAIT: begin
+            program_step <= P_CORDIC_NEXT;
+          end
+          P_CORDIC_NEXT: begin
+            program_step <= cordic_last ? P_ROTATE_READ_U : P_CORDIC_X_LOAD;
           end
 
-          // Sine and cosine of roll, pitch and heading in turn
-          P_ANGLE: begin
-            program_step <= P_ANGLE_TURNS;
+          P_ROTATE_READ_U: begin
+            program_step <= P_ROTATE_READ_W;
           end
-          P_ANGLE_TURNS: begin
-            program_step <= P_ANGLE_CORDIC;
-          end
-          P_ANGLE_CORDIC: begin
-            baseline <= 2'd0;
-            if (angle == 2'd0) begin
-              rotated <= baseline_q;
-            end
+          P_ROTATE_READ_W: begin
             program_step <= P_ROTATE_CU;
           end
-
-          // Rotate the pair of each baseline: u' = c u - s w, w' = s u + c w
           P_ROTATE_CU: begin
             program_step <= P_ROTATE_SW;
           end
           P_ROTATE_SW: begin
-            program_step <= P_ROTATE_U;
-          end
-          P_ROTATE_U: begin
-            scratch <= saturate_shift(accumulator, 30);
             program_step <= P_ROTATE_SU;
           end
           P_ROTATE_SU: begin
             program_step <= P_ROTATE_CW;
           end
           P_ROTATE_CW: begin
-            program_step <= P_ROTATE_W;
+            program_step <= P_ROTATE_WRITE_U;
           end
-          P_ROTATE_W: begin
-            rotated[0] <= rotated[1];
-            rotated[1] <= rotated[2];
-            rotated[2] <= {rotated[0][0], saturate_shift(accumulator, 30), scratch};
-            baseline <= baseline + 2'd1;
-            program_step <= P_ROTATE_CU;
-            if (baseline == 2'd2) begin
+          P_ROTATE_WRITE_U: begin
+            program_step <= P_ROTATE_KEEP_W;
+          end
+          P_ROTATE_KEEP_W: begin
+            program_step <= P_ROTATE_WRITE_W;
+          end
+          P_ROTATE_WRITE_W: begin
+            antenna <= antenna + 2'd1;
+            program_step <= P_ROTATE_READ_U;
+            if (antenna == 2'd3) begin
+              antenna <= 2'd1;
               angle <= angle + 2'd1;
-              program_step <= (angle == 2'd2) ? P_CHANNEL : P_ANGLE;
+              program_step <= P_TURNS;
+              if (angle == 2'd2) begin
+                rotated_valid <= 1'b1;
+                channel <= 5'd0;
+                program_step <= P_CHANNEL;
+              end
             end
           end
 
-          // Channel words from the active page
           P_CHANNEL: begin
+            antenna <= 2'd0;
             if (!more_channels) begin
               program_step <= P_FINISH;
             end else if (!predicted_channels[channel]) begin
               channel <= channel + 5'd1;
             end else begin
-              program_step <= P_READ1;
+              program_step <= P_READ_REFERENCE;
             end
           end
-          P_READ1: begin
-            program_step <= P_READ2;
+          P_READ_REFERENCE: begin
+            program_step <= P_EPOCH;
           end
-          P_READ2: begin
-            program_step <= P_READ3;
+          P_EPOCH: begin
+            program_step <= P_REFERENCE;
           end
-          P_READ3: begin
+          P_REFERENCE: begin
             program_step <= P_OFFSET;
           end
           P_OFFSET: begin
-            offset <= offset_saturated;
+            program_step <= P_RATE_REFERENCE;
+          end
+          P_RATE_REFERENCE: begin
             program_step <= P_ACCEL_D;
           end
-
-          // Range rate: rr + (acc d) >>> 20
           P_ACCEL_D: begin
             program_step <= P_RATE;
           end
           P_RATE: begin
-            rate <= add_saturate(range_rate, accumulator[51:20]);
             program_step <= P_D_SQUARED;
           end
-
-          // Range: range_ref + rr d + (acc d^2) >>> 21, all modulo 2^32
           P_D_SQUARED: begin
             program_step <= P_KEEP_D_SQUARED;
           end
           P_KEEP_D_SQUARED: begin
-            scratch <= accumulator[31:0];
             program_step <= P_ACCEL_D_SQUARED;
           end
           P_ACCEL_D_SQUARED: begin
-            program_step <= P_KEEP_CURVE;
+            program_step <= P_CURVE;
           end
-          P_KEEP_CURVE: begin
-            scratch <= accumulator[52:21];
+          P_CURVE: begin
+            program_step <= P_RANGE_CURVE;
+          end
+          P_RANGE_CURVE: begin
+            program_step <= P_RANGE_REFERENCE;
+          end
+          P_RANGE_REFERENCE: begin
             program_step <= P_RATE_D;
           end
           P_RATE_D: begin
-            program_step <= P_DISTANCE;
+            program_step <= P_RANGE;
           end
-          P_DISTANCE: begin
-            distance <= range_ref + accumulator[31:0];
-            program_step <= P_DISTANCE_CURVE;
-          end
-          P_DISTANCE_CURVE: begin
-            distance <= distance + scratch;
+          P_RANGE: begin
             program_step <= P_VEL_X;
           end
-
-          // Geometric rate: rate - round(((e . vel) - drift) T >>> 32)
           P_VEL_X: begin
             program_step <= P_VEL_Y;
           end
@@ -1046,22 +1203,36 @@ module geometry_predictor
             program_step <= P_LINE_SPEED;
           end
           P_LINE_SPEED: begin
-            scratch <= saturate_shift(accumulator, 30);
-            program_step <= P_LINE_SPEED_DRIFT;
+            program_step <= P_SPEED_LOAD;
           end
-          P_LINE_SPEED_DRIFT: begin
-            scratch <= subtract_saturate(scratch, state[STATE_DRIFT]);
+          P_SPEED_LOAD: begin
+            program_step <= P_DRIFT;
+          end
+          P_DRIFT: begin
+            program_step <= P_SPEED;
+          end
+          P_SPEED: begin
+            program_step <= P_RATE_HIGH;
+          end
+          P_RATE_HIGH: begin
+            program_step <= P_RATE_LOW;
+          end
+          P_RATE_LOW: begin
             program_step <= P_PER_EPOCH;
           end
           P_PER_EPOCH: begin
-            program_step <= P_GEOMETRIC_RATE;
+            program_step <= P_GEOMETRIC;
           end
-          P_GEOMETRIC_RATE: begin
-            geometric <= subtract_saturate(rate, accumulator[63:32]);
-            program_step <= P_POS_X;
+          P_GEOMETRIC: begin
+            program_step <= P_PHASE_RANGE;
           end
 
-          // e . pos, kept exact for the four antennas
+          P_PHASE_RANGE: begin
+            program_step <= P_PHASE_BIAS;
+          end
+          P_PHASE_BIAS: begin
+            program_step <= P_POS_X;
+          end
           P_POS_X: begin
             program_step <= P_POS_Y;
           end
@@ -1069,14 +1240,8 @@ module geometry_predictor
             program_step <= P_POS_Z;
           end
           P_POS_Z: begin
-            program_step <= P_SAVE;
-          end
-          P_SAVE: begin
-            antenna <= 2'd0;
             program_step <= P_ANTENNA_X;
           end
-
-          // Predicted phase of each antenna: range - round(e . (pos + r_a) >>> 30) + bias
           P_ANTENNA_X: begin
             program_step <= P_ANTENNA_Y;
           end
@@ -1084,19 +1249,14 @@ module geometry_predictor
             program_step <= P_ANTENNA_Z;
           end
           P_ANTENNA_Z: begin
-            program_step <= P_PROJECTION;
-          end
-          P_PROJECTION: begin
-            phase <= distance - accumulator[61:30];
             program_step <= P_PHASE;
           end
           P_PHASE: begin
-            phase <= phase + state[STATE_BIAS];
             program_step <= P_WRITE;
           end
           P_WRITE: begin
             antenna <= antenna + 2'd1;
-            program_step <= P_ANTENNA_X;
+            program_step <= P_PHASE_RANGE;
             if (antenna == 2'd3) begin
               channel <= channel + 5'd1;
               program_step <= (channel == 5'd31) ? P_FINISH : P_CHANNEL;
@@ -1116,20 +1276,50 @@ module geometry_predictor
     end
   end
 
+  assign baseline_shift = program_step == P_COPY_LOAD;
+
+  // Results. Rows write their attitude entries into range, rate and scratch.
   always_ff @(posedge clk) begin
-    if (program_step == P_SAVE && multiplier_idle) begin
-      saved_sum <= accumulator;
+    if (program_step == P_COPY_LOAD) begin
+      scratch <= baseline_q[0];
+    end else if ((row_busy && row_step == 4'd10) || (ready && (program_step == P_OFFSET || program_step == P_KEEP_D_SQUARED
+        || program_step == P_CURVE || program_step == P_LINE_SPEED || program_step == P_SPEED || program_step == P_PHASE))
+        || program_step == P_ROTATE_CW || program_step == P_ROTATE_KEEP_W) begin
+      scratch <= view;
+    end
+    if ((row_busy && row_step == 4'd6) || (ready && program_step == P_RANGE)) begin
+      range <= view;
+    end
+    if ((row_busy && row_step == 4'd8) || (ready && (program_step == P_RATE || program_step == P_GEOMETRIC))) begin
+      rate <= view;
+    end
+    if (ready && program_step == P_OFFSET) begin
+      offset <= view[15:0];
+    end
+  end
+
+  // CORDIC x and y, read as cosine and sine
+  always_ff @(posedge clk) begin
+    if (cordic_load) begin
+      cosine <= ROTATE_START;
+      sine <= 32'd0;
+    end else begin
+      if (program_step == P_CORDIC_Y_SHIFT) begin
+        cosine <= view;
+      end
+      if (program_step == P_CORDIC_NEXT) begin
+        sine <= view;
+      end
     end
   end
 
   // ---------------------------------------------------------------------------------------
-  // Prediction RAM port: program writes, NCO stage reads
+  // Prediction RAM port: NCO reads, row and program reads and writes
 
   logic        pred_men;
   logic        pred_wen;
   logic        pred_ren;
   logic [7:0]  pred_addr;
-  logic [63:0] pred_dout;
   logic        pred_read_macro;
   logic        pred_read_data;
 
@@ -1142,13 +1332,13 @@ module geometry_predictor
       pred_read_macro <= 1'b0;
       pred_read_data <= 1'b0;
     end else begin
-      pred_men <= (pred_rd_en || pred_write) && !mbist_busy;
-      pred_wen <= !pred_rd_en && pred_write;
-      pred_ren <= pred_rd_en;
+      pred_men <= (pred_rd_en || pred_read || pred_write) && !mbist_busy;
+      pred_wen <= !pred_rd_en && !pred_read && pred_write;
+      pred_ren <= pred_rd_en || pred_read;
       if (pred_rd_en) begin
         pred_addr <= pred_rd_addr;
-      end else if (pred_write) begin
-        pred_addr <= {1'b0, channel, antenna};
+      end else if (pred_read || pred_write) begin
+        pred_addr <= pred_program_addr;
       end
       pred_read_macro <= pred_rd_en;
       pred_read_data <= pred_read_macro;
@@ -1162,7 +1352,8 @@ module geometry_predictor
   end
 
   // ---------------------------------------------------------------------------------------
-  // Macros
+  // Macros. The data pins take registers that hold until the macro edge: the register
+  // port's for geometry and window writes, the results for prediction writes.
 
   sram_1p_256x64 u_geom_ram (
     .clk            (clk),
@@ -1171,14 +1362,14 @@ module geometry_predictor
     .wen            (geom_wen),
     .ren            (geom_ren),
     .addr           (geom_addr),
-    .din            (write_data),
+    .din            (geo_wdata),
     .bm             ('1),
     .dout           (geom_dout),
     .win_sel        (geom_win_sel),
     .win_wen        (win_wen_q),
     .win_ren        (win_ren_q),
     .win_addr       (win_addr_q),
-    .win_wdata      (write_data),
+    .win_wdata      (win_wdata),
     .bist_en        (bist_en),
     .bist_men       (bist_men),
     .bist_wen       (bist_wen),
@@ -1194,8 +1385,6 @@ module geometry_predictor
     .fail_port_b    (geom_bist_fail_port_b)
   );
 
-  // The data pins take the result registers, which hold for at least three cycles after
-  // the write is issued.
   sram_1p_256x64 u_pred_ram (
     .clk            (clk),
     .rst_n          (rst_n),
@@ -1203,14 +1392,14 @@ module geometry_predictor
     .wen            (pred_wen),
     .ren            (pred_ren),
     .addr           (pred_addr),
-    .din            ({geometric, phase}),
+    .din            ({rate, scratch}),
     .bm             ('1),
     .dout           (pred_dout),
     .win_sel        (pred_win_sel),
     .win_wen        (win_wen_q),
     .win_ren        (win_ren_q),
     .win_addr       (win_addr_q),
-    .win_wdata      (write_data),
+    .win_wdata      (win_wdata),
     .bist_en        (bist_en),
     .bist_men       (bist_men),
     .bist_wen       (bist_wen),

@@ -80,10 +80,10 @@ module nco_stage
 
   // Step numbers
   localparam logic [3:0] CATCH_RATE_CODE = 4'd4;
-  localparam logic [3:0] CATCH_RATE_CARRIER = 4'd5;
-  localparam logic [3:0] CATCH_ADD_CODE = 4'd7;
-  localparam logic [3:0] CATCH_ADD_CARRIER = 4'd8;
-  localparam logic [3:0] CATCH_WRITE = 4'd9;
+  localparam logic [3:0] CATCH_ADD_CODE = 4'd5;
+  localparam logic [3:0] CATCH_RATE_CARRIER = 4'd6;
+  localparam logic [3:0] CATCH_ADD_CARRIER = 4'd7;
+  localparam logic [3:0] CATCH_WRITE = 4'd8;
   localparam logic [3:0] SEND_LOAD = 4'd3;
   localparam logic [3:0] SEND_WRITE_RATES = 4'd4;
   localparam logic [3:0] SEND_WRITE_PHASES = 4'd5;

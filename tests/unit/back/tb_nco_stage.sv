@@ -65,24 +65,24 @@ module tb_nco_stage;
     end
   end
 
-  // Catch-up products through the predictor's multiplier, taken from its product register
-  logic               product_valid;
-  logic [0:0]         product_tag;
-  logic signed [65:0] product;
+  // Catch-up products through the predictor's multiplier, taken from its accumulator
+  logic signed [67:0] product;
 
-  shared_multiplier #(.TAG_WIDTH(1)) u_multiplier (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .in_valid  (nco_mul_valid),
-    .in_tag    (1'b1),
-    .a         ({nco_mul_rate[31], nco_mul_rate}),
-    .b         ({17'd0, nco_mul_count}),
-    .out_valid (product_valid),
-    .out_tag   (product_tag),
-    .product   (product)
+  shared_multiplier u_multiplier (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .in_valid    (nco_mul_valid),
+    .in_load     (1'b1),
+    .in_subtract (1'b0),
+    .in_bias     (3'd0),
+    .in_tag      (1'b1),
+    .a           (nco_mul_rate),
+    .b           ({17'd0, nco_mul_count}),
+    .busy        (),
+    .tag_done    (nco_mul_done),
+    .accumulator (product)
   );
 
-  assign nco_mul_done = product_valid;
   assign nco_mul_product = product[31:0];
 
   // Vectors
