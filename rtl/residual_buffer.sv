@@ -118,44 +118,18 @@ module residual_buffer
   assign win_done = |window_d2;
 
   // Written flags
-  // Clearing wins over a write in the same cycle: a stop, the swap that
-  // opens a buffer, and a held channel in the open buffer.
-  logic [1:0][255:0] flag_q;
-  logic [1:0][255:0] flag_next;
-  logic [255:0]      held_slots;
+  // One flag covers the code and carrier slots of a sum, because the two words
+  // are always written together and cleared together. It is set by the
+  // carrier word, the second of the two, so a result dropped between its
+  // words leaves the flag as it was. Clearing wins over a write in the same
+  // cycle: a stop, the swap that opens a buffer, and a held channel in the
+  // open buffer.
+  logic [1:0][127:0] flag_q;
+  logic [127:0]      held_pairs;
 
   always_comb begin
-    for (int s = 0; s < 256; s++) begin
-      held_slots[s] = channel_held[s[5:1]];
-    end
-  end
-
-  always_comb begin
-    flag_next = flag_q;
-    for (int b = 0; b < 2; b++) begin
-      if (write_select[b]) begin
-        flag_next[b][write_slot] = 1'b1;
-      end
-      if (open_buffer == 1'(b)) begin
-        flag_next[b] = flag_next[b] & ~held_slots;
-      end
-      if (buffer_swap && open_buffer == 1'(b)) begin
-        flag_next[b] = '0;
-      end
-      if (!track_enable) begin
-        flag_next[b] = '0;
-      end
-    end
-  end
-
-  logic [1:0] flag_change;
-
-  always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      flag_change[b] = write_select[b]
-                    || (open_buffer == 1'(b) && |channel_held)
-                    || (buffer_swap && open_buffer == 1'(b))
-                    || (!track_enable && |flag_q[b]);
+    for (int p = 0; p < 128; p++) begin
+      held_pairs[p] = channel_held[p[4:0]];
     end
   end
 
@@ -164,14 +138,23 @@ module residual_buffer
       flag_q <= '0;
     end else begin
       for (int b = 0; b < 2; b++) begin
-        if (flag_change[b]) begin
-          flag_q[b] <= flag_next[b];
+        for (int p = 0; p < 128; p++) begin
+          if (!track_enable || (buffer_swap && open_buffer == 1'(b))
+              || (open_buffer == 1'(b) && held_pairs[p])) begin
+            flag_q[b][p] <= 1'b0;
+          end else if (write_select[b] && write_slot == {7'(p), 1'b1}) begin
+            flag_q[b][p] <= 1'b1;
+          end
         end
       end
     end
   end
 
-  assign flags = flag_q[flag_buffer];
+  always_comb begin
+    for (int s = 0; s < 256; s++) begin
+      flags[s] = flag_q[flag_buffer][s / 2];
+    end
+  end
 
   // Configuration of each buffer
   // A result uses the values taken when its buffer was opened, which is the
