@@ -1,6 +1,6 @@
 // Angle path of the rotation CORDIC: the residual angle, the iteration index and its shift
-// factor. The x and y updates run on the predictor's multiplier, as products with 2^31 and
-// 2^(31 - i), so no shifter is needed.
+// factor. The x and y updates run on the predictor's multiplier, as products with 2^30 and
+// 2^(30 - i), so no shifter is needed.
 module cordic_rotation (
   input  logic        clk,
   input  logic        rst_n,
@@ -71,6 +71,6 @@ module cordic_rotation (
 
   assign positive = !angle[31];
   assign last = index == 5'(ITERATIONS - 1);
-  assign factor = 33'd1 << (5'd31 - index);
+  assign factor = 33'd1 << (5'd30 - index);
 
 endmodule

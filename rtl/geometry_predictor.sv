@@ -85,8 +85,9 @@ module geometry_predictor
   localparam logic [2:0] BIAS_HALF_20 = 3'd2;
   localparam logic [2:0] BIAS_HALF_22 = 3'd3;
   localparam logic [2:0] BIAS_HALF_30 = 3'd4;
-  localparam logic [2:0] BIAS_CEILING_30 = 3'd5;
-  localparam logic [2:0] BIAS_CEILING_31 = 3'd6;
+  localparam logic [2:0] BIAS_CEILING_29 = 3'd5;
+  localparam logic [2:0] BIAS_CEILING_30 = 3'd6;
+  localparam logic [2:0] BIAS_CEILING_31 = 3'd7;
 
   // Rotated baselines live in spare prediction RAM words 128 + 4 a + component
   localparam logic [3:0] ROTATED_WORDS = 4'b1000;
@@ -125,8 +126,6 @@ module geometry_predictor
     A_SCRATCH,
     A_RANGE,
     A_RATE,
-    A_COSINE,
-    A_SINE,
     A_NCO_RATE,
     A_ONE,
     A_INV_TWO_PI,
@@ -162,7 +161,8 @@ module geometry_predictor
   logic signed [67:0] accumulator;
 
   // Working registers: line of sight (also the geometry and window read word as {y, x}),
-  // and the results of the program, which also hold the attitude entries of a row
+  // and the results of the program, which also hold the attitude entries of a row and the
+  // CORDIC's x and y (range and rate, read as cosine and sine)
   logic [31:0] los_x;
   logic [31:0] los_y;
   logic [31:0] los_z;
@@ -170,8 +170,6 @@ module geometry_predictor
   logic [31:0] range;
   logic [31:0] rate;
   logic [15:0] offset;
-  logic [31:0] cosine;
-  logic [31:0] sine;
   logic [63:0] pred_dout;
   logic [32:0] cordic_factor;
 
@@ -183,8 +181,6 @@ module geometry_predictor
       A_SCRATCH: mul_a = scratch;
       A_RANGE: mul_a = range;
       A_RATE: mul_a = rate;
-      A_COSINE: mul_a = cosine;
-      A_SINE: mul_a = sine;
       A_NCO_RATE: mul_a = nco_mul_rate;
       A_ONE: mul_a = 32'sd1;
       A_INV_TWO_PI: mul_a = INV_TWO_PI;
@@ -228,14 +224,12 @@ module geometry_predictor
   // Views of the accumulator after a shift, wrapped or saturated to 32 bits
   typedef enum logic [3:0] {
     V_WRAP_0,
-    V_SATURATE_0,
     V_OFFSET,
     V_SATURATE_20,
     V_WRAP_21,
     V_SATURATE_22,
     V_SATURATE_30,
     V_WRAP_30,
-    V_WRAP_31,
     V_SATURATE_32
   } view_t;
 
@@ -253,7 +247,6 @@ module geometry_predictor
 
   always_comb begin
     case (view_select)
-      V_SATURATE_0: view = saturate_shift(accumulator, 0);
       V_OFFSET: begin
         if (accumulator[31:15] != {17{accumulator[31]}}) begin
           view = accumulator[31] ? 32'hFFFF_8000 : 32'h0000_7FFF;
@@ -266,7 +259,6 @@ module geometry_predictor
       V_SATURATE_22: view = saturate_shift(accumulator, 22);
       V_SATURATE_30: view = saturate_shift(accumulator, 30);
       V_WRAP_30: view = accumulator[61:30];
-      V_WRAP_31: view = accumulator[62:31];
       V_SATURATE_32: view = saturate_shift(accumulator, 32);
       default: view = accumulator[31:0];
     endcase
@@ -570,7 +562,7 @@ module geometry_predictor
 
   assign channel_hold_set = hold_mask;
 
-  // CORDIC angle path; cosine and sine are its x and y
+  // CORDIC angle path; x and y are kept in range and rate
   logic cordic_load;
   logic cordic_advance;
   logic cordic_positive;
@@ -703,37 +695,37 @@ module geometry_predictor
           state_index = 4'(angle);
         end
 
-        // x -= y >>> i as ceil((x 2^31 - y 2^(31-i)) / 2^31), y += x >>> i as a floor, or
+        // x -= y >>> i as ceil((x 2^30 - y 2^(30-i)) / 2^30), y += x >>> i as a floor, or
         // the other way round for a negative angle
         P_CORDIC_X_LOAD: begin
           mul_valid = 1'b1;
           mul_load = 1'b1;
-          mul_bias = cordic_positive ? BIAS_CEILING_31 : BIAS_ZERO;
-          a_select = A_COSINE;
-          b_select = B_ONE_Q31;
+          mul_bias = cordic_positive ? BIAS_CEILING_30 : BIAS_ZERO;
+          a_select = A_RANGE;
+          b_select = B_ONE_Q30;
         end
         P_CORDIC_X_SHIFT: begin
           mul_valid = 1'b1;
           mul_subtract = cordic_positive;
-          a_select = A_SINE;
+          a_select = A_RATE;
           b_select = B_CORDIC;
         end
         P_CORDIC_Y_LOAD: begin
           mul_valid = 1'b1;
           mul_load = 1'b1;
-          mul_bias = cordic_positive ? BIAS_ZERO : BIAS_CEILING_31;
-          a_select = A_SINE;
-          b_select = B_ONE_Q31;
+          mul_bias = cordic_positive ? BIAS_ZERO : BIAS_CEILING_30;
+          a_select = A_RATE;
+          b_select = B_ONE_Q30;
         end
         P_CORDIC_Y_SHIFT: begin
           mul_valid = 1'b1;
           mul_subtract = !cordic_positive;
-          a_select = A_COSINE;
+          a_select = A_RANGE;
           b_select = B_CORDIC;
-          view_select = V_WRAP_31;
+          view_select = V_WRAP_30;
         end
         P_CORDIC_NEXT: begin
-          view_select = V_WRAP_31;
+          view_select = V_WRAP_30;
         end
 
         // u' = c u - s w and w' = s u + c w, rounded by >>> 30; a negated angle flips every
@@ -753,7 +745,7 @@ module geometry_predictor
           mul_load = 1'b1;
           mul_subtract = cordic_negate;
           mul_bias = BIAS_HALF_30;
-          a_select = A_COSINE;
+          a_select = A_RANGE;
           b_select = B_PRED;
         end
         P_ROTATE_SW: begin
@@ -761,7 +753,7 @@ module geometry_predictor
           pred_program_addr = {ROTATED_WORDS, antenna, pair_w};
           mul_valid = 1'b1;
           mul_subtract = !cordic_negate;
-          a_select = A_SINE;
+          a_select = A_RATE;
           b_select = B_PRED;
         end
         P_ROTATE_SU: begin
@@ -769,13 +761,13 @@ module geometry_predictor
           mul_load = 1'b1;
           mul_subtract = cordic_negate;
           mul_bias = BIAS_HALF_30;
-          a_select = A_SINE;
+          a_select = A_RATE;
           b_select = B_PRED;
         end
         P_ROTATE_CW: begin
           mul_valid = 1'b1;
           mul_subtract = cordic_negate;
-          a_select = A_COSINE;
+          a_select = A_RANGE;
           b_select = B_PRED;
           view_select = V_SATURATE_30;
         end
@@ -902,17 +894,17 @@ module geometry_predictor
           mul_valid = 1'b1;
           mul_load = 1'b1;
           a_select = A_SCRATCH;
-          b_select = B_ONE;
+          b_select = B_ONE_Q30;
         end
         P_DRIFT: begin
           mul_valid = 1'b1;
           mul_subtract = 1'b1;
-          a_select = A_ONE;
+          a_select = A_ONE_Q30;
           b_select = B_STATE;
           state_index = 4'(STATE_DRIFT);
         end
         P_SPEED: begin
-          view_select = V_SATURATE_0;
+          view_select = V_SATURATE_30;
         end
         P_RATE_HIGH: begin
           mul_valid = 1'b1;
@@ -941,7 +933,7 @@ module geometry_predictor
         P_PHASE_RANGE: begin
           mul_valid = 1'b1;
           mul_load = 1'b1;
-          mul_bias = BIAS_CEILING_30;
+          mul_bias = BIAS_CEILING_29;
           a_select = A_RANGE;
           b_select = B_ONE_Q30;
         end
@@ -1278,7 +1270,8 @@ module geometry_predictor
 
   assign baseline_shift = program_step == P_COPY_LOAD;
 
-  // Results. Rows write their attitude entries into range, rate and scratch.
+  // Results. Rows write their attitude entries into range, rate and scratch, and the CORDIC
+  // its x and y into range and rate.
   always_ff @(posedge clk) begin
     if (program_step == P_COPY_LOAD) begin
       scratch <= baseline_q[0];
@@ -1287,29 +1280,19 @@ module geometry_predictor
         || program_step == P_ROTATE_CW || program_step == P_ROTATE_KEEP_W) begin
       scratch <= view;
     end
-    if ((row_busy && row_step == 4'd6) || (ready && program_step == P_RANGE)) begin
+    if (cordic_load) begin
+      range <= ROTATE_START;
+    end else if ((row_busy && row_step == 4'd6) || (ready && program_step == P_RANGE) || program_step == P_CORDIC_Y_SHIFT) begin
       range <= view;
     end
-    if ((row_busy && row_step == 4'd8) || (ready && (program_step == P_RATE || program_step == P_GEOMETRIC))) begin
+    if (cordic_load) begin
+      rate <= 32'd0;
+    end else if ((row_busy && row_step == 4'd8) || (ready && (program_step == P_RATE || program_step == P_GEOMETRIC))
+        || program_step == P_CORDIC_NEXT) begin
       rate <= view;
     end
     if (ready && program_step == P_OFFSET) begin
       offset <= view[15:0];
-    end
-  end
-
-  // CORDIC x and y, read as cosine and sine
-  always_ff @(posedge clk) begin
-    if (cordic_load) begin
-      cosine <= ROTATE_START;
-      sine <= 32'd0;
-    end else begin
-      if (program_step == P_CORDIC_Y_SHIFT) begin
-        cosine <= view;
-      end
-      if (program_step == P_CORDIC_NEXT) begin
-        sine <= view;
-      end
     end
   end
 

@@ -18,13 +18,14 @@ module shared_multiplier (
 );
 
   // Start values of a load: zero, one, half an LSB of a rounded shift by 20, 22 or 30, and
-  // 2^29 - 1 or 2^31 - 1, which turn a floor after the shift into a ceiling
+  // 2^k - 1, which turns the floor of a shift by k into a ceiling
   localparam logic [2:0] BIAS_ONE = 3'd1;
   localparam logic [2:0] BIAS_HALF_20 = 3'd2;
   localparam logic [2:0] BIAS_HALF_22 = 3'd3;
   localparam logic [2:0] BIAS_HALF_30 = 3'd4;
-  localparam logic [2:0] BIAS_CEILING_30 = 3'd5;
-  localparam logic [2:0] BIAS_CEILING_31 = 3'd6;
+  localparam logic [2:0] BIAS_CEILING_29 = 3'd5;
+  localparam logic [2:0] BIAS_CEILING_30 = 3'd6;
+  localparam logic [2:0] BIAS_CEILING_31 = 3'd7;
 
   // Operand registers. A subtraction negates a, which comes from registers, so that b can
   // take RAM read data straight from the macro pins.
@@ -65,7 +66,8 @@ module shared_multiplier (
         BIAS_HALF_20: base = 68'sd1 <<< 19;
         BIAS_HALF_22: base = 68'sd1 <<< 21;
         BIAS_HALF_30: base = 68'sd1 <<< 29;
-        BIAS_CEILING_30: base = (68'sd1 <<< 29) - 68'sd1;
+        BIAS_CEILING_29: base = (68'sd1 <<< 29) - 68'sd1;
+        BIAS_CEILING_30: base = (68'sd1 <<< 30) - 68'sd1;
         BIAS_CEILING_31: base = (68'sd1 <<< 31) - 68'sd1;
         default: base = 68'sd0;
       endcase
