@@ -566,7 +566,7 @@ module filter_engine
           choice[l] = CLASS_NEWTON;
         end else if (!k_empty[l] && k_ready) begin
           choice[l] = CLASS_K;
-        end else if (!p_empty[l] && gain_ready_q[cov_head[7:4]]) begin
+        end else if (!p_empty[l] && gain_ready_q[p_row_q]) begin
           choice[l] = CLASS_P;
         end else if (!s_empty[l] && s_ready) begin
           choice[l] = CLASS_S;
@@ -659,6 +659,30 @@ module filter_engine
         default: begin
         end
       endcase
+    end
+
+    // Row of the next covariance item, kept in a register so that the table
+    // lookup stays out of the choice
+    logic [3:0] p_row_q;
+    logic [3:0] p_row_next;
+
+    always_comb begin
+      p_row_next = cov[0][7:4];
+      for (int k = 0; k + 1 < BANK; k++) begin
+        if (p_ptr_q[l] == 7'(k)) begin
+          p_row_next = cov[k + 1][7:4];
+        end
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        p_row_q <= cov[0][7:4];
+      end else if (next_update || to_final) begin
+        p_row_q <= cov[0][7:4];
+      end else if (choice[l] == CLASS_P) begin
+        p_row_q <= p_row_next;
+      end
     end
 
     // Queue pointers

@@ -131,10 +131,18 @@ module filter_lane (
     end
   end
 
+  // A dx word not yet written in this epoch reads as zero. A RAM operand goes
+  // straight from the macro output into the multiplicand register, so that no
+  // select sits in front of the partial products.
+  logic signed [31:0] ram_read;
+  logic signed [31:0] ram_value;
+
+  assign ram_read = ram_zero_in ? '0 : signed'(a_dout);
+  assign ram_value = ram_zero_q ? '0 : signed'(data_q);
+
   // Operand registers: the first multiplier stage
   logic signed [31:0] a_q;
   logic signed [32:0] b_q;
-  logic               a_from_ram_q;
   logic               ram_zero_q;
   logic [2:0]         write_back_q;
   logic [2:0]         write_add_q;
@@ -155,9 +163,8 @@ module filter_lane (
 
   always_ff @(posedge clk) begin
     if (operand_valid_in) begin
-      a_q <= a_in;
+      a_q <= a_from_ram_in ? ram_read : a_in;
       b_q <= b_in;
-      a_from_ram_q <= a_from_ram_in;
       ram_zero_q <= ram_zero_in;
     end
     write_add_q <= {write_add_q[1:0], write_add_in};
@@ -166,12 +173,6 @@ module filter_lane (
     term_shift_q <= {term_shift_q[1:0], term_shift_in};
   end
 
-  // A dx word not yet written in this epoch reads as zero
-  logic signed [31:0] ram_value;
-  logic signed [31:0] multiplicand;
-
-  assign ram_value = ram_zero_q ? '0 : signed'(data_q);
-  assign multiplicand = a_from_ram_q ? ram_value : a_q;
 
   always_ff @(posedge clk) begin
     held_q[0] <= ram_value;
@@ -180,7 +181,7 @@ module filter_lane (
 
   lane_multiplier u_multiplier (
     .clk     (clk),
-    .a       (multiplicand),
+    .a       (a_q),
     .b       (b_q),
     .product (product)
   );

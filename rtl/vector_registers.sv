@@ -265,7 +265,11 @@ module vector_registers
         end
         OP_X: begin
           if (l == 0) begin
-            a_next[l] = signed'(x_q[row == 4'd12 ? 4'd13 : row + 4'd3]);
+            for (int pair = 0; pair < 7; pair++) begin
+              if (row == 4'(pair_level(pair))) begin
+                a_next[l] = signed'(x_q[pair_derivative(pair)]);
+              end
+            end
             b_next[l] = signed'({1'b0, dt_q});
           end
         end
@@ -440,10 +444,11 @@ module vector_registers
     end
   end
 
+  // K ops are dealt by gain rank, so each gain word has one lane that writes it
   always_ff @(posedge clk) begin
-    for (int l = 0; l < LANES; l++) begin
-      if (post_op_q[l][4] == OP_K) begin
-        gain_q[post_row_q[l][4]] <= saturate_57(gain_cut[l][57:1]);
+    for (int i = 0; i < 14; i++) begin
+      if (post_op_q[gain_rank(i) % LANES][4] == OP_K && post_row_q[gain_rank(i) % LANES][4] == 4'(i)) begin
+        gain_q[i] <= saturate_57(gain_cut[gain_rank(i) % LANES][57:1]);
       end
     end
   end
