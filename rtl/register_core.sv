@@ -167,6 +167,7 @@ module register_core
   // Read data: every word ORs its value in when it is addressed, which maps to one flat AND-OR
   // level instead of a priority chain of group multiplexers
   logic [31:0] read_word;
+  logic        geometry_read_done;
 
   always_comb begin
     read_word = 32'd0;
@@ -200,6 +201,7 @@ module register_core
     if (cmd_word == WORD_WINDOW_SELECT) read_word |= {16'd0, window_addr, 4'd0, window_macro};
     if (cmd_word == WORD_WINDOW_DATA_LO) read_word |= window_data_lo;
     if (cmd_word == WORD_WINDOW_DATA_HI) read_word |= window_data_hi;
+    if (geometry_read_done) read_word |= cmd_word[2] ? geo_rdata[63:32] : geo_rdata[31:0];
   end
 
   // Access sequence
@@ -290,12 +292,13 @@ module register_core
     end
   end
 
-  // Read data holding register, loaded before the acknowledge rises and never reset
+  // Read data holding register, loaded before the acknowledge rises and never reset. No map
+  // word matches a geometry address, so read_word is zero for one in EXECUTE.
+  assign geometry_read_done = step == WAIT_DONE && cmd_geometry && geo_done && !access_write;
+
   always_ff @(posedge clk) begin
-    if (step == EXECUTE) begin
-      rdata <= in_geometry ? 32'd0 : read_word;
-    end else if (step == WAIT_DONE && cmd_geometry && geo_done && !access_write) begin
-      rdata <= cmd_word[2] ? geo_rdata[63:32] : geo_rdata[31:0];
+    if (step == EXECUTE || geometry_read_done) begin
+      rdata <= read_word;
     end
   end
 
