@@ -48,26 +48,28 @@ module mbist_collar #(
     end
   end
 
-  // Compare: every even bit must read !even_bit and every odd bit !odd_bit
-  logic               check;
-  logic [WIDTH-1:0]   read_data;
-  logic [WIDTH/2-1:0] even_bits;
-  logic [WIDTH/2-1:0] odd_bits;
-  logic               even_wrong;
-  logic               odd_wrong;
+  // Compare: every even bit must read !even_bit and every odd bit !odd_bit. Each port is
+  // reduced on its own and the port is chosen last, because the macro output arrives late.
+  function automatic logic wrong(input logic [WIDTH-1:0] data, input logic even_value, input logic odd_value);
+    logic [WIDTH/2-1:0] even_bits;
+    logic [WIDTH/2-1:0] odd_bits;
+    for (int k = 0; k < WIDTH / 2; k++) begin
+      even_bits[k] = data[2 * k];
+      odd_bits[k] = data[2 * k + 1];
+    end
+    return (even_value ? |even_bits : !(&even_bits)) || (odd_value ? |odd_bits : !(&odd_bits));
+  endfunction
+
+  logic check;
+  logic mismatch;
 
   assign check = bist_compare && (TWO_PORT || !bist_port_b);
-  assign read_data = (TWO_PORT && bist_port_b) ? dout_b : dout_a;
 
-  always_comb begin
-    for (int k = 0; k < WIDTH / 2; k++) begin
-      even_bits[k] = read_data[2 * k];
-      odd_bits[k] = read_data[2 * k + 1];
-    end
+  if (TWO_PORT) begin : g_compare_both
+    assign mismatch = bist_port_b ? wrong(dout_b, even_bit, odd_bit) : wrong(dout_a, even_bit, odd_bit);
+  end else begin : g_compare_a
+    assign mismatch = wrong(dout_a, even_bit, odd_bit);
   end
-
-  assign even_wrong = even_bit ? |even_bits : !(&even_bits);
-  assign odd_wrong = odd_bit ? |odd_bits : !(&odd_bits);
 
   // Result
   always_ff @(posedge clk or negedge rst_n) begin
@@ -75,7 +77,7 @@ module mbist_collar #(
       fail <= 1'b0;
     end else if (bist_clear) begin
       fail <= 1'b0;
-    end else if (check && (even_wrong || odd_wrong)) begin
+    end else if (check && mismatch) begin
       fail <= 1'b1;
     end
   end
