@@ -357,9 +357,11 @@ module attitude_engine
   logic [31:0]             channel_hold_set;
   logic                    channel_hold_set_valid;
   logic [31:0]             channel_hold_clear;
-  logic [3:0]              acc_dump_valid;
-  logic [104:0]            acc_dump_word;
-  logic [3:0]              acc_dump_ready;
+  logic [3:0]              acc_ram_men;
+  logic                    acc_ram_wen;
+  logic                    acc_ram_ren;
+  logic [7:0]              acc_ram_addr;
+  logic [47:0]             acc_ram_din;
   logic [1:0]              input_work_tags;
   logic [3:0][31:0]        acc_pending;
   logic [3:0][31:0]        acc_pending_tag;
@@ -385,33 +387,36 @@ module attitude_engine
     .channel_hold_set_valid (channel_hold_set_valid),
     .channel_hold_clear     (channel_hold_clear),
     .channel_held           (channel_held),
-    .acc_dump_valid         (acc_dump_valid),
-    .acc_dump_word          (acc_dump_word),
-    .acc_dump_ready         (acc_dump_ready),
-    .input_work_tags        (input_work_tags)
+    .channel_enable         (channel_enable),
+    .channel_length         (channel_length),
+    .pending                (acc_pending),
+    .pending_tag            (acc_pending_tag),
+    .sum_request            (sum_request),
+    .sum_channel            (sum_channel),
+    .sum_accept             (sum_accept),
+    .sum_valid              (sum_valid),
+    .ram_men                (acc_ram_men),
+    .ram_wen                (acc_ram_wen),
+    .ram_ren                (acc_ram_ren),
+    .ram_addr               (acc_ram_addr),
+    .ram_din                (acc_ram_din),
+    .ram_rdata              (sum_data),
+    .acc_active             (acc_active),
+    .input_work_tags        (input_work_tags),
+    .acc_work_tags          (acc_work_tags)
   );
 
   for (genvar a = 0; a < 4; a++) begin : g_acc
     accumulator #(.ANTENNA(a)) u_accumulator (
       .clk              (acc_clk[a]),
       .rst_n            (core_rst_n),
-      .track_enable     (track_enable),
       .mbist_busy       (mbist_busy),
-      .channel_enable   (channel_enable),
-      .channel_length   (channel_length),
-      .channel_held     (channel_held),
-      .dump_valid       (acc_dump_valid[a]),
-      .dump_word        (acc_dump_word),
-      .dump_ready       (acc_dump_ready[a]),
-      .pending          (acc_pending[a]),
-      .pending_tag      (acc_pending_tag[a]),
-      .sum_request      (sum_request[a]),
-      .sum_channel      (sum_channel),
-      .sum_accept       (sum_accept[a]),
-      .sum_valid        (sum_valid[a]),
-      .sum_data         (sum_data[a]),
-      .work_tags        (acc_work_tags[a]),
-      .acc_active       (acc_active[a]),
+      .ram_men          (acc_ram_men[a]),
+      .ram_wen          (acc_ram_wen),
+      .ram_ren          (acc_ram_ren),
+      .ram_addr         (acc_ram_addr),
+      .ram_din          (acc_ram_din),
+      .read_data        (sum_data[a]),
       .win_valid        (win_valid),
       .win_write        (win_write),
       .win_macro        (win_macro),

@@ -1,31 +1,47 @@
-// Dump link input: the pin registers, a two-word queue and the routing of
-// each dump to the accumulator of its antenna. Every word that was transferred
-// is kept, because ready is lowered early enough for the words already on the
-// way. Each word carries the index of the residual buffer that was open when
-// it was accepted. The unit also keeps the hold flags of reassigned channels.
+// Dump link input and the accumulation of all four antennas. Words pass the
+// pin registers into a two-word queue, each tagged with the residual buffer
+// that was open when it was accepted. One sequencer works on the word at the
+// head of the queue: a read-modify-write of its channel's count and three taps
+// in the RAM of its antenna, through a RAM port that is shared by the four
+// accumulators. The same port serves the discriminator's reads of closed sums.
+// The unit also keeps the hold flags of reassigned channels.
 module dump_input (
-  input  logic         clk,
-  input  logic         rst_n,
+  input  logic               clk,
+  input  logic               rst_n,
 
-  input  logic         dump_valid,
-  input  logic [103:0] dump_data,
-  output logic         dump_ready,
+  input  logic               dump_valid,
+  input  logic [103:0]       dump_data,
+  output logic               dump_ready,
 
-  input  logic         track_enable,
-  input  logic         mbist_busy,
-  input  logic         open_buffer,
+  input  logic               track_enable,
+  input  logic               mbist_busy,
+  input  logic               open_buffer,
+  input  logic [31:0]        channel_enable,
+  input  logic [31:0][4:0]   channel_length,
 
-  input  logic         tracking_strobe,
-  input  logic [31:0]  channel_hold_set,
-  input  logic         channel_hold_set_valid,
-  input  logic [31:0]  channel_hold_clear,
-  output logic [31:0]  channel_held,
+  input  logic               tracking_strobe,
+  input  logic [31:0]        channel_hold_set,
+  input  logic               channel_hold_set_valid,
+  input  logic [31:0]        channel_hold_clear,
+  output logic [31:0]        channel_held,
 
-  output logic [3:0]   acc_dump_valid,
-  output logic [104:0] acc_dump_word,
-  input  logic [3:0]   acc_dump_ready,
+  output logic [3:0][31:0]   pending,
+  output logic [3:0][31:0]   pending_tag,
+  input  logic [3:0]         sum_request,
+  input  logic [4:0]         sum_channel,
+  output logic [3:0]         sum_accept,
+  output logic [3:0]         sum_valid,
 
-  output logic [1:0]   input_work_tags
+  output logic [3:0]         ram_men,
+  output logic               ram_wen,
+  output logic               ram_ren,
+  output logic [7:0]         ram_addr,
+  output logic [47:0]        ram_din,
+  input  logic [3:0][47:0]   ram_rdata,
+  output logic [3:0]         acc_active,
+
+  output logic [1:0]         input_work_tags,
+  output logic [3:0][1:0]    acc_work_tags
 );
 
   localparam int DEPTH = 2;
@@ -60,26 +76,16 @@ module dump_input (
   assign accepted = dump_valid_q && ready_seen_q;
 
   // Queue
-  logic [DEPTH-1:0]        entry_valid;
-  logic [104:0]            entry [DEPTH];
-  logic                    write_pointer;
-  logic                    read_pointer;
-  logic [104:0]            head;
-  logic                    head_valid;
-  logic [1:0]              head_antenna;
-  logic                    pop;
+  logic [DEPTH-1:0] entry_valid;
+  logic [104:0]     entry [DEPTH];
+  logic             write_pointer;
+  logic             read_pointer;
+  logic [104:0]     head;
+  logic             head_valid;
+  logic             pop;
 
   assign head = entry[read_pointer];
   assign head_valid = entry_valid[read_pointer];
-  assign head_antenna = head[102:101];
-
-  always_comb begin
-    acc_dump_valid = '0;
-    acc_dump_valid[head_antenna] = head_valid;
-  end
-
-  assign acc_dump_word = head;
-  assign pop = head_valid && acc_dump_ready[head_antenna];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -129,19 +135,6 @@ module dump_input (
 
   assign dump_ready = dump_ready_q;
 
-  // Work tags of words not yet in an accumulator
-  always_comb begin
-    input_work_tags = '0;
-    if (accepted) begin
-      input_work_tags[dump_tag_q] = 1'b1;
-    end
-    for (int i = 0; i < DEPTH; i++) begin
-      if (entry_valid[i]) begin
-        input_work_tags[entry[i][104]] = 1'b1;
-      end
-    end
-  end
-
   // Channel hold
   // A reassigned channel is held from the page switch until the second strobe
   // after its new NCO words were sent, because the correlator applies them
@@ -182,6 +175,352 @@ module dump_input (
   always_comb begin
     for (int c = 0; c < 32; c++) begin
       channel_held[c] = hold_count[c] != 2'd0;
+    end
+  end
+
+  // Channel state of each antenna
+  // The integration count lives in the tap 3 word of each channel, and a
+  // count of zero is kept as a cleared valid flag, so a stop or a hold clears
+  // every count at once without touching the RAMs. A channel's next dump
+  // waits until its closed sum has been read, so one sum per channel is
+  // enough and the upper half of each RAM is unused.
+  logic [3:0][31:0] count_valid;
+  logic [3:0][31:0] pending_q;
+  logic [3:0][31:0] pending_tag_q;
+
+  assign pending = pending_q;
+  assign pending_tag = pending_tag_q;
+
+  // Dump at the head
+  logic       head_tag;
+  logic       head_bit_edge;
+  logic [1:0] head_antenna;
+  logic [4:0] head_channel;
+
+  assign head_tag = head[104];
+  assign head_bit_edge = head[103];
+  assign head_antenna = head[102:101];
+  assign head_channel = head[100:96];
+
+  // Operation sequencer
+  // A dump reads its channel's count and the three taps, then writes the taps
+  // and, unless the sum closed, the count. A dump waits while its channel has
+  // a pending sum, so a close never meets one. Between operations the
+  // discriminator's read of a pending sum is served first.
+  typedef enum logic [1:0] {
+    OP_IDLE,
+    OP_READ_SUM,
+    OP_UPDATE,
+    OP_DROP
+  } operation_t;
+
+  localparam logic [1:0] STATE_TAP = 2'd3;
+
+  operation_t operation;
+  logic [2:0] step;
+  logic [1:0] op_antenna;
+  logic [4:0] op_channel;
+  logic       op_new_sum;
+  logic       op_write_count;
+  logic [4:0] op_count;
+  logic       idle;
+  logic       drop;
+  logic       sum_wanted;
+  logic [1:0] sum_antenna;
+  logic       take_sum;
+  logic       take_dump;
+  logic       consume;
+
+  always_comb begin
+    sum_antenna = '0;
+    for (int a = 0; a < 4; a++) begin
+      if (sum_request[a]) begin
+        sum_antenna = 2'(a);
+      end
+    end
+  end
+
+  assign idle = operation == OP_IDLE;
+  assign drop = !track_enable || !channel_enable[head_channel] || channel_held[head_channel];
+  assign sum_wanted = |sum_request;
+  assign take_sum = idle && track_enable && !mbist_busy && sum_wanted;
+  assign take_dump = idle && !take_sum && head_valid && !mbist_busy
+                  && (drop || !pending_q[head_antenna][head_channel]);
+
+  always_comb begin
+    sum_accept = '0;
+    sum_accept[sum_antenna] = take_sum;
+  end
+
+  // Decision, once the count has been read
+  logic [47:0] op_rdata;
+  logic [4:0]  current_count;
+  logic [4:0]  length;
+  logic        decide;
+  logic        early_close;
+  logic        closes;
+
+  assign op_rdata = ram_rdata[op_antenna];
+  assign decide = operation == OP_UPDATE && step == 3'd3;
+  assign current_count = count_valid[op_antenna][op_channel] ? op_rdata[4:0] : 5'd0;
+  assign length = channel_length[op_channel];
+  assign early_close = head_bit_edge && current_count != 5'd0;
+  assign closes = (current_count + 5'd1) >= length;
+
+  assign consume = (operation == OP_DROP)
+                || (operation == OP_UPDATE && step == 3'd6 && !op_write_count)
+                || (operation == OP_UPDATE && step == 3'd7);
+  assign pop = consume;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operation <= OP_IDLE;
+      step <= '0;
+      op_antenna <= '0;
+      op_channel <= '0;
+      op_new_sum <= 1'b0;
+      op_write_count <= 1'b0;
+      op_count <= '0;
+    end else begin
+      if (take_sum) begin
+        operation <= OP_READ_SUM;
+        step <= 3'd1;
+        op_antenna <= sum_antenna;
+        op_channel <= sum_channel;
+      end else if (take_dump) begin
+        operation <= drop ? OP_DROP : OP_UPDATE;
+        step <= 3'd1;
+        op_antenna <= head_antenna;
+        op_channel <= head_channel;
+      end else if (!idle) begin
+        step <= step + 3'd1;
+        if ((operation == OP_READ_SUM && step == 3'd2) || (decide && early_close) || consume) begin
+          operation <= OP_IDLE;
+        end
+      end
+      if (decide) begin
+        op_new_sum <= current_count == 5'd0;
+        op_write_count <= !closes;
+        op_count <= current_count + 5'd1;
+      end
+    end
+  end
+
+  // Channel state update
+  // A stop or a hold clears the channel and wins over a decision in the same
+  // cycle. An early close only ends the old sum: the dump stays at the head
+  // of the queue and starts the new sum once the old one has been read.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count_valid <= '0;
+      pending_q <= '0;
+      pending_tag_q <= '0;
+    end else begin
+      for (int a = 0; a < 4; a++) begin
+        for (int c = 0; c < 32; c++) begin
+          if (!track_enable || channel_held[c]) begin
+            count_valid[a][c] <= 1'b0;
+            pending_q[a][c] <= 1'b0;
+          end else if (decide && op_antenna == 2'(a) && op_channel == 5'(c)) begin
+            if (early_close || closes) begin
+              count_valid[a][c] <= 1'b0;
+              pending_q[a][c] <= 1'b1;
+              pending_tag_q[a][c] <= head_tag;
+            end else begin
+              count_valid[a][c] <= 1'b1;
+            end
+          end else if (take_sum && sum_antenna == 2'(a) && sum_channel == 5'(c)) begin
+            pending_q[a][c] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // RAM port registers
+  logic [3:0]  ram_men_q;
+  logic        ram_wen_q;
+  logic        ram_ren_q;
+  logic [7:0]  ram_addr_q;
+  logic [47:0] ram_din_q;
+
+  // Command loaded at this edge
+  logic        issue_read;
+  logic        issue_write;
+  logic [1:0]  issue_tap;
+  logic [1:0]  issue_antenna;
+  logic [4:0]  issue_channel;
+
+  always_comb begin
+    issue_read = 1'b0;
+    issue_write = 1'b0;
+    issue_tap = 2'd0;
+    issue_antenna = op_antenna;
+    issue_channel = op_channel;
+    if (take_sum) begin
+      issue_read = 1'b1;
+      issue_antenna = sum_antenna;
+      issue_channel = sum_channel;
+    end else if (take_dump && !drop) begin
+      issue_read = 1'b1;
+      issue_tap = STATE_TAP;
+      issue_antenna = head_antenna;
+      issue_channel = head_channel;
+    end else if (operation == OP_READ_SUM) begin
+      issue_read = 1'b1;
+      issue_tap = step[1:0];
+    end else if (operation == OP_UPDATE) begin
+      case (step)
+        3'd1, 3'd2: begin
+          issue_read = 1'b1;
+          issue_tap = step[1:0] - 2'd1;
+        end
+        3'd3: begin
+          issue_read = !early_close;
+          issue_tap = 2'd2;
+        end
+        3'd4, 3'd5, 3'd6: begin
+          issue_write = 1'b1;
+          issue_tap = 2'(step - 3'd4);
+        end
+        default: begin
+          issue_write = 1'b1;
+          issue_tap = STATE_TAP;
+        end
+      endcase
+    end
+  end
+
+  // Write data: the dump's tap, alone or added to the stored sum, or the count
+  function automatic logic [23:0] add_saturate(logic [23:0] a, logic [23:0] b);
+    logic [24:0] total;
+    total = {a[23], a} + {b[23], b};
+    if (total[24] != total[23]) begin
+      return total[24] ? 24'h80_0000 : 24'h7F_FFFF;
+    end
+    return total[23:0];
+  endfunction
+
+  logic [15:0] tap_i;
+  logic [15:0] tap_q;
+  logic [23:0] extended_i;
+  logic [23:0] extended_q;
+  logic [47:0] write_word;
+
+  always_comb begin
+    case (issue_tap)
+      2'd0: begin
+        tap_i = head[95:80];
+        tap_q = head[79:64];
+      end
+      2'd1: begin
+        tap_i = head[63:48];
+        tap_q = head[47:32];
+      end
+      default: begin
+        tap_i = head[31:16];
+        tap_q = head[15:0];
+      end
+    endcase
+  end
+
+  assign extended_i = {{8{tap_i[15]}}, tap_i};
+  assign extended_q = {{8{tap_q[15]}}, tap_q};
+
+  always_comb begin
+    if (issue_tap == STATE_TAP) begin
+      write_word = {43'd0, op_count};
+    end else if (op_new_sum) begin
+      write_word = {extended_q, extended_i};
+    end else begin
+      write_word = {add_saturate(op_rdata[47:24], extended_q), add_saturate(op_rdata[23:0], extended_i)};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ram_men_q <= '0;
+      ram_wen_q <= 1'b0;
+      ram_ren_q <= 1'b0;
+    end else begin
+      ram_men_q <= '0;
+      ram_men_q[issue_antenna] <= issue_read || issue_write;
+      ram_wen_q <= issue_write;
+      ram_ren_q <= issue_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_read || issue_write) begin
+      ram_addr_q <= {1'b0, issue_tap, issue_channel};
+    end
+    if (issue_write) begin
+      ram_din_q <= write_word;
+    end
+  end
+
+  assign ram_men = ram_men_q;
+  assign ram_wen = ram_wen_q;
+  assign ram_ren = ram_ren_q;
+  assign ram_addr = ram_addr_q;
+  assign ram_din = ram_din_q;
+
+  // Sum beats: a tap read for the discriminator is in its antenna's read
+  // register two cycles after the command
+  logic       sum_read_q;
+  logic       sum_read_d1;
+  logic       sum_read_d2;
+  logic [1:0] sum_read_antenna_d1;
+  logic [1:0] sum_read_antenna_d2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_read_q <= 1'b0;
+      sum_read_d1 <= 1'b0;
+      sum_read_d2 <= 1'b0;
+      sum_read_antenna_d1 <= '0;
+      sum_read_antenna_d2 <= '0;
+    end else begin
+      sum_read_q <= issue_read && (take_sum || operation == OP_READ_SUM);
+      sum_read_d1 <= sum_read_q && !mbist_busy;
+      sum_read_d2 <= sum_read_d1;
+      sum_read_antenna_d1 <= op_antenna;
+      sum_read_antenna_d2 <= sum_read_antenna_d1;
+    end
+  end
+
+  always_comb begin
+    sum_valid = '0;
+    sum_valid[sum_read_antenna_d2] = sum_read_d2;
+  end
+
+  // Clock requests: a RAM command for an antenna opens its gate from the
+  // cycle in which the command is chosen to the cycle after the read
+  // register has loaded
+  always_comb begin
+    for (int a = 0; a < 4; a++) begin
+      acc_active[a] = (head_valid && head_antenna == 2'(a)) || sum_request[a]
+                   || (!idle && op_antenna == 2'(a)) || ram_men_q[a];
+    end
+  end
+
+  // Work tags of words not yet accumulated, and of the pending sums
+  always_comb begin
+    input_work_tags = '0;
+    if (accepted) begin
+      input_work_tags[dump_tag_q] = 1'b1;
+    end
+    for (int i = 0; i < DEPTH; i++) begin
+      if (entry_valid[i]) begin
+        input_work_tags[entry[i][104]] = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int a = 0; a < 4; a++) begin
+      acc_work_tags[a][1] = |(pending_q[a] & pending_tag_q[a]);
+      acc_work_tags[a][0] = |(pending_q[a] & ~pending_tag_q[a]);
     end
   end
 

@@ -50,9 +50,11 @@ module tb_front;
 
   // Inter-unit wires
   logic [31:0]       channel_held;
-  logic [3:0]        acc_dump_valid;
-  logic [104:0]      acc_dump_word;
-  logic [3:0]        acc_dump_ready;
+  logic [3:0]        acc_ram_men;
+  logic              acc_ram_wen;
+  logic              acc_ram_ren;
+  logic [7:0]        acc_ram_addr;
+  logic [47:0]       acc_ram_din;
   logic [1:0]        input_work_tags;
   logic [3:0][31:0]  acc_pending;
   logic [3:0][31:0]  acc_pending_tag;
@@ -128,33 +130,36 @@ module tb_front;
     .channel_hold_set_valid (channel_hold_set_valid),
     .channel_hold_clear     (channel_hold_clear),
     .channel_held           (channel_held),
-    .acc_dump_valid         (acc_dump_valid),
-    .acc_dump_word          (acc_dump_word),
-    .acc_dump_ready         (acc_dump_ready),
-    .input_work_tags        (input_work_tags)
+    .channel_enable         (channel_enable),
+    .channel_length         (channel_length),
+    .pending                (acc_pending),
+    .pending_tag            (acc_pending_tag),
+    .sum_request            (sum_request),
+    .sum_channel            (sum_channel),
+    .sum_accept             (sum_accept),
+    .sum_valid              (sum_valid),
+    .ram_men                (acc_ram_men),
+    .ram_wen                (acc_ram_wen),
+    .ram_ren                (acc_ram_ren),
+    .ram_addr               (acc_ram_addr),
+    .ram_din                (acc_ram_din),
+    .ram_rdata              (sum_data),
+    .acc_active             (acc_active),
+    .input_work_tags        (input_work_tags),
+    .acc_work_tags          (acc_work_tags)
   );
 
   for (genvar a = 0; a < 4; a++) begin : g_acc
     accumulator #(.ANTENNA(a)) u_accumulator (
       .clk              (acc_clk[a]),
       .rst_n            (rst_n),
-      .track_enable     (track_enable),
       .mbist_busy       (1'b0),
-      .channel_enable   (channel_enable),
-      .channel_length   (channel_length),
-      .channel_held     (channel_held),
-      .dump_valid       (acc_dump_valid[a]),
-      .dump_word        (acc_dump_word),
-      .dump_ready       (acc_dump_ready[a]),
-      .pending          (acc_pending[a]),
-      .pending_tag      (acc_pending_tag[a]),
-      .sum_request      (sum_request[a]),
-      .sum_channel      (sum_channel),
-      .sum_accept       (sum_accept[a]),
-      .sum_valid        (sum_valid[a]),
-      .sum_data         (sum_data[a]),
-      .work_tags        (acc_work_tags[a]),
-      .acc_active       (acc_active[a]),
+      .ram_men          (acc_ram_men[a]),
+      .ram_wen          (acc_ram_wen),
+      .ram_ren          (acc_ram_ren),
+      .ram_addr         (acc_ram_addr),
+      .ram_din          (acc_ram_din),
+      .read_data        (sum_data[a]),
       .win_valid        (win_valid),
       .win_write        (win_write),
       .win_macro        (win_macro),
@@ -322,19 +327,17 @@ module tb_front;
     end
   end
 
-  for (genvar a = 0; a < 4; a++) begin : g_cover
-    always @(posedge acc_clk[a]) begin
-      if (g_acc[a].u_accumulator.decide && g_acc[a].u_accumulator.early_close) begin
-        early_closes++;
+  always @(posedge clk) begin
+    if (u_dump_input.decide && u_dump_input.early_close) begin
+      early_closes++;
+    end
+    if (u_dump_input.idle && u_dump_input.head_valid && track_enable) begin
+      if (!u_dump_input.drop
+          && u_dump_input.pending_q[u_dump_input.head_antenna][u_dump_input.head_channel]) begin
+        pending_conflicts++;
       end
-      if (g_acc[a].u_accumulator.idle && acc_dump_valid[a] && track_enable) begin
-        if (!g_acc[a].u_accumulator.drop
-            && g_acc[a].u_accumulator.pending_q[g_acc[a].u_accumulator.dump_channel]) begin
-          pending_conflicts++;
-        end
-        if (g_acc[a].u_accumulator.take_dump && g_acc[a].u_accumulator.drop && |channel_held) begin
-          held_drops++;
-        end
+      if (u_dump_input.take_dump && u_dump_input.drop && |channel_held) begin
+        held_drops++;
       end
     end
   end
