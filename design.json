@@ -81,7 +81,8 @@
       "+test=mbist",
       "+test=overrun",
       "+test=integration",
-      "+test=page_switch"
+      "+test=page_switch",
+      "+test=dump_burst"
     ]
   },
   "spec": "doc/specification.rst",

@@ -142,6 +142,7 @@ module attitude_engine_tb;
       "mbist": test_mbist();
       "core_reset": test_core_reset();
       "host_reset": test_host_reset();
+      "dump_burst": test_dump_burst();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

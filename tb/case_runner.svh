@@ -23,6 +23,12 @@ bit epoch_regs_done = 1'b1;
 bit ready_hold_done = 1'b1;
 bit late_dump_reported = 1'b0;
 
+// Dumps sent as fast as the link takes them, from the cycle after their strobe
+bit dump_burst = 1'b0;
+
+// A case cut to its first strobes, with the outputs of those works alone
+int strobe_limit = 0;
+
 // File reading
 function automatic int open_vector_file(input string name, input string file, input bit required);
   int fd;
@@ -175,10 +181,45 @@ task automatic load_case(input string name, output bit loaded);
   end
 
   case_strobes = strobe_offsets.size() > 0 ? strobe_offsets.size() : case_meta["epochs"];
+  if (strobe_limit > 0 && strobe_limit < case_strobes)
+    cut_case(strobe_limit);
   note($sformatf("case %s: %0d strobes, %0d register writes, %0d dumps, %0d NCO words, %0d state beats",
                  name, case_strobes, reg_epochs.size(), dump_words.size(), case_nco.size(), case_state.size()));
   loaded = 1'b1;
 endtask
+
+// Keeps the first strobes of a case whose every work ends before the next strobe
+function automatic void cut_case(input int strobes);
+  int frames_ended;
+  int kept_words;
+  case_strobes = strobes;
+  while (case_state.size() > 8 * strobes)
+    void'(case_state.pop_back());
+  frames_ended = 0;
+  kept_words = 0;
+  foreach (case_nco[index]) begin
+    if (frames_ended < strobes)
+      kept_words = index + 1;
+    if (case_nco[index][71])
+      frames_ended++;
+  end
+  while (case_nco.size() > kept_words)
+    void'(case_nco.pop_back());
+  for (int index = dump_epochs.size() - 1; index >= 0; index--) begin
+    if (dump_epochs[index] >= strobes) begin
+      dump_epochs.delete(index);
+      dump_offsets.delete(index);
+      dump_words.delete(index);
+    end
+  end
+  for (int index = reg_epochs.size() - 1; index >= 0; index--) begin
+    if (reg_epochs[index] >= strobes) begin
+      reg_epochs.delete(index);
+      reg_addresses.delete(index);
+      reg_values.delete(index);
+    end
+  end
+endfunction
 
 // Both domains reset together, inputs idle
 task automatic reset_engine();
@@ -238,7 +279,8 @@ task automatic drive_dumps();
   for (int i = 0; i < dump_words.size(); i++) begin
     epoch = dump_epochs[i];
     while (!case_abort && !(strobes_done && strobes_issued <= epoch)
-           && (strobes_issued <= epoch || cycle < strobe_drive_cycles[epoch] + dump_offsets[i]))
+           && (strobes_issued <= epoch
+               || cycle < strobe_drive_cycles[epoch] + (dump_burst ? 1 : dump_offsets[i])))
       clk_step();
     if (case_abort)
       break;
@@ -386,6 +428,7 @@ endtask
 task automatic check_case_status();
   int frames;
   int overruns;
+  int last_mark;
   frames = case_state.size() / 8;
   overruns = strobes_issued - frames;
   note($sformatf("%s: %0d strobes, %0d frames, %0d NCO words, %0d dumps taken",
@@ -397,6 +440,16 @@ task automatic check_case_status();
   reg_expect_bit(ADDR_STATUS, STATUS_MBIST_BUSY, 1'b0, "STATUS.mbist_busy");
   if (frames > 0)
     reg_expect(ADDR_EPOCH_COUNT, last_header[63:32], '1, "EPOCH_COUNT");
+
+  // With no page mark near the end, the last header shows the page that stays active
+  last_mark = -2;
+  foreach (reg_epochs[index])
+    if (reg_addresses[index] == ADDR_PAGE_CONTROL && reg_values[index][0] && reg_epochs[index] > last_mark)
+      last_mark = reg_epochs[index];
+  if (overruns == 0 && frames > 0 && last_mark + 2 <= frames - 1) begin
+    reg_expect(ADDR_PAGE_CONTROL, {30'd0, last_header[10], 1'b0}, 32'h3, "PAGE_CONTROL after the last epoch");
+    reg_expect(ADDR_STATUS, {23'd0, last_header[10], 8'd0}, 32'h180, "STATUS page bits after the last epoch");
+  end
 endtask
 
 task automatic run_case(input string name, input int ready_percent, input bit reset_first);

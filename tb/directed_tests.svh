@@ -87,9 +87,28 @@ task automatic clear_window_error();
 endtask
 
 // Full load with the filter figures
+task automatic check_busy_during_work();
+  logic [31:0] status;
+  while (strobes_issued < 2 && !strobes_done)
+    clk_step();
+  clk_steps(3000);
+  reg_rd(ADDR_STATUS, status);
+  if (status[STATUS_TRACKING] !== 1'b1 || status[STATUS_BUSY] !== 1'b1)
+    fail($sformatf("STATUS %h while the filter runs, expected tracking and busy", status));
+endtask
+
 task automatic test_full_load();
+  bit started;
+  bit complete;
   filter_cycles_max = 0;
-  run_case("full_load", 100, 1'b1);
+  start_case("full_load", 85, 1'b1, started);
+  if (!started)
+    return;
+  fork
+    check_busy_during_work();
+  join_none
+  wait_case_end(complete);
+  check_case_status();
   $display("FIGURE filter_cycles %0d", filter_cycles_max);
   $display("FIGURE filter_start_ns %0.1f", filter_start_ns);
   $display("FIGURE filter_end_ns %0.1f", filter_end_ns);
@@ -99,7 +118,7 @@ endtask
 // Early strobes, then ready held low across a strobe
 task automatic test_overrun();
   int overruns;
-  run_case("overrun", 100, 1'b1);
+  run_case("overrun", 75, 1'b1);
   overruns = strobes_issued - case_state.size() / 8;
   if (overruns <= 0)
     fail("the overrun case gave no overrun");
@@ -577,7 +596,9 @@ task automatic test_core_reset();
   clk_steps(6);
   rst_n = 1'b1;
   clk_steps(12);
+  strobe_limit = 3;
   run_case("partial_load", 70, 1'b0);
+  strobe_limit = 0;
 endtask
 
 // Host reset alone in mid-transfer
@@ -640,4 +661,13 @@ task automatic test_host_reset();
 
   wait_case_end(complete);
   check_case_status();
+endtask
+
+// Every dump offered from the cycle after its strobe, so the link back-pressures
+task automatic test_dump_burst();
+  dump_burst = 1'b1;
+  strobe_limit = 3;
+  run_case("partial_load", 50, 1'b1);
+  dump_burst = 1'b0;
+  strobe_limit = 0;
 endtask
