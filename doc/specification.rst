@@ -701,7 +701,9 @@ cycle of the same form after each read. In the cycle after a read the bus thus
 still carries the read's address and port, with the data bit inverted. Each
 collar expands the data for its width, compares the macro output in that cycle
 against the complement of the background on the bus, and keeps a fail flag,
-the first failing address and its port. The collars clear their results in the
+the first failing address and its port. The compare is split into groups of 16
+neighbouring data bits, each with a sticky flag of its own, so that only a short
+local reduction follows the macro's 5.3 ns clock-to-output before a register. The collars clear their results in the
 two cycles after ``BIST_EN`` rises, when every macro clock is running. A run
 keeps MBIST busy for 11,279 ``clk`` cycles.
 ``BIST_EN`` changes only while ``MEN`` and ``BIST_MEN`` have been low for a

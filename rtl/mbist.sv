@@ -28,13 +28,13 @@ module mbist
 );
 
   // Cycles with busy high before BIST_EN, so that the owners drop MEN and their gates open
-  localparam logic [2:0] ENTER_CYCLES = 3'd7;
+  localparam logic [7:0] ENTER_CYCLES = 8'd7;
 
   // Quiet cycles between BIST_EN rising and the first operation
-  localparam logic [2:0] SETUP_CYCLES = 3'd2;
+  localparam logic [7:0] SETUP_CYCLES = 8'd2;
 
   // Cycles from BIST_EN falling to busy falling
-  localparam logic [2:0] DRAIN_CYCLES = 3'd5;
+  localparam logic [7:0] DRAIN_CYCLES = 8'd5;
 
   localparam logic [2:0] LAST_ELEMENT = 3'd5;
 
@@ -48,13 +48,11 @@ module mbist
   } phase_t;
 
   phase_t     phase;
-  logic [2:0] wait_count;
   logic [2:0] element;
   logic       second_op;
   logic [7:0] addr;
   logic       checkerboard;
   logic       port_b_pass;
-  logic       compare_q;
 
   // March C-: up(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) up(r0)
   logic is_read;
@@ -86,50 +84,49 @@ module mbist
   assign bist_wdata_bit = element != 3'd0 && (is_read ? expected : !expected);
   assign bist_checker = checkerboard;
   assign bist_port_b = port_b_pass;
-  assign bist_compare = compare_q;
+  assign bist_compare = phase == RUN && second_op;
   assign bist_clear = phase == SETUP;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= IDLE;
-      wait_count <= 3'd0;
       element <= 3'd0;
       second_op <= 1'b0;
       addr <= 8'd0;
       checkerboard <= 1'b0;
       port_b_pass <= 1'b0;
-      compare_q <= 1'b0;
       done <= 1'b0;
       fail <= 1'b0;
       bist_en <= 1'b0;
     end else begin
-      compare_q <= bist_ren;
+      // Outside RUN the address register counts the cycles of each phase; no macro is
+      // enabled then, so the value on the bus does nothing.
       case (phase)
         IDLE: begin
           if (start) begin
             phase <= ENTER;
-            wait_count <= ENTER_CYCLES;
+            addr <= ENTER_CYCLES;
             done <= 1'b0;
             fail <= 1'b0;
           end
         end
         ENTER: begin
-          wait_count <= wait_count - 3'd1;
-          if (wait_count == 3'd1) begin
+          addr <= addr - 8'd1;
+          if (addr == 8'd1) begin
             phase <= SETUP;
-            wait_count <= SETUP_CYCLES;
+            addr <= SETUP_CYCLES;
             bist_en <= 1'b1;
             element <= 3'd0;
             second_op <= 1'b0;
-            addr <= 8'd0;
             checkerboard <= 1'b0;
             port_b_pass <= 1'b0;
           end
         end
         SETUP: begin
-          wait_count <= wait_count - 3'd1;
-          if (wait_count == 3'd1) begin
+          addr <= addr - 8'd1;
+          if (addr == 8'd1) begin
             phase <= RUN;
+            addr <= 8'd0;
           end
         end
         RUN: begin
@@ -152,22 +149,22 @@ module mbist
                 port_b_pass <= 1'b1;
               end else begin
                 phase <= LEAVE;
-                wait_count <= 3'd1;
+                addr <= 8'd1;
               end
             end
           end
         end
         LEAVE: begin
-          wait_count <= wait_count - 3'd1;
-          if (wait_count == 3'd1) begin
+          addr <= addr - 8'd1;
+          if (addr == 8'd1) begin
             phase <= DRAIN;
-            wait_count <= DRAIN_CYCLES;
+            addr <= DRAIN_CYCLES;
             bist_en <= 1'b0;
           end
         end
         DRAIN: begin
-          wait_count <= wait_count - 3'd1;
-          if (wait_count == 3'd1) begin
+          addr <= addr - 8'd1;
+          if (addr == 8'd1) begin
             phase <= IDLE;
             done <= 1'b1;
             fail <= |collar_fail;

@@ -2,9 +2,9 @@
 // The controller's bus drives the macro's BIST pins directly, and the collar only expands the
 // data bit into the background. In the cycle after a read the bus still carries that read's
 // address and port with the data bit inverted, so the raw macro output is compared against the
-// complement of the background on the bus, and the collar needs no pipeline of its own. The
-// failing address and port are loaded at every compare and frozen by the fail flag, so they
-// are valid only with it.
+// complement of the background on the bus. The failing address and port are loaded at every
+// compare and frozen by the fail flags, which the next compare, two cycles later, sees set.
+// They are valid only with a fail flag.
 module mbist_collar #(
   parameter int WIDTH = 64,
   parameter bit TWO_PORT = 1'b0
@@ -48,39 +48,50 @@ module mbist_collar #(
     end
   end
 
-  // Compare: every even bit must read !even_bit and every odd bit !odd_bit. Each port is
-  // reduced on its own and the port is chosen last, because the macro output arrives late.
-  function automatic logic wrong(input logic [WIDTH-1:0] data, input logic even_value, input logic odd_value);
-    logic [WIDTH/2-1:0] even_bits;
-    logic [WIDTH/2-1:0] odd_bits;
-    for (int k = 0; k < WIDTH / 2; k++) begin
+  // Compare: every even bit must read !even_bit and every odd bit !odd_bit. The macro output
+  // comes late in the cycle, so it is reduced in groups of 16 neighbouring bits, each into a
+  // sticky flag of its own: only a short local reduction lies between a data pin and a
+  // register, and no wire gathers the whole word. A two-port macro picks its port per group.
+  localparam int GROUP = 16;
+  localparam int GROUPS = WIDTH / GROUP;
+
+  function automatic logic wrong(input logic [GROUP-1:0] data, input logic even_value, input logic odd_value);
+    logic [GROUP/2-1:0] even_bits;
+    logic [GROUP/2-1:0] odd_bits;
+    for (int k = 0; k < GROUP / 2; k++) begin
       even_bits[k] = data[2 * k];
       odd_bits[k] = data[2 * k + 1];
     end
     return (even_value ? |even_bits : !(&even_bits)) || (odd_value ? |odd_bits : !(&odd_bits));
   endfunction
 
-  logic check;
-  logic mismatch;
+  logic              check;
+  logic [GROUPS-1:0] mismatch;
+  logic [GROUPS-1:0] group_fail;
 
   assign check = bist_compare && (TWO_PORT || !bist_port_b);
 
-  if (TWO_PORT) begin : g_compare_both
-    assign mismatch = bist_port_b ? wrong(dout_b, even_bit, odd_bit) : wrong(dout_a, even_bit, odd_bit);
-  end else begin : g_compare_a
-    assign mismatch = wrong(dout_a, even_bit, odd_bit);
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    if (TWO_PORT) begin : g_both
+      assign mismatch[g] = bist_port_b ? wrong(dout_b[g * GROUP +: GROUP], even_bit, odd_bit)
+                                       : wrong(dout_a[g * GROUP +: GROUP], even_bit, odd_bit);
+    end else begin : g_a
+      assign mismatch[g] = wrong(dout_a[g * GROUP +: GROUP], even_bit, odd_bit);
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        group_fail[g] <= 1'b0;
+      end else if (bist_clear) begin
+        group_fail[g] <= 1'b0;
+      end else if (check && mismatch[g]) begin
+        group_fail[g] <= 1'b1;
+      end
+    end
   end
 
   // Result
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      fail <= 1'b0;
-    end else if (bist_clear) begin
-      fail <= 1'b0;
-    end else if (check && mismatch) begin
-      fail <= 1'b1;
-    end
-  end
+  assign fail = |group_fail;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
