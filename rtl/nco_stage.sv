@@ -1,6 +1,6 @@
 // NCO stage. For every predicted channel and antenna it reads the predicted phase and rate
 // and the replica phases, steers each rate by the phase error, sends the word, then advances
-// the replicas and writes rates and replicas back. One word is handled at a time, in six
+// the replicas and writes rates and replicas back. One word is handled at a time, in seven
 // cycles, and the next word's inputs are read while the current one waits on the link, so
 // after a stall the next word loads in the same edge as the transfer. After an overrun a
 // catch-up pass first advances each replica by its stored rate times the missed epochs,
@@ -84,9 +84,10 @@ module nco_stage
   localparam logic [3:0] CATCH_RATE_CARRIER = 4'd6;
   localparam logic [3:0] CATCH_ADD_CARRIER = 4'd7;
   localparam logic [3:0] CATCH_WRITE = 4'd8;
-  localparam logic [3:0] SEND_LOAD = 4'd3;
-  localparam logic [3:0] SEND_WRITE_RATES = 4'd4;
-  localparam logic [3:0] SEND_WRITE_PHASES = 4'd5;
+  localparam logic [3:0] SEND_CODE = 4'd3;
+  localparam logic [3:0] SEND_LOAD = 4'd4;
+  localparam logic [3:0] SEND_WRITE_RATES = 4'd5;
+  localparam logic [3:0] SEND_WRITE_PHASES = 4'd6;
 
   logic catch_up;
   logic sending;
@@ -246,6 +247,19 @@ module nco_stage
     return sum[31:0];
   endfunction
 
+  // One steering unit serves both replicas: the code rate is kept while the word waits,
+  // and the carrier rate is formed as the word loads.
+  logic [31:0] code_rate;
+  logic [31:0] steered;
+
+  assign steered = steer(pred_rd_data[63:32], pred_rd_data[31:0], (step == SEND_CODE) ? replica[63:32] : replica[31:0]);
+
+  always_ff @(posedge clk) begin
+    if (sending && step == SEND_CODE) begin
+      code_rate <= steered;
+    end
+  end
+
   // Output register. In the catch-up pass, with valid low, it holds the stored rates as the
   // multiplier operands.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -257,9 +271,7 @@ module nco_stage
     end else if (load) begin
       nco_valid <= word_loaded;
       if (word_loaded) begin
-        nco_data <= {last_word, antenna, channel,
-                     steer(pred_rd_data[63:32], pred_rd_data[31:0], replica[63:32]),
-                     steer(pred_rd_data[63:32], pred_rd_data[31:0], replica[31:0])};
+        nco_data <= {last_word, antenna, channel, code_rate, steered};
       end
     end
   end
