@@ -239,6 +239,14 @@ covariance element is written back in t + 7, five cycles after its read.
      - P_ij x h_j for the other i
      - update start
 
+Each lane forms its P h products row by row, the level states first and then
+their derivatives, each row in address order, and sums every row in a register of
+its own. At the last product of a row the lane's partial sum is queued, and the
+partial sums of a row are added in one cycle once every lane with products for
+that row has delivered, so PHt_i is readable from the ninth cycle after its last
+product is planned. Each lane queues at most LANES partial sums, which the model
+checks for every row pattern.
+
 The next update starts in the cycle after every operation of the current one is
 planned and its sums have taken their last products, once the row of its slot is
 loaded. The row of the next slot is requested as soon as

@@ -48,6 +48,16 @@ DONE_AFTER_X = 8
 
 NEWTON_STEPS = 4
 
+# Every lane forms the products of P h row by row in this order (level states,
+# then derivatives), sums each row in a register of its own and queues the
+# partial sum at the row's last product. The partials of one row are added in
+# one cycle once every lane with products for it has delivered, one row per
+# cycle, the rows of the pattern first. A partial queued by a product planned
+# in t can be added from t + 8, and the row is readable from the cycle after
+# its add. Each lane's queue holds LANES partials.
+ROW_ORDER = (0, 1, 2, 6, 7, 8, 12, 3, 4, 5, 9, 10, 11, 13)
+PARTIAL_READY = 8
+
 # dx_i is kept in the covariance RAM of one lane, at DX_BASE + i, and that lane
 # runs every operation that reads or writes it: the dx update, the nu product and
 # the final x += dx. With two lanes the owners split both row patterns evenly.
@@ -91,8 +101,9 @@ class Lists:
                         products.append((address, h_index[i], j))
                     for product in products:
                         (head if product[2] in h_index else rest).append(product)
-                self.ph[(antenna_zero, lane)] = head
-                self.pr[(antenna_zero, lane)] = rest
+                order = lambda product: (ROW_ORDER.index(product[2]), product[0])
+                self.ph[(antenna_zero, lane)] = sorted(head, key=order)
+                self.pr[(antenna_zero, lane)] = sorted(rest, key=order)
             self.rows = rows
 
         # Gains of the level states first, because every lane starts its
@@ -266,6 +277,7 @@ class Epoch:
         y_ready = None
         gain_ready = {}
         last_ph = last_pr = last_dx = last_s = last_nu = last_h = start - AFTER_ACCUMULATE
+        first_op = len(self.log)
         t = start
 
         while True:
@@ -350,7 +362,36 @@ class Epoch:
         end = max(t, last_acc + AFTER_ACCUMULATE, last_nu + NU_CAPTURE)
         if skip:
             end = max(end, last_s + SKIP_DECISION)
+        self.check_rows(antenna_zero, first_op, {"ph": last_ph, "pr": last_pr})
         return end, last_h + 1, not skip
+
+    def check_rows(self, antenna_zero, first_op, last):
+        """Replays the partial sums of P h: no queue may overflow, and every row
+        must be readable when the first S or K product selects its operands."""
+        lanes = self.lanes
+        heads = {state for _, state in pattern_rows(0 if antenna_zero else 1)}
+        order = [state for state in ROW_ORDER if state in heads] + [state for state in ROW_ORDER if state not in heads]
+        pushes = {}
+        for lane in range(lanes):
+            ops = [(t, choice, item) for t, l, choice, item in self.log[first_op:] if l == lane and choice in ("ph", "pr")]
+            pushes[lane] = [(t + PARTIAL_READY, item[2], choice) for k, (t, choice, item) in enumerate(ops)
+                            if k + 1 == len(ops) or ops[k + 1][2][2] != item[2]]
+        arrival = {(lane, row): t for lane in range(lanes) for t, row, _ in pushes[lane]}
+        kind = {row: choice for lane in range(lanes) for _, row, choice in pushes[lane]}
+        added = {}
+        cycle = 0
+        for row in order:
+            contributors = [lane for lane in range(lanes) if (lane, row) in arrival]
+            cycle = max([cycle + 1] + [arrival[(lane, row)] for lane in contributors])
+            added[row] = cycle
+            needed = last[kind[row]] + AFTER_ACCUMULATE + OPERAND_MUX
+            if cycle + 1 > needed:
+                raise AssertionError(f"row {row} of P h readable in cycle {cycle + 1}, needed in {needed}")
+        for lane in range(lanes):
+            for t, row, _ in pushes[lane]:
+                held = sum(1 for t2, row2, _ in pushes[lane] if t2 <= t and added[row2] >= t)
+                if held > lanes:
+                    raise AssertionError(f"lane {lane} holds {held} partial sums of P h in cycle {t}")
 
 
 def full_load_slots():

@@ -472,10 +472,10 @@ module filter_engine
     localparam int DX_ITEMS = dx_count(LANES, l);
 
     // Operation lists
-    logic [13:0] head_7 [HEAD_7];
-    logic [13:0] head_4 [HEAD_4];
-    logic [13:0] rest_7 [REST_7];
-    logic [13:0] rest_4 [REST_4];
+    logic [14:0] head_7 [HEAD_7];
+    logic [14:0] head_4 [HEAD_4];
+    logic [14:0] rest_7 [REST_7];
+    logic [14:0] rest_4 [REST_4];
     logic [14:0] cov [BANK];
     logic [13:0] terms [TIME_ITEMS - X_ITEMS];
 
@@ -518,9 +518,12 @@ module filter_engine
     assign dx_item = dx_items[$clog2(DX_ITEMS)'(dx_ptr_q[l])];
     assign nu_item = antenna_zero_q ? nu_4[$clog2(NU_4 > 1 ? NU_4 : 2)'(nu_ptr_q[l])] : nu_7[$clog2(NU_7)'(nu_ptr_q[l])];
 
+    logic [3:0] p_row_q;
+    logic [3:0] p_row_next;
+
     // Queue heads
-    logic [13:0] head_item;
-    logic [13:0] rest_item;
+    logic [14:0] head_item;
+    logic [14:0] rest_item;
     logic [14:0] cov_head;
     logic [13:0] term_head;
     logic [2:0]  row_base;
@@ -611,6 +614,7 @@ module filter_engine
           plan[l].address = head_item[13:7];
           plan[l].column = 4'(head_item[6:4]);
           plan[l].row = head_item[3:0];
+          plan[l].last = head_item[14];
         end
         CLASS_DX: begin
           plan[l].op = OP_DX;
@@ -628,6 +632,7 @@ module filter_engine
           plan[l].address = rest_item[13:7];
           plan[l].column = 4'(rest_item[6:4]);
           plan[l].row = rest_item[3:0];
+          plan[l].last = rest_item[14];
         end
         CLASS_CORRECT: begin
           plan[l].op = OP_CORRECT;
@@ -663,8 +668,6 @@ module filter_engine
 
     // Row of the next covariance item, kept in a register so that the table
     // lookup stays out of the choice
-    logic [3:0] p_row_q;
-    logic [3:0] p_row_next;
 
     always_comb begin
       p_row_next = cov[0][7:4];
@@ -778,6 +781,7 @@ module filter_engine
     .lane_product    (lane_product),
     .epoch_start     (start_q),
     .sum_clear       (clear_q),
+    .antenna_zero    (antenna_zero_q),
     .nu_capture      (begin_q),
     .reciprocal_hold (hold_q),
     .variance        (variance),

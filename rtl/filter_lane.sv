@@ -131,6 +131,8 @@ module filter_lane (
     end
   end
 
+  logic               ram_zero_q;
+
   // A dx word not yet written in this epoch reads as zero. A RAM operand goes
   // straight from the macro output into the multiplicand register, so that no
   // select sits in front of the partial products.
@@ -143,7 +145,6 @@ module filter_lane (
   // Operand registers: the first multiplier stage
   logic signed [31:0] a_q;
   logic signed [32:0] b_q;
-  logic               ram_zero_q;
   logic [2:0]         write_back_q;
   logic [2:0]         write_add_q;
   logic [2:0]         term_q;

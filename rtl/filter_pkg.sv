@@ -33,11 +33,6 @@ package filter_pkg;
     logic       last;
   } filter_plan_t;
 
-  parameter int ACC_S = 14;
-  parameter int ACC_NU = 15;
-  parameter int MAX_BANK = 105;
-  parameter int MAX_PRODUCTS = 98;
-  parameter int MAX_TERMS = 260;
 
   // Pairs of a level state and its derivative
   function automatic int pair_level(int pair);
@@ -187,53 +182,123 @@ package filter_pkg;
     return 0;
   endfunction
 
-  // Products of P h in bank order: the product for row i (h of j) before the
-  // one for row j (h of i). Head products go to rows with an h entry, which S
-  // needs first; the rest go to the other rows. Item is {address, h index, row}.
-  function automatic int pht_count(int lanes, int lane, bit antenna_zero, bit head);
+  // Rows of P h in the order in which every lane forms them: the level states,
+  // then their derivatives
+  function automatic int order_state(int rank);
+    case (rank)
+      0: return 0;
+      1: return 1;
+      2: return 2;
+      3: return 6;
+      4: return 7;
+      5: return 8;
+      6: return 12;
+      7: return 3;
+      8: return 4;
+      9: return 5;
+      10: return 9;
+      11: return 10;
+      12: return 11;
+      default: return 13;
+    endcase
+  endfunction
+
+  // Products of P h of one lane, row by row in that order, each row in bank
+  // order. Head products go to rows with an h entry, which S needs first; the
+  // rest go to the other rows. A product is P_ij h_j for row i, from the element
+  // (i, j) or (j, i) of the bank. Item is {last of its row, address, h index, row}.
+  function automatic logic [14:0] pht_product(int lanes, int lane, bit antenna_zero, bit head, int index);
     int count;
     int element;
     int i;
     int j;
+    int row;
+    int size;
+    count = 0;
+    size = bank_size(lanes, lane);
+    for (int rank = 0; rank < 14; rank++) begin
+      row = order_state(rank);
+      if (row_present(row_index(row), antenna_zero) == head) begin
+        for (int address = 0; address < size; address++) begin
+          element = bank_element(lanes, lane, address);
+          i = element / 16;
+          j = element % 16;
+          if (i == row && row_present(row_index(j), antenna_zero)) begin
+            if (count == index) begin
+              return {1'b0, 7'(address), 3'(row_index(j)), 4'(row)};
+            end
+            count++;
+          end else if (j == row && i != j && row_present(row_index(i), antenna_zero)) begin
+            if (count == index) begin
+              return {1'b0, 7'(address), 3'(row_index(i)), 4'(row)};
+            end
+            count++;
+          end
+        end
+      end
+    end
+    return {1'b1, 14'd0};
+  endfunction
+
+  function automatic int pht_count(int lanes, int lane, bit antenna_zero, bit head);
+    int count;
+    int element;
     count = 0;
     for (int address = 0; address < bank_size(lanes, lane); address++) begin
       element = bank_element(lanes, lane, address);
-      i = element / 16;
-      j = element % 16;
-      if (row_present(row_index(j), antenna_zero) && row_present(row_index(i), antenna_zero) == head) begin
+      if (row_present(row_index(element % 16), antenna_zero) && row_present(row_index(element / 16), antenna_zero) == head) begin
         count++;
       end
-      if (i != j && row_present(row_index(i), antenna_zero) && row_present(row_index(j), antenna_zero) == head) begin
+      if (element / 16 != element % 16 && row_present(row_index(element / 16), antenna_zero)
+          && row_present(row_index(element % 16), antenna_zero) == head) begin
         count++;
       end
     end
     return count;
   endfunction
 
-  function automatic logic [13:0] pht_item(int lanes, int lane, bit antenna_zero, bit head, int index);
+  function automatic logic [14:0] pht_item(int lanes, int lane, bit antenna_zero, bit head, int index);
+    logic [14:0] item;
+    logic [14:0] next;
+    item = pht_product(lanes, lane, antenna_zero, head, index);
+    next = pht_product(lanes, lane, antenna_zero, head, index + 1);
+    item[14] = next[14] || next[3:0] != item[3:0];
+    return item;
+  endfunction
+
+  // Rows in the order in which the lanes' partial sums are combined: the rows of
+  // the pattern first, as the lanes form them
+  function automatic int combine_state(bit antenna_zero, int k);
     int count;
-    int element;
-    int i;
-    int j;
     count = 0;
-    for (int address = 0; address < bank_size(lanes, lane); address++) begin
-      element = bank_element(lanes, lane, address);
-      i = element / 16;
-      j = element % 16;
-      if (row_present(row_index(j), antenna_zero) && row_present(row_index(i), antenna_zero) == head) begin
-        if (count == index) begin
-          return {7'(address), 3'(row_index(j)), 4'(i)};
+    for (int head = 1; head >= 0; head--) begin
+      for (int rank = 0; rank < 14; rank++) begin
+        if (row_present(row_index(order_state(rank)), antenna_zero) == bit'(head)) begin
+          if (count == k) begin
+            return order_state(rank);
+          end
+          count++;
         end
-        count++;
-      end
-      if (i != j && row_present(row_index(i), antenna_zero) && row_present(row_index(j), antenna_zero) == head) begin
-        if (count == index) begin
-          return {7'(address), 3'(row_index(i)), 4'(j)};
-        end
-        count++;
       end
     end
-    return '0;
+    return 0;
+  endfunction
+
+  // Lanes with a product for a row
+  function automatic logic [2:0] combine_lanes(int lanes, bit antenna_zero, int row);
+    logic [2:0] mask;
+    int         element;
+    mask = '0;
+    for (int lane = 0; lane < lanes; lane++) begin
+      for (int address = 0; address < bank_size(lanes, lane); address++) begin
+        element = bank_element(lanes, lane, address);
+        if ((element / 16 == row && row_present(row_index(element % 16), antenna_zero))
+            || (element % 16 == row && row_present(row_index(element / 16), antenna_zero))) begin
+          mask[lane] = 1'b1;
+        end
+      end
+    end
+    return mask;
   endfunction
 
   // Gains of the level states come first, and each lane's covariance pass

@@ -1,9 +1,8 @@
-// Vector registers of the filter (state x, gain K, row h, nu, time step) and the
-// sixteen exact sums (P h by row, S, nu). Two cycles after the filter control plans
-// an operation, its operands are selected here and sent to the lane; seven cycles
-// after, its product is summed or stored here. Products that reach the same sum in
-// the same cycle are added together by the lowest lane. The correction dx lives in
-// the covariance RAMs, so only its valid bits are kept here. Only the last lane runs
+// Vector registers of the filter (state x, gain K, P h, row h, nu, time step) and
+// the exact sums of P h, S and nu. Two cycles after the filter control plans an
+// operation, its operands are selected here and sent to the lane; seven cycles
+// after, its product is summed or stored here. The correction dx lives in the
+// covariance RAMs, so only its valid bits are kept here. Only the last lane runs
 // the Newton steps, and x is written by one lane at a time.
 module vector_registers
   import filter_pkg::*;
@@ -35,6 +34,7 @@ module vector_registers
   // Control
   input  logic                       epoch_start,
   input  logic                       sum_clear,
+  input  logic                       antenna_zero,
   input  logic                       nu_capture,
   input  logic                       reciprocal_hold,
   output logic signed [31:0]         variance,
@@ -83,7 +83,8 @@ module vector_registers
   logic [15:0]       elapsed_q;
   logic [31:0]       variance_in_q;
   logic [31:0]       residual_in_q;
-  logic [65:0]       sum_q [16];
+  logic [13:0][31:0] pht_q;
+  logic [65:0]       sum_q [2];
 
   assign state = x_q;
 
@@ -106,6 +107,7 @@ module vector_registers
   filter_op_t   op_q [LANES][2];
   filter_op_t   post_op_q [LANES][5];
   logic [3:0]   post_row_q [LANES][5];
+  logic [4:0]   post_last_q [LANES];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -136,6 +138,7 @@ module vector_registers
       for (int k = 1; k < 5; k++) begin
         post_row_q[l][k] <= post_row_q[l][k - 1];
       end
+      post_last_q[l] <= {post_last_q[l][3:0], plan_q[l][1].last};
     end
   end
 
@@ -157,7 +160,7 @@ module vector_registers
   reciprocal u_reciprocal (
     .clk          (clk),
     .rst_n        (rst_n),
-    .variance_sum (signed'(sum_q[ACC_S])),
+    .variance_sum (signed'(sum_q[0])),
     .hold         (reciprocal_hold),
     .select       (op_q[LANES - 1][1] == OP_NEWTON),
     .select_step  (plan_q[LANES - 1][1].step),
@@ -200,7 +203,7 @@ module vector_registers
         OP_P: sum_index = column;
         default: sum_index = row;
       endcase
-      pht = sum_word(sum_q[sum_index][65:28]);
+      pht = pht_q[sum_index];
       h = h_q[column[2:0]];
       k = gain_q[row];
 
@@ -349,21 +352,125 @@ module vector_registers
     end
   end
 
-  // Exact sums, one add per cycle. nu is kept as its complement, so that its
-  // products add like the others.
+  // P h. Each lane sums its products of one row, and at the last one its partial
+  // sum joins a queue of LANES entries. The partials of a row are added once every
+  // lane with products for it has delivered, one row per cycle in the order of
+  // combine_state. The schedule model checks that no queue overflows and that each
+  // row is complete before S or K reads it.
+  localparam int DEPTH = LANES;
+  localparam int COUNT_WIDTH = $clog2(DEPTH + 1);
+
+  logic [65:0]            partial_q [LANES];
+  logic [LANES-1:0]       partial_open_q;
+  logic [65:0]            queue_q [LANES][DEPTH];
+  logic [COUNT_WIDTH-1:0] queue_count_q [LANES];
+  logic [65:0]            partial_next [LANES];
+  logic [LANES-1:0]       push;
+  logic [LANES-1:0]       pop;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      partial_next[l] = (partial_open_q[l] ? partial_q[l] : '0) + 66'(product_q[l]);
+      push[l] = post_op_q[l][4] == OP_PHT && post_last_q[l][4];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      if (post_op_q[l][4] == OP_PHT) begin
+        partial_q[l] <= partial_next[l];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      partial_open_q <= '0;
+      for (int l = 0; l < LANES; l++) begin
+        queue_count_q[l] <= '0;
+      end
+    end else if (sum_clear) begin
+      partial_open_q <= '0;
+      for (int l = 0; l < LANES; l++) begin
+        queue_count_q[l] <= '0;
+      end
+    end else begin
+      for (int l = 0; l < LANES; l++) begin
+        if (post_op_q[l][4] == OP_PHT) begin
+          partial_open_q[l] <= !post_last_q[l][4];
+        end
+        queue_count_q[l] <= queue_count_q[l] - COUNT_WIDTH'(pop[l]) + COUNT_WIDTH'(push[l]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      if (pop[l]) begin
+        for (int k = 0; k + 1 < DEPTH; k++) begin
+          queue_q[l][k] <= queue_q[l][k + 1];
+        end
+      end
+      if (push[l]) begin
+        queue_q[l][queue_count_q[l] - COUNT_WIDTH'(pop[l])] <= partial_next[l];
+      end
+    end
+  end
+
+  // Combine
+  logic [3:0]       combine_ptr_q;
+  logic [3:0]       combine_row;
+  logic [LANES-1:0] combine_mask;
+  logic             combine_ready;
+  logic [65:0]      combine_sum;
+
+  always_comb begin
+    combine_row = '0;
+    combine_mask = '0;
+    for (int k = 0; k < 14; k++) begin
+      if (combine_ptr_q == 4'(k)) begin
+        combine_row = 4'(combine_state(antenna_zero, k));
+        combine_mask = LANES'(combine_lanes(LANES, antenna_zero, combine_state(antenna_zero, k)));
+      end
+    end
+    combine_ready = combine_ptr_q != 4'd14;
+    combine_sum = 66'h0800_0000;
+    for (int l = 0; l < LANES; l++) begin
+      if (combine_mask[l]) begin
+        combine_ready &= queue_count_q[l] != '0;
+        combine_sum += queue_q[l][0];
+      end
+    end
+    pop = combine_ready ? combine_mask : '0;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      combine_ptr_q <= 4'd14;
+    end else if (sum_clear) begin
+      combine_ptr_q <= '0;
+    end else if (combine_ready) begin
+      combine_ptr_q <= combine_ptr_q + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (combine_ready) begin
+      pht_q[combine_row] <= sum_word(combine_sum[65:28]);
+    end
+  end
+
+  // S and nu, one add per cycle, the products of one cycle added by the lowest
+  // lane. nu is kept as its complement, so that its products add like the others.
   logic        sum_valid [LANES];
-  logic [3:0]  sum_target [LANES];
+  logic        sum_target [LANES];
   logic        sum_leader [LANES];
   logic [65:0] sum_next [LANES];
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      sum_valid[l] = post_op_q[l][4] inside {OP_PHT, OP_S, OP_NU};
-      case (post_op_q[l][4])
-        OP_S: sum_target[l] = 4'(ACC_S);
-        OP_NU: sum_target[l] = 4'(ACC_NU);
-        default: sum_target[l] = post_row_q[l][4];
-      endcase
+      sum_valid[l] = post_op_q[l][4] inside {OP_S, OP_NU};
+      sum_target[l] = post_op_q[l][4] == OP_NU;
     end
     for (int l = 0; l < LANES; l++) begin
       sum_leader[l] = sum_valid[l];
@@ -381,8 +488,8 @@ module vector_registers
     end
   end
 
-  // Sums start from their rounding constants, S from R x 2^28 and nu from
-  // -(r x 2^28) - 2^27, whose complement is r x 2^28 + 2^27 - 1
+  // S starts from R x 2^28 and its rounding constant, nu from -(r x 2^28) - 2^27,
+  // whose complement is r x 2^28 + 2^27 - 1
   logic [65:0] variance_start;
   logic [65:0] residual_start;
 
@@ -391,11 +498,8 @@ module vector_registers
 
   always_ff @(posedge clk) begin
     if (sum_clear) begin
-      for (int k = 0; k < 14; k++) begin
-        sum_q[k] <= 66'h0800_0000;
-      end
-      sum_q[ACC_S] <= variance_start;
-      sum_q[ACC_NU] <= residual_start;
+      sum_q[0] <= variance_start;
+      sum_q[1] <= residual_start;
     end else begin
       for (int l = 0; l < LANES; l++) begin
         if (sum_leader[l]) begin
@@ -408,7 +512,7 @@ module vector_registers
   // nu leaves its sum before the sums are cleared for the next update
   always_ff @(posedge clk) begin
     if (nu_capture) begin
-      nu_q <= sum_word(~sum_q[ACC_NU][65:28]);
+      nu_q <= sum_word(~sum_q[1][65:28]);
     end
   end
 
