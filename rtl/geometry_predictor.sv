@@ -393,15 +393,38 @@ module geometry_predictor
     end
   end
 
-  // Line of sight and word register. A row turns the line of sight into -e / 4 in place
-  // once its products have taken it.
-  logic los_to_row;
+  // Line of sight and word register. A row turns the line of sight into round(-e / 4) in
+  // place once its products have taken it: (~e >>> 2) plus one unless e ends in 11, with the
+  // carry out of the low half added to the high half a cycle later.
+  logic       los_to_row;
+  logic       los_carry_step;
+  logic [2:0] los_carry;
 
-  function automatic logic [31:0] negate_quarter(input logic [31:0] value);
-    logic signed [33:0] negated;
-    negated = -$signed({{2{value[31]}}, value}) + 34'sd2;
-    return negated[33:2];
+  function automatic logic [16:0] quarter_low(input logic [31:0] value);
+    logic [31:0] inverted;
+    inverted = ~value;
+    return {1'b0, inverted[17:2]} + 17'(value[1:0] != 2'b11);
   endfunction
+
+  function automatic logic [15:0] quarter_high(input logic [31:0] value);
+    logic [31:0] inverted;
+    inverted = ~value;
+    return {{2{inverted[31]}}, inverted[31:18]};
+  endfunction
+
+  logic [16:0] low_x;
+  logic [16:0] low_y;
+  logic [16:0] low_z;
+
+  assign low_x = quarter_low(los_x);
+  assign low_y = quarter_low(los_y);
+  assign low_z = quarter_low(los_z);
+
+  always_ff @(posedge clk) begin
+    if (los_to_row) begin
+      los_carry <= {low_z[16], low_y[16], low_x[16]};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (geom_tag_data == G_WORD || geom_tag_data == G_WORD_Z || geom_tag_data == G_PORT) begin
@@ -413,13 +436,18 @@ module geometry_predictor
       los_x <= win_read_geom ? geom_dout[31:0] : pred_dout[31:0];
       los_y <= win_read_geom ? geom_dout[63:32] : pred_dout[63:32];
     end else if (los_to_row) begin
-      los_x <= negate_quarter(los_x);
-      los_y <= negate_quarter(los_y);
+      los_x <= {quarter_high(los_x), low_x[15:0]};
+      los_y <= {quarter_high(los_y), low_y[15:0]};
+    end else if (los_carry_step) begin
+      los_x[31:16] <= los_x[31:16] + 16'(los_carry[0]);
+      los_y[31:16] <= los_y[31:16] + 16'(los_carry[1]);
     end
     if (geom_tag_data == G_Z || geom_tag_data == G_WORD_Z) begin
       los_z <= geom_dout[31:0];
     end else if (los_to_row) begin
-      los_z <= negate_quarter(los_z);
+      los_z <= {quarter_high(los_z), low_z[15:0]};
+    end else if (los_carry_step) begin
+      los_z[31:16] <= los_z[31:16] + 16'(los_carry[2]);
     end
   end
 
@@ -462,6 +490,7 @@ module geometry_predictor
 
   assign row_rotated = rotated_valid && row_antenna != 2'd0;
   assign los_to_row = row_busy && row_step == 4'd9;
+  assign los_carry_step = row_busy && row_step == 4'd10;
 
   assign row_h[0] = range;
   assign row_h[1] = rate;

@@ -251,8 +251,17 @@ module nco_stage
   // and the carrier rate is formed as the word loads.
   logic [31:0] code_rate;
   logic [31:0] steered;
+  logic        code_turn;
 
-  assign steered = steer(pred_rd_data[63:32], pred_rd_data[31:0], (step == SEND_CODE) ? replica[63:32] : replica[31:0]);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      code_turn <= 1'b0;
+    end else begin
+      code_turn <= sending && step == SEND_CODE - 4'd1;
+    end
+  end
+
+  assign steered = steer(pred_rd_data[63:32], pred_rd_data[31:0], code_turn ? replica[63:32] : replica[31:0]);
 
   always_ff @(posedge clk) begin
     if (sending && step == SEND_CODE) begin

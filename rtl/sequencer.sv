@@ -76,7 +76,9 @@ module sequencer (
     end
   end
 
-  // Strobe qualification
+  // Strobe qualification. MBIST starts and ends only while tracking is stopped, so its busy
+  // flag is taken a cycle late, off the path into the epoch count.
+  logic mbist_busy_q;
   logic track_enable_q;
   logic enable_rise;
   logic enable_swap;
@@ -85,7 +87,7 @@ module sequencer (
   logic overrun;
 
   assign enable_rise = track_enable && !track_enable_q;
-  assign strobe_live = strobe_q && track_enable && !mbist_busy;
+  assign strobe_live = strobe_q && track_enable && !mbist_busy_q;
   assign tracking_strobe = strobe_live;
   assign work_start = strobe_live && !busy;
   assign overrun = strobe_live && busy;
@@ -93,9 +95,11 @@ module sequencer (
   // The swap that follows an enable waits a cycle, until the front end's clock is open
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      mbist_busy_q <= 1'b0;
       track_enable_q <= 1'b0;
       enable_swap <= 1'b0;
     end else begin
+      mbist_busy_q <= mbist_busy;
       track_enable_q <= track_enable;
       enable_swap <= enable_rise;
     end
@@ -130,7 +134,14 @@ module sequencer (
     end
   end
 
-  // Epoch count of the running work, and of the last state header for the register port
+  // Epoch count of the running work, and of the last state header for the register port.
+  // The upper half takes the carry of the lower through a ready incremented copy.
+  logic [16:0] count_low;
+  logic [31:0] count_next;
+
+  assign count_low = {1'b0, epoch_count[15:0]} + {1'b0, elapsed_next};
+  assign count_next = {count_low[16] ? epoch_count[31:16] + 16'd1 : epoch_count[31:16], count_low[15:0]};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       epoch_count <= 32'd0;
@@ -138,7 +149,7 @@ module sequencer (
     end else if (enable_rise) begin
       epoch_count <= 32'd0;
     end else if (work_start) begin
-      epoch_count <= epoch_count + {16'd0, elapsed_next};
+      epoch_count <= count_next;
       elapsed_epochs <= elapsed_next;
     end
   end
