@@ -470,6 +470,7 @@ module filter_engine
     localparam int NU_7 = nu_count(LANES, l, 1'b0);
     localparam int NU_4 = nu_count(LANES, l, 1'b1);
     localparam int DX_ITEMS = dx_count(LANES, l);
+    localparam int K_ITEMS = dealt_count(14, LANES, l);
 
     // Operation lists
     logic [14:0] head_7 [HEAD_7];
@@ -521,6 +522,16 @@ module filter_engine
     logic [3:0] p_row_q;
     logic [3:0] p_row_next;
 
+    // Whether items are left in each queue, kept in registers beside the
+    // pointers so that the compares stay out of the choice
+    logic head_left_q;
+    logic rest_left_q;
+    logic s_left_q;
+    logic nu_left_q;
+    logic dx_left_q;
+    logic k_left_q;
+    logic p_left_q;
+
     // Queue heads
     logic [14:0] head_item;
     logic [14:0] rest_item;
@@ -537,14 +548,13 @@ module filter_engine
     assign term_head = terms[$clog2(TIME_ITEMS - X_ITEMS)'(term_index)];
     assign row_base = antenna_zero_q ? 3'd3 : 3'd0;
 
-    assign head_empty[l] = !update_active_q || head_ptr_q[l] == 7'(antenna_zero_q ? HEAD_4 : HEAD_7);
-    assign rest_empty[l] = !update_active_q || rest_ptr_q[l] == 7'(antenna_zero_q ? REST_4 : REST_7);
-    assign s_empty[l] = !update_active_q || s_ptr_q[l] == 3'(antenna_zero_q ? S_4 : S_7);
-    assign nu_empty[l] = !update_active_q || nu_ptr_q[l] == 3'(antenna_zero_q ? NU_4 : NU_7);
-    assign dx_empty[l] = !applied_before_q || dx_ptr_q[l] == 4'(DX_ITEMS)
-                      || !(phase_q == PHASE_FINAL || update_active_q);
-    assign k_empty[l] = !update_active_q || skip_q || k_ptr_q[l] == 4'(DX_ITEMS);
-    assign p_empty[l] = !update_active_q || skip_q || p_ptr_q[l] == 7'(BANK);
+    assign head_empty[l] = !update_active_q || !head_left_q;
+    assign rest_empty[l] = !update_active_q || !rest_left_q;
+    assign s_empty[l] = !update_active_q || !s_left_q;
+    assign nu_empty[l] = !update_active_q || !nu_left_q;
+    assign dx_empty[l] = !applied_before_q || !dx_left_q || !(phase_q == PHASE_FINAL || update_active_q);
+    assign k_empty[l] = !update_active_q || skip_q || !k_left_q;
+    assign p_empty[l] = !update_active_q || skip_q || !p_left_q;
     assign time_empty[l] = time_ptr_q[l] == 9'(TIME_ITEMS);
 
     // Choice in priority order
@@ -685,6 +695,48 @@ module filter_engine
         p_row_q <= cov[0][7:4];
       end else if (choice[l] == CLASS_P) begin
         p_row_q <= p_row_next;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        head_left_q <= 1'b0;
+        rest_left_q <= 1'b0;
+        s_left_q <= 1'b0;
+        nu_left_q <= 1'b0;
+        dx_left_q <= 1'b0;
+        k_left_q <= 1'b0;
+        p_left_q <= 1'b0;
+      end else if (next_update || to_final) begin
+        head_left_q <= (loaded_zero_q ? HEAD_4 : HEAD_7) != 0;
+        rest_left_q <= (loaded_zero_q ? REST_4 : REST_7) != 0;
+        s_left_q <= (loaded_zero_q ? S_4 : S_7) != 0;
+        nu_left_q <= (loaded_zero_q ? NU_4 : NU_7) != 0;
+        dx_left_q <= 1'b1;
+        k_left_q <= 1'b1;
+        p_left_q <= 1'b1;
+      end else begin
+        if (choice[l] == CLASS_HEAD) begin
+          head_left_q <= head_ptr_q[l] + 7'd1 != 7'(antenna_zero_q ? HEAD_4 : HEAD_7);
+        end
+        if (choice[l] == CLASS_REST) begin
+          rest_left_q <= rest_ptr_q[l] + 7'd1 != 7'(antenna_zero_q ? REST_4 : REST_7);
+        end
+        if (choice[l] == CLASS_S) begin
+          s_left_q <= s_ptr_q[l] + 3'd1 != 3'(antenna_zero_q ? S_4 : S_7);
+        end
+        if (choice[l] == CLASS_NU) begin
+          nu_left_q <= nu_ptr_q[l] + 3'd1 != 3'(antenna_zero_q ? NU_4 : NU_7);
+        end
+        if (choice[l] == CLASS_DX) begin
+          dx_left_q <= dx_ptr_q[l] + 4'd1 != 4'(DX_ITEMS);
+        end
+        if (choice[l] == CLASS_K) begin
+          k_left_q <= k_ptr_q[l] + 4'd1 != 4'(K_ITEMS);
+        end
+        if (choice[l] == CLASS_P) begin
+          p_left_q <= p_ptr_q[l] + 7'd1 != 7'(BANK);
+        end
       end
     end
 

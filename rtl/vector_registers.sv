@@ -173,7 +173,7 @@ module vector_registers
     .y            (y)
   );
 
-  // Operand selection. P h products, S, K and P take PHt in a; h and K go in b.
+  // Operand selection. S, K and P take PHt in a, and h and K go in b.
   logic signed [31:0] a_next [LANES];
   logic signed [32:0] b_next [LANES];
   logic               ram_next [LANES];
@@ -537,14 +537,16 @@ module vector_registers
     return value[31:0];
   endfunction
 
-  logic [4:0]         gain_shift;
+  logic [4:0]         gain_shift_q;
   logic signed [57:0] gain_cut [LANES];
 
-  assign gain_shift = length - 5'd1;
+  always_ff @(posedge clk) begin
+    gain_shift_q <= length - 5'd1;
+  end
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      gain_cut[l] = (signed'(product_q[l][62:5]) >>> gain_shift) + 58'sd1;
+      gain_cut[l] = (signed'(product_q[l][62:5]) >>> gain_shift_q) + 58'sd1;
     end
   end
 
