@@ -70,10 +70,17 @@ set_input_delay {*}$core_edge -min 0.0 [get_ports rst_n]
 set_input_delay {*}$host_edge -max 2.9 [get_ports host_rst_n]
 set_input_delay {*}$host_edge -min 0.0 [get_ports host_rst_n]
 
-# Reset pins assert asynchronously and are released through two-stage synchronizers, so only a
-# bound of one core period is kept on their release and no hold check applies.
-set_max_delay 7.3 -ignore_clock_latency -from [get_ports {rst_n host_rst_n}]
-set_false_path -hold -from [get_ports {rst_n host_rst_n}]
+# Reset pins assert asynchronously and are released through two-stage synchronizers. The first
+# stage samples the release, so that path is bounded by one core period and has no hold check.
+set first_stages [get_pins {u_core_reset.u_sync.stage1_q*/RESET_B u_host_reset.u_sync.stage1_q*/RESET_B
+    u_register_port.u_core_reset_seen.u_sync.stage1_q*/RESET_B
+    u_register_port.u_host_reset_seen.u_sync.stage1_q*/RESET_B}]
+set_max_delay 7.3 -ignore_clock_latency -from [get_ports {rst_n host_rst_n}] -to $first_stages
+set_false_path -hold -from [get_ports {rst_n host_rst_n}] -to $first_stages
+
+# The second stages are released by the same pins but take the first stage's reset value, so
+# they are timed with the pins' input delays and carry no exception. Synthesis extends an
+# exception on their clears to every clear behind the synchronizer and then infers no clock gate.
 
 # Everything between the two clocks passes the register port's request and acknowledge
 # synchronizers or is held stable by that handshake, including each reset synchronized into the

@@ -34,6 +34,12 @@ from = ["u_register_port.u_host.req_level", "u_register_port.u_core.ack_level"]
 reason = "four-phase request and acknowledge levels of the register port, each through a two-stage synchronizer"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n", "host_rst_n"]
+modes = ["shift"]
+reason = "test_mode takes every register's clear straight from its reset pin, so scan controls the clears; shift holds both pins inactive"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "host_rst_n"]
 reason = "reset pins assert asynchronously and are released through two-stage reset synchronizers in each domain"
