@@ -168,9 +168,11 @@ Epoch schedule
 --------------
 
 An epoch runs from one strobe to the next. Dumps arrive during the epoch and are
-accumulated. When a channel's integration ends, the discriminator writes two
-measurements per antenna (code and carrier) into the open residual buffer and
-sets each slot's written flag. The slot number is
+accumulated. A dump transferred at the ``clk`` edge that samples the strobe
+still belongs to the epoch that the strobe closes, and a dump transferred at any
+later edge belongs to the new epoch. When a channel's integration ends, the
+discriminator writes two measurements per antenna (code and carrier) into the
+open residual buffer and sets each slot's written flag. The slot number is
 ``{antenna[1:0], channel[4:0], type}``, with type 0 for code and 1 for carrier.
 
 At a strobe, when tracking is enabled, MBIST is idle and no work is running, the

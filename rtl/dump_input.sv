@@ -1,6 +1,6 @@
 // Dump link input and the accumulation of all four antennas. Words pass the
 // pin registers into a two-word queue, each tagged with the residual buffer
-// that was open when it was accepted. One sequencer works on the word at the
+// that is open when it leaves the pin registers. One sequencer works on the word at the
 // head of the queue: a read-modify-write of its channel's count and three taps
 // in the RAM of its antenna, through a RAM port that is shared by the four
 // accumulators. The same port serves the discriminator's reads of closed sums.
@@ -50,7 +50,6 @@ module dump_input (
   logic         dump_valid_q;
   logic         ready_seen_q;
   logic [103:0] dump_data_q;
-  logic         dump_tag_q;
   logic         dump_ready_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -68,52 +67,46 @@ module dump_input (
   always_ff @(posedge clk) begin
     if (dump_ready_q) begin
       dump_data_q <= dump_data;
-      dump_tag_q <= open_buffer;
     end
   end
+
+  // Tag of the word in the pin registers
+  // The sequencer samples the strobe at its pin and opens the new buffer one
+  // edge later. Taking the tag a cycle after the transfer puts a dump taken at
+  // the strobe's own edge in the closing epoch and one taken at any later edge
+  // in the new epoch.
+  logic [104:0] arriving;
+
+  assign arriving = {open_buffer, dump_data_q};
 
   logic accepted;
   assign accepted = dump_valid_q && ready_seen_q;
 
   // Queue
-  logic [DEPTH-1:0] entry_valid;
-  logic [104:0]     entry [DEPTH];
-  logic             write_pointer;
-  logic             read_pointer;
-  logic [104:0]     head;
-  logic             head_valid;
-  logic             pop;
-
-  assign head = entry[read_pointer];
-  assign head_valid = entry_valid[read_pointer];
+  // Two words, the head in a fixed register so that the sequencer reads its
+  // taps without a multiplexer in front of its adders.
+  logic         head_valid;
+  logic         tail_valid;
+  logic [104:0] head;
+  logic [104:0] tail;
+  logic         pop;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      entry_valid <= '0;
-      write_pointer <= '0;
-      read_pointer <= '0;
+      head_valid <= 1'b0;
+      tail_valid <= 1'b0;
     end else begin
-      if (accepted) begin
-        write_pointer <= !write_pointer;
-      end
-      if (pop) begin
-        read_pointer <= !read_pointer;
-      end
-      for (int i = 0; i < DEPTH; i++) begin
-        if (accepted && write_pointer == 1'(i)) begin
-          entry_valid[i] <= 1'b1;
-        end else if (pop && read_pointer == 1'(i)) begin
-          entry_valid[i] <= 1'b0;
-        end
-      end
+      head_valid <= (head_valid && !pop) || tail_valid || accepted;
+      tail_valid <= tail_valid ? (!pop || accepted) : (head_valid && !pop && accepted);
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (accepted && write_pointer == 1'(i)) begin
-        entry[i] <= {dump_tag_q, dump_data_q};
-      end
+    if (!head_valid || pop) begin
+      head <= tail_valid ? tail : arriving;
+    end
+    if (accepted) begin
+      tail <= arriving;
     end
   end
 
@@ -122,7 +115,7 @@ module dump_input (
   // register and the one transferred at the edge that lowers ready.
   logic [2:0] worst_count;
 
-  assign worst_count = 3'(entry_valid[0]) + 3'(entry_valid[1]) - 3'(pop)
+  assign worst_count = 3'(head_valid) + 3'(tail_valid) - 3'(pop)
                      + 3'(accepted) + 3'(dump_ready_q) + 3'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -401,14 +394,18 @@ module dump_input (
     return total[23:0];
   endfunction
 
+  logic [1:0]  write_tap;
   logic [15:0] tap_i;
   logic [15:0] tap_q;
   logic [23:0] extended_i;
   logic [23:0] extended_q;
   logic [47:0] write_word;
 
+  // The writes come at steps 4 to 7 of an update and only then
+  assign write_tap = (step == 3'd7) ? STATE_TAP : 2'(step - 3'd4);
+
   always_comb begin
-    case (issue_tap)
+    case (write_tap)
       2'd0: begin
         tap_i = head[95:80];
         tap_q = head[79:64];
@@ -428,7 +425,7 @@ module dump_input (
   assign extended_q = {{8{tap_q[15]}}, tap_q};
 
   always_comb begin
-    if (issue_tap == STATE_TAP) begin
+    if (write_tap == STATE_TAP) begin
       write_word = {43'd0, op_count};
     end else if (op_new_sum) begin
       write_word = {extended_q, extended_i};
@@ -454,7 +451,7 @@ module dump_input (
     if (issue_read || issue_write) begin
       ram_addr_q <= {1'b0, issue_tap, issue_channel};
     end
-    if (issue_write) begin
+    if (operation == OP_UPDATE && step >= 3'd4) begin
       ram_din_q <= write_word;
     end
   end
@@ -508,12 +505,13 @@ module dump_input (
   always_comb begin
     input_work_tags = '0;
     if (accepted) begin
-      input_work_tags[dump_tag_q] = 1'b1;
+      input_work_tags[open_buffer] = 1'b1;
     end
-    for (int i = 0; i < DEPTH; i++) begin
-      if (entry_valid[i]) begin
-        input_work_tags[entry[i][104]] = 1'b1;
-      end
+    if (head_valid) begin
+      input_work_tags[head[104]] = 1'b1;
+    end
+    if (tail_valid) begin
+      input_work_tags[tail[104]] = 1'b1;
     end
   end
 
