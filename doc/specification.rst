@@ -395,14 +395,14 @@ k is 0 if Pp >= ``POWER_REF``, else the smallest k >= 1 with
 for the code slot and ``VAR_CARRIER`` << k for the carrier slot, both registers
 taken as unsigned, saturated to 0x7FFF_FFFF.
 
-A sum takes about 145 cycles in the discriminator. Its arithmetic runs on one
-adder with a radix-4 Booth digit per cycle, so the three powers take 72 cycles
-and the divider 21, while the CORDIC runs beside them. The carrier product is
-formed as the sum of the arctangents times ``LAMBDA`` with the CORDIC's signs,
-which equals z x ``LAMBDA`` exactly. 128 sums that close together just before a
-strobe delay the filter's first update by about 18,500 cycles, which the
-137,000-cycle epoch in the field absorbs. The bench cases spread their dumps
-over the epoch.
+A sum takes about 155 cycles in the discriminator. Its arithmetic runs on one
+adder with a radix-4 Booth digit per cycle, so the three powers take 72 cycles,
+the variance scale 16 and the divider 21, while the CORDIC runs beside them. The
+carrier product is formed as the sum of the arctangents times ``LAMBDA`` with
+the CORDIC's signs, which equals z x ``LAMBDA`` exactly. 128 sums that close
+together just before a strobe delay the filter's first update by about 20,000
+cycles, which the 137,000-cycle epoch in the field absorbs. The bench cases
+spread their dumps over the epoch.
 
 The residual word is ``{R[31:0], r[31:0]}``. For example, a prompt sum of
 (I, Q) = (-1,000,000, -176,327) folds to (1,000,000, 176,327), an angle of

@@ -31,18 +31,28 @@ module cordic_vectoring (
 
   assign y_negative = y[WIDTH-1];
 
-  // Iteration control: shift x, shift y, add the low halves, add the high halves
+  // Iteration control: the fold's high half after the start, then per
+  // iteration shift x, shift y, add the low halves, add the high halves
+  logic folding;
+  logic fold;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
+      folding <= 1'b0;
       iteration <= '0;
       phase <= '0;
     end else if (start) begin
-      running <= 1'b1;
+      folding <= 1'b1;
+      running <= 1'b0;
       iteration <= '0;
       phase <= '0;
     end else if (load) begin
+      folding <= 1'b0;
       running <= 1'b0;
+    end else if (folding) begin
+      folding <= 1'b0;
+      running <= 1'b1;
     end else if (running) begin
       phase <= phase + 2'd1;
       if (phase == 2'd3) begin
@@ -83,32 +93,44 @@ module cordic_vectoring (
   assign x_high_sum = x[WIDTH-1:LOW] + y_term[WIDTH-1:LOW] + (WIDTH-LOW)'(x_carry);
   assign y_high_sum = y[WIDTH-1:LOW] + x_term[WIDTH-1:LOW] + (WIDTH-LOW)'(y_carry);
 
+  logic [LOW:0] x_fold_low;
+  logic [LOW:0] y_fold_low;
+
+  assign x_fold_low = {1'b0, ~x[LOW-1:0]} + (LOW+1)'(1);
+  assign y_fold_low = {1'b0, ~y[LOW-1:0]} + (LOW+1)'(1);
+
   always_ff @(posedge clk) begin
-    if (running && phase == 2'd2) begin
+    if (start) begin
+      x_carry <= x_fold_low[LOW];
+      y_carry <= y_fold_low[LOW];
+    end else if (running && phase == 2'd2) begin
       x_carry <= x_low_sum[LOW];
       y_carry <= y_low_sum[LOW];
     end
   end
 
-  // Negation in two halves, the carry into the high half being a zero test
-  // of the low half, so that no increment runs through all 26 bits
-  function automatic logic [WIDTH-1:0] negate(logic [WIDTH-1:0] value);
-    logic [LOW-1:0]       low;
-    logic [WIDTH-LOW-1:0] high;
-    low = ~value[LOW-1:0] + LOW'(1);
-    high = ~value[WIDTH-1:LOW] + (WIDTH-LOW)'(value[LOW-1:0] == '0);
-    return {high, low};
-  endfunction
+  // Load, fold into the right half-plane over two cycles, low halves first,
+  // then rotate towards y = 0. The fold negates both as ~v + 1 with the
+  // carry out of the low half kept for the high half.
+  always_ff @(posedge clk) begin
+    if (start) begin
+      fold <= x[WIDTH-1];
+    end
+  end
 
-  // Load, fold into the right half-plane at the start, then rotate towards y = 0
   always_ff @(posedge clk) begin
     if (load) begin
       x <= WIDTH'(in_i);
       y <= WIDTH'(in_q);
     end else if (start) begin
       if (x[WIDTH-1]) begin
-        x <= negate(x);
-        y <= negate(y);
+        x[LOW-1:0] <= x_fold_low[LOW-1:0];
+        y[LOW-1:0] <= y_fold_low[LOW-1:0];
+      end
+    end else if (folding) begin
+      if (fold) begin
+        x[WIDTH-1:LOW] <= ~x[WIDTH-1:LOW] + (WIDTH-LOW)'(x_carry);
+        y[WIDTH-1:LOW] <= ~y[WIDTH-1:LOW] + (WIDTH-LOW)'(y_carry);
       end
     end else if (running && phase == 2'd2) begin
       x[LOW-1:0] <= x_low_sum[LOW-1:0];

@@ -59,6 +59,7 @@ module discriminator (
     PHASE_SUM,
     PHASE_DIFFERENCE,
     PHASE_DIVIDE,
+    PHASE_RATIO,
     PHASE_CODE,
     PHASE_CARRIER
   } phase_t;
@@ -115,22 +116,39 @@ module discriminator (
   logic               ratio_negative;
   logic               ratio_zero;
 
+  // Registered loads of acc and hold
+  logic               acc_sum;
+  logic               acc_masked;
+  logic               acc_doubled_sum;
+  logic               acc_left;
+  logic               acc_right;
+  logic               acc_clear;
+  logic               hold_angle;
+  logic               hold_sum;
+  logic               hold_acc;
+  logic               hold_right;
+
   // Sequence of the compute phases
+  // The next phase depends on registers only, never on the adder, so that
+  // the adder's controls can be registered one cycle ahead.
   logic       compute;
   logic       last_digit;
-  logic       scale_done;
+  logic       collect_done;
   logic       fits;
   logic       code_done;
   logic       carrier_done;
+  logic       scale_found;
 
   assign compute = state == COMPUTE;
   assign last_digit = index == 4'd0 && (second || phase == PHASE_CODE || phase == PHASE_CARRIER);
+  assign collect_done = state == COLLECT && beat_valid && beat == 2'd2;
   assign code_done = state == WRITE_CODE && (drop || write_ready);
   assign carrier_done = state == WRITE_CARRIER && (drop || write_ready);
 
   phase_t     next_phase;
   logic [3:0] next_index;
   logic       next_second;
+  logic       next_digit_step;
 
   always_comb begin
     next_phase = phase;
@@ -167,129 +185,136 @@ module discriminator (
           end
         end
         PHASE_SCALE: begin
-          if (scale_done) begin
+          if (count == 5'd15) begin
             next_phase = PHASE_EARLY;
           end
         end
-        PHASE_TOTAL: begin
-          next_phase = PHASE_NORMALISE;
-        end
+        PHASE_TOTAL: next_phase = PHASE_NORMALISE;
         PHASE_NORMALISE: begin
-          if (quotient[17:1] == '0) begin
+          if (acc_right ? quotient[17:1] == '0 : quotient == '0) begin
             next_phase = PHASE_ORDER;
           end
         end
-        PHASE_ORDER: begin
-          next_phase = fits ? PHASE_SUM : PHASE_SWAP;
-        end
-        PHASE_SWAP: begin
-          next_phase = PHASE_SUM;
-        end
-        PHASE_SUM: begin
-          next_phase = PHASE_DIFFERENCE;
-        end
-        PHASE_DIFFERENCE: begin
-          next_phase = PHASE_DIVIDE;
-        end
+        PHASE_ORDER:      next_phase = PHASE_SWAP;
+        PHASE_SWAP:       next_phase = PHASE_SUM;
+        PHASE_SUM:        next_phase = PHASE_DIFFERENCE;
+        PHASE_DIFFERENCE: next_phase = PHASE_DIVIDE;
         PHASE_DIVIDE: begin
           if (count == 5'd20) begin
-            next_phase = PHASE_CODE;
+            next_phase = PHASE_RATIO;
             next_index = 4'd12;
           end
         end
+        PHASE_RATIO: next_phase = PHASE_CODE;
         default: ;
       endcase
     end
   end
 
-  // Booth digit of the next cycle, registered so that the window select
-  // stays off the adder path. Its operand and position follow from this
-  // cycle's registers: the other operand of a square pair, the next position
-  // after the second, or the first digit of the phase that follows.
+  assign next_digit_step = ((compute && !(phase == PHASE_CODE && last_digit)) || collect_done)
+                        && (next_phase == PHASE_PROMPT || next_phase == PHASE_EARLY
+                            || next_phase == PHASE_LATE || next_phase == PHASE_CODE);
+
+  // Booth digits
+  // A digit is registered a cycle before its step, from a pointer that runs
+  // one digit step ahead of the sequence: {pair, position, second operand},
+  // with pair 0 to 2 the prompt, early and late squares and 3 the code product.
+  // It holds over the phases without digits, so it already names the first
+  // digit of the next digit phase.
   logic signed [23:0] prompt_i;
   logic signed [23:0] prompt_q;
-  logic [2:0]         window_operand;
-  logic [3:0]         window_index;
-  logic               window_code;
+  logic [1:0]         ahead_pair;
+  logic [3:0]         ahead_index;
+  logic               ahead_second;
   logic signed [23:0] next_square;
   logic [32:0]        booth_source;
   logic [2:0]         next_window;
   logic [2:0]         next_digit;
-  logic [2:0]         digit;
 
-  always_comb begin
-    window_code = 1'b0;
-    window_index = second ? index - 4'd1 : index;
-    case (phase)
-      PHASE_PROMPT: window_operand = second ? 3'd0 : 3'd1;
-      PHASE_EARLY:  window_operand = second ? 3'd2 : 3'd3;
-      default:      window_operand = second ? 3'd4 : 3'd5;
-    endcase
-    if (state == COLLECT) begin
-      window_operand = 3'd0;
-      window_index = 4'd11;
-    end else if (phase == PHASE_SCALE || (phase == PHASE_EARLY && last_digit)) begin
-      window_operand = (phase == PHASE_SCALE) ? 3'd2 : 3'd4;
-      window_index = 4'd11;
-    end else if (phase == PHASE_DIVIDE || phase == PHASE_CODE) begin
-      window_code = 1'b1;
-      window_index = (phase == PHASE_DIVIDE) ? 4'd12 : index - 4'd1;
+  always_ff @(posedge clk) begin
+    if (state == SCAN || state == REQUEST || (state == COLLECT && !collect_done)) begin
+      ahead_pair <= 2'd0;
+      ahead_index <= 4'd11;
+      ahead_second <= 1'b0;
+    end else if (next_digit_step) begin
+      if (ahead_pair == 2'd3) begin
+        ahead_index <= ahead_index - 4'd1;
+      end else if (!ahead_second) begin
+        ahead_second <= 1'b1;
+      end else if (ahead_index != '0) begin
+        ahead_index <= ahead_index - 4'd1;
+        ahead_second <= 1'b0;
+      end else begin
+        ahead_pair <= ahead_pair + 2'd1;
+        ahead_index <= (ahead_pair == 2'd2) ? 4'd12 : 4'd11;
+        ahead_second <= 1'b0;
+      end
     end
   end
 
   always_comb begin
-    case (window_operand)
-      3'd0:    next_square = prompt_i;
-      3'd1:    next_square = prompt_q;
-      3'd2:    next_square = early_i;
-      3'd3:    next_square = early_q;
-      3'd4:    next_square = late_i;
+    case ({ahead_pair, ahead_second})
+      3'b000:  next_square = prompt_i;
+      3'b001:  next_square = prompt_q;
+      3'b010:  next_square = early_i;
+      3'b011:  next_square = early_q;
+      3'b100:  next_square = late_i;
       default: next_square = late_q;
     endcase
   end
 
   assign booth_source = {{8{next_square[23]}}, next_square, 1'b0};
-  assign next_window = booth_source[2 * window_index +: 3];
+  assign next_window = booth_source[2 * ahead_index +: 3];
 
   always_comb begin
-    case (window_code)
-      1'b1: begin
-        next_digit = ratio_zero ? 3'd0 : HALF_CHIP_DIGITS[window_index];
-        if (ratio_negative && next_digit[1:0] != 2'd0) begin
-          next_digit[2] = !next_digit[2];
-        end
+    if (ahead_pair == 2'd3) begin
+      next_digit = ratio_zero ? 3'd0 : HALF_CHIP_DIGITS[ahead_index];
+      if (ratio_negative && next_digit[1:0] != 2'd0) begin
+        next_digit[2] = !next_digit[2];
       end
-      default: begin
-        case (next_window)
-          3'b001, 3'b010: next_digit = 3'b001;
-          3'b011:         next_digit = 3'b010;
-          3'b100:         next_digit = 3'b110;
-          3'b101, 3'b110: next_digit = 3'b101;
-          default:        next_digit = 3'b000;
-        endcase
-      end
+    end else begin
+      case (next_window)
+        3'b001, 3'b010: next_digit = 3'b001;
+        3'b011:         next_digit = 3'b010;
+        3'b100:         next_digit = 3'b110;
+        3'b101, 3'b110: next_digit = 3'b101;
+        default:        next_digit = 3'b000;
+      endcase
+    end
+  end
+
+  // Partial product of the next cycle: its digit's magnitude times the square
+  // operand or the ratio, complemented for a negative digit, whose +1 comes in
+  // as the adder's carry
+  logic signed [24:0] next_multiplicand;
+  logic signed [25:0] next_partial;
+  logic signed [25:0] partial;
+
+  assign next_multiplicand = (ahead_pair == 2'd3) ? {4'd0, quotient} : 25'(next_square);
+
+  always_comb begin
+    case (next_digit[1:0])
+      2'b10:   next_partial = 26'(next_multiplicand) <<< 1;
+      2'b01:   next_partial = 26'(next_multiplicand);
+      default: next_partial = '0;
     endcase
   end
 
-  // Multiplicand of this cycle
-  logic signed [24:0] multiplicand;
-
-  always_comb begin
-    case (phase)
-      PHASE_PROMPT: multiplicand = 25'(second ? prompt_q : prompt_i);
-      PHASE_EARLY:  multiplicand = 25'(second ? early_q : early_i);
-      PHASE_LATE:   multiplicand = 25'(second ? late_q : late_i);
-      default:      multiplicand = {4'd0, quotient};
-    endcase
+  always_ff @(posedge clk) begin
+    partial <= next_partial ^ {26{next_digit[2]}};
   end
 
   // Arctangent of 2^-i times LAMBDA. The carrier product z x LAMBDA is the
   // sum of these with the CORDIC's signs, exact, so z itself is never formed.
+  // The constant of the next step is loaded into hold, which is free by then.
   logic [15:0] directions;
+  logic [3:0]  angle_index;
   logic [47:0] angle_product;
 
+  assign angle_index = (phase == PHASE_CARRIER) ? index - 4'd1 : 4'd15;
+
   always_comb begin
-    case (index)
+    case (angle_index)
       4'd0:   angle_product = 48'd107125611167744;
       4'd1:   angle_product = 48'd63239941033022;
       4'd2:   angle_product = 48'd33414247926059;
@@ -310,111 +335,179 @@ module discriminator (
   end
 
   // Adder
-  // sum = x + (y ^ invert) + invert, where x is acc, acc << 1, acc << 2 or
-  // zero, and y a partial product, an angle product, hold or POWER_REF << 16.
-  logic signed [49:0] partial;
+  // sum = x + y + carry, where x is acc, acc << 1, acc << 2 or zero (the
+  // first step of the carrier sum starts from zero), and y a
+  // partial product, hold or -(POWER_REF << 16), hold complemented to
+  // subtract it. The selects are registered one-hot from the next phase.
+  logic               x_plain;
+  logic               x_shift2;
+  logic               x_shift1;
+  logic               y_partial;
+  logic               y_hold;
+  logic               y_reference;
+  logic               hold_invert;
+  logic               carry;
   logic signed [49:0] x_operand;
   logic signed [49:0] y_operand;
-  logic               invert;
   logic signed [49:0] sum;
   logic [31:0]        power_ref;
+  logic               next_square_phase;
+  logic               next_hold_invert;
 
   assign power_ref = buffer_power_ref[tag];
+  assign next_square_phase = next_phase == PHASE_PROMPT || next_phase == PHASE_EARLY
+                          || next_phase == PHASE_LATE;
 
   always_comb begin
-    case (digit[1:0])
-      2'b10:   partial = 50'(multiplicand) <<< 1;
-      2'b01:   partial = 50'(multiplicand);
-      default: partial = '0;
+    case (next_phase)
+      PHASE_CARRIER:                      next_hold_invert = directions[next_index];
+      PHASE_TOTAL, PHASE_SWAP, PHASE_SUM: next_hold_invert = 1'b0;
+      PHASE_DIVIDE:                       next_hold_invert = phase != PHASE_DIVIDE || fits;
+      default:                            next_hold_invert = 1'b1;
     endcase
   end
 
-  always_comb begin
-    x_operand = acc;
-    y_operand = 50'(hold);
-    invert = 1'b1;
-    case (phase)
-      PHASE_PROMPT, PHASE_EARLY, PHASE_LATE, PHASE_CODE: begin
-        x_operand = second ? acc : acc <<< 2;
-        y_operand = partial;
-        invert = digit[2];
-      end
-      PHASE_CARRIER: begin
-        y_operand = 50'(angle_product);
-        invert = directions[index];
-      end
-      PHASE_SCALE: y_operand = {2'b00, power_ref, 16'd0};
-      PHASE_SWAP: begin
-        x_operand = '0;
-        invert = 1'b0;
-      end
-      PHASE_TOTAL, PHASE_SUM: invert = 1'b0;
-      PHASE_DIFFERENCE: x_operand = acc <<< 1;
-      default: ;
-    endcase
+  always_ff @(posedge clk) begin
+    x_shift2 <= next_phase == PHASE_CODE || (next_square_phase && !next_second);
+    x_shift1 <= next_phase == PHASE_DIFFERENCE;
+    x_plain <= !(next_phase == PHASE_CODE || (next_square_phase && !next_second)
+                 || next_phase == PHASE_DIFFERENCE || next_phase == PHASE_SWAP
+                 || (next_phase == PHASE_CARRIER && phase != PHASE_CARRIER));
+    y_partial <= next_square_phase || next_phase == PHASE_CODE;
+    y_reference <= next_phase == PHASE_SCALE;
+    y_hold <= !(next_square_phase || next_phase == PHASE_CODE || next_phase == PHASE_SCALE);
+    hold_invert <= next_hold_invert;
+    if (next_square_phase || next_phase == PHASE_CODE) begin
+      carry <= next_digit[2];
+    end else begin
+      carry <= next_hold_invert;
+    end
   end
 
-  assign sum = x_operand + (y_operand ^ {50{invert}}) + 50'(invert);
+  assign x_operand = ({50{x_plain}} & acc) | ({50{x_shift2}} & (acc <<< 2)) | ({50{x_shift1}} & (acc <<< 1));
+  assign y_operand = ({50{y_partial}} & 50'(partial))
+                   | ({50{y_hold}} & (50'(hold) ^ {50{hold_invert}}))
+                   | ({50{y_reference}} & {2'b11, ~power_ref, 16'hFFFF});
+
+  assign sum = x_operand + y_operand + 50'(carry);
   assign fits = !sum[49];
-  assign scale_done = fits || scale == 3'd7;
+
+  // Loads of acc and hold, registered one-hot from the next step so that
+  // their selects reach the 50 bits early
+  logic next_prompt_last;
+  logic next_early_last;
+  logic next_scale_last;
+  logic next_divide_last;
+  logic next_normalise_shift;
+
+  assign next_prompt_last = next_phase == PHASE_PROMPT && next_index == 4'd0 && next_second;
+  assign next_early_last = next_phase == PHASE_EARLY && next_index == 4'd0 && next_second;
+  assign next_scale_last = phase == PHASE_SCALE && count == 5'd14;
+  assign next_divide_last = phase == PHASE_DIVIDE && count == 5'd19;
+  // The first normalising cycle only tests the top bits of Pe + Pl, so no
+  // shift waits on the adder
+  assign next_normalise_shift = phase == PHASE_NORMALISE && next_phase == PHASE_NORMALISE;
+
+  always_ff @(posedge clk) begin
+    acc_sum <= (next_square_phase && !next_prompt_last && !next_early_last)
+            || next_phase == PHASE_CODE || next_phase == PHASE_CARRIER
+            || next_phase == PHASE_DIFFERENCE || (phase == PHASE_ORDER && !fits);
+    acc_masked <= next_prompt_last;
+    acc_doubled_sum <= next_phase == PHASE_DIVIDE && !next_divide_last;
+    acc_left <= phase == PHASE_SCALE && !count[0] && !scale_found && !fits && scale != 3'd7;
+    acc_right <= next_normalise_shift;
+    acc_clear <= next_early_last || next_scale_last || next_divide_last;
+    hold_angle <= next_phase == PHASE_CARRIER || state == WRITE_CODE
+               || (compute && phase == PHASE_CODE && last_digit);
+    hold_sum <= next_early_last || next_phase == PHASE_SUM;
+    hold_acc <= phase == PHASE_ORDER && !fits;
+    hold_right <= next_normalise_shift;
+  end
 
   // Datapath update
+  // The step counts and flags follow the phase; acc and hold follow their
+  // registered loads, which stand only in the compute state.
   always_ff @(posedge clk) begin
     phase <= next_phase;
     index <= next_index;
     second <= next_second;
-    digit <= next_digit;
     if (state == COLLECT) begin
       scale <= '0;
+      scale_found <= 1'b0;
     end
-    if (state == COLLECT || code_done) begin
+
+    if (state == COLLECT) begin
       acc <= '0;
     end else if (compute) begin
+      if (acc_sum) begin
+        acc <= sum;
+      end
+      if (acc_masked) begin
+        acc <= {sum[49:16], 16'd0};
+      end
+      if (acc_doubled_sum) begin
+        acc <= sum <<< 1;
+      end
+      if (acc_left) begin
+        acc <= acc <<< 1;
+      end
+      if (acc_right) begin
+        acc <= acc >>> 1;
+      end
+      if (acc_clear) begin
+        acc <= '0;
+      end
+    end
+
+    if (hold_angle) begin
+      hold <= 49'(angle_product);
+    end
+    if (compute) begin
+      if (hold_sum) begin
+        hold <= 49'(sum);
+      end
+      if (hold_acc) begin
+        hold <= 49'(acc);
+      end
+      if (hold_right) begin
+        hold <= hold >> 1;
+      end
+    end
+
+    if (compute) begin
       case (phase)
-        PHASE_PROMPT, PHASE_EARLY, PHASE_LATE, PHASE_CODE, PHASE_CARRIER: begin
-          acc <= sum;
-          if (phase == PHASE_EARLY && last_digit) begin
-            hold <= 49'(sum);
-            acc <= '0;
-          end
-          if (phase == PHASE_PROMPT && last_digit) begin
-            acc <= {sum[49:16], 16'd0};
+        PHASE_PROMPT: begin
+          if (last_digit) begin
+            count <= '0;
           end
         end
         PHASE_SCALE: begin
-          if (scale_done) begin
-            acc <= '0;
-          end else begin
-            acc <= acc <<< 1;
+          // Eight tests on even cycles, each followed by a doubling unless a
+          // test has fit or the scale is 7, so no shift waits on the adder
+          count <= count + 5'd1;
+          if (!count[0] && fits) begin
+            scale_found <= 1'b1;
+          end
+          if (count[0] && !scale_found && scale != 3'd7) begin
             scale <= scale + 3'd1;
           end
         end
         PHASE_TOTAL: quotient <= {3'd0, sum[48:31]};
         PHASE_NORMALISE: begin
-          if (quotient != '0) begin
-            acc <= acc >>> 1;
-            hold <= hold >> 1;
+          if (acc_right) begin
             quotient <= quotient >> 1;
           end
         end
         PHASE_ORDER: ratio_negative <= !fits;
-        PHASE_SWAP: begin
-          acc <= sum;
-          hold <= 49'(acc);
-        end
-        PHASE_SUM: hold <= 49'(sum);
         PHASE_DIFFERENCE: begin
-          acc <= sum;
           ratio_zero <= hold[30:0] == '0;
           count <= '0;
         end
         PHASE_DIVIDE: begin
-          acc <= (fits ? sum : acc) <<< 1;
+          // Non-restoring: a negative remainder takes the divisor back at the
+          // next step instead of being restored, which gives the same bits
           quotient <= {quotient[19:0], fits};
           count <= count + 5'd1;
-          if (count == 5'd20) begin
-            acc <= '0;
-          end
         end
         default: ;
       endcase
@@ -496,13 +589,23 @@ module discriminator (
   assign sum_channel = channel;
 
   // Carrier angle; the CORDIC starts once the prompt power is formed
+  logic cordic_start;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cordic_start <= 1'b0;
+    end else begin
+      cordic_start <= compute && phase == PHASE_PROMPT && last_digit;
+    end
+  end
+
   cordic_vectoring u_cordic (
     .clk        (clk),
     .rst_n      (rst_n),
     .load       (state == COLLECT && beat_valid && beat == 2'd1),
     .in_i       (beat_data[23:0]),
     .in_q       (beat_data[47:24]),
-    .start      (compute && phase == PHASE_PROMPT && last_digit),
+    .start      (cordic_start),
     .vector_i   (prompt_i),
     .vector_q   (prompt_q),
     .directions (directions)
