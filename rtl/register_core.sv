@@ -107,8 +107,6 @@ module register_core
   logic        cmd_write;
   logic [11:2] cmd_word;
   logic [31:0] cmd_wdata;
-  logic        cmd_geometry;
-  logic        cmd_state;
   logic        access_write;
   logic [2:0]  lead_count;
   logic        window_error;
@@ -212,11 +210,16 @@ module register_core
   logic state_write;
   assign state_write = cmd_write && word_in_state && !tracking_active;
 
+  // Kind of the access in LEAD and WAIT_DONE, from the command registers: only a geometry
+  // access, a window command or a state write gets there
+  logic cmd_geometry;
+  logic cmd_state;
+  assign cmd_geometry = in_geometry;
+  assign cmd_state = cmd_write && word_in_state;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step <= IDLE;
-      cmd_geometry <= 1'b0;
-      cmd_state <= 1'b0;
       access_write <= 1'b0;
       lead_count <= 3'd0;
       ack_level <= 1'b0;
@@ -237,8 +240,6 @@ module register_core
           end
         end
         EXECUTE: begin
-          cmd_geometry <= in_geometry;
-          cmd_state <= state_write;
           access_write <= in_geometry ? cmd_write : cmd_wdata == 32'd1;
           lead_count <= 3'(CLOCK_LEAD);
           if (in_geometry && !geometry_refused && !geometry_stage_only) begin
