@@ -704,18 +704,19 @@ up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0), over the
 twice, with a solid background (0) and with a checkerboard background (data
 bit k of word a is (k + a) mod 2 for "0"), the second value being its
 complement. Both ports of each two-port macro are tested, port A first. The
-controller's state registers drive the BIST pins of every macro directly with
-the element, operation, address and background. Every read is followed by a
-write of the complement to the same word, and the last element puts an idle
-cycle of the same form after each read. In the cycle after a read the bus thus
-still carries the read's address and port, with the data bit inverted. Each
-collar expands the data for its width, compares the macro output in that cycle
+controller's registers drive the BIST pins of every macro directly with the
+operation, address and background. Every read is followed by a write of the
+complement to the same word, and the last element puts an idle cycle of the
+same form after each read. In the cycle after a read the bus thus still
+carries the read's address and port, with the data bit inverted. Each collar
+expands the data for its width, compares the macro output in that cycle
 against the complement of the background on the bus, and keeps a fail flag,
-the first failing address and its port. The compare is split into groups of 16
-neighbouring data bits, each with a sticky flag of its own, so that only a short
-local reduction follows the macro's 5.3 ns clock-to-output before a register. The collars clear their results in the
-two cycles after ``BIST_EN`` rises, when every macro clock is running. A run
-keeps MBIST busy for 11,279 ``clk`` cycles.
+the first failing address and its port. The compare is split into groups of
+16 neighbouring data bits, each with a sticky flag of its own, so that only a
+short local reduction follows the macro's 5.3 ns clock-to-output before a
+register. The collars clear their results in the two cycles after ``BIST_EN``
+rises, when every macro clock is running. A run keeps MBIST busy for 11,279
+``clk`` cycles.
 ``BIST_EN`` changes only while ``MEN`` and ``BIST_MEN`` have been low for a
 cycle, and stay low for a cycle after.
 
