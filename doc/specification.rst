@@ -324,14 +324,15 @@ Accumulators
 
 There is one accumulator RAM per antenna, and one sequencer in the dump input
 works on all four through a shared RAM port, one operation at a time. Each RAM
-keeps its own read register at the macro. The RAM word at address
-``{tap[1:0], channel[4:0]}`` holds ``{Q[23:0], I[23:0]}`` of one tap
-(0 early, 1 prompt, 2 late). Per antenna and channel there is an integration
-count and a pending flag. The count is held in bits 4:0 of the channel's tap 3 word, beside
-a valid flag in a register, so that a stop or a hold clears every count at
-once. A channel's next dump waits until its closed sum has been read, so one
-sum per channel is enough and the upper half of the RAM (addresses 128 to 255)
-is unused.
+keeps its own read register at the macro. The RAM word at address ``{tap[1:0],
+channel[4:0]}`` holds ``{Q[23:0], I[23:0]}`` of one tap (0 early, 1 prompt, 2
+late). Per antenna and channel there is an integration count and a pending flag.
+The count is held in bits 4:0 of the channel's tap 3 word. A closed sum writes
+it back as zero. When tracking starts, a sweep writes a zero count for every
+channel into all four RAMs at once, one channel per cycle, before the first dump
+is taken, and a hold does the same for the held channels. A channel's next dump
+waits until its closed sum has been read, so one sum per channel is enough and
+the upper half of the RAM (addresses 128 to 255) is unused.
 
 A dump for an enabled channel is handled as follows:
 
@@ -348,17 +349,15 @@ sum closed by the count this is its last dump, and for one closed early by
 ``bit_edge`` it is the bit-edge dump, so that a result is never tagged with a
 buffer that the filter has already read. The count returns to zero.
 
-The sequencer works on the dump at the head of the dump queue and releases it
-in its last cycle, so the dump word is not copied. A dump takes eight RAM
-cycles, or seven when it closes the sum: the count and the three taps are read,
-then the taps and, unless the sum closed, the count are written. Dumps of
-different antennas are thus taken one after the other, at most one per seven
-cycles, which is far above the link's rate of one dump per antenna and channel
-and epoch.
-Between dumps the discriminator's read of a pending sum is served first. A dump
-for a channel whose last sum is still pending waits at the head of the queue,
-which holds back the dump link. With one dump per channel and epoch
-this does not happen in normal operation, because the discriminator serves
+The sequencer works on the dump at the head of the dump queue and releases it in
+its last cycle, so the dump word is not copied. A dump takes eight RAM cycles:
+the count and the three taps are read, then the taps and the count are written.
+Dumps of different antennas are thus taken one after the other, at most one per
+eight cycles, which is far above the link's rate of one dump per antenna and
+channel and epoch. Between dumps the discriminator's read of a pending sum is
+served first. A dump for a channel whose last sum is still pending waits at the
+head of the queue, which holds back the dump link. With one dump per channel and
+epoch this does not happen in normal operation, because the discriminator serves
 every pending sum long before the channel's next dump.
 
 Discriminator

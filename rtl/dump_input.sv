@@ -172,12 +172,11 @@ module dump_input (
   end
 
   // Channel state of each antenna
-  // The integration count lives in the tap 3 word of each channel, and a
-  // count of zero is kept as a cleared valid flag, so a stop or a hold clears
-  // every count at once without touching the RAMs. A channel's next dump
-  // waits until its closed sum has been read, so one sum per channel is
-  // enough and the upper half of each RAM is unused.
-  logic [3:0][31:0] count_valid;
+  // The integration count lives in the tap 3 word of each channel. A closed
+  // sum writes it back as zero, and a sweep clears it in all four RAMs at
+  // once for every channel when tracking starts and for the held channels at
+  // a hold. A channel's next dump waits until its closed sum has been read,
+  // so one sum per channel is enough and the upper half of each RAM is unused.
   logic [3:0][31:0] pending_q;
   logic [3:0][31:0] pending_tag_q;
 
@@ -195,11 +194,51 @@ module dump_input (
   assign head_antenna = head[102:101];
   assign head_channel = head[100:96];
 
+  // Count sweep
+  // It runs while the sequencer is idle and holds off sums and dumps, at most
+  // 32 cycles. Dumps of held channels are dropped anyway, so the held counts
+  // need not clear before the hold ends; a new hold starts the sweep again.
+  logic       track_enable_q;
+  logic       sweep_active;
+  logic       sweep_all;
+  logic [4:0] sweep_channel;
+  logic       sweep_write;
+  logic       idle;
+
+  assign sweep_write = sweep_active && idle && (sweep_all || channel_held[sweep_channel]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      track_enable_q <= 1'b0;
+      sweep_active <= 1'b0;
+      sweep_all <= 1'b0;
+      sweep_channel <= '0;
+    end else begin
+      track_enable_q <= track_enable;
+      if (!track_enable) begin
+        sweep_active <= 1'b0;
+      end else if (!track_enable_q) begin
+        sweep_active <= 1'b1;
+        sweep_all <= 1'b1;
+        sweep_channel <= '0;
+      end else if (channel_hold_set_valid) begin
+        sweep_active <= 1'b1;
+        sweep_channel <= '0;
+      end else if (sweep_active && idle) begin
+        sweep_channel <= sweep_channel + 5'd1;
+        if (sweep_channel == 5'd31) begin
+          sweep_active <= 1'b0;
+          sweep_all <= 1'b0;
+        end
+      end
+    end
+  end
+
   // Operation sequencer
   // A dump reads its channel's count and the three taps, then writes the taps
-  // and, unless the sum closed, the count. A dump waits while its channel has
-  // a pending sum, so a close never meets one. Between operations the
-  // discriminator's read of a pending sum is served first.
+  // and the count, which is zero when the sum closed. A dump waits while its
+  // channel has a pending sum, so a close never meets one. Between operations
+  // the discriminator's read of a pending sum is served first.
   typedef enum logic [1:0] {
     OP_IDLE,
     OP_READ_SUM,
@@ -214,9 +253,7 @@ module dump_input (
   logic [1:0] op_antenna;
   logic [4:0] op_channel;
   logic       op_new_sum;
-  logic       op_write_count;
   logic [4:0] op_count;
-  logic       idle;
   logic       drop;
   logic       sum_wanted;
   logic [1:0] sum_antenna;
@@ -236,8 +273,8 @@ module dump_input (
   assign idle = operation == OP_IDLE;
   assign drop = !track_enable || !channel_enable[head_channel] || channel_held[head_channel];
   assign sum_wanted = |sum_request;
-  assign take_sum = idle && track_enable && !mbist_busy && sum_wanted;
-  assign take_dump = idle && !take_sum && head_valid && !mbist_busy
+  assign take_sum = idle && !sweep_active && track_enable && !mbist_busy && sum_wanted;
+  assign take_dump = idle && !sweep_active && !take_sum && head_valid && !mbist_busy
                   && (drop || !pending_q[head_antenna][head_channel]);
 
   always_comb begin
@@ -255,14 +292,12 @@ module dump_input (
 
   assign op_rdata = ram_rdata[op_antenna];
   assign decide = operation == OP_UPDATE && step == 3'd3;
-  assign current_count = count_valid[op_antenna][op_channel] ? op_rdata[4:0] : 5'd0;
+  assign current_count = op_rdata[4:0];
   assign length = channel_length[op_channel];
   assign early_close = head_bit_edge && current_count != 5'd0;
   assign closes = (current_count + 5'd1) >= length;
 
-  assign consume = (operation == OP_DROP)
-                || (operation == OP_UPDATE && step == 3'd6 && !op_write_count)
-                || (operation == OP_UPDATE && step == 3'd7);
+  assign consume = (operation == OP_DROP) || (operation == OP_UPDATE && step == 3'd7);
   assign pop = consume;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -272,7 +307,6 @@ module dump_input (
       op_antenna <= '0;
       op_channel <= '0;
       op_new_sum <= 1'b0;
-      op_write_count <= 1'b0;
       op_count <= '0;
     end else begin
       if (take_sum) begin
@@ -293,35 +327,28 @@ module dump_input (
       end
       if (decide) begin
         op_new_sum <= current_count == 5'd0;
-        op_write_count <= !closes;
-        op_count <= current_count + 5'd1;
+        op_count <= closes ? 5'd0 : current_count + 5'd1;
       end
     end
   end
 
-  // Channel state update
-  // A stop or a hold clears the channel and wins over a decision in the same
-  // cycle. An early close only ends the old sum: the dump stays at the head
-  // of the queue and starts the new sum once the old one has been read.
+  // Pending sums
+  // A stop or a hold drops the channel's sums and wins over a decision in the
+  // same cycle. An early close only ends the old sum: its count is written as
+  // zero, and the dump stays at the head of the queue and starts the new sum
+  // once the old one has been read.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      count_valid <= '0;
       pending_q <= '0;
       pending_tag_q <= '0;
     end else begin
       for (int a = 0; a < 4; a++) begin
         for (int c = 0; c < 32; c++) begin
           if (!track_enable || channel_held[c]) begin
-            count_valid[a][c] <= 1'b0;
             pending_q[a][c] <= 1'b0;
-          end else if (decide && op_antenna == 2'(a) && op_channel == 5'(c)) begin
-            if (early_close || closes) begin
-              count_valid[a][c] <= 1'b0;
-              pending_q[a][c] <= 1'b1;
-              pending_tag_q[a][c] <= head_tag;
-            end else begin
-              count_valid[a][c] <= 1'b1;
-            end
+          end else if (decide && op_antenna == 2'(a) && op_channel == 5'(c) && (early_close || closes)) begin
+            pending_q[a][c] <= 1'b1;
+            pending_tag_q[a][c] <= head_tag;
           end else if (take_sum && sum_antenna == 2'(a) && sum_channel == 5'(c)) begin
             pending_q[a][c] <= 1'b0;
           end
@@ -350,7 +377,11 @@ module dump_input (
     issue_tap = 2'd0;
     issue_antenna = op_antenna;
     issue_channel = op_channel;
-    if (take_sum) begin
+    if (sweep_write) begin
+      issue_write = 1'b1;
+      issue_tap = STATE_TAP;
+      issue_channel = sweep_channel;
+    end else if (take_sum) begin
       issue_read = 1'b1;
       issue_antenna = sum_antenna;
       issue_channel = sum_channel;
@@ -370,7 +401,8 @@ module dump_input (
         end
         3'd3: begin
           issue_read = !early_close;
-          issue_tap = 2'd2;
+          issue_write = early_close;
+          issue_tap = early_close ? STATE_TAP : 2'd2;
         end
         3'd4, 3'd5, 3'd6: begin
           issue_write = 1'b1;
@@ -442,6 +474,9 @@ module dump_input (
     end else begin
       ram_men_q <= '0;
       ram_men_q[issue_antenna] <= issue_read || issue_write;
+      if (sweep_write) begin
+        ram_men_q <= '1;
+      end
       ram_wen_q <= issue_write;
       ram_ren_q <= issue_read;
     end
@@ -453,6 +488,8 @@ module dump_input (
     end
     if (operation == OP_UPDATE && step >= 3'd4) begin
       ram_din_q <= write_word;
+    end else if (sweep_write || decide) begin
+      ram_din_q <= '0;
     end
   end
 
@@ -496,7 +533,7 @@ module dump_input (
   // register has loaded
   always_comb begin
     for (int a = 0; a < 4; a++) begin
-      acc_active[a] = (head_valid && head_antenna == 2'(a)) || sum_request[a]
+      acc_active[a] = (head_valid && head_antenna == 2'(a)) || sum_request[a] || sweep_active
                    || (!idle && op_antenna == 2'(a)) || ram_men_q[a];
     end
   end
