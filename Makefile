@@ -1,6 +1,5 @@
 # attitude_engine: synthesis and layout stages
 #   make synth | floorplan | scan_swap | grid | place | scan_stitch | detail_place
-# Every stage reads the database of the one before, so a change reruns from that stage on.
 
 TOP := attitude_engine
 BUILD ?= build
@@ -25,10 +24,19 @@ SDC := constraints/func.sdc constraints/shift.sdc
 
 include tools/tools.mk
 
-STAGES := 2_floorplan 3_scan_swap 4_grid 5_place 6_scan_stitch 7_detail_place
-STAGE_INPUTS := flow/settings.tcl constraints/func.sdc
+# A stage runs when the content of its inputs changes, not their dates: each keeps the hashes
+# of its inputs, the previous stage's database among them, in a stamp beside its output.
+STAMP := python3 flow/stamp.py
+STAGE_INPUTS := flow/settings.tcl constraints/func.sdc tools/tools.mk
 
-.PHONY: synth floorplan scan_swap grid place scan_stitch detail_place flow checks picture equiv floorplan_check early clean_flow
+# stage NAME SCRIPT INPUTS
+stage = $(STAMP) $(FLOW_OUT)/$(1).stamp --output $(FLOW_OUT)/$(1).odb $(2) $(3) $(STAGE_INPUTS); status=$$?; \
+	if [ $$status -eq 1 ]; then \
+	  $(call layout,$(2),$(FLOW_OUT)/$(1).log) || { tail -20 $(FLOW_OUT)/$(1).log; exit 1; }; \
+	  $(STAMP) --commit $(FLOW_OUT)/$(1).stamp; \
+	elif [ $$status -ne 0 ]; then exit 1; fi
+
+.PHONY: synth synth_check floorplan scan_swap grid place scan_stitch detail_place flow checks picture equiv floorplan_check early clean_flow FORCE
 synth: $(NETLIST)
 floorplan: $(FLOW_OUT)/2_floorplan.odb
 scan_swap: $(FLOW_OUT)/3_scan_swap.odb
@@ -38,30 +46,41 @@ scan_stitch: $(FLOW_OUT)/6_scan_stitch.odb
 detail_place: $(FLOW_OUT)/7_detail_place.odb
 flow: detail_place
 
-$(NETLIST): $(RTL_FILES) design.json constraints/func.sdc tools/synth.tcl
-	mkdir -p $(SYNTH_DIR)
-	$(call synth,$(SYNTH_DIR),constraints/func.sdc,$(THREADS),$(RTL_FILES)) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
-	python3 flow/count_cells.py $(SYNTH_DIR)/cells.rpt > $(SYNTH_DIR)/counts.txt
-	cat $(SYNTH_DIR)/counts.txt
+SYNTH_INPUTS := $(RTL_FILES) design.json constraints/func.sdc tools/synth.tcl tools/tools.mk flow/count_cells.py
 
-$(FLOW_OUT)/2_floorplan.odb: flow/floorplan.tcl $(NETLIST) $(STAGE_INPUTS)
-	mkdir -p $(FLOW_OUT)
-	$(call layout,flow/floorplan.tcl,$(FLOW_OUT)/2_floorplan.log) || (tail -20 $(FLOW_OUT)/2_floorplan.log; exit 1)
+$(NETLIST): FORCE
+	@mkdir -p $(SYNTH_DIR)
+	@$(STAMP) $(SYNTH_DIR)/synth.stamp --output $@ --output $(SYNTH_DIR)/counts.txt $(SYNTH_INPUTS); status=$$?; \
+	if [ $$status -eq 1 ]; then \
+	  $(call synth,$(SYNTH_DIR),constraints/func.sdc,$(THREADS),$(RTL_FILES)) > $(SYNTH_DIR)/synth.log 2>&1 || \
+	    { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }; \
+	  python3 flow/count_cells.py $(SYNTH_DIR)/cells.rpt $@ > $(SYNTH_DIR)/counts.txt || exit 1; \
+	  $(STAMP) --commit $(SYNTH_DIR)/synth.stamp; \
+	elif [ $$status -ne 0 ]; then exit 1; fi
+	@cat $(SYNTH_DIR)/counts.txt
 
-$(FLOW_OUT)/3_scan_swap.odb: flow/scan_swap.tcl $(FLOW_OUT)/2_floorplan.odb $(STAGE_INPUTS)
-	$(call layout,flow/scan_swap.tcl,$(FLOW_OUT)/3_scan_swap.log) || (tail -20 $(FLOW_OUT)/3_scan_swap.log; exit 1)
+$(FLOW_OUT)/2_floorplan.odb: $(NETLIST) FORCE
+	@mkdir -p $(FLOW_OUT)
+	@$(call stage,2_floorplan,flow/floorplan.tcl,$(NETLIST))
 
-$(FLOW_OUT)/4_grid.odb: flow/grid.tcl $(FLOW_OUT)/3_scan_swap.odb $(STAGE_INPUTS)
-	$(call layout,flow/grid.tcl,$(FLOW_OUT)/4_grid.log) || (tail -20 $(FLOW_OUT)/4_grid.log; exit 1)
+$(FLOW_OUT)/3_scan_swap.odb: $(FLOW_OUT)/2_floorplan.odb FORCE
+	@$(call stage,3_scan_swap,flow/scan_swap.tcl,$<)
 
-$(FLOW_OUT)/5_place.odb: flow/place.tcl $(FLOW_OUT)/4_grid.odb $(STAGE_INPUTS)
-	$(call layout,flow/place.tcl,$(FLOW_OUT)/5_place.log) || (tail -20 $(FLOW_OUT)/5_place.log; exit 1)
+$(FLOW_OUT)/4_grid.odb: $(FLOW_OUT)/3_scan_swap.odb FORCE
+	@$(call stage,4_grid,flow/grid.tcl,$<)
 
-$(FLOW_OUT)/6_scan_stitch.odb: flow/scan_stitch.tcl $(FLOW_OUT)/5_place.odb $(STAGE_INPUTS)
-	$(call layout,flow/scan_stitch.tcl,$(FLOW_OUT)/6_scan_stitch.log) || (tail -20 $(FLOW_OUT)/6_scan_stitch.log; exit 1)
+$(FLOW_OUT)/5_place.odb: $(FLOW_OUT)/4_grid.odb FORCE
+	@$(call stage,5_place,flow/place.tcl,$<)
 
-$(FLOW_OUT)/7_detail_place.odb: flow/detail_place.tcl $(FLOW_OUT)/6_scan_stitch.odb $(STAGE_INPUTS)
-	$(call layout,flow/detail_place.tcl,$(FLOW_OUT)/7_detail_place.log) || (tail -20 $(FLOW_OUT)/7_detail_place.log; exit 1)
+$(FLOW_OUT)/6_scan_stitch.odb: $(FLOW_OUT)/5_place.odb FORCE
+	@$(call stage,6_scan_stitch,flow/scan_stitch.tcl,$<)
+
+$(FLOW_OUT)/7_detail_place.odb: $(FLOW_OUT)/6_scan_stitch.odb FORCE
+	@$(call stage,7_detail_place,flow/detail_place.tcl,$<)
+
+# Share of flops behind a clock gate, root or inferred
+synth_check: $(NETLIST)
+	python3 flow/count_cells.py --min-gated 0.90 $(SYNTH_DIR)/cells.rpt $(NETLIST)
 
 # Constraints in both modes, macros and supplies, after global placement and after legalization
 checks: $(FLOW_OUT)/5_place.odb $(FLOW_OUT)/7_detail_place.odb flow/check_design.tcl constraints/shift.sdc
@@ -73,9 +92,13 @@ checks: $(FLOW_OUT)/5_place.odb $(FLOW_OUT)/7_detail_place.odb flow/check_design
 	done
 
 picture: $(FLOW_OUT)/placed.png
-$(FLOW_OUT)/placed.png: $(FLOW_OUT)/7_detail_place.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_OUT)/7_detail_place.def PICTURE_PNG=$@ \
-	  openroad -no_init -exit flow/picture.tcl > $(FLOW_OUT)/picture.log 2>&1 || (tail -20 $(FLOW_OUT)/picture.log; exit 1)
+$(FLOW_OUT)/placed.png: $(FLOW_OUT)/7_detail_place.odb FORCE
+	@$(STAMP) $(FLOW_OUT)/picture.stamp --output $@ $(FLOW_OUT)/7_detail_place.def flow/picture.tcl; status=$$?; \
+	if [ $$status -eq 1 ]; then \
+	  QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_OUT)/7_detail_place.def PICTURE_PNG=$@ \
+	    openroad -no_init -exit flow/picture.tcl > $(FLOW_OUT)/picture.log 2>&1 || { tail -20 $(FLOW_OUT)/picture.log; exit 1; }; \
+	  $(STAMP) --commit $(FLOW_OUT)/picture.stamp; \
+	elif [ $$status -ne 0 ]; then exit 1; fi
 
 # Placed netlist against the RTL
 equiv: $(FLOW_OUT)/7_detail_place.odb
