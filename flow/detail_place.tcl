@@ -10,6 +10,12 @@ estimate_parasitics -placement
 # Sign-off wants a buffer at each port that switches, so the port buffers are kept from the
 # buffer removal of timing repair
 buffer_ports
+
+# buffer_ports passes over ports under case analysis, so the scan and test controls get theirs here
+foreach port {scan_en test_mode} {
+    insert_buffer -buffer_cell sg13g2_buf_1 -net $port -buffer_name ${port}_port -net_name ${port}_port
+}
+
 set port_buffers {}
 foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
@@ -25,6 +31,12 @@ set_dont_touch [get_cells $port_buffers]
 repair_design -case_ports
 repair_timing -setup -skip_pin_swap -max_passes 5
 
+detailed_placement
+
+# Legalization can move a cell far from where repair sized it, so repair once more on the legal places
+estimate_parasitics -placement
+repair_design -case_ports
+repair_timing -setup -skip_pin_swap -max_passes 5
 detailed_placement
 check_placement -verbose
 

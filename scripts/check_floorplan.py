@@ -190,6 +190,25 @@ def main(def_path, flow_out):
     report.check("pin sides", len(signal_pins) == 364 and not wrong,
                  f"{len(signal_pins)} pins, {len(wrong)} on the wrong side {wrong[:3]}")
 
+    # A buffer of its own at each port that switches; the clocks get their trees later
+    port_net = {}
+    for net, connections in nets.items():
+        for instance, pin in connections:
+            if instance == "PIN":
+                port_net[pin] = net
+    unbuffered = []
+    unread = 0
+    for name in signal_pins:
+        if name in ("clk", "host_clk"):
+            continue
+        cells_on_net = [(i, p) for i, p in nets.get(port_net.get(name), []) if i != "PIN"]
+        if not cells_on_net:
+            unread += 1
+        elif len(cells_on_net) != 1 or not components.get(cells_on_net[0][0], ("",))[0].startswith("sg13g2_buf_"):
+            unbuffered.append(name)
+    report.check("port buffers", not unbuffered,
+                 f"{len(unbuffered)} ports without a buffer of their own {unbuffered[:3]}, {unread} unconnected")
+
     # Scan chains, traced through the netlist from scan_in to scan_out
     pin_net = {}
     net_sinks = {}
