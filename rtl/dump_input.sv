@@ -293,7 +293,11 @@ module dump_input (
   assign op_rdata = ram_rdata[op_antenna];
   assign decide = operation == OP_UPDATE && step == 3'd3;
   assign current_count = op_rdata[4:0];
-  assign length = channel_length[op_channel];
+  // The register port passes lengths as written: 0 acts as 1, above 20 as 20
+  logic [4:0] written_length;
+
+  assign written_length = channel_length[op_channel];
+  assign length = (written_length == 5'd0) ? 5'd1 : (written_length > 5'd20) ? 5'd20 : written_length;
   assign early_close = head_bit_edge && current_count != 5'd0;
   assign closes = (current_count + 5'd1) >= length;
 

@@ -346,17 +346,11 @@ module register_core
     end
   end
 
-  // Channel length as used: 0 acts as 1, above 20 acts as 20
+  // Channel length as written; the dump input clamps the one it uses
   always_comb begin
     channel_enable = channel_on;
     for (int c = 0; c < 32; c++) begin
-      if (channel_written[c] == 5'd0) begin
-        channel_length[c] = 5'd1;
-      end else if (channel_written[c] > 5'd20) begin
-        channel_length[c] = 5'd20;
-      end else begin
-        channel_length[c] = channel_written[c];
-      end
+      channel_length[c] = channel_written[c];
     end
   end
 

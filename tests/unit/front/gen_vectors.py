@@ -162,7 +162,7 @@ def generate(seed, epochs):
     front = Front(config)
     out = [config_line(config)]
     for channel, raw in enumerate(lengths):
-        out.append(f"length {channel} {arith.channel_length(raw)}")
+        out.append(f"length {channel} {raw & 0x1F}")
 
     out.append("track 1")
     front.set_tracking(True)

@@ -359,7 +359,7 @@ module register_port_tb;
       logic [31:0] word;
       logic [4:0] length;
       word = shadow[12'h100 + 12'(4 * c)];
-      length = word[4:0] == 5'd0 ? 5'd1 : (word[4:0] > 5'd20 ? 5'd20 : word[4:0]);
+      length = word[4:0];
       if (channel_enable[c] !== word[8] || channel_length[c] !== length) begin
         $error("channel %0d outputs %b %0d, register %08x", c, channel_enable[c], channel_length[c], word);
         errors++;
