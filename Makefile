@@ -36,7 +36,7 @@ stage = $(STAMP) $(FLOW_OUT)/$(1).stamp --output $(FLOW_OUT)/$(1).odb $(2) $(3) 
 	  $(STAMP) --commit $(FLOW_OUT)/$(1).stamp; \
 	elif [ $$status -ne 0 ]; then exit 1; fi
 
-.PHONY: synth synth_check floorplan scan_swap grid place scan_stitch detail_place flow checks picture equiv floorplan_check early clean_flow FORCE
+.PHONY: synth synth_check floorplan scan_swap grid place scan_stitch detail_place flow checks picture equiv floorplan_check early power_sources clean_flow FORCE
 synth: $(NETLIST)
 floorplan: $(FLOW_OUT)/2_floorplan.odb
 scan_swap: $(FLOW_OUT)/3_scan_swap.odb
@@ -111,6 +111,10 @@ floorplan_check: $(FLOW_OUT)/7_detail_place.odb
 # Constraints and taps of the placed design in every mode and corner
 early: $(FLOW_OUT)/7_detail_place.odb
 	signoff run signoff/$(TOP).toml --early $(FLOW_OUT)/7_detail_place.def
+
+# Supply feeds of the grid stage into the sign-off configuration
+power_sources: $(FLOW_OUT)/4_grid.odb
+	python3 scripts/power_sources.py $(FLOW_OUT) signoff/$(TOP).toml
 
 clean_flow:
 	rm -rf $(FLOW_OUT)
