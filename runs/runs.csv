@@ -2,3 +2,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,logic_cells,flops,std_
 first_placement,5792558,detailed placement,-0.193,-5.545,-0.646,0.0995,not routed,121491,103113,13973,1834525,2792.16 x 1859.76,first_placement.rst
 port_buffers,ef7c25a,detailed placement,-0.343,-9.545,-0.623,0.0992,not routed,120926,102650,13973,1830923,2784.48 x 1859.76,port_buffers.rst
 ci_check,b658bd7,detailed placement,-0.275,-9.610,-0.532,0.0994,not routed,112598,94876,11820,1641299,2688.00 x 1791.72,
+clock_gating,c26a93a,detailed placement,-0.303,-1.428,-0.510,0.0994,not routed,77217,62738,9164,1217437,2448.96 x 1632.96,clock_gating.rst
