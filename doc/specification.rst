@@ -722,3 +722,134 @@ cycle, and stay low for a cycle after.
 MBIST is started only while tracking is stopped. While it runs it forces the
 unit clock gates of the macros on, holds every functional ``MEN`` low, ignores
 strobes and refuses window accesses.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Setup uncertainty
+     - Use
+   * - ``clk``
+     - 7.30 ns (137 MHz)
+     - 0.219 ns
+     - everything but the register port's host side, MBIST at speed
+   * - ``host_clk``
+     - 20.0 ns (50 MHz), asynchronous
+     - 0.600 ns
+     - register port host side
+   * - both, in mode ``shift``
+     - 40.0 ns (25 MHz)
+     - 1.200 ns
+     - scan shift
+
+Setup uncertainty is 3% of the period and hold uncertainty is 50 ps. Timing is
+signed off at the slow corner (1.08 V, 125 C), with hold also at the fast
+corner, and with 5% derates on cells and nets.
+
+Each domain has its own active-low reset, asserted asynchronously and released
+through a two-stage synchronizer in its own domain. With ``test_mode`` high the
+synchronizer output follows the pin, so that scan can control the reset. The
+interface document gives what a reset of one domain alone does at the ports.
+Mode ``func`` holds ``scan_en`` and ``test_mode`` at 0 and includes MBIST. Mode
+``shift`` holds both at 1 and times the shift paths only.
+
+The only signals that cross between the domains are the register port's
+request and acknowledge levels, each through a two-stage synchronizer, the held
+address, data and direction qualified by them, and each domain's reset seen
+from the other side. Their delay is bounded by one ``clk`` period.
+
+Clocking and power
+------------------
+
+The clock enters on the north edge and its root sits in the middle of the
+logic spine. Twelve root gates (``sg13g2_slgcp_1``, test enable from
+``scan_en``) sit beside the root, one for each accumulator, the discriminator,
+the predictor, each lane, the vector registers, the NCO stage, the state output
+and MBIST. Each gate's enable comes straight from a flip-flop beside it on the
+short ungated branch, because a root gate's enable is checked about 2.2 ns
+before a leaf flop's launch. Synthesis adds gates on register banks with an
+enable below the root gates. Only the sequencer, the register port's host side
+and enable flops, the synchronizers and the gate-enable flops stay ungated. At
+least 90% of the flip-flops must be behind a gate. Insertion delay is at most
+3.0 ns, planned as 0.6 ns to the root gates and 2.2 ns below them.
+
+Port budgets count from the mean clock arrival at the registers, so every port
+is registered at its pin (``nco_ready`` and ``state_ready`` load their link's
+output register in the same cycle) and the port registers are clocked within
+300 ps of that mean.
+
+SRAM clock advance
+~~~~~~~~~~~~~~~~~~
+
+The RAM clock pins are clocked about 1.0 ns ahead of the registers around them.
+The slow-corner Liberty gives these figures for the macros:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - clock to ``DOUT``
+     - 5.15 to 5.46 ns
+   * - hold of ``ADDR``
+     - up to 0.85 ns
+   * - hold of ``DIN`` and ``BM``
+     - up to 1.05 ns (1.1 ns on the two-port macro)
+   * - setup of ``ADDR``, ``DIN`` and ``BM``
+     - negative (-0.2 to -0.9 ns)
+
+For a read, the data leave the RAM 5.46 ns after its clock edge and are
+captured by the next register edge. With the RAM clock 1.0 ns early this
+leaves 7.30 + 1.0 - 5.46 = 2.84 ns before setup, uncertainty (0.219 ns) and
+the 5% derate of the RAM delay (0.27 ns), so about 2.3 ns of slack for the
+read register's setup and wire. Without the advance the slack would be about
+1.3 ns.
+
+For the inputs, the hold requirement counts from the RAM's own edge, 1.0 ns
+before the register edge that launches the data, so the data may change
+1.05 - 1.0 = 0.05 ns after the launching edge, and the launching flop's
+clock-to-output of about 0.3 ns covers it with about 0.25 ns to spare before
+the 50 ps uncertainty. With only 0.5 ns of advance the same pins would miss
+hold by about 0.25 ns and need a delay cell each. The setup of the inputs
+is then checked at the next RAM edge, 6.3 ns after the launch, which leaves
+about 4.5 ns for the path after clock-to-output and derates.
+
+Power
+~~~~~
+
+Idle (tracking stopped, strobe and register port live) leaves only the root
+branch and the ungated flops clocking, and every RAM has ``MEN`` low. With
+about 7% of the flops ungated and a root branch of a few hundred sinks, idle
+standard-cell power is estimated at 8 to 10% of full load (limit 15%). At
+partial load (12 channels, 96 updates) the dump handling scales with the
+channels and the filter runs 96 of 256 updates before its lanes stop, so cell
+plus SRAM power is estimated at 40 to 45% of full load (limit 50%). The ratios
+are measured on the routed netlist with extracted parasitics, from gate-level
+runs of the ``full_load``, ``partial_load`` and ``idle`` testbench runs, each
+averaged over the same whole epochs.
+
+Static drop must stay within 2% per rail at 1.25 times full-load power
+averaged over the filter window. Static drop scales with the current, so the
+limit at the workload's own power is 2% / 1.25 = 1.6%, or 19.2 mV of the
+1.20 V typical supply at which power is computed. The filter window runs from
+the strobe of the last full-load epoch to its first state beat (the
+testbench's ``filter_start_ns`` and ``filter_end_ns``).
+
+The grid has Metal1 rails, Metal5 straps across the RAMs' Metal4 supply pins
+and over the logic, TopMetal1 vertical straps and TopMetal2 horizontal straps.
+Supply enters at five feed points per rail on TopMetal2 along the north and
+south edges, three on one edge and two on the other, interleaved between the
+rails. Signals use Metal1 to Metal5 only.
+
+Test
+----
+
+Every flip-flop becomes a scan flop (``sg13g2_sdfrbpq_1``) in one of 16 chains,
+stitched by placement. Fifteen chains hold the ``clk`` flops, balanced within
+2%, and the sixteenth holds the ``host_clk`` flops, so that no chain mixes
+clocks. No chain ends on a synchronizer's first stage. ``scan_en`` reaches the
+scan flops through a buffer tree and the clock gates' test enables directly.
