@@ -3,6 +3,7 @@
   "files": [
     "rtl/attitude_pkg.sv",
     "rtl/filter_pkg.sv",
+    "rtl/filter_tables.sv",
     "rtl/synchronizer.sv",
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",

@@ -9,6 +9,7 @@
 module filter_engine
   import attitude_pkg::*;
   import filter_pkg::*;
+  import filter_tables::*;
 (
   input  logic                   clk,
   input  logic [LANES-1:0]       lane_clk,

@@ -6,6 +6,7 @@
 // the Newton steps, and x is written by one lane at a time.
 module vector_registers
   import filter_pkg::*;
+  import filter_tables::*;
 #(
   parameter int LANES = 2
 ) (
@@ -194,9 +195,11 @@ module vector_registers
       logic [31:0] pht;
       logic [31:0] h;
       logic [31:0] k;
+      logic [13:0] diagonals;
       op = op_q[l][1];
       row = plan_q[l][1].row;
       column = plan_q[l][1].column;
+      diagonals = diagonal_states(LANES, l);
 
       case (op)
         OP_S: sum_index = 4'(row_state(int'(column[2:0])));
@@ -296,7 +299,7 @@ module vector_registers
         OP_TU_NOISE: begin
           a_next[l] = signed'({16'd0, elapsed_q});
           for (int i = 0; i < 14; i++) begin
-            if (diagonal_in_bank(LANES, l, i) && row == 4'(i)) begin
+            if (diagonals[i] && row == 4'(i)) begin
               b_next[l] = signed'({1'b0, process_noise[i]});
             end
           end
@@ -429,8 +432,13 @@ module vector_registers
     combine_mask = '0;
     for (int k = 0; k < 14; k++) begin
       if (combine_ptr_q == 4'(k)) begin
-        combine_row = 4'(combine_state(antenna_zero, k));
-        combine_mask = LANES'(combine_lanes(LANES, antenna_zero, combine_state(antenna_zero, k)));
+        if (antenna_zero) begin
+          combine_row = 4'(combine_state(1'b1, k));
+          combine_mask = LANES'(combine_lanes(LANES, 1'b1, combine_state(1'b1, k)));
+        end else begin
+          combine_row = 4'(combine_state(1'b0, k));
+          combine_mask = LANES'(combine_lanes(LANES, 1'b0, combine_state(1'b0, k)));
+        end
       end
     end
     combine_ready = combine_ptr_q != 4'd14;

@@ -13,7 +13,7 @@ BUILD := $(ROOT)/build/unit/filter/lanes$(LANES)
 include $(ROOT)/tools/sim.mk
 
 SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-UNITS := filter_pkg lane_multiplier reciprocal vector_registers mbist_collar sram_2p_256x32 \
+UNITS := filter_pkg filter_tables lane_multiplier reciprocal vector_registers mbist_collar sram_2p_256x32 \
 	filter_lane filter_engine
 RTL := $(UNITS:%=$(ROOT)/rtl/%.sv)
 MODELS := $(SRAM)/RM_IHPSG13_2P_256x32_c2_bm_bist.v $(SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
