@@ -30,6 +30,12 @@ same runs.
    * - Floorplan and scan targets (``scripts/check_floorplan.py``)
      - the placed DEF with the prediction RAM turned MX
      - exit 1: "macro PRED ... MX (plan R0)"
+   * - Port buffers (``scripts/check_floorplan.py``)
+     - the placed DEF of the flow before ``scan_en`` and ``test_mode`` were buffered
+     - exit 1: "2 ports without a buffer of their own ['scan_en', 'test_mode']"
+   * - Gated flops (``make synth_check``, ``flow/count_cells.py``)
+     - the netlist of c26a93a synthesized with the reset bound on every clear
+     - exit 1: "only 74.2% of flops are behind a clock gate (at least 90% wanted)"
    * - Equivalence with the RTL (``tools/equiv.sh``)
      - the placed netlist with one ``sg13g2_nand2_1`` changed to ``sg13g2_nor2_1``
      - exit 1: the proof ended without an answer (exit 2) once the changed gate made paired
