@@ -11,4 +11,5 @@ read_def $::env(PICTURE_DEF)
 
 set hidden {Nets/* Layers/TopMetal1 Layers/TopMetal2 Layers/TopVia1 Layers/TopVia2 Layers/Metal5}
 set options [concat {*}[lmap control $hidden { list -display_option [list $control false] }]]
-save_image -width 1000 {*}$options $::env(PICTURE_PNG)
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1000}]
+save_image -width $width {*}$options $::env(PICTURE_PNG)
