@@ -853,3 +853,61 @@ stitched by placement. Fifteen chains hold the ``clk`` flops, balanced within
 2%, and the sixteenth holds the ``host_clk`` flops, so that no chain mixes
 clocks. No chain ends on a synchronizer's first stage. ``scan_en`` reaches the
 scan flops through a buffer tree and the clock gates' test enables directly.
+
+Floorplan
+---------
+
+The outline is a rectangle, 1.5 times as wide as it is high. Its core area is
+the synthesized cell area with the scan flops swapped in, plus the RAM area,
+divided by the starting utilization of 52%. The numbers of the placed run in
+``runs/lanes.rst`` (commit 66fd86e, two lanes) are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - synthesized cell area
+     - 957,846 um2
+   * - scan swap (9,110 flops, 14.5 um2 each)
+     - 132,232 um2
+   * - RAM area (11 macros)
+     - 941,836 um2
+   * - core area, sum over 0.52
+     - 3,907,525 um2
+   * - core, 1.5:1 on whole rows and sites
+     - 2421.12 x 1614.06 um
+
+The outline is recomputed by the floorplan stage at every synthesis and becomes
+a goal on the die area at RTL freeze.
+
+The RAMs keep their orientation (R0 with pins down, MX with pins up) and stand
+in two columns, one along the west edge and one along the east edge, each set
+back 20 um from the edge so that pin wires reach the logic. Within a column
+they face each other in pairs across a logic room that opens onto the spine
+and the outer edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - South to north
+     - Logic in the rooms
+   * - West
+     - ACC0 (MX), ACC1 (R0), ACC2 (MX), ACC3 (R0), RESID0 (MX), RESID1 (R0),
+       NCO (MX)
+     - accumulator ports of antennas 0 and 1, then 2 and 3, residual buffer
+       ports, NCO link output in the north-west corner
+   * - East
+     - COV0 (MX), COV1 (R0), GEOM (MX), PRED (R0)
+     - lane 0 above COV0 and lane 1 below COV1 with the vector registers
+       between them and the state output at the east edge, predictor between
+       GEOM and PRED, NCO stage arithmetic in the north-east corner
+
+The spine between the columns holds the dump input, discriminator, sequencer,
+filter control and reciprocal, register port, MBIST controller, the clock root
+and the root gates. At 66fd86e it is 2421 - 2 x (20 + 784.48) = 812 um wide,
+wider than the plan's 530 um because the logic is larger than planned. Dump
+pins enter the accumulator rooms from the west edge, state pins leave the lane
+room on the east edge, and the register port, strobe, clocks, resets and test
+pins are on the north edge. A signal between rooms is registered at both ends.
