@@ -10,6 +10,7 @@ import sys
 import arith
 import engine
 import scenario
+import schedule
 
 LANES = 2
 SPACING = 45000
@@ -39,7 +40,8 @@ NOISE = 100.0
 class Case:
     def __init__(self, name, channels, epochs, seed, lengths=None, gaps=None,
                  busy=(), late_dumps=(), page_switch=None, disable_at=None,
-                 accelerating=(0,), bit_phases=None):
+                 accelerating=(0,), bit_phases=None, config=None, covariance=None,
+                 later_writes=None, cycles=False):
         self.name = name
         self.channels = list(channels)
         self.epochs = epochs
@@ -52,6 +54,10 @@ class Case:
         self.disable_at = disable_at
         self.accelerating = accelerating
         self.bit_phases = bit_phases or {}
+        self.config = config or {}
+        self.covariance = covariance
+        self.later_writes = later_writes or {}
+        self.cycles = cycles
 
     def strobes(self):
         cycles = [0]
@@ -74,19 +80,37 @@ CASES = [
     Case('overrun', range(32), 6, seed=105,
          gaps=[SPACING, 10000, 60000, SPACING, SPACING], busy=[2],
          late_dumps={0: 9, 3: 5}),
+    # Exact innovation variances, a 2 ms channel held at a page switch, a
+    # channel disabled after writing both buffers, and timed works
+    Case('corner_cases', (3, 7, 29), 6, seed=106,
+         gaps=[15000] * 5, lengths={7: 2},
+         page_switch={'epoch': 1, 'channel': 7, 'reference_shift': 1000},
+         config={'power_ref': 0, 'var_carrier': 0, 'process_noise': [0] * 14},
+         covariance={},
+         later_writes={0: [(engine.REG_VAR_CARRIER, 1)],
+                       1: [(engine.REG_PROCESS_NOISE + 4 * 12, 40)],
+                       3: [(engine.REG_CHANNEL + 4 * 29, 1)]},
+         cycles=True),
 ]
 
 
-def setup_config_writes(satellite_count_unused=None):
+def setup_config_writes(config=None):
+    config = config or {}
     writes = [(engine.REG_EPOCH_SECONDS, EPOCH_SECONDS),
-              (engine.REG_POWER_REF, POWER_REF),
-              (engine.REG_VAR_CODE, VAR_CODE),
-              (engine.REG_VAR_CARRIER, VAR_CARRIER)]
+              (engine.REG_POWER_REF, config.get('power_ref', POWER_REF)),
+              (engine.REG_VAR_CODE, config.get('var_code', VAR_CODE)),
+              (engine.REG_VAR_CARRIER, config.get('var_carrier', VAR_CARRIER))]
     for index, value in enumerate(BASELINES):
         writes.append((engine.REG_BASELINE + 4 * index, arith.to_unsigned(scenario.q20(value))))
-    for index, value in enumerate(PROCESS_NOISE):
+    for index, value in enumerate(config.get('process_noise', PROCESS_NOISE)):
         writes.append((engine.REG_PROCESS_NOISE + 4 * index, value))
     return writes
+
+
+def prior_covariance(case, i, j):
+    if case.covariance is not None:
+        return case.covariance.get((i, j), 0)
+    return scenario.q24(PRIOR_SIGMA[i] ** 2) if i == j else 0
 
 
 def window_writes(macro, address, word, wide=True):
@@ -164,7 +188,7 @@ def build_case(case):
     spare = satellites[32]
 
     # Set-up writes
-    setup = setup_config_writes()
+    setup = setup_config_writes(case.config)
     for index, value in enumerate(estimate.state_registers(0)):
         setup.append((engine.REG_STATE + 4 * index, arith.to_unsigned(value)))
     for channel in range(arith.NUM_CHANNELS):
@@ -176,7 +200,7 @@ def build_case(case):
     macros = engine.macro_numbers(LANES)
     for lane, bank in enumerate(arith.bank_assignment(LANES)):
         for address, (i, j) in enumerate(bank):
-            value = scenario.q24(PRIOR_SIGMA[i] ** 2) if i == j else 0
+            value = prior_covariance(case, i, j)
             setup += window_writes(macros['cov'][lane], address, value, wide=False)
 
     first_page = page(assignment, SETUP_REFERENCE)
@@ -205,6 +229,8 @@ def build_case(case):
     if case.disable_at is not None:
         writes[case.disable_at] = [(engine.REG_CHANNEL + 4 * c, case.lengths.get(c, 1))
                                    for c in case.channels]
+    for epoch, extra in case.later_writes.items():
+        writes.setdefault(epoch, []).extend(extra)
 
     for channel, phase in case.bit_phases.items():
         satellites[channel].bit_phase = phase
@@ -220,10 +246,18 @@ def build_case(case):
     replica_misses = 0
     expected_replica = {}
     carrier_errors = {}
+    cycles = []
     for epoch in range(case.epochs):
         busy = epoch in case.busy
         words_before = len(model.nco_out)
+        closed_slots = sorted(model.buffers[model.open_buffer])
         model.strobe(busy)
+
+        # Filter latency of the works that no register access meets and that
+        # skip no update, since the model does not say which slots it skips
+        if case.cycles and not busy and epoch not in writes:
+            if model.works[-1]['updates'] == len(closed_slots):
+                cycles.append((epoch, schedule.epoch_cycles(LANES, closed_slots).total))
         if not busy:
             words = model.nco_out[words_before:]
             apply_at = epoch + 2 if (epoch + 1) in case.busy else epoch + 1
@@ -277,6 +311,7 @@ def build_case(case):
         'carrier_errors': carrier_errors,
         'replica': (replica_checks, replica_misses),
         'setup_writes': len(setup),
+        'cycles': cycles,
     }
 
 
@@ -295,6 +330,7 @@ def backpressure_from(full_load_case, overrun_strobe):
     result['nco'] = list(model.nco_out)
     result['state'] = list(model.state_out)
     result['works'] = model.works
+    result['cycles'] = []
     return result
 
 
@@ -318,6 +354,13 @@ def write_case(directory, name, result, strobe_file=False):
     with open(os.path.join(path, 'state.txt'), 'w') as out:
         for beat in result['state']:
             out.write(f'{beat:016x}\n')
+    cycles_path = os.path.join(path, 'cycles.txt')
+    if result['cycles']:
+        with open(cycles_path, 'w') as out:
+            for epoch, cycles in result['cycles']:
+                out.write(f'{epoch} {cycles}\n')
+    elif os.path.exists(cycles_path):
+        os.remove(cycles_path)
     strobes_path = os.path.join(path, 'strobes.txt')
     if strobe_file:
         with open(strobes_path, 'w') as out:
@@ -359,7 +402,8 @@ def main():
             if max(abs(e) for e in errors) >= quarter:
                 sys.exit(f'{case.name}: carrier error beyond a quarter wavelength in interval {epoch}')
         results[case.name] = result
-        write_case(args.out, case.name, result, strobe_file=bool(case.busy))
+        uneven = case.gaps != [SPACING] * (case.epochs - 1)
+        write_case(args.out, case.name, result, strobe_file=bool(case.busy) or uneven)
 
     results['backpressure'] = backpressure_from(results['full_load'], overrun_strobe=3)
     write_case(args.out, 'backpressure', results['backpressure'])
