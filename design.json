@@ -83,7 +83,8 @@
       "+test=overrun",
       "+test=integration",
       "+test=page_switch",
-      "+test=dump_burst"
+      "+test=dump_burst",
+      "+test=corner_cases"
     ]
   },
   "spec": "doc/specification.rst",

@@ -136,6 +136,7 @@ module attitude_engine_tb;
       "partial_load": run_case("partial_load", 70, 1);
       "integration": run_case("integration", 60, 1);
       "page_switch": run_case("page_switch", 80, 1);
+      "corner_cases": run_case("corner_cases", 100, 1);
       "overrun": test_overrun();
       "idle": test_idle();
       "regmap": test_regmap();

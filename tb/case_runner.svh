@@ -10,6 +10,7 @@ int dump_offsets[$];
 logic [103:0] dump_words[$];
 logic [71:0] case_nco[$];
 logic [63:0] case_state[$];
+int case_cycles[int];
 
 string case_name = "";
 int case_strobes = 0;
@@ -75,6 +76,7 @@ task automatic load_case(input string name, output bit loaded);
   dump_words.delete();
   case_nco.delete();
   case_state.delete();
+  case_cycles.delete();
   loaded = 1'b0;
   case_name = name;
 
@@ -176,6 +178,20 @@ task automatic load_case(input string name, output bit loaded);
         fail($sformatf("%s/strobes.txt: cannot read '%s'", name, line));
       else
         strobe_offsets.push_back(value);
+    end
+    $fclose(fd);
+  end
+
+  // cycles.txt is optional
+  fd = open_vector_file(name, "cycles.txt", 1'b0);
+  if (fd != 0) begin
+    while ($fgets(line, fd) > 0) begin
+      if (blank_line(line))
+        continue;
+      if ($sscanf(line, "%d %d", epoch, value) != 2)
+        fail($sformatf("%s/cycles.txt: cannot read '%s'", name, line));
+      else
+        case_cycles[epoch] = value;
     end
     $fclose(fd);
   end
@@ -452,6 +468,21 @@ task automatic check_case_status();
   end
 endtask
 
+// Filter latency of the works that the case times, which must equal the model's schedule
+task automatic check_work_cycles();
+  foreach (case_cycles[epoch]) begin
+    if (epoch >= case_strobes)
+      continue;
+    if (!work_cycles.exists(epoch))
+      fail($sformatf("%s: no state frame timed for the work of strobe %0d", case_name, epoch));
+    else if (work_cycles[epoch] != case_cycles[epoch])
+      fail($sformatf("%s: the work of strobe %0d raised its first state beat after %0d cycles, the schedule gives %0d",
+                     case_name, epoch, work_cycles[epoch], case_cycles[epoch]));
+    else
+      note($sformatf("%s: work of strobe %0d timed at %0d cycles", case_name, epoch, work_cycles[epoch]));
+  end
+endtask
+
 task automatic run_case(input string name, input int ready_percent, input bit reset_first);
   bit started;
   bit complete;
@@ -460,4 +491,5 @@ task automatic run_case(input string name, input int ready_percent, input bit re
     return;
   wait_case_end(complete);
   check_case_status();
+  check_work_cycles();
 endtask

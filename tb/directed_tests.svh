@@ -599,6 +599,62 @@ task automatic test_core_reset();
   strobe_limit = 3;
   run_case("partial_load", 70, 1'b0);
   strobe_limit = 0;
+
+  test_mode_core_resets();
+endtask
+
+// With test_mode high the reset pins act without their synchronizers. A core reset
+// lands at each clk cycle of a write's round trip; an acknowledge seen before the
+// reset means the write was done and then cleared, otherwise it must wait for the
+// reset to end and then land.
+task automatic test_mode_core_resets();
+  bit ack_before;
+  bit ack_in_reset;
+  int waited;
+  logic [31:0] value;
+  logic [31:0] expected;
+
+  test_mode = 1'b1;
+  clk_steps(4);
+  for (int delay = 0; delay < 24; delay++) begin
+    value = 32'hC0DE_0000 | delay;
+    claim_port();
+    host_step();
+    reg_write = 1'b1;
+    reg_addr = ADDR_BASELINE + 12'd8;
+    reg_wdata = value;
+    reg_req = 1'b1;
+    clk_steps(delay);
+    ack_before = reg_ack === 1'b1;
+    rst_n = 1'b0;
+    ack_in_reset = 1'b0;
+    for (int i = 0; i < 16; i++) begin
+      clk_step();
+      ack_in_reset |= reg_ack === 1'b1 && !ack_before;
+    end
+    if (ack_in_reset)
+      fail($sformatf("test mode: acknowledge during a core reset %0d cycles into a write", delay));
+    rst_n = 1'b1;
+    waited = 0;
+    while (reg_ack !== 1'b1 && waited < ACK_TIMEOUT) begin
+      host_step();
+      waited++;
+    end
+    if (reg_ack !== 1'b1)
+      fail($sformatf("test mode: no acknowledge after a core reset %0d cycles into a write", delay));
+    reg_req = 1'b0;
+    waited = 0;
+    while (reg_ack !== 1'b0 && waited < ACK_TIMEOUT) begin
+      host_step();
+      waited++;
+    end
+    release_port();
+    expected = ack_before ? 32'd0 : value;
+    reg_expect(ADDR_BASELINE + 12'd8, expected, '1,
+               $sformatf("test mode: write with a core reset %0d cycles in", delay));
+  end
+  test_mode = 1'b0;
+  clk_steps(4);
 endtask
 
 // Host reset alone in mid-transfer

@@ -27,6 +27,10 @@ longint filter_cycles_max = 0;
 real filter_start_ns = 0.0;
 real filter_end_ns = 0.0;
 
+// Cycles from the edge that samples a strobe to the first edge that can take the
+// first state beat of its work, by strobe number
+int work_cycles[int];
+
 function automatic void clear_link_records();
   nco_expected.delete();
   state_expected.delete();
@@ -38,6 +42,7 @@ function automatic void clear_link_records();
   strobe_cycles.delete();
   strobe_times_ns.delete();
   work_end_cycle = -1;
+  work_cycles.delete();
 endfunction
 
 always @(posedge clk) begin
@@ -81,6 +86,16 @@ function automatic void record_filter_latency();
     filter_cycles_max = cycle + 1 - start_cycle;
   filter_start_ns = start_ns;
   filter_end_ns = $realtime + clk_period_ns / 2.0;
+endfunction
+
+function automatic void record_work_cycles();
+  int start_index;
+  start_index = -1;
+  foreach (strobe_cycles[index])
+    if (start_index < 0 && strobe_cycles[index] > work_end_cycle)
+      start_index = index;
+  if (start_index >= 0 && !work_cycles.exists(start_index))
+    work_cycles[start_index] = int'(cycle + 1 - strobe_cycles[start_index]);
 endfunction
 
 function automatic void take_state_beat(input logic [63:0] beat);
@@ -172,6 +187,8 @@ always @(negedge clk) begin
       fail($sformatf("state_valid raised with no beat expected (data %h)", state_data));
       state_idle_reported = 1'b1;
     end
+    if (state_valid === 1'b1 && !state_stalled && state_taken % 8 == 0)
+      record_work_cycles();
     if (state_valid === 1'b1 && state_ready)
       take_state_beat(state_data);
     state_stalled = state_valid === 1'b1 && !state_ready;
