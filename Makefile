@@ -1,5 +1,6 @@
 # attitude_engine: synthesis and layout stages
 #   make synth | floorplan | scan_swap | grid | place | scan_stitch | detail_place
+#   make cts | global_route | detail_route | eco | gds
 
 TOP := attitude_engine
 BUILD ?= build
@@ -24,6 +25,9 @@ SDC := constraints/func.sdc constraints/shift.sdc
 
 include tools/tools.mk
 
+# The project's own checks of the final layout, run by make signoff
+-include checks/*.mk
+
 # A stage runs when the content of its inputs changes, not their dates: each keeps the hashes
 # of its inputs, the previous stage's database among them, in a stamp beside its output.
 STAMP := python3 flow/stamp.py
@@ -36,7 +40,7 @@ stage = $(STAMP) $(FLOW_OUT)/$(1).stamp --output $(FLOW_OUT)/$(1).odb $(2) $(3) 
 	  $(STAMP) --commit $(FLOW_OUT)/$(1).stamp; \
 	elif [ $$status -ne 0 ]; then exit 1; fi
 
-.PHONY: synth synth_check floorplan scan_swap grid place scan_stitch detail_place flow checks picture equiv floorplan_check early power_sources clean_flow FORCE
+.PHONY: synth synth_check floorplan scan_swap grid place scan_stitch detail_place cts global_route detail_route eco final gds flow checks picture route_picture equiv floorplan_check early power_sources clean_flow FORCE
 synth: $(NETLIST)
 floorplan: $(FLOW_OUT)/2_floorplan.odb
 scan_swap: $(FLOW_OUT)/3_scan_swap.odb
@@ -44,6 +48,12 @@ grid: $(FLOW_OUT)/4_grid.odb
 place: $(FLOW_OUT)/5_place.odb
 scan_stitch: $(FLOW_OUT)/6_scan_stitch.odb
 detail_place: $(FLOW_OUT)/7_detail_place.odb
+cts: $(FLOW_OUT)/8_cts.odb
+global_route: $(FLOW_OUT)/9_global_route.odb
+detail_route: $(FLOW_OUT)/10_detail_route.odb
+eco: $(FLOW_OUT)/11_eco.odb
+final: $(FLOW_OUT)/final/$(TOP).gds
+gds: final
 flow: detail_place
 
 SYNTH_INPUTS := $(RTL_FILES) design.json constraints/func.sdc tools/synth.tcl tools/tools.mk flow/count_cells.py
@@ -77,6 +87,27 @@ $(FLOW_OUT)/6_scan_stitch.odb: $(FLOW_OUT)/5_place.odb FORCE
 
 $(FLOW_OUT)/7_detail_place.odb: $(FLOW_OUT)/6_scan_stitch.odb FORCE
 	@$(call stage,7_detail_place,flow/detail_place.tcl,$<)
+
+# Clock tree, routing and the last repairs time both corners with the figures' procs
+$(FLOW_OUT)/8_cts.odb: $(FLOW_OUT)/7_detail_place.odb FORCE
+	@$(call stage,8_cts,flow/cts.tcl,$< flow/figures.tcl)
+
+$(FLOW_OUT)/9_global_route.odb: $(FLOW_OUT)/8_cts.odb FORCE
+	@$(call stage,9_global_route,flow/global_route.tcl,$< flow/figures.tcl)
+
+$(FLOW_OUT)/10_detail_route.odb: $(FLOW_OUT)/9_global_route.odb FORCE
+	@$(call stage,10_detail_route,flow/detail_route.tcl,$< flow/figures.tcl)
+
+# The ECO works on the routed database, and the hand-off views are written from its result
+$(FLOW_OUT)/11_eco.odb: $(FLOW_OUT)/10_detail_route.odb FORCE
+	@$(call stage,11_eco,flow/eco.tcl,$< flow/figures.tcl)
+
+$(FLOW_OUT)/final/$(TOP).gds: $(FLOW_OUT)/11_eco.odb FORCE
+	@$(STAMP) $(FLOW_OUT)/final.stamp --output $@ flow/final.tcl $< $(STAGE_INPUTS); status=$$?; \
+	if [ $$status -eq 1 ]; then \
+	  $(call layout,flow/final.tcl,$(FLOW_OUT)/final.log) || { tail -20 $(FLOW_OUT)/final.log; exit 1; }; \
+	  $(STAMP) --commit $(FLOW_OUT)/final.stamp; \
+	elif [ $$status -ne 0 ]; then exit 1; fi
 
 # Share of flops behind a clock gate, root or inferred
 synth_check: $(NETLIST)

@@ -11,6 +11,7 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set tech_lef $platform/lef/sg13g2_tech.lef
 set cell_lef $platform/lef/sg13g2_stdcell.lef
 set slow_lib $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set fast_lib $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 set macro_masters {
     RM_IHPSG13_1P_256x48_c2_bm_bist
     RM_IHPSG13_2P_256x32_c2_bm_bist
@@ -72,6 +73,24 @@ proc load_stage {stage {sdc ""}} {
     read_db $out/$stage.odb
     read_timing_views
     read_constraints $sdc
+    source $rc_file
+}
+
+# From the clock tree on, stages time the slow and the fast corner together. With built 1 the
+# constraints are read with propagated clocks and port budgets taken from the tree.
+proc load_corners {stage {built 1}} {
+    global out threads rc_file func_sdc slow_lib fast_lib kit macro_masters
+    set_thread_count $threads
+    define_corners slow fast
+    read_db $out/$stage.odb
+    foreach corner {slow fast} lib [list $slow_lib $fast_lib] macro_corner {slow_1p08V_125C fast_1p32V_m55C} {
+        read_liberty -corner $corner $lib
+        foreach macro $macro_masters {
+            read_liberty -corner $corner $kit/sg13g2_sram/lib/${macro}_$macro_corner.lib
+        }
+    }
+    set ::clock_tree_built $built
+    read_constraints $func_sdc
     source $rc_file
 }
 

@@ -1,0 +1,88 @@
+# Clock tree, RAM clock advance and repair behind the tree
+
+source flow/settings.tcl
+source flow/figures.tcl
+load_corners 7_detail_place 0
+
+set_routing_layers -signal $signal_layers
+set_dont_use {sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dfrbp_*}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Root in the middle of the spine, between the inner edges of the RAM columns
+set half_width [expr {[[$block getDieArea] xMax] / 2}]
+set west_edge 0
+set east_edge [[$block getDieArea] xMax]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box xMin] < $half_width} {
+        set west_edge [expr {max($west_edge, [$box xMax])}]
+    } else {
+        set east_edge [expr {min($east_edge, [$box xMin])}]
+    }
+}
+set core [$block getCoreArea]
+set root_x [expr {($west_edge + $east_edge) / 2}]
+set root_y [expr {([$core yMin] + [$core yMax]) / 2}]
+puts [format "Clock root at %.1f %.1f um" [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}]]
+
+# Root gates in three rows of four around the root, each with its enable flop to its west
+set gates [get_cells u_clock_control.g_gate*.u_gate.u_cell]
+if {[llength $gates] != 12} { die "found [llength $gates] root gates, not 12" }
+foreach gate $gates {
+    regexp {g_gate\[([0-9]+)\]} [get_full_name $gate] -> index
+    set flop [get_cells "u_clock_control.enable_q\\\[$index\\\]*"]
+    if {[llength $flop] != 1} { die "no single enable flop for root gate $index" }
+    set x [expr {$root_x + round((($index % 4) - 1.5) * 30.0 * $dbu)}]
+    set y [expr {$root_y + round((($index / 4) - 1) * 7.56 * $dbu)}]
+    [$block findInst [get_full_name $gate]] setLocation $x $y
+    [$block findInst [get_full_name $flop]] setLocation [expr {$x - round(18.0 * $dbu)}] $y
+}
+detailed_placement
+estimate_parasitics -placement
+repair_design -case_ports
+
+# The RAM clock pins run about 1.0 ns ahead of the registers around them. The tree builder
+# turns this latency into skew (-latency_as_skew) and then removes it from the constraints.
+set ram_clock_pins {}
+foreach ram [get_cells * -filter "ref_name =~ RM_*"] {
+    lappend ram_clock_pins {*}[get_pins [get_full_name $ram]/*_CLK]
+}
+set_clock_latency -1.0 $ram_clock_pins
+
+# IHP's fanout limit of 8 binds the tree too
+clock_tree_synthesis -sink_clustering_size 8 -latency_as_skew
+
+# A gated clock of a few sinks can be left without a buffer, which sign-off counts as no tree
+set mended 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set buffered 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]]} { set buffered 1 }
+    }
+    if {$buffered} continue
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -buffer_name clkbuf_small_$mended -net_name clk_small_$mended
+    incr mended
+}
+puts "Buffered $mended gated clocks that had no tree"
+
+# Port budgets follow the tree
+set ::clock_tree_built 1
+read_constraints $func_sdc
+
+estimate_parasitics -placement
+repair_design -case_ports
+repair_timing -setup -skip_pin_swap -max_passes 5
+
+# Hold into IHP's SRAMs needs 0.1 ns in hand after the tree
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+stage_figures 8_cts
+save_stage 8_cts

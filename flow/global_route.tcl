@@ -1,0 +1,48 @@
+# Global route, repair on the routes, antenna repair
+
+source flow/settings.tcl
+source flow/figures.tcl
+load_corners 8_cts
+
+set_routing_layers -signal $signal_layers
+set_dont_use {sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dfrbp_*}
+set reports $out/reports
+file mkdir $reports
+
+# Routes are judged against the full track count. With a share held back (0.15 or 0.3) the
+# mouths of the east geometry room and the west strip between the accumulator rooms overflowed,
+# while the detailed router closed the full-capacity routes without a violation.
+set_global_routing_layer_adjustment Metal2-Metal5 0.0
+
+# The route is judged on its overflow here rather than stopped, so that the report is written.
+# The router names every gcell edge over capacity; a route without that line has none.
+proc route_overflow {arguments} {
+    with_output_to_variable text [list global_route -allow_congestion {*}$arguments]
+    puts -nonewline $text
+    if {[regexp {GRT-9010\] (\d+) gcell edges exceed the adjusted capacity by (\d+) tracks} $text -> edges tracks]} {
+        return $tracks
+    }
+    if {![regexp {global_route: wall} $text]} { die "global route printed no summary" }
+    return 0
+}
+set overflow [route_overflow [list -congestion_report_file $reports/9_congestion.rpt]]
+if {$overflow > 0} { die "global route leaves $overflow tracks of overflow, see $reports/9_congestion.rpt" }
+
+estimate_parasitics -global_routing
+puts [format "Routed before repair: slow WNS %.3f ns, fast hold %.3f ns" [worst_slack -max -scene slow] [worst_slack -min -scene fast]]
+
+global_route -start_incremental
+repair_design -case_ports
+repair_timing -setup -skip_pin_swap -max_passes 5
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+global_route -end_incremental
+
+repair_antennas sg13g2_antennanp -ratio_margin 20
+set antennas [check_antennas -report_file $reports/9_antennas.rpt]
+puts "Antenna violations after repair: $antennas"
+check_placement -verbose
+
+estimate_parasitics -global_routing
+stage_figures 9_global_route
+save_stage 9_global_route
