@@ -22,6 +22,10 @@ if {$spef_file ne ""} {
     with_output_to_variable messages [list read_spef $spef_file]
     puts -nonewline $messages
     if {[regexp -line {^.*(?:Warning|Error|WARNING|ERROR).*$} $messages fault]} { die "$spef_file: $fault" }
+    with_output_to_variable annotation report_parasitic_annotation
+    if {![regexp {Found 0 unannotated drivers} $annotation] || ![regexp {Found 0 partially unannotated drivers} $annotation]} {
+        die "$spef_file leaves nets without parasitics: [string trim $annotation]"
+    }
     set parasitics "extracted ($spef_file)"
 } else {
     source $rc_file

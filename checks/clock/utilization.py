@@ -72,6 +72,8 @@ def read_masters(lefs):
 
 def read_def(path, masters):
     text = open(path).read()
+    if not re.search(r"^END DESIGN\s*$", text, re.M):
+        raise LayoutError("no END DESIGN, the file is cut short")
     units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
     die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
     if not units or not die:
