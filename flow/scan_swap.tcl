@@ -42,4 +42,47 @@ foreach inst [$block getInsts] {
 puts "Swapped $swapped flops to $scan_flop"
 if {$swapped == 0} { die "no flops swapped" }
 
+# Synthesis ties the test enable of each clock gate that it infers low, which would shut those
+# gates during shift: every gate's SCE goes to scan_en, and tie cells left without loads go
+set gates 0
+set moved 0
+set ties {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    incr gates
+    set sce [$inst findITerm SCE]
+    set net [$sce getNet]
+    if {$net eq $scan_enable} continue
+    if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [[$iterm getInst] getMaster]
+                if {![string match sg13g2_tielo* [$driver getName]]} {
+                    die "clock gate [$inst getName] has SCE on [$net getName], driven by [$driver getName], not a tie cell"
+                }
+                lappend ties [$iterm getInst]
+            }
+        }
+        $sce disconnect
+    }
+    $sce connect $scan_enable
+    incr moved
+}
+set removed 0
+foreach tie [lsort -unique $ties] {
+    set net [[lindex [$tie getITerms] 0] getNet]
+    foreach iterm [$tie getITerms] { if {[$iterm getNet] ne "NULL"} { set net [$iterm getNet] } }
+    if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $net
+        incr removed
+    }
+}
+set tied 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && [[$inst findITerm SCE] getNet] ne $scan_enable} { incr tied }
+}
+puts "Clock gates: $gates, test enables moved to scan_en: $moved, tie cells removed: $removed"
+if {$tied != 0} { die "$tied clock gates still have their test enable off scan_en" }
+
 save_stage 3_scan_swap
