@@ -1,6 +1,9 @@
 # attitude_engine: synthesis and layout stages
 #   make synth | floorplan | scan_swap | grid | place | scan_stitch | detail_place
-#   make cts | global_route | detail_route | eco | gds
+#   make cts | global_route | detail_route | eco | gds | views
+#   make signoff (the project's own checks of the final layout)
+
+.DEFAULT_GOAL := all
 
 TOP := attitude_engine
 BUILD ?= build
@@ -40,7 +43,7 @@ stage = $(STAMP) $(FLOW_OUT)/$(1).stamp --output $(FLOW_OUT)/$(1).odb $(2) $(3) 
 	  $(STAMP) --commit $(FLOW_OUT)/$(1).stamp; \
 	elif [ $$status -ne 0 ]; then exit 1; fi
 
-.PHONY: synth synth_check floorplan scan_swap grid place scan_stitch detail_place cts global_route detail_route eco final gds flow checks picture route_picture equiv floorplan_check early power_sources clean_flow FORCE
+.PHONY: all views signoff signoff_run synth synth_check floorplan scan_swap grid place scan_stitch detail_place cts global_route detail_route eco final gds flow checks picture route_picture equiv floorplan_check early power_sources clean_flow FORCE
 synth: $(NETLIST)
 floorplan: $(FLOW_OUT)/2_floorplan.odb
 scan_swap: $(FLOW_OUT)/3_scan_swap.odb
@@ -54,6 +57,8 @@ detail_route: $(FLOW_OUT)/10_detail_route.odb
 eco: $(FLOW_OUT)/11_eco.odb
 final: $(FLOW_OUT)/final/$(TOP).gds
 gds: final
+all: final views
+views: $(foreach corner,slow typ fast,$(FLOW_OUT)/views/$(TOP)_$(corner).lib)
 flow: detail_place
 
 SYNTH_INPUTS := $(RTL_FILES) design.json constraints/func.sdc tools/synth.tcl tools/tools.mk flow/count_cells.py
@@ -108,6 +113,22 @@ $(FLOW_OUT)/final/$(TOP).gds: $(FLOW_OUT)/11_eco.odb FORCE
 	  $(call layout,flow/final.tcl,$(FLOW_OUT)/final.log) || { tail -20 $(FLOW_OUT)/final.log; exit 1; }; \
 	  $(STAMP) --commit $(FLOW_OUT)/final.stamp; \
 	elif [ $$status -ne 0 ]; then exit 1; fi
+
+# LEF, SDC and a Liberty model for each corner, each corner in a session of its own
+$(FLOW_OUT)/views/$(TOP)_%.lib: $(FLOW_OUT)/11_eco.odb FORCE
+	@mkdir -p $(FLOW_OUT)/views
+	@$(STAMP) $(FLOW_OUT)/views/$*.stamp --output $@ flow/views.tcl $< $(STAGE_INPUTS); status=$$?; \
+	if [ $$status -eq 1 ]; then \
+	  VIEW_CORNER=$* $(call layout,flow/views.tcl,$(FLOW_OUT)/views/$*.log) || { tail -20 $(FLOW_OUT)/views/$*.log; exit 1; }; \
+	  $(STAMP) --commit $(FLOW_OUT)/views/$*.stamp; \
+	elif [ $$status -ne 0 ]; then exit 1; fi
+
+# The project's own checks of the final layout: clock tree, gate-level scan, reset and MBIST,
+# power and drop maps. The sign-off itself is signoff_run, which takes about two hours.
+signoff: clock_checks gatesim_checks power_checks
+
+signoff_run: final
+	signoff run signoff/$(TOP).toml -j $(THREADS)
 
 # Share of flops behind a clock gate, root or inferred
 synth_check: $(NETLIST)
