@@ -57,22 +57,23 @@ behavioural core with cell faults) and puts in two faults:
 Results
 -------
 
-The placed netlist is ``build/flow/7_detail_place.v`` (sha256 7353bbe1) and the routed one is
-the hand-off netlist of 5e8e8a3 (sha256 05d682f4, DEF f0f0c5e9). Both share the chain list of
-the scan stitching stage (sha256 654722cc). Times are wall clock with four threads, from the
-make call to its end.
+The first runs were on the layout of 5e8e8a3, where the scan check failed on 15 chains (see the
+next section). After the fix in the scan swap stage (600dc0b) the layout was rebuilt, and all
+three checks pass on its placed netlist ``build/flow/7_detail_place.v`` (sha256 6551589e) and
+on its hand-off netlist (sha256 95576499, DEF 123960ca). Both share the chain list of the scan
+stitching stage (sha256 bd83ef1f). Times are wall clock with four threads.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Placed netlist
-     - Routed netlist
+     - Layout of 5e8e8a3, placed and routed
+     - Layout of 600dc0b, placed and routed
      - Time
    * - ``check_scan``
      - FAIL, chains 0 to 14
-     - FAIL, chains 0 to 14
-     - 12 s (3 s when it passes)
+     - ``SCAN PASS: 16 chains, 9110 cells, 7842 shifts``
+     - 12 s failing, 4 s passing
    * - ``check_reset_x``
      - pass
      - pass
@@ -82,17 +83,17 @@ make call to its end.
      - pass, 395 polls each
      - 4 s
    * - ``gatesim_bad_inputs``, with the three checks first
-     - every bad input caught
-     - every bad input caught
-     - 31 s
+     - every bad input caught (on copies with the test enables mended)
+     - every bad input caught, on the hand-off netlist as written
+     - 25 to 31 s
 
-The two ``check_scan`` failures are a fault of the netlist, not of the bench. The bad inputs
-were therefore run on copies with the fault below mended.
+``make test`` runs ``gatesim_checks`` on the placed netlist, and ``make signoff`` runs it on the
+hand-off netlist.
 
-Clock gates shut during shift
------------------------------
+Clock gates shut during shift (fixed in 600dc0b)
+------------------------------------------------
 
-Every ``clk`` chain fails from the first bit that should reach ``scan_out``::
+On the layout of 5e8e8a3 every ``clk`` chain fails from the first bit that should reach ``scan_out``::
 
     ERROR: checks/gatesim/scan_shift_tb.sv:83: chain 0 scan_out after shift 601 is x, expected 0
     SCAN FAIL: 108622 scan_out mismatches, 125608 cell mismatches in 7842 shifts, chains 0 1 2 3 4 5 6 7 8 9 10 11 12 13 14
@@ -124,10 +125,9 @@ connect-test-enables`` writes a copy of the netlist with each tied test enable m
      - FAIL, 15 chains
      - ``SCAN PASS: 16 chains, 9110 cells, 7842 shifts``
 
-The fix belongs in the layout, which should connect the test enable of every inferred gate to
-the ``scan_en`` tree when it swaps in the scan flops, or in synthesis if it can be given a test
-enable for the gates it infers. The scan check stays as it is and will pass once that is done.
-The copies were made with::
+The scan swap stage now moves the test enable of every clock gate from its tie cell to
+``scan_en`` and stops if any gate is left off it. It moved 1,295 of the 1,307 gates. The scan
+check itself was not changed. The mended copies of the first layout were made with::
 
     python3 checks/gatesim/edit_netlist.py build/flow/final/attitude_engine.v \
         build/checks/gatesim/final_test_enables.v connect-test-enables
@@ -182,4 +182,4 @@ The runs have no timing, so shift at speed, hold on the scan paths and the RAM c
 are left to static timing. The scan check loads and unloads but never captures, so it says
 nothing about the functional paths in test mode. MBIST faults are placed only in the 256x64
 macros and only port A is seen failing. The port B read of the covariance RAMs is covered by
-the unit bench ``mbist_port_b`` on the RTL, not here. The checks are not part of ``make test``.
+the unit bench ``mbist_port_b`` on the RTL, not here.

@@ -32,13 +32,16 @@ for unit in front back infra filter; do
 done
 
 # Top-level bench, mutants and coverage through sign-off
-step signoff_function signoff run signoff/attitude_engine.toml -j "$threads" --only lock,design,bench,mutants --out build/signoff_ci
+step signoff_function signoff run signoff/attitude_engine.toml -j "$threads" --only lock,design,bench,coverage,mutants --out build/signoff_ci
 
 # Four-state reset simulation
 step reset_x make -C tb reset-x
 
 # Flow through placement with its design checks, equivalence, floorplan and early sign-off
 step flow env THREADS="$threads" sh .ci/flow.sh
+
+# Scan shift, four-state reset and MBIST on the placed netlist
+step gatesim make gatesim_checks NETLIST=build/flow/7_detail_place.v
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
