@@ -13,6 +13,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 1 [get_ports scan_en]
 # Test mode takes the resets straight from their pins
 set_case_analysis 1 [get_ports test_mode]
+# The tester holds both resets released while the chains shift. In test mode each pin clears
+# flops of both clocks directly, so a pin left free would be timed against the other clock's
+# edge through the cross-clock bound below.
+set_case_analysis 1 [get_ports {rst_n host_rst_n}]
 
 # Port environment
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
