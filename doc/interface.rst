@@ -171,7 +171,10 @@ Resets
 
 Each reset is asserted asynchronously and released through a two-stage
 synchronizer in its own domain. With ``test_mode`` high the synchronizer output
-follows the pin.
+follows the pin, so the tester controls every clear directly. Both resets must
+be held high while ``scan_en`` is high. In test mode each pin also clears
+registers of the other clock, and its timing is only constrained in functional
+mode and in shift with the pins held.
 
 Core reset alone (``rst_n`` low, ``host_rst_n`` high)
    Every ``clk`` register returns to its reset value: tracking stops, MBIST
