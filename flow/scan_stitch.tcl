@@ -174,4 +174,33 @@ foreach group $chains {
 }
 close $record
 
+# Placement may have buffered a flop's own-output loop on its scan input. Once the scan input
+# is stitched, such buffers and inverters drive nothing and go, chained ones included.
+set removed 0
+while 1 {
+    set dead {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || ![string match sg13g2_buf_* [$master getName]] && ![string match sg13g2_inv_* [$master getName]]} continue
+        set output [[lindex [$inst getITerms] 0] getNet]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} { set output [$iterm getNet] }
+        }
+        if {$output eq "NULL" || ([llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0)} {
+            lappend dead $inst
+        }
+    }
+    if {[llength $dead] == 0} break
+    foreach inst $dead {
+        set output "NULL"
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} { set output [$iterm getNet] }
+        }
+        odb::dbInst_destroy $inst
+        if {$output ne "NULL"} { odb::dbNet_destroy $output }
+        incr removed
+    }
+}
+puts "Removed $removed buffers and inverters left without loads"
+
 save_stage 6_scan_stitch
