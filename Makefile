@@ -152,6 +152,15 @@ $(FLOW_OUT)/placed.png: $(FLOW_OUT)/7_detail_place.odb FORCE
 	  $(STAMP) --commit $(FLOW_OUT)/picture.stamp; \
 	elif [ $$status -ne 0 ]; then exit 1; fi
 
+route_picture: $(FLOW_OUT)/routed.png
+$(FLOW_OUT)/routed.png: $(FLOW_OUT)/final/$(TOP).gds FORCE
+	@$(STAMP) $(FLOW_OUT)/route_picture.stamp --output $@ $(FLOW_OUT)/final/$(TOP).def flow/picture.tcl; status=$$?; \
+	if [ $$status -eq 1 ]; then \
+	  QT_QPA_PLATFORM=offscreen PICTURE_ROUTED=1 PICTURE_DEF=$(FLOW_OUT)/final/$(TOP).def PICTURE_PNG=$@ \
+	    openroad -no_init -exit flow/picture.tcl > $(FLOW_OUT)/route_picture.log 2>&1 || { tail -20 $(FLOW_OUT)/route_picture.log; exit 1; }; \
+	  $(STAMP) --commit $(FLOW_OUT)/route_picture.stamp; \
+	elif [ $$status -ne 0 ]; then exit 1; fi
+
 # Placed netlist against the RTL
 equiv: $(FLOW_OUT)/7_detail_place.odb
 	$(call equiv,$(FLOW_OUT)/equiv,$(FLOW_OUT)/7_detail_place.v,$(SYNTH_DIR)/hints,$(RTL_FILES))

@@ -9,7 +9,12 @@ foreach macro $macro_masters {
 }
 read_def $::env(PICTURE_DEF)
 
-set hidden {Nets/* Layers/TopMetal1 Layers/TopMetal2 Layers/TopVia1 Layers/TopVia2 Layers/Metal5}
+# A routed picture keeps the signal wires and hides the fill cells, which cover the rows
+if {[info exists ::env(PICTURE_ROUTED)]} {
+    set hidden {Nets/Power Nets/Ground Layers/TopMetal1 Layers/TopMetal2 Layers/TopVia1 Layers/TopVia2 Instances/Physical/Fill\ cell}
+} else {
+    set hidden {Nets/* Layers/TopMetal1 Layers/TopMetal2 Layers/TopVia1 Layers/TopVia2 Layers/Metal5}
+}
 set options [concat {*}[lmap control $hidden { list -display_option [list $control false] }]]
 set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1000}]
 save_image -width $width {*}$options $::env(PICTURE_PNG)
