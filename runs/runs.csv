@@ -6,3 +6,5 @@ clock_gating,c26a93a,detailed placement,-0.303,-1.428,-0.510,0.0994,not routed,7
 lanes_2,66fd86e,detailed placement,-0.070,-0.079,-0.449,0.0988,not routed,70797,58278,9110,1157464,2421.12 x 1614.06,lanes.rst
 lanes_1,66fd86e,synthesis,,,,,,49037,46684,7987,797465,,lanes.rst
 lanes_3,66fd86e,synthesis,,,,,,74292,71106,10337,1133881,,lanes.rst
+first_route,5e8e8a3,routed ECO,+0.083,0.000,+0.101,0,0,,58278,9110,,2421.12 x 1614.06,first_route.rst
+signoff_first,600dc0b,sign-off,+0.258,0.000,+0.028,0,0,78706,58278,9110,1244633,2421.12 x 1614.06,signoff_first.rst
