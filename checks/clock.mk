@@ -2,10 +2,12 @@
 #   make clock_checks [DEF=...] [NETLIST=...] [SPEF=...]
 # After the clock tree, before routing:
 #   make build/checks/clock/8_cts.v
-#   make clock_checks DEF=build/flow/8_cts.def NETLIST=build/checks/clock/8_cts.v
+#   make clock_checks DEF=build/flow/8_cts.def NETLIST=build/checks/clock/8_cts.v SPEF=
 
+# The final layout is timed on its extracted parasitics. SPEF= (empty) takes the placement
+# estimate, as for the clock tree stage.
 DEF ?= build/flow/final/attitude_engine.def
-SPEF ?=
+SPEF ?= build/flow/final/attitude_engine.spef
 CLOCK_CHECKS := $(BUILD)/checks/clock
 MIN_GATED ?= 0.90
 MAX_INSERTION_NS ?= 3.0

@@ -115,6 +115,53 @@ differently. On the extracted final layout our port register spread (0.097 ns) a
 (0.898 to 1.012 ns) agree with the detailed route figures in ``runs/first_route.rst`` within
 7 ps.
 
+Layout of 51ee415
+-----------------
+
+The layout was rebuilt after the clock gates' test enables moved to ``scan_en`` (600dc0b) and
+the unloaded buffers of the scan stitching were removed (51ee415). ``make clock_checks`` now
+reads the hand-off SPEF by default. Its first run on this layout stopped on the SPEF, because one
+dead inverter of the scan stitching had no parasitics ("Found 1 unannotated drivers"), which
+led to the fix of 51ee415. On the layout of 51ee415 (DEF sha256 of ``build/flow/final`` as
+read by the second sign-off run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Final, typical SPEF
+     - Verdict
+   * - Flops behind a gate
+     - at least 90%
+     - 94.58% (8,616 of 9,110)
+     - pass
+   * - ``clk`` insertion delay, flops, min / mean / max
+     - 3.0 ns
+     - 2.354 / 2.464 / 2.675 ns (placement estimate 3.117 ns)
+     - pass
+   * - ``host_clk`` insertion delay, max
+     - 3.0 ns
+     - 0.439 ns
+     - pass
+   * - ``clk`` port registers (253), farthest from the mean
+     - 300 ps
+     - +0.201 ns (``u_state_output.state_data[31]``)
+     - pass
+   * - RAM clock advance
+     - about 1.0 ns (not checked)
+     - 0.905 to 1.013 ns
+     -
+   * - Standard-cell utilization of the free core
+     - 38.8% to 44.4%
+     - 44.7% (81,490 cells, 1,254,395 um2)
+     - FAIL
+
+The utilization check fails by 0.3 points. The standard-cell area grew by 19,427 um2 against the
+layout of 5e8e8a3. We have not yet traced the growth. The reset and ``scan_en`` trees are the
+first suspects, since the signoff timing reports show ``rst_n`` reaching its clears through a
+chain of more than thirty slew buffers. The check stays as it is and is listed as a miss.
+
 Failures on bad inputs
 ----------------------
 
