@@ -122,8 +122,8 @@ The layout was rebuilt after the clock gates' test enables moved to ``scan_en`` 
 the unloaded buffers of the scan stitching were removed (51ee415). ``make clock_checks`` now
 reads the hand-off SPEF by default. Its first run on this layout stopped on the SPEF, because one
 dead inverter of the scan stitching had no parasitics ("Found 1 unannotated drivers"), which
-led to the fix of 51ee415. On the layout of 51ee415 (DEF sha256 of ``build/flow/final`` as
-read by the second sign-off run):
+led to the fix of 51ee415. On the layout of 51ee415 (DEF sha256 d0d2dadc, netlist a48a5fb1,
+SPEF 52799e10):
 
 .. list-table::
    :header-rows: 1
