@@ -62,7 +62,8 @@
   "bench": {
     "top": "attitude_engine_tb",
     "files": [
-      "tb/attitude_engine_tb.sv"
+      "tb/attitude_engine_tb.sv",
+      "tb/faulty_sram_2p_256x32.sv"
     ],
     "inc": [
       "tb"
@@ -79,7 +80,7 @@
       "+test=regmap",
       "+test=core_reset",
       "+test=host_reset",
-      "+test=mbist",
+      "+test=mbist +cov_fault=1:200:9:1",
       "+test=overrun",
       "+test=integration",
       "+test=page_switch",

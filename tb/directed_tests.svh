@@ -371,15 +371,45 @@ task automatic wait_mbist(input longint start, output longint duration, output l
     fail($sformatf("MBIST still busy after %0d cycles", duration));
 endtask
 
-task automatic check_mbist_pass(input string what);
+// A stuck bit that +cov_fault=LANE:WORD:BIT:VALUE puts into one covariance bank. March C- sees it
+// on port A first, so that macro alone fails, at that word and with the port B bit clear.
+int mbist_fault_macro = -1;
+int mbist_fault_word = 0;
+
+task automatic read_mbist_fault();
+  string text;
+  int lane;
+  int word;
+  int position;
+  int value;
+  mbist_fault_macro = -1;
+  if (!$value$plusargs("cov_fault=%s", text))
+    return;
+  if ($sscanf(text, "%d:%d:%d:%d", lane, word, position, value) != 4 || lane < 0 || lane >= LANES) begin
+    fail($sformatf("+cov_fault=%s: expected LANE:WORD:BIT:VALUE", text));
+    return;
+  end
+  mbist_fault_macro = MACRO_COV0 + lane;
+  mbist_fault_word = word;
+  note($sformatf("stuck bit in macro %0d, word %0d", mbist_fault_macro, word));
+endtask
+
+task automatic check_mbist_result(input string what);
   logic [31:0] status;
+  logic [31:0] fail_word;
+  logic [10:0] fail_mask;
+  bit faulty;
+  faulty = mbist_fault_macro >= 0;
+  fail_mask = faulty ? 11'd1 << mbist_fault_macro : 11'd0;
   reg_rd(ADDR_MBIST_STATUS, status);
-  if (status[2:0] !== 3'b010 || status[26:16] !== 11'd0)
-    fail($sformatf("%s: MBIST_STATUS %h, expected done without fail", what, status));
-  for (int macro = 0; macro < NUM_MACROS; macro++)
-    reg_expect(ADDR_MBIST_FAIL + 12'(4 * macro), 32'd0, 32'h3FF, $sformatf("%s: MBIST_FAIL[%0d]", what, macro));
+  if (status[2:0] !== {faulty, 2'b10} || status[26:16] !== fail_mask)
+    fail($sformatf("%s: MBIST_STATUS %h, expected done with fail mask %h", what, status, fail_mask));
+  for (int macro = 0; macro < NUM_MACROS; macro++) begin
+    fail_word = macro == mbist_fault_macro ? {22'd0, 1'b0, 1'b1, 8'(mbist_fault_word)} : 32'd0;
+    reg_expect(ADDR_MBIST_FAIL + 12'(4 * macro), fail_word, 32'h3FF, $sformatf("%s: MBIST_FAIL[%0d]", what, macro));
+  end
   reg_expect_bit(ADDR_STATUS, STATUS_MBIST_DONE, 1'b1, $sformatf("%s: STATUS.mbist_done", what));
-  reg_expect_bit(ADDR_STATUS, STATUS_MBIST_FAIL, 1'b0, $sformatf("%s: STATUS.mbist_fail", what));
+  reg_expect_bit(ADDR_STATUS, STATUS_MBIST_FAIL, faulty, $sformatf("%s: STATUS.mbist_fail", what));
   reg_expect_bit(ADDR_STATUS, STATUS_MBIST_BUSY, 1'b0, $sformatf("%s: STATUS.mbist_busy", what));
 endtask
 
@@ -401,6 +431,7 @@ task automatic test_mbist();
   logic [31:0] status;
   logic [31:0] data;
 
+  read_mbist_fault();
   reset_engine();
   clear_link_records();
   nco_ready_percent = 60;
@@ -446,7 +477,7 @@ task automatic test_mbist();
   wait_mbist(start, first_duration, status);
   dump_valid = 1'b0;
   note($sformatf("MBIST took %0d cycles", first_duration));
-  check_mbist_pass("first run");
+  check_mbist_result("first run");
   reg_expect_bit(ADDR_STATUS, STATUS_WINDOW_ERROR, 1'b1, "window error is sticky");
   clear_window_error();
   reg_expect(ADDR_EPOCH_COUNT, 32'd0, '1, "strobes ignored during MBIST");
@@ -466,7 +497,7 @@ task automatic test_mbist();
   if (second_duration > first_duration + first_duration / 5)
     fail($sformatf("MBIST restarted by a start while running: %0d cycles against %0d",
                    second_duration, first_duration));
-  check_mbist_pass("second run");
+  check_mbist_result("second run");
 
   // Tracking works again: one epoch with no channel gives one frame of zero states
   reg_wr(ADDR_CONTROL, 32'd1);
