@@ -1,0 +1,142 @@
+Mutants that survived the testbench
+===================================
+
+The sign-off's mutation check passed its bars, but four mutants of its draw survived every
+testbench run. We looked at each against the specification and the interface. One breaks a
+documented MBIST result and is now caught by the ``mbist`` run. The other three change nothing
+that the documents define, and the reasons are given below instead of a test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Before
+     - After
+   * - 7 (all)
+     - ``mbist_collar.sv:65``, odd bits of compare group 0 on port A of the lane 1 covariance
+       RAM never flagged
+     - survived
+     - caught by ``test=mbist,cov_fault=1:200:9:1``
+   * - 9 (all)
+     - ``attitude_engine.sv:279``, MBIST clock request stuck at 1
+     - survived
+     - survives, no documented difference
+   * - 90 (control)
+     - ``register_host.sv:55``, ``reg_rdata`` load condition inverted
+     - survived
+     - survives, no documented difference
+   * - 106 (control)
+     - ``filter_engine.sv:181``, ``newton_step_q == 3'd4`` stuck at 1 in ``apply_empty``
+     - survived
+     - survives, equivalent
+
+Mutant 7: a fault in an odd bit of the lane 1 covariance RAM
+------------------------------------------------------------
+
+In the sign-off's netlist the mutant sits in the port A compare of group 0 (bits 15 to 0) of
+macro 5. A faulty odd bit there is not flagged in the port A pass. The specification has
+both ports of a two-port macro tested, port A first, and each collar keeps the first failing
+address and its port. So a stuck cell must be reported at port A, and with the mutant it is
+reported only in the port B pass, with bit 9 of ``MBIST_FAIL[5]`` set.
+
+The kit's RAM models have no faults, and no input reaches the data that the collar reads while
+MBIST runs, so the bench now brings its own model of the two-port RAM
+(``tb/faulty_sram_2p_256x32.sv``). It wraps the kit's behavioural core, and with
+``+cov_fault=LANE:WORD:BIT:VALUE`` one bit of one word of that lane's bank reads as VALUE on
+both ports. The ``mbist`` run is given ``+cov_fault=1:200:9:1`` (bit 9 of word 200 stuck at 1,
+a word that tracking never uses), and both of its MBIST runs must now report macro 5 alone,
+with ``MBIST_STATUS`` reading ``0x0020_0006`` and ``MBIST_FAIL[5]`` reading ``0x1C8`` (valid,
+port A, word 200). Every other macro must still pass. The option and the model's file are added
+to ``design.json``. The sign-off takes the bench's model in place of the kit's, because the
+bench's file list defines the module.
+
+On the mutant the run fails with::
+
+    BENCH FAIL at 91395.0 ns: first run: MBIST_FAIL[5]: read 000003c8 from 19c, expected 000001c8 (mask 000003ff)
+
+We saw this twice: in a scratch worktree of 64face4 with the port A compare of group 0 left
+without its odd bits, and on the sign-off's own mutated netlist with ``+signoff_mutant=7``,
+built with the new bench. Without the mutant both passed.
+
+Mutant 9: the MBIST clock request stuck at 1
+--------------------------------------------
+
+The gate of the MBIST controller's clock then never closes. The controller holds every register
+while idle (phase, element, address and the result flags keep their values and the bus outputs
+load zero), so the extra edges change nothing there. The one difference is that the start from
+``MBIST_CONTROL`` is seen one ``clk`` cycle earlier, because the gate no longer has to open
+first. The whole run then moves one cycle earlier and keeps its length. A probe in a scratch
+build gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Start command
+     - Busy rises
+     - Busy falls
+     - Busy cycles
+   * - unmutated
+     - 1000
+     - 1002
+     - 12281
+     - 11,279
+   * - mutant 9
+     - 1000
+     - 1001
+     - 12280
+     - 11,279
+
+The specification fixes the busy time (11,279 cycles), which both meet, but neither document
+gives the delay from the ``MBIST_CONTROL`` write to busy. The shift shows only in a register
+read whose core cycle lands on the first or the last cycle of the run, so a test would check
+the RTL's latency rather than a documented one. If the team wants that latency fixed, the interface
+has to state it first.
+
+Mutant 90: ``reg_rdata`` loaded in every host cycle but the acknowledge
+-----------------------------------------------------------------------
+
+With the condition inverted, ``reg_rdata`` follows the core's read register one host cycle
+behind, except in the cycle that raises ``reg_ack``. The core loads that register in the same
+``clk`` edge that raises its acknowledge level (or earlier, for window and geometry reads), and
+holds it until it performs the next request. That request can only start after the host has
+lowered its request level, which happens with ``reg_ack`` rising. The synchronized acknowledge
+reaches the host two host edges after the core's edge, so in the host cycle before ``reg_ack``
+rises the mutant has already loaded the final value, and it reloads the same value while
+``reg_ack`` stays high. A core reset clears the acknowledge synchronizer at once, so no
+acknowledge follows a change that the reset could cause, and the read register itself has no
+reset. The difference is thus only while ``reg_ack`` is low, where ``reg_rdata`` now changes up
+to a few cycles before the acknowledge and also after writes.
+
+The interface defines ``reg_rdata`` only while ``reg_ack`` is high. A probe sampled
+``reg_rdata`` at every falling ``host_clk`` edge in all twelve runs. The values seen while
+``reg_ack`` was high were the same on the mutant as unmutated, in every run (for example 1,934
+acknowledged values in ``full_load``), while ``reg_rdata`` changed with ``reg_ack`` low 26 to
+3,243 times per run on the mutant and at most once without it. A check that ``reg_rdata`` holds
+between reads would test the RTL's choice, so none was added. If the interface is to promise
+that ``reg_rdata`` holds the last read until the next acknowledge, the port monitor can check it.
+
+Mutant 106: the Newton step term of ``apply_empty`` stuck at 1
+--------------------------------------------------------------
+
+``apply_empty`` is read only in ``update_finished``, together with ``update_active_q`` and
+``decided_q``, and it matters only when the update is not skipped. In that case every lane's
+K queue is empty only once the lane has planned its last K product. Each lane's queue is
+refilled at the start of every update, in the same cycle that clears the Newton step count, and
+a K product can be planned only when y is ready, which needs the step count at 4. The count
+stops at 4, because a further Newton step needs a count other than 4, and only the start of the
+next update, the final phase or a new time update clears it, each of which also ends the update
+or refills the queues. So whenever the other terms of ``update_finished`` hold, the step count
+is 4 and the mutant changes no signal at all. A probe of this invariant found no violation in
+any of the twelve runs, over 4,976 finished updates. The sign-off's proof did not settle it
+within its time limit, because the invariant spans a whole update.
+
+What was run
+------------
+
+All on 64face4 with the new bench and the simulator that the sign-off uses: the ``mbist`` run
+with and without mutant 7 in the worktree and on the sign-off's mutated netlist, all twelve runs
+with each of the four mutants and without one in a scratch build with probes, and the sign-off's
+design and bench checks on the repository, which passed. The full mutation check was not run
+again, so the new count of caught mutants is not yet known.
