@@ -157,10 +157,32 @@ SPEF 52799e10):
      - 44.7% (81,490 cells, 1,254,395 um2)
      - FAIL
 
-The utilization check fails by 0.3 points. The standard-cell area grew by 19,427 um2 against the
-layout of 5e8e8a3. We have not yet traced the growth. The reset and ``scan_en`` trees are the
-first suspects, since the signoff timing reports show ``rst_n`` reaching its clears through a
-chain of more than thirty slew buffers. The check stays as it is and is listed as a miss.
+The utilization check failed by 0.3 points. The placer's timing-driven mode had buffered and
+sized the netlist on rough places (``GPL-0107 ... repair_design delta area: 124716.415 um^2
+(+9.76%)``), and most of its 12,237 buffers stayed to the end. With that repair left to the
+legal places (52b0d8a) the same checks on the new layout (DEF sha256 b0008abb, netlist cd09bf21,
+SPEF 08e2116b) give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Layout of 51ee415
+     - Layout of 52b0d8a
+   * - Flops behind a gate
+     - 94.58%
+     - 94.58%
+   * - ``clk`` insertion delay, min / mean / max
+     - 2.354 / 2.464 / 2.675 ns
+     - 2.196 / 2.365 / 2.562 ns
+   * - ``clk`` port registers, farthest from the mean
+     - +0.201 ns
+     - +0.121 ns (``u_nco_stage.last_taken``)
+   * - Standard cells, utilization of the free core
+     - 81,490, 44.7% (FAIL)
+     - 77,416, 44.1% (pass)
+
+Every clock check passes on the layout of 52b0d8a.
 
 Failures on bad inputs
 ----------------------
