@@ -171,6 +171,33 @@ not do here (107% of full load). The fix belongs in the RTL and the clock tree (
 input's pending and hold registers and closing the ``head`` gate while tracking is off). Nothing
 was changed for this record.
 
+Layout of 52b0d8a
+-----------------
+
+The placement change of 52b0d8a removed about 8,000 buffers from the routed layout. ``make
+check_power`` on its hand-off views (netlist sha256 cd09bf21, SPEF 08e2116b) took 9 minutes 43
+seconds and gave nearly the same ratios, because the removed buffers sat on data paths that
+barely switch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ratio
+     - Layout of 600dc0b
+     - Layout of 52b0d8a
+     - Limit
+   * - idle cells / full-load cells
+     - 22.2%
+     - 22.0% (9.374 of 42.518 mW)
+     - 15%
+   * - partial-load cells and SRAM / full load, SRAM from Liberty
+     - 59.1%
+     - 59.1%
+     - 50%
+
+The check still fails, with the root branches (4.672 mW) and the dump input (2.770 mW) as the
+largest parts of idle power.
+
 Estimates
 ---------
 
