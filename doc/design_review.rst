@@ -68,29 +68,30 @@ First review
      - MBIST only while tracking is stopped. It forces the gates of the macros
        on, holds functional ``MEN`` low, ignores strobes and refuses window
        accesses. ``BIST_CLK`` shares the functional clock net.
-     - ``mbist``; gate-level MBIST pass and fail runs; timing report of a BIST
-       read path
+     - ``mbist``; gate-level MBIST pass and fail runs in ``runs/gatesim.rst``;
+       timing of a BIST read path in ``runs/bist_read_path.rst``
    * - 6
      - Sixteen chains split by clock cannot be balanced within 2% when one
        clock has about 100 flops.
      - medium
      - Fifteen ``clk`` chains balanced within 2%, the ``host_clk`` flops in
        the sixteenth.
-     - floorplan and scan check in CI; scan shift simulation of every chain
+     - floorplan and scan check in CI; scan shift simulation of every chain in
+       ``runs/gatesim.rst``
    * - 7
      - SRAM data and mask hold is 1.05 to 1.1 ns at the slow corner. With the
        RAM clock only 0.5 ns early about 1,200 pins miss hold by 0.26 ns.
      - medium
      - RAM clock pins about 1.0 ns ahead of their registers.
-     - hold at both corners in the routed timing; clock arrival table of the
-       clock tree run
+     - hold at every corner in ``runs/signoff_first.rst``; RAM clock advance
+       in ``runs/clock_checks.rst``
    * - 8
      - Choosing ``LANES`` by cell count alone can pick one lane, which needs
        about 66,000 cycles against a 45,000-cycle bench epoch.
      - medium
      - ``LANES`` nearest 31,000 cells among the counts whose schedule meets
        its own cycle figure.
-     - first-synthesis counts and schedule totals in ``runs/``
+     - first-synthesis counts and schedule totals in ``runs/lanes.rst``
    * - 9
      - A satellite's range rate changes by up to 0.94 Hz/s, so a rate held for
        a second leaves half a carrier cycle of error. Pages had no reference
