@@ -101,8 +101,13 @@ module dump_input (
     end
   end
 
+  // The head loads only a word that will be valid, so its gate stays shut while no dump is taken
+  logic head_load;
+
+  assign head_load = (!head_valid || pop) && (tail_valid || accepted);
+
   always_ff @(posedge clk) begin
-    if (!head_valid || pop) begin
+    if (head_load) begin
       head <= tail_valid ? tail : arriving;
     end
     if (accepted) begin
@@ -133,8 +138,12 @@ module dump_input (
   // after its new NCO words were sent, because the correlator applies them
   // from the first strobe and slews the replica in that epoch. The count is
   // 3 while the words are awaited, then 2 and 1 down to 0 by strobes.
+  // All 64 count bits load together when any count moves, so that synthesis gates them as one
+  // bank. A count that does not move gets its own value back.
   logic [31:0][1:0] hold_count;
+  logic [31:0][1:0] hold_next;
   logic [31:0]      hold_change;
+  logic [31:0]      hold_step;
 
   always_comb begin
     for (int c = 0; c < 32; c++) begin
@@ -142,26 +151,23 @@ module dump_input (
                     || (channel_hold_set_valid && channel_hold_set[c])
                     || (channel_hold_clear[c] && hold_count[c] == 2'd3)
                     || (tracking_strobe && (hold_count[c] == 2'd2 || hold_count[c] == 2'd1));
+      hold_step[c] = (channel_hold_clear[c] && hold_count[c] == 2'd3)
+                  || (tracking_strobe && (hold_count[c] == 2'd2 || hold_count[c] == 2'd1));
+      if (!track_enable) begin
+        hold_next[c] = 2'd0;
+      end else if (channel_hold_set_valid && channel_hold_set[c]) begin
+        hold_next[c] = 2'd3;
+      end else begin
+        hold_next[c] = hold_count[c] - 2'(hold_step[c]);
+      end
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hold_count <= '0;
-    end else begin
-      for (int c = 0; c < 32; c++) begin
-        if (hold_change[c]) begin
-          if (!track_enable) begin
-            hold_count[c] <= 2'd0;
-          end else if (channel_hold_set_valid && channel_hold_set[c]) begin
-            hold_count[c] <= 2'd3;
-          end else if (hold_count[c] == 2'd3) begin
-            hold_count[c] <= 2'd2;
-          end else begin
-            hold_count[c] <= hold_count[c] - 2'd1;
-          end
-        end
-      end
+    end else if (|hold_change) begin
+      hold_count <= hold_next;
     end
   end
 
@@ -341,21 +347,45 @@ module dump_input (
   // same cycle. An early close only ends the old sum: its count is written as
   // zero, and the dump stays at the head of the queue and starts the new sum
   // once the old one has been read.
+  // Each antenna's flags and tags load as a bank of 32, only in a cycle that can change one of
+  // them, so that synthesis gates them per antenna. The masks keep the order above: a clear
+  // wins over a set, and a set over the read of a sum.
+  logic [31:0]      pending_clear;
+  logic [3:0][31:0] pending_set;
+  logic [3:0][31:0] pending_taken;
+  logic [3:0][31:0] pending_next;
+  logic [3:0][31:0] pending_tag_next;
+  logic [3:0]       pending_write;
+  logic [3:0]       pending_tag_write;
+
+  always_comb begin
+    for (int c = 0; c < 32; c++) begin
+      pending_clear[c] = !track_enable || channel_held[c];
+    end
+    for (int a = 0; a < 4; a++) begin
+      for (int c = 0; c < 32; c++) begin
+        pending_set[a][c] = decide && op_antenna == 2'(a) && op_channel == 5'(c) && (early_close || closes)
+                         && !pending_clear[c];
+        pending_taken[a][c] = take_sum && sum_antenna == 2'(a) && sum_channel == 5'(c);
+      end
+      pending_next[a] = pending_set[a] | (pending_q[a] & ~pending_clear & ~pending_taken[a]);
+      pending_tag_next[a] = (pending_tag_q[a] & ~pending_set[a]) | ({32{head_tag}} & pending_set[a]);
+      pending_write[a] = |(pending_q[a] & pending_clear) || |pending_set[a] || |pending_taken[a];
+      pending_tag_write[a] = |pending_set[a];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending_q <= '0;
       pending_tag_q <= '0;
     end else begin
       for (int a = 0; a < 4; a++) begin
-        for (int c = 0; c < 32; c++) begin
-          if (!track_enable || channel_held[c]) begin
-            pending_q[a][c] <= 1'b0;
-          end else if (decide && op_antenna == 2'(a) && op_channel == 5'(c) && (early_close || closes)) begin
-            pending_q[a][c] <= 1'b1;
-            pending_tag_q[a][c] <= head_tag;
-          end else if (take_sum && sum_antenna == 2'(a) && sum_channel == 5'(c)) begin
-            pending_q[a][c] <= 1'b0;
-          end
+        if (pending_write[a]) begin
+          pending_q[a] <= pending_next[a];
+        end
+        if (pending_tag_write[a]) begin
+          pending_tag_q[a] <= pending_tag_next[a];
         end
       end
     end
