@@ -27,15 +27,15 @@ set root_x [expr {($west_edge + $east_edge) / 2}]
 set root_y [expr {([$core yMin] + [$core yMax]) / 2}]
 puts [format "Clock root at %.1f %.1f um" [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}]]
 
-# Root gates in three rows of four around the root, each with its enable flop to its west
+# Root gates in four rows of four around the root, each with its enable flop to its west
 set gates [get_cells u_clock_control.g_gate*.u_gate.u_cell]
-if {[llength $gates] != 12} { die "found [llength $gates] root gates, not 12" }
+if {[llength $gates] != 14} { die "found [llength $gates] root gates, not 14" }
 foreach gate $gates {
     regexp {g_gate\[([0-9]+)\]} [get_full_name $gate] -> index
     set flop [get_cells "u_clock_control.enable_q\\\[$index\\\]*"]
     if {[llength $flop] != 1} { die "no single enable flop for root gate $index" }
     set x [expr {$root_x + round((($index % 4) - 1.5) * 30.0 * $dbu)}]
-    set y [expr {$root_y + round((($index / 4) - 1) * 7.56 * $dbu)}]
+    set y [expr {$root_y + round((($index / 4) - 1.5) * 7.56 * $dbu)}]
     [$block findInst [get_full_name $gate]] setLocation $x $y
     [$block findInst [get_full_name $flop]] setLocation [expr {$x - round(18.0 * $dbu)}] $y
 }

@@ -126,6 +126,8 @@ module attitude_engine
   logic                       window_clock_request;
   logic                       geometry_clock_request;
   logic                       state_clock_request;
+  logic                       map_request;
+  logic                       track_start;
 
   // Unit clocks
   logic [3:0]       acc_clk;
@@ -136,6 +138,8 @@ module attitude_engine
   logic             nco_clk;
   logic             state_clk;
   logic             mbist_clk;
+  logic             input_clk;
+  logic             map_clk;
 
   // Epoch schedule
   logic        buffer_swap;
@@ -164,6 +168,7 @@ module attitude_engine
   // Register port
   register_port u_register_port (
     .clk                    (clk),
+    .map_clk                (map_clk),
     .rst_n                  (core_rst_n),
     .host_clk               (host_clk),
     .host_rst_n             (host_reset_n),
@@ -220,7 +225,9 @@ module attitude_engine
     .geo_done               (geo_done),
     .window_clock_request   (window_clock_request),
     .geometry_clock_request (geometry_clock_request),
-    .state_clock_request    (state_clock_request)
+    .state_clock_request    (state_clock_request),
+    .map_request            (map_request),
+    .track_start            (track_start)
   );
 
   // Window read data from the owner of the selected macro
@@ -246,6 +253,7 @@ module attitude_engine
   logic             window_nco;
   logic             window_resid;
   logic [3:0]       acc_active;
+  logic             input_active;
   logic             disc_active;
   logic [LANES-1:0] lane_active;
   logic [3:0]       acc_request;
@@ -277,6 +285,8 @@ module attitude_engine
     .nco_request    (seq_nco_request || mbist_busy || window_nco),
     .state_request  (seq_state_request),
     .mbist_request  (mbist_start || mbist_busy),
+    .input_request  (track_enable || track_start || input_active),
+    .map_request    (map_request),
     .acc_clk        (acc_clk),
     .disc_clk       (disc_clk),
     .pred_clk       (pred_clk),
@@ -284,7 +294,9 @@ module attitude_engine
     .vector_clk     (vector_clk),
     .nco_clk        (nco_clk),
     .state_clk      (state_clk),
-    .mbist_clk      (mbist_clk)
+    .mbist_clk      (mbist_clk),
+    .input_clk      (input_clk),
+    .map_clk        (map_clk)
   );
 
   // MBIST controller
@@ -373,7 +385,7 @@ module attitude_engine
   logic [3:0][1:0]         acc_work_tags;
 
   dump_input u_dump_input (
-    .clk                    (clk),
+    .clk                    (input_clk),
     .rst_n                  (core_rst_n),
 
     .tracking_strobe        (tracking_strobe),
@@ -402,6 +414,7 @@ module attitude_engine
     .ram_din                (acc_ram_din),
     .ram_rdata              (sum_data),
     .acc_active             (acc_active),
+    .input_active           (input_active),
     .input_work_tags        (input_work_tags),
     .acc_work_tags          (acc_work_tags)
   );

@@ -14,6 +14,8 @@ module clock_control
   input  logic             nco_request,
   input  logic             state_request,
   input  logic             mbist_request,
+  input  logic             input_request,
+  input  logic             map_request,
 
   output logic [3:0]       acc_clk,
   output logic             disc_clk,
@@ -22,16 +24,18 @@ module clock_control
   output logic             vector_clk,
   output logic             nco_clk,
   output logic             state_clk,
-  output logic             mbist_clk
+  output logic             mbist_clk,
+  output logic             input_clk,
+  output logic             map_clk
 );
 
-  localparam int GATES = 10 + LANES;
+  localparam int GATES = 12 + LANES;
 
   logic [GATES-1:0] request;
   logic [GATES-1:0] enable_q;
   logic [GATES-1:0] gated;
 
-  assign request = {mbist_request, state_request, nco_request, vector_request, lane_request, pred_request, disc_request, acc_request};
+  assign request = {map_request, input_request, mbist_request, state_request, nco_request, vector_request, lane_request, pred_request, disc_request, acc_request};
 
   // The enable flops sit beside the gates on the ungated branch, because a root gate's enable
   // is checked far ahead of a leaf flop's launch
@@ -60,5 +64,7 @@ module clock_control
   assign nco_clk = gated[7 + LANES];
   assign state_clk = gated[8 + LANES];
   assign mbist_clk = gated[9 + LANES];
+  assign input_clk = gated[10 + LANES];
+  assign map_clk = gated[11 + LANES];
 
 endmodule

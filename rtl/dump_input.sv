@@ -4,7 +4,8 @@
 // head of the queue: a read-modify-write of its channel's count and three taps
 // in the RAM of its antenna, through a RAM port that is shared by the four
 // accumulators. The same port serves the discriminator's reads of closed sums.
-// The unit also keeps the hold flags of reassigned channels.
+// The unit also keeps the hold flags of reassigned channels. Its clock is gated at the root and
+// requested while tracking is on or any register is away from its rest value.
 module dump_input (
   input  logic               clk,
   input  logic               rst_n,
@@ -39,6 +40,7 @@ module dump_input (
   output logic [47:0]        ram_din,
   input  logic [3:0][47:0]   ram_rdata,
   output logic [3:0]         acc_active,
+  output logic               input_active,
 
   output logic [1:0]         input_work_tags,
   output logic [3:0][1:0]    acc_work_tags
@@ -571,6 +573,13 @@ module dump_input (
                    || (!idle && op_antenna == 2'(a)) || ram_men_q[a];
     end
   end
+
+  // Own clock request, beside track_enable and the write that sets it. The valid pin register
+  // is left out because it counts only with ready_seen_q, which rises two edges after tracking.
+  assign input_active = track_enable_q || dump_ready_q || ready_seen_q || head_valid || tail_valid
+                     || !idle || sweep_active || |pending_q || |hold_count || |ram_men_q
+                     || sum_read_q || sum_read_d1 || sum_read_d2
+                     || sum_read_antenna_d1 != op_antenna || sum_read_antenna_d2 != sum_read_antenna_d1;
 
   // Work tags of words not yet accumulated, and of the pending sums
   always_comb begin

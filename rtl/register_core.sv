@@ -2,10 +2,13 @@
 // the RAM window or the geometry port, and returns the acknowledge level. The request fields are
 // copied once at commit, and read data is loaded before the acknowledge rises. Window and geometry
 // accesses first hold the owners' clock request for a few cycles so that their gates are open.
+// The register map and read data sit on their own gated clock, which runs from the synchronized
+// request to the end of the access.
 module register_core
   import attitude_pkg::*;
 (
   input  logic                        clk,
+  input  logic                        map_clk,
   input  logic                        rst_n,
 
   input  logic                        host_in_reset,
@@ -65,7 +68,9 @@ module register_core
 
   output logic                        window_clock_request,
   output logic                        geometry_clock_request,
-  output logic                        state_clock_request
+  output logic                        state_clock_request,
+  output logic                        map_request,
+  output logic                        track_start
 );
 
   // Word indices of the register map
@@ -293,18 +298,25 @@ module register_core
     end
   end
 
+  // Map clock request. The map loads only in EXECUTE and WAIT_DONE, and a request in IDLE with
+  // the synchronized request high already opens the gate for the edge that ends EXECUTE.
+  assign map_request = req_synced || step != IDLE;
+
+  // A write that starts tracking, a cycle before track_enable rises
+  assign track_start = register_write && cmd_word == WORD_CONTROL && cmd_wdata[0];
+
   // Read data holding register, loaded before the acknowledge rises and never reset. No map
   // word matches a geometry address, so read_word is zero for one in EXECUTE.
   assign geometry_read_done = step == WAIT_DONE && cmd_geometry && geo_done && !access_write;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge map_clk) begin
     if (step == EXECUTE || geometry_read_done) begin
       rdata <= read_word;
     end
   end
 
   // Configuration registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge map_clk or negedge rst_n) begin
     if (!rst_n) begin
       track_enable <= 1'b0;
       epoch_seconds <= EPOCH_SECONDS_RESET;
@@ -355,7 +367,7 @@ module register_core
   end
 
   // Window select and data
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge map_clk or negedge rst_n) begin
     if (!rst_n) begin
       window_macro <= 4'd0;
       window_addr <= 8'd0;
@@ -375,7 +387,7 @@ module register_core
   end
 
   // Geometry staging of the lower half
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge map_clk or negedge rst_n) begin
     if (!rst_n) begin
       geo_stage <= 32'd0;
     end else if (step == EXECUTE && in_geometry && geometry_stage_only && !geometry_refused) begin
@@ -384,7 +396,7 @@ module register_core
   end
 
   // Window error, sticky until cleared
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge map_clk or negedge rst_n) begin
     if (!rst_n) begin
       window_error <= 1'b0;
     end else if (step == EXECUTE && in_geometry && geometry_refused) begin

@@ -3,6 +3,7 @@ module register_port
   import attitude_pkg::*;
 (
   input  logic                            clk,
+  input  logic                            map_clk,
   input  logic                            rst_n,
   input  logic                            host_clk,
   input  logic                            host_rst_n,
@@ -61,7 +62,9 @@ module register_port
   input  logic                            geo_done,
   output logic                            window_clock_request,
   output logic                            geometry_clock_request,
-  output logic                            state_clock_request
+  output logic                            state_clock_request,
+  output logic                            map_request,
+  output logic                            track_start
 );
 
   // Each reset as seen from the other domain
@@ -130,6 +133,7 @@ module register_port
 
   register_core u_core (
     .clk                    (clk),
+    .map_clk                (map_clk),
     .rst_n                  (rst_n),
     .host_in_reset          (host_in_reset),
     .req_synced             (req_synced),
@@ -182,7 +186,9 @@ module register_port
     .geo_done               (geo_done),
     .window_clock_request   (window_clock_request),
     .geometry_clock_request (geometry_clock_request),
-    .state_clock_request    (state_clock_request)
+    .state_clock_request    (state_clock_request),
+    .map_request            (map_request),
+    .track_start            (track_start)
   );
 
 endmodule

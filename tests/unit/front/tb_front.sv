@@ -145,6 +145,7 @@ module tb_front;
     .ram_din                (acc_ram_din),
     .ram_rdata              (sum_data),
     .acc_active             (acc_active),
+    .input_active           (),
     .input_work_tags        (input_work_tags),
     .acc_work_tags          (acc_work_tags)
   );

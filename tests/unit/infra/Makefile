@@ -9,7 +9,7 @@ include $(ROOT)/tools/sim.mk
 
 abs = $(foreach f,$(1),$(if $(filter /%,$(f)),$(f),$(ROOT)/$(f)))
 
-REGISTER_FILES := rtl/attitude_pkg.sv rtl/synchronizer.sv rtl/reset_sync.sv \
+REGISTER_FILES := rtl/attitude_pkg.sv rtl/synchronizer.sv rtl/reset_sync.sv rtl/clock_gate.sv \
 	rtl/register_host.sv rtl/register_core.sv rtl/register_port.sv \
 	tests/unit/infra/register_port_tb.sv $(STDCELL)/sg13g2_udp.v
 

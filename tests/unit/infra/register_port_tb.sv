@@ -94,8 +94,30 @@ module register_port_tb;
   logic                       geometry_clock_request;
   logic                       state_clock_request;
 
+  // Map clock gate with its enable flop, as the clock control builds it
+  logic map_request;
+  logic track_start;
+  logic map_enable_q;
+  logic map_clk;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      map_enable_q <= 1'b0;
+    end else begin
+      map_enable_q <= map_request;
+    end
+  end
+
+  clock_gate u_map_gate (
+    .clk       (clk),
+    .enable    (map_enable_q),
+    .scan_en   (1'b0),
+    .gated_clk (map_clk)
+  );
+
   register_port dut (
     .clk                  (clk),
+    .map_clk              (map_clk),
     .rst_n                (core_rst_n),
     .host_clk             (host_clk),
     .host_rst_n           (host_rst_n),
@@ -152,7 +174,9 @@ module register_port_tb;
     .geo_done             (geo_done),
     .window_clock_request   (window_clock_request),
     .geometry_clock_request (geometry_clock_request),
-    .state_clock_request    (state_clock_request)
+    .state_clock_request    (state_clock_request),
+    .map_request            (map_request),
+    .track_start            (track_start)
   );
 
   // Core-side models
@@ -174,6 +198,23 @@ module register_port_tb;
     end
     if (page_mark_ready) page_marks <= page_marks + 1;
     if (status_clear_overrun) overrun_clears <= overrun_clears + 1;
+  end
+
+  // The dump input's gate opens on track_start, so track_enable may rise only the cycle after it
+  logic track_start_q = 1'b0;
+  logic track_enable_q = 1'b0;
+  int   track_starts = 0;
+
+  always_ff @(posedge clk) begin
+    track_start_q <= track_start;
+    track_enable_q <= track_enable;
+    if (track_enable === 1'b1 && track_enable_q === 1'b0) begin
+      track_starts <= track_starts + 1;
+      if (!track_start_q) begin
+        $error("track_enable rose without track_start in the cycle before");
+        errors++;
+      end
+    end
   end
 
   always @(posedge clk) begin
@@ -715,6 +756,10 @@ module register_port_tb;
     test_mbist_control();
     test_host_reset(40);
     test_core_reset(30);
+    if (track_starts == 0) begin
+      $error("tracking was never started, so the track_start check saw nothing");
+      errors++;
+    end
     if (errors == 0) $display("UNIT PASS register_port");
     else $fatal(1, "UNIT FAIL register_port: %0d errors", errors);
     $finish;
