@@ -124,12 +124,27 @@ module residual_buffer
   // words leaves the flag as it was. Clearing wins over a write in the same
   // cycle: a stop, the swap that opens a buffer, and a held channel in the
   // open buffer.
+  // Each buffer's flags load as one bank, only in a cycle that sets or clears one of them, so
+  // that synthesis gates them.
   logic [1:0][127:0] flag_q;
   logic [127:0]      held_pairs;
+  logic [1:0][127:0] flag_clear;
+  logic [1:0][127:0] flag_set;
+  logic [1:0][127:0] flag_next;
+  logic [1:0]        flag_write;
 
   always_comb begin
     for (int p = 0; p < 128; p++) begin
       held_pairs[p] = channel_held[p[4:0]];
+    end
+    for (int b = 0; b < 2; b++) begin
+      for (int p = 0; p < 128; p++) begin
+        flag_clear[b][p] = !track_enable || (buffer_swap && open_buffer == 1'(b))
+                        || (open_buffer == 1'(b) && held_pairs[p]);
+        flag_set[b][p] = write_select[b] && write_slot == {7'(p), 1'b1} && !flag_clear[b][p];
+      end
+      flag_next[b] = flag_set[b] | (flag_q[b] & ~flag_clear[b]);
+      flag_write[b] = |(flag_q[b] & flag_clear[b]) || |flag_set[b];
     end
   end
 
@@ -138,13 +153,8 @@ module residual_buffer
       flag_q <= '0;
     end else begin
       for (int b = 0; b < 2; b++) begin
-        for (int p = 0; p < 128; p++) begin
-          if (!track_enable || (buffer_swap && open_buffer == 1'(b))
-              || (open_buffer == 1'(b) && held_pairs[p])) begin
-            flag_q[b][p] <= 1'b0;
-          end else if (write_select[b] && write_slot == {7'(p), 1'b1}) begin
-            flag_q[b][p] <= 1'b1;
-          end
+        if (flag_write[b]) begin
+          flag_q[b] <= flag_next[b];
         end
       end
     end
