@@ -765,18 +765,18 @@ from the other side. Their delay is bounded by one ``clk`` period.
 Clocking and power
 ------------------
 
-The clock enters on the north edge and its root sits in the middle of the
-logic spine. Fourteen root gates (``sg13g2_slgcp_1``, test enable from
-``scan_en``) sit beside the root, one for each accumulator, the discriminator,
-the predictor, each lane, the vector registers, the NCO stage, the state output,
-MBIST, the dump input and the register map. Each gate's enable comes straight
-from a flip-flop beside it on the short ungated branch, because a root gate's
-enable is checked about 2.2 ns before a leaf flop's launch. Synthesis adds gates
-on register banks with an enable below the root gates. Only the sequencer, the
-register port's host side, request registers and access sequence, the
-synchronizers and the gate-enable flops stay ungated. At least 90% of the
-flip-flops must be behind a gate. Insertion delay is at most 3.0 ns, planned as
-0.6 ns to the root gates and 2.2 ns below them.
+The clock enters on the north edge and its root sits in the middle of the logic
+spine. Fifteen root gates (``sg13g2_slgcp_1``, test enable from ``scan_en``)
+sit beside the root, one for each accumulator, the discriminator, the
+predictor, each lane, the vector registers, the NCO stage, the state output,
+MBIST, the dump input, the register map and the residual buffers. Each gate's
+enable comes straight from a flip-flop beside it on the short ungated branch,
+because a root gate's enable is checked about 2.2 ns before a leaf flop's
+launch. Synthesis adds gates on register banks with an enable below the root
+gates. Only the sequencer, the register port's host side, request registers and
+access sequence, the synchronizers and the gate-enable flops stay ungated. At
+least 90% of the flip-flops must be behind a gate. Insertion delay is at most
+3.0 ns, planned as 0.6 ns to the root gates and 2.2 ns below them.
 
 A request in one cycle opens its gate for the edge at the end of the next
 cycle, so a unit must request its clock a cycle before any of its registers
@@ -786,6 +786,15 @@ registers is away from its rest value. Its gate is therefore shut in idle even
 while dumps are offered. The register map (the configuration, window and read
 data registers) requests its clock from the synchronized request of an access
 to the end of that access.
+
+The accumulators and the discriminator request their clocks only for their own
+work: an accumulator from the cycle in which the dump input chooses a RAM
+command for its antenna until its read register has loaded, and the
+discriminator while a sum is pending, one cycle ahead of the pending flag, or
+being worked on. At partial load they therefore run in proportion to the
+enabled channels. The residual buffers keep their clock for as long as
+tracking is enabled or work is running, because a buffer swap, a stop and the
+filter's reads must all find it running.
 
 Port budgets count from the mean clock arrival at the registers, so every port
 is registered at its pin (``nco_ready`` and ``state_ready`` load their link's

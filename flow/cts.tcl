@@ -29,7 +29,7 @@ puts [format "Clock root at %.1f %.1f um" [expr {double($root_x) / $dbu}] [expr 
 
 # Root gates in four rows of four around the root, each with its enable flop to its west
 set gates [get_cells u_clock_control.g_gate*.u_gate.u_cell]
-if {[llength $gates] != 14} { die "found [llength $gates] root gates, not 14" }
+if {[llength $gates] != 15} { die "found [llength $gates] root gates, not 15" }
 foreach gate $gates {
     regexp {g_gate\[([0-9]+)\]} [get_full_name $gate] -> index
     set flop [get_cells "u_clock_control.enable_q\\\[$index\\\]*"]

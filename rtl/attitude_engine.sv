@@ -132,6 +132,7 @@ module attitude_engine
   // Unit clocks
   logic [3:0]       acc_clk;
   logic             disc_clk;
+  logic             resid_clk;
   logic             pred_clk;
   logic [LANES-1:0] lane_clk;
   logic             vector_clk;
@@ -158,8 +159,7 @@ module attitude_engine
   logic        predict_done;
   logic        nco_start;
   logic        nco_done;
-  logic        seq_acc_request;
-  logic        seq_disc_request;
+  logic        seq_resid_request;
   logic        seq_filter_request;
   logic        seq_pred_request;
   logic        seq_nco_request;
@@ -254,6 +254,7 @@ module attitude_engine
   logic             window_resid;
   logic [3:0]       acc_active;
   logic             input_active;
+  logic             sum_closing;
   logic             disc_active;
   logic [LANES-1:0] lane_active;
   logic [3:0]       acc_request;
@@ -266,7 +267,7 @@ module attitude_engine
   assign window_resid = window_clock_request && win_macro >= 4'(MACRO_RESID0);
 
   for (genvar a = 0; a < 4; a++) begin : g_acc_request
-    assign acc_request[a] = seq_acc_request || acc_active[a] || mbist_busy || (window_acc && win_macro[1:0] == 2'(a));
+    assign acc_request[a] = acc_active[a] || mbist_busy || (window_acc && win_macro[1:0] == 2'(a));
   end
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane_request
@@ -278,7 +279,7 @@ module attitude_engine
     .rst_n          (core_rst_n),
     .scan_en        (scan_en),
     .acc_request    (acc_request),
-    .disc_request   (seq_disc_request || disc_active || mbist_busy || window_resid),
+    .disc_request   (disc_active || sum_closing),
     .pred_request   (seq_pred_request || mbist_busy || window_pred || geometry_clock_request),
     .lane_request   (lane_request),
     .vector_request (seq_filter_request || |lane_active || mbist_busy || window_cov || state_clock_request),
@@ -287,6 +288,7 @@ module attitude_engine
     .mbist_request  (mbist_start || mbist_busy),
     .input_request  (track_enable || track_start || input_active),
     .map_request    (map_request),
+    .resid_request  (seq_resid_request || disc_active || mbist_busy || window_resid),
     .acc_clk        (acc_clk),
     .disc_clk       (disc_clk),
     .pred_clk       (pred_clk),
@@ -296,7 +298,8 @@ module attitude_engine
     .state_clk      (state_clk),
     .mbist_clk      (mbist_clk),
     .input_clk      (input_clk),
-    .map_clk        (map_clk)
+    .map_clk        (map_clk),
+    .resid_clk      (resid_clk)
   );
 
   // MBIST controller
@@ -356,8 +359,7 @@ module attitude_engine
     .header_epoch_count   (header_epoch_count),
     .page_pending         (page_pending),
     .active_page          (active_page),
-    .acc_request          (seq_acc_request),
-    .disc_request         (seq_disc_request),
+    .resid_request        (seq_resid_request),
     .filter_request       (seq_filter_request),
     .pred_request         (seq_pred_request),
     .nco_request          (seq_nco_request),
@@ -415,6 +417,7 @@ module attitude_engine
     .ram_rdata              (sum_data),
     .acc_active             (acc_active),
     .input_active           (input_active),
+    .sum_closing            (sum_closing),
     .input_work_tags        (input_work_tags),
     .acc_work_tags          (acc_work_tags)
   );
@@ -497,7 +500,7 @@ module attitude_engine
   );
 
   residual_buffer u_residual_buffer (
-    .clk              (disc_clk),
+    .clk              (resid_clk),
     .rst_n            (core_rst_n),
     .track_enable     (track_enable),
     .mbist_busy       (mbist_busy),

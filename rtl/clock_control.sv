@@ -16,6 +16,7 @@ module clock_control
   input  logic             mbist_request,
   input  logic             input_request,
   input  logic             map_request,
+  input  logic             resid_request,
 
   output logic [3:0]       acc_clk,
   output logic             disc_clk,
@@ -26,16 +27,17 @@ module clock_control
   output logic             state_clk,
   output logic             mbist_clk,
   output logic             input_clk,
-  output logic             map_clk
+  output logic             map_clk,
+  output logic             resid_clk
 );
 
-  localparam int GATES = 12 + LANES;
+  localparam int GATES = 13 + LANES;
 
   logic [GATES-1:0] request;
   logic [GATES-1:0] enable_q;
   logic [GATES-1:0] gated;
 
-  assign request = {map_request, input_request, mbist_request, state_request, nco_request, vector_request, lane_request, pred_request, disc_request, acc_request};
+  assign request = {resid_request, map_request, input_request, mbist_request, state_request, nco_request, vector_request, lane_request, pred_request, disc_request, acc_request};
 
   // The enable flops sit beside the gates on the ungated branch, because a root gate's enable
   // is checked far ahead of a leaf flop's launch
@@ -66,5 +68,6 @@ module clock_control
   assign mbist_clk = gated[9 + LANES];
   assign input_clk = gated[10 + LANES];
   assign map_clk = gated[11 + LANES];
+  assign resid_clk = gated[12 + LANES];
 
 endmodule

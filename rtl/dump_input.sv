@@ -41,6 +41,7 @@ module dump_input (
   input  logic [3:0][47:0]   ram_rdata,
   output logic [3:0]         acc_active,
   output logic               input_active,
+  output logic               sum_closing,
 
   output logic [1:0]         input_work_tags,
   output logic [3:0][1:0]    acc_work_tags
@@ -376,6 +377,10 @@ module dump_input (
       pending_tag_write[a] = |pending_set[a];
     end
   end
+
+  // A sum becomes pending at the next edge, a cycle before the discriminator's clock request
+  // sees it
+  assign sum_closing = |pending_set;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

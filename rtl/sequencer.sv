@@ -42,8 +42,7 @@ module sequencer (
   output logic        page_pending,
   output logic        active_page,
 
-  output logic        acc_request,
-  output logic        disc_request,
+  output logic        resid_request,
   output logic        filter_request,
   output logic        pred_request,
   output logic        nco_request,
@@ -304,15 +303,13 @@ module sequencer (
   // request rises at least one cycle ahead of its start pulse and falls after the done.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      acc_request <= 1'b0;
-      disc_request <= 1'b0;
+      resid_request <= 1'b0;
       filter_request <= 1'b0;
       pred_request <= 1'b0;
       nco_request <= 1'b0;
       state_request <= 1'b0;
     end else begin
-      acc_request <= track_enable || busy;
-      disc_request <= track_enable || busy;
+      resid_request <= track_enable || busy;
       filter_request <= work_start || step == S_SETTLE || step == S_WAIT_RESULTS || (step == S_FILTER && !filter_done);
       pred_request <= work_start || (busy && step != S_FINISH && !(step == S_NCO_WAIT && nco_done));
       nco_request <= (step == S_PREDICT_WAIT && predict_done) || step == S_NCO_WAKE || (step == S_NCO_WAIT && !nco_done);

@@ -73,8 +73,7 @@ module tb_back;
   logic [31:0] epoch_count;
   logic        page_pending;
   logic        active_page;
-  logic        acc_request;
-  logic        disc_request;
+  logic        resid_request;
 
   sequencer u_sequencer (
     .clk                  (clk),
@@ -108,8 +107,7 @@ module tb_back;
     .header_epoch_count   (),
     .page_pending         (page_pending),
     .active_page          (active_page),
-    .acc_request          (acc_request),
-    .disc_request         (disc_request),
+    .resid_request        (resid_request),
     .filter_request       (filter_request),
     .pred_request         (pred_request),
     .nco_request          (nco_request),

@@ -36,8 +36,7 @@ module tb_sequencer;
   logic [31:0] header_epoch_count;
   logic        page_pending;
   logic        active_page;
-  logic        acc_request;
-  logic        disc_request;
+  logic        resid_request;
   logic        filter_request;
   logic        pred_request;
   logic        nco_request;
@@ -67,7 +66,7 @@ module tb_sequencer;
     pred_enable <= {pred_enable[0], pred_request};
     nco_enable <= {nco_enable[0], nco_request};
     state_enable <= {state_enable[0], state_request};
-    front_enable <= {front_enable[0], acc_request && disc_request};
+    front_enable <= {front_enable[0], resid_request};
   end
 
   assign filter_clock = late ? filter_enable[1] : filter_enable[0];
@@ -333,8 +332,8 @@ module tb_sequencer;
         $error("tracking status");
         errors++;
       end
-      if (acc_request !== tracking_before || disc_request !== tracking_before) begin
-        $error("front-end clock requests do not follow tracking");
+      if (resid_request !== tracking_before) begin
+        $error("residual buffer clock request does not follow tracking");
         errors++;
       end
       if (!busy && (filter_request || pred_request || nco_request || state_request)) begin

@@ -66,6 +66,7 @@ module tb_front;
   logic [3:0][1:0]   acc_work_tags;
   logic [3:0]        acc_active;
   logic              disc_active;
+  logic              sum_closing;
   logic              closed_pending;
   logic              write_valid;
   logic              write_buffer;
@@ -95,7 +96,7 @@ module tb_front;
       disc_enable_q <= 1'b0;
     end else begin
       acc_enable_q <= acc_active | {4{window_clock}};
-      disc_enable_q <= disc_active;
+      disc_enable_q <= disc_active || sum_closing;
     end
   end
 
@@ -146,6 +147,7 @@ module tb_front;
     .ram_rdata              (sum_data),
     .acc_active             (acc_active),
     .input_active           (),
+    .sum_closing            (sum_closing),
     .input_work_tags        (input_work_tags),
     .acc_work_tags          (acc_work_tags)
   );
