@@ -878,8 +878,8 @@ Floorplan
 
 The outline is a rectangle, 1.5 times as wide as it is high. Its core area is
 the synthesized cell area with the scan flops swapped in, plus the RAM area,
-divided by the starting utilization of 52%. The numbers of the placed run in
-``runs/lanes.rst`` (commit 66fd86e, two lanes) are:
+divided by the starting utilization of 52%. The numbers of the floorplan stage
+at commit 4b35ac0 (two lanes, fifteen root gates) are:
 
 .. list-table::
    :header-rows: 1
@@ -887,15 +887,15 @@ divided by the starting utilization of 52%. The numbers of the placed run in
    * - Figure
      - Value
    * - synthesized cell area
-     - 957,846 um2
-   * - scan swap (9,110 flops, 14.5 um2 each)
-     - 132,232 um2
+     - 973,320 um2
+   * - scan swap (9,112 flops, 14.5 um2 each)
+     - 132,263 um2
    * - RAM area (11 macros)
      - 941,836 um2
    * - core area, sum over 0.52
-     - 3,907,525 um2
+     - 3,937,343 um2
    * - core, 1.5:1 on whole rows and sites
-     - 2421.12 x 1614.06 um
+     - 2427.84 x 1621.62 um
 
 The outline is recomputed by the floorplan stage at every synthesis and becomes
 a goal on the die area at RTL freeze.
