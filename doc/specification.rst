@@ -765,17 +765,36 @@ from the other side. Their delay is bounded by one ``clk`` period.
 Clocking and power
 ------------------
 
-The clock enters on the north edge and its root sits in the middle of the
-logic spine. Twelve root gates (``sg13g2_slgcp_1``, test enable from
-``scan_en``) sit beside the root, one for each accumulator, the discriminator,
-the predictor, each lane, the vector registers, the NCO stage, the state output
-and MBIST. Each gate's enable comes straight from a flip-flop beside it on the
-short ungated branch, because a root gate's enable is checked about 2.2 ns
-before a leaf flop's launch. Synthesis adds gates on register banks with an
-enable below the root gates. Only the sequencer, the register port's host side
-and enable flops, the synchronizers and the gate-enable flops stay ungated. At
+The clock enters on the north edge and its root sits in the middle of the logic
+spine. Fifteen root gates (``sg13g2_slgcp_1``, test enable from ``scan_en``)
+sit beside the root, one for each accumulator, the discriminator, the
+predictor, each lane, the vector registers, the NCO stage, the state output,
+MBIST, the dump input, the register map and the residual buffers. Each gate's
+enable comes straight from a flip-flop beside it on the short ungated branch,
+because a root gate's enable is checked about 2.2 ns before a leaf flop's
+launch. Synthesis adds gates on register banks with an enable below the root
+gates. Only the sequencer, the register port's host side, request registers and
+access sequence, the synchronizers and the gate-enable flops stay ungated. At
 least 90% of the flip-flops must be behind a gate. Insertion delay is at most
 3.0 ns, planned as 0.6 ns to the root gates and 2.2 ns below them.
+
+A request in one cycle opens its gate for the edge at the end of the next
+cycle, so a unit must request its clock a cycle before any of its registers
+would change. The dump input requests it while tracking is enabled, in the
+cycle of the register write that enables tracking, and while any of its
+registers is away from its rest value. Its gate is therefore shut in idle even
+while dumps are offered. The register map (the configuration, window and read
+data registers) requests its clock from the synchronized request of an access
+to the end of that access.
+
+The accumulators and the discriminator request their clocks only for their own
+work: an accumulator from the cycle in which the dump input chooses a RAM
+command for its antenna until its read register has loaded, and the
+discriminator while a sum is pending, one cycle ahead of the pending flag, or
+being worked on. At partial load they therefore run in proportion to the
+enabled channels. The residual buffers keep their clock for as long as
+tracking is enabled or work is running, because a buffer swap, a stop and the
+filter's reads must all find it running.
 
 Port budgets count from the mean clock arrival at the registers, so every port
 is registered at its pin (``nco_ready`` and ``state_ready`` load their link's
@@ -859,8 +878,8 @@ Floorplan
 
 The outline is a rectangle, 1.5 times as wide as it is high. Its core area is
 the synthesized cell area with the scan flops swapped in, plus the RAM area,
-divided by the starting utilization of 52%. The numbers of the placed run in
-``runs/lanes.rst`` (commit 66fd86e, two lanes) are:
+divided by the starting utilization of 52%. The numbers of the floorplan stage
+at commit 4b35ac0 (two lanes, fifteen root gates) are:
 
 .. list-table::
    :header-rows: 1
@@ -868,15 +887,15 @@ divided by the starting utilization of 52%. The numbers of the placed run in
    * - Figure
      - Value
    * - synthesized cell area
-     - 957,846 um2
-   * - scan swap (9,110 flops, 14.5 um2 each)
-     - 132,232 um2
+     - 973,320 um2
+   * - scan swap (9,112 flops, 14.5 um2 each)
+     - 132,263 um2
    * - RAM area (11 macros)
      - 941,836 um2
    * - core area, sum over 0.52
-     - 3,907,525 um2
+     - 3,937,343 um2
    * - core, 1.5:1 on whole rows and sites
-     - 2421.12 x 1614.06 um
+     - 2427.84 x 1621.62 um
 
 The outline is recomputed by the floorplan stage at every synthesis and becomes
 a goal on the die area at RTL freeze.

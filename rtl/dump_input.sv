@@ -4,7 +4,8 @@
 // head of the queue: a read-modify-write of its channel's count and three taps
 // in the RAM of its antenna, through a RAM port that is shared by the four
 // accumulators. The same port serves the discriminator's reads of closed sums.
-// The unit also keeps the hold flags of reassigned channels.
+// The unit also keeps the hold flags of reassigned channels. Its clock is gated at the root and
+// requested while tracking is on or any register is away from its rest value.
 module dump_input (
   input  logic               clk,
   input  logic               rst_n,
@@ -39,6 +40,8 @@ module dump_input (
   output logic [47:0]        ram_din,
   input  logic [3:0][47:0]   ram_rdata,
   output logic [3:0]         acc_active,
+  output logic               input_active,
+  output logic               sum_closing,
 
   output logic [1:0]         input_work_tags,
   output logic [3:0][1:0]    acc_work_tags
@@ -101,8 +104,13 @@ module dump_input (
     end
   end
 
+  // The head loads only a word that will be valid, so its gate stays shut while no dump is taken
+  logic head_load;
+
+  assign head_load = (!head_valid || pop) && (tail_valid || accepted);
+
   always_ff @(posedge clk) begin
-    if (!head_valid || pop) begin
+    if (head_load) begin
       head <= tail_valid ? tail : arriving;
     end
     if (accepted) begin
@@ -133,8 +141,12 @@ module dump_input (
   // after its new NCO words were sent, because the correlator applies them
   // from the first strobe and slews the replica in that epoch. The count is
   // 3 while the words are awaited, then 2 and 1 down to 0 by strobes.
+  // All 64 count bits load together when any count moves, so that synthesis gates them as one
+  // bank. A count that does not move gets its own value back.
   logic [31:0][1:0] hold_count;
+  logic [31:0][1:0] hold_next;
   logic [31:0]      hold_change;
+  logic [31:0]      hold_step;
 
   always_comb begin
     for (int c = 0; c < 32; c++) begin
@@ -142,26 +154,23 @@ module dump_input (
                     || (channel_hold_set_valid && channel_hold_set[c])
                     || (channel_hold_clear[c] && hold_count[c] == 2'd3)
                     || (tracking_strobe && (hold_count[c] == 2'd2 || hold_count[c] == 2'd1));
+      hold_step[c] = (channel_hold_clear[c] && hold_count[c] == 2'd3)
+                  || (tracking_strobe && (hold_count[c] == 2'd2 || hold_count[c] == 2'd1));
+      if (!track_enable) begin
+        hold_next[c] = 2'd0;
+      end else if (channel_hold_set_valid && channel_hold_set[c]) begin
+        hold_next[c] = 2'd3;
+      end else begin
+        hold_next[c] = hold_count[c] - 2'(hold_step[c]);
+      end
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hold_count <= '0;
-    end else begin
-      for (int c = 0; c < 32; c++) begin
-        if (hold_change[c]) begin
-          if (!track_enable) begin
-            hold_count[c] <= 2'd0;
-          end else if (channel_hold_set_valid && channel_hold_set[c]) begin
-            hold_count[c] <= 2'd3;
-          end else if (hold_count[c] == 2'd3) begin
-            hold_count[c] <= 2'd2;
-          end else begin
-            hold_count[c] <= hold_count[c] - 2'd1;
-          end
-        end
-      end
+    end else if (|hold_change) begin
+      hold_count <= hold_next;
     end
   end
 
@@ -341,21 +350,49 @@ module dump_input (
   // same cycle. An early close only ends the old sum: its count is written as
   // zero, and the dump stays at the head of the queue and starts the new sum
   // once the old one has been read.
+  // Each antenna's flags and tags load as a bank of 32, only in a cycle that can change one of
+  // them, so that synthesis gates them per antenna. The masks keep the order above: a clear
+  // wins over a set, and a set over the read of a sum.
+  logic [31:0]      pending_clear;
+  logic [3:0][31:0] pending_set;
+  logic [3:0][31:0] pending_taken;
+  logic [3:0][31:0] pending_next;
+  logic [3:0][31:0] pending_tag_next;
+  logic [3:0]       pending_write;
+  logic [3:0]       pending_tag_write;
+
+  always_comb begin
+    for (int c = 0; c < 32; c++) begin
+      pending_clear[c] = !track_enable || channel_held[c];
+    end
+    for (int a = 0; a < 4; a++) begin
+      for (int c = 0; c < 32; c++) begin
+        pending_set[a][c] = decide && op_antenna == 2'(a) && op_channel == 5'(c) && (early_close || closes)
+                         && !pending_clear[c];
+        pending_taken[a][c] = take_sum && sum_antenna == 2'(a) && sum_channel == 5'(c);
+      end
+      pending_next[a] = pending_set[a] | (pending_q[a] & ~pending_clear & ~pending_taken[a]);
+      pending_tag_next[a] = (pending_tag_q[a] & ~pending_set[a]) | ({32{head_tag}} & pending_set[a]);
+      pending_write[a] = |(pending_q[a] & pending_clear) || |pending_set[a] || |pending_taken[a];
+      pending_tag_write[a] = |pending_set[a];
+    end
+  end
+
+  // A sum becomes pending at the next edge, a cycle before the discriminator's clock request
+  // sees it
+  assign sum_closing = |pending_set;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending_q <= '0;
       pending_tag_q <= '0;
     end else begin
       for (int a = 0; a < 4; a++) begin
-        for (int c = 0; c < 32; c++) begin
-          if (!track_enable || channel_held[c]) begin
-            pending_q[a][c] <= 1'b0;
-          end else if (decide && op_antenna == 2'(a) && op_channel == 5'(c) && (early_close || closes)) begin
-            pending_q[a][c] <= 1'b1;
-            pending_tag_q[a][c] <= head_tag;
-          end else if (take_sum && sum_antenna == 2'(a) && sum_channel == 5'(c)) begin
-            pending_q[a][c] <= 1'b0;
-          end
+        if (pending_write[a]) begin
+          pending_q[a] <= pending_next[a];
+        end
+        if (pending_tag_write[a]) begin
+          pending_tag_q[a] <= pending_tag_next[a];
         end
       end
     end
@@ -541,6 +578,13 @@ module dump_input (
                    || (!idle && op_antenna == 2'(a)) || ram_men_q[a];
     end
   end
+
+  // Own clock request, beside track_enable and the write that sets it. The valid pin register
+  // is left out because it counts only with ready_seen_q, which rises two edges after tracking.
+  assign input_active = track_enable_q || dump_ready_q || ready_seen_q || head_valid || tail_valid
+                     || !idle || sweep_active || |pending_q || |hold_count || |ram_men_q
+                     || sum_read_q || sum_read_d1 || sum_read_d2
+                     || sum_read_antenna_d1 != op_antenna || sum_read_antenna_d2 != sum_read_antenna_d1;
 
   // Work tags of words not yet accumulated, and of the pending sums
   always_comb begin
