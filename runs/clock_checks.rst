@@ -184,6 +184,38 @@ SPEF 08e2116b) give:
 
 Every clock check passes on the layout of 52b0d8a.
 
+Layout of 9003fb2
+-----------------
+
+The clock gating for power (``runs/power_gating.rst``) added three root gates, for the dump
+input, the register map and the residual buffers, and grew the outline to a core of 2427.84 x
+1621.62 um. On the hand-off views of 9003fb2 (DEF sha256 2a26f8dc, netlist 151d4be0, SPEF
+1bab2212) every check passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Layout of 9003fb2
+   * - Flops behind a gate
+     - at least 90%
+     - 98.38% (8,964 of 9,112)
+   * - ``clk`` insertion delay, min / mean / max
+     - 3.0 ns
+     - 2.150 / 2.316 / 2.570 ns
+   * - ``clk`` port registers, farthest from the mean
+     - 300 ps
+     - +0.107 ns (``u_state_output.state_data[49]``)
+   * - ``host_clk`` port registers, farthest from the mean
+     - 300 ps
+     - -0.005 ns
+   * - Standard cells, utilization of the free core
+     - 39.0% to 44.5%
+     - 82,145 cells, 44.5% (1,261,536 um2 on 2,837,467 um2)
+
+Utilization is at its ceiling, so any later growth of the layout will fail this check.
+
 Failures on bad inputs
 ----------------------
 
