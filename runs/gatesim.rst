@@ -87,6 +87,9 @@ stitching stage (sha256 bd83ef1f). Times are wall clock with four threads.
      - every bad input caught, on the hand-off netlist as written
      - 25 to 31 s
 
+The three checks also pass on the hand-off netlist of 9003fb2 (sha256 151d4be0), after the clock
+gating for power, with 9,112 cells in the 16 chains.
+
 ``make test`` runs ``gatesim_checks`` on the placed netlist, and ``make signoff`` runs it on the
 hand-off netlist.
 
