@@ -198,6 +198,69 @@ barely switch:
 The check still fails, with the root branches (4.672 mW) and the dump input (2.770 mW) as the
 largest parts of idle power.
 
+Final layout of ce9d1fb
+-----------------------
+
+The clock gating of ``runs/power_gating.rst`` (merged in 9003fb2) and the ECO margin of ce9d1fb
+give the final layout. ``make check_power`` on its hand-off views (netlist sha256 c331e352, SPEF
+d0b90898) took 9 minutes 40 seconds and passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mW
+     - Sequential
+     - Combinational
+     - Clock
+     - Cells
+     - Macro
+     - Total
+     - SRAM count
+   * - ``full_load``
+     - 12.637
+     - 6.919
+     - 13.388
+     - 32.944
+     - 2.909
+     - 35.853
+     - 8.150
+   * - ``partial_load``
+     - 5.930
+     - 2.718
+     - 7.925
+     - 16.573
+     - 0.226
+     - 16.799
+     - 3.080
+   * - ``idle``
+     - 0.633
+     - 0.160
+     - 1.837
+     - 2.630
+     - 0.002
+     - 2.632
+     - 0.000
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ratio
+     - Measured
+     - Limit
+     - Verdict
+   * - idle cells / full-load cells
+     - 8.0%
+     - 15%
+     - pass
+   * - partial-load cells and SRAM / full load, SRAM from Liberty
+     - 46.9%
+     - 50%
+     - pass
+   * - the same with the counted SRAM energy
+     - 47.8%
+     - 50%
+     - pass
+
 Estimates
 ---------
 
