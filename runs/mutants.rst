@@ -140,3 +140,121 @@ with and without mutant 7 in the worktree and on the sign-off's mutated netlist,
 with each of the four mutants and without one in a scratch build with probes, and the sign-off's
 design and bench checks on the repository, which passed. The full mutation check was not run
 again, so the new count of caught mutants is not yet known.
+
+Survivors after the clock gating change
+---------------------------------------
+
+A later draw of the mutation check again passed its bars, but two of its mutants survived. Both
+sit in logic that the clock gating rewrote (see "Clock gating for the power ratios"): the residual
+buffers' written flags, now loaded per buffer as one bank, and the dump input's hold counts, now
+loaded as one bank through ``hold_next``. Neither gets a new check. Mutant 5 is equivalent at the
+ports, and mutant 96 changes what a stop does to a hold, which the documents leave open and the
+reference model treats as the mutant does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Before
+     - After
+   * - 5 (all)
+     - ``residual_buffer.sv:143``, ``open_buffer`` stuck at 1 in the held-channel clear of
+       buffer 1
+     - survived
+     - survives, equivalent
+   * - 96 (control)
+     - ``dump_input.sv:160``, ``track_enable`` stuck at 0 as the condition that clears
+       ``hold_next``
+     - survived
+     - survives, no documented difference
+
+Mutant 5: held flags of buffer 1 cleared while it is closed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The term ``open_buffer == 1'(b) && held_pairs[p]`` clears a held channel's flags in the open
+buffer. With ``open_buffer`` stuck at 1 in the term of buffer 1, a held channel's flags in
+buffer 1 are cleared whether buffer 1 is open or closed. Buffer 0 keeps its own term. The same
+stuck value in buffer 0's term would be caught, because it stops the clear of the open buffer
+at a switch: ``page_switch`` switches in the work of strobe 2 with buffer 0 open, and a scratch
+build with the value forced in both terms, or in buffer 0's alone, fails with::
+
+    BENCH FAIL at 1358398.6 ns: state beat 24 (frame 3 beat 0): expected 0000000400010458, seen 0000000400010460
+
+(96 updates in the work of strobe 3 where the model has 88, because channel 7's results from
+before the switch stay flagged.)
+
+The extra clear in buffer 1 never reaches the filter. A hold starts only at a page switch, which
+comes after the filter's end, so by then the filter has scanned the closed buffer of that work
+for the last time. While the channel is held, no flag of it is set in either buffer: its pending
+sums are cleared, its dumps are dropped, and the discriminator drops its results. A result that
+reaches the write port in the first held cycle is tagged with the open buffer, whose clear wins,
+since the filter has already waited for every result tagged with the closed one. The flags that
+the mutant can clear are therefore only those in the buffer that was closed when the hold
+started. The filter has already read them, and the next swap opens that buffer and clears them
+anyway. Every buffer that closes later in the hold was open since its start and holds no flag
+of the channel. A stop clears both buffers. The filter thus reads the same flags in every work,
+and only the flag registers of buffer 1 differ, from the switch to the next swap.
+
+A probe in a scratch build counted the cycles in which buffer 1 was closed and held a flag of a
+held channel, which are exactly the cycles in which the mutant changes a register. It found
+32,521 cycles in ``page_switch`` (the flags of channel 7 at all four antennas, from the switch
+in the work of strobe 2 to the swap of strobe 3) and 11,629 cycles in ``corner_cases``, one
+stretch each, none in the other ten runs, and none while the filter was scanning. With only
+buffer 1's term mutated, all twelve runs pass.
+
+Mutant 96: hold counts kept over a stop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Without the clear, a stop leaves every hold count as it was, because strobes are ignored while
+tracking is stopped. After a restart the channel stays held for the strobes it had left, or until
+the second strobe after its next NCO words if it was still waiting for them. Its dumps are dropped
+meanwhile and the work after the restart has fewer updates. Unmutated, the stop ends the hold and
+the channel's dumps count from the restart. The difference therefore shows in the state beats
+and NCO words after a restart, but only when tracking stops while a channel is held, which no run
+does.
+
+Neither document says what a stop does to a hold. The specification (Geometry pages) and the
+interface (Dump link) drop a reassigned channel's dumps until the second strobe after its new
+NCO words, the specification counts every strobe while tracking, and the interface ignores a
+strobe while tracking is stopped. Read literally, a stop suspends a hold rather than ending it,
+which is what the mutant does. The reference model does the same: enabling tracking clears its
+sums and both buffers but keeps its table of holds, and a strobe while stopped is not counted.
+A check built from the model would thus fail the unmutated RTL, and a check of the RTL's
+behaviour would test a choice that the documents do not make and the model contradicts, so none
+was added. The specification should settle the point. If a stop is to end every hold, the model
+needs the same change, and the case generator can then give ``page_switch`` a stop and restart
+while channel 7 is held.
+
+Two probes confirmed the difference. In a scratch bench, ``page_switch`` was stopped 3,000 cycles
+after strobe 3, with channel 7 held and its count at 1, and restarted 200 cycles later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel 7 hold count
+     - Before the stop
+     - Stopped
+     - Restarted
+   * - unmutated
+     - 1
+     - 0
+     - 0
+   * - mutant 96
+     - 1
+     - 1
+     - 1
+
+The model, given a hold of 1 and then a stop, a strobe and a restart, still held the channel
+with 1 strobe left.
+
+What was run
+~~~~~~~~~~~~
+
+All on 0faf5ff with the sign-off's simulator. ``signoff run signoff/attitude_engine.toml --only
+design,bench -j 4`` passed on the repository (14 of 14 design items, 16 of 16 bench items), and
+the same bench checks on scratch copies of the RTL gave: mutant 96 and mutant 5 in buffer 1's
+term pass every run, and the stuck value in both terms or in buffer 0's term fails
+``page_switch``. The probes read internal signals, which the sign-off's design check rejects,
+so they ran only in scratch builds and are not part of the bench. The mutation check itself was
+not run again.
