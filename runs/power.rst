@@ -314,6 +314,16 @@ supply pins.
 
 .. image:: ir_VSS.png
 
+On the final layout of ce9d1fb the maps were drawn again from the ``ir`` check of its full
+sign-off run (``make check_ir_maps IR_DIR=`` that run's ``ir`` folder), and the pictures above
+are now those of ce9d1fb:
+
+.. code-block:: text
+
+    IR VDD worst 4.087 mV (0.341% of 1.20 V) at FILLER_147_4154 VDD (1999.7, 563.2) um, mean 2.404 mV
+    IR VSS worst 3.662 mV (0.305% of 1.20 V) at clkbuf_leaf_0__001304_ VSS (2123.5, 657.4) um, mean 2.215 mV
+    IR limit 19.2 mV: PASS
+
 Failures on bad inputs
 ----------------------
 

@@ -8,3 +8,6 @@ lanes_1,66fd86e,synthesis,,,,,,49037,46684,7987,797465,,lanes.rst
 lanes_3,66fd86e,synthesis,,,,,,74292,71106,10337,1133881,,lanes.rst
 first_route,5e8e8a3,routed ECO,+0.083,0.000,+0.101,0,0,,58278,9110,,2421.12 x 1614.06,first_route.rst
 signoff_first,600dc0b,sign-off,+0.258,0.000,+0.028,0,0,78706,58278,9110,1244633,2421.12 x 1614.06,signoff_first.rst
+placement_rebuffers,52b0d8a,hand-off views,+0.230,0.000,+0.101,0,0,77416,58278,9110,1239638,2421.12 x 1614.06,clock_checks.rst
+power_gating,9003fb2,hand-off views,+0.063,0.000,+0.101,0,0,82145,59592,9112,1261536,2427.84 x 1621.62,power_gating.rst
+signoff_final,ce9d1fb,sign-off,+0.199,0.000,+0.110,0,0,82145,59592,9112,1262325,2427.84 x 1621.62,signoff_first.rst

@@ -97,3 +97,72 @@ outputs out, so the chains are checked only by the gate-level scan check. Glitch
 counted, because the activity comes from a run without cell delays. The static drop uses ideal
 supplies at the five feeds of each rail. Four mutants survive: 7 and 9 in the MBIST collar and
 request, 90 in the host side of the register port, and 106 in the filter's empty-update path.
+
+Run on the final layout
+-----------------------
+
+After the first run, the layout changed four times: the unloaded buffers of the scan stitching
+went (51ee415), global placement stopped buffering on rough places (52b0d8a), the RTL gained
+the clock gating for power (9003fb2), and the routed ECO repairs setup to 0.3 ns (ce9d1fb). A
+full run on 9003fb2 stopped after its timing checks had found one setup miss at the slow
+corner, a clock gate enable of the dump input::
+
+    FAIL  slack        35 of 36 items passed, 294 s
+          fail setup/func/slow_1p08V_125C: -0.035492 ns (at least 0), u_dump_input.hold_count[3]$_DFFE_PN0P_/Q to clockgate$_1316/GATE; 6 of 21065 endpoints miss, by 0.1776 ns in all
+
+The flow timed the same path at +0.249 ns. Its weak gates drive long wires (a ``nor4_1`` with
+61 fF and a 1.63 ns slew), and sign-off reads the slow corner with 1.12 times the nominal
+capacitance, which the flow's extraction gives. The ECO margin of 0.02 ns was therefore raised
+to 0.3 ns, first to 0.12 ns, which left -0.0013 ns. The whole run was then made once more on
+the layout of ce9d1fb (DEF sha256 62b8173e, GDS a8770462) with ``--record``, which wrote
+``runs/signoff.csv``. It took 100 minutes:
+
+.. code-block:: text
+
+    PASS  slack        36 of 36 items passed
+    PASS  gatesim      24 of 24 items passed, 2865 s
+    PASS  routing      6 of 6 items passed, 3786 s
+    PASS  power        4 of 4 items passed, 3814 s
+    PASS  ir           2 of 2 items passed, 4066 s
+    PASS  lvs          12 of 12 items passed, 4188 s
+    PASS  mutants      2 of 2 items passed, 4190 s
+    PASS  rtl          7 of 7 items passed, 5246 s
+    PASS  drc          3 of 3 items passed, 6000 s
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS attitude_engine: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First run (600dc0b)
+     - Final run (ce9d1fb)
+   * - Setup slack, ``func``, slow / typical / fast
+     - +0.258 / +1.514 / +2.070 ns
+     - +0.199 / +1.652 / +2.149 ns
+   * - Hold slack, worst of both modes
+     - +0.028 ns (``shift``, fast)
+     - +0.110 ns (``func``, fast)
+   * - Placed cells, cell area, utilization with the RAMs
+     - 78,706, 1,244,633 um2, 56.0%
+     - 82,145, 1,262,325 um2, 56.0%
+   * - Wire length, vias
+     - 6,423,793 um, 632,477
+     - 6,621,009 um, 668,426
+   * - Power over the filter window (``full_load``)
+     - 59.5 mW
+     - 50.2 mW
+   * - Static drop, worst rail
+     - 4.357 mV (0.363%)
+     - 4.087 mV (0.341%)
+   * - Line and branch coverage
+     - 99.1%, 97.3%
+     - 99.1%, 97.4%
+   * - Mutants caught, all and control
+     - 93.3%, 90.0%
+     - 93.3%, 85.0%
+
+The notes of the final run are those of the first, with two changes. The RTL comparison rests
+on random cycles at 378 of 30,602 compare points, now in the lane multipliers. The five
+surviving mutants are argued in ``runs/mutants.rst``. DRC still does not check metal density,
+because the GDS has no metal fill.
