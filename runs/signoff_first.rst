@@ -113,7 +113,7 @@ corner, a clock gate enable of the dump input::
 The flow timed the same path at +0.249 ns. Its weak gates drive long wires (a ``nor4_1`` with
 61 fF and a 1.63 ns slew), and sign-off reads the slow corner with 1.12 times the nominal
 capacitance, which the flow's extraction gives. The ECO margin of 0.02 ns was therefore raised
-to 0.3 ns, first to 0.12 ns, which left -0.0013 ns. The whole run was then made once more on
+to 0.3 ns, after a first try at 0.12 ns still left -0.0013 ns. The whole run was then made once more on
 the layout of ce9d1fb (DEF sha256 62b8173e, GDS a8770462) with ``--record``, which wrote
 ``runs/signoff.csv``. It took 100 minutes:
 
