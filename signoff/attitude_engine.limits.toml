@@ -2,7 +2,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# Planned size is about 31,000 cells; synthesis settings alone move the count by half
+# Planned size with two lanes, corrected from the first synthesis counts; the
+# early estimate was about 31,000
 cells = 62000
 
 [limits]
@@ -86,3 +87,8 @@ to_ns = "filter_end_ns"
 [[goal]]
 figure = "bench_filter_cycles"
 max = 40000
+
+# Outline at RTL freeze: 52% starting utilization at 1.5:1
+[[goal]]
+figure = "die_area_um2"
+max = 3990000
