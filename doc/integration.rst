@@ -1,0 +1,521 @@
+Integration notes
+=================
+
+The attitude engine is one flat hard block in IHP SG13G2. Correlator dumps
+come in on its west edge and NCO words leave there, state beats go to the
+navigation processor on the east edge, and firmware reaches its registers
+through a four-phase port on the north edge, on a clock of its own. Inside are
+eleven SRAM macros and 9,112 flip-flops on two clocks. The ports, links and
+registers themselves are given in the interface document.
+
+Figures that depend on the layout are collected once, with the run and the
+layout commit they come from, in the table under `Layout figures`_. They are
+those of the final layout of ce9d1fb (RTL of 9003fb2) unless the table names
+another layout.
+
+Outline and pins
+----------------
+
+The die is 2437.44 x 1636.74 um, with the core inset by 4.80 um on the west
+and east and 7.56 um on the south and north. The outline is frozen with the
+RTL and will not grow. The RAMs stand in two columns just inside the west and
+east edges, and the logic fills the rooms between them and the spine in the
+middle.
+
+Pins are placed at least two tracks apart, on Metal2 along the north edge and
+on Metal3 along the west and east edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layer
+     - Where
+   * - ``dump_valid``, ``dump_data[51:0]``
+     - west
+     - Metal3
+     - beside the room between ACC0 and ACC1
+   * - ``dump_data[103:52]``, ``dump_ready``
+     - west
+     - Metal3
+     - beside the room between ACC2 and ACC3
+   * - ``nco_valid``, ``nco_data``, ``nco_ready``
+     - west
+     - Metal3
+     - beside the north-west room, above the NCO RAM
+   * - ``state_valid``, ``state_data``, ``state_ready``
+     - east
+     - Metal3
+     - beside the lane room, between COV0 and COV1
+   * - clocks, resets, ``epoch_strobe``, register port, ``scan_en``,
+       ``test_mode``, ``scan_in``, ``scan_out``
+     - north
+     - Metal2
+     - over the spine, between the inner edges of the NCO and prediction RAMs
+
+The spans of each group along its edge are under `Layout figures`_. Every pin
+but the two clocks and the unread ``reg_addr[1:0]`` has a buffer of its own
+just inside the block. Each input is registered at its pin and each output
+leaves from a register, except ``nco_ready`` and ``state_ready``, which load
+their link's output register in the same cycle.
+
+Supply and grid
+---------------
+
+The block has two supply nets, VDD and VSS. The RAMs' ``VDD!`` and
+``VDDARRAY!`` are tied to VDD and ``VSS!`` to VSS inside the block, so the chip
+sees no array supply.
+
+Supply enters only at ten pins, five per net, each a 6 x 6 um square on
+TopMetal2. They sit on the outermost TopMetal2 straps of their net, at one,
+three and five sixths of the die width on one edge and at two and four sixths
+on the other. VDD has three on the north strap and two on the south one, and
+VSS the other way round, so the two nets interleave along each edge. The
+chip's grid must land on these pins. Their coordinates are under `Layout
+figures`_.
+
+The block's own grid uses every layer up to TopMetal2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Straps
+   * - Metal1
+     - rails along the rows, 0.44 um
+   * - Metal5
+     - over the logic 2 um wide at 143.64 um pitch, midway between two rails,
+       and over each RAM 2.2 um wide every 11.2 um across its Metal4 supply
+       pins
+   * - TopMetal1
+     - vertical, 4 um wide at 75.6 um pitch
+   * - TopMetal2
+     - horizontal, 6 um wide at 75.6 um pitch, across the whole die
+
+Signals use Metal1 to Metal5 only, and the grid fills TopMetal1 and TopMetal2
+over the whole outline, so nothing of the chip may cross the block, above
+Metal5 or below it. The abstract LEF shows this. It obstructs every layer from
+Metal1 to TopMetal2 over the whole outline, and its only openings are the
+signal and supply pins.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Setup uncertainty
+     - Used for
+   * - ``clk``
+     - 7.30 ns (137 MHz)
+     - 0.219 ns
+     - everything but the register port's host side, MBIST at speed
+   * - ``host_clk``
+     - 20.0 ns (50 MHz), asynchronous to ``clk``
+     - 0.600 ns
+     - register port host side, scan chain 15
+   * - both, in mode ``shift``
+     - 40.0 ns (25 MHz)
+     - 1.200 ns
+     - scan shift
+
+Hold uncertainty is 50 ps, and cells and nets carry 5% derates early and late.
+The timing was signed off at the slow (1.08 V, 125 C), typical and fast
+corners in both modes, and the slacks are under `Layout figures`_.
+
+Both clocks enter on the north edge. The ``clk`` root sits in the middle of the
+spine, with fifteen root gates around it. The RAM clock pins are clocked about
+1.0 ns ahead of the registers around them, which the block needs for its own
+SRAM hold and read timing and which the chip does not see. The insertion delay
+of each clock is under `Layout figures`_.
+
+The Liberty models are written from the routed block with its clock tree built
+and its wires extracted, so their arcs count from the ``clk`` and ``host_clk``
+pins and already include the tree. The chip's timing must not add the block's
+insertion delay a second time, for example as a latency on those pins. The port
+budgets below assume that the chip's registers on a port path are clocked at
+the same moment as the block's own registers, which is later than the block's
+clock pin by its mean insertion delay. The chip's clock tree should therefore
+reach the block's clock pins that much earlier than those registers.
+
+Port budgets
+------------
+
+Every budget counts from the mean clock arrival at the block's registers, not
+from the clock pin. An input delay of 2.9 ns means that the chip's launching
+register, clocked at that mean arrival, may take up to 2.9 ns to bring the
+data to the pin. An output delay of 2.9 ns leaves the chip 2.9 ns from the pin
+to its capturing register, setup included. Every minimum delay is 0 ns, so an
+input may change from that edge on, and an output changes no earlier than that
+edge. The block's port registers are kept within 300 ps of the mean arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay, min / max
+     - Output delay, min / max
+   * - dump link, NCO link, ``epoch_strobe``
+     - ``clk``
+     - 0 / 2.9 ns
+     - 0 / 2.9 ns
+   * - state link
+     - ``clk``
+     - 0 / 4.0 ns
+     - 0 / 4.0 ns
+   * - register port (``reg_*``)
+     - ``host_clk``
+     - 0 / 9.0 ns
+     - 0 / 9.0 ns
+   * - ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[14:0]``,
+       ``scan_out[14:0]``
+     - ``clk``
+     - 0 / 2.9 ns
+     - 0 / 2.9 ns
+   * - ``host_rst_n``, ``scan_in[15]``, ``scan_out[15]``
+     - ``host_clk``
+     - 0 / 2.9 ns
+     - 0 / 2.9 ns
+   * - every pin, mode ``shift``
+     - its group's clock above
+     - 0 / 10.0 ns
+     - 0 / 10.0 ns
+
+Inputs were timed with a ``sg13g2_buf_4`` driving them and outputs with a
+10 fF load. The Liberty models leave the driving cell out, so the chip's own
+drivers count in full. Paths between ``clk`` and ``host_clk`` stay inside the
+block, through the register port's synchronizers, and are bounded there by one
+``clk`` period.
+
+Resets
+------
+
+Each clock domain has its own active-low reset, ``rst_n`` for ``clk`` and
+``host_rst_n`` for ``host_clk``. Each is asserted asynchronously and released
+through a two-stage synchronizer in its own domain, so the chip may release it
+at any moment. Sign-off still times each pin as an input of its
+own clock with the budget above, and its release to the first synchronizer
+stage within one ``clk`` period.
+
+Core reset alone (``rst_n`` low)
+   Every ``clk`` register returns to its reset value. Tracking and MBIST stop,
+   work in progress is abandoned, and partly sent NCO or state frames are not
+   completed. ``dump_ready``, ``nco_valid`` and ``state_valid`` are low during
+   the reset and in the first cycle after it. The geometry pages and the
+   covariance are kept, and every other RAM must be treated as undefined. A
+   register request held by the host is acknowledged only after the core has
+   left reset, and it is then performed once.
+
+Host reset alone (``host_rst_n`` low)
+   The host side of the register port returns to idle and ``reg_ack`` goes
+   low. A request that the core has not yet captured is cancelled, and one it
+   has captured is performed with its acknowledge dropped. After the reset the
+   host side takes no new request until it has seen the core's acknowledge
+   low. Tracking, the links and the core registers are not touched.
+
+No order of release is required, because each reset alone leaves the other
+domain consistent. The testbench releases them in both orders, host first in
+its case runs and core first in the four-state reset check.
+
+RAMs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro number
+     - Role
+     - Master
+   * - 0 to 3
+     - accumulators ACC0 to ACC3, one per antenna
+     - ``RM_IHPSG13_1P_256x48_c2_bm_bist``
+   * - 4, 5
+     - covariance banks COV0 and COV1 of lanes 0 and 1
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+   * - 6
+     - prediction RAM (PRED)
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+   * - 7
+     - NCO RAM
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+   * - 8
+     - geometry pages (GEOM)
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+   * - 9, 10
+     - residual buffers RESID0 and RESID1
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+
+The RAMs' ``A_DLY`` and ``B_DLY`` inputs are tied to 1 in the RAM wrappers,
+which the kit's datasheet makes mandatory, so the chip has nothing to set.
+Each ``BIST_CLK`` pin shares its port's functional clock net, so the BIST
+reads are timed like functional ones. The macro numbers are those of the
+MBIST result registers and the RAM window.
+
+Power
+-----
+
+Power is given for the three workloads of the testbench, each averaged over
+the same two whole epochs of a gate-level run on the routed netlist, at the
+typical corner (1.20 V, 25 C).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Activity
+   * - ``full_load``
+     - 32 channels on four antennas, 256 scalar updates per epoch
+   * - ``partial_load``
+     - 12 channels, 96 updates per epoch
+   * - ``idle``
+     - tracking stopped, with strobes, dumps and register reads still offered
+
+The figures and the two ratios, idle cells and partial-load cells plus SRAM
+against full load, are under `Layout figures`_. The limits are 15% and 50%.
+SRAM power is an estimate, because the kit gives one typical energy per clock
+edge and state of the macro. It is given twice, as the timing tool weights
+those energies and as counted edge by edge in the simulation. Glitch power is
+not counted.
+
+The static drop is judged at the power of the ``full_load`` filter window,
+from the strobe of the last full-load epoch to its first state beat, with
+ideal supplies at the ten feed pins. Its limit per rail is 1.6% (19.2 mV) at
+that power, which is 2% at 1.25 times it. The chip's own drop up to the feed
+pins comes on top of the block's figure.
+
+Test mode and scan
+------------------
+
+Every flip-flop is a scan flop (``sg13g2_sdfrbpq_1``) in one of 16 chains,
+stitched by placement. Chains 0 to 14 hold the ``clk`` flops, balanced by
+count, and shift on ``clk`` from ``scan_in[14:0]`` to ``scan_out[14:0]``.
+Chain 15 holds the ``host_clk`` flops and shifts on ``host_clk`` from
+``scan_in[15]`` to ``scan_out[15]``. No chain mixes the clocks, and no chain
+ends on the first stage of a synchronizer. The chain lengths are under `Layout
+figures`_, from the chain list of the scan stitching stage.
+
+During shift the tester must hold three things:
+
+- ``test_mode`` high, which takes each reset straight from its pin instead of
+  through its synchronizer.
+- ``scan_en`` high, which selects the scan inputs and opens every clock gate
+  through its test enable.
+- Both ``rst_n`` and ``host_rst_n`` high (released). In test mode each reset
+  pin also clears flops of the other clock, so a reset that moved during shift
+  would clear flops in chains of both clocks.
+
+Both clocks run at 40 ns in shift, and every pin has 10 ns of that period from
+the mean clock arrival. In functional mode ``scan_en`` and ``test_mode`` must
+both be low.
+
+Only shift is timed and simulated. Capture (``test_mode`` high, ``scan_en``
+low) is covered by no timing mode and no simulation, and the comparison of the
+netlist with the RTL holds ``scan_en`` at 0.
+
+MBIST
+-----
+
+Memory BIST runs March C- with a solid and a checkerboard background over all
+256 words of every macro at once, both ports of the two-port macros, at
+``clk`` speed. It is run from the register port:
+
+1. Stop tracking (``CONTROL.track_enable`` = 0). A start while tracking is
+   ignored.
+2. Write 1 to bit 0 of ``MBIST_CONTROL`` (0x180).
+3. Poll ``MBIST_STATUS`` (0x184) until busy falls. A run keeps MBIST busy for
+   11,279 ``clk`` cycles, about 82.3 us at 137 MHz.
+4. Read ``MBIST_STATUS`` and, for each macro flagged in its fail mask, that
+   macro's ``MBIST_FAIL`` register. A clean run reads ``MBIST_STATUS`` as
+   0x0000_0002 (done, no fail).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Address
+     - Bits
+   * - ``MBIST_STATUS``
+     - 0x184
+     - 0 busy, 1 done, 2 fail, 26:16 fail mask by macro number
+   * - ``MBIST_FAIL[n]``
+     - 0x188 + 4 n, for n = 0 to 10
+     - 7:0 first failing address, 8 valid, 9 failure on port B
+   * - ``STATUS``
+     - 0x008
+     - 4 MBIST busy, 5 MBIST done, 6 MBIST fail
+
+While MBIST runs, strobes are ignored, ``dump_ready`` stays low, window
+commands are refused and set the window error, and a write of
+``track_enable`` or a second start is ignored. A core reset stops the run. The
+test writes every word of every RAM, so firmware must load the geometry page,
+the covariance and the NCO words again before it enables tracking.
+
+Metal fill
+----------
+
+The block's GDS has no metal density fill. It holds fill cells in the rows,
+but no fill shapes on the metal layers. The kit's density rules were therefore
+never run on the block, and DRC passed without them. The chip's fill must
+cover the block's whole area on the merged layout, and the density rules must
+be run there.
+
+Hand-off views
+--------------
+
+``make views`` builds every view of the final layout into one folder, with a
+manifest that gives each file's size and sha256 and the commit and layout it
+came from. None of the views is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Contents
+   * - GDS
+     - the block merged with the kit's cell and RAM layouts, no metal fill
+   * - abstract LEF
+     - outline, pins, and every layer from Metal1 to TopMetal2 obstructed
+   * - netlist
+     - the routed, scan-inserted netlist, without fill and antenna cells
+   * - SPEF
+     - one for each extraction corner of sign-off: slow (maximum RC), typical
+       and fast (minimum RC)
+   * - SDC
+     - modes ``func`` and ``shift``, written from the constraints with the
+       clock tree built
+   * - Liberty
+     - one model each at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and
+       fast corner
+
+The kit's RAMs have their fast view only at -55 C, and the cells theirs at
+-40 C. The fast model is built from both, cells at 1.32 V and -40 C and RAMs
+at 1.32 V and -55 C, as the layout flow's own fast corner is. Each corner's
+model is written in a session of its own, because with several corners loaded
+the fast model took the slow clock-to-output and hid hold misses at the top.
+
+Known limitations
+-----------------
+
+- The documents do not yet say what a stop of tracking does to a channel that
+  is held after a page switch. The RTL ends the hold and the reference model
+  keeps it, so no test covers it.
+- The GDS has no metal fill, and the kit's density rules were not run (see
+  `Metal fill`_).
+- The comparison of the final netlist with the RTL rests partly on random
+  cycles, where the proof is incomplete.
+- Some mutants of the mutation check survive the testbench. Each is argued in
+  ``runs/mutants.rst``.
+- Standard-cell utilization is at the ceiling of the placement rule, so the
+  layout has little room for an ECO.
+- Scan capture is neither timed nor simulated (see `Test mode and scan`_).
+
+Layout figures
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 20 14
+
+   * - Figure
+     - Value
+     - Source
+     - Layout
+   * - Pin spans along their edges (RAM edges that bound each room)
+     - West edge: ``dump_valid`` and ``dump_data[51:0]`` at y = 145.24 to
+       332.64 um, ``dump_data[103:52]`` and ``dump_ready`` at 579.94 to
+       763.56 um, NCO link from 1445.56 um to the core top at 1629.18 um.
+       East edge: state link at y = 163.43 to 703.08 um. North edge:
+       x = 809.44 to 1628.16 um.
+     - ``build/flow/floorplan.txt``
+     - ce9d1fb
+   * - Supply feed pins (centres, um)
+     - VDD north at y = 1557.36 and x = 406.24, 1218.72, 2031.20. VDD south
+       at y = 45.36 and x = 812.48, 1624.96. VSS north at y = 1595.16 and
+       x = 812.48, 1624.96. VSS south at y = 83.16 and x = 406.24, 1218.72,
+       2031.20.
+     - ``build/flow/power_sources.txt``, ``[power]`` of the sign-off
+       configuration
+     - ce9d1fb
+   * - Sign-off slack, ``func``
+     - setup +0.199 ns slow, +1.652 ns typical, +2.149 ns fast, hold
+       +0.110 ns (fast)
+     - ``runs/signoff_first.rst``, full run
+     - ce9d1fb
+   * - Sign-off slack, ``shift``
+     - setup +5.701 ns, hold +0.113 ns
+     - README, full run
+     - ce9d1fb
+   * - ``clk`` insertion delay to the flops, slow corner
+     - 2.150 / 2.316 / 2.570 ns (min / mean / max), typical SPEF
+     - ``runs/clock_checks.rst``
+     - 9003fb2
+   * - ``clk`` insertion delay to the registers, flow's own timing after the
+       routed ECO
+     - slow 2.012 to 2.401 ns (mean 2.165 ns), fast 0.879 to 1.092 ns (mean
+       0.949 ns)
+     - ``build/flow/reports/11_eco_clock.txt``
+     - ce9d1fb
+   * - ``host_clk`` insertion delay, slow corner
+     - 0.439 ns (max)
+     - ``runs/clock_checks.rst``
+     - 51ee415
+   * - Port registers from their clock's mean arrival (limit 300 ps)
+     - ``clk`` +0.107 ns, ``host_clk`` -0.005 ns
+     - ``runs/clock_checks.rst``
+     - 9003fb2
+   * - RAM clock advance on the registers around each RAM
+     - slow 0.961 to 1.032 ns, fast 0.406 to 0.441 ns
+     - ``build/flow/reports/11_eco_clock.txt``
+     - ce9d1fb
+   * - Clock latency carried by the Liberty models
+     - not recorded in any run
+     -
+     -
+   * - Scan chain lengths
+     - chains 0, 3, 6, 9 and 12 hold 601 flops, chains 1, 2, 4, 5, 7, 8, 10,
+       11, 13 and 14 hold 602 (``clk``), and chain 15 holds 87 (``host_clk``),
+       9,112 in all. The longest loads in 602 shifts (24.1 us at 40 ns).
+     - ``build/flow/scan_chains.txt``
+     - ce9d1fb
+   * - Power, ``full_load``
+     - 35.853 mW: cells 32.944, SRAM 2.909 (counted 8.150)
+     - ``runs/power.rst``
+     - ce9d1fb
+   * - Power, ``partial_load``
+     - 16.799 mW: cells 16.573, SRAM 0.226 (counted 3.080)
+     - ``runs/power.rst``
+     - ce9d1fb
+   * - Power, ``idle``
+     - 2.632 mW: cells 2.630, SRAM 0.002 (counted 0.000)
+     - ``runs/power.rst``
+     - ce9d1fb
+   * - Power ratios (limits 15% and 50%)
+     - idle cells 8.0% of full-load cells, partial load 46.9% of full load
+       (47.8% with the counted SRAM energy)
+     - ``runs/power.rst``
+     - ce9d1fb
+   * - Power over the ``full_load`` filter window
+     - 50.2 mW
+     - ``runs/signoff.csv`` (``power_mw``)
+     - ce9d1fb
+   * - Static drop at that power (limit 19.2 mV)
+     - VDD 4.087 mV (0.341%), VSS 3.662 mV (0.305%)
+     - ``runs/power.rst``, ``runs/ir_VDD.png``, ``runs/ir_VSS.png``
+     - ce9d1fb
+   * - Standard-cell utilization of the free core
+     - 44.5%, at the ceiling of 44.5%
+     - ``runs/clock_checks.rst``
+     - 9003fb2
+   * - Compare points of the RTL comparison left to random cycles
+     - 378 of 30,602, in the lane multipliers
+     - ``runs/signoff_first.rst``
+     - ce9d1fb
+   * - Surviving mutants
+     - five: two equivalent, two with no documented difference, one on the
+       stop during a hold
+     - ``runs/mutants.rst``, README
+     - ce9d1fb
