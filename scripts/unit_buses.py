@@ -191,6 +191,7 @@ def main():
         print(f"{stage.capitalize()} layout {path}")
         print(f"  {len(design.instances)} instances, {len(design.nets)} signal nets, "
               f"{unassigned} cells with no unit after the neighbour vote")
+        print(f"  {len(buses)} buses between groups")
         total_hpwl = sum(tallies[0].total for tallies in kinds.values())
         print(f"  HPWL of all signal nets {total_hpwl / 1e3:.1f} mm")
         if stage == "routed":
