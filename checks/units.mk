@@ -1,6 +1,6 @@
 # Placement by unit and the buses between units, RAMs and port groups
 #   make unit_picture [UNIT_DEF=...] [UNIT_PNG=...]
-#   make unit_buses [UNIT_PLACED=...] [UNIT_ROUTED=...]
+#   make unit_buses [UNIT_PLACED=...] [UNIT_ROUTED=...], either of them may be empty
 # The picture needs KLayout's Python module (klayout.db and klayout.lay) in python3.
 
 UNIT_DEF ?= $(FLOW_OUT)/7_detail_place.def
@@ -21,6 +21,7 @@ unit_picture: $(UNIT_DEF) $(UNIT_FLOORPLAN)
 
 # Each DEF is read with its own neighbour vote, so a bus keeps its name from placement to routing
 unit_buses: $(UNIT_PLACED) $(UNIT_ROUTED) $(UNIT_FLOORPLAN)
-	python3 scripts/unit_buses.py $(UNIT_ARGS) --placed $(UNIT_PLACED) --routed $(UNIT_ROUTED) > $(UNIT_REPORT) || \
+	python3 scripts/unit_buses.py $(UNIT_ARGS) $(if $(UNIT_PLACED),--placed $(UNIT_PLACED)) \
+	  $(if $(UNIT_ROUTED),--routed $(UNIT_ROUTED)) > $(UNIT_REPORT) || \
 	{ rm -f $(UNIT_REPORT); exit 1; }
 	cat $(UNIT_REPORT)
