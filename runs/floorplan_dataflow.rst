@@ -4,8 +4,8 @@ Floorplan against the data flow
 The layout of ce9d1fb (RTL of 9003fb2) was drawn with every standard cell coloured by the unit
 it belongs to, and the wire between units, RAMs and port groups was summed per bus, so that the
 floorplan can be held against the data flow of the specification. The figures are the "before"
-state for the floorplan changes of this issue. No floorplan was changed and no flow was run for
-this record; the moves at the end are proposals.
+state for the floorplan changes of this issue. The floorplan script of the flow is unchanged:
+the moves at the end were tried in a separate build and are proposals for it.
 
 .. image:: units_ce9d1fb.png
 
@@ -200,53 +200,130 @@ so the placer spreads both into the spine. That much follows from the unit sizes
 move. The NCO stage and the residual buffer are where the floorplan itself works against the
 data flow.
 
+Trials
+------
+
+The moves below were run from the floorplan through the routed ECO in a build of their own,
+with the flow's stage scripts and one thread each, on the synthesized netlist of the main
+build (its RTL, constraints and synthesis script are those of this branch). A run with the
+unchanged floorplan reproduces ce9d1fb: its placed DEF is identical to the one drawn above and
+its ECO summary gives the same slack and cell count, so each trial differs from the layout of
+ce9d1fb by its floorplan alone. The last column is a global route of the tree stage's result
+with 0.15 of the tracks on Metal2 to Metal5 held back, the condition of finding 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Floorplan
+     - Placed HPWL
+     - Routed wire
+     - Slow setup WNS, routed / after ECO
+     - Fast hold after ECO
+     - Cells after ECO
+     - Overflow at 0.15 held back
+   * - ce9d1fb
+     - 5,621.3 mm
+     - 6,621.0 mm
+     - -0.042 / +0.328 ns
+     - +0.101 ns
+     - 82,202
+     - 775 tracks on 492 edges
+   * - move 1, NCO link pins on the north edge
+     - 5,514.8 mm
+     - 6,494.4 mm
+     - +0.125 / +0.333 ns
+     - +0.101 ns
+     - 79,734
+     - 424 tracks on 334 edges
+   * - move 2, NCO RAM in the east column, PRED facing it
+     - 5,390.8 mm
+     - 6,484.3 mm
+     - -0.890 / -0.890 ns
+     - +0.103 ns
+     - 77,775
+     - 198 tracks on 189 edges
+
+The buses that the moves were meant for, as placed HPWL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - ce9d1fb
+     - Move 1
+     - Move 2
+   * - NCO words to the link (73 signals)
+     - 111.6 mm
+     - 55.4 mm
+     - 41.1 mm
+   * - PRED read data to the NCO stage
+     - 61.9 mm
+     - 47.3 mm
+     - 27.0 mm
+   * - NCO RAM to and from the NCO stage
+     - 50.8 mm
+     - 83.4 mm
+     - 63.6 mm
+   * - PRED to and from the predictor
+     - 77.2 mm
+     - 51.6 mm
+     - 74.0 mm
+   * - RESID0 and RESID1 to the residual buffer (routed)
+     - 51.0 mm (78.3 mm)
+     - 43.0 mm (44.4 mm)
+     - 59.6 mm (73.9 mm)
+
+With move 1 the NCO stage leaves the corner for the space between its RAM and the spine, so
+its own RAM bus gets longer while the words to the link and the PRED data get shorter, and the
+placer uses the room it gains elsewhere: the residual buffer moves into its room and the
+RESID read data lose 34 mm of routed wire. Move 2 shortens the NCO buses further, but the
+predictor's shared multiplier now straddles PRED, half in the geometry room and half in the
+prediction room. One of its nets runs 1,290 um around the RAM from a ``sg13g2_inv_1`` that
+the ECO left in place (0.23 pF, 1.07 ns). After the ECO 57 endpoints miss setup, 43 of them
+bits of the multiplier's accumulator (worst -0.890 ns), the others mostly its operand registers
+and the MBIST compare flags of four collars (ACC0 by 0.42 ns).
+
 Proposed moves
 --------------
-
-None of these was run. The first-order figures keep every cell where it is and move only the
-pins, with one bounding box per signal, so they say how much a move gives before the placer
-follows it, not what a new layout will measure.
 
 .. list-table::
    :header-rows: 1
 
    * - Rank
      - Move
-     - Expected gain
+     - Measured in the trial
    * - 1
      - NCO link pins from the west edge of the north-west room to the north edge between
-       x = 900 and 1300 um, between the NCO stage and the multiplier. ``scripts/check_floorplan.py``
-       must then want ``nco_`` pins on the north side.
-     - first order 105.1 to 66.3 mm for the 74 NCO link signals (-38.8 mm, 0.7% of the placed
-       HPWL); 700 to 1100 um gives the same, 1100 to 1500 um 69.8 mm
+       x = 900 and 1300 um, between the NCO stage and the multiplier that its catch-up pass
+       uses (``set_io_pin_constraint -pin_names $nco_pins -region top:900-1300``).
+       ``scripts/check_floorplan.py`` must then want the ``nco_`` pins on the north side, and
+       the specification's floorplan section must say so.
+     - -126.6 mm of routed wire (-1.9%), -106.5 mm of placed HPWL, setup and hold as before,
+       2,468 fewer cells, overflow at 0.15 held back from 775 to 424 tracks
    * - 2
-     - NCO RAM to the top of the east column, turned R0 under a 20 um setback, and PRED turned
-       MX so that the two face one prediction room; GEOM stays MX on COV1 and faces a geometry
-       room under PRED's back. East column, south to north: COV0 (MX), lane room of 540 um, COV1
-       (R0), GEOM (MX), geometry room, PRED (MX), prediction room, NCO (R0), with about 200 um
-       for each of the two upper rooms. The NCO link pins then go to the north edge over the
-       west end of NCO. The west column keeps ACC0 to ACC3, RESID0 and RESID1 in three facing
-       pairs with rooms of about 283 um instead of 187 um.
-     - not estimated beyond move 1; the NCO stage would sit with PRED and the multiplier, the
-       PRED read data (149 nets, 55.4 mm) and the NCO words would stay inside the north-east
-       corner, and the wider west rooms should let the residual buffer into its room, where the
-       RESID read data now take 78.3 mm routed for 51.0 mm of HPWL. The window reads of the NCO
-       RAM (about 30 nets) get longer. A specification change, and it needs a trial for the
-       east rooms' congestion, which finding 3 already sees at the mouth between GEOM and PRED.
-   * - 3
-     - A routing channel between the backs of ACC1 and ACC2 (gap of about 30 um instead of
-       10 um), so that the shared accumulator port crosses between the two accumulator rooms
-       directly and not through the 20 um strip west of the column.
-     - routed only: the shared port to ACC0 and ACC1 and the read path from ACC1 take 95.6 mm
-       routed for 73.5 mm of HPWL, so at most about 20 mm; mainly relief of the west strip that
-       overflows in global route
+     - NCO RAM to the top of the east column, turned R0 under a 20 um setback, PRED turned MX
+       to face it, GEOM MX on COV1 facing PRED's back; about 200 um for each of the two upper
+       rooms with the lane room kept at 540 um; the west column keeps ACC0 to ACC3, RESID0 and
+       RESID1 in three pairs with rooms of 283 um instead of 187 um; NCO link pins on the north
+       edge between x = 1300 and 1620 um.
+     - -136.7 mm of routed wire, overflow at 0.15 down to 198 tracks, but -0.890 ns of setup
+       after the ECO, so not proposed in this form. The multiplier must not straddle a RAM:
+       a next attempt keeps PRED and NCO facing the same room with the multiplier's side of
+       the predictor in it, or fixes the unrepaired driver first.
+
+Before the trials, a first-order estimate kept every cell in place and moved only the pins.
+For move 1 it gave 105.1 to 66.3 mm for the NCO link signals, less than half of what the
+placement then gained, because the placer also moved the NCO stage toward the new pins.
 
 Moves that were looked at and are not proposed:
 
 - State link pins. The state registers take their data from the vector registers over 242
   short nets and sit about 800 um from every die edge, so no pin region helps much: first order
-  64.3 mm now, 59.0 mm on the east edge at the mouth between GEOM and PRED (a congestion hot spot),
-  71.1 mm higher in the lane room and 89.0 mm on the south edge below the spine.
+  64.3 mm now, 59.0 mm on the east edge at the mouth between GEOM and PRED (a congestion hot
+  spot), 71.1 mm higher in the lane room and 89.0 mm on the south edge below the spine.
+- A wider gap between the backs of ACC1 and ACC2 for the shared accumulator port. The buses
+  between the two accumulator rooms run vertically, and a horizontal gap between two RAMs of
+  the same column gives them no path, so it cannot relieve the strip west of the column.
 - The MBIST controller. Its ten bus signals reach all eleven collars, so their half-perimeter is
   that of both RAM columns wherever the controller sits.
 - The two largest buses, the state vector into the register port's read multiplexer (411 of 558
@@ -258,12 +335,18 @@ Moves that were looked at and are not proposed:
 Not checked
 -----------
 
-- No move was placed or routed, so there is no "after" column yet. The first-order figures
-  ignore that the placer moves cells toward the new pins.
+- The trials ran the stage scripts directly, without ``make``, the floorplan check, the design
+  checks, the hand-off views or sign-off. Their floorplan scripts are not committed, and the
+  lead's change of the floorplan must be run and checked in full.
+- The trial netlist was synthesized in the main build, where ``tools/tools.mk`` differed from
+  this branch. The identical placed DEF of the unchanged floorplan shows that it is the same
+  netlist as ce9d1fb's.
 - The unit of a made-up cell comes from a vote of its neighbours. Logic between two units goes to
   one of them, so a bus may be counted on either side of it, and a few buses carry a misleading
   name (the window read multiplexer's cells are counted with the residual buffer and the
   accumulators, so the NCO stage's window reads show up as "NCO stage to residual buffer").
+  The vote also reshuffles names between layouts, so single buses compare less well than the
+  totals.
 - The routed length of the report is the segment sum of the DEF and is 0.4% below OpenROAD's.
 - The picture needs KLayout's Python module (``klayout.db``, ``klayout.lay``), which the
   machine's ``python3`` has and which no project file installs.
