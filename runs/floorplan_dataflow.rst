@@ -242,6 +242,13 @@ with 0.15 of the tracks on Metal2 to Metal5 held back, the condition of finding 
      - +0.103 ns
      - 77,775
      - 198 tracks on 189 edges
+   * - move 2 with PRED kept R0, facing GEOM
+     - 5,409.0 mm
+     - 6,497.6 mm
+     - -0.737 / -0.737 ns
+     - +0.101 ns
+     - 83,803
+     - 42 tracks on 42 edges
 
 The buses that the moves were meant for, as placed HPWL:
 
@@ -252,26 +259,32 @@ The buses that the moves were meant for, as placed HPWL:
      - ce9d1fb
      - Move 1
      - Move 2
+     - Move 2, PRED R0
    * - NCO words to the link (73 signals)
      - 111.6 mm
      - 55.4 mm
      - 41.1 mm
+     - 43.4 mm
    * - PRED read data to the NCO stage
      - 61.9 mm
      - 47.3 mm
      - 27.0 mm
+     - 33.6 mm
    * - NCO RAM to and from the NCO stage
      - 50.8 mm
      - 83.4 mm
      - 63.6 mm
+     - 62.5 mm
    * - PRED to and from the predictor
      - 77.2 mm
      - 51.6 mm
      - 74.0 mm
+     - 77.1 mm
    * - RESID0 and RESID1 to the residual buffer (routed)
      - 51.0 mm (78.3 mm)
      - 43.0 mm (44.4 mm)
      - 59.6 mm (73.9 mm)
+     - 52.5 mm (62.6 mm)
 
 With move 1 the NCO stage leaves the corner for the space between its RAM and the spine, so
 its own RAM bus gets longer while the words to the link and the PRED data get shorter, and the
@@ -281,7 +294,10 @@ predictor's shared multiplier now straddles PRED, half in the geometry room and 
 prediction room. One of its nets runs 1,290 um around the RAM from a ``sg13g2_inv_1`` that
 the ECO left in place (0.23 pF, 1.07 ns). After the ECO 57 endpoints miss setup, 43 of them
 bits of the multiplier's accumulator (worst -0.890 ns), the others mostly its operand registers
-and the MBIST compare flags of four collars (ACC0 by 0.42 ns).
+and the MBIST compare flags of four collars (ACC0 by 0.42 ns). Keeping PRED R0, so that the
+NCO stage faces only its own RAM above PRED's back, leaves the predictor spread over both rooms
+just the same: 47 endpoints miss, the multiplier's accumulator by up to 0.737 ns. This variant
+gives the least overflow at 0.15 held back of all four layouts (42 tracks).
 
 Proposed moves
 --------------
@@ -307,9 +323,9 @@ Proposed moves
        RESID1 in three pairs with rooms of 283 um instead of 187 um; NCO link pins on the north
        edge between x = 1300 and 1620 um.
      - -136.7 mm of routed wire, overflow at 0.15 down to 198 tracks, but -0.890 ns of setup
-       after the ECO, so not proposed in this form. The multiplier must not straddle a RAM:
-       a next attempt keeps PRED and NCO facing the same room with the multiplier's side of
-       the predictor in it, or fixes the unrepaired driver first.
+       after the ECO (PRED R0: -123.4 mm, 42 tracks, -0.737 ns), so not proposed in this form.
+       It is the strongest lever on finding 3's overflow, and a next attempt must first keep
+       the predictor's multiplier from straddling PRED.
 
 Before the trials, a first-order estimate kept every cell in place and moved only the pins.
 For move 1 it gave 105.1 to 66.3 mm for the NCO link signals, less than half of what the
