@@ -351,9 +351,11 @@ Moves that were looked at and are not proposed:
 Not checked
 -----------
 
-- The trials ran the stage scripts directly, without ``make``, the floorplan check, the design
-  checks, the hand-off views or sign-off. Their floorplan scripts are not committed, and the
-  lead's change of the floorplan must be run and checked in full.
+- The trials ran the stage scripts directly, without ``make``, the design checks, the hand-off
+  views or sign-off. Their floorplan scripts are not committed, and the change of the floorplan
+  must be run and checked in full. The floorplan check on the placed trial of move 1 fails only
+  its pin-side rule (the 74 ``nco_`` pins on the north edge) and gives 53.8% utilization after
+  repair, against 53.9% for ce9d1fb.
 - The trial netlist was synthesized in the main build, where ``tools/tools.mk`` differed from
   this branch. The identical placed DEF of the unchanged floorplan shows that it is the same
   netlist as ce9d1fb's.
