@@ -209,7 +209,7 @@ build (its RTL, constraints and synthesis script are those of this branch). A ru
 unchanged floorplan reproduces ce9d1fb: its placed DEF is identical to the one drawn above and
 its ECO summary gives the same slack and cell count, so each trial differs from the layout of
 ce9d1fb by its floorplan alone. The last column is a global route of the tree stage's result
-with 0.15 of the tracks on Metal2 to Metal5 held back, the condition of finding 3.
+with 0.15 of the tracks on Metal2 to Metal5 held back, the headroom that a later ECO needs.
 
 .. list-table::
    :header-rows: 1
@@ -324,7 +324,7 @@ Proposed moves
        edge between x = 1300 and 1620 um.
      - -136.7 mm of routed wire, overflow at 0.15 down to 198 tracks, but -0.890 ns of setup
        after the ECO (PRED R0: -123.4 mm, 42 tracks, -0.737 ns), so not proposed in this form.
-       It is the strongest lever on finding 3's overflow, and a next attempt must first keep
+       It is the strongest lever on the routing headroom, and a next attempt must first keep
        the predictor's multiplier from straddling PRED.
 
 Before the trials, a first-order estimate kept every cell in place and moved only the pins.
