@@ -230,7 +230,8 @@ loses a word that was transferred.
 The correlator values are signed 16-bit numbers. A dump for a channel that is
 not enabled, or whose satellite has changed at a page switch, is accepted and
 dropped. After a page switch that changes its satellite, a channel drops dumps
-until the second strobe after its new NCO words have been sent.
+until the second strobe after its new NCO words have been sent, or until
+tracking is stopped.
 
 Output links
 ------------

@@ -446,6 +446,13 @@ either. Every strobe while tracking counts, an overrun strobe included. Before
 it enables tracking, firmware loads the first page directly into the active
 page through the RAM window, so no switch is needed.
 
+A stop of tracking ends every hold, so from a restart a channel that was held
+has its dumps taken like any other. A restart is a fresh start: firmware loads
+the NCO words again, and since the epoch count starts again at 0, it moves the
+reference epochs of the active page back by the epochs that the count loses.
+For example, when tracking stops after the work of epoch count 4 and one strobe
+passes before the restart, the reference epochs move back by 5.
+
 Predictor
 ---------
 

@@ -201,6 +201,14 @@ def check_engine_rules():
     model.write(engine.REG_STATE, before + 123)
     check(model.state[0] == before, 'state write taken while tracking')
 
+    # A stop ends a hold, and a strobe while stopped is not counted
+    model.hold = {0: 1, 9: None}
+    model.write(engine.REG_CONTROL, 0)
+    model.strobe()
+    model.write(engine.REG_CONTROL, 1)
+    check(not model.hold, 'hold kept over a stop')
+    check(model.dump(engine.encode_dump(0, 0, 0, [0] * 6)), 'dump dropped after a restart')
+
 
 def check_cases(directory):
     with tempfile.TemporaryDirectory() as scratch:

@@ -196,7 +196,9 @@ class Engine:
             self.sums = {}
             self.captured = self.capture()
         elif not enable:
+            # A stop ends every hold, so a restart counts each channel's dumps again.
             self.tracking = False
+            self.hold = {}
 
     def window_write(self):
         macro = self.window_select & 0xF
