@@ -41,7 +41,7 @@ class Case:
     def __init__(self, name, channels, epochs, seed, lengths=None, gaps=None,
                  busy=(), late_dumps=(), page_switch=None, disable_at=None,
                  accelerating=(0,), bit_phases=None, config=None, covariance=None,
-                 later_writes=None, cycles=False):
+                 later_writes=None, cycles=False, restart=None):
         self.name = name
         self.channels = list(channels)
         self.epochs = epochs
@@ -58,6 +58,7 @@ class Case:
         self.covariance = covariance
         self.later_writes = later_writes or {}
         self.cycles = cycles
+        self.restart = restart
 
     def strobes(self):
         cycles = [0]
@@ -74,9 +75,10 @@ CASES = [
                   for c in range(32)},
          bit_phases={c: [3, 4, 5, 2, 6][c % 5] for c in range(32)},
          disable_at=4),
-    Case('page_switch', range(12), 6, seed=104,
-         page_switch={'epoch': 1, 'channel': 7, 'reference_shift': 1000},
-         accelerating=(3, 12)),
+    # Tracking stops in epoch 3 while channels 7 and 19 are held and starts again in epoch 4
+    Case('page_switch', list(range(12)) + [19], 6, seed=104,
+         page_switch={'epoch': 1, 'channels': [7, 19], 'reference_shift': 1000},
+         accelerating=(3, 12), restart={'stop': 3, 'start': 4}),
     Case('overrun', range(32), 6, seed=105,
          gaps=[SPACING, 10000, 60000, SPACING, SPACING], busy=[2],
          late_dumps={0: 9, 3: 5}),
@@ -84,7 +86,7 @@ CASES = [
     # channel disabled after writing both buffers, and timed works
     Case('corner_cases', (3, 7, 29), 6, seed=106,
          gaps=[15000] * 5, lengths={7: 2},
-         page_switch={'epoch': 1, 'channel': 7, 'reference_shift': 1000},
+         page_switch={'epoch': 1, 'channels': [7], 'reference_shift': 1000},
          config={'power_ref': 0, 'var_carrier': 0, 'process_noise': [0] * 14},
          covariance={},
          later_writes={0: [(engine.REG_VAR_CARRIER, 1)],
@@ -139,23 +141,26 @@ def page(assignment, reference):
     return words
 
 
-def dump_plan(case, epoch, gap):
+def dump_plan(case, epoch, gap, start=None):
     """(offset, channel, antenna) for every dump of an epoch, in send order.
 
     A reassigned channel sends first in the epoch of its page switch, so that
-    its dumps meet the switch while the filter still runs.
+    its dumps meet the switch while the filter still runs. No dump is sent in
+    the epoch of a stop, and in the epoch of a restart they start at `start`.
     """
+    if case.restart and epoch == case.restart['stop']:
+        return []
     late_channel = case.late_dumps.get(epoch)
-    early_channel = None
+    early_channels = []
     if case.page_switch and epoch == case.page_switch['epoch'] + 1:
-        early_channel = case.page_switch['channel']
+        early_channels = case.page_switch['channels']
 
     early, normal, late = [], [], []
     for channel in range(arith.NUM_CHANNELS):
         for antenna in range(arith.NUM_ANTENNAS):
             if channel not in case.channels:
                 continue
-            if channel == early_channel:
+            if channel in early_channels:
                 early.append((channel, antenna))
             elif channel == late_channel:
                 late.append((channel, antenna))
@@ -167,7 +172,8 @@ def dump_plan(case, epoch, gap):
         plan.append((100 + 50 * index, channel, antenna))
 
     window = min(DUMP_WINDOW, gap - 1000)
-    start = 400 if early else 200
+    if start is None:
+        start = max(400, 150 + 50 * len(early)) if early else 200
     step = min(200, (window - start) // max(1, len(normal)))
     for index, (channel, antenna) in enumerate(normal):
         plan.append((start + step * index, channel, antenna))
@@ -175,6 +181,28 @@ def dump_plan(case, epoch, gap):
     for index, (channel, antenna) in enumerate(late):
         plan.append((gap - 10 - 4 * (len(late) - 1 - index), channel, antenna))
     return plan
+
+
+def restart_writes(case, model, correlator, stopped_strobes):
+    """Writes of firmware that starts tracking again after a stop.
+
+    The epoch count starts again at 0, so the reference epochs of the active
+    page move back by the epochs that the count loses. The NCO RAM gets the
+    rates that the correlator runs and the phases at the second strobe.
+    """
+    macros = engine.macro_numbers(LANES)
+    lost = model.epoch_count + stopped_strobes
+    writes = []
+    for channel in case.channels:
+        address = 128 * model.active_page + 4 * channel + 3
+        word = model.geometry[address]
+        reference = arith.to_unsigned(arith.wrap(word) - lost)
+        writes += window_writes(macros['geom'], address, (word >> 32 << 32) | reference)
+    for channel in case.channels:
+        for address, word in sorted(correlator.nco_words_for_firmware(channel, strobes=2).items()):
+            writes += window_writes(macros['nco'], address, word)
+    writes.append((engine.REG_CONTROL, 1))
+    return writes
 
 
 def build_case(case):
@@ -185,7 +213,7 @@ def build_case(case):
     estimate = scenario.Receiver(EPOCH_SECONDS, baselines, ESTIMATE_ERRORS)
 
     assignment = {channel: satellites[channel] for channel in range(arith.NUM_CHANNELS)}
-    spare = satellites[32]
+    spares = [satellites[32 - k] for k in range(len(case.page_switch['channels']))] if case.page_switch else []
 
     # Set-up writes
     setup = setup_config_writes(case.config)
@@ -222,7 +250,8 @@ def build_case(case):
     if case.page_switch:
         switch_epoch = case.page_switch['epoch']
         new_assignment = dict(assignment)
-        new_assignment[case.page_switch['channel']] = spare
+        for channel, spare in zip(case.page_switch['channels'], spares):
+            new_assignment[channel] = spare
         reference = switch_epoch + 1 + case.page_switch['reference_shift']
         writes[switch_epoch] = geometry_page_writes(page(new_assignment, reference))
         writes[switch_epoch].append((engine.REG_PAGE_CONTROL, 1))
@@ -231,6 +260,8 @@ def build_case(case):
                                    for c in case.channels]
     for epoch, extra in case.later_writes.items():
         writes.setdefault(epoch, []).extend(extra)
+    if case.restart:
+        writes.setdefault(case.restart['stop'], []).append((engine.REG_CONTROL, 0))
 
     for channel, phase in case.bit_phases.items():
         satellites[channel].bit_phase = phase
@@ -247,8 +278,11 @@ def build_case(case):
     expected_replica = {}
     carrier_errors = {}
     cycles = []
+    stopped_strobes = 0
     for epoch in range(case.epochs):
         busy = epoch in case.busy
+        if not model.tracking:
+            stopped_strobes += 1
         words_before = len(model.nco_out)
         closed_slots = sorted(model.buffers[model.open_buffer])
         model.strobe(busy)
@@ -268,8 +302,9 @@ def build_case(case):
                 expected_replica[(apply_at + 1, antenna, channel)] = (
                     arith.wrap(phases >> 32), arith.wrap(phases), model.works[-1]['elapsed'])
             if case.page_switch and epoch == case.page_switch['epoch'] + 1:
-                assert case.page_switch['channel'] in model.works[-1]['reassigned']
-                correlator.reassign_at(case.page_switch['channel'], spare, apply_at)
+                for channel, spare in zip(case.page_switch['channels'], spares):
+                    assert channel in model.works[-1]['reassigned']
+                    correlator.reassign_at(channel, spare, apply_at)
 
         for address, data in writes.get(epoch, []):
             model.write(address, data)
@@ -287,8 +322,15 @@ def build_case(case):
             del expected_replica[(at, antenna, channel)]
 
         correlator.begin_interval(epoch)
+        dump_start = None
+        if case.restart and epoch == case.restart['start']:
+            restart = restart_writes(case, model, correlator, stopped_strobes)
+            for address, data in restart:
+                model.write(address, data)
+            writes[epoch] = writes.get(epoch, []) + restart
+            dump_start = 1000 * math.ceil((1000 + CYCLES_PER_SETUP_WRITE * len(restart)) / 1000)
         gap = case.gaps[epoch] if epoch < len(case.gaps) else SPACING
-        for offset, channel, antenna in dump_plan(case, epoch, gap):
+        for offset, channel, antenna in dump_plan(case, epoch, gap, dump_start):
             word, error = correlator.dump(channel, antenna, epoch)
             if model.dump(word):
                 carrier_errors.setdefault(epoch, []).append(error)
@@ -312,6 +354,7 @@ def build_case(case):
         'replica': (replica_checks, replica_misses),
         'setup_writes': len(setup),
         'cycles': cycles,
+        'stopped_strobes': stopped_strobes,
     }
 
 
@@ -342,6 +385,8 @@ def write_case(directory, name, result, strobe_file=False):
         out.write(f'spacing {SPACING}\n')
         out.write(f'first_strobe {result["first_strobe"]}\n')
         out.write(f'lanes {LANES}\n')
+        if result.get('stopped_strobes'):
+            out.write(f'stopped_strobes {result["stopped_strobes"]}\n')
     with open(os.path.join(path, 'regs.txt'), 'w') as out:
         for epoch, address, data in result['regs']:
             out.write(f'{epoch} {address:03x} {data:08x}\n')

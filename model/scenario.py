@@ -191,13 +191,14 @@ class Correlator:
             self.code_rate[key] = rate
             self.carrier_rate[key] = rate
 
-    def nco_words_for_firmware(self, channel):
-        """NCO RAM words (rates, phases at strobe 1) that firmware loads."""
+    def nco_words_for_firmware(self, channel, strobes=1):
+        """NCO RAM words that firmware loads: the rates, and the phases that
+        the replicas reach `strobes` strobes after the current one."""
         words = {}
         for antenna in range(arith.NUM_ANTENNAS):
             key = (antenna, channel)
-            code_next = arith.wrap(self.code[key] + self.code_rate[key])
-            carrier_next = arith.wrap(self.carrier[key] + self.carrier_rate[key])
+            code_next = arith.wrap(self.code[key] + strobes * self.code_rate[key])
+            carrier_next = arith.wrap(self.carrier[key] + strobes * self.carrier_rate[key])
             index = 4 * channel + antenna
             words[2 * index] = ((arith.to_unsigned(self.code_rate[key]) << 32)
                                 | arith.to_unsigned(self.carrier_rate[key]))

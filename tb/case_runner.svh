@@ -313,6 +313,21 @@ task automatic drive_dumps();
   dumps_done = 1'b1;
 endtask
 
+// A stop clears the residual buffers' flags, so firmware lets the running work end first
+task automatic wait_work_end();
+  logic [31:0] status;
+  int polls;
+  polls = 0;
+  do begin
+    if (polls > 0)
+      host_steps(100);
+    reg_rd(ADDR_STATUS, status);
+    polls++;
+  end while (status[STATUS_BUSY] !== 1'b0 && polls < 1000 && !case_abort);
+  if (status[STATUS_BUSY] !== 1'b0 && !case_abort)
+    fail("epoch work still busy before a stop");
+endtask
+
 task automatic drive_epoch_regs();
   logic [31:0] unused;
   bit acked;
@@ -321,6 +336,8 @@ task automatic drive_epoch_regs();
       continue;
     while (!case_abort && strobes_issued <= reg_epochs[index] && !strobes_done)
       host_step();
+    if (reg_addresses[index] == ADDR_CONTROL && !reg_values[index][0])
+      wait_work_end();
     claim_port();
     if (case_abort) begin
       release_port();
@@ -447,6 +464,8 @@ task automatic check_case_status();
   int last_mark;
   frames = case_state.size() / 8;
   overruns = strobes_issued - frames;
+  if (case_meta.exists("stopped_strobes"))
+    overruns -= case_meta["stopped_strobes"];
   note($sformatf("%s: %0d strobes, %0d frames, %0d NCO words, %0d dumps taken",
                  case_name, strobes_issued, frames, nco_taken, dump_taken));
   reg_expect(ADDR_OVERRUN_COUNT, overruns > 65535 ? 65535 : overruns, 32'h0000_FFFF, "OVERRUN_COUNT");
