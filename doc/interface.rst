@@ -140,7 +140,7 @@ registers of their links in the same cycle (see Output links).
      - 32
      - host_clk
      - north
-     - read data, valid while ``reg_ack`` is high
+     - read data, loaded as ``reg_ack`` rises
    * - ``scan_en``
      - in
      - 1
@@ -317,12 +317,19 @@ Register port
 
 The register port is a four-phase handshake on ``host_clk``. The host raises
 ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable. The block
-performs the access in the core domain and raises ``reg_ack``. For a read,
-``reg_rdata`` is valid while ``reg_ack`` is high. The host then lowers
-``reg_req``, and the block lowers ``reg_ack``. The host must hold all request
-inputs until it sees ``reg_ack`` high, and raises no new request until it has
-seen ``reg_ack`` low. A round trip takes about 4 ``host_clk`` and 6 ``clk``
+performs the access in the core domain and raises ``reg_ack``. The host then
+lowers ``reg_req``, and the block lowers ``reg_ack``. The host must hold all
+request inputs until it sees ``reg_ack`` high, and raises no new request until
+it has seen ``reg_ack`` low. A round trip takes about 4 ``host_clk`` and 6 ``clk``
 cycles when the target is free.
+
+``reg_rdata`` is loaded only at the ``host_clk`` edge that raises ``reg_ack``,
+and keeps its value at every other edge, through a reset of either domain. After
+a read it holds the read data until the next acknowledge, so the host may take
+the data at any time before it starts another access. A write loads the value
+that a read of the same address would have returned just before the write,
+which is zero for write-only and unmapped addresses, and zero for ``GEOMETRY``.
+Before the first acknowledge after power-up ``reg_rdata`` is undefined.
 
 Reads of unmapped addresses return zero, and writes to them and to read-only
 registers are ignored. All registers reset to zero unless the table gives a

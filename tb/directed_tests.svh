@@ -221,6 +221,7 @@ task automatic test_regmap();
   logic [31:0] shadow[logic [11:0]];
   logic [31:0] low;
   logic [31:0] high;
+  logic [31:0] previous;
   int words[$];
 
   reset_engine();
@@ -247,10 +248,11 @@ task automatic test_regmap();
   // Every plain register written, then all read back, twice
   for (int pass = 0; pass < 2; pass++) begin
     foreach (plain[index]) begin
+      previous = pass == 0 ? plain_register_reset(plain[index]) : shadow[plain[index]];
       shadow[plain[index]] = pattern(plain[index], pass);
       if (pass == 1)
         shadow[plain[index]] = ~shadow[plain[index]];
-      reg_wr(plain[index], shadow[plain[index]]);
+      reg_wr_expect_before(plain[index], shadow[plain[index]], previous, "plain register");
       if (plain[index] != ADDR_WINDOW_DATA_LO && plain[index] != ADDR_WINDOW_DATA_HI)
         shadow[plain[index]] &= plain_register_mask(plain[index]);
     end
@@ -263,9 +265,9 @@ task automatic test_regmap();
   for (int macro = 0; macro < NUM_MACROS; macro++)
     read_only.push_back(ADDR_MBIST_FAIL + 12'(4 * macro));
   foreach (read_only[index])
-    reg_wr(read_only[index], '1);
+    reg_wr_expect_before(read_only[index], '1, read_only[index] == ADDR_ID ? ID_VALUE : 32'd0, "read-only register");
   foreach (unmapped[index])
-    reg_wr(unmapped[index], '1);
+    reg_wr_expect_before(unmapped[index], '1, 32'd0, "unmapped address");
   reg_expect(ADDR_ID, ID_VALUE, '1, "ID after write");
   for (int index = 1; index < read_only.size(); index++)
     reg_expect(read_only[index], 32'd0, '1, "read-only register after write");
@@ -294,8 +296,8 @@ task automatic test_regmap();
   // Geometry port writes the inactive page (page 1 after reset)
   words = '{0, 5, 77, 127};
   foreach (words[index]) begin
-    reg_wr(ADDR_GEOMETRY + 12'(8 * words[index]), pattern(words[index], 31));
-    reg_wr(ADDR_GEOMETRY + 12'(8 * words[index] + 4), pattern(words[index], 32));
+    reg_wr_expect_before(ADDR_GEOMETRY + 12'(8 * words[index]), pattern(words[index], 31), 32'd0, "geometry");
+    reg_wr_expect_before(ADDR_GEOMETRY + 12'(8 * words[index] + 4), pattern(words[index], 32), 32'd0, "geometry");
   end
   foreach (words[index]) begin
     reg_expect(ADDR_GEOMETRY + 12'(8 * words[index]), pattern(words[index], 31), '1, "geometry low half");

@@ -71,6 +71,15 @@ task automatic reg_rd(input logic [11:0] addr, output logic [31:0] data);
   reg_access(1'b0, addr, '0, data);
 endtask
 
+// A write's acknowledge carries what a read of its address returned just before the write
+task automatic reg_wr_expect_before(input logic [11:0] addr, input logic [31:0] data,
+                                    input logic [31:0] previous, input string what);
+  logic [31:0] rdata;
+  reg_access(1'b1, addr, data, rdata);
+  if (rdata !== previous)
+    fail($sformatf("%s: write of %h acknowledged with reg_rdata %h, expected %h", what, addr, rdata, previous));
+endtask
+
 task automatic reg_expect(input logic [11:0] addr, input logic [31:0] expected,
                           input logic [31:0] mask, input string what);
   logic [31:0] data;
@@ -89,14 +98,22 @@ endtask
 bit host_reset_last = 1'b1;
 bit req_last = 1'b0;
 bit ack_last = 1'b0;
-bit write_last = 1'b0;
 bit request_acked = 1'b0;
 logic [31:0] rdata_last = '0;
+bit rdata_sampled = 1'b0;
 
 always @(negedge host_clk) begin
   bit reset_window;
+  bit reset_rose;
   reset_window = !host_rst_n || host_reset_last;
+  reset_rose = !host_rst_n && !host_reset_last;
   host_reset_last = !host_rst_n;
+
+  // reg_rdata loads only at the edge that raises reg_ack, in every cycle and through resets.
+  // A host reset asserted right after that edge clears reg_ack before this sample.
+  if (rdata_sampled && reg_rdata !== rdata_last && !(reg_ack === 1'b1 && !ack_last) && !reset_rose)
+    fail($sformatf("reg_rdata changed from %h to %h with no acknowledge rising", rdata_last, reg_rdata));
+  rdata_sampled = 1'b1;
 
   if (!host_rst_n && reg_ack !== 1'b0)
     fail("reg_ack not low during host reset");
@@ -114,14 +131,11 @@ always @(negedge host_clk) begin
     end
     if (reg_ack !== 1'b1 && ack_last && req_last)
       fail("reg_ack dropped while the request was still high");
-    if (reg_ack === 1'b1 && ack_last && !write_last && reg_rdata !== rdata_last)
-      fail($sformatf("reg_rdata changed from %h to %h while acknowledged", rdata_last, reg_rdata));
   end else begin
     request_acked = 1'b0;
   end
 
   req_last = reg_req;
   ack_last = reg_ack === 1'b1;
-  write_last = reg_write;
   rdata_last = reg_rdata;
 end
