@@ -803,6 +803,17 @@ enabled channels. The residual buffers keep their clock for as long as
 tracking is enabled or work is running, because a buffer swap, a stop and the
 filter's reads must all find it running.
 
+The predictor, the lanes, the vector registers, the NCO stage and the state
+output request their clocks from the sequencer for their steps of a work, and
+otherwise only for a register access that reaches them (a window command, a
+``GEOMETRY`` access or a ``STATE`` write). Their gates are therefore shut from
+8 cycles after the last NCO word of a work until the next strobe. MBIST
+requests its clock from the register write that starts it to the end of its
+run, so its gate is open for 11,281 cycles per run and shut at every other time.
+Once tracking is stopped and no work or MBIST run is left, every root gate is
+shut, except the register map's for the length of an access. The register map's
+gate is also open during a core reset.
+
 Port budgets count from the mean clock arrival at the registers, so every port
 is registered at its pin (``nco_ready`` and ``state_ready`` load their link's
 output register in the same cycle) and the port registers are clocked within
