@@ -37,6 +37,11 @@ step signoff_function signoff run signoff/attitude_engine.toml -j "$threads" --o
 # Four-state reset simulation
 step reset_x make -C tb reset-x
 
+# Root clock gate rules in the four-state simulator
+step clock_rules_idle make -C tb bench TEST=idle
+step clock_rules_mbist make -C tb bench TEST=mbist ARGS=+cov_fault=1:200:9:1
+step clock_rules_page_switch make -C tb bench TEST=page_switch
+
 # Flow through placement with its design checks, equivalence, floorplan and early sign-off
 step flow env THREADS="$threads" sh .ci/flow.sh
 
