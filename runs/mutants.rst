@@ -258,3 +258,175 @@ term pass every run, and the stuck value in both terms or in buffer 0's term fai
 ``page_switch``. The probes read internal signals, which the sign-off's design check rejects,
 so they ran only in scratch builds and are not part of the bench. The mutation check itself was
 not run again.
+
+Behaviour settled for three survivors
+-------------------------------------
+
+The draw on 52ba719 (the RTL of 9003fb2) passed its bars, 28 of 30 and 17 of 20 caught, with
+five survivors. Mutants 5 and 107 (106 above) are the equivalent ones argued earlier. The other
+three sat on behaviour that neither document settled, so we settled each in the specification
+or the interface, made the reference model follow where it was concerned, and tested what was
+settled. This draw numbers the MBIST clock request 10 (9 above).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Before
+     - After
+   * - 10 (all)
+     - ``attitude_engine.sv:288``, MBIST clock request stuck at 1
+     - survived
+     - caught by the clock rules, extra bench run ``test=mbist``
+   * - 90 (control)
+     - ``register_host.sv:55``, ``reg_rdata`` load condition inverted
+     - survived
+     - caught by ``test=regmap`` (port monitor)
+   * - 96 (control)
+     - ``dump_input.sv:160``, ``track_enable`` stuck at 0 in the clear of ``hold_next``,
+       channel 19
+     - survived
+     - caught by ``test=page_switch``
+   * - 5 (all)
+     - ``residual_buffer.sv:143``, see above
+     - survived
+     - survives, equivalent
+   * - 107 (control)
+     - ``filter_engine.sv:181``, see above
+     - survived
+     - survives, equivalent
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - All
+     - Control logic
+     - Survivors
+   * - before, ``build/so_mut_before``
+     - 93.3% (28 of 30)
+     - 85.0% (17 of 20)
+     - 5, 10, 90, 96, 107
+   * - after, ``build/so_mut_after``
+     - 96.7% (29 of 30)
+     - 95.0% (19 of 20)
+     - 5, 107
+
+The sign-off notes that the main bench alone catches 93.3% and 95.0%, which is what binds at a
+release, because mutant 10 is caught only by the extra bench described below.
+
+Mutant 96: a stop during a hold
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification (Geometry pages) now says that a stop of tracking ends every hold, which is
+what the RTL does and what firmware would expect of a restart, since it loads the NCO words
+again anyway. It also says how firmware restarts: the epoch count starts again at 0, so the
+reference epochs of the active page move back by the epochs that the count loses. The
+interface's dump link adds "or until tracking is stopped". The reference model now clears its
+holds at a stop, and its self-test checks that a held channel's dump is taken after a stop, a
+strobe and a restart.
+
+The mutant in this draw is not the one argued above. Yosys unrolls the loop over the channels,
+and the mutant sits in channel 19's copy, where ``track_enable`` stuck at 0 takes the clearing
+branch at every load. Channel 19 is then never held, and it survived because no case reassigned
+channel 19. The stop question is real all the same, so the test covers both.
+
+Case ``page_switch`` now enables channel 19 beside channels 0 to 11 and reassigns it with
+channel 7. Tracking stops in epoch 3, after the work of strobe 3, while both channels have one
+strobe of hold left. Strobe 4 comes while tracking is stopped, and in epoch 4 the generator's
+firmware writes (469 of them) move the page's reference epochs back by 5, load the NCO words
+with the phases at strobe 6, and enable tracking. The work of strobe 5 must then apply all 104
+updates. The bench waits until ``STATUS`` shows the work ended before it writes the stop,
+because a stop clears the residual buffers' flags, and it reads the strobe missed while stopped
+from ``stopped_strobes`` in ``meta.txt``. On the mutant, with the sign-off's netlist and
+``+signoff_mutant=96``::
+
+    BENCH FAIL at 1365406.6 ns: state beat 24 (frame 3 beat 0): expected 0000000400010458, seen 0000000400010460
+
+(96 updates in the work of strobe 3 where the model has 88, because channel 19 is not held.)
+With a scratch copy of the RTL in which a stop keeps every hold count::
+
+    BENCH FAIL at 2015011.7 ns: state beat 32 (frame 4 beat 0): expected 0000000100010468, seen 0000000100010458
+
+(88 updates after the restart, because the held channels still drop their dumps.)
+
+Mutant 90: ``reg_rdata`` while ``reg_ack`` is low
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface (Register port) now says that ``reg_rdata`` loads only at the ``host_clk`` edge
+that raises ``reg_ack`` and keeps its value at every other edge, through a reset of either
+domain. After a read it holds the read data until the next acknowledge. A write loads what a
+read of the same address would have returned just before it, and zero for write-only,
+unmapped and ``GEOMETRY`` addresses. These are the RTL's choices: the core loads its read
+register in the execute step of every access. The model does not cover the port's cycles, so
+it did not change.
+
+The port monitor now checks ``reg_rdata`` in every host cycle of every run, allowing a change
+only in the sample where ``reg_ack`` has just risen, or where a host reset has just cleared an
+acknowledge raised at the same edge. The ``regmap`` run checks the value of each write's
+acknowledge for every plain register (both passes), the read-only registers, unmapped
+addresses and ``GEOMETRY`` writes. On the mutant the monitor fails at once::
+
+    BENCH FAIL at 263.0 ns: reg_rdata changed from ffffffff to 56544c01 with no acknowledge rising
+
+and with a scratch RTL whose writes leave the read register alone, the write check fails::
+
+    BENCH FAIL at 24155.0 ns: plain register: write of 01c acknowledged with reg_rdata 00000000, expected 00418937
+
+Mutant 10: the MBIST clock request held on
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification (Clocking and power) now says when the predictor, lanes, vector registers,
+NCO stage and state output request their clocks, so that their gates are shut from 8 cycles
+after the last NCO word of a work until the next strobe, that MBIST requests its clock from the
+start write to the end of its run (11,281 cycles), and that every root gate but the register
+map's is shut once tracking is stopped and no work or MBIST run is left.
+
+No port shows a root gate's enable, and the sign-off's design check refuses a main bench that
+binds into the design (here an earlier form of the probe)::
+
+    fail bench/inside: 1 places where the bench reaches inside the design: tb/root_gates.svh:40 bind sg13g2_slgcp_1
+
+So ``tb/clock_rules.sv`` binds a probe into every instance of the gate cell, which reports the
+fifteen root gates by their instance names, and a checker into ``attitude_engine``, which
+follows the ports and fails the run with ``$fatal`` when a rule breaks. It runs as an extra
+bench of the sign-off (the main bench plus this file; runs ``idle``, ``mbist`` and
+``page_switch``) and through ``make -C tb bench TEST=NAME`` in the simulator. An extra bench
+counts for coverage and mutants but not at a release, where mutant 10 counts as a survivor
+again. A copy of the checker that counted its checks found 174,739 idle cycles checked in
+``idle``, 134,686 cycles between works and 31,597 stopped cycles in ``page_switch``, and the
+MBIST gate open for 11,281 cycles per run.
+
+On the mutant the gate is open from reset, and every run of the extra bench fails::
+
+    BENCH FAIL at 109.5 ns: clock rule: MBIST gate opened with no start
+    [110000] %Fatal: clock_rules.sv:104: Assertion failed in attitude_engine_tb.dut.u_clock_rules.broken: clock rule: MBIST gate opened with no start
+
+A scratch RTL with a request held on by a plusarg failed the other rules in Verilator and in the
+simulator: the predictor's request in ``page_switch`` ("predictor gate open between works") and
+in ``idle``, the residual buffers' in ``idle`` ("residual buffers gate open while idle") and the
+register map's in ``regmap`` ("register map gate open with no register access"). The simulator
+exits with status 1 on the ``$fatal``, and ``make -C tb bench`` fails on that status or on any
+``BENCH FAIL`` line.
+
+What was run, and what was not
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the ``verif`` branch: ``signoff run signoff/attitude_engine.toml --only mutants`` before and
+after, ``--only lock,design,bench,coverage,mutants`` at the end (all pass, lines 99.1% and
+branches 97.4%, also by the main bench alone), ``make -C model check``, the four unit
+benches, ``make -C tb reset-x``, and ``make -C tb bench`` for ``idle``, ``regmap``, ``mbist``
+and ``page_switch``. The project's test suite now runs the last three of these as well. The fault runs
+used scratch copies of the RTL outside the repository and the sign-off's mutated netlist. The
+runs in Verilator on the scratch RTL used an earlier form of the checker that raised
+``$error``; the ``$fatal`` form was run on the mutant by the sign-off and on the scratch RTL in
+the simulator.
+
+Not checked: the clock rules at gate level (the power runs list their own bench files, and the
+sign-off's gate-level runs were not part of these checks), the accumulators' and
+discriminator's gates during tracking (their work follows each dump, so they are checked only
+once tracking has stopped), and the dump input's gate during tracking. While the ``before``
+draw ran, the ``page_switch`` files were replaced for about 20 seconds; no mutant's verdict
+came from ``page_switch`` in that draw, and its five survivors are the ones named in the
+earlier sections.
