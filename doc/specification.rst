@@ -446,6 +446,13 @@ either. Every strobe while tracking counts, an overrun strobe included. Before
 it enables tracking, firmware loads the first page directly into the active
 page through the RAM window, so no switch is needed.
 
+A stop of tracking ends every hold, so from a restart a channel that was held
+has its dumps taken like any other. A restart is a fresh start: firmware loads
+the NCO words again, and since the epoch count starts again at 0, it moves the
+reference epochs of the active page back by the epochs that the count loses.
+For example, when tracking stops after the work of epoch count 4 and one strobe
+passes before the restart, the reference epochs move back by 5.
+
 Predictor
 ---------
 
@@ -795,6 +802,17 @@ being worked on. At partial load they therefore run in proportion to the
 enabled channels. The residual buffers keep their clock for as long as
 tracking is enabled or work is running, because a buffer swap, a stop and the
 filter's reads must all find it running.
+
+The predictor, the lanes, the vector registers, the NCO stage and the state
+output request their clocks from the sequencer for their steps of a work, and
+otherwise only for a register access that reaches them (a window command, a
+``GEOMETRY`` access or a ``STATE`` write). Their gates are therefore shut from
+8 cycles after the last NCO word of a work until the next strobe. MBIST
+requests its clock from the register write that starts it to the end of its
+run, so its gate is open for 11,281 cycles per run and shut at every other time.
+Once tracking is stopped and no work or MBIST run is left, every root gate is
+shut, except the register map's for the length of an access. The register map's
+gate is also open during a core reset.
 
 Port budgets count from the mean clock arrival at the registers, so every port
 is registered at its pin (``nco_ready`` and ``state_ready`` load their link's
