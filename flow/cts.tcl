@@ -41,18 +41,14 @@ foreach gate $gates {
 }
 detailed_placement
 estimate_parasitics -placement
-repair_design -case_ports
+repair_limits
 
 # The RAM clock pins run about 1.0 ns ahead of the registers around them. The tree builder
-# turns this latency into skew (-latency_as_skew) and then removes it from the constraints.
-set ram_clock_pins {}
-foreach ram [get_cells * -filter "ref_name =~ RM_*"] {
-    lappend ram_clock_pins {*}[get_pins [get_full_name $ram]/*_CLK]
-}
-set_clock_latency -1.0 $ram_clock_pins
+# turns this latency into skew and then removes it from the constraints.
+set_ram_clock_advance
 
 # IHP's fanout limit of 8 binds the tree too
-clock_tree_synthesis -sink_clustering_size 8 -latency_as_skew
+build_clock_tree -sink_clustering_size 8
 
 # A gated clock of a few sinks can be left without a buffer, which sign-off counts as no tree
 set mended 0
@@ -75,11 +71,10 @@ set ::clock_tree_built 1
 read_constraints $func_sdc
 
 estimate_parasitics -placement
-repair_design -case_ports
+repair_limits
 repair_timing -setup -skip_pin_swap -max_passes 5
 
-# Hold into IHP's SRAMs needs 0.1 ns in hand after the tree
-repair_timing -hold -hold_margin 0.1
+repair_hold
 detailed_placement
 check_placement -verbose
 

@@ -4,6 +4,7 @@ source flow/settings.tcl
 load_stage 6_scan_stitch
 
 set_routing_layers -signal $signal_layers
+set_ram_clock_advance
 set_dont_use {sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dfrbp_*}
 estimate_parasitics -placement
 
@@ -28,14 +29,14 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 set_dont_touch [get_cells $port_buffers]
 
 # scan_en and test_mode are held by case analysis in this mode, and their trees are built anyway
-repair_design -case_ports
+repair_limits
 repair_timing -setup -skip_pin_swap -max_passes 5
 
 detailed_placement
 
 # Legalization can move a cell far from where repair sized it, so repair once more on the legal places
 estimate_parasitics -placement
-repair_design -case_ports
+repair_limits
 repair_timing -setup -skip_pin_swap -max_passes 5
 detailed_placement
 check_placement -verbose

@@ -15,9 +15,9 @@ check_placement -verbose
 detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
     -output_drc $reports/10_route_drc.rpt -verbose 1
 
-set markers [finish_route]
+set markers [route_markers]
 puts "Router markers left: $markers"
-set wiring [check_wiring]
+set wiring [wiring_faults]
 puts "Wiring faults: $wiring"
 set antennas [check_antennas -report_file $reports/10_antennas.rpt]
 puts "Antenna violations: $antennas"
@@ -29,7 +29,6 @@ puts $summary "antenna_violations $antennas"
 close $summary
 
 # Timing on extracted wires
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -for_timing
+extract_corners 10_detail_route
 stage_figures 10_detail_route
 save_stage 10_detail_route

@@ -71,14 +71,38 @@ proc centre {inst} {
 }
 
 # Each chain runs south down the west half of its strip and back north up the east half, so
-# both ends are near the test pins on the north edge
+# both ends are near the test pins on the north edge. Flops on one gated clock follow each other,
+# so that most shift paths start and end on one leaf of the tree: between leaves the skew at the
+# fast corner needed a hold buffer on about one shift path in ten.
 proc order_strip {insts} {
-    set placed [lmap inst $insts { concat [list $inst] [centre $inst] }]
-    set placed [lsort -integer -index 1 $placed]
-    set half [expr {[llength $placed] / 2}]
-    set down [lsort -integer -decreasing -index 2 [lrange $placed 0 [expr {$half - 1}]]]
-    set up [lsort -integer -increasing -index 2 [lrange $placed $half end]]
-    lmap entry [concat $down $up] { lindex $entry 0 }
+    set members [dict create]
+    foreach inst $insts {
+        set clock [[$inst findITerm CLK] getNet]
+        set key [expr {$clock eq "NULL" ? [$inst getName] : [$clock getName]}]
+        dict lappend members $key $inst
+    }
+    set groups {}
+    dict for {key group} $members {
+        set xs [lmap inst $group { lindex [centre $inst] 0 }]
+        set ys [lmap inst $group { lindex [centre $inst] 1 }]
+        set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+        set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        lappend groups [list $group $x $y]
+    }
+    set groups [lsort -real -index 1 $groups]
+    set half [expr {[llength $groups] / 2}]
+    set down [lsort -real -decreasing -index 2 [lrange $groups 0 [expr {$half - 1}]]]
+    set up [lsort -real -increasing -index 2 [lrange $groups $half end]]
+    set order {}
+    foreach entry $down {
+        set placed [lmap inst [lindex $entry 0] { concat [list $inst] [centre $inst] }]
+        foreach item [lsort -integer -decreasing -index 2 $placed] { lappend order [lindex $item 0] }
+    }
+    foreach entry $up {
+        set placed [lmap inst [lindex $entry 0] { concat [list $inst] [centre $inst] }]
+        foreach item [lsort -integer -increasing -index 2 $placed] { lappend order [lindex $item 0] }
+    }
+    return $order
 }
 
 proc strips {insts count} {

@@ -20,10 +20,22 @@ set macro_masters {
 set rc_file $platform/setRC.tcl
 set func_sdc constraints/func.sdc
 
+# The layout tool's own steps, by neutral names (tools/layout_hooks.tcl)
+if {![info exists ::env(FLOW_HOOKS)]} { puts stderr "Error: FLOW_HOOKS names no hook file"; exit 1 }
+source $::env(FLOW_HOOKS)
+
+# Extraction rules of the kit, which sign-off uses too. Sign-off reads wire capacitance 12% above
+# these rules at the slow corner and 12% below at the fast one, so estimates and extraction
+# spread it the same way.
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set capacitance_spread {slow 1.12 fast 0.88}
+
 # Floorplan targets
 set site CoreSite
 set utilization 0.52
 set aspect 1.5
+set frozen_die_width 2437.44
+set frozen_die_height 1636.74
 set die_margin 5.04
 set column_setback 20.0
 set macro_halo 10.0
@@ -65,21 +77,115 @@ proc read_constraints {sdc} {
     }
 }
 
+# The platform's wire values for estimates, with capacitance spread for each corner. Stages
+# before the tree time the slow corner alone and take its values without a corner name.
+proc set_corner_rc {corners} {
+    global rc_file capacitance_spread
+    set source [open $rc_file]
+    set lines [split [read $source] \n]
+    close $source
+    foreach line $lines {
+        if {[regexp {^(set_layer_rc|set_wire_rc)\s+(.*)-capacitance\s+(\S+)(.*)$} $line -> command head capacitance tail]} {
+            foreach corner $corners {
+                set options [concat $head -capacitance [expr {$capacitance * [dict get $capacitance_spread $corner]}] $tail]
+                if {[llength $corners] > 1} { lappend options -corner $corner }
+                $command {*}$options
+            }
+        } elseif {[regexp {^set_layer_rc\s+-via} $line]} {
+            set_layer_rc {*}[lrange $line 1 end]
+        }
+    }
+}
+
+# Cut resistances as the technology LEF states them; the platform's estimate values replace
+# them in the database, and extraction reads them from there
+proc restore_cut_resistance {} {
+    global tech_lef
+    set source [open $tech_lef]
+    set text [read $source]
+    close $source
+    set tech [ord::get_db_tech]
+    foreach {- layer body} [regexp -all -inline {\nLAYER\s+(\S+)\s+TYPE\s+CUT\s*;(.*?)\nEND\s+\1} $text] {
+        if {[regexp -line {^\s*RESISTANCE\s+([\d.]+)\s*;} $body -> ohms]} {
+            [$tech findLayer $layer] setResistance $ohms
+        }
+    }
+}
+
+# Extracts the routed wires and reads them for each corner with the sign-off's spread of
+# capacitance, which only the unit of the SPEF file changes
+proc extract_corners {name} {
+    global out rcx_rules capacitance_spread
+    restore_cut_resistance
+    extract_parasitics -ext_model_file $rcx_rules
+    set folder $out/parasitics
+    file mkdir $folder
+    write_spef $folder/${name}_nominal.spef
+    foreach {corner factor} $capacitance_spread {
+        exec sed "0,/^\\*C_UNIT 1 PF/s//*C_UNIT $factor PF/" $folder/${name}_nominal.spef > $folder/${name}_$corner.spef
+        if {[catch {exec grep -m1 -c "^\\*C_UNIT $factor PF" $folder/${name}_$corner.spef}]} {
+            die "$folder/${name}_nominal.spef has no capacitance unit of 1 PF to spread"
+        }
+        read_spef -corner $corner $folder/${name}_$corner.spef
+    }
+}
+
+# Extraction rules with every capacitance spread for one corner, for the routed repair, which
+# extracts on its own
+proc corner_rules {corner} {
+    global out rcx_rules capacitance_spread
+    file mkdir $out/parasitics
+    set rules $out/parasitics/rules_$corner.rules
+    exec python3 flow/spread_rules.py $rcx_rules [dict get $capacitance_spread $corner] $rules
+    return $rules
+}
+
+# The RAM clock pins run 1.0 ns ahead of the registers around them (the specification's SRAM
+# clock advance). Before the tree this is their ideal latency, so that placement and its repair
+# see the RAM paths as the tree will make them; the tree builder then turns it into skew.
+proc ram_clock_pins {} {
+    set pins {}
+    foreach ram [get_cells * -filter "ref_name =~ RM_*"] {
+        lappend pins {*}[get_pins [get_full_name $ram]/*_CLK]
+    }
+    if {![llength $pins]} { die "no RAM clock pins" }
+    return $pins
+}
+proc set_ram_clock_advance {} {
+    set_clock_latency -1.0 [ram_clock_pins]
+}
+
+# Hold into the RAMs keeps a margin of its own: their hold times are long and the RAM clock
+# advance that covers them shrinks at the fast corner. The pin uncertainty replaces the clock's
+# 50 ps for those checks only.
+set ram_hold_margin 0.1
+proc set_ram_hold_margin {{margin ""}} {
+    global ram_hold_margin
+    if {$margin eq ""} { set margin $ram_hold_margin }
+    set_clock_uncertainty -hold [expr {0.05 + $margin}] [ram_clock_pins]
+}
+
+# Hold elsewhere needs only a small margin, since both corners are timed as sign-off times them
+proc repair_hold {} {
+    set_ram_hold_margin
+    repair_timing -hold -hold_margin 0.02
+}
+
 # Opens the database of an earlier stage with its timing views and constraints
 proc load_stage {stage {sdc ""}} {
-    global out threads rc_file func_sdc
+    global out threads func_sdc
     if {$sdc eq ""} { set sdc $func_sdc }
     set_thread_count $threads
     read_db $out/$stage.odb
     read_timing_views
     read_constraints $sdc
-    source $rc_file
+    set_corner_rc slow
 }
 
 # From the clock tree on, stages time the slow and the fast corner together. With built 1 the
 # constraints are read with propagated clocks and port budgets taken from the tree.
 proc load_corners {stage {built 1}} {
-    global out threads rc_file func_sdc slow_lib fast_lib kit macro_masters
+    global out threads func_sdc slow_lib fast_lib kit macro_masters
     set_thread_count $threads
     define_corners slow fast
     read_db $out/$stage.odb
@@ -91,7 +197,7 @@ proc load_corners {stage {built 1}} {
     }
     set ::clock_tree_built $built
     read_constraints $func_sdc
-    source $rc_file
+    set_corner_rc {slow fast}
 }
 
 proc save_stage {stage} {
