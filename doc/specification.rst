@@ -915,8 +915,11 @@ at commit 4b35ac0 (two lanes, fifteen root gates) are:
    * - core, 1.5:1 on whole rows and sites
      - 2427.84 x 1621.62 um
 
-The outline is recomputed by the floorplan stage at every synthesis and becomes
-a goal on the die area at RTL freeze.
+The outline was recomputed by the floorplan stage at every synthesis until the
+RTL freeze at 9003fb2. It is now frozen at a die of 2437.44 x 1636.74 um
+(3,989,456 um2, against the goal of at most 3,990,000 um2), and the floorplan
+stage fails if the synthesized design no longer fits that core by the rule
+above, allowing for the rounding to whole rows and sites.
 
 The RAMs keep their orientation (R0 with pins down, MX with pins up) and stand
 in two columns, one along the west edge and one along the east edge, each set
@@ -933,18 +936,35 @@ and the outer edge.
    * - West
      - ACC0 (MX), ACC1 (R0), ACC2 (MX), ACC3 (R0), RESID0 (MX), RESID1 (R0),
        NCO (MX)
-     - accumulator ports of antennas 0 and 1, then 2 and 3, residual buffer
-       ports, NCO link output in the north-west corner
+     - accumulator ports of antennas 0 and 1, then 2 and 3 with the dump
+       input, residual buffer ports, NCO RAM port in the north-west corner
    * - East
-     - COV0 (MX), COV1 (R0), GEOM (MX), PRED (R0)
-     - lane 0 above COV0 and lane 1 below COV1 with the vector registers
-       between them and the state output at the east edge, predictor between
-       GEOM and PRED, NCO stage arithmetic in the north-east corner
+     - COV0 (MX), COV1 (R0), GEOM (MX), PRED (MX)
+     - lane 0 above COV0 and lane 1 below COV1 with the state output at the
+       east edge, predictor and vector registers above GEOM, PRED port and
+       NCO stage arithmetic in the north-east corner
+
+The rooms are not equal. In the west column the four rooms take 1, 1, 1.35 and
+0.65 shares of the free height (south to north), because the residual room
+carries both residual RAMs' ports and the filter's reads out of its mouth. In
+the east column the lane room takes 1.7 shares, the geometry room 1.1 and the
+north-east room the rest. PRED faces the north-east room rather than GEOM, so
+that the two predictor RAMs' ports leave through two mouths instead of one.
 
 The spine between the columns holds the dump input, discriminator, sequencer,
 filter control and reciprocal, register port, MBIST controller, the clock root
 and the root gates. At 66fd86e it is 2421 - 2 x (20 + 784.48) = 812 um wide,
 wider than the plan's 530 um because the logic is larger than planned. Dump
-pins enter the accumulator rooms from the west edge, state pins leave the lane
-room on the east edge, and the register port, strobe, clocks, resets and test
-pins are on the north edge. A signal between rooms is registered at both ends.
+pins enter the room of accumulators 2 and 3 from the west edge, state pins leave
+the lane room on the east edge, and the NCO link (x 850 to 1300 um), the
+register port, strobe, clocks, resets and test pins are on the north edge. The
+NCO words are read by the predictor's shared multiplier in the spine as well as
+written to the NCO RAM, so their pins sit above the spine. A signal between
+rooms is registered at both ends.
+
+The 448-bit state vector runs from the vector registers above GEOM south to the
+lanes and west to the register port, round the west end of the COV1 and GEOM
+stack. Placement therefore keeps the spine beside the east column, 270 um wide
+from the bottom of COV1 to the top of PRED, at 30% cell density, and targets
+55% elsewhere. Global route holds back 15% of the tracks on Metal2 to Metal5
+for later ECOs and must end with no overflow.

@@ -33,15 +33,21 @@ foreach inst [$block getInsts] {
 set scan_area [expr {$flops * ([master_area $scan_flop] - [master_area $plain_flop])}]
 set core_target [expr {($cell_area + $scan_area + $macro_area) / $utilization}]
 
-# 1.5:1, height on whole rows and width on whole sites
-set row_height 3.78
-set site_width 0.48
-set core_height [expr {$row_height * round(sqrt($core_target / $aspect) / $row_height)}]
-set core_width [expr {$site_width * round($core_target / $core_height / $site_width)}]
+# The outline was frozen with the RTL, from the same rule at 1.5:1 on whole rows and sites. A
+# design that has grown past it must get a new outline on purpose.
 set margin_x 4.80
 set margin_y 7.56
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
+set die_width $frozen_die_width
+set die_height $frozen_die_height
+set core_width [expr {$die_width - 2 * $margin_x}]
+set core_height [expr {$die_height - 2 * $margin_y}]
+# Rounding to whole rows and sites may take up to half a row and half a site off the target
+set rounding [expr {(3.78 * $core_width + 0.48 * $core_height) / 2}]
+if {$core_target > $core_width * $core_height + $rounding} {
+    die [format "the design needs %.0f um2 of core at %.0f%%, more than the frozen %.2f x %.2f um" \
+        $core_target [expr {100 * $utilization}] $core_width $core_height]
+}
+puts [format "Core target %.0f um2, frozen core %.0f um2" $core_target [expr {$core_width * $core_height}]]
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
@@ -120,32 +126,40 @@ set west_order {ACC0 MX ACC1 R0 ACC2 MX ACC3 R0 RESID0 MX RESID1 R0 NCO MX}
 set stack 0.0
 foreach {role orient} $west_order { set stack [expr {$stack + [lindex [macro_size $role] 1]}] }
 set west_room [expr {($core_height - $column_setback - $stack - 3 * $back_to_back_gap) / 4}]
+# The residual room carries both residual RAMs' ports and the filter's reads of them out of its
+# east mouth, and overflowed there with a quarter of the height, so it takes part of the NCO
+# room's share
+set west_shares {1.0 1.0 1.35 0.65}
 set y [expr {$core_bottom + $column_setback}]
 set west_rooms {}
 foreach {role orient} $west_order {
     put_macro $role [expr {$core_left + $column_setback}] $y $orient
     set y [expr {$y + [lindex [macro_size $role] 1]}]
     if {$orient eq "MX"} {
-        lappend west_rooms [list $y [expr {$y + $west_room}]]
-        set y [expr {$y + $west_room}]
+        set height [expr {$west_room * [lindex $west_shares [llength $west_rooms]]}]
+        lappend west_rooms [list $y [expr {$y + $height}]]
+        set y [expr {$y + $height}]
     } else {
         set y [expr {$y + $back_to_back_gap}]
     }
 }
 
-# East column: lane room between the covariance banks is twice the others
-set east_order {COV0 MX COV1 R0 GEOM MX PRED R0}
+# East column: lane room between the covariance banks, geometry room, north room
+set east_order {COV0 MX COV1 R0 GEOM MX PRED MX}
 set stack 0.0
 foreach {role orient} $east_order { set stack [expr {$stack + [lindex [macro_size $role] 1]}] }
 set east_share [expr {($core_height - $column_setback - $stack - $back_to_back_gap) / 4}]
-set east_gaps [list [expr {2 * $east_share}] $back_to_back_gap $east_share]
+# With GEOM and PRED facing one room, the ports of both turned into the spine at its mouth and
+# overflowed there, so PRED faces the north-east room instead, and the geometry room takes part
+# of the lane room's share
+set east_gaps [list [expr {1.7 * $east_share}] $back_to_back_gap [expr {1.1 * $east_share}]]
 set y [expr {$core_bottom + $column_setback}]
 set east_rooms {}
 foreach {role orient} $east_order gap [concat $east_gaps 0] {
     set width [lindex [macro_size $role] 0]
     put_macro $role [expr {$core_right - $column_setback - $width}] $y $orient
     set y [expr {$y + [lindex [macro_size $role] 1]}]
-    if {$orient eq "MX"} { lappend east_rooms [list $y [expr {$y + $gap}]] }
+    if {$orient eq "MX" && $gap > 0} { lappend east_rooms [list $y [expr {$y + $gap}]] }
     set y [expr {$y + $gap}]
 }
 lappend east_rooms [list $y $core_top]
@@ -153,27 +167,26 @@ lappend east_rooms [list $y $core_top]
 # Rows stay clear of the macros by their halo, and the slivers beside the columns go
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 30
 
-# Pins: dump link into the accumulator rooms, NCO link from the north-west room, state link
-# from the lane room, everything else on the north edge over the spine
+# Pins: dump link into the lower-middle accumulator room, NCO link from the north-west room, state
+# link from the lane room, everything else on the north edge over the spine
 proc span {room} { format "%.0f-%.0f" {*}$room }
-set dump_rooms [lrange $west_rooms 0 1]
+# Split over two rooms, the dump link ran between them in the strip west of the RAM column,
+# which overflowed
+set dump_room [lindex $west_rooms 1]
 set nco_room [lindex $west_rooms 3]
 set lane_room [lindex $east_rooms 0]
 set west_inner [expr {$core_left + $column_setback + [lindex [macro_size NCO] 0]}]
 set east_inner [expr {$core_right - $column_setback - [lindex [macro_size PRED] 0]}]
 set north_span [list $west_inner $east_inner]
 
-set dump_low {}
-set dump_high {}
+set dump_pins {}
 set nco_pins {}
 set state_pins {}
 set north_pins {}
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
-    if {[regexp {^dump_data\[(\d+)\]$} $name -> bit] && $bit >= 52 || $name eq "dump_ready"} {
-        lappend dump_high $name
-    } elseif {[string match dump_* $name]} {
-        lappend dump_low $name
+    if {[string match dump_* $name]} {
+        lappend dump_pins $name
     } elseif {[string match nco_* $name]} {
         lappend nco_pins $name
     } elseif {[string match state_* $name]} {
@@ -182,10 +195,7 @@ foreach bterm [$block getBTerms] {
         lappend north_pins $name
     }
 }
-set dump_pins [list $dump_low $dump_high]
-foreach pins $dump_pins room $dump_rooms {
-    set_io_pin_constraint -pin_names $pins -region left:[span $room]
-}
+set_io_pin_constraint -pin_names $dump_pins -region left:[span $dump_room]
 set_io_pin_constraint -pin_names $nco_pins -region left:[span $nco_room]
 set_io_pin_constraint -pin_names $state_pins -region right:[span $lane_room]
 set_io_pin_constraint -pin_names $north_pins -region top:[span $north_span]
@@ -204,6 +214,7 @@ puts $record [format "core_height_um %.2f" $core_height]
 puts $record [format "die_width_um %.2f" $die_width]
 puts $record [format "die_height_um %.2f" $die_height]
 puts $record [format "utilization_target %.3f" $utilization]
+puts $record [format "core_target_um2 %.1f" $core_target]
 foreach role [lsort [array names macro]] {
     set inst $macro($role)
     set box [$inst getBBox]

@@ -9,10 +9,6 @@ set_dont_use {sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn_*
 set reports $out/reports
 file mkdir $reports
 
-# Routes are judged against the full track count. With a share held back (0.15 or 0.3) the
-# mouths of the east geometry room and the west strip between the accumulator rooms overflowed,
-# while the detailed router closed the full-capacity routes without a violation.
-set_global_routing_layer_adjustment Metal2-Metal5 0.0
 
 # The route is judged on its overflow here rather than stopped, so that the report is written.
 # The router names every gcell edge over capacity; a route without that line has none.
@@ -25,16 +21,31 @@ proc route_overflow {arguments} {
     if {![regexp {global_route: wall} $text]} { die "global route printed no summary" }
     return 0
 }
+# Headroom for later ECOs: the overflow with 15% of the tracks held back is measured and recorded
+set_global_routing_layer_adjustment Metal2-Metal5 0.15
+set headroom_overflow [route_overflow [list -congestion_report_file $reports/9_congestion_headroom.rpt]]
+puts "Overflow with 0.15 of the tracks held back: $headroom_overflow tracks"
+
+# The route itself holds nothing back. With 0.15, and still with 0.05, the spine beside the west
+# end of the COV1 and GEOM stack overflows, where the state vector leaves the geometry room for
+# the lanes and the register port, and the detailed router closes the full-capacity routes.
+set route_adjustment 0.0
+set_global_routing_layer_adjustment Metal2-Metal5 $route_adjustment
 set overflow [route_overflow [list -congestion_report_file $reports/9_congestion.rpt]]
 if {$overflow > 0} { die "global route leaves $overflow tracks of overflow, see $reports/9_congestion.rpt" }
+set status [open $reports/9_route_overflow.txt w]
+puts $status "headroom_adjustment 0.15"
+puts $status "headroom_overflow_tracks $headroom_overflow"
+puts $status "route_adjustment $route_adjustment"
+close $status
 
 estimate_parasitics -global_routing
 puts [format "Routed before repair: slow WNS %.3f ns, fast hold %.3f ns" [worst_slack -max -scene slow] [worst_slack -min -scene fast]]
 
 global_route -start_incremental
-repair_design -case_ports
+repair_limits
 repair_timing -setup -skip_pin_swap -max_passes 5
-repair_timing -hold -hold_margin 0.1
+repair_hold
 detailed_placement
 global_route -end_incremental
 

@@ -11,7 +11,7 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 MACROS = {
     "ACC0": ("MX", "west"), "ACC1": ("R0", "west"), "ACC2": ("MX", "west"), "ACC3": ("R0", "west"),
     "RESID0": ("MX", "west"), "RESID1": ("R0", "west"), "NCO": ("MX", "west"),
-    "COV0": ("MX", "east"), "COV1": ("R0", "east"), "GEOM": ("MX", "east"), "PRED": ("R0", "east"),
+    "COV0": ("MX", "east"), "COV1": ("R0", "east"), "GEOM": ("MX", "east"), "PRED": ("MX", "east"),
 }
 WEST_ORDER = ["ACC0", "ACC1", "ACC2", "ACC3", "RESID0", "RESID1", "NCO"]
 EAST_ORDER = ["COV0", "COV1", "GEOM", "PRED"]
