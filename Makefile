@@ -1,7 +1,7 @@
 # attitude_engine: synthesis and layout stages
 #   make synth | floorplan | scan_swap | grid | place | scan_stitch | detail_place
 #   make cts | global_route | detail_route | eco | gds | views
-#   make signoff (the project's own checks of the final layout)
+#   make signoff (layout, the sign-off in full and the own checks; SIGNOFF_FLAGS=--record)
 
 .DEFAULT_GOAL := all
 
@@ -34,7 +34,7 @@ include tools/tools.mk
 # A stage runs when the content of its inputs changes, not their dates: each keeps the hashes
 # of its inputs, the previous stage's database among them, in a stamp beside its output.
 STAMP := python3 flow/stamp.py
-STAGE_INPUTS := flow/settings.tcl constraints/func.sdc tools/tools.mk
+STAGE_INPUTS := flow/settings.tcl constraints/func.sdc tools/tools.mk $(LAYOUT_HOOKS) flow/spread_rules.py
 
 # stage NAME SCRIPT INPUTS
 stage = $(STAMP) $(FLOW_OUT)/$(1).stamp --output $(FLOW_OUT)/$(1).odb $(2) $(3) $(STAGE_INPUTS); status=$$?; \
@@ -43,7 +43,7 @@ stage = $(STAMP) $(FLOW_OUT)/$(1).stamp --output $(FLOW_OUT)/$(1).odb $(2) $(3) 
 	  $(STAMP) --commit $(FLOW_OUT)/$(1).stamp; \
 	elif [ $$status -ne 0 ]; then exit 1; fi
 
-.PHONY: all views signoff signoff_run synth synth_check floorplan scan_swap grid place scan_stitch detail_place cts global_route detail_route eco final gds flow checks picture route_picture equiv floorplan_check early power_sources clean_flow FORCE
+.PHONY: all views signoff signoff_run own_checks synth synth_check floorplan scan_swap grid place scan_stitch detail_place cts global_route detail_route eco final gds flow checks picture route_picture equiv floorplan_check early power_sources clean_flow FORCE
 synth: $(NETLIST)
 floorplan: $(FLOW_OUT)/2_floorplan.odb
 scan_swap: $(FLOW_OUT)/3_scan_swap.odb
@@ -58,7 +58,8 @@ eco: $(FLOW_OUT)/11_eco.odb
 final: $(FLOW_OUT)/final/$(TOP).gds
 gds: final
 all: final views
-views: $(foreach corner,slow typ fast,$(FLOW_OUT)/views/$(TOP)_$(corner).lib)
+VIEWS := $(FLOW_OUT)/views
+views: $(VIEWS)/MANIFEST.txt
 flow: detail_place
 
 SYNTH_INPUTS := $(RTL_FILES) design.json constraints/func.sdc tools/synth.tcl tools/tools.mk flow/count_cells.py
@@ -114,21 +115,56 @@ $(FLOW_OUT)/final/$(TOP).gds: $(FLOW_OUT)/11_eco.odb FORCE
 	  $(STAMP) --commit $(FLOW_OUT)/final.stamp; \
 	elif [ $$status -ne 0 ]; then exit 1; fi
 
-# LEF, SDC and a Liberty model for each corner, each corner in a session of its own
-$(FLOW_OUT)/views/$(TOP)_%.lib: $(FLOW_OUT)/11_eco.odb FORCE
-	@mkdir -p $(FLOW_OUT)/views
-	@$(STAMP) $(FLOW_OUT)/views/$*.stamp --output $@ flow/views.tcl $< $(STAGE_INPUTS); status=$$?; \
+# Liberty model and SPEF for each corner (with the abstract LEF at slow), each corner in a
+# session of its own
+$(VIEWS)/$(TOP)_%.lib: $(FLOW_OUT)/11_eco.odb FORCE
+	@mkdir -p $(VIEWS)
+	@$(STAMP) $(VIEWS)/$*.stamp --output $@ --output $(VIEWS)/$(TOP)_$*.spef flow/views.tcl $< $(STAGE_INPUTS); status=$$?; \
 	if [ $$status -eq 1 ]; then \
-	  VIEW_CORNER=$* $(call layout,flow/views.tcl,$(FLOW_OUT)/views/$*.log) || { tail -20 $(FLOW_OUT)/views/$*.log; exit 1; }; \
-	  $(STAMP) --commit $(FLOW_OUT)/views/$*.stamp; \
+	  VIEW_CORNER=$* $(call layout,flow/views.tcl,$(VIEWS)/$*.log) || { tail -20 $(VIEWS)/$*.log; exit 1; }; \
+	  $(STAMP) --commit $(VIEWS)/$*.stamp; \
 	elif [ $$status -ne 0 ]; then exit 1; fi
 
-# The project's own checks of the final layout: clock tree, gate-level scan, reset and MBIST,
-# power and drop maps. The sign-off itself is signoff_run, which takes about two hours.
-signoff: clock_checks gatesim_checks power_checks
+# Constraints of each mode with the clock tree built
+$(VIEWS)/$(TOP)_%.sdc: $(FLOW_OUT)/11_eco.odb FORCE
+	@mkdir -p $(VIEWS)
+	@$(STAMP) $(VIEWS)/sdc_$*.stamp --output $@ flow/view_sdc.tcl constraints/$*.sdc $< $(STAGE_INPUTS); status=$$?; \
+	if [ $$status -eq 1 ]; then \
+	  VIEW_MODE=$* $(call layout,flow/view_sdc.tcl,$(VIEWS)/sdc_$*.log) || { tail -20 $(VIEWS)/sdc_$*.log; exit 1; }; \
+	  $(STAMP) --commit $(VIEWS)/sdc_$*.stamp; \
+	elif [ $$status -ne 0 ]; then exit 1; fi
+
+# Every view in one folder with its size and checksum, the commit and the layout
+VIEW_FILES := $(TOP).gds $(TOP).lef $(TOP).v $(foreach corner,slow typ fast,$(TOP)_$(corner).lib $(TOP)_$(corner).spef) \
+	$(TOP)_func.sdc $(TOP)_shift.sdc
+$(VIEWS)/MANIFEST.txt: $(foreach corner,slow typ fast,$(VIEWS)/$(TOP)_$(corner).lib) $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc \
+		$(FLOW_OUT)/final/$(TOP).gds FORCE
+	@cp $(FLOW_OUT)/final/$(TOP).gds $(FLOW_OUT)/final/$(TOP).v $(VIEWS)/
+	@python3 scripts/view_manifest.py $(VIEWS) $(FLOW_OUT)/final/$(TOP).def $(VIEW_FILES)
+
+# The project's sign-off: the layout to GDS and its views, the sign-off command in full (about
+# two hours), then the own checks of the final layout (clock tree, gate-level scan, reset and
+# MBIST, power and drop maps, which read the sign-off's drop results). Every part runs, and the
+# goal passes only if the sign-off ends in SIGNOFF PASS and every own check passes.
+# SIGNOFF_FLAGS adds options such as --record or --release.
+SIGNOFF_FLAGS ?=
+SIGNOFF_LOG := $(BUILD)/signoff_run.log
+signoff: all
+	@status=0; \
+	$(MAKE) --no-print-directory signoff_run || status=1; \
+	$(MAKE) --no-print-directory own_checks || status=1; \
+	if [ $$status -eq 0 ]; then echo "make signoff: SIGNOFF PASS and every own check passed"; \
+	else echo "make signoff: FAILED, see $(SIGNOFF_LOG) and the own checks above"; fi; \
+	exit $$status
+
+own_checks: clock_checks gatesim_checks power_checks
 
 signoff_run: final
-	signoff run signoff/$(TOP).toml -j $(THREADS)
+	@mkdir -p $(BUILD)
+	@signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOG) 2>&1; status=$$?; \
+	tail -40 $(SIGNOFF_LOG); \
+	if [ $$status -ne 0 ] || ! tail -1 $(SIGNOFF_LOG) | grep -q '^SIGNOFF PASS '; then \
+	  echo "signoff_run: the sign-off did not end in SIGNOFF PASS (exit $$status)"; exit 1; fi
 
 # Share of flops behind a clock gate, root or inferred
 synth_check: $(NETLIST)
@@ -184,3 +220,8 @@ clean_flow:
 .PHONY: test
 test:
 	sh scripts/run_tests.sh
+
+# Cells added after synthesis, by cause, on a routed stage
+breakdown: $(FLOW_OUT)/11_eco.odb
+	BREAKDOWN_STAGE=11_eco $(call layout,flow/breakdown.tcl,$(FLOW_OUT)/breakdown.log) || { tail -20 $(FLOW_OUT)/breakdown.log; exit 1; }
+	@cat $(FLOW_OUT)/reports/11_eco_breakdown.txt
