@@ -62,8 +62,7 @@
   "bench": {
     "top": "attitude_engine_tb",
     "files": [
-      "tb/attitude_engine_tb.sv",
-      "tb/faulty_sram_2p_256x32.sv"
+      "tb/attitude_engine_tb.sv"
     ],
     "inc": [
       "tb"

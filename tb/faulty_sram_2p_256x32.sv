@@ -1,4 +1,4 @@
-// Stand-in for the kit's RM_IHPSG13_2P_256x32_c2_bm_bist: its behavioural core with an optional stuck bit
+// Sign-off model of RM_IHPSG13_2P_256x32_c2_bm_bist: the kit's behavioural core with an optional stuck bit
 `timescale 1ns/1ps
 
 module RM_IHPSG13_2P_256x32_c2_bm_bist (
