@@ -24,13 +24,18 @@ GATESIM_RAMS := $(GATESIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bi
 	$(GATESIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v
 GATESIM_MODELS := $(GATESIM_CELLS) $(GATESIM_RAM_CORES) $(GATESIM_RAMS) \
 	$(GATESIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
-GATESIM_FAULTY_MODELS := $(GATESIM_CELLS) $(GATESIM_RAM_CORES) $(GATESIM_RAMS) checks/gatesim/faulty_sram_256x64.sv
 
-# Faults in two 256x64 macros: a stuck-at 1 in the geometry RAM (macro 8) and a coupling fault in
-# residual buffer 1 (macro 10), whose victim is seen at its own address
-GATESIM_FAULTS := +stuck=u_geom_ram:200:37:1 '+coupling=g_ram[1].u_resid_ram:12:77:3'
-GATESIM_FAULTS_SEEN := +expect=8:200,10:77
-GATESIM_FAULTS_MOVED := +stuck=u_geom_ram:201:37:1 '+coupling=g_ram[1].u_resid_ram:12:77:3'
+# The faulty runs take the sign-off's model of the two-port RAM and a faulty 256x64 model in place
+# of the kit's, each listed alone
+GATESIM_FAULTY_MODELS := $(GATESIM_CELLS) $(GATESIM_RAM_CORES) $(filter-out %2P_256x32_c2_bm_bist.v,$(GATESIM_RAMS)) \
+	tb/faulty_sram_2p_256x32.sv checks/gatesim/faulty_sram_256x64.sv
+
+# Faults in three macros: the testbench's stuck-at 1 in the lane 1 covariance RAM (macro 5), a
+# stuck-at 1 in the geometry RAM (macro 8) and a coupling fault in residual buffer 1 (macro 10),
+# whose victim is seen at its own address
+GATESIM_FAULTS := +cov_fault=1:200:9:1 +stuck=u_geom_ram:200:37:1 '+coupling=g_ram[1].u_resid_ram:12:77:3'
+GATESIM_FAULTS_SEEN := +expect=5:200,8:200,10:77
+GATESIM_FAULTS_MOVED := +cov_fault=1:200:9:1 +stuck=u_geom_ram:201:37:1 '+coupling=g_ram[1].u_resid_ram:12:77:3'
 
 # need FILES: stop when an input is missing
 gatesim_need = for file in $(1); do [ -f "$$file" ] || { echo "FAIL: $$file is missing"; exit 1; }; done

@@ -37,7 +37,9 @@ The MBIST bench drives only the ports. It releases both resets, reads ``ID``, wr
 all eleven ``MBIST_FAIL`` registers and the MBIST bits of ``STATUS`` with what was expected.
 ``check_mbist`` runs it twice. The clean run expects done and no failure. The faulty run
 replaces the kit's 256x64 RAM model with ``checks/gatesim/faulty_sram_256x64.sv`` (the kit's
-behavioural core with cell faults) and puts in two faults:
+behavioural core with cell faults) and the two-port model with the testbench's
+``tb/faulty_sram_2p_256x32.sv``, which the sign-off takes as that macro's model, and puts in
+three faults:
 
 .. list-table::
    :header-rows: 1
@@ -45,6 +47,9 @@ behavioural core with cell faults) and puts in two faults:
    * - Fault
      - Macro
      - Expected ``MBIST_FAIL``
+   * - bit 9 of word 200 of the lane 1 covariance RAM reads 1 (``+cov_fault=1:200:9:1``)
+     - 5, lane 1 covariance RAM
+     - ``0x1C8`` (valid, port A, address 200)
    * - bit 37 of address 200 stuck at 1
      - 8, geometry RAM
      - ``0x1C8`` (valid, port A, address 200)
@@ -52,7 +57,7 @@ behavioural core with cell faults) and puts in two faults:
      - 10, residual buffer 1
      - ``0x14D`` (valid, port A, address 77)
 
-``MBIST_STATUS`` must then read ``0x0500_0006``.
+``MBIST_STATUS`` must then read ``0x0520_0006``.
 
 Results
 -------
@@ -184,5 +189,5 @@ Not checked
 The runs have no timing, so shift at speed, hold on the scan paths and the RAM clock advance
 are left to static timing. The scan check loads and unloads but never captures, so it says
 nothing about the functional paths in test mode. MBIST faults are placed only in the 256x64
-macros and only port A is seen failing. The port B read of the covariance RAMs is covered by
-the unit bench ``mbist_port_b`` on the RTL, not here.
+macros and the lane 1 covariance RAM, and only port A is seen failing. The port B read of the
+covariance RAMs is covered by the unit bench ``mbist_port_b`` on the RTL, not here.
