@@ -16,8 +16,8 @@ module attitude_engine_tb;
 
   logic clk = 1'b0;
   logic host_clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic host_rst_n = 1'b0;
+  logic rst_n = 1'b1;
+  logic host_rst_n = 1'b1;
 
   // Dump, NCO and state links
   logic         dump_valid = 1'b0;
@@ -39,9 +39,9 @@ module attitude_engine_tb;
   logic         reg_ack;
   logic [31:0]  reg_rdata;
 
-  // Test pins at their functional values
+  // Test pins at their functional values once the resets are asserted
   logic         scan_en = 1'b0;
-  logic         test_mode = 1'b0;
+  logic         test_mode = 1'b1;
   logic [15:0]  scan_in = '0;
   logic [15:0]  scan_out;
 
@@ -130,6 +130,16 @@ module attitude_engine_tb;
     fork
       watchdog();
     join_none
+
+    // Both resets start released and are asserted before the first clock edge, with test_mode
+    // high so that the reset synchronizers pass the edge on to every flop. A two-state simulator
+    // that starts with the synchronizers at zero sees no edge otherwise, and loads reset values
+    // only where a clock runs during the reset.
+    #(DRIVE_DELAY_NS);
+    rst_n = 1'b0;
+    host_rst_n = 1'b0;
+    #(DRIVE_DELAY_NS);
+    test_mode = 1'b0;
 
     case (test_name)
       "full_load": test_full_load();
