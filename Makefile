@@ -43,7 +43,7 @@ stage = $(STAMP) $(FLOW_OUT)/$(1).stamp --output $(FLOW_OUT)/$(1).odb $(2) $(3) 
 	  $(STAMP) --commit $(FLOW_OUT)/$(1).stamp; \
 	elif [ $$status -ne 0 ]; then exit 1; fi
 
-.PHONY: all views signoff signoff_run synth synth_check floorplan scan_swap grid place scan_stitch detail_place cts global_route detail_route eco final gds flow checks picture route_picture equiv floorplan_check early power_sources clean_flow FORCE
+.PHONY: all views signoff signoff_run synth synth_check floorplan scan_swap grid place scan_stitch detail_place cts global_route detail_route eco final gds flow checks picture route_picture equiv final_equiv floorplan_check early power_sources clean_flow FORCE
 synth: $(NETLIST)
 floorplan: $(FLOW_OUT)/2_floorplan.odb
 scan_swap: $(FLOW_OUT)/3_scan_swap.odb
@@ -124,8 +124,8 @@ $(FLOW_OUT)/views/$(TOP)_%.lib: $(FLOW_OUT)/11_eco.odb FORCE
 	elif [ $$status -ne 0 ]; then exit 1; fi
 
 # The project's own checks of the final layout: clock tree, gate-level scan, reset and MBIST,
-# power and drop maps. The sign-off itself is signoff_run, which takes about two hours.
-signoff: clock_checks gatesim_checks power_checks
+# power and drop maps, and the proof of the final netlist against the RTL. The sign-off itself is signoff_run, which takes about two hours.
+signoff: clock_checks gatesim_checks power_checks final_equiv
 
 signoff_run: final
 	signoff run signoff/$(TOP).toml -j $(THREADS)
@@ -164,6 +164,11 @@ $(FLOW_OUT)/routed.png: $(FLOW_OUT)/final/$(TOP).gds FORCE
 # Placed netlist against the RTL
 equiv: $(FLOW_OUT)/7_detail_place.odb
 	$(call equiv,$(FLOW_OUT)/equiv,$(FLOW_OUT)/7_detail_place.v,$(SYNTH_DIR)/hints,$(RTL_FILES))
+
+# The final netlist against the RTL, with the hints of synthesis. The sign-off's own comparison
+# leaves the products to random cycles, and this proof covers them.
+final_equiv: $(FLOW_OUT)/final/$(TOP).gds
+	$(call equiv,$(FLOW_OUT)/final_equiv,$(FLOW_OUT)/final/$(TOP).v,$(SYNTH_DIR)/hints,$(RTL_FILES))
 
 # Outline, macros, keep-outs, pins, scan chains and layers of the placed design
 floorplan_check: $(FLOW_OUT)/7_detail_place.odb
