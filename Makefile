@@ -61,13 +61,27 @@ all: final views
 views: $(foreach corner,slow typ fast,$(FLOW_OUT)/views/$(TOP)_$(corner).lib)
 flow: detail_place
 
-SYNTH_INPUTS := $(RTL_FILES) design.json constraints/func.sdc tools/synth.tcl tools/tools.mk flow/count_cells.py
+# Products stay operators, or are spelled out in the gates that the sign-off's RTL comparison
+# reads, which lets it prove them, for about 7,100 more cells. The own proofs then start from
+# that text, because the hints of synthesis fit it and not the operators.
+SYNTH_PRODUCTS ?= operators
+PRODUCT_MODULES := rtl/lane_multiplier.sv rtl/shared_multiplier.sv
+ifeq ($(SYNTH_PRODUCTS),gates)
+SYNTH_RTL := $(foreach file,$(RTL_FILES),$(if $(filter $(file),$(PRODUCT_MODULES)),$(SYNTH_DIR)/products/$(basename $(notdir $(file))).v,$(file)))
+PRODUCT_STEP := python3 scripts/product_gates.py $(SYNTH_DIR)/products $(PRODUCT_MODULES) > /dev/null || exit 1;
+else
+SYNTH_RTL := $(RTL_FILES)
+endif
+
+SYNTH_INPUTS := $(RTL_FILES) design.json constraints/func.sdc tools/synth.tcl tools/tools.mk flow/count_cells.py \
+	$(if $(PRODUCT_STEP),scripts/product_gates.py)
 
 $(NETLIST): FORCE
 	@mkdir -p $(SYNTH_DIR)
 	@$(STAMP) $(SYNTH_DIR)/synth.stamp --output $@ --output $(SYNTH_DIR)/counts.txt $(SYNTH_INPUTS); status=$$?; \
 	if [ $$status -eq 1 ]; then \
-	  $(call synth,$(SYNTH_DIR),constraints/func.sdc,$(THREADS),$(RTL_FILES)) > $(SYNTH_DIR)/synth.log 2>&1 || \
+	  $(PRODUCT_STEP) \
+	  $(call synth,$(SYNTH_DIR),constraints/func.sdc,$(THREADS),$(SYNTH_RTL)) > $(SYNTH_DIR)/synth.log 2>&1 || \
 	    { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }; \
 	  python3 flow/count_cells.py $(SYNTH_DIR)/cells.rpt $@ > $(SYNTH_DIR)/counts.txt || exit 1; \
 	  $(STAMP) --commit $(SYNTH_DIR)/synth.stamp; \
@@ -163,12 +177,12 @@ $(FLOW_OUT)/routed.png: $(FLOW_OUT)/final/$(TOP).gds FORCE
 
 # Placed netlist against the RTL
 equiv: $(FLOW_OUT)/7_detail_place.odb
-	$(call equiv,$(FLOW_OUT)/equiv,$(FLOW_OUT)/7_detail_place.v,$(SYNTH_DIR)/hints,$(RTL_FILES))
+	$(call equiv,$(FLOW_OUT)/equiv,$(FLOW_OUT)/7_detail_place.v,$(SYNTH_DIR)/hints,$(SYNTH_RTL))
 
 # The final netlist against the RTL, with the hints of synthesis. The sign-off's own comparison
 # leaves the products to random cycles, and this proof covers them.
 final_equiv: $(FLOW_OUT)/final/$(TOP).gds
-	$(call equiv,$(FLOW_OUT)/final_equiv,$(FLOW_OUT)/final/$(TOP).v,$(SYNTH_DIR)/hints,$(RTL_FILES))
+	$(call equiv,$(FLOW_OUT)/final_equiv,$(FLOW_OUT)/final/$(TOP).v,$(SYNTH_DIR)/hints,$(SYNTH_RTL))
 
 # Outline, macros, keep-outs, pins, scan chains and layers of the placed design
 floorplan_check: $(FLOW_OUT)/7_detail_place.odb
