@@ -43,7 +43,7 @@ stage = $(STAMP) $(FLOW_OUT)/$(1).stamp --output $(FLOW_OUT)/$(1).odb $(2) $(3) 
 	  $(STAMP) --commit $(FLOW_OUT)/$(1).stamp; \
 	elif [ $$status -ne 0 ]; then exit 1; fi
 
-.PHONY: all views signoff signoff_run own_checks synth synth_check floorplan scan_swap grid place scan_stitch detail_place cts global_route detail_route eco final gds flow checks picture route_picture equiv floorplan_check early power_sources clean_flow FORCE
+.PHONY: all views signoff signoff_run own_checks synth synth_check floorplan scan_swap grid place scan_stitch detail_place cts global_route detail_route eco final gds flow checks picture route_picture equiv final_equiv floorplan_check early power_sources clean_flow FORCE
 synth: $(NETLIST)
 floorplan: $(FLOW_OUT)/2_floorplan.odb
 scan_swap: $(FLOW_OUT)/3_scan_swap.odb
@@ -62,13 +62,27 @@ VIEWS := $(FLOW_OUT)/views
 views: $(VIEWS)/MANIFEST.txt
 flow: detail_place
 
-SYNTH_INPUTS := $(RTL_FILES) design.json constraints/func.sdc tools/synth.tcl tools/tools.mk flow/count_cells.py
+# Products stay operators, or are spelled out in the gates that the sign-off's RTL comparison
+# reads, which lets it prove them, for about 7,100 more cells. The own proofs then start from
+# that text, because the hints of synthesis fit it and not the operators.
+SYNTH_PRODUCTS ?= operators
+PRODUCT_MODULES := rtl/lane_multiplier.sv rtl/shared_multiplier.sv
+ifeq ($(SYNTH_PRODUCTS),gates)
+SYNTH_RTL := $(foreach file,$(RTL_FILES),$(if $(filter $(file),$(PRODUCT_MODULES)),$(SYNTH_DIR)/products/$(basename $(notdir $(file))).v,$(file)))
+PRODUCT_STEP := python3 scripts/product_gates.py $(SYNTH_DIR)/products $(PRODUCT_MODULES) > /dev/null || exit 1;
+else
+SYNTH_RTL := $(RTL_FILES)
+endif
+
+SYNTH_INPUTS := $(RTL_FILES) design.json constraints/func.sdc tools/synth.tcl tools/tools.mk flow/count_cells.py \
+	$(if $(PRODUCT_STEP),scripts/product_gates.py)
 
 $(NETLIST): FORCE
 	@mkdir -p $(SYNTH_DIR)
 	@$(STAMP) $(SYNTH_DIR)/synth.stamp --output $@ --output $(SYNTH_DIR)/counts.txt $(SYNTH_INPUTS); status=$$?; \
 	if [ $$status -eq 1 ]; then \
-	  $(call synth,$(SYNTH_DIR),constraints/func.sdc,$(THREADS),$(RTL_FILES)) > $(SYNTH_DIR)/synth.log 2>&1 || \
+	  $(PRODUCT_STEP) \
+	  $(call synth,$(SYNTH_DIR),constraints/func.sdc,$(THREADS),$(SYNTH_RTL)) > $(SYNTH_DIR)/synth.log 2>&1 || \
 	    { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }; \
 	  python3 flow/count_cells.py $(SYNTH_DIR)/cells.rpt $@ > $(SYNTH_DIR)/counts.txt || exit 1; \
 	  $(STAMP) --commit $(SYNTH_DIR)/synth.stamp; \
@@ -144,7 +158,8 @@ $(VIEWS)/MANIFEST.txt: $(foreach corner,slow typ fast,$(VIEWS)/$(TOP)_$(corner).
 
 # The project's sign-off: the layout to GDS and its views, the sign-off command in full (about
 # two hours), then the own checks of the final layout (clock tree, gate-level scan, reset and
-# MBIST, power and drop maps, which read the sign-off's drop results). Every part runs, and the
+# MBIST, power and drop maps, which read the sign-off's drop results, and the proof of the final
+# netlist against the RTL). Every part runs, and the
 # goal passes only if the sign-off ends in SIGNOFF PASS and every own check passes.
 # SIGNOFF_FLAGS adds options such as --record or --release.
 SIGNOFF_FLAGS ?=
@@ -157,7 +172,7 @@ signoff: all
 	else echo "make signoff: FAILED, see $(SIGNOFF_LOG) and the own checks above"; fi; \
 	exit $$status
 
-own_checks: clock_checks gatesim_checks power_checks
+own_checks: clock_checks gatesim_checks power_checks final_equiv
 
 signoff_run: final
 	@mkdir -p $(BUILD)
@@ -199,7 +214,12 @@ $(FLOW_OUT)/routed.png: $(FLOW_OUT)/final/$(TOP).gds FORCE
 
 # Placed netlist against the RTL
 equiv: $(FLOW_OUT)/7_detail_place.odb
-	$(call equiv,$(FLOW_OUT)/equiv,$(FLOW_OUT)/7_detail_place.v,$(SYNTH_DIR)/hints,$(RTL_FILES))
+	$(call equiv,$(FLOW_OUT)/equiv,$(FLOW_OUT)/7_detail_place.v,$(SYNTH_DIR)/hints,$(SYNTH_RTL))
+
+# The final netlist against the RTL, with the hints of synthesis. The sign-off's own comparison
+# leaves the products to random cycles, and this proof covers them.
+final_equiv: $(FLOW_OUT)/final/$(TOP).gds
+	$(call equiv,$(FLOW_OUT)/final_equiv,$(FLOW_OUT)/final/$(TOP).v,$(SYNTH_DIR)/hints,$(SYNTH_RTL))
 
 # Outline, macros, keep-outs, pins, scan chains and layers of the placed design
 floorplan_check: $(FLOW_OUT)/7_detail_place.odb
