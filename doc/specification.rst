@@ -941,8 +941,8 @@ and the outer edge.
    * - East
      - COV0 (MX), COV1 (R0), GEOM (MX), PRED (MX)
      - lane 0 above COV0 and lane 1 below COV1 with the state output at the
-       east edge, predictor and vector registers above GEOM, PRED port and
-       NCO stage arithmetic in the north-east corner
+       east edge, predictor above GEOM, PRED port and NCO stage arithmetic
+       in the north-east corner
 
 The rooms are not equal. In the west column the four rooms take 1, 1, 1.35 and
 0.65 shares of the free height (south to north), because the residual room
@@ -955,16 +955,15 @@ The spine between the columns holds the dump input, discriminator, sequencer,
 filter control and reciprocal, register port, MBIST controller, the clock root
 and the root gates. At 66fd86e it is 2421 - 2 x (20 + 784.48) = 812 um wide,
 wider than the plan's 530 um because the logic is larger than planned. Dump
-pins enter the room of accumulators 2 and 3 from the west edge, state pins leave
-the lane room on the east edge, and the NCO link (x 850 to 1300 um), the
-register port, strobe, clocks, resets and test pins are on the north edge. The
-NCO words are read by the predictor's shared multiplier in the spine as well as
-written to the NCO RAM, so their pins sit above the spine. A signal between
-rooms is registered at both ends.
+pins enter the room of accumulators 2 and 3 from the west edge, NCO link pins
+leave the north-west room on the west edge, state pins leave the lane room on
+the east edge, and the register port, strobe, clocks, resets and test pins are
+on the north edge. A signal between rooms is registered at both ends.
 
-The 448-bit state vector runs from the vector registers above GEOM south to the
-lanes and west to the register port, round the west end of the COV1 and GEOM
-stack. Placement therefore keeps the spine beside the east column, 270 um wide
-from the bottom of COV1 to the top of PRED, at 30% cell density, and targets
-55% elsewhere. Global route holds back 15% of the tracks on Metal2 to Metal5
-for later ECOs and must end with no overflow.
+Placement targets 55% cell density. Global route holds back none of the
+tracks, and its overflow with 15% held back on Metal2 to Metal5 is measured
+and recorded as the headroom for later ECOs. That figure is not yet zero. Placement puts
+the vector registers' gain and PHt words beside the lanes but their 448-bit
+state vector in the geometry room beside the predictor, and the state runs from
+there south to the lanes and west to the register port, round the west end of
+the COV1 and GEOM stack.

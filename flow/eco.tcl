@@ -11,9 +11,10 @@ set_dont_use {sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn_*
 set route_args [list -bottom_routing_layer Metal1 -top_routing_layer Metal5 -output_drc $reports/11_route_drc.rpt]
 
 # The repair extracts one set of wires for both corners, so it runs once on the slow corner's
-# capacitance for setup and once on the fast corner's for hold. The setup margin is what the
-# sign-off read below this flow's slack on the same corner.
-set setup_margin 0.05
+# capacitance for setup and once on the fast corner's for hold. Sign-off read the worst slow
+# path 0.095 ns above this flow and fast hold 0.005 ns below it, so setup needs no margin and
+# hold keeps 0.02 ns.
+set setup_margin 0.0
 routed_repair [corner_rules slow] -rounds 3 -setup_margin $setup_margin -skip_hold \
     -repair_args {-skip_pin_swap} -route_args $route_args
 set_ram_hold_margin
