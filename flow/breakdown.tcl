@@ -51,7 +51,7 @@ proc endpoint_class {pin} {
 }
 
 proc hold_slack {pin corner} {
-    with_output_to_variable text [list report_checks -path_delay min -to $pin -scene $corner -format end -digits 3]
+    with_output_to_variable text [list report_checks -path_delay min -to $pin -corner $corner -format end -digits 3]
     if {[regexp -line {\s(-?[0-9.]+)\s+\(?(?:MET|VIOLATED)\)?\s*$} $text -> slack]} { return $slack }
     if {[regexp -line {(-?[0-9]+\.[0-9]+)\s*$} $text -> slack]} { return $slack }
     return ""

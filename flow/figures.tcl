@@ -90,12 +90,12 @@ proc stage_figures {stage} {
     global out
     set reports $out/reports
     file mkdir $reports
-    report_checks -path_delay max -scene slow -group_path_count 10 -format full_clock_expanded \
+    report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded \
         -fields {slew cap fanout} -digits 3 > $reports/${stage}_setup.rpt
-    report_checks -path_delay max -scene slow -group_path_count 500 -sort_by_slack -format end -slack_max 0 \
+    report_checks -path_delay max -corner slow -group_path_count 500 -sort_by_slack -format end -slack_max 0 \
         > $reports/${stage}_failing.rpt
     foreach corner {slow fast} {
-        report_checks -path_delay min -scene $corner -group_path_count 10 -digits 3 > $reports/${stage}_hold_$corner.rpt
+        report_checks -path_delay min -corner $corner -group_path_count 10 -digits 3 > $reports/${stage}_hold_$corner.rpt
     }
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.rpt
 
