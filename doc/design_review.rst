@@ -180,13 +180,12 @@ Second review
 Closure findings
 ----------------
 
-Each of these findings gets a record in ``runs/`` once it is fixed at its
-cause, with the cause, the fix, the figures before and after, and what was not
-checked. The status and the covering run are filled in as each record lands.
+Each of these findings has a record in ``runs/`` with the cause, the fix, the
+figures before and after, and what was not checked.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 56 10 30
+   :widths: 4 46 22 28
 
    * - #
      - Finding
@@ -197,63 +196,168 @@ checked. The status and the covering run are filled in as each record lands.
        the nominal wire capacitance while sign-off reads the slow corner with
        more, so the routed ECO repairs setup to a wide margin to cover the
        difference.
-     - open
-     - none yet
+     - fixed: estimates, extraction and the routed repair take the
+       sign-off's 1.12 and 0.88 spread; the ECO's setup margin is 0 from the
+       measured residual
+     - ``runs/closure.rst`` (Flow against sign-off), the slack of the sign-off
+       run in ``runs/signoff_release.rst``
    * - 17
      - The layout grows 31% after synthesis. Hold buffers, clock buffers and
        rebuffers add about a third to the synthesized cells, and the hold
        margin meant for the RAM inputs is applied at every endpoint.
-     - open
-     - none yet
+     - partly fixed: hold buffers 4,411 to 1,013 and tree cells 4,645 to
+       2,244, 3,854 fewer cells; utilization 44.3%, the target of 42.5% or
+       less is missed (setup repair against the sign-off's capacitance)
+     - ``make breakdown``, ``runs/closure.rst`` (Cells added after synthesis),
+       ``make clock_checks`` (utilization)
    * - 18
      - No routing headroom. Global route overflows at the mouth of the east
        room between the geometry and prediction RAMs and in the strip west of
        the accumulator RAMs unless no tracks are held back, which leaves no
        room for a later ECO.
-     - open
-     - none yet
+     - partly fixed: overflow with 0.15 held back from 1,817 (759 at ce9d1fb)
+       to 44 tracks, west column clean; zero is not reached without moving the
+       NCO link off the west edge or an RTL change
+     - ``build/flow/reports/9_route_overflow.txt`` of every build,
+       ``runs/closure.rst`` (Routing headroom) with both congestion maps
    * - 19
      - Floorplan against the data flow. The README's picture shows wires but
        no units, so it cannot show whether the floorplan follows the data
        flow, and buses may cross the die without need.
-     - open
-     - none yet
+     - fixed for the picture and the bus report; the one move that shortened
+       the crossing buses breaks the pin sides (finding 26), and the routed
+       wire grew 2.1%
+     - ``make unit_picture``, ``make unit_buses``, ``runs/floorplan_dataflow.rst``
    * - 20
      - Tool commands outside ``tools/``. Some layout scripts in ``flow/`` use
        commands that only the layout tool has, where OpenROAD's commands or a
        hook in ``tools/`` should stand.
-     - open
-     - none yet
+     - fixed: hooks in ``tools/layout_hooks.tcl``, OpenROAD's extraction and
+       ``report_checks -corner`` in the stages
+     - ``tools/README.rst`` (Layout hooks), ``runs/closure.rst`` (Tool
+       commands in the stage scripts)
    * - 21
      - Incomplete proof of the final netlist. The RTL comparison leaves
        compare points in the lane multipliers to random cycles.
-     - open
-     - none yet
+     - fixed by an own proof: synthesis builds the products from radix-4
+       digits that share no node with the sign-off's reading of the RTL;
+       ``make final_equiv`` proves the final netlist equal to the RTL with the
+       synthesis hints. Products given to synthesis in gates
+       (``SYNTH_PRODUCTS=gates``) let the sign-off prove all 241 but cost
+       7,140 cells and miss the frozen outline, so that stays off, and 66
+       points outside the products still rest on random cycles there
+     - ``make final_equiv`` in ``make signoff``, ``runs/rtl_comparison.rst``
    * - 22
      - One command for sign-off. Rebuilding the layout, the full sign-off run
        and the project's own checks take three make goals instead of
        ``make signoff`` alone.
-     - open
-     - none yet
+     - fixed
+     - ``make signoff``, run from a clean checkout in
+       ``runs/signoff_release.rst``
    * - 23
      - Behaviour that the documents leave open. Mutants 96, 90 and 9 sit on a
        stop of tracking during a hold, on ``reg_rdata`` while ``reg_ack`` is
        low, and on the MBIST clock request held on, none of which the
        documents settle.
-     - open
-     - none yet
+     - fixed: a stop ends every hold (the model follows the RTL);
+       ``reg_rdata`` loads only as ``reg_ack`` rises and holds otherwise; the
+       clocking section gives when each unit requests its clock and which
+       gates are shut in idle
+     - the ``page_switch`` run (stop and restart while channels 7 and 19 are
+       held), the port monitor and the ``regmap`` run, the clock-rule checker
+       in the extra sign-off bench (``idle``, ``mbist``, ``page_switch``) and in
+       ``make -C tb bench``; ``runs/mutants.rst`` (the three mutants caught, 96.7%
+       and 95.0%; at a release the extra bench does not count, so the MBIST
+       request mutant survives there)
    * - 24
      - The faulty RAM of the MBIST bench. The bench's faulty two-port RAM
        takes the kit model's place only through the simulator's choice
        between two definitions of one module.
-     - open
-     - none yet
+     - fixed in part: the sign-off configuration names the faulty model as the
+       macro's model, so every simulation loads one definition. A force or
+       bind from the bench into the kit's model, as asked, is refused by the
+       sign-off's design check as reaching inside the design
+     - the ``mbist`` run (``+cov_fault=1:200:9:1``), the faulty run of
+       ``check_mbist``, ``runs/bench_fault_reset.rst``
    * - 25
      - A design change made for the simulator. The register map's clock gate
        is held open in reset so that a two-state simulation with no reset
        edge loads the reset values.
-     - open
-     - none yet
+     - fixed in the bench: both resets start released with ``test_mode``
+       high and are asserted before the first clock edge. The RTL term stays
+       until an RTL change with its own reason opens the RTL
+     - every bench run, and ``regmap`` passing with the term taken out of a
+       scratch copy of the RTL; ``runs/bench_fault_reset.rst``
 
-A change of the floorplan's plan gets a fresh review of the changed part, from
-the requirements and the plan alone, and its findings are added to this table.
+Review of the floorplan change
+------------------------------
+
+The closure work changed the floorplan's plan (dump link in one room, room
+shares, PRED facing the north-east room, for a while the NCO link on the north
+edge, placement density and keep-outs). The changed part was reviewed once more,
+from the statement of work and the architecture plan alone. Its findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 46 22 28
+
+   * - #
+     - Finding
+     - Status
+     - Covered by
+   * - 26
+     - The NCO link on the north edge breaks the statement of work's target
+       that the correlator links stand on the west edge, and the plan's pin
+       counts.
+     - fixed: the NCO link is back in the north-west room on the west edge
+     - ``make floorplan_check`` (pin sides)
+   * - 27
+     - The vector registers do not sit between the lanes: placement puts their
+       state words in the geometry room beside the predictor (gain and PHt
+       stay beside the lanes), and the lane room is 1.7 shares instead of 2.
+     - open: the placement was the same at ce9d1fb; keeping the registers in
+       the lane room by a fence overflowed global route by 2,213 tracks. Timing
+       is met at sign-off, so no added latency was needed; no check holds the
+       lanes within 200 um of the registers
+     - ``runs/closure.rst`` (Routing headroom), ``runs/floorplan_dataflow.rst``
+   * - 28
+     - PRED facing the north-east room and the predictor and NCO stage sharing
+       a multiplier are not in the plan's floorplan and unit tables.
+     - fixed in the specification's floorplan table and text; the shared
+       multiplier is the RTL's and was already in the specification
+     - the specification (Floorplan)
+   * - 29
+     - The description of the change said global route holds back 15%; the
+       placement stage still sets 0.3 for the placer and the routing stage is
+       not in the diff.
+     - fixed in the record: global route measures its overflow at 0.15 and
+       routes with none held back; the placer's own setting stays 0.3, which
+       only steers its congestion estimate
+     - ``build/flow/reports/9_route_overflow.txt``, ``runs/closure.rst``
+   * - 30
+     - The partial keep-outs and the 0.55 density are not in the plan, and a
+       keep-out guides only global placement.
+     - fixed: the keep-outs were taken out again (they gave no reliable gain);
+       the density is in the specification's floorplan section
+     - the specification (Floorplan), ``runs/runs.csv``
+   * - 31
+     - The whole dump link now enters one room, so the dumps of antennas 0 and
+       1 run about 430 um south to their accumulators.
+     - open as a risk: the run is inside the block and meets timing at
+       sign-off; no congestion is left in the west column at 0.15; the RTL's
+       register at the accumulator end was not checked
+     - ``runs/closure.rst`` (congestion maps), the sign-off run
+   * - 32
+     - The plan's outline figures (core about 2,140 x 1,430 um, spine about
+       530 um) are out of date, and the floorplan record does not hold the
+       utilization to a band.
+     - fixed in the specification (frozen outline, spine width); the
+       utilization is held by ``make clock_checks``, not by the floorplan
+       record
+     - the specification (Floorplan), ``make clock_checks``
+   * - 33
+     - The RAM clock advance is now also set before the tree, and the ``clk``
+       pin moved east with the north pins.
+     - fixed: the advance before the tree is the same 1.0 ns that the tree
+       builds and is recorded; the north pins are back over the whole spine
+     - ``runs/closure.rst``, ``build/flow/reports/*_clock.txt`` (RAM advance)

@@ -368,3 +368,60 @@ Not checked
 - The routed length of the report is the segment sum of the DEF and is 0.4% below OpenROAD's.
 - The picture needs KLayout's Python module (``klayout.db``, ``klayout.lay``), which the
   machine's ``python3`` has and which no project file installs.
+
+After the floorplan changes
+---------------------------
+
+Move 1 was built into the flow and then taken out again: the fresh review of the changed
+floorplan (finding 26 of ``doc/design_review.rst``) read the statement of work's target that the
+correlator links, dump and NCO, stand on the west edge, which the north-edge NCO pins break.
+Move 2 misses setup. The changes that stayed were made for routing (``runs/closure.rst``): the
+dump link enters one accumulator room, the residual room takes 1.35 shares, PRED faces the
+north-east room, the geometry room takes 1.1 shares of the east column and placement targets 55%
+density. The layout after is that of 19268a9.
+
+.. image:: units_19268a9.png
+
+``make unit_picture`` and ``make unit_buses`` on the layout of 19268a9:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ce9d1fb
+     - 19268a9
+   * - HPWL of all signal nets, placed
+     - 5,621.3 mm
+     - 5,836.4 mm
+   * - HPWL of all signal nets, routed
+     - 5,912.5 mm
+     - 6,108.7 mm
+   * - Routed wire length
+     - 6,621.0 mm
+     - 6,758.5 mm (+2.1%)
+   * - Vector registers to register port, routed
+     - 353.1 mm
+     - 356.8 mm
+   * - Register port to vector registers, routed
+     - 146.1 mm
+     - 143.7 mm
+   * - PRED to predictor, routed
+     - not in the 40 longest
+     - 111.1 mm
+   * - RESID0 and RESID1 to the residual buffer, routed
+     - 78.3 mm
+     - 109.5 mm
+   * - NCO words to the NCO link, placed
+     - 111.6 mm (73 signals)
+     - 98.7 mm (64 signals, in three buses that also reach the predictor or the vector
+       registers)
+
+The total wire grew by 2.1%. The lower placement density spreads every unit, the PRED read data
+now run from the north-east room round PRED's west end to the predictor in the geometry room,
+and the residual buffer sits east of its room's mouth rather than inside it. The floorplan
+changes bought routing headroom (overflow at 0.15 held back from 1,817 to 44 tracks with the same
+timing) and cost wire; no change that shortened the die-crossing buses and kept the pins where
+the statement of work puts them was found. The NCO words still cross from the NCO stage in the
+spine to the north-west corner, and the state vector to the register port is still the longest
+bus; both need RTL changes (a registered copy beside the consumer), which the frozen RTL does
+not allow.

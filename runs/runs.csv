@@ -11,3 +11,21 @@ signoff_first,600dc0b,sign-off,+0.258,0.000,+0.028,0,0,78706,58278,9110,1244633,
 placement_rebuffers,52b0d8a,hand-off views,+0.230,0.000,+0.101,0,0,77416,58278,9110,1239638,2421.12 x 1614.06,clock_checks.rst
 power_gating,9003fb2,hand-off views,+0.063,0.000,+0.101,0,0,82145,59592,9112,1261536,2427.84 x 1621.62,power_gating.rst
 signoff_final,ce9d1fb,sign-off,+0.199,0.000,+0.110,0,0,82145,59592,9112,1262325,2427.84 x 1621.62,signoff_first.rst
+closure_flow_a,"52ba719 and working tree: sign-off parasitics, hold margin at RAMs, buffer tree; old floorplan",routed ECO,+0.103,0.000,+0.024,1817 at 0.15; none at 0.0,0,77036,,,1240565,2427.84 x 1621.62,closure.rst
+closure_b1,"52ba719 and working tree: dump link in one room, residual room 1.35 shares, RAM advance before the tree",detailed placement (overflow of global route),+0.170,0.000,,190 at 0.15,not routed,72101,,,1185514,2427.84 x 1621.62,closure.rst
+closure_b3,52ba719 and working tree: b1 and geometry room 1.3 shares,detailed placement (overflow of global route),+0.331,0.000,,88 at 0.15,not routed,72036,,,1185834,2427.84 x 1621.62,closure.rst
+closure_b4,52ba719 and working tree: b3 and PRED facing the north-east room,detailed placement (overflow of global route),+0.426,0.000,,84 at 0.15,not routed,72282,,,1189118,2427.84 x 1621.62,closure.rst
+closure_b5,52ba719 and working tree: b4 and placement density 0.55,detailed placement (overflow of global route),+0.259,0.000,,44 at 0.15,not routed,72753,,,1192021,2427.84 x 1621.62,closure.rst
+closure_c,52ba719 and working tree: b3 and a 40% keep-out in the geometry room's mouth,detailed placement (overflow of global route),+0.291,0.000,,127 at 0.15,not routed,72091,,,1185393,2427.84 x 1621.62,closure.rst
+closure_b6,52ba719 and working tree: b5 and GEOM and PRED flush with the east edge,detailed placement (overflow of global route),+0.103,0.000,,126 at 0.15,not routed,72947,,,1191437,2427.84 x 1621.62,closure.rst
+closure_d30,52ba719 and working tree: b5 and the spine beside COV1 and GEOM at 30%,detailed placement (overflow of global route),+0.296,0.000,,44 at 0.15,not routed,72728,,,1191266,2427.84 x 1621.62,closure.rst
+closure_d50,52ba719 and working tree: b5 and the spine beside COV1 and GEOM at 50%,detailed placement (overflow of global route),+0.117,0.000,,855 at 0.15,not routed,72648,,,1191745,2427.84 x 1621.62,closure.rst
+closure_e60,52ba719 and working tree: b5 and east setback 60 um with a free channel behind the column,detailed placement (overflow of global route),+0.317,0.000,,67 at 0.15,not routed,72617,,,1190996,2427.84 x 1621.62,closure.rst
+closure_e100,52ba719 and working tree: b5 and east setback 100 um with a free channel behind the column,detailed placement (overflow of global route),+0.245,0.000,,76 at 0.15,not routed,73137,,,1194568,2427.84 x 1621.62,closure.rst
+closure_f,52ba719 and working tree: b5 and the NCO link on the north edge,detailed placement (overflow of global route),+0.119,0.000,,61 at 0.15,not routed,72465,,,1178605,2427.84 x 1621.62,closure.rst
+closure_h30,52ba719 and working tree: f and the spine from COV1 to PRED at 30%,detailed placement (overflow of global route),+0.145,0.000,,none at 0.15,not routed,73151,,,1184856,2427.84 x 1621.62,closure.rst
+closure_j1,"52ba719 and working tree: NCO link west, PRED R0, lane room 2 shares, spine at 30%",detailed placement (overflow of global route),-0.150,-2.990,,76 at 0.15,not routed,72815,,,1183533,2427.84 x 1621.62,closure.rst
+closure_k17,"52ba719 and working tree: NCO link west, PRED facing north-east, lane 1.7 and geometry 1.3 shares, spine at 30%",detailed placement (overflow of global route),+0.140,0.000,,113 at 0.15,not routed,73867,,,1195358,2427.84 x 1621.62,closure.rst
+closure_n3,52ba719 and working tree: k17 and the vector registers fenced in the lane room,detailed placement (overflow of global route),-0.030,-0.030,,2213 at 0.15,not routed,73355,,,1189963,2427.84 x 1621.62,closure.rst
+closure_p,"52ba719 and working tree: b5 kept, routed with 0.10 and 0.05 held back",detailed placement (overflow of global route),+0.259,0.000,,"44 at 0.15, 19 at 0.10, 11 at 0.05",not routed,72753,,,1192021,2427.84 x 1621.62,closure.rst
+closure_r,"52ba719 and working tree: b5 kept, routed with none held back, ECO setup margin 0.05",routed ECO,+0.096,0.000,+0.056,"44 at 0.15, none at 0.0",0,78291,,,1256563,2427.84 x 1621.62,closure.rst
