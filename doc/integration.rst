@@ -32,11 +32,7 @@ on Metal3 along the west and east edges.
      - Edge
      - Layer
      - Where
-   * - ``dump_valid``, ``dump_data[51:0]``
-     - west
-     - Metal3
-     - beside the room between ACC0 and ACC1
-   * - ``dump_data[103:52]``, ``dump_ready``
+   * - ``dump_valid``, ``dump_data``, ``dump_ready``
      - west
      - Metal3
      - beside the room between ACC2 and ACC3
@@ -366,9 +362,12 @@ be run there.
 Hand-off views
 --------------
 
-``make views`` builds every view of the final layout into one folder, with a
-manifest that gives each file's size and sha256 and the commit and layout it
-came from. None of the views is committed.
+``make views`` builds every view of the final layout into ``build/flow/views``,
+with a manifest (``MANIFEST.txt``) that gives each file's size and sha256, the
+commit, and the sha256 of the final DEF that the views came from. None of the
+views is committed. The SPEF files carry the sign-off's spread of capacitance,
+1.12 times the extracted value at the slow corner and 0.88 times at the fast
+one.
 
 .. list-table::
    :header-rows: 1
@@ -400,17 +399,18 @@ the fast model took the slow clock-to-output and hid hold misses at the top.
 Known limitations
 -----------------
 
-- The documents do not yet say what a stop of tracking does to a channel that
-  is held after a page switch. The RTL ends the hold and the reference model
-  keeps it, so no test covers it.
 - The GDS has no metal fill, and the kit's density rules were not run (see
   `Metal fill`_).
-- The comparison of the final netlist with the RTL rests partly on random
-  cycles, where the proof is incomplete.
+- The sign-off's comparison of the final netlist with the RTL leaves some
+  compare points to random cycles. The project's own proof
+  (``make final_equiv``) covers the final netlist in full.
 - Some mutants of the mutation check survive the testbench. Each is argued in
   ``runs/mutants.rst``.
-- Standard-cell utilization is at the ceiling of the placement rule, so the
-  layout has little room for an ECO.
+- Standard-cell utilization is 44.3%, 0.2 points below the ceiling of the
+  placement rule, so the layout has little room for an ECO that adds cells.
+- Global route passes with none of the tracks held back. With 15% held back
+  on Metal2 to Metal5, 44 tracks overflow beside the east RAM column, so an
+  ECO there may route with difficulty.
 - Scan capture is neither timed nor simulated (see `Test mode and scan`_).
 
 Layout figures
@@ -425,13 +425,11 @@ Layout figures
      - Source
      - Layout
    * - Pin spans along their edges (RAM edges that bound each room)
-     - West edge: ``dump_valid`` and ``dump_data[51:0]`` at y = 145.24 to
-       332.64 um, ``dump_data[103:52]`` and ``dump_ready`` at 579.94 to
-       763.56 um, NCO link from 1445.56 um to the core top at 1629.18 um.
-       East edge: state link at y = 163.43 to 703.08 um. North edge:
-       x = 809.44 to 1628.16 um.
+     - West edge: dump link at y = 579.94 to 763.56 um, NCO link from
+       1509.82 um to the core top at 1629.18 um. East edge: state link at
+       y = 163.43 to 623.70 um. North edge: x = 809.44 to 1628.16 um.
      - ``build/flow/floorplan.txt``
-     - ce9d1fb
+     - 19268a9
    * - Supply feed pins (centres, um)
      - VDD north at y = 1557.36 and x = 406.24, 1218.72, 2031.20. VDD south
        at y = 45.36 and x = 812.48, 1624.96. VSS north at y = 1595.16 and
@@ -439,7 +437,7 @@ Layout figures
        2031.20.
      - ``build/flow/power_sources.txt``, ``[power]`` of the sign-off
        configuration
-     - ce9d1fb
+     - 19268a9
    * - Sign-off slack, ``func``
      - setup +0.199 ns slow, +1.652 ns typical, +2.149 ns fast, hold
        +0.110 ns (fast)
@@ -455,10 +453,10 @@ Layout figures
      - 9003fb2
    * - ``clk`` insertion delay to the registers, flow's own timing after the
        routed ECO
-     - slow 2.012 to 2.401 ns (mean 2.165 ns), fast 0.879 to 1.092 ns (mean
-       0.949 ns)
+     - slow 2.192 to 2.497 ns (mean 2.340 ns), fast 0.919 to 1.050 ns (mean
+       0.975 ns)
      - ``build/flow/reports/11_eco_clock.txt``
-     - ce9d1fb
+     - 19268a9
    * - ``host_clk`` insertion delay, slow corner
      - 0.439 ns (max)
      - ``runs/clock_checks.rst``
@@ -468,19 +466,23 @@ Layout figures
      - ``runs/clock_checks.rst``
      - 9003fb2
    * - RAM clock advance on the registers around each RAM
-     - slow 0.961 to 1.032 ns, fast 0.406 to 0.441 ns
+     - slow 0.909 to 1.042 ns, fast 0.364 to 0.419 ns
      - ``build/flow/reports/11_eco_clock.txt``
-     - ce9d1fb
-   * - Clock latency carried by the Liberty models
-     - not recorded in any run
-     -
-     -
+     - 19268a9
+   * - Clock tree paths carried by the Liberty models, at the smallest
+       input transition
+     - ``clk`` slow 1.247 ns (min, the RAM clock pins) to 2.458 ns (max),
+       fast 0.536 to 1.044 ns; ``host_clk`` slow 0.370 to 0.385 ns, fast
+       0.160 to 0.169 ns
+     - ``build/flow/views/attitude_engine_slow.lib`` and ``_fast.lib``
+       (``min_clock_tree_path``, ``max_clock_tree_path``)
+     - 19268a9
    * - Scan chain lengths
      - chains 0, 3, 6, 9 and 12 hold 601 flops, chains 1, 2, 4, 5, 7, 8, 10,
        11, 13 and 14 hold 602 (``clk``), and chain 15 holds 87 (``host_clk``),
        9,112 in all. The longest loads in 602 shifts (24.1 us at 40 ns).
      - ``build/flow/scan_chains.txt``
-     - ce9d1fb
+     - 19268a9
    * - Power, ``full_load``
      - 35.853 mW: cells 32.944, SRAM 2.909 (counted 8.150)
      - ``runs/power.rst``
