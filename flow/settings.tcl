@@ -20,9 +20,9 @@ set macro_masters {
 set rc_file $platform/setRC.tcl
 set func_sdc constraints/func.sdc
 
-# The layout tool's own steps, by neutral names (tools/layout_hooks.tcl)
-if {![info exists ::env(FLOW_HOOKS)]} { puts stderr "Error: FLOW_HOOKS names no hook file"; exit 1 }
-source $::env(FLOW_HOOKS)
+# The layout tool's own steps, by neutral names (tools/layout_hooks.tcl). The layout stages
+# always get them; the checks and pictures that read these settings in openroad call none.
+if {[info exists ::env(FLOW_HOOKS)]} { source $::env(FLOW_HOOKS) }
 
 # Extraction rules of the kit, which sign-off uses too. Sign-off reads wire capacitance 12% above
 # these rules at the slow corner and 12% below at the fast one, so estimates and extraction
