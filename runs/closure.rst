@@ -150,11 +150,61 @@ three tree cells below them, 365 with two), to balance the gated branches. Built
 only, it puts one buffer behind 1,370 of the 1,398 gates, and the tree has 2,244 cells instead of
 4,645. Its area falls less, since the buffers are larger than the inverters.
 
+.. list-table:: Clock tree cells by branch and level below the root, the root gate or the
+   inferred gate above them
+   :header-rows: 1
+
+   * - Branch
+     - ce9d1fb, level 1 / 2 / 3 and more
+     - 19268a9, level 1 / 2 / 3 and more
+   * - below the inferred gates (1,398 gates)
+     - 1,399 / 2,409 / 42
+     - 1,408 / 42 / 0
+   * - below the 15 root gates
+     - 15 / 38 / 608
+     - 21 / 32 / 643
+   * - ``clk`` root branch
+     - 1 / 1 / 116
+     - 1 / 1 / 75
+   * - ``host_clk``
+     - 1 / 4 / 11
+     - 1 / 6 / 14
+
+.. list-table:: Rebuffers and limit buffers by the unit of their first endpoint or by kind
+   (cells)
+   :header-rows: 1
+
+   * - Group
+     - ce9d1fb
+     - 19268a9
+   * - rebuffers, filter engine (lanes, vector registers, control)
+     - 1,560
+     - 2,164
+   * - rebuffers, geometry predictor
+     - 663
+     - 1,867
+   * - rebuffers, all other units and flattened logic
+     - 1,925
+     - 2,002
+   * - fanout buffers (the fanout limit of 8, ``scan_en`` tree among them)
+     - 2,655
+     - 2,908
+   * - slew buffers
+     - 1,589
+     - 1,824
+   * - load buffers
+     - 2,242
+     - 2,324
+
 Rebuffers and limit buffers. These rose: setup is now repaired from placement on with the
 sign-off's slow-corner capacitance, which is 12% above what the earlier flow repaired against,
 and placement at 55% density (from 62%, for routing) spreads the nets. Before the tree the RAM
 paths were also timed without the RAM clock advance, which made placement buffer read paths
-that the tree then gave 1.0 ns more; that is now the RAM clock pins' ideal latency.
+that the tree then gave 1.0 ns more; that is now the RAM clock pins' ideal latency. The
+predictor's rebuffers nearly tripled: with PRED facing the north-east room, its read data run
+round PRED's west end to the predictor in the geometry room (111 mm of routed wire,
+``runs/floorplan_dataflow.rst``). That change bought routing headroom at the cost of about
+1,200 cells and 12,000 um2.
 
 The target of the issue was a standard-cell utilization at least 2 points below the ceiling
 (42.5% or less) and fewer cells and lower full-load power than ce9d1fb. The layout has 3,854
