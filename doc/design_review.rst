@@ -206,10 +206,14 @@ figures before and after, and what was not checked.
        rebuffers add about a third to the synthesized cells, and the hold
        margin meant for the RAM inputs is applied at every endpoint.
      - partly fixed: hold buffers 4,411 to 1,013 and tree cells 4,645 to
-       2,244, 3,854 fewer cells; utilization 44.3%, the target of 42.5% or
-       less is missed (setup repair against the sign-off's capacitance)
+       2,244, 3,855 fewer cells; utilization 44.3%, the target of 42.5% or
+       less is missed (setup repair against the sign-off's capacitance;
+       area recovery after every repair gained only 0.2 points more);
+       full-load power 36.468 mW against 35.853 mW at ce9d1fb, missed after
+       three layouts
      - ``make breakdown``, ``runs/closure.rst`` (Cells added after synthesis),
-       ``make clock_checks`` (utilization)
+       ``make clock_checks`` (utilization), ``runs/power.rst`` (Release
+       layout of 19268a9)
    * - 18
      - No routing headroom. Global route overflows at the mouth of the east
        room between the geometry and prediction RAMs and in the strip west of

@@ -41,22 +41,26 @@ on the fast corner's for hold.
      - +0.328
      - +0.199
      - +0.040
-     - see below
+     - +0.184
    * - setup, fast
      - +2.081
      - +2.149
      - +2.230
-     - see below
+     - +2.248
    * - hold, fast
      - +0.101
      - +0.110
      - +0.056
-     - see below
+     - +0.051
    * - hold, slow
      - +0.289
      - not recorded
      - +0.174
-     - see below
+     - +0.228
+
+The sign-off figures of 19268a9 are those of the release run (``runs/signoff_release.rst``),
+``func`` mode: setup slow on the predictor RAM's read into its collar, as in the residual
+measurement below, and hold fast on a scan input (``SCD``) path of the sequencer.
 
 The residual was measured on the layout of the same flow with a setup margin of 0.05 ns
 (``signoff run --only slack,electrical``): the flow read +0.096 ns on the worst slow path, from
@@ -96,10 +100,10 @@ their first endpoint (the full reports are ``build/flow/reports/11_eco_breakdown
      - 2,244 (36,508)
    * - rebuffers of setup repair
      - 4,148 (29,003)
-     - 6,033 (46,810)
+     - 6,033 (46,812)
    * - slew, load and fanout buffers
      - 6,488 (51,754)
-     - 7,057 (57,297)
+     - 7,056 (57,250)
    * - inferred clock gates
      - 1,398 (43,121)
      - 1,398 (43,121)
@@ -108,7 +112,7 @@ their first endpoint (the full reports are ``build/flow/reports/11_eco_breakdown
      - 358 (2,598)
    * - all standard cells
      - 82,145
-     - 78,291
+     - 78,290
    * - standard-cell utilization of the free core
      - 44.5%
      - 44.3%
@@ -207,12 +211,31 @@ round PRED's west end to the predictor in the geometry room (111 mm of routed wi
 1,200 cells and 12,000 um2.
 
 The target of the issue was a standard-cell utilization at least 2 points below the ceiling
-(42.5% or less) and fewer cells and lower full-load power than ce9d1fb. The layout has 3,854
+(42.5% or less) and fewer cells and lower full-load power than ce9d1fb. The layout has 3,855
 fewer cells, but the utilization is 44.3%, 0.2 points below the ceiling, so the area target is
 missed. The three changes made for it (hold margin at the RAMs only, a tree of buffers, scan
 order by gated clock with the RAM advance before the tree) removed 5,799 cells and 33,000 um2 of
-hold and tree cells, and timing against the sign-off's parasitics added back 2,454 cells and
-23,350 um2 of setup and limit repair. The figure stays open with this cause.
+hold and tree cells, and timing against the sign-off's parasitics added back 2,453 cells and
+23,305 um2 of setup and limit repair.
+
+A further attempt after the release layout was fixed (``closure_s`` in ``runs/runs.csv``, a
+scratch build of 022a067 with four threads) ran OpenROAD's area recovery, ``repair_timing
+-recover_power 100``, after every setup repair from placement to global route. Placement came
+out 14,147 um2 smaller, but the tree and global-route repairs took most of it back: the routed
+ECO ended with 78,170 cells and 1,249,975 um2, 6,543 um2 (0.5%) below the release layout, which
+is about 44.1% of the free core, with the flow's slow setup slack at +0.008 ns and 52 tracks of
+overflow at 0.15. Reaching 42.5% needs about 51,000 um2 less, a third of all the area that the
+layout adds after scan. The cells that the layout adds are bound by the slow corner's setup
+against the sign-off's parasitics and by the Liberty fanout, slew and load limits, so the rest
+would have to come from the netlist (synthesis for area, or the RTL's wide fanouts such as the
+state vector). The figure stays open with this cause, at 44.3%, and area recovery was not taken
+into the release, whose layout it would have changed for 0.2 points.
+
+Full-load power, the issue's other target, is also missed: 36.468 mW on the release layout
+against 35.853 mW on ce9d1fb (+1.7%), with combinational power up 0.567 mW from the rebuffers
+and limit buffers on switching data paths. Area recovery (36.081 mW) and area recovery with
+PRED facing the geometry room again (36.340 mW, 87 tracks of overflow at 0.15) did not reach it
+either (``runs/power.rst``, Release layout of 19268a9).
 
 Routing headroom
 ----------------

@@ -261,6 +261,120 @@ d0b90898) took 9 minutes 40 seconds and passes:
      - 50%
      - pass
 
+Release layout of 19268a9
+-------------------------
+
+The closure work changed the flow (timing against the sign-off's parasitics, hold margin at the
+RAM pins only, a clock tree of buffers, scan order by gated clock, floorplan for routing
+headroom), not the RTL. ``make check_power`` ran in the own checks of ``make signoff`` on the
+release layout (commit 022a067, which rebuilds the layout of 19268a9: netlist sha256 eed0755f,
+DEF 97a5986b, extracted SPEF 191be978), and once before that in a clean checkout of the same
+commit with four threads, with the same figures. It passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mW
+     - Sequential
+     - Combinational
+     - Clock
+     - Cells
+     - Macro
+     - Total
+     - SRAM count
+   * - ``full_load``
+     - 12.608
+     - 7.486
+     - 13.466
+     - 33.559
+     - 2.909
+     - 36.468
+     - 8.150
+   * - ``partial_load``
+     - 5.919
+     - 2.938
+     - 7.764
+     - 16.621
+     - 0.226
+     - 16.847
+     - 3.080
+   * - ``idle``
+     - 0.633
+     - 0.115
+     - 1.812
+     - 2.560
+     - 0.002
+     - 2.562
+     - 0.000
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ratio
+     - Measured
+     - Limit
+     - Verdict
+   * - idle cells / full-load cells
+     - 7.6%
+     - 15%
+     - pass
+   * - partial-load cells and SRAM / full load, SRAM from Liberty
+     - 46.2%
+     - 50%
+     - pass
+   * - the same with the counted SRAM energy
+     - 47.2%
+     - 50%
+     - pass
+
+Against ce9d1fb, full-load power rose by 0.615 mW (1.7%), although the layout has 3,855 fewer
+cells: combinational power rose by 0.567 mW and clock power by 0.078 mW, while sequential power
+fell by 0.029 mW. The cells that went are hold buffers and tree inverters, which switch little
+or sit on short wires, and the cells that came are rebuffers and limit buffers on data paths
+that switch at full load (``runs/closure.rst``, Cells added after synthesis). The closure
+issue's target of lower full-load power than ce9d1fb is therefore missed. Idle power fell from
+2.632 to 2.562 mW.
+
+Two further layouts were built in scratch checkouts of 022a067 and run through ``make
+check_power`` with the same checks, as attempts at the target (rows ``closure_s`` and
+``closure_t`` of ``runs/runs.csv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Cells
+     - Full load, mW (combinational, clock)
+     - Against ce9d1fb
+     - Overflow at 0.15
+   * - ce9d1fb
+     - 82,145
+     - 35.853 (6.919, 13.388)
+     -
+     - 759
+   * - release (19268a9)
+     - 78,290
+     - 36.468 (7.486, 13.466)
+     - +1.7%
+     - 44
+   * - area recovery after every setup repair (``closure_s``)
+     - 78,170
+     - 36.081 (7.264, 13.334)
+     - +0.6%
+     - 52
+   * - the same with PRED facing the geometry room again (``closure_t``)
+     - 77,998
+     - 36.340 (7.214, 13.651)
+     - +1.4%
+     - 87
+
+Neither reaches the power of ce9d1fb. Area recovery takes back less than half of the
+combinational rise, and turning PRED back removes 172 more cells but raises clock power by 0.317 mW
+and doubles the routing overflow (its detailed route also left one router marker). The rise comes from timing the layout
+against the sign-off's slow-corner capacitance, which the closure issue asked for and which
+removed the 0.3 ns ECO margin. The target stays open at 36.468 mW, 1.7% above ce9d1fb; neither
+attempt was taken into the release.
+
 Estimates
 ---------
 
@@ -323,6 +437,20 @@ are now those of ce9d1fb:
     IR VDD worst 4.087 mV (0.341% of 1.20 V) at FILLER_147_4154 VDD (1999.7, 563.2) um, mean 2.404 mV
     IR VSS worst 3.662 mV (0.305% of 1.20 V) at clkbuf_leaf_0__001304_ VSS (2123.5, 657.4) um, mean 2.215 mV
     IR limit 19.2 mV: PASS
+
+On the release layout of 19268a9 the own checks of ``make signoff`` drew the maps from the
+``ir`` check of the release run (``build/signoff/attitude_engine/ir``, at 51.27 mW over the
+``full_load`` filter window), and the pictures above are now those of the release:
+
+.. code-block:: text
+
+    IR VDD worst 4.556 mV (0.380% of 1.20 V) at FILLER_134_5008 VDD (2410.6, 517.9) um, mean 2.426 mV
+    IR VSS worst 3.618 mV (0.302% of 1.20 V) at _055362_ VSS (2055.0, 605.0) um, mean 2.230 mV
+    IR limit 19.2 mV: PASS
+
+The sign-off's own figures are 4.56 mV on VDD, at a flop 10 um west of the same point, and
+3.62 mV on VSS. The drop is highest at the east edge beside the lane room, where the lanes' flops
+sit furthest from the feed points on the north and south edges.
 
 Failures on bad inputs
 ----------------------

@@ -29,3 +29,5 @@ closure_k17,"52ba719 and working tree: NCO link west, PRED facing north-east, la
 closure_n3,52ba719 and working tree: k17 and the vector registers fenced in the lane room,detailed placement (overflow of global route),-0.030,-0.030,,2213 at 0.15,not routed,73355,,,1189963,2427.84 x 1621.62,closure.rst
 closure_p,"52ba719 and working tree: b5 kept, routed with 0.10 and 0.05 held back",detailed placement (overflow of global route),+0.259,0.000,,"44 at 0.15, 19 at 0.10, 11 at 0.05",not routed,72753,,,1192021,2427.84 x 1621.62,closure.rst
 closure_r,"52ba719 and working tree: b5 kept, routed with none held back, ECO setup margin 0.05",routed ECO,+0.096,0.000,+0.056,"44 at 0.15, none at 0.0",0,78291,,,1256563,2427.84 x 1621.62,closure.rst
+closure_s,"022a067 and working tree: area recovery (repair_timing -recover_power 100) after each setup repair",routed ECO,+0.008,0.000,+0.044,"52 at 0.15, none at 0.0",0,78170,,,1249975,2427.84 x 1621.62,closure.rst
+closure_t,"022a067 and working tree: closure_s and PRED facing the geometry room (R0)",routed ECO,+0.123,0.000,+0.038,"87 at 0.15, none at 0.0",1 router marker,77998,,,1242955,2427.84 x 1621.62,power.rst
