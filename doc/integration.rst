@@ -10,8 +10,9 @@ registers themselves are given in the interface document.
 
 Figures that depend on the layout are collected once, with the run and the
 layout commit they come from, in the table under `Layout figures`_. They are
-those of the final layout of ce9d1fb (RTL of 9003fb2) unless the table names
-another layout.
+those of release 1.0, the layout of 19268a9 (RTL of 9003fb2), from the
+release run of ``runs/signoff_release.rst`` unless the table names another
+source or layout.
 
 Outline and pins
 ----------------
@@ -439,18 +440,20 @@ Layout figures
        configuration
      - 19268a9
    * - Sign-off slack, ``func``
-     - setup +0.199 ns slow, +1.652 ns typical, +2.149 ns fast, hold
-       +0.110 ns (fast)
-     - ``runs/signoff_first.rst``, full run
-     - ce9d1fb
+     - setup +0.184 ns slow, +1.807 ns typical, +2.248 ns fast; hold
+       +0.051 ns fast, +0.129 ns typical, +0.228 ns slow
+     - ``runs/signoff_release.rst``, release run
+     - 19268a9
    * - Sign-off slack, ``shift``
-     - setup +5.701 ns, hold +0.113 ns
-     - README, full run
-     - ce9d1fb
+     - setup +5.889 ns (slow), hold +0.051 ns (fast)
+     - ``runs/signoff_release.rst``, release run
+     - 19268a9
    * - ``clk`` insertion delay to the flops, slow corner
-     - 2.150 / 2.316 / 2.570 ns (min / mean / max), typical SPEF
-     - ``runs/clock_checks.rst``
-     - 9003fb2
+     - 2.251 / 2.418 / 2.566 ns (min / mean / max) over 9,025 flops, RAM
+       clock pins 1.356 to 1.484 ns, extracted SPEF, late arrivals
+     - ``make clock_checks`` (``build/checks/clock/insertion.txt``), own
+       checks of the release run
+     - 19268a9
    * - ``clk`` insertion delay to the registers, flow's own timing after the
        routed ECO
      - slow 2.192 to 2.497 ns (mean 2.340 ns), fast 0.919 to 1.050 ns (mean
@@ -458,13 +461,13 @@ Layout figures
      - ``build/flow/reports/11_eco_clock.txt``
      - 19268a9
    * - ``host_clk`` insertion delay, slow corner
-     - 0.439 ns (max)
-     - ``runs/clock_checks.rst``
-     - 51ee415
+     - 0.487 / 0.490 / 0.492 ns over 87 flops
+     - ``make clock_checks``, own checks of the release run
+     - 19268a9
    * - Port registers from their clock's mean arrival (limit 300 ps)
-     - ``clk`` +0.107 ns, ``host_clk`` -0.005 ns
-     - ``runs/clock_checks.rst``
-     - 9003fb2
+     - ``clk`` +0.117 ns (253 registers), ``host_clk`` -0.003 ns (77)
+     - ``make clock_checks``, own checks of the release run
+     - 19268a9
    * - RAM clock advance on the registers around each RAM
      - slow 0.909 to 1.042 ns, fast 0.364 to 0.419 ns
      - ``build/flow/reports/11_eco_clock.txt``
@@ -484,40 +487,42 @@ Layout figures
      - ``build/flow/scan_chains.txt``
      - 19268a9
    * - Power, ``full_load``
-     - 35.853 mW: cells 32.944, SRAM 2.909 (counted 8.150)
-     - ``runs/power.rst``
-     - ce9d1fb
+     - 36.468 mW: cells 33.559, SRAM 2.909 (counted 8.150)
+     - ``runs/power.rst``, own checks of the release run
+     - 19268a9
    * - Power, ``partial_load``
-     - 16.799 mW: cells 16.573, SRAM 0.226 (counted 3.080)
-     - ``runs/power.rst``
-     - ce9d1fb
+     - 16.847 mW: cells 16.621, SRAM 0.226 (counted 3.080)
+     - ``runs/power.rst``, own checks of the release run
+     - 19268a9
    * - Power, ``idle``
-     - 2.632 mW: cells 2.630, SRAM 0.002 (counted 0.000)
-     - ``runs/power.rst``
-     - ce9d1fb
+     - 2.562 mW: cells 2.560, SRAM 0.002 (counted 0.000)
+     - ``runs/power.rst``, own checks of the release run
+     - 19268a9
    * - Power ratios (limits 15% and 50%)
-     - idle cells 8.0% of full-load cells, partial load 46.9% of full load
-       (47.8% with the counted SRAM energy)
-     - ``runs/power.rst``
-     - ce9d1fb
+     - idle cells 7.6% of full-load cells, partial load 46.2% of full load
+       (47.2% with the counted SRAM energy)
+     - ``runs/power.rst``, own checks of the release run
+     - 19268a9
    * - Power over the ``full_load`` filter window
-     - 50.2 mW
+     - 51.27 mW
      - ``runs/signoff.csv`` (``power_mw``)
-     - ce9d1fb
+     - 19268a9
    * - Static drop at that power (limit 19.2 mV)
-     - VDD 4.087 mV (0.341%), VSS 3.662 mV (0.305%)
+     - VDD 4.556 mV (0.380%), VSS 3.618 mV (0.302%)
      - ``runs/power.rst``, ``runs/ir_VDD.png``, ``runs/ir_VSS.png``
-     - ce9d1fb
+     - 19268a9
    * - Standard-cell utilization of the free core
-     - 44.5%, at the ceiling of 44.5%
-     - ``runs/clock_checks.rst``
-     - 9003fb2
-   * - Compare points of the RTL comparison left to random cycles
-     - 378 of 30,602, in the lane multipliers
-     - ``runs/signoff_first.rst``
-     - ce9d1fb
+     - 44.3% (78,290 cells, 1,256,517 um2 on 2,837,467 um2), ceiling 44.5%
+     - ``make clock_checks``, own checks of the release run
+     - 19268a9
+   * - Compare points of the sign-off's RTL comparison left to random cycles
+     - 378 of 30,602, in the lane multipliers; the own proof
+       (``make final_equiv``) is complete
+     - ``runs/signoff_release.rst``, ``runs/rtl_comparison.rst``
+     - 19268a9
    * - Surviving mutants
-     - five: two equivalent, two with no documented difference, one on the
-       stop during a hold
-     - ``runs/mutants.rst``, README
-     - ce9d1fb
+     - two, both equivalent (5 and 107); at a release the MBIST clock
+       request held on (10) counts as a third, since only the extra bench
+       catches it
+     - ``runs/mutants.rst``, release run
+     - RTL of 9003fb2

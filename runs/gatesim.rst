@@ -95,6 +95,11 @@ stitching stage (sha256 bd83ef1f). Times are wall clock with four threads.
 The three checks also pass on the hand-off netlist of 9003fb2 (sha256 151d4be0), after the clock
 gating for power, with 9,112 cells in the 16 chains.
 
+On the release layout of 19268a9 (hand-off netlist sha256 eed0755f, built at 022a067) the
+three checks pass in the own checks of ``make signoff`` (``runs/signoff_release.rst``): the scan
+check through 16 chains of 9,112 cells in 7,842 shifts, the four-state reset run, and MBIST clean
+and with the three faults above, found at 5:200, 8:200 and 10:77.
+
 ``make test`` runs ``gatesim_checks`` on the placed netlist, and ``make signoff`` runs it on the
 hand-off netlist.
 
