@@ -229,7 +229,11 @@ layout adds after scan. The cells that the layout adds are bound by the slow cor
 against the sign-off's parasitics and by the Liberty fanout, slew and load limits, so the rest
 would have to come from the netlist (synthesis for area, or the RTL's wide fanouts such as the
 state vector). The figure stays open with this cause, at 44.3%, and area recovery was not taken
-into the release, whose layout it would have changed for 0.2 points.
+into the release, whose layout it would have changed for 0.2 points. A third layout added to
+area recovery PRED facing the geometry room again (``closure_t``), which takes back the
+predictor's extra rebuffers: 77,998 cells and 1,242,955 um2, 43.8% of the free core, but 87
+tracks of overflow at 0.15 instead of 44 and one router marker left after detailed routing. It
+misses the target as well, and gives up routing headroom for it.
 
 Full-load power, the issue's other target, is also missed: 36.468 mW on the release layout
 against 35.853 mW on ce9d1fb (+1.7%), with combinational power up 0.567 mW from the rebuffers

@@ -116,6 +116,11 @@ the final netlist equal to the RTL with ``scan_en`` held at 0 and the synthesis 
 (``runs/rtl_comparison.rst``). The whole ``make signoff`` took about two hours (04:39 to 06:40
 UTC on 2026-12-23).
 
+The routed release layout with every signal wire (``make route_picture`` on the layout that this
+run built, in a second clean checkout of 022a067, whose final DEF has the same sha256):
+
+.. image:: routed_19268a9.png
+
 Run B: the release comparison
 -----------------------------
 
@@ -124,7 +129,29 @@ in the same clone, on the same layout and ``runs/signoff.csv``::
 
     signoff run signoff/attitude_engine.toml --release --out build/signoff_release -j 8
 
-It was started at 06:34 UTC on 2026-12-23, and its result is not yet in this record.
+It ran from 06:34 to 08:01 UTC on 2026-12-23 (87 minutes, beside a CI dry run for part of it)
+and passed. Its figures equal the record, item by item:
+
+.. code-block:: text
+
+    PASS  slack        36 of 36 items passed, 355 s
+    PASS  coverage     3 of 3 items passed, 439 s
+    PASS  power        4 of 4 items passed, 3182 s
+    PASS  gatesim      24 of 24 items passed, 3748 s
+    PASS  routing      6 of 6 items passed, 4026 s
+    PASS  ir           2 of 2 items passed, 4160 s
+    PASS  drc          3 of 3 items passed, 4354 s
+            note: density was not checked
+    PASS  lvs          12 of 12 items passed, 4354 s
+    PASS  mutants      2 of 2 items passed, 4447 s
+    PASS  rtl          7 of 7 items passed, 5242 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS attitude_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every other check passed as in run A. At a release only the design's own bench counts for
+coverage and mutants: 99.1% of lines, 97.4% of branches, and 93.3% and 95.0% of the mutants,
+where the MBIST clock request held on (caught only by the extra bench) counts as a survivor
+(``runs/mutants.rst``).
 
 What was not run
 ----------------
