@@ -365,3 +365,78 @@ from the statement of work and the architecture plan alone. Its findings:
      - fixed: the advance before the tree is the same 1.0 ns that the tree
        builds and is recorded; the north pins are back over the whole spine
      - ``runs/closure.rst``, ``build/flow/reports/*_clock.txt`` (RAM advance)
+
+Review of the register banks
+----------------------------
+
+The register map change moved the configuration words out of the register
+port into four banks beside their units (the specification's Register banks
+section). The proposal, which still had a fetch cycle with a read register in
+every bank and two copies of ``EPOCH_SECONDS`` and of the channel enable bits,
+was reviewed from the statement of work, the architecture plan, the
+specification and the interface document, without the RTL. Its findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 26 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 34
+     - With the map gate's term for reset gone, a two-state simulation that
+       starts in reset and never sees a reset edge leaves ``EPOCH_SECONDS``,
+       ``POWER_REF``, ``VAR_CODE`` and ``VAR_CARRIER`` at zero, since the
+       banks get neither a reset edge nor a clock edge.
+     - high
+     - none in the RTL: the term goes at this RTL change as row 25 asked. Every
+       bank register is reset asynchronously, and the testbench asserts both
+       resets after time zero with ``test_mode`` high, so every simulator sees
+       the edge. Gate-level, four-state and silicon resets are unaffected
+     - ``regmap`` (reset values read first), ``reset_x``, the register port
+       unit bench (reset values while the map clock is stopped), the
+       gate-level reset check
+   * - 35
+     - With the fetch cycle, a ``STATE`` write, a window command or a
+       ``GEOMETRY`` access whose unit request still starts at commit would open
+       the unit's gate one edge too early and lose the write.
+     - medium
+     - does not apply to the RTL as built: the fetch cycle was dropped (the
+       first version did not fit the frozen outline), so an access keeps the
+       cycles of release 1.0 and the requests still lead the unit access by
+       four cycles from the execute cycle
+     - ``regmap`` (``STATE`` write and read-back while stopped, the window on
+       every macro, the geometry port), the unit bench's ``top_*`` runs
+   * - 36
+     - Registers that reset to one (17 bits now) have no reset-to-one scan
+       flop in the plan's single flop type.
+     - low
+     - unchanged from release 1.0, where the same words reset the same way;
+       synthesis maps them onto the one scan flop type
+     - ``make final_equiv`` on the final netlist, the gate-level scan shift
+       through every chain and the gate-level reset check
+   * - 37
+     - If the ``STATE`` select were a register loaded at the fetch edge, two
+       reads of different ``STATE`` words in a row would return the first.
+     - low
+     - the select is decoded from the path's word address in the cycle that
+       loads the read data, with no register of its own
+     - the register port unit bench (reads of a state vector that changes
+       every cycle), ``regmap``
+   * - 38
+     - The interface document gives the round trip as about 6 ``clk`` cycles,
+       which the fetch cycle would make 7, and gives no outcome for a
+       ``STATE`` read while the filter updates the state.
+     - low
+     - the round trip is unchanged without the fetch cycle; the interface
+       document now has a row for a ``STATE`` read during epoch work (the
+       word as it stands at one ``clk`` edge of the access)
+     - the interface document (Where requests meet)
+   * - 39
+     - The change record named other run records by file instead of by title
+       and section.
+     - low
+     - fixed in the record
+     - the record (Register map beside its units)
