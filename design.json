@@ -16,6 +16,10 @@
     "rtl/register_host.sv",
     "rtl/register_core.sv",
     "rtl/register_port.sv",
+    "rtl/predictor_bank.sv",
+    "rtl/filter_bank.sv",
+    "rtl/channel_bank.sv",
+    "rtl/residual_bank.sv",
     "rtl/dump_input.sv",
     "rtl/accumulator.sv",
     "rtl/cordic_vectoring.sv",

@@ -465,6 +465,9 @@ Where requests meet
        applies to the sum in progress.
    * - ``STATE`` write while tracking
      - Ignored.
+   * - ``STATE`` read while epoch work runs
+     - Returns the word as it stands at one ``clk`` edge of the access, which
+       may be before or after the filter's correction of it.
    * - Window command while tracking or MBIST runs
      - Not performed; sets window error. The acknowledge is still given.
    * - Window command while tracking is stopped

@@ -730,6 +730,46 @@ MBIST is started only while tracking is stopped. While it runs it forces the
 unit clock gates of the macros on, holds every functional ``MEN`` low, ignores
 strobes and refuses window accesses.
 
+Register banks
+--------------
+
+The register port's core side keeps the access sequence and the words that
+belong to the spine: ``CONTROL``, the status and page words, MBIST, the RAM
+window and the geometry port. The configuration words sit in four banks, each
+beside the unit that uses them, so that only a narrow path crosses the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Words
+     - Used by
+   * - predictor bank
+     - ``EPOCH_SECONDS``, ``BASELINE[0..8]``
+     - predictor, filter time update
+   * - filter bank
+     - ``PROCESS_NOISE[0..13]``, read select of ``STATE[0..13]``
+     - vector registers
+   * - channel bank
+     - ``CHANNEL[0..31]``
+     - dump input, predictor (enable bits)
+   * - residual bank
+     - ``POWER_REF``, ``VAR_CODE``, ``VAR_CARRIER``
+     - residual buffers
+
+The path carries the word address (address bits 8 to 2), the write data and a
+write strobe from the access sequence's command registers, which hold them from
+the commit of an access to its end. The strobe is given in the execute cycle of
+a write to an address below 0x200 and loads the addressed word at the end of
+that cycle. Each bank returns a 32-bit read word, which is its addressed word
+or zero, and the register port loads its read data from the OR of the four and
+its own words in the same execute cycle, so a write's read data are the word
+from before the write. The ``STATE`` words are selected in the filter bank, next
+to the vector registers, so 32 bits travel to the register port instead of
+448. ``STATE`` writes keep their own path to the vector registers, which opens
+their clock first. Every word has one register, and every bank register is
+reset asynchronously by the core reset.
+
 Clocks, resets and modes
 ------------------------
 
@@ -790,9 +830,9 @@ cycle, so a unit must request its clock a cycle before any of its registers
 would change. The dump input requests it while tracking is enabled, in the
 cycle of the register write that enables tracking, and while any of its
 registers is away from its rest value. Its gate is therefore shut in idle even
-while dumps are offered. The register map (the configuration, window and read
-data registers) requests its clock from the synchronized request of an access
-to the end of that access.
+while dumps are offered. The register map (the window and read data registers
+and the four register banks) requests its clock from the synchronized request
+of an access to the end of that access.
 
 The accumulators and the discriminator request their clocks only for their own
 work: an accumulator from the cycle in which the dump input chooses a RAM
@@ -811,8 +851,9 @@ otherwise only for a register access that reaches them (a window command, a
 requests its clock from the register write that starts it to the end of its
 run, so its gate is open for 11,281 cycles per run and shut at every other time.
 Once tracking is stopped and no work or MBIST run is left, every root gate is
-shut, except the register map's for the length of an access. The register map's
-gate is also open during a core reset.
+shut, except the register map's for the length of an access. Like every other
+gate, it is shut during a core reset, and the registers behind it take their
+reset values from the asynchronous reset.
 
 Port budgets count from the mean clock arrival at the registers, so every port
 is registered at its pin (``nco_ready`` and ``state_ready`` load their link's

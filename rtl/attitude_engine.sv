@@ -57,6 +57,14 @@ module attitude_engine
 
   // Configuration and status
   logic                       track_enable;
+  logic                       bank_write;
+  logic [6:0]                 bank_word;
+  logic [31:0]                bank_wdata;
+  logic [31:0]                bank_rdata;
+  logic [31:0]                pred_bank_rdata;
+  logic [31:0]                filter_bank_rdata;
+  logic [31:0]                input_bank_rdata;
+  logic [31:0]                resid_bank_rdata;
   logic [31:0]                epoch_seconds;
   logic [31:0]                power_ref;
   logic [31:0]                var_code;
@@ -181,21 +189,16 @@ module attitude_engine
     .reg_wdata              (reg_wdata),
     .reg_ack                (reg_ack),
     .reg_rdata              (reg_rdata),
+    .bank_write             (bank_write),
+    .bank_word              (bank_word),
+    .bank_wdata             (bank_wdata),
+    .bank_rdata             (bank_rdata),
     .track_enable           (track_enable),
-    .epoch_seconds          (epoch_seconds),
-    .power_ref              (power_ref),
-    .var_code               (var_code),
-    .var_carrier            (var_carrier),
-    .baselines              (baselines),
-    .process_noise          (process_noise),
-    .channel_enable         (channel_enable),
-    .channel_length         (channel_length),
     .status_clear_overrun   (status_clear_overrun),
     .page_mark_ready        (page_mark_ready),
     .state_wr_en            (state_wr_en),
     .state_wr_index         (state_wr_index),
     .state_wr_data          (state_wr_data),
-    .state                  (state),
     .tracking               (tracking),
     .busy                   (busy),
     .overrun_sticky         (overrun_sticky),
@@ -229,6 +232,54 @@ module attitude_engine
     .map_request            (map_request),
     .track_start            (track_start)
   );
+
+  // Register banks, each placed with the unit that it configures and clocked with the map
+  predictor_bank u_predictor_bank (
+    .clk            (map_clk),
+    .rst_n          (core_rst_n),
+    .bank_write     (bank_write),
+    .bank_word      (bank_word),
+    .bank_wdata     (bank_wdata),
+    .bank_rdata     (pred_bank_rdata),
+    .epoch_seconds  (epoch_seconds),
+    .baselines      (baselines)
+  );
+
+  filter_bank u_filter_bank (
+    .clk           (map_clk),
+    .rst_n         (core_rst_n),
+    .bank_write    (bank_write),
+    .bank_word     (bank_word),
+    .bank_wdata    (bank_wdata),
+    .bank_rdata    (filter_bank_rdata),
+    .state         (state),
+    .process_noise (process_noise)
+  );
+
+  channel_bank u_channel_bank (
+    .clk            (map_clk),
+    .rst_n          (core_rst_n),
+    .bank_write     (bank_write),
+    .bank_word      (bank_word),
+    .bank_wdata     (bank_wdata),
+    .bank_rdata     (input_bank_rdata),
+    .channel_enable (channel_enable),
+    .channel_length (channel_length)
+  );
+
+  residual_bank u_residual_bank (
+    .clk         (map_clk),
+    .rst_n       (core_rst_n),
+    .bank_write  (bank_write),
+    .bank_word   (bank_word),
+    .bank_wdata  (bank_wdata),
+    .bank_rdata  (resid_bank_rdata),
+    .power_ref   (power_ref),
+    .var_code    (var_code),
+    .var_carrier (var_carrier)
+  );
+
+  assign bank_rdata = pred_bank_rdata | filter_bank_rdata | input_bank_rdata | resid_bank_rdata;
 
   // Window read data from the owner of the selected macro
   always_comb begin

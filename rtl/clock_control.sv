@@ -39,15 +39,11 @@ module clock_control
 
   assign request = {resid_request, map_request, input_request, mbist_request, state_request, nco_request, vector_request, lane_request, pred_request, disc_request, acc_request};
 
-  // The register map's gate is open in reset. Its registers with a reset value of one then load
-  // it at a clock edge even in a simulation that starts in reset and sees no reset edge.
-  localparam logic [GATES-1:0] OPEN_IN_RESET = GATES'(1) << (11 + LANES);
-
   // The enable flops sit beside the gates on the ungated branch, because a root gate's enable
   // is checked far ahead of a leaf flop's launch
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      enable_q <= OPEN_IN_RESET;
+      enable_q <= '0;
     end else begin
       enable_q <= request;
     end

@@ -1,9 +1,10 @@
 // Core side of the register port: commits a synchronized request, performs it on the register map,
 // the RAM window or the geometry port, and returns the acknowledge level. The request fields are
-// copied once at commit, and read data is loaded before the acknowledge rises. Window and geometry
-// accesses first hold the owners' clock request for a few cycles so that their gates are open.
-// The register map and read data sit on their own gated clock, which runs from the synchronized
-// request to the end of the access.
+// copied once at commit and drive the path to the register banks in the units, whose read words
+// come back to the read data register, which loads before the acknowledge rises. Window
+// and geometry accesses first hold the owners' clock request for a few cycles so that their gates
+// are open. The register map, the banks and read data sit on their own gated clock, which runs
+// from the synchronized request to the end of the access.
 module register_core
   import attitude_pkg::*;
 (
@@ -19,21 +20,17 @@ module register_core
   output logic                        ack_level,
   output logic [31:0]                 rdata,
 
+  output logic                        bank_write,
+  output logic [6:0]                  bank_word,
+  output logic [31:0]                 bank_wdata,
+  input  logic [31:0]                 bank_rdata,
+
   output logic                        track_enable,
-  output logic [31:0]                 epoch_seconds,
-  output logic [31:0]                 power_ref,
-  output logic [31:0]                 var_code,
-  output logic [31:0]                 var_carrier,
-  output logic [8:0][31:0]            baselines,
-  output logic [13:0][31:0]           process_noise,
-  output logic [31:0]                 channel_enable,
-  output logic [31:0][4:0]            channel_length,
   output logic                        status_clear_overrun,
   output logic                        page_mark_ready,
   output logic                        state_wr_en,
   output logic [3:0]                  state_wr_index,
   output logic [31:0]                 state_wr_data,
-  input  logic [13:0][31:0]           state,
 
   input  logic                        tracking,
   input  logic                        busy,
@@ -81,14 +78,7 @@ module register_core
   localparam logic [9:0] WORD_OVERRUN_COUNT = 10'h004;
   localparam logic [9:0] WORD_EPOCH_COUNT = 10'h005;
   localparam logic [9:0] WORD_PAGE_CONTROL = 10'h006;
-  localparam logic [9:0] WORD_EPOCH_SECONDS = 10'h007;
-  localparam logic [9:0] WORD_POWER_REF = 10'h008;
-  localparam logic [9:0] WORD_VAR_CODE = 10'h009;
-  localparam logic [9:0] WORD_VAR_CARRIER = 10'h00A;
-  localparam logic [9:0] WORD_BASELINE = 10'h00C;
-  localparam logic [9:0] WORD_PROCESS_NOISE = 10'h018;
   localparam logic [9:0] WORD_STATE = 10'h028;
-  localparam logic [9:0] WORD_CHANNEL = 10'h040;
   localparam logic [9:0] WORD_MBIST_CONTROL = 10'h060;
   localparam logic [9:0] WORD_MBIST_STATUS = 10'h061;
   localparam logic [9:0] WORD_MBIST_FAIL = 10'h062;
@@ -121,8 +111,6 @@ module register_core
   logic [31:0] window_data_lo;
   logic [31:0] window_data_hi;
   logic [31:0] geo_stage;
-  logic [31:0] channel_on;
-  logic [4:0]  channel_written [32];
 
   // Request fields, copied once at commit and never reset
   always_ff @(posedge clk) begin
@@ -141,14 +129,9 @@ module register_core
   logic window_refused;
   logic geometry_refused;
   logic geometry_stage_only;
-  logic word_in_baseline;
-  logic word_in_noise;
+  logic word_in_banks;
   logic word_in_state;
-  logic word_in_channel;
-  logic [9:0] baseline_index;
-  logic [9:0] noise_index;
   logic [9:0] state_index;
-  logic [9:0] channel_index;
 
   assign in_geometry = cmd_word[11:10] == 2'b10;
   assign tracking_active = track_enable || tracking || busy;
@@ -158,14 +141,9 @@ module register_core
   assign geometry_refused = mbist_running || (cmd_write && page_pending);
   assign geometry_stage_only = cmd_write && !cmd_word[2];
 
-  assign baseline_index = cmd_word - WORD_BASELINE;
-  assign noise_index = cmd_word - WORD_PROCESS_NOISE;
+  assign word_in_banks = cmd_word[11:9] == 3'd0;
   assign state_index = cmd_word - WORD_STATE;
-  assign channel_index = cmd_word - WORD_CHANNEL;
-  assign word_in_baseline = cmd_word >= WORD_BASELINE && baseline_index < 10'd9;
-  assign word_in_noise = cmd_word >= WORD_PROCESS_NOISE && noise_index < 10'd14;
   assign word_in_state = cmd_word >= WORD_STATE && state_index < 10'd14;
-  assign word_in_channel = cmd_word >= WORD_CHANNEL && channel_index < 10'd32;
 
   // Read data: every word ORs its value in when it is addressed, which maps to one flat AND-OR
   // level instead of a priority chain of group multiplexers
@@ -174,16 +152,7 @@ module register_core
 
   always_comb begin
     read_word = 32'd0;
-    for (int i = 0; i < 9; i++) begin
-      if (cmd_word == WORD_BASELINE + 10'(i)) read_word |= baselines[i];
-    end
-    for (int i = 0; i < 14; i++) begin
-      if (cmd_word == WORD_PROCESS_NOISE + 10'(i)) read_word |= process_noise[i];
-      if (cmd_word == WORD_STATE + 10'(i)) read_word |= state[i];
-    end
-    for (int c = 0; c < 32; c++) begin
-      if (cmd_word == WORD_CHANNEL + 10'(c)) read_word |= {23'd0, channel_on[c], 3'd0, channel_written[c]};
-    end
+    if (word_in_banks) read_word |= bank_rdata;
 
     // The collars hold the address and port of their last compare until a failure freezes them
     for (int m = 0; m < NUM_MACROS; m++) begin
@@ -196,10 +165,6 @@ module register_core
     if (cmd_word == WORD_OVERRUN_COUNT) read_word |= {16'd0, overrun_count};
     if (cmd_word == WORD_EPOCH_COUNT) read_word |= epoch_count;
     if (cmd_word == WORD_PAGE_CONTROL) read_word |= {30'd0, active_page, page_pending};
-    if (cmd_word == WORD_EPOCH_SECONDS) read_word |= epoch_seconds;
-    if (cmd_word == WORD_POWER_REF) read_word |= power_ref;
-    if (cmd_word == WORD_VAR_CODE) read_word |= var_code;
-    if (cmd_word == WORD_VAR_CARRIER) read_word |= var_carrier;
     if (cmd_word == WORD_MBIST_STATUS) read_word |= (32'(mbist_fail_flags) << 16) | {29'd0, mbist_fail, mbist_done, mbist_busy};
     if (cmd_word == WORD_WINDOW_SELECT) read_word |= {16'd0, window_addr, 4'd0, window_macro};
     if (cmd_word == WORD_WINDOW_DATA_LO) read_word |= window_data_lo;
@@ -298,8 +263,9 @@ module register_core
     end
   end
 
-  // Map clock request. The map loads only in EXECUTE and WAIT_DONE, and a request in IDLE with
-  // the synchronized request high already opens the gate for the edge that ends EXECUTE.
+  // Map clock request. The map and the banks load only in EXECUTE and WAIT_DONE, and a request
+  // in IDLE with the synchronized request high already opens the gate for the edge that ends
+  // EXECUTE.
   assign map_request = req_synced || step != IDLE;
 
   // A write that starts tracking, a cycle before track_enable rises
@@ -315,56 +281,19 @@ module register_core
     end
   end
 
-  // Configuration registers
+  // Tracking enable
   always_ff @(posedge map_clk or negedge rst_n) begin
     if (!rst_n) begin
       track_enable <= 1'b0;
-      epoch_seconds <= EPOCH_SECONDS_RESET;
-      power_ref <= POWER_REF_RESET;
-      var_code <= VAR_CODE_RESET;
-      var_carrier <= VAR_CARRIER_RESET;
-      baselines <= '0;
-      process_noise <= '0;
-      channel_on <= 32'd0;
-      for (int c = 0; c < 32; c++) begin
-        channel_written[c] <= 5'd0;
-      end
-    end else if (register_write) begin
-      if (cmd_word == WORD_CONTROL && !(cmd_wdata[0] && mbist_running)) begin
-        track_enable <= cmd_wdata[0];
-      end
-      if (cmd_word == WORD_EPOCH_SECONDS) begin
-        epoch_seconds <= cmd_wdata;
-      end
-      if (cmd_word == WORD_POWER_REF) begin
-        power_ref <= cmd_wdata;
-      end
-      if (cmd_word == WORD_VAR_CODE) begin
-        var_code <= cmd_wdata;
-      end
-      if (cmd_word == WORD_VAR_CARRIER) begin
-        var_carrier <= cmd_wdata;
-      end
-      if (word_in_baseline) begin
-        baselines[baseline_index[3:0]] <= cmd_wdata;
-      end
-      if (word_in_noise) begin
-        process_noise[noise_index[3:0]] <= cmd_wdata;
-      end
-      if (word_in_channel) begin
-        channel_on[channel_index[4:0]] <= cmd_wdata[8];
-        channel_written[channel_index[4:0]] <= cmd_wdata[4:0];
-      end
+    end else if (register_write && cmd_word == WORD_CONTROL && !(cmd_wdata[0] && mbist_running)) begin
+      track_enable <= cmd_wdata[0];
     end
   end
 
-  // Channel length as written; the dump input clamps the one it uses
-  always_comb begin
-    channel_enable = channel_on;
-    for (int c = 0; c < 32; c++) begin
-      channel_length[c] = channel_written[c];
-    end
-  end
+  // Path to the register banks, straight from the command registers
+  assign bank_write = register_write && word_in_banks;
+  assign bank_word = cmd_word[8:2];
+  assign bank_wdata = cmd_wdata;
 
   // Window select and data
   always_ff @(posedge map_clk or negedge rst_n) begin

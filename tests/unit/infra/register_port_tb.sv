@@ -1,4 +1,5 @@
-// Register port crossing: register map, window and geometry commands, and each reset alone
+// Register port crossing and the four register banks: register map, window and geometry commands,
+// and each reset alone
 `timescale 1ns/1ps
 module register_port_tb;
   import attitude_pkg::*;
@@ -49,14 +50,10 @@ module register_port_tb;
   logic [31:0] reg_rdata;
 
   logic                       track_enable;
-  logic [31:0]                epoch_seconds;
-  logic [31:0]                power_ref;
-  logic [31:0]                var_code;
-  logic [31:0]                var_carrier;
-  logic [8:0][31:0]           baselines;
-  logic [13:0][31:0]          process_noise;
-  logic [31:0]                channel_enable;
-  logic [31:0][4:0]           channel_length;
+  logic                       bank_write;
+  logic [6:0]                 bank_word;
+  logic [31:0]                bank_wdata;
+  logic [31:0]                bank_rdata;
   logic                       status_clear_overrun;
   logic                       page_mark_ready;
   logic                       state_wr_en;
@@ -130,21 +127,16 @@ module register_port_tb;
     .reg_wdata            (reg_wdata),
     .reg_ack              (reg_ack),
     .reg_rdata            (reg_rdata),
+    .bank_write           (bank_write),
+    .bank_word            (bank_word),
+    .bank_wdata           (bank_wdata),
+    .bank_rdata           (bank_rdata),
     .track_enable         (track_enable),
-    .epoch_seconds        (epoch_seconds),
-    .power_ref            (power_ref),
-    .var_code             (var_code),
-    .var_carrier          (var_carrier),
-    .baselines            (baselines),
-    .process_noise        (process_noise),
-    .channel_enable       (channel_enable),
-    .channel_length       (channel_length),
     .status_clear_overrun (status_clear_overrun),
     .page_mark_ready      (page_mark_ready),
     .state_wr_en          (state_wr_en),
     .state_wr_index       (state_wr_index),
     .state_wr_data        (state_wr_data),
-    .state                (state),
     .tracking             (tracking),
     .busy                 (busy),
     .overrun_sticky       (overrun_sticky),
@@ -179,6 +171,102 @@ module register_port_tb;
     .track_start            (track_start)
   );
 
+  // Register banks, wired as in the top level
+  logic [31:0]       pred_bank_rdata;
+  logic [31:0]       filter_bank_rdata;
+  logic [31:0]       input_bank_rdata;
+  logic [31:0]       resid_bank_rdata;
+  logic [31:0]       epoch_seconds;
+  logic [8:0][31:0]  baselines;
+  logic [13:0][31:0] process_noise;
+  logic [31:0]       channel_enable;
+  logic [31:0][4:0]  channel_length;
+  logic [31:0]       power_ref;
+  logic [31:0]       var_code;
+  logic [31:0]       var_carrier;
+
+  predictor_bank u_predictor_bank (
+    .clk            (map_clk),
+    .rst_n          (core_rst_n),
+    .bank_write     (bank_write),
+    .bank_word      (bank_word),
+    .bank_wdata     (bank_wdata),
+    .bank_rdata     (pred_bank_rdata),
+    .epoch_seconds  (epoch_seconds),
+    .baselines      (baselines)
+  );
+
+  filter_bank u_filter_bank (
+    .clk           (map_clk),
+    .rst_n         (core_rst_n),
+    .bank_write    (bank_write),
+    .bank_word     (bank_word),
+    .bank_wdata    (bank_wdata),
+    .bank_rdata    (filter_bank_rdata),
+    .state         (state),
+    .process_noise (process_noise)
+  );
+
+  channel_bank u_channel_bank (
+    .clk            (map_clk),
+    .rst_n          (core_rst_n),
+    .bank_write     (bank_write),
+    .bank_word      (bank_word),
+    .bank_wdata     (bank_wdata),
+    .bank_rdata     (input_bank_rdata),
+    .channel_enable (channel_enable),
+    .channel_length (channel_length)
+  );
+
+  residual_bank u_residual_bank (
+    .clk         (map_clk),
+    .rst_n       (core_rst_n),
+    .bank_write  (bank_write),
+    .bank_word   (bank_word),
+    .bank_wdata  (bank_wdata),
+    .bank_rdata  (resid_bank_rdata),
+    .power_ref   (power_ref),
+    .var_code    (var_code),
+    .var_carrier (var_carrier)
+  );
+
+  assign bank_rdata = pred_bank_rdata | filter_bank_rdata | input_bank_rdata | resid_bank_rdata;
+
+  // Bank checks that run all the time once the first reset has ended
+  bit monitors_on = 1'b0;
+  bit host_reset_test = 1'b0;
+  int monitor_reports = 0;
+
+  function automatic void report(input string message);
+    errors++;
+    monitor_reports++;
+    if (monitor_reports <= 20) $error("%0t: %s", $realtime, message);
+  endfunction
+
+  a_one_bank_reads: assert property (@(posedge clk) disable iff (!monitors_on)
+      $onehot0({pred_bank_rdata != 32'd0, filter_bank_rdata != 32'd0, input_bank_rdata != 32'd0, resid_bank_rdata != 32'd0}))
+    else report($sformatf("several banks drive a read word: predictor %08x, filter %08x, channel %08x, residual %08x",
+                          pred_bank_rdata, filter_bank_rdata, input_bank_rdata, resid_bank_rdata));
+
+  // Outside a reset a bank output moves only at a map_clk edge, and only while the host waits
+  // for an acknowledge. A host reset leaves a captured access to finish on its own, so the
+  // second rule is off in that test.
+  logic [1055:0] bank_outputs;
+  realtime map_edge_time = -1.0;
+
+  assign bank_outputs = {epoch_seconds, baselines, process_noise, channel_enable, channel_length, power_ref, var_code, var_carrier};
+
+  always @(posedge map_clk) map_edge_time = $realtime;
+
+  always @(bank_outputs) begin
+    if (monitors_on && core_rst_n === 1'b1) begin
+      if ($realtime != map_edge_time) report("bank outputs changed away from a map_clk edge");
+      if (!host_reset_test && !(reg_req === 1'b1 && reg_ack === 1'b0)) begin
+        report($sformatf("bank outputs changed with no access in progress (reg_req %b, reg_ack %b)", reg_req, reg_ack));
+      end
+    end
+  end
+
   // Core-side models
   int state_writes = 0;
   int page_marks = 0;
@@ -187,7 +275,15 @@ module register_port_tb;
   logic [63:0] window_ram [16][256];
   logic [63:0] geometry_ram [128];
 
+  // While the state moves, each word carries its index, a tag and the clk cycle count
+  int clk_cycle = 0;
+  bit state_moving = 1'b0;
+
   always_ff @(posedge clk) begin
+    clk_cycle <= clk_cycle + 1;
+    if (state_moving) begin
+      for (int i = 0; i < 14; i++) state[i] <= {4'(i), 4'hA, 24'(clk_cycle)};
+    end
     if (state_wr_en) begin
       state[state_wr_index] <= state_wr_data;
       state_writes <= state_writes + 1;
@@ -278,9 +374,9 @@ module register_port_tb;
   // Host bus functional model
   bit host_abort = 1'b0;
 
-  always @(posedge reg_ack) ack_time = $time;
   bit ack_seen;
   time ack_time;
+  always @(posedge reg_ack) ack_time = $time;
 
   task automatic host_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata, output logic [31:0] rdata);
     int wait_cycles;
@@ -361,12 +457,23 @@ module register_port_tb;
     endcase
   endfunction
 
+  // Reset values as the register map gives them
+  function automatic logic [31:0] reset_value(input logic [11:0] addr);
+    case (addr)
+      12'h01C: return 32'h0041_8937;
+      12'h020: return 32'h0000_1000;
+      12'h024: return 32'h0100_0000;
+      12'h028: return 32'h0000_01A3;
+      default: return 32'd0;
+    endcase
+  endfunction
+
   task automatic shadow_reset();
     shadow.delete();
-    shadow[12'h01C] = EPOCH_SECONDS_RESET;
-    shadow[12'h020] = POWER_REF_RESET;
-    shadow[12'h024] = VAR_CODE_RESET;
-    shadow[12'h028] = VAR_CARRIER_RESET;
+    shadow[12'h01C] = reset_value(12'h01C);
+    shadow[12'h020] = reset_value(12'h020);
+    shadow[12'h024] = reset_value(12'h024);
+    shadow[12'h028] = reset_value(12'h028);
     for (int i = 0; i < 9; i++) shadow[12'h030 + 12'(4 * i)] = 32'd0;
     for (int i = 0; i < 14; i++) shadow[12'h060 + 12'(4 * i)] = 32'd0;
     for (int i = 0; i < 32; i++) shadow[12'h100 + 12'(4 * i)] = 32'd0;
@@ -408,6 +515,22 @@ module register_port_tb;
     end
   endtask
 
+  function automatic bit is_bank_word(input logic [11:0] addr);
+    return addr >= 12'h01C && addr < 12'h180 && !(addr >= 12'h0A0 && addr <= 12'h0D4);
+  endfunction
+
+  // A write whose acknowledge must carry the word as it stood, after which only that word has moved
+  task automatic write_known(input logic [11:0] addr, input logic [31:0] data);
+    logic [31:0] acknowledged;
+    host_access(1'b1, addr, data, acknowledged);
+    if (acknowledged !== shadow[addr]) begin
+      $error("write to %03x acknowledged with %08x, the word held %08x", addr, acknowledged, shadow[addr]);
+      errors++;
+    end
+    shadow[addr] = data & rw_mask(addr);
+    check_outputs();
+  endtask
+
   // Register map
   task automatic test_register_map();
     logic [31:0] data;
@@ -423,8 +546,7 @@ module register_port_tb;
     for (int i = 0; i < 60; i++) begin
       addr = random_rw_address();
       data = $urandom;
-      write_reg(addr, data);
-      shadow[addr] = data & rw_mask(addr);
+      write_known(addr, data);
     end
     check_all_shadow("read back");
     check_outputs();
@@ -564,6 +686,7 @@ module register_port_tb;
     expect_reg(12'h008, 32'h0000_0108, "window error for a missing macro");
     write_reg(12'h00C, 32'h0000_0008);
     write_reg(12'h1C0, shadow[12'h1C0]);
+    check_outputs();
   endtask
 
   // Geometry page
@@ -595,6 +718,145 @@ module register_port_tb;
     end
     expect_reg(12'h008, 32'h0000_0108, "window error after pending write");
     write_reg(12'h00C, 32'h0000_0008);
+    check_outputs();
+  endtask
+
+  // Every bank word written once, its acknowledge compared with a read just before
+  task automatic test_bank_words();
+    logic [31:0] earlier;
+    logic [31:0] acknowledged;
+    logic [31:0] data;
+    $display("bank words");
+    foreach (shadow[a]) begin
+      if (is_bank_word(a)) begin
+        read_reg(a, earlier);
+        if (earlier !== shadow[a]) begin
+          $error("bank word %03x read %08x, expected %08x", a, earlier, shadow[a]);
+          errors++;
+        end
+        data = $urandom;
+        host_access(1'b1, a, data, acknowledged);
+        if (acknowledged !== earlier) begin
+          $error("write to %03x acknowledged with %08x, the read before it gave %08x", a, acknowledged, earlier);
+          errors++;
+        end
+        shadow[a] = data & rw_mask(a);
+        check_outputs();
+      end
+    end
+    check_all_shadow("bank words read back");
+  endtask
+
+  // The banks take their reset values while the core is still in reset, with the map clock stopped
+  task automatic test_bank_reset();
+    $display("bank reset");
+    foreach (shadow[a]) begin
+      if (is_bank_word(a)) write_known(a, $urandom);
+    end
+    @(posedge host_clk);
+    rst_pin_n = 1'b0;
+    repeat (3) @(posedge clk);
+    if (epoch_seconds !== 32'h0041_8937 || power_ref !== 32'h0000_1000 || var_code !== 32'h0100_0000 || var_carrier !== 32'h0000_01A3) begin
+      $error("scalar bank outputs in reset %08x %08x %08x %08x", epoch_seconds, power_ref, var_code, var_carrier);
+      errors++;
+    end
+    if (baselines !== '0 || process_noise !== '0 || channel_enable !== '0 || channel_length !== '0) begin
+      $error("baseline, process noise or channel outputs not zero in reset");
+      errors++;
+    end
+    rst_pin_n = 1'b1;
+    shadow_reset();
+    foreach (shadow[a]) expect_reg(a, reset_value(a), "reset value from the register map");
+    check_outputs();
+  endtask
+
+  // STATE reads while every state word changes at each clk edge
+  task automatic test_state_reads();
+    logic [1055:0] outputs_before;
+    logic [31:0] data;
+    logic [11:0] addr;
+    int index;
+    int first;
+    int last;
+    int writes_before;
+    $display("state reads");
+    tracking = 1'b1;
+    state_moving = 1'b1;
+    writes_before = state_writes;
+    for (int i = 0; i < 40; i++) begin
+      index = $urandom % 14;
+      addr = 12'h0A0 + 12'(4 * index);
+      first = clk_cycle;
+      if (i % 4 == 3) host_access(1'b1, addr, $urandom, data);
+      else read_reg(addr, data);
+      last = clk_cycle;
+      if (data[31:24] !== {4'(index), 4'hA} || data[23:0] < 24'(first) || data[23:0] > 24'(last)) begin
+        $error("STATE[%0d] at %03x gave %08x, expected index %0d and a cycle from %0d to %0d", index, addr, data, index, first, last);
+        errors++;
+      end
+      if (i % 8 == 0) check_all_shadow("bank words while the state moves");
+    end
+    if (state_writes != writes_before) begin
+      $error("STATE written while tracking");
+      errors++;
+    end
+
+    // No bank output moves while the host is idle
+    outputs_before = bank_outputs;
+    repeat (200) @(posedge clk);
+    if (bank_outputs !== outputs_before) begin
+      $error("bank outputs changed while no access was made");
+      errors++;
+    end
+    state_moving = 1'b0;
+    tracking = 1'b0;
+  endtask
+
+  // Bank offsets above the first 512 bytes land in GEOMETRY or unmapped space, never in a bank
+  task automatic test_aliases();
+    logic [31:0] data;
+    logic [31:0] acknowledged;
+    logic [31:0] expected;
+    logic [11:0] addr;
+    logic [2:0] high;
+    int writes_before;
+    $display("aliases");
+    writes_before = state_writes;
+    for (int offset = 12'h01C; offset < 12'h180; offset += 4) begin
+      if (offset == 12'h02C || (offset >= 12'h054 && offset < 12'h060) || (offset >= 12'h098 && offset < 12'h0A0) ||
+          (offset >= 12'h0D8 && offset < 12'h100)) continue;
+      for (int pick = 0; pick < 2; pick++) begin
+        high = pick == 0 ? 3'(4 + $urandom % 2) : 3'(1 + $urandom % 7);
+        addr = {high, offset[8:0]};
+        data = $urandom;
+        host_access(1'b1, addr, data, acknowledged);
+        if (acknowledged !== 32'd0) begin
+          $error("write to %03x acknowledged with %08x, expected zero", addr, acknowledged);
+          errors++;
+        end
+        check_outputs();
+        read_reg(addr, data);
+        if (addr >= 12'h800 && addr < 12'hC00) expected = addr[2] ? geometry_ram[addr[9:3]][63:32] : geometry_ram[addr[9:3]][31:0];
+        else expected = 32'd0;
+        if (data !== expected) begin
+          $error("alias %03x of %03x read %08x, expected %08x", addr, offset, data, expected);
+          errors++;
+        end
+      end
+    end
+    if (state_writes != writes_before) begin
+      $error("a write above the first 512 bytes reached the state");
+      errors++;
+    end
+    check_all_shadow("after aliases");
+
+    // Window registers leave the banks alone
+    for (int i = 0; i < 6; i++) begin
+      addr = 12'h1C0 + 12'(4 * ($urandom % 3));
+      write_known(addr, $urandom);
+    end
+    check_outputs();
+    check_all_shadow("after window accesses");
   endtask
 
   // MBIST start and the track enable interlock
@@ -741,6 +1003,15 @@ module register_port_tb;
     if (fault == "read_data") begin
       force dut.u_host.reg_rdata[9] = 1'b1;
     end
+    if (fault == "shared_read") begin
+      // Away from its own words the channel bank echoes the predictor's read word, which the OR
+      // hides from every read
+      forever begin
+        if (bank_word >= 7'd64 && bank_word < 7'd96) release input_bank_rdata;
+        else force input_bank_rdata = pred_bank_rdata;
+        @(bank_word);
+      end
+    end
   end
 
   initial begin
@@ -749,12 +1020,19 @@ module register_port_tb;
     host_rst_pin_n = 1'b1;
     rst_pin_n = 1'b1;
     @(posedge host_clk);
+    monitors_on = 1'b1;
     test_register_map();
     test_state();
     test_window();
     test_geometry();
+    test_bank_words();
+    test_bank_reset();
+    test_state_reads();
+    test_aliases();
     test_mbist_control();
+    host_reset_test = 1'b1;
     test_host_reset(40);
+    host_reset_test = 1'b0;
     test_core_reset(30);
     if (track_starts == 0) begin
       $error("tracking was never started, so the track_start check saw nothing");
