@@ -9,7 +9,8 @@ import klayout.lay as lay
 
 import layout_units
 
-# Colour of each group; the accumulators share one family, the filter another
+# Colour of each group; the accumulators share one family, the filter another, the register
+# port and its banks a third
 COLOURS = {
     "dump input": 0x1F77B4,
     "accumulator 0": 0x41B6C4,
@@ -27,6 +28,10 @@ COLOURS = {
     "NCO stage": 0xFFC400,
     "state output": 0xFF9896,
     "register port": 0x8C2D74,
+    "predictor bank": 0xE7298A,
+    "filter bank": 0xC51B7D,
+    "channel bank": 0xDE77AE,
+    "residual bank": 0x762A83,
     "MBIST": 0x393B79,
     "clock control": 0x843C39,
     "resets": 0xE7BA52,
