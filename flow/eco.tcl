@@ -13,12 +13,12 @@ set route_args [list -bottom_routing_layer Metal1 -top_routing_layer Metal5 -out
 # The repair extracts one set of wires for both corners, so it runs once on the slow corner's
 # capacitance for setup and once on the fast corner's for hold. Sign-off read the worst slow
 # path 0.095 ns above this flow and fast hold 0.005 ns below it, so setup needs no margin and
-# hold keeps 0.02 ns.
+# hold keeps the margin of the earlier stages.
 set setup_margin 0.0
 routed_repair [corner_rules slow] -rounds 3 -setup_margin $setup_margin -skip_hold \
     -repair_args {-skip_pin_swap} -route_args $route_args
 set_ram_hold_margin
-routed_repair [corner_rules fast] -rounds 3 -hold_margin 0.02 -skip_design \
+routed_repair [corner_rules fast] -rounds 3 -hold_margin $hold_margin -skip_design \
     -repair_args {-skip_pin_swap} -route_args $route_args
 
 set markers [route_markers]

@@ -165,10 +165,13 @@ proc set_ram_hold_margin {{margin ""}} {
     set_clock_uncertainty -hold [expr {0.05 + $margin}] [ram_clock_pins]
 }
 
-# Hold elsewhere needs only a small margin, since both corners are timed as sign-off times them
+# Hold elsewhere keeps the 0.05 ns that sign-off must read at every corner, plus 0.01 ns for
+# the few picoseconds by which the flow and sign-off differ on hold
+set hold_margin 0.06
 proc repair_hold {} {
+    global hold_margin
     set_ram_hold_margin
-    repair_timing -hold -hold_margin 0.02
+    repair_timing -hold -hold_margin $hold_margin
 }
 
 # Opens the database of an earlier stage with its timing views and constraints
