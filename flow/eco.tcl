@@ -11,10 +11,12 @@ set_dont_use {sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn_*
 set route_args [list -bottom_routing_layer Metal1 -top_routing_layer Metal5 -output_drc $reports/11_route_drc.rpt]
 
 # The repair extracts one set of wires for both corners, so it runs once on the slow corner's
-# capacitance for setup and once on the fast corner's for hold. Sign-off read the worst slow
-# path 0.095 ns above this flow and fast hold 0.005 ns below it, so setup needs no margin and
-# hold keeps the margin of the earlier stages.
-set setup_margin 0.0
+# capacitance for setup and once on the fast corner's for hold. With the LEF's via resistance and
+# sign-off's Liberty, the flow reads slow setup within about 0.02 ns above sign-off on nearly every
+# endpoint, so the 0.15 ns that sign-off must read takes a margin of 0.17 ns. Hold keeps the
+# margin of the earlier stages.
+set setup_margin 0.17
+restore_cut_resistance
 routed_repair [corner_rules slow] -rounds 3 -setup_margin $setup_margin -skip_hold \
     -repair_args {-skip_pin_swap} -route_args $route_args
 set_ram_hold_margin

@@ -10,8 +10,13 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set tech_lef $platform/lef/sg13g2_tech.lef
 set cell_lef $platform/lef/sg13g2_stdcell.lef
-set slow_lib $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-set fast_lib $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+
+# Sign-off times the cells with the platform's Liberty too (revision 0.1.3). The kit's newer
+# revision has other delay tables and a range of capacitance on each input, which the timer
+# reads as more load on late edges and less on early ones. With it the flow read setup and hold
+# slack below sign-off's on the same parasitics, by 0.14 ns on the worst slow setup path.
+set slow_lib $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set fast_lib $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 set macro_masters {
     RM_IHPSG13_1P_256x48_c2_bm_bist
     RM_IHPSG13_2P_256x32_c2_bm_bist
@@ -98,18 +103,37 @@ proc set_corner_rc {corners} {
 }
 
 # Cut resistances as the technology LEF states them; the platform's estimate values replace
-# them in the database, and extraction reads them from there
+# them in the database, and extraction reads them from there. The LEF is read line by line,
+# because a single pattern across it runs from one cut layer's name into the via definitions
+# that start with the same name and skips the layers in between.
 proc restore_cut_resistance {} {
     global tech_lef
     set source [open $tech_lef]
-    set text [read $source]
+    set lines [split [read $source] \n]
     close $source
     set tech [ord::get_db_tech]
-    foreach {- layer body} [regexp -all -inline {\nLAYER\s+(\S+)\s+TYPE\s+CUT\s*;(.*?)\nEND\s+\1} $text] {
-        if {[regexp -line {^\s*RESISTANCE\s+([\d.]+)\s*;} $body -> ohms]} {
+    set layer ""
+    set cut 0
+    set restored {}
+    foreach line $lines {
+        if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+            set layer $name
+            set cut 0
+        } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+            set cut 1
+        } elseif {$layer ne "" && $cut && [regexp {^\s*RESISTANCE\s+([\d.]+)\s*;} $line -> ohms]} {
             [$tech findLayer $layer] setResistance $ohms
+            lappend restored $layer $ohms
+        } elseif {[regexp {^\s*END\s+(\S+)\s*$} $line -> name] && $name eq $layer} {
+            set layer ""
         }
     }
+    foreach layer [$tech getLayers] {
+        if {[$layer getType] eq "CUT" && [$layer getName] ni [dict keys $restored]} {
+            die "$tech_lef gives cut layer [$layer getName] no resistance"
+        }
+    }
+    puts "Cut resistances from the LEF: $restored"
 }
 
 # Extracts the routed wires and reads them for each corner with the sign-off's spread of

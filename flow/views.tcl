@@ -16,7 +16,7 @@ lassign [dict get $corners $corner] cell_lib macro_corner spread
 
 set_thread_count $threads
 read_db $out/11_eco.odb
-read_liberty $kit/sg13g2_stdcell/lib/$cell_lib.lib
+read_liberty $platform/lib/$cell_lib.lib
 foreach macro $macro_masters {
     read_liberty $kit/sg13g2_sram/lib/${macro}_$macro_corner.lib
 }
