@@ -73,6 +73,7 @@ read_constraints $func_sdc
 estimate_parasitics -placement
 repair_limits
 repair_timing -setup -skip_pin_swap -max_passes 5
+repair_timing -recover_power 100
 
 repair_hold
 detailed_placement

@@ -31,6 +31,8 @@ set_dont_touch [get_cells $port_buffers]
 # scan_en and test_mode are held by case analysis in this mode, and their trees are built anyway
 repair_limits
 repair_timing -setup -skip_pin_swap -max_passes 5
+# Area and power back on paths with slack, after each setup repair
+repair_timing -recover_power 100
 
 detailed_placement
 
@@ -38,6 +40,7 @@ detailed_placement
 estimate_parasitics -placement
 repair_limits
 repair_timing -setup -skip_pin_swap -max_passes 5
+repair_timing -recover_power 100
 detailed_placement
 check_placement -verbose
 

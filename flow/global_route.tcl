@@ -45,6 +45,7 @@ puts [format "Routed before repair: slow WNS %.3f ns, fast hold %.3f ns" [worst_
 global_route -start_incremental
 repair_limits
 repair_timing -setup -skip_pin_swap -max_passes 5
+repair_timing -recover_power 100
 repair_hold
 detailed_placement
 global_route -end_incremental
