@@ -91,7 +91,7 @@ $(NETLIST): FORCE
 
 $(FLOW_OUT)/2_floorplan.odb: $(NETLIST) FORCE
 	@mkdir -p $(FLOW_OUT)
-	@$(call stage,2_floorplan,flow/floorplan.tcl,$(NETLIST))
+	@$(call stage,2_floorplan,flow/floorplan.tcl,$(NETLIST) flow/pins.txt)
 
 $(FLOW_OUT)/3_scan_swap.odb: $(FLOW_OUT)/2_floorplan.odb FORCE
 	@$(call stage,3_scan_swap,flow/scan_swap.tcl,$<)

@@ -195,11 +195,40 @@ foreach bterm [$block getBTerms] {
         lappend north_pins $name
     }
 }
-set_io_pin_constraint -pin_names $dump_pins -region left:[span $dump_room]
-set_io_pin_constraint -pin_names $nco_pins -region left:[span $nco_room]
-set_io_pin_constraint -pin_names $state_pins -region right:[span $lane_room]
-set_io_pin_constraint -pin_names $north_pins -region top:[span $north_span]
-place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks
+
+# Every pin stands where release 1.0 placed it, so that the block drops into the chip's floorplan
+# where 1.0 stood. flow/pins.txt holds those positions, which place_pins gave within the regions
+# below (scripts/pin_table.py wrote it from the final DEF of release 1.0). Each pin is checked
+# against its region before it is placed.
+set regions [dict create]
+foreach name $dump_pins { dict set regions $name [list left $dump_room] }
+foreach name $nco_pins { dict set regions $name [list left $nco_room] }
+foreach name $state_pins { dict set regions $name [list right $lane_room] }
+foreach name $north_pins { dict set regions $name [list top $north_span] }
+set die [$block getDieArea]
+set die_right [expr {double([$die xMax]) / $dbu}]
+set die_top [expr {double([$die yMax]) / $dbu}]
+set table [open flow/pins.txt]
+set placed 0
+foreach line [split [read $table] \n] {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    lassign $line name layer x y width height
+    if {![dict exists $regions $name]} { die "flow/pins.txt names $name, which is no signal port" }
+    lassign [dict get $regions $name] side span
+    lassign $span low high
+    switch $side {
+        left { set inside [expr {$x < 1.0 && $y >= $low && $y <= $high}] }
+        right { set inside [expr {$x > $die_right - 1.0 && $y >= $low && $y <= $high}] }
+        top { set inside [expr {$y > $die_top - 1.0 && $x >= $low && $x <= $high}] }
+    }
+    if {!$inside} { die "pin $name at $x $y lies outside its $side region" }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] -placed_status
+    dict unset regions $name
+    incr placed
+}
+close $table
+if {[dict size $regions]} { die "flow/pins.txt has no position for [dict keys $regions]" }
+puts "Placed $placed pins from flow/pins.txt"
 
 # Outline record for the checks and the documents
 set record [open $out/floorplan.txt w]
