@@ -288,8 +288,8 @@ figures before and after, and what was not checked.
        is held open in reset so that a two-state simulation with no reset
        edge loads the reset values.
      - fixed in the bench: both resets start released with ``test_mode``
-       high and are asserted before the first clock edge. The RTL term stays
-       until an RTL change with its own reason opens the RTL
+       high and are asserted before the first clock edge. The RTL term was
+       taken out at the register bank change of release 1.1 (7379ba5, row 34)
      - every bench run, and ``regmap`` passing with the term taken out of a
        scratch copy of the RTL; ``runs/bench_fault_reset.rst``
 

@@ -14,6 +14,24 @@ those of release 1.0, the layout of 19268a9 (RTL of 9003fb2), from the
 release run of ``runs/signoff_release.rst`` unless the table names another
 source or layout.
 
+Changes against release 1.0
+----------------------------
+
+Release 1.1 drops into the chip's floorplan where release 1.0 stood. The outline, every pin's
+name, layer, shape and position, and the ten supply feed pins are those of release 1.0; the
+floorplan stage places the pins from a table taken from release 1.0's layout. The ports, links
+and registers behave as before, and a register access takes the same cycles. What the chip team
+sees change:
+
+- The LEF's antenna figures of most pins, since the wires behind the pins are routed anew. The
+  pin shapes are the same.
+- The Liberty models' arcs and the SPEF, from the new layout (figures under `Layout figures`_).
+  The layout stages now time with the same Liberty revision as the sign-off, and so do the
+  models.
+- Inside the block, the configuration registers moved from the register port into four banks
+  beside the units that use them (the specification's Register banks section). No register
+  address, reset value or access rule changed.
+
 Outline and pins
 ----------------
 

@@ -960,7 +960,11 @@ The outline was recomputed by the floorplan stage at every synthesis until the
 RTL freeze at 9003fb2. It is now frozen at a die of 2437.44 x 1636.74 um
 (3,989,456 um2, against the goal of at most 3,990,000 um2), and the floorplan
 stage fails if the synthesized design no longer fits that core by the rule
-above, allowing for the rounding to whole rows and sites.
+above, allowing for the rounding to whole rows and sites. The register banks of
+release 1.1 opened the RTL once more. It is frozen again at 7379ba5, whose
+synthesis (971,429 um2 of cells, 9,112 flip-flops) fits the same core. A first
+form of the banks, with a read register in each and two copies of two words,
+needed 3,958,533 um2 of core and was refused by this rule.
 
 The RAMs keep their orientation (R0 with pins down, MX with pins up) and stand
 in two columns, one along the west edge and one along the east edge, each set
@@ -999,12 +1003,22 @@ wider than the plan's 530 um because the logic is larger than planned. Dump
 pins enter the room of accumulators 2 and 3 from the west edge, NCO link pins
 leave the north-west room on the west edge, state pins leave the lane room on
 the east edge, and the register port, strobe, clocks, resets and test pins are
-on the north edge. A signal between rooms is registered at both ends.
+on the north edge. A signal between rooms is registered at both ends. Every
+signal pin stands where release 1.0 placed it: the floorplan stage places each
+from the table ``flow/pins.txt``, taken from release 1.0's final layout, and
+fails on a pin outside its side and span.
+
+The register banks are placed by connectivity, between the register port and
+the unit that each one serves: the predictor bank at the predictor's west end
+in the north of the spine, the filter bank in the middle of the spine next to
+the state vector, and the channel and residual banks on the west side of the
+spine, towards the dump input and the residual room.
 
 Placement targets 55% cell density. Global route holds back none of the
 tracks, and its overflow with 15% held back on Metal2 to Metal5 is measured
 and recorded as the headroom for later ECOs. That figure is not yet zero. Placement puts
 the vector registers' gain and PHt words beside the lanes but their 448-bit
-state vector in the geometry room beside the predictor, and the state runs from
-there south to the lanes and west to the register port, round the west end of
-the COV1 and GEOM stack.
+state vector at the spine's east edge, in the mouth of the geometry room, and
+the state runs from there to the lanes, the predictor and the state output.
+Reads of the state are selected in the filter bank, so only one 32-bit word
+runs west to the register port.

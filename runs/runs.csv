@@ -31,3 +31,10 @@ closure_p,"52ba719 and working tree: b5 kept, routed with 0.10 and 0.05 held bac
 closure_r,"52ba719 and working tree: b5 kept, routed with none held back, ECO setup margin 0.05",routed ECO,+0.096,0.000,+0.056,"44 at 0.15, none at 0.0",0,78291,,,1256563,2427.84 x 1621.62,closure.rst
 closure_s,"022a067 and working tree: area recovery (repair_timing -recover_power 100) after each setup repair",routed ECO,+0.008,0.000,+0.044,"52 at 0.15, none at 0.0",0,78170,,,1249975,2427.84 x 1621.62,closure.rst
 closure_t,"022a067 and working tree: closure_s and PRED facing the geometry room (R0)",routed ECO,+0.123,0.000,+0.038,"87 at 0.15, none at 0.0",1 router marker,77998,,,1242955,2427.84 x 1621.62,power.rst
+regmap_a,"7379ba5: register banks, flow of release 1.0",routed ECO,+0.164,0.000,+0.019,"59 at 0.15, none at 0.0",0,78036,59281,9112,1258187,2427.84 x 1621.62,release_1_1.rst
+regmap_b,"5b9054b: regmap_a with hold repaired to 0.06 ns",routed ECO,+0.169,0.000,+0.066,"79 at 0.15, none at 0.0",0,78043,59281,9112,1258738,2427.84 x 1621.62,release_1_1.rst
+regmap_c,"56d4d16: regmap_b timed as sign-off times it, ECO setup margin 0.17 ns",routed ECO,+0.181,0.000,+0.065,"52 at 0.15, none at 0.0",0,77507,59281,9112,1253972,2427.84 x 1621.62,flow_timing.rst
+regmap_d,"009577c: regmap_c with area recovery after each setup repair (pins placed anew)",routed ECO,+0.189,0.000,+0.069,"47 at 0.15, none at 0.0",0,76171,59281,9112,1228750,2427.84 x 1621.62,release_1_1.rst
+regmap_e,"009577c and working tree: regmap_d with recovery in the routed ECO",routed ECO,+0.189,0.000,+0.069,"47 at 0.15, none at 0.0",0,76171,59281,9112,1228750,2427.84 x 1621.62,release_1_1.rst
+release_1_1,"4983b87: regmap_d with every pin where release 1.0 placed it",routed ECO,+0.182,0.000,+0.066,"69 at 0.15, none at 0.0",0,76883,59281,9112,1239582,2427.84 x 1621.62,release_1_1.rst
+regmap_f,"4983b87 and working tree: a 12 um placement keep-out at each RAM's end that faces the spine",global route,+0.080,0.000,+0.095,44 at 0.15,not routed,,,,,2427.84 x 1621.62,release_1_1.rst
