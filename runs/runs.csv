@@ -38,3 +38,7 @@ regmap_d,"009577c: regmap_c with area recovery after each setup repair (pins pla
 regmap_e,"009577c and working tree: regmap_d with recovery in the routed ECO",routed ECO,+0.189,0.000,+0.069,"47 at 0.15, none at 0.0",0,76171,59281,9112,1228750,2427.84 x 1621.62,release_1_1.rst
 release_1_1,"4983b87: regmap_d with every pin where release 1.0 placed it",routed ECO,+0.182,0.000,+0.066,"69 at 0.15, none at 0.0",0,76883,59281,9112,1239582,2427.84 x 1621.62,release_1_1.rst
 regmap_f,"4983b87 and working tree: a 12 um placement keep-out at each RAM's end that faces the spine",global route,+0.080,0.000,+0.095,44 at 0.15,not routed,,,,,2427.84 x 1621.62,release_1_1.rst
+regmap_g,"ce9ce76 and runs/regmap_lane_region.patch with lane 1 alone: lane 1 held to an inclusive region in the lane room",global route,-1.764,-8.265,+0.053,3015 at 0.15,not routed,,,,,2427.84 x 1621.62,release_1_1.rst
+regmap_h,"ce9ce76 and runs/regmap_lane_region.patch: lane 1 and the filter control held to the lane room",global route,-2.826,-200.460,-0.549,5558 at 0.15,not routed,,,,,2427.84 x 1621.62,release_1_1.rst
+regmap_i,"ce9ce76 and runs/regmap_keepout.patch with 22 um strips: a placement blockage of the halo and 12 um at each RAM's spine end",global route,+0.115,0.000,+0.095,84 at 0.15,not routed,,,,,2427.84 x 1621.62,release_1_1.rst
+regmap_j,"ce9ce76 and runs/regmap_keepout.patch: a placement blockage 12 um wide at each RAM's spine end",routed ECO,+0.201,0.000,+0.080,"42 at 0.15, none at 0.0","1 router marker, 1 wiring fault (a loop)",76608,59281,9112,1232306,2427.84 x 1621.62,release_1_1.rst
