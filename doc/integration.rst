@@ -10,9 +10,9 @@ registers themselves are given in the interface document.
 
 Figures that depend on the layout are collected once, with the run and the
 layout commit they come from, in the table under `Layout figures`_. They are
-those of release 1.0, the layout of 19268a9 (RTL of 9003fb2), from the
-release run of ``runs/signoff_release.rst`` unless the table names another
-source or layout.
+those of release 1.1, the layout of 4983b87 (RTL of 7379ba5), from the
+release run of ``runs/signoff_release_1_1.rst`` unless the table names another
+source or layout. Release 1.0's figures are in ``runs/signoff_release.rst``.
 
 Changes against release 1.0
 ----------------------------
@@ -425,11 +425,15 @@ Known limitations
   (``make final_equiv``) covers the final netlist in full.
 - Some mutants of the mutation check survive the testbench. Each is argued in
   ``runs/mutants.rst``.
-- Standard-cell utilization is 44.3%, 0.2 points below the ceiling of the
+- Standard-cell utilization is 43.7%, 0.8 points below the ceiling of the
   placement rule, so the layout has little room for an ECO that adds cells.
 - Global route passes with none of the tracks held back. With 15% held back
-  on Metal2 to Metal5, 44 tracks overflow beside the east RAM column, so an
-  ECO there may route with difficulty.
+  on Metal2 to Metal5, 69 tracks overflow (44 in release 1.0), at the mouth
+  of the geometry room and the west ends of PRED and GEOM, so an ECO there
+  may route with difficulty.
+- Full-load power is 38.237 mW, 4.9% above release 1.0's 36.468 mW. The rise
+  is the clock tree, which the tree builder now makes of larger buffers
+  (``runs/release_1_1.rst``, Attempts at the missed targets).
 - Scan capture is neither timed nor simulated (see `Test mode and scan`_).
 
 Layout figures
@@ -448,7 +452,7 @@ Layout figures
        1509.82 um to the core top at 1629.18 um. East edge: state link at
        y = 163.43 to 623.70 um. North edge: x = 809.44 to 1628.16 um.
      - ``build/flow/floorplan.txt``
-     - 19268a9
+     - 4983b87
    * - Supply feed pins (centres, um)
      - VDD north at y = 1557.36 and x = 406.24, 1218.72, 2031.20. VDD south
        at y = 45.36 and x = 812.48, 1624.96. VSS north at y = 1595.16 and
@@ -456,91 +460,90 @@ Layout figures
        2031.20.
      - ``build/flow/power_sources.txt``, ``[power]`` of the sign-off
        configuration
-     - 19268a9
+     - 4983b87
    * - Sign-off slack, ``func``
-     - setup +0.184 ns slow, +1.807 ns typical, +2.248 ns fast; hold
-       +0.051 ns fast, +0.129 ns typical, +0.228 ns slow
-     - ``runs/signoff_release.rst``, release run
-     - 19268a9
+     - setup +0.199 ns slow, +1.584 ns typical, +2.137 ns fast; hold
+       +0.056 ns fast, +0.116 ns typical, +0.229 ns slow
+     - ``runs/signoff_release_1_1.rst``, release run
+     - 4983b87
    * - Sign-off slack, ``shift``
-     - setup +5.889 ns (slow), hold +0.051 ns (fast)
-     - ``runs/signoff_release.rst``, release run
-     - 19268a9
+     - setup +5.854 ns (slow), hold +0.056 ns (fast)
+     - ``runs/signoff_release_1_1.rst``, release run
+     - 4983b87
    * - ``clk`` insertion delay to the flops, slow corner
-     - 2.251 / 2.418 / 2.566 ns (min / mean / max) over 9,025 flops, RAM
-       clock pins 1.356 to 1.484 ns, extracted SPEF, late arrivals
+     - 2.278 / 2.413 / 2.600 ns (min / mean / max) over 9,025 flops, RAM
+       clock pins 1.359 to 1.458 ns, extracted SPEF, late arrivals
      - ``make clock_checks`` (``build/checks/clock/insertion.txt``), own
        checks of the release run
-     - 19268a9
+     - 4983b87
    * - ``clk`` insertion delay to the registers, flow's own timing after the
        routed ECO
-     - slow 2.192 to 2.497 ns (mean 2.340 ns), fast 0.919 to 1.050 ns (mean
-       0.975 ns)
+     - slow 2.232 to 2.565 ns (mean 2.368 ns), fast 0.968 to 1.149 ns (mean
+       1.025 ns)
      - ``build/flow/reports/11_eco_clock.txt``
-     - 19268a9
+     - 4983b87
    * - ``host_clk`` insertion delay, slow corner
-     - 0.487 / 0.490 / 0.492 ns over 87 flops
+     - 0.487 / 0.492 / 0.496 ns over 87 flops
      - ``make clock_checks``, own checks of the release run
-     - 19268a9
+     - 4983b87
    * - Port registers from their clock's mean arrival (limit 300 ps)
-     - ``clk`` +0.117 ns (253 registers), ``host_clk`` -0.003 ns (77)
+     - ``clk`` -0.104 ns (253 registers), ``host_clk`` +0.004 ns (77)
      - ``make clock_checks``, own checks of the release run
-     - 19268a9
+     - 4983b87
    * - RAM clock advance on the registers around each RAM
-     - slow 0.909 to 1.042 ns, fast 0.364 to 0.419 ns
+     - slow 0.931 to 1.063 ns, fast 0.393 to 0.443 ns
      - ``build/flow/reports/11_eco_clock.txt``
-     - 19268a9
+     - 4983b87
    * - Clock tree paths carried by the Liberty models, at the smallest
        input transition
-     - ``clk`` slow 1.247 ns (min, the RAM clock pins) to 2.458 ns (max),
-       fast 0.536 to 1.044 ns; ``host_clk`` slow 0.370 to 0.385 ns, fast
-       0.160 to 0.169 ns
+     - ``clk`` slow 1.249 ns (min, the RAM clock pins) to 2.510 ns (max),
+       fast 0.558 to 1.130 ns; ``host_clk`` slow 0.381 to 0.403 ns, fast
+       0.173 to 0.187 ns (first table values, rise and fall)
      - ``build/flow/views/attitude_engine_slow.lib`` and ``_fast.lib``
        (``min_clock_tree_path``, ``max_clock_tree_path``)
-     - 19268a9
+     - 4983b87
    * - Scan chain lengths
      - chains 0, 3, 6, 9 and 12 hold 601 flops, chains 1, 2, 4, 5, 7, 8, 10,
        11, 13 and 14 hold 602 (``clk``), and chain 15 holds 87 (``host_clk``),
        9,112 in all. The longest loads in 602 shifts (24.1 us at 40 ns).
      - ``build/flow/scan_chains.txt``
-     - 19268a9
+     - 4983b87
    * - Power, ``full_load``
-     - 36.468 mW: cells 33.559, SRAM 2.909 (counted 8.150)
+     - 38.237 mW: cells 35.327, SRAM 2.909 (counted 8.150)
      - ``runs/power.rst``, own checks of the release run
-     - 19268a9
+     - 4983b87
    * - Power, ``partial_load``
-     - 16.847 mW: cells 16.621, SRAM 0.226 (counted 3.080)
+     - 17.804 mW: cells 17.578, SRAM 0.226 (counted 3.080)
      - ``runs/power.rst``, own checks of the release run
-     - 19268a9
+     - 4983b87
    * - Power, ``idle``
-     - 2.562 mW: cells 2.560, SRAM 0.002 (counted 0.000)
+     - 2.669 mW: cells 2.667, SRAM 0.002 (counted 0.000)
      - ``runs/power.rst``, own checks of the release run
-     - 19268a9
+     - 4983b87
    * - Power ratios (limits 15% and 50%)
-     - idle cells 7.6% of full-load cells, partial load 46.2% of full load
-       (47.2% with the counted SRAM energy)
+     - idle cells 7.6% of full-load cells, partial load 46.6% of full load
+       (47.5% with the counted SRAM energy)
      - ``runs/power.rst``, own checks of the release run
-     - 19268a9
+     - 4983b87
    * - Power over the ``full_load`` filter window
-     - 51.27 mW
+     - 53.63 mW
      - ``runs/signoff.csv`` (``power_mw``)
-     - 19268a9
+     - 4983b87
    * - Static drop at that power (limit 19.2 mV)
-     - VDD 4.556 mV (0.380%), VSS 3.618 mV (0.302%)
-     - ``runs/power.rst``, ``runs/ir_VDD.png``, ``runs/ir_VSS.png``
-     - 19268a9
+     - VDD 4.576 mV (0.381%), VSS 3.905 mV (0.325%)
+     - ``runs/signoff_release_1_1.rst``, ``runs/ir_VDD_4983b87.png``,
+       ``runs/ir_VSS_4983b87.png``
+     - 4983b87
    * - Standard-cell utilization of the free core
-     - 44.3% (78,290 cells, 1,256,517 um2 on 2,837,467 um2), ceiling 44.5%
+     - 43.7% (76,883 cells, 1,239,582 um2 on 2,837,467 um2), ceiling 44.5%
      - ``make clock_checks``, own checks of the release run
-     - 19268a9
+     - 4983b87
    * - Compare points of the sign-off's RTL comparison left to random cycles
-     - 378 of 30,602, in the lane multipliers; the own proof
+     - 358 of 30,602, in the lane multipliers; the own proof
        (``make final_equiv``) is complete
-     - ``runs/signoff_release.rst``, ``runs/rtl_comparison.rst``
-     - 19268a9
+     - ``runs/signoff_release_1_1.rst``, ``runs/rtl_comparison.rst``
+     - 4983b87
    * - Surviving mutants
-     - two, both equivalent (5 and 107); at a release the MBIST clock
-       request held on (10) counts as a third, since only the extra bench
-       catches it
+     - two, both equivalent (5 and 106)
      - ``runs/mutants.rst``, release run
-     - RTL of 9003fb2
+     - RTL of 7379ba5

@@ -42,3 +42,4 @@ regmap_g,"ce9ce76 and runs/regmap_lane_region.patch with lane 1 alone: lane 1 he
 regmap_h,"ce9ce76 and runs/regmap_lane_region.patch: lane 1 and the filter control held to the lane room",global route,-2.826,-200.460,-0.549,5558 at 0.15,not routed,,,,,2427.84 x 1621.62,release_1_1.rst
 regmap_i,"ce9ce76 and runs/regmap_keepout.patch with 22 um strips: a placement blockage of the halo and 12 um at each RAM's spine end",global route,+0.115,0.000,+0.095,84 at 0.15,not routed,,,,,2427.84 x 1621.62,release_1_1.rst
 regmap_j,"ce9ce76 and runs/regmap_keepout.patch: a placement blockage 12 um wide at each RAM's spine end",routed ECO,+0.201,0.000,+0.080,"42 at 0.15, none at 0.0","1 router marker, 1 wiring fault (a loop)",76608,59281,9112,1232306,2427.84 x 1621.62,release_1_1.rst
+regmap_k,"ce9ce76 and runs/regmap_tree_liberty.patch: the tree stage reads the kit's cell Liberty",routed ECO,+0.194,0.000,+0.089,"44 at 0.15, none at 0.0",0,77200,59281,9112,1239065,2427.84 x 1621.62,release_1_1.rst
