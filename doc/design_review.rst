@@ -440,3 +440,44 @@ specification and the interface document, without the RTL. Its findings:
      - low
      - fixed in the record
      - the record (Register map beside its units)
+
+Findings of the release 1.1 layout
+----------------------------------
+
+Found in the release 1.1 layout work by measurement and reasoning, not by a
+review; each stays open where its status says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 26 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 40
+     - Since the flow reads the sign-off's Liberty revision, the tree builder
+       picks larger clock buffers (810 ``buf_8`` and 199 ``buf_16`` against
+       495 and 127), and full-load power rises to 38.237 mW, 4.9% above
+       release 1.0.
+     - medium
+     - open: building the tree on the kit's Liberty takes it to 37.138 mW
+       (``regmap_k``), which has had no sign-off and is not in release 1.1
+     - ``make check_power``, ``scripts/clock_power.py``; ``runs/release_1_1.rst``
+   * - 41
+     - At the fast corner the flow reads hold up to 0.017 ns above sign-off,
+       more than the 0.01 ns that the flow's hold margin of 0.06 ns keeps
+       above the 0.05 ns that release 1.1 asks, so a later layout could read
+       a few picoseconds under 0.05 ns at sign-off.
+     - low
+     - open; on the release layout sign-off reads +0.056 ns
+     - ``make slack_compare``; release run, ``slack``
+   * - 42
+     - A placement region that holds one unit to its room makes the placer
+       fill the room it left with another unit (lane 0 moved into the
+       geometry room when lane 1 and the filter control were held to the
+       lane room), with thousands of tracks of overflow.
+     - low
+     - no region in the flow
+     - ``regmap_g``, ``regmap_h``; ``runs/release_1_1.rst``

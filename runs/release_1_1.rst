@@ -344,7 +344,9 @@ and the router ends with no markers.
 Flow against sign-off
 ---------------------
 
-``make slack_compare`` on the release layout (``scripts/slack_compare.py``): the flow's worst
+The two steps of ``make slack_compare``, run by hand on the release layout of the sign-off's
+clone (``flow/endpoint_slacks.tcl`` at four threads on a copy of its ``11_eco.odb``, then
+``scripts/slack_compare.py`` with the target's four pairs): the flow's worst
 slack at every endpoint after the routed ECO, timed as the ECO times it (both corners, the
 flow's extraction with sign-off's spread of capacitance), against the per-endpoint slack of the
 release sign-off (``timing/func``) on the same endpoints, in ``func`` mode. The cause of the old
@@ -399,7 +401,8 @@ Run in this work, each on the layout named:
 
 - ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` and the release run on 4983b87's layout, from
   a clean checkout of ce9ce76 (``runs/signoff_release_1_1.rst``);
-- ``make slack_compare`` against that sign-off's timing (Flow against sign-off);
+- the two steps of ``make slack_compare`` against that sign-off's timing (Flow against
+  sign-off); the make target itself was not run on this layout;
 - ``make check_power`` on the release layout, on ``regmap_j``, on ``regmap_k``, and on release
   1.0's layout rebuilt from 022a067; ``scripts/clock_power.py`` on the release layouts of 1.0
   and 1.1;
