@@ -400,7 +400,8 @@ What was run, and what was not
 Run in this work, each on the layout named:
 
 - ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` and the release run on 4983b87's layout, from
-  a clean checkout of ce9ce76 (``runs/signoff_release_1_1.rst``);
+  a clean checkout of ce9ce76 (``runs/signoff_release_1_1.rst``; the release run had not
+  finished when this work was landed);
 - the two steps of ``make slack_compare`` against that sign-off's timing (Flow against
   sign-off); the make target itself was not run on this layout;
 - ``make check_power`` on the release layout, on ``regmap_j``, on ``regmap_k``, and on release
