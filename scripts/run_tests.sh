@@ -4,6 +4,7 @@ cd "$(dirname "$0")/.."
 threads=${THREADS:-4}
 log_dir=build/test
 mkdir -p "$log_dir"
+rm -f "$log_dir/signoff_function.status"
 passed=0
 failed=0
 failures=""
@@ -31,8 +32,13 @@ for unit in front back infra filter; do
     step "unit_$unit" make -C tests/unit/$unit
 done
 
-# Top-level bench, mutants and coverage through sign-off
-step signoff_function signoff run signoff/attitude_engine.toml -j "$threads" --only lock,design,bench,coverage,mutants --out build/signoff_ci
+# Top-level bench, mutants and coverage through sign-off: the longest step, so it runs in the
+# background beside the steps below, in its own output folder, and is counted at the end
+sig_start=$(date +%s)
+( signoff run signoff/attitude_engine.toml -j "$threads" --only lock,design,bench,coverage,mutants \
+      --out build/signoff_ci > "$log_dir/signoff_function.log" 2>&1
+  echo $? > "$log_dir/signoff_function.status" ) &
+sig_pid=$!
 
 # Four-state reset simulation
 step reset_x make -C tb reset-x
@@ -47,6 +53,19 @@ step flow env THREADS="$threads" sh .ci/flow.sh
 
 # Scan shift, four-state reset and MBIST on the placed netlist
 step gatesim make gatesim_checks NETLIST=build/flow/7_detail_place.v
+
+# Collect the background sign-off step; a missing status counts as a failure
+wait "$sig_pid"
+sig_status=$(cat "$log_dir/signoff_function.status" 2>/dev/null || echo missing)
+if [ "$sig_status" = 0 ]; then
+    passed=$((passed + 1))
+    echo "PASS  signoff_function ($(( $(date +%s) - sig_start )) s, in the background)"
+else
+    failed=$((failed + 1))
+    failures="$failures signoff_function"
+    echo "FAIL  signoff_function (status $sig_status), last lines of $log_dir/signoff_function.log:"
+    tail -15 "$log_dir/signoff_function.log" | sed 's/^/      /'
+fi
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
