@@ -346,7 +346,9 @@ Flow against sign-off
 
 The two steps of ``make slack_compare``, run by hand on the release layout of the sign-off's
 clone (``flow/endpoint_slacks.tcl`` at four threads on a copy of its ``11_eco.odb``, then
-``scripts/slack_compare.py`` with the target's four pairs): the flow's worst
+``scripts/slack_compare.py`` with the target's four pairs), and again as ``make slack_compare
+THREADS=4 SIGNOFF_TIMING=build/signoff_release/timing/func`` in the clean checkout of d37bc8f
+after the release run (it passed, with the same figures to the last digit): the flow's worst
 slack at every endpoint after the routed ECO, timed as the ECO times it (both corners, the
 flow's extraction with sign-off's spread of capacitance), against the per-endpoint slack of the
 release sign-off (``timing/func``) on the same endpoints, in ``func`` mode. The cause of the old
@@ -399,11 +401,11 @@ What was run, and what was not
 
 Run in this work, each on the layout named:
 
-- ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` and the release run on 4983b87's layout, from
-  a clean checkout of ce9ce76 (``runs/signoff_release_1_1.rst``; the release run had not
-  finished when this work was landed);
-- the two steps of ``make slack_compare`` against that sign-off's timing (Flow against
-  sign-off); the make target itself was not run on this layout;
+- ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on 4983b87's layout, from a clean checkout
+  of ce9ce76, and the release run on the same final DEF, from a clean checkout of d37bc8f
+  (``runs/signoff_release_1_1.rst``, both ``SIGNOFF PASS``);
+- the two steps of ``make slack_compare`` against run A's timing, and the make target itself
+  against the release run's timing (Flow against sign-off);
 - ``make check_power`` on the release layout, on ``regmap_j``, on ``regmap_k``, and on release
   1.0's layout rebuilt from 022a067; ``scripts/clock_power.py`` on the release layouts of 1.0
   and 1.1;

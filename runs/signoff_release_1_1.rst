@@ -5,7 +5,8 @@ Release 1.1 is the layout of 4983b87 on the RTL of 7379ba5. It was signed off fr
 checkout of ce9ce76, whose changes since 4983b87 are documents and pictures only: the final DEF
 that it built (sha256 2ea407de) is the same file as the one built at 4983b87. The manifest of the
 hand-off views names ce9ce76 and the DEF. The release's before-and-after table, the attempts at
-the missed targets and flow against sign-off are in ``runs/release_1_1.rst``.
+the missed targets and flow against sign-off are in ``runs/release_1_1.rst``. The release run
+(run B) passed against run A's record in a clean checkout of d37bc8f, on the same final DEF.
 
 Run A: ``make signoff`` with ``--record``
 -----------------------------------------
@@ -135,44 +136,95 @@ The routed release layout with every signal wire (``make route_picture`` on the 
 Run B: the release comparison
 -----------------------------
 
-A release run compares the figures with the record and may not write it, so it ran after run A
-in the same clone, on the same layout and ``runs/signoff.csv``::
+A release run compares the figures with the record and may not write it. A first release run,
+in run A's clone on 2026-12-23 from 21:55 UTC with ten jobs, had passed 23 checks and failed
+none (lock to power) when that work was landed at 23:40 UTC; the machine was replaced before it
+ended, and it has no result.
+
+The release run of record ran in a new clean clone of d37bc8f, whose changes since ce9ce76 are
+documents and the scripts of ``make slack_compare`` and ``scripts/clock_power.py``, none of
+which the layout reads. ``make all THREADS=8`` rebuilt the layout to GDS and the hand-off views
+in 5 minutes (00:04 to 00:10 UTC on 2026-12-24), and the final DEF has the sha256 of run A's
+(2ea407de3a5acf22...). Then, with nothing else heavy on the machine but a CI dry run until
+00:25 UTC, and against the ``runs/signoff.csv`` of run A as committed::
 
     signoff run signoff/attitude_engine.toml --release --out build/signoff_release -j 10
 
-It started at 21:55 UTC on 2026-12-23, with ten jobs against run A's eight, and ran beside a CI
-dry run for its first 31 minutes. When this work was landed at 23:40 UTC it had not finished.
-Every check that had ended had passed; the comparison with the record (``record``) comes last and
-had not run:
+It ran from 00:10 to 02:26 UTC (8,155 s) and ended in ``SIGNOFF PASS``. Its lines, as printed:
 
 .. code-block:: text
 
     N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
     PASS  lock         3 of 3 items passed, 0 s
-    PASS  design       14 of 14 items passed, 5 s
-    PASS  size         2 of 2 items passed, 29 s
-    PASS  placement    3 of 3 items passed, 97 s
-    PASS  structure    7 of 7 items passed, 104 s
-    PASS  bench        16 of 16 items passed, 133 s
-    PASS  antenna      1 of 1 items passed, 252 s
-    PASS  grid         7 of 7 items passed, 272 s
-    PASS  crossings    6 of 6 items passed, 674 s
-    PASS  equiv        6 of 6 items passed, 685 s
-    PASS  electrical   19 of 19 items passed, 826 s
-    PASS  parasitics   3 of 3 items passed, 828 s
-    PASS  slack        36 of 36 items passed, 893 s
-    PASS  corners      12 of 12 items passed, 900 s
-    PASS  coverage     3 of 3 items passed, 1006 s
-    PASS  exceptions   3 of 3 items passed, 1534 s
-    PASS  constrained  19 of 19 items passed, 1535 s
-    PASS  clocks       16 of 16 items passed, 1536 s
-    PASS  sdc          23 of 23 items passed, 1538 s
-    PASS  macros       15 of 15 items passed, 4626 s
-    PASS  gatesim      24 of 24 items passed, 4938 s
-    PASS  routing      6 of 6 items passed, 5263 s
-    PASS  power        4 of 4 items passed, 5380 s
+    PASS  design       14 of 14 items passed, 4 s
+    PASS  size         2 of 2 items passed, 22 s
+    PASS  placement    3 of 3 items passed, 79 s
+    PASS  structure    7 of 7 items passed, 79 s
+            note: unread inputs that are listed: 2
+    PASS  antenna      1 of 1 items passed, 192 s
+    PASS  grid         7 of 7 items passed, 201 s
+    PASS  bench        16 of 16 items passed, 213 s
+    PASS  parasitics   3 of 3 items passed, 488 s
+    PASS  electrical   19 of 19 items passed, 490 s
+    PASS  slack        36 of 36 items passed, 497 s
+    PASS  corners      12 of 12 items passed, 507 s
+            note: IHP_rcx_patterns.rules is nominal only: max and min RC are its capacitance times 1.12 and 0.88
+    PASS  crossings    6 of 6 items passed, 538 s
+            note: mode shift only shifts scan chains, and was not searched
+            note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
+            note: structure only: Gray coding, pulse widths and the data's stability are left to the bench
+    PASS  equiv        6 of 6 items passed, 540 s
+            note: compared only with scan_en = 0
+            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 11 more
+    PASS  macros       15 of 15 items passed, 586 s
+    PASS  coverage     3 of 3 items passed, 610 s
+            note: 38 points in constant functions, or in code that constants switch off, are not counted
+    PASS  constrained  19 of 19 items passed, 735 s
+    PASS  clocks       16 of 16 items passed, 736 s
+    PASS  exceptions   3 of 3 items passed, 736 s
+    PASS  sdc          23 of 23 items passed, 738 s
+    PASS  gatesim      24 of 24 items passed, 4788 s
+    PASS  power        4 of 4 items passed, 5022 s
+            note: activity comes from a run without cell delays, so glitch power is left out
+            note: activity is counted from 1.73713e+06 to 1.97481e+06 ns of the run's 2.02144e+06
+    PASS  routing      6 of 6 items passed, 6199 s
+            note: the router's checker skips some LEF58_ENCLOSURE rules of the LEF
+            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+    PASS  mutants      2 of 2 items passed, 6291 s
+            note: survivor 5 (all): rtl/residual_buffer.sv:143: u_sequencer.open_buffer stuck at 1 in 'open_buffer == 1'(b) && held_pairs[p]', in the logic of u_residual_buffer.flag_clear
+            note: survivor 9 (all): rtl/attitude_engine.sv:339: u_clock_control.mbist_request stuck at 1
+            note: survivor 106 (control): rtl/filter_engine.sv:181: 'newton_step_q == 3'd4' stuck at 1, in the logic of u_filter_engine.apply_empty
+    PASS  ir           2 of 2 items passed, 6549 s
+            note: static, with ideal supplies: VDD at the 5 points of power.sources; VSS at the 5 points of power.sources
+    PASS  drc          3 of 3 items passed, 6834 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x48_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+            note: density was not checked
+    PASS  lvs          12 of 12 items passed, 6863 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x48_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+    PASS  rtl          7 of 7 items passed, 8130 s
+            note: compared only with scan_en = 0
+            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 11 more
+            note: not a full proof: 358 of 30602 compare points rest on 20000 random cycles (u_filter_engine.g_lane[0].u_lane.u_multiplier.high_q[10], u_filter_engine.g_lane[0].u_lane.u_multiplier.high_q[11], u_filter_engine.g_lane[0].u_lane.u_multiplier.high_q[12] and 355 more)
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       20 of 20 items passed, 0 s
+    figures: bench_filter_cycles=32560 bench_filter_start_ns=1.7371e+06 bench_filter_end_ns=1.9748e+06 bench_epochs_start_ns=4.2313e+05 bench_epochs_end_ns=1.7371e+06 synth_cells=62256 die_area_um2=3.9895e+06 core_area_um2=3.937e+06 cell_area_um2=1.2395e+06 wire_length_um=6.9215e+06 power_mw=53.626 period_ns=7.3 setup_slack_ns=0.19866 hold_slack_ns=0.055888 timed_endpoints=46134 exceptions=15 excepted_endpoints=324 max_delays_ns=7.3
+    SIGNOFF PASS attitude_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-The release run therefore has no result in this record. Release 1.1 is signed off by run A but
-is not released until this command passes against the record, in run A's clone (kept outside
-the repository) or after a new run A in a clean checkout of ce9ce76.
+``record`` compared 20 figures with run A's record and found each within its bar; the figures
+are run A's to the digits printed (setup +0.19866 ns, hold +0.055888 ns, 53.626 mW, 6.9215e6 um
+of wire). The release's bars add that nothing may be open and that extra benches do not count
+for mutants: the mutation draw's survivors are therefore 5, 9 and 106, where run A's were 5 and
+106. Mutant 9 holds the MBIST clock request at 1; it is caught by the clock rules of the extra
+bench (``tb/clock_rules.sv``), which counts at a record run but not at a release, as
+``runs/mutants.rst`` (Mutant 10: the MBIST clock request held on) says. The check passed its
+bars with it.
+
+The own checks were not run again in this clone; they are run A's. ``make slack_compare
+THREADS=4 SIGNOFF_TIMING=build/signoff_release/timing/func`` ran through make in this clone on
+the release layout after the release run's timing was written (18 s): it passed, with the same
+figures as the two steps run by hand on run A's timing (``runs/release_1_1.rst``, Flow against
+sign-off).
