@@ -2,6 +2,13 @@
 # Project test suite: every step runs, and the summary line counts them
 cd "$(dirname "$0")/.."
 threads=${THREADS:-4}
+# The sign-off's bench, coverage and mutants runs are independent simulations: give them the
+# cores that the flow beside them leaves (at least 4, at most 8), unless SIGNOFF_JOBS is set
+cores=$(nproc 2>/dev/null || echo 4)
+jobs_default=$((cores - threads))
+[ "$jobs_default" -lt 4 ] && jobs_default=4
+[ "$jobs_default" -gt 8 ] && jobs_default=8
+signoff_jobs=${SIGNOFF_JOBS:-$jobs_default}
 log_dir=build/test
 mkdir -p "$log_dir"
 rm -f "$log_dir/signoff_function.status"
@@ -35,7 +42,7 @@ done
 # Top-level bench, mutants and coverage through sign-off: the longest step, so it runs in the
 # background beside the steps below, in its own output folder, and is counted at the end
 sig_start=$(date +%s)
-( signoff run signoff/attitude_engine.toml -j "$threads" --only lock,design,bench,coverage,mutants \
+( signoff run signoff/attitude_engine.toml -j "$signoff_jobs" --only lock,design,bench,coverage,mutants \
       --out build/signoff_ci > "$log_dir/signoff_function.log" 2>&1
   echo $? > "$log_dir/signoff_function.status" ) &
 sig_pid=$!
