@@ -174,9 +174,11 @@ signoff: all
 
 own_checks: clock_checks gatesim_checks power_checks final_equiv
 
+# The sign-off's jobs; the layout's thread count, which fixes the layout, stays THREADS
+SIGNOFF_JOBS ?= $(THREADS)
 signoff_run: final
 	@mkdir -p $(BUILD)
-	@signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOG) 2>&1; status=$$?; \
+	@signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOG) 2>&1; status=$$?; \
 	tail -40 $(SIGNOFF_LOG); \
 	if [ $$status -ne 0 ] || ! tail -1 $(SIGNOFF_LOG) | grep -q '^SIGNOFF PASS '; then \
 	  echo "signoff_run: the sign-off did not end in SIGNOFF PASS (exit $$status)"; exit 1; fi

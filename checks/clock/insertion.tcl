@@ -26,5 +26,15 @@ foreach clock {clk host_clk} {
     if {$worst_time > $limit} { incr failures }
 }
 
+# The specification plans 0.6 ns to the root gates; the tree builder balances short branches by
+# delaying their root gates instead, so their arrival is reported, for information
+set arrivals {}
+foreach pin [get_pins u_clock_control.g_gate*.u_gate.u_cell/CLK] {
+    lappend arrivals [lindex [clock_arrival $pin clk] 1]
+}
+if {[llength $arrivals] != 15} { die "found [llength $arrivals] root gate clock pins, not 15" }
+say $report [format "clk      root gates 15 pins  min %.3f  mean %.3f  max %.3f ns, for information" \
+    [tcl::mathfunc::min {*}$arrivals] [mean $arrivals] [tcl::mathfunc::max {*}$arrivals]]
+
 close $report
 if {$failures} { die "insertion delay over $limit ns on $failures clocks" }
