@@ -5,7 +5,7 @@ source flow/figures.tcl
 load_corners 7_detail_place 0
 
 set_routing_layers -signal $signal_layers
-set_dont_use {sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dfrbp_*}
+set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -47,10 +47,20 @@ repair_limits
 # turns this latency into skew and then removes it from the constraints.
 set_ram_clock_advance
 
-# IHP's fanout limit of 8 binds the tree too
-build_clock_tree -sink_clustering_size 8
+# The tree by its plan (specification, Clock tree plan). Leaves drive at most 8 pins, the Liberty's
+# fanout limit, and aim at 0.15 ns of slew at the slow corner, which keeps sign-off's 150 ps at the
+# typical corner with room for the routes. The levels take buf_2 at the leaves, buf_4 and buf_8
+# above them, and buf_1 where the tree balances a short branch; buf_16 and the delay cells stay
+# out. Without the list and the slew the builder aimed at the Liberty's own 84 ps and put a buf_4
+# to buf_16 behind nearly every inferred clock gate.
+set tree_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set leaf_slew 0.15
+set_dont_use sg13g2_dlygate*
+build_clock_tree -buf_list $tree_cells -sink_clustering_size 8 -max_slew $leaf_slew
+unset_dont_use sg13g2_dlygate*
 
-# A gated clock of a few sinks can be left without a buffer, which sign-off counts as no tree
+# A gated clock of a few sinks can be left without a buffer, which sign-off counts as no tree. A
+# buf_2 drives the six flops or fewer of an inferred gate within the leaf slew.
 set mended 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
@@ -61,7 +71,7 @@ foreach inst [$block getInsts] {
         if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]]} { set buffered 1 }
     }
     if {$buffered} continue
-    insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -buffer_name clkbuf_small_$mended -net_name clk_small_$mended
+    insert_buffer -buffer_cell sg13g2_buf_2 -net [$net getName] -buffer_name clkbuf_small_$mended -net_name clk_small_$mended
     incr mended
 }
 puts "Buffered $mended gated clocks that had no tree"

@@ -5,7 +5,7 @@ load_stage 6_scan_stitch
 
 set_routing_layers -signal $signal_layers
 set_ram_clock_advance
-set_dont_use {sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dfrbp_*}
+set_dont_use $dont_use_cells
 estimate_parasitics -placement
 
 # Sign-off wants a buffer at each port that switches, so the port buffers are kept from the

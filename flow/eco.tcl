@@ -7,7 +7,7 @@ load_corners 10_detail_route
 
 set reports $out/reports
 file mkdir $reports
-set_dont_use {sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dfrbp_*}
+set_dont_use $dont_use_cells
 set route_args [list -bottom_routing_layer Metal1 -top_routing_layer Metal5 -output_drc $reports/11_route_drc.rpt]
 
 # The repair extracts one set of wires for both corners, so it runs once on the slow corner's

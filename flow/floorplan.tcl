@@ -150,9 +150,11 @@ set stack 0.0
 foreach {role orient} $east_order { set stack [expr {$stack + [lindex [macro_size $role] 1]}] }
 set east_share [expr {($core_height - $column_setback - $stack - $back_to_back_gap) / 4}]
 # With GEOM and PRED facing one room, the ports of both turned into the spine at its mouth and
-# overflowed there, so PRED faces the north-east room instead, and the geometry room takes part
-# of the lane room's share
-set east_gaps [list [expr {1.7 * $east_share}] $back_to_back_gap [expr {1.1 * $east_share}]]
+# overflowed there, so PRED faces the north-east room instead. The lane room takes 1.9 shares, the
+# geometry room 1.1 and the north-east room the rest (1.0): with 1.7 shares the lane room held lane
+# 0 and the filter control, and lane 1 went to the geometry room, away from COV1 (release 1.1).
+# With 2.0 or 2.1 shares the smaller geometry or north-east room overflowed at its mouth.
+set east_gaps [list [expr {1.9 * $east_share}] $back_to_back_gap [expr {1.1 * $east_share}]]
 set y [expr {$core_bottom + $column_setback}]
 set east_rooms {}
 foreach {role orient} $east_order gap [concat $east_gaps 0] {

@@ -5,7 +5,7 @@ source flow/figures.tcl
 load_corners 8_cts
 
 set_routing_layers -signal $signal_layers
-set_dont_use {sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dfrbp_*}
+set_dont_use $dont_use_cells
 set reports $out/reports
 file mkdir $reports
 

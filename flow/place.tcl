@@ -6,7 +6,7 @@ load_stage 4_grid
 set_routing_layers -signal $signal_layers
 set_ram_clock_advance
 set_global_routing_layer_adjustment $signal_layers 0.3
-set_dont_use {sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dfrbp_*}
+set_dont_use $dont_use_cells
 
 # Timing weights the nets, but repair waits for legal places: the placer's own repair on rough
 # places added 12,000 buffers (9.8% of the area), most of which later repair would not need

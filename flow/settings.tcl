@@ -46,6 +46,11 @@ set column_setback 20.0
 set macro_halo 10.0
 set back_to_back_gap 10.0
 
+# Cells that no stage adds: scan flops (the scan stage swaps them in), latches, the plain clock
+# gate and the gates' own cells, tristate drivers and flops with both outputs. The delay cells
+# (sg13g2_dlygate*) serve hold repair; the tree stage leaves them out of the tree.
+set dont_use_cells {sg13g2_sdf* sg13g2_dlh* sg13g2_dll* sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dfrbp_*}
+
 # Scan cells: plain flop and its scan twin
 set plain_flop sg13g2_dfrbpq_1
 set scan_flop sg13g2_sdfrbpq_1
@@ -189,9 +194,10 @@ proc set_ram_hold_margin {{margin ""}} {
     set_clock_uncertainty -hold [expr {0.05 + $margin}] [ram_clock_pins]
 }
 
-# Hold elsewhere keeps the 0.05 ns that sign-off must read at every corner, plus 0.01 ns for
-# the few picoseconds by which the flow and sign-off differ on hold
-set hold_margin 0.06
+# Hold elsewhere keeps the 0.05 ns that sign-off must read at every corner, plus 0.02 ns for
+# the flow's optimism at the fast corner: on release 1.1's layout the flow read fast hold up to
+# 0.017 ns above sign-off on the same endpoints (runs/release_1_1.rst, Flow against sign-off)
+set hold_margin 0.07
 proc repair_hold {} {
     global hold_margin
     set_ram_hold_margin
