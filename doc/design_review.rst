@@ -462,17 +462,20 @@ review; each stays open where its status says so.
        495 and 127), and full-load power rises to 38.237 mW, 4.9% above
        release 1.0.
      - medium
-     - open: building the tree on the kit's Liberty takes it to 37.138 mW
-       (``regmap_k``), which has had no sign-off and is not in release 1.1
-     - ``make check_power``, ``scripts/clock_power.py``; ``runs/release_1_1.rst``
+     - fixed in release 1.2: the tree is built by a plan on the sign-off's
+       Liberty (finding 43); full-load power 34.490 mW
+     - ``make check_power``, ``scripts/clock_power.py``,
+       ``scripts/clock_tree.py``; ``runs/release_1_2.rst``
    * - 41
      - At the fast corner the flow reads hold up to 0.017 ns above sign-off,
        more than the 0.01 ns that the flow's hold margin of 0.06 ns keeps
        above the 0.05 ns that release 1.1 asks, so a later layout could read
        a few picoseconds under 0.05 ns at sign-off.
      - low
-     - open; on the release layout sign-off reads +0.056 ns
-     - ``make slack_compare``; release run, ``slack``
+     - fixed in release 1.2: the hold margin is 0.07 ns; sign-off reads
+       +0.081 ns, the flow +0.077 ns
+     - ``make slack_compare`` (both modes, three corners);
+       ``runs/release_1_2.rst``
    * - 42
      - A placement region that holds one unit to its room makes the placer
        fill the room it left with another unit (lane 0 moved into the
@@ -481,3 +484,69 @@ review; each stays open where its status says so.
      - low
      - no region in the flow
      - ``regmap_g``, ``regmap_h``; ``runs/release_1_1.rst``
+
+Findings of the release 1.2 layout
+----------------------------------
+
+Found in the release 1.2 layout work by measurement and reasoning, not by a
+review; each stays open where its status says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 26 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 43
+     - Without a leaf slew the tree builder aims at the Liberty's own 84 ps
+       and puts a ``buf_4`` to ``buf_16`` behind nearly every inferred clock
+       gate, although each drives 3 to 6 flops that a ``buf_2`` serves.
+     - medium
+     - fixed: the specification's Clock tree plan; the tree stage gives the
+       cells ``buf_1`` to ``buf_8`` and a leaf slew of 0.15 ns
+     - ``scripts/clock_tree.py``, ``make check_power``;
+       ``runs/release_1_2.rst`` (The clock tree against its plan)
+   * - 44
+     - The tree builder does not keep the plan's split of the insertion
+       delay: it delays the root gates of short branches (their clock
+       arrives at 0.98 to 1.81 ns, planned 0.6 ns), pads short branches
+       with chains of ``buf_1`` and spends skew on setup paths, so the
+       latest register sits at 2.941 ns of the 3.0 ns limit.
+     - low
+     - open: the stage checks the total only; a tree with ``buf_16`` on the
+       trunk reached 2.743 ns for 1.08 mW more
+     - ``make check_insertion`` (root gates reported);
+       ``release_1_2_buf16``
+   * - 45
+     - With the delay cells allowed while the tree is built, the builder
+       lengthened the tree to 3.098 ns at the tree stage.
+     - low
+     - fixed: the tree stage bars the delay cells while it builds the tree
+       and lets the repairs after it use them
+     - ``tree_no16_dly``; ``runs/release_1_2.rst``
+   * - 46
+     - The lane room of 1.7 shares holds about 170,000 um2 of cells at the
+       placement density, less than the two lanes and the filter control
+       (231,000 um2), so lane 1 went to the geometry room.
+     - medium
+     - fixed: the lane room takes 1.9 shares; 2.0 and 2.1 overflowed at the
+       smaller rooms' mouths, regions for the lanes missed setup by 3.6 ns
+     - ``lanes_regions``, ``lanes_21``, ``lanes_20``, ``lanes_19``;
+       ``make unit_picture``, ``make unit_buses``
+   * - 47
+     - The routed layout has 77,351 cells, 468 more than release 1.1: the
+       hold margin of 0.07 ns and the longer buffer trees of the filter
+       control's nets to lanes that now stand apart.
+     - low
+     - open: listed as missed with three attempts
+     - ``make breakdown``; ``runs/release_1_2.rst`` (Missed targets)
+   * - 48
+     - ``make slack_compare`` compared ``func`` at the slow and fast corners
+       only.
+     - low
+     - fixed: both modes at the slow, typical and fast corners; the largest
+       difference on a worst endpoint is 0.022 ns (slow hold)
+     - ``make slack_compare``

@@ -860,6 +860,116 @@ is registered at its pin (``nco_ready`` and ``state_ready`` load their link's
 output register in the same cycle) and the port registers are clocked within
 300 ps of that mean.
 
+Clock tree plan
+~~~~~~~~~~~~~~~
+
+The tree is derived from the design's own figures: the sinks that the synthesized netlist puts
+under each gate (``scripts/clock_tree.py`` on any layout of the frozen netlist), the kit's
+limits, and the slow-corner Liberty that sign-off times with.
+
+*Sinks.* ``clk`` reaches 9,025 flip-flops and 26 RAM clock pins (the functional and the MBIST
+clock pin of the 13 RAM ports), ``host_clk`` 87 flip-flops.
+Of the ``clk`` flops, 7,652 sit behind 1,398 gates that synthesis inferred on register banks
+with an enable, each with 3 to 6 flops (median 6), and 1,373 hang directly on a root gate or,
+61 of them, on the ungated trunk. A sink of a branch is a flop, a RAM clock pin or an inferred
+gate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Root gate (unit)
+     - Flops, RAM pins, inferred gates
+     - Sinks
+     - Buffer levels at fanout 8
+   * - trunk (root gates, ungated flops and gates)
+     - 61, 0, 30, and the 15 root gates
+     - 106
+     - 2
+   * - 0 to 3 (accumulators)
+     - 7, 2, 10 each
+     - 19
+     - 1
+   * - 4 (discriminator)
+     - 76, 0, 68
+     - 144
+     - 2
+   * - 5 (predictor)
+     - 80, 4, 158
+     - 242
+     - 2
+   * - 6, 7 (lanes)
+     - 279, 4, 46 each
+     - 329
+     - 2
+   * - 8 (vector registers)
+     - 478, 0, 508
+     - 986
+     - 3
+   * - 9 (NCO stage)
+     - 23, 2, 40
+     - 65
+     - 2
+   * - 10, 11 (state output, MBIST)
+     - 8, 0, 11; 15, 0, 2
+     - 19, 17
+     - 1
+   * - 12 (dump input)
+     - 26, 0, 127
+     - 153
+     - 2
+   * - 13 (register map)
+     - 2, 0, 220
+     - 222
+     - 2
+   * - 14 (residual buffers)
+     - 18, 4, 102
+     - 124
+     - 2
+   * - below each inferred gate
+     - 3 to 6 flops
+     - 3 to 6
+     - 1
+
+*Levels.* The Liberty's fanout limit of 8, which sign-off holds on clock nets too, gives a
+branch of S sinks ceil(log8 S) - 1 levels of buffers below its gate, and at least one: sign-off
+counts a gate that drives its flops directly as a clock without a tree.
+
+*Cells.* At the slow corner, with 0.12 ns at its input, a cell reaches a slew of 0.15 ns at
+about 43 fF (``buf_2``), 85 fF (``buf_4``) and 165 fF (``buf_8``); ``buf_1`` and the clock gate
+itself reach it at about 20 fF. A flop's clock pin is 2.75 fF and a wire about 0.15 fF/um.
+
+- Leaves: 8 clock pins (22 fF) and a cluster of up to 60 um of wire (9 fF), 31 fF: ``buf_2``,
+  about 0.11 ns of slew.
+- Below an inferred gate: up to 6 clock pins (16.5 fF) and about 50 um of wire, 24 fF:
+  ``buf_2``; the gate itself would pass 0.15 ns.
+- The level above the leaves: 8 ``buf_2`` inputs (20 fF) and about 300 um of wire, 63 fF:
+  ``buf_4``.
+- Higher levels and the trunk: 8 ``buf_4`` inputs (28 fF) and up to 800 um of wire, 144 fF:
+  ``buf_8``.
+- No level needs ``buf_16``. ``buf_1`` serves only as a delay where the tree balances a short
+  branch against the long ones.
+
+*Slew.* The leaves aim at 0.15 ns at the slow corner. The typical corner's slew is about 0.65
+of the slow one's, so this keeps sign-off's limit of 150 ps at the typical corner with room for
+the routes.
+
+*Clusters.* Leaf clusters hold at most 8 sinks; their diameter is left to the tree builder,
+which fills them up to 8 by distance (the flops of an inferred gate spread over about 50 to 80 um
+in the median).
+
+*Inferred gates.* Placement puts each inferred gate among its flops: median 8 um from their
+centre. A gate whose flops are spread over a unit (up to about 1 mm in the vector registers)
+stands near the middle of them.
+
+*Layers.* Clock nets route on Metal2 to Metal5 like signals; the tree builder gives the nets
+of the upper levels a rule of wider spacing, and none to the nets at the registers.
+
+*Insertion delay.* 0.6 ns to the root gates and 2.2 ns below them, at most 3.0 ns at the slow
+corner. The tree builds the RAM clock advance (about 1.0 ns) as skew, so the RAM clock pins
+arrive that much earlier than the registers around them. The limit holds for the total, which
+``make check_insertion`` checks; it reports the root gates' arrival beside it, since the tree
+builder balances short branches by delaying their root gates rather than below them.
+
 SRAM clock advance
 ~~~~~~~~~~~~~~~~~~
 
@@ -992,9 +1102,24 @@ and the outer edge.
 The rooms are not equal. In the west column the four rooms take 1, 1, 1.35 and
 0.65 shares of the free height (south to north), because the residual room
 carries both residual RAMs' ports and the filter's reads out of its mouth. In
-the east column the lane room takes 1.7 shares, the geometry room 1.1 and the
-north-east room the rest. PRED faces the north-east room rather than GEOM, so
-that the two predictor RAMs' ports leave through two mouths instead of one.
+the east column the lane room takes 1.9 shares (513 um), the geometry room 1.1
+(297 um) and the north-east room the rest (1.0, 270 um). PRED faces the
+north-east room rather than GEOM, so that the two predictor RAMs' ports leave
+through two mouths instead of one.
+
+The lane room holds about 190,000 um2 of cells at the placement density, less
+than lane 0, lane 1 and the filter control together (91,000, 91,000 and
+49,000 um2). Lane 1 sits below COV1 in the east part of the room, whose ports
+face it; the filter control sits above the east half of COV0, between the two
+lanes that it drives, and lane 0 above the west half of COV0 and in the south
+spine west of it, where its buses to the vector registers are short. With the
+1.7 shares of release 1.1 the room held lane 0 and the filter control, and
+lane 1 went to the geometry room between GEOM and PRED, away from COV1; its
+branch of the clock tree and its buses to the vector registers grew. With 2.0
+or 2.1 shares lane 1 stayed in the lane room too, but the geometry room, then
+smaller, overflowed global route at its mouth. Holding the lanes and the
+filter control to placement regions moved the vector registers and the
+residual buffer instead and missed setup by 3.6 ns at placement.
 
 The spine between the columns holds the dump input, discriminator, sequencer,
 filter control and reciprocal, register port, MBIST controller, the clock root

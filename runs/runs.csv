@@ -43,3 +43,15 @@ regmap_h,"ce9ce76 and runs/regmap_lane_region.patch: lane 1 and the filter contr
 regmap_i,"ce9ce76 and runs/regmap_keepout.patch with 22 um strips: a placement blockage of the halo and 12 um at each RAM's spine end",global route,+0.115,0.000,+0.095,84 at 0.15,not routed,,,,,2427.84 x 1621.62,release_1_1.rst
 regmap_j,"ce9ce76 and runs/regmap_keepout.patch: a placement blockage 12 um wide at each RAM's spine end",routed ECO,+0.201,0.000,+0.080,"42 at 0.15, none at 0.0","1 router marker, 1 wiring fault (a loop)",76608,59281,9112,1232306,2427.84 x 1621.62,release_1_1.rst
 regmap_k,"ce9ce76 and runs/regmap_tree_liberty.patch: the tree stage reads the kit's cell Liberty",routed ECO,+0.194,0.000,+0.089,"44 at 0.15, none at 0.0",0,77200,59281,9112,1239065,2427.84 x 1621.62,release_1_1.rst
+tree_slew18,34992d5 placed layout and working tree (tree stage and global route at four threads): tree builder aims at 0.18 ns leaf slew; ungated-gate buffers buf_2,global route,+0.096,0.000,+0.074,52 at 0.15,not routed,77876,,,1233505,2427.84 x 1621.62,release_1_2.rst
+tree_slew20,34992d5 placed layout and working tree (tree stage and global route at four threads): as tree_slew18 with 0.20 ns,global route,+0.065,0.000,+0.077,57 at 0.15,not routed,79428,,,1242900,2427.84 x 1621.62,release_1_2.rst
+tree_no16,"34992d5 placed layout and working tree (tree stage and global route at four threads): as tree_slew18, tree cells buf_1 to buf_8 (no buf_16)",global route,+0.114,0.000,+0.073,58 at 0.15,not routed,77497,,,1229134,2427.84 x 1621.62,release_1_2.rst
+tree_no16_hold07,34992d5 placed layout and working tree (tree stage and global route at four threads): tree_no16 with the hold margin at 0.07 ns,global route,+0.028,0.000,+0.078,60 at 0.15,not routed,77621,,,1227623,2427.84 x 1621.62,release_1_2.rst
+tree_no16_dly,34992d5 placed layout and working tree (tree stage and global route at four threads): tree_no16_hold07 with the delay cells allowed in the tree stage and the repairs (tree latency to 3.098 ns at the tree stage),global route,+0.115,0.000,+0.072,109 at 0.15,not routed,77400,,,1233382,2427.84 x 1621.62,release_1_2.rst
+tree_no16_dly15,34992d5 placed layout and working tree (tree stage and global route at four threads): tree_no16_dly with 0.15 ns leaf slew,global route,+0.062,0.000,+0.088,45 at 0.15,not routed,76555,,,1223724,2427.84 x 1621.62,release_1_2.rst
+lanes_regions,"34992d5 and runs/regmap_lane_region.patch, changed to hold lane 0 and lane 1 to the lane room and the filter control to the spine strip west of it (the change was not kept)",detailed placement,-3.613,-96.379,+0.283,,not routed,72914,,,1181764,2427.84 x 1621.62,release_1_2.rst
+lanes_21,"34992d5 and working tree (from the floorplan at four threads, release 1.1 tree): east column rooms 2.1, 0.8 and 1.1 shares (lane, geometry, north-east)",global route,-0.009,-0.009,+0.074,119 at 0.15,not routed,77197,,,1237862,2427.84 x 1621.62,release_1_2.rst
+lanes_20,"34992d5 and working tree (from the floorplan at four threads, release 1.1 tree): east column rooms 2.0, 1.0 and 1.0 shares",global route,+0.110,0.000,+0.084,325 at 0.15,not routed,77036,,,1235982,2427.84 x 1621.62,release_1_2.rst
+lanes_19,"34992d5 and working tree (from the floorplan at four threads, release 1.1 tree): east column rooms 1.9, 1.1 and 1.0 shares",global route,+0.071,0.000,+0.076,55 at 0.15,not routed,76641,,,1230978,2427.84 x 1621.62,release_1_2.rst
+release_1_2,"1e6d0f1: the tree by its plan (buf_1 to buf_8, leaf slew 0.15 ns), lanes_19 rooms, hold margin 0.07 ns with delay cells",routed ECO,+0.191,0.000,+0.077,"40 at 0.15, none at 0.0",0,77351,59281,9112,1233180,2427.84 x 1621.62,release_1_2.rst
+release_1_2_buf16,1e6d0f1 with buf_16 allowed in the tree (full-load power 35.573 mW),routed ECO,+0.231,0.000,+0.080,"60 at 0.15, none at 0.0",0,77070,59281,9112,1231190,2427.84 x 1621.62,release_1_2.rst
