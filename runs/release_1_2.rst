@@ -128,7 +128,8 @@ The clock tree against its plan
 The plan in the specification (Clock tree plan) derives one or two levels of buffers below most
 root gates and three below the vector registers' gate, ``buf_2`` at the leaves and right behind
 each inferred gate, ``buf_4`` on the level above, ``buf_8`` above that and on the trunk, and no
-``buf_16``. ``python3 scripts/clock_tree.py`` on each release's final DEF (both clocks):
+``buf_16``. ``python3 scripts/clock_tree.py`` on each release's final DEF (both clocks; the full reports, with every branch by cell and level, are
+``runs/clock_tree_19268a9.txt``, ``runs/clock_tree_4983b87.txt`` and ``runs/clock_tree_1e6d0f1.txt``):
 
 .. list-table:: Tree cells by cell
    :header-rows: 1
