@@ -10,12 +10,37 @@ registers themselves are given in the interface document.
 
 Figures that depend on the layout are collected once, with the run and the
 layout commit they come from, in the table under `Layout figures`_. They are
-those of release 1.1, the layout of 4983b87 (RTL of 7379ba5), from the
-release run of ``runs/signoff_release_1_1.rst`` unless the table names another
-source or layout. Release 1.0's figures are in ``runs/signoff_release.rst``.
+those of release 1.2, the layout of 1e6d0f1 (RTL of 7379ba5), from the
+record run of ``runs/signoff_release_1_2.rst`` unless the table names another
+source or layout. Release 1.1's figures are in ``runs/signoff_release_1_1.rst``
+and release 1.0's in ``runs/signoff_release.rst``.
 
-Changes against release 1.0
+Changes against release 1.1
 ----------------------------
+
+Release 1.2 drops into the chip's floorplan where releases 1.0 and 1.1 stood:
+the same outline, every pin's name, layer, shape and position, the same ten
+supply feed pins, the same RTL and synthesized netlist. Nothing changes at the
+ports, and a register access takes the same cycles. What the chip team sees
+change:
+
+- Power: full-load power is 34.490 mW (release 1.1: 38.237 mW), idle power
+  2.159 mW (2.669 mW); the static drop and the power over the filter window
+  under `Layout figures`_.
+- The Liberty models' clock tree paths and arcs, and the SPEF, from the new
+  layout. The block's clock insertion delay is longer: the latest ``clk``
+  register at 2.941 ns at the slow corner (release 1.1: 2.600 ns), the mean
+  2.592 ns; ``host_clk`` 0.786 ns (0.496 ns). Port budgets count from the
+  mean arrival, as before, so the chip's tree should reach the block's clock
+  pins that much earlier than the chip's registers on port paths.
+- The LEF's antenna figures of some pins, since the wires behind the pins are
+  routed anew. The pin shapes are the same.
+- Inside the block, COV1, GEOM and PRED stand 52.92 um further north, the lane
+  room between COV0 and COV1 is taller and the north-east room lower. The
+  RAMs' and pins' names are unchanged.
+
+Changes of release 1.1 against release 1.0
+-------------------------------------------
 
 Release 1.1 drops into the chip's floorplan where release 1.0 stood. The outline, every pin's
 name, layer, shape and position, and the ten supply feed pins are those of release 1.0; the
@@ -425,15 +450,15 @@ Known limitations
   (``make final_equiv``) covers the final netlist in full.
 - Some mutants of the mutation check survive the testbench. Each is argued in
   ``runs/mutants.rst``.
-- Standard-cell utilization is 43.7%, 0.8 points below the ceiling of the
+- Standard-cell utilization is 43.5%, 1.0 point below the ceiling of the
   placement rule, so the layout has little room for an ECO that adds cells.
 - Global route passes with none of the tracks held back. With 15% held back
-  on Metal2 to Metal5, 69 tracks overflow (44 in release 1.0), at the mouth
-  of the geometry room and the west ends of PRED and GEOM, so an ECO there
-  may route with difficulty.
-- Full-load power is 38.237 mW, 4.9% above release 1.0's 36.468 mW. The rise
-  is the clock tree, which the tree builder now makes of larger buffers
-  (``runs/release_1_1.rst``, Attempts at the missed targets).
+  on Metal2 to Metal5, 40 tracks overflow (69 in release 1.1, 44 in release
+  1.0), at the west end of the geometry room between GEOM and PRED, so an ECO
+  there may route with difficulty.
+- The latest ``clk`` register's clock arrives at 2.941 ns at the slow corner,
+  within the block's limit of 3.0 ns (``runs/release_1_2.rst``, The clock
+  tree against its plan).
 - Scan capture is neither timed nor simulated (see `Test mode and scan`_).
 
 Layout figures
@@ -450,9 +475,10 @@ Layout figures
    * - Pin spans along their edges (RAM edges that bound each room)
      - West edge: dump link at y = 579.94 to 763.56 um, NCO link from
        1509.82 um to the core top at 1629.18 um. East edge: state link at
-       y = 163.43 to 623.70 um. North edge: x = 809.44 to 1628.16 um.
+       y = 163.43 to 676.62 um (the pins themselves at y = 560 to 624 um, as in
+       release 1.0). North edge: x = 809.44 to 1628.16 um.
      - ``build/flow/floorplan.txt``
-     - 4983b87
+     - 1e6d0f1
    * - Supply feed pins (centres, um)
      - VDD north at y = 1557.36 and x = 406.24, 1218.72, 2031.20. VDD south
        at y = 45.36 and x = 812.48, 1624.96. VSS north at y = 1595.16 and
@@ -460,90 +486,91 @@ Layout figures
        2031.20.
      - ``build/flow/power_sources.txt``, ``[power]`` of the sign-off
        configuration
-     - 4983b87
+     - 1e6d0f1
    * - Sign-off slack, ``func``
-     - setup +0.199 ns slow, +1.584 ns typical, +2.137 ns fast; hold
-       +0.056 ns fast, +0.116 ns typical, +0.229 ns slow
-     - ``runs/signoff_release_1_1.rst``, release run
-     - 4983b87
+     - setup +0.192 ns slow, +1.763 ns typical, +2.240 ns fast; hold
+       +0.081 ns fast, +0.156 ns typical, +0.265 ns slow
+     - ``runs/signoff_release_1_2.rst``, record run
+     - 1e6d0f1
    * - Sign-off slack, ``shift``
-     - setup +5.854 ns (slow), hold +0.056 ns (fast)
-     - ``runs/signoff_release_1_1.rst``, release run
-     - 4983b87
+     - setup +6.011 ns (slow), hold +0.081 ns (fast)
+     - ``runs/signoff_release_1_2.rst``, record run
+     - 1e6d0f1
    * - ``clk`` insertion delay to the flops, slow corner
-     - 2.278 / 2.413 / 2.600 ns (min / mean / max) over 9,025 flops, RAM
-       clock pins 1.359 to 1.458 ns, extracted SPEF, late arrivals
+     - 2.443 / 2.592 / 2.941 ns (min / mean / max) over 9,025 flops, RAM
+       clock pins 1.519 to 1.776 ns, root gates 0.980 to 1.810 ns, extracted
+       SPEF, late arrivals with the 5% derate
      - ``make clock_checks`` (``build/checks/clock/insertion.txt``), own
-       checks of the release run
-     - 4983b87
+       checks of the record run
+     - 1e6d0f1
    * - ``clk`` insertion delay to the registers, flow's own timing after the
        routed ECO
-     - slow 2.232 to 2.565 ns (mean 2.368 ns), fast 0.968 to 1.149 ns (mean
-       1.025 ns)
+     - slow 2.414 to 2.939 ns (mean 2.566 ns), fast 0.954 to 1.270 ns (mean
+       1.047 ns)
      - ``build/flow/reports/11_eco_clock.txt``
-     - 4983b87
+     - 1e6d0f1
    * - ``host_clk`` insertion delay, slow corner
-     - 0.487 / 0.492 / 0.496 ns over 87 flops
-     - ``make clock_checks``, own checks of the release run
-     - 4983b87
+     - 0.748 / 0.774 / 0.786 ns over 87 flops
+     - ``make clock_checks``, own checks of the record run
+     - 1e6d0f1
    * - Port registers from their clock's mean arrival (limit 300 ps)
-     - ``clk`` -0.104 ns (253 registers), ``host_clk`` +0.004 ns (77)
-     - ``make clock_checks``, own checks of the release run
-     - 4983b87
+     - ``clk`` +0.154 ns (253 registers), ``host_clk`` -0.022 ns (77)
+     - ``make clock_checks``, own checks of the record run
+     - 1e6d0f1
    * - RAM clock advance on the registers around each RAM
-     - slow 0.931 to 1.063 ns, fast 0.393 to 0.443 ns
+     - slow 0.884 to 1.117 ns, fast 0.340 to 0.439 ns
      - ``build/flow/reports/11_eco_clock.txt``
-     - 4983b87
+     - 1e6d0f1
    * - Clock tree paths carried by the Liberty models, at the smallest
        input transition
-     - ``clk`` slow 1.249 ns (min, the RAM clock pins) to 2.510 ns (max),
-       fast 0.558 to 1.130 ns; ``host_clk`` slow 0.381 to 0.403 ns, fast
-       0.173 to 0.187 ns (first table values, rise and fall)
+     - ``clk`` slow 1.428 ns (min, the RAM clock pins) to 2.900 ns (max),
+       fast 0.587 to 1.257 ns; ``host_clk`` slow 0.551 to 0.663 ns, fast
+       0.225 to 0.278 ns (first table values, rise and fall)
      - ``build/flow/views/attitude_engine_slow.lib`` and ``_fast.lib``
        (``min_clock_tree_path``, ``max_clock_tree_path``)
-     - 4983b87
+     - 1e6d0f1
    * - Scan chain lengths
      - chains 0, 3, 6, 9 and 12 hold 601 flops, chains 1, 2, 4, 5, 7, 8, 10,
        11, 13 and 14 hold 602 (``clk``), and chain 15 holds 87 (``host_clk``),
        9,112 in all. The longest loads in 602 shifts (24.1 us at 40 ns).
      - ``build/flow/scan_chains.txt``
-     - 4983b87
+     - 1e6d0f1
    * - Power, ``full_load``
-     - 38.237 mW: cells 35.327, SRAM 2.909 (counted 8.150)
-     - ``runs/power.rst``, own checks of the release run
-     - 4983b87
+     - 34.490 mW: cells 31.581, SRAM 2.909 (counted 8.150)
+     - ``runs/release_1_2.rst``, own checks of the record run
+     - 1e6d0f1
    * - Power, ``partial_load``
-     - 17.804 mW: cells 17.578, SRAM 0.226 (counted 3.080)
-     - ``runs/power.rst``, own checks of the release run
-     - 4983b87
+     - 15.726 mW: cells 15.500, SRAM 0.226 (counted 3.080)
+     - ``runs/release_1_2.rst``, own checks of the record run
+     - 1e6d0f1
    * - Power, ``idle``
-     - 2.669 mW: cells 2.667, SRAM 0.002 (counted 0.000)
-     - ``runs/power.rst``, own checks of the release run
-     - 4983b87
+     - 2.159 mW: cells 2.157, SRAM 0.002 (counted 0.000)
+     - ``runs/release_1_2.rst``, own checks of the record run
+     - 1e6d0f1
    * - Power ratios (limits 15% and 50%)
-     - idle cells 7.6% of full-load cells, partial load 46.6% of full load
-       (47.5% with the counted SRAM energy)
-     - ``runs/power.rst``, own checks of the release run
-     - 4983b87
+     - idle cells 6.8% of full-load cells, partial load 45.6% of full load
+       (46.8% with the counted SRAM energy)
+     - ``runs/release_1_2.rst``, own checks of the record run
+     - 1e6d0f1
    * - Power over the ``full_load`` filter window
-     - 53.63 mW
+     - 48.79 mW
      - ``runs/signoff.csv`` (``power_mw``)
-     - 4983b87
+     - 1e6d0f1
    * - Static drop at that power (limit 19.2 mV)
-     - VDD 4.576 mV (0.381%), VSS 3.905 mV (0.325%)
-     - ``runs/signoff_release_1_1.rst``, ``runs/ir_VDD_4983b87.png``,
-       ``runs/ir_VSS_4983b87.png``
-     - 4983b87
+     - VDD 3.952 mV (0.329%), VSS 3.384 mV (0.282%)
+     - ``runs/signoff_release_1_2.rst``, ``runs/ir_VDD_1e6d0f1.png``,
+       ``runs/ir_VSS_1e6d0f1.png``
+     - 1e6d0f1
    * - Standard-cell utilization of the free core
-     - 43.7% (76,883 cells, 1,239,582 um2 on 2,837,467 um2), ceiling 44.5%
-     - ``make clock_checks``, own checks of the release run
-     - 4983b87
+     - 43.5% (77,339 cells, 1,233,077 um2 on 2,837,467 um2), ceiling 44.5%
+     - ``make clock_checks``, own checks of the record run
+     - 1e6d0f1
    * - Compare points of the sign-off's RTL comparison left to random cycles
      - 358 of 30,602, in the lane multipliers; the own proof
        (``make final_equiv``) is complete
-     - ``runs/signoff_release_1_1.rst``, ``runs/rtl_comparison.rst``
-     - 4983b87
+     - ``runs/signoff_release_1_2.rst``, ``runs/rtl_comparison.rst``
+     - 1e6d0f1
    * - Surviving mutants
      - two, both equivalent (5 and 106)
-     - ``runs/mutants.rst``, release run
+     - ``runs/mutants.rst``, record run
      - RTL of 7379ba5

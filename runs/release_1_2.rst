@@ -198,9 +198,12 @@ the plan. The levels above follow the plan less closely:
   buffers) and the root gates of short branches get their clock later. Those chains run behind
   root gates that are shut at full load for most of the epoch (0.002 to 0.004 mW each), so the
   stage leaves them.
-- **Cells.** 481 ``buf_8`` where the plan expects about 130: the builder sizes a cell for the
-  delay that balancing asks of it as well as for its load. Behind inferred gates whose flops
-  are spread over a unit (up to 1.1 mm in the vector registers) it takes a ``buf_4`` or ``buf_8``.
+- **Cells.** The plan's levels, counted from the sinks of each branch, make a tree of about
+  1,830 cells: 1,771 ``buf_2`` (373 leaves and one behind each of the 1,398 inferred gates),
+  46 ``buf_4`` and 10 ``buf_8``. The builder's tree has 2,421: 1,220 ``buf_2``, 358 ``buf_4``,
+  481 ``buf_8`` and 362 ``buf_1``. It sizes a cell for the delay that balancing asks of it as
+  well as for its load, and behind inferred gates whose flops are spread over a unit (up to
+  1.1 mm in the vector registers) it takes a ``buf_4`` or ``buf_8``.
 - **Insertion delay.** The plan gives 0.6 ns to the root gates and 2.2 ns below them. The root
   gates' clock arrives at 0.98 to 1.81 ns (1.1: 0.73 to 1.64, 1.0: 0.89 to 1.68; ``make
   check_insertion``, which now reports it), since the builder delays the root gates of short
@@ -311,7 +314,7 @@ Placed freely on release 1.1's floorplan, lane 1 sat in the geometry room betwee
 and the lane room held lane 0 and the filter control. The room's capacity explains it: with
 1.7 shares (460 um) it holds about 170,000 um2 of cells at the placement density of 55%, and the
 two lanes and the filter control have 231,000 um2. The attempts, judged at global route with the
-unit picture, the bus report and the congestion map:
+unit picture and the congestion map (the bus report was run on the release layout only):
 
 .. list-table::
    :header-rows: 1
@@ -449,6 +452,7 @@ Run on 2026-12-24: the attempts above; the release layout at eight threads with 
 ``make check_power``, ``make clock_checks``, ``make unit_buses``, ``make breakdown``, ``make
 slack_compare`` and ``signoff run --only slack,electrical,clocks``; release 1.0 (022a067) and
 release 1.1 (34992d5) rebuilt at eight threads for their trees (final DEFs 97a5986b and
-2ea407de, as recorded). The attempts' figures are from their own builds, which were not kept.
+2ea407de, as recorded). The attempts' figures are from their own builds, which were not kept; their unit pictures were
+looked at and not kept, apart from the congestion maps named above.
 Not run: the gate-level power of the tree attempts (only the two release layouts were simulated),
 and a sign-off of any attempt.
