@@ -157,6 +157,8 @@ Release run
 ``signoff run signoff/attitude_engine.toml --release --out build/signoff_release -j 12`` in a
 fresh clone of dd8460d (which holds the record), after ``make all THREADS=8`` there rebuilt the
 layout from 08:16 to 08:23 UTC with the same final DEF (sha256 1622de76). It started at 08:23 UTC
-and had not ended when this record was landed (the session's work was landed at about 09:00
-UTC while it ran). Its result is not yet known: until a release run passes against this record,
-release 1.2 is signed off by the record run but not released.
+and ended at 10:53 UTC (9,026 s) in ``SIGNOFF PASS attitude_engine: 30 passed; not
+applicable: frozen, rebuilt, levels, faults``, with ``record`` among the passed checks (20 of 20
+figures matched ``runs/signoff.csv``). Its figures: setup +0.19169 ns, hold +0.080543 ns, cell area
+1.2331e+06 um2, wire 6.7987e+06 um, power over the filter window 48.792 mW. The mutation draw's
+survivors and the RTL comparison's 358 of 30,602 random-cycle points are as in the record run.
