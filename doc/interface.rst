@@ -390,6 +390,15 @@ value.
      - ``VAR_CARRIER``
      - RW
      - carrier variance, square metres, Q8.24, reset 0x0000_01A3 (2.5e-5)
+   * - 0x02C
+     - ``POWER_MIN``
+     - RW
+     - prompt power floor, unsigned, same units as ``POWER_REF``, reset 0
+       (nothing gated). A sum whose prompt power Pp is below the floor of its
+       buffer writes its residual words but gives no measurement: it is not
+       applied and not counted. Captured when a buffer opens, as
+       ``POWER_REF`` is. Release 1.3; in earlier releases the address is
+       unmapped and reads zero
    * - 0x030 to 0x050
      - ``BASELINE[0..8]``
      - RW
@@ -460,6 +469,28 @@ Where requests meet
        or ``EPOCH_SECONDS`` while epoch work runs
      - The new value is taken at the next work start. The running work uses the
        values captured at its start.
+   * - ``POWER_MIN`` write while epoch work runs
+     - The buffer that is open keeps the floor captured when it opened. The new
+       value applies to sums of the buffer that opens at the next work start,
+       and reads back at once.
+   * - ``POWER_MIN`` write in the first cycle after a reset ends
+     - After a core reset the register is 0 and the write is performed like any
+       other once the access reaches the core. After a host reset the access is
+       performed once; the register keeps the value it had before the host
+       reset.
+   * - Core reset alone in mid-traffic
+     - ``POWER_MIN`` returns to 0, with every other core register, and the
+       captured floors return to 0.
+   * - Host reset alone in mid-traffic
+     - ``POWER_MIN`` keeps its value, as every core register does.
+   * - ``POWER_MIN`` write during MBIST
+     - Performed: the register bank is not a macro under test. The floor is
+       captured when tracking next opens a buffer.
+   * - ``POWER_MIN`` write during an overrun
+     - The open buffer keeps its floor, since the buffers do not swap. Each sum
+       that the open buffer takes again during the overrun loads its flag with
+       its own keep bit, so a sum below the floor withdraws the earlier
+       measurement of the same slots.
    * - ``CHANNEL[n]`` write while tracking
      - Takes effect at the channel's next dump. A change of integration length
        applies to the sum in progress.

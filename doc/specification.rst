@@ -394,6 +394,23 @@ k is 0 if Pp >= ``POWER_REF``, else the smallest k >= 1 with
 for the code slot and ``VAR_CARRIER`` << k for the carrier slot, both registers
 taken as unsigned, saturated to 0x7FFF_FFFF.
 
+Power floor (as of release 1.3): a sum is kept if Pp >= ``POWER_MIN``, both
+unsigned, where ``POWER_MIN`` is the value captured when the sum's buffer was
+opened, as ``POWER_REF`` is. Pp equal to the floor is kept. Every sum still
+writes both residual words, and the carrier word, which is written second,
+loads the slot pair's written flag with the keep bit: a kept sum sets the flag,
+and a sum below the floor clears it. During an overrun the open buffer takes a
+second sum of the same channel and antenna, so a sum below the floor then
+withdraws the measurement of an earlier one. A clear (a stop, the swap that
+opens the buffer, a held channel) wins over the write as before. The reset
+value 0 gates nothing, since Pp >= 0 always holds, so the engine behaves as in
+release 1.2 until firmware writes the register. The NCO stage and the state
+output do not change. For example, with ``POWER_MIN`` = 0x0000_2000 in the
+open buffer, a prompt sum of (I, Q) = (8,192, 8,192) gives
+Pp = (2 x 8,192^2) >> 16 = 2,048 = 0x800 and is not applied; (23,170, 23,170)
+gives Pp = 16,383 (0x3FFF) and is applied, and a sum with Pp = 0x2000 exactly
+is applied.
+
 A sum takes about 155 cycles in the discriminator. Its arithmetic runs on one
 adder with a radix-4 Booth digit per cycle, so the three powers take 72 cycles,
 the variance scale 16 and the divider 21, while the CORDIC runs beside them. The
@@ -544,7 +561,9 @@ Each element is one sum of its rounded terms, saturated once. Old values are
 used throughout, so the order of elements does not matter.
 
 The correction dx is cleared after the time update. Then, for each flagged slot
-in slot order, with the slot's residual r and variance R:
+in slot order, with the slot's residual r and variance R (a slot of a sum below
+the power floor is not flagged, see Variance, so it is neither applied nor
+counted):
 
 1. nu = r - round((h . dx) >>> 28), saturated (Q12.20). The term h . dx
    removes what the updates of this epoch have already corrected.
@@ -754,7 +773,8 @@ beside the unit that uses them, so that only a narrow path crosses the die.
      - ``CHANNEL[0..31]``
      - dump input, predictor (enable bits)
    * - residual bank
-     - ``POWER_REF``, ``VAR_CODE``, ``VAR_CARRIER``
+     - ``POWER_REF``, ``VAR_CODE``, ``VAR_CARRIER``, ``POWER_MIN`` (bank word
+       0x0B, as of release 1.3)
      - residual buffers
 
 The path carries the word address (address bits 8 to 2), the write data and a
