@@ -32,3 +32,8 @@ proc wiring_faults {} {
 proc stream_gds {lyt cells allow_empty file} {
     write_gds -tech $lyt -cells $cells -allow_empty $allow_empty $file
 }
+
+# Setup repair that may also rebuild cones of logic, for the ECO's copied cones
+proc repair_setup_rebuilding {args} {
+    repair_timing -setup -remap {*}$args
+}
