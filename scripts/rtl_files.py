@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
-"""Prints the RTL files in compile order: design.json's list, else the package ahead of rtl/*.sv."""
+"""Prints the RTL files in compile order: design.json's list (or that of the file given), else the
+package ahead of rtl/*.sv."""
 import json
 import pathlib
 import sys
 
 root = pathlib.Path(__file__).resolve().parent.parent
-design = root / "design.json"
+design = pathlib.Path(sys.argv[1]) if len(sys.argv) > 1 else root / "design.json"
 if design.exists():
     files = json.loads(design.read_text())["files"]
 else:

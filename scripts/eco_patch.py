@@ -1,0 +1,617 @@
+#!/usr/bin/env python3
+"""Layout edits of a functional ECO: the cones of the new netlist that the routed layout lacks.
+
+usage: eco_patch.py OLD_NETLIST NEW_NETLIST LAYOUT_DEF LIBERTY... --registers PATTERNS --out EDITS.tcl
+"""
+
+import argparse
+import fnmatch
+import hashlib
+import re
+import sys
+from collections import defaultdict
+
+FLOP_CELLS = {"sg13g2_dfrbpq_1", "sg13g2_sdfrbpq_1"}
+GATE_CELL = "sg13g2_slgcp_1"
+SCAN_FLOP = "sg13g2_sdfrbpq_1"
+
+
+def die(message):
+    sys.exit(f"eco_patch: {message}")
+
+
+# Liberty: output pins of every cell and macro
+
+FUNCTIONS = {}
+
+
+def read_outputs(paths):
+    outputs = defaultdict(set)
+    for path in paths:
+        cell = None
+        pin = None
+        with open(path) as source:
+            for line in source:
+                match = re.match(r"\s*cell\s*\(\s*\"?([\w$]+)\"?\s*\)", line)
+                if match:
+                    cell = match.group(1)
+                    continue
+                match = re.match(r"\s*(pin|bus)\s*\(\s*\"?([\w$\[\]]+)\"?\s*\)", line)
+                if match:
+                    pin = match.group(2)
+                    continue
+                match = re.match(r"\s*direction\s*:\s*\"?(\w+)\"?", line)
+                if match and cell and pin and match.group(1) == "output":
+                    outputs[cell].add(pin)
+                match = re.match(r"\s*function\s*:\s*\"([^\"]*)\"", line)
+                if match and cell and pin:
+                    FUNCTIONS[(cell, pin)] = match.group(1)
+    return outputs
+
+
+def evaluator(cell, pin):
+    """Python function of a cell output on bit-parallel integers, from its Liberty function."""
+    text = FUNCTIONS.get((cell, pin))
+    if text is None or "IQ" in text:
+        return None
+    names = sorted(set(re.findall(r"[A-Za-z_]\w*", text)), key=len, reverse=True)
+    expression = text.replace("!", "~").replace("*", "&").replace("+", "|")
+    expression = re.sub(r"\b1\b", "MASK", re.sub(r"\b0\b", "0", expression))
+    arguments = ", ".join(names)
+    return names, eval(f"lambda MASK, {arguments}: ({expression}) & MASK" if names else f"lambda MASK: ({expression}) & MASK")
+
+
+# Structural Verilog of one flat module
+
+def strip_name(token):
+    token = token.strip()
+    if token.startswith("\\"):
+        return token[1:].strip()
+    return token
+
+
+def split_top(text, separator=","):
+    parts, depth, current = [], 0, []
+    for char in text:
+        if char in "({":
+            depth += 1
+        elif char in ")}":
+            depth -= 1
+        if char == separator and depth == 0:
+            parts.append("".join(current))
+            current = []
+        else:
+            current.append(char)
+    if "".join(current).strip():
+        parts.append("".join(current))
+    return parts
+
+
+class Netlist:
+    def __init__(self, path, outputs):
+        self.cells = {}        # instance: cell type
+        self.pins = {}         # instance: {pin bit: net}
+        self.driver = {}       # net: (instance, pin bit)
+        self.loads = defaultdict(list)
+        self.inputs = set()
+        self.output_ports = set()
+        text = open(path).read()
+        text = re.sub(r"//[^\n]*", "", text)
+        text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+        body = text[text.index(";") + 1:text.rindex("endmodule")]
+        # Escaped names end at white space and may hold ';'
+        escaped = {}
+
+        def protect(match):
+            key = f"__escaped_{len(escaped)}__"
+            escaped[key] = match.group(0)[1:]
+            return key + " "
+        body = re.sub(r"\\\S+", protect, body)
+
+        def name(token):
+            token = token.strip()
+            return escaped.get(token, token)
+
+        for statement in body.split(";"):
+            statement = " ".join(statement.split())
+            if not statement:
+                continue
+            head = statement.split(" ", 1)[0]
+            if head in ("input", "output", "wire", "inout"):
+                rest = statement[len(head):].strip()
+                width = None
+                match = re.match(r"\[(\d+):(\d+)\]\s*(.*)", rest)
+                if match:
+                    width = (int(match.group(1)), int(match.group(2)))
+                    rest = match.group(3)
+                for item in rest.split(","):
+                    item = name(item)
+                    bits = [item] if width is None else [
+                        f"{item}[{index}]" for index in range(min(width), max(width) + 1)]
+                    if head == "input":
+                        self.inputs.update(bits)
+                    elif head == "output":
+                        self.output_ports.update(bits)
+                continue
+            if head == "assign":
+                die(f"{path}: assign statements are not handled: {statement[:80]}")
+            match = re.match(r"(\S+)\s+(\S+)\s*\((.*)\)$", statement)
+            if not match:
+                die(f"{path}: unparsed statement: {statement[:80]}")
+            cell, instance, connections = match.group(1), name(match.group(2)), match.group(3)
+            pins = {}
+            for item in split_top(connections):
+                item = item.strip()
+                pin_match = re.match(r"\.(\w+)\s*\((.*)\)$", item, flags=re.S)
+                if not pin_match:
+                    die(f"{path}: unparsed connection of {instance}: {item[:60]}")
+                pin, expression = pin_match.group(1), pin_match.group(2).strip()
+                if not expression:
+                    continue
+                if expression.startswith("{"):
+                    nets = [name(part) for part in split_top(expression.strip("{}"))]
+                    for index, net in enumerate(reversed(nets)):
+                        pins[f"{pin}[{index}]"] = net
+                else:
+                    pins[pin] = name(expression)
+            self.cells[instance] = cell
+            self.pins[instance] = pins
+            cell_outputs = outputs.get(cell)
+            if cell_outputs is None:
+                die(f"{path}: no Liberty for cell {cell}")
+            for pin, net in pins.items():
+                if pin.split("[")[0] in cell_outputs:
+                    if net in self.driver:
+                        die(f"{path}: net {net} has two drivers")
+                    self.driver[net] = (instance, pin)
+                else:
+                    self.loads[net].append((instance, pin))
+
+    def is_flop(self, instance):
+        return self.cells[instance] in FLOP_CELLS
+
+    def is_gate(self, instance):
+        return self.cells[instance] == GATE_CELL
+
+    def is_macro(self, instance):
+        return self.cells[instance].startswith("RM_")
+
+
+# Structural keys
+
+def structural_keys(netlist, outputs):
+    keys = {}
+
+    def leaf(net):
+        if net in netlist.inputs:
+            return f"port {net}"
+        driver = netlist.driver.get(net)
+        if driver is None:
+            return f"undriven {net}"
+        instance, pin = driver
+        if netlist.is_flop(instance) or netlist.is_macro(instance) or netlist.is_gate(instance):
+            return f"{netlist.cells[instance] if netlist.is_macro(instance) else 'start'} {instance} {pin}"
+        return None
+
+    def key(net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in keys:
+                stack.pop()
+                continue
+            start = leaf(current)
+            if start is not None:
+                keys[current] = hashlib.sha1(start.encode()).hexdigest()
+                stack.pop()
+                continue
+            instance, pin = netlist.driver[current]
+            inputs = sorted((p, n) for p, n in netlist.pins[instance].items()
+                            if p.split("[")[0] not in outputs[netlist.cells[instance]])
+            missing = [n for _, n in inputs if n not in keys]
+            if missing:
+                if len(stack) > 200000:
+                    die(f"combinational loop through {current}")
+                stack.extend(missing)
+                continue
+            if function_of(netlist.cells[instance]) == "sg13g2_buf":
+                keys[current] = keys[inputs[0][1]]
+            else:
+                text = function_of(netlist.cells[instance]) + " " + pin + " " + " ".join(f"{p}={keys[n]}" for p, n in inputs)
+                keys[current] = hashlib.sha1(text.encode()).hexdigest()
+            stack.pop()
+        return keys[net]
+
+    return key
+
+
+# Signatures: every net's values under the same random values at the starts of cones
+
+WIDTH = 4096
+MASK = (1 << WIDTH) - 1
+
+
+def start_value(start):
+    import random
+    return random.Random(hashlib.sha1(start.encode()).hexdigest()).getrandbits(WIDTH)
+
+
+def signatures(netlist, outputs):
+    values = {}
+    cache = {}
+
+    def start_of(net):
+        if net in netlist.inputs:
+            return f"port {net}"
+        driver = netlist.driver.get(net)
+        if driver is None:
+            return f"undriven {net}"
+        instance, pin = driver
+        if netlist.is_flop(instance) or netlist.is_macro(instance) or netlist.is_gate(instance):
+            return f"start {instance} {pin}"
+        return None
+
+    def value(net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in values:
+                stack.pop()
+                continue
+            start = start_of(current)
+            if start is not None:
+                values[current] = start_value(start)
+                stack.pop()
+                continue
+            instance, pin = netlist.driver[current]
+            cell = netlist.cells[instance]
+            if (cell, pin) not in cache:
+                cache[(cell, pin)] = evaluator(cell, pin)
+            function = cache[(cell, pin)]
+            if function is None:
+                die(f"no function for {cell}/{pin}")
+            names, body = function
+            missing = [netlist.pins[instance][name] for name in names
+                       if netlist.pins[instance].get(name) is not None and netlist.pins[instance][name] not in values]
+            if missing:
+                stack.extend(missing)
+                continue
+            arguments = [values[netlist.pins[instance][name]] if name in netlist.pins[instance] else 0 for name in names]
+            values[current] = body(MASK, *arguments)
+            stack.pop()
+        return values[net]
+
+    return value
+
+
+def reaches(netlist, outputs, starts):
+    """Whether a net's cone holds one of the given start nets, such as a new register's output."""
+    known = {}
+
+    def value(net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in known:
+                stack.pop()
+                continue
+            if current in starts:
+                known[current] = True
+                stack.pop()
+                continue
+            driver = netlist.driver.get(current)
+            if driver is None or netlist.is_flop(driver[0]) or netlist.is_macro(driver[0]) or netlist.is_gate(driver[0]):
+                known[current] = False
+                stack.pop()
+                continue
+            instance = driver[0]
+            inputs = [n for p, n in netlist.pins[instance].items()
+                      if p.split("[")[0] not in outputs[netlist.cells[instance]]]
+            missing = [n for n in inputs if n not in known]
+            if missing:
+                stack.extend(missing)
+                continue
+            known[current] = any(known[n] for n in inputs)
+            stack.pop()
+        return known[net]
+
+    return value
+
+
+# DEF: the layout's instances and masters
+
+def def_name(verilog_name):
+    """Name in the layout database of an instance or net of the netlist."""
+    return verilog_name.replace("[", "\\[").replace("]", "\\]")
+
+
+def read_def_components(path):
+    components = {}
+    with open(path) as source:
+        inside = False
+        for line in source:
+            if line.startswith("COMPONENTS"):
+                inside = True
+                continue
+            if line.startswith("END COMPONENTS"):
+                break
+            if inside:
+                match = re.match(r"\s*-\s+(\S+)\s+(\S+)", line)
+                if match:
+                    components[match.group(1)] = match.group(2)
+    return components
+
+
+def function_of(cell):
+    return re.sub(r"_\d+$", "", cell)
+
+
+def tcl_word(text):
+    return "{" + text + "}"
+
+
+# A net of the new netlist is found in the layout where an old net has its structural key (cells
+# and start points, buffers passed through) or its signature under random values, and the old
+# net's driving cell stands in the layout under its name and function. Everything else in the
+# cones of the changed registers and clock gate enables is copied. Synthesis restructures logic
+# that the patch never touched, so registers outside the patch's list are compared by signature
+# and must compute what they did; the proofs after layout are what settles it.
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("old_netlist")
+    parser.add_argument("new_netlist")
+    parser.add_argument("layout_def")
+    parser.add_argument("liberty", nargs="+")
+    parser.add_argument("--registers", required=True, help="file of register name patterns, one a line")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--prefix", default="eco_pf_")
+    options = parser.parse_args()
+
+    outputs = read_outputs(options.liberty)
+    old = Netlist(options.old_netlist, outputs)
+    new = Netlist(options.new_netlist, outputs)
+    layout = read_def_components(options.layout_def)
+    old_key = structural_keys(old, outputs)
+    new_key = structural_keys(new, outputs)
+    patterns = [line.split("#")[0].strip() for line in open(options.registers)]
+    patterns = [pattern for pattern in patterns if pattern]
+
+    old_value = signatures(old, outputs)
+    new_value = signatures(new, outputs)
+
+    # Nets of the old netlist whose driving cell stands in the layout under the same name and
+    # function, by structural key and by signature. A signature that is constant over the random
+    # values says little, so such nets match by key alone.
+    usable, usable_value = {}, {}
+    for net, (instance, pin) in sorted(old.driver.items()):
+        if old.is_flop(instance) or old.is_gate(instance) or old.is_macro(instance):
+            continue
+        master = layout.get(def_name(instance))
+        if master is None or function_of(master) != function_of(old.cells[instance]):
+            continue
+        usable.setdefault(old_key(net), (instance, pin))
+        signature = old_value(net)
+        if signature not in (0, MASK):
+            usable_value.setdefault(signature, (instance, pin))
+
+    for instance in old.cells:
+        if (old.is_flop(instance) or old.is_gate(instance)) and instance not in new.cells:
+            if old.is_flop(instance):
+                die(f"register {instance} is gone from the new netlist; removal is not handled")
+        if (old.is_flop(instance) or old.is_macro(instance)) and def_name(instance) not in layout:
+            die(f"{instance} of the old netlist is not in the layout")
+
+    # A net whose cone holds a new register differs from every old net: random values seldom
+    # reach such a difference when a rare condition guards it, such as one register address
+    new_starts = {new.pins[i]["Q"] for i, c in new.cells.items() if c in FLOP_CELLS and i not in old.cells}
+    tainted = reaches(new, outputs, new_starts)
+
+    # Registers: new ones, the patch's changed ones, and the rest, which must compute what they
+    # did (synthesis restructures them, so their cones are compared by signature)
+    added, changed, restructured = [], {}, 0
+    listed = lambda instance: any(fnmatch.fnmatchcase(instance, pattern) for pattern in patterns)
+    for instance, cell in sorted(new.cells.items()):
+        if cell not in FLOP_CELLS:
+            continue
+        if instance not in old.cells:
+            if not listed(instance):
+                die(f"register {instance} is new, but the patch's list names it nowhere")
+            added.append(instance)
+            continue
+        pins = [pin for pin in ("D", "RESET_B")
+                if new_value(new.pins[instance][pin]) != old_value(old.pins[instance][pin])
+                or tainted(new.pins[instance][pin])]
+        if pins and not listed(instance):
+            die(f"register {instance} computes another {' and '.join(pins)}, but the patch's list names it nowhere")
+        if pins:
+            changed[instance] = pins
+        elif any(new_key(new.pins[instance][pin]) != old_key(old.pins[instance][pin]) for pin in ("D", "RESET_B")):
+            restructured += 1
+    for pattern in patterns:
+        if not any(fnmatch.fnmatchcase(instance, pattern) for instance in added + list(changed)):
+            die(f"pattern {pattern} matches no new or changed register")
+
+    # Clock gates: each gate of the new netlist with the registers it clocks. The root gates keep
+    # their names. An inferred gate that clocks an old register is that register's gate in the
+    # layout, and one with only new registers is new.
+    gate_registers = defaultdict(list)
+    for gate in (g for g in new.cells if new.is_gate(g)):
+        for load, pin in new.loads[new.pins[gate]["GCLK"]]:
+            if new.is_flop(load):
+                gate_registers[gate].append(load)
+
+    def old_gate_of(register):
+        driver = old.driver.get(old.pins[register]["CLK"])
+        return driver[0] if driver and old.is_gate(driver[0]) else None
+
+    new_gates, kept_gates, gate_changes = [], {}, []
+    for gate in sorted(gate_registers):
+        olds = [r for r in gate_registers[gate] if r in old.cells]
+        if not olds:
+            new_gates.append(gate)
+            continue
+        old_gates = {old_gate_of(r) for r in olds}
+        if len(old_gates) != 1 or None in old_gates:
+            die(f"clock gate {gate} clocks registers of several old gates: {sorted(map(str, old_gates))}")
+        old_gate = old_gates.pop()
+        old_set = {load for load, _ in old.loads[old.pins[old_gate]["GCLK"]] if old.is_flop(load)}
+        if not old_set <= set(gate_registers[gate]):
+            die(f"old clock gate {old_gate} clocks registers outside new gate {gate}")
+        kept_gates[gate] = old_gate
+        if new_value(new.pins[gate]["GATE"]) != old_value(old.pins[old_gate]["GATE"]) or tainted(new.pins[gate]["GATE"]):
+            if not all(listed(r) for r in gate_registers[gate]):
+                die(f"clock gate {old_gate} gets another enable, but not all its registers are listed")
+            gate_changes.append(gate)
+
+    clock_source = {}
+    for instance in added:
+        net = new.pins[instance]["CLK"]
+        driver = new.driver.get(net)
+        if driver is None:
+            if net not in new.inputs:
+                die(f"new register {instance} has an undriven clock")
+            clock_source[instance] = f"port {tcl_word(net)}"
+        elif not new.is_gate(driver[0]):
+            die(f"new register {instance} is clocked by a {new.cells[driver[0]]}")
+        elif driver[0] in kept_gates:
+            clock_source[instance] = f"gate {tcl_word(def_name(kept_gates[driver[0]]))}"
+        else:
+            clock_source[instance] = f"newgate {tcl_word(options.prefix + 'gate_' + str(new_gates.index(driver[0]) + 1))}"
+
+    # A new gate hangs on the clock net of the old gate beside it: behind the same root gate,
+    # with the longest common start of register names
+    def neighbour(gate):
+        source = new.driver.get(new.pins[gate]["CLK"])
+        names = gate_registers[gate]
+        best, best_length = None, -1
+        for candidate in (g for g in old.cells if old.is_gate(g)):
+            old_source = old.driver.get(old.pins[candidate]["CLK"])
+            same = (source is None and old_source is None and new.pins[gate]["CLK"] == old.pins[candidate]["CLK"]) or \
+                   (source is not None and old_source is not None and source[0] == old_source[0])
+            if not same:
+                continue
+            for load, _ in old.loads[old.pins[candidate]["GCLK"]]:
+                length = len(_common_start(load, names[0]))
+                if length > best_length:
+                    best, best_length = candidate, length
+        if best is None:
+            die(f"no old clock gate shares the clock of new gate {gate}")
+        return best
+
+    # Cone copy
+    lines = []
+    created = {}      # new netlist instance: layout name
+    net_of = {}       # new netlist net: Tcl net reference
+    counter = [0]
+    matched = [0]
+
+    def reference(net):
+        """A Tcl reference to the layout net that carries this net of the new netlist."""
+        if net in net_of:
+            return net_of[net]
+        if net in new.inputs:
+            ref = f"port {tcl_word(def_name(net))}"
+        else:
+            driver = new.driver.get(net)
+            if driver is None:
+                die(f"net {net} of the new netlist has no driver")
+            instance, pin = driver
+            if new.is_flop(instance):
+                ref = f"pin {tcl_word(def_name(instance))} {pin}"
+            elif new.is_macro(instance):
+                ref = f"pin {tcl_word(def_name(instance))} {pin}"
+            elif new.is_gate(instance):
+                die(f"clock gate output {net} reaches a data pin")
+            elif not tainted(net) and new_key(net) in usable:
+                old_instance, old_pin = usable[new_key(net)]
+                ref = f"pin {tcl_word(def_name(old_instance))} {old_pin}"
+            elif not tainted(net) and new_value(net) in usable_value:
+                old_instance, old_pin = usable_value[new_value(net)]
+                ref = f"pin {tcl_word(def_name(old_instance))} {old_pin}"
+                matched[0] += 1
+            else:
+                ref = copy_cell(instance, pin)
+        net_of[net] = ref
+        return ref
+
+    def copy_cell(instance, pin):
+        if instance not in created:
+            counter[0] += 1
+            name = f"{options.prefix}{counter[0]}"
+            created[instance] = name
+            connections = []
+            for p, n in sorted(new.pins[instance].items()):
+                if p.split("[")[0] in outputs[new.cells[instance]]:
+                    connections.append(f"{p} {{new {name}_{p}}}")
+                else:
+                    connections.append(f"{p} {{{reference(n)}}}")
+            lines.append(f"eco_cell {name} {new.cells[instance]} {{{' '.join(connections)}}}")
+        return f"new {created[instance]}_{pin}"
+
+    # Deep cones recurse: raise the limit for the copy
+    sys.setrecursionlimit(1000000)
+
+    # New flops first, since the cones of others read them
+    for instance in added:
+        lines.append(f"eco_flop {tcl_word(def_name(instance))} {SCAN_FLOP} {{{clock_source[instance]}}}")
+    for index, gate in enumerate(new_gates):
+        enable = reference(new.pins[gate]["GATE"])
+        name = options.prefix + "gate_" + str(index + 1)
+        lines.append(f"eco_gate {name} {{{enable}}} {{pin {tcl_word(def_name(neighbour(gate)))} CLK}}")
+    for instance in added:
+        for pin in ("D", "RESET_B"):
+            lines.append(f"eco_connect {tcl_word(def_name(instance))} {pin} {{{reference(new.pins[instance][pin])}}}")
+    for instance, pins in sorted(changed.items()):
+        for pin in pins:
+            lines.append(f"eco_connect {tcl_word(def_name(instance))} {pin} {{{reference(new.pins[instance][pin])}}}")
+    for gate in gate_changes:
+        lines.append(f"eco_connect {tcl_word(def_name(kept_gates[gate]))} GATE {{{reference(new.pins[gate]['GATE'])}}}")
+
+    # Output ports and RAM inputs must keep their drivers
+    for port in sorted(new.output_ports):
+        if port in new.driver and port in old.driver and old_value(port) != new_value(port):
+            die(f"output port {port} changed; not handled")
+    for instance in new.cells:
+        if new.is_macro(instance):
+            for pin, net in new.pins[instance].items():
+                if pin.split("[")[0] in outputs[new.cells[instance]]:
+                    continue
+                old_net = old.pins[instance].get(pin)
+                if old_net is None or old_value(old_net) != new_value(net):
+                    die(f"RAM input {instance}/{pin} changed; not handled")
+
+    with open(options.out, "w") as out:
+        out.write("# Generated by scripts/eco_patch.py from the old and new netlists and the layout's DEF\n")
+        out.write("\n".join(lines) + "\n")
+
+    counts = defaultdict(int)
+    for instance in created:
+        counts[new.cells[instance]] += 1
+    print(f"registers added {len(added)}, changed {len(changed)}, "
+          f"clock gates added {len(new_gates)}, with a new enable {len(gate_changes)}, "
+          f"cells copied {len(created)}")
+    print(f"registers restructured by synthesis with equal signatures: {restructured}; "
+          f"cone inputs found in the layout by signature: {matched[0]}")
+    for instance in added:
+        print(f"  added {instance}")
+    for instance, pins in sorted(changed.items()):
+        print(f"  changed {instance} {' '.join(pins)}")
+    for index, gate in enumerate(new_gates):
+        print(f"  new gate {options.prefix}gate_{index + 1} ({gate}): {len(gate_registers[gate])} registers")
+    for gate in gate_changes:
+        print(f"  new enable of gate {kept_gates[gate]} ({gate})")
+    for cell, count in sorted(counts.items()):
+        print(f"  copied {cell} {count}")
+
+
+def _common_start(first, second):
+    length = 0
+    for a, b in zip(first, second):
+        if a != b:
+            break
+        length += 1
+    return first[:length]
+
+
+if __name__ == "__main__":
+    main()
