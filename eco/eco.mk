@@ -83,3 +83,12 @@ eco_own_checks: eco
 	  GATESIM_NETLIST=$(ECO_FINAL).v GATESIM_CHAINS=$(ECO_FLOW)/scan_chains.txt GATESIM_OUT=$(ECO_CHECKS)/gatesim \
 	  POWER_NETLIST=$(ECO_FINAL).v POWER_DEF=$(ECO_FINAL).def POWER_SPEF=$(ECO_FINAL).spef POWER_DIR=$(ECO_CHECKS)/power \
 	  IR_DIR=$(BUILD)/signoff/$(TOP)_eco/ir own_checks
+
+# Where the ECO put its cells, against the base layout
+.PHONY: eco_picture
+ECO_PICTURE_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	$(foreach m,$(MACROS),$(KIT)/sg13g2_sram/lef/$(m).lef)
+eco_picture: $(ECO_FLOW)/eco_cells.png
+$(ECO_FLOW)/eco_cells.png: $(ECO_FINAL).def $(BASE_FLOW)/final/$(TOP).def scripts/eco_picture.py
+	$${PYTHON_EXE:-python3} scripts/eco_picture.py $(BASE_FLOW)/final/$(TOP).def $(ECO_FINAL).def $@ \
+	  $(addprefix --lef ,$(ECO_PICTURE_LEFS)) --title "Release 1.3: cells of the power floor ECO on release 1.2's layout"

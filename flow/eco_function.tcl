@@ -7,7 +7,7 @@ set start $::env(ECO_START)
 set edits $::env(ECO_EDITS)
 set base_chains $::env(ECO_BASE_CHAINS)
 set fanout_limit 8
-set leaf_buffer sg13g2_buf_4
+set leaf_buffer sg13g2_buf_8
 
 # The start database opens as a stage of its own folder
 set flow_out $out
@@ -264,7 +264,10 @@ foreach inst $new_cells {
         set best_distance 1e12
         foreach candidate $tree {
             set driver [driver_iterm $candidate]
-            if {$driver eq "NULL" || [load_count $candidate] >= $fanout_limit} continue
+            # Only the layout's own nets: a buffer of the patch on the same signal may be the
+            # pin's own cell, and its output would close a loop
+            if {$driver eq "NULL" || [dict exists $eco_nets [$candidate getName]]} continue
+            if {[lsearch -exact $new_cells [$driver getInst]] >= 0 || [load_count $candidate] >= $fanout_limit} continue
             lassign [centre_of [$driver getInst]] x y
             set distance [expr {abs($x - $cx) + abs($y - $cy)}]
             if {$distance < $best_distance} { set best $candidate; set best_distance $distance }
@@ -372,7 +375,9 @@ foreach entry $new_gates {
     set leaf [$block findNet "[$gate getName]_leaf"]
     lassign [loads_centre $leaf] x y
     foreach iterm [$leaf getITerms] {
-        if {[$iterm isInputSignal]} { move_to [$iterm getInst] [expr {($x + [lindex [centre_of [$iterm getInst]] 0]) / 2}] [expr {($y + [lindex [centre_of [$iterm getInst]] 1]) / 2}] }
+        if {![$iterm isInputSignal]} continue
+        lassign [centre_of [$iterm getInst]] fx fy
+        move_to [$iterm getInst] [expr {$x + ($fx - $x) / 4}] [expr {$y + ($fy - $y) / 4}]
     }
     move_to [$block findInst "[$gate getName]_buffer"] $x $y
     move_to $gate $x $y
@@ -431,12 +436,14 @@ proc chain_tail {index last} {
 set heads {}
 set tails {}
 set members {}
+set chain_last {}
 foreach chain $chains {
     lassign $chain index clock names
     set insts [lmap name $names { find_inst $name }]
     lappend heads [[[lindex $insts 0] findITerm SCD] getNet]
     lappend tails [chain_tail $index [lindex $insts end]]
     lappend members $insts
+    lappend chain_last [lindex $insts end]
 }
 
 # Insertion after the nearest flop of a clk chain
@@ -456,13 +463,16 @@ foreach entry $new_flops {
             incr at
         }
     }
-    lset members $best_chain [linsert [lindex $members $best_chain] [expr {$best_at + 1}] $inst]
+    # A chain's last flop stays last: the path from it to scan_out may share cells with the logic
+    set chain_length [llength [lindex $members $best_chain]]
+    set at [expr {$best_at + 1 < $chain_length ? $best_at + 1 : $chain_length - 1}]
+    lset members $best_chain [linsert [lindex $members $best_chain] $at $inst]
 }
 set chain_inserted {}
 foreach insts $members before $chain_before { lappend chain_inserted [expr {[llength $insts] - $before}] }
 
-# Even out the clk chains: each boundary passes flops between the end of one chain and the start
-# of the next
+# Even out the clk chains: each boundary passes flops between the end of one chain, just ahead
+# of its last flop, and the start of the next. The last flops stay, so no chain end is rewired.
 set clk_chains {}
 for {set c 0} {$c < $chain_count} {incr c} { if {[lindex $chains $c 1] eq "clk"} { lappend clk_chains $c } }
 set total 0
@@ -474,6 +484,8 @@ foreach c [lrange $clk_chains 0 end-1] next [lrange $clk_chains 1 end] {
     set here [lindex $members $c]
     set there [lindex $members $next]
     set extra [expr {[llength $here] - $target}]
+    set last [lindex $here end]
+    set here [lrange $here 0 end-1]
     if {$extra > 0} {
         set there [concat [lrange $here end-[expr {$extra - 1}] end] $there]
         set here [lrange $here 0 end-$extra]
@@ -481,6 +493,7 @@ foreach c [lrange $clk_chains 0 end-1] next [lrange $clk_chains 1 end] {
         set here [concat $here [lrange $there 0 [expr {-$extra - 1}]]]
         set there [lrange $there [expr {-$extra}] end]
     }
+    lappend here $last
     lset members $c $here
     lset members $next $there
     incr remaining -[llength $here]
@@ -502,6 +515,7 @@ for {set c 0} {$c < $chain_count} {incr c} {
     }
     set tail [lindex $tails $c]
     set last [lindex $insts end]
+    if {$last ne [lindex $chain_last $c]} { die "ECO: chain $c would end on another flop" }
     if {[$tail getNet] ne $previous} {
         if {[string match *dbBTerm* $tail]} {
             touch [$tail getNet]
