@@ -550,3 +550,75 @@ review; each stays open where its status says so.
      - fixed: both modes at the slow, typical and fast corners; the largest
        difference on a worst endpoint is 0.022 ns (slow hold)
      - ``make slack_compare``
+
+Review of the release 1.3 ECO plan
+----------------------------------
+
+The plan's section on release 1.3 was reviewed by reading before the ECO was
+built. Each finding has its failing case, the fix that the ECO carries and
+the test or run that covers it; the status says what has run so far
+(``runs/eco_power_floor.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 26 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Synthesis gives ``POWER_MIN`` its own clock gates, enabled by a write
+       to 0x02C, and the written flags' gates get a new enable. An ECO that
+       copies only D cones leaves a write to 0x02C without effect and lets a
+       write to ``POWER_REF`` load both.
+     - high
+     - fixed in the ECO stage: ``scripts/eco_patch.py`` maps each gate of the
+       new netlist to the layout's by the registers it clocks, copies the
+       enable cone of each changed gate (44 written-flag gates) and adds the
+       new gates (18) with their enables; new gates take ``scan_en`` as test
+       enable and hang on the clock net of the neighbouring bank gates
+     - bench run ``regmap`` (0x02C and 0x020 to 0x028 in turn) on the
+       patched RTL: passed. The sign-off's ``equiv`` and ``frozen`` on the
+       ECO's layout: open, failing for other causes (below)
+   * - E2
+     - A leaf that drives eight sinks takes a ninth flop, or an added leaf
+       buffer adds a level to a tree whose latest register is at 2.941 ns.
+     - medium
+     - fixed: free sinks are counted on the start database; where the
+       neighbour's net is full the new gates go one or two levels up the tree
+       (no leaf buffer was needed), each new gate drives its flops through a
+       buffer, and the flops are drawn to it
+     - the sign-off's ``electrical`` passed on eco_01c8029; ``clocks`` failed
+       on one pin's slew (159 ps, limit 150) and the flow read the latest
+       register at 3.042 ns (limit 3.0): open until a later run passes them
+       and the own insertion check
+   * - E3
+     - During an overrun a slot kept and then overwritten by a sum below the
+       floor keeps its flag.
+     - medium
+     - fixed in the RTL: every carrier-word write loads the flag with the
+       keep bit
+     - case ``floor_overrun`` in bench run ``overrun``, against the model:
+       passed (three slot pairs withdrawn, four restored)
+   * - E4
+     - 97 new flops in the chains near the residual bank lengthen them by
+       more than 2%.
+     - medium
+     - fixed: each new flop joins the nearest chain, and the chains are
+       evened out at their ends by moving flops across chain boundaries,
+       with only scan nets rewired
+     - chains of 608 and 609 flops on eco_01c8029 (release 1.2: 601 and
+       602). The gate-level scan shift on the ECO's layout has not run
+   * - E5
+     - Goals set from the patch alone are exceeded, since the router moves
+       neighbouring nets and rerouted nets can break antenna rules.
+     - low
+     - the goals carry allowances (nets rerouted three times the changed
+       nets, cells added half again the patch), and antennas are repaired
+       after each route of the ECO
+     - on eco_01c8029 ``antenna`` passed and nets rerouted (16,627) kept
+       within 18,000; cells added (5,838) exceeded 4,500, since the repairs of
+       the copied read multiplexer and flag logic added about 2,800 buffers:
+       open

@@ -15,6 +15,29 @@ record run of ``runs/signoff_release_1_2.rst`` unless the table names another
 source or layout. Release 1.1's figures are in ``runs/signoff_release_1_1.rst``
 and release 1.0's in ``runs/signoff_release.rst``.
 
+Changes of release 1.3 against release 1.2
+------------------------------------------
+
+Release 1.3 is not signed off yet; release 1.2 stays the block to integrate
+until it is (``runs/eco_power_floor.rst``). What it will change for the chip
+team, as built so far:
+
+- Firmware gets one register, ``POWER_MIN`` at 0x02C (interface document,
+  register map), reset 0. With the reset value the block behaves exactly as
+  release 1.2, so firmware that never writes it sees no change. 0x02C was
+  unmapped and read zero before.
+- Nothing changes at the ports: the outline, every pin's name, layer, shape
+  and position, the supply feed pins and the cycles of a register access stay
+  as in release 1.2. The ECO keeps every placed cell of release 1.2 where it
+  was and its clock tree, but for the cells that it adds or removes.
+- Scan: the fifteen ``clk`` chains grow from 601 or 602 flops to 608 or 609
+  (thirteen chains of 608, chains 11 and 13 of 609) and the ``host_clk``
+  chain stays at 87, so the tester's shift patterns change length. The scan
+  ports do not change.
+- The hand-off views (LEF, Liberty for each corner, SPEF, SDC, GDS and the
+  netlist) come from the ECO's layout in ``build/eco/flow/views`` with their
+  manifest, once the ECO is signed off.
+
 Changes against release 1.1
 ----------------------------
 

@@ -55,3 +55,7 @@ lanes_20,"34992d5 and working tree (from the floorplan at four threads, release 
 lanes_19,"34992d5 and working tree (from the floorplan at four threads, release 1.1 tree): east column rooms 1.9, 1.1 and 1.0 shares",global route,+0.071,0.000,+0.076,55 at 0.15,not routed,76641,,,1230978,2427.84 x 1621.62,release_1_2.rst
 release_1_2,"1e6d0f1: the tree by its plan (buf_1 to buf_8, leaf slew 0.15 ns), lanes_19 rooms, hold margin 0.07 ns with delay cells",routed ECO,+0.191,0.000,+0.077,"40 at 0.15, none at 0.0",0,77351,59281,9112,1233180,2427.84 x 1621.62,release_1_2.rst
 release_1_2_buf16,1e6d0f1 with buf_16 allowed in the tree (full-load power 35.573 mW),routed ECO,+0.231,0.000,+0.080,"60 at 0.15, none at 0.0",0,77070,59281,9112,1231190,2427.84 x 1621.62,release_1_2.rst
+eco_a,"working tree before 01c8029: copied cones routed, repair after routing only (stopped at the first routed repair)",functional ECO,-6.779,,-1.912,,not finished,,,9209,,2427.84 x 1621.62,eco_power_floor.rst
+eco_b,"working tree before 01c8029: inputs on the nearest net of their buffer tree, repair at placement",functional ECO,-1.011,-51.035,-1.872,,0,,,9209,,2427.84 x 1621.62,eco_power_floor.rst
+eco_c,"working tree before 01c8029: repair at global route too, a buffer behind each new gate",functional ECO,-0.353,-13.873,+0.074,,0,,,9209,,2427.84 x 1621.62,eco_power_floor.rst
+eco_01c8029,"01c8029: new gates one or two levels up the tree, flops drawn to their gate; sign-off in part -0.596 setup",functional ECO,-0.686,-30.333,+0.071,,0,81010,,9209,1271459,2427.84 x 1621.62,eco_power_floor.rst
