@@ -580,8 +580,10 @@ the test or run that covers it; the status says what has run so far
        new gates (18) with their enables; new gates take ``scan_en`` as test
        enable and hang on the clock net of the neighbouring bank gates
      - bench run ``regmap`` (0x02C and 0x020 to 0x028 in turn) on the
-       patched RTL: passed. The sign-off's ``equiv`` and ``frozen`` on the
-       ECO's layout: open, failing for other causes (below)
+       patched RTL: passed. The sign-off's ``equiv`` on eco_9e5e17d: open, 39
+       changed registers (keep bit, read data, written flags) differ, since
+       some copied inputs matched by signature alone; ``frozen``: open, the
+       removed cells are not listed yet
    * - E2
      - A leaf that drives eight sinks takes a ninth flop, or an added leaf
        buffer adds a level to a tree whose latest register is at 2.941 ns.
@@ -590,10 +592,10 @@ the test or run that covers it; the status says what has run so far
        neighbour's net is full the new gates go one or two levels up the tree
        (no leaf buffer was needed), each new gate drives its flops through a
        buffer, and the flops are drawn to it
-     - the sign-off's ``electrical`` passed on eco_01c8029; ``clocks`` failed
-       on one pin's slew (159 ps, limit 150) and the flow read the latest
-       register at 3.042 ns (limit 3.0): open until a later run passes them
-       and the own insertion check
+     - the sign-off's ``electrical`` and ``clocks`` passed on eco_9e5e17d
+       (``clocks`` had failed one pin's slew on eco_01c8029); the flow reads
+       the latest register at 3.043 ns at its slow corner, and the own
+       insertion check has not run on the ECO's layout: open
    * - E3
      - During an overrun a slot kept and then overwritten by a sum below the
        floor keeps its flag.
@@ -609,8 +611,11 @@ the test or run that covers it; the status says what has run so far
      - fixed: each new flop joins the nearest chain, and the chains are
        evened out at their ends by moving flops across chain boundaries,
        with only scan nets rewired
-     - chains of 608 and 609 flops on eco_01c8029 (release 1.2: 601 and
-       602). The gate-level scan shift on the ECO's layout has not run
+     - chains of 608 and 609 flops on eco_01c8029 and eco_9e5e17d (release
+       1.2: 601 and 602). The gate-level scan shift on the ECO's layout has
+       not run. Evening out at first moved chain ends, which broke logic that
+       shares a chain end's path to ``scan_out``; every chain now keeps its
+       last flop
    * - E5
      - Goals set from the patch alone are exceeded, since the router moves
        neighbouring nets and rerouted nets can break antenna rules.
@@ -619,6 +624,6 @@ the test or run that covers it; the status says what has run so far
        nets, cells added half again the patch), and antennas are repaired
        after each route of the ECO
      - on eco_01c8029 ``antenna`` passed and nets rerouted (16,627) kept
-       within 18,000; cells added (5,838) exceeded 4,500, since the repairs of
-       the copied read multiplexer and flag logic added about 2,800 buffers:
-       open
+       within 18,000; cells added (5,838, and 5,915 on eco_9e5e17d) exceed
+       4,500, since the repairs added about 2,900 buffers, 1,200 of them on
+       old nets that the placement estimate misjudged: open

@@ -12,9 +12,10 @@ configuration is ``signoff/attitude_engine_eco.toml``.
 
 This record is of work in progress. The function is done and passes the
 sign-off's function checks on the patched copy. The ECO layout has been run
-five times, and the last layout that was signed off in part still fails
-equivalence, setup, clock slew, the frozen placement list and one goal. The
-record run and the release run of release 1.3 have not been made.
+six times, and the last layout, signed off in part, still fails equivalence
+on 39 of the changed registers, setup by 0.649 ns, the frozen placement list
+and the goal on added cells. The record run and the release run of release
+1.3 have not been made.
 
 Base unchanged
 --------------
@@ -158,12 +159,12 @@ Each run starts from the base's ``11_eco.odb`` with every start cell locked.
      - 
      - 
      - stopped in detailed routing once the chain-end fault below was found
-   * - eco_e
+   * - eco_9e5e17d
      - every chain keeps its last flop
-     - 
-     - 
-     - 
-     - running when this record was written
+     - -0.706
+     - +0.072
+     - 3.043
+     - signed off in part, below; final DEF sha256 78c12bae
 
 The repairs at placement and global route see only the patch's cells, since
 the start cells are held as they are. In eco_01c8029 global route read
@@ -194,7 +195,52 @@ frozen,goals,structure,equiv,slack,clocks,electrical,routing,antenna,placement
     PASS  routing      6 of 6 items passed, 1054 s
     FAIL  goals        fail cells_added: 5838 (at most 4500)
 
-Causes, as far as they are known:
+Sign-off of eco_9e5e17d in part
+-------------------------------
+
+The same command with ``-j 12 --out build/so_eco_layout_e`` on the layout of
+9e5e17d::
+
+    PASS  placement    3 of 3 items passed, 52 s
+    PASS  structure    7 of 7 items passed, 67 s
+    PASS  antenna      1 of 1 items passed, 178 s
+    PASS  electrical   19 of 19 items passed, 284 s
+    FAIL  slack        fail setup/func/slow_1p08V_125C: -0.64889 ns ... track_enable to clockgate$_310/GATE; 82 of 21277 endpoints miss
+    FAIL  frozen       fail placement: 2165 changes: _055718_ (removed) ...
+    FAIL  equiv        fail registers: 39 of 9218 registers' next states differ ...: u_discriminator.keep, u_register_port.u_core.rdata[0] ...
+    PASS  clocks       16 of 16 items passed, 622 s
+
+``routing`` and ``goals`` had not ended when this record was written. The
+loops, the broken geometry predictor and NCO registers and the clock slew
+are gone. What is left:
+
+- Equivalence: 39 of the changed registers themselves differ, the keep bit,
+  27 bits of the read data and 11 written flags. Their copied cones take some
+  inputs from old nets that matched by signature, and the read multiplexer's
+  and flags' terms are guarded by address and slot decodes that 4,096 random
+  values seldom or never hit, so two different decodes can share a
+  signature. A signature match must be confirmed by a solver (``z3`` is on
+  the machine) or by structure before it is used; this is the next change to
+  ``scripts/eco_patch.py``.
+- Setup, -0.649 ns at sign-off: the written flags' gate enables and the read
+  data, on the copied cones' long nets across the spine. Global route read
+  -0.027 ns after its repair, and detailed routing then lost 0.7 ns.
+- Cells added: 5,915 against the goal of 4,500. About 1,200 of them are
+  buffers and inverter pairs that the placement stage's repair put on old
+  nets in the north-east room, which the placement estimate reads worse than
+  their routed wires; the picture shows them. The repair at placement should
+  see only paths through the patch's cells.
+- Frozen placement: the removed cells (2,165 by the sign-off's count) are not
+  yet listed under ``except``.
+
+.. image:: eco_cells_9e5e17d.png
+
+The picture is eco_9e5e17d's layout against release 1.2's (``make
+eco_picture``): new flops, gates and the patch's cells sit around the
+residual bank and buffers near the middle of the die, and beside the residual
+buffers' flags in the west; removed cells in grey.
+
+Causes found on eco_01c8029:
 
 - Loops: an input of a copied buffer was moved onto the nearest net of its
   signal's buffer tree, which was the buffer's own output. eco_d takes only

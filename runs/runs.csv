@@ -59,3 +59,4 @@ eco_a,"working tree before 01c8029: copied cones routed, repair after routing on
 eco_b,"working tree before 01c8029: inputs on the nearest net of their buffer tree, repair at placement",functional ECO,-1.011,-51.035,-1.872,,0,,,9209,,2427.84 x 1621.62,eco_power_floor.rst
 eco_c,"working tree before 01c8029: repair at global route too, a buffer behind each new gate",functional ECO,-0.353,-13.873,+0.074,,0,,,9209,,2427.84 x 1621.62,eco_power_floor.rst
 eco_01c8029,"01c8029: new gates one or two levels up the tree, flops drawn to their gate; sign-off in part -0.596 setup",functional ECO,-0.686,-30.333,+0.071,,0,81010,,9209,1271459,2427.84 x 1621.62,eco_power_floor.rst
+eco_9e5e17d,"9e5e17d: every chain keeps its last flop, no input on a buffer of the patch, buf_8 behind the new gates; sign-off in part -0.649 setup, equiv 39 changed registers",functional ECO,-0.706,-29.737,+0.072,,0,,,9209,,2427.84 x 1621.62,eco_power_floor.rst
