@@ -351,8 +351,8 @@ def tcl_word(text):
 
 
 # A net of the new netlist is found in the layout where an old net has its structural key (cells
-# and start points, buffers passed through) or its signature under random values, and the old
-# net's driving cell stands in the layout under its name and function. Everything else in the
+# and start points, buffers passed through), and the old net's driving cell stands in the layout
+# under its name and function. Everything else in the
 # cones of the changed registers and clock gate enables is copied. Synthesis restructures logic
 # that the patch never touched, so registers outside the patch's list are compared by signature
 # and must compute what they did; the proofs after layout are what settles it.
@@ -365,6 +365,11 @@ def main():
     parser.add_argument("--registers", required=True, help="file of register name patterns, one a line")
     parser.add_argument("--out", required=True)
     parser.add_argument("--prefix", default="eco_pf_")
+    # Signatures leave rare conditions such as address decodes unseen, so cone inputs match by
+    # structure alone unless this is given; the registers outside the list are still compared by
+    # signature
+    parser.add_argument("--signature-matches", action="store_true",
+                        help="also take old nets that only match by signature as cone inputs")
     options = parser.parse_args()
 
     outputs = read_outputs(options.liberty)
@@ -525,7 +530,7 @@ def main():
             elif not tainted(net) and new_key(net) in usable:
                 old_instance, old_pin = usable[new_key(net)]
                 ref = f"pin {tcl_word(def_name(old_instance))} {old_pin}"
-            elif not tainted(net) and new_value(net) in usable_value:
+            elif options.signature_matches and not tainted(net) and new_value(net) in usable_value:
                 old_instance, old_pin = usable_value[new_value(net)]
                 ref = f"pin {tcl_word(def_name(old_instance))} {old_pin}"
                 matched[0] += 1
