@@ -108,10 +108,18 @@ patch with a corrupted context line.
 
 Synthesis restructures logic that the patch never touched: 4,976 registers
 have cones of other structure that give the same values under 4,096 random
-assignments. Those are taken as they stand in the layout. A net whose cone
-holds a new register is never matched by signature, since a rare condition
-such as one register address keeps the difference from random values (bit
-10 of the read data first matched that way and came out unchanged).
+assignments. Those are taken as they stand in the layout. Up to eco_9e5e17d
+a cone input of the new netlist could also take an old net that had only
+its signature, and 677 did; a net whose cone holds a new register never
+could, since a rare condition such as one register address keeps the
+difference from random values (bit 10 of the read data first matched that
+way and came out unchanged). The sign-off's equivalence check on
+eco_9e5e17d showed that decodes of the read data and flag cones also hide
+differences between old nets, so from 06e53b6 the inputs match by structure
+alone, and the copy grows to 3,905 cells::
+
+    registers added 97, changed 288, clock gates added 18, with a new enable 44, cells copied 3905
+    registers restructured by synthesis with equal signatures: 4976; cone inputs found in the layout by signature: 0
 
 Layout runs
 -----------
@@ -165,6 +173,14 @@ Each run starts from the base's ``11_eco.odb`` with every start cell locked.
      - +0.072
      - 3.043
      - signed off in part, below; final DEF sha256 78c12bae
+   * - eco_06e53b6
+     - cone inputs matched by structure alone
+     - 
+     - 
+     - 
+     - running when this record was last written; global route read
+       -2.333 ns before its repair and -0.648 ns after it, 0.6 ns worse than
+       eco_9e5e17d with the larger copy
 
 The repairs at placement and global route see only the patch's cells, since
 the start cells are held as they are. In eco_01c8029 global route read
@@ -209,9 +225,14 @@ The same command with ``-j 12 --out build/so_eco_layout_e`` on the layout of
     FAIL  frozen       fail placement: 2165 changes: _055718_ (removed) ...
     FAIL  equiv        fail registers: 39 of 9218 registers' next states differ ...: u_discriminator.keep, u_register_port.u_core.rdata[0] ...
     PASS  clocks       16 of 16 items passed, 622 s
+    PASS  routing      6 of 6 items passed, 1108 s
+    FAIL  goals        fail cells_added: 5915 (at most 4500)
 
-``routing`` and ``goals`` had not ended when this record was written. The
-loops, the broken geometry predictor and NCO registers and the clock slew
+The ECO's figures from this run: cells added 5,915, removed 2,175, resized
+0, moved 0, nets rerouted 16,804 (goal 18,000); placed cells 81,089, wire
+7,340,410 um, hold +0.069 ns. ``goals`` also names the locked goal on
+``bench_filter_cycles``, which only the bench measures, as an error in a run
+without it. The loops, the broken geometry predictor and NCO registers and the clock slew
 are gone. What is left:
 
 - Equivalence: 39 of the changed registers themselves differ, the keep bit,
@@ -301,6 +322,18 @@ Only scan inputs and chain ends are rewired (312 in eco_01c8029).
      - 601, 602, 602, 601, 602, 602, 602, 637, 622, 622, 614, 603, 608, 602, 602; 87
    * - eco_01c8029
      - 608 in thirteen chains, 609 in chains 11 and 13; 87
+
+Next steps
+----------
+
+In order: read eco_06e53b6 and its equivalence; if a signature-matched or
+copied input is still wrong, confirm matches with a solver. Keep the repairs
+at placement and global route to paths through the patch's cells, and give
+the read multiplexer's and flag enables' copied cones room to be sized before
+detailed routing. Generate the ``[frozen]`` list of removed cells from the
+ECO stage's report (``build/eco/flow/reports/11_eco_removed.txt``) with its
+generator. Then the full sign-off, the own checks on the ECO's layout, the
+record run from a clean checkout and the release run.
 
 Not run
 -------
