@@ -323,6 +323,14 @@ Only scan inputs and chain ends are rewired (312 in eco_01c8029).
    * - eco_01c8029
      - 608 in thirteen chains, 609 in chains 11 and 13; 87
 
+CI
+--
+
+``scripts/run_tests.sh`` applies the patch, synthesizes the copy and runs the
+ECO configuration's lock, design and bench checks in the background, beside
+the steps it ran before. A dry run of ``env HOME= sh .ci/run`` in a clean
+clone of 6904863 passed 13 of 13 steps in 726 s, the ECO step 686 s of it.
+
 Next steps
 ----------
 
