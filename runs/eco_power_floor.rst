@@ -178,9 +178,11 @@ Each run starts from the base's ``11_eco.odb`` with every start cell locked.
      - 
      - 
      - 
-     - running when this record was last written; global route read
-       -2.333 ns before its repair and -0.648 ns after it, 0.6 ns worse than
-       eco_9e5e17d with the larger copy
+     - stopped in detailed routing: 3,126 cells removed, 10,521 nets to
+       route, and the router's violations stayed between 76,000 and 94,000
+       over seven passes (eco_9e5e17d started at 23,000 and converged);
+       global route had read -2.333 ns before its repair and -0.648 ns after
+       it
 
 The repairs at placement and global route see only the patch's cells, since
 the start cells are held as they are. In eco_01c8029 global route read
@@ -334,8 +336,9 @@ clone of 6904863 passed 13 of 13 steps in 726 s, the ECO step 686 s of it.
 Next steps
 ----------
 
-In order: read eco_06e53b6 and its equivalence; if a signature-matched or
-copied input is still wrong, confirm matches with a solver. Keep the repairs
+In order: keep eco_9e5e17d's small copy but confirm each signature match
+with a solver (``z3`` is on the machine) and fall back to copying where it
+fails, since the structural copy of eco_06e53b6 did not route. Keep the repairs
 at placement and global route to paths through the patch's cells, and give
 the read multiplexer's and flag enables' copied cones room to be sized before
 detailed routing. Generate the ``[frozen]`` list of removed cells from the
