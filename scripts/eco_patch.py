@@ -284,6 +284,161 @@ def signatures(netlist, outputs):
     return value
 
 
+class Prover:
+    """Proofs by the SMT solver that a net of the new netlist computes what an old net computes,
+    over the same starts of cones (registers, clock gates, RAM outputs and ports by name)."""
+
+    def __init__(self, old, new):
+        import subprocess
+        self.netlists = {"o": old, "n": new}
+        self.ids = {}
+        self.starts = {}
+        self.process = subprocess.Popen(["z3", "-in", "-smt2"], stdin=subprocess.PIPE,
+                                        stdout=subprocess.PIPE, text=True, bufsize=1)
+        self.send("(set-option :timeout 20000)")
+        self.counts = defaultdict(int)
+
+    def send(self, text):
+        self.process.stdin.write(text + "\n")
+
+    def start_of(self, netlist, net):
+        if net in netlist.inputs:
+            return f"port {net}"
+        driver = netlist.driver.get(net)
+        if driver is None:
+            return f"undriven {net}"
+        instance, pin = driver
+        if netlist.is_flop(instance) or netlist.is_macro(instance) or netlist.is_gate(instance):
+            return f"start {instance} {pin}"
+        return None
+
+    def symbol(self, side, net):
+        netlist = self.netlists[side]
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if (side, current) in self.ids:
+                stack.pop()
+                continue
+            start = self.start_of(netlist, current)
+            if start is not None:
+                if start not in self.starts:
+                    self.starts[start] = f"s{len(self.starts)}"
+                    self.send(f"(declare-const {self.starts[start]} Bool)")
+                self.ids[(side, current)] = self.starts[start]
+                stack.pop()
+                continue
+            instance, pin = netlist.driver[current]
+            names = liberty_names(netlist.cells[instance], pin)
+            inputs = [netlist.pins[instance].get(name) for name in names]
+            missing = [n for n in inputs if n is not None and (side, n) not in self.ids]
+            if missing:
+                stack.extend(missing)
+                continue
+            values = {name: (self.ids[(side, n)] if n is not None else "false") for name, n in zip(names, inputs)}
+            symbol = f"{side}{len(self.ids)}"
+            self.send(f"(declare-const {symbol} Bool)")
+            self.send(f"(assert (= {symbol} {smt_function(netlist.cells[instance], pin, values)}))")
+            self.ids[(side, current)] = symbol
+            stack.pop()
+        return self.ids[(side, net)]
+
+    def equal(self, old_net, new_net):
+        """True only where the solver proves the two nets equal; a difference or an undecided
+        proof is False."""
+        first, second = self.symbol("o", old_net), self.symbol("n", new_net)
+        self.send(f"(push 1)\n(assert (not (= {first} {second})))\n(check-sat)\n(pop 1)")
+        self.process.stdin.flush()
+        answer = self.process.stdout.readline().strip()
+        if answer not in ("sat", "unsat", "unknown"):
+            die(f"the SMT solver answered {answer!r}")
+        self.counts[{"unsat": "proved", "sat": "differ", "unknown": "undecided"}[answer]] += 1
+        return answer == "unsat"
+
+    def equal_complement(self, old_net, new_net):
+        first, second = self.symbol("o", old_net), self.symbol("n", new_net)
+        self.send(f"(push 1)\n(assert (= {first} {second}))\n(check-sat)\n(pop 1)")
+        self.process.stdin.flush()
+        answer = self.process.stdout.readline().strip()
+        if answer not in ("sat", "unsat", "unknown"):
+            die(f"the SMT solver answered {answer!r}")
+        self.counts[{"unsat": "proved", "sat": "differ", "unknown": "undecided"}[answer]] += 1
+        return answer == "unsat"
+
+    def close(self):
+        self.process.stdin.close()
+        self.process.wait()
+
+
+def liberty_names(cell, pin):
+    text = FUNCTIONS.get((cell, pin))
+    if text is None or "IQ" in text:
+        die(f"no function for {cell}/{pin}")
+    return sorted(set(re.findall(r"[A-Za-z_]\w*", text)))
+
+
+def smt_function(cell, pin, values):
+    """SMT term of a Liberty function: ! and ' negate, * or juxtaposition and, ^ xor, + or."""
+    tokens = re.findall(r"[A-Za-z_]\w*|[!()*+^'&|]|[01]", FUNCTIONS[(cell, pin)])
+    position = [0]
+
+    def peek():
+        return tokens[position[0]] if position[0] < len(tokens) else None
+
+    def take():
+        position[0] += 1
+        return tokens[position[0] - 1]
+
+    def factor():
+        token = take()
+        if token == "!":
+            term = f"(not {factor()})"
+        elif token == "(":
+            term = disjunction()
+            if take() != ")":
+                die(f"unbalanced function of {cell}/{pin}")
+        elif token in ("0", "1"):
+            term = "true" if token == "1" else "false"
+        elif re.match(r"[A-Za-z_]", token):
+            term = values[token]
+        else:
+            die(f"unparsed function of {cell}/{pin}: {FUNCTIONS[(cell, pin)]}")
+        while peek() == "'":
+            take()
+            term = f"(not {term})"
+        return term
+
+    def conjunction():
+        terms = [factor()]
+        while peek() in ("*", "&") or (peek() is not None and peek() not in ("+", "|", "^", ")")):
+            if peek() in ("*", "&"):
+                take()
+            terms.append(factor())
+        return terms[0] if len(terms) == 1 else f"(and {' '.join(terms)})"
+
+    def exclusive():
+        terms = [conjunction()]
+        while peek() == "^":
+            take()
+            terms.append(conjunction())
+        term = terms[0]
+        for other in terms[1:]:
+            term = f"(xor {term} {other})"
+        return term
+
+    def disjunction():
+        terms = [exclusive()]
+        while peek() in ("+", "|"):
+            take()
+            terms.append(exclusive())
+        return terms[0] if len(terms) == 1 else f"(or {' '.join(terms)})"
+
+    term = disjunction()
+    if peek() is not None:
+        die(f"unparsed function of {cell}/{pin}: {FUNCTIONS[(cell, pin)]}")
+    return term
+
+
 def reaches(netlist, outputs, starts):
     """Whether a net's cone holds one of the given start nets, such as a new register's output."""
     known = {}
@@ -365,11 +520,13 @@ def main():
     parser.add_argument("--registers", required=True, help="file of register name patterns, one a line")
     parser.add_argument("--out", required=True)
     parser.add_argument("--prefix", default="eco_pf_")
-    # Signatures leave rare conditions such as address decodes unseen, so cone inputs match by
-    # structure alone unless this is given; the registers outside the list are still compared by
-    # signature
-    parser.add_argument("--signature-matches", action="store_true",
-                        help="also take old nets that only match by signature as cone inputs")
+    # Signatures leave rare conditions such as address decodes unseen, so an old net that only
+    # matches by signature (or by its complement, through a new inverter) is taken as a cone input
+    # only where the SMT solver proves the two equal; a difference or an undecided proof copies
+    parser.add_argument("--structural-only", action="store_true",
+                        help="take cone inputs from the layout by structural key alone")
+    parser.add_argument("--candidates", type=int, default=4,
+                        help="old nets of one signature tried with the solver before copying")
     options = parser.parse_args()
 
     outputs = read_outputs(options.liberty)
@@ -397,7 +554,7 @@ def main():
         usable.setdefault(old_key(net), (instance, pin))
         signature = old_value(net)
         if signature not in (0, MASK):
-            usable_value.setdefault(signature, (instance, pin))
+            usable_value.setdefault(signature, []).append((net, instance, pin))
 
     for instance in old.cells:
         if (old.is_flop(instance) or old.is_gate(instance)) and instance not in new.cells:
@@ -509,6 +666,9 @@ def main():
     net_of = {}       # new netlist net: Tcl net reference
     counter = [0]
     matched = [0]
+    inverted = [0]
+    skipped = [0]
+    inverters = []
 
     def reference(net):
         """A Tcl reference to the layout net that carries this net of the new netlist."""
@@ -530,14 +690,37 @@ def main():
             elif not tainted(net) and new_key(net) in usable:
                 old_instance, old_pin = usable[new_key(net)]
                 ref = f"pin {tcl_word(def_name(old_instance))} {old_pin}"
-            elif options.signature_matches and not tainted(net) and new_value(net) in usable_value:
-                old_instance, old_pin = usable_value[new_value(net)]
-                ref = f"pin {tcl_word(def_name(old_instance))} {old_pin}"
-                matched[0] += 1
+            elif function_of(new.cells[instance]) == "sg13g2_buf":
+                # Synthesis buffers are not copied: the repairs buffer the copied nets by their places
+                ref = reference(new.pins[instance]["A"])
+                skipped[0] += 1
             else:
-                ref = copy_cell(instance, pin)
+                ref = None if options.structural_only or tainted(net) else proven_match(net)
+                if ref is None:
+                    ref = copy_cell(instance, pin)
         net_of[net] = ref
         return ref
+
+    prover = None if options.structural_only else Prover(old, new)
+
+    def proven_match(net):
+        """An old net that the solver proves equal to this net, or its complement behind a new
+        inverter; None where neither is proved."""
+        signature = new_value(net)
+        for candidate, old_instance, old_pin in usable_value.get(signature, [])[:options.candidates]:
+            if prover.equal(candidate, net):
+                matched[0] += 1
+                return f"pin {tcl_word(def_name(old_instance))} {old_pin}"
+        for candidate, old_instance, old_pin in usable_value.get(MASK ^ signature, [])[:options.candidates]:
+            if prover.equal_complement(candidate, net):
+                inverted[0] += 1
+                counter[0] += 1
+                name = f"{options.prefix}{counter[0]}"
+                lines.append(f"eco_cell {name} sg13g2_inv_1 {{A {{pin {tcl_word(def_name(old_instance))} {old_pin}}} "
+                             f"Y {{new {name}_Y}}}}")
+                inverters.append(name)
+                return f"new {name}_Y"
+        return None
 
     def copy_cell(instance, pin):
         if instance not in created:
@@ -592,11 +775,17 @@ def main():
     counts = defaultdict(int)
     for instance in created:
         counts[new.cells[instance]] += 1
+    counts["sg13g2_inv_1 (complements)"] = len(inverters)
     print(f"registers added {len(added)}, changed {len(changed)}, "
           f"clock gates added {len(new_gates)}, with a new enable {len(gate_changes)}, "
-          f"cells copied {len(created)}")
+          f"cells copied {len(created) + len(inverters)}")
     print(f"registers restructured by synthesis with equal signatures: {restructured}; "
-          f"cone inputs found in the layout by signature: {matched[0]}")
+          f"synthesis buffers passed through: {skipped[0]}")
+    if prover is not None:
+        prover.close()
+        print(f"cone inputs found in the layout by signature and proved by the solver: {matched[0]}, "
+              f"as complements behind a new inverter: {inverted[0]}; solver answers: "
+              + ", ".join(f"{key} {prover.counts[key]}" for key in ("proved", "differ", "undecided")))
     for instance in added:
         print(f"  added {instance}")
     for instance, pins in sorted(changed.items()):
