@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Layout edits of a functional ECO: the cones of the new netlist that the routed layout lacks.
 
-usage: eco_patch.py OLD_NETLIST NEW_NETLIST LAYOUT_DEF LIBERTY... --registers PATTERNS --out EDITS.tcl
+usage: eco_patch.py OLD_NETLIST NEW_NETLIST LAYOUT_NETLIST LIBERTY... --registers PATTERNS --out EDITS.tcl
 """
 
 import argparse
@@ -14,6 +14,8 @@ from collections import defaultdict
 FLOP_CELLS = {"sg13g2_dfrbpq_1", "sg13g2_sdfrbpq_1"}
 GATE_CELL = "sg13g2_slgcp_1"
 SCAN_FLOP = "sg13g2_sdfrbpq_1"
+# Cells of a layout's netlist with no logic: decoupling capacitors and fillers
+PHYSICAL_ONLY = re.compile(r"sg13g2_(decap|fill)_\d+$")
 
 
 def die(message):
@@ -139,6 +141,8 @@ class Netlist:
             if not match:
                 die(f"{path}: unparsed statement: {statement[:80]}")
             cell, instance, connections = match.group(1), name(match.group(2)), match.group(3)
+            if PHYSICAL_ONLY.match(cell):
+                continue
             pins = {}
             for item in split_top(connections):
                 item = item.strip()
@@ -473,49 +477,128 @@ def reaches(netlist, outputs, starts):
     return value
 
 
-# DEF: the layout's instances and masters
+# Names in the layout database
 
 def def_name(verilog_name):
     """Name in the layout database of an instance or net of the netlist."""
     return verilog_name.replace("[", "\\[").replace("]", "\\]")
 
 
-def read_def_components(path):
-    components = {}
-    with open(path) as source:
-        inside = False
-        for line in source:
-            if line.startswith("COMPONENTS"):
-                inside = True
-                continue
-            if line.startswith("END COMPONENTS"):
-                break
-            if inside:
-                match = re.match(r"\s*-\s+(\S+)\s+(\S+)", line)
-                if match:
-                    components[match.group(1)] = match.group(2)
-    return components
-
-
 def function_of(cell):
     return re.sub(r"_\d+$", "", cell)
+
+
+def tcl_items(text):
+    """Items of a Tcl list in braces, one level deep."""
+    items, depth, current = [], 0, []
+    for char in text.strip():
+        if char == "{":
+            depth += 1
+            if depth == 1:
+                continue
+        elif char == "}":
+            depth -= 1
+            if depth == 0:
+                items.append("".join(current))
+                current = []
+                continue
+        if depth == 0 and char == " ":
+            if current:
+                items.append("".join(current))
+                current = []
+            continue
+        current.append(char)
+    if current:
+        items.append("".join(current))
+    return items
+
+
+def layout_to_verilog(name):
+    return name.replace("\\[", "[").replace("\\]", "]")
+
+
+def check_edits(placed, new, lines, outputs, targets):
+    """Applies the edits to the layout's netlist in memory and has the SMT solver prove that every
+    target pin (a new or changed register's D and RESET_B, a gate's enable) computes what the new
+    netlist's does. A difference or an undecided proof stops the script."""
+    import copy
+    patched = copy.copy(placed)
+    patched.cells = dict(placed.cells)
+    patched.pins = dict(placed.pins)
+    patched.driver = dict(placed.driver)
+
+    def net_of(reference):
+        kind, *rest = tcl_items(reference)
+        if kind == "new":
+            return "__new__" + rest[0]
+        if kind == "port":
+            return layout_to_verilog(rest[0])
+        if kind == "pin":
+            instance, pin = layout_to_verilog(rest[0]), rest[1]
+            if pin not in patched.pins.get(instance, {}):
+                die(f"check: the edits read {instance}/{pin}, which the layout's netlist lacks")
+            return patched.pins[instance][pin]
+        die(f"check: unknown reference {reference}")
+
+    gate_enables = {}
+    for line in lines:
+        words = tcl_items(line)
+        command = words[0]
+        if command == "eco_flop":
+            instance = layout_to_verilog(words[1])
+            patched.cells[instance] = SCAN_FLOP
+            patched.pins[instance] = {"Q": "__flop__" + instance}
+            patched.driver["__flop__" + instance] = (instance, "Q")
+        elif command == "eco_cell":
+            name, cell, connections = words[1], words[2], tcl_items(words[3])
+            patched.cells[name] = cell
+            patched.pins[name] = {}
+            for pin, reference in zip(connections[0::2], connections[1::2]):
+                net = net_of(reference)
+                patched.pins[name][pin] = net
+                if pin.split("[")[0] in outputs[cell]:
+                    patched.driver[net] = (name, pin)
+        elif command == "eco_gate":
+            gate_enables[words[1]] = net_of(words[2])
+        elif command == "eco_connect":
+            instance = layout_to_verilog(words[1])
+            patched.pins[instance] = dict(patched.pins[instance])
+            patched.pins[instance][words[2]] = net_of(words[3])
+        else:
+            die(f"check: unknown edit {command}")
+
+    prover = Prover(patched, new)
+    failed = []
+    for kind, name, pin, new_net in targets:
+        net = gate_enables[name] if kind == "newgate" else patched.pins[name][pin]
+        if not prover.equal(net, new_net):
+            failed.append(f"{name}/{pin}")
+    prover.close()
+    if failed:
+        die(f"check: {len(failed)} pins of the patched layout differ from the new netlist or were not proved, "
+            f"such as {', '.join(failed[:5])}")
+    return len(targets)
 
 
 def tcl_word(text):
     return "{" + text + "}"
 
 
-# A net of the new netlist is found in the layout where an old net has its structural key (cells
-# and start points, buffers passed through), and the old net's driving cell stands in the layout
-# under its name and function. Everything else in the
-# cones of the changed registers and clock gate enables is copied. Synthesis restructures logic
-# that the patch never touched, so registers outside the patch's list are compared by signature
-# and must compute what they did; the proofs after layout are what settles it.
+# A net of the new netlist is found in the layout where a net of the base layout's own netlist has
+# its structural key (cells and start points, buffers passed through), or where the SMT solver
+# proves a net of the layout with the same signature equal to it. The layout's netlist, not the old
+# synthesis, is what the cones are matched against: the base layout's repairs moved inputs of cells
+# that kept their names (the inverter _055717_ reads another net of the layout than in the
+# synthesis, and its output computes another function), and matches by the synthesis' names broke
+# 21 bits of the read data on eco_g. Everything else in the cones of the changed registers and
+# clock gate enables is copied. The old synthesis serves to find the registers that the patch
+# changes; those outside the patch's list are compared by signature and must compute what they
+# did, and the sign-off's equivalence check after layout is what settles it.
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("old_netlist")
     parser.add_argument("new_netlist")
-    parser.add_argument("layout_def")
+    parser.add_argument("layout_netlist", help="the base layout's final netlist")
     parser.add_argument("liberty", nargs="+")
     parser.add_argument("--registers", required=True, help="file of register name patterns, one a line")
     parser.add_argument("--out", required=True)
@@ -525,6 +608,8 @@ def main():
     # only where the SMT solver proves the two equal; a difference or an undecided proof copies
     parser.add_argument("--structural-only", action="store_true",
                         help="take cone inputs from the layout by structural key alone")
+    parser.add_argument("--check-edits", help="check this edits file against the netlists instead of the copy's own")
+    parser.add_argument("--map", help="also write each copied cell's name with its instance in the new netlist")
     parser.add_argument("--candidates", type=int, default=4,
                         help="old nets of one signature tried with the solver before copying")
     options = parser.parse_args()
@@ -532,27 +617,29 @@ def main():
     outputs = read_outputs(options.liberty)
     old = Netlist(options.old_netlist, outputs)
     new = Netlist(options.new_netlist, outputs)
-    layout = read_def_components(options.layout_def)
+    placed = Netlist(options.layout_netlist, outputs)
+    layout = {def_name(instance): cell for instance, cell in placed.cells.items()}
     old_key = structural_keys(old, outputs)
     new_key = structural_keys(new, outputs)
+    placed_key = structural_keys(placed, outputs)
     patterns = [line.split("#")[0].strip() for line in open(options.registers)]
     patterns = [pattern for pattern in patterns if pattern]
 
     old_value = signatures(old, outputs)
     new_value = signatures(new, outputs)
+    placed_value = signatures(placed, outputs)
 
-    # Nets of the old netlist whose driving cell stands in the layout under the same name and
-    # function, by structural key and by signature. A signature that is constant over the random
-    # values says little, so such nets match by key alone.
+    # Logic nets of the layout, by structural key and by signature. A signature that is constant
+    # over the random values says little, so such nets match by key alone. Clock nets and the
+    # outputs of registers, gates and RAMs are not logic; tie cells are left out too.
     usable, usable_value = {}, {}
-    for net, (instance, pin) in sorted(old.driver.items()):
-        if old.is_flop(instance) or old.is_gate(instance) or old.is_macro(instance):
+    for net, (instance, pin) in sorted(placed.driver.items()):
+        if placed.is_flop(instance) or placed.is_gate(instance) or placed.is_macro(instance):
             continue
-        master = layout.get(def_name(instance))
-        if master is None or function_of(master) != function_of(old.cells[instance]):
+        if placed.cells[instance].startswith("sg13g2_tie") or net.startswith("clknet") or instance.startswith("clkbuf"):
             continue
-        usable.setdefault(old_key(net), (instance, pin))
-        signature = old_value(net)
+        usable.setdefault(placed_key(net), (instance, pin))
+        signature = placed_value(net)
         if signature not in (0, MASK):
             usable_value.setdefault(signature, []).append((net, instance, pin))
 
@@ -701,7 +788,7 @@ def main():
         net_of[net] = ref
         return ref
 
-    prover = None if options.structural_only else Prover(old, new)
+    prover = None if options.structural_only else Prover(placed, new)
 
     def proven_match(net):
         """An old net that the solver proves equal to this net, or its complement behind a new
@@ -768,8 +855,34 @@ def main():
                 if old_net is None or old_value(old_net) != new_value(net):
                     die(f"RAM input {instance}/{pin} changed; not handled")
 
+    # The edits, applied to the layout's netlist, must give every target pin the new netlist's
+    # function; the layout stage keeps functions (buffers, taps and repairs), and the sign-off's
+    # equivalence check judges the final layout
+    targets = []
+    for instance in added:
+        for pin in ("D", "RESET_B"):
+            targets.append(("register", instance, pin, new.pins[instance][pin]))
+    for instance, pins in sorted(changed.items()):
+        for pin in ("D", "RESET_B"):
+            targets.append(("register", instance, pin, new.pins[instance][pin]))
+    for gate in gate_changes:
+        targets.append(("gate", kept_gates[gate], "GATE", new.pins[gate]["GATE"]))
+    for index, gate in enumerate(new_gates):
+        targets.append(("newgate", options.prefix + "gate_" + str(index + 1), "GATE", new.pins[gate]["GATE"]))
+    if options.check_edits:
+        lines = [line for line in open(options.check_edits).read().splitlines() if line and not line.startswith("#")]
+    proved = check_edits(placed, new, lines, outputs, targets)
+    if options.check_edits:
+        print(f"check: {options.check_edits}: all {proved} target pins proved")
+        return
+    print(f"check: the solver proved all {proved} target pins of the patched layout's netlist equal to the new netlist's")
+
+    if options.map:
+        with open(options.map, "w") as out:
+            for instance, name in sorted(created.items(), key=lambda item: item[1]):
+                out.write(f"{name} {instance}\n")
     with open(options.out, "w") as out:
-        out.write("# Generated by scripts/eco_patch.py from the old and new netlists and the layout's DEF\n")
+        out.write("# Generated by scripts/eco_patch.py from the old and new netlists and the base layout's netlist\n")
         out.write("\n".join(lines) + "\n")
 
     counts = defaultdict(int)
