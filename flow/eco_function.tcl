@@ -26,10 +26,19 @@ set_routing_layers -signal $signal_layers
 # Start cells: their names and places, for the lock and the record
 set start_cells {}
 set start_master_of {}
+# Fill and decap cells are not counted: the sign-off's [frozen] check leaves them out too
+proc physical_only {inst} {
+    set master [[$inst getMaster] getName]
+    expr {[string match sg13g2_fill_* $master] || [string match sg13g2_decap_* $master]}
+}
 foreach inst [$block getInsts] {
-    if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} continue
+    if {[physical_only $inst]} continue
     dict set start_cells [$inst getName] [$inst getLocation]
     dict set start_master_of [$inst getName] [$inst getMaster]
+}
+set start_nets [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} { dict set start_nets [$net getName] 1 }
 }
 remove_fillers
 global_route -start_incremental
@@ -200,23 +209,28 @@ proc hang_on_clock {net pins} {
 }
 
 # Places each new cell at the mean place of the placed cells it connects with, a few rounds, so
-# that cells between new cells settle too
+# that cells between new cells settle too. On a net of the layout that the cell reads, only the
+# net's driver counts: the net's other loads lie wherever the layout put them.
 proc centre_of {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 proc spread_new_cells {cells rounds} {
+    global eco_nets
     for {set round 0} {$round < $rounds} {incr round} {
         foreach inst $cells {
             set xs {}
             set ys {}
             foreach iterm [$inst getITerms] {
                 set net [$iterm getNet]
-                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+                if {[[$iterm getMTerm] getName] in {CLK SCE SCD}} continue
                 if {[llength [$net getITerms]] > 40} continue
+                set layout_input [expr {[$iterm isInputSignal] && ![dict exists $eco_nets [$net getName]]}]
                 foreach other [$net getITerms] {
                     set neighbour [$other getInst]
                     if {$neighbour eq $inst || ![$neighbour isPlaced]} continue
+                    if {$layout_input && ![$other isOutputSignal]} continue
                     lassign [centre_of $neighbour] x y
                     lappend xs $x
                     lappend ys $y
@@ -230,6 +244,11 @@ proc spread_new_cells {cells rounds} {
     }
 }
 spread_new_cells $new_cells 6
+
+proc move_near {inst x y} {
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+}
 
 # An input on a signal that a buffer tree of the layout carries takes the tree's nearest net
 proc buffer_tree {net} {
@@ -280,17 +299,124 @@ foreach inst $new_cells {
 }
 puts "Inputs moved to the nearest net of their buffer tree: $rehomed"
 
+# Taps: where the copied cells read a net of the layout with more loads than the fanout limit
+# leaves room for, one buffer beside the driver takes them all, and the layout's net gains one
+# load. Other nets take the copied loads directly and stay open to the repairs. (A tap on every
+# net read more than 50 um from its driver took 1,872 buffers, more than the goal of cells added
+# leaves for the whole ECO.)
+set dbu [$block getDbUnitsPerMicron]
+set tap_distance 1e15
+set tap_buffer sg13g2_buf_2
+set taps {}
+set tapped [dict create]
+set direct [dict create]
+set crowded {}
+set new_loads [dict create]
+foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [dict exists $eco_nets [$net getName]] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        if {[[$iterm getMTerm] getName] in {CLK SCE SCD}} continue
+        dict lappend new_loads [$net getName] $iterm
+    }
+}
+dict for {name pins} $new_loads {
+    set net [$block findNet $name]
+    set driver [driver_iterm $net]
+    if {$driver eq "NULL"} {
+        # A port's net: its loads stay on it
+        dict set direct $name 1
+        continue
+    }
+    lassign [centre_of [$driver getInst]] dx dy
+    set xs {}
+    set ys {}
+    foreach pin $pins {
+        lassign [centre_of [$pin getInst]] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set old_loads [expr {[load_count $net] - [llength $pins]}]
+    set far [expr {abs($cx - $dx) + abs($cy - $dy) > $tap_distance}]
+    if {!$far && $old_loads + [llength $pins] <= $fanout_limit} {
+        dict set direct $name 1
+        continue
+    }
+    if {$old_loads + 1 > $fanout_limit} {
+        # No room for a tap either: the net stays open to the repairs
+        lappend crowded $name
+        dict set direct $name 1
+        continue
+    }
+    incr eco_count
+    set tap [create_inst eco_pf_tap_$eco_count $tap_buffer]
+    attach $tap A $net
+    set tap_net [resolve [list new eco_pf_tap_${eco_count}_X]]
+    attach $tap X $tap_net
+    foreach pin $pins { attach [$pin getInst] [[$pin getMTerm] getName] $tap_net }
+    move_near $tap $dx $dy
+    lappend taps $tap
+    dict set tapped $name 1
+}
+puts "Layout nets read by copied cells: [dict size $new_loads]; tapped [llength $taps], read directly [dict size $direct], of which [llength $crowded] without room for a tap"
+set movable {}
+foreach inst $new_cells { if {[lsearch -exact $taps $inst] < 0} { lappend movable $inst } }
+spread_new_cells $movable 3
+
 # Gates: every new gate of one neighbour goes on that neighbour's clock net together
 set by_clock [dict create]
 foreach entry $new_gates {
     lassign $entry inst net
     dict lappend by_clock [$net getName] [$inst findITerm CLK]
 }
+# Each group of new gates takes a leaf buffer of its own, beside the driver of the net that it
+# hangs from, so that the tree above gains one short load. (Six gates hung on a tree net directly
+# raised that net's load from two pins to eight and made its registers, which had been at
+# 2.662 ns, the latest of the block at 3.031 ns.)
+proc hang_buffered {net pins} {
+    global fanout_limit leaf_buffer leaf_buffers eco_count
+    set chain [list $net]
+    for {set level 0} {$level < 2} {incr level} {
+        set driver [driver_iterm [lindex $chain end]]
+        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} break
+        lappend chain [[[$driver getInst] findITerm A] getNet]
+    }
+    # The leaf buffer, the gate and the gate's buffer put three cells between the net and the new
+    # registers, so the leaf buffer takes the net two levels above the neighbour's where there is
+    # room (on the neighbour's net itself the new registers came out latest of the block,
+    # at 3.002 ns)
+    set level [expr {[llength $chain] - 1}]
+    foreach candidate [lreverse $chain] {
+        if {[load_count $candidate] + 1 <= $fanout_limit} {
+            incr eco_count
+            set buffer [create_inst eco_pf_leaf_$eco_count $leaf_buffer]
+            attach $buffer A $candidate
+            set leaf [resolve [list new eco_pf_leaf_${eco_count}_clk]]
+            $leaf setSigType CLOCK
+            attach $buffer X $leaf
+            foreach pin $pins { attach [$pin getInst] [[$pin getMTerm] getName] $leaf }
+            set driver [driver_iterm $candidate]
+            if {$driver ne "NULL"} {
+                lassign [centre_of [$driver getInst]] x y
+                $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+                $buffer setPlacementStatus PLACED
+            }
+            lappend leaf_buffers $buffer
+            puts "Leaf buffer [$buffer getName] for [llength $pins] clock pins on [$candidate getName], $level level(s) above the neighbour's net"
+            return
+        }
+        incr level -1
+    }
+    die "ECO: no room on the clock tree for a leaf buffer near [$net getName]"
+}
 dict for {name pins} $by_clock {
     set groups [expr {([llength $pins] + $fanout_limit - 1) / $fanout_limit}]
     set size [expr {([llength $pins] + $groups - 1) / $groups}]
     for {set first 0} {$first < [llength $pins]} {incr first $size} {
-        hang_on_clock [$block findNet $name] [lrange $pins $first [expr {$first + $size - 1}]]
+        hang_buffered [$block findNet $name] [lrange $pins $first [expr {$first + $size - 1}]]
     }
 }
 
@@ -353,8 +479,9 @@ foreach entry $new_flops {
         port { attach $inst CLK [resolve [list port $name]] }
     }
 }
-# Each new gate sits with its buffer in the middle of its flops, and the flops close round them,
-# so that the new branches stay short; each leaf buffer sits among the gates it drives
+# Each new gate sits with its buffer in the middle of its flops, and the flops close halfway round
+# them, so that the new branches stay short (drawn three quarters of the way, the flops found no
+# free sites near and the legalizer moved some by 190 um)
 proc move_to {inst x y} {
     $inst setLocation [expr {int($x)}] [expr {int($y)}]
     $inst setPlacementStatus PLACED
@@ -377,13 +504,20 @@ foreach entry $new_gates {
     foreach iterm [$leaf getITerms] {
         if {![$iterm isInputSignal]} continue
         lassign [centre_of [$iterm getInst]] fx fy
-        move_to [$iterm getInst] [expr {$x + ($fx - $x) / 4}] [expr {$y + ($fy - $y) / 4}]
+        move_to [$iterm getInst] [expr {$x + ($fx - $x) / 2}] [expr {$y + ($fy - $y) / 2}]
     }
     move_to [$block findInst "[$gate getName]_buffer"] $x $y
     move_to $gate $x $y
 }
+# A leaf buffer for single flops sits among what it drives; one for a group of gates stays beside
+# the driver of the tree net above it
 foreach buffer $leaf_buffers {
     if {[string match *_buffer [$buffer getName]]} continue
+    set gates 0
+    foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [string match sg13g2_slgcp_* [[[$iterm getInst] getMaster] getName]]} { incr gates }
+    }
+    if {$gates} continue
     lassign [loads_centre [[$buffer findITerm X] getNet]] x y
     move_to $buffer $x $y
 }
@@ -580,29 +714,54 @@ while 1 {
     }
 }
 puts "Removed [llength $removed] cells left without loads"
-set listing [open $reports/11_eco_removed.txt w]
-puts $listing [join [lsort $removed] \n]
-close $listing
 
-# Place the new cells in free sites beside their loads; every start cell is locked
+# Place the new cells; every start cell is locked. The copied logic, at the mean place of what it
+# connects with, is spread by the placer among the locked cells by its wires and the room for
+# routes (placed by the mean place alone, 2,800 copied cells heaped up between the register bank
+# and the read data, and global routing overflowed there by 3,176 tracks). The new flops, gates,
+# their buffers and the taps keep the places given above while it runs. Then the legalizer puts
+# every new cell in a free site.
 foreach inst [$block getInsts] {
     if {[dict exists $start_cells [$inst getName]]} { $inst setPlacementStatus LOCKED }
 }
+set placed_by_hand [concat [lmap entry $new_flops { lindex $entry 0 }] [lmap entry $new_gates { lindex $entry 0 }] $leaf_buffers $taps]
+foreach inst $placed_by_hand { $inst setPlacementStatus FIRM }
+global_placement -incremental -routability_driven -keep_resize_below_overflow 0
+foreach inst $placed_by_hand { $inst setPlacementStatus PLACED }
 detailed_placement
 
-# Repair of the new logic on placement estimates, before any wire is drawn. The start cells are
-# kept as they are, so the repair buffers, sizes and rebuilds only the cells of the patch.
-foreach inst [$block getInsts] {
-    if {[dict exists $start_cells [$inst getName]]} { $inst setDoNotTouch 1 }
+# The repairs change only the patch: start cells, and the layout's nets but those whose pins the
+# ECO changed, are held by dont_touch while they run. A tapped net is held too: its tap stands in
+# for the copied loads.
+set open_nets [dict create]
+dict for {name value} $touched {
+    if {![dict exists $tapped $name]} { dict set open_nets $name 1 }
 }
+proc hold_layout {on} {
+    global start_cells start_nets open_nets
+    set block [ord::get_db_block]
+    set held 0
+    foreach inst [$block getInsts] {
+        if {[dict exists $start_cells [$inst getName]]} { $inst setDoNotTouch $on }
+    }
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[dict exists $start_nets $name] && ![dict exists $open_nets $name] && [$net getSigType] ni {POWER GROUND}} {
+            $net setDoNotTouch $on
+            incr held
+        }
+    }
+    if {$on} { puts "Held for the repairs: [dict size $start_cells] start cells, $held nets of the layout ([dict size $open_nets] left open)" }
+}
+
+# Repair of the new logic on placement estimates, before any wire is drawn
+hold_layout 1
 estimate_parasitics -placement
 puts [format "Placed edits before repair: slow WNS %.3f ns" [worst_slack -max -scene slow]]
 repair_limits
 repair_setup_rebuilding -max_passes 5 -setup_margin 0.3
 detailed_placement
-foreach inst [$block getInsts] {
-    if {[dict exists $start_cells [$inst getName]]} { $inst setDoNotTouch 0 }
-}
+hold_layout 0
 check_placement -verbose
 
 # Judged at placement first: ECO_STOP=placed saves the placed edits with their estimated timing
@@ -614,7 +773,8 @@ if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "placed"} {
         > $reports/11_eco_placed_hold.rpt
     puts [format "Placed edits: slow WNS %.3f ns, fast hold %.3f ns" [worst_slack -max -scene slow] [worst_slack -min -scene fast]]
     save_stage 11_eco_placed
-    exit
+    puts "ECO_STOP=placed: stopped after placement, without 11_eco"
+    exit 1
 }
 
 # Every net whose pins changed or moved loses its wires and is routed again
@@ -628,7 +788,7 @@ dict for {name value} $touched {
 }
 set changed_cells {}
 foreach inst [$block getInsts] {
-    if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} continue
+    if {[physical_only $inst]} continue
     if {![dict exists $start_cells [$inst getName]] || [$inst getMaster] ne [dict get $start_master_of [$inst getName]]} {
         lappend changed_cells $inst
     }
@@ -653,19 +813,23 @@ global_route -end_incremental
 global_route -start_incremental
 estimate_parasitics -global_routing
 puts [format "Global routes: slow WNS %.3f ns, fast hold %.3f ns" [worst_slack -max -scene slow] [worst_slack -min -scene fast]]
-foreach inst [$block getInsts] {
-    if {[dict exists $start_cells [$inst getName]]} { $inst setDoNotTouch 1 }
-}
+hold_layout 1
 repair_limits
 repair_setup_rebuilding -max_passes 5 -setup_margin 0.2
 repair_hold
 detailed_placement
-foreach inst [$block getInsts] {
-    if {[dict exists $start_cells [$inst getName]]} { $inst setDoNotTouch 0 }
-}
+hold_layout 0
 global_route -end_incremental
 estimate_parasitics -global_routing
 puts [format "Global routes after repair: slow WNS %.3f ns, fast hold %.3f ns" [worst_slack -max -scene slow] [worst_slack -min -scene fast]]
+# Judged at global route: ECO_STOP=global saves the routed-globally edits with their timing
+if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "global"} {
+    report_checks -path_delay max -corner slow -group_path_count 20 -format full_clock_expanded \
+        -fields {slew cap fanout} -digits 3 > $reports/11_eco_global_setup.rpt
+    save_stage 11_eco_global
+    puts "ECO_STOP=global: stopped after global route, without 11_eco"
+    exit 1
+}
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 
@@ -676,11 +840,13 @@ detailed_route {*}$route_args
 # Setup, limits and hold on the extracted wires, as in the base layout's last stage
 set setup_margin 0.17
 restore_cut_resistance
+hold_layout 1
 routed_repair [corner_rules slow] -rounds 3 -setup_margin $setup_margin -skip_hold \
     -repair_args {-skip_pin_swap} -route_args $route_args
 set_ram_hold_margin
 routed_repair [corner_rules fast] -rounds 3 -hold_margin $hold_margin -skip_design \
     -repair_args {-skip_pin_swap} -route_args $route_args
+hold_layout 0
 
 # Antennas on the rerouted nets
 set antennas [check_antennas -report_file $reports/11_antennas.rpt]
@@ -708,13 +874,21 @@ close $summary
 set added 0
 set moved 0
 set kept 0
+set present [dict create]
 foreach inst [$block getInsts] {
-    if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} continue
+    if {[physical_only $inst]} continue
     set name [$inst getName]
+    dict set present $name 1
     if {![dict exists $start_cells $name]} { incr added; continue }
     incr kept
     if {[$inst getLocation] ne [dict get $start_cells $name]} { incr moved }
 }
+# Every start cell that the ECO took away, for the sign-off's [frozen] except (make eco_frozen)
+set listing [open $reports/11_eco_removed.txt w]
+set gone {}
+foreach name [dict keys $start_cells] { if {![dict exists $present $name]} { lappend gone $name } }
+puts $listing [join [lsort $gone] \n]
+close $listing
 set changes [open $reports/11_eco_changes.txt w]
 puts $changes "cells_patch [llength $new_cells]"
 puts $changes "flops_added [llength $new_flops]"
