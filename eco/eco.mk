@@ -2,6 +2,8 @@
 #   make eco              base layout, patched copy, its synthesis and the ECO layout with its views
 #   make eco_sources      patched copy of rtl/, model/, tb/ and tests/ under build/eco/src
 #   make eco_synth        synthesis of the patched copy
+#   make eco_slack_compare  flow against sign-off slack on the ECO's layout
+#   make eco_frozen       the ECO's removed cells written under [frozen] except in its sign-off file
 # The base layout is built in build/flow as before; the ECO's folder build/eco/flow takes the
 # same stage names from its ECO stage on, so that the final and view stages serve both.
 
@@ -51,9 +53,9 @@ $(FLOW_OUT)/eco_edits.tcl: $(NETLIST) FORCE
 	@mkdir -p $(FLOW_OUT)
 	@cp $(BASE_FLOW)/floorplan.txt $(FLOW_OUT)/floorplan.txt
 	@$(STAMP) $(FLOW_OUT)/eco_edits.stamp --output $@ scripts/eco_patch.py $(ECO_REGISTERS) $(BASE_NETLIST) $(NETLIST) \
-	  $(BASE_FLOW)/final/$(TOP).def; status=$$?; \
+	  $(BASE_FLOW)/final/$(TOP).v; status=$$?; \
 	if [ $$status -eq 1 ]; then \
-	  python3 scripts/eco_patch.py $(BASE_NETLIST) $(NETLIST) $(BASE_FLOW)/final/$(TOP).def $(ECO_LIBS) \
+	  python3 scripts/eco_patch.py $(BASE_NETLIST) $(NETLIST) $(BASE_FLOW)/final/$(TOP).v $(ECO_LIBS) \
 	    --registers $(ECO_REGISTERS) --out $@ > $(FLOW_OUT)/eco_patch.txt 2>&1 || { tail -5 $(FLOW_OUT)/eco_patch.txt; exit 1; }; \
 	  $(STAMP) --commit $(FLOW_OUT)/eco_edits.stamp; \
 	elif [ $$status -ne 0 ]; then exit 1; fi
@@ -69,8 +71,13 @@ ECO_SIGNOFF_LOG := $(BUILD)/signoff_eco_run.log
 ECO_CHECKS := $(ECO_DIR)/checks
 ECO_FINAL := $(ECO_FLOW)/final/$(TOP)
 
-.PHONY: eco_signoff_run eco_own_checks
+.PHONY: eco_signoff_run eco_own_checks eco_frozen
+ECO_REMOVED := $(ECO_FLOW)/reports/11_eco_removed.txt
+eco_frozen: eco
+	python3 scripts/eco_frozen.py $(ECO_REMOVED) signoff/$(TOP)_eco.toml
+
 eco_signoff_run: eco
+	@python3 scripts/eco_frozen.py $(ECO_REMOVED) signoff/$(TOP)_eco.toml --check
 	@signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(ECO_SIGNOFF_LOG) 2>&1; status=$$?; \
 	tail -40 $(ECO_SIGNOFF_LOG); \
 	if [ $$status -ne 0 ] || ! tail -1 $(ECO_SIGNOFF_LOG) | grep -q '^SIGNOFF PASS '; then \
@@ -83,6 +90,14 @@ eco_own_checks: eco
 	  GATESIM_NETLIST=$(ECO_FINAL).v GATESIM_CHAINS=$(ECO_FLOW)/scan_chains.txt GATESIM_OUT=$(ECO_CHECKS)/gatesim \
 	  POWER_NETLIST=$(ECO_FINAL).v POWER_DEF=$(ECO_FINAL).def POWER_SPEF=$(ECO_FINAL).spef POWER_DIR=$(ECO_CHECKS)/power \
 	  IR_DIR=$(BUILD)/signoff/$(TOP)_eco/ir own_checks
+
+# Flow against sign-off slack on the ECO's layout (checks/slack_compare.mk), from the sign-off's
+# timing folder of the ECO's configuration unless ECO_SIGNOFF_TIMING names another
+ECO_SIGNOFF_TIMING ?= $(BUILD)/signoff/$(TOP)_eco/timing
+.PHONY: eco_slack_compare
+eco_slack_compare: eco_synth
+	@$(MAKE) --no-print-directory ECO_BUILD=1 FLOW_OUT=$(ECO_FLOW) NETLIST=$(ECO_NETLIST) SYNTH_DIR=$(ECO_SYNTH_DIR) \
+	  RTL_FILES="$$(python3 scripts/rtl_files.py $(ECO_DESIGN))" SIGNOFF_TIMING=$(ECO_SIGNOFF_TIMING) slack_compare
 
 # Where the ECO put its cells, against the base layout
 .PHONY: eco_picture
