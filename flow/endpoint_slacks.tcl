@@ -22,9 +22,12 @@ foreach corner {slow typ fast} lib [list $slow_lib $typ_lib $fast_lib] \
     }
 }
 set ::clock_tree_built 1
-read_constraints constraints/$mode.sdc
 set_corner_rc {slow typ fast}
 extract_corners endpoints_$mode
+# The constraints come after the parasitics: their port budgets take the register at the mean
+# clock arrival as reference, and chosen on estimated wires it was another register than
+# sign-off's (on the ECO's layout the output ports' hold read 0.27 ns worse than sign-off's)
+read_constraints constraints/$mode.sdc
 
 set folder $out/endpoint_slacks/$mode
 file mkdir $folder
