@@ -44,9 +44,17 @@ bench = design["bench"]
 bench["files"] = [moved(path) for path in bench["files"]]
 bench["inc"] = [moved(path) for path in bench.get("inc", [])]
 bench["data"] = [moved(path) for path in bench.get("data", [])]
-# The bench reads its vectors from tests/cases unless +cases names another folder
+# The bench reads its vectors from tests/cases unless +cases names another folder. The copy's
+# bench takes its own folder as that default, so that its runs keep their names (test=full_load
+# and so on), which the locked limits name as the power workload; with +cases added to each run
+# the sign-off's power and drop checks found no run of that name.
 cases = prefix + "tests/cases"
-bench["plusargs"] = [f"{arguments} +cases={cases}" for arguments in bench["plusargs"]]
+runner = copy / "tb" / "case_runner.svh"
+text = runner.read_text()
+default = 'folder = "tests/cases";'
+if text.count(default) != 1:
+    sys.exit(f"eco_sources: {runner} does not set its default folder of cases once ({default})")
+runner.write_text(text.replace(default, f'folder = "{cases}";'))
 if "model" in design:
     design["model"] = moved(design["model"])
 design_out.write_text(json.dumps(design, indent=2) + "\n")
