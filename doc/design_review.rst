@@ -578,24 +578,24 @@ the test or run that covers it; the status says what has run so far
        new netlist to the layout's by the registers it clocks, copies the
        enable cone of each changed gate (44 written-flag gates) and adds the
        new gates (18) with their enables; new gates take ``scan_en`` as test
-       enable and hang on the clock net of the neighbouring bank gates
+       enable. The script proves with z3 that its edits give all 832 target
+       pins (registers' D and reset, gate enables) the new netlist's function
      - bench run ``regmap`` (0x02C and 0x020 to 0x028 in turn) on the
-       patched RTL: passed. The sign-off's ``equiv`` on eco_9e5e17d: open, 39
-       changed registers (keep bit, read data, written flags) differ, since
-       some copied inputs matched by signature alone; ``frozen``: open, the
-       removed cells are not listed yet
+       patched RTL: passed. The sign-off's ``equiv`` and ``frozen`` on the
+       layout of 69e2737 (eco_i, in part): passed; the full sign-off is the
+       record run in ``runs/eco_power_floor.rst``
    * - E2
      - A leaf that drives eight sinks takes a ninth flop, or an added leaf
        buffer adds a level to a tree whose latest register is at 2.941 ns.
      - medium
-     - fixed: free sinks are counted on the start database; where the
-       neighbour's net is full the new gates go one or two levels up the tree
-       (no leaf buffer was needed), each new gate drives its flops through a
-       buffer, and the flops are drawn to it
-     - the sign-off's ``electrical`` and ``clocks`` passed on eco_9e5e17d
-       (``clocks`` had failed one pin's slew on eco_01c8029); the flow reads
-       the latest register at 3.043 ns at its slow corner, and the own
-       insertion check has not run on the ECO's layout: open
+     - fixed: free sinks are counted on the start database; each group of new
+       gates hangs from one leaf buffer beside the driver of the net two
+       levels above the neighbour's (hung directly they pushed old registers
+       to 3.031 ns, on the neighbour's net the new ones to 3.002 ns); each new
+       gate drives its flops through a buf_8
+     - the sign-off's ``electrical`` and ``clocks`` passed on eco_i; the flow
+       reads the latest register at 2.937 ns at its slow corner (release 1.2:
+       2.941 ns); the own insertion check runs in the record run
    * - E3
      - During an overrun a slot kept and then overwritten by a sum below the
        floor keeps its flag.
@@ -610,20 +610,21 @@ the test or run that covers it; the status says what has run so far
      - medium
      - fixed: each new flop joins the nearest chain, and the chains are
        evened out at their ends by moving flops across chain boundaries,
-       with only scan nets rewired
-     - chains of 608 and 609 flops on eco_01c8029 and eco_9e5e17d (release
-       1.2: 601 and 602). The gate-level scan shift on the ECO's layout has
-       not run. Evening out at first moved chain ends, which broke logic that
-       shares a chain end's path to ``scan_out``; every chain now keeps its
-       last flop
+       with only scan nets rewired; every chain keeps its last flop (moving
+       chain ends broke logic that shared a chain end's path to
+       ``scan_out``)
+     - chains of 608 and 609 flops on eco_i (release 1.2: 601 and 602), within
+       0.2% of each other; the gate-level scan shift through every chain on
+       the ECO's layout runs in the record run
    * - E5
      - Goals set from the patch alone are exceeded, since the router moves
        neighbouring nets and rerouted nets can break antenna rules.
      - low
      - the goals carry allowances (nets rerouted three times the changed
-       nets, cells added half again the patch), and antennas are repaired
-       after each route of the ECO
-     - on eco_01c8029 ``antenna`` passed and nets rerouted (16,627) kept
-       within 18,000; cells added (5,838, and 5,915 on eco_9e5e17d) exceed
-       4,500, since the repairs added about 2,900 buffers, 1,200 of them on
-       old nets that the placement estimate misjudged: open
+       nets, cells added half again the patch), antennas are repaired after
+       each route of the ECO, and the repairs are held to the patch's cells
+       and nets by ``dont_touch`` (on eco_9e5e17d they had put about 1,200
+       buffers on old nets)
+     - on eco_i every goal passed: cells added 3,664 (at most 4,500), removed
+       2,165 (2,750), resized 0, moved 0, nets rerouted 10,875 (18,000);
+       ``antenna`` passed on eco_g, and on eco_i runs in the record run

@@ -108,18 +108,40 @@ patch with a corrupted context line.
 
 Synthesis restructures logic that the patch never touched: 4,976 registers
 have cones of other structure that give the same values under 4,096 random
-assignments. Those are taken as they stand in the layout. Up to eco_9e5e17d
-a cone input of the new netlist could also take an old net that had only
-its signature, and 677 did; a net whose cone holds a new register never
-could, since a rare condition such as one register address keeps the
-difference from random values (bit 10 of the read data first matched that
-way and came out unchanged). The sign-off's equivalence check on
-eco_9e5e17d showed that decodes of the read data and flag cones also hide
-differences between old nets, so from 06e53b6 the inputs match by structure
-alone, and the copy grows to 3,905 cells::
+assignments. Those are taken as they stand in the layout. How a cone input
+of the new netlist finds its net in the layout changed three times:
 
-    registers added 97, changed 288, clock gates added 18, with a new enable 44, cells copied 3905
-    registers restructured by synthesis with equal signatures: 4976; cone inputs found in the layout by signature: 0
+- Up to eco_9e5e17d an input could take an old net that had only its
+  signature, and 677 did. The sign-off's equivalence check on eco_9e5e17d
+  failed on 39 changed registers, whose read data and flag cones are guarded
+  by address and slot decodes that random values seldom hit.
+- 06e53b6 matched by structure alone: 3,905 cells, which did not route
+  (below).
+- 1cb0d2b takes a signature match only where the SMT solver z3 proves the two
+  nets equal (or complements, behind a new inverter), and passes synthesis
+  buffers through instead of copying them: 503 matches proved, 44 refuted,
+  2,785 cells. eco_g, built so, still failed equivalence on 21 bits of the
+  read data. The matches had been proved against the old synthesis, but the
+  base layout's repairs moved inputs of cells that kept their names: the
+  inverter ``_055717_`` reads another net in the layout than in the
+  synthesis, and its output computes another function there.
+- From the commit that follows eco_g, the cones are matched against the base
+  layout's own final netlist (``build/flow/final/attitude_engine.v``), by
+  structural key and by solver-proved signature, and the script then applies
+  its edits to that netlist in memory and has the solver prove that every
+  target pin (the D and reset of each new and changed register, the enable of
+  each new gate and of each gate with a new enable, 832 pins) computes what
+  the new netlist's does; it stops otherwise. Run on eco_g's edits
+  (``--check-edits``) the check failed on exactly the 21 read data bits that
+  the sign-off found. The summary::
+
+    check: the solver proved all 832 target pins of the patched layout's netlist equal to the new netlist's
+    registers added 97, changed 288, clock gates added 18, with a new enable 44, cells copied 2754
+    registers restructured by synthesis with equal signatures: 4976; synthesis buffers passed through: 305
+    cone inputs found in the layout by signature and proved by the solver: 472, as complements behind a new inverter: 45; solver answers: proved 517, differ 45, undecided 0
+
+The layout stage keeps functions from there on (buffer trees, taps, repairs);
+the sign-off's equivalence check of the final layout judges that.
 
 Layout runs
 -----------
@@ -183,6 +205,42 @@ Each run starts from the base's ``11_eco.odb`` with every start cell locked.
        over seven passes (eco_9e5e17d started at 23,000 and converged);
        global route had read -2.333 ns before its repair and -0.648 ns after
        it
+   * - eco_f (scratch, on 1cb0d2b)
+     - solver-proved matches; repairs held to the patch by dont_touch; a tap
+       buffer on layout nets read more than 50 um from their driver
+     - -0.697
+     - +0.042
+     - 
+     - the 50 um taps took 1,872 buffers, so taps were kept to nets without
+       fanout room (111); the copied read multiplexer heaped up between the
+       register bank and the read data, global route overflowed by 3,176
+       tracks near (1498, 1094) um, and a copied nand3_1 drove 109 fF at
+       1.5 ns of slew after detailed routing; the gates hung directly on the
+       tree made old residual buffer registers latest, 2.662 to 3.031 ns
+   * - eco_g (scratch)
+     - the placer spreads the copied logic among the locked cells; one leaf
+       buffer for each group of new gates
+     - +0.123 (sign-off +0.161)
+     - +0.076 (sign-off +0.072)
+     - 3.002
+     - overflow 421 tracks, routed in minutes; signed off in part: slack,
+       clocks, electrical, routing and nine more pass; equivalence fails on 21
+       read data bits (the synthesis-name matches above), frozen lists 12
+       decaps that did not change
+   * - eco_h (scratch)
+     - the leaf buffer two levels above the neighbour's net
+     - +0.190
+     - +0.074
+     - 2.935
+     - new registers no longer latest
+   * - eco_i (69e2737)
+     - cones matched against the layout's netlist, edits proved; decaps not
+       counted
+     - +0.162 (sign-off +0.192)
+     - +0.067 (sign-off +0.070)
+     - 2.937
+     - signed off in part, below; final DEF sha256 924bf106; the record run
+       from a clean checkout of 69e2737 follows
 
 The repairs at placement and global route see only the patch's cells, since
 the start cells are held as they are. In eco_01c8029 global route read
@@ -191,6 +249,114 @@ read -2.960 ns, on the read data bits and the written flags' gate enables:
 the copied read multiplexer and flag logic cross the spine with 1x cells on
 long nets. The routed repair reached -0.686 ns and stopped; three more rounds
 with the extra round kinds gained nothing.
+
+The ECO stage of eco_i
+----------------------
+
+``make eco THREADS=8`` on 69e2737, from release 1.2's ``11_eco.odb``
+(``build/eco/flow/11_eco.log``):
+
+- 2,754 copied cells, 97 flops, 18 gates with a buf_8 each, 3 leaf buffers
+  for the gate groups and 114 taps (3,004 cells of the patch); 760 inputs
+  moved to the nearest net of their signal's buffer tree; 2,488 layout nets
+  read by copied cells, 19 of them without fanout room for a tap, left open
+  to the repairs.
+- The 2,165 cells that the copied cones left without loads removed; 77,350
+  start cells locked and, with 72,924 of the layout's nets, held by
+  ``dont_touch`` while the repairs ran (6,068 nets, those whose pins the ECO
+  changed, left open). 6,713 nets routed again.
+- The placer spread the copied logic; the legalizer moved 49 cells over 12
+  rows (up to 100 um, the buffer copies' flops beside the residual buffer).
+- Timing by stage, slow setup and fast hold: placed -4.164 ns before repair;
+  global route -0.034 / -0.049 ns, after repair -0.004 / +0.079 ns, overflow
+  34 tracks above the adjusted capacity on 6 edges, all with free tracks;
+  first extraction after detailed routing -0.270 / +0.067 ns; after one round
+  of routed repair +0.162 / +0.067 ns. 0 router markers, 0 wiring faults, 0
+  antenna violations.
+- Latency of the clk registers at the flow's slow corner 2.424 to 2.937 ns
+  (release 1.2: 2.941 ns latest); old residual buffer registers 2.69 to
+  2.70 ns against 2.66 ns in release 1.2.
+- Cells added 3,664 (of which 717 repair and hold cells), removed 2,165,
+  resized 0, start cells moved 0.
+
+.. image:: eco_cells_cb9f2f1.png
+
+The picture (``make eco_picture``, on eco_i's layout against release 1.2's):
+the copied read multiplexer and flag logic sit by the register bank near the
+middle, in the north and in the residual buffers' flag rows in the west; the
+new flops and gates by the residual bank; the repair cells that eco_9e5e17d
+put on old nets in the north-east room are gone. The picture counts 2,167
+removed instances: the 2,165 cells and two decaps, which neither the stage nor
+the sign-off counts.
+
+Sign-off of eco_i in part
+-------------------------
+
+``signoff run signoff/attitude_engine_eco.toml --only
+equiv,frozen,slack,clocks,goals,electrical -j 12 --out
+build/so_eco_layout_i``, on the layout of 69e2737::
+
+    PASS  equiv        6 of 6 items passed, 114 s
+    PASS  frozen       7 of 7 items passed, 223 s
+    PASS  electrical   19 of 19 items passed, 249 s
+    PASS  slack        36 of 36 items passed, 251 s
+    PASS  clocks       16 of 16 items passed, 540 s
+    ERROR goals        5 of 7 items passed, 0 s
+            error bench_filter_cycles: this run measured no figure bench_filter_cycles ...
+            error die_area_um2: this run measured no figure die_area_um2 ...
+    figures: period_ns=7.3 setup_slack_ns=0.19203 hold_slack_ns=0.06986
+
+The two goal errors name figures that only the bench and the layout checks
+measure, which this run left out. The ECO's own goals all pass: cells added
+3,664 (at most 4,500), removed 2,165 (2,750), resized 0 (500), moved 0 (0),
+nets rerouted 10,875 (18,000). eco_g's partial run with the same layout
+stage had also passed size, placement, structure, antenna, macros,
+parasitics, corners and routing.
+
+Flow against sign-off on eco_i
+------------------------------
+
+``make eco_slack_compare THREADS=4
+ECO_SIGNOFF_TIMING=build/so_eco_layout_i/timing`` compares the flow's
+endpoint slacks of the ECO's layout with the partial sign-off's above, in
+both modes at three corners. The first run read the output ports' fast hold
+0.27 ns worse than sign-off (``nco_valid`` +0.007 against +0.277 ns) and the
+typical and fast setup of ``clockgate$_1390`` 0.19 to 0.22 ns worse: the
+endpoint script read the constraints before its parasitics, so the register
+at the mean clock arrival that the port budgets take as reference was chosen
+on estimated wires, and it was another register than sign-off's.
+``flow/endpoint_slacks.tcl`` now reads them after the extraction (this
+changes nothing of the layout). The second run (the script passes: no
+endpoint beyond 0.03 ns with less than 0.10 ns of sign-off slack):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Flow's worst
+     - Sign-off's worst
+     - Flow on sign-off's worst endpoint
+   * - func slow setup
+     - +0.162 (``x_q[407]``, sign-off +0.207 there)
+     - +0.192 (``u_pred_ram`` collar ``group_fail[3]``)
+     - +0.194
+   * - func slow / typ / fast hold
+     - +0.252 / +0.139 / +0.071
+     - +0.248 / +0.137 / +0.070
+     - the same endpoint (``u_host.req_q``)
+   * - func typ / fast setup
+     - +1.748 / +2.235
+     - +1.760 / +2.238
+     - the same endpoint (``clockgate$_1390``)
+   * - shift, all six
+     - within 0.004 ns of sign-off
+     - 
+     - the same endpoints
+
+So the worst figures of all twelve checks agree within 0.030 ns, on sign-off's
+worst endpoints within 0.004 ns. The flow reads some setup paths up to
+0.06 ns worse than sign-off (``x_q[407]``, the keep bit), which only makes
+its repairs cautious.
 
 Sign-off of eco_01c8029 in part
 -------------------------------
