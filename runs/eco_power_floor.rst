@@ -464,20 +464,23 @@ Goals
 -----
 
 The goals were set before the first sign-off run, from the counts of the
-patch on release 1.2's layout in the first runs (eco_a and eco_b): 3,000 cells copied, 2,195 removed,
-6,134 nets whose pins changed. Cells added may be half as much again as the
-patch for repair buffers, hold cells and diodes (4,500); cells removed a
-quarter more (2,750); resized 500; moved 0; nets rerouted three times the
-changed nets (18,000), for the neighbours and clock trunks that the router
-moves. eco_01c8029 exceeds cells added: the repairs of the copied read
-multiplexer and flag logic added about 2,800 buffers.
+patch on release 1.2's layout in the first runs (eco_a and eco_b): 3,000 cells
+copied, 2,195 removed, 6,134 nets whose pins changed. Cells added may be half
+as much again as the patch for repair buffers, hold cells and diodes (4,500);
+cells removed a quarter more (2,750); resized 500; moved 0; nets rerouted
+three times the changed nets (18,000), for the neighbours and clock trunks
+that the router moves. They have not been changed since. eco_01c8029 and
+eco_9e5e17d exceeded cells added (5,838 and 5,915); eco_i meets every goal:
+3,664 added, 2,165 removed, 0 resized, 0 moved, 10,875 nets rerouted.
 
 Scan chains
 -----------
 
 The new flops join the clk chain of the nearest chain flop, and the chains are
-evened out at their ends, where chain i ends beside the start of chain i + 1.
-Only scan inputs and chain ends are rewired (312 in eco_01c8029).
+evened out at their ends, where chain i ends beside the start of chain i + 1;
+every chain keeps its last flop. Only scan inputs and chain ends are rewired
+(283 in eco_i). The fifteen clk chains end within 1 flop, 0.2%, of each
+other.
 
 .. list-table::
    :header-rows: 1
@@ -486,9 +489,9 @@ Only scan inputs and chain ends are rewired (312 in eco_01c8029).
      - Lengths
    * - Release 1.2
      - 601, 602, 602, 601, 602, 602, 601, 602, 602, 601, 602, 602, 601, 602, 602; 87
-   * - With the new flops, before evening out
-     - 601, 602, 602, 601, 602, 602, 602, 637, 622, 622, 614, 603, 608, 602, 602; 87
-   * - eco_01c8029
+   * - eco_i, with the new flops before evening out
+     - 601, 602, 603, 601, 602, 602, 641, 656, 604, 601, 602, 602, 601, 602, 602; 87
+   * - eco_i
      - 608 in thirteen chains, 609 in chains 11 and 13; 87
 
 CI
@@ -497,26 +500,44 @@ CI
 ``scripts/run_tests.sh`` applies the patch, synthesizes the copy and runs the
 ECO configuration's lock, design and bench checks in the background, beside
 the steps it ran before. A dry run of ``env HOME= sh .ci/run`` in a clean
-clone of 6904863 passed 13 of 13 steps in 726 s, the ECO step 686 s of it.
+clone of 6904863 passed 13 of 13 steps in 726 s, the ECO step 686 s of it;
+one in a clean clone of 2f1c00f passed 13 of 13 in 763 s, beside the record
+run.
 
-Next steps
+Record run
 ----------
 
-In order: keep eco_9e5e17d's small copy but confirm each signature match
-with a solver (``z3`` is on the machine) and fall back to copying where it
-fails, since the structural copy of eco_06e53b6 did not route. Keep the repairs
-at placement and global route to paths through the patch's cells, and give
-the read multiplexer's and flag enables' copied cones room to be sized before
-detailed routing. Generate the ``[frozen]`` list of removed cells from the
-ECO stage's report (``build/eco/flow/reports/11_eco_removed.txt``) with its
-generator. Then the full sign-off, the own checks on the ECO's layout, the
-record run from a clean checkout and the release run.
+``make signoff THREADS=8 SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record`` in a clean
+clone of a3e6b88 ended the ECO configuration's sign-off in ``SIGNOFF PASS``
+(30 checks passed, none failed) on the final DEF 924bf106 and wrote the ECO's
+record rows; its lines, figures and the own checks are in
+``runs/signoff_release_1_3.rst``. A first record run, of 69e2737, was stopped:
+its power and drop checks could not run, since the bench runs of the patched
+copy carried a ``+cases`` option in their names and the locked limits name
+the power workload ``test=full_load``; a3e6b88 gives the copy's bench its own
+folder of cases as the default instead.
 
-Not run
--------
+Open
+----
 
-The full sign-off of an ECO layout, the own checks on it (clock checks,
-gate-level scan shift, four-state reset, MBIST, power and drop maps, the own
-proof), ``make slack_compare``, the record run from a clean checkout and the
-release run. The own proof of the final netlist against the patched RTL
-waits for a layout whose equivalence with the new synthesis holds.
+- The own proof of the final netlist against the patched RTL (``make
+  final_equiv``) ended inconclusive in the working tree, out of its time
+  budget while the record run shared the machine. It is to be run alone, and
+  given the register hints it needs if it still does not end.
+- The record run's own checks had not ended when the session did; the same
+  checks in the working tree passed but the proof above.
+- Mutant 98 (``valid_next[0]`` stuck at 1 in the vector registers) survived
+  in the record run; it needs a better test.
+- The release run against the record has not run.
+- The die checks of the ECO stage (a chain that would end on another flop, no
+  room on the tree for a leaf buffer) and the check in
+  ``scripts/eco_sources.py`` that the copy's bench sets its default folder of
+  cases once have not been seen to fail on a bad input.
+- The views' SDC is written with the port budgets' reference register chosen
+  before parasitics are read (``doc/integration.rst``).
+
+Checks written for the ECO and seen to fail on a bad input: the edits' proof
+in ``scripts/eco_patch.py`` (on eco_g's edits, 21 read data bits),
+``scripts/eco_frozen.py --check`` (an empty list), the register list of
+``scripts/eco_patch.py`` (flags left out, a sequencer register added) and
+``scripts/eco_sources.py`` on a patch with a corrupted context line.
