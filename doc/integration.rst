@@ -18,25 +18,39 @@ and release 1.0's in ``runs/signoff_release.rst``.
 Changes of release 1.3 against release 1.2
 ------------------------------------------
 
-Release 1.3 is not signed off yet; release 1.2 stays the block to integrate
-until it is (``runs/eco_power_floor.rst``). What it will change for the chip
-team, as built so far:
+Release 1.3's layout passed the ECO configuration's sign-off from a clean
+checkout of a3e6b88 (``SIGNOFF PASS``, 30 checks); its own proof of the final
+netlist and its release run are still open (README, Release 1.3), so release
+1.2 stays the released block until they pass. What it changes for the chip team against release 1.2,
+from the ECO's layout of a3e6b88 (final DEF sha256 924bf106):
 
 - Firmware gets one register, ``POWER_MIN`` at 0x02C (interface document,
   register map), reset 0. With the reset value the block behaves exactly as
-  release 1.2, so firmware that never writes it sees no change. 0x02C was
+  release 1.2, so firmware that never writes it sees no change (full load
+  with the floor at zero: 32,560 filter cycles, as release 1.2). 0x02C was
   unmapped and read zero before.
 - Nothing changes at the ports: the outline, every pin's name, layer, shape
   and position, the supply feed pins and the cycles of a register access stay
   as in release 1.2. The ECO keeps every placed cell of release 1.2 where it
-  was and its clock tree, but for the cells that it adds or removes.
+  was, and its clock tree, but for the 3,664 cells that it adds and the 2,165
+  that it removes.
+- Clock: the latest ``clk`` register at 2.953 ns at the slow corner (release
+  1.2: 2.941 ns), the port registers within 150 ps of the mean arrival
+  (154 ps); port budgets still count from the mean arrival.
+- Power: full load 34.676 mW at the typical corner (release 1.2: 34.490 mW),
+  idle 2.171 mW (2.159 mW).
 - Scan: the fifteen ``clk`` chains grow from 601 or 602 flops to 608 or 609
   (thirteen chains of 608, chains 11 and 13 of 609) and the ``host_clk``
   chain stays at 87, so the tester's shift patterns change length. The scan
   ports do not change.
 - The hand-off views (LEF, Liberty for each corner, SPEF, SDC, GDS and the
   netlist) come from the ECO's layout in ``build/eco/flow/views`` with their
-  manifest, once the ECO is signed off.
+  manifest, from ``make eco``.
+- Known weakness of the views, releases 1.2 and 1.3 alike: the SDC of the
+  views is written with the port budgets' reference register chosen before
+  parasitics are read, so it may name another register near the mean arrival
+  than sign-off's; the flow's endpoint report read the output ports' hold
+  0.27 ns apart for that reason until it was changed (``runs/eco_power_floor.rst``).
 
 Changes against release 1.1
 ----------------------------
