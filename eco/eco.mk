@@ -89,7 +89,7 @@ eco_own_checks: eco
 	  DEF=$(ECO_FINAL).def SPEF=$(ECO_FINAL).spef CLOCK_NETLIST=$(ECO_FINAL).v CLOCK_CHECKS=$(ECO_CHECKS)/clock \
 	  GATESIM_NETLIST=$(ECO_FINAL).v GATESIM_CHAINS=$(ECO_FLOW)/scan_chains.txt GATESIM_OUT=$(ECO_CHECKS)/gatesim \
 	  POWER_NETLIST=$(ECO_FINAL).v POWER_DEF=$(ECO_FINAL).def POWER_SPEF=$(ECO_FINAL).spef POWER_DIR=$(ECO_CHECKS)/power \
-	  IR_DIR=$(BUILD)/signoff/$(TOP)_eco/ir own_checks
+	  IR_DIR=$(BUILD)/signoff/$(TOP)_eco/ir EQUIV_VIA=$(ECO_NETLIST) own_checks
 
 # Flow against sign-off slack on the ECO's layout (checks/slack_compare.mk), from the sign-off's
 # timing folder of the ECO's configuration unless ECO_SIGNOFF_TIMING names another
