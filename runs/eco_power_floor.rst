@@ -529,10 +529,6 @@ Open
 - Mutant 98 (``valid_next[0]`` stuck at 1 in the vector registers) survived
   in the record run; it needs a better test.
 - The release run against the record has not run.
-- The die checks of the ECO stage (a chain that would end on another flop, no
-  room on the tree for a leaf buffer) and the check in
-  ``scripts/eco_sources.py`` that the copy's bench sets its default folder of
-  cases once have not been seen to fail on a bad input.
 - The views' SDC is written with the port budgets' reference register chosen
   before parasitics are read (``doc/integration.rst``).
 
@@ -540,4 +536,13 @@ Checks written for the ECO and seen to fail on a bad input: the edits' proof
 in ``scripts/eco_patch.py`` (on eco_g's edits, 21 read data bits),
 ``scripts/eco_frozen.py --check`` (an empty list), the register list of
 ``scripts/eco_patch.py`` (flags left out, a sequencer register added) and
-``scripts/eco_sources.py`` on a patch with a corrupted context line.
+``scripts/eco_sources.py`` on a patch with a corrupted context line, and
+on a patch whose bench no longer sets ``folder = "tests/cases";`` (``eco_sources:
+.../tb/case_runner.svh does not set its default folder of cases once``, exit 1).
+The ECO stage's die checks were seen to fail in scratch copies of
+``flow/eco_function.tcl`` run on the same start database and edits
+(2026-12-25): with the fanout limit set to 1, so that no branch of the tree
+has room, it stopped with ``ECO: no room on the clock tree for a leaf buffer
+near clknet_leaf_42__000728_``; with the line that keeps a chain's last flop
+last taken out of the rebalancing, it stopped with ``ECO: chain 0 would end
+on another flop`` (exit 1 both).

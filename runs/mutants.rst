@@ -430,3 +430,51 @@ once tracking has stopped), and the dump input's gate during tracking. While the
 draw ran, the ``page_switch`` files were replaced for about 20 seconds; no mutant's verdict
 came from ``page_switch`` in that draw, and its five survivors are the ones named in the
 earlier sections.
+
+Release 1.3: mutant 98, operands of lane 0 loaded while idle
+------------------------------------------------------------
+
+The record run of release 1.3 (the ECO configuration's sign-off on a clean clone of a3e6b88)
+drew the same mutants as release 1.2's draw in the unchanged modules and passed its bars
+(all 93.3%, control 90.0%). Mutants 5 and 106 survived as before. A third survived there and
+was not seen in the earlier draws:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Verdict
+     - Now
+   * - 98 (control)
+     - ``vector_registers.sv:328``, ``valid_next[0]`` stuck at 1 as the load condition of lane
+       0's operand registers (``operand_a``, ``operand_b``, ``a_from_ram``, ``ram_zero``,
+       ``write_add``)
+     - survived (record run); in the function run of the patched copy ``build/so_eco_fn``,
+       which ran beside other work, it was not listed as a survivor
+     - survives, equivalent; no test can catch it
+
+The mutant makes lane 0's five operand registers load in every cycle instead of only with a
+valid operation. In a cycle with a valid operation both designs load the same values. In
+the other cycles the mutant loads the defaults of the planning logic (zeros, ``add_next`` 0),
+where the design holds the last values. ``operand_valid[0]`` is loaded from the same
+``valid_next[0]`` on the same edge (line 321, not part of the mutant), so the two designs'
+operand registers differ only in cycles in which ``operand_valid[0]`` is 0. The five
+registers go nowhere but to lane 0 (``filter_engine.sv``, the lane's ports ``a_in``,
+``b_in``, ``a_from_ram_in``, ``ram_zero_in`` and ``write_add_in``), and in
+``filter_lane.sv``:
+
+- ``a_in``, ``b_in``, ``a_from_ram_in`` and ``ram_zero_in`` are read only under
+  ``if (operand_valid_in)`` (lines 166 to 169; ``ram_read`` on line 142 is read only there);
+- ``write_add_in`` enters the three-stage shift ``write_add_q`` (line 171), whose last stage
+  is read only by ``difference`` (line 201), which reaches only ``write_data_q`` and only under
+  ``write_back_q[2]`` (line 257). ``write_back_q`` shifts ``operand_valid_in &&
+  write_back_in`` (line 160) in step with ``write_add_q``, so whenever ``difference`` is
+  written, ``write_add_q[2]`` was taken in a cycle with ``operand_valid_in`` at 1, where both
+  designs agree. ``write_back_q`` is reset; ``write_add_q`` is not and needs no reset.
+
+So no register other than the five, and no output, ever differs: the mutant is equivalent,
+and the sign-off's proof, which gets about a minute for each mutant, left it undecided in
+the record run. The argument was made by reading the RTL of the patched copy (the two files
+are unchanged by the patch); it was not proved by a tool. The bars do not need the mutant,
+and no test was added, since no input can make it fail.
