@@ -255,6 +255,12 @@ power_sources: $(FLOW_OUT)/4_grid.odb
 clean_flow:
 	rm -rf $(FLOW_OUT)
 
+# Proofs for survivors of the mutation check that no test can catch (runs/mutants.rst):
+# mutant 98, a lane's operands loaded while no operation is valid
+.PHONY: mutant_proofs
+mutant_proofs:
+	python3 checks/mutants/operand_hold.py rtl $(BUILD)/mutants/operand_hold
+
 # Everything CI runs: model, unit benches, sign-off bench and mutants, reset check, flow checks
 .PHONY: test
 test:

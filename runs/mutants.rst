@@ -475,6 +475,19 @@ registers go nowhere but to lane 0 (``filter_engine.sv``, the lane's ports ``a_i
 
 So no register other than the five, and no output, ever differs: the mutant is equivalent,
 and the sign-off's proof, which gets about a minute for each mutant, left it undecided in
-the record run. The argument was made by reading the RTL of the patched copy (the two files
-are unchanged by the patch); it was not proved by a tool. The bars do not need the mutant,
-and no test was added, since no input can make it fail.
+the record run. The bars do not need the mutant, and no test was added, since no input can
+make it fail.
+
+``make mutant_proofs`` (``checks/mutants/operand_hold.py``, also a step of ``make test``)
+proves the lane's part of this with Yosys's SAT solver, in about two seconds: two copies of
+``filter_lane`` with the covariance RAM cut out (its outputs shared, its input pins compared)
+and the reset held off get the same inputs but for the five operands, which the second copy
+takes from free inputs whenever ``operand_valid_in`` is 0. With every flop equal but
+``write_add_q``, whose stages must agree only where ``write_back_q`` is set, one step keeps
+that invariant and gives equal outputs and RAM pins (43 flops; 29 outputs and RAM pins). That
+``operand_valid[0]`` and the five registers reach nothing but lane 0 is read from the RTL, as
+above. The check fails unless a control, the same proof with ``a_in`` free in every cycle, is
+refuted, and it was seen to fail (2026-12-25) on a scratch copy of the RTL whose ``a_q`` loads
+in every cycle, and with ``write_add_in`` free in every cycle as the control's input (refuted,
+as it must be). Undefined constants read as 0 in both copies; the proof is of the RTL in
+``rtl/``, which the patch leaves unchanged for these two files.

@@ -57,8 +57,8 @@ Notes of the sign-off worth knowing:
   stuck at 1). 98 did not survive in the function run on the patched copy
   (``build/so_eco_fn``), which ran beside other work. It is equivalent: the
   operand registers that it loads while lane 0 is idle are read only with a
-  valid operation (argued in ``runs/mutants.rst``, "Release 1.3: mutant 98"),
-  so no test can catch it.
+  valid operation (``runs/mutants.rst``, "Release 1.3: mutant 98"; the
+  lane's part proved by ``make mutant_proofs``), so no test can catch it.
 - ``rtl``: 364 of 30,893 compare points rest on 20,000 random cycles (lane
   multipliers), as in release 1.2.
 - ``drc``: density not checked (no fill in the GDS), as in release 1.2.

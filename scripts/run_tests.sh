@@ -34,6 +34,9 @@ step() {
 # Reference model and its vectors
 step model make -C model check
 
+# Proofs for mutants that no test can catch
+step mutant_proofs make mutant_proofs
+
 # Unit benches
 for unit in front back infra filter; do
     step "unit_$unit" make -C tests/unit/$unit
