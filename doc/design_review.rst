@@ -582,8 +582,9 @@ the test or run that covers it; the status says what has run so far
        pins (registers' D and reset, gate enables) the new netlist's function
      - bench run ``regmap`` (0x02C and 0x020 to 0x028 in turn) on the
        patched RTL: passed. The sign-off's ``equiv`` and ``frozen`` on the
-       layout of 69e2737 (eco_i, in part): passed; the full sign-off is the
-       record run in ``runs/eco_power_floor.rst``
+       layout of 69e2737 (eco_i, in part): passed; on the same layout the
+       record and release runs passed in full, and the own proof of the final
+       netlist against the patched RTL passed (``runs/signoff_release_1_3.rst``)
    * - E2
      - A leaf that drives eight sinks takes a ninth flop, or an added leaf
        buffer adds a level to a tree whose latest register is at 2.941 ns.
@@ -595,7 +596,8 @@ the test or run that covers it; the status says what has run so far
        gate drives its flops through a buf_8
      - the sign-off's ``electrical`` and ``clocks`` passed on eco_i; the flow
        reads the latest register at 2.937 ns at its slow corner (release 1.2:
-       2.941 ns); the own insertion check runs in the record run
+       2.941 ns); the own insertion check of the release run read the latest
+       register at 2.953 ns of 3.0 ns: passed
    * - E3
      - During an overrun a slot kept and then overwritten by a sum below the
        floor keeps its flag.
@@ -615,7 +617,8 @@ the test or run that covers it; the status says what has run so far
        ``scan_out``)
      - chains of 608 and 609 flops on eco_i (release 1.2: 601 and 602), within
        0.2% of each other; the gate-level scan shift through every chain on
-       the ECO's layout runs in the record run
+       the ECO's layout (9,209 cells, 7,933 shifts): passed in the release
+       run's own checks
    * - E5
      - Goals set from the patch alone are exceeded, since the router moves
        neighbouring nets and rerouted nets can break antenna rules.
@@ -627,4 +630,5 @@ the test or run that covers it; the status says what has run so far
        buffers on old nets)
      - on eco_i every goal passed: cells added 3,664 (at most 4,500), removed
        2,165 (2,750), resized 0, moved 0, nets rerouted 10,875 (18,000);
-       ``antenna`` passed on eco_g, and on eco_i runs in the record run
+       ``antenna`` passed on eco_g, and on eco_i in the record and release
+       runs

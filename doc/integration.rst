@@ -19,9 +19,11 @@ Changes of release 1.3 against release 1.2
 ------------------------------------------
 
 Release 1.3's layout passed the ECO configuration's sign-off from a clean
-checkout of a3e6b88 (``SIGNOFF PASS``, 30 checks); its own proof of the final
-netlist and its release run are still open (README, Release 1.3), so release
-1.2 stays the released block until they pass. What it changes for the chip team against release 1.2,
+checkout of a3e6b88 (``SIGNOFF PASS``, 30 checks, with ``--record``) and its
+release run in the same checkout at c82eeb7 (``SIGNOFF PASS``, 31 checks,
+record included), with every own check passing, the proof of the final
+netlist against the patched RTL included (README, Release 1.3). It is the
+released block. What it changes for the chip team against release 1.2,
 from the ECO's layout of a3e6b88 (final DEF sha256 924bf106):
 
 - Firmware gets one register, ``POWER_MIN`` at 0x02C (interface document,

@@ -10,12 +10,13 @@ the base, synthesizes the copy with the same script, and runs the ECO stage
 ``flow/eco_function.tcl`` on the base's routed database. The ECO's sign-off
 configuration is ``signoff/attitude_engine_eco.toml``.
 
-This record is of work in progress. The function is done and passes the
-sign-off's function checks on the patched copy. The ECO layout has been run
-six times, and the last layout, signed off in part, still fails equivalence
-on 39 of the changed registers, setup by 0.649 ns, the frozen placement list
-and the goal on added cells. The record run and the release run of release
-1.3 have not been made.
+The ECO's layout (eco_i, the layout stage of 69e2737; final DEF sha256
+924bf106) is signed off: ``make signoff SIGNOFF_FLAGS=--record`` in a clean
+clone of a3e6b88 ended in ``SIGNOFF PASS``, and ``make signoff
+SIGNOFF_FLAGS=--release`` in the same clone brought to c82eeb7 ended in
+``SIGNOFF PASS`` against that record (31 checks, record included) with every
+own check passing (``runs/signoff_release_1_3.rst``). The sections below
+follow the work from the first ECO run (eco_a) to that layout.
 
 Base unchanged
 --------------
@@ -26,7 +27,10 @@ Nothing under ``rtl/``, ``tb/``, ``model/`` or ``tests/cases/`` changed, and
 only the ECO stage calls, so ``make eco THREADS=8`` rebuilt the base from the
 floorplan on 2026-12-24. That rebuild gave the final DEF
 ``1622de760db9a4c5ebc3d870a9c88e898cbc72f0dc40ee1afd0b7b50be766e80``, the
-DEF of release 1.2, and the README's rebuild of release 1.2 holds.
+DEF of release 1.2, and the README's rebuild of release 1.2 holds. On
+2026-12-25 ``tools/tools.mk`` changed (the equivalence driver), every stage
+ran again inside the release run, and the base's final DEF was again
+1622de76 (the ECO's 924bf106).
 
 The patch
 ---------
@@ -517,20 +521,27 @@ copy carried a ``+cases`` option in their names and the locked limits name
 the power workload ``test=full_load``; a3e6b88 gives the copy's bench its own
 folder of cases as the default instead.
 
-Open
-----
+Release run and what stays open
+-------------------------------
 
-- The own proof of the final netlist against the patched RTL (``make
-  final_equiv``) ended inconclusive in the working tree, out of its time
-  budget while the record run shared the machine. It is to be run alone, and
-  given the register hints it needs if it still does not end.
-- The record run's own checks had not ended when the session did; the same
-  checks in the working tree passed but the proof above.
-- Mutant 98 (``valid_next[0]`` stuck at 1 in the vector registers) survived
-  in the record run; it needs a better test.
-- The release run against the record has not run.
-- The views' SDC is written with the port budgets' reference register chosen
-  before parasitics are read (``doc/integration.rst``).
+``make signoff THREADS=8 SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--release`` in the
+record run's clone, brought to c82eeb7, rebuilt both layouts to the same
+DEFs, ended the ECO configuration's release run in ``SIGNOFF PASS`` (31
+checks, record 20 of 20) and passed every own check on the ECO's layout, the
+own proof included (``runs/signoff_release_1_3.rst``). What was open before
+it:
+
+- The own proof (``make final_equiv``) had ended inconclusive: the ECO's
+  layout keeps the base synthesis's internal names, which the new synthesis's
+  hints do not fit. It now goes in two steps through the new synthesized
+  netlist (``tools/README.rst``), which pass in 59 s and 93 s.
+- Mutant 98 (``valid_next[0]`` stuck at 1 in the vector registers), which
+  survived the record run, is equivalent; ``make mutant_proofs`` proves the
+  lane's part (``runs/mutants.rst``), and the release run's own mutant proof
+  settled it as equivalent.
+
+Still open: the views' SDC is written with the port budgets' reference
+register chosen before parasitics are read (``doc/integration.rst``).
 
 Checks written for the ECO and seen to fail on a bad input: the edits' proof
 in ``scripts/eco_patch.py`` (on eco_g's edits, 21 read data bits),

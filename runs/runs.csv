@@ -60,7 +60,8 @@ eco_b,"working tree before 01c8029: inputs on the nearest net of their buffer tr
 eco_c,"working tree before 01c8029: repair at global route too, a buffer behind each new gate",functional ECO,-0.353,-13.873,+0.074,,0,,,9209,,2427.84 x 1621.62,eco_power_floor.rst
 eco_01c8029,"01c8029: new gates one or two levels up the tree, flops drawn to their gate; sign-off in part -0.596 setup",functional ECO,-0.686,-30.333,+0.071,,0,81010,,9209,1271459,2427.84 x 1621.62,eco_power_floor.rst
 eco_9e5e17d,"9e5e17d: every chain keeps its last flop, no input on a buffer of the patch, buf_8 behind the new gates; sign-off in part -0.649 setup, equiv 39 changed registers",functional ECO,-0.706,-29.737,+0.072,,0,,,9209,,2427.84 x 1621.62,eco_power_floor.rst
-eco_f,"working tree on 1cb0d2b: solver-proved matches, repairs held to the patch by dont_touch, taps on layout nets without fanout room; copied logic heaped between register bank and read data (overflow 3,176), old residual buffer registers latest at 3.031 ns",functional ECO,-0.697,-12.076,+0.042,3176,0,,,9306,,2427.84 x 1621.62,eco_power_floor.rst
-eco_g,"working tree on 1cb0d2b: placer spreads the copied logic, one leaf buffer per gate group; sign-off in part +0.161 setup, equiv 21 read data bits",functional ECO,+0.123,0.000,+0.076,421,0,,,9306,,2427.84 x 1621.62,eco_power_floor.rst
-eco_h,"working tree on 1cb0d2b: leaf buffer two levels above the neighbour's net; latest register 2.935 ns",functional ECO,+0.190,0.000,+0.074,,0,,,9306,,2427.84 x 1621.62,eco_power_floor.rst
-eco_i,"69e2737 (layout of a3e6b88, DEF 924bf106): cones matched against the layout's netlist and edits proved; sign-off +0.192 setup, +0.070 hold",functional ECO,+0.162,0.000,+0.067,34,0,78838,,9306,1251611,2427.84 x 1621.62,eco_power_floor.rst
+eco_f,"working tree on 1cb0d2b: solver-proved matches, repairs held to the patch by dont_touch, taps on layout nets without fanout room; copied logic heaped between register bank and read data (overflow 3,176), old residual buffer registers latest at 3.031 ns",functional ECO,-0.697,-12.076,+0.042,3176,0,,,9209,,2427.84 x 1621.62,eco_power_floor.rst
+eco_g,"working tree on 1cb0d2b: placer spreads the copied logic, one leaf buffer per gate group; sign-off in part +0.161 setup, equiv 21 read data bits",functional ECO,+0.123,0.000,+0.076,421,0,,,9209,,2427.84 x 1621.62,eco_power_floor.rst
+eco_h,"working tree on 1cb0d2b: leaf buffer two levels above the neighbour's net; latest register 2.935 ns",functional ECO,+0.190,0.000,+0.074,,0,,,9209,,2427.84 x 1621.62,eco_power_floor.rst
+eco_i,"69e2737 (layout of a3e6b88, DEF 924bf106): cones matched against the layout's netlist and edits proved; sign-off +0.192 setup, +0.070 hold",functional ECO,+0.162,0.000,+0.067,34,0,78838,,9209,1251611,2427.84 x 1621.62,eco_power_floor.rst
+release_1_3,"c82eeb7 (layout of a3e6b88, DEF 924bf106, as eco_i): release run SIGNOFF PASS against the record, every own check passed",functional ECO,+0.162,0.000,+0.067,34,0,78838,,9209,1251611,2427.84 x 1621.62,signoff_release_1_3.rst
