@@ -87,8 +87,8 @@
       "+test=overrun",
       "+test=integration",
       "+test=page_switch",
-      "+test=dump_burst",
-      "+test=corner_cases"
+      "+test=corner_cases",
+      "+test=power_floor"
     ]
   },
   "spec": "doc/specification.rst",

@@ -183,6 +183,12 @@ def variance_scale(prompt_i, prompt_q, power_ref):
     return 7
 
 
+def above_floor(sums, power_min):
+    """True if a closed sum's prompt power Pp is at or above the floor POWER_MIN."""
+    prompt_i, prompt_q = sums[2], sums[3]
+    return prompt_power(prompt_i, prompt_q) >= to_unsigned(power_min)
+
+
 def scaled_variance(variance, k):
     return min(to_unsigned(variance) << k, 0x7FFF_FFFF)
 

@@ -210,6 +210,34 @@ def check_engine_rules():
     check(model.dump(engine.encode_dump(0, 0, 0, [0] * 6)), 'dump dropped after a restart')
 
 
+def check_power_floor():
+    # The specification's examples (Variance, power floor): at the floor is kept
+    def prompt(i, q):
+        return [0, 0, i, q, 0, 0]
+    check(not arith.above_floor(prompt(8192, 8192), 0x2000), 'Pp 0x800 kept by a floor of 0x2000')
+    check(arith.above_floor(prompt(23170, 23170), 0x2000), 'Pp 0x3FFF gated by a floor of 0x2000')
+    check(arith.above_floor(prompt(23171, 0), 0x2000), 'Pp at the floor gated')
+    check(not arith.above_floor(prompt(23171, 0), 0x2001), 'Pp just below the floor kept')
+    check(arith.above_floor(prompt(0, 0), 0), 'a floor of 0 gates a sum')
+
+    # During an overrun a sum below the floor withdraws the earlier one of its slots, and a
+    # floor written during the overrun waits for the swap
+    model = engine.Engine(2)
+    model.write(engine.REG_CHANNEL, engine.CHANNEL_ENABLE | 1)
+    model.write(engine.REG_POWER_MIN, 0x2000)
+    model.write(engine.REG_CONTROL, 1)
+    model.strobe()
+    model.dump(engine.encode_dump(0, 0, 0, prompt(23171, 0)))
+    check(len(model.buffers[model.open_buffer]) == 2, 'sum at the floor not flagged')
+    model.strobe(busy=True)
+    model.write(engine.REG_POWER_MIN, 0)
+    model.dump(engine.encode_dump(0, 0, 0, prompt(23170, 0)))
+    check(not model.buffers[model.open_buffer], 'sum below the floor left the earlier measurement')
+    model.strobe()
+    check(model.works[-1]['updates'] == 0, 'a withdrawn measurement was applied')
+    check(model.captured['power_min'] == 0, 'floor written during the overrun not taken at the swap')
+
+
 def check_cases(directory):
     with tempfile.TemporaryDirectory() as scratch:
         sys.argv = ['gen_cases.py', '--out', scratch]
@@ -240,6 +268,7 @@ def main():
     check_banks()
     check_units()
     check_engine_rules()
+    check_power_floor()
     check_cases(args.cases)
 
     if failures:

@@ -19,6 +19,7 @@ REG_EPOCH_SECONDS = 0x01C
 REG_POWER_REF = 0x020
 REG_VAR_CODE = 0x024
 REG_VAR_CARRIER = 0x028
+REG_POWER_MIN = 0x02C
 REG_BASELINE = 0x030
 REG_PROCESS_NOISE = 0x060
 REG_STATE = 0x0A0
@@ -37,6 +38,7 @@ RESET_CONFIG = {
     'power_ref': 0x0000_1000,
     'var_code': 0x0100_0000,
     'var_carrier': 0x0000_01A3,
+    'power_min': 0x0000_0000,
 }
 
 
@@ -162,6 +164,8 @@ class Engine:
             self.config['var_code'] = data
         elif address == REG_VAR_CARRIER:
             self.config['var_carrier'] = data
+        elif address == REG_POWER_MIN:
+            self.config['power_min'] = data
         elif REG_BASELINE <= address < REG_BASELINE + 4 * 9:
             self.config['baseline'][(address - REG_BASELINE) >> 2] = arith.wrap(data)
         elif REG_PROCESS_NOISE <= address < REG_PROCESS_NOISE + 4 * arith.NUM_STATES:
@@ -248,8 +252,14 @@ class Engine:
             code_word, carrier_word = arith.discriminate(
                 closed_sums, self.captured['power_ref'],
                 self.captured['var_code'], self.captured['var_carrier'])
-            buffer[arith.slot_number(antenna, channel, 0)] = code_word
-            buffer[arith.slot_number(antenna, channel, 1)] = carrier_word
+            # A sum whose prompt power is below the buffer's floor gives no measurement, and
+            # withdraws an earlier one of the same slots (during an overrun)
+            if arith.above_floor(closed_sums, self.captured['power_min']):
+                buffer[arith.slot_number(antenna, channel, 0)] = code_word
+                buffer[arith.slot_number(antenna, channel, 1)] = carrier_word
+            else:
+                buffer.pop(arith.slot_number(antenna, channel, 0), None)
+                buffer.pop(arith.slot_number(antenna, channel, 1), None)
         return True
 
     # Epoch strobe

@@ -41,7 +41,7 @@ class Case:
     def __init__(self, name, channels, epochs, seed, lengths=None, gaps=None,
                  busy=(), late_dumps=(), page_switch=None, disable_at=None,
                  accelerating=(0,), bit_phases=None, config=None, covariance=None,
-                 later_writes=None, cycles=False, restart=None):
+                 later_writes=None, cycles=False, restart=None, floor_writes=None):
         self.name = name
         self.channels = list(channels)
         self.epochs = epochs
@@ -59,6 +59,9 @@ class Case:
         self.later_writes = later_writes or {}
         self.cycles = cycles
         self.restart = restart
+        # POWER_MIN writes by epoch (-1 for the set-up): a value, or a rule that picks the
+        # floor from the prompt powers of the sums that the floor's buffer takes, see pick_floor
+        self.floor_writes = floor_writes or {}
 
     def strobes(self):
         cycles = [0]
@@ -93,6 +96,15 @@ CASES = [
                        1: [(engine.REG_PROCESS_NOISE + 4 * 12, 40)],
                        3: [(engine.REG_CHANNEL + 4 * 29, 1)]},
          cycles=True),
+    # Power floor: a sum exactly at the floor (kept) and one just below it (gated), a floor
+    # written while work runs, a floor of 0 and one that gates every sum
+    Case('power_floor', range(8), 6, seed=107, gaps=[15000] * 5,
+         floor_writes={-1: ('at', 0, 0.5), 0: ('below', 1, 0.5), 1: 0, 2: ('at', 3, 0.3),
+                       3: 0xFFFF_FFFF}),
+    # An overrun with a floor: slots first written at or above the floor and then by a sum
+    # below it end without a measurement, and a write during the overrun waits for the swap
+    Case('floor_overrun', range(8), 5, seed=108, gaps=[15000, 3000, 20000, 15000], busy=[2],
+         floor_writes={0: ('withdraw', 1, 2), 2: 0}),
 ]
 
 
@@ -102,6 +114,8 @@ def setup_config_writes(config=None):
               (engine.REG_POWER_REF, config.get('power_ref', POWER_REF)),
               (engine.REG_VAR_CODE, config.get('var_code', VAR_CODE)),
               (engine.REG_VAR_CARRIER, config.get('var_carrier', VAR_CARRIER))]
+    if 'power_min' in config:
+        writes.append((engine.REG_POWER_MIN, config['power_min']))
     for index, value in enumerate(BASELINES):
         writes.append((engine.REG_BASELINE + 4 * index, arith.to_unsigned(scenario.q20(value))))
     for index, value in enumerate(config.get('process_noise', PROCESS_NOISE)):
@@ -205,7 +219,90 @@ def restart_writes(case, model, correlator, stopped_strobes):
     return writes
 
 
-def build_case(case):
+class RecordingEngine(engine.Engine):
+    """The engine model, which also records the prompt power of every closed sum."""
+
+    def __init__(self, lanes):
+        super().__init__(lanes)
+        self.closed = []
+
+    def dump(self, word):
+        bit_edge, antenna, channel, taps = engine.decode_dump(word)
+        closed = []
+        if self.tracking and self.channel[channel] & engine.CHANNEL_ENABLE and channel not in self.hold:
+            sums, count = self.sums.get((antenna, channel), ([0] * 6, 0))
+            length = arith.channel_length(self.channel[channel])
+            closed = arith.accumulate(sums, count, taps, bit_edge, length)[2]
+        floor = arith.to_unsigned(self.captured['power_min'])
+        taken = super().dump(word)
+        for total in closed:
+            self.closed.append((antenna, channel, arith.prompt_power(total[2], total[3]), floor))
+        return taken
+
+
+def pick_floor(rule, powers):
+    """A floor from the prompt powers of the sums closed in each epoch.
+
+    ('at', e, q): the power at quantile q of epoch e, so that sum is kept at the floor.
+    ('below', e, q): one above that power, so that sum is gated just below the floor.
+    ('withdraw', e1, e2): the epoch e1 power of a slot whose epoch e2 sum has less power,
+    the one nearest the median, so that its first sum is kept and its second gated.
+    """
+    kind = rule[0]
+    if kind in ('at', 'below'):
+        values = sorted(power for _, _, power, _ in powers[rule[1]])
+        value = values[int(rule[2] * (len(values) - 1))]
+        return value if kind == 'at' else value + 1
+    first = {(a, c): power for a, c, power, _ in powers[rule[1]]}
+    second = {(a, c): power for a, c, power, _ in powers[rule[2]]}
+    values = sorted(list(first.values()) + list(second.values()))
+    median = values[len(values) // 2]
+    falling = [first[key] for key in first if key in second and second[key] < first[key]]
+    assert falling, 'no slot loses power between the two epochs'
+    return min(falling, key=lambda value: (abs(value - median), value))
+
+
+def resolve_floors(case):
+    """Case floors as values, picked in epoch order.
+
+    A floor written in epoch w only changes the sums of epochs after w and, through the
+    filter, the dumps of epoch w + 3 on, so a later floor left at 0 while an earlier one is
+    picked changes none of the powers that the pick reads.
+    """
+    floors = {}
+    for epoch in sorted(case.floor_writes):
+        rule = case.floor_writes[epoch]
+        if isinstance(rule, int):
+            floors[epoch] = rule
+            continue
+        trial = dict(floors)
+        for later in case.floor_writes:
+            trial.setdefault(later, 0)
+        floors[epoch] = pick_floor(rule, build_case(case, trial)['powers'])
+    return floors
+
+
+def check_floors(case, result):
+    """Each picked floor meets the sums it was picked for."""
+    powers = result['powers']
+    for epoch, rule in case.floor_writes.items():
+        if isinstance(rule, int):
+            continue
+        floor = result['floors'][epoch]
+        if rule[0] == 'at':
+            found = any(power == floor == captured for _, _, power, captured in powers[rule[1]])
+        elif rule[0] == 'below':
+            found = any(power + 1 == floor == captured for _, _, power, captured in powers[rule[1]])
+        else:
+            first = {(a, c): p for a, c, p, captured in powers[rule[1]] if captured == floor and p >= floor}
+            found = any(p < floor == captured and (a, c) in first for a, c, p, captured in powers[rule[2]])
+        if not found:
+            sys.exit(f'{case.name}: the floor written in epoch {epoch} misses the sums it was picked for')
+
+
+def build_case(case, floors=None):
+    if floors is None:
+        floors = resolve_floors(case) if case.floor_writes else {}
     rng_seed = case.seed
     satellites = scenario.make_satellites(33, rng_seed, EPOCH_SECONDS, case.accelerating)
     baselines = [scenario.q20(b) for b in BASELINES]
@@ -216,7 +313,10 @@ def build_case(case):
     spares = [satellites[32 - k] for k in range(len(case.page_switch['channels']))] if case.page_switch else []
 
     # Set-up writes
-    setup = setup_config_writes(case.config)
+    config = dict(case.config)
+    if -1 in floors:
+        config['power_min'] = floors[-1]
+    setup = setup_config_writes(config)
     for index, value in enumerate(estimate.state_registers(0)):
         setup.append((engine.REG_STATE + 4 * index, arith.to_unsigned(value)))
     for channel in range(arith.NUM_CHANNELS):
@@ -260,6 +360,10 @@ def build_case(case):
                                    for c in case.channels]
     for epoch, extra in case.later_writes.items():
         writes.setdefault(epoch, []).extend(extra)
+    # A floor is written first in its epoch, so that it meets the work of that epoch's strobe
+    for epoch, value in floors.items():
+        if epoch >= 0:
+            writes.setdefault(epoch, []).insert(0, (engine.REG_POWER_MIN, value))
     if case.restart:
         writes.setdefault(case.restart['stop'], []).append((engine.REG_CONTROL, 0))
 
@@ -267,7 +371,7 @@ def build_case(case):
         satellites[channel].bit_phase = phase
 
     # Closed-loop run
-    model = engine.Engine(LANES)
+    model = RecordingEngine(LANES)
     for address, data in setup:
         model.write(address, data)
 
@@ -279,6 +383,7 @@ def build_case(case):
     carrier_errors = {}
     cycles = []
     stopped_strobes = 0
+    powers = {}
     for epoch in range(case.epochs):
         busy = epoch in case.busy
         if not model.tracking:
@@ -330,11 +435,13 @@ def build_case(case):
             writes[epoch] = writes.get(epoch, []) + restart
             dump_start = 1000 * math.ceil((1000 + CYCLES_PER_SETUP_WRITE * len(restart)) / 1000)
         gap = case.gaps[epoch] if epoch < len(case.gaps) else SPACING
+        closed_before = len(model.closed)
         for offset, channel, antenna in dump_plan(case, epoch, gap, dump_start):
             word, error = correlator.dump(channel, antenna, epoch)
             if model.dump(word):
                 carrier_errors.setdefault(epoch, []).append(error)
             dumps.append((epoch, offset, word))
+        powers[epoch] = model.closed[closed_before:]
         correlator.end_interval()
 
     regs = [(-1, address, data) for address, data in setup]
@@ -355,6 +462,8 @@ def build_case(case):
         'setup_writes': len(setup),
         'cycles': cycles,
         'stopped_strobes': stopped_strobes,
+        'powers': powers,
+        'floors': floors,
     }
 
 
@@ -428,6 +537,13 @@ def summary(name, result):
         worst = max(abs(e) for e in errors)
         rms = math.sqrt(sum(e * e for e in errors) / len(errors))
         lines.append(f'  interval {epoch}: carrier error rms {rms * 1000:.2f} mm, worst {worst * 1000:.2f} mm')
+    for epoch, floor in sorted(result.get('floors', {}).items()):
+        lines.append(f'  POWER_MIN written in epoch {epoch}: {floor:08x}')
+    if result.get('floors'):
+        for epoch, closed in sorted(result['powers'].items()):
+            gated = sum(power < captured for _, _, power, captured in closed)
+            at = sum(power == captured for _, _, power, captured in closed if captured)
+            lines.append(f'  epoch {epoch}: {len(closed)} sums, {gated} below the floor, {at} at it')
     checks, misses = result['replica']
     lines.append(f'  replica phases checked {checks}, differing {misses}')
     return '\n'.join(lines)
@@ -446,6 +562,7 @@ def main():
         for epoch, errors in result['carrier_errors'].items():
             if max(abs(e) for e in errors) >= quarter:
                 sys.exit(f'{case.name}: carrier error beyond a quarter wavelength in interval {epoch}')
+        check_floors(case, result)
         results[case.name] = result
         uneven = case.gaps != [SPACING] * (case.epochs - 1)
         write_case(args.out, case.name, result, strobe_file=bool(case.busy) or uneven)

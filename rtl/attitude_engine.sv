@@ -69,6 +69,7 @@ module attitude_engine
   logic [31:0]                power_ref;
   logic [31:0]                var_code;
   logic [31:0]                var_carrier;
+  logic [31:0]                power_min;
   logic [8:0][31:0]           baselines;
   logic [13:0][31:0]          process_noise;
   logic [31:0]                channel_enable;
@@ -276,7 +277,8 @@ module attitude_engine
     .bank_rdata  (resid_bank_rdata),
     .power_ref   (power_ref),
     .var_code    (var_code),
-    .var_carrier (var_carrier)
+    .var_carrier (var_carrier),
+    .power_min   (power_min)
   );
 
   assign bank_rdata = pred_bank_rdata | filter_bank_rdata | input_bank_rdata | resid_bank_rdata;
@@ -522,6 +524,8 @@ module attitude_engine
   logic [1:0][31:0] buffer_power_ref;
   logic [1:0][31:0] buffer_var_code;
   logic [1:0][31:0] buffer_var_carrier;
+  logic [1:0][31:0] buffer_power_min;
+  logic         resid_write_keep;
 
   discriminator u_discriminator (
     .clk             (disc_clk),
@@ -531,6 +535,7 @@ module attitude_engine
     .buffer_power_ref   (buffer_power_ref),
     .buffer_var_code    (buffer_var_code),
     .buffer_var_carrier (buffer_var_carrier),
+    .buffer_power_min   (buffer_power_min),
     .channel_held    (channel_held),
     .acc_pending     (acc_pending),
     .acc_pending_tag (acc_pending_tag),
@@ -545,6 +550,7 @@ module attitude_engine
     .write_buffer    (resid_write_buffer),
     .write_slot      (resid_write_slot),
     .write_data      (resid_write_data),
+    .write_keep      (resid_write_keep),
     .write_ready     (resid_write_ready),
     .closed_pending  (closed_pending),
     .disc_active     (disc_active)
@@ -560,14 +566,17 @@ module attitude_engine
     .power_ref        (power_ref),
     .var_code         (var_code),
     .var_carrier      (var_carrier),
+    .power_min        (power_min),
     .buffer_power_ref   (buffer_power_ref),
     .buffer_var_code    (buffer_var_code),
     .buffer_var_carrier (buffer_var_carrier),
+    .buffer_power_min   (buffer_power_min),
     .channel_held     (channel_held),
     .write_valid      (resid_write_valid),
     .write_buffer     (resid_write_buffer),
     .write_slot       (resid_write_slot),
     .write_data       (resid_write_data),
+    .write_keep       (resid_write_keep),
     .write_ready      (resid_write_ready),
     .resid_rd_en      (resid_rd_en),
     .resid_rd_buffer  (resid_rd_buffer),

@@ -38,5 +38,6 @@ package attitude_pkg;
   parameter logic [31:0] POWER_REF_RESET = 32'h0000_1000;
   parameter logic [31:0] VAR_CODE_RESET = 32'h0100_0000;
   parameter logic [31:0] VAR_CARRIER_RESET = 32'h0000_01A3;
+  parameter logic [31:0] POWER_MIN_RESET = 32'h0000_0000;
 
 endpackage

@@ -15,6 +15,7 @@ module discriminator (
   input  logic [1:0][31:0]  buffer_power_ref,
   input  logic [1:0][31:0]  buffer_var_code,
   input  logic [1:0][31:0]  buffer_var_carrier,
+  input  logic [1:0][31:0]  buffer_power_min,
   input  logic [31:0]       channel_held,
 
   input  logic [3:0][31:0]  acc_pending,
@@ -32,6 +33,7 @@ module discriminator (
   output logic              write_buffer,
   output logic [7:0]        write_slot,
   output logic [63:0]       write_data,
+  output logic              write_keep,
   input  logic              write_ready,
 
   output logic              closed_pending,
@@ -629,6 +631,19 @@ module discriminator (
   assign write_slot = {antenna, channel, state == WRITE_CARRIER};
   assign write_data = (state == WRITE_CARRIER) ? {variance_limited, {14{acc[49]}}, acc[49:32]}
                                                : {variance_limited, acc[49:18]};
+
+  // Power floor: in the first cycle of the scale phase acc holds Pp << 16, with bits 49:48
+  // zero. The sum is kept if Pp is at or above the floor of its buffer; the bit holds until
+  // the carrier word is written.
+  logic keep;
+
+  always_ff @(posedge clk) begin
+    if (compute && phase == PHASE_SCALE && count == 5'd0) begin
+      keep <= acc[47:16] >= buffer_power_min[tag];
+    end
+  end
+
+  assign write_keep = keep;
 
   // Closed-buffer work
   logic [1:0] work_tags;

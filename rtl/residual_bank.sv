@@ -1,4 +1,5 @@
-// Residual buffers' configuration: reference power and measurement variances
+// Residual buffers' configuration: reference power, measurement variances and the
+// prompt power floor
 module residual_bank
   import attitude_pkg::*;
 (
@@ -12,12 +13,14 @@ module residual_bank
 
   output logic [31:0] power_ref,
   output logic [31:0] var_code,
-  output logic [31:0] var_carrier
+  output logic [31:0] var_carrier,
+  output logic [31:0] power_min
 );
 
   localparam logic [6:0] WORD_POWER_REF = 7'h08;
   localparam logic [6:0] WORD_VAR_CODE = 7'h09;
   localparam logic [6:0] WORD_VAR_CARRIER = 7'h0A;
+  localparam logic [6:0] WORD_POWER_MIN = 7'h0B;
 
   // Read word, zero for words of other banks
   always_comb begin
@@ -25,6 +28,7 @@ module residual_bank
     if (bank_word == WORD_POWER_REF) bank_rdata |= power_ref;
     if (bank_word == WORD_VAR_CODE) bank_rdata |= var_code;
     if (bank_word == WORD_VAR_CARRIER) bank_rdata |= var_carrier;
+    if (bank_word == WORD_POWER_MIN) bank_rdata |= power_min;
   end
 
   // Configuration words
@@ -33,6 +37,7 @@ module residual_bank
       power_ref <= POWER_REF_RESET;
       var_code <= VAR_CODE_RESET;
       var_carrier <= VAR_CARRIER_RESET;
+      power_min <= POWER_MIN_RESET;
     end else if (bank_write) begin
       if (bank_word == WORD_POWER_REF) begin
         power_ref <= bank_wdata;
@@ -42,6 +47,9 @@ module residual_bank
       end
       if (bank_word == WORD_VAR_CARRIER) begin
         var_carrier <= bank_wdata;
+      end
+      if (bank_word == WORD_POWER_MIN) begin
+        power_min <= bank_wdata;
       end
     end
   end

@@ -17,14 +17,17 @@ module residual_buffer
   input  logic [31:0]          power_ref,
   input  logic [31:0]          var_code,
   input  logic [31:0]          var_carrier,
+  input  logic [31:0]          power_min,
   output logic [1:0][31:0]     buffer_power_ref,
   output logic [1:0][31:0]     buffer_var_code,
   output logic [1:0][31:0]     buffer_var_carrier,
+  output logic [1:0][31:0]     buffer_power_min,
 
   input  logic                 write_valid,
   input  logic                 write_buffer,
   input  logic [7:0]           write_slot,
   input  logic [63:0]          write_data,
+  input  logic                 write_keep,
   output logic                 write_ready,
 
   input  logic                 resid_rd_en,
@@ -121,15 +124,19 @@ module residual_buffer
   // One flag covers the code and carrier slots of a sum, because the two words
   // are always written together and cleared together. It is set by the
   // carrier word, the second of the two, so a result dropped between its
-  // words leaves the flag as it was. Clearing wins over a write in the same
-  // cycle: a stop, the swap that opens a buffer, and a held channel in the
-  // open buffer.
+  // words leaves the flag as it was. The carrier word loads the flag with its
+  // keep bit (prompt power at or above the buffer's floor): a kept sum sets
+  // it, and a sum below the floor clears it, which withdraws an earlier
+  // measurement of the slot during an overrun. Clearing wins over a write in
+  // the same cycle: a stop, the swap that opens a buffer, and a held channel
+  // in the open buffer.
   // Each buffer's flags load as one bank, only in a cycle that sets or clears one of them, so
   // that synthesis gates them.
   logic [1:0][127:0] flag_q;
   logic [127:0]      held_pairs;
   logic [1:0][127:0] flag_clear;
   logic [1:0][127:0] flag_set;
+  logic [1:0][127:0] flag_drop;
   logic [1:0][127:0] flag_next;
   logic [1:0]        flag_write;
 
@@ -141,10 +148,11 @@ module residual_buffer
       for (int p = 0; p < 128; p++) begin
         flag_clear[b][p] = !track_enable || (buffer_swap && open_buffer == 1'(b))
                         || (open_buffer == 1'(b) && held_pairs[p]);
-        flag_set[b][p] = write_select[b] && write_slot == {7'(p), 1'b1} && !flag_clear[b][p];
+        flag_set[b][p] = write_select[b] && write_slot == {7'(p), 1'b1} && write_keep && !flag_clear[b][p];
+        flag_drop[b][p] = write_select[b] && write_slot == {7'(p), 1'b1} && !write_keep;
       end
-      flag_next[b] = flag_set[b] | (flag_q[b] & ~flag_clear[b]);
-      flag_write[b] = |(flag_q[b] & flag_clear[b]) || |flag_set[b];
+      flag_next[b] = flag_set[b] | (flag_q[b] & ~flag_clear[b] & ~flag_drop[b]);
+      flag_write[b] = |(flag_q[b] & (flag_clear[b] | flag_drop[b])) || |flag_set[b];
     end
   end
 
@@ -174,12 +182,14 @@ module residual_buffer
       buffer_power_ref <= {2{POWER_REF_RESET}};
       buffer_var_code <= {2{VAR_CODE_RESET}};
       buffer_var_carrier <= {2{VAR_CARRIER_RESET}};
+      buffer_power_min <= {2{POWER_MIN_RESET}};
     end else begin
       for (int b = 0; b < 2; b++) begin
         if (!track_enable || (buffer_swap && open_buffer == 1'(b))) begin
           buffer_power_ref[b] <= power_ref;
           buffer_var_code[b] <= var_code;
           buffer_var_carrier[b] <= var_carrier;
+          buffer_power_min[b] <= power_min;
         end
       end
     end

@@ -103,6 +103,7 @@ module attitude_engine_tb;
   `include "register_tasks.svh"
   `include "case_runner.svh"
   `include "directed_tests.svh"
+  `include "regression_tests.svh"
 
   // Watchdog, in simulated time
   real watchdog_ms = 6.0;
@@ -124,7 +125,7 @@ module attitude_engine_tb;
     case (test_name)
       "full_load", "partial_load", "integration", "page_switch", "host_reset": watchdog_ms = 8.0;
       "overrun", "core_reset": watchdog_ms = 12.0;
-      default: watchdog_ms = 6.0;
+      default: watchdog_ms = regression_test_known(test_name) ? regression_watchdog_ms(test_name) : 6.0;
     endcase
 
     fork
@@ -154,7 +155,10 @@ module attitude_engine_tb;
       "core_reset": test_core_reset();
       "host_reset": test_host_reset();
       "dump_burst": test_dump_burst();
-      default: fail($sformatf("unknown test %s", test_name));
+      default: begin
+        if (regression_test_known(test_name)) run_regression_test(test_name);
+        else fail($sformatf("unknown test %s", test_name));
+      end
     endcase
 
     finish_run();

@@ -60,8 +60,10 @@ $(BUILD)/seed%.pass: $(BUILD)/seed%.txt $(BUILD)/files.f $(BENCH) $(RTL)
 	grep '^front:' $(BUILD)/seed$*.log
 	touch $@
 
-# One expected word is changed by one bit, and the bench must report it
-selftest: $(BUILD)/seed1.txt $(BUILD)/files.f
+# One expected word is changed by one bit, and the bench must report it. Then the expected
+# flags take sums exactly at the power floor as gated, and the bench must report that too, as
+# must the discriminator's bench when its expected keep bits are wrong at the floor.
+selftest: $(BUILD)/seed1.txt $(BUILD)/files.f $(BUILD)/arith.f
 	python3 corrupt_vector.py $(BUILD)/seed1.txt $(BUILD)/corrupt.txt
 	if $(call simulate,$(BUILD)/files.f,tb_front,+vectors=$(BUILD)/corrupt.txt) \
 		> $(BUILD)/corrupt.log 2>&1; then \
@@ -69,6 +71,20 @@ selftest: $(BUILD)/seed1.txt $(BUILD)/files.f
 	grep -q 'expected' $(BUILD)/corrupt.log
 	grep 'ERROR' $(BUILD)/corrupt.log | head -1
 	@echo "selftest: the bench failed on the wrong expected word, as it must"
+	python3 gen_vectors.py --seed 1 --wrong-floor --out $(BUILD)/wrong_floor.txt
+	if $(call simulate,$(BUILD)/files.f,tb_front,+vectors=$(BUILD)/wrong_floor.txt) \
+		> $(BUILD)/wrong_floor.log 2>&1; then \
+		echo "bench passed flags that gate sums at the floor"; exit 1; fi
+	grep -q 'flags .*expected' $(BUILD)/wrong_floor.log
+	grep 'ERROR' $(BUILD)/wrong_floor.log | head -1
+	@echo "selftest: the bench failed on flags that gate sums at the floor, as it must"
+	python3 gen_arith.py --wrong-floor --out $(BUILD)/arith_wrong_floor.txt
+	if $(call simulate,$(BUILD)/arith.f,tb_arith,+vectors=$(BUILD)/arith_wrong_floor.txt) \
+		> $(BUILD)/arith_wrong_floor.log 2>&1; then \
+		echo "discriminator bench passed wrong keep bits"; exit 1; fi
+	grep -q 'keep' $(BUILD)/arith_wrong_floor.log
+	grep 'ERROR' $(BUILD)/arith_wrong_floor.log | head -1
+	@echo "selftest: the discriminator bench failed on keep bits wrong at the floor, as it must"
 
 clean:
 	rm -rf $(BUILD)

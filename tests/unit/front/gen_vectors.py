@@ -9,6 +9,7 @@ accepted, so that buffer is known here.
 """
 
 import argparse
+import copy
 import os
 import random
 import sys
@@ -38,8 +39,13 @@ def dump_word(bit_edge, antenna, channel, taps):
 class Front:
     """Sums, flags and buffer contents as the bench should see them."""
 
-    def __init__(self, config):
+    def __init__(self, config, wrong_floor=False):
         self.config = config
+        # With wrong_floor a sum exactly at the floor is taken as below it, which the bench
+        # must report (make selftest)
+        self.wrong_floor = wrong_floor
+        self.floor_cases = {"at": 0, "just_below": 0, "above": 0, "below": 0, "withdrawn": 0}
+        self.closed_powers = []
         self.captured = dict(config)
         self.tracking = False
         self.open = 0
@@ -77,10 +83,32 @@ class Front:
         for total in closed:
             code, carrier = arith.discriminate(total, self.captured["power_ref"],
                                                self.captured["var_code"], self.captured["var_carrier"])
+            floor = self.captured["power_min"]
+            power = arith.prompt_power(total[2], total[3])
+            self.closed_powers.append(power)
+            keep = arith.above_floor(total, floor)
+            if self.wrong_floor and power == floor:
+                keep = False
+            if floor > 0:
+                if power == floor:
+                    self.floor_cases["at"] += 1
+                elif power + 1 == floor:
+                    self.floor_cases["just_below"] += 1
+                elif power > floor:
+                    self.floor_cases["above"] += 1
+                else:
+                    self.floor_cases["below"] += 1
+            # Both words are written; the flags follow the keep bit, so a sum below the floor
+            # withdraws an earlier measurement of its slots in the same buffer
+            if not keep and arith.slot_number(antenna, channel, 0) in self.flags[self.open]:
+                self.floor_cases["withdrawn"] += 1
             for kind, word in ((0, code), (1, carrier)):
                 slot = arith.slot_number(antenna, channel, kind)
                 self.words[self.open][slot] = word
-                self.flags[self.open].add(slot)
+                if keep:
+                    self.flags[self.open].add(slot)
+                else:
+                    self.flags[self.open].discard(slot)
 
     def strobe(self):
         """Every strobe while tracking counts down the holds whose words were sent."""
@@ -143,13 +171,38 @@ def epoch_dumps(rng, front, extra):
     return dumps
 
 
+def next_floor(rng, front, dumps, opens, turn):
+    """A POWER_MIN for the buffer that opens next, from the sums that the next epoch closes.
+
+    In turn the floor sits exactly at the prompt power of one of those sums (kept) or one
+    above it (gated just below the floor), and every fifth turn it is 0. Before an overrun
+    strobe no buffer opens, so a floor written then must not be taken: it gates every sum.
+    """
+    if opens == "none":
+        return 0xFFFF_FFFF
+    trial = copy.deepcopy(front)
+    trial.config["power_min"] = 0
+    if opens == "swap":
+        trial.swap()
+    else:
+        trial.set_tracking(True)
+    trial.closed_powers = []
+    for bit_edge, antenna, channel, taps in dumps:
+        trial.dump(bit_edge, antenna, channel, taps)
+    if turn % 5 == 4 or not trial.closed_powers:
+        return 0
+    return rng.choice(trial.closed_powers) + (turn % 2)
+
+
 def config_line(config):
     return (f"config {config['enable']:08x} {config['power_ref']:08x} "
             f"{config['var_code']:08x} {config['var_carrier']:08x}")
 
 
-def generate(seed, epochs):
+def generate(seed, epochs, wrong_floor=False):
     rng = random.Random(seed)
+    # Floors come from a generator of their own, so the dumps are as before release 1.3
+    floor_rng = random.Random(seed + 7919)
     enable = rng.getrandbits(32) | 0x0000_00FF
     lengths = [rng.choice((0, 1, 1, 2, 3, 5, 20, 21, 31, rng.randint(1, 20))) for _ in range(32)]
     config = {
@@ -158,8 +211,9 @@ def generate(seed, epochs):
         "power_ref": rng.choice((0x1000, rng.getrandbits(32), 0x7FFF_0000, 0)),
         "var_code": rng.choice((0x0100_0000, rng.getrandbits(32))),
         "var_carrier": rng.choice((0x0000_01A3, rng.getrandbits(31))),
+        "power_min": 0,
     }
-    front = Front(config)
+    front = Front(config, wrong_floor)
     out = [config_line(config)]
     for channel, raw in enumerate(lengths):
         out.append(f"length {channel} {raw & 0x1F}")
@@ -167,8 +221,9 @@ def generate(seed, epochs):
     out.append("track 1")
     front.set_tracking(True)
 
+    next_dumps = epoch_dumps(rng, front, extra=0.3)
     for epoch in range(epochs):
-        dumps = epoch_dumps(rng, front, extra=0.05 if epoch % 3 else 0.3)
+        dumps = next_dumps
         # A register write in mid-epoch applies from the next work on
         change_at = rng.randrange(len(dumps)) if epoch % 2 else -1
         for index, (bit_edge, antenna, channel, taps) in enumerate(dumps):
@@ -192,6 +247,14 @@ def generate(seed, epochs):
             out.append(f"release {mask:08x}")
             front.words_sent(mask)
 
+        # The next epoch's dumps are drawn here, as the next pass of the loop would draw them,
+        # so that the floor of the buffer that opens next can be set from their sums
+        if epoch + 1 < epochs:
+            next_dumps = epoch_dumps(rng, front, extra=0.05 if (epoch + 1) % 3 else 0.3)
+        opens = "track" if epoch == epochs - 2 else ("none" if epoch % 4 == 2 else "swap")
+        config["power_min"] = next_floor(floor_rng, front, next_dumps if epoch + 1 < epochs else [], opens, epoch)
+        out.append(f"floor {config['power_min']:08x}")
+
         if epoch == epochs - 2:
             out.append("track 0")
             front.set_tracking(False)
@@ -213,7 +276,7 @@ def generate(seed, epochs):
     front.swap()
     write_check(out, front, front.open ^ 1)
     out.append("done")
-    return out
+    return out, front.floor_cases
 
 
 def main():
@@ -221,8 +284,14 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--epochs", type=int, default=8)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--wrong-floor", action="store_true",
+                        help="expect sums exactly at the floor to be gated (a bad input for the self-test)")
     args = parser.parse_args()
-    lines = generate(args.seed, args.epochs)
+    lines, floor_cases = generate(args.seed, args.epochs, args.wrong_floor)
+    print(f"seed {args.seed} power floor: " + ", ".join(f"{count} {name}" for name, count in floor_cases.items()))
+    missing = [name for name in ("at", "just_below", "above", "below") if floor_cases[name] == 0]
+    if missing:
+        sys.exit(f"seed {args.seed}: no sum {', '.join(missing)} the floor")
     os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")

@@ -12,6 +12,7 @@ module tb_arith;
   logic [1:0][31:0] buffer_power_ref = '0;
   logic [1:0][31:0] buffer_var_code = '0;
   logic [1:0][31:0] buffer_var_carrier = '0;
+  logic [1:0][31:0] buffer_power_min = '0;
   logic [3:0][31:0] acc_pending = '0;
   logic [3:0][31:0] acc_pending_tag = '0;
   logic [3:0]       sum_request;
@@ -23,6 +24,7 @@ module tb_arith;
   logic             write_buffer;
   logic [7:0]       write_slot;
   logic [63:0]      write_data;
+  logic             write_keep;
   logic             write_ready = 1'b1;
   logic             closed_pending;
   logic             disc_active;
@@ -35,6 +37,7 @@ module tb_arith;
     .buffer_power_ref   (buffer_power_ref),
     .buffer_var_code    (buffer_var_code),
     .buffer_var_carrier (buffer_var_carrier),
+    .buffer_power_min   (buffer_power_min),
     .channel_held       (32'd0),
     .acc_pending        (acc_pending),
     .acc_pending_tag    (acc_pending_tag),
@@ -49,6 +52,7 @@ module tb_arith;
     .write_buffer       (write_buffer),
     .write_slot         (write_slot),
     .write_data         (write_data),
+    .write_keep         (write_keep),
     .write_ready        (write_ready),
     .closed_pending     (closed_pending),
     .disc_active        (disc_active)
@@ -67,8 +71,12 @@ module tb_arith;
   endtask
 
   // One sum through the port: pending flag, accept, three beats, two writes
+  // The carrier word, written second, carries the keep bit that loads the slot pair's flag
+  int keep_checks = 0;
+
   task automatic discriminate(input logic [5:0][23:0] taps, input logic tag,
-                              input logic [63:0] code_word, input logic [63:0] carrier_word);
+                              input logic [63:0] code_word, input logic [63:0] carrier_word,
+                              input logic keep);
     logic [1:0] antenna;
     logic [4:0] channel;
     int waited;
@@ -106,6 +114,10 @@ module tb_arith;
       compare("slot", {56'd0, write_slot}, {56'd0, antenna, channel, word[0]});
       compare("buffer", {63'd0, write_buffer}, {63'd0, tag});
       compare(word == 0 ? "code" : "carrier", write_data, word == 0 ? code_word : carrier_word);
+      if (word == 1) begin
+        compare("keep", {63'd0, write_keep}, {63'd0, keep});
+        keep_checks++;
+      end
       @(negedge clk);
     end
     write_ready = 1'b1;
@@ -120,6 +132,9 @@ module tb_arith;
     logic [5:0][23:0] taps;
     logic [31:0] value [3];
     logic [63:0] expected [2];
+    logic [31:0] floor;
+    logic keep;
+    int kept;
     logic tag;
 
     if (!$value$plusargs("vectors=%s", vectors)) begin
@@ -133,6 +148,7 @@ module tb_arith;
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
     sums = 0;
+    kept = 0;
 
     while (!$feof(file)) begin
       code = $fscanf(file, "%s", command);
@@ -145,6 +161,10 @@ module tb_arith;
       // Taps in file order: early I, early Q, prompt I, prompt Q, late I, late Q
       code = $fscanf(file, "%h %h %h %h %h %h", taps[5], taps[4], taps[3], taps[2], taps[1], taps[0]);
       code = $fscanf(file, "%h %h %h %h %h", value[0], value[1], value[2], expected[0], expected[1]);
+      code = $fscanf(file, "%h %d", floor, keep);
+      if (code != 2) begin
+        $fatal(1, "sum line without its power floor and keep bit");
+      end
       // The other buffer holds values that must not be used
       tag = 1'($urandom);
       buffer_power_ref[tag] = value[0];
@@ -153,16 +173,20 @@ module tb_arith;
       buffer_power_ref[!tag] = ~value[0];
       buffer_var_code[!tag] = ~value[1];
       buffer_var_carrier[!tag] = ~value[2];
-      discriminate(taps, tag, expected[0], expected[1]);
+      buffer_power_min[tag] = floor;
+      buffer_power_min[!tag] = ~floor;
+      discriminate(taps, tag, expected[0], expected[1], keep);
       sums++;
+      kept += keep;
     end
     $fclose(file);
 
     if (command != "done") begin
       $fatal(1, "vector file ended before its done line");
     end
-    $display("arith: %0d sums, %0d checks, %0d errors", sums, checks, errors);
-    if (errors != 0 || checks == 0) begin
+    $display("arith: %0d sums, %0d checks, %0d errors, %0d keep bits checked, %0d sums kept",
+             sums, checks, errors, keep_checks, kept);
+    if (errors != 0 || checks == 0 || keep_checks != sums || kept == 0 || kept == sums) begin
       $fatal(1, "FAIL");
     end
     $display("PASS");

@@ -21,6 +21,7 @@ module tb_front;
   logic [31:0]       power_ref = '0;
   logic [31:0]       var_code = '0;
   logic [31:0]       var_carrier = '0;
+  logic [31:0]       power_min = '0;
   logic              open_buffer = 1'b0;
   logic              buffer_swap = 1'b0;
   logic [31:0]       channel_hold_set = '0;
@@ -76,6 +77,8 @@ module tb_front;
   logic [1:0][31:0]  buffer_power_ref;
   logic [1:0][31:0]  buffer_var_code;
   logic [1:0][31:0]  buffer_var_carrier;
+  logic [1:0][31:0]  buffer_power_min;
+  logic              write_keep;
   logic [3:0][63:0]  acc_win_rdata;
   logic [3:0]        acc_win_done;
   logic [63:0]       resid_win_rdata;
@@ -194,6 +197,7 @@ module tb_front;
     .buffer_power_ref   (buffer_power_ref),
     .buffer_var_code    (buffer_var_code),
     .buffer_var_carrier (buffer_var_carrier),
+    .buffer_power_min   (buffer_power_min),
     .channel_held    (channel_held),
     .acc_pending     (acc_pending),
     .acc_pending_tag (acc_pending_tag),
@@ -208,6 +212,7 @@ module tb_front;
     .write_buffer    (write_buffer),
     .write_slot      (write_slot),
     .write_data      (write_data),
+    .write_keep      (write_keep),
     .write_ready     (write_ready),
     .closed_pending  (closed_pending),
     .disc_active     (disc_active)
@@ -224,13 +229,16 @@ module tb_front;
     .power_ref        (power_ref),
     .var_code         (var_code),
     .var_carrier      (var_carrier),
+    .power_min        (power_min),
     .buffer_power_ref   (buffer_power_ref),
     .buffer_var_code    (buffer_var_code),
     .buffer_var_carrier (buffer_var_carrier),
+    .buffer_power_min   (buffer_power_min),
     .write_valid      (write_valid),
     .write_buffer     (write_buffer),
     .write_slot       (write_slot),
     .write_data       (write_data),
+    .write_keep       (write_keep),
     .write_ready      (write_ready),
     .resid_rd_en      (resid_rd_en),
     .resid_rd_buffer  (resid_rd_buffer),
@@ -536,6 +544,11 @@ module tb_front;
           power_ref = value[1];
           var_code = value[2];
           var_carrier = value[3];
+        end
+        "floor": begin
+          // POWER_MIN, taken by the buffer that opens next
+          code = $fscanf(file, "%h", value[0]);
+          power_min = value[0];
         end
         "length": begin
           code = $fscanf(file, "%d %d", number, slot);

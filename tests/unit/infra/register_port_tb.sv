@@ -184,6 +184,7 @@ module register_port_tb;
   logic [31:0]       power_ref;
   logic [31:0]       var_code;
   logic [31:0]       var_carrier;
+  logic [31:0]       power_min;
 
   predictor_bank u_predictor_bank (
     .clk            (map_clk),
@@ -227,7 +228,8 @@ module register_port_tb;
     .bank_rdata  (resid_bank_rdata),
     .power_ref   (power_ref),
     .var_code    (var_code),
-    .var_carrier (var_carrier)
+    .var_carrier (var_carrier),
+    .power_min   (power_min)
   );
 
   assign bank_rdata = pred_bank_rdata | filter_bank_rdata | input_bank_rdata | resid_bank_rdata;
@@ -251,10 +253,10 @@ module register_port_tb;
   // Outside a reset a bank output moves only at a map_clk edge, and only while the host waits
   // for an acknowledge. A host reset leaves a captured access to finish on its own, so the
   // second rule is off in that test.
-  logic [1055:0] bank_outputs;
+  logic [1087:0] bank_outputs;
   realtime map_edge_time = -1.0;
 
-  assign bank_outputs = {epoch_seconds, baselines, process_noise, channel_enable, channel_length, power_ref, var_code, var_carrier};
+  assign bank_outputs = {epoch_seconds, baselines, process_noise, channel_enable, channel_length, power_ref, var_code, var_carrier, power_min};
 
   always @(posedge map_clk) map_edge_time = $realtime;
 
@@ -448,7 +450,7 @@ module register_port_tb;
     int pick;
     pick = $urandom % 6;
     case (pick)
-      0: return 12'h01C + 12'(4 * ($urandom % 4));
+      0: return 12'h01C + 12'(4 * ($urandom % 5));
       1: return 12'h030 + 12'(4 * ($urandom % 9));
       2: return 12'h060 + 12'(4 * ($urandom % 14));
       3: return 12'h100 + 12'(4 * ($urandom % 32));
@@ -464,6 +466,7 @@ module register_port_tb;
       12'h020: return 32'h0000_1000;
       12'h024: return 32'h0100_0000;
       12'h028: return 32'h0000_01A3;
+      12'h02C: return 32'h0000_0000;
       default: return 32'd0;
     endcase
   endfunction
@@ -474,6 +477,7 @@ module register_port_tb;
     shadow[12'h020] = reset_value(12'h020);
     shadow[12'h024] = reset_value(12'h024);
     shadow[12'h028] = reset_value(12'h028);
+    shadow[12'h02C] = reset_value(12'h02C);
     for (int i = 0; i < 9; i++) shadow[12'h030 + 12'(4 * i)] = 32'd0;
     for (int i = 0; i < 14; i++) shadow[12'h060 + 12'(4 * i)] = 32'd0;
     for (int i = 0; i < 32; i++) shadow[12'h100 + 12'(4 * i)] = 32'd0;
@@ -487,7 +491,8 @@ module register_port_tb;
   endtask
 
   task automatic check_outputs();
-    if (epoch_seconds !== shadow[12'h01C] || power_ref !== shadow[12'h020] || var_code !== shadow[12'h024] || var_carrier !== shadow[12'h028]) begin
+    if (epoch_seconds !== shadow[12'h01C] || power_ref !== shadow[12'h020] || var_code !== shadow[12'h024] || var_carrier !== shadow[12'h028]
+        || power_min !== shadow[12'h02C]) begin
       $error("scalar configuration outputs differ from the registers");
       errors++;
     end
@@ -562,7 +567,7 @@ module register_port_tb;
     for (int i = 0; i < 12; i++) begin
       logic [11:0] hole;
       case ($urandom % 6)
-        0: hole = 12'h02C;
+        0: hole = 12'h058;
         1: hole = 12'h054 + 12'(4 * ($urandom % 3));
         2: hole = 12'h0D8 + 12'(4 * ($urandom % 10));
         3: hole = 12'h1D0 + 12'(4 * ($urandom % 300));
@@ -756,8 +761,9 @@ module register_port_tb;
     @(posedge host_clk);
     rst_pin_n = 1'b0;
     repeat (3) @(posedge clk);
-    if (epoch_seconds !== 32'h0041_8937 || power_ref !== 32'h0000_1000 || var_code !== 32'h0100_0000 || var_carrier !== 32'h0000_01A3) begin
-      $error("scalar bank outputs in reset %08x %08x %08x %08x", epoch_seconds, power_ref, var_code, var_carrier);
+    if (epoch_seconds !== 32'h0041_8937 || power_ref !== 32'h0000_1000 || var_code !== 32'h0100_0000 || var_carrier !== 32'h0000_01A3
+        || power_min !== 32'h0000_0000) begin
+      $error("scalar bank outputs in reset %08x %08x %08x %08x %08x", epoch_seconds, power_ref, var_code, var_carrier, power_min);
       errors++;
     end
     if (baselines !== '0 || process_noise !== '0 || channel_enable !== '0 || channel_length !== '0) begin
@@ -772,7 +778,7 @@ module register_port_tb;
 
   // STATE reads while every state word changes at each clk edge
   task automatic test_state_reads();
-    logic [1055:0] outputs_before;
+    logic [1087:0] outputs_before;
     logic [31:0] data;
     logic [11:0] addr;
     int index;
@@ -823,7 +829,7 @@ module register_port_tb;
     $display("aliases");
     writes_before = state_writes;
     for (int offset = 12'h01C; offset < 12'h180; offset += 4) begin
-      if (offset == 12'h02C || (offset >= 12'h054 && offset < 12'h060) || (offset >= 12'h098 && offset < 12'h0A0) ||
+      if ((offset >= 12'h054 && offset < 12'h060) || (offset >= 12'h098 && offset < 12'h0A0) ||
           (offset >= 12'h0D8 && offset < 12'h100)) continue;
       for (int pick = 0; pick < 2; pick++) begin
         high = pick == 0 ? 3'(4 + $urandom % 2) : 3'(1 + $urandom % 7);
