@@ -31,9 +31,6 @@ include tools/tools.mk
 # The project's own checks of the final layout, run by make signoff
 -include checks/*.mk
 
-# Release 1.3's functional ECO on the base layout
-include eco/eco.mk
-
 # A stage runs when the content of its inputs changes, not their dates: each keeps the hashes
 # of its inputs, the previous stage's database among them, in a stamp beside its output.
 STAMP := python3 flow/stamp.py
@@ -46,7 +43,7 @@ stage = $(STAMP) $(FLOW_OUT)/$(1).stamp --output $(FLOW_OUT)/$(1).odb $(2) $(3) 
 	  $(STAMP) --commit $(FLOW_OUT)/$(1).stamp; \
 	elif [ $$status -ne 0 ]; then exit 1; fi
 
-.PHONY: all views signoff signoff_base signoff_run own_checks synth synth_check floorplan scan_swap grid place scan_stitch detail_place cts global_route detail_route eco final gds flow checks picture route_picture equiv final_equiv floorplan_check early power_sources clean_flow FORCE
+.PHONY: all views signoff signoff_run own_checks synth synth_check floorplan scan_swap grid place scan_stitch detail_place cts global_route detail_route eco final gds flow checks picture route_picture equiv final_equiv floorplan_check early power_sources clean_flow FORCE
 synth: $(NETLIST)
 floorplan: $(FLOW_OUT)/2_floorplan.odb
 scan_swap: $(FLOW_OUT)/3_scan_swap.odb
@@ -121,12 +118,9 @@ $(FLOW_OUT)/9_global_route.odb: $(FLOW_OUT)/8_cts.odb FORCE
 $(FLOW_OUT)/10_detail_route.odb: $(FLOW_OUT)/9_global_route.odb FORCE
 	@$(call stage,10_detail_route,flow/detail_route.tcl,$< flow/figures.tcl)
 
-# The ECO works on the routed database, and the hand-off views are written from its result. In
-# the functional ECO's own make (eco/eco.mk) its stage takes this place.
-ifneq ($(ECO_BUILD),1)
+# The ECO works on the routed database, and the hand-off views are written from its result
 $(FLOW_OUT)/11_eco.odb: $(FLOW_OUT)/10_detail_route.odb FORCE
 	@$(call stage,11_eco,flow/eco.tcl,$< flow/figures.tcl)
-endif
 
 $(FLOW_OUT)/final/$(TOP).gds: $(FLOW_OUT)/11_eco.odb FORCE
 	@$(STAMP) $(FLOW_OUT)/final.stamp --output $@ flow/final.tcl $< $(STAGE_INPUTS); status=$$?; \
@@ -168,25 +162,14 @@ $(VIEWS)/MANIFEST.txt: $(foreach corner,slow typ fast,$(VIEWS)/$(TOP)_$(corner).
 # netlist against the RTL). Every part runs, and the
 # goal passes only if the sign-off ends in SIGNOFF PASS and every own check passes.
 # SIGNOFF_FLAGS adds options such as --record or --release.
-# From release 1.3 the release is the functional ECO: make signoff builds the base layout and then
-# the ECO's (eco/eco.mk), signs off the ECO's configuration and runs the own checks on the ECO's
-# layout. make signoff_base does the same for the base layout and its own configuration.
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOG := $(BUILD)/signoff_run.log
-signoff: eco
-	@status=0; \
-	$(MAKE) --no-print-directory eco_signoff_run || status=1; \
-	$(MAKE) --no-print-directory eco_own_checks || status=1; \
-	if [ $$status -eq 0 ]; then echo "make signoff: SIGNOFF PASS for the ECO and every own check passed on its layout"; \
-	else echo "make signoff: FAILED, see $(ECO_SIGNOFF_LOG) and the own checks above"; fi; \
-	exit $$status
-
-signoff_base: all
+signoff: all
 	@status=0; \
 	$(MAKE) --no-print-directory signoff_run || status=1; \
 	$(MAKE) --no-print-directory own_checks || status=1; \
-	if [ $$status -eq 0 ]; then echo "make signoff_base: SIGNOFF PASS and every own check passed"; \
-	else echo "make signoff_base: FAILED, see $(SIGNOFF_LOG) and the own checks above"; fi; \
+	if [ $$status -eq 0 ]; then echo "make signoff: SIGNOFF PASS and every own check passed"; \
+	else echo "make signoff: FAILED, see $(SIGNOFF_LOG) and the own checks above"; fi; \
 	exit $$status
 
 own_checks: clock_checks gatesim_checks power_checks final_equiv

@@ -11,7 +11,7 @@ jobs_default=$((cores - threads))
 signoff_jobs=${SIGNOFF_JOBS:-$jobs_default}
 log_dir=build/test
 mkdir -p "$log_dir"
-rm -f "$log_dir/signoff_function.status" "$log_dir/eco_function.status"
+rm -f "$log_dir/signoff_function.status"
 passed=0
 failed=0
 failures=""
@@ -50,15 +50,6 @@ sig_start=$(date +%s)
   echo $? > "$log_dir/signoff_function.status" ) &
 sig_pid=$!
 
-# Release 1.3's ECO configuration on the patched copy: lock, design and bench, also in the
-# background, after the patch is applied and the copy synthesized
-eco_start=$(date +%s)
-( { make eco_sources && make THREADS="$threads" eco_synth && \
-    signoff run signoff/attitude_engine_eco.toml -j 4 --only lock,design,bench --out build/signoff_ci_eco; } \
-      > "$log_dir/eco_function.log" 2>&1
-  echo $? > "$log_dir/eco_function.status" ) &
-eco_pid=$!
-
 # Four-state reset simulation
 step reset_x make -C tb reset-x
 
@@ -84,18 +75,6 @@ else
     failures="$failures signoff_function"
     echo "FAIL  signoff_function (status $sig_status), last lines of $log_dir/signoff_function.log:"
     tail -15 "$log_dir/signoff_function.log" | sed 's/^/      /'
-fi
-
-wait "$eco_pid"
-eco_status=$(cat "$log_dir/eco_function.status" 2>/dev/null || echo missing)
-if [ "$eco_status" = 0 ] && tail -1 "$log_dir/eco_function.log" | grep -q '^SIGNOFF PARTIAL'; then
-    passed=$((passed + 1))
-    echo "PASS  eco_function ($(( $(date +%s) - eco_start )) s, in the background)"
-else
-    failed=$((failed + 1))
-    failures="$failures eco_function"
-    echo "FAIL  eco_function (status $eco_status), last lines of $log_dir/eco_function.log:"
-    tail -15 "$log_dir/eco_function.log" | sed 's/^/      /'
 fi
 
 echo "$passed passed, $failed failed"
