@@ -34,20 +34,23 @@ set scan_area [expr {$flops * ([master_area $scan_flop] - [master_area $plain_fl
 set core_target [expr {($cell_area + $scan_area + $macro_area) / $utilization}]
 
 # The outline was frozen with the RTL, from the same rule at 1.5:1 on whole rows and sites. A
-# design that has grown past it must get a new outline on purpose.
+# design that has grown past the ceiling must get a new outline on purpose.
 set margin_x 4.80
 set margin_y 7.56
 set die_width $frozen_die_width
 set die_height $frozen_die_height
 set core_width [expr {$die_width - 2 * $margin_x}]
 set core_height [expr {$die_height - 2 * $margin_y}]
+set needed_area [expr {$cell_area + $scan_area + $macro_area}]
+set start_utilization [expr {$needed_area / ($core_width * $core_height)}]
 # Rounding to whole rows and sites may take up to half a row and half a site off the target
 set rounding [expr {(3.78 * $core_width + 0.48 * $core_height) / 2}]
-if {$core_target > $core_width * $core_height + $rounding} {
+if {$needed_area / $utilization_ceiling > $core_width * $core_height + $rounding} {
     die [format "the design needs %.0f um2 of core at %.0f%%, more than the frozen %.2f x %.2f um" \
-        $core_target [expr {100 * $utilization}] $core_width $core_height]
+        [expr {$needed_area / $utilization_ceiling}] [expr {100 * $utilization_ceiling}] $core_width $core_height]
 }
-puts [format "Core target %.0f um2, frozen core %.0f um2" $core_target [expr {$core_width * $core_height}]]
+puts [format "Core target %.0f um2 at %.0f%%, frozen core %.0f um2, starting utilization %.1f%%" \
+    $core_target [expr {100 * $utilization}] [expr {$core_width * $core_height}] [expr {100 * $start_utilization}]]
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]

@@ -38,6 +38,10 @@ set capacitance_spread {slow 1.12 fast 0.88}
 # Floorplan targets
 set site CoreSite
 set utilization 0.52
+# The frozen outline already meets the die-area limit, so later RTL grows inside it. Its starting
+# utilization may rise to this ceiling; the routed layouts of the 52% design used under 45% of
+# the free core.
+set utilization_ceiling 0.55
 set aspect 1.5
 set frozen_die_width 2437.44
 set frozen_die_height 1636.74

@@ -113,13 +113,19 @@ def main(def_path, flow_out):
     sizes = master_sizes()
     report = Report()
 
-    # Outline from the 52% rule at 1.5:1
+    # Frozen outline, and the starting utilization that the RTL reaches in it
     utilization = float(target["utilization"])
+    ceiling = float(target["utilization_ceiling"])
     aspect = float(target["aspect"])
     core_width, core_height = record["core_width_um"], record["core_height_um"]
-    rule_area = (record["cell_area_um2"] + record["scan_area_um2"] + record["macro_area_um2"]) / utilization
-    report.check("outline area", abs(core_width * core_height / rule_area - 1) < 0.01,
-                 f"core {core_width:.1f} x {core_height:.1f} um = {core_width * core_height:.0f} um2, rule {rule_area:.0f} um2")
+    needed_area = record["cell_area_um2"] + record["scan_area_um2"] + record["macro_area_um2"]
+    report.check("outline", abs(record["die_width_um"] - float(target["frozen_die_width"])) < 0.01
+                 and abs(record["die_height_um"] - float(target["frozen_die_height"])) < 0.01,
+                 f"die {record['die_width_um']:.2f} x {record['die_height_um']:.2f} um, frozen "
+                 f"{target['frozen_die_width']} x {target['frozen_die_height']} um")
+    report.check("starting utilization", needed_area / (core_width * core_height) <= ceiling,
+                 f"{100 * needed_area / (core_width * core_height):.1f}% of the core "
+                 f"({100 * utilization:.0f}% planned, ceiling {100 * ceiling:.0f}%)")
     report.check("aspect ratio", abs(core_width / core_height - aspect) < 0.01,
                  f"{core_width / core_height:.3f}, target {aspect}")
     die_width, die_height = die[2] - die[0], die[3] - die[1]
