@@ -78,17 +78,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=full_load",
-      "+test=partial_load",
+      "+test=partial_burst",
       "+test=idle",
-      "+test=regmap",
+      "+test=regmap_floor",
       "+test=core_reset",
       "+test=host_reset",
       "+test=mbist +cov_fault=1:200:9:1",
       "+test=overrun",
-      "+test=integration",
+      "+test=integration_corners",
       "+test=page_switch",
-      "+test=corner_cases",
-      "+test=power_floor"
+      "+test=power_floor",
+      "+test=epoch_rules"
     ]
   },
   "spec": "doc/specification.rst",
