@@ -72,9 +72,7 @@ set_input_delay {*}$host_edge -min 0.0 [get_ports host_rst_n]
 
 # Reset pins assert asynchronously and are released through two-stage synchronizers. The first
 # stage samples the release, so that path is bounded by one core period and has no hold check.
-set first_stages [get_pins {u_core_reset.u_sync.stage1_q*/RESET_B u_host_reset.u_sync.stage1_q*/RESET_B
-    u_register_port.u_core_reset_seen.u_sync.stage1_q*/RESET_B
-    u_register_port.u_host_reset_seen.u_sync.stage1_q*/RESET_B}]
+set first_stages [get_pins {u_core_reset.u_sync.stage1_q*/RESET_B u_host_reset.u_sync.stage1_q*/RESET_B}]
 set_max_delay 7.3 -ignore_clock_latency -from [get_ports {rst_n host_rst_n}] -to $first_stages
 set_false_path -hold -from [get_ports {rst_n host_rst_n}] -to $first_stages
 
@@ -83,8 +81,9 @@ set_false_path -hold -from [get_ports {rst_n host_rst_n}] -to $first_stages
 # exception on their clears to every clear behind the synchronizer and then infers no clock gate.
 
 # Everything between the two clocks passes the register port's request and acknowledge
-# synchronizers or is held stable by that handshake, including each reset synchronized into the
-# other domain. One core period bounds these paths and hold is not checked across them.
+# synchronizers or is held stable by that handshake. A reset reaches the other domain only as
+# that handshake's level falling. One core period bounds these paths and hold is not checked
+# across them.
 set_max_delay 7.3 -ignore_clock_latency -from [get_clocks host_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks host_clk] -to [get_clocks clk]
 set_max_delay 7.3 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks host_clk]

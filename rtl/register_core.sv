@@ -12,7 +12,6 @@ module register_core
   input  logic                        map_clk,
   input  logic                        rst_n,
 
-  input  logic                        host_in_reset,
   input  logic                        req_synced,
   input  logic                        hold_write,
   input  logic [11:2]                 hold_addr,
@@ -256,8 +255,9 @@ module register_core
         default: step <= IDLE;
       endcase
 
-      // A host reset drops the acknowledge, so hold it high until the committed access ends
-      if (host_in_reset && step != IDLE && step != DONE) begin
+      // The request falls before the acknowledge rises only in a host reset. The host side then
+      // waits for the acknowledge to be low, so hold it high until the committed access ends.
+      if (!req_synced && step != IDLE && step != DONE) begin
         ack_level <= 1'b1;
       end
     end

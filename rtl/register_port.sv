@@ -63,27 +63,6 @@ module register_port
   output logic                            track_start
 );
 
-  // Each reset as seen from the other domain
-  logic host_alive_n;
-  logic core_alive_n;
-  logic host_in_reset;
-
-  reset_sync u_host_reset_seen (
-    .clk       (clk),
-    .rst_pin_n (host_rst_pin_n),
-    .test_mode (test_mode),
-    .rst_n     (host_alive_n)
-  );
-
-  reset_sync u_core_reset_seen (
-    .clk       (host_clk),
-    .rst_pin_n (core_rst_pin_n),
-    .test_mode (test_mode),
-    .rst_n     (core_alive_n)
-  );
-
-  assign host_in_reset = !host_alive_n;
-
   // Handshake crossing
   logic        req_level;
   logic        req_synced;
@@ -94,18 +73,26 @@ module register_port
   logic [31:0] hold_wdata;
   logic [31:0] core_rdata;
 
+  // In functional mode each synchronizer is cleared by the reset of its own domain only. A reset
+  // of the other domain then reaches it as a level through both stages, so its output never
+  // changes between edges of its own clock. In test mode the other pin clears it as well, and
+  // the tester sees no request or acknowledge left over from a reset of the other side.
+  logic req_clear_n;
+  logic ack_clear_n;
+
+  assign req_clear_n = rst_n && (host_rst_pin_n || !test_mode);
+  assign ack_clear_n = host_rst_n && (core_rst_pin_n || !test_mode);
+
   synchronizer u_req_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (req_clear_n),
     .d     (req_level),
     .q     (req_synced)
   );
 
-  // The core reset clears the acknowledge so that none reaches the host while the core is in
-  // reset. A host reset leaves it sampling, and the host side waits two cycles for it to settle.
   synchronizer u_ack_sync (
     .clk   (host_clk),
-    .rst_n (core_alive_n),
+    .rst_n (ack_clear_n),
     .d     (ack_level),
     .q     (ack_synced)
   );
@@ -131,7 +118,6 @@ module register_port
     .clk                    (clk),
     .map_clk                (map_clk),
     .rst_n                  (rst_n),
-    .host_in_reset          (host_in_reset),
     .req_synced             (req_synced),
     .hold_write             (hold_write),
     .hold_addr              (hold_addr),

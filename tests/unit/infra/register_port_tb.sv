@@ -361,16 +361,17 @@ module register_port_tb;
     end
   end
 
-  // No acknowledge rises while the core is in reset
+  // An acknowledge that the core raised before its reset can still rise at the first three
+  // host_clk edges of the reset, and none rises later in it
   logic reg_ack_q = 1'b0;
-  logic rst_pin_q = 1'b0;
+  int core_reset_edges = 0;
   always @(posedge host_clk) begin
     reg_ack_q <= reg_ack;
-    rst_pin_q <= rst_pin_n;
-    if (reg_ack && !reg_ack_q && !rst_pin_q) begin
-      $error("acknowledge rose while the core was in reset");
+    if (reg_ack && !reg_ack_q && core_reset_edges > 3) begin
+      $error("acknowledge rose at host_clk edge %0d of a core reset", core_reset_edges);
       errors++;
     end
+    core_reset_edges = rst_pin_n ? 0 : core_reset_edges + 1;
   end
 
   // Host bus functional model
@@ -933,6 +934,7 @@ module register_port_tb;
     logic [31:0] new_value;
     logic [31:0] data;
     time reset_time;
+    time early_end;
     int marks_before;
     bit mark;
     $display("core reset");
@@ -951,22 +953,25 @@ module register_port_tb;
           rst_pin_n = 1'b0;
           reset_time = $time;
           marks_before = page_marks;
-          #(1 + $urandom % int'(6 * clk_half));
+          #(6 * host_half + 1 + $urandom % int'(6 * clk_half));
           rst_pin_n = 1'b1;
         end
       join
       shadow_reset();
+
+      // An acknowledge by the third host_clk edge of the reset is the one of an access performed
+      // before it, and a later one that of an access performed exactly once after it
+      early_end = reset_time + time'(6 * host_half) + 1;
       if (mark) begin
-        // A mark acknowledged after the reset was performed exactly once after it
         repeat (4) @(posedge clk);
-        if (ack_time > reset_time && page_marks != marks_before + 1) begin
+        if (ack_time > early_end ? page_marks != marks_before + 1 : page_marks != marks_before) begin
           $error("core reset: page mark performed %0d times after the reset", page_marks - marks_before);
           errors++;
         end
       end else begin
-        if (ack_time > reset_time) shadow[addr] = new_value;
+        if (ack_time > early_end) shadow[addr] = new_value;
         read_reg(addr, data);
-        if (data !== shadow[addr] && !(ack_time <= reset_time && data === new_value)) begin
+        if (data !== shadow[addr]) begin
           $error("core reset: %03x reads %08x, expected %08x", addr, data, shadow[addr]);
           errors++;
         end
@@ -991,6 +996,137 @@ module register_port_tb;
     check_all_shadow("after core resets");
   endtask
 
+  // Capture model of the host flops behind ack_synced. A zero-delay simulation gives every flop
+  // the same value at an edge, but a level that changes in the capture window of a host_clk edge
+  // reaches state, req_level, reg_ack and reg_rdata through logic of different depth, so each can
+  // take the old or the new value. When ack_synced falls between edges and within the window,
+  // the flops that capture_old selects are given the outcome of the old, high value for one edge.
+  localparam realtime CAPTURE_WINDOW = 0.2;
+  logic [3:0] capture_old = 4'd0;
+  int capture_splits = 0;
+  realtime host_edge_time = 0.0;
+  realtime ack_fall_time = -1.0;
+
+  always @(posedge host_clk) host_edge_time = $realtime;
+
+  always @(negedge dut.ack_synced) begin
+    if ($realtime != host_edge_time && host_rst_n === 1'b1) ack_fall_time = $realtime;
+  end
+
+  always @(posedge host_clk) begin
+    logic [31:0] data_before;
+    bit requesting;
+    requesting = dut.u_host.state == dut.u_host.REQUEST;
+    data_before = dut.core_rdata;
+    if (requesting && ack_fall_time >= 0 && $realtime - ack_fall_time <= CAPTURE_WINDOW) begin
+      #0.01;
+      capture_splits++;
+      if (capture_old[0]) begin
+        force dut.u_host.state = dut.u_host.ACKED;
+        release dut.u_host.state;
+      end
+      if (capture_old[1]) begin
+        force dut.u_host.req_level = 1'b0;
+        release dut.u_host.req_level;
+      end
+      if (capture_old[2]) begin
+        force dut.u_host.reg_ack = 1'b1;
+        release dut.u_host.reg_ack;
+      end
+      if (capture_old[3]) begin
+        force dut.u_host.reg_rdata = data_before;
+        release dut.u_host.reg_rdata;
+      end
+    end
+  end
+
+  // Core reset in the capture window of the host_clk edge that takes an acknowledge, once for
+  // each pattern of the capture model, then a request held through a whole core reset
+  task automatic test_core_reset_capture();
+    logic [11:0] addr;
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [31:0] unused;
+    realtime release_time;
+    int marks_before;
+    bit reached;
+    int errors_before;
+    int failed_rounds = 0;
+    $display("core reset at the acknowledge");
+    for (int pattern = 0; pattern < 16; pattern++) begin
+      errors_before = errors;
+      addr = random_rw_address();
+      value = $urandom & rw_mask(addr);
+      write_known(addr, value);
+      read_reg(12'h000, unused);
+      capture_old = 4'(pattern);
+      reached = 1'b0;
+      fork
+        read_reg(addr, data);
+        begin
+          wait (dut.ack_synced === 1'b1);
+          #(2 * host_half - 0.05);
+          reached = dut.u_host.state == dut.u_host.REQUEST && dut.ack_synced === 1'b1;
+          rst_pin_n = 1'b0;
+          #(12 * host_half);
+          rst_pin_n = 1'b1;
+          release_time = $realtime;
+        end
+      join
+      capture_old = 4'd0;
+      if (!reached) begin
+        $error("core reset: the read of %03x was not waiting on a high ack_synced at the reset", addr);
+        errors++;
+      end
+      if (!ack_seen) begin
+        $error("core reset: the read of %03x was neither acknowledged nor completed (capture pattern %b)", addr, 4'(pattern));
+        errors++;
+      end else if (ack_time < release_time ? data !== value : data !== reset_value(addr)) begin
+        $error("core reset: the read of %03x gave %08x (capture pattern %b)", addr, data, 4'(pattern));
+        errors++;
+      end
+      shadow_reset();
+
+      // A later access
+      addr = random_rw_address();
+      write_known(addr, $urandom);
+      expect_reg(addr, shadow[addr], "access after a core reset at the acknowledge");
+
+      // Only a host reset brings a hung port back, so that the next pattern starts clean
+      if (errors != errors_before) begin
+        failed_rounds++;
+        host_reset_test = 1'b1;
+        host_rst_pin_n = 1'b0;
+        #(4 * host_half);
+        host_rst_pin_n = 1'b1;
+        repeat (8) @(posedge host_clk);
+        host_reset_test = 1'b0;
+      end
+    end
+    $display("%0d capture splits modelled, %0d of 16 patterns failed", capture_splits, failed_rounds);
+
+    // A page mark held through the whole reset is performed once after it
+    fork
+      write_reg(12'h018, 32'd1);
+      begin
+        wait (dut.req_level === 1'b1);
+        rst_pin_n = 1'b0;
+        marks_before = page_marks;
+        #(16 * host_half);
+        rst_pin_n = 1'b1;
+        release_time = $realtime;
+      end
+    join
+    repeat (4) @(posedge clk);
+    if (!ack_seen || ack_time < release_time || page_marks != marks_before + 1) begin
+      $error("core reset: page mark held through the reset acknowledged %s, performed %0d times",
+             !ack_seen ? "never" : ack_time < release_time ? "in the reset" : "after it", page_marks - marks_before);
+      errors++;
+    end
+    shadow_reset();
+    check_all_shadow("after core resets at the acknowledge");
+  endtask
+
   // Bad inputs that the checks must catch
   initial begin
     if (fault == "hold_reset") begin
@@ -1003,8 +1139,16 @@ module register_port_tb;
       end
     end
     if (fault == "ack_in_reset") begin
-      // Acknowledge synchronizer left running through a core reset
-      force dut.u_ack_sync.rst_n = 1'b1;
+      // Acknowledge raised in the middle of a core reset
+      forever begin
+        @(negedge rst_pin_n);
+        #(4 * host_half);
+        if (!rst_pin_n) begin
+          force dut.ack_level = 1'b1;
+          @(posedge rst_pin_n);
+          release dut.ack_level;
+        end
+      end
     end
     if (fault == "read_data") begin
       force dut.u_host.reg_rdata[9] = 1'b1;
@@ -1040,6 +1184,7 @@ module register_port_tb;
     test_host_reset(40);
     host_reset_test = 1'b0;
     test_core_reset(30);
+    test_core_reset_capture();
     if (track_starts == 0) begin
       $error("tracking was never started, so the track_start check saw nothing");
       errors++;
