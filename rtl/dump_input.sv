@@ -1,6 +1,7 @@
 // Dump link input and the accumulation of all four antennas. Words pass the
 // pin registers into a two-word queue, each tagged with the residual buffer
-// that is open when it leaves the pin registers. One sequencer works on the word at the
+// that is open when it leaves the pin registers and with its channel's drop
+// decision and length at that moment. One sequencer works on the word at the
 // head of the queue: a read-modify-write of its channel's count and three taps
 // in the RAM of its antenna, through a RAM port that is shared by the four
 // accumulators. The same port serves the discriminator's reads of closed sums.
@@ -75,23 +76,61 @@ module dump_input (
 
   // Tag of the word in the pin registers
   // The sequencer samples the strobe at its pin and opens the new buffer one
-  // edge later. Taking the tag a cycle after the transfer puts a dump taken at
-  // the strobe's own edge in the closing epoch and one taken at any later edge
-  // in the new epoch.
-  logic [104:0] arriving;
+  // edge later, and the hold counts step at that same edge. Taking the tag,
+  // the hold and the channel register a cycle after the transfer puts a dump
+  // taken at the strobe's own edge in the closing epoch and one taken at any
+  // later edge in the new epoch. The word keeps them however long it waits.
+  logic         accepted;
+  logic [4:0]   arriving_channel;
+  logic [4:0]   written_length;
+  logic [4:0]   arriving_length;
+  logic         arriving_drop;
+  logic [31:0]  restart;
+  logic [110:0] arriving;
 
-  assign arriving = {open_buffer, dump_data_q};
-
-  logic accepted;
   assign accepted = dump_valid_q && ready_seen_q;
+  assign arriving_channel = dump_data_q[100:96];
+
+  // The register port passes lengths as written: 0 acts as 1, above 20 as 20
+  assign written_length = channel_length[arriving_channel];
+  assign arriving_length = (written_length == 5'd0) ? 5'd1 : (written_length > 5'd20) ? 5'd20 : written_length;
+
+  assign arriving_drop = !track_enable || !channel_enable[arriving_channel] || channel_held[arriving_channel]
+                      || (channel_hold_set_valid && channel_hold_set[arriving_channel]);
+  assign arriving = {restart[arriving_channel], arriving_length, open_buffer, dump_data_q};
+
+  // Channels disabled since their last dump
+  // The flag is set while the channel is disabled and goes with the channel's
+  // next dump that is taken. That dump clears the count in all four RAMs before
+  // it is added, so a disable ends the sums in progress without a result.
+  logic [31:0] restart_set;
+  logic [31:0] restart_taken;
+
+  assign restart_set = ~channel_enable & ~restart;
+
+  always_comb begin
+    for (int c = 0; c < 32; c++) begin
+      restart_taken[c] = accepted && !arriving_drop && arriving_channel == 5'(c);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      restart <= '0;
+    end else if (accepted || |restart_set) begin
+      restart <= ~channel_enable | (restart & ~restart_taken);
+    end
+  end
 
   // Queue
   // Two words, the head in a fixed register so that the sequencer reads its
   // taps without a multiplexer in front of its adders.
   logic         head_valid;
   logic         tail_valid;
-  logic [104:0] head;
-  logic [104:0] tail;
+  logic [110:0] head;
+  logic [110:0] tail;
+  logic         head_drop;
+  logic         tail_drop;
   logic         pop;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -115,6 +154,24 @@ module dump_input (
     end
     if (accepted) begin
       tail <= arriving;
+    end
+  end
+
+  // A hold that starts while a word waits drops it too, since the hold drops
+  // the channel's sums in progress
+  logic head_drop_now;
+  logic tail_drop_now;
+
+  assign head_drop_now = head_drop || (channel_hold_set_valid && channel_hold_set[head[100:96]]);
+  assign tail_drop_now = tail_drop || (channel_hold_set_valid && channel_hold_set[tail[100:96]]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_drop <= 1'b0;
+      tail_drop <= 1'b0;
+    end else begin
+      head_drop <= head_load ? (tail_valid ? tail_drop_now : arriving_drop) : head_drop_now;
+      tail_drop <= accepted ? arriving_drop : tail_drop_now;
     end
   end
 
@@ -193,11 +250,15 @@ module dump_input (
   assign pending_tag = pending_tag_q;
 
   // Dump at the head
+  logic       head_fresh;
+  logic [4:0] head_length;
   logic       head_tag;
   logic       head_bit_edge;
   logic [1:0] head_antenna;
   logic [4:0] head_channel;
 
+  assign head_fresh = head[110];
+  assign head_length = head[109:105];
   assign head_tag = head[104];
   assign head_bit_edge = head[103];
   assign head_antenna = head[102:101];
@@ -268,6 +329,7 @@ module dump_input (
   logic [1:0] sum_antenna;
   logic       take_sum;
   logic       take_dump;
+  logic       clear_count;
   logic       consume;
 
   always_comb begin
@@ -280,11 +342,12 @@ module dump_input (
   end
 
   assign idle = operation == OP_IDLE;
-  assign drop = !track_enable || !channel_enable[head_channel] || channel_held[head_channel];
+  assign drop = !track_enable || head_drop;
   assign sum_wanted = |sum_request;
   assign take_sum = idle && !sweep_active && track_enable && !mbist_busy && sum_wanted;
   assign take_dump = idle && !sweep_active && !take_sum && head_valid && !mbist_busy
                   && (drop || !pending_q[head_antenna][head_channel]);
+  assign clear_count = take_dump && !drop && head_fresh;
 
   always_comb begin
     sum_accept = '0;
@@ -294,21 +357,16 @@ module dump_input (
   // Decision, once the count has been read
   logic [47:0] op_rdata;
   logic [4:0]  current_count;
-  logic [4:0]  length;
   logic        decide;
   logic        early_close;
   logic        closes;
 
   assign op_rdata = ram_rdata[op_antenna];
   assign decide = operation == OP_UPDATE && step == 3'd3;
-  assign current_count = op_rdata[4:0];
-  // The register port passes lengths as written: 0 acts as 1, above 20 as 20
-  logic [4:0] written_length;
-
-  assign written_length = channel_length[op_channel];
-  assign length = (written_length == 5'd0) ? 5'd1 : (written_length > 5'd20) ? 5'd20 : written_length;
+  // A fresh dump writes the count instead of reading it, so its read register is stale
+  assign current_count = head_fresh ? 5'd0 : op_rdata[4:0];
   assign early_close = head_bit_edge && current_count != 5'd0;
-  assign closes = (current_count + 5'd1) >= length;
+  assign closes = (current_count + 5'd1) >= head_length;
 
   assign consume = (operation == OP_DROP) || (operation == OP_UPDATE && step == 3'd7);
   assign pop = consume;
@@ -427,7 +485,8 @@ module dump_input (
       issue_antenna = sum_antenna;
       issue_channel = sum_channel;
     end else if (take_dump && !drop) begin
-      issue_read = 1'b1;
+      issue_read = !head_fresh;
+      issue_write = head_fresh;
       issue_tap = STATE_TAP;
       issue_antenna = head_antenna;
       issue_channel = head_channel;
@@ -515,7 +574,7 @@ module dump_input (
     end else begin
       ram_men_q <= '0;
       ram_men_q[issue_antenna] <= issue_read || issue_write;
-      if (sweep_write) begin
+      if (sweep_write || clear_count) begin
         ram_men_q <= '1;
       end
       ram_wen_q <= issue_write;
@@ -529,7 +588,7 @@ module dump_input (
     end
     if (operation == OP_UPDATE && step >= 3'd4) begin
       ram_din_q <= write_word;
-    end else if (sweep_write || decide) begin
+    end else if (sweep_write || clear_count || decide) begin
       ram_din_q <= '0;
     end
   end
@@ -574,7 +633,7 @@ module dump_input (
   // register has loaded
   always_comb begin
     for (int a = 0; a < 4; a++) begin
-      acc_active[a] = (head_valid && head_antenna == 2'(a)) || sum_request[a] || sweep_active
+      acc_active[a] = (head_valid && (head_fresh || head_antenna == 2'(a))) || sum_request[a] || sweep_active
                    || (!idle && op_antenna == 2'(a)) || ram_men_q[a];
     end
   end
