@@ -341,6 +341,10 @@ def covariance_elements():
 
 # Filter: time update
 
+# The time update takes m saturated here, so that m fits the lanes' signed operand
+ELAPSED_LIMIT = 0x7FFF_FFFF
+
+
 def time_step(elapsed, epoch_seconds):
     """dt = (m x EPOCH_SECONDS) >> 8, unsigned Q8.24 s, at most 0x7FFF_FFFF."""
     return min((elapsed * to_unsigned(epoch_seconds)) >> 8, 0x7FFF_FFFF)
@@ -352,6 +356,7 @@ def product_q24(a, b):
 
 def time_update(state, cov, elapsed, epoch_seconds, process_noise):
     """Returns the propagated (state, cov); old values are used throughout."""
+    elapsed = min(elapsed, ELAPSED_LIMIT)
     dt = time_step(elapsed, epoch_seconds)
     dt2 = saturate(product_q24(dt, dt))
 

@@ -196,6 +196,54 @@ def check_engine_rules():
     check(header >> 32 == 3, 'epoch count after an overrun')
     check(model.nco_out[-1] >> 71 == 1, 'last flag on the final NCO word')
 
+    # A long overrun: E and m count past 16 bits, the header's m field stops at 0xFFFF
+    model = engine.Engine(2)
+    model.write(engine.REG_CHANNEL, engine.CHANNEL_ENABLE | 1)
+    model.write(engine.REG_CONTROL, 1)
+    model.strobe()
+    model.strobe()
+    for _ in range(66000):
+        model.strobe(busy=True)
+    model.strobe()
+    header = model.state_out[-8]
+    check(header >> 32 == 0x0001_01D3, f'epoch count {header >> 32:#x} after 66,000 overruns')
+    check(model.works[-1]['elapsed'] == 66001, 'elapsed epochs after 66,000 overruns')
+    check((header >> 16) & 0xFFFF == 0xFFFF and (header >> 9) & 1, 'm field after 66,000 overruns')
+    check(model.overrun_count == 0xFFFF, 'overrun count not saturated')
+
+    # The time update takes m saturated at 2^31 - 1
+    state = [1 << 30] * arith.NUM_STATES
+    cov = {key: 0 for key in arith.covariance_elements()}
+    noise = [0] * arith.NUM_STATES
+    limit = arith.time_update(state, cov, 0x7FFF_FFFF, 1, noise)
+    check(arith.time_update(state, cov, 1 << 32, 1, noise) == limit, 'time update beyond the m limit')
+    check(arith.time_update(state, cov, 0x7FFF_FEFF, 1, noise) != limit, 'time update below the m limit')
+
+    # NCO stage: a channel without words keeps its replicas moving at its old rates, and a
+    # strobe that meets the words runs the old rates one more epoch and delays the hold
+    model = engine.Engine(2)
+    for index in range(8):
+        model.nco_ram[2 * index] = ((index + 3) << 32) | (0xFFFF_FFF0 + index)
+    model.write(engine.REG_CHANNEL, engine.CHANNEL_ENABLE | 1)
+    model.write(engine.REG_CONTROL, 1)
+    model.hold[0] = None
+    model.strobe()
+    old, new = model.sent_rates[0]
+    replica = model.nco_ram[1]
+    model.strobe(busy=True)
+    late = arith.to_unsigned(arith.wrap((replica >> 32) + (old >> 32) - (new >> 32)))
+    check(model.nco_ram[1] >> 32 == late, 'replica after a strobe that meets the words')
+    check(0 in model.hold, 'hold counted a strobe that met the words')
+    model.strobe()
+    check(0 in model.hold, 'hold ended one strobe after the words applied')
+    model.strobe()
+    check(0 not in model.hold, 'hold still set at the second strobe after the words applied')
+    for index in range(4, 8):
+        code = 4 * (index + 3)
+        carrier = arith.to_unsigned(4 * arith.wrap(0xFFFF_FFF0 + index))
+        check(model.nco_ram[2 * index + 1] == (code << 32) | carrier,
+              f'replica {index} of a disabled channel after 4 epochs')
+
     # State writes are ignored while tracking
     before = model.state[0]
     model.write(engine.REG_STATE, before + 123)

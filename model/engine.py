@@ -126,6 +126,10 @@ class Engine:
         self.sums = {}
         self.hold = {}
 
+        # Rates of the last work's words, old and new, and the holds its words release
+        self.sent_rates = {}
+        self.work_holds = set()
+
         # Outputs and a record of each work
         self.nco_out = []
         self.state_out = []
@@ -174,7 +178,12 @@ class Engine:
             if not self.tracking:
                 self.state[(address - REG_STATE) >> 2] = arith.wrap(data)
         elif REG_CHANNEL <= address < REG_CHANNEL + 4 * arith.NUM_CHANNELS:
-            self.channel[(address - REG_CHANNEL) >> 2] = data & 0x11F
+            channel = (address - REG_CHANNEL) >> 2
+            self.channel[channel] = data & 0x11F
+            # A disable ends the channel's sums in progress without a result
+            if not data & CHANNEL_ENABLE:
+                for antenna in range(arith.NUM_ANTENNAS):
+                    self.sums.pop((antenna, channel), None)
         elif address == REG_WINDOW_SELECT:
             self.window_select = data & 0xFF0F
         elif address == REG_WINDOW_DATA_LO:
@@ -234,7 +243,13 @@ class Engine:
     # Dump link
 
     def dump(self, word):
-        """Returns True when the dump is accumulated, False when dropped."""
+        """Returns True when the dump is accumulated, False when dropped.
+
+        The channel register and hold apply as they stand when the dump is
+        given, so the caller gives dumps, writes and strobes in the order of
+        their transfers at the ports; a dump transferred at a strobe's own
+        edge comes before that strobe.
+        """
         assert self.tracking, 'dump sent while tracking is stopped'
         bit_edge, antenna, channel, taps = decode_dump(word)
         if not self.channel[channel] & CHANNEL_ENABLE:
@@ -264,12 +279,25 @@ class Engine:
 
     # Epoch strobe
 
-    def strobe(self, busy=False):
+    def strobe(self, busy=False, words_taken=False):
+        """An overrun strobe (busy) meets the work's NCO words still outstanding,
+        unless words_taken says that the last word was taken at an earlier edge."""
         if not self.tracking:
             return
 
-        # A reassigned channel's hold counts strobes once its words are sent.
+        # The correlator runs the old rates one more epoch, and holds wait for the words.
+        late = busy and not words_taken
+        if late:
+            for index, (old, new) in self.sent_rates.items():
+                phases = self.nco_ram[2 * index + 1]
+                code = arith.wrap((phases >> 32) + (old >> 32) - (new >> 32))
+                carrier = arith.wrap(phases + old - new)
+                self.nco_ram[2 * index + 1] = (arith.to_unsigned(code) << 32) | arith.to_unsigned(carrier)
+
+        # A reassigned channel's hold counts strobes once its words are taken.
         for channel in list(self.hold):
+            if late and channel in self.work_holds:
+                continue
             if self.hold[channel] is not None:
                 self.hold[channel] -= 1
                 if self.hold[channel] == 0:
@@ -287,7 +315,7 @@ class Engine:
         closed = self.buffers[self.open_buffer]
         self.open_buffer ^= 1
         self.buffers[self.open_buffer] = {}
-        elapsed = min(self.missed + 1, 0xFFFF)
+        elapsed = (self.missed & 0xFFFF_FFFF) + 1
         self.missed = 0
         self.epoch_count = arith.wrap(self.epoch_count + elapsed)
         self.captured = self.capture()
@@ -310,7 +338,7 @@ class Engine:
         self.state = arith.apply_correction(self.state, correction)
 
         # State beats
-        status = applied | ((elapsed > 1) << 9) | (self.active_page << 10) | (elapsed << 16)
+        status = applied | ((elapsed > 1) << 9) | (self.active_page << 10) | (min(elapsed, 0xFFFF) << 16)
         beats = [(arith.to_unsigned(self.epoch_count) << 32) | status]
         for k in range(7):
             beats.append((arith.to_unsigned(self.state[2 * k + 1]) << 32)
@@ -356,9 +384,20 @@ class Engine:
                 self.pred_ram[4 * channel + antenna] = (
                     (arith.to_unsigned(line_rate) << 32) | arith.to_unsigned(phase))
 
-        # NCO stage
+        # NCO stage. The replicas of channels without words advance by their old rates.
         words = []
-        for channel in config['enabled']:
+        self.sent_rates = {}
+        self.work_holds = set()
+        for channel in range(arith.NUM_CHANNELS):
+            if channel not in config['enabled']:
+                for antenna in range(arith.NUM_ANTENNAS):
+                    index = 4 * channel + antenna
+                    rates = self.nco_ram[2 * index]
+                    phases = self.nco_ram[2 * index + 1]
+                    code = arith.wrap((phases >> 32) + elapsed * (rates >> 32))
+                    carrier = arith.wrap(phases + elapsed * arith.wrap(rates))
+                    self.nco_ram[2 * index + 1] = (arith.to_unsigned(code) << 32) | arith.to_unsigned(carrier)
+                continue
             for antenna in range(arith.NUM_ANTENNAS):
                 index = 4 * channel + antenna
                 predicted = arith.wrap(self.pred_ram[index])
@@ -369,6 +408,8 @@ class Engine:
                     predicted, line_rate, arith.wrap(phases >> 32), arith.wrap(rates >> 32), elapsed)
                 carrier_rate, carrier_phase = arith.nco_update(
                     predicted, line_rate, arith.wrap(phases), arith.wrap(rates), elapsed)
+                self.sent_rates[index] = (rates, (arith.to_unsigned(code_rate) << 32)
+                                          | arith.to_unsigned(carrier_rate))
                 self.nco_ram[2 * index] = ((arith.to_unsigned(code_rate) << 32)
                                            | arith.to_unsigned(carrier_rate))
                 self.nco_ram[2 * index + 1] = ((arith.to_unsigned(code_phase) << 32)
@@ -376,6 +417,7 @@ class Engine:
                 words.append([antenna, channel, code_rate, carrier_rate])
             if channel in self.hold and self.hold[channel] is None:
                 self.hold[channel] = 2
+                self.work_holds.add(channel)
         for position_in_list, word in enumerate(words):
             last = int(position_in_list == len(words) - 1)
             self.nco_out.append(nco_word(last, *word))

@@ -401,11 +401,16 @@ def build_case(case, floors=None):
             words = model.nco_out[words_before:]
             apply_at = epoch + 2 if (epoch + 1) in case.busy else epoch + 1
             correlator.schedule(words, apply_at)
+            # A late strobe runs the old rates one more epoch
+            late = apply_at - epoch - 1
             for word in words:
                 antenna, channel = (word >> 69) & 3, (word >> 64) & 31
-                phases = model.nco_ram[2 * (4 * channel + antenna) + 1]
+                index = 4 * channel + antenna
+                phases = model.nco_ram[2 * index + 1]
+                old = model.sent_rates[index][0]
                 expected_replica[(apply_at + 1, antenna, channel)] = (
-                    arith.wrap(phases >> 32), arith.wrap(phases), model.works[-1]['elapsed'])
+                    arith.wrap((phases >> 32) + late * (old >> 32)),
+                    arith.wrap(phases + late * old), model.works[-1]['elapsed'])
             if case.page_switch and epoch == case.page_switch['epoch'] + 1:
                 for channel, spare in zip(case.page_switch['channels'], spares):
                     assert channel in model.works[-1]['reassigned']
@@ -422,8 +427,7 @@ def build_case(case, floors=None):
             replica_checks += 1
             if (code, carrier) != (correlator.code[key], correlator.carrier[key]):
                 replica_misses += 1
-                if not case.busy:
-                    raise AssertionError(f'{case.name}: replica of {key} differs at strobe {epoch}')
+                raise AssertionError(f'{case.name}: replica of {key} differs at strobe {epoch}')
             del expected_replica[(at, antenna, channel)]
 
         correlator.begin_interval(epoch)

@@ -157,7 +157,7 @@ module attitude_engine
   logic        closed_pending;
   logic        config_capture;
   logic        filter_start;
-  logic [15:0] elapsed_epochs;
+  logic [31:0] elapsed_epochs;
   logic        closed_buffer;
   logic        filter_done;
   logic [8:0]  update_count;
@@ -607,6 +607,7 @@ module attitude_engine
   );
 
   // Filter
+  logic [31:0]      captured_seconds;
   logic             row_req;
   logic [7:0]       row_slot;
   logic             row_valid;
@@ -622,7 +623,8 @@ module attitude_engine
     .closed_buffer    (closed_buffer),
     .done             (filter_done),
     .update_count     (update_count),
-    .epoch_seconds    (epoch_seconds),
+    .config_capture   (config_capture),
+    .epoch_seconds    (captured_seconds),
     .process_noise    (process_noise),
     .resid_rd_en      (resid_rd_en),
     .resid_rd_buffer  (resid_rd_buffer),
@@ -668,7 +670,7 @@ module attitude_engine
   logic [63:0] pred_rd_data;
   logic        nco_mul_valid;
   logic [31:0] nco_mul_rate;
-  logic [15:0] nco_mul_count;
+  logic [31:0] nco_mul_count;
   logic        nco_mul_done;
   logic [31:0] nco_mul_product;
 
@@ -687,6 +689,7 @@ module attitude_engine
     .state                  (state),
     .mbist_busy             (mbist_busy),
     .predicted_channels     (predicted_channels),
+    .captured_seconds       (captured_seconds),
     .channel_hold_set       (channel_hold_set),
     .channel_hold_set_valid (channel_hold_set_valid),
     .row_req                (row_req),
@@ -732,13 +735,33 @@ module attitude_engine
     .geom_bist_fail_port_b  (bist_fail_port_b[MACRO_GEOM])
   );
 
-  // NCO link
+  // NCO link. The stage's clock is off while the filter runs, so the strobes that meet a
+  // work before its last NCO word is taken are counted here.
+  logic [31:0] nco_late_strobes;
+  logic        nco_words_taken;
+  logic        nco_words_done;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      nco_late_strobes <= 32'd0;
+      nco_words_done <= 1'b0;
+    end else begin
+      if (tracking_strobe && !busy) begin
+        nco_late_strobes <= 32'd0;
+      end else if (tracking_strobe && !nco_words_done) begin
+        nco_late_strobes <= nco_late_strobes + 32'd1;
+      end
+      nco_words_done <= !(tracking_strobe && !busy) && (nco_words_done || nco_words_taken);
+    end
+  end
+
   nco_stage u_nco_stage (
     .clk                (nco_clk),
     .rst_n              (core_rst_n),
     .start              (nco_start),
     .done               (nco_done),
     .elapsed_epochs     (elapsed_epochs),
+    .late_strobes       (nco_late_strobes),
     .channel_mask       (predicted_channels),
     .mbist_busy         (mbist_busy),
     .pred_rd_en         (pred_rd_en),
@@ -753,6 +776,7 @@ module attitude_engine
     .nco_data           (nco_data),
     .nco_ready          (nco_ready),
     .channel_hold_clear (channel_hold_clear),
+    .words_taken        (nco_words_taken),
     .win_valid          (win_valid),
     .win_write          (win_write),
     .win_macro          (win_macro),

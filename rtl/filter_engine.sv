@@ -17,11 +17,12 @@ module filter_engine
   input  logic                   mbist_busy,
 
   input  logic                   start,
-  input  logic [15:0]            elapsed_epochs,
+  input  logic [31:0]            elapsed_epochs,
   input  logic                   closed_buffer,
   output logic                   done,
   output logic [8:0]             update_count,
 
+  input  logic                   config_capture,
   input  logic [31:0]            epoch_seconds,
   input  logic [13:0][31:0]      process_noise,
 
@@ -843,6 +844,7 @@ module filter_engine
     .residual_valid  (residual_wait_q[1]),
     .residual        (resid_rd_data),
     .elapsed_epochs  (elapsed_epochs),
+    .config_capture  (config_capture),
     .epoch_seconds   (epoch_seconds),
     .process_noise   (process_noise),
     .state_wr_en     (state_wr_en),

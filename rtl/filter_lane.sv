@@ -211,16 +211,24 @@ module filter_lane (
     return value[31:0];
   endfunction
 
-  // Time update: the terms of one element are summed, the first being the element itself
+  // Time update: the terms of one element are summed, the first being the element itself.
+  // The noise term m q is the only unshifted one and is never negative. Only its low 48 bits
+  // join the sum, and a larger one is flagged instead, off the adder's path. Since the other
+  // terms stay within 2^40, such a term saturates the element whatever they are.
   logic signed [TERM_WIDTH-1:0] term;
   logic signed [TERM_WIDTH-1:0] term_sum_q;
   logic signed [TERM_WIDTH-1:0] term_total;
   logic [6:0]                   term_address_q;
   logic [31:0]                  term_saturated;
+  logic                         noise_over;
+  logic                         term_over;
+  logic                         term_over_q;
 
-  assign term = term_shift_q[2] ? TERM_WIDTH'(truncated) : TERM_WIDTH'(product);
+  assign noise_over = !term_shift_q[2] && product[63:48] != '0;
+  assign term_over = noise_over || (term_over_q && !term_first_q[2]);
+  assign term = term_shift_q[2] ? TERM_WIDTH'(truncated) : TERM_WIDTH'(product[47:0]);
   assign term_total = (term_first_q[2] ? '0 : term_sum_q) + term + TERM_WIDTH'(term_shift_q[2] && round_up);
-  assign term_saturated = saturate_term(term_total);
+  assign term_saturated = term_over ? 32'h7FFF_FFFF : saturate_term(term_total);
 
   function automatic logic [31:0] saturate_term(logic signed [TERM_WIDTH-1:0] value);
     if (value > TERM_WIDTH'(32'sh7FFF_FFFF)) begin
@@ -234,6 +242,7 @@ module filter_lane (
   always_ff @(posedge clk) begin
     if (term_q[2]) begin
       term_sum_q <= term_total;
+      term_over_q <= term_over;
       if (term_first_q[2]) begin
         term_address_q <= address_q[3];
       end

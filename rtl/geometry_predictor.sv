@@ -24,6 +24,7 @@ module geometry_predictor
   input  logic              mbist_busy,
 
   output logic [31:0]       predicted_channels,
+  output logic [31:0]       captured_seconds,
   output logic [31:0]       channel_hold_set,
   output logic              channel_hold_set_valid,
 
@@ -38,7 +39,7 @@ module geometry_predictor
 
   input  logic              nco_mul_valid,
   input  logic [31:0]       nco_mul_rate,
-  input  logic [15:0]       nco_mul_count,
+  input  logic [31:0]       nco_mul_count,
   output logic              nco_mul_done,
   output logic [31:0]       nco_mul_product,
 
@@ -106,6 +107,8 @@ module geometry_predictor
       baseline_q <= {baseline_q[8], baseline_q[8:1]};
     end
   end
+
+  assign captured_seconds = epoch_seconds_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -194,7 +197,7 @@ module geometry_predictor
       B_SCRATCH: mul_b = {scratch[31], scratch};
       B_SECONDS: mul_b = {1'b0, epoch_seconds_q};
       B_EPOCH: mul_b = {1'b0, epoch_count};
-      B_NCO_COUNT: mul_b = {17'd0, nco_mul_count};
+      B_NCO_COUNT: mul_b = {1'b0, nco_mul_count};
       B_ONE: mul_b = 33'sd1;
       B_ONE_Q20: mul_b = 33'sh0_0010_0000;
       B_ONE_Q30: mul_b = 33'sh0_4000_0000;

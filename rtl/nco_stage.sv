@@ -1,10 +1,11 @@
-// NCO stage. For every predicted channel and antenna it reads the predicted phase and rate
-// and the replica phases, steers each rate by the phase error, sends the word, then advances
-// the replicas and writes rates and replicas back. One word is handled at a time, in seven
-// cycles, and the next word's inputs are read while the current one waits on the link, so
-// after a stall the next word loads in the same edge as the transfer. After an overrun a
-// catch-up pass first advances each replica by its stored rate times the missed epochs,
-// using the predictor's multiplier.
+// NCO stage. For every predicted channel and antenna it steers the code and carrier rates by
+// the replica phase error and sends the word, reading the next word's inputs while the current
+// one waits on the link, so after a stall the next word loads at the transfer's edge. Once the
+// last word is taken, a write-back pass over every channel forms the rates again and writes
+// them back with the advanced replicas, so the replicas follow the correlator's NCOs also for
+// channels without words and after strobes that met the words. After an overrun a catch-up
+// pass first advances each replica by its stored rate times the missed epochs. Both passes use
+// the predictor's multiplier.
 module nco_stage
   import attitude_pkg::*;
 (
@@ -14,7 +15,8 @@ module nco_stage
   input  logic        start,
   output logic        done,
   input  logic [31:0] channel_mask,
-  input  logic [15:0] elapsed_epochs,
+  input  logic [31:0] elapsed_epochs,
+  input  logic [31:0] late_strobes,
   input  logic        mbist_busy,
 
   output logic        pred_rd_en,
@@ -23,7 +25,7 @@ module nco_stage
 
   output logic        nco_mul_valid,
   output logic [31:0] nco_mul_rate,
-  output logic [15:0] nco_mul_count,
+  output logic [31:0] nco_mul_count,
   input  logic        nco_mul_done,
   input  logic [31:0] nco_mul_product,
 
@@ -31,6 +33,7 @@ module nco_stage
   output logic [71:0] nco_data,
   input  logic        nco_ready,
   output logic [31:0] channel_hold_clear,
+  output logic        words_taken,
 
   input  logic        win_valid,
   input  logic        win_write,
@@ -55,10 +58,12 @@ module nco_stage
   output logic        bist_fail_port_b
 );
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     N_IDLE,
     N_CATCH_UP,
     N_SEND,
+    N_WAIT,
+    N_WRITE_BACK,
     N_FINISH
   } pass_t;
 
@@ -71,12 +76,14 @@ module nco_stage
   logic channel_on;
   logic more_channels;
   logic last_word;
+  logic pass_end;
   logic skip;
 
   assign channel_on = channel_mask[channel];
   assign more_channels = (channel_mask & (32'hFFFF_FFFE << channel)) != 32'd0;
   assign last_word = antenna == 2'd3 && !more_channels;
-  assign skip = step == 4'd0 && !channel_on && (pass == N_CATCH_UP || pass == N_SEND);
+  assign pass_end = pass == N_SEND ? last_word : antenna == 2'd3 && channel == 5'd31;
+  assign skip = step == 4'd0 && !channel_on && pass == N_SEND;
 
   // Step numbers
   localparam logic [3:0] CATCH_RATE_CODE = 4'd4;
@@ -84,33 +91,66 @@ module nco_stage
   localparam logic [3:0] CATCH_RATE_CARRIER = 4'd6;
   localparam logic [3:0] CATCH_ADD_CARRIER = 4'd7;
   localparam logic [3:0] CATCH_WRITE = 4'd8;
+  localparam logic [3:0] BACK_WRITE_RATES = 4'd8;
+  localparam logic [3:0] BACK_WRITE_PHASES = 4'd9;
   localparam logic [3:0] SEND_CODE = 4'd3;
   localparam logic [3:0] SEND_LOAD = 4'd4;
-  localparam logic [3:0] SEND_WRITE_RATES = 4'd5;
-  localparam logic [3:0] SEND_WRITE_PHASES = 4'd6;
 
   logic catch_up;
   logic sending;
+  logic writing;
+  logic advancing;
   logic load;
   logic word_loaded;
+  logic products;
   logic step_hold;
+  logic [3:0] step_next;
   logic word_end;
 
   assign catch_up = pass == N_CATCH_UP;
   assign sending = pass == N_SEND;
+  assign writing = pass == N_WRITE_BACK;
+  assign advancing = catch_up || writing;
   assign load = !nco_valid || nco_ready;
   assign word_loaded = sending && step == SEND_LOAD && load;
 
+  // Without late strobes the write-back pass has no products to form and skips their steps
+  assign products = !writing || late_strobes != 32'd0;
+
   always_comb begin
     step_hold = 1'b0;
-    if (catch_up && (step == CATCH_ADD_CODE || step == CATCH_ADD_CARRIER)) begin
+    if (advancing && products && (step == CATCH_ADD_CODE || step == CATCH_ADD_CARRIER)) begin
       step_hold = !nco_mul_done;
     end else if (sending && step == SEND_LOAD) begin
       step_hold = !load;
     end
   end
 
-  assign word_end = (catch_up && step == CATCH_WRITE) || (sending && step == SEND_WRITE_PHASES);
+  assign step_next = (!products && step == CATCH_RATE_CODE) ? BACK_WRITE_RATES : step + 4'd1;
+
+  assign word_end = (catch_up && step == CATCH_WRITE) || (writing && step == BACK_WRITE_PHASES) || word_loaded;
+
+  // Hold release for every channel of the work once the word marked last is taken. The pulse
+  // shares its cycle with the tracking pulse of a strobe sampled at the transfer's edge, so
+  // the hold does not count that strobe, which the correlator sees before the word.
+  logic taken;
+  logic hold_pulse;
+  logic words_sent;
+
+  assign taken = nco_valid && nco_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_pulse <= 1'b0;
+      words_sent <= 1'b0;
+    end else begin
+      hold_pulse <= taken && nco_data[71];
+      words_sent <= !start && (words_sent || hold_pulse);
+    end
+  end
+
+  assign channel_hold_clear = hold_pulse ? channel_mask : 32'd0;
+  assign words_taken = hold_pulse;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -119,7 +159,7 @@ module nco_stage
       channel <= 5'd0;
       antenna <= 2'd0;
     end else if (start) begin
-      pass <= (channel_mask == 32'd0) ? N_IDLE : (elapsed_epochs != 16'd1) ? N_CATCH_UP : N_SEND;
+      pass <= (elapsed_epochs != 32'd1) ? N_CATCH_UP : (channel_mask != 32'd0) ? N_SEND : N_WRITE_BACK;
       step <= 4'd0;
       channel <= 5'd0;
       antenna <= 2'd0;
@@ -131,19 +171,27 @@ module nco_stage
       if (antenna == 2'd3) begin
         channel <= channel + 5'd1;
       end
-      if (last_word) begin
+      if (pass_end) begin
         channel <= 5'd0;
-        pass <= catch_up ? N_SEND : N_FINISH;
+        case (pass)
+          N_CATCH_UP: pass <= (channel_mask != 32'd0) ? N_SEND : N_WRITE_BACK;
+          N_SEND: pass <= N_WAIT;
+          default: pass <= N_FINISH;
+        endcase
+      end
+    end else if (pass == N_WAIT) begin
+      if (words_sent) begin
+        pass <= N_WRITE_BACK;
       end
     end else if (pass != N_IDLE && pass != N_FINISH && !step_hold) begin
-      step <= step + 4'd1;
+      step <= step_next;
     end else if (pass == N_FINISH && done) begin
       pass <= N_IDLE;
     end
   end
 
   // Predicted {rate, phase} arrive three cycles after the request and are held
-  assign pred_rd_en = sending && step == 4'd0 && channel_on;
+  assign pred_rd_en = (sending || writing) && step == 4'd0 && channel_on;
   assign pred_rd_addr = {1'b0, channel, antenna};
 
   // Register window, only while tracking is stopped
@@ -192,10 +240,10 @@ module nco_stage
   logic        write_rates;
   logic        write_phases;
 
-  assign read_phases = (catch_up || sending) && step == 4'd0 && channel_on;
-  assign read_rates = catch_up && step == 4'd1;
-  assign write_rates = sending && step == SEND_WRITE_RATES;
-  assign write_phases = (catch_up && step == CATCH_WRITE) || (sending && step == SEND_WRITE_PHASES);
+  assign read_phases = step == 4'd0 && (advancing || (sending && channel_on));
+  assign read_rates = advancing && step == 4'd1;
+  assign write_rates = writing && step == BACK_WRITE_RATES;
+  assign write_phases = (catch_up && step == CATCH_WRITE) || (writing && step == BACK_WRITE_PHASES);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -214,20 +262,22 @@ module nco_stage
   end
 
   // Replica phases, also the window read register. They are advanced in place by the
-  // rates just sent, or in the catch-up pass by the products.
+  // products, and in the write-back pass then by the new rates.
   logic [63:0] replica;
   logic [63:0] advance;
+  logic        add_rates;
 
-  assign advance = catch_up ? {nco_mul_product, nco_mul_product} : nco_data[63:0];
+  assign add_rates = writing && step == BACK_WRITE_RATES;
+  assign advance = add_rates ? nco_data[63:0] : {nco_mul_product, nco_mul_product};
 
   always_ff @(posedge clk) begin
-    if (win_read_macro || ((catch_up || sending) && step == 4'd2)) begin
+    if (win_read_macro || ((advancing || sending) && step == 4'd2)) begin
       replica <= ram_dout;
     end else begin
-      if ((catch_up && step == CATCH_ADD_CODE && nco_mul_done) || (sending && step == SEND_WRITE_RATES)) begin
+      if ((advancing && step == CATCH_ADD_CODE && nco_mul_done) || add_rates) begin
         replica[63:32] <= replica[63:32] + advance[63:32];
       end
-      if ((catch_up && step == CATCH_ADD_CARRIER && nco_mul_done) || (sending && step == SEND_WRITE_RATES)) begin
+      if ((advancing && step == CATCH_ADD_CARRIER && nco_mul_done) || add_rates) begin
         replica[31:0] <= replica[31:0] + advance[31:0];
       end
     end
@@ -248,8 +298,12 @@ module nco_stage
   endfunction
 
   // One steering unit serves both replicas: the code rate is kept while the word waits,
-  // and the carrier rate is formed as the word loads.
+  // and the carrier rate is formed as the word loads. The write-back pass forms both again
+  // from the same inputs, because the RAM keeps the old rates until then, and takes the
+  // carrier rate in step 4, before the carrier replica moves. A channel without words keeps
+  // its old rates.
   logic [31:0] code_rate;
+  logic [31:0] carrier_rate;
   logic [31:0] steered;
   logic        code_turn;
 
@@ -257,26 +311,36 @@ module nco_stage
     if (!rst_n) begin
       code_turn <= 1'b0;
     end else begin
-      code_turn <= sending && step == SEND_CODE - 4'd1;
+      code_turn <= (sending || writing) && step == SEND_CODE - 4'd1;
     end
   end
 
   assign steered = steer(pred_rd_data[63:32], pred_rd_data[31:0], code_turn ? replica[63:32] : replica[31:0]);
+  assign carrier_rate = channel_on ? steered : nco_data[31:0];
 
   always_ff @(posedge clk) begin
-    if (sending && step == SEND_CODE) begin
-      code_rate <= steered;
+    if ((sending || writing) && step == SEND_CODE) begin
+      code_rate <= (sending || channel_on) ? steered : ram_dout[63:32];
     end
   end
 
-  // Output register. In the catch-up pass, with valid low, it holds the stored rates as the
-  // multiplier operands.
+  // Output register. In the catch-up and write-back passes, with valid low, it holds the
+  // stored rates as the multiplier operands, and then the new rates for the RAM. With
+  // products to form, the new carrier rate waits in the upper half while the old carrier
+  // rate is still needed.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       nco_valid <= 1'b0;
       nco_data <= 72'd0;
-    end else if (catch_up && step == 4'd3) begin
+    end else if (advancing && step == 4'd3) begin
       nco_data[63:0] <= ram_dout;
+    end else if (writing && step == CATCH_RATE_CODE) begin
+      nco_data[63:32] <= carrier_rate;
+      if (!products) begin
+        nco_data[63:0] <= {code_rate, carrier_rate};
+      end
+    end else if (writing && step == CATCH_RATE_CARRIER) begin
+      nco_data[63:0] <= {code_rate, nco_data[63:32]};
     end else if (load) begin
       nco_valid <= word_loaded;
       if (word_loaded) begin
@@ -285,48 +349,26 @@ module nco_stage
     end
   end
 
-  // Catch-up products: code rate, then carrier rate, times m - 1
-  assign nco_mul_valid = catch_up && (step == CATCH_RATE_CODE || step == CATCH_RATE_CARRIER);
-  assign nco_mul_rate = (step == CATCH_RATE_CODE) ? nco_data[63:32] : nco_data[31:0];
-  assign nco_mul_count = elapsed_epochs - 16'd1;
+  // Products, code then carrier: the stored rate times m - 1 in the catch-up pass, and the
+  // old rate less the new one times the late strobes in the write-back pass. The count of
+  // late strobes is final once words_sent is set.
+  logic [31:0] old_rate;
+  logic [31:0] new_rate;
 
-  // Completion once the last word is taken and its replicas are written
-  logic taken;
-  logic last_taken;
+  assign old_rate = (step == CATCH_RATE_CODE) ? nco_data[63:32] : nco_data[31:0];
+  assign new_rate = (step == CATCH_RATE_CODE) ? code_rate : nco_data[63:32];
+  assign nco_mul_valid = advancing && products && (step == CATCH_RATE_CODE || step == CATCH_RATE_CARRIER);
+  assign nco_mul_rate = writing ? old_rate - new_rate : old_rate;
+  assign nco_mul_count = writing ? late_strobes : elapsed_epochs - 32'd1;
 
-  assign taken = nco_valid && nco_ready;
-
+  // Completion once the write-back pass has written the last replicas
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      last_taken <= 1'b0;
       done <= 1'b0;
     end else begin
-      if (start || done) begin
-        last_taken <= 1'b0;
-      end else if (taken && nco_data[71]) begin
-        last_taken <= 1'b1;
-      end
-      done <= (pass == N_FINISH && last_taken && !done) || (start && channel_mask == 32'd0);
+      done <= pass == N_FINISH && !done;
     end
   end
-
-  // Hold release of a channel when its antenna-3 word is taken
-  logic       hold_pulse;
-  logic [4:0] hold_channel;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      hold_pulse <= 1'b0;
-      hold_channel <= 5'd0;
-    end else begin
-      hold_pulse <= taken && nco_data[70:69] == 2'd3;
-      if (taken) begin
-        hold_channel <= nco_data[68:64];
-      end
-    end
-  end
-
-  assign channel_hold_clear = hold_pulse ? 32'd1 << hold_channel : 32'd0;
 
   // The data pins take the rates from the output register for an even word and the
   // replicas for an odd word; both hold until the macro edge.

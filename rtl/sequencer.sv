@@ -19,7 +19,7 @@ module sequencer (
 
   output logic        config_capture,
   output logic        filter_start,
-  output logic [15:0] elapsed_epochs,
+  output logic [31:0] elapsed_epochs,
   output logic        closed_buffer,
   input  logic        filter_done,
 
@@ -104,9 +104,15 @@ module sequencer (
     end
   end
 
-  // Overrun status and elapsed epochs. The count of elapsed epochs is kept as m itself, so
-  // that the epoch count takes a two-input add.
-  logic [15:0] elapsed_next;
+  // Overrun status and elapsed epochs. The count of elapsed epochs is kept as m itself, and
+  // E + m beside it, so that a work start takes both without an add. Both wrap modulo 2^32,
+  // and an m of 0 stands for 2^32. Each steps in two halves to keep the carry short.
+  function automatic logic [31:0] step_count(logic [31:0] value);
+    return {value[15:0] == 16'hFFFF ? value[31:16] + 16'd1 : value[31:16], value[15:0] + 16'd1};
+  endfunction
+
+  logic [31:0] elapsed_next;
+  logic [31:0] count_next;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -125,26 +131,22 @@ module sequencer (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      elapsed_next <= 16'd1;
-    end else if (enable_rise || work_start) begin
-      elapsed_next <= 16'd1;
-    end else if (overrun && elapsed_next != 16'hFFFF) begin
-      elapsed_next <= elapsed_next + 16'd1;
+      elapsed_next <= 32'd1;
+      count_next <= 32'd1;
+    end else if (enable_rise) begin
+      elapsed_next <= 32'd1;
+      count_next <= 32'd1;
+    end else if (work_start || overrun) begin
+      elapsed_next <= work_start ? 32'd1 : step_count(elapsed_next);
+      count_next <= step_count(count_next);
     end
   end
 
-  // Epoch count of the running work, and of the last state header for the register port.
-  // The upper half takes the carry of the lower through a ready incremented copy.
-  logic [16:0] count_low;
-  logic [31:0] count_next;
-
-  assign count_low = {1'b0, epoch_count[15:0]} + {1'b0, elapsed_next};
-  assign count_next = {count_low[16] ? epoch_count[31:16] + 16'd1 : epoch_count[31:16], count_low[15:0]};
-
+  // Epoch count of the running work, and of the last state header for the register port
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       epoch_count <= 32'd0;
-      elapsed_epochs <= 16'd1;
+      elapsed_epochs <= 32'd1;
     end else if (enable_rise) begin
       epoch_count <= 32'd0;
     end else if (work_start) begin

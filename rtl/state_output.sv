@@ -7,7 +7,7 @@ module state_output (
   output logic             done,
 
   input  logic [31:0]      epoch_count,
-  input  logic [15:0]      elapsed_epochs,
+  input  logic [31:0]      elapsed_epochs,
   input  logic [8:0]       update_count,
   input  logic             active_page,
   input  logic [13:0][31:0] state,
@@ -22,10 +22,12 @@ module state_output (
   logic [2:0] beat;
   logic       page_q;
 
-  // Status word
+  // Status word. Its m field stops at 0xFFFF, and an m of 0 stands for 2^32.
+  logic [15:0] elapsed_field;
   logic [31:0] status_word;
 
-  assign status_word = {elapsed_epochs, 5'd0, page_q, elapsed_epochs != 16'd1, update_count};
+  assign elapsed_field = (elapsed_epochs[31:16] != 16'd0 || elapsed_epochs[15:0] == 16'd0) ? 16'hFFFF : elapsed_epochs[15:0];
+  assign status_word = {elapsed_field, 5'd0, page_q, elapsed_epochs != 32'd1, update_count};
 
   // Beat contents
   logic [63:0] beat_data;

@@ -45,7 +45,8 @@ module vector_registers
   input  logic [6:0][31:0]           row_h,
   input  logic                       residual_valid,
   input  logic [63:0]                residual,
-  input  logic [15:0]                elapsed_epochs,
+  input  logic [31:0]                elapsed_epochs,
+  input  logic                       config_capture,
   input  logic [31:0]                epoch_seconds,
   input  logic [13:0][31:0]          process_noise,
 
@@ -81,7 +82,8 @@ module vector_registers
   logic [31:0]       nu_q;
   logic [31:0]       dt_q;
   logic [31:0]       dt2_q;
-  logic [15:0]       elapsed_q;
+  logic [30:0]       elapsed_q;
+  logic [13:0][31:0] noise_q;
   logic [31:0]       variance_in_q;
   logic [31:0]       residual_in_q;
   logic [13:0][31:0] pht_q;
@@ -99,7 +101,15 @@ module vector_registers
       residual_in_q <= residual[31:0];
     end
     if (epoch_start) begin
-      elapsed_q <= elapsed_epochs;
+      elapsed_q <= (elapsed_epochs[31] || elapsed_epochs == 32'd0) ? 31'h7FFF_FFFF : elapsed_epochs[30:0];
+    end
+  end
+
+  // The process noise of the work, taken with the predictor's copy of the epoch time. The
+  // filter may start long after the strobe, so the live registers are not read.
+  always_ff @(posedge clk) begin
+    if (config_capture) begin
+      noise_q <= process_noise;
     end
   end
 
@@ -259,7 +269,7 @@ module vector_registers
         end
         OP_DT: begin
           if (l == 0) begin
-            a_next[l] = signed'({16'd0, elapsed_q});
+            a_next[l] = signed'({1'b0, elapsed_q});
             b_next[l] = signed'({1'b0, epoch_seconds});
           end
         end
@@ -297,10 +307,10 @@ module vector_registers
           end
         end
         OP_TU_NOISE: begin
-          a_next[l] = signed'({16'd0, elapsed_q});
+          a_next[l] = signed'({1'b0, elapsed_q});
           for (int i = 0; i < 14; i++) begin
             if (diagonals[i] && row == 4'(i)) begin
-              b_next[l] = signed'({1'b0, process_noise[i]});
+              b_next[l] = signed'({1'b0, noise_q[i]});
             end
           end
           term_next[l] = 1'b1;

@@ -236,21 +236,23 @@ def nco_vectors(rng, out, corrupt):
         ram[2 * k + 1] = pack(rng.getrandbits(32), rng.getrandbits(32))
     initial = list(ram)
 
+    # Channel mask, m, kind of predictions, strobes that meet the words before the last is taken
     plans = [
-        (0xFFFF_FFFF, 1, "real"),
-        (0x8421_0881, 1, "real"),
-        (0xFFFF_FFFF, 3, "real"),
-        (0x0000_0000, 1, "real"),
-        (0x8000_0000, 1, "stress"),
-        (0x0F0F_3C3C, 2, "stress"),
-        (0xFFFF_FFFF, 65535, "stress"),
-        (0x0000_0001, 1, "real"),
+        (0xFFFF_FFFF, 1, "real", 0),
+        (0x8421_0881, 1, "real", 0),
+        (0xFFFF_FFFF, 3, "real", 1),
+        (0x0000_0000, 1, "real", 0),
+        (0x8000_0000, 1, "stress", 2),
+        (0x0F0F_3C3C, 2, "stress", 0),
+        (0xFFFF_FFFF, 0x0001_2346, "stress", 0x0001_0007),
+        (0x0000_0001, 1, "real", 0),
+        (0x8421_0881, 2, "real", 1),
     ]
     controls = []
     predictions = []
     words = []
     images = []
-    for mask, elapsed, kind in plans:
+    for mask, elapsed, kind, late in plans:
         pred = []
         for k in range(128):
             if kind == "real":
@@ -266,6 +268,11 @@ def nco_vectors(rng, out, corrupt):
         count = 0
         for channel in range(32):
             if not (mask >> channel) & 1:
+                for antenna in range(4):
+                    k = 4 * channel + antenna
+                    q_code = arith.wrap((ram[2 * k + 1] >> 32) + elapsed * (ram[2 * k] >> 32))
+                    q_carrier = arith.wrap(ram[2 * k + 1] + elapsed * ram[2 * k])
+                    ram[2 * k + 1] = pack(q_code, q_carrier)
                 continue
             for antenna in range(4):
                 k = 4 * channel + antenna
@@ -275,12 +282,14 @@ def nco_vectors(rng, out, corrupt):
                 q_code, q_carrier = arith.wrap(ram[2 * k + 1] >> 32), arith.wrap(ram[2 * k + 1])
                 code_rate, q_code = arith.nco_update(p, v, q_code, old_code, elapsed)
                 carrier_rate, q_carrier = arith.nco_update(p, v, q_carrier, old_carrier, elapsed)
+                q_code = arith.wrap(q_code + late * (old_code - code_rate))
+                q_carrier = arith.wrap(q_carrier + late * (old_carrier - carrier_rate))
                 ram[2 * k] = pack(code_rate, carrier_rate)
                 ram[2 * k + 1] = pack(q_code, q_carrier)
                 last = channel == max(c for c in range(32) if (mask >> c) & 1) and antenna == 3
                 words.append((int(last) << 71) | (antenna << 69) | (channel << 64) | pack(code_rate, carrier_rate))
                 count += 1
-        controls += [mask, elapsed, count]
+        controls += [mask, elapsed, count, late]
         images += ram
 
     if corrupt:
@@ -361,12 +370,23 @@ def back_vectors(rng, out, corrupt):
         pred = [0] * 128
         predict(pages[active], state, rotated, epoch, mask, epoch_seconds, pred)
         enabled = [c for c in range(32) if (mask >> c) & 1]
+        late = int(work + 1 in overrun_before)
+        for channel in range(32):
+            if channel not in enabled:
+                for antenna in range(4):
+                    k = 4 * channel + antenna
+                    code_phase = arith.wrap((nco[2 * k + 1] >> 32) + elapsed * (nco[2 * k] >> 32))
+                    carrier_phase = arith.wrap(nco[2 * k + 1] + elapsed * nco[2 * k])
+                    nco[2 * k + 1] = pack(code_phase, carrier_phase)
         for channel in enabled:
             for antenna in range(4):
                 k = 4 * channel + antenna
                 v, p = arith.wrap(pred[k] >> 32), arith.wrap(pred[k])
-                code_rate, code_phase = arith.nco_update(p, v, arith.wrap(nco[2 * k + 1] >> 32), arith.wrap(nco[2 * k] >> 32), elapsed)
-                carrier_rate, carrier_phase = arith.nco_update(p, v, arith.wrap(nco[2 * k + 1]), arith.wrap(nco[2 * k]), elapsed)
+                old_code, old_carrier = arith.wrap(nco[2 * k] >> 32), arith.wrap(nco[2 * k])
+                code_rate, code_phase = arith.nco_update(p, v, arith.wrap(nco[2 * k + 1] >> 32), old_code, elapsed)
+                carrier_rate, carrier_phase = arith.nco_update(p, v, arith.wrap(nco[2 * k + 1]), old_carrier, elapsed)
+                code_phase = arith.wrap(code_phase + late * (old_code - code_rate))
+                carrier_phase = arith.wrap(carrier_phase + late * (old_carrier - carrier_rate))
                 nco[2 * k] = pack(code_rate, carrier_rate)
                 nco[2 * k + 1] = pack(code_phase, carrier_phase)
                 last = channel == enabled[-1] and antenna == 3

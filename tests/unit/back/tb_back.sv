@@ -56,7 +56,7 @@ module tb_back;
   logic        open_buffer;
   logic        config_capture;
   logic        filter_start;
-  logic [15:0] elapsed_epochs;
+  logic [31:0] elapsed_epochs;
   logic        closed_buffer;
   logic        filter_done;
   logic        state_start;
@@ -132,7 +132,7 @@ module tb_back;
   logic [63:0]       pred_rd_data;
   logic              nco_mul_valid;
   logic [31:0]       nco_mul_rate;
-  logic [15:0]       nco_mul_count;
+  logic [31:0]       nco_mul_count;
   logic              nco_mul_done;
   logic [31:0]       nco_mul_product;
   logic              geo_valid;
@@ -216,6 +216,7 @@ module tb_back;
   logic [71:0] nco_data;
   logic        nco_ready;
   logic [31:0] channel_hold_clear;
+  logic [31:0] late_strobes = 32'd0;
 
   nco_stage u_nco (
     .clk                (nco_clk),
@@ -224,6 +225,7 @@ module tb_back;
     .done               (nco_done),
     .channel_mask       (predicted_channels),
     .elapsed_epochs     (elapsed_epochs),
+    .late_strobes       (late_strobes),
     .mbist_busy         (1'b0),
     .pred_rd_en         (pred_rd_en),
     .pred_rd_addr       (pred_rd_addr),
@@ -237,6 +239,7 @@ module tb_back;
     .nco_data           (nco_data),
     .nco_ready          (nco_ready),
     .channel_hold_clear (channel_hold_clear),
+    .words_taken        (),
     .win_valid          (win_valid),
     .win_write          (win_write),
     .win_macro          (win_macro),
@@ -298,7 +301,7 @@ module tb_back;
   int               filter_count = -1;
   logic [13:0][31:0] next_state;
   logic [8:0]        next_updates;
-  logic [15:0]       expected_elapsed;
+  logic [31:0]       expected_elapsed;
 
   always @(posedge filter_clk) begin
     filter_done <= 1'b0;
@@ -472,7 +475,8 @@ module tb_back;
       for (int i = 0; i < 9; i++) begin
         baselines[i] = control[base + 20 + i];
       end
-      expected_elapsed = (control[base] != 0) ? 16'd2 : 16'd1;
+      expected_elapsed = (control[base] != 0) ? 32'd2 : 32'd1;
+      late_strobes = (work + 1 < works && control[base + 29] != 0) ? 32'd1 : 32'd0;
       strobe();
 
       // Registers written right after the capture belong to the next work

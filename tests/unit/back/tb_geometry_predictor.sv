@@ -19,6 +19,7 @@ module tb_geometry_predictor;
   logic [13:0][31:0] state;
   logic              mbist_busy;
   logic [31:0]       predicted_channels;
+  logic [31:0]       captured_seconds;
   logic [31:0]       channel_hold_set;
   logic              channel_hold_set_valid;
   logic              row_req;
@@ -30,7 +31,7 @@ module tb_geometry_predictor;
   logic [63:0]       pred_rd_data;
   logic              nco_mul_valid;
   logic [31:0]       nco_mul_rate;
-  logic [15:0]       nco_mul_count;
+  logic [31:0]       nco_mul_count;
   logic              nco_mul_done;
   logic [31:0]       nco_mul_product;
   logic              geo_valid;
@@ -200,7 +201,7 @@ module tb_geometry_predictor;
     pred_rd_addr = 8'd0;
     nco_mul_valid = 1'b0;
     nco_mul_rate = 32'd0;
-    nco_mul_count = 16'd0;
+    nco_mul_count = 32'd0;
     geo_valid = 1'b0;
     geo_write = 1'b0;
     geo_addr = 7'd0;
@@ -289,6 +290,12 @@ module tb_geometry_predictor;
       @(posedge clk);
       predict_start <= 1'b0;
       page_switch <= 1'b0;
+
+      // The filter's time update takes this copy of the epoch time
+      if (captured_seconds !== control[base + 2]) begin
+        $error("run %0d: captured epoch time %h, expected %h", run, captured_seconds, control[base + 2]);
+        errors++;
+      end
 
       // A geometry read of the inactive page while the predictor runs
       fork

@@ -9,20 +9,22 @@ module tb_nco_stage;
   logic        start;
   logic        done;
   logic [31:0] channel_mask;
-  logic [15:0] elapsed_epochs;
+  logic [31:0] elapsed_epochs;
+  logic [31:0] late_strobes;
   logic        mbist_busy;
   logic        pred_rd_en;
   logic [7:0]  pred_rd_addr;
   logic [63:0] pred_rd_data;
   logic        nco_mul_valid;
   logic [31:0] nco_mul_rate;
-  logic [15:0] nco_mul_count;
+  logic [31:0] nco_mul_count;
   logic        nco_mul_done;
   logic [31:0] nco_mul_product;
   logic        nco_valid;
   logic [71:0] nco_data;
   logic        nco_ready;
   logic [31:0] channel_hold_clear;
+  logic        words_taken;
   logic        win_valid;
   logic        win_write;
   logic [3:0]  win_macro;
@@ -77,7 +79,7 @@ module tb_nco_stage;
     .in_bias     (3'd0),
     .in_tag      (1'b1),
     .a           (nco_mul_rate),
-    .b           ({17'd0, nco_mul_count}),
+    .b           ({1'b0, nco_mul_count}),
     .busy        (),
     .tag_done    (nco_mul_done),
     .accumulator (product)
@@ -132,11 +134,11 @@ module tb_nco_stage;
 
   always @(posedge clk) begin
     if (rst_n) begin
-      if (channel_hold_clear !== expected_clear) begin
-        $error("hold clear %h, expected %h", channel_hold_clear, expected_clear);
+      if (channel_hold_clear !== expected_clear || words_taken !== (expected_clear != 32'd0)) begin
+        $error("hold clear %h and words taken %b, expected %h", channel_hold_clear, words_taken, expected_clear);
         errors++;
       end
-      expected_clear <= (nco_valid && nco_ready && nco_data[70:69] == 2'd3) ? 32'd1 << nco_data[68:64] : 32'd0;
+      expected_clear <= (nco_valid && nco_ready && nco_data[71]) ? channel_mask : 32'd0;
       if (nco_valid && nco_ready) begin
         received.push_back(nco_data);
         if (taken_last) begin
@@ -195,7 +197,8 @@ module tb_nco_stage;
     win_addr = 8'd0;
     win_wdata = 64'd0;
     channel_mask = 32'd0;
-    elapsed_epochs = 16'd1;
+    elapsed_epochs = 32'd1;
+    late_strobes = 32'd0;
     ready_mode = 0;
     repeat (3) @(posedge clk);
     rst_n <= 1'b1;
@@ -211,9 +214,10 @@ module tb_nco_stage;
       for (int k = 0; k < 128; k++) begin
         pred_memory[k] = predictions[128 * epoch + k];
       end
-      channel_mask = control[3 * epoch];
-      elapsed_epochs = 16'(control[3 * epoch + 1]);
-      count = control[3 * epoch + 2];
+      channel_mask = control[4 * epoch];
+      elapsed_epochs = control[4 * epoch + 1];
+      count = control[4 * epoch + 2];
+      late_strobes = control[4 * epoch + 3];
       ready_mode = epoch % 5;
       cycle_in_epoch = 0;
       received.delete();

@@ -18,7 +18,7 @@ module tb_sequencer;
   logic        closed_pending;
   logic        config_capture;
   logic        filter_start;
-  logic [15:0] elapsed_epochs;
+  logic [31:0] elapsed_epochs;
   logic        closed_buffer;
   logic        filter_done;
   logic        state_start;

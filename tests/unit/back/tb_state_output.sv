@@ -9,7 +9,7 @@ module tb_state_output;
   logic              start;
   logic              done;
   logic [31:0]       epoch_count;
-  logic [15:0]       elapsed_epochs;
+  logic [31:0]       elapsed_epochs;
   logic [8:0]        update_count;
   logic              active_page;
   logic [13:0][31:0] state;
@@ -62,15 +62,22 @@ module tb_state_output;
   task automatic run_frame(input int frame);
     logic [63:0] expected [8];
     logic [31:0] status;
+    logic [15:0] field;
 
     epoch_count = 32'h1000_0000 + frame * 3;
-    elapsed_epochs = (frame % 3 == 2) ? 16'd4 : 16'd1;
+    case (frame % 6)
+      2: elapsed_epochs = 32'd4;
+      4: elapsed_epochs = 32'h0001_01D3;
+      5: elapsed_epochs = (frame % 4 == 1) ? 32'd0 : 32'h0000_FFFF;
+      default: elapsed_epochs = 32'd1;
+    endcase
     update_count = 9'(frame * 37);
     active_page = frame[0];
     for (int i = 0; i < 14; i++) begin
       state[i] = $urandom();
     end
-    status = {elapsed_epochs, 5'd0, active_page, elapsed_epochs != 16'd1, update_count};
+    field = (elapsed_epochs > 32'h0000_FFFF || elapsed_epochs == 32'd0) ? 16'hFFFF : elapsed_epochs[15:0];
+    status = {field, 5'd0, active_page, elapsed_epochs != 32'd1, update_count};
     expected[0] = {epoch_count, status};
     for (int b = 1; b < 8; b++) begin
       expected[b] = {state[2 * b - 1], state[2 * b - 2]};

@@ -16,6 +16,7 @@ module tb_filter;
   logic                  closed_buffer = 1'b0;
   logic                  done;
   logic [8:0]            update_count;
+  logic                  config_capture = 1'b0;
   logic [31:0]           epoch_seconds = '0;
   logic [13:0][31:0]     process_noise = '0;
   logic                  resid_rd_en;
@@ -54,6 +55,7 @@ module tb_filter;
     .closed_buffer    (closed_buffer),
     .done             (done),
     .update_count     (update_count),
+    .config_capture   (config_capture),
     .epoch_seconds    (epoch_seconds),
     .process_noise    (process_noise),
     .resid_rd_en      (resid_rd_en),
@@ -181,6 +183,9 @@ module tb_filter;
   task automatic run_epoch(input int elapsed, output int cycles);
     int waited;
     @(posedge clk);
+    config_capture <= 1'b1;
+    @(posedge clk);
+    config_capture <= 1'b0;
     start <= 1'b1;
     elapsed_epochs <= 16'(elapsed);
     closed_buffer <= !closed_buffer;
