@@ -632,3 +632,81 @@ the test or run that covers it; the status says what has run so far
        2,165 (2,750), resized 0, moved 0, nets rerouted 10,875 (18,000);
        ``antenna`` passed on eco_g, and on eco_i in the record and release
        runs
+
+Findings at the ports of release 1.3
+------------------------------------
+
+Found at the ports of release 1.3 against the interface document and the
+specification. Each defect was mended in the RTL of release 1.4, which is laid
+out afresh, and each has a run that fails on release 1.3's RTL and passes on
+release 1.4's (``runs/release_1_4.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 26 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A core reset that falls in the capture window of a ``host_clk`` edge
+       while the host waits for a read's acknowledge can split the host's
+       flops, because the acknowledge synchronizer was cleared by the core
+       reset. The port then hangs until a host reset.
+     - high
+     - each synchronizer is cleared by its own domain's reset alone in
+       functional mode, so a reset reaches the other domain only as the
+       handshake level falling through both stages; the sign-off's reset
+       crossing entry names only the reset synchronizers' own flops
+     - unit test ``test_core_reset_capture`` of the register port bench
+       (every split forced for one edge); the sign-off's ``crossings`` check,
+       which fails on release 1.3's netlist
+   * - P2
+     - The dump input judged enable, integration length and hold when a dump
+       left the input queue, up to thousands of cycles after its transfer, so
+       a reassigned channel's dump at the strobe's edge or one queued across
+       the strobe was filtered, and a ``CHANNEL`` write reached dumps
+       transferred before it.
+     - high
+     - each dump carries the enable, length and hold of its transfer edge in
+       its queue entry; a hold that starts while it waits still drops it
+     - bench run ``epoch_rules``: cases ``epoch_rules_dump_edge``,
+       ``epoch_rules_dump_queued``, ``epoch_rules_channel_write_queued``
+   * - P3
+     - A channel disabled and enabled again while tracking kept a replica
+       phase that had stopped while its NCO ran on, and its first sum added
+       dumps from before the disable.
+     - high
+     - the NCO stage advances every channel's replica, enabled or not; a
+       disable ends the sums in progress and the first dump after the enable
+       starts a new sum
+     - cases ``epoch_rules_enable_phase`` (replica phases read through the
+       RAM window against the bench's correlator model) and
+       ``epoch_rules_enable_sum``
+   * - P4
+     - NCO words whose last word is taken after an overrun strobe apply one
+       strobe later than the replica advance assumed, and the hold of a
+       reassigned channel ended on its antenna 3 word instead of the word
+       marked last.
+     - high
+     - strobes between the work start and the word marked last are counted,
+       and the write-back pass adds the old rate for them; the hold ends
+       from the word marked last
+     - cases ``epoch_rules_late_words_phase`` and
+       ``epoch_rules_late_words_hold``
+   * - P5
+     - The elapsed-epoch count m saturated at 65,535, so the epoch count,
+       the time update and the replica advance lagged after a long overrun.
+     - medium
+     - m and the epoch count are 32-bit counts modulo 2^32; the status word's
+       m field alone saturates, and the time update limits m to 2^31 - 1
+     - case ``epoch_rules_long_overrun`` (66,000 overrun strobes)
+   * - P6
+     - The time update read ``EPOCH_SECONDS`` and ``PROCESS_NOISE`` live, so
+       a write soon after the strobe changed the running work.
+     - medium
+     - the time update uses the predictor's captured ``EPOCH_SECONDS`` and a
+       copy of ``PROCESS_NOISE`` captured at the work start
+     - case ``epoch_rules_config_capture``

@@ -284,10 +284,15 @@ Core reset alone (``rst_n`` low)
    Every ``clk`` register returns to its reset value. Tracking and MBIST stop,
    work in progress is abandoned, and partly sent NCO or state frames are not
    completed. ``dump_ready``, ``nco_valid`` and ``state_valid`` are low during
-   the reset and in the first cycle after it. The geometry pages and the
-   covariance are kept, and every other RAM must be treated as undefined. A
-   register request held by the host is acknowledged only after the core has
-   left reset, and it is then performed once.
+   the reset and in the first cycle after it. The geometry pages are kept,
+   and so is the covariance when no epoch work runs. A reset during the filter
+   abandons the work with some covariance elements updated and others not, so
+   firmware reloads the covariance after a core reset that met epoch work.
+   Every other RAM must be treated as undefined. A register request held by
+   the host through the reset is acknowledged after it and performed once. An
+   acknowledge that the core raised just before the reset can still reach the
+   host early in it, and a reset that starts while ``reg_req`` is high has a
+   minimum length (interface document, Resets).
 
 Host reset alone (``host_rst_n`` low)
    The host side of the register port returns to idle and ``reg_ack`` goes

@@ -166,6 +166,12 @@ registers of their links in the same cycle (see Output links).
      - north
      - scan chain outputs, low until the chains are stitched
 
+Timing is signed off at the rated 137 MHz on ``clk`` and 50 MHz on
+``host_clk``. Slower clocks are supported, with ``clk`` periods from 7.30 to
+9.0 ns and ``host_clk`` periods from 20 to 60 ns in any combination. These
+ranges are an estimate, since they are the periods seen to work in simulation
+at the ports rather than limits derived from the design.
+
 Resets
 ------
 
@@ -180,11 +186,20 @@ Core reset alone (``rst_n`` low, ``host_rst_n`` high)
    Every ``clk`` register returns to its reset value: tracking stops, MBIST
    stops, the state, covariance window staging, configuration registers and
    status counters are cleared. RAM contents are kept but must be treated as
-   undefined by firmware, except the geometry pages and covariance, which are
-   not touched by a reset. ``dump_ready``, ``nco_valid`` and ``state_valid``
-   are low during the reset and in the first cycle after it. A register request
-   that is held by the host during a core reset is not acknowledged until the
-   core has left reset, and is then performed once.
+   undefined by firmware, except the geometry pages, which a reset does not
+   touch, and the covariance. A reset during the filter abandons the work with
+   some covariance elements updated and others not, so firmware reloads the
+   covariance after a core reset that met epoch work. ``dump_ready``,
+   ``nco_valid`` and ``state_valid`` are low during the reset and in the first
+   cycle after it. A register request that the host holds through a core reset
+   is acknowledged after the reset and performed once. An acknowledge can still
+   rise at one of the first three ``host_clk`` edges after ``rst_n`` falls. It
+   belongs to an access that the core completed before the reset, so its read
+   data are valid, and a register that it wrote returns to its reset value with
+   the others. A core reset that starts while ``reg_req`` is high must last at
+   least three ``host_clk`` cycles, so that the core cannot take such an access
+   again after the reset. In test mode the pin also clears the acknowledge
+   synchronizer, and no acknowledge rises during a core reset.
 
 Host reset alone (``host_rst_n`` low, ``rst_n`` high)
    The host side handshake returns to idle and ``reg_ack`` goes low. A request
@@ -198,8 +213,9 @@ Dump link
 ---------
 
 A transfer happens at a rising ``clk`` edge with ``dump_valid`` and
-``dump_ready`` both high. ``dump_ready`` is a registered output. It is low
-during reset, while tracking is stopped and while MBIST runs, and goes low for
+``dump_ready`` both high. A word is taken only at a transfer, so the correlator
+may lower ``dump_valid`` before one. ``dump_ready`` is a registered output.
+It is low during reset, while tracking is stopped and while MBIST runs, and goes low for
 back-pressure when the accumulators' input queue is nearly full. The block never
 loses a word that was transferred.
 
@@ -229,9 +245,11 @@ loses a word that was transferred.
 
 The correlator values are signed 16-bit numbers. A dump for a channel that is
 not enabled, or whose satellite has changed at a page switch, is accepted and
-dropped. After a page switch that changes its satellite, a channel drops dumps
-until the second strobe after its new NCO words have been sent, or until
-tracking is stopped.
+dropped. The enable, the integration length and the hold that apply to a dump
+are those at the ``clk`` edge of its transfer, even when the dump then waits in
+the input queue. After a page switch that changes its satellite, a channel
+drops dumps until the second strobe after its new NCO words have been sent, or
+until tracking is stopped.
 
 Output links
 ------------
@@ -302,13 +320,16 @@ word. An epoch with no enabled channel sends no NCO word.
    * - 8:0
      - scalar updates applied in this epoch (0 to 256)
    * - 9
-     - an overrun happened before this epoch's work
+     - set when m > 1, that is when an overrun happened before this epoch's
+       work
    * - 10
      - active geometry page
    * - 15:11
      - zero
    * - 31:16
-     - epochs covered by the time update (1, or more after an overrun)
+     - m, the epochs covered by the time update (1, or more after an
+       overrun), saturated at 0xFFFF. After a longer overrun the full m is the
+       step of the epoch count in bits 63:32.
 
 The state numbering and formats are in the specification (State vector).
 
@@ -332,8 +353,14 @@ which is zero for write-only and unmapped addresses, and zero for ``GEOMETRY``.
 Before the first acknowledge after power-up ``reg_rdata`` is undefined.
 
 Reads of unmapped addresses return zero, and writes to them and to read-only
-registers are ignored. All registers reset to zero unless the table gives a
-value.
+registers are ignored. Bits that the table does not name read as zero and
+ignore writes. All registers reset to zero unless the table gives a value.
+
+A strobe, a link transfer or the release of the core reset shows in
+``STATUS``, ``OVERRUN_COUNT``, ``EPOCH_COUNT`` and ``PAGE_CONTROL`` within 8
+``clk`` cycles, so a read that reaches the core sooner may return the value from
+before it. The 8 cycles are an estimate, being the most seen in simulation at
+the ports.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -368,12 +395,14 @@ value.
    * - 0x014
      - ``EPOCH_COUNT``
      - RO
-     - epoch count of the last state header
+     - epoch count E of the state header being sent or sent last. It loads E
+       when the work starts its state output, a few cycles before beat 0 is
+       valid, and reads 0 from a tracking enable until then.
    * - 0x018
      - ``PAGE_CONTROL``
      - RW
-     - write 1 to bit 0 to mark the inactive page ready; reads bit 0 pending,
-       bit 1 active page
+     - write 1 to bit 0 to mark the inactive page ready (a write with bit 0 at
+       0 has no effect); reads bit 0 pending, bit 1 active page
    * - 0x01C
      - ``EPOCH_SECONDS``
      - RW
@@ -439,18 +468,24 @@ value.
    * - 0x1C8
      - ``WINDOW_DATA_HI``
      - RW
-     - bits 63:32 of the window word (bits 47:32 for 48-bit macros)
+     - bits 63:32 of the window word (bits 47:32 for 48-bit macros). After a
+       window read the bits above the macro's width read as zero, bits 31:16
+       for the accumulator RAMs and the whole register for the covariance RAMs.
    * - 0x1CC
      - ``WINDOW_COMMAND``
      - WO
      - write 1 to write the data registers to the selected word, 2 to read the
-       word into them
+       word into them. Any other value does nothing. A command for a macro
+       number above 10 is not performed and sets window error.
    * - 0x800 to 0xBFC
      - ``GEOMETRY``
      - RW
      - the inactive geometry page, 128 words of 64 bits; address bit 2 selects
        the upper half. A write of the lower half is staged and a write of the
-       upper half writes the whole word. A read returns the RAM word's half.
+       upper half writes the whole word, taking the last staged lower half
+       whichever word that was written for. The staging register is cleared by
+       a core reset and kept through a host reset. A read returns the RAM
+       word's half.
 
 Macro numbers: 0 to 3 accumulator RAMs, 4 and 5 covariance RAMs of lanes 0 and
 1 (6 for a third lane is then shifted up), 6 prediction RAM, 7 NCO RAM, 8
@@ -468,7 +503,10 @@ Where requests meet
    * - Register write to ``BASELINE``, ``PROCESS_NOISE``, ``POWER_REF``, ``VAR_*``
        or ``EPOCH_SECONDS`` while epoch work runs
      - The new value is taken at the next work start. The running work uses the
-       values captured at its start.
+       values captured at its start. ``BASELINE``, ``PROCESS_NOISE`` and
+       ``EPOCH_SECONDS`` are captured at the third ``clk`` edge after the
+       strobe's edge, so a write performed at that edge or later waits for the
+       next work.
    * - ``POWER_MIN`` write while epoch work runs
      - The buffer that is open keeps the floor captured when it opened. The new
        value applies to sums of the buffer that opens at the next work start,
@@ -492,8 +530,14 @@ Where requests meet
        its own keep bit, so a sum below the floor withdraws the earlier
        measurement of the same slots.
    * - ``CHANNEL[n]`` write while tracking
-     - Takes effect at the channel's next dump. A change of integration length
-       applies to the sum in progress.
+     - Takes effect from the channel's next dump transferred after the write is
+       performed. A change of integration length applies to the sum in
+       progress. A disable ends the sums in progress without a result, and
+       the first dump after the channel is enabled again starts a new sum.
+       An enabled channel gets NCO words from the next work start. Its replica
+       phases have followed its NCO at the rates sent last, so firmware loads
+       the NCO RAM words of every channel that it may enable before it enables
+       tracking (specification, NCO stage).
    * - ``STATE`` write while tracking
      - Ignored.
    * - ``STATE`` read while epoch work runs
@@ -505,6 +549,9 @@ Where requests meet
      - Performed. A read returns the word as stored.
    * - ``GEOMETRY`` write while the inactive page is pending
      - Ignored; sets window error.
+   * - ``GEOMETRY`` access while MBIST runs
+     - Not performed; sets window error. A read returns zero. The acknowledge
+       is still given.
    * - ``GEOMETRY`` access while the predictor or filter reads the RAM
      - The functional read has priority. The access waits for a free cycle and
        is then performed, so only its acknowledge is delayed.
@@ -512,6 +559,14 @@ Where requests meet
      - Ignored.
    * - ``CONTROL.track_enable`` set while MBIST runs
      - Ignored.
+   * - ``CONTROL.track_enable`` cleared while epoch work runs
+     - The residual flags clear, so the filter stops after the update in
+       progress. The work still sends its state beats, whose header counts the
+       updates made, and its NCO words. ``STATUS`` bits 0 and 1 stay 1 until
+       the work has ended, although ``CONTROL`` already reads 0, and until
+       then ``STATE`` writes are ignored, window commands are refused with
+       window error and an MBIST start is ignored. Firmware waits for both
+       bits to fall before it reloads.
    * - Epoch strobe while MBIST runs, or while tracking is stopped
      - Ignored.
    * - Epoch strobe while epoch work runs (overrun)

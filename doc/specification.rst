@@ -170,10 +170,18 @@ Epoch schedule
 An epoch runs from one strobe to the next. Dumps arrive during the epoch and are
 accumulated. A dump transferred at the ``clk`` edge that samples the strobe
 still belongs to the epoch that the strobe closes, and a dump transferred at any
-later edge belongs to the new epoch. When a channel's integration ends, the
-discriminator writes two measurements per antenna (code and carrier) into the
-open residual buffer and sets each slot's written flag. The slot number is
-``{antenna[1:0], channel[4:0], type}``, with type 0 for code and 1 for carrier.
+later edge belongs to the new epoch. The same rule decides how a dump is
+handled. It is dropped or counted with its channel's enable, integration length
+and hold as they stand at the edge where it was transferred, so a dump
+transferred at the strobe's own edge still sees the hold of the epoch that the
+strobe closes. The dump keeps them while it waits in the input queue, however
+long that takes. A hold that starts while a dump waits still drops it, because
+the hold drops the channel's sums in progress.
+
+When a channel's integration ends, the discriminator writes two measurements
+per antenna (code and carrier) into the open residual buffer and sets each
+slot's written flag. The slot number is ``{antenna[1:0], channel[4:0], type}``,
+with type 0 for code and 1 for carrier.
 
 At a strobe, when tracking is enabled, MBIST is idle and no work is running, the
 sequencer starts the epoch's work:
@@ -191,12 +199,28 @@ sequencer starts the epoch's work:
 8. The NCO stage computes and sends the NCO words and advances the replica
    phases.
 
-The work ends when the last NCO word has been taken. A strobe during the work is
+The work ends when the last NCO word has been taken. With no enabled channel
+there is no NCO word, and the work ends once the NCO stage has advanced the
+replicas of all 32 channels, about 1,180 cycles after the last state beat when
+m = 1. A strobe during the work is
 an overrun: it is counted, the buffers do not swap, and the open buffer keeps
-collecting, each slot holding its newest measurement.
+collecting, each slot holding its newest measurement. A strobe sampled at
+any of the four edges after the edge that takes the last NCO word is still an
+overrun, and one sampled at the fifth edge or later starts work, unless a
+strobe met the words (see NCO stage).
+
+Enabling tracking opens the residual buffer that is not open (buffer 1 after a
+core reset), clears its flags and captures ``POWER_REF``, ``VAR_CODE``,
+``VAR_CARRIER`` and ``POWER_MIN`` for it, as a work start does. The first
+epoch's sums go to that buffer with those values.
 
 The epoch count E advances by m at each work start. It starts at 0 when tracking
 is enabled. Predictions made at the end of the work refer to epoch E + 1.
+
+Neither m nor E saturates. Both are 32-bit counts modulo 2^32, and an m of 0,
+reached after 2^32 - 1 overruns, stands for 2^32. For example, 66,000 overruns
+at E = 2 give m = 66,001 and E = 0x0001_01D3 at the next start. Only
+``OVERRUN_COUNT`` and the m field of the status word stop at 0xFFFF.
 
 Filter cycles
 ~~~~~~~~~~~~~
@@ -313,11 +337,22 @@ At full load (256 updates, 64 of them with antenna 0 rows) the model gives:
      - 24,530
      - 26,000
 
+A total counts the ``clk`` edges from the edge that samples the strobe to the
+edge before which beat 0 is first valid, which is the first edge that could
+take the beat.
 These totals include 5 cycles from the strobe to the filter start and 4 from
 the filter's done to the first state beat. The two-lane total leaves 4,081
 cycles (11%) of the plan's 36,640 and 7,441 of the 40,000-cycle limit. The
 filter RTL takes exactly the model's cycles, which its unit test checks for one
 to three lanes.
+
+In a light epoch the total depends on where the flagged slots lie. The slot
+scan looks at one slot per cycle from the filter's start and stops at a flagged
+slot until its row can be requested. An update starts at the earliest 18 cycles
+after its row request, and never before the time update has ended. The filter
+ends only once the scan has passed slot 255. With two lanes the model gives
+288 cycles for an epoch with no flagged slot, and for one flagged sum (its code and carrier slots)
+from 405 cycles (antenna 0, channel 31) to 574 (antenna 3, channel 31).
 
 Accumulators
 ------------
@@ -327,8 +362,10 @@ works on all four through a shared RAM port, one operation at a time. Each RAM
 keeps its own read register at the macro. The RAM word at address ``{tap[1:0],
 channel[4:0]}`` holds ``{Q[23:0], I[23:0]}`` of one tap (0 early, 1 prompt, 2
 late). Per antenna and channel there is an integration count and a pending flag.
-The count is held in bits 4:0 of the channel's tap 3 word. A closed sum writes
-it back as zero. When tracking starts, a sweep writes a zero count for every
+The count is held in bits 4:0 of the channel's tap 3 word, and every write of
+the count (after a dump, at a close and in the sweep) writes the word's other
+bits as zero. A closed sum writes it back as zero. When tracking starts, a
+sweep writes a zero count for every
 channel into all four RAMs at once, one channel per cycle, before the first dump
 is taken, and a hold does the same for the held channels. A channel's next dump
 waits until its closed sum has been read, so one sum per channel is enough and
@@ -340,14 +377,23 @@ A dump for an enabled channel is handled as follows:
    closed early.
 2. If the count is zero the three taps are written with the dump (sign extended),
    otherwise they are added with saturation.
-3. The count increments. When it reaches the channel's integration length, the
-   sum is closed.
+3. The count increments. When it reaches or passes the channel's integration
+   length, the sum is closed, so a sum whose count already reaches a newly
+   written, smaller length closes at its next dump.
 
 Closing a sum marks it pending for the discriminator with the tag of the
 residual buffer that was open when the dump that closed it was accepted. For a
 sum closed by the count this is its last dump, and for one closed early by
 ``bit_edge`` it is the bit-edge dump, so that a result is never tagged with a
 buffer that the filter has already read. The count returns to zero.
+
+A disable ends the channel's sums in progress without a result, and the first
+dump after the channel is enabled again starts a new sum. The dump input keeps
+one restart flag per channel, which is set while the channel is disabled and
+goes with the channel's next dump that is counted. Instead of reading its
+count, that dump writes a zero count into all four RAMs at once, so every
+antenna of the channel starts afresh. A closed sum that is still pending is
+read as usual.
 
 The sequencer works on the dump at the head of the dump queue and releases it in
 its last cycle, so the dump word is not copied. A dump takes eight RAM cycles:
@@ -455,9 +501,10 @@ step 6 of the next work, so residuals are always filtered with rows from the
 page they were measured under. A channel whose satellite number differs between
 the old and the new page is reassigned: its sums in progress are dropped, its
 flags in the open buffer are cleared, its results still in the discriminator
-are discarded, and its dumps are dropped until the second strobe after its NCO
-words from the new page have been sent. The correlator runs those words from
-the first strobe after them, and in that epoch the new rate slews the replica
+are discarded, and its dumps are dropped until the second strobe after the
+last NCO word of the work that sends its words from the new page has been
+taken. The correlator runs those words from the first strobe after that word
+(see NCO stage), and in that epoch the new rate slews the replica
 from the old satellite's phase to the new one, so those dumps are of no use
 either. Every strobe while tracking counts, an overrun strobe included. Before
 it enables tracking, firmware loads the first page directly into the active
@@ -524,7 +571,9 @@ Then for each antenna a:
   u = (e . vel) - drift saturated to Q12.20 m/s and T = ``EPOCH_SECONDS``
 
 The rate is the same for the four antennas of a channel. The prediction RAM
-holds ``{v, p}`` (v in bits 63:32) at word 4 c + a. The rotated baselines are
+holds ``{v, p}`` (v in bits 63:32) at word 4 c + a. Once the NCO stage has
+sent a channel's words, these words hold the rate steps d instead, so a window
+read after a work shows d for every enabled channel. The rotated baselines are
 kept in spare words of the same RAM: component k (x, y, z) of r_a is in bits
 31:0 of word 128 + 4 a + k, for a = 1 to 3. The predictor first copies the
 captured baselines there and then rotates each pair of components in place, one
@@ -540,25 +589,36 @@ att1, att2, pos0, pos1, pos2, bias), all Q4.28:
 
 Other states have a zero entry. Rows of antenna 0 have only four non-zero
 entries, others seven. Rows use the rotated baselines of the last prediction
-(zero before the first one after reset or after MBIST, which overwrites them)
-and the line of sight of the active page. A window write to the words of the
-rotated baselines changes the rows that follow. The row treats the three
+and the line of sight of the active page. From a reset or MBIST until the first
+prediction the attitude entries of every row are zero, whatever the window
+writes to the words of the rotated baselines. After it, a window write to those
+words changes the rows that follow. The row treats the three
 attitude states as small rotations about the local level axes x, y and z. This
 is exact for heading and holds for roll and pitch while the heading is small.
 
 Filter
 ------
 
-Time update over m epochs, with dt = min((m x ``EPOCH_SECONDS``) >> 8,
-0x7FFF_FFFF) (truncated) and dt2 = round((dt x dt) >>> 24), saturated:
+The time update covers m epochs. It takes ``EPOCH_SECONDS`` (T) and
+``PROCESS_NOISE`` as captured at the work start, and m saturated at 2^31 - 1,
+written M = min(m, 2^31 - 1). Then dt = min((M x T) >> 8, 0x7FFF_FFFF)
+(truncated) and dt2 = round((dt x dt) >>> 24), saturated:
 
 - x_i += round((x_g(i) x dt) >>> 24) for each level state i, saturated
 - P'_ij = P_ij + round((dt P_g(i)j) >>> 24) + round((dt P_ig(j)) >>> 24) +
   round((dt2 P_g(i)g(j)) >>> 24), terms present where g is defined
-- P'_ii also adds m x ``PROCESS_NOISE[i]`` (register unsigned, product exact)
+- P'_ii also adds M x ``PROCESS_NOISE[i]`` (register unsigned, product exact)
 
 Each element is one sum of its rounded terms, saturated once. Old values are
 used throughout, so the order of elements does not matter.
+
+The limit on m keeps M within a signed 32-bit multiplier operand. It only
+matters after about 25 days of 1 ms epochs without a work start, since dt
+saturates long before. M x T passes 2^39 (dt of 128 s) once m passes 128,000
+for T = 1 ms, and at M = 2^31 - 1 for any T of 257 LSB (60 ns) or more. The noise
+term stays below 2^63. The other terms of an element stay within 2^40 in
+magnitude, so a noise term of 2^48 or more saturates the element whatever they
+are, and the lanes need only the low 48 bits of the noise term and a flag.
 
 The correction dx is cleared after the time update. Then, for each flagged slot
 in slot order, with the slot's residual r and variance R (a slot of a sum below
@@ -705,19 +765,78 @@ For each of the code and the carrier replica:
    kept its previous rates through the missed epochs, so the replica is
    advanced by them first. With m = 1 nothing changes.
 2. rate = v + (p - q), the difference wrapped to 32 bits, the sum saturated.
-3. q = q + rate, modulo 2^32.
+3. q = q + rate + k x (old rate - rate), modulo 2^32, where k is the number of
+   strobes sampled after the work's start, up to and including the edge that
+   takes its last NCO word.
 
-The rates go into the NCO word and word 2 (4 c + a), and the phases into word
-2 (4 c + a) + 1. After step 3 the replica phase equals p + v unless the rate
-saturated, so a position or bias correction moves the replica once and is not
-applied again in the next epoch.
+The rates go into the NCO word and into word 2 (4 c + a), and q + rate goes
+into word 2 (4 c + a) + 1 as each word is sent, which is step 3 for k = 0.
+Because k is known only once the last word has been taken, the stage also
+writes the rate steps d = old rate - rate (modulo 2^32) over the word's
+``{v, p}`` in the prediction RAM, d of the code in bits 63:32 and of the
+carrier in bits 31:0. Nothing reads that word again before the next
+prediction. With k = 0 the stage is then done. Otherwise a correction pass over
+the enabled channels adds k x d to each replica phase, and the work ends after
+it. This pass is the one case in which the predictor and NCO stage request
+their clocks after the last NCO word, and it only follows a strobe that met
+the words. With k = 0 the replica
+phase after step 3 equals p + v unless the rate saturated, so a position or
+bias correction moves the replica once and is not applied again in the next
+epoch.
 
 Phases wrap modulo 4096 m. The correlator applies an epoch's NCO words from the
-first strobe after the word marked last, and the replica phase in the NCO RAM is
-the phase that the correlator's NCO will have at that strobe. Before it enables
-tracking, firmware loads both words of every channel that it enables: the rates
-that the correlator's NCOs run at, and the phases that they will reach at the
-second strobe, where the words of the first work apply.
+first strobe after the word marked last. A strobe sampled at the edge that
+takes that word counts as before it, so the words then apply from the next
+strobe. After step 1, q is the phase that the correlator's NCO will have at the
+first strobe after the work's start. Step 3 and step 1 of the next work
+together advance q by k epochs of the old rate and m - k epochs of the new
+rate, which is what the correlator runs from there to the first strobe after
+the next work's start. For example, when ``nco_ready`` is held low across one
+strobe, k = 1 and the next work starts with m = 2. Step 3 leaves q at the phase
+of the second strobe after the start, since the epoch before it ran the old
+rate, and step 1 of the next work adds one epoch of the new rate.
+
+A channel that is not enabled at the start of the work gets no word, and the
+correlator's NCO keeps running at the rates sent last. The catch-up pass
+covers all 32 channels, and before the words a second pass adds the old rate
+once more to the replicas of every channel without words, m x old rate in all,
+as steps 1 and 3 do with the old rate kept. k does not matter for them. A channel that
+firmware enables while tracking therefore gets its first words, from the next
+work, steered from the phase that its NCO really has.
+
+Before it enables tracking, firmware loads both words of every channel that it
+enables, and of every channel that it may enable while tracking, since window
+commands are refused then: the rates that the correlator's NCOs run at, and
+the phases that they will reach at the second strobe, where the words of the
+first work apply. A channel that is enabled later keeps its NCO at the loaded
+rates until its first words.
+
+The stage handles one word at a time and uses the predictor's multiplier for
+the products of step 1 and of the correction pass. A pass steps over a channel
+outside its set in one cycle. With k = 0 the stage is done three edges after
+the edge that takes the word marked last, and the work ends two edges later.
+With k = 1 and two enabled channels the correction pass makes the work end 93
+edges after that edge. With no enabled channel the stage runs only the
+catch-up pass and the pass for channels without words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Words
+     - Cycles per word
+   * - Catch-up, when m is not 1
+     - every channel
+     - 11
+   * - Channels without words
+     - channels not enabled
+     - 5
+   * - Send
+     - enabled channels
+     - 6, plus link stalls
+   * - Correction, when k is not 0
+     - enabled channels
+     - 11
 
 MBIST
 -----
@@ -867,7 +986,9 @@ The predictor, the lanes, the vector registers, the NCO stage and the state
 output request their clocks from the sequencer for their steps of a work, and
 otherwise only for a register access that reaches them (a window command, a
 ``GEOMETRY`` access or a ``STATE`` write). Their gates are therefore shut from
-8 cycles after the last NCO word of a work until the next strobe. MBIST
+8 cycles after the last NCO word of a work until the next strobe, apart from
+the NCO stage's correction pass after a strobe that met the words (see NCO
+stage). MBIST
 requests its clock from the register write that starts it to the end of its
 run, so its gate is open for 11,281 cycles per run and shut at every other time.
 Once tracking is stopped and no work or MBIST run is left, every root gate is
