@@ -779,10 +779,9 @@ prediction. With k = 0 the stage is then done. Otherwise a correction pass over
 the enabled channels adds k x d to each replica phase, and the work ends after
 it. This pass is the one case in which the predictor and NCO stage request
 their clocks after the last NCO word, and it only follows a strobe that met
-the words. With k = 0 the replica
-phase after step 3 equals p + v unless the rate saturated, so a position or
-bias correction moves the replica once and is not applied again in the next
-epoch.
+the words. With k = 0 the replica phase after step 3 equals p + v unless the
+rate saturated, so a position or bias correction moves the replica once and is
+not applied again in the next epoch.
 
 Phases wrap modulo 4096 m. The correlator applies an epoch's NCO words from the
 first strobe after the word marked last. A strobe sampled at the edge that
@@ -800,9 +799,9 @@ A channel that is not enabled at the start of the work gets no word, and the
 correlator's NCO keeps running at the rates sent last. The catch-up pass
 covers all 32 channels, and before the words a second pass adds the old rate
 once more to the replicas of every channel without words, m x old rate in all,
-as steps 1 and 3 do with the old rate kept. k does not matter for them. A channel that
-firmware enables while tracking therefore gets its first words, from the next
-work, steered from the phase that its NCO really has.
+as steps 1 and 3 do with the old rate kept, and k does not matter for them. A
+channel that firmware enables while tracking therefore gets its first words,
+from the next work, steered from the phase that its NCO really has.
 
 Before it enables tracking, firmware loads both words of every channel that it
 enables, and of every channel that it may enable while tracking, since window
@@ -1216,6 +1215,14 @@ release 1.1 opened the RTL once more. It is frozen again at 7379ba5, whose
 synthesis (971,429 um2 of cells, 9,112 flip-flops) fits the same core. A first
 form of the banks, with a read register in each and two copies of two words,
 needed 3,958,533 um2 of core and was refused by this rule.
+
+The die is already at its area limit, so later RTL grows inside the frozen
+outline. The power floor and the mends of release 1.4 add about 2,000 cells,
+and release 1.4's synthesis starts at 53.7% of the core. The floorplan stage
+now fails only when the starting utilization in the frozen core passes 55%,
+and after repair the cells may fill the core up to 4 points above the
+starting utilization, which the placement check and the own utilization
+check both hold.
 
 The RAMs keep their orientation (R0 with pins down, MX with pins up) and stand
 in two columns, one along the west edge and one along the east edge, each set

@@ -136,8 +136,9 @@ def main(def_path, flow_out):
     cell_area = sum(sizes[c[0]][0] * sizes[c[0]][1] for _, c in cells if c[0] in sizes)
     macro_area = record["macro_area_um2"]
     placed_util = (cell_area + macro_area) / (core_width * core_height)
-    report.check("utilization", placed_util <= utilization + 0.04,
-                 f"{100 * placed_util:.1f}% of the core after repair, {100 * utilization:.0f}% planned at synthesis")
+    start_util = needed_area / (core_width * core_height)
+    report.check("utilization", placed_util <= start_util + 0.04,
+                 f"{100 * placed_util:.1f}% of the core after repair, {100 * start_util:.1f}% at synthesis")
 
     # Macros by role, orientation and column
     core_left = record.get("core_left_um", (die_width - core_width) / 2)

@@ -22,8 +22,9 @@ def settings():
         match = re.match(r"set (\w+) ([\d.]+)$", line.strip())
         if match:
             values[match.group(1)] = float(match.group(2))
-    if "macro_halo" not in values:
-        raise LayoutError("flow/settings.tcl sets no macro_halo")
+    for name in ("macro_halo", "utilization_ceiling"):
+        if name not in values:
+            raise LayoutError(f"flow/settings.tcl sets no {name}")
     return values
 
 
@@ -172,8 +173,10 @@ def main():
     check(abs(core_area / spec_area - 1) < 0.01,
           f"core area {core_area:,.0f} um2, specification {spec_area:,.0f} um2 before rounding to rows and sites")
     start = (record["cell_area_um2"] + record["scan_area_um2"] + record["macro_area_um2"]) / core_area
-    check(abs(start - planned) < 0.01,
-          f"starting utilization {100 * start:.1f}% of the core, specification {100 * planned:.0f}%")
+    ceiling = target["utilization_ceiling"]
+    check(planned - 0.01 < start <= ceiling,
+          f"starting utilization {100 * start:.1f}% of the core, specification {100 * planned:.0f}% "
+          f"to the ceiling of {100 * ceiling:.0f}%")
 
     # Standard cells against the core less the RAMs and their halos
     halo = target["macro_halo"]
@@ -196,12 +199,12 @@ def main():
     free_area = core_area - union_area(macro_boxes)
     utilization = cell_area / free_area
     lowest = (record["cell_area_um2"] + record["scan_area_um2"]) / free_area
-    highest = ((planned + MARGIN) * core_area - macro_area) / free_area
+    highest = ((start + MARGIN) * core_area - macro_area) / free_area
     print(f"      {len(macro_boxes)} RAMs of {macro_area:,.0f} um2, with {halo:g} um halos {core_area - free_area:,.0f} um2")
     print(f"      {cells} standard cells of {cell_area:,.0f} um2 on {free_area:,.0f} um2 of free core")
     check(lowest <= utilization <= highest,
           f"standard-cell utilization {100 * utilization:.1f}%, from {100 * lowest:.1f}% at synthesis "
-          f"to at most {100 * highest:.1f}% ({100 * (planned + MARGIN):.0f}% of the core with the RAMs)")
+          f"to at most {100 * highest:.1f}% ({100 * (start + MARGIN):.1f}% of the core with the RAMs)")
 
     if failures:
         sys.exit(f"utilization: {len(failures)} checks fail on {args.layout}")
