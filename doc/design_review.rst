@@ -691,9 +691,11 @@ release 1.4's (``runs/release_1_4.rst``).
        reassigned channel ended on its antenna 3 word instead of the word
        marked last.
      - high
-     - strobes between the work start and the word marked last are counted,
-       and the write-back pass adds the old rate for them; the hold ends
-       from the word marked last
+     - strobes between the work start and the word marked last are counted
+       (k); each word is stored for k = 0 as it is sent, with its rate step
+       kept in the prediction RAM, and after a strobe that met the words a
+       correction pass adds k times the step; the hold ends from the word
+       marked last
      - cases ``epoch_rules_late_words_phase`` and
        ``epoch_rules_late_words_hold``
    * - P5

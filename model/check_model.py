@@ -230,6 +230,9 @@ def check_engine_rules():
     model.strobe()
     old, new = model.sent_rates[0]
     replica = model.nco_ram[1]
+    code_step = ((old >> 32) - (new >> 32)) & 0xFFFF_FFFF
+    carrier_step = (old - new) & 0xFFFF_FFFF
+    check(model.pred_ram[0] == (code_step << 32) | carrier_step, 'rate step in the prediction RAM')
     model.strobe(busy=True)
     late = arith.to_unsigned(arith.wrap((replica >> 32) + (old >> 32) - (new >> 32)))
     check(model.nco_ram[1] >> 32 == late, 'replica after a strobe that meets the words')

@@ -410,6 +410,9 @@ class Engine:
                     predicted, line_rate, arith.wrap(phases), arith.wrap(rates), elapsed)
                 self.sent_rates[index] = (rates, (arith.to_unsigned(code_rate) << 32)
                                           | arith.to_unsigned(carrier_rate))
+                # The word's prediction is spent, so its RAM word keeps the rate step instead
+                self.pred_ram[index] = ((arith.to_unsigned(arith.wrap((rates >> 32) - code_rate)) << 32)
+                                        | arith.to_unsigned(arith.wrap(rates - carrier_rate)))
                 self.nco_ram[2 * index] = ((arith.to_unsigned(code_rate) << 32)
                                            | arith.to_unsigned(carrier_rate))
                 self.nco_ram[2 * index + 1] = ((arith.to_unsigned(code_phase) << 32)

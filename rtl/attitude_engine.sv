@@ -666,8 +666,10 @@ module attitude_engine
   // Geometry and prediction
   logic [31:0] predicted_channels;
   logic        pred_rd_en;
+  logic        pred_wr_en;
   logic [7:0]  pred_rd_addr;
   logic [63:0] pred_rd_data;
+  logic [63:0] pred_wr_data;
   logic        nco_mul_valid;
   logic [31:0] nco_mul_rate;
   logic [31:0] nco_mul_count;
@@ -697,8 +699,10 @@ module attitude_engine
     .row_valid              (row_valid),
     .row_h                  (row_h),
     .pred_rd_en             (pred_rd_en),
+    .pred_wr_en             (pred_wr_en),
     .pred_rd_addr           (pred_rd_addr),
     .pred_rd_data           (pred_rd_data),
+    .pred_wr_data           (pred_wr_data),
     .nco_mul_valid          (nco_mul_valid),
     .nco_mul_rate           (nco_mul_rate),
     .nco_mul_count          (nco_mul_count),
@@ -765,8 +769,10 @@ module attitude_engine
     .channel_mask       (predicted_channels),
     .mbist_busy         (mbist_busy),
     .pred_rd_en         (pred_rd_en),
+    .pred_wr_en         (pred_wr_en),
     .pred_rd_addr       (pred_rd_addr),
     .pred_rd_data       (pred_rd_data),
+    .pred_wr_data       (pred_wr_data),
     .nco_mul_valid      (nco_mul_valid),
     .nco_mul_rate       (nco_mul_rate),
     .nco_mul_count      (nco_mul_count),

@@ -4,7 +4,7 @@
 // addend enters as a product with a power of two, and a rounded or floored result is read
 // from the accumulator through a shifted view. A small program steps through the work and
 // waits for the accumulator where it reads it. The same multiplier forms measurement rows on
-// a fixed schedule during the filter and the replica catch-up products of the NCO stage.
+// a fixed schedule during the filter and the replica products of the NCO stage.
 module geometry_predictor
   import attitude_pkg::*;
 (
@@ -34,8 +34,10 @@ module geometry_predictor
   output logic [6:0][31:0]  row_h,
 
   input  logic              pred_rd_en,
+  input  logic              pred_wr_en,
   input  logic [7:0]        pred_rd_addr,
   output logic [63:0]       pred_rd_data,
+  input  logic [63:0]       pred_wr_data,
 
   input  logic              nco_mul_valid,
   input  logic [31:0]       nco_mul_rate,
@@ -1329,7 +1331,7 @@ module geometry_predictor
   end
 
   // ---------------------------------------------------------------------------------------
-  // Prediction RAM port: NCO reads, row and program reads and writes
+  // Prediction RAM port: NCO reads and rate step writes, row and program reads and writes
 
   logic        pred_men;
   logic        pred_wen;
@@ -1337,6 +1339,7 @@ module geometry_predictor
   logic [7:0]  pred_addr;
   logic        pred_read_macro;
   logic        pred_read_data;
+  logic        pred_nco_write;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1346,17 +1349,19 @@ module geometry_predictor
       pred_addr <= 8'd0;
       pred_read_macro <= 1'b0;
       pred_read_data <= 1'b0;
+      pred_nco_write <= 1'b0;
     end else begin
-      pred_men <= (pred_rd_en || pred_read || pred_write) && !mbist_busy;
-      pred_wen <= !pred_rd_en && !pred_read && pred_write;
+      pred_men <= (pred_rd_en || pred_wr_en || pred_read || pred_write) && !mbist_busy;
+      pred_wen <= pred_wr_en || (!pred_rd_en && !pred_read && pred_write);
       pred_ren <= pred_rd_en || pred_read;
-      if (pred_rd_en) begin
+      if (pred_rd_en || pred_wr_en) begin
         pred_addr <= pred_rd_addr;
       end else if (pred_read || pred_write) begin
         pred_addr <= pred_program_addr;
       end
       pred_read_macro <= pred_rd_en;
       pred_read_data <= pred_read_macro;
+      pred_nco_write <= pred_wr_en;
     end
   end
 
@@ -1368,7 +1373,8 @@ module geometry_predictor
 
   // ---------------------------------------------------------------------------------------
   // Macros. The data pins take registers that hold until the macro edge: the register
-  // port's for geometry and window writes, the results for prediction writes.
+  // port's for geometry and window writes, the results or the NCO stage's rate step for
+  // prediction writes.
 
   sram_1p_256x64 u_geom_ram (
     .clk            (clk),
@@ -1407,7 +1413,7 @@ module geometry_predictor
     .wen            (pred_wen),
     .ren            (pred_ren),
     .addr           (pred_addr),
-    .din            ({rate, scratch}),
+    .din            (pred_nco_write ? pred_wr_data : {rate, scratch}),
     .bm             ('1),
     .dout           (pred_dout),
     .win_sel        (pred_win_sel),

@@ -1,11 +1,9 @@
 // NCO stage. For every predicted channel and antenna it steers the code and carrier rates by
-// the replica phase error and sends the word, reading the next word's inputs while the current
-// one waits on the link, so after a stall the next word loads at the transfer's edge. Once the
-// last word is taken, a write-back pass over every channel forms the rates again and writes
-// them back with the advanced replicas, so the replicas follow the correlator's NCOs also for
-// channels without words and after strobes that met the words. After an overrun a catch-up
-// pass first advances each replica by its stored rate times the missed epochs. Both passes use
-// the predictor's multiplier.
+// the replica phase error, sends the word and stores the new rates and the replicas advanced
+// by them, reading the next word's inputs while the current one waits on the link. Before
+// the words, the replicas catch up on missed epochs, and those of channels without words
+// advance by their old rates. Strobes that meet the words cost a correction pass afterwards,
+// which adds those epochs of the rate step that each word left in its prediction RAM word.
 module nco_stage
   import attitude_pkg::*;
 (
@@ -20,8 +18,10 @@ module nco_stage
   input  logic        mbist_busy,
 
   output logic        pred_rd_en,
+  output logic        pred_wr_en,
   output logic [7:0]  pred_rd_addr,
   input  logic [63:0] pred_rd_data,
+  output logic [63:0] pred_wr_data,
 
   output logic        nco_mul_valid,
   output logic [31:0] nco_mul_rate,
@@ -61,9 +61,10 @@ module nco_stage
   typedef enum logic [2:0] {
     N_IDLE,
     N_CATCH_UP,
+    N_IDLE_CHANNELS,
     N_SEND,
     N_WAIT,
-    N_WRITE_BACK,
+    N_CORRECT,
     N_FINISH
   } pass_t;
 
@@ -72,18 +73,28 @@ module nco_stage
   logic [4:0] channel;
   logic [1:0] antenna;
 
-  // Channel walk
-  logic channel_on;
-  logic more_channels;
-  logic last_word;
-  logic pass_end;
-  logic skip;
+  // Channel walk: each pass serves its own set of channels
+  logic [31:0] pass_channels;
+  logic        walking;
+  logic        member;
+  logic        more_channels;
+  logic        last_word;
+  logic        skip;
+  logic        pass_end;
 
-  assign channel_on = channel_mask[channel];
-  assign more_channels = (channel_mask & (32'hFFFF_FFFE << channel)) != 32'd0;
+  always_comb begin
+    case (pass)
+      N_CATCH_UP: pass_channels = '1;
+      N_IDLE_CHANNELS: pass_channels = ~channel_mask;
+      default: pass_channels = channel_mask;
+    endcase
+  end
+
+  assign walking = pass == N_CATCH_UP || pass == N_IDLE_CHANNELS || pass == N_SEND || pass == N_CORRECT;
+  assign member = pass_channels[channel];
+  assign more_channels = (pass_channels & (32'hFFFF_FFFE << channel)) != 32'd0;
   assign last_word = antenna == 2'd3 && !more_channels;
-  assign pass_end = pass == N_SEND ? last_word : antenna == 2'd3 && channel == 5'd31;
-  assign skip = step == 4'd0 && !channel_on && pass == N_SEND;
+  assign skip = walking && step == 4'd0 && !member && more_channels;
 
   // Step numbers
   localparam logic [3:0] CATCH_RATE_CODE = 4'd4;
@@ -91,44 +102,43 @@ module nco_stage
   localparam logic [3:0] CATCH_RATE_CARRIER = 4'd6;
   localparam logic [3:0] CATCH_ADD_CARRIER = 4'd7;
   localparam logic [3:0] CATCH_WRITE = 4'd8;
-  localparam logic [3:0] BACK_WRITE_RATES = 4'd8;
-  localparam logic [3:0] BACK_WRITE_PHASES = 4'd9;
+  localparam logic [3:0] IDLE_ADD = 4'd4;
   localparam logic [3:0] SEND_CODE = 4'd3;
   localparam logic [3:0] SEND_LOAD = 4'd4;
+  localparam logic [3:0] SEND_ADD = 4'd5;
 
   logic catch_up;
+  logic idle_channels;
   logic sending;
-  logic writing;
-  logic advancing;
+  logic correcting;
+  logic products;
   logic load;
   logic word_loaded;
-  logic products;
   logic step_hold;
-  logic [3:0] step_next;
   logic word_end;
 
   assign catch_up = pass == N_CATCH_UP;
+  assign idle_channels = pass == N_IDLE_CHANNELS;
   assign sending = pass == N_SEND;
-  assign writing = pass == N_WRITE_BACK;
-  assign advancing = catch_up || writing;
+  assign correcting = pass == N_CORRECT;
+  assign products = catch_up || correcting;
   assign load = !nco_valid || nco_ready;
   assign word_loaded = sending && step == SEND_LOAD && load;
 
-  // Without late strobes the write-back pass has no products to form and skips their steps
-  assign products = !writing || late_strobes != 32'd0;
-
   always_comb begin
     step_hold = 1'b0;
-    if (advancing && products && (step == CATCH_ADD_CODE || step == CATCH_ADD_CARRIER)) begin
+    if (products && (step == CATCH_ADD_CODE || step == CATCH_ADD_CARRIER)) begin
       step_hold = !nco_mul_done;
     end else if (sending && step == SEND_LOAD) begin
       step_hold = !load;
     end
   end
 
-  assign step_next = (!products && step == CATCH_RATE_CODE) ? BACK_WRITE_RATES : step + 4'd1;
+  assign word_end = (products && step == CATCH_WRITE) || (idle_channels && step == IDLE_ADD)
+      || (sending && step == SEND_ADD);
 
-  assign word_end = (catch_up && step == CATCH_WRITE) || (writing && step == BACK_WRITE_PHASES) || word_loaded;
+  // A pass whose channels are all behind it ends from step 0
+  assign pass_end = (word_end && last_word) || (walking && step == 4'd0 && !member && !more_channels);
 
   // Hold release for every channel of the work once the word marked last is taken. The pulse
   // shares its cycle with the tracking pulse of a strobe sampled at the transfer's edge, so
@@ -152,6 +162,7 @@ module nco_stage
   assign channel_hold_clear = hold_pulse ? channel_mask : 32'd0;
   assign words_taken = hold_pulse;
 
+  // Pass order. The late strobe count is final once words_sent is set.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pass <= N_IDLE;
@@ -159,10 +170,20 @@ module nco_stage
       channel <= 5'd0;
       antenna <= 2'd0;
     end else if (start) begin
-      pass <= (elapsed_epochs != 32'd1) ? N_CATCH_UP : (channel_mask != 32'd0) ? N_SEND : N_WRITE_BACK;
+      pass <= (elapsed_epochs != 32'd1) ? N_CATCH_UP : N_IDLE_CHANNELS;
       step <= 4'd0;
       channel <= 5'd0;
       antenna <= 2'd0;
+    end else if (pass_end) begin
+      step <= 4'd0;
+      channel <= 5'd0;
+      antenna <= 2'd0;
+      case (pass)
+        N_CATCH_UP: pass <= N_IDLE_CHANNELS;
+        N_IDLE_CHANNELS: pass <= (channel_mask != 32'd0) ? N_SEND : N_FINISH;
+        N_SEND: pass <= N_WAIT;
+        default: pass <= N_FINISH;
+      endcase
     end else if (skip) begin
       channel <= channel + 5'd1;
     end else if (word_end) begin
@@ -171,27 +192,22 @@ module nco_stage
       if (antenna == 2'd3) begin
         channel <= channel + 5'd1;
       end
-      if (pass_end) begin
-        channel <= 5'd0;
-        case (pass)
-          N_CATCH_UP: pass <= (channel_mask != 32'd0) ? N_SEND : N_WRITE_BACK;
-          N_SEND: pass <= N_WAIT;
-          default: pass <= N_FINISH;
-        endcase
-      end
     end else if (pass == N_WAIT) begin
       if (words_sent) begin
-        pass <= N_WRITE_BACK;
+        pass <= (late_strobes != 32'd0) ? N_CORRECT : N_FINISH;
       end
-    end else if (pass != N_IDLE && pass != N_FINISH && !step_hold) begin
-      step <= step_next;
-    end else if (pass == N_FINISH && done) begin
-      pass <= N_IDLE;
+    end else if (pass == N_FINISH) begin
+      if (done) begin
+        pass <= N_IDLE;
+      end
+    end else if (pass != N_IDLE && !step_hold) begin
+      step <= step + 4'd1;
     end
   end
 
-  // Predicted {rate, phase} arrive three cycles after the request and are held
-  assign pred_rd_en = (sending || writing) && step == 4'd0 && channel_on;
+  // Prediction RAM: {v, p} read three cycles ahead and held, the rate step written back
+  assign pred_rd_en = (sending || correcting) && step == 4'd0 && member;
+  assign pred_wr_en = sending && step == SEND_ADD;
   assign pred_rd_addr = {1'b0, channel, antenna};
 
   // Register window, only while tracking is stopped
@@ -240,10 +256,11 @@ module nco_stage
   logic        write_rates;
   logic        write_phases;
 
-  assign read_phases = step == 4'd0 && (advancing || (sending && channel_on));
-  assign read_rates = advancing && step == 4'd1;
-  assign write_rates = writing && step == BACK_WRITE_RATES;
-  assign write_phases = (catch_up && step == CATCH_WRITE) || (writing && step == BACK_WRITE_PHASES);
+  assign read_phases = step == 4'd0 && member && (products || idle_channels || sending);
+  assign read_rates = step == 4'd1 && (catch_up || idle_channels || sending);
+  assign write_rates = word_loaded;
+  assign write_phases = (products && step == CATCH_WRITE) || (idle_channels && step == IDLE_ADD)
+      || (sending && step == SEND_ADD);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -261,23 +278,24 @@ module nco_stage
     end
   end
 
-  // Replica phases, also the window read register. They are advanced in place by the
-  // products, and in the write-back pass then by the new rates.
+  // Replica phases, also the window read register. Products and rates are added in place.
+  // The macro output feeds registers only, because its clock-to-output leaves no room for
+  // an adder in the same cycle.
   logic [63:0] replica;
   logic [63:0] advance;
   logic        add_rates;
 
-  assign add_rates = writing && step == BACK_WRITE_RATES;
+  assign add_rates = (idle_channels && step == IDLE_ADD) || (sending && step == SEND_ADD);
   assign advance = add_rates ? nco_data[63:0] : {nco_mul_product, nco_mul_product};
 
   always_ff @(posedge clk) begin
-    if (win_read_macro || ((advancing || sending) && step == 4'd2)) begin
+    if (win_read_macro || (pass != N_IDLE && step == 4'd2)) begin
       replica <= ram_dout;
     end else begin
-      if ((advancing && step == CATCH_ADD_CODE && nco_mul_done) || add_rates) begin
+      if ((products && step == CATCH_ADD_CODE && nco_mul_done) || add_rates) begin
         replica[63:32] <= replica[63:32] + advance[63:32];
       end
-      if ((advancing && step == CATCH_ADD_CARRIER && nco_mul_done) || add_rates) begin
+      if ((products && step == CATCH_ADD_CARRIER && nco_mul_done) || add_rates) begin
         replica[31:0] <= replica[31:0] + advance[31:0];
       end
     end
@@ -298,12 +316,8 @@ module nco_stage
   endfunction
 
   // One steering unit serves both replicas: the code rate is kept while the word waits,
-  // and the carrier rate is formed as the word loads. The write-back pass forms both again
-  // from the same inputs, because the RAM keeps the old rates until then, and takes the
-  // carrier rate in step 4, before the carrier replica moves. A channel without words keeps
-  // its old rates.
+  // and the carrier rate is formed as the word loads
   logic [31:0] code_rate;
-  logic [31:0] carrier_rate;
   logic [31:0] steered;
   logic        code_turn;
 
@@ -311,36 +325,41 @@ module nco_stage
     if (!rst_n) begin
       code_turn <= 1'b0;
     end else begin
-      code_turn <= (sending || writing) && step == SEND_CODE - 4'd1;
+      code_turn <= sending && step == SEND_CODE - 4'd1;
     end
   end
 
   assign steered = steer(pred_rd_data[63:32], pred_rd_data[31:0], code_turn ? replica[63:32] : replica[31:0]);
-  assign carrier_rate = channel_on ? steered : nco_data[31:0];
 
   always_ff @(posedge clk) begin
-    if ((sending || writing) && step == SEND_CODE) begin
-      code_rate <= (sending || channel_on) ? steered : ram_dout[63:32];
+    if (sending && step == SEND_CODE) begin
+      code_rate <= steered;
     end
   end
 
-  // Output register. In the catch-up and write-back passes, with valid low, it holds the
-  // stored rates as the multiplier operands, and then the new rates for the RAM. With
-  // products to form, the new carrier rate waits in the upper half while the old carrier
-  // rate is still needed.
+  // Rate step, old rates less new ones: the old rates are taken from the macro while the
+  // word is formed, and become the step once the word is loaded
+  logic [63:0] rate_step;
+
+  always_ff @(posedge clk) begin
+    if (sending && step == SEND_CODE) begin
+      rate_step <= ram_dout;
+    end else if (sending && step == SEND_ADD) begin
+      rate_step[63:32] <= rate_step[63:32] - nco_data[63:32];
+      rate_step[31:0] <= rate_step[31:0] - nco_data[31:0];
+    end
+  end
+
+  assign pred_wr_data = rate_step;
+
+  // Output register. In the catch-up and idle-channel passes, with valid low, it holds the
+  // stored rates.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       nco_valid <= 1'b0;
       nco_data <= 72'd0;
-    end else if (advancing && step == 4'd3) begin
+    end else if ((catch_up || idle_channels) && step == 4'd3) begin
       nco_data[63:0] <= ram_dout;
-    end else if (writing && step == CATCH_RATE_CODE) begin
-      nco_data[63:32] <= carrier_rate;
-      if (!products) begin
-        nco_data[63:0] <= {code_rate, carrier_rate};
-      end
-    end else if (writing && step == CATCH_RATE_CARRIER) begin
-      nco_data[63:0] <= {code_rate, nco_data[63:32]};
     end else if (load) begin
       nco_valid <= word_loaded;
       if (word_loaded) begin
@@ -349,19 +368,16 @@ module nco_stage
     end
   end
 
-  // Products, code then carrier: the stored rate times m - 1 in the catch-up pass, and the
-  // old rate less the new one times the late strobes in the write-back pass. The count of
-  // late strobes is final once words_sent is set.
-  logic [31:0] old_rate;
-  logic [31:0] new_rate;
+  // Products, code then carrier: the stored rate times m - 1 when catching up, and the
+  // stashed rate step times the late strobes when correcting
+  logic [63:0] rates;
 
-  assign old_rate = (step == CATCH_RATE_CODE) ? nco_data[63:32] : nco_data[31:0];
-  assign new_rate = (step == CATCH_RATE_CODE) ? code_rate : nco_data[63:32];
-  assign nco_mul_valid = advancing && products && (step == CATCH_RATE_CODE || step == CATCH_RATE_CARRIER);
-  assign nco_mul_rate = writing ? old_rate - new_rate : old_rate;
-  assign nco_mul_count = writing ? late_strobes : elapsed_epochs - 32'd1;
+  assign rates = correcting ? pred_rd_data : nco_data[63:0];
+  assign nco_mul_valid = products && (step == CATCH_RATE_CODE || step == CATCH_RATE_CARRIER);
+  assign nco_mul_rate = (step == CATCH_RATE_CODE) ? rates[63:32] : rates[31:0];
+  assign nco_mul_count = correcting ? late_strobes : elapsed_epochs - 32'd1;
 
-  // Completion once the write-back pass has written the last replicas
+  // Completion once the last replicas are written
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       done <= 1'b0;

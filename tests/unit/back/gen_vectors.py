@@ -247,11 +247,13 @@ def nco_vectors(rng, out, corrupt):
         (0xFFFF_FFFF, 0x0001_2346, "stress", 0x0001_0007),
         (0x0000_0001, 1, "real", 0),
         (0x8421_0881, 2, "real", 1),
+        (0x0000_F00F, 1, "real", 2),
     ]
     controls = []
     predictions = []
     words = []
     images = []
+    pred_images = []
     for mask, elapsed, kind, late in plans:
         pred = []
         for k in range(128):
@@ -264,6 +266,7 @@ def nco_vectors(rng, out, corrupt):
                 p = random_word(rng)
             pred.append(pack(v, p))
         predictions += pred
+        pred_after = list(pred)
 
         count = 0
         for channel in range(32):
@@ -286,11 +289,13 @@ def nco_vectors(rng, out, corrupt):
                 q_carrier = arith.wrap(q_carrier + late * (old_carrier - carrier_rate))
                 ram[2 * k] = pack(code_rate, carrier_rate)
                 ram[2 * k + 1] = pack(q_code, q_carrier)
+                pred_after[k] = pack(arith.wrap(old_code - code_rate), arith.wrap(old_carrier - carrier_rate))
                 last = channel == max(c for c in range(32) if (mask >> c) & 1) and antenna == 3
                 words.append((int(last) << 71) | (antenna << 69) | (channel << 64) | pack(code_rate, carrier_rate))
                 count += 1
         controls += [mask, elapsed, count, late]
         images += ram
+        pred_images += pred_after
 
     if corrupt:
         words[200] ^= 1 << 40
@@ -300,6 +305,7 @@ def nco_vectors(rng, out, corrupt):
     write_hex(os.path.join(out, "nco_pred.hex"), predictions, 16)
     write_hex(os.path.join(out, "nco_words.hex"), words, 18)
     write_hex(os.path.join(out, "nco_ram.hex"), images, 16)
+    write_hex(os.path.join(out, "nco_pred_after.hex"), pred_images, 16)
     with open(os.path.join(out, "nco_meta.txt"), "w") as handle:
         handle.write(f"{len(plans)} {len(words)}\n")
 

@@ -128,8 +128,10 @@ module tb_back;
   logic              row_valid;
   logic [6:0][31:0]  row_h;
   logic              pred_rd_en;
+  logic              pred_wr_en;
   logic [7:0]        pred_rd_addr;
   logic [63:0]       pred_rd_data;
+  logic [63:0]       pred_wr_data;
   logic              nco_mul_valid;
   logic [31:0]       nco_mul_rate;
   logic [31:0]       nco_mul_count;
@@ -173,8 +175,10 @@ module tb_back;
     .row_valid              (row_valid),
     .row_h                  (row_h),
     .pred_rd_en             (pred_rd_en),
+    .pred_wr_en             (pred_wr_en),
     .pred_rd_addr           (pred_rd_addr),
     .pred_rd_data           (pred_rd_data),
+    .pred_wr_data           (pred_wr_data),
     .nco_mul_valid          (nco_mul_valid),
     .nco_mul_rate           (nco_mul_rate),
     .nco_mul_count          (nco_mul_count),
@@ -228,8 +232,10 @@ module tb_back;
     .late_strobes       (late_strobes),
     .mbist_busy         (1'b0),
     .pred_rd_en         (pred_rd_en),
+    .pred_wr_en         (pred_wr_en),
     .pred_rd_addr       (pred_rd_addr),
     .pred_rd_data       (pred_rd_data),
+    .pred_wr_data       (pred_wr_data),
     .nco_mul_valid      (nco_mul_valid),
     .nco_mul_rate       (nco_mul_rate),
     .nco_mul_count      (nco_mul_count),

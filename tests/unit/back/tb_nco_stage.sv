@@ -1,10 +1,12 @@
-// NCO stage against the model: words, RAM image after each epoch, link rule under random ready
+// NCO stage against the model: words, both RAM images after each epoch, link rule under random ready
 module tb_nco_stage;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
 
   always #5 clk = !clk;
+
+  int errors = 0;
 
   logic        start;
   logic        done;
@@ -13,8 +15,10 @@ module tb_nco_stage;
   logic [31:0] late_strobes;
   logic        mbist_busy;
   logic        pred_rd_en;
+  logic        pred_wr_en;
   logic [7:0]  pred_rd_addr;
   logic [63:0] pred_rd_data;
+  logic [63:0] pred_wr_data;
   logic        nco_mul_valid;
   logic [31:0] nco_mul_rate;
   logic [31:0] nco_mul_count;
@@ -50,20 +54,30 @@ module tb_nco_stage;
     .*
   );
 
-  // Prediction RAM read port as the predictor serves it: data three cycles on, then held
+  // Prediction RAM port as the predictor serves it: read data three cycles on, then held,
+  // and write data taken at the macro edge a cycle after the request
   logic [63:0] pred_memory [128];
   logic        pred_en_macro;
   logic        pred_en_data;
+  logic        pred_write_macro = 1'b0;
   logic [7:0]  pred_addr_macro;
   logic [7:0]  pred_addr_data;
 
   always @(posedge clk) begin
     pred_en_macro <= pred_rd_en;
+    pred_write_macro <= pred_wr_en;
     pred_addr_macro <= pred_rd_addr;
     pred_en_data <= pred_en_macro;
     pred_addr_data <= pred_addr_macro;
     if (pred_en_data) begin
       pred_rd_data <= pred_memory[pred_addr_data[6:0]];
+    end
+    if (pred_write_macro) begin
+      pred_memory[pred_addr_macro[6:0]] <= pred_wr_data;
+    end
+    if (pred_rd_en && pred_wr_en) begin
+      $error("prediction RAM read and write in one cycle");
+      errors++;
     end
   end
 
@@ -96,8 +110,8 @@ module tb_nco_stage;
   logic [63:0] predictions [2048];
   logic [71:0] expected_words [8192];
   logic [63:0] expected_ram [4096];
+  logic [63:0] expected_pred [2048];
 
-  int errors = 0;
   int ready_mode;
   int cycle_in_epoch;
 
@@ -125,12 +139,18 @@ module tb_nco_stage;
     endcase
   end
 
-  // Collected words and hold releases
+  // Collected words and hold releases. The late strobe count is only final from the edge
+  // after the one that takes the word marked last, so before then it carries a decoy.
   logic [71:0] received [$];
   int          back_to_back;
   logic        taken_last = 1'b0;
   logic [31:0] expected_clear = 32'd0;
   int          done_count;
+  int          cycle = 0;
+  int          last_taken_cycle;
+  int          done_cycle;
+  logic [31:0] late_final;
+  logic        late_armed = 1'b0;
 
   always @(posedge clk) begin
     if (rst_n) begin
@@ -148,7 +168,17 @@ module tb_nco_stage;
       taken_last <= nco_valid && nco_ready;
       if (done) begin
         done_count++;
+        done_cycle = cycle;
       end
+      if (nco_valid && nco_ready && nco_data[71]) begin
+        last_taken_cycle = cycle;
+        late_armed <= 1'b1;
+      end
+      if (late_armed) begin
+        late_strobes <= late_final;
+        late_armed <= 1'b0;
+      end
+      cycle++;
     end
   end
 
@@ -188,6 +218,7 @@ module tb_nco_stage;
     $readmemh({vectors, "/nco_pred.hex"}, predictions);
     $readmemh({vectors, "/nco_words.hex"}, expected_words);
     $readmemh({vectors, "/nco_ram.hex"}, expected_ram);
+    $readmemh({vectors, "/nco_pred_after.hex"}, expected_pred);
 
     start = 1'b0;
     mbist_busy = 1'b0;
@@ -217,12 +248,14 @@ module tb_nco_stage;
       channel_mask = control[4 * epoch];
       elapsed_epochs = control[4 * epoch + 1];
       count = control[4 * epoch + 2];
-      late_strobes = control[4 * epoch + 3];
+      late_final = control[4 * epoch + 3];
+      late_strobes = late_final ^ 32'h5A5A_0003;
       ready_mode = epoch % 5;
       cycle_in_epoch = 0;
       received.delete();
       back_to_back = 0;
       done_count = 0;
+      last_taken_cycle = -1;
 
       @(posedge clk);
       start <= 1'b1;
@@ -252,6 +285,24 @@ module tb_nco_stage;
         end
       end
       word_index += count;
+
+      // Without late strobes nothing runs after the word marked last
+      if (count > 0) begin
+        $display("epoch %0d: %0d words, k = %0d, done %0d cycles after the last word was taken",
+                 epoch, count, late_final, done_cycle - last_taken_cycle);
+        if (late_final == 32'd0 && done_cycle - last_taken_cycle > 4) begin
+          $error("epoch %0d: done %0d cycles after the last word, at most 4 without late strobes",
+                 epoch, done_cycle - last_taken_cycle);
+          errors++;
+        end
+      end
+
+      for (int k = 0; k < 128; k++) begin
+        if (pred_memory[k] !== expected_pred[128 * epoch + k]) begin
+          $error("epoch %0d prediction RAM word %0d: got %h expected %h", epoch, k, pred_memory[k], expected_pred[128 * epoch + k]);
+          errors++;
+        end
+      end
       if (ready_mode == 3 && count > 8 && back_to_back < 2) begin
         $error("epoch %0d: only %0d back-to-back transfers after a stall", epoch, back_to_back);
         errors++;
