@@ -76,6 +76,33 @@ foreach inst [$block getInsts] {
 }
 puts "Buffered $mended gated clocks that had no tree"
 
+# A clock port drives at most the Liberty's fanout of 8, as sign-off counts it from the port's
+# driving cell. The builder can hang a small tree's whole first level on the port (host_clk's 85
+# flops gave it 11 buffers), so such loads are split, west to east, behind buf_8s of their own.
+foreach port {clk host_clk} {
+    set net [$block findNet $port]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $x [$iterm getName /]]
+    }
+    if {[llength $loads] <= 8} continue
+    set loads [lsort -integer -index 0 $loads]
+    set groups [expr {([llength $loads] + 7) / 8}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    for {set group 0} {$group < $groups} {incr group} {
+        set pins {}
+        foreach load [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {
+            lappend pins [get_pins [lindex $load 1]]
+        }
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -buffer_name clkbuf_${port}_port_$group \
+            -net_name ${port}_port_$group
+    }
+    puts "Split the [llength $loads] loads of port $port behind $groups buffers"
+}
+detailed_placement
+
 # Port budgets follow the tree
 set ::clock_tree_built 1
 read_constraints $func_sdc
