@@ -15,6 +15,33 @@ record run of ``runs/signoff_release_1_2.rst`` unless the table names another
 source or layout. Release 1.1's figures are in ``runs/signoff_release_1_1.rst``
 and release 1.0's in ``runs/signoff_release.rst``.
 
+Changes of release 1.4 against release 1.3
+------------------------------------------
+
+Release 1.4 is a new layout of one RTL, which holds release 1.3's power
+floor and the mends of six defects found at release 1.3's ports (design
+review, Findings at the ports of release 1.3). Its sign-off is recorded in
+``runs/release_1_4.rst``. What it changes for the chip team:
+
+- Ports: every pin keeps its name, layer and position, and the outline and
+  supply feed pins stay as in release 1.0. The cells inside are placed
+  afresh.
+- Register port: a core reset that starts while ``reg_req`` is high must
+  last at least three ``host_clk`` cycles, and an acknowledge can still rise
+  in the first three ``host_clk`` edges of a core reset (interface document,
+  Resets). Neither reset pin reaches the other domain's flops in functional
+  mode.
+- Firmware: before it enables tracking, firmware loads the NCO RAM words of
+  every channel that it may enable while tracking. After a work, the
+  prediction RAM words of the enabled channels hold the rate steps of the
+  NCO stage. The status word's m field saturates at 0xFFFF, while m and the
+  epoch count are 32 bits wide. ``EPOCH_SECONDS`` and ``PROCESS_NOISE``
+  written during a work apply from the next work.
+- Size: synthesis gives 65,448 cells and 9,874 flip-flops (release 1.3's
+  synthesis: 63,179 and 9,209), and the design starts at 53.8% of the frozen core.
+- Scan: the chains hold the new flops, so the tester's shift patterns
+  change length (`Layout figures`_).
+
 Changes of release 1.3 against release 1.2
 ------------------------------------------
 

@@ -1,0 +1,167 @@
+Release 1.4: six port defects of release 1.3, mended in the RTL and laid out afresh
+=================================================================================
+
+Release 1.3 was the power floor as a functional ECO on release 1.2's layout.
+Six defects were then found at its ports against the interface document and
+the specification. Each is mended in the RTL, so release 1.4 is a new layout
+of one RTL rather than a second ECO: the power floor's patch was merged into
+``rtl/``, ``model/`` and ``tests/`` (c2f9bbf), the mends followed, and the
+flow ran from synthesis. The ECO's make include, patch and scripts stay in
+the tree outside the build and CI, and run as they did at a9baaaf (README,
+Release 1.3).
+
+One RTL and the locked bench
+----------------------------
+
+The locked testbench is release 1.2's bench plus an include of the owned
+file ``tb/regression_tests.svh``. Release 1.3's bench changes had been made
+to the locked files inside the ECO's patch, so they were moved into two
+owned files: ``tb/power_floor_tests.svh`` (runs ``power_floor``,
+``regmap_floor``, ``partial_burst`` and ``integration_corners``, with their
+own case-runner steps for ``POWER_MIN``) and ``tb/epoch_rule_tests.svh``
+(run ``epoch_rules``, the port rules of this release). ``signoff lock``
+passes.
+
+The locked run ``regmap`` checks release 1.2's register map, where 0x02C is
+unmapped. Since release 1.3 ``POWER_MIN`` sits there, so the locked run fails
+on this RTL (sign-off bench at c2f9bbf)::
+
+    fail run/test=regmap: BENCH FAIL at 98935.0 ns: unmapped address after
+    write: read ffffffff from 02c, expected 00000000 (mask ffffffff)
+
+``design.json`` runs ``regmap_floor`` in its place: the locked test with
+``POWER_MIN`` as a plain register with its reset value and 0x02C taken out of
+the unmapped list, as release 1.3's patched bench had it. The locked
+``regmap`` stays a listed miss (README): it can still be run alone with
+``make -C tb bench TEST=regmap`` and fails there as above. The sign-off
+allows twelve runs, so ``partial_load`` and ``dump_burst`` share
+``partial_burst``, and ``integration`` and ``corner_cases`` share
+``integration_corners``. The twelve runs took 41 to 47 s of simulator time
+together on a loaded machine, above the 40 s that the sign-off asks for.
+
+The defects and their mends
+---------------------------
+
+Each row's run fails on release 1.3's RTL and passes on release 1.4's
+(``doc/design_review.rst``, rows P1 to P6). The ``epoch_rules`` cases check
+headers that the bench computes from the rules, and for the replica phases a
+correlator model in the bench: it integrates the rates sent, applies a
+frame's words from the first strobe after its word marked last, and its
+phases are compared through the NCO RAM window once tracking stops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 30 20
+
+   * - Defect
+     - Mend
+     - Release 1.3 in the run
+     - Run
+   * - 1, register port hangs after a core reset in the capture window
+     - each synchronizer is cleared by its own domain's reset in functional
+       mode; the reset crossing entry names only the reset synchronizers
+     - 12 of 16 forced splits hang (54 errors over six seeds); the crossing
+       check fails with the narrowed entry (rst_n and host_rst_n into the
+       other domain's reset-seen flops)
+     - unit bench ``test_core_reset_capture``; sign-off ``crossings``
+   * - 2, dump judged when it leaves the queue
+     - enable, length and hold of the transfer edge ride in the queue entry
+     - header ``0000000300010402`` for ``...0400``; ``...041a`` for
+       ``...0418``; ``...0008`` for ``...000a``
+     - ``epoch_rules_dump_edge``, ``_dump_queued``, ``_channel_write_queued``
+   * - 3, channel enabled again while tracking
+     - every channel's replica advances; a disable ends the sums in progress
+     - replica code ``212af94b``, correlator at ``21378c72``; header
+       ``...0008`` for ``...0000``
+     - ``epoch_rules_enable_phase``, ``_enable_sum``
+   * - 4, NCO words taken after an overrun strobe
+     - k counted to the word marked last; correction k x d after it; hold
+       from the word marked last
+     - replica ``20185e80``, correlator at ``20185b80``; header ``...0410``
+       for ``...0408``
+     - ``epoch_rules_late_words_phase``, ``_late_words_hold``
+   * - 5, m saturates at 65,535
+     - 32-bit m and E; the status field alone saturates
+     - header ``00010001ffff0200`` for ``000101d3ffff0200``
+     - ``epoch_rules_long_overrun``
+   * - 6, ``EPOCH_SECONDS`` and ``PROCESS_NOISE`` read live
+     - the time update uses values captured at the work start
+     - beat 2 ``...189`` with the writes, ``...106`` without
+     - ``epoch_rules_config_capture``
+
+The NCO stage and the clock rules
+---------------------------------
+
+The first mend of defects 3 and 4 kept the old rates in the NCO RAM until
+the word marked last had been taken and then wrote every channel back, about
+900 cycles after the last word. The locked bench's clock rules require the
+predictor, NCO and other work gates to be shut 8 cycles after the last NCO
+word, and CI's ``clock_rules_page_switch`` and the sign-off's coverage and
+mutant runs failed::
+
+    BENCH FAIL at 306183.9 ns: clock rule: predictor gate open between works
+
+The stage was reworked (661b1a1). Channels without words advance before the
+send, and each sent word is stored as for k = 0 with its rate step d kept in
+the prediction RAM word it has just consumed. Only when a strobe met the
+words does a correction pass add k x d after the last word, so in every
+other work the stage is done 3 cycles after that word. The three clock rule
+runs pass, and the NCO unit bench now checks the prediction RAM image, the
+done timing and that k is read only after the last word.
+
+Layout
+------
+
+The merged RTL of release 1.3 needs 3,960,323 um2 of core by the 52% rule,
+more than the frozen core of 3,937,034 um2 (release 1.3's ECO kept release
+1.2's floorplan and never met the rule). The die already meets the
+specification's area limit, so the outline stays frozen and the RTL grows
+inside it: the floorplan stage now refuses a start above 55%, and both
+utilization checks allow 4 points above the actual start after repair
+(specification, Floorplan).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 12 10 10 10 18
+
+   * - Layout
+     - RTL
+     - Start
+     - Setup (slow)
+     - Hold (fast)
+     - Latency, latest register (slow)
+     - Remark
+   * - trial13
+     - merged power floor (c2f9bbf)
+     - 52.3%
+     - +0.109 ns (global route)
+     - +0.082 ns
+     - 2.836 ns
+     - global route overflow 69
+   * - trial14
+     - mends before the NCO rework
+     - 53.7%
+     - +0.184 ns (routed ECO)
+     - +0.071 ns
+     - 2.854 ns
+     - standard-cell utilization 46.0% of at most 46.9%
+   * - 661b1a1
+     - release 1.4 before the port fix
+     - 53.8%
+     - +0.239 ns (routed ECO)
+     - +0.079 ns
+     - 2.884 ns
+     - sign-off ``electrical`` failed, record run stopped
+
+The record run at 661b1a1 failed ``electrical`` after 538 s, with every
+other check finished by then passing (lock, design, size, placement,
+structure, antenna, grid, parasitics, bench, slack, corners, crossings,
+equiv, macros, constrained, clocks, exceptions, sdc, coverage)::
+
+    fail fanout/func/slow_1p08V_125C: 1 pins over; worst host_clk 11 (at most 8)
+
+The tree builder had hung host_clk's whole first level, 11 buf_8 for its 85
+flops, on the port, which sign-off counts from the port's driving cell with
+the Liberty's fanout of 8. Release 1.3's tree had one buffer there. The
+tree stage now splits such a port's loads west to east behind buf_8s of
+their own (96fda4b), and host_clk's port drives 2.
