@@ -633,7 +633,7 @@ module dump_input (
   // register has loaded
   always_comb begin
     for (int a = 0; a < 4; a++) begin
-      acc_active[a] = (head_valid && (head_fresh || head_antenna == 2'(a))) || sum_request[a] || sweep_active
+      acc_active[a] = (head_valid && ((head_fresh && !head_drop) || head_antenna == 2'(a))) || sum_request[a] || sweep_active
                    || (!idle && op_antenna == 2'(a)) || ram_men_q[a];
     end
   end

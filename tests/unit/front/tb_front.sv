@@ -353,6 +353,20 @@ module tb_front;
     end
   end
 
+  // A dropped dump at the head opens no accumulator gate beyond its own antenna's
+  int dropped_head_cycles = 0;
+
+  always @(posedge clk) begin
+    if (u_dump_input.head_valid && u_dump_input.head_drop && u_dump_input.idle && !u_dump_input.sweep_active
+        && u_dump_input.sum_request == '0 && u_dump_input.ram_men_q == '0) begin
+      dropped_head_cycles++;
+      if ((acc_active & ~(4'b0001 << u_dump_input.head_antenna)) != '0) begin
+        $error("accumulator gates %b open for a dropped dump of antenna %0d", acc_active, u_dump_input.head_antenna);
+        errors++;
+      end
+    end
+  end
+
   // Residual reads through the filter port, two-cycle latency
   task automatic read_slot(input logic buffer, input logic [7:0] slot, output logic [63:0] data);
     @(negedge clk);
