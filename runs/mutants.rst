@@ -491,3 +491,119 @@ refuted, and it was seen to fail (2026-12-25) on a scratch copy of the RTL whose
 in every cycle, and with ``write_add_in`` free in every cycle as the control's input (refuted,
 as it must be). Undefined constants read as 0 in both copies; the proof is of the RTL in
 ``rtl/``, which the patch leaves unchanged for these two files.
+
+Test-mode resets of the register port: mutants 21 and 27
+--------------------------------------------------------
+
+The draw on 661b1a1 passed its bars with four survivors. Mutants 5 and 107 are the equivalent
+ones argued above. The other two sit in the test-mode terms of the resets, where no run of the
+bench drove the host reset pin with ``test_mode`` high (``core_reset`` does so only for
+``rst_n``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Before
+     - After
+   * - 27 (all)
+     - ``reset_sync.sv:20``, pin A1 of ``u_host_reset.u_bypass`` stuck at 1
+     - survived
+     - caught by ``test=regmap_floor``
+   * - 21 (all)
+     - ``register_port.sv:83``, ``test_mode`` stuck at 0 in ``!test_mode`` of
+       ``req_clear_n``
+     - survived
+     - survives, no difference at the ports; caught by the register port unit bench
+
+Mutant 27: the host pin ignored in test mode
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With A1 stuck at 1 the host reset stays released for as long as ``test_mode`` is high. The pin
+still clears the core's request synchronizer through ``req_clear_n``, but the host side keeps
+its state, ``req_level`` and ``reg_ack``. The interface (Resets) says that with ``test_mode``
+high the reset follows its pin, and that a host reset returns the handshake to idle with
+``reg_ack`` low, so this breaks a documented outcome.
+
+The ``regmap_floor`` run now ends with eight host resets in test mode, one at each host cycle
+of a write to ``BASELINE[3]``, with ``reg_req`` lowered at the reset and a read in the first
+host cycle after it. ``reg_ack`` must be low in the cycle after the pin falls (the port monitor
+also checks it at every falling ``host_clk`` edge of the reset), the read must return the new
+value or, if no acknowledge was seen, the old one, and at least one reset must meet a raised
+acknowledge. It adds 4.7 us to the run (198.8 us before). The same case runs alone as
+``test=regmap_test_mode_host_reset``. On the RTL, 5 of the 8 writes are performed and 2 resets
+meet ``reg_ack`` high. On a scratch copy of the RTL with A1 of the host instance tied high::
+
+    BENCH FAIL at 201003.0 ns: reg_ack not low during host reset
+    BENCH FAIL at 201535.0 ns: test mode: reg_ack 1 in a host reset 5 cycles into a write
+
+Mutant 21: the request synchronizer cleared by the core reset alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``test_mode`` stuck at 0 inside ``!test_mode`` the term is always true, so
+``req_clear_n`` is ``rst_n`` in both modes. Functional mode is unchanged. In test mode the host
+pin no longer clears the core's request synchronizer. Its own domain's ``req_level`` still
+falls at once, so a level already in the synchronizer reaches the core one or two ``clk`` edges
+later, and the core takes the request during the reset and performs it with the held address
+and data. The design cancels that request. A request taken before the reset is performed in
+both, and a reset that lasts two ``clk`` edges leaves both synchronizers empty. Later accesses
+return the same data, and only the first one after the reset may wait a few cycles longer on the
+mutant, while the core finishes the request it took.
+
+The interface cancels a request that the core side has not yet captured and performs one that it
+has, and the ``host_reset`` run accepts either outcome. Where the capture lies within a round
+trip is not documented (a round trip takes "about" 4 ``host_clk`` and 6 ``clk`` cycles), and in
+test mode the pin's path to the other clock's registers is not timed (interface, Resets), so the
+design itself may see the clear any number of ``clk`` edges late. The mutant looks at the ports
+like the design with a late clear. The new ``regmap_floor`` case shows this: on a scratch copy
+with the mutant it passes, and only the write met by the reset 2 host cycles in is performed
+where the RTL cancels it.
+
+The register port unit bench (``tests/unit/infra/register_port_tb.sv``) now checks the clear
+itself. After its functional host resets it sets ``test_mode`` and drops the host pin at 12
+half-cycle steps of ``clk`` from the rise of ``req_level``, twice. The request synchronizer must
+read 0 right after the pin falls, the core must take no request while the pin is low, and
+the write must land exactly when the core took it before the reset. The six seeds met the level
+in the synchronizer in 4 to 9 of their 24 resets. The bad input ``bad_register_req_clear``
+forces ``req_clear_n`` to the core reset, as the mutant does, and fails. A scratch copy of the
+RTL with the mutant fails ``register_seed1`` with 38 errors, the first ones::
+
+    test mode: the core took a request during a host reset (step 1, level in the synchronizer)
+    test mode: host reset at step 1: 1c0 reads 0000460c, expected 0000b903 (write not taken before the reset)
+    test mode: request synchronizer not cleared by the host reset pin (step 3)
+
+If the interface is to promise that no request is taken during a host reset in test mode, as it
+does for the acknowledge during a core reset, a port test still cannot see it, because the bench
+does not know when the core takes a request.
+
+What was run
+~~~~~~~~~~~~
+
+All on 9e5cb29 with the changes above. ``signoff run signoff/attitude_engine.toml --only
+design,bench -j 4`` passed (14 of 14 design items, 16 of 16 bench items, ``regmap_floor`` ending
+at 203.4 us), and the mutation check was run again on the same tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - All
+     - Control logic
+     - Survivors
+   * - before, on 661b1a1
+     - 86.7%
+     - 95.0%
+     - 5, 21, 27, 107
+   * - after, on 9e5cb29 with the new case
+     - 90.0%
+     - 95.0%
+     - 5, 21, 107
+
+In the run after, mutant 27 was caught by ``test=regmap_floor`` on the sign-off's mutated
+netlist with the same two messages as on the scratch copy. The infra unit benches passed in the
+simulator (17 runs, 11 bad inputs caught), and ``regmap_floor`` and
+``regmap_test_mode_host_reset`` passed with ``make -C tb bench``. The scratch copies of the
+RTL were built outside the repository. Not checked: the test-mode resets at gate level, since
+capture (``test_mode`` high, ``scan_en`` low) has no timing mode, and the unit bench's new case
+only at the six seeds of the ``register_seed`` runs.

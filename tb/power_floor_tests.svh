@@ -516,10 +516,69 @@ task automatic test_regmap_floor();
   reg_expect(ADDR_EPOCH_COUNT, 32'd0, '1, "EPOCH_COUNT with no strobe");
 endtask
 
+// Host resets in test mode
+// The host reset pin acts without its synchronizer, so reg_ack must be low in the cycle after the
+// pin falls. The reset meets a write at each host cycle of its round trip, the last ones after
+// reg_ack has risen, and the host side must take a read in the first cycle after the reset.
+task automatic test_mode_host_resets();
+  localparam logic [11:0] ADDRESS = ADDR_BASELINE + 12'd12;
+  bit ack_seen;
+  bit acked;
+  int acks_met;
+  int took_new;
+  logic [31:0] old_value;
+  logic [31:0] new_value;
+  logic [31:0] data;
+
+  test_mode = 1'b1;
+  clk_steps(4);
+  acks_met = 0;
+  took_new = 0;
+  for (int delay = 0; delay < 8; delay++) begin
+    old_value = 32'h7E57_0000 | delay;
+    new_value = 32'h7E57_8000 | delay;
+    reg_wr(ADDRESS, old_value);
+
+    claim_port();
+    host_step();
+    reg_write = 1'b1;
+    reg_addr = ADDRESS;
+    reg_wdata = new_value;
+    reg_req = 1'b1;
+    ack_seen = 1'b0;
+    repeat (delay) begin
+      host_step();
+      ack_seen |= reg_ack === 1'b1;
+    end
+    acks_met += ack_seen;
+    host_rst_n = 1'b0;
+    reg_req = 1'b0;
+    host_step();
+    if (reg_ack !== 1'b0)
+      fail($sformatf("test mode: reg_ack %b in a host reset %0d cycles into a write", reg_ack, delay));
+    host_steps(2);
+    host_rst_n = 1'b1;
+    reg_access_now(1'b0, ADDRESS, 32'd0, data, acked);
+    release_port();
+
+    if (data === new_value)
+      took_new++;
+    else if (data !== old_value || ack_seen)
+      fail($sformatf("test mode: host reset %0d cycles into a write: read %h, expected %h%s", delay, data, new_value,
+                     ack_seen ? "" : $sformatf(" or %h", old_value)));
+  end
+  if (acks_met == 0)
+    fail("test mode: no host reset met a raised acknowledge");
+  note($sformatf("test mode host resets: %0d of 8 writes performed, %0d met reg_ack high", took_new, acks_met));
+  test_mode = 1'b0;
+  clk_steps(4);
+endtask
+
 // Dispatch
 function automatic bit power_floor_test_known(input string name);
   case (name)
-    "partial_burst", "regmap_floor", "integration_corners", "power_floor", "power_floor_case", "floor_overrun":
+    "partial_burst", "regmap_floor", "integration_corners", "power_floor", "power_floor_case", "floor_overrun",
+    "regmap_test_mode_host_reset":
       return 1'b1;
     default:
       return 1'b0;
@@ -547,8 +606,18 @@ task automatic run_power_floor_test(input string name);
     end
 
     // Register map with POWER_MIN as a plain register at 0x02C (reset value, read and write,
-    // the residual bank's four words written in turn), and every other check of the register map
-    "regmap_floor": test_regmap_floor();
+    // the residual bank's four words written in turn), and every other check of the register map,
+    // then host resets in test mode at each host cycle of a write
+    "regmap_floor": begin
+      test_regmap_floor();
+      test_mode_host_resets();
+    end
+
+    // The host resets in test mode alone, after a reset of both domains
+    "regmap_test_mode_host_reset": begin
+      floor_reset_engine();
+      test_mode_host_resets();
+    end
 
     // Case integration (1 to 20 ms, bit edges, a work with no channel), then case corner_cases
     // (crafted variances, a page switch of a 2 ms channel, a disabled channel, filter latency)

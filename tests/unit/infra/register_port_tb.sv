@@ -928,6 +928,91 @@ module register_port_tb;
     check_outputs();
   endtask
 
+  // Requests that the core takes, seen at the clk edge that moves it out of idle
+  int core_commits = 0;
+
+  always @(posedge clk) begin
+    if (core_rst_n === 1'b1 && dut.u_core.step == dut.u_core.IDLE && dut.req_synced === 1'b1) core_commits++;
+  end
+
+  // Host reset alone in test mode, where the host pin also clears the core's request
+  // synchronizer. The reset falls at half-cycle steps of clk from the host's request level, so
+  // that it meets the level in each synchronizer stage. A write that the core has not taken by
+  // then must be cancelled, none may be taken during the reset, and one taken before it is
+  // performed.
+  task automatic test_mode_host_reset(input int passes);
+    logic [11:0] addr;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] data;
+    int commits_before;
+    int commits_at_reset;
+    bit taken;
+    bit in_flight;
+    int cancelled = 0;
+    int performed = 0;
+    int met_in_flight = 0;
+    $display("host reset in test mode");
+    test_mode = 1'b1;
+    repeat (4) @(posedge host_clk);
+    for (int pass = 0; pass < passes; pass++) begin
+      for (int step = 0; step < 12; step++) begin
+        addr = random_rw_address();
+        old_value = shadow[addr];
+        new_value = ~old_value & rw_mask(addr);
+        commits_before = core_commits;
+        fork
+          write_reg(addr, new_value);
+          begin
+            // Half a clk period apart and never on a rising clk edge
+            wait (dut.req_level === 1'b1);
+            repeat (1 + step / 2) @(negedge clk);
+            #((step % 2 == 0 ? 0.3 : 1.3) * clk_half);
+            taken = core_commits != commits_before;
+            in_flight = !taken && (dut.u_req_sync.stage1_q === 1'b1 || dut.req_synced === 1'b1);
+            host_rst_pin_n = 1'b0;
+            host_abort = 1'b1;
+            commits_at_reset = core_commits;
+            #0.01;
+            if (dut.req_synced !== 1'b0) begin
+              $error("test mode: request synchronizer not cleared by the host reset pin (step %0d)", step);
+              errors++;
+            end
+            #(4 * host_half);
+            if (core_commits != commits_at_reset) begin
+              $error("test mode: the core took a request during a host reset (step %0d, %s)", step,
+                     in_flight ? "level in the synchronizer" : "no level in the synchronizer");
+              errors++;
+            end
+            host_rst_pin_n = 1'b1;
+          end
+        join
+        host_abort = 1'b0;
+        met_in_flight += in_flight;
+
+        @(posedge host_clk);
+        read_reg(addr, data);
+        if (data !== (taken ? new_value : old_value)) begin
+          $error("test mode: host reset at step %0d: %03x reads %08x, expected %08x (write %s before the reset)", step, addr,
+                 data, taken ? new_value : old_value, taken ? "taken" : "not taken");
+          errors++;
+        end
+        if (taken) performed++;
+        else cancelled++;
+        shadow[addr] = data;
+      end
+    end
+    test_mode = 1'b0;
+    repeat (4) @(posedge host_clk);
+    $display("%0d writes cancelled, %0d performed, %0d resets met the level in the synchronizer", cancelled, performed,
+             met_in_flight);
+    if (met_in_flight == 0 || performed == 0) begin
+      $error("test mode: the host resets never met a level in the synchronizer or a taken write");
+      errors++;
+    end
+    check_all_shadow("after host resets in test mode");
+  endtask
+
   // Core reset alone at a random point of a write
   task automatic test_core_reset(input int rounds);
     logic [11:0] addr;
@@ -1150,6 +1235,10 @@ module register_port_tb;
         end
       end
     end
+    if (fault == "req_clear") begin
+      // Request synchronizer cleared by the core reset alone, as in functional mode
+      force dut.req_clear_n = core_rst_n;
+    end
     if (fault == "read_data") begin
       force dut.u_host.reg_rdata[9] = 1'b1;
     end
@@ -1182,6 +1271,7 @@ module register_port_tb;
     test_mbist_control();
     host_reset_test = 1'b1;
     test_host_reset(40);
+    test_mode_host_reset(2);
     host_reset_test = 1'b0;
     test_core_reset(30);
     test_core_reset_capture();
