@@ -693,9 +693,9 @@ release 1.4's (``runs/release_1_4.rst``).
      - high
      - strobes between the work start and the word marked last are counted
        (k); each word is stored for k = 0 as it is sent, with its rate step
-       kept in the prediction RAM, and after a strobe that met the words a
-       correction pass adds k times the step; the hold ends from the word
-       marked last
+       kept in the prediction RAM, and the next work's catch-up adds k times
+       the step before the predictor overwrites it; the hold ends from the
+       word marked last
      - cases ``epoch_rules_late_words_phase`` and
        ``epoch_rules_late_words_hold``
    * - P5
@@ -712,3 +712,53 @@ release 1.4's (``runs/release_1_4.rst``).
      - the time update uses the predictor's captured ``EPOCH_SECONDS`` and a
        copy of ``PROCESS_NOISE`` captured at the work start
      - case ``epoch_rules_config_capture``
+
+Review of the release 1.4 RTL
+-----------------------------
+
+The mended RTL was reviewed by working cases through it at the ports, with
+simulations of its own, before the second layout. The review found these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 26 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - ``nco_ready`` held low across a strobe before the word marked last,
+       then a quiet port: the correction pass after the last word kept the
+       predictor and NCO gates open, which the clock rules forbid ("clock
+       rule: predictor gate open between works").
+     - medium
+     - the correction moves into the next work's catch-up, which runs
+       before the predictor program while d is still in the prediction RAM;
+       nothing runs after the word marked last
+     - bench run ``epoch_rules`` with the clock rules bound (extra bench of
+       the sign-off and CI); NCO unit bench (done within 4 cycles of the last
+       word for every k)
+   * - R2
+     - A strobe sampled at the edge where ``track_enable`` rises started a
+       work with E = 0 and the m of the previous session (header
+       ``0000000000020200``), so E lagged the strobes for the whole session.
+     - high
+     - such a strobe is ignored, as one while tracking is stopped
+       (interface document, Where requests meet)
+     - bench run ``epoch_rules``; sequencer unit bench
+   * - R3
+     - A dump of a disabled channel opened all four accumulator gates while
+       it waited at the head of the queue.
+     - low
+     - a dropped dump opens its own antenna's gate only
+     - front-end unit bench (fails with the earlier expression)
+   * - R4
+     - The count of strobes that meet the NCO words stood in the top level on
+       the root clock without enables, and the specification still listed
+       the reset synchronizers that the register port no longer has.
+     - low
+     - the count moved into the sequencer with enables; the crossing text
+       corrected
+     - synthesis: every new flop but one start pulse is gated

@@ -569,6 +569,10 @@ Where requests meet
        bits to fall before it reloads.
    * - Epoch strobe while MBIST runs, or while tracking is stopped
      - Ignored.
+   * - Epoch strobe sampled at the ``clk`` edge where ``CONTROL.track_enable``
+       rises
+     - Ignored, as a strobe while tracking is stopped. The first work starts at
+       the next strobe, with E = 1 and m = 1.
    * - Epoch strobe while epoch work runs (overrun)
      - Overrun status set, ``OVERRUN_COUNT`` incremented, the work in progress
        completes, the buffers do not swap, and the next strobe after the work

@@ -192,22 +192,23 @@ sequencer starts the epoch's work:
    buffer has been written.
 3. Time update over m epochs.
 4. One scalar update for each flagged slot of the closed buffer, in slot order.
-5. The eight state beats are sent.
+5. The eight state beats are sent. While they are sent, and only when m is
+   not 1, the NCO stage advances the replica phases over the missed epochs
+   (the catch-up, see NCO stage).
 6. If a page is pending, the geometry pages switch (see Geometry pages).
 7. The predictor computes the rotated baselines and, for every enabled channel
    and antenna, the predicted phase and geometric rate.
 8. The NCO stage computes and sends the NCO words and advances the replica
    phases.
 
-The work ends when the last NCO word has been taken. With no enabled channel
-there is no NCO word, and the work ends once the NCO stage has advanced the
-replicas of all 32 channels, about 1,180 cycles after the last state beat when
-m = 1. A strobe during the work is
-an overrun: it is counted, the buffers do not swap, and the open buffer keeps
-collecting, each slot holding its newest measurement. A strobe sampled at
+The work ends when the last NCO word has been taken. A strobe during the work
+is an overrun: it is counted, the buffers do not swap, and the open buffer
+keeps collecting, each slot holding its newest measurement. A strobe sampled at
 any of the four edges after the edge that takes the last NCO word is still an
-overrun, and one sampled at the fifth edge or later starts work, unless a
-strobe met the words (see NCO stage).
+overrun, and one sampled at the fifth edge or later starts work. With no
+enabled channel there is no NCO word, and the work ends once the NCO stage has
+advanced the replicas of all 32 channels, 1,181 cycles after the last state
+beat when m = 1 and 2,593 cycles after it when m = 2.
 
 Enabling tracking opens the residual buffer that is not open (buffer 1 after a
 core reset), clears its flags and captures ``POWER_REF``, ``VAR_CODE``,
@@ -215,7 +216,10 @@ core reset), clears its flags and captures ``POWER_REF``, ``VAR_CODE``,
 epoch's sums go to that buffer with those values.
 
 The epoch count E advances by m at each work start. It starts at 0 when tracking
-is enabled. Predictions made at the end of the work refer to epoch E + 1.
+is enabled. Predictions made at the end of the work refer to epoch E + 1. A
+strobe sampled at the edge where tracking is enabled is ignored, as one while
+tracking is stopped, so the first work of a session starts with E = 1 and
+m = 1.
 
 Neither m nor E saturates. Both are 32-bit counts modulo 2^32, and an m of 0,
 reached after 2^32 - 1 overruns, stands for 2^32. For example, 66,000 overruns
@@ -573,7 +577,8 @@ Then for each antenna a:
 The rate is the same for the four antennas of a channel. The prediction RAM
 holds ``{v, p}`` (v in bits 63:32) at word 4 c + a. Once the NCO stage has
 sent a channel's words, these words hold the rate steps d instead, so a window
-read after a work shows d for every enabled channel. The rotated baselines are
+read after a work shows d for every enabled channel. The next work's NCO
+catch-up reads them before the predictor starts. The rotated baselines are
 kept in spare words of the same RAM: component k (x, y, z) of r_a is in bits
 31:0 of word 128 + 4 a + k, for a = 1 to 3. The predictor first copies the
 captured baselines there and then rotates each pair of components in place, one
@@ -761,27 +766,32 @@ the stage reads {v, p} from the prediction RAM and the NCO RAM words: word
 2 (4 c + a) + 1 the replica phases {q_code, q_carr}, code in bits 63:32 in both.
 For each of the code and the carrier replica:
 
-1. q = q + (m - 1) x old rate, modulo 2^32. After an overrun the correlator
-   kept its previous rates through the missed epochs, so the replica is
-   advanced by them first. With m = 1 nothing changes.
+1. q = q + (m - 1) x old rate + k x d, modulo 2^32. After an overrun the
+   correlator kept its previous rates through the missed epochs, so the
+   replica is advanced by them first. The term k x d is described below. With
+   m = 1 nothing changes.
 2. rate = v + (p - q), the difference wrapped to 32 bits, the sum saturated.
-3. q = q + rate + k x (old rate - rate), modulo 2^32, where k is the number of
-   strobes sampled after the work's start, up to and including the edge that
-   takes its last NCO word.
+3. q = q + rate, modulo 2^32.
 
 The rates go into the NCO word and into word 2 (4 c + a), and q + rate goes
-into word 2 (4 c + a) + 1 as each word is sent, which is step 3 for k = 0.
-Because k is known only once the last word has been taken, the stage also
-writes the rate steps d = old rate - rate (modulo 2^32) over the word's
-``{v, p}`` in the prediction RAM, d of the code in bits 63:32 and of the
-carrier in bits 31:0. Nothing reads that word again before the next
-prediction. With k = 0 the stage is then done. Otherwise a correction pass over
-the enabled channels adds k x d to each replica phase, and the work ends after
-it. This pass is the one case in which the predictor and NCO stage request
-their clocks after the last NCO word, and it only follows a strobe that met
-the words. With k = 0 the replica phase after step 3 equals p + v unless the
-rate saturated, so a position or bias correction moves the replica once and is
-not applied again in the next epoch.
+into word 2 (4 c + a) + 1 as each word is sent. The stage also writes the rate
+step d = old rate - rate (modulo 2^32) over the word's ``{v, p}`` in the
+prediction RAM, d of the code in bits 63:32 and of the carrier in bits 31:0.
+With k = 0 the replica phase after step 3 equals p + v unless the rate
+saturated, so a position or bias correction moves the replica once and is not
+applied again in the next epoch.
+
+k is the number of strobes sampled after the work's start, up to and including
+the edge that takes its word marked last. It is known only once that word has
+been taken, so the sequencer keeps it for the next work, and that work's
+catch-up (step 1) adds k x d to the replicas of every channel that got words,
+with d read from the prediction RAM before the predictor overwrites it. Each of
+those k strobes is an overrun, so m >= k + 1 and the catch-up always runs in
+that work. Nothing runs after the word marked last. A tracking enable and a
+core reset clear k. If tracking stops after a work whose words met a strobe,
+the correction stays outstanding: the NCO RAM then holds the phases for k = 0,
+and the first work of the next session starts with m = 1 and no catch-up.
+Firmware therefore loads the NCO RAM words before it enables tracking (below).
 
 Phases wrap modulo 4096 m. The correlator applies an epoch's NCO words from the
 first strobe after the word marked last. A strobe sampled at the edge that
@@ -791,17 +801,18 @@ first strobe after the work's start. Step 3 and step 1 of the next work
 together advance q by k epochs of the old rate and m - k epochs of the new
 rate, which is what the correlator runs from there to the first strobe after
 the next work's start. For example, when ``nco_ready`` is held low across one
-strobe, k = 1 and the next work starts with m = 2. Step 3 leaves q at the phase
-of the second strobe after the start, since the epoch before it ran the old
-rate, and step 1 of the next work adds one epoch of the new rate.
+strobe, k = 1 and the next work starts with m = 2. Step 3 leaves q one epoch of
+the new rate on, and step 1 of the next work adds one epoch of the new rate and
+one of d, so the epoch that ran the old rate is counted at the old rate.
 
 A channel that is not enabled at the start of the work gets no word, and the
-correlator's NCO keeps running at the rates sent last. The catch-up pass
-covers all 32 channels, and before the words a second pass adds the old rate
-once more to the replicas of every channel without words, m x old rate in all,
-as steps 1 and 3 do with the old rate kept, and k does not matter for them. A
-channel that firmware enables while tracking therefore gets its first words,
-from the next work, steered from the phase that its NCO really has.
+correlator's NCO keeps running at the rates sent last. The catch-up covers all
+32 channels, and after the predictor a second pass adds the old rate once more
+to the replicas of every channel without words, m x old rate in all, as steps 1
+and 3 do with the old rate kept. A channel that got words in the last work gets
+its k x d in the catch-up whether or not it is still enabled. A channel that
+firmware enables while tracking therefore gets its first words, from the next
+work, steered from the phase that its NCO really has.
 
 Before it enables tracking, firmware loads both words of every channel that it
 enables, and of every channel that it may enable while tracking, since window
@@ -811,12 +822,11 @@ first work apply. A channel that is enabled later keeps its NCO at the loaded
 rates until its first words.
 
 The stage handles one word at a time and uses the predictor's multiplier for
-the products of step 1 and of the correction pass. A pass steps over a channel
-outside its set in one cycle. With k = 0 the stage is done three edges after
-the edge that takes the word marked last, and the work ends two edges later.
-With k = 1 and two enabled channels the correction pass makes the work end 93
-edges after that edge. With no enabled channel the stage runs only the
-catch-up pass and the pass for channels without words.
+the products of step 1, which it runs while the predictor is idle. A pass steps
+over a channel outside its set in one cycle. The stage is done three edges
+after the edge that takes the word marked last, and the work ends two edges
+later. With no enabled channel the stage runs only the catch-up and the pass
+for channels without words.
 
 .. list-table::
    :header-rows: 1
@@ -826,16 +836,13 @@ catch-up pass and the pass for channels without words.
      - Cycles per word
    * - Catch-up, when m is not 1
      - every channel
-     - 11
+     - 11, plus 6 for a channel with words in the last work when k is not 0
    * - Channels without words
      - channels not enabled
      - 5
    * - Send
      - enabled channels
      - 6, plus link stalls
-   * - Correction, when k is not 0
-     - enabled channels
-     - 11
 
 MBIST
 -----
@@ -943,9 +950,11 @@ Mode ``func`` holds ``scan_en`` and ``test_mode`` at 0 and includes MBIST. Mode
 ``shift`` holds both at 1 and times the shift paths only.
 
 The only signals that cross between the domains are the register port's
-request and acknowledge levels, each through a two-stage synchronizer, the held
-address, data and direction qualified by them, and each domain's reset seen
-from the other side. Their delay is bounded by one ``clk`` period.
+request and acknowledge levels, each through a two-stage synchronizer, and the
+held address, data and direction qualified by them. Their delay is bounded by
+one ``clk`` period. In mode ``func`` each synchronizer is cleared by the reset
+of its own domain, so a reset of one domain reaches the other only as a change
+of the level that it clears.
 
 Clocking and power
 ------------------
@@ -985,9 +994,7 @@ The predictor, the lanes, the vector registers, the NCO stage and the state
 output request their clocks from the sequencer for their steps of a work, and
 otherwise only for a register access that reaches them (a window command, a
 ``GEOMETRY`` access or a ``STATE`` write). Their gates are therefore shut from
-8 cycles after the last NCO word of a work until the next strobe, apart from
-the NCO stage's correction pass after a strobe that met the words (see NCO
-stage). MBIST
+8 cycles after the last NCO word of a work until the next strobe. MBIST
 requests its clock from the register write that starts it to the end of its
 run, so its gate is open for 11,281 cycles per run and shut at every other time.
 Once tracking is stopped and no work or MBIST run is left, every root gate is

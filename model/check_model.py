@@ -220,7 +220,8 @@ def check_engine_rules():
     check(arith.time_update(state, cov, 0x7FFF_FEFF, 1, noise) != limit, 'time update below the m limit')
 
     # NCO stage: a channel without words keeps its replicas moving at its old rates, and a
-    # strobe that meets the words runs the old rates one more epoch and delays the hold
+    # strobe that meets the words runs the old rates one more epoch, which the next work's
+    # catch-up adds, and delays the hold
     model = engine.Engine(2)
     for index in range(8):
         model.nco_ram[2 * index] = ((index + 3) << 32) | (0xFFFF_FFF0 + index)
@@ -234,10 +235,15 @@ def check_engine_rules():
     carrier_step = (old - new) & 0xFFFF_FFFF
     check(model.pred_ram[0] == (code_step << 32) | carrier_step, 'rate step in the prediction RAM')
     model.strobe(busy=True)
-    late = arith.to_unsigned(arith.wrap((replica >> 32) + (old >> 32) - (new >> 32)))
-    check(model.nco_ram[1] >> 32 == late, 'replica after a strobe that meets the words')
+    check(model.nco_ram[1] == replica, 'replica changed before the catch-up')
+    check(model.late_strobes == 1, 'strobe that met the words not counted')
     check(0 in model.hold, 'hold counted a strobe that met the words')
+    model.write(engine.REG_CHANNEL, 0)
     model.strobe()
+    late = arith.to_unsigned(arith.wrap((replica >> 32) + (old >> 32) + (new >> 32)))
+    check(model.nco_ram[1] >> 32 == late, 'replica after a strobe that met the words and m = 2')
+    check(model.late_strobes == 0, 'k kept after the catch-up')
+    model.write(engine.REG_CHANNEL, engine.CHANNEL_ENABLE | 1)
     check(0 in model.hold, 'hold ended one strobe after the words applied')
     model.strobe()
     check(0 not in model.hold, 'hold still set at the second strobe after the words applied')
@@ -254,10 +260,12 @@ def check_engine_rules():
 
     # A stop ends a hold, and a strobe while stopped is not counted
     model.hold = {0: 1, 9: None}
+    model.late_strobes = 3
     model.write(engine.REG_CONTROL, 0)
     model.strobe()
     model.write(engine.REG_CONTROL, 1)
     check(not model.hold, 'hold kept over a stop')
+    check(model.late_strobes == 0, 'k kept over a stop')
     check(model.dump(engine.encode_dump(0, 0, 0, [0] * 6)), 'dump dropped after a restart')
 
 

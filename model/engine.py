@@ -126,9 +126,11 @@ class Engine:
         self.sums = {}
         self.hold = {}
 
-        # Rates of the last work's words, old and new, and the holds its words release
+        # Rates of the last work's words, old and new, the holds its words release, and the
+        # strobes that met them (k), which the next work's catch-up applies
         self.sent_rates = {}
         self.work_holds = set()
+        self.late_strobes = 0
 
         # Outputs and a record of each work
         self.nco_out = []
@@ -204,6 +206,7 @@ class Engine:
             self.tracking = True
             self.epoch_count = 0
             self.missed = 0
+            self.late_strobes = 0
             self.open_buffer ^= 1
             self.buffers = [{}, {}]
             self.sums = {}
@@ -288,11 +291,7 @@ class Engine:
         # The correlator runs the old rates one more epoch, and holds wait for the words.
         late = busy and not words_taken
         if late:
-            for index, (old, new) in self.sent_rates.items():
-                phases = self.nco_ram[2 * index + 1]
-                code = arith.wrap((phases >> 32) + (old >> 32) - (new >> 32))
-                carrier = arith.wrap(phases + old - new)
-                self.nco_ram[2 * index + 1] = (arith.to_unsigned(code) << 32) | arith.to_unsigned(carrier)
+            self.late_strobes += 1
 
         # A reassigned channel's hold counts strobes once its words are taken.
         for channel in list(self.hold):
@@ -344,6 +343,14 @@ class Engine:
             beats.append((arith.to_unsigned(self.state[2 * k + 1]) << 32)
                          | arith.to_unsigned(self.state[2 * k]))
         self.state_out.extend(beats)
+
+        # NCO catch-up: each word of the last work adds k epochs of its rate step
+        for index, (old, new) in self.sent_rates.items():
+            phases = self.nco_ram[2 * index + 1]
+            code = arith.wrap((phases >> 32) + self.late_strobes * ((old >> 32) - (new >> 32)))
+            carrier = arith.wrap(phases + self.late_strobes * (old - new))
+            self.nco_ram[2 * index + 1] = (arith.to_unsigned(code) << 32) | arith.to_unsigned(carrier)
+        self.late_strobes = 0
 
         # Page switch
         reassigned = []

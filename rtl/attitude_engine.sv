@@ -377,7 +377,10 @@ module attitude_engine
   );
 
   // Epoch sequencer
-  logic tracking_strobe;
+  logic        tracking_strobe;
+  logic        nco_catch_up_start;
+  logic        nco_words_taken;
+  logic [31:0] nco_correction_strobes;
 
   sequencer u_sequencer (
     .clk                  (clk),
@@ -402,8 +405,11 @@ module attitude_engine
     .predict_start        (predict_start),
     .page_switch          (page_switch),
     .predict_done         (predict_done),
+    .catch_up_start       (nco_catch_up_start),
     .nco_start            (nco_start),
     .nco_done             (nco_done),
+    .words_taken          (nco_words_taken),
+    .correction_strobes   (nco_correction_strobes),
     .tracking             (tracking),
     .busy                 (busy),
     .overrun_sticky       (overrun_sticky),
@@ -739,33 +745,15 @@ module attitude_engine
     .geom_bist_fail_port_b  (bist_fail_port_b[MACRO_GEOM])
   );
 
-  // NCO link. The stage's clock is off while the filter runs, so the strobes that meet a
-  // work before its last NCO word is taken are counted here.
-  logic [31:0] nco_late_strobes;
-  logic        nco_words_taken;
-  logic        nco_words_done;
-
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      nco_late_strobes <= 32'd0;
-      nco_words_done <= 1'b0;
-    end else begin
-      if (tracking_strobe && !busy) begin
-        nco_late_strobes <= 32'd0;
-      end else if (tracking_strobe && !nco_words_done) begin
-        nco_late_strobes <= nco_late_strobes + 32'd1;
-      end
-      nco_words_done <= !(tracking_strobe && !busy) && (nco_words_done || nco_words_taken);
-    end
-  end
-
+  // NCO link
   nco_stage u_nco_stage (
     .clk                (nco_clk),
     .rst_n              (core_rst_n),
+    .catch_up_start     (nco_catch_up_start),
     .start              (nco_start),
     .done               (nco_done),
     .elapsed_epochs     (elapsed_epochs),
-    .late_strobes       (nco_late_strobes),
+    .correction_strobes (nco_correction_strobes),
     .channel_mask       (predicted_channels),
     .mbist_busy         (mbist_busy),
     .pred_rd_en         (pred_rd_en),

@@ -1,20 +1,21 @@
 // NCO stage. For every predicted channel and antenna it steers the code and carrier rates by
 // the replica phase error, sends the word and stores the new rates and the replicas advanced
-// by them, reading the next word's inputs while the current one waits on the link. Before
-// the words, the replicas catch up on missed epochs, and those of channels without words
-// advance by their old rates. Strobes that meet the words cost a correction pass afterwards,
-// which adds those epochs of the rate step that each word left in its prediction RAM word.
+// by them, reading the next word's inputs while the current one waits on the link. Channels
+// without words advance by their old rates before the send. After an overrun, a catch-up pass
+// ahead of the predictor advances every replica over the missed epochs and adds, for the last
+// work's words, k epochs of the rate step that each word left in its prediction RAM word.
 module nco_stage
   import attitude_pkg::*;
 (
   input  logic        clk,
   input  logic        rst_n,
 
+  input  logic        catch_up_start,
   input  logic        start,
   output logic        done,
   input  logic [31:0] channel_mask,
   input  logic [31:0] elapsed_epochs,
-  input  logic [31:0] late_strobes,
+  input  logic [31:0] correction_strobes,
   input  logic        mbist_busy,
 
   output logic        pred_rd_en,
@@ -64,7 +65,6 @@ module nco_stage
     N_IDLE_CHANNELS,
     N_SEND,
     N_WAIT,
-    N_CORRECT,
     N_FINISH
   } pass_t;
 
@@ -90,7 +90,7 @@ module nco_stage
     endcase
   end
 
-  assign walking = pass == N_CATCH_UP || pass == N_IDLE_CHANNELS || pass == N_SEND || pass == N_CORRECT;
+  assign walking = pass == N_CATCH_UP || pass == N_IDLE_CHANNELS || pass == N_SEND;
   assign member = pass_channels[channel];
   assign more_channels = (pass_channels & (32'hFFFF_FFFE << channel)) != 32'd0;
   assign last_word = antenna == 2'd3 && !more_channels;
@@ -110,7 +110,6 @@ module nco_stage
   logic catch_up;
   logic idle_channels;
   logic sending;
-  logic correcting;
   logic products;
   logic load;
   logic word_loaded;
@@ -120,8 +119,7 @@ module nco_stage
   assign catch_up = pass == N_CATCH_UP;
   assign idle_channels = pass == N_IDLE_CHANNELS;
   assign sending = pass == N_SEND;
-  assign correcting = pass == N_CORRECT;
-  assign products = catch_up || correcting;
+  assign products = catch_up;
   assign load = !nco_valid || nco_ready;
   assign word_loaded = sending && step == SEND_LOAD && load;
 
@@ -162,15 +160,40 @@ module nco_stage
   assign channel_hold_clear = hold_pulse ? channel_mask : 32'd0;
   assign words_taken = hold_pulse;
 
-  // Pass order. The late strobe count is final once words_sent is set.
+  // Channels that got words in the last work, whose rate steps the catch-up applies
+  logic [31:0] word_channels;
+  logic        correct_word;
+  logic        correction_turn;
+  logic        correction_next;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_channels <= 32'd0;
+    end else if (start) begin
+      word_channels <= channel_mask;
+    end
+  end
+
+  assign correct_word = catch_up && word_channels[channel] && correction_strobes != 32'd0;
+  assign correction_next = catch_up && step == CATCH_ADD_CARRIER && nco_mul_done && correct_word && !correction_turn;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      correction_turn <= 1'b0;
+    end else if (correction_next || word_end || start || catch_up_start) begin
+      correction_turn <= correction_next;
+    end
+  end
+
+  // Pass order
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pass <= N_IDLE;
       step <= 4'd0;
       channel <= 5'd0;
       antenna <= 2'd0;
-    end else if (start) begin
-      pass <= (elapsed_epochs != 32'd1) ? N_CATCH_UP : N_IDLE_CHANNELS;
+    end else if (catch_up_start || start) begin
+      pass <= catch_up_start ? N_CATCH_UP : N_IDLE_CHANNELS;
       step <= 4'd0;
       channel <= 5'd0;
       antenna <= 2'd0;
@@ -179,7 +202,6 @@ module nco_stage
       channel <= 5'd0;
       antenna <= 2'd0;
       case (pass)
-        N_CATCH_UP: pass <= N_IDLE_CHANNELS;
         N_IDLE_CHANNELS: pass <= (channel_mask != 32'd0) ? N_SEND : N_FINISH;
         N_SEND: pass <= N_WAIT;
         default: pass <= N_FINISH;
@@ -192,9 +214,11 @@ module nco_stage
       if (antenna == 2'd3) begin
         channel <= channel + 5'd1;
       end
+    end else if (correction_next) begin
+      step <= CATCH_RATE_CODE;
     end else if (pass == N_WAIT) begin
       if (words_sent) begin
-        pass <= (late_strobes != 32'd0) ? N_CORRECT : N_FINISH;
+        pass <= N_FINISH;
       end
     end else if (pass == N_FINISH) begin
       if (done) begin
@@ -206,7 +230,7 @@ module nco_stage
   end
 
   // Prediction RAM: {v, p} read three cycles ahead and held, the rate step written back
-  assign pred_rd_en = (sending || correcting) && step == 4'd0 && member;
+  assign pred_rd_en = step == 4'd0 && ((sending && member) || correct_word);
   assign pred_wr_en = sending && step == SEND_ADD;
   assign pred_rd_addr = {1'b0, channel, antenna};
 
@@ -368,14 +392,14 @@ module nco_stage
     end
   end
 
-  // Products, code then carrier: the stored rate times m - 1 when catching up, and the
-  // stashed rate step times the late strobes when correcting
+  // Products, code then carrier: the stored rate times m - 1, then for a word of the last
+  // work the rate step kept in the prediction RAM times k
   logic [63:0] rates;
 
-  assign rates = correcting ? pred_rd_data : nco_data[63:0];
+  assign rates = correction_turn ? pred_rd_data : nco_data[63:0];
   assign nco_mul_valid = products && (step == CATCH_RATE_CODE || step == CATCH_RATE_CARRIER);
   assign nco_mul_rate = (step == CATCH_RATE_CODE) ? rates[63:32] : rates[31:0];
-  assign nco_mul_count = correcting ? late_strobes : elapsed_epochs - 32'd1;
+  assign nco_mul_count = correction_turn ? correction_strobes : elapsed_epochs - 32'd1;
 
   // Completion once the last replicas are written
   always_ff @(posedge clk or negedge rst_n) begin

@@ -1,7 +1,8 @@
 // Epoch sequencer. A strobe with tracking on and no work running starts the epoch's work:
 // swap the residual buffers, wait for the discriminator to drain into the closed buffer, run
-// the filter, then send the state beats while the predictor (after any page switch) and the
-// NCO stage prepare the next epoch. A strobe during the work is an overrun and is only counted.
+// the filter, then send the state beats while the NCO stage catches up after an overrun and
+// the predictor (after any page switch) and the NCO stage prepare the next epoch. A strobe
+// during the work is an overrun and is only counted.
 module sequencer (
   input  logic        clk,
   input  logic        rst_n,
@@ -30,8 +31,11 @@ module sequencer (
   output logic        page_switch,
   input  logic        predict_done,
 
+  output logic        catch_up_start,
   output logic        nco_start,
   input  logic        nco_done,
+  input  logic        words_taken,
+  output logic [31:0] correction_strobes,
 
   output logic        tracking,
   output logic        busy,
@@ -55,6 +59,8 @@ module sequencer (
     S_WAIT_RESULTS,
     S_FILTER,
     S_OUTPUT_WAKE,
+    S_CATCH_UP,
+    S_CATCH_UP_WAIT,
     S_PREDICT,
     S_PREDICT_WAIT,
     S_NCO_WAKE,
@@ -76,7 +82,9 @@ module sequencer (
   end
 
   // Strobe qualification. MBIST starts and ends only while tracking is stopped, so its busy
-  // flag is taken a cycle late, off the path into the epoch count.
+  // flag is taken a cycle late, off the path into the epoch count. A strobe sampled at the
+  // edge where tracking is enabled is ignored, as one while tracking is stopped, because the
+  // enable resets the counts that a work start would take.
   logic mbist_busy_q;
   logic track_enable_q;
   logic enable_rise;
@@ -86,7 +94,7 @@ module sequencer (
   logic overrun;
 
   assign enable_rise = track_enable && !track_enable_q;
-  assign strobe_live = strobe_q && track_enable && !mbist_busy_q;
+  assign strobe_live = strobe_q && track_enable && track_enable_q && !mbist_busy_q;
   assign tracking_strobe = strobe_live;
   assign work_start = strobe_live && !busy;
   assign overrun = strobe_live && busy;
@@ -165,6 +173,31 @@ module sequencer (
     end
   end
 
+  // Strobes that meet the running work's NCO words (k), and k of the last work, which the
+  // next catch-up applies
+  logic [31:0] late_strobes;
+  logic        words_done;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      late_strobes <= 32'd0;
+      words_done <= 1'b0;
+      correction_strobes <= 32'd0;
+    end else begin
+      if (enable_rise || work_start) begin
+        late_strobes <= 32'd0;
+      end else if (strobe_live && !words_done) begin
+        late_strobes <= step_count(late_strobes);
+      end
+      if (work_start || words_taken) begin
+        words_done <= !work_start;
+      end
+      if (enable_rise || work_start) begin
+        correction_strobes <= enable_rise ? 32'd0 : late_strobes;
+      end
+    end
+  end
+
   // Enabling tracking also swaps, so that flags left from before a stop are cleared.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -209,7 +242,15 @@ module sequencer (
           end
         end
         S_OUTPUT_WAKE: begin
-          step <= S_PREDICT;
+          step <= (elapsed_epochs != 32'd1) ? S_CATCH_UP : S_PREDICT;
+        end
+        S_CATCH_UP: begin
+          step <= S_CATCH_UP_WAIT;
+        end
+        S_CATCH_UP_WAIT: begin
+          if (nco_done) begin
+            step <= S_PREDICT;
+          end
         end
         S_PREDICT: begin
           step <= S_PREDICT_WAIT;
@@ -248,12 +289,14 @@ module sequencer (
       filter_start <= 1'b0;
       state_start <= 1'b0;
       predict_start <= 1'b0;
+      catch_up_start <= 1'b0;
       nco_start <= 1'b0;
     end else begin
       config_capture <= step == S_SETTLE;
       filter_start <= step == S_WAIT_RESULTS && !closed_pending;
       state_start <= step == S_OUTPUT_WAKE;
       predict_start <= step == S_PREDICT;
+      catch_up_start <= step == S_CATCH_UP;
       nco_start <= step == S_NCO_WAKE;
     end
   end
@@ -269,8 +312,8 @@ module sequencer (
   end
 
   // Geometry page switch, between the filter's end and the predictor's start of the first
-  // work that starts after the mark. It comes a cycle after the state start, so that the
-  // header still shows the page the rows used.
+  // work that starts after the mark. It comes after the state start, so that the header
+  // still shows the page the rows used.
   logic page_armed;
   logic switch_now;
 
@@ -314,7 +357,9 @@ module sequencer (
       resid_request <= track_enable || busy;
       filter_request <= work_start || step == S_SETTLE || step == S_WAIT_RESULTS || (step == S_FILTER && !filter_done);
       pred_request <= work_start || (busy && step != S_FINISH && !(step == S_NCO_WAIT && nco_done));
-      nco_request <= (step == S_PREDICT_WAIT && predict_done) || step == S_NCO_WAKE || (step == S_NCO_WAIT && !nco_done);
+      nco_request <= (step == S_OUTPUT_WAKE && elapsed_epochs != 32'd1) || step == S_CATCH_UP
+          || (step == S_CATCH_UP_WAIT && !nco_done) || (step == S_PREDICT_WAIT && predict_done)
+          || step == S_NCO_WAKE || (step == S_NCO_WAIT && !nco_done);
       state_request <= (step == S_FILTER && filter_done) || step == S_OUTPUT_WAKE || state_start || (state_sending && !state_done);
     end
   end

@@ -18,7 +18,7 @@ BACK_FILES := $(RAM_FILES) rtl/shared_multiplier.sv rtl/cordic_rotation.sv rtl/g
 	rtl/nco_stage.sv rtl/sequencer.sv rtl/state_output.sv tests/unit/back/tb_back.sv
 
 RUNS := sequencer_seed1 sequencer_seed2 state_seed1 state_seed2 nco predictor back
-BAD_RUNS := bad_nco bad_predictor bad_sequencer bad_back
+BAD_RUNS := bad_nco bad_nco_correction bad_predictor bad_sequencer bad_enable_strobe bad_back
 
 .PHONY: all clean
 all: $(addprefix $(OUT)/,$(addsuffix .pass,$(RUNS) $(BAD_RUNS)))
@@ -30,6 +30,9 @@ $(OUT)/vectors/nco_meta.txt: gen_vectors.py $(ROOT)/model/arith.py | $(OUT)
 
 $(OUT)/bad/nco_meta.txt: gen_vectors.py $(ROOT)/model/arith.py | $(OUT)
 	python3 gen_vectors.py $(OUT)/bad --corrupt
+
+$(OUT)/bad_correction/nco_meta.txt: gen_vectors.py $(ROOT)/model/arith.py | $(OUT)
+	python3 gen_vectors.py $(OUT)/bad_correction --corrupt correction
 
 define file_list
 	@printf '%s\n' $(patsubst rtl/%,$(ROOT)/rtl/%,$(patsubst tests/%,$(ROOT)/tests/%,$(1))) > $(2)
@@ -87,11 +90,17 @@ $(OUT)/bad_back.pass: $(OUT)/back.f $(OUT)/bad/nco_meta.txt
 $(OUT)/bad_nco.pass: $(OUT)/nco.f $(OUT)/bad/nco_meta.txt
 	$(call expect_fail,$<,tb_nco_stage,+vectors=$(OUT)/bad,$(OUT)/bad_nco)
 
+$(OUT)/bad_nco_correction.pass: $(OUT)/nco.f $(OUT)/bad_correction/nco_meta.txt
+	$(call expect_fail,$<,tb_nco_stage,+vectors=$(OUT)/bad_correction,$(OUT)/bad_nco_correction)
+
 $(OUT)/bad_predictor.pass: $(OUT)/predictor.f $(OUT)/bad/nco_meta.txt
 	$(call expect_fail,$<,tb_geometry_predictor,+vectors=$(OUT)/bad,$(OUT)/bad_predictor)
 
 $(OUT)/bad_sequencer.pass: $(OUT)/sequencer.f
 	$(call expect_fail,$<,tb_sequencer,+seed=1 +fault=late_request,$(OUT)/bad_sequencer)
+
+$(OUT)/bad_enable_strobe.pass: $(OUT)/sequencer.f
+	$(call expect_fail,$<,tb_sequencer,+seed=1 +fault=enable_strobe,$(OUT)/bad_enable_strobe)
 
 $(OUT):
 	mkdir -p $@

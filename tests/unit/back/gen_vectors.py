@@ -3,8 +3,9 @@
 
 All expected values come from the reference model's arithmetic (model/arith.py),
 so the benches compare bit for bit. Files are plain hex, one value per line, for
-$readmemh. With --corrupt one expected value is altered, which the benches must
-report.
+$readmemh. With --corrupt one expected word is altered, and with --corrupt
+correction the NCO stage's catch-up leaves out one correction, which the benches
+must report.
 """
 
 import argparse
@@ -236,25 +237,41 @@ def nco_vectors(rng, out, corrupt):
         ram[2 * k + 1] = pack(rng.getrandbits(32), rng.getrandbits(32))
     initial = list(ram)
 
-    # Channel mask, m, kind of predictions, strobes that meet the words before the last is taken
+    # Channel mask, m, kind of predictions, strobes that meet the words before the last is
+    # taken (k). The next work's catch-up adds k epochs of each word's rate step, so m is at
+    # least k + 1 there. The last plan's correction stays outstanding.
     plans = [
         (0xFFFF_FFFF, 1, "real", 0),
-        (0x8421_0881, 1, "real", 0),
-        (0xFFFF_FFFF, 3, "real", 1),
-        (0x0000_0000, 1, "real", 0),
-        (0x8000_0000, 1, "stress", 2),
-        (0x0F0F_3C3C, 2, "stress", 0),
+        (0x8421_0881, 1, "real", 1),
+        (0xFFFF_FFFF, 3, "real", 0),
+        (0x0000_0000, 1, "real", 2),
+        (0x8000_0000, 3, "stress", 2),
+        (0x0F0F_3C3C, 3, "stress", 0),
         (0xFFFF_FFFF, 0x0001_2346, "stress", 0x0001_0007),
-        (0x0000_0001, 1, "real", 0),
+        (0x0000_0001, 0x0001_0008, "real", 0),
         (0x8421_0881, 2, "real", 1),
-        (0x0000_F00F, 1, "real", 2),
+        (0x0000_F00F, 2, "real", 2),
     ]
     controls = []
     predictions = []
     words = []
     images = []
     pred_images = []
-    for mask, elapsed, kind, late in plans:
+    catch_up_images = []
+    last_mask, last_late, last_steps = 0, 0, [0] * 128
+    for plan, (mask, elapsed, kind, late) in enumerate(plans):
+        # Catch-up: m - 1 epochs of the old rates, and k epochs of the last words' rate steps
+        if elapsed != 1:
+            for k in range(128):
+                steps = last_late if (last_mask >> (k // 4)) & 1 else 0
+                if corrupt == "correction" and plan == 2:
+                    steps = 0
+                step = last_steps[k]
+                q_code = arith.wrap((ram[2 * k + 1] >> 32) + (elapsed - 1) * (ram[2 * k] >> 32) + steps * (step >> 32))
+                q_carrier = arith.wrap(ram[2 * k + 1] + (elapsed - 1) * ram[2 * k] + steps * step)
+                ram[2 * k + 1] = pack(q_code, q_carrier)
+        catch_up_images += ram
+
         pred = []
         for k in range(128):
             if kind == "real":
@@ -273,8 +290,8 @@ def nco_vectors(rng, out, corrupt):
             if not (mask >> channel) & 1:
                 for antenna in range(4):
                     k = 4 * channel + antenna
-                    q_code = arith.wrap((ram[2 * k + 1] >> 32) + elapsed * (ram[2 * k] >> 32))
-                    q_carrier = arith.wrap(ram[2 * k + 1] + elapsed * ram[2 * k])
+                    q_code = arith.wrap((ram[2 * k + 1] >> 32) + (ram[2 * k] >> 32))
+                    q_carrier = arith.wrap(ram[2 * k + 1] + ram[2 * k])
                     ram[2 * k + 1] = pack(q_code, q_carrier)
                 continue
             for antenna in range(4):
@@ -283,10 +300,8 @@ def nco_vectors(rng, out, corrupt):
                 p = arith.wrap(pred[k])
                 old_code, old_carrier = arith.wrap(ram[2 * k] >> 32), arith.wrap(ram[2 * k])
                 q_code, q_carrier = arith.wrap(ram[2 * k + 1] >> 32), arith.wrap(ram[2 * k + 1])
-                code_rate, q_code = arith.nco_update(p, v, q_code, old_code, elapsed)
-                carrier_rate, q_carrier = arith.nco_update(p, v, q_carrier, old_carrier, elapsed)
-                q_code = arith.wrap(q_code + late * (old_code - code_rate))
-                q_carrier = arith.wrap(q_carrier + late * (old_carrier - carrier_rate))
+                code_rate, q_code = arith.nco_update(p, v, q_code, old_code, 1)
+                carrier_rate, q_carrier = arith.nco_update(p, v, q_carrier, old_carrier, 1)
                 ram[2 * k] = pack(code_rate, carrier_rate)
                 ram[2 * k + 1] = pack(q_code, q_carrier)
                 pred_after[k] = pack(arith.wrap(old_code - code_rate), arith.wrap(old_carrier - carrier_rate))
@@ -296,8 +311,9 @@ def nco_vectors(rng, out, corrupt):
         controls += [mask, elapsed, count, late]
         images += ram
         pred_images += pred_after
+        last_mask, last_late, last_steps = mask, late, pred_after
 
-    if corrupt:
+    if corrupt == "word":
         words[200] ^= 1 << 40
 
     write_hex(os.path.join(out, "nco_init.hex"), initial, 16)
@@ -305,6 +321,7 @@ def nco_vectors(rng, out, corrupt):
     write_hex(os.path.join(out, "nco_pred.hex"), predictions, 16)
     write_hex(os.path.join(out, "nco_words.hex"), words, 18)
     write_hex(os.path.join(out, "nco_ram.hex"), images, 16)
+    write_hex(os.path.join(out, "nco_catch_up.hex"), catch_up_images, 16)
     write_hex(os.path.join(out, "nco_pred_after.hex"), pred_images, 16)
     with open(os.path.join(out, "nco_meta.txt"), "w") as handle:
         handle.write(f"{len(plans)} {len(words)}\n")
@@ -329,6 +346,8 @@ def back_vectors(rng, out, corrupt):
     works = 6
     overrun_before = {3}
     mark_in = {1, 4}
+    late = 0
+    steps = {}
 
     controls = []
     writes = []
@@ -376,7 +395,14 @@ def back_vectors(rng, out, corrupt):
         pred = [0] * 128
         predict(pages[active], state, rotated, epoch, mask, epoch_seconds, pred)
         enabled = [c for c in range(32) if (mask >> c) & 1]
+
+        # The catch-up adds the last work's rate steps for the strobes that met its words
+        for k, (code_step, carrier_step) in steps.items():
+            code_phase = arith.wrap((nco[2 * k + 1] >> 32) + late * code_step)
+            carrier_phase = arith.wrap(nco[2 * k + 1] + late * carrier_step)
+            nco[2 * k + 1] = pack(code_phase, carrier_phase)
         late = int(work + 1 in overrun_before)
+        steps = {}
         for channel in range(32):
             if channel not in enabled:
                 for antenna in range(4):
@@ -391,8 +417,7 @@ def back_vectors(rng, out, corrupt):
                 old_code, old_carrier = arith.wrap(nco[2 * k] >> 32), arith.wrap(nco[2 * k])
                 code_rate, code_phase = arith.nco_update(p, v, arith.wrap(nco[2 * k + 1] >> 32), old_code, elapsed)
                 carrier_rate, carrier_phase = arith.nco_update(p, v, arith.wrap(nco[2 * k + 1]), old_carrier, elapsed)
-                code_phase = arith.wrap(code_phase + late * (old_code - code_rate))
-                carrier_phase = arith.wrap(carrier_phase + late * (old_carrier - carrier_rate))
+                steps[k] = (old_code - code_rate, old_carrier - carrier_rate)
                 nco[2 * k] = pack(code_rate, carrier_rate)
                 nco[2 * k + 1] = pack(code_phase, carrier_phase)
                 last = channel == enabled[-1] and antenna == 3
@@ -421,12 +446,12 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("out")
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--corrupt", action="store_true")
+    parser.add_argument("--corrupt", nargs="?", const="word", choices=("word", "correction"))
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
-    predictor_vectors(random.Random(args.seed), args.out, args.corrupt)
+    predictor_vectors(random.Random(args.seed), args.out, args.corrupt == "word")
     nco_vectors(random.Random(args.seed + 100), args.out, args.corrupt)
-    back_vectors(random.Random(args.seed + 200), args.out, args.corrupt)
+    back_vectors(random.Random(args.seed + 200), args.out, args.corrupt == "word")
 
 
 if __name__ == "__main__":

@@ -64,8 +64,11 @@ module tb_back;
   logic        predict_start;
   logic        page_switch;
   logic        predict_done;
+  logic        catch_up_start;
   logic        nco_start;
   logic        nco_done;
+  logic        words_taken;
+  logic [31:0] correction_strobes;
   logic        tracking;
   logic        busy;
   logic        overrun_sticky;
@@ -97,8 +100,11 @@ module tb_back;
     .predict_start        (predict_start),
     .page_switch          (page_switch),
     .predict_done         (predict_done),
+    .catch_up_start       (catch_up_start),
     .nco_start            (nco_start),
     .nco_done             (nco_done),
+    .words_taken          (words_taken),
+    .correction_strobes   (correction_strobes),
     .tracking             (tracking),
     .busy                 (busy),
     .overrun_sticky       (overrun_sticky),
@@ -220,16 +226,16 @@ module tb_back;
   logic [71:0] nco_data;
   logic        nco_ready;
   logic [31:0] channel_hold_clear;
-  logic [31:0] late_strobes = 32'd0;
 
   nco_stage u_nco (
     .clk                (nco_clk),
     .rst_n              (rst_n),
+    .catch_up_start     (catch_up_start),
     .start              (nco_start),
     .done               (nco_done),
     .channel_mask       (predicted_channels),
     .elapsed_epochs     (elapsed_epochs),
-    .late_strobes       (late_strobes),
+    .correction_strobes (correction_strobes),
     .mbist_busy         (1'b0),
     .pred_rd_en         (pred_rd_en),
     .pred_wr_en         (pred_wr_en),
@@ -245,7 +251,7 @@ module tb_back;
     .nco_data           (nco_data),
     .nco_ready          (nco_ready),
     .channel_hold_clear (channel_hold_clear),
-    .words_taken        (),
+    .words_taken        (words_taken),
     .win_valid          (win_valid),
     .win_write          (win_write),
     .win_macro          (win_macro),
@@ -482,7 +488,6 @@ module tb_back;
         baselines[i] = control[base + 20 + i];
       end
       expected_elapsed = (control[base] != 0) ? 32'd2 : 32'd1;
-      late_strobes = (work + 1 < works && control[base + 29] != 0) ? 32'd1 : 32'd0;
       strobe();
 
       // Registers written right after the capture belong to the next work

@@ -1,4 +1,4 @@
-// NCO stage against the model: words, both RAM images after each epoch, link rule under random ready
+// NCO stage against the model: words, both RAM images after each catch-up and epoch, link rule under random ready
 module tb_nco_stage;
 
   logic clk = 1'b0;
@@ -8,11 +8,12 @@ module tb_nco_stage;
 
   int errors = 0;
 
+  logic        catch_up_start;
   logic        start;
   logic        done;
   logic [31:0] channel_mask;
   logic [31:0] elapsed_epochs;
-  logic [31:0] late_strobes;
+  logic [31:0] correction_strobes;
   logic        mbist_busy;
   logic        pred_rd_en;
   logic        pred_wr_en;
@@ -111,6 +112,7 @@ module tb_nco_stage;
   logic [71:0] expected_words [8192];
   logic [63:0] expected_ram [4096];
   logic [63:0] expected_pred [2048];
+  logic [63:0] expected_catch_up [4096];
 
   int ready_mode;
   int cycle_in_epoch;
@@ -139,8 +141,7 @@ module tb_nco_stage;
     endcase
   end
 
-  // Collected words and hold releases. The late strobe count is only final from the edge
-  // after the one that takes the word marked last, so before then it carries a decoy.
+  // Collected words and hold releases
   logic [71:0] received [$];
   int          back_to_back;
   logic        taken_last = 1'b0;
@@ -149,8 +150,7 @@ module tb_nco_stage;
   int          cycle = 0;
   int          last_taken_cycle;
   int          done_cycle;
-  logic [31:0] late_final;
-  logic        late_armed = 1'b0;
+  logic        catching_up = 1'b0;
 
   always @(posedge clk) begin
     if (rst_n) begin
@@ -172,11 +172,10 @@ module tb_nco_stage;
       end
       if (nco_valid && nco_ready && nco_data[71]) begin
         last_taken_cycle = cycle;
-        late_armed <= 1'b1;
       end
-      if (late_armed) begin
-        late_strobes <= late_final;
-        late_armed <= 1'b0;
+      if (catching_up && (nco_valid || pred_wr_en)) begin
+        $error("NCO word or prediction RAM write during the catch-up");
+        errors++;
       end
       cycle++;
     end
@@ -219,7 +218,9 @@ module tb_nco_stage;
     $readmemh({vectors, "/nco_words.hex"}, expected_words);
     $readmemh({vectors, "/nco_ram.hex"}, expected_ram);
     $readmemh({vectors, "/nco_pred_after.hex"}, expected_pred);
+    $readmemh({vectors, "/nco_catch_up.hex"}, expected_catch_up);
 
+    catch_up_start = 1'b0;
     start = 1'b0;
     mbist_busy = 1'b0;
     win_valid = 1'b0;
@@ -229,7 +230,7 @@ module tb_nco_stage;
     win_wdata = 64'd0;
     channel_mask = 32'd0;
     elapsed_epochs = 32'd1;
-    late_strobes = 32'd0;
+    correction_strobes = 32'd0;
     ready_mode = 0;
     repeat (3) @(posedge clk);
     rst_n <= 1'b1;
@@ -242,14 +243,57 @@ module tb_nco_stage;
     word_index = 0;
     for (int epoch = 0; epoch < epochs; epoch++) begin
       int count;
-      for (int k = 0; k < 128; k++) begin
-        pred_memory[k] = predictions[128 * epoch + k];
-      end
+      int late;
       channel_mask = control[4 * epoch];
       elapsed_epochs = control[4 * epoch + 1];
       count = control[4 * epoch + 2];
-      late_final = control[4 * epoch + 3];
-      late_strobes = late_final ^ 32'h5A5A_0003;
+      late = control[4 * epoch + 3];
+
+      // Catch-up on the last work's prediction RAM image, with k of the last work
+      if (elapsed_epochs != 32'd1) begin
+        int catch_up_start_cycle;
+        correction_strobes = (epoch > 0) ? control[4 * epoch - 1] : 32'd0;
+        done_count = 0;
+        catching_up = 1'b1;
+        @(posedge clk);
+        catch_up_start <= 1'b1;
+        catch_up_start_cycle = cycle;
+        @(posedge clk);
+        catch_up_start <= 1'b0;
+        fork
+          begin
+            wait (done_count > 0);
+          end
+          begin
+            repeat (60000) @(posedge clk);
+            $error("epoch %0d: no done after the catch-up", epoch);
+            errors++;
+          end
+        join_any
+        disable fork;
+        catching_up = 1'b0;
+        $display("epoch %0d: catch-up with m = %0d and k = %0d done %0d cycles after its start",
+                 epoch, elapsed_epochs, correction_strobes, done_cycle - catch_up_start_cycle);
+        repeat (10) @(posedge clk);
+        if (done_count != 1) begin
+          $error("epoch %0d: %0d done pulses after the catch-up", epoch, done_count);
+          errors++;
+        end
+        for (int address = 0; address < 256; address++) begin
+          window(1'b0, 8'(address), 64'd0, read_data);
+          if (read_data !== expected_catch_up[256 * epoch + address]) begin
+            $error("epoch %0d NCO RAM word %0d after the catch-up: got %h expected %h", epoch, address, read_data,
+                   expected_catch_up[256 * epoch + address]);
+            errors++;
+          end
+        end
+      end
+
+      // The send reads no k, so it carries a decoy from here
+      correction_strobes = 32'h5A5A_0003;
+      for (int k = 0; k < 128; k++) begin
+        pred_memory[k] = predictions[128 * epoch + k];
+      end
       ready_mode = epoch % 5;
       cycle_in_epoch = 0;
       received.delete();
@@ -286,12 +330,12 @@ module tb_nco_stage;
       end
       word_index += count;
 
-      // Without late strobes nothing runs after the word marked last
+      // Nothing runs after the word marked last
       if (count > 0) begin
         $display("epoch %0d: %0d words, k = %0d, done %0d cycles after the last word was taken",
-                 epoch, count, late_final, done_cycle - last_taken_cycle);
-        if (late_final == 32'd0 && done_cycle - last_taken_cycle > 4) begin
-          $error("epoch %0d: done %0d cycles after the last word, at most 4 without late strobes",
+                 epoch, count, late, done_cycle - last_taken_cycle);
+        if (done_cycle - last_taken_cycle > 4) begin
+          $error("epoch %0d: done %0d cycles after the last word, at most 4",
                  epoch, done_cycle - last_taken_cycle);
           errors++;
         end

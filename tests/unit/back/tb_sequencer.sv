@@ -1,5 +1,6 @@
 // Sequencer with unit models behind gated clocks: work order, overruns, epoch count, page
-// switches and clock requests, under random strobes, unit run times and register pulses
+// switches, the strobes that meet the NCO words and clock requests, under random strobes,
+// unit run times and register pulses
 module tb_sequencer;
 
   logic clk = 1'b0;
@@ -26,8 +27,11 @@ module tb_sequencer;
   logic        predict_start;
   logic        page_switch;
   logic        predict_done;
+  logic        catch_up_start;
   logic        nco_start;
   logic        nco_done;
+  logic        words_taken;
+  logic [31:0] correction_strobes;
   logic        tracking;
   logic        busy;
   logic        overrun_sticky;
@@ -81,6 +85,7 @@ module tb_sequencer;
   int nco_left = -1;
   int filter_length;
   int nco_length;
+  logic nco_sending = 1'b0;
 
   always @(posedge clk) begin
     if (filter_clock) begin
@@ -108,11 +113,17 @@ module tb_sequencer;
         predict_left <= $urandom_range(50, 300);
       end
     end
+    words_taken <= nco_clock && nco_sending && nco_left == 5;
     if (nco_clock) begin
       nco_done <= nco_left == 0;
       nco_left <= (nco_left >= 0) ? nco_left - 1 : -1;
+      if (catch_up_start) begin
+        nco_left <= $urandom_range(20, 400);
+        nco_sending <= 1'b0;
+      end
       if (nco_start) begin
         nco_left <= nco_length;
+        nco_sending <= 1'b1;
         if (!pred_clock) begin
           $error("NCO stage started while the predictor, which serves its reads, has no clock");
           errors++;
@@ -136,7 +147,7 @@ module tb_sequencer;
         $error("predict start with the predictor clock off");
         errors++;
       end
-      if (nco_start && !nco_clock) begin
+      if ((nco_start || catch_up_start) && !nco_clock) begin
         $error("NCO start with the NCO stage clock off");
         errors++;
       end
@@ -183,6 +194,14 @@ module tb_sequencer;
   logic        tracking_before;
   logic [31:0] expected_header;
   logic        enable_swap_due;
+  logic        live;
+  logic        expected_words_done;
+  logic [31:0] expected_late;
+  logic [31:0] expected_correction;
+  logic        caught_up;
+
+  // A strobe sampled at the edge where tracking is enabled is ignored. The bad run takes it.
+  assign live = strobe_seen && track_enable && (enable_seen || fault == "enable_strobe") && !mbist_busy;
 
   // Order of one work: 0 idle, 1 waiting for the filter, 2 filter, 3 outputs, 4 NCO
   always @(posedge clk or negedge rst_n) begin
@@ -201,6 +220,10 @@ module tb_sequencer;
       expected_page <= 1'b0;
       expected_pending <= 1'b0;
       expected_armed <= 1'b0;
+      expected_words_done <= 1'b0;
+      expected_late <= 32'd0;
+      expected_correction <= 32'd0;
+      caught_up <= 1'b0;
       phase <= 0;
     end else begin
       strobe_seen <= epoch_strobe;
@@ -213,10 +236,28 @@ module tb_sequencer;
         expected_header <= 32'd0;
       enable_swap_due <= 1'b0;
       end
-      if (strobe_seen && track_enable && !mbist_busy && !busy) begin
+      if (live && !busy) begin
         expected_missed_at_start <= expected_missed + 16'd1;
       end
-      if (strobe_seen && track_enable && !mbist_busy) begin
+
+      // Strobes that meet the NCO words, and those of the last work
+      if (live && !busy) begin
+        expected_late <= 32'd0;
+        expected_words_done <= 1'b0;
+        expected_correction <= expected_late;
+      end else begin
+        if (track_enable && !enable_seen) begin
+          expected_late <= 32'd0;
+          expected_correction <= 32'd0;
+        end else if (live && !expected_words_done) begin
+          expected_late <= expected_late + 32'd1;
+        end
+        if (words_taken) begin
+          expected_words_done <= 1'b1;
+        end
+      end
+
+      if (live) begin
         if (busy) begin
           expected_missed <= expected_missed + 16'd1;
           expected_overruns <= (expected_overruns == 16'hFFFF) ? 16'hFFFF : expected_overruns + 16'd1;
@@ -235,12 +276,12 @@ module tb_sequencer;
         expected_missed <= 16'd0;
       end
       enable_swap_due <= track_enable && !enable_seen;
-      if (enable_swap_due && !(strobe_seen && track_enable && !mbist_busy && !busy)) begin
+      if (enable_swap_due && !(live && !busy)) begin
         expected_open <= !expected_open;
       end
       if (status_clear_overrun) begin
-        expected_sticky <= strobe_seen && track_enable && !mbist_busy && busy;
-        expected_overruns <= {15'd0, strobe_seen && track_enable && !mbist_busy && busy};
+        expected_sticky <= live && busy;
+        expected_overruns <= {15'd0, live && busy};
       end
 
       if (page_mark_ready) begin
@@ -260,13 +301,13 @@ module tb_sequencer;
             end
             phase <= 2;
           end
-          if (state_start || predict_start || nco_start) begin
+          if (state_start || predict_start || nco_start || catch_up_start) begin
             $error("output started before the filter");
             errors++;
           end
         end
         2: begin
-          if (state_start || predict_start || nco_start) begin
+          if (state_start || predict_start || nco_start || catch_up_start) begin
             $error("output started during the filter");
             errors++;
           end
@@ -283,7 +324,23 @@ module tb_sequencer;
             $error("NCO stage started before the prediction");
             errors++;
           end
+          if (catch_up_start) begin
+            if (elapsed_epochs == 32'd1 || caught_up) begin
+              $error("catch-up started with m = %0d, %0d before", elapsed_epochs, caught_up);
+              errors++;
+            end
+            if (correction_strobes !== expected_correction) begin
+              $error("catch-up with k = %0d, expected %0d", correction_strobes, expected_correction);
+              errors++;
+            end
+            caught_up <= 1'b1;
+          end
           if (predict_start) begin
+            if (elapsed_epochs != 32'd1 && !caught_up) begin
+              $error("prediction started with m = %0d and no catch-up", elapsed_epochs);
+              errors++;
+            end
+            caught_up <= 1'b0;
             if (page_switch !== expected_armed || active_page !== (expected_page ^ expected_armed)) begin
               $error("page switch %0d with page %0d, expected %0d from page %0d", page_switch, active_page, expected_armed, expected_page);
               errors++;
@@ -298,12 +355,16 @@ module tb_sequencer;
           end
         end
         4: begin
+          if (catch_up_start) begin
+            $error("catch-up started after the prediction");
+            errors++;
+          end
           if (!busy) begin
             phase <= 0;
           end
         end
         default: begin
-          if (filter_start || state_start || predict_start || nco_start) begin
+          if (filter_start || state_start || predict_start || nco_start || catch_up_start) begin
             $error("unit started with no work");
             errors++;
           end
@@ -322,6 +383,10 @@ module tb_sequencer;
       end
       if (phase != 3 && (active_page !== expected_page || page_pending !== expected_pending)) begin
         $error("page %0d/%0d pending %0d/%0d", active_page, expected_page, page_pending, expected_pending);
+        errors++;
+      end
+      if (correction_strobes !== expected_correction) begin
+        $error("k of the last work %0d, expected %0d", correction_strobes, expected_correction);
         errors++;
       end
       if (header_epoch_count !== expected_header) begin
@@ -354,6 +419,13 @@ module tb_sequencer;
 
   // Stimulus
   int enables;
+  int late_works;
+
+  always @(posedge clk) begin
+    if (catch_up_start && correction_strobes != 32'd0) begin
+      late_works++;
+    end
+  end
 
   task automatic strobe();
     @(negedge clk);
@@ -377,6 +449,7 @@ module tb_sequencer;
     status_clear_overrun = 1'b0;
     page_mark_ready = 1'b0;
     works_started = 0;
+    late_works = 0;
     overruns_seen = 0;
     switches_seen = 0;
     swaps = 0;
@@ -423,12 +496,25 @@ module tb_sequencer;
         track_enable = 1'b1;
         enables++;
       end
+      if (epoch == 100 || epoch == 220) begin
+        // Stop, then enable at the edge that samples a strobe, as a register write would
+        track_enable = 1'b0;
+        repeat (3000) @(negedge clk);
+        epoch_strobe = 1'b1;
+        @(posedge clk);
+        track_enable <= 1'b1;
+        enables++;
+        @(negedge clk);
+        epoch_strobe = 1'b0;
+        repeat (100) @(negedge clk);
+      end
     end
     track_enable = 1'b0;
     repeat (5000) @(negedge clk);
 
-    if (works_started < 200 || overruns_seen < 20 || switches_seen < 5) begin
-      $error("weak run: %0d works, %0d overruns, %0d page switches", works_started, overruns_seen, switches_seen);
+    if (works_started < 200 || overruns_seen < 20 || switches_seen < 5 || late_works < 3) begin
+      $error("weak run: %0d works, %0d overruns, %0d page switches, %0d catch-ups with k > 0", works_started,
+             overruns_seen, switches_seen, late_works);
       errors++;
     end
     if (swaps != works_started + enables) begin
