@@ -1096,9 +1096,11 @@ itself reach it at about 20 fF. A flop's clock pin is 2.75 fF and a wire about 0
 - No level needs ``buf_16``. ``buf_1`` serves only as a delay where the tree balances a short
   branch against the long ones.
 
-*Slew.* The leaves aim at 0.15 ns at the slow corner. The typical corner's slew is about 0.65
+*Slew.* The leaves aim at 0.12 ns at the slow corner. The typical corner's slew is about 0.65
 of the slow one's, so this keeps sign-off's limit of 150 ps at the typical corner with room for
-the routes.
+the routes. An aim of 0.15 ns left release 1.4's latest register at 3.026 ns, because the
+builder put ``buf_1`` and ``buf_2`` cells at fanouts of 2 and 3 on its path, and 0.12 ns
+brings it to 2.895 ns.
 
 *Clusters.* Leaf clusters hold at most 8 sinks; their diameter is left to the tree builder,
 which fills them up to 8 by distance (the flops of an inferred gate spread over about 50 to 80 um

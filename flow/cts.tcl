@@ -48,13 +48,14 @@ repair_limits
 set_ram_clock_advance
 
 # The tree by its plan (specification, Clock tree plan). Leaves drive at most 8 pins, the Liberty's
-# fanout limit, and aim at 0.15 ns of slew at the slow corner, which keeps sign-off's 150 ps at the
-# typical corner with room for the routes. The levels take buf_2 at the leaves, buf_4 and buf_8
-# above them, and buf_1 where the tree balances a short branch; buf_16 and the delay cells stay
-# out. Without the list and the slew the builder aimed at the Liberty's own 84 ps and put a buf_4
-# to buf_16 behind nearly every inferred clock gate.
+# fanout limit, and aim at 0.12 ns of slew at the slow corner. The levels take buf_2 at the leaves,
+# buf_4 and buf_8 above them, and buf_1 where the tree balances a short branch; buf_16 and the
+# delay cells stay out. Without the list and the slew the builder aimed at the Liberty's own 84 ps
+# and put a buf_4 to buf_16 behind nearly every inferred clock gate. With 0.15 ns the latest
+# register of release 1.4 sat at 3.026 ns, behind buf_1 and buf_2 cells at fanouts of 2 and 3
+# that took 0.18 ns each, and 0.12 ns brings it to 2.895 ns.
 set tree_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
-set leaf_slew 0.15
+set leaf_slew 0.12
 set_dont_use sg13g2_dlygate*
 build_clock_tree -buf_list $tree_cells -sink_clustering_size 8 -max_slew $leaf_slew
 unset_dont_use sg13g2_dlygate*

@@ -65,3 +65,7 @@ eco_g,"working tree on 1cb0d2b: placer spreads the copied logic, one leaf buffer
 eco_h,"working tree on 1cb0d2b: leaf buffer two levels above the neighbour's net; latest register 2.935 ns",functional ECO,+0.190,0.000,+0.074,,0,,,9209,,2427.84 x 1621.62,eco_power_floor.rst
 eco_i,"69e2737 (layout of a3e6b88, DEF 924bf106): cones matched against the layout's netlist and edits proved; sign-off +0.192 setup, +0.070 hold",functional ECO,+0.162,0.000,+0.067,34,0,78838,,9209,1251611,2427.84 x 1621.62,eco_power_floor.rst
 release_1_3,"c82eeb7 (layout of a3e6b88, DEF 924bf106, as eco_i): release run SIGNOFF PASS against the record, every own check passed",functional ECO,+0.162,0.000,+0.067,34,0,78838,,9209,1251611,2427.84 x 1621.62,signoff_release_1_3.rst
+trial13,"c2f9bbf (release 1.3's power floor merged into rtl/): floorplan at 52.3% of the frozen core under the 55% ceiling; overflow with 0.15 of the tracks held back",global route,+0.109,0.000,+0.082,221,not routed,77482,,9209,1242369,2427.84 x 1621.62,release_1_4.rst
+trial14,"working tree on d7123a3 (mends before the NCO rework): start 53.7%, utilization 46.0%",routed ECO,+0.184,0.000,+0.071,461,1,80966,,9809,1304699,2427.84 x 1621.62,release_1_4.rst
+release_1_4_a,"661b1a1: sign-off electrical failed on host_clk's port fanout of 11, record run stopped",routed ECO,+0.239,0.000,+0.079,,0,,,9874,,2427.84 x 1621.62,release_1_4.rst
+release_1_4_b,"96fda4b (DEF d8f03e5b): host_clk port split behind 2 buffers; record run",routed ECO,+0.223,0.000,+0.076,514,0,80252,,9874,1301622,2427.84 x 1621.62,release_1_4.rst
