@@ -165,3 +165,67 @@ flops, on the port, which sign-off counts from the port's driving cell with
 the Liberty's fanout of 8. Release 1.3's tree had one buffer there. The
 tree stage now splits such a port's loads west to east behind buf_8s of
 their own (96fda4b), and host_clk's port drives 2.
+
+Review of the mended RTL
+------------------------
+
+A review of 661b1a1 worked cases through the RTL with simulations of its own
+and found four faults (``doc/design_review.rst``, rows R1 to R4). The worst:
+a strobe sampled at the edge where ``track_enable`` rises started a work
+with E = 0 and the previous session's m (header ``0000000000020200``), a
+fault that release 1.3 has as well. The second: after a strobe met the NCO
+words, the correction pass after the last word kept the predictor and NCO
+gates open in a quiet port, which the locked clock rules refuse::
+
+    [55572.2 ns] review: last word at cycle 7613, late strobes 1; 3000 quiet cycles follow
+    BENCH FAIL at 55633.3 ns: clock rule: predictor gate open between works
+
+The correction now rides in the next work's catch-up, which runs between the
+state output and the predictor program while the rate steps are still in the
+prediction RAM, so nothing runs after the word marked last in any work
+(c46f93d). A dropped dump no longer opens all four accumulator gates
+(2f4a475), and the strobe count moved into the sequencer with enables.
+
+Mutants 21 and 27 of the current draw survived the bench on 661b1a1. Mutant
+27 (the host reset pin no longer driving the host reset in test mode) is now
+caught by a test-mode case of ``regmap_floor``; mutant 21 shows at no port
+and is caught by the register port's unit bench (``runs/mutants.rst``).
+
+The clock tree after the review fixes
+-------------------------------------
+
+The layout of c46f93d (trial16) closed timing (routed ECO slow +0.181 ns,
+fast hold +0.076 ns) but failed the own insertion check::
+
+    clk      latest g_acc[3].u_accumulator.u_acc_ram.u_collar.group_fail[0]$_DFFE_PN0P_/CLK at 3.026 ns (limit 3.000 ns)
+    Error: insertion delay over 3.0 ns on 1 clocks
+
+Below root gate 3, which got its clock at 1.45 ns, that register's path held
+seven levels, among them ``buf_1`` and ``buf_2`` cells at fanouts of 2 and 3
+that took 0.18 to 0.19 ns each, as the leaves' slew aim of 0.15 ns allowed.
+With an aim of 0.12 ns on the same placement (6c5f48d) the latest register
+is ``u_dump_input.dump_data_q[94]`` at 2.895 ns, and every clock check passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (limit)
+     - Slew aim 0.15 ns
+     - Slew aim 0.12 ns
+   * - Latest ``clk`` register, slow, 5% derate (3.0 ns)
+     - 3.026 ns
+     - 2.895 ns
+   * - Port registers from the mean arrival (0.3 ns)
+     - 0.094 ns (flow)
+     - 0.185 ns
+   * - Routed ECO, slow setup / fast hold
+     - +0.181 / +0.076 ns
+     - +0.200 / +0.078 ns
+   * - Standard cells
+     - 81,130
+     - 81,659
+   * - Standard-cell utilization (at most 47.2%)
+     - 
+     - 46.5%
+
+Power was not measured on either; the stronger leaves cost clock power.
