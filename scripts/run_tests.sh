@@ -57,6 +57,7 @@ step reset_x make -C tb reset-x
 step clock_rules_idle make -C tb bench TEST=idle
 step clock_rules_mbist make -C tb bench TEST=mbist ARGS=+cov_fault=1:200:9:1
 step clock_rules_page_switch make -C tb bench TEST=page_switch
+step clock_rules_late_words make -C tb bench TEST=epoch_rules_late_words_gates
 
 # Flow through placement with its design checks, equivalence, floorplan and early sign-off
 step flow env THREADS="$threads" sh .ci/flow.sh

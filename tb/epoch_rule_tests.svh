@@ -5,7 +5,8 @@ function automatic bit epoch_rule_test_known(input string name);
   case (name)
     "epoch_rules", "epoch_rules_dump_edge", "epoch_rules_dump_queued", "epoch_rules_channel_write_queued",
     "epoch_rules_enable_phase", "epoch_rules_enable_sum", "epoch_rules_late_words_phase",
-    "epoch_rules_late_words_hold", "epoch_rules_long_overrun", "epoch_rules_config_capture":
+    "epoch_rules_late_words_hold", "epoch_rules_long_overrun", "epoch_rules_config_capture",
+    "epoch_rules_late_words_gates", "epoch_rules_enable_strobe":
       return 1'b1;
     default:
       return 1'b0;
@@ -706,6 +707,120 @@ task automatic rule_config_capture();
     fail($sformatf("%s: the writes did not change the work of S3, so the case cannot see them", rule_case));
 endtask
 
+// Case epoch_rules_late_words_gates: as late_words_phase, with no register access from S3
+// until 600 cycles after the word marked last, so that the bound clock rules see the predictor,
+// lane, vector register, NCO and state output gates shut 8 cycles after that word although a
+// strobe met the words. The replica phases after the next work must match the correlator model.
+task automatic rule_late_words_gates();
+  longint start;
+  rule_begin("epoch_rules_late_words_gates");
+  rule_load_channels(32'h3, 1);
+  reg_wr(ADDR_CONTROL, 32'd1);
+
+  for (int k = 1; k <= 2; k++) begin
+    rule_strobe();
+    rule_wait_works(k, k);
+    clk_steps(50);
+  end
+
+  // Quiet port
+  nco_ready_percent = 0;
+  rule_strobe();
+  clk_steps(1500);
+  if (rule_frames != 2)
+    fail($sformatf("%s: words of S3's work taken while nco_ready was low", rule_case));
+  rule_strobe();
+  clk_steps(300);
+  nco_ready_percent = 100;
+  start = cycle;
+  while (rule_frames < 3 && cycle - start < 5000)
+    clk_step();
+  if (rule_frames < 3)
+    fail($sformatf("%s: words of S3's work not taken after nco_ready rose", rule_case));
+  clk_steps(600);
+
+  rule_wait_works(3, 3);
+  clk_steps(50);
+  rule_strobe();
+  rule_wait_works(4, 4);
+
+  rule_expect_header(4, rule_header(5, 2, 1'b0, 0), "work after the strobe that met the words");
+  rule_check_phases(32'h3, "one work after words that met a strobe");
+endtask
+
+// Case epoch_rules_enable_strobe: sessions without channels, each ending with a work of m = 2
+// and a stop. The CONTROL write of the next session meets a one-cycle strobe, sampled at the
+// third, fourth or fifth clk edge after the host_clk edge that raises the request towards the
+// core (0 for no strobe). Tracking rises at the fourth. A strobe at or before that edge is
+// ignored, so the first work of every session has E = 1 and m = 1, and the one after an overrun
+// has E = 3 and m = 2. The sweep must also show strobes both ignored and starting work.
+task automatic rule_enable_at(input int offset);
+  fork
+    reg_wr(ADDR_CONTROL, 32'd1);
+    if (offset > 0) begin
+      wait (reg_req === 1'b1);
+      repeat (2) @(posedge host_clk);
+      repeat (offset - 1) @(posedge clk);
+      #(DRIVE_DELAY_NS);
+      epoch_strobe = 1'b1;
+      rule_strobe_cycle = cycle + 1;
+      clk_step();
+      epoch_strobe = 1'b0;
+    end
+  join
+endtask
+
+task automatic rule_enable_strobe();
+  int offsets[$] = '{0, 3, 4, 5};
+  logic [31:0] status;
+  int works;
+  bit started;
+  bit seen_ignored;
+  bit seen_started;
+  string what;
+  rule_begin("epoch_rules_enable_strobe");
+  works = 0;
+  seen_ignored = 1'b0;
+  seen_started = 1'b0;
+
+  foreach (offsets[i]) begin
+    rule_enable_at(offsets[i]);
+    clk_steps(50);
+    reg_rd(ADDR_STATUS, status);
+    started = status[STATUS_BUSY] === 1'b1;
+    what = $sformatf("strobe at edge %0d of the enable", offsets[i]);
+    if (offsets[i] > 0)
+      note($sformatf("%s: %s %s", rule_case, what, started ? "started work" : "ignored"));
+
+    // First work, an overrun, and the work of m = 2
+    if (!started)
+      rule_strobe();
+    clk_steps(200);
+    rule_strobe();
+    rule_wait_works(works + 1, 0);
+    clk_steps(50);
+    rule_strobe();
+    rule_wait_works(works + 2, 0);
+    rule_expect_header(works + 1, rule_header(1, 1, 1'b0, 0), {"first work after a ", what});
+    rule_expect_header(works + 2, rule_header(3, 2, 1'b0, 0), {"work after an overrun, ", what});
+    works += 2;
+    reg_wr(ADDR_CONTROL, 32'd0);
+
+    // The sweep must cross the edge where tracking rises
+    if (offsets[i] > 0) begin
+      if (!started)
+        seen_ignored = 1'b1;
+      else if (!seen_ignored)
+        fail($sformatf("%s: the earliest strobe started work", rule_case));
+      seen_started |= started;
+      if (!started && seen_started)
+        fail($sformatf("%s: %s ignored after an earlier one started work", rule_case, what));
+    end
+  end
+  if (!seen_started)
+    fail($sformatf("%s: no strobe of the sweep started work", rule_case));
+endtask
+
 task automatic run_epoch_rule_test(input string name);
   case (name)
     "epoch_rules_dump_edge": rule_dump_edge();
@@ -717,6 +832,8 @@ task automatic run_epoch_rule_test(input string name);
     "epoch_rules_late_words_hold": rule_late_words_hold();
     "epoch_rules_long_overrun": rule_long_overrun();
     "epoch_rules_config_capture": rule_config_capture();
+    "epoch_rules_late_words_gates": rule_late_words_gates();
+    "epoch_rules_enable_strobe": rule_enable_strobe();
     "epoch_rules": begin
       rule_dump_edge();
       rule_dump_queued();
@@ -727,6 +844,8 @@ task automatic run_epoch_rule_test(input string name);
       rule_late_words_hold();
       rule_config_capture();
       rule_long_overrun();
+      rule_late_words_gates();
+      rule_enable_strobe();
     end
     default: fail($sformatf("unknown test %s", name));
   endcase
