@@ -37,8 +37,9 @@ review, Findings at the ports of release 1.3). Its sign-off is recorded in
   NCO stage. The status word's m field saturates at 0xFFFF, while m and the
   epoch count are 32 bits wide. ``EPOCH_SECONDS`` and ``PROCESS_NOISE``
   written during a work apply from the next work.
-- Size: synthesis gives 65,448 cells and 9,874 flip-flops (release 1.3's
-  synthesis: 63,179 and 9,209), and the design starts at 53.8% of the frozen core.
+- Size: synthesis gives 65,500 cells and 9,940 flip-flops (release 1.3's
+  synthesis: 63,179 and 9,209), and the design starts at 53.9% of the frozen
+  core.
 - Scan: the chains hold the new flops, so the tester's shift patterns
   change length (`Layout figures`_).
 

@@ -1227,7 +1227,7 @@ needed 3,958,533 um2 of core and was refused by this rule.
 
 The die is already at its area limit, so later RTL grows inside the frozen
 outline. The power floor and the mends of release 1.4 add about 2,000 cells,
-and release 1.4's synthesis starts at 53.8% of the core. The floorplan stage
+and release 1.4's synthesis starts at 53.9% of the core. The floorplan stage
 now fails only when the starting utilization in the frozen core passes 55%,
 and after repair the cells may fill the core up to 4 points above the
 starting utilization, which the placement check and the own utilization

@@ -229,3 +229,84 @@ is ``u_dump_input.dump_data_q[94]`` at 2.895 ns, and every clock check passes.
      - 46.5%
 
 Power was not measured on either; the stronger leaves cost clock power.
+
+The record run at 96fda4b
+-------------------------
+
+With the host_clk port split, ``make signoff THREADS=8 SIGNOFF_JOBS=12
+SIGNOFF_FLAGS=--record`` ran again in the same clean clone, brought to
+96fda4b. Only the stages from the clock tree on ran again; the final DEF has
+sha256 d8f03e5b (the views' manifest names the commit and the DEF). The
+sign-off ran from 13:54 to 17:30 UTC, beside other runs, and passed::
+
+    PASS  electrical   19 of 19 items passed, 682 s
+    PASS  slack        36 of 36 items passed, 690 s
+    PASS  gatesim      24 of 24 items passed, 6274 s
+    PASS  mutants      2 of 2 items passed, 8584 s
+            note: all: 86.7% by the design's own bench alone, which is what binds at a release
+    PASS  ir           2 of 2 items passed, 8786 s
+    PASS  lvs          12 of 12 items passed, 9021 s
+    PASS  rtl          7 of 7 items passed, 10222 s
+            note: not a full proof: 390 of 32888 compare points rest on 20000 random cycles
+    PASS  drc          3 of 3 items passed, 12856 s
+            note: density was not checked
+    SIGNOFF PASS attitude_engine: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+It wrote ``runs/signoff.csv``. ``make own_checks`` in the same clone, started
+once the sign-off's drop results stood, passed every own check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Own check (limit)
+     - 96fda4b
+   * - Flops behind a clock gate (90%)
+     - 98.10% (9,686 of 9,874)
+   * - Latest ``clk`` register, slow, 5% derate (3.0 ns)
+     - 2.869 ns (``u_geometry_predictor.u_multiplier.b_q[30]``)
+   * - Port registers from the mean arrival (0.3 ns)
+     - 0.187 ns (``clk``), 0.008 ns (``host_clk``)
+   * - Standard-cell utilization (at most 47.0%)
+     - 45.9%
+   * - Scan shift, four-state reset, MBIST clean and faulty
+     - 16 chains of 9,874 cells, 8,505 shifts; pass; pass; faults at 5:200,
+       8:200, 10:77
+   * - Full-load power, typical (release 1.3: 34.676 mW)
+     - 35.546 mW: sequential 12.876, combinational 7.273, clock 12.482,
+       SRAM 2.914
+   * - Idle and partial load against full load (15%, 50%)
+     - 7.3%, 46.3% (47.4% with counted SRAM energy)
+   * - Static drop (19.2 mV)
+     - VDD 4.069 mV, VSS 3.521 mV
+   * - Proof of the final netlist against the RTL
+     - equivalent
+
+Sign-off figures beside release 1.3's: setup slack ``func`` slow +0.221 ns
+(+0.192), fast hold +0.074 ns (+0.070), clock slew 103 ps, routed wire
+7,410,595 um (6,970,775), power over the filter window 49.96 mW, 80,252
+placed cells. Mutants 21 and 27 survived there; 27 is caught since 7f97b77,
+21 is answered in ``runs/mutants.rst``.
+
+This record is of 96fda4b. The review fixes (2f4a475, c46f93d), the bench
+cases for them and the clock tree's slew aim (6c5f48d) came after it, so it
+does not sign off the current commit. The layout of the current RTL with the
+new slew aim (trial16_slew) closed timing and passed the own clock checks
+(latest register 2.895 ns), and CI's dry run of 808ae48 passed the bench,
+coverage and mutants (90.0% and 95.0%, survivors 5, 21 and 107). The record
+and release runs at the current commit are the next work.
+
+Not run or not met
+------------------
+
+- No release run: the sign-off's ``--release`` needs a record of the same
+  commit, and the record at the current commit has not run.
+- The locked ``regmap`` run fails on this RTL (above); the lock holds
+  release 1.2's map.
+- The twelve bench runs take over 40 s together.
+- Density and metal fill were not checked; the SRAM power is an estimate and
+  power is taken at the typical corner only.
+- The sign-off's RTL comparison left 390 points to random cycles; the own
+  proof covers them.
+- Global route headroom: 514 tracks over with 0.15 of the tracks held back
+  at 96fda4b, 476 on trial16_slew (release 1.2: 40), at the NCO corner and
+  the west end of the geometry room.
