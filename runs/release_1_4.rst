@@ -277,7 +277,8 @@ once the sign-off's drop results stood, passed every own check:
    * - Idle and partial load against full load (15%, 50%)
      - 7.3%, 46.3% (47.4% with counted SRAM energy)
    * - Static drop (19.2 mV)
-     - VDD 4.069 mV, VSS 3.521 mV
+     - VDD 4.069 mV, VSS 3.521 mV (``runs/ir_VDD_96fda4b.png``,
+       ``runs/ir_VSS_96fda4b.png``, drawn by ``make power_checks``)
    * - Proof of the final netlist against the RTL
      - equivalent
 
