@@ -292,7 +292,10 @@ This record is of 96fda4b. The review fixes (2f4a475, c46f93d), the bench
 cases for them and the clock tree's slew aim (6c5f48d) came after it, so it
 does not sign off the current commit. The layout of the current RTL with the
 new slew aim (trial16_slew) closed timing and passed the own clock checks
-(latest register 2.895 ns), and CI's dry run of 808ae48 passed the bench,
+(latest register 2.895 ns). A sign-off in part of that layout (``--only``
+electrical, parasitics, slack, corners, clocks, sdc, constrained, exceptions,
+crossings, equiv; 526 s) passed all 10 checks, setup +0.199 ns and hold
++0.077 ns. CI's dry run of 808ae48 passed the bench,
 coverage and mutants (90.0% and 95.0%, survivors 5, 21 and 107). The record
 and release runs at the current commit are the next work.
 
