@@ -5,15 +5,17 @@ The attitude engine is one flat hard block in IHP SG13G2. Correlator dumps
 come in on its west edge and NCO words leave there, state beats go to the
 navigation processor on the east edge, and firmware reaches its registers
 through a four-phase port on the north edge, on a clock of its own. Inside are
-eleven SRAM macros and 9,112 flip-flops on two clocks. The ports, links and
+eleven SRAM macros and 9,940 flip-flops on two clocks. The ports, links and
 registers themselves are given in the interface document.
 
 Figures that depend on the layout are collected once, with the run and the
 layout commit they come from, in the table under `Layout figures`_. They are
-those of release 1.2, the layout of 1e6d0f1 (RTL of 7379ba5), from the
-record run of ``runs/signoff_release_1_2.rst`` unless the table names another
-source or layout. Release 1.1's figures are in ``runs/signoff_release_1_1.rst``
-and release 1.0's in ``runs/signoff_release.rst``.
+those of release 1.4, the layout of 16d3ee1 (final DEF sha256 a4fb1f1e), from
+the record run at 16d3ee1 in ``runs/release_1_4.rst`` unless the table names
+another source or layout. Release 1.2's figures are in
+``runs/signoff_release_1_2.rst``, release 1.1's in
+``runs/signoff_release_1_1.rst`` and release 1.0's in
+``runs/signoff_release.rst``.
 
 Changes of release 1.4 against release 1.3
 ------------------------------------------
@@ -40,8 +42,15 @@ review, Findings at the ports of release 1.3). Its sign-off is recorded in
 - Size: synthesis gives 65,500 cells and 9,940 flip-flops (release 1.3's
   synthesis: 63,179 and 9,209), and the design starts at 53.9% of the frozen
   core.
-- Scan: the chains hold the new flops, so the tester's shift patterns
-  change length (`Layout figures`_).
+- Scan: the fifteen ``clk`` chains hold 657 flops each and the ``host_clk``
+  chain 85 (release 1.3: 608 or 609, and 87), so the tester's shift
+  patterns change length (`Layout figures`_).
+- Power: full load 35.766 mW at the typical corner (release 1.3:
+  34.676 mW), idle 2.683 mW (2.171 mW); the new flops and the stronger
+  clock leaves cost it. Static drop 4.090 mV on VDD (3.96 mV).
+- Clocks: the latest ``clk`` register at 2.895 ns (2.953 ns), and
+  ``host_clk`` reaches its latest flop at 0.375 ns (0.791 ns), since its
+  port now drives two buffers.
 
 Changes of release 1.3 against release 1.2
 ------------------------------------------
@@ -522,15 +531,16 @@ Known limitations
   (``make final_equiv``) covers the final netlist in full.
 - Some mutants of the mutation check survive the testbench. Each is argued in
   ``runs/mutants.rst``.
-- Standard-cell utilization is 43.5%, 1.0 point below the ceiling of the
-  placement rule, so the layout has little room for an ECO that adds cells.
+- Standard-cell utilization is 46.5%, 0.7 points below the ceiling of the
+  placement rule (the start plus 4 points), so the layout has little room
+  for an ECO that adds cells.
 - Global route passes with none of the tracks held back. With 15% held back
-  on Metal2 to Metal5, 40 tracks overflow (69 in release 1.1, 44 in release
-  1.0), at the west end of the geometry room between GEOM and PRED, so an ECO
-  there may route with difficulty.
-- The latest ``clk`` register's clock arrives at 2.941 ns at the slow corner,
-  within the block's limit of 3.0 ns (``runs/release_1_2.rst``, The clock
-  tree against its plan).
+  on Metal2 to Metal5, 476 tracks overflow (release 1.2: 40), above the NCO
+  RAM in the north-west corner and at the west end of the geometry room
+  between GEOM and PRED, so an ECO there may route with difficulty.
+- The latest ``clk`` register's clock arrives at 2.895 ns at the slow corner,
+  within the block's limit of 3.0 ns (``runs/release_1_4.rst``, The clock
+  tree after the review fixes).
 - Scan capture is neither timed nor simulated (see `Test mode and scan`_).
 
 Layout figures
@@ -550,7 +560,7 @@ Layout figures
        y = 163.43 to 676.62 um (the pins themselves at y = 560 to 624 um, as in
        release 1.0). North edge: x = 809.44 to 1628.16 um.
      - ``build/flow/floorplan.txt``
-     - 1e6d0f1
+     - 16d3ee1, as 1e6d0f1
    * - Supply feed pins (centres, um)
      - VDD north at y = 1557.36 and x = 406.24, 1218.72, 2031.20. VDD south
        at y = 45.36 and x = 812.48, 1624.96. VSS north at y = 1595.16 and
@@ -558,91 +568,95 @@ Layout figures
        2031.20.
      - ``build/flow/power_sources.txt``, ``[power]`` of the sign-off
        configuration
-     - 1e6d0f1
+     - 16d3ee1, as 1e6d0f1
    * - Sign-off slack, ``func``
-     - setup +0.192 ns slow, +1.763 ns typical, +2.240 ns fast; hold
-       +0.081 ns fast, +0.156 ns typical, +0.265 ns slow
-     - ``runs/signoff_release_1_2.rst``, record run
-     - 1e6d0f1
+     - setup +0.199 ns slow, +1.586 ns typical, +2.151 ns fast; hold
+       +0.079 ns fast, +0.152 ns typical, +0.253 ns slow; removal of
+       ``host_rst_n`` at the host reset synchronizer +0.077 ns fast
+     - ``runs/release_1_4.rst``, record run at 16d3ee1
+     - 16d3ee1
    * - Sign-off slack, ``shift``
-     - setup +6.011 ns (slow), hold +0.081 ns (fast)
-     - ``runs/signoff_release_1_2.rst``, record run
-     - 1e6d0f1
+     - setup +5.779 ns (slow), hold +0.079 ns (fast)
+     - ``runs/release_1_4.rst``, record run at 16d3ee1
+     - 16d3ee1
    * - ``clk`` insertion delay to the flops, slow corner
-     - 2.443 / 2.592 / 2.941 ns (min / mean / max) over 9,025 flops, RAM
-       clock pins 1.519 to 1.776 ns, root gates 0.980 to 1.810 ns, extracted
+     - 2.510 / 2.700 / 2.895 ns (min / mean / max) over 9,855 flops, RAM
+       clock pins 1.633 to 1.794 ns, root gates 1.077 to 2.125 ns, extracted
        SPEF, late arrivals with the 5% derate
      - ``make clock_checks`` (``build/checks/clock/insertion.txt``), own
        checks of the record run
-     - 1e6d0f1
+     - 16d3ee1
    * - ``clk`` insertion delay to the registers, flow's own timing after the
        routed ECO
-     - slow 2.414 to 2.939 ns (mean 2.566 ns), fast 0.954 to 1.270 ns (mean
-       1.047 ns)
+     - slow 2.496 to 2.897 ns (mean 2.677 ns), fast 1.017 to 1.252 ns (mean
+       1.090 ns)
      - ``build/flow/reports/11_eco_clock.txt``
-     - 1e6d0f1
+     - 16d3ee1
    * - ``host_clk`` insertion delay, slow corner
-     - 0.748 / 0.774 / 0.786 ns over 87 flops
+     - 0.368 / 0.371 / 0.375 ns over 85 flops; the clock port drives its
+       loads through two buffers
      - ``make clock_checks``, own checks of the record run
-     - 1e6d0f1
+     - 16d3ee1
    * - Port registers from their clock's mean arrival (limit 300 ps)
-     - ``clk`` +0.154 ns (253 registers), ``host_clk`` -0.022 ns (77)
+     - ``clk`` +0.185 ns (254 registers), ``host_clk`` +0.004 ns (77)
      - ``make clock_checks``, own checks of the record run
-     - 1e6d0f1
+     - 16d3ee1
    * - RAM clock advance on the registers around each RAM
-     - slow 0.884 to 1.117 ns, fast 0.340 to 0.439 ns
+     - slow 0.902 to 1.118 ns, fast 0.368 to 0.459 ns
      - ``build/flow/reports/11_eco_clock.txt``
-     - 1e6d0f1
+     - 16d3ee1
    * - Clock tree paths carried by the Liberty models, at the smallest
        input transition
-     - ``clk`` slow 1.428 ns (min, the RAM clock pins) to 2.900 ns (max),
-       fast 0.587 to 1.257 ns; ``host_clk`` slow 0.551 to 0.663 ns, fast
-       0.225 to 0.278 ns (first table values, rise and fall)
+     - ``clk`` slow 1.515 ns (min, the RAM clock pins) to 2.850 ns (max),
+       fast 0.624 to 1.237 ns; ``host_clk`` slow 0.256 to 0.283 ns, fast
+       0.112 to 0.123 ns (first table values, rise and fall)
      - ``build/flow/views/attitude_engine_slow.lib`` and ``_fast.lib``
        (``min_clock_tree_path``, ``max_clock_tree_path``)
-     - 1e6d0f1
+     - 16d3ee1
    * - Scan chain lengths
-     - chains 0, 3, 6, 9 and 12 hold 601 flops, chains 1, 2, 4, 5, 7, 8, 10,
-       11, 13 and 14 hold 602 (``clk``), and chain 15 holds 87 (``host_clk``),
-       9,112 in all. The longest loads in 602 shifts (24.1 us at 40 ns).
+     - chains 0 to 14 hold 657 flops each (``clk``), and chain 15 holds 85
+       (``host_clk``), 9,940 in all. The longest loads in 657 shifts
+       (26.3 us at 40 ns).
      - ``build/flow/scan_chains.txt``
-     - 1e6d0f1
+     - 16d3ee1
    * - Power, ``full_load``
-     - 34.490 mW: cells 31.581, SRAM 2.909 (counted 8.150)
-     - ``runs/release_1_2.rst``, own checks of the record run
-     - 1e6d0f1
+     - 35.766 mW: cells 32.852, SRAM 2.914 (counted 8.194)
+     - ``runs/release_1_4.rst``, own checks of the record run
+     - 16d3ee1
    * - Power, ``partial_load``
-     - 15.726 mW: cells 15.500, SRAM 0.226 (counted 3.080)
-     - ``runs/release_1_2.rst``, own checks of the record run
-     - 1e6d0f1
+     - 16.760 mW: cells 16.533, SRAM 0.227 (counted 3.136)
+     - ``runs/release_1_4.rst``, own checks of the record run
+     - 16d3ee1
    * - Power, ``idle``
-     - 2.159 mW: cells 2.157, SRAM 0.002 (counted 0.000)
-     - ``runs/release_1_2.rst``, own checks of the record run
-     - 1e6d0f1
+     - 2.683 mW: cells 2.681, SRAM 0.002 (counted 0.000)
+     - ``runs/release_1_4.rst``, own checks of the record run
+     - 16d3ee1
    * - Power ratios (limits 15% and 50%)
-     - idle cells 6.8% of full-load cells, partial load 45.6% of full load
-       (46.8% with the counted SRAM energy)
-     - ``runs/release_1_2.rst``, own checks of the record run
-     - 1e6d0f1
+     - idle cells 8.2% of full-load cells, partial load 46.9% of full load
+       (47.9% with the counted SRAM energy)
+     - ``runs/release_1_4.rst``, own checks of the record run
+     - 16d3ee1
    * - Power over the ``full_load`` filter window
-     - 48.79 mW
+     - 50.14 mW
      - ``runs/signoff.csv`` (``power_mw``)
-     - 1e6d0f1
+     - 16d3ee1
    * - Static drop at that power (limit 19.2 mV)
-     - VDD 3.952 mV (0.329%), VSS 3.384 mV (0.282%)
-     - ``runs/signoff_release_1_2.rst``, ``runs/ir_VDD_1e6d0f1.png``,
-       ``runs/ir_VSS_1e6d0f1.png``
-     - 1e6d0f1
+     - VDD 4.090 mV (0.341%), VSS 3.501 mV (0.292%)
+     - ``runs/release_1_4.rst``, ``runs/ir_VDD_16d3ee1.png``,
+       ``runs/ir_VSS_16d3ee1.png``
+     - 16d3ee1
    * - Standard-cell utilization of the free core
-     - 43.5% (77,339 cells, 1,233,077 um2 on 2,837,467 um2), ceiling 44.5%
+     - 46.5% (81,659 cells, 1,319,831 um2 on 2,837,467 um2), at most 47.2%
+       (the start plus 4 points)
      - ``make clock_checks``, own checks of the record run
-     - 1e6d0f1
+     - 16d3ee1
    * - Compare points of the sign-off's RTL comparison left to random cycles
-     - 358 of 30,602, in the lane multipliers; the own proof
+     - 387 of 33,086, in the lane multipliers; the own proof
        (``make final_equiv``) is complete
-     - ``runs/signoff_release_1_2.rst``, ``runs/rtl_comparison.rst``
-     - 1e6d0f1
+     - ``runs/release_1_4.rst``, ``runs/rtl_comparison.rst``
+     - 16d3ee1
    * - Surviving mutants
-     - two, both equivalent (5 and 106)
+     - three of the draw: 5 and 107, both equivalent, and 21, which shows at
+       no port and which the register port's unit bench catches
      - ``runs/mutants.rst``, record run
-     - RTL of 7379ba5
+     - 16d3ee1

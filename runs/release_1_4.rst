@@ -290,27 +290,110 @@ placed cells. Mutants 21 and 27 survived there; 27 is caught since 7f97b77,
 
 This record is of 96fda4b. The review fixes (2f4a475, c46f93d), the bench
 cases for them and the clock tree's slew aim (6c5f48d) came after it, so it
-does not sign off the current commit. The layout of the current RTL with the
-new slew aim (trial16_slew) closed timing and passed the own clock checks
-(latest register 2.895 ns). A sign-off in part of that layout (``--only``
-electrical, parasitics, slack, corners, clocks, sdc, constrained, exceptions,
-crossings, equiv; 526 s) passed all 10 checks, setup +0.199 ns and hold
-+0.077 ns. CI's dry run of 808ae48 passed the bench,
-coverage and mutants (90.0% and 95.0%, survivors 5, 21 and 107). The record
-and release runs at the current commit are the next work.
+does not sign off release 1.4's final RTL; the record run at 16d3ee1 below
+does.
+
+The record run at 16d3ee1
+-------------------------
+
+``make signoff THREADS=8 SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record`` ran in a
+clean clone of 16d3ee1 (the final RTL, the bench cases of the review fixes
+and the slew aim of 0.12 ns), with ``HOME`` pointing at an empty folder. The
+layout ran from synthesis from 18:10 to 18:17 UTC on 2026-12-25 and gave the
+final DEF sha256 a4fb1f1e, the same as trial16_slew's. The sign-off ran from
+18:17 to 22:06 UTC (13,760 s; the own checks below ran beside it) and
+passed::
+
+    PASS  bench        16 of 16 items passed, 670 s
+            note: the runs took 55 s in all; over 40 s makes gatesim and mutants slow
+    PASS  electrical   19 of 19 items passed, 702 s
+    PASS  slack        36 of 36 items passed, 719 s
+    PASS  gatesim      24 of 24 items passed, 6605 s
+    PASS  power        4 of 4 items passed, 7190 s
+    PASS  coverage     3 of 3 items passed, 8903 s
+            note: lines: 99.2% by the design's own bench alone, which is what binds at a release
+            note: branches: 97.6% by the design's own bench alone, which is what binds at a release
+    PASS  mutants      2 of 2 items passed, 9056 s
+            note: all: 90.0% by the design's own bench alone, which is what binds at a release
+            note: control: 95.0% by the design's own bench alone, which is what binds at a release
+    PASS  ir           2 of 2 items passed, 9225 s
+    PASS  lvs          12 of 12 items passed, 9577 s
+    PASS  rtl          7 of 7 items passed, 10918 s
+            note: not a full proof: 387 of 33086 compare points rest on 20000 random cycles
+    PASS  drc          3 of 3 items passed, 13760 s
+            note: density was not checked
+    SIGNOFF PASS attitude_engine: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+It wrote ``runs/signoff.csv`` (committed in 347c254). The survivors of the
+mutation draw are 5, 21 and 107 (``runs/mutants.rst``). In the same clone,
+``make clock_checks gatesim_checks final_equiv`` and ``make check_power``
+ran while the sign-off ran, and ``make check_ir_maps`` once its drop results
+stood; every one passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Own check (limit)
+     - 96fda4b
+     - 16d3ee1
+   * - Flops behind a clock gate (90%)
+     - 98.10% (9,686 of 9,874)
+     - 98.10% (9,751 of 9,940)
+   * - Latest ``clk`` register, slow, 5% derate (3.0 ns)
+     - 2.869 ns
+     - 2.895 ns (``u_dump_input.dump_data_q[94]``)
+   * - Port registers from the mean arrival (0.3 ns)
+     - 0.187 ns (``clk``), 0.008 ns (``host_clk``)
+     - 0.185 ns (``clk``), 0.004 ns (``host_clk``)
+   * - Standard-cell utilization (start + 4 points)
+     - 45.9% (at most 47.0%)
+     - 46.5% (at most 47.2%)
+   * - Scan shift, four-state reset, MBIST clean and faulty
+     - 16 chains of 9,874 cells, 8,505 shifts; pass; pass; faults at 5:200,
+       8:200, 10:77
+     - 16 chains of 9,940 cells, 8,557 shifts; pass; pass; faults at 5:200,
+       8:200, 10:77
+   * - Full-load power, typical (release 1.3: 34.676 mW)
+     - 35.546 mW: sequential 12.876, combinational 7.273, clock 12.482,
+       SRAM 2.914
+     - 35.766 mW: sequential 12.850, combinational 7.184, clock 12.818,
+       SRAM 2.914
+   * - Idle and partial load against full load (15%, 50%)
+     - 7.3%, 46.3% (47.4% with counted SRAM energy)
+     - 8.2%, 46.9% (47.9% with counted SRAM energy)
+   * - Static drop (19.2 mV)
+     - VDD 4.069 mV, VSS 3.521 mV
+     - VDD 4.090 mV, VSS 3.501 mV (``runs/ir_VDD_16d3ee1.png``,
+       ``runs/ir_VSS_16d3ee1.png``)
+   * - Proof of the final netlist against the RTL
+     - equivalent
+     - equivalent
+
+The stronger clock leaves show in the clock power (12.818 mW against
+12.482 mW) and in idle power (2.683 mW, 8.2% of full load). Once the
+sign-off had passed, ``make signoff`` went on to its own checks in the same
+clone a second time, beside the release run below.
+
+Sign-off figures at 16d3ee1 beside 96fda4b's: setup slack ``func`` slow
++0.199 ns (+0.221), typical +1.586 ns, fast +2.151 ns; hold +0.079 ns fast
+(``reg_req`` into the request synchronizer), removal +0.077 ns fast
+(``host_rst_n`` at the host reset synchronizer), typical hold +0.152 ns,
+slow +0.253 ns; ``shift`` setup +5.779 ns; clock slew 86 ps (typical); port
+skew 0.219 ns (``clk``, slow); routed wire 7,381,650 um (7,410,595), power
+over the filter window 50.14 mW (49.96), 9,940 flops on 16 chains. The
+placed layout by unit is ``runs/units_16d3ee1.png``.
 
 Not run or not met
 ------------------
 
-- No release run: the sign-off's ``--release`` needs a record of the same
-  commit, and the record at the current commit has not run.
 - The locked ``regmap`` run fails on this RTL (above); the lock holds
   release 1.2's map.
-- The twelve bench runs take over 40 s together.
+- The twelve bench runs take over 40 s together (55 s in the record run at
+  16d3ee1, beside other runs).
 - Density and metal fill were not checked; the SRAM power is an estimate and
   power is taken at the typical corner only.
-- The sign-off's RTL comparison left 390 points to random cycles; the own
+- The sign-off's RTL comparison left 387 points to random cycles; the own
   proof covers them.
 - Global route headroom: 514 tracks over with 0.15 of the tracks held back
-  at 96fda4b, 476 on trial16_slew (release 1.2: 40), at the NCO corner and
-  the west end of the geometry room.
+  at 96fda4b, 476 on trial16_slew, whose layout is 16d3ee1's (release 1.2:
+  40), at the NCO corner and the west end of the geometry room.

@@ -71,3 +71,4 @@ release_1_4_a,"661b1a1: sign-off electrical failed on host_clk's port fanout of 
 release_1_4_b,"96fda4b (DEF d8f03e5b): host_clk port split behind 2 buffers; record run",routed ECO,+0.223,0.000,+0.076,514,0,80252,,9874,1301622,2427.84 x 1621.62,release_1_4.rst
 trial16,"c46f93d (review fixes: correction in the next work's catch-up, strobe at the enable edge ignored): own insertion check failed, latest register 3.026 ns of 3.0",routed ECO,+0.181,0.000,+0.076,409,0,81130,,9940,1311160,2427.84 x 1621.62,release_1_4.rst
 trial16_slew,"c46f93d with the leaves' slew aim at 0.12 ns (as 6c5f48d): latest register 2.895 ns, clock checks pass",routed ECO,+0.200,0.000,+0.078,476,0,81659,,9940,1319831,2427.84 x 1621.62,release_1_4.rst
+release_1_4_c,"16d3ee1 (DEF a4fb1f1e, the layout of trial16_slew): record run SIGNOFF PASS, every own check passed",routed ECO,+0.200,0.000,+0.078,476,0,81659,,9940,1319831,2427.84 x 1621.62,release_1_4.rst
