@@ -371,8 +371,9 @@ stood; every one passed:
 
 The stronger clock leaves show in the clock power (12.818 mW against
 12.482 mW) and in idle power (2.683 mW, 8.2% of full load). Once the
-sign-off had passed, ``make signoff`` went on to its own checks in the same
-clone a second time, beside the release run below.
+sign-off had passed, ``make signoff`` ran every own check again in the same
+clone, in four minutes, with the same figures, and ended at 22:11 UTC with
+``make signoff: SIGNOFF PASS and every own check passed`` (exit 0).
 
 Sign-off figures at 16d3ee1 beside 96fda4b's: setup slack ``func`` slow
 +0.199 ns (+0.221), typical +1.586 ns, fast +2.151 ns; hold +0.079 ns fast
@@ -383,8 +384,26 @@ skew 0.219 ns (``clk``, slow); routed wire 7,381,650 um (7,410,595), power
 over the filter window 50.14 mW (49.96), 9,940 flops on 16 chains. The
 placed layout by unit is ``runs/units_16d3ee1.png``.
 
+Release run, not finished
+-------------------------
+
+``signoff run signoff/attitude_engine.toml --release --out
+build/signoff_release -j 14`` started at 22:08 UTC in a clean clone of
+347c254, which holds the record, after ``make all THREADS=8`` there had
+found every stage's inputs unchanged (the same DEF a4fb1f1e). By 816 s, 22
+checks had passed (lock, design, size, placement, structure, grid, antenna,
+bench, parasitics, electrical, slack, corners, crossings, equiv, macros,
+coverage, exceptions, clocks, constrained, sdc). At 23:40 UTC gatesim,
+power, routing, mutants, ir, lvs, rtl, drc, goals and record had not
+finished, and lvs and drc had not started. In the record run they started
+2.5 h in and drc ended after 3.8 h, so the run could not end within the
+working session. It was stopped at 23:40 UTC and gave no verdict.
+
 Not run or not met
 ------------------
+
+- No release run has passed at 16d3ee1: the run above was stopped before
+  its verdict.
 
 - The locked ``regmap`` run fails on this RTL (above); the lock holds
   release 1.2's map.
