@@ -80,14 +80,14 @@
       "+test=full_load",
       "+test=partial_burst",
       "+test=idle",
-      "+test=regmap_floor",
+      "+test=regmap",
       "+test=core_reset",
       "+test=host_reset",
       "+test=mbist +cov_fault=1:200:9:1",
       "+test=overrun",
       "+test=integration_corners",
       "+test=page_switch",
-      "+test=power_floor",
+      "+test=power_floor_regmap",
       "+test=epoch_rules"
     ]
   },

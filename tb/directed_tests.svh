@@ -16,7 +16,8 @@ endfunction
 // Plain read/write configuration registers and the bits they keep
 function automatic logic [31:0] plain_register_mask(input logic [11:0] address);
   if (address == ADDR_EPOCH_SECONDS || address == ADDR_POWER_REF
-      || address == ADDR_VAR_CODE || address == ADDR_VAR_CARRIER)
+      || address == ADDR_VAR_CODE || address == ADDR_VAR_CARRIER
+      || address == ADDR_POWER_MIN)
     return '1;
   if (address >= ADDR_BASELINE && address < ADDR_BASELINE + 4 * NUM_BASELINES)
     return '1;
@@ -37,6 +38,7 @@ function automatic logic [31:0] plain_register_reset(input logic [11:0] address)
     ADDR_POWER_REF: return POWER_REF_RESET;
     ADDR_VAR_CODE: return VAR_CODE_RESET;
     ADDR_VAR_CARRIER: return VAR_CARRIER_RESET;
+    ADDR_POWER_MIN: return POWER_MIN_RESET_VALUE;
     default: return '0;
   endcase
 endfunction
@@ -53,7 +55,7 @@ endtask
 task automatic unmapped_list(output logic [11:0] addresses[$]);
   int mbist_end;
   addresses.delete();
-  addresses = '{12'h02C, 12'h054, 12'h058, 12'h05C, 12'h098, 12'h09C, 12'h0D8, 12'h0DC,
+  addresses = '{12'h054, 12'h058, 12'h05C, 12'h098, 12'h09C, 12'h0D8, 12'h0DC,
                 12'h0F0, 12'h0FC, 12'h1D0, 12'h1FC, 12'h200, 12'h404, 12'h7FC, 12'hC00, 12'hFFC};
   mbist_end = ADDR_MBIST_FAIL + 4 * NUM_MACROS;
   for (int address = mbist_end; address < ADDR_WINDOW_SELECT; address += 4)

@@ -1,12 +1,5 @@
 // Runs of the prompt power floor and the runs that share one sign-off slot
 
-// POWER_MIN
-localparam logic [11:0] ADDR_POWER_MIN = 12'h02C;
-
-// Reset value from the interface document (Register map), kept here rather than taken from the
-// design's package so that a wrong reset in the RTL fails a run
-localparam logic [31:0] POWER_MIN_RESET_VALUE = 32'h0000_0000;
-
 // Floor bookkeeping
 // power_min_written is POWER_MIN as last written through the port, and the reset value after a
 // core reset. A run may ask for a host reset before each floor write of a case, so that the
@@ -578,7 +571,7 @@ endtask
 function automatic bit power_floor_test_known(input string name);
   case (name)
     "partial_burst", "regmap_floor", "integration_corners", "power_floor", "power_floor_case", "floor_overrun",
-    "regmap_test_mode_host_reset":
+    "regmap_test_mode_host_reset", "power_floor_regmap":
       return 1'b1;
     default:
       return 1'b0;
@@ -592,6 +585,7 @@ function automatic real power_floor_watchdog_ms(input string name);
     "regmap_floor": return 0.5;
     "integration_corners": return 5.0;
     "power_floor": return 3.0;
+    "power_floor_regmap": return 3.5;
     default: return 1.5;
   endcase
 endfunction
@@ -632,6 +626,14 @@ task automatic run_power_floor_test(input string name);
     "power_floor": begin
       test_power_floor_all();
       test_floor_overrun();
+    end
+
+    // Runs power_floor and regmap_floor in turn, in one slot of the sign-off's twelve
+    "power_floor_regmap": begin
+      test_power_floor_all();
+      test_floor_overrun();
+      test_regmap_floor();
+      test_mode_host_resets();
     end
 
     // Case power_floor alone, each floor write checked and read back

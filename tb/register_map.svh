@@ -11,6 +11,7 @@ localparam logic [11:0] ADDR_EPOCH_SECONDS = 12'h01C;
 localparam logic [11:0] ADDR_POWER_REF = 12'h020;
 localparam logic [11:0] ADDR_VAR_CODE = 12'h024;
 localparam logic [11:0] ADDR_VAR_CARRIER = 12'h028;
+localparam logic [11:0] ADDR_POWER_MIN = 12'h02C;
 localparam logic [11:0] ADDR_BASELINE = 12'h030;
 localparam logic [11:0] ADDR_PROCESS_NOISE = 12'h060;
 localparam logic [11:0] ADDR_STATE = 12'h0A0;
@@ -25,6 +26,9 @@ localparam logic [11:0] ADDR_WINDOW_COMMAND = 12'h1CC;
 localparam logic [11:0] ADDR_GEOMETRY = 12'h800;
 
 localparam int NUM_BASELINES = 9;
+
+// POWER_MIN resets to 0 (nothing gated)
+localparam logic [31:0] POWER_MIN_RESET_VALUE = 32'h0000_0000;
 
 // STATUS bits
 localparam int STATUS_TRACKING = 0;
