@@ -13,31 +13,40 @@ Release 1.3).
 One RTL and the locked bench
 ----------------------------
 
-The locked testbench is release 1.2's bench plus an include of the owned
-file ``tb/regression_tests.svh``. Release 1.3's bench changes had been made
-to the locked files inside the ECO's patch, so they were moved into two
-owned files: ``tb/power_floor_tests.svh`` (runs ``power_floor``,
-``regmap_floor``, ``partial_burst`` and ``integration_corners``, with their
-own case-runner steps for ``POWER_MIN``) and ``tb/epoch_rule_tests.svh``
-(run ``epoch_rules``, the port rules of this release). ``signoff lock``
-passes.
+The locked testbench is release 1.2's bench, with release 1.3's register map
+since 3c22ce6, plus an include of the owned file ``tb/regression_tests.svh``.
+Release 1.3's bench changes had been made to the locked files inside the ECO's
+patch, so they were moved into two owned files: ``tb/power_floor_tests.svh``
+(runs ``power_floor``, ``regmap_floor``, ``power_floor_regmap``,
+``partial_burst`` and ``integration_corners``, with their own case-runner
+steps for ``POWER_MIN``) and ``tb/epoch_rule_tests.svh`` (run ``epoch_rules``,
+the port rules of this release). ``signoff lock`` passes.
 
-The locked run ``regmap`` checks release 1.2's register map, where 0x02C is
-unmapped. Since release 1.3 ``POWER_MIN`` sits there, so the locked run fails
-on this RTL (sign-off bench at c2f9bbf)::
+Until 3c22ce6 the locked ``regmap`` run checked release 1.2's register map,
+where 0x02C is unmapped, and failed on this RTL (sign-off bench at c2f9bbf)::
 
     fail run/test=regmap: BENCH FAIL at 98935.0 ns: unmapped address after
     write: read ffffffff from 02c, expected 00000000 (mask ffffffff)
 
-``design.json`` runs ``regmap_floor`` in its place: the locked test with
-``POWER_MIN`` as a plain register with its reset value and 0x02C taken out of
-the unmapped list, as release 1.3's patched bench had it. The locked
-``regmap`` stays a listed miss (README): it can still be run alone with
-``make -C tb bench TEST=regmap`` and fails there as above. The sign-off
-allows twelve runs, so ``partial_load`` and ``dump_burst`` share
-``partial_burst``, and ``integration`` and ``corner_cases`` share
-``integration_corners``. The twelve runs took 41 to 47 s of simulator time
-together on a loaded machine, above the 40 s that the sign-off asks for.
+so the record runs at 96fda4b and 16d3ee1 ran ``regmap_floor`` in its place:
+the same test with ``POWER_MIN`` as a plain register with its reset value and
+0x02C taken out of the unmapped list, plus host resets in test mode. The lock
+then took release 1.3's map (``tb/register_map.svh`` and
+``tb/directed_tests.svh``: ``ADDR_POWER_MIN``, ``POWER_MIN_RESET_VALUE``, the
+plain-register mask, the reset values and the unmapped list), and 3c22ce6
+copied the two files, dropped the same two definitions from
+``tb/power_floor_tests.svh`` and put ``regmap`` back into ``design.json``.
+``make -C tb bench TEST=regmap`` passes on this RTL, and ``signoff lock``
+passes. The sign-off allows twelve runs (``signoff run ... --only design``
+failed "13 runs (at most 12)" with ``regmap`` added beside the rest), so
+``power_floor`` and ``regmap_floor`` share the slot ``power_floor_regmap``,
+as ``partial_load`` and ``dump_burst`` share ``partial_burst`` and
+``integration`` and ``corner_cases`` share ``integration_corners``. No run's
+content changed and no other file of the bench, RTL or layout did; the
+record's figures come from ``full_load`` and the layout, so the record of
+16d3ee1 stands for 3c22ce6. The twelve runs took 41 to 47 s of simulator
+time together on a loaded machine, above the 40 s that the sign-off asks
+for.
 
 The defects and their mends
 ---------------------------
@@ -405,8 +414,6 @@ Not run or not met
 - No release run has passed at 16d3ee1: the run above was stopped before
   its verdict.
 
-- The locked ``regmap`` run fails on this RTL (above); the lock holds
-  release 1.2's map.
 - The twelve bench runs take over 40 s together (55 s in the record run at
   16d3ee1, beside other runs).
 - Density and metal fill were not checked; the SRAM power is an estimate and
