@@ -24,8 +24,8 @@ Release 1.4 is a new layout of one RTL, which holds release 1.3's power
 floor and the mends of six defects found at release 1.3's ports (design
 review, Findings at the ports of release 1.3). Its sign-off is recorded in
 ``runs/release_1_4.rst``: the record run at 16d3ee1 passed with every own
-check, and its release run has not passed yet, so release 1.3 stays the
-released block until it does. What it changes for the chip team:
+check, and the release run at 5d60241, on the same layout, passed. Release
+1.4 is the released block. What it changes for the chip team:
 
 - Ports: every pin keeps its name, layer and position, and the outline and
   supply feed pins stay as in release 1.0. The cells inside are placed

@@ -393,29 +393,74 @@ skew 0.219 ns (``clk``, slow); routed wire 7,381,650 um (7,410,595), power
 over the filter window 50.14 mW (49.96), 9,940 flops on 16 chains. The
 placed layout by unit is ``runs/units_16d3ee1.png``.
 
-Release run, not finished
--------------------------
+Release runs
+------------
 
-``signoff run signoff/attitude_engine.toml --release --out
-build/signoff_release -j 14`` started at 22:08 UTC in a clean clone of
-347c254, which holds the record, after ``make all THREADS=8`` there had
-found every stage's inputs unchanged (the same DEF a4fb1f1e). By 816 s, 22
-checks had passed (lock, design, size, placement, structure, grid, antenna,
-bench, parasitics, electrical, slack, corners, crossings, equiv, macros,
-coverage, exceptions, clocks, constrained, sdc). At 23:40 UTC gatesim,
-power, routing, mutants, ir, lvs, rtl, drc, goals and record had not
-finished, and lvs and drc had not started. In the record run they started
-2.5 h in and drc ended after 3.8 h, so the run could not end within the
-working session. It was stopped at 23:40 UTC and gave no verdict.
+Three release runs, ``signoff run signoff/attitude_engine.toml --release
+--out build/signoff_release -j 14``, each in a clean clone with an empty
+``HOME`` after ``make all THREADS=8`` there had found every stage's inputs
+unchanged (final DEF a4fb1f1e, the record run's):
+
+- 347c254, from 22:08 UTC on 2026-12-25: 22 checks had passed by 816 s; it
+  was stopped at 23:40 UTC before lvs and drc had started, since it could
+  not end within the working session, and gave no verdict.
+- 34b8c18 (the locked bench with ``regmap``), from 00:48 UTC on 2026-12-26:
+  26 checks passed up to drc (the bench's twelve runs took 58 s), but the
+  mutation check ended in an error::
+
+      ERROR mutants      0 of 1 items passed, 8981 s
+              error run: mutant 2 was stopped from outside: no verdict after 10.4 minutes
+
+  Mutant 2 is no hard case: each run started alone from the check's own
+  build with ``+signoff_mutant=2`` fails in nine of the twelve runs, in
+  1.4 s for ``full_load`` and 11 s at most; ``idle``, ``regmap`` and
+  ``mbist`` pass. The check's record of that mutant is its passing
+  ``mbist`` run, whose command file was written at 01:47:37 UTC and its log
+  at 01:49:06 UTC. The gate-level check was running until it passed at
+  02:35 UTC; before 02:32 UTC the check had written the logs of four mutants
+  (13, 2, 7 and 6), and from 02:32 to 02:45 UTC at least 25 more, so
+  the mutant most likely waited for a job slot past its time-out; that was
+  read from the log times and not proved. The run was stopped at
+  03:36 UTC, with rtl, goals and record unfinished. 5d60241 sets
+  ``patience = 2`` in ``signoff/attitude_engine.toml``, which doubles every
+  time-out of the sign-off for this block's size and changes no bar.
+  (That commit's message counts 27 checks passed; there were 26.)
+- 5d60241, from 03:36 UTC on 2026-12-26, with ``patience = 2``: passed at
+  06:39 UTC (about 10,950 s)::
+
+      PASS  bench        16 of 16 items passed, 444 s
+              note: the runs took 48 s in all; over 40 s makes gatesim and mutants slow
+      PASS  coverage     3 of 3 items passed, 719 s
+      PASS  gatesim      24 of 24 items passed, 5205 s
+      PASS  power        4 of 4 items passed, 6395 s
+      PASS  mutants      2 of 2 items passed, 8595 s
+      PASS  ir           2 of 2 items passed, 8843 s
+      PASS  lvs          12 of 12 items passed, 9215 s
+      PASS  drc          3 of 3 items passed, 9302 s
+              note: the kit's extra rules were not run: this is a release of over 10,000 cells
+              note: density was not checked
+      PASS  rtl          7 of 7 items passed, 10942 s
+              note: not a full proof: 387 of 33086 compare points rest on 20000 random cycles (...)
+      PASS  goals        2 of 2 items passed, 0 s
+      PASS  record       20 of 20 items passed, 0 s
+      SIGNOFF PASS attitude_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+  Its figures equal the record's: setup +0.1986 ns, hold +0.0766 ns, power
+  over the filter window 50.143 mW, wire 7.3816e6 um, 32,560 filter cycles;
+  lines 99.2%, branches 97.6%; mutants 90.0% (27 of 30) and 95.0% (19 of 20)
+  by the design's own bench, with survivors 5, 9, 21 and 107. Mutant 9
+  (``mbist_request`` stuck at 1) was caught in the record run and survived
+  here; it shifts the start of MBIST by one cycle, which no document fixes
+  (``runs/mutants.rst``, mutant 9). Release 1.4 is signed off and released.
 
 Not run or not met
 ------------------
 
-- No release run has passed at 16d3ee1: the run above was stopped before
-  its verdict.
-
 - The twelve bench runs take over 40 s together (55 s in the record run at
-  16d3ee1, beside other runs).
+  16d3ee1, 48 s in the release run at 5d60241).
+- The release run's DRC left out the kit's extra rules, as the sign-off does
+  at a release of over 10,000 cells; the record run's DRC ran them.
+- Mutant 9 survived the release run's draw (above).
 - Density and metal fill were not checked; the SRAM power is an estimate and
   power is taken at the typical corner only.
 - The sign-off's RTL comparison left 387 points to random cycles; the own
