@@ -6,7 +6,7 @@ function automatic bit epoch_rule_test_known(input string name);
     "epoch_rules", "epoch_rules_dump_edge", "epoch_rules_dump_queued", "epoch_rules_channel_write_queued",
     "epoch_rules_enable_phase", "epoch_rules_enable_sum", "epoch_rules_late_words_phase",
     "epoch_rules_late_words_hold", "epoch_rules_long_overrun", "epoch_rules_config_capture",
-    "epoch_rules_late_words_gates", "epoch_rules_enable_strobe":
+    "epoch_rules_late_words_gates", "epoch_rules_enable_strobe", "epoch_rules_mbist_rows":
       return 1'b1;
     default:
       return 1'b0;
@@ -821,6 +821,159 @@ task automatic rule_enable_strobe();
     fail($sformatf("%s: no strobe of the sweep started work", rule_case));
 endtask
 
+// Case epoch_rules_mbist_rows: from a reset or MBIST until the first prediction the attitude
+// entries of every row are zero, whatever the window wrote to the words of the rotated
+// baselines; after a prediction such a write changes the rows that follow (specification,
+// Measurement rows). Each of three sessions writes the set-up of case partial_load, puts each
+// antenna's baseline into its rotated words through the window, enables tracking and sends the
+// case's first-interval dumps before the first strobe, so that the first work's updates take
+// rows of antennas 1 to 3:
+//   reference: from a reset;
+//   after MBIST: from a reset, a work without channels (a prediction), a stop and an MBIST run;
+//   after a prediction: the same without the MBIST run.
+// The first work of the session after MBIST must send the reference's eight beats, and the one
+// after a prediction must differ from them, which shows that the beats see the rows' attitude
+// entries. The MBIST session has a prediction before the run, so the run itself must bring the
+// rows back to zero attitude entries.
+function automatic bit rows_setup_baseline(input int index, output logic [31:0] value);
+  foreach (reg_epochs[i])
+    if (reg_epochs[i] < 0 && reg_addresses[i] == ADDR_BASELINE + 12'(4 * index)) begin
+      value = reg_values[i];
+      return 1'b1;
+    end
+  return 1'b0;
+endfunction
+
+task automatic rows_session(input string name, input bit predict_first, input bit mbist_first,
+                            output logic [63:0] beats[$]);
+  longint start;
+  longint duration;
+  logic [31:0] status;
+  logic [31:0] baseline;
+  int works;
+  int sent;
+  bit taken;
+  rule_begin({"epoch_rules_mbist_rows, ", name});
+  works = 0;
+  beats.delete();
+
+  if (predict_first) begin
+    reg_wr(ADDR_CONTROL, 32'd1);
+    rule_strobe();
+    rule_wait_works(1, 0);
+    reg_wr(ADDR_CONTROL, 32'd0);
+    works = 1;
+  end
+  if (mbist_first) begin
+    mbist_fault_macro = -1;
+    start = cycle;
+    reg_wr(ADDR_MBIST_CONTROL, 32'd1);
+    wait_mbist(start, duration, status);
+    check_mbist_result({rule_case, ": MBIST"});
+  end
+
+  // The case's set-up without its enable, then the baselines into the rotated words
+  foreach (reg_epochs[i])
+    if (reg_epochs[i] < 0 && reg_addresses[i] != ADDR_CONTROL)
+      reg_wr(reg_addresses[i], reg_values[i]);
+  for (int a = 1; a < 4; a++)
+    for (int k = 0; k < 3; k++) begin
+      if (!rows_setup_baseline(3 * (a - 1) + k, baseline)) begin
+        fail($sformatf("%s: the set-up of partial_load writes no BASELINE word %0d", rule_case, 3 * (a - 1) + k));
+        return;
+      end
+      window_put(MACRO_PRED, 128 + 4 * a + k, baseline, 32'd0);
+    end
+  reg_wr(ADDR_CONTROL, 32'd1);
+
+  // The first interval's dumps, all before the first strobe
+  sent = 0;
+  foreach (dump_words[i])
+    if (dump_epochs[i] == 0) begin
+      clk_step();
+      send_dump(dump_words[i], taken);
+      if (!taken)
+        fail($sformatf("%s: dump %0d not taken before the first strobe", rule_case, i));
+      sent++;
+    end
+  if (sent == 0) begin
+    fail($sformatf("%s: partial_load has no dump in its first interval", rule_case));
+    return;
+  end
+  rule_strobe();
+  rule_wait_works(works + 1, 1);
+  if (rule_beats.size() >= 8 * (works + 1))
+    for (int i = 8 * works; i < 8 * (works + 1); i++)
+      beats.push_back(rule_beats[i]);
+endtask
+
+task automatic rule_mbist_rows();
+  logic [63:0] reference[$];
+  logic [63:0] after_mbist[$];
+  logic [63:0] after_prediction[$];
+  bit loaded;
+  int wrong;
+  string first;
+  int saved_limit;
+  saved_limit = strobe_limit;
+  strobe_limit = 0;
+  load_case("partial_load", loaded);
+  strobe_limit = saved_limit;
+  if (!loaded) begin
+    fail("epoch_rules_mbist_rows: case partial_load not loaded");
+    return;
+  end
+
+  rows_session("reference", 1'b0, 1'b0, reference);
+  rows_session("after MBIST", 1'b1, 1'b1, after_mbist);
+  rows_session("after a prediction", 1'b1, 1'b0, after_prediction);
+  rule_case = "epoch_rules_mbist_rows";
+  if (reference.size() != 8 || after_mbist.size() != 8 || after_prediction.size() != 8) begin
+    fail($sformatf("%s: missing state frames (%0d, %0d and %0d beats)", rule_case,
+                   reference.size(), after_mbist.size(), after_prediction.size()));
+    return;
+  end
+  if (reference[0][8:0] == 9'd0)
+    fail($sformatf("%s: the reference work made no update (header %h), so the case cannot see the rows",
+                   rule_case, reference[0]));
+  if (reference[0] !== rule_header(1, 1, 1'b0, int'(reference[0][8:0])))
+    fail($sformatf("%s: reference header %h, expected E = 1, m = 1 and page 0", rule_case, reference[0]));
+
+  // With zero attitude entries and a prior without attitude cross terms, the updates leave the
+  // attitude states as the time update left them: the model's first work of partial_load, which
+  // has the same set-up and time update and no update
+  if (case_state.size() < 8)
+    fail($sformatf("%s: partial_load has no first frame", rule_case));
+  else if (reference[1] !== case_state[1] || reference[2][31:0] !== case_state[2][31:0])
+    fail($sformatf("%s: attitude states %h %h from a reset, the model's first work gives %h %h", rule_case,
+                   reference[1], reference[2][31:0], case_state[1], case_state[2][31:0]));
+
+  wrong = 0;
+  for (int i = 0; i < 8; i++)
+    if (after_mbist[i] !== reference[i]) begin
+      if (wrong == 0)
+        first = $sformatf("beat %0d is %h after MBIST, %h from a reset", i, after_mbist[i], reference[i]);
+      wrong++;
+    end
+  if (wrong > 0)
+    fail($sformatf("%s: first work after MBIST: %s (%0d beats differ)", rule_case, first, wrong));
+  else
+    note($sformatf("%s: the first work after MBIST sent the reference's beats (%0d updates)",
+                   rule_case, reference[0][8:0]));
+
+  wrong = 0;
+  for (int i = 1; i < 8; i++)
+    wrong += after_prediction[i] !== reference[i];
+  if (after_prediction[0] !== reference[0])
+    fail($sformatf("%s: header %h after a prediction, %h from a reset", rule_case,
+                   after_prediction[0], reference[0]));
+  if (wrong == 0)
+    fail($sformatf("%s: the rotated words written after a prediction did not change the first work, so the case cannot see them",
+                   rule_case));
+  else
+    note($sformatf("%s: after a prediction the rotated words changed %0d of 7 state beats", rule_case, wrong));
+endtask
+
 task automatic run_epoch_rule_test(input string name);
   case (name)
     "epoch_rules_dump_edge": rule_dump_edge();
@@ -834,6 +987,7 @@ task automatic run_epoch_rule_test(input string name);
     "epoch_rules_config_capture": rule_config_capture();
     "epoch_rules_late_words_gates": rule_late_words_gates();
     "epoch_rules_enable_strobe": rule_enable_strobe();
+    "epoch_rules_mbist_rows": rule_mbist_rows();
     "epoch_rules": begin
       rule_dump_edge();
       rule_dump_queued();
@@ -846,6 +1000,7 @@ task automatic run_epoch_rule_test(input string name);
       rule_long_overrun();
       rule_late_words_gates();
       rule_enable_strobe();
+      rule_mbist_rows();
     end
     default: fail($sformatf("unknown test %s", name));
   endcase
