@@ -607,3 +607,90 @@ simulator (17 runs, 11 bad inputs caught), and ``regmap_floor`` and
 RTL were built outside the repository. Not checked: the test-mode resets at gate level, since
 capture (``test_mode`` high, ``scan_en`` low) has no timing mode, and the unit bench's new case
 only at the six seeds of the ``register_seed`` runs.
+
+A fault outside the draw: rotated baselines kept valid through MBIST
+--------------------------------------------------------------------
+
+In ``rtl/geometry_predictor.sv`` the flag ``rotated_valid`` says that the
+prediction RAM's words of the rotated baselines (words 128 + 4 a + k) hold a
+prediction's result. It is cleared at reset and in every cycle of an MBIST
+run, set when the predictor has rotated the last angle, and rows of antennas
+1 to 3 take their attitude entries from those words only while it is set.
+The one-line fault at line 1057, ``rotated_valid <= 1'b1`` where the design
+has ``1'b0`` under ``if (mbist_busy)``, marks the words valid after every
+MBIST run. Rows computed between that run and the next prediction then take
+attitude entries from what MBIST left in the words (the checkerboard
+background) or from what the window wrote there since, where the
+specification (Measurement rows) has them zero from a reset or MBIST until
+the first prediction.
+
+No run saw it, because a row is computed only for an update and no run made
+an update between an MBIST run and a prediction. Every vector case's first
+work has no update, since no dump arrives before the first strobe
+(``tests/cases/README.rst``); the ``mbist`` run's epoch after MBIST has no
+channel; and ``power_floor`` runs MBIST before a case of that kind.
+
+Case ``epoch_rules_mbist_rows`` (``tb/epoch_rule_tests.svh``, in run
+``epoch_rules``, also runnable alone) gives the first work of a session
+updates of every antenna. Each of its three sessions writes the set-up of
+case ``partial_load`` without its enable, writes each antenna's baseline
+into its rotated words through the window, enables tracking and sends the
+case's 48 first-interval dumps before the first strobe:
+
+- reference: from a reset;
+- after MBIST: from a reset, one work without channels (its prediction sets
+  the flag), a stop and an MBIST run without a fault;
+- after a prediction: the same without the MBIST run.
+
+The first work after MBIST must send the reference's eight beats. The
+reference must make updates (it makes 96), and its attitude states must
+equal those of the model's first work of ``partial_load``, which has the
+same set-up and time update and no update: with zero attitude entries and a
+prior without attitude cross terms the updates leave the attitude alone. The
+session after a prediction must send the same header and different states,
+since there the window's words do reach the rows (specification,
+Measurement rows); this shows that the case sees the attitude entries. The
+MBIST session makes a prediction before its MBIST run, so the case also
+fails when the clear is lost rather than inverted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``test=epoch_rules_mbist_rows``
+   * - design
+     - ``BENCH PASS``: the first work after MBIST sent the reference's beats
+       (96 updates); after a prediction the rotated words changed 7 of 7
+       state beats
+   * - line 1057 set to ``1'b1`` (the fault)
+     - ``BENCH FAIL``: first work after MBIST: beat 1 is
+       ``ffffad470000528e`` after MBIST, ``ffffa7f90000581b`` from a reset
+       (7 beats differ)
+   * - line 1057 deleted
+     - ``BENCH FAIL``, the same message
+   * - reset value at line 1049 set to ``1'b1``
+     - ``BENCH FAIL``: attitude states ``ffffad470000528e 0004d2a2`` from a
+       reset, the model's first work gives ``ffffa7f90000581b 0004d720``; the
+       beats after MBIST differ from the reference's; the session after a
+       prediction does not differ from the reference
+
+What was run
+~~~~~~~~~~~~
+
+On 19aa23e, ``make -C tb bench TEST=epoch_rules_mbist_rows`` (four-state
+simulator, clock rules bound) on the RTL and on three scratch copies of the
+repository outside it, each with one of the changes above. The case adds
+1.27 ms of simulated time to ``epoch_rules``, which now ends at 3.70 ms
+(watchdog 12 ms). The fault is not in the sign-off's mutation draw
+(``mutants/mutants.csv`` of the run below names geometry_predictor.sv lines
+314, 497, 879 and 1152 only), so the draw's figures do not measure it.
+
+``signoff run signoff/attitude_engine.toml --only
+lock,design,bench,coverage,mutants -j 12`` on 19aa23e passed every check it
+ran: bench 16 of 16 items, the twelve runs taking 37.4 s of simulator time
+together (``--only design,bench`` on a8ef951, before the case, gave 35.8 s,
+the first beside two other simulations, the second beside a layout build); coverage 99.2% of lines and 97.6% of
+branches; mutants 90.0% of the general draw and 95.0% of the control draw by
+the design's own bench, survivors 5, 21 and 107, and mutant 9 caught only by
+the extra bench with the clock rules bound (``epoch_rules_late_words_gates``),
+so the own bench's figures count it among the misses.
