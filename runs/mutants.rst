@@ -694,3 +694,25 @@ branches; mutants 90.0% of the general draw and 95.0% of the control draw by
 the design's own bench, survivors 5, 21 and 107, and mutant 9 caught only by
 the extra bench with the clock rules bound (``epoch_rules_late_words_gates``),
 so the own bench's figures count it among the misses.
+
+At 16a7721 (the case and these records), ``make signoff THREADS=8
+SIGNOFF_JOBS=12`` in a clean clone with an empty ``HOME`` found every layout
+stage's inputs unchanged (DEF a4fb1f1e) and ran the sign-off from 21:00 to
+23:14 UTC on 2026-12-26. It ended in ``SIGNOFF PASS`` with every own check
+passing. The new case passed in the bench and, inside ``epoch_rules``, on the
+synthesized and the final netlist from all four starts; the twelve runs took
+38.5 s of simulator time together. Excerpt of ``build/signoff_run.log``::
+
+    PASS  bench        16 of 16 items passed, 411 s
+    PASS  coverage     3 of 3 items passed, 3239 s
+    PASS  gatesim      24 of 24 items passed, 4252 s
+    PASS  mutants      2 of 2 items passed, 4830 s
+            note: all: 90.0% by the design's own bench alone, which is what binds at a release
+            note: control: 95.0% by the design's own bench alone, which is what binds at a release
+    PASS  drc          3 of 3 items passed, 7052 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS attitude_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    make signoff: SIGNOFF PASS and every own check passed
+
+A CI dry run of 16a7721 (``env HOME= sh .ci/run`` on a clean clone, at low
+priority beside that sign-off's last checks) passed 14 of 14 steps.
